@@ -1,0 +1,62 @@
+# dendera-tgen build and test entry points
+
+SHELL := /bin/bash
+BUILD ?= build
+PYTHON ?= python3
+SEED ?= 1
+SEEDS ?= 1 2 3 4
+LINT_WAIVERS := -Wno-PINCONNECTEMPTY -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET -Wno-DECLFILENAME
+CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+.PHONY: all ci lint lint-verilator lint-slang test test-model test-unit tb-smoke synth pack pnr pnr-seeds model mutants faults clean
+
+all: ci
+
+# What CI runs, in order
+ci: lint test synth pack faults
+
+lint: lint-verilator lint-slang
+
+lint-verilator:
+	mkdir -p $(BUILD)/lint
+	verilator --lint-only -Wall $(LINT_WAIVERS) --timing -DTGEN_SIM -f rtl/files.f --top-module tgen_top
+
+lint-slang:
+	mkdir -p $(BUILD)/lint
+	yosys -q -l $(BUILD)/lint/slang.log -p "read_slang -D SYNTHESIS -v $(CELLS_BB) -f rtl/files.f --top tgen_top; hierarchy -check -top tgen_top"
+
+test: test-model test-unit tb-smoke
+
+test-model:
+	$(PYTHON) -m pytest -q tests
+
+test-unit:
+	for unit in $$(ls tb/unit); do $(MAKE) -C tb/unit/$$unit test || exit 1; done
+
+tb-smoke:
+	bash flow/tb_cases.sh smoke
+
+# Stages are redone when the content of their inputs changes
+synth:
+	$(PYTHON) flow/stage.py synth --filelist rtl/files.f --inputs flow/synth.sh \
+	  --outputs $(BUILD)/synth/tgen_top.json -- sh flow/synth.sh $(BUILD)/synth
+
+pack: synth
+	sh flow/pack.sh $(BUILD)/pack $(BUILD)/synth/tgen_top.json
+
+pnr: synth
+	$(PYTHON) flow/stage.py pnr-seed$(SEED) --inputs $(BUILD)/synth/tgen_top.json constraints/tgen.lpf flow/pnr.sh \
+	  --outputs $(BUILD)/pnr/seed$(SEED)/report.json -- sh flow/pnr.sh $(SEED) $(BUILD)/pnr/seed$(SEED) $(BUILD)/synth/tgen_top.json
+
+pnr-seeds: synth
+	for seed in $(SEEDS); do sh flow/pnr.sh $$seed $(BUILD)/pnr/seed$$seed $(BUILD)/synth/tgen_top.json & done; wait
+
+model:
+	$(MAKE) -C formal model
+	$(MAKE) -C formal mutants
+
+faults:
+	$(PYTHON) flow/faults.py --run
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,15 @@
+#!/bin/sh
+# Place and route on the LFE5U-85F-8 CABGA554, one seed
+set -eu
+seed=${1:-1}
+out=${2:-build/pnr/seed$seed}
+json=${3:-build/synth/tgen_top.json}
+mkdir -p "$out"
+
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+  --json "$json" --lpf constraints/tgen.lpf \
+  --placer static --seed "$seed" \
+  --textcfg "$out/tgen_top.config" \
+  --report "$out/report.json" \
+  --placed-svg "$out/placement.svg" \
+  --log "$out/nextpnr.log"

@@ -1,0 +1,113 @@
+// Asynchronous FIFO with Gray pointers and a first-word fall-through output.
+// Each side takes the other side's reset through a synchronizer with
+// asynchronous assertion, so both sides are held empty and not ready until
+// both are out of reset, and a reset on either side empties the FIFO.
+// The RAM read is registered, so the output holds two words beyond DEPTH.
+module tgen_async_fifo #(
+  parameter int WIDTH      = 32,
+  parameter int DEPTH_LOG2 = 4
+) (
+  input  logic                  wr_clk,
+  input  logic                  wr_rst,
+  input  logic                  wr_valid,
+  input  logic [WIDTH-1:0]      wr_data,
+  output logic                  wr_ready,
+  output logic [DEPTH_LOG2:0]   wr_free,
+
+  input  logic                  rd_clk,
+  input  logic                  rd_rst,
+  output logic                  rd_valid,
+  output logic [WIDTH-1:0]      rd_data,
+  input  logic                  rd_ready,
+  output logic [DEPTH_LOG2:0]   rd_count
+);
+
+  localparam int DEPTH = 2 ** DEPTH_LOG2;
+
+  function automatic logic [DEPTH_LOG2:0] to_gray(input logic [DEPTH_LOG2:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [DEPTH_LOG2:0] from_gray(input logic [DEPTH_LOG2:0] g);
+    logic [DEPTH_LOG2:0] b;
+    b[DEPTH_LOG2] = g[DEPTH_LOG2];
+    for (int i = DEPTH_LOG2 - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  // Cross resets
+  logic wr_hold, rd_hold;
+
+  tgen_reset_sync #(.STAGES(2)) rd_reset_in_wr (.clk(wr_clk), .arst(rd_rst | wr_rst), .rst(wr_hold));
+  tgen_reset_sync #(.STAGES(2)) wr_reset_in_rd (.clk(rd_clk), .arst(wr_rst | rd_rst), .rst(rd_hold));
+
+  logic [WIDTH-1:0] mem [DEPTH];
+
+  // Write side
+  logic [DEPTH_LOG2:0] wptr, wptr_gray, rptr_gray_w, rptr_w;
+
+  tgen_sync #(.WIDTH(DEPTH_LOG2 + 1)) rptr_sync (.clk(wr_clk), .d(rptr_gray), .q(rptr_gray_w));
+
+  assign rptr_w   = from_gray(rptr_gray_w);
+  assign wr_free  = wr_hold ? '0 : (DEPTH_LOG2 + 1)'(DEPTH) - (wptr - rptr_w);
+  assign wr_ready = !wr_hold && (wptr - rptr_w) != (DEPTH_LOG2 + 1)'(DEPTH);
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_valid && wr_ready) mem[wptr[DEPTH_LOG2-1:0]] <= wr_data;
+  end
+
+  always_ff @(posedge wr_clk or posedge wr_hold) begin
+    if (wr_hold) begin
+      wptr      <= '0;
+      wptr_gray <= '0;
+    end else if (wr_valid && wr_ready) begin
+      wptr      <= wptr + 1'b1;
+      wptr_gray <= to_gray(wptr + 1'b1);
+    end
+  end
+
+  // Read side
+  logic [DEPTH_LOG2:0] rptr, rptr_gray, wptr_gray_r, wptr_r, avail;
+  logic                stage_valid;
+  logic [WIDTH-1:0]    stage_data;
+
+  tgen_sync #(.WIDTH(DEPTH_LOG2 + 1)) wptr_sync (.clk(rd_clk), .d(wptr_gray), .q(wptr_gray_r));
+
+  assign wptr_r = from_gray(wptr_gray_r);
+  assign avail  = wptr_r - rptr;
+
+  logic out_free, stage_to_out, stage_free, fetch;
+
+  assign out_free     = !rd_valid || rd_ready;
+  assign stage_to_out = stage_valid && out_free;
+  assign stage_free   = !stage_valid || stage_to_out;
+  assign fetch        = !rd_hold && avail != '0 && stage_free;
+
+  always_ff @(posedge rd_clk) begin
+    if (fetch) stage_data <= mem[rptr[DEPTH_LOG2-1:0]];
+    if (stage_to_out) rd_data <= stage_data;
+  end
+
+  always_ff @(posedge rd_clk or posedge rd_hold) begin
+    if (rd_hold) begin
+      rptr        <= '0;
+      rptr_gray   <= '0;
+      stage_valid <= 1'b0;
+      rd_valid    <= 1'b0;
+    end else begin
+      if (fetch) begin
+        rptr      <= rptr + 1'b1;
+        rptr_gray <= to_gray(rptr + 1'b1);
+      end
+
+      if (fetch)             stage_valid <= 1'b1;
+      else if (stage_to_out) stage_valid <= 1'b0;
+
+      if (stage_to_out)  rd_valid <= 1'b1;
+      else if (rd_ready) rd_valid <= 1'b0;
+    end
+  end
+
+  assign rd_count = avail + (DEPTH_LOG2 + 1)'(stage_valid) + (DEPTH_LOG2 + 1)'(rd_valid);
+
+endmodule

@@ -1,0 +1,102 @@
+// Register request and response crossing between clk_host and a unit's domain.
+// Requests and responses travel through asynchronous FIFOs, so neither side
+// accepts a transfer while the other side is in reset. The request tag is kept
+// on the unit side and returned with the response, which lets the bridge drop
+// an answer that arrives after its time-out.
+module tgen_reg_crossing (
+  input  logic        clk_host,
+  input  logic        rst_host,
+  input  logic        req_valid,
+  output logic        req_ready,
+  input  logic [3:0]  req_tag,
+  input  logic        req_write,
+  input  logic [15:0] req_addr,
+  input  logic [31:0] req_wdata,
+  output logic        rsp_valid,
+  input  logic        rsp_ready,
+  output logic [3:0]  rsp_tag,
+  output logic [31:0] rsp_rdata,
+  output logic        rsp_error,
+  output logic        unit_in_reset,
+
+  input  logic        clk_unit,
+  input  logic        rst_unit,
+  output logic        reg_req_valid,
+  input  logic        reg_req_ready,
+  output logic        reg_req_write,
+  output logic [15:0] reg_req_addr,
+  output logic [31:0] reg_req_wdata,
+  input  logic        reg_rsp_valid,
+  output logic        reg_rsp_ready,
+  input  logic [31:0] reg_rsp_rdata,
+  input  logic        reg_rsp_error
+);
+
+  // Unit reset seen from the host
+  tgen_reset_sync #(.STAGES(2)) unit_reset_sync (.clk(clk_host), .arst(rst_unit), .rst(unit_in_reset));
+
+  // Requests
+  logic        req_fifo_valid, req_fifo_ready;
+  logic [52:0] req_fifo_data;
+  logic [3:0]  unit_tag;
+
+  tgen_async_fifo #(.WIDTH(53), .DEPTH_LOG2(2)) request_fifo (
+    .wr_clk   (clk_host),
+    .wr_rst   (rst_host),
+    .wr_valid (req_valid),
+    .wr_data  ({req_tag, req_write, req_addr, req_wdata}),
+    .wr_ready (req_ready),
+    .wr_free  (),
+    .rd_clk   (clk_unit),
+    .rd_rst   (rst_unit),
+    .rd_valid (req_fifo_valid),
+    .rd_data  (req_fifo_data),
+    .rd_ready (req_fifo_ready),
+    .rd_count ()
+  );
+
+  assign {unit_tag, reg_req_write, reg_req_addr, reg_req_wdata} = req_fifo_data;
+
+  // Tags of accepted requests, in order
+  logic [3:0] tag_queue [4];
+  logic [2:0] tag_head, tag_tail;
+  logic       tag_full;
+
+  assign tag_full       = (tag_tail - tag_head) == 3'd4;
+  assign reg_req_valid  = req_fifo_valid && !tag_full;
+  assign req_fifo_ready = reg_req_ready && !tag_full;
+
+  // Responses
+  logic rsp_fifo_ready;
+
+  assign reg_rsp_ready = rsp_fifo_ready && (tag_tail != tag_head);
+
+  always_ff @(posedge clk_unit) begin
+    if (rst_unit) begin
+      tag_head <= '0;
+      tag_tail <= '0;
+    end else begin
+      if (reg_req_valid && reg_req_ready) begin
+        tag_queue[tag_tail[1:0]] <= unit_tag;
+        tag_tail <= tag_tail + 1'b1;
+      end
+      if (reg_rsp_valid && reg_rsp_ready) tag_head <= tag_head + 1'b1;
+    end
+  end
+
+  tgen_async_fifo #(.WIDTH(37), .DEPTH_LOG2(2)) response_fifo (
+    .wr_clk   (clk_unit),
+    .wr_rst   (rst_unit),
+    .wr_valid (reg_rsp_valid && (tag_tail != tag_head)),
+    .wr_data  ({tag_queue[tag_head[1:0]], reg_rsp_rdata, reg_rsp_error}),
+    .wr_ready (rsp_fifo_ready),
+    .wr_free  (),
+    .rd_clk   (clk_host),
+    .rd_rst   (rst_host),
+    .rd_valid (rsp_valid),
+    .rd_data  ({rsp_tag, rsp_rdata, rsp_error}),
+    .rd_ready (rsp_ready),
+    .rd_count ()
+  );
+
+endmodule

@@ -1,0 +1,92 @@
+// EHXPLLL wrapper with a behavioural clock model for simulation
+module tgen_pll #(
+  parameter int CLKI_DIV     = 1,
+  parameter int CLKFB_DIV    = 1,
+  parameter int CLKOP_DIV    = 8,
+  parameter int CLKOP_CPHASE = 0,
+  parameter int CLKOS_DIV    = 8,
+  parameter int CLKOS_CPHASE = 0,
+  parameter int CLKOS_FPHASE = 0,
+  parameter bit CLKOS_USED   = 1'b0,
+  // simulation only
+  parameter bit  SIM_PASS_THROUGH = 1'b0,
+  parameter real SIM_PERIOD_NS    = 8.0,
+  parameter real SIM_PHASE_NS     = 0.0
+) (
+  input  logic clk_in,
+  output logic clk_op,
+  output logic clk_os,
+  output logic locked
+);
+`ifdef TGEN_SIM
+  logic op = 1'b0;
+  logic os = 1'b0;
+  logic lock_state = 1'b0;
+
+  if (SIM_PASS_THROUGH) begin : pass
+    assign clk_op = clk_in;
+  end else begin : generated
+    always #(SIM_PERIOD_NS / 2.0) op = ~op;
+    assign clk_op = op;
+  end
+
+  initial begin
+    #(SIM_PHASE_NS);
+    forever #(SIM_PERIOD_NS / 2.0) os = ~os;
+  end
+
+  initial #(1us) lock_state = 1'b1;
+
+  assign clk_os = CLKOS_USED ? os : 1'b0;
+  assign locked = lock_state;
+`else
+  logic feedback;
+
+  EHXPLLL #(
+    .PLLRST_ENA       ("DISABLED"),
+    .INTFB_WAKE       ("DISABLED"),
+    .STDBY_ENABLE     ("DISABLED"),
+    .DPHASE_SOURCE    ("DISABLED"),
+    .OUTDIVIDER_MUXA  ("DIVA"),
+    .OUTDIVIDER_MUXB  ("DIVB"),
+    .OUTDIVIDER_MUXC  ("DIVC"),
+    .OUTDIVIDER_MUXD  ("DIVD"),
+    .CLKI_DIV         (CLKI_DIV),
+    .CLKOP_ENABLE     ("ENABLED"),
+    .CLKOP_DIV        (CLKOP_DIV),
+    .CLKOP_CPHASE     (CLKOP_CPHASE),
+    .CLKOP_FPHASE     (0),
+    .CLKOS_ENABLE     (CLKOS_USED ? "ENABLED" : "DISABLED"),
+    .CLKOS_DIV        (CLKOS_DIV),
+    .CLKOS_CPHASE     (CLKOS_CPHASE),
+    .CLKOS_FPHASE     (CLKOS_FPHASE),
+    .FEEDBK_PATH      ("CLKOP"),
+    .CLKFB_DIV        (CLKFB_DIV)
+  ) prim (
+    .RST          (1'b0),
+    .STDBY        (1'b0),
+    .CLKI         (clk_in),
+    .CLKOP        (feedback),
+    .CLKOS        (clk_os),
+    .CLKOS2       (),
+    .CLKOS3       (),
+    .CLKFB        (feedback),
+    .CLKINTFB     (),
+    .PHASESEL0    (1'b0),
+    .PHASESEL1    (1'b0),
+    .PHASEDIR     (1'b1),
+    .PHASESTEP    (1'b1),
+    .PHASELOADREG (1'b1),
+    .PLLWAKESYNC  (1'b0),
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .LOCK         (locked),
+    .INTLOCK      (),
+    .REFCLK       ()
+  );
+
+  assign clk_op = feedback;
+`endif
+endmodule
