@@ -18,6 +18,7 @@ module tgen_clocks (
   tgen_pll #(
     .CLKI_DIV(1), .CLKFB_DIV(5), .CLKOP_DIV(5), .CLKOP_CPHASE(2),
     .CLKOS_DIV(5), .CLKOS_CPHASE(3), .CLKOS_FPHASE(2), .CLKOS_USED(1'b1),
+    .SITE("X1/Y4/EHXPLL_UL"),
     .SIM_PERIOD_NS(8.0), .SIM_PHASE_NS(2.0)
   ) pll_tx (
     .clk_in (clk25),
@@ -26,11 +27,12 @@ module tgen_clocks (
     .locked (lock_tx)
   );
 
-  // 25 MHz x 16 / 3 = 133.33 MHz, VCO 666.7 MHz, SDRAM clock 180 degrees
+  // 25 MHz x 16 / 3 = 133.33 MHz, VCO 666.7 MHz, SDRAM clock 99 degrees late
   tgen_pll #(
     .CLKI_DIV(3), .CLKFB_DIV(16), .CLKOP_DIV(5), .CLKOP_CPHASE(2),
-    .CLKOS_DIV(5), .CLKOS_CPHASE(4), .CLKOS_FPHASE(4), .CLKOS_USED(1'b1),
-    .SIM_PERIOD_NS(7.5), .SIM_PHASE_NS(3.75)
+    .CLKOS_DIV(5), .CLKOS_CPHASE(3), .CLKOS_FPHASE(3), .CLKOS_USED(1'b1),
+    .SITE("X124/Y94/EHXPLL_LR"),
+    .SIM_PERIOD_NS(7.5), .SIM_PHASE_NS(2.0625)
   ) pll_mem (
     .clk_in (clk25),
     .clk_op (clk_mem),
@@ -41,6 +43,7 @@ module tgen_clocks (
   // Bridge clock through the clock tree, VCO 600 MHz
   tgen_pll #(
     .CLKI_DIV(1), .CLKFB_DIV(1), .CLKOP_DIV(6), .CLKOP_CPHASE(2),
+    .SITE("X125/Y4/EHXPLL_UR"),
     .SIM_PASS_THROUGH(1'b1)
   ) pll_host (
     .clk_in (usb_clk),
@@ -52,6 +55,7 @@ module tgen_clocks (
   // 25 MHz x 18 / 5 = 90 MHz, VCO 630 MHz
   tgen_pll #(
     .CLKI_DIV(5), .CLKFB_DIV(18), .CLKOP_DIV(7), .CLKOP_CPHASE(3),
+    .SITE("X2/Y94/EHXPLL_LL"),
     .SIM_PERIOD_NS(11.111)
   ) pll_gate (
     .clk_in (clk25),

@@ -8,6 +8,7 @@ module tgen_pll #(
   parameter int CLKOS_CPHASE = 0,
   parameter int CLKOS_FPHASE = 0,
   parameter bit CLKOS_USED   = 1'b0,
+  parameter string SITE      = "",
   // simulation only
   parameter bit  SIM_PASS_THROUGH = 1'b0,
   parameter real SIM_PERIOD_NS    = 8.0,
@@ -42,6 +43,7 @@ module tgen_pll #(
 `else
   logic feedback;
 
+  (* BEL = SITE *)
   EHXPLLL #(
     .PLLRST_ENA       ("DISABLED"),
     .INTFB_WAKE       ("DISABLED"),

@@ -1,0 +1,519 @@
+Clock and reset plan
+====================
+
+The appliance runs nine clock domains. Three PLLs multiply the 25 MHz board
+oscillator into the transmit, memory and gating clocks, a fourth PLL cleans up
+the bridge clock, and each PHY brings its own receive clock. Every domain has
+its own reset, asserted asynchronously and released in its own clock. Data
+crosses between domains only through the primitives in ``rtl/common``: the
+asynchronous FIFO with Gray pointers, the two-flop level synchronizer, the
+Gray-coded counter bus and the dual-clock pending store.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Source
+     - Used by
+   * - clk_tx
+     - 125 MHz
+     - 8.000 ns
+     - PLL_TX CLKOP
+     - MAC transmit, scheduler, builder, timestamp counter, tx registers,
+       MDIO master
+   * - clk_tx90
+     - 125 MHz, +90 degrees
+     - 8.000 ns
+     - PLL_TX CLKOS
+     - the four TXC output cells only
+   * - rx_clk[0..3]
+     - 125 MHz +-100 ppm
+     - 8.000 ns
+     - PHY RXC on the PCLK pin of its bank
+     - MAC receive, parser, classifier, capture assembly
+   * - clk_mem
+     - 133.33 MHz
+     - 7.500 ns
+     - PLL_MEM CLKOP
+     - SDRAM controller, arbiter, rings, fill, replay reader, capture ring
+       writer, drain
+   * - clk_mem_out
+     - 133.33 MHz, +99 degrees
+     - 7.500 ns
+     - PLL_MEM CLKOS
+     - the sdram_clk output cell only
+   * - clk_host
+     - 100 MHz
+     - 10.000 ns
+     - PLL_HOST CLKOP from usb_clk
+     - bridge, register master, DMA, flash access
+   * - clk_gate
+     - 90 MHz
+     - 11.111 ns
+     - PLL_GATE CLKOP
+     - both gating engines
+
+The LFE5U-85F has four PLLs and all of them are used, so the NAT-aware upgrade
+cannot add a clock. rx_clk[p] and usb_clk come from outside and can stop at
+any time. Nothing in another domain waits on them.
+
+PLL settings
+------------
+
+The EHXPLLL output frequency is f(CLKOP) = f(in) x CLKFB_DIV / CLKI_DIV with
+feedback from CLKOP, the phase detector runs at f(in) / CLKI_DIV, and the VCO
+runs at f(CLKOP) x CLKOP_DIV. The device limits are a VCO of 400 to 800 MHz and
+a phase detector of at least 3.125 MHz. A secondary output runs at
+f(VCO) / CLKOS_DIV. Phases use the convention of nextpnr and the Trellis PLL
+calculator: CPHASE = (DIV - 1) / 2, rounded down, is the zero-phase value,
+one CPHASE step is one VCO period and one FPHASE step is an eighth of it. All
+four PLLs have FEEDBK_PATH set to CLKOP.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PLL
+     - Input
+     - CLKI_DIV
+     - CLKFB_DIV
+     - PFD
+     - VCO
+     - CLKOP_DIV
+     - CLKOP_CPHASE / FPHASE
+     - CLKOS_DIV
+     - CLKOS_CPHASE / FPHASE
+     - Outputs
+   * - PLL_TX
+     - clk25
+     - 1
+     - 5
+     - 25 MHz
+     - 625 MHz
+     - 5
+     - 2 / 0
+     - 5
+     - 3 / 2
+     - 125 MHz, and 125 MHz at +2.000 ns (90 degrees)
+   * - PLL_MEM
+     - clk25
+     - 3
+     - 16
+     - 8.333 MHz
+     - 666.67 MHz
+     - 5
+     - 2 / 0
+     - 5
+     - 3 / 3
+     - 133.333 MHz, and 133.333 MHz at +2.0625 ns (99 degrees)
+   * - PLL_HOST
+     - usb_clk
+     - 1
+     - 1
+     - 100 MHz
+     - 600 MHz
+     - 6
+     - 2 / 0
+     - not used
+     - not used
+     - 100 MHz, feedback taken from the global clk_host net
+   * - PLL_GATE
+     - clk25
+     - 5
+     - 18
+     - 5 MHz
+     - 630 MHz
+     - 7
+     - 3 / 0
+     - not used
+     - not used
+     - 90 MHz
+
+For PLL_TX the VCO period is 1.6 ns, so 90 degrees (2.0 ns) is 1.25 VCO
+periods, one CPHASE step above the zero value of 2 and two FPHASE steps. For
+PLL_MEM the VCO period is 1.5 ns and a fine step is 0.1875 ns, so the 2.0625 ns
+that the SDRAM budget below asks for is 1.375 VCO periods, CPHASE 3 and
+FPHASE 3. The memory clock is exact, 25 x 16 / 3 = 133.333 MHz.
+
+PLL_HOST takes its feedback from the clock tree, so clk_host at the I/O
+registers of the bridge is aligned with usb_clk at the PLL input and the tree
+insertion delay drops out of the bridge budget. The input path from the A12
+pad to the PLL is not compensated and is part of the budget.
+
+We ran the four PLLs with these settings through nextpnr-ecp5 on a stand-in
+design. nextpnr derived 125.0, 125.0, 133.3, 133.3, 100.0 and 90.0 MHz for the
+six outputs, routed every input and packed without a warning. Without a
+placement constraint nextpnr put PLL_TX in the lower right corner. We suggest
+a BEL attribute on each instance: PLL_TX at EHXPLL_UL, whose dedicated input
+ULC_GPLL1T_IN carries clk25, PLL_HOST at EHXPLL_UR, PLL_GATE at EHXPLL_LL and
+PLL_MEM at EHXPLL_LR beside the SDRAM banks. The other three PLLs receive
+clk25 through the general clock routing.
+
+Clocks at the boundary
+----------------------
+
+A unit on a divided or phase-shifted clock receives that clock, or its phase,
+only at the I/O cell. No logic runs on clk_tx90 or clk_mem_out.
+
+* **TXC.** Each port's TXC leaves through an ODDRX1F on clk_tx90 with D0 = 1
+  and D1 = 0, while TXD and TX_CTL leave through ODDRX1F cells on clk_tx. The
+  PHY therefore sees TXC 2 ns into each data eye. TXC runs whenever PLL_TX is
+  locked, including during a clk_tx reset, and the MAC holds TX_CTL low while
+  it is in reset, so the PHY sees idle.
+* **sdram_clk.** The forwarded clock leaves through an ODDRX1F on clk_mem_out
+  with D0 = 1 and D1 = 0 and runs whenever PLL_MEM is locked. Command,
+  address, DQM and write data must leave from I/O output registers on
+  clk_mem, so that their clock-to-pad delay matches that of sdram_clk.
+  During a clk_mem reset the controller drives CKE low and sends no command.
+* **MDC.** MDC is a data output of the MDIO master in clk_tx, toggled every 25
+  cycles for 2.5 MHz. MDIO is driven and sampled with clock enables at MDC
+  edges, so it needs no synchronizer. During a clk_tx reset MDC is held low
+  and MDIO is released.
+* **Flash clock.** The flash clock is a data signal of the flash access unit
+  in clk_host that drives USRMCLK. During a clk_host reset it is held low and
+  flash_cs_n high.
+* **RXC.** rx_clk[p] comes straight from the PCLK pin through the primary
+  clock network to the port's IDDRX1F cells. RXD and RX_CTL pass through
+  DELAYG cells first, see the receive budget below.
+
+External interface budgets
+--------------------------
+
+Every figure marked (A) is an assumption, to be replaced by the data sheet of
+the part that the board carries and the budget recomputed with the same
+formulas.
+
+SDRAM
+~~~~~
+
+The budget sets the phase of clk_mem_out. Times are taken from the clk_mem
+edge at the I/O registers. Write data and commands reach the pins at tCO, and
+sdram_clk reaches its pin at phi + tCO, where phi is the PLL phase shift. The
+mismatch between the two output paths and the board traces is s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - clock period T
+     - 7.5 ns
+   * - SDRAM input setup tIS, hold tIH (A)
+     - 1.5 ns, 0.8 ns
+   * - SDRAM access time tAC at CL 3, output hold tOH (A)
+     - 5.4 ns, 3.0 ns
+   * - output path mismatch and trace skew s (A)
+     - 0.3 ns
+   * - FPGA clock to pad tCO (A)
+     - 2.5 to 4.0 ns
+   * - pad to input register t_in (A)
+     - 0.8 to 1.5 ns
+   * - board flight each way t_b (A)
+     - 0.3 to 0.6 ns
+   * - input register setup, hold (A)
+     - 0.5 ns, 0.5 ns
+
+For writes and commands the SDRAM edge must fall at least tIS + s after the
+data change and at least tIH + s before the next one, so 1.8 ns <= phi <=
+7.5 - 0.8 - 0.3 = 6.4 ns.
+
+For reads we write R = tCO + 2 t_b + t_in, between 3.9 and 6.7 ns. Data read
+by a command launched at edge 0 is valid at the input register from
+phi + R + 2T + tAC to phi + R + 3T + tOH. Sampling it at edge 4 (30 ns) needs
+phi + 6.7 + 20.4 <= 30 - 0.5, so phi <= 2.4 ns, and phi + 3.9 + 25.5 >=
+30 + 0.5, so phi >= 1.1 ns.
+
+Both hold for 1.8 ns <= phi <= 2.4 ns. The nearest fine step to the middle is
+phi = 2.0625 ns (99 degrees), which leaves 0.26 ns of write setup margin, 0.34
+ns of read setup margin and 0.96 ns of read hold margin. Read data is sampled
+by the I/O input register at the fourth clk_mem edge after the READ command
+leaves, which is CL + 1. The window is narrow because the assumed tCO range
+is wide. If the data sheet narrows it, the phase moves to the middle of the
+new window.
+
+RGMII
+~~~~~
+
+The PHYs are strapped without internal delays, so the FPGA centres both
+directions. On transmit, TXC from clk_tx90 lags the data by 2.0 ns. With an
+assumed 0.3 ns mismatch between the ODDRX1F outputs and 0.1 ns of trace skew
+(A), the PHY sees 1.6 ns of setup and of hold against its 1.0 ns
+requirement (A).
+
+On receive, the PHY launches data within +-0.5 ns of each RXC edge (A). The
+receive cells must sample 2.0 ns after each data transition, so the DELAYG
+delay of RXD and RX_CTL minus the insertion delay of rx_clk from the PCLK pin
+to the IDDRX1F must be 2.0 ns. The eye is 4.0 ns wide at 125 MHz DDR, and
+after the PHY skew and a 1.0 ns setup-plus-hold window (A) this leaves
++-0.5 ns for the delay setting and the insertion delay together. nextpnr does
+not report pad-to-register timing, so the DELAYG value is derived by hand from
+the device timing and cannot be checked by the flow.
+
+Bridge
+~~~~~~
+
+The bridge changes data and control after each usb_clk rising edge and samples
+the FPGA's outputs on the same edge. PLL_HOST aligns clk_host at the
+registers with usb_clk at the PLL input, so the register edge lags the pin
+edge by the uncompensated pad-to-PLL delay d. The bridge's outputs (1.0 to
+7.0 ns after its clock, A) reach the input registers after t_b and t_in, at
+most 9.1 ns and at least 2.1 ns after the pin edge. Against the input
+register's 0.5 ns setup and hold this leaves 0.4 ns + d of setup and
+1.6 ns - d of hold. The FPGA's outputs reach the bridge at most d + 4.6 ns
+after the pin edge, against a bridge setup of 1.0 ns (A), which leaves
+4.4 ns - d. The bridge inputs of the FPGA are the tight side. PLL_HOST can
+move clk_host in steps of 0.21 ns (one FPHASE step at 600 MHz) to trade
+setup against hold once d and the bridge figures are known.
+
+Clock crossings
+---------------
+
+Every crossing uses one of four primitives, and each has its own bound on the
+routed delay.
+
+* **Asynchronous FIFO** (``tgen_async_fifo``). Each Gray pointer bit must
+  reach the first synchronizer flop within one period of the pointer's own
+  clock, so that the bits of one pointer value never skew by a full source
+  cycle. The storage-to-output path must be shorter than one read-clock
+  period. Both sides are held empty until both are out of reset.
+* **Level synchronizer** (``tgen_sync``, two flops). Every bit is independent
+  and quasi-static. The path to the first flop must be shorter than one
+  destination period, which keeps the resolution time of the synchronizer.
+* **Gray counter bus** (``tgen_gray_sync``). The source changes by at most one
+  count per source cycle. Every bit must reach the first flop within one
+  source period, so that at most one bit is in flight at any sampling edge.
+* **Dual-clock RAM** (``tgen_pending_store``). No synchronizer. The protocol
+  guarantees the order described below.
+
+Periods: clk_tx and rx_clk 8.0 ns, clk_mem 7.5 ns, clk_host 10.0 ns, clk_gate
+11.1 ns. In the table, "pointer" bounds are given as write pointer / read
+pointer and "data" is the storage-to-output bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Count
+     - Primitive
+     - Routed-delay bound
+   * - receive events
+     - rx_clk[p] to clk_gate
+     - 4
+     - async FIFO
+     - pointer 8.0 / 11.1 ns, data 11.1 ns
+   * - record messages
+     - clk_mem to clk_gate
+     - 4
+     - async FIFO
+     - pointer 7.5 / 11.1 ns, data 11.1 ns
+   * - free slots
+     - clk_gate to clk_mem
+     - 4
+     - async FIFO
+     - pointer 11.1 / 7.5 ns, data 7.5 ns
+   * - engine reports
+     - clk_gate to clk_mem
+     - 2
+     - async FIFO
+     - pointer 11.1 / 7.5 ns, data 7.5 ns
+   * - hand-overs
+     - clk_gate to clk_tx
+     - 4
+     - async FIFO
+     - pointer 11.1 / 8.0 ns, data 8.0 ns
+   * - transmit reports
+     - clk_tx to clk_gate
+     - 4
+     - async FIFO
+     - pointer 8.0 / 11.1 ns, data 11.1 ns
+   * - timestamp ts[47:0]
+     - clk_tx to rx_clk[p], clk_gate, clk_mem
+     - 6
+     - Gray counter bus
+     - 8.0 ns per bit
+   * - capture records
+     - rx_clk[p] to clk_mem
+     - 4
+     - async FIFO (64 records)
+     - pointer 8.0 / 7.5 ns, data 7.5 ns
+   * - register requests
+     - clk_host to mem, gate, tx, rx_clk[p]
+     - 7
+     - async FIFO
+     - pointer 10.0 / unit period, data unit period
+   * - register responses
+     - mem, gate, tx, rx_clk[p] to clk_host
+     - 7
+     - async FIFO
+     - pointer unit period / 10.0 ns, data 10.0 ns
+   * - unit in reset
+     - mem, gate, tx, rx_clk[p] to clk_host
+     - 7
+     - level synchronizer
+     - 10.0 ns
+   * - fill data
+     - clk_host to clk_mem
+     - 2
+     - async FIFO (8 KB)
+     - pointer 10.0 / 7.5 ns, data 7.5 ns
+   * - drain data
+     - clk_mem to clk_host
+     - 2
+     - async FIFO
+     - pointer 7.5 / 10.0 ns, data 10.0 ns
+   * - fill credits, cumulative count
+     - clk_mem to clk_host
+     - 2
+     - Gray counter bus, 16 bits
+     - 7.5 ns per bit
+   * - fill error, ring status bits
+     - clk_mem to clk_host
+     - 2
+     - level synchronizer
+     - 10.0 ns
+   * - link_up
+     - rx_clk[p] to clk_tx and clk_host
+     - 8
+     - level synchronizer
+     - 8.0 ns, 10.0 ns
+   * - rx clock monitor toggle
+     - rx_clk[p] to clk_tx
+     - 4
+     - level synchronizer
+     - 8.0 ns
+   * - soft resets
+     - clk_host to tx, mem, gate, rx_clk[p]
+     - 7
+     - reset synchronizer
+     - release within one destination period
+   * - session abort
+     - rst_tx, rst_mem, rst_gate to tx, mem, gate
+     - 3
+     - reset synchronizer
+     - release within one destination period
+   * - PHY interrupt
+     - pin to clk_tx
+     - 2
+     - level synchronizer
+     - 8.0 ns
+   * - pending store
+     - clk_mem write, clk_tx read
+     - 4
+     - dual-clock RAM
+     - none beyond each port's own clock
+
+The bounds are to be checked on the routed design against the cross-domain
+paths that nextpnr lists in its timing report. That check belongs to the
+release flow and has not been written or run.
+
+Pending store ordering
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pending store is written in clk_mem and read in clk_tx with no
+synchronizer, so we need an ordering argument that a slot is never read while
+it is being written, or written while its record is still being read.
+
+A slot's life runs around a loop of four crossings. The engine puts a free
+slot into the free-slot FIFO (clk_gate to clk_mem). The reader takes it,
+writes the record's 16 words, and only then pushes the record message (clk_mem
+to clk_gate). The engine hands the slot over (clk_gate to clk_tx), and the
+builder reads the words. The scheduler sends the transmit report for the slot
+(clk_tx to clk_gate) only after the builder has taken the last word it reads
+from the slot and its extension slot, and the engine returns the slot to its
+free list only on that report.
+
+Between the reader's last write and the builder's first read there are
+therefore two FIFO crossings, at least two clk_gate cycles and two clk_tx
+cycles (38 ns). Between the builder's last read and the reader's next write
+there are two more, at least two clk_gate cycles and two clk_mem cycles
+(37 ns). Both RAM ports are timed in their own domains, so no routed bound is
+needed beyond the usual single-domain timing. The hazard is a slot that is
+freed twice, or freed before its report, which would break the argument.
+The engine's free list must never hold a slot that is also handed over.
+Discarded records follow the same rule, because a discarded hand-over is
+reported back like a sent one.
+
+Resets
+------
+
+Each domain's reset is asserted asynchronously and released on the second
+edge of its own clock by ``tgen_reset_sync``. Units see an active-high
+synchronous ``rst``. The reset sources are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Asserted by
+     - Clears
+     - Effect on the rest of the design
+   * - clk_tx
+     - PLL_TX unlocked, soft reset bit 0
+     - MAC transmit, schedulers, builders, tx and tx common registers, MDIO
+       master
+     - aborts the replay session of both pairs
+   * - rx_clk[p]
+     - PLL_TX unlocked, soft reset bit 3 + p, rx clock monitor (clock
+       absent)
+     - port p's MAC receive, parser, classifier, rx registers, the receive
+       side of its capture FIFO
+     - port p's receive events and capture records stop, the other ports
+       carry on
+   * - clk_mem
+     - PLL_MEM unlocked, soft reset bit 1
+     - SDRAM controller, arbiter, rings, fill, reader, capture ring writer,
+       drain, mem registers
+     - aborts the replay session of both pairs, the SDRAM content is lost
+   * - clk_gate
+     - PLL_GATE unlocked, soft reset bit 2
+     - both engines, gate A and B registers
+     - aborts the replay session of both pairs
+   * - clk_host
+     - PLL_HOST unlocked
+     - bridge, register master, DMA, flash access, global and flash
+       registers
+     - replay and capture keep running, status and drain wait for the host
+
+The timestamp counter and the four rx clock monitors live in clk_tx but are
+reset only when PLL_TX loses lock (``rst_tx_por``), so the timestamps stay
+continuous across a soft reset of clk_tx and the monitors keep watching. The
+monitor's toggle flop in rx_clk[p] has no reset at all, because the reset it
+would need is the one that the monitor controls.
+
+Session abort
+~~~~~~~~~~~~~
+
+A reset of clk_tx, clk_mem or clk_gate aborts the replay session. Each of the
+three domains receives an abort signal that is asserted while any of the three
+is in reset and released in its own clock only once all three are out. While
+the abort is asserted, schedulers discard their queues, readers stop, and the
+engines stop granting slots. After the release, every pending queue is
+flushed and its free list rebuilt with all 256 slots, every flow is closed,
+and the host must arm the replay again. A clk_mem reset also re-runs the
+SDRAM power-up sequence, because refresh stops while the controller is in
+reset and the content cannot be trusted afterwards. The host must then
+reprogram and refill the rings.
+
+Crossings during reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each asynchronous FIFO takes the other side's reset through a synchronizer
+with asynchronous assertion. Both sides are held empty and not ready until
+both are out of reset, and a reset of either side empties the FIFO, so no
+port accepts a transfer while the logic behind it is in reset. A transfer
+offered in the first cycle after a release is accepted once both sides see
+the release, and is never lost. The interface document gives the outcome of
+a register access during a reset.
+
+A stopped rx_clk[p] is detected by its monitor after about 64 clk_tx cycles
+(0.5 us) without a toggle. The monitor holds rst_rx[p] asserted until the
+clock is seen again, which empties the port's receive-event and capture
+FIFOs. The engine of the pair sees no more events from that port, and the
+scheduler treats the port as down. A stopped usb_clk unlocks PLL_HOST, which
+resets clk_host. The replay continues, and the bridge starts afresh when the
+clock returns.
