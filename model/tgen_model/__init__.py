@@ -1,0 +1,1 @@
+"""Reference model of the replay appliance: formats, flows, cases, prediction and checking."""

@@ -1,0 +1,369 @@
+"""Case directories for the top-level testbench: host script, fill files, DUT channel and expectations."""
+
+import argparse
+import json
+import os
+import sys
+from dataclasses import dataclass, field
+from typing import Optional
+
+from . import formats, regs
+from .flows import BYTE_PS, Session
+from .predict import DutConfig, simulate, RELEASE_LIMIT_PS, PREFETCH_PS, NO_SYN_RULE
+
+US = 1000
+MS = 1_000_000
+
+# SDRAM ring layout in bytes
+REPLAY_RING_BASE = 0x0000000
+CAPTURE_RING_BASE = 0x2000000
+RING_SIZE = 0x0800000
+
+# A record's timing class is trusted only if the model's decision time can
+# be twice as late, plus this slack, without changing it.
+DECISION_SLACK_PS = 5_000_000
+
+# Partial capture blocks are drained after this time
+CAPTURE_FLUSH_NS = 1_000_000
+
+# Time allowed for configuration and fill ahead of a second run
+REARM_NS = 25000
+
+
+@dataclass
+class Phase:
+    session: Session
+    run_offset_ns: int = 0
+    abort_ns: Optional[int] = None
+    reset: Optional[str] = None
+    recording: object = None
+
+    def record(self):
+        if self.recording is None:
+            self.recording = self.session.record()
+        return self.recording
+
+
+@dataclass
+class Case:
+    name: str
+    description: str
+    seed: int
+    phases: list
+    dut: DutConfig = field(default_factory=DutConfig)
+    run_ns: int = 2 * MS
+    records_per_block: int = 48
+    relax: dict = field(default_factory=dict)
+    may_abort: set = field(default_factory=set)
+    windows: list = field(default_factory=list)
+    during_run: list = field(default_factory=list)
+    late_fill: tuple = ()
+    resets: list = field(default_factory=list)
+    drift_allowance_ps: int = 1000
+    drift_ppm: int = 200
+    timestamp_tolerance_ps: int = 24000
+
+    @property
+    def first(self):
+        return self.phases[0].session
+
+
+# Host script
+
+def _configure(session, lines):
+    lines.append("# port and pair configuration")
+    for cfg in session.ports:
+        high, low = regs.mac_words(cfg.dst_mac)
+        lines.append("W %06x %08x" % (regs.address("tx.dst_mac_high", cfg.port), high))
+        lines.append("W %06x %08x" % (regs.address("tx.dst_mac_low", cfg.port), low))
+        high, low = regs.mac_words(cfg.src_mac)
+        lines.append("W %06x %08x" % (regs.address("tx.src_mac_high", cfg.port), high))
+        lines.append("W %06x %08x" % (regs.address("tx.src_mac_low", cfg.port), low))
+        vlan = (regs.VLAN_ENABLE | cfg.tci) if cfg.vlan else 0
+        lines.append("W %06x %08x" % (regs.address("tx.vlan", cfg.port), vlan))
+    for pair in (0, 1):
+        for port in (2 * pair, 2 * pair + 1):
+            lines.append("W %06x %08x" % (regs.address("rx.client_port_base", port), session.client_port_base[pair]))
+        lines.append("W %06x %08x" % (regs.address("gate.timeout", pair), session.timeout_ms))
+        lines.append("W %06x %08x" % (regs.address("gate.read_ahead", pair), session.read_ahead))
+    lines.append("# rings")
+    for port in range(4):
+        lines.append("W %06x %08x" % (regs.address("mem.replay_base", port), REPLAY_RING_BASE + port * RING_SIZE))
+        lines.append("W %06x %08x" % (regs.address("mem.replay_size", port), RING_SIZE))
+        lines.append("W %06x %08x" % (regs.address("mem.capture_base", port), CAPTURE_RING_BASE + port * RING_SIZE))
+        lines.append("W %06x %08x" % (regs.address("mem.capture_size", port), RING_SIZE))
+
+
+def fill_name(channel, phase):
+    return "fill_ch%d.hex" % channel if phase == 0 else "fill_ch%d_phase%d.hex" % (channel, phase)
+
+
+def host_script(case):
+    control = regs.address("txc.control")
+    lines = ["# case %s" % case.name, "WAITLINK",
+             "R %06x %08x ffffffff" % (regs.address("global.id"), regs.GLOBAL_ID)]
+    now = 0
+    for number, phase in enumerate(case.phases):
+        if number:
+            lines.append("WAIT %d" % max(0, phase.run_offset_ns - now - REARM_NS))
+            now = phase.run_offset_ns
+        _configure(phase.session, lines)
+        lines.append("# arm, fill and run")
+        lines.append("W %06x %08x" % (control, regs.CONTROL_ARM))
+        late = set(case.late_fill) if number == 0 else set()
+        for channel in (0, 1):
+            if channel not in late:
+                lines.append("F %d %s" % (channel, fill_name(channel, number)))
+        lines.append("WAIT 20000")
+        for port in range(4):
+            lines.append("W %06x %08x" % (regs.address("tx.enable", port), 1))
+        lines.append("W %06x %08x" % (control, regs.CONTROL_ARM | regs.CONTROL_RUN))
+        for channel in sorted(late):
+            lines.append("F %d %s" % (channel, fill_name(channel, number)))
+        if number == 0:
+            lines.extend(case.during_run)
+        resets = [(ns, domain) for ns, domain in case.resets
+                  if ns >= phase.run_offset_ns and (number + 1 == len(case.phases)
+                                                    or ns < case.phases[number + 1].run_offset_ns)]
+        if phase.abort_ns is not None:
+            resets.append((phase.run_offset_ns + phase.abort_ns, phase.reset))
+        for ns, domain in sorted(resets):
+            lines.append("WAIT %d" % max(0, ns - now))
+            lines.append("RESET %s" % domain)
+            lines.append("# first access after the reset")
+            lines.append(_first_access(domain))
+            now = ns
+    lines.append("WAIT %d" % max(0, case.run_ns - now))
+    lines.append("# counters")
+    for pair in (0, 1):
+        lines.append("R %06x - 00000000" % regs.address("gate.timed_out", pair))
+    lines.append("R %06x - 00000000" % regs.address("mem.fill_errors", 0))
+    lines.append("END")
+    return lines
+
+
+def _first_access(domain):
+    if domain == "tx":
+        return "R %06x - 00000000" % regs.address("tx.frames", 0)
+    if domain == "mem":
+        return "R %06x - 00000000" % regs.address("mem.sdram_status")
+    if domain == "gate":
+        return "R %06x - 00000000" % regs.address("gate.opened", 0)
+    if domain == "host":
+        return "R %06x %08x ffffffff" % (regs.address("global.id"), regs.GLOBAL_ID)
+    if domain.startswith("rx"):
+        return "R %06x - 00000000" % regs.address("rx.frames", int(domain[2:]))
+    raise ValueError("reset domain %r" % domain)
+
+
+# Fill blocks
+
+def port_records(recording, port):
+    out = []
+    for entry in recording.ports[port]:
+        out.append(formats.encode_record(entry.record))
+        if entry.extension is not None:
+            out.append(formats.encode_record(entry.extension))
+    out.append(formats.encode_record(formats.end_of_stream()))
+    return out
+
+
+def fill_words(recording, channel, per_block):
+    blocks = {}
+    for port in (2 * channel, 2 * channel + 1):
+        records = port_records(recording, port)
+        blocks[port] = []
+        for start in range(0, len(records), per_block):
+            chunk = records[start:start + per_block]
+            # Keep a SYN and its header extension in one block.
+            blocks[port].append(chunk)
+        fixed = []
+        for chunk in blocks[port]:
+            if fixed and formats.decode_record(chunk[0]).type == formats.TYPE_EXTENSION:
+                fixed[-1].append(chunk.pop(0))
+            if chunk:
+                fixed.append(chunk)
+        blocks[port] = fixed
+    words = []
+    longest = max(len(b) for b in blocks.values())
+    for index in range(longest):
+        for port in (2 * channel, 2 * channel + 1):
+            if index < len(blocks[port]):
+                data = formats.encode_block(port, formats.BLOCK_REPLAY, index, blocks[port][index])
+                words.extend(formats.words_from_bytes(data))
+    return words
+
+
+# Expectations
+
+def _entry_json(entry, phase, index):
+    record = entry.record
+    item = {"id": entry.id, "phase": phase, "port": entry.port, "index": index, "type": record.type,
+            "length": record.length, "flow": record.flow, "generation": record.generation,
+            "last": record.last, "start": record.start, "gated": record.gated, "kind": record.awaited_kind,
+            "awaited": record.awaited, "gap": record.gap, "header": record.header.hex()}
+    if entry.extension is not None:
+        item["extension"] = entry.extension.header.hex()
+    return item
+
+
+def classify(case, result, recording, phase_number):
+    """Timing class of every record, trusted only where the decision time cannot change it."""
+    read_start = case.phases[phase_number].run_offset_ns * 1000 - PREFETCH_PS
+    classes = {}
+    for port, entries in recording.ports.items():
+        previous = {}
+        for entry in entries:
+            outcome = result.outcomes[entry.id]
+            record = entry.record
+            key = entry.flow_key
+            if record.type == formats.TYPE_END:
+                classes[entry.id] = "end"
+                continue
+            if outcome.start_ps is None or outcome.decided_ps is None:
+                classes[entry.id] = "loose"
+                continue
+            latest = outcome.decided_ps + max(DECISION_SLACK_PS, outcome.decided_ps - read_start)
+            prior = previous.get(key)
+            if record.type == formats.TYPE_RAW:
+                cls = "stream" if outcome.start_ps > latest else "loose"
+            elif outcome.path == "stream":
+                segment = entry.segment
+                ack_free = not segment.flags & 0x10 or _no_syn(segment.flow)
+                cls = "stream" if prior is None and ack_free and outcome.start_ps > latest else "loose"
+            elif outcome.path == "order" and not record.gated:
+                prior_outcome = result.outcomes[prior.id] if prior is not None else None
+                cls = "order" if prior_outcome is not None and prior_outcome.start_ps is not None \
+                    and prior_outcome.start_ps > latest else "loose"
+            elif outcome.path == "gated" or (record.gated and outcome.path == "order"):
+                cls = "gated" if outcome.stamp_ps is not None and outcome.stamp_ps > latest else "loose"
+            else:
+                cls = "loose"
+            classes[entry.id] = cls
+            if key is not None:
+                previous[key] = entry
+    return classes
+
+
+def _no_syn(flow):
+    starts = [s for s in flow.segments if s.start]
+    return any(not s.flags & 0x02 for s in starts)
+
+
+def run_model(case):
+    phases = []
+    for phase in case.phases:
+        abort = None if phase.abort_ns is None else (phase.run_offset_ns + phase.abort_ns) * 1000
+        phases.append((phase.record(), phase.run_offset_ns * 1000, abort))
+    first = case.first
+    return simulate(phases, first.ports, first.client_port_base, first.timeout_ms, first.read_ahead, case.dut)
+
+
+def expected(case, result):
+    first = case.first
+    records = []
+    flows = []
+    for number, phase in enumerate(case.phases):
+        recording = phase.record()
+        classes = classify(case, result, recording, number)
+        for port in range(4):
+            for index, entry in enumerate(recording.ports[port]):
+                item = _entry_json(entry, number, index)
+                item["class"] = classes[entry.id]
+                records.append(item)
+        for flow in phase.session.flows:
+            key = (flow.pair, flow.index, flow.generation & 15)
+            closed = result.closed.get(key)
+            expect = "complete"
+            if key in case.may_abort or phase.abort_ns is not None:
+                expect = "may_abort"
+            elif closed is not None:
+                expect = "timeout"
+            flows.append({"phase": number, "pair": flow.pair, "flow": flow.index, "generation": flow.generation & 15,
+                          "no_syn": _no_syn(flow) if flow.segments else False, "expect": expect})
+    predicted_tx = [{"id": o.entry_id, "start_ps": o.start_ps, "ack_add": o.ack_add}
+                    for o in result.outcomes.values() if o.start_ps is not None and not o.discarded]
+    return {
+        "format": 1,
+        "name": case.name,
+        "description": case.description,
+        "seed": case.seed,
+        "byte_ps": BYTE_PS,
+        "limits": {"release_ps": RELEASE_LIMIT_PS, "ungated_tolerance_ps": BYTE_PS,
+                   "drift_allowance_ps": case.drift_allowance_ps, "drift_ppm": case.drift_ppm,
+                   "timestamp_tolerance_ps": case.timestamp_tolerance_ps, "min_idle_bytes": 12,
+                   "timeout_ms": first.timeout_ms, "sweep_ms": 1},
+        "ports": [{"port": c.port, "dst_mac": c.dst_mac.hex(), "src_mac": c.src_mac.hex(), "vlan": c.vlan,
+                   "tci": c.tci} for c in first.ports],
+        "client_port_base": list(first.client_port_base),
+        "phases": [{"run_offset_ns": p.run_offset_ns, "abort_ns": p.abort_ns, "reset": p.reset}
+                   for p in case.phases],
+        "rules": {"no_syn_offset": NO_SYN_RULE},
+        "relax": case.relax,
+        "windows": case.windows,
+        "run_ns": case.run_ns,
+        "records": records,
+        "flows": flows,
+        "predicted": {
+            "tx": predicted_tx,
+            "offsets": [{"pair": k[0], "flow": k[1], "generation": k[2], "direction": k[3], "offset": v}
+                        for k, v in sorted(result.offsets.items())],
+            "closed": [{"pair": k[0], "flow": k[1], "generation": k[2], "kind": v[0], "port": v[1],
+                        "time_ps": v[2]} for k, v in sorted(result.closed.items())],
+        },
+    }
+
+
+def settle_run(case, result):
+    """Extends the run past the last predicted event by the capture flush time."""
+    times = [f.last_ps for f in result.pins] + [t for t, _ in result.reports]
+    if times:
+        end_ns = (max(times) - case.phases[0].run_offset_ns * 1000) // 1000
+        case.run_ns = max(case.run_ns, end_ns + CAPTURE_FLUSH_NS + 50 * US)
+
+
+def write_case(case, out):
+    os.makedirs(out, exist_ok=True)
+    result = run_model(case)
+    settle_run(case, result)
+    for number, phase in enumerate(case.phases):
+        for channel in (0, 1):
+            words = fill_words(phase.record(), channel, case.records_per_block)
+            with open(os.path.join(out, fill_name(channel, number)), "w") as handle:
+                handle.write("".join("%08x\n" % w for w in words))
+    with open(os.path.join(out, "host_script.txt"), "w") as handle:
+        handle.write("\n".join(host_script(case)) + "\n")
+    with open(os.path.join(out, "dut.txt"), "w") as handle:
+        handle.write("".join(line + "\n" for line in case.dut.lines()))
+    with open(os.path.join(out, "expected.json"), "w") as handle:
+        json.dump(expected(case, result), handle, indent=1, sort_keys=True)
+        handle.write("\n")
+    return result
+
+
+def main(argv=None):
+    from . import cases
+    parser = argparse.ArgumentParser(prog="python3 -m tgen_model.case", description="Write a case directory.")
+    parser.add_argument("--name", help="case name (see --list)")
+    parser.add_argument("--out", help="case directory to write")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--records-per-block", type=int, default=None)
+    parser.add_argument("--list", action="store_true", help="list the cases and stop")
+    args = parser.parse_args(argv)
+    if args.list:
+        for name in cases.NAMES:
+            print("%-28s %s" % (name, cases.describe(name)))
+        return 0
+    if not args.name or not args.out:
+        parser.error("--name and --out are required")
+    if args.name not in cases.NAMES:
+        parser.error("unknown case %r (try --list)" % args.name)
+    case = cases.build(args.name, args.seed)
+    if args.records_per_block:
+        case.records_per_block = args.records_per_block
+    write_case(case, args.out)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,455 @@
+"""Directed cases. Each function takes a seed and returns a Case."""
+
+from .case import Case, Phase, MS, US, run_model
+from .flows import Session, default_ports
+from .frames import ACK, PSH, SYN
+from .predict import DutConfig
+
+BYTES_PER_US = 125
+
+
+def _us(value):
+    return int(value * BYTES_PER_US)
+
+
+def _web(flow, at, request=120, response=(400, 300), think=30):
+    """Handshake, one request, a short response, client teardown."""
+    syn, synack, final = flow.handshake(at=_us(at))
+    req = flow.request(request, delay=think)
+    reply = flow.burst(flow.client_end ^ 1, list(response), peer=req, delay=_us(3))
+    ack = flow.ack(flow.client_end, reply[-1], delay=40)
+    flow.teardown(ack, delay=_us(1))
+    return reply
+
+
+def _tx_index(result, entry_id):
+    """Index of a record's frame among the frames its port sent, by the model's order."""
+    port = int(entry_id[1:entry_id.index("r")])
+    sent = sorted((o.start_ps, o.entry_id) for o in result.outcomes.values()
+                  if o.port == port and o.start_ps is not None and not o.discarded)
+    return [e for _, e in sent].index(entry_id)
+
+
+def _model(case):
+    return run_model(case)
+
+
+def smoke(seed=1):
+    session = Session(seed=seed)
+
+    # Pair A: a web flow with SYN options and a mid-connection flow
+    web = session.flow(0, 1, server_port=80)
+    _web(web, at=2, request=90, response=(300, 200))
+    mid = session.flow(0, 2, server_port=5001)
+    first = mid.send(0, ACK | PSH, payload=60, at=_us(4))
+    second = mid.send(1, ACK | PSH, payload=40, peer=first, delay=_us(2))
+    third = mid.send(0, ACK, payload=0, peer=second, delay=40)
+    mid.send(1, ACK | PSH, payload=80, delay=_us(5))
+    session.raw(0, _us(1), "udp", 64)
+    session.raw(1, _us(6), "arp", 64)
+
+    # Pair B: client on the odd port, plus a second short flow
+    web_b = session.flow(1, 3, client_end=1, server_port=443)
+    _web(web_b, at=3, request=150, response=(200,))
+    short = session.flow(1, 4, server_port=8080, timestamps=False, offload=True)
+    _web(short, at=10, request=64, response=(128, 128, 64))
+    session.raw(2, _us(12), "other", 80)
+
+    dut = DutConfig(latency={(0, 0): 1500, (0, 1): 1500, (1, 0): 2500, (1, 1): 2000},
+                    seqdelta={(1, 1): 0x89ABCDEF, (1, 0): 0xFFFFFF00},
+                    ppm={0: 50, 1: -50, 2: 100, 3: -100})
+    case = Case("smoke", "short mixed case on both pairs with one drop, a translation and drifting clocks",
+                seed, [Phase(session)], dut=dut, run_ns=400 * US, records_per_block=8)
+
+    # Drop the last frame that port 0 sends, a final ACK that nothing waits for.
+    result = _model(case)
+    sent = sorted((o.start_ps, o.entry_id) for o in result.outcomes.values()
+                  if o.port == 0 and o.start_ps is not None and not o.discarded)
+    dut.drops.add((0, 0, len(sent) - 1))
+    return case
+
+
+def _drop(case, entry_id):
+    """Adds a DUT drop of the frame that carries a record, by the model's transmit order."""
+    result = _model(case)
+    port = int(entry_id[1:entry_id.index("r")])
+    case.dut.drops.add((port >> 1, port & 1, _tx_index(result, entry_id)))
+
+
+def _abort_window(case, ports, start_ns, stop_ns, link=False):
+    """Marks flows with frames near a window as allowed to abort, and the window itself."""
+    result = _model(case)
+    margin = 20 * US
+    for port in ports:
+        case.windows.append({"port": port, "from_ns": start_ns - margin, "to_ns": stop_ns + margin, "link": link})
+    low, high = (start_ns - 2 * margin) * 1000, (stop_ns + 2 * margin) * 1000
+    pairs = {p >> 1 for p in ports}
+    for number, phase in enumerate(case.phases):
+        for flow in phase.session.flows:
+            if flow.pair not in pairs:
+                continue
+            times = [result.outcomes[s.entry.id].start_ps for s in flow.segments
+                     if result.outcomes[s.entry.id].start_ps is not None]
+            if not times or (min(times) <= high and max(times) >= low):
+                case.may_abort.add(flow.key)
+
+
+def _exchange(flow, at, rounds, request=200, response=(600,), think=_us(2), reply=_us(3)):
+    """A no-SYN conversation: each side waits for the other's data."""
+    client = flow.client_end
+    last = flow.send(client, ACK | PSH, payload=request, at=_us(at))
+    for n in range(rounds):
+        answer = flow.send(client ^ 1, ACK | PSH, payload=response[0], peer=last, delay=reply)
+        for size in response[1:]:
+            answer = flow.send(client ^ 1, ACK | PSH, payload=size, delay=12)
+        if n + 1 < rounds:
+            last = flow.send(client, ACK | PSH, payload=request, peer=answer, delay=think)
+    return flow.send(client, ACK, peer=answer, delay=40)
+
+
+def loop_distance(seed=1):
+    session = Session(seed=seed)
+    for pair, index, sizes in ((0, 10, (100, 101, 102, 103)), (0, 11, (200, 204, 200, 202)),
+                               (1, 12, (64, 65, 66, 67)), (1, 13, (300, 300, 301, 302))):
+        flow = session.flow(pair, index, server_port=7000 + index)
+        a = flow.send(0, ACK | PSH, payload=sizes[0], at=_us(5))
+        b = flow.send(1, ACK | PSH, payload=sizes[0], at=_us(5))
+        for n in range(24):
+            size = sizes[n % len(sizes)]
+            a, b = (flow.send(0, ACK | PSH, payload=size, peer=b, delay=12),
+                    flow.send(1, ACK | PSH, payload=sizes[(n + 1) % len(sizes)], peer=a, delay=12))
+    # Latencies a gate clock (11.1 ns) apart put the two ends' receive events of one flow 1 to 4 cycles apart.
+    dut = DutConfig(latency={(0, 0): 2000, (0, 1): 2011, (1, 0): 2000, (1, 1): 2022})
+    return Case("loop_distance", "same-flow engine operations 1, 2 and 3 cycles apart from crossing segments",
+                seed, [Phase(session)], dut=dut, run_ns=300 * US)
+
+
+def release_fg(seed=1):
+    session = Session(seed=seed)
+    big = session.flow(0, 20, server_port=80)
+    big.handshake(at=_us(2))
+    request = big.request(200, delay=_us(20))
+    big.burst(1, [1448] * 10, peer=request, delay=_us(2))
+    small = session.flow(0, 21, server_port=80)
+    small.handshake(at=_us(3))
+    other = small.request(120, delay=_us(20))
+    small.send(1, ACK | PSH, payload=200, peer=other, delay=_us(3))
+    for flow in (big, small):
+        last = [s for s in flow.segments if s.end == 1][-1]
+        flow.teardown(last, delay=_us(5))
+    return Case("release_fg", "flow G released while ten back-to-back segments of flow F leave the same port",
+                seed, [Phase(session)], run_ns=400 * US)
+
+
+def _hog(session, port, count, start, spacing):
+    for n in range(count):
+        session.raw(port, _us(start + n * spacing), "other" if n % 3 else "udp", 64 + (n % 5) * 8)
+
+
+def unequal_readahead(seed=1):
+    session = Session(seed=seed)
+    _hog(session, 0, 240, 1, 2.5)
+    for n in range(4):
+        flow = session.flow(0, 30 + n, server_port=80)
+        _web(flow, at=20 + 30 * n)
+    reuse = session.flow(0, 35, generation=0, server_port=80)
+    _web(reuse, at=15, request=80, response=(200,))
+    again = session.flow(0, 35, generation=1, server_port=80)
+    _web(again, at=160, request=80, response=(200,))
+    for n in range(3):
+        _web(session.flow(1, 36 + n, server_port=443), at=30 + 40 * n)
+    return Case("unequal_readahead", "port 0 reads far behind port 1, so SYN-ACKs are read long before their SYNs",
+                seed, [Phase(session)], run_ns=900 * US)
+
+
+def index_reuse(seed=1):
+    session = Session(seed=seed)
+    f0 = session.flow(0, 40, generation=0)
+    _web(f0, at=5)
+    f1 = session.flow(0, 40, generation=1)
+    syn = f1.send(0, SYN, at=_us(60), options=f1.syn_options(0))
+    f1.reset(1, peer=syn, delay=40)
+    f2 = session.flow(0, 40, generation=2)
+    f2.send(0, SYN, at=_us(80), options=f2.syn_options(0))
+    f3 = session.flow(0, 40, generation=3)
+    _web(f3, at=100)
+    for generation, at in ((14, 5), (15, 50), (0, 95)):
+        _web(session.flow(1, 41, generation=generation, client_end=1), at=at, response=(300,))
+    return Case("index_reuse", "one index reused for several generations, with a reset, an unanswered SYN and "
+                "a generation wrap", seed, [Phase(session)], run_ns=400 * US)
+
+
+def midconnection(seed=1):
+    session = Session(seed=seed)
+    _exchange(session.flow(0, 45, server_port=22), at=5, rounds=6, request=80, response=(300, 300))
+    _exchange(session.flow(0, 46, server_port=22, client_end=1), at=8, rounds=4)
+    _web(session.flow(1, 48, server_port=80), at=4)
+    _exchange(session.flow(1, 47, server_port=5201), at=6, rounds=5, request=1000, response=(120,))
+    # Pair B translates, so its flow without a handshake can make no progress and must time out.
+    dut = DutConfig(seqdelta={(1, 0): 0xDEADBEEF, (1, 1): 0xFFFFFFFF})
+    return Case("midconnection", "flows recorded without their handshake, one of them through a translating DUT",
+                seed, [Phase(session)], dut=dut, run_ns=300 * US)
+
+
+def late_old_syn(seed=1):
+    session = Session(seed=seed)
+    old = session.flow(0, 50, generation=0)
+    _web(old, at=10)
+    new = session.flow(0, 50, generation=1)
+    _web(new, at=120)
+    _web(session.flow(0, 51), at=30)
+    _web(session.flow(1, 52), at=30)
+    dut = DutConfig()
+    case = Case("late_old_syn", "the DUT holds an old SYN past the timeout, until the index is reused",
+                seed, [Phase(session)], dut=dut, run_ns=2 * MS)
+    result = _model(case)
+    syn_id = old.segments[0].entry.id
+    index = _tx_index(result, syn_id)
+    dut.holds[(0, 0, index)] = 10 * MS
+    result = _model(case)
+    reused = result.outcomes[new.segments[0].entry.id].start_ps
+    sent = result.outcomes[syn_id].start_ps
+    dut.holds[(0, 0, index)] = (reused - sent) // 1000 + 3000
+    return case
+
+
+def _mixed(session, first_index, at, count=4):
+    for n in range(count):
+        pair = n % 2
+        flow = session.flow(pair, first_index + n, client_end=n // 2 % 2, server_port=80)
+        _web(flow, at=at + 15 * n, response=(600, 600, 300))
+
+
+def _reset_case(name, domain, description, seed, relax):
+    first = Session(seed=seed)
+    _mixed(first, 100, at=5, count=6)
+    _hog(first, 1, 40, 2, 5)
+    second = Session(seed=seed + 1000)
+    _mixed(second, 200, at=5, count=4)
+    phases = [Phase(first, abort_ns=60 * US, reset=domain), Phase(second, run_offset_ns=200 * US)]
+    relax = dict(relax, reports_any=True, capture_restart=True)
+    return Case(name, description, seed, phases, run_ns=450 * US, relax=relax)
+
+
+def reset_tx(seed=1):
+    return _reset_case("reset_tx", "tx", "tx domain reset in mid-traffic, then a new session", seed,
+                       {"ts_restarts": 1, "truncated_tx": 1, "capture_complete": False})
+
+
+def reset_mem(seed=1):
+    return _reset_case("reset_mem", "mem", "mem domain reset in mid-traffic, then a new session", seed,
+                       {"capture_complete": False})
+
+
+def reset_gate(seed=1):
+    return _reset_case("reset_gate", "gate", "gate domain reset in mid-traffic, then a new session", seed, {})
+
+
+def reset_host(seed=1):
+    session = Session(seed=seed)
+    _mixed(session, 110, at=5, count=6)
+    _hog(session, 2, 60, 3, 4)
+    return Case("reset_host", "bridge and DMA reset in mid-traffic while the replay runs on", seed,
+                [Phase(session)], run_ns=450 * US, resets=[(80 * US, "host")],
+                relax={"capture_complete": False, "capture_sequence_gaps": True})
+
+
+def reset_rx0(seed=1):
+    session = Session(seed=seed)
+    _mixed(session, 120, at=5, count=6)
+    case = Case("reset_rx0", "port 0 receive reset in mid-traffic", seed, [Phase(session)], run_ns=2 * MS,
+                resets=[(80 * US, "rx0")])
+    _abort_window(case, [0], 75 * US, 90 * US)
+    return case
+
+
+def fill_fullrate(seed=1):
+    session = Session(seed=seed)
+    start = 1000
+    for burst in range(8):
+        for port in (0, 1):
+            for n in range(64):
+                session.raw(port, _us(start + 40 * burst) + n * 84, "other" if n % 2 else "udp", 64)
+    for n in range(3):
+        _exchange(session.flow(0, 130 + n, server_port=9000), at=start + 5 + 100 * n, rounds=4,
+                  request=64, response=(64, 64))
+    for n in range(4):
+        _web(session.flow(1, 140 + n, server_port=80), at=10 + 200 * n)
+    during = []
+    for n in range(6):
+        during.append("W 000008 %08x" % (0xA5A50000 + n))
+        during.append("R 000008 %08x ffffffff" % (0xA5A50000 + n))
+    return Case("fill_fullrate", "full-rate fill on pair A with register traffic while pair B replays", seed,
+                [Phase(session)], run_ns=1800 * US, late_fill=(0,), during_run=during, records_per_block=256)
+
+
+def syn_options(seed=1):
+    session = Session(seed=seed)
+    long_options = session.flow(0, 150, server_port=443)
+    syn, synack, final = long_options.handshake(at=_us(5), long_options=True)
+    request = long_options.request(300, delay=40)
+    reply = long_options.burst(1, [1448, 1448, 500], peer=request, delay=_us(2))
+    long_options.teardown(long_options.ack(0, reply[-1]), delay=_us(1))
+    _web(session.flow(0, 151, server_port=80), at=8)
+    plain = session.flow(1, 152, server_port=80, timestamps=False)
+    syn = plain.send(0, SYN, at=_us(6), options=b"")
+    synack = plain.send(1, SYN | ACK, peer=syn, delay=40, options=b"")
+    final = plain.send(0, ACK, peer=synack, delay=12)
+    reply = plain.burst(1, [700], peer=plain.request(100, delay=20), delay=_us(2))
+    plain.teardown(plain.ack(0, reply[-1]), delay=_us(1))
+    _web(session.flow(1, 153, server_port=80, client_end=1), at=9)
+    return Case("syn_options", "byte-exact SYNs with MSS, window scale, SACK-permitted and timestamps",
+                seed, [Phase(session)], run_ns=200 * US)
+
+
+def capture_vlan_ts(seed=1):
+    ports = default_ports()
+    ports[0].vlan, ports[0].tci = True, 0x0064
+    ports[1].vlan, ports[1].tci = True, 0x2065
+    ports[2].vlan, ports[2].tci = True, 0xE0C8
+    session = Session(seed=seed, ports=ports)
+    for n, pair in enumerate((0, 0, 1, 1)):
+        flow = session.flow(pair, 160 + n, server_port=80, client_end=n % 2)
+        _web(flow, at=5 + 10 * n, response=(1448, 1448, 100))
+    session.raw(0, _us(2), "udp", 1518)
+    session.raw(3, _us(3), "arp", 64)
+    return Case("capture_vlan_ts", "tagged frames with the timestamp option, captured from the IPv4 header",
+                seed, [Phase(session)], run_ns=300 * US)
+
+
+def readahead_future_gated(seed=1):
+    session = Session(seed=seed, read_ahead=16)
+    for n in range(40):
+        flow = session.flow(0, 170 + n, server_port=6000)
+        _exchange(flow, at=5 + 20 * n, rounds=3, request=100, response=(150,), reply=_us(30))
+    _hog(session, 1, 80, 1, 9)
+    return Case("readahead_future_gated", "gated records read far ahead of their peers, with a short read-ahead "
+                "limit", seed, [Phase(session)], run_ns=1200 * US)
+
+
+def slow_responses_17(seed=1):
+    session = Session(seed=seed)
+    for n in range(17):
+        flow = session.flow(1, 220 + n, server_port=8080)
+        request = flow.send(0, ACK | PSH, payload=20, at=_us(20) + n * 84)
+        gap = _us(150) - (n % 2) * 84
+        flow.send(1, ACK | PSH, payload=100, peer=request, delay=gap)
+    _web(session.flow(0, 240), at=10)
+    return Case("slow_responses_17", "seventeen satisfied records waiting at once for slow recorded responses",
+                seed, [Phase(session)], run_ns=400 * US)
+
+
+def dropped_peer(seed=1):
+    session = Session(seed=seed)
+    data = session.flow(0, 60, server_port=80)
+    data.handshake(at=_us(5))
+    request = data.request(100, delay=40)
+    reply = data.burst(1, [1000, 1000, 1000], peer=request, delay=_us(2))
+    data.ack(0, reply[1])
+    data.ack(0, reply[2])
+    bulk = session.flow(0, 61, server_port=5001)
+    bulk.handshake(at=_us(8))
+    start = bulk.request(50, delay=40)
+    sent, gate = bulk.bulk(1, start, 12, size=1000, window=4)
+    bulk.teardown(gate, delay=_us(3))
+    healthy = [session.flow(0, 62), session.flow(1, 63), session.flow(1, 64, client_end=1)]
+    for n, flow in enumerate(healthy):
+        _web(flow, at=6 + 20 * n)
+    case = Case("dropped_peer", "the DUT drops a data segment and a pure ACK that gated segments wait for",
+                seed, [Phase(session)], run_ns=2 * MS)
+    case.phases[0].record()
+    _drop(case, reply[0].entry.id)
+    first_window_ack = [s for s in bulk.segments if s.end == 0 and s.peer is sent[3]][0]
+    _drop(case, first_window_ack.entry.id)
+    return case
+
+
+def generation_unread_end(seed=1):
+    session = Session(seed=seed)
+    _hog(session, 1, 240, 1, 2)
+    old = session.flow(0, 70, generation=0, empty_end=_us(450))
+    old.send(0, SYN, at=_us(10), options=old.syn_options(0))
+    new = session.flow(0, 70, generation=1)
+    _web(new, at=500)
+    _web(session.flow(0, 71), at=20)
+    _web(session.flow(1, 72), at=20)
+    return Case("generation_unread_end", "a new generation waits for the unread empty-end marker of the old one",
+                seed, [Phase(session)], run_ns=900 * US)
+
+
+def midconnection_delayed_ack(seed=1):
+    session = Session(seed=seed)
+    for pair, index in ((0, 80), (1, 81)):
+        flow = session.flow(pair, index, server_port=3306)
+        first = flow.send(0, ACK | PSH, payload=500, at=_us(5))
+        second = flow.send(0, ACK | PSH, payload=500, delay=12)
+        delayed = flow.send(1, ACK, peer=second, delay=_us(10))
+        answer = flow.send(1, ACK | PSH, payload=300, delay=_us(1))
+        flow.send(0, ACK, peer=answer, delay=40)
+    return Case("midconnection_delayed_ack", "no-SYN flows whose first reply is a delayed ACK of the second segment",
+                seed, [Phase(session)], run_ns=150 * US)
+
+
+def parked_stamps(seed=1):
+    session = Session(seed=seed)
+    for n, pair in enumerate((0, 0, 1)):
+        flow = session.flow(pair, 90 + n, server_port=80)
+        flow.handshake(at=_us(5 + 10 * n))
+        request = flow.request(100, delay=40)
+        first, second = flow.burst(1, [400, 400], peer=request, delay=_us(2))
+        flow.ack(0, first, delay=_us(20))
+        follow = flow.send(0, ACK | PSH, payload=100, peer=second, delay=12)
+        reply = flow.send(1, ACK | PSH, payload=200, peer=follow, delay=_us(1))
+        flow.teardown(flow.ack(0, reply), delay=_us(1))
+    return Case("parked_stamps", "a parked record behind an unsent head keeps the stamp of its own peer",
+                seed, [Phase(session)], run_ns=300 * US)
+
+
+def link_pull(seed=1):
+    session = Session(seed=seed)
+    for n in range(12):
+        _web(session.flow(n % 2, 250 + n, client_end=n // 2 % 2), at=10 + 110 * n, response=(800, 800))
+    dut = DutConfig(cables=[(1, 300 * US, 500 * US)], rxstops=[(2, 800 * US, 950 * US)])
+    case = Case("link_pull", "a pulled cable on port 1 and a lost receive clock on port 2", seed,
+                [Phase(session)], dut=dut, run_ns=2 * MS)
+    _abort_window(case, [1], 300 * US, 500 * US, link=True)
+    _abort_window(case, [2], 800 * US, 950 * US, link=True)
+    return case
+
+
+CASES = {
+    "loop_distance": loop_distance,
+    "release_fg": release_fg,
+    "unequal_readahead": unequal_readahead,
+    "index_reuse": index_reuse,
+    "midconnection": midconnection,
+    "late_old_syn": late_old_syn,
+    "reset_tx": reset_tx,
+    "reset_mem": reset_mem,
+    "reset_gate": reset_gate,
+    "reset_host": reset_host,
+    "reset_rx0": reset_rx0,
+    "fill_fullrate": fill_fullrate,
+    "syn_options": syn_options,
+    "capture_vlan_ts": capture_vlan_ts,
+    "readahead_future_gated": readahead_future_gated,
+    "slow_responses_17": slow_responses_17,
+    "dropped_peer": dropped_peer,
+    "generation_unread_end": generation_unread_end,
+    "midconnection_delayed_ack": midconnection_delayed_ack,
+    "parked_stamps": parked_stamps,
+    "link_pull": link_pull,
+    "smoke": smoke,
+}
+NAMES = list(CASES)
+DESCRIPTIONS = {}
+
+
+def build(name, seed=1):
+    return CASES[name](seed)
+
+
+def describe(name):
+    if name not in DESCRIPTIONS:
+        DESCRIPTIONS[name] = build(name).description
+    return DESCRIPTIONS[name]

@@ -1,0 +1,808 @@
+"""Checks what the testbench logged at the pins against a case."""
+
+import argparse
+import json
+import os
+import statistics
+import struct
+import sys
+from collections import defaultdict
+from dataclasses import dataclass
+from typing import Optional
+
+from . import formats
+from .flows import PortConfig
+from .formats import Record, FormatError, KIND_SEQUENCE
+from .frames import ACK, SYN, MIN_IDLE, parse_frame, ipv4_checksum, tcp_checksum, frame_span_bytes
+from .predict import DutConfig, build_frame, record_fields, serial_le, serial_lt, MASK32
+
+MS_PS = 1_000_000_000
+
+
+class Unparsable(Exception):
+    pass
+
+
+@dataclass
+class Frame:
+    port: int
+    direction: str
+    first: int
+    last: int
+    data: bytes
+    line: int
+    parsed: object = None
+    record: Optional[dict] = None
+
+
+@dataclass
+class Violation:
+    kind: str
+    message: str
+
+    def __str__(self):
+        return "%s: %s" % (self.kind, self.message)
+
+
+# Inputs
+
+def read_pins(path):
+    frames = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            words = text.split()
+            try:
+                if len(words) < 5 or words[1] not in ("tx", "rx"):
+                    raise ValueError
+                port, first, last = int(words[0]), int(words[2]), int(words[3])
+                data = bytes.fromhex("".join(words[4:]))
+                if not 0 <= port <= 3 or last < first or not data:
+                    raise ValueError
+            except ValueError:
+                raise Unparsable("pins.log line %d: %r" % (number, text[:80])) from None
+            frames.append(Frame(port, words[1], first, last, data, number))
+    return frames
+
+
+def read_host_out(path):
+    packets = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            try:
+                words = [int(w, 16) for w in text.split()]
+                if any(w >> 32 for w in words):
+                    raise ValueError
+                packet, used = formats.decode_packet(words)
+                if used != len(words):
+                    raise FormatError("%d words beyond the packet" % (len(words) - used))
+            except (ValueError, FormatError) as error:
+                raise Unparsable("host_out.txt line %d: %s" % (number, error)) from None
+            packets.append((number, packet))
+    return packets
+
+
+def load_case(case_dir):
+    with open(os.path.join(case_dir, "expected.json")) as handle:
+        expected = json.load(handle)
+    with open(os.path.join(case_dir, "dut.txt")) as handle:
+        dut = DutConfig.parse(handle.read())
+    return expected, dut
+
+
+# Checker
+
+class Checker:
+    def __init__(self, expected, dut, pins, packets):
+        self.expected = expected
+        self.dut = dut
+        self.pins = pins
+        self.packets = packets
+        self.violations = []
+        limits = expected["limits"]
+        self.byte = expected["byte_ps"]
+        self.release = limits["release_ps"]
+        self.tolerance = limits["ungated_tolerance_ps"]
+        self.drift = limits["drift_allowance_ps"]
+        self.ppm = limits["drift_ppm"]
+        self.ts_tolerance = limits["timestamp_tolerance_ps"]
+        self.timeout_ms = limits["timeout_ms"]
+        self.relax = expected.get("relax", {})
+        self.ports = [PortConfig(p["port"], bytes.fromhex(p["dst_mac"]), bytes.fromhex(p["src_mac"]), p["vlan"],
+                                 p["tci"]) for p in expected["ports"]]
+        self.base = expected["client_port_base"]
+        self.flow_info = {(f["pair"], f["flow"], f["generation"]): f for f in expected["flows"]}
+        self.no_syn_added = {}
+
+    def fail(self, kind, message):
+        self.violations.append(Violation(kind, message))
+
+    def slack(self, span_ps):
+        return self.drift + span_ps * self.ppm // 1_000_000
+
+    # Records
+
+    def load_records(self):
+        self.records = {}
+        self.by_key = {}
+        self.port_streams = defaultdict(list)
+        for item in self.expected["records"]:
+            record = Record(item["type"], length=item["length"], flow=item["flow"], generation=item["generation"],
+                            last=item["last"], start=item["start"], gated=item["gated"], awaited_kind=item["kind"],
+                            gap=item["gap"], awaited=item["awaited"], header=bytes.fromhex(item["header"]))
+            item["record"] = record
+            item["ext"] = None
+            if "extension" in item:
+                item["ext"] = Record(formats.TYPE_EXTENSION, length=record.length, flow=record.flow,
+                                     generation=record.generation, header=bytes.fromhex(item["extension"]))
+            item["frame"] = None
+            self.records[item["id"]] = item
+            if record.type == formats.TYPE_END:
+                continue
+            self.port_streams[item["port"]].append(item)
+            key = self.record_key(item["port"], record)
+            if key in self.by_key:
+                raise Unparsable("records %s and %s cannot be told apart" % (self.by_key[key]["id"], item["id"]))
+            self.by_key[key] = item
+            if record.type == formats.TYPE_TCP:
+                item["fields"] = record_fields(record)
+                item["fg"] = (item["port"] >> 1, record.flow, record.generation)
+
+    def record_key(self, port, record):
+        if record.type == formats.TYPE_RAW:
+            return (port, "raw", bytes(record.header))
+        ip = record.header
+        tcp = record.header[20:]
+        return (port, "tcp", ip[4:6], ip[12:20], tcp[0:4])
+
+    def frame_key(self, frame):
+        parsed = frame.parsed
+        if parsed.tcp:
+            ip = parsed.ip_header()
+            tcp = parsed.tcp_header()
+            return (frame.port, "tcp", ip[4:6], ip[12:20], tcp[0:4])
+        return (frame.port, "raw", frame.data[:formats.HEADER_BYTES])
+
+    def classify(self, parsed, pair):
+        if not parsed.tcp:
+            return None
+        base = self.base[pair]
+        for client in (parsed.source_port, parsed.destination_port):
+            if base <= client < base + 0x8000:
+                return client - base & 0x7FF, (client - base) >> 11 & 15
+        return None
+
+    # Run
+
+    def run(self):
+        self.load_records()
+        for frame in self.pins:
+            frame.parsed = parse_frame(frame.data)
+        self.tx = defaultdict(list)
+        self.rx = defaultdict(list)
+        for frame in sorted(self.pins, key=lambda f: f.first):
+            (self.tx if frame.direction == "tx" else self.rx)[frame.port].append(frame)
+        self.match_tx()
+        self.align_run()
+        self.learn_offsets()
+        self.check_content()
+        self.check_order()
+        self.check_gating()
+        self.check_timing()
+        self.read_capture()
+        self.check_reports()
+        self.check_capture()
+        return self.violations
+
+    def match_tx(self):
+        truncated = defaultdict(int)
+        for port, frames in self.tx.items():
+            for frame in frames:
+                item = self.by_key.get(self.frame_key(frame))
+                if item is None:
+                    if self.relax.get("truncated_tx") and not frame.parsed.fcs_ok \
+                            and truncated[port] < self.relax["truncated_tx"]:
+                        truncated[port] += 1
+                        frame.truncated = True
+                        continue
+                    self.fail("unexpected frame", "port %d tx at %d ps (pins.log line %d) matches no record"
+                              % (port, frame.first, frame.line))
+                    continue
+                if item["frame"] is not None:
+                    self.fail("sent twice", "record %s left at %d and again at %d ps"
+                              % (item["id"], item["frame"].first, frame.first))
+                    continue
+                item["frame"] = frame
+                frame.record = item
+            self.tx[port] = [f for f in frames if not getattr(f, "truncated", False)]
+
+    def align_run(self):
+        """Places the model's run time on the testbench's time line."""
+        predicted = {p["id"]: p["start_ps"] for p in self.expected["predicted"]["tx"]}
+        shifts = [item["frame"].first - predicted[item["id"]] for item in self.records.values()
+                  if item["frame"] is not None and item["id"] in predicted and item["phase"] == 0]
+        self.run_ps = int(statistics.median(shifts)) if shifts else 0
+        self.windows = []
+        for window in self.expected.get("windows", []):
+            self.windows.append((window["port"], self.run_ps + window["from_ns"] * 1000,
+                                 self.run_ps + window["to_ns"] * 1000))
+
+    def in_window(self, port, time):
+        return any(p == port and start <= time <= stop for p, start, stop in self.windows)
+
+    def window_between(self, port, start, stop):
+        return any(p == port and low <= stop and high >= start for p, low, high in self.windows)
+
+    def port_has_window(self, port):
+        return any(p == port for p, _, _ in self.windows)
+
+    def may_abort(self, fg):
+        info = self.flow_info.get(fg)
+        return info is not None and info["expect"] == "may_abort"
+
+    # Offsets learned by the engine, read from the pins
+
+    def learn_offsets(self):
+        self.first_sent = {}
+        self.first_frame = {}
+        for port, frames in self.tx.items():
+            for frame in frames:
+                item = frame.record
+                if item is None or item["record"].type != formats.TYPE_TCP:
+                    continue
+                key = item["fg"] + (port & 1,)
+                if key not in self.first_sent:
+                    self.first_sent[key] = frame.parsed.seq
+                    self.first_frame[key] = frame
+        self.arrivals = defaultdict(list)
+        for port, frames in self.rx.items():
+            for frame in sorted(frames, key=lambda f: f.last):
+                parsed = frame.parsed
+                if not parsed.fcs_ok:
+                    continue
+                decoded = self.classify(parsed, port >> 1)
+                if decoded is None:
+                    continue
+                key = (port >> 1,) + decoded + ((port & 1) ^ 1,)
+                self.arrivals[key].append(frame)
+        self.offsets = {}
+        self.learned_at = {}
+        zero_at_send = self.expected.get("rules", {}).get("no_syn_offset") == "zero_at_send"
+        self.at_send = set()
+        for key, frame in self.first_frame.items():
+            if zero_at_send and not frame.parsed.flags & SYN:
+                self.at_send.add(key)
+                self.offsets[key] = 0
+                self.learned_at[key] = frame.first
+        for key, frames in self.arrivals.items():
+            if key in self.first_sent and key not in self.at_send:
+                self.offsets[key] = (frames[0].parsed.seq - self.first_sent[key]) & MASK32
+                self.learned_at[key] = frames[0].last
+
+    def uncertain(self, key):
+        """A received segment of this flow direction fell in a window where the engine may have missed it."""
+        return any(self.in_window(frame.port, frame.first) for frame in self.arrivals.get(key, []))
+
+    def progress(self, key, record):
+        """Time of the last byte of the received segment that satisfies a gated record, or None."""
+        frames = self.arrivals.get(key, [])
+        if not frames or key not in self.first_sent:
+            return None, None
+        offset = self.offsets.get(key, 0)
+        first = self.first_sent[key]
+        seq_prog = first if key in self.at_send else None
+        ack_prog = None
+        late = None
+        for frame in frames:
+            parsed = frame.parsed
+            if seq_prog is None:
+                seq_prog = (first + ((parsed.seq_end - parsed.seq) & MASK32)) & MASK32
+            else:
+                start = (parsed.seq - offset) & MASK32
+                end = (parsed.seq_end - offset) & MASK32
+                if serial_le(start, seq_prog) and serial_lt(seq_prog, end):
+                    seq_prog = end
+            if parsed.flags & ACK:
+                ack_prog = parsed.ack if ack_prog is None else (parsed.ack if serial_lt(ack_prog, parsed.ack)
+                                                               else ack_prog)
+            if record.awaited_kind == KIND_SEQUENCE:
+                if serial_le(record.awaited, seq_prog):
+                    return frame.last, frame.last
+            else:
+                if parsed.flags & ACK and parsed.ack == record.awaited:
+                    return frame.last, frame.last
+                if late is None and ack_prog is not None and serial_le(record.awaited, ack_prog):
+                    late = frame.last
+        return None, late
+
+    # Content
+
+    def check_content(self):
+        for port, frames in self.tx.items():
+            cfg = self.ports[port]
+            for frame in frames:
+                parsed = frame.parsed
+                where = "port %d tx at %d ps" % (port, frame.first)
+                if not parsed.fcs_ok:
+                    self.fail("FCS", "%s has a bad FCS" % where)
+                span = frame_span_bytes(len(frame.data)) * self.byte
+                if abs(frame.last - frame.first - span) > self.slack(span):
+                    self.fail("frame timing", "%s lasts %d ps for %d bytes" % (where, frame.last - frame.first,
+                                                                               len(frame.data)))
+                item = frame.record
+                if item is None:
+                    continue
+                record = item["record"]
+                where += " (%s)" % item["id"]
+                if record.type == formats.TYPE_RAW:
+                    if frame.data != build_frame(record, None, cfg):
+                        self.fail("content", "%s differs from its raw record" % where)
+                    continue
+                ip = parsed.ip_header()
+                if struct.unpack_from("!H", ip, 10)[0] != ipv4_checksum(ip):
+                    self.fail("IPv4 checksum", "%s has IPv4 checksum %04x, expected %04x"
+                              % (where, struct.unpack_from("!H", ip, 10)[0], ipv4_checksum(ip)))
+                tcp = parsed.tcp_header()
+                if struct.unpack_from("!H", tcp, 16)[0] != tcp_checksum(ip, tcp, parsed.ip_total - 20):
+                    self.fail("TCP checksum", "%s has TCP checksum %04x, expected %04x"
+                              % (where, struct.unpack_from("!H", tcp, 16)[0], tcp_checksum(ip, tcp, parsed.ip_total - 20)))
+                seq, _, ack, flags = item["fields"]
+                if parsed.seq != seq:
+                    self.fail("sequence", "%s carries sequence %08x, recorded %08x" % (where, parsed.seq, seq))
+                ack_add = (parsed.ack - ack) & MASK32 if flags & ACK else 0
+                if flags & ACK:
+                    self.check_ack(frame, item, ack_add, where)
+                fixed = build_frame(record, item["ext"], cfg, ack_add)
+                if fixed[:-4] != frame.data[:-4]:
+                    self.fail("content", "%s differs from the record beyond its acknowledgment (%s)"
+                              % (where, first_difference(fixed, frame.data)))
+
+    def check_ack(self, frame, item, ack_add, where):
+        fg = item["fg"]
+        end = item["port"] & 1
+        key = fg + (end ^ 1,)
+        info = self.flow_info.get(fg, {})
+        if self.may_abort(fg) and self.uncertain(key):
+            return
+        offset = self.offsets.get(key)
+        learned = self.learned_at.get(key)
+        if offset is None or frame.first < learned:
+            if info.get("no_syn"):
+                if ack_add != 0:
+                    self.fail("acknowledgment", "%s adds %08x before the opposite offset was learned"
+                              % (where, ack_add))
+            else:
+                self.fail("acknowledgment", "%s has ACK set but left before the opposite offset was learned"
+                          % where)
+            return
+        if info.get("no_syn"):
+            state = self.no_syn_added
+            if ack_add == offset and offset != 0:
+                state[(fg, end)] = True
+            elif ack_add == 0 and not state.get((fg, end)):
+                return
+            elif ack_add == 0 and state.get((fg, end)):
+                self.fail("acknowledgment", "%s falls back to no offset after using the learned one" % where)
+                return
+        if ack_add != offset:
+            self.fail("acknowledgment", "%s adds %08x to the recorded acknowledgment, learned offset is %08x"
+                      % (where, ack_add, offset))
+
+    # Order and completeness
+
+    def check_order(self):
+        self.stuck = {}
+        for port, items in self.port_streams.items():
+            by_flow = defaultdict(list)
+            for item in items:
+                if item["record"].type == formats.TYPE_TCP:
+                    by_flow[item["fg"]].append(item)
+            for fg, flow_items in by_flow.items():
+                last_start = None
+                missing = None
+                for item in flow_items:
+                    frame = item["frame"]
+                    if frame is None:
+                        if missing is None:
+                            missing = item
+                        continue
+                    if missing is not None and not self.port_has_window(port):
+                        self.fail("order", "%s left although the earlier record %s of flow %d on port %d never did"
+                                  % (item["id"], missing["id"], fg[1], port))
+                    if last_start is not None and frame.first <= last_start:
+                        self.fail("order", "%s left before an earlier record of flow %d on port %d"
+                                  % (item["id"], fg[1], port))
+                    last_start = frame.first
+                if missing is not None:
+                    self.stuck[(fg, port)] = missing
+
+    # Gating
+
+    def check_gating(self):
+        self.required_reports = {}
+        self.unsent = []
+        for (fg, port), item in sorted(self.stuck.items(), key=lambda kv: kv[1]["id"]):
+            record = item["record"]
+            if self.may_abort(fg) and self.uncertain(fg + ((port & 1) ^ 1,)):
+                continue
+            if record.gated:
+                exact, _ = self.progress(fg + ((port & 1) ^ 1,), record)
+                if exact is None:
+                    # Only a head whose peer has left the other port runs its timer.
+                    ports = self.required_reports.setdefault(fg, set())
+                    if self.peer_left(fg, port, record) is not None and not self.may_abort(fg):
+                        ports.add(port)
+                    else:
+                        ports.add("any")
+                    continue
+            self.required_reports.setdefault(fg, set())
+            self.unsent.append((fg, port, item))
+
+        for item in self.records.values():
+            record = item["record"]
+            frame = item["frame"]
+            if frame is None or record.type != formats.TYPE_TCP or not record.gated:
+                continue
+            key = item["fg"] + ((item["port"] & 1) ^ 1,)
+            if self.may_abort(item["fg"]) and self.uncertain(key):
+                continue
+            exact, late = self.progress(key, record)
+            where = "%s (port %d, flow %d)" % (item["id"], item["port"], record.flow)
+            if exact is None:
+                if item["class"] == "loose" and late is not None and frame.first > late:
+                    continue
+                self.fail("gating", "%s left at %d ps but its peer never came back" % (where, frame.first))
+                continue
+            if frame.first < exact:
+                self.fail("gating", "%s left at %d ps, before its peer's last byte at %d ps"
+                          % (where, frame.first, exact))
+                continue
+            gap = frame.first - exact
+            need = (record.gap + 1) * self.byte
+            if gap < need - self.slack(need):
+                self.fail("gated gap", "%s left %d ps after its peer, recorded gap needs %d ps"
+                          % (where, gap, need))
+            item["ready"] = exact + need
+
+    # Timing
+
+    def flow_previous(self, item):
+        """The frame of the flow's previous record on the port."""
+        previous = None
+        for other in self.port_streams[item["port"]]:
+            if other is item:
+                return previous
+            if other.get("fg") == item.get("fg") and other["record"].type == formats.TYPE_TCP:
+                previous = other
+        return None
+
+    def check_timing(self):
+        minimum = (MIN_IDLE + 1) * self.byte
+        for port, frames in self.tx.items():
+            previous = None
+            phases_seen = set()
+            for frame in frames:
+                item = frame.record
+                if previous is not None and frame.first - previous.last < minimum - self.slack(minimum):
+                    self.fail("minimum gap", "port %d tx at %d ps starts %d ps after the previous frame"
+                              % (port, frame.first, frame.first - previous.last))
+                if item is None:
+                    previous = frame
+                    continue
+                record = item["record"]
+                first_of_phase = item["phase"] not in phases_seen
+                phases_seen.add(item["phase"])
+                cls = item["class"]
+                need = (record.gap + 1) * self.byte
+                where = "%s (port %d)" % (item["id"], port)
+                flow_prev = self.flow_previous(item) if record.type == formats.TYPE_TCP else None
+                prev_frame = flow_prev["frame"] if flow_prev is not None else None
+
+                if cls == "stream" and previous is not None and not first_of_phase \
+                        and not self.window_between(port, previous.first, frame.first):
+                    idle = frame.first - previous.last
+                    if idle < need - self.slack(need):
+                        self.fail("ungated gap", "%s starts %d ps after the previous frame, recorded gap needs %d ps"
+                                  % (where, idle, need))
+                    elif idle > need + self.tolerance + self.slack(need):
+                        self.fail("ungated gap", "%s starts %d ps after the previous frame, more than one byte "
+                                  "time beyond the recorded %d ps" % (where, idle, need))
+                elif not record.gated and prev_frame is not None:
+                    idle = frame.first - prev_frame.last
+                    if idle < need - self.slack(need):
+                        self.fail("ungated gap", "%s starts %d ps after its flow's previous frame, recorded gap "
+                                  "needs %d ps" % (where, idle, need))
+                    if cls == "order":
+                        item["ready"] = prev_frame.last + need
+                previous = frame
+
+        # Release latency of released records
+        for port, frames in self.tx.items():
+            for frame in frames:
+                item = frame.record
+                if item is None or "ready" not in item or item["class"] not in ("gated", "order"):
+                    continue
+                ready = item["ready"]
+                flow_prev = self.flow_previous(item)
+                if flow_prev is not None and flow_prev["frame"] is not None:
+                    ready = max(ready, flow_prev["frame"].last + (MIN_IDLE + 1) * self.byte)
+                if self.window_between(port, ready, frame.first):
+                    continue
+                deadline = ready + self.release + self.excused(port, frame, ready) + self.slack(self.release)
+                if frame.first > deadline:
+                    self.fail("release latency", "%s (port %d) left %d ps after it was due, limit %d ps beyond "
+                              "frames already leaving" % (item["id"], port, frame.first - ready,
+                                                           deadline - ready))
+
+    def excused(self, port, frame, ready):
+        total = 0
+        for other in self.tx[port]:
+            if other is frame or other.first >= frame.first:
+                continue
+            end = other.last + (MIN_IDLE + 1) * self.byte
+            if end <= ready:
+                continue
+            item = other.record
+            leaving = other.first <= ready + self.release
+            earlier_due = item is not None and (item["class"] == "loose"
+                                                or ("ready" in item and item["class"] in ("gated", "order")
+                                                    and item["ready"] <= ready))
+            if leaving or earlier_due:
+                total += end - max(other.first, ready)
+        return total
+
+    # Capture stream
+
+    def read_capture(self):
+        self.capture = defaultdict(list)
+        sequence = {}
+        restart = bool(self.relax.get("capture_restart"))
+        gaps = bool(self.relax.get("capture_sequence_gaps"))
+        for line, packet in self.packets:
+            if packet.type == formats.PACKET_READ_RESPONSE:
+                if len(packet.payload) != 3 or packet.payload[2] > 3:
+                    raise Unparsable("host_out.txt line %d: read response %s" % (line, packet.payload))
+                continue
+            if packet.type == formats.PACKET_STATUS:
+                if len(packet.payload) != 2:
+                    raise Unparsable("host_out.txt line %d: status with %d words" % (line, len(packet.payload)))
+                continue
+            if packet.type != formats.PACKET_DRAIN:
+                raise Unparsable("host_out.txt line %d: packet type %d" % (line, packet.type))
+            data = formats.bytes_from_words(packet.payload)
+            offset = 0
+            while offset < len(data):
+                try:
+                    header = formats.decode_block_header(data[offset:offset + 64])
+                except FormatError as error:
+                    self.fail("capture block", "host_out.txt line %d: %s" % (line, error))
+                    break
+                body = data[offset + 64:offset + 64 + 64 * header.count]
+                offset += 64 + 64 * header.count
+                if len(body) < 64 * header.count:
+                    raise Unparsable("host_out.txt line %d: capture block cut short" % line)
+                if header.kind != formats.BLOCK_CAPTURE or header.port >> 1 != packet.channel:
+                    self.fail("capture block", "host_out.txt line %d: block of kind %d, port %d on channel %d"
+                              % (line, header.kind, header.port, packet.channel))
+                if formats.crc32(body) != header.crc:
+                    self.fail("capture block", "host_out.txt line %d: port %d block %d has a bad CRC"
+                              % (line, header.port, header.sequence))
+                    continue
+                expect = sequence.get(header.port, 0)
+                forward = gaps and header.sequence > expect
+                if header.sequence != expect and not (restart and header.sequence == 0) and not forward:
+                    self.fail("capture block", "port %d capture block %d where %d was due"
+                              % (header.port, header.sequence, expect))
+                sequence[header.port] = header.sequence + 1
+                for start in range(0, len(body), 64):
+                    try:
+                        record = formats.decode_capture(body[start:start + 64])
+                    except FormatError as error:
+                        self.fail("capture record", "port %d block %d: %s" % (header.port, header.sequence, error))
+                        continue
+                    if record.port != header.port:
+                        self.fail("capture record", "record of port %d in a block of port %d"
+                                  % (record.port, header.port))
+                    self.capture[header.port].append(record)
+
+    def check_reports(self):
+        reports = defaultdict(list)
+        self.link_reports = defaultdict(set)
+        for port, records in self.capture.items():
+            for record in records:
+                if isinstance(record, formats.ReportRecord):
+                    if record.kind in formats.FLOW_REPORTS:
+                        reports[(port >> 1, record.flow, record.generation)].append(record)
+                    elif record.kind in (formats.REPORT_LINK_DOWN, formats.REPORT_LINK_UP):
+                        self.link_reports[port].add(record.kind)
+        self.flow_reports = reports
+
+        for fg, ports in sorted(self.required_reports.items()):
+            found = reports.get(fg, [])
+            if not ports:
+                continue
+            exact_ports = ports - {"any"}
+            kinds = (formats.REPORT_TIMED_OUT, formats.REPORT_EVICTED)
+            if self.may_abort(fg):
+                kinds = formats.FLOW_REPORTS
+            good = [r for r in found if r.kind in kinds and (r.port in exact_ports or not exact_ports)]
+            if not good:
+                self.fail("timeout report", "pair %d flow %d generation %d waits for a peer that never came back "
+                          "on port(s) %s and was not reported timed out there"
+                          % (fg[0], fg[1], fg[2], sorted(ports, key=str)))
+
+        for fg, port, item in self.unsent:
+            if fg in reports or self.port_has_window(port) or self.may_abort(fg):
+                continue
+            self.fail("never sent", "%s (port %d, flow %d) never left although nothing held it back"
+                      % (item["id"], port, fg[1]))
+
+        if not self.relax.get("reports_any"):
+            for fg, found in sorted(reports.items()):
+                if fg in self.required_reports or self.may_abort(fg):
+                    continue
+                complete = all(item["frame"] is not None for item in self.records.values()
+                               if item.get("fg") == fg)
+                if complete:
+                    self.fail("false report", "pair %d flow %d generation %d was reported %s although every "
+                              "record left" % (fg[0], fg[1], fg[2], found[0].name))
+
+        for port in sorted({w["port"] for w in self.expected.get("windows", []) if w.get("link")}):
+            for kind in (formats.REPORT_LINK_DOWN, formats.REPORT_LINK_UP):
+                if kind not in self.link_reports[port]:
+                    self.fail("link report", "no %s report on port %d" % (formats.REPORT_NAMES[kind], port))
+
+    def check_capture(self):
+        complete = self.relax.get("capture_complete", True)
+        offsets = []
+        for port in range(4):
+            frames = sorted(self.rx[port], key=lambda f: f.first)
+            position = 0
+            skip = 0
+            for record in self.capture[port]:
+                if isinstance(record, formats.ReportRecord):
+                    if record.kind == formats.REPORT_CAPTURE_OVERFLOW:
+                        skip += record.count
+                    if record.kind in formats.FLOW_REPORTS:
+                        offsets.append((None, record))
+                    continue
+                match = None
+                for ahead in range(position, min(len(frames), position + 1 + skip + 64)):
+                    if self.capture_matches(record, frames[ahead]):
+                        match = ahead
+                        break
+                if match is None:
+                    self.fail("capture record", "port %d capture record at tick %d (length %d) matches no "
+                              "received frame" % (port, record.timestamp, record.length))
+                    continue
+                for missed in frames[position:match]:
+                    if skip:
+                        skip -= 1
+                    elif complete and not self.in_window(port, missed.first):
+                        self.fail("capture missing", "port %d rx frame at %d ps (pins.log line %d) has no "
+                                  "capture record" % (port, missed.first, missed.line))
+                self.check_capture_fields(record, frames[match])
+                offsets.append((frames[match].first - record.timestamp * self.byte, record))
+                position = match + 1
+            for missed in frames[position:]:
+                if skip:
+                    skip -= 1
+                elif complete and not self.in_window(port, missed.first):
+                    self.fail("capture missing", "port %d rx frame at %d ps (pins.log line %d) has no capture "
+                              "record" % (port, missed.first, missed.line))
+        self.check_timestamps(offsets)
+
+    def capture_matches(self, record, frame):
+        parsed = frame.parsed
+        data = frame.data[parsed.l3:-4] if parsed.ipv4 else frame.data[:-4]
+        return record.length == min(len(frame.data), 2047) and \
+            record.data == (bytes(data) + bytes(52))[:52]
+
+    def check_capture_fields(self, record, frame):
+        parsed = frame.parsed
+        where = "port %d capture of the rx frame at %d ps" % (frame.port, frame.first)
+        expect = {"fcs_error": not parsed.fcs_ok, "vlan": parsed.vlan, "tci": parsed.tci if parsed.vlan else 0,
+                  "ipv4": parsed.ipv4, "port": frame.port}
+        decoded = self.classify(parsed, frame.port >> 1)
+        expect["classified"] = decoded is not None
+        if decoded is not None:
+            expect["flow"], expect["generation"] = decoded
+        for name, value in expect.items():
+            if getattr(record, name) != value:
+                self.fail("capture record", "%s has %s %r, expected %r" % (where, name, getattr(record, name), value))
+
+    def check_timestamps(self, offsets):
+        """Every capture record keeps one offset from the pins, except across allowed restarts."""
+        restarts_allowed = self.relax.get("ts_restarts", 0)
+        known = [(o, r) for o, r in offsets if o is not None]
+        if not known:
+            return
+        known.sort(key=lambda pair: pair[0] + pair[1].timestamp * self.byte)
+        groups = [[known[0]]]
+        for offset, record in known[1:]:
+            if abs(offset - groups[-1][-1][0]) > 2 * self.ts_tolerance and len(groups) <= restarts_allowed:
+                groups.append([])
+            groups[-1].append((offset, record))
+        for group in groups:
+            centre = statistics.median(o for o, _ in group)
+            for offset, record in group:
+                if abs(offset - centre) > self.ts_tolerance:
+                    self.fail("capture timestamp", "port %d capture record at tick %d is %d ps off the pin time"
+                              % (record.port, record.timestamp, offset - centre))
+        centre = statistics.median(o for o, _ in groups[0])
+        for offset, record in offsets:
+            if offset is not None:
+                continue
+            flow_key = (record.port >> 1, record.flow, record.generation)
+            time = record.timestamp * self.byte + centre
+            waited = self.wait_start(flow_key)
+            if waited is not None and time < waited + (self.timeout_ms - 1) * MS_PS - self.ts_tolerance \
+                    and not self.relax.get("reports_any"):
+                self.fail("timeout report", "pair %d flow %d generation %d reported at %d ps, less than the "
+                          "timeout after its peer left at %d ps" % (flow_key + (time, waited)))
+
+    def peer_left(self, fg, port, record):
+        """Start of the frame on the other port that carried the awaited peer, or None."""
+        for frame in self.tx[port ^ 1]:
+            other = frame.record
+            if other is None or other.get("fg") != fg:
+                continue
+            seq, seq_end, ack, flags = other["fields"]
+            value = seq_end if record.awaited_kind == KIND_SEQUENCE else ack
+            if serial_le(record.awaited, value):
+                return frame.first
+        return None
+
+    def wait_start(self, fg):
+        """When the awaited peer of the flow's stuck head left the other port."""
+        times = []
+        for (key, port), item in self.stuck.items():
+            if key == fg and item["record"].gated:
+                left = self.peer_left(fg, port, item["record"])
+                if left is not None:
+                    times.append(left)
+        return min(times) if times else None
+
+
+def first_difference(expected, actual):
+    for index, (a, b) in enumerate(zip(expected, actual)):
+        if a != b:
+            return "byte %d is %02x, expected %02x" % (index, b, a)
+    return "length %d, expected %d" % (len(actual), len(expected))
+
+
+def check(case_dir, run_dir):
+    expected, dut = load_case(case_dir)
+    pins = read_pins(os.path.join(run_dir, "pins.log"))
+    packets = read_host_out(os.path.join(run_dir, "host_out.txt"))
+    return Checker(expected, dut, pins, packets).run()
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m tgen_model.check",
+                                     description="Check a testbench run against its case.")
+    parser.add_argument("case_dir")
+    parser.add_argument("run_dir")
+    args = parser.parse_args(argv)
+    try:
+        violations = check(args.case_dir, args.run_dir)
+    except (Unparsable, FormatError, OSError, KeyError, ValueError, json.JSONDecodeError) as error:
+        print("unparsable input: %s" % error)
+        return 2
+    except Exception as error:
+        # A checker fault must never read as a pass or as a list of violations.
+        print("checker error: %s: %s" % (type(error).__name__, error))
+        return 2
+    for violation in violations:
+        print(violation)
+    print("%d violation(s)" % len(violations))
+    return 1 if violations else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,867 @@
+"""Predicted frames and a behavioural model of the appliance and the DUT channel."""
+
+import heapq
+import struct
+from collections import deque
+from dataclasses import dataclass, field
+from typing import Optional
+
+from . import formats
+from .formats import TYPE_TCP, TYPE_RAW, TYPE_END, KIND_SEQUENCE
+from .frames import (ACK, SYN, FIN, ETHERTYPE_VLAN, MIN_IDLE, ipv4_checksum, tcp_checksum,
+                     with_fcs, parse_frame, frame_span_bytes)
+
+BYTE_PS = 8000
+MASK32 = 0xFFFFFFFF
+RELEASE_LIMIT_PS = 2_000_000
+
+# Latencies of the behavioural model, chosen well inside the release limit
+RX_TO_ENGINE_PS = 200_000
+ENGINE_TO_SCHEDULER_PS = 100_000
+REPORT_TO_ENGINE_PS = 100_000
+READ_INTERVAL_PS = 500_000
+STREAM_QUEUE_DEPTH = 16
+SLOTS = 256
+
+# A direction whose first sent segment has no SYN takes offset 0 and is learned
+# when that segment is reported sent, so a lost first segment leaves a hole.
+# The older rule learned from the first segment to arrive, which a lost or
+# overtaken first segment turns into a wrong offset.
+NO_SYN_ZERO_AT_SEND = "zero_at_send"
+NO_SYN_FIRST_ARRIVAL = "first_arrival"
+NO_SYN_RULE = NO_SYN_ZERO_AT_SEND
+SWEEP_PS = 1_000_000_000
+
+# The host fills the rings and waits this long before it sets run, and the
+# model assumes that the readers start reading at arm.
+PREFETCH_PS = 20_000_000
+
+
+def serial_lt(a, b):
+    return a != b and ((b - a) & MASK32) < 0x80000000
+
+
+def serial_le(a, b):
+    return a == b or serial_lt(a, b)
+
+
+def serial_max(a, b):
+    return b if serial_lt(a, b) else a
+
+
+def generation_newer(a, b):
+    """True when generation a is newer than b (mod 16)."""
+    return 0 < ((a - b) & 15) < 8
+
+
+# Frame content
+
+def tcp_header_bytes(record, extension):
+    offset = formats.tcp_data_offset(record)
+    tcp = bytes(record.header[20:52]) + (bytes(extension.header) if extension is not None else b"")
+    if len(tcp) < offset:
+        raise ValueError("TCP header of %d bytes without its extension" % offset)
+    return tcp[:offset]
+
+
+def build_frame(record, extension, port, ack_add=0):
+    """The frame (FCS included) that a record should produce on a port."""
+    if record.type == TYPE_RAW:
+        body = bytes(record.header) + bytes(record.length - 4 - formats.HEADER_BYTES)
+        return with_fcs(body)
+    if record.type != TYPE_TCP:
+        raise ValueError("no frame for record type %d" % record.type)
+    ip = bytearray(record.header[:20])
+    ip[10:12] = struct.pack("!H", ipv4_checksum(ip))
+    tcp = bytearray(tcp_header_bytes(record, extension))
+    flags = tcp[13]
+    if flags & ACK:
+        ack = (struct.unpack_from("!I", tcp, 8)[0] + ack_add) & MASK32
+        tcp[8:12] = struct.pack("!I", ack)
+    ip_total = struct.unpack_from("!H", ip, 2)[0]
+    tcp[16:18] = struct.pack("!H", tcp_checksum(ip, tcp, ip_total - 20))
+    mac = bytes(port.dst_mac) + bytes(port.src_mac)
+    if port.vlan:
+        mac += struct.pack("!HH", ETHERTYPE_VLAN, port.tci)
+    body = mac + b"\x08\x00" + bytes(ip) + bytes(tcp)
+    filler = record.length - 4 - len(body)
+    if filler < 0:
+        raise ValueError("record length %d shorter than its headers" % record.length)
+    return with_fcs(body + bytes(filler))
+
+
+def record_fields(record):
+    """(seq, seq_end, ack, flags) of a TCP record as recorded."""
+    tcp = record.header[20:]
+    seq, ack = struct.unpack_from("!II", tcp, 4)
+    flags = tcp[13]
+    ip_total = struct.unpack_from("!H", record.header, 2)[0]
+    payload = ip_total - 20 - formats.tcp_data_offset(record)
+    seq_end = (seq + payload + (1 if flags & SYN else 0) + (1 if flags & FIN else 0)) & MASK32
+    return seq, seq_end, ack, flags
+
+
+def translate(frame, seq_add, ack_sub):
+    """A TCP frame as a sequence-translating DUT passes it on."""
+    parsed = parse_frame(frame)
+    if not parsed.tcp or (seq_add == 0 and ack_sub == 0):
+        return frame
+    data = bytearray(frame[:-4])
+    start = parsed.l3 + 20
+    seq = (parsed.seq + seq_add) & MASK32
+    data[start + 4:start + 8] = struct.pack("!I", seq)
+    if parsed.flags & ACK:
+        data[start + 8:start + 12] = struct.pack("!I", (parsed.ack - ack_sub) & MASK32)
+    ip = bytes(data[parsed.l3:parsed.l3 + 20])
+    tcp = bytearray(data[start:start + parsed.tcp_offset])
+    tcp[16:18] = struct.pack("!H", tcp_checksum(ip, tcp, parsed.ip_total - 20))
+    data[start:start + parsed.tcp_offset] = tcp
+    return with_fcs(data)
+
+
+# DUT channel description
+
+@dataclass
+class DutConfig:
+    latency: dict = field(default_factory=dict)
+    seqdelta: dict = field(default_factory=dict)
+    drops: set = field(default_factory=set)
+    holds: dict = field(default_factory=dict)
+    cables: list = field(default_factory=list)
+    rxstops: list = field(default_factory=list)
+    ppm: dict = field(default_factory=dict)
+
+    def latency_ns(self, pair, direction):
+        return self.latency.get((pair, direction), 2000)
+
+    def lines(self):
+        out = []
+        for (pair, direction), ns in sorted(self.latency.items()):
+            out.append("latency %d %d %d" % (pair, direction, ns))
+        for (pair, direction), delta in sorted(self.seqdelta.items()):
+            out.append("seqdelta %d %d %08x" % (pair, direction, delta & MASK32))
+        for pair, direction, index in sorted(self.drops):
+            out.append("drop %d %d %d" % (pair, direction, index))
+        for (pair, direction, index), ns in sorted(self.holds.items()):
+            out.append("hold %d %d %d %d" % (pair, direction, index, ns))
+        for port, down, up in self.cables:
+            out.append("cable %d %d %d" % (port, down, up))
+        for port, start, stop in self.rxstops:
+            out.append("rxstop %d %d %d" % (port, start, stop))
+        for port, ppm in sorted(self.ppm.items()):
+            out.append("ppm %d %d" % (port, ppm))
+        return out
+
+    @classmethod
+    def parse(cls, text):
+        dut = cls()
+        for number, line in enumerate(text.splitlines(), 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            try:
+                key, args = words[0], words[1:]
+                if key == "latency" and len(args) == 3:
+                    dut.latency[(int(args[0]), int(args[1]))] = int(args[2])
+                elif key == "seqdelta" and len(args) == 3:
+                    dut.seqdelta[(int(args[0]), int(args[1]))] = int(args[2], 16)
+                elif key == "drop" and len(args) == 3:
+                    dut.drops.add(tuple(int(a) for a in args))
+                elif key == "hold" and len(args) == 4:
+                    dut.holds[tuple(int(a) for a in args[:3])] = int(args[3])
+                elif key == "cable" and len(args) == 3:
+                    dut.cables.append(tuple(int(a) for a in args))
+                elif key == "rxstop" and len(args) == 3:
+                    dut.rxstops.append(tuple(int(a) for a in args))
+                elif key == "ppm" and len(args) == 2:
+                    dut.ppm[int(args[0])] = int(args[1])
+                else:
+                    raise ValueError
+            except ValueError:
+                raise formats.FormatError("dut.txt line %d: %r" % (number, line)) from None
+        return dut
+
+    def link_down(self, port, time_ps, run_ps=0):
+        t = (time_ps - run_ps) / 1000
+        return (any(p == port and down <= t < up for p, down, up in self.cables)
+                or any(p == port and start <= t < stop for p, start, stop in self.rxstops))
+
+
+# Behavioural model
+
+@dataclass(eq=False)
+class Pending:
+    entry: object
+    port: int
+    phase: int
+    read_ps: int = 0
+    decided_ps: Optional[int] = None
+    path: str = ""
+    stamp: Optional[int] = None
+    due: Optional[int] = None
+    ready_ps: Optional[int] = None
+    ack_add: int = 0
+    slots: int = 1
+    fields: tuple = ()
+
+    @property
+    def record(self):
+        return self.entry.record
+
+
+@dataclass
+class Outcome:
+    entry_id: str
+    port: int
+    phase: int
+    path: str = ""
+    read_ps: Optional[int] = None
+    decided_ps: Optional[int] = None
+    start_ps: Optional[int] = None
+    discarded: bool = False
+    ack_add: int = 0
+    stamp_ps: Optional[int] = None
+
+
+class Direction:
+    def __init__(self):
+        self.learned = False
+        self.first_known = False
+        self.offset = 0
+        self.seq_prog = 0
+        self.ack_prog = None
+        self.sent_seq = None
+        self.sent_ack = None
+        self.done = False
+        self.learned_ps = None
+
+
+class FlowState:
+    def __init__(self, generation):
+        self.generation = generation
+        self.state = "open"
+        self.hold_until = 0
+        self.no_syn = False
+        self.dirs = [Direction(), Direction()]
+        self.parked = [[], []]
+        self.unsent = [0, 0]
+        self.previous_last = [None, None]
+        self.timer = 0
+        self.waiting_open = [deque(), deque()]
+        self.waiting_since = None
+
+
+@dataclass
+class PinFrame:
+    port: int
+    direction: str
+    first_ps: int
+    last_ps: int
+    data: bytes
+
+
+@dataclass
+class SimResult:
+    pins: list
+    captures: dict
+    reports: list
+    outcomes: dict
+    offsets: dict
+    closed: dict
+
+
+class Simulator:
+    """Event model of the appliance as the specification describes it, with an ideal DUT channel."""
+
+    def __init__(self, ports, client_port_base, timeout_ms, read_ahead, dut, no_syn_rule=NO_SYN_RULE):
+        self.no_syn_rule = no_syn_rule
+        self.ports = ports
+        self.client_port_base = client_port_base
+        self.timeout_ms = timeout_ms
+        self.read_ahead = read_ahead
+        self.dut = dut
+        self.events = []
+        self.order = 0
+        self.pins = []
+        self.captures = {p: [] for p in range(4)}
+        self.reports = []
+        self.outcomes = {}
+        self.offsets = {}
+        self.closed = {}
+        self.flows = [{}, {}]
+        self.dut_count = {}
+        self.rx_free = [0, 0, 0, 0]
+        self.run_ps = 0
+        self.abort_ps = None
+
+    # Event queue
+
+    def at(self, time, action, *args):
+        heapq.heappush(self.events, (time, self.order, action, args))
+        self.order += 1
+
+    def run(self, phases, limit_ps=50_000_000_000):
+        """phases: list of (recording, run_ps, abort_ps or None)."""
+        self.phases = phases
+        self.run_ps = phases[0][1]
+        self.last_activity = 0
+        for number, (recording, run_ps, abort_ps) in enumerate(phases):
+            self.at(run_ps - PREFETCH_PS, self.start_phase, number, recording, abort_ps, run_ps)
+        self.at(self.run_ps + SWEEP_PS, self.sweep)
+        for port, down, up in self.dut.cables + self.dut.rxstops:
+            for time, kind in ((down, formats.REPORT_LINK_DOWN), (up, formats.REPORT_LINK_UP)):
+                ps = self.run_ps + time * 1000
+                self.reports.append((ps, formats.ReportRecord(timestamp=ps // BYTE_PS, port=port, kind=kind)))
+        quiet = (self.timeout_ms + 3) * SWEEP_PS
+        while self.events:
+            time, _, action, args = heapq.heappop(self.events)
+            if time > limit_ps or (time > self.last_activity + quiet and time > phases[-1][1]):
+                break
+            action(time, *args)
+        self.reports.sort(key=lambda item: item[0])
+        return SimResult(self.pins, self.captures, self.reports, self.outcomes, self.offsets, self.closed)
+
+    def start_phase(self, now, number, recording, abort_ps, run_ps):
+        self.phase = number
+        self.flows = [{}, {}]
+        self.port_state = []
+        for p in range(4):
+            entries = list(recording.ports[p]) + [None]
+            self.port_state.append({
+                "entries": entries, "read": 0, "slots": 0, "queue": deque(), "stream": deque(),
+                "release": [], "previous_last": run_ps - BYTE_PS, "wire_free": run_ps,
+                "stopped": False, "reading": True,
+            })
+            for entry in recording.ports[p]:
+                self.outcomes[entry.id] = Outcome(entry.id, p, number)
+            self.at(now, self.read, p)
+        if abort_ps is not None:
+            self.at(abort_ps, self.abort)
+
+    # Reader
+
+    def read(self, now, port):
+        state = self.port_state[port]
+        state["reading"] = False
+        if state["stopped"] or state["read"] >= len(state["entries"]) - 1:
+            return
+        entry = state["entries"][state["read"]]
+        slots = 2 if entry.extension is not None else 1
+        if state["slots"] + slots > SLOTS or len(state["queue"]) >= self.read_ahead:
+            return
+        state["read"] += 1
+        state["slots"] += slots
+        pending = Pending(entry, port, self.phase, read_ps=now, slots=slots)
+        if entry.record.type == TYPE_TCP:
+            pending.fields = record_fields(entry.record)
+        self.outcomes[entry.id].read_ps = now
+        state["queue"].append(pending)
+        self.decide_queue(now, port)
+        state["reading"] = True
+        self.at(now + READ_INTERVAL_PS, self.read, port)
+
+    def kick(self, now, port):
+        state = self.port_state[port]
+        if not state["reading"]:
+            state["reading"] = True
+            self.at(now, self.read, port)
+
+    def free_slots(self, now, port, pending):
+        if pending.phase != self.phase:
+            return
+        self.port_state[port]["slots"] -= pending.slots
+        self.kick(now, port)
+
+    # Stream decisions
+
+    def decide_queue(self, now, port):
+        state = self.port_state[port]
+        while state["queue"]:
+            pending = state["queue"][0]
+            if not self.decide(now, port, pending):
+                return
+            state["queue"].popleft()
+            self.kick(now, port)
+
+    def flow_of(self, port, record):
+        return self.flows[port >> 1].get(record.flow)
+
+    def decide(self, now, port, pending):
+        """Returns False when the decision must wait for stream-queue room."""
+        record = pending.record
+        end = port & 1
+        pending.decided_ps = now
+        outcome = self.outcomes[pending.entry.id]
+        outcome.decided_ps = now
+        if record.type == TYPE_RAW:
+            return self.to_stream(now, port, pending, None)
+        if record.type == TYPE_END:
+            self.free_slots(now, port, pending)
+            outcome.path = "end"
+            if record.last:
+                self.marker(now, port, record)
+            return True
+        flow = self.flow_of(port, record)
+        if flow is None or (flow.state != "open" and now >= flow.hold_until):
+            if flow is not None and flow.state != "open" and record.generation == flow.generation:
+                self.discard(now, port, pending, "closed")
+                return True
+            flow = self.open(port, record)
+        elif flow.state != "open":
+            if record.generation == flow.generation or not generation_newer(record.generation, flow.generation):
+                self.discard(now, port, pending, "closed")
+                return True
+            self.wait_open(now, port, flow, pending)
+            return True
+        elif record.generation != flow.generation:
+            if not generation_newer(record.generation, flow.generation):
+                self.discard(now, port, pending, "older generation")
+                return True
+            if flow.dirs[0].done and flow.dirs[1].done and not flow.waiting_open[end]:
+                flow = self.open(port, record)
+            else:
+                self.wait_open(now, port, flow, pending)
+                return True
+        elif flow.waiting_open[end]:
+            self.wait_open(now, port, flow, pending)
+            return True
+        return self.decide_open(now, port, flow, pending)
+
+    def decide_open(self, now, port, flow, pending):
+        record = pending.record
+        end = port & 1
+        if record.start and not pending.fields[3] & SYN:
+            flow.no_syn = True
+        opposite = flow.dirs[end ^ 1]
+        outcome = self.outcomes[pending.entry.id]
+        if flow.parked[end] or flow.unsent[end]:
+            pending.path = "order"
+            outcome.path = "order"
+            if record.gated:
+                outcome.path = "gated"
+                if self.satisfied_late(opposite, record):
+                    pending.stamp = now
+                    outcome.path = "late"
+            flow.parked[end].append(pending)
+            return True
+        if record.gated:
+            if self.satisfied_late(opposite, record):
+                pending.stamp = now
+                pending.path = "late"
+            else:
+                pending.path = "gated"
+            outcome.path = pending.path
+            flow.parked[end].append(pending)
+            self.try_head(now, port, flow)
+            return True
+        if pending.fields[3] & ACK and not opposite.learned and not flow.no_syn:
+            pending.path = "learn"
+            outcome.path = "learn"
+            flow.parked[end].append(pending)
+            return True
+        pending.ack_add = opposite.offset if opposite.learned else 0
+        return self.to_stream(now, port, pending, flow)
+
+    def satisfied_late(self, opposite, record):
+        if not opposite.learned:
+            return False
+        if record.awaited_kind == KIND_SEQUENCE:
+            return serial_le(record.awaited, opposite.seq_prog)
+        return opposite.ack_prog is not None and serial_le(record.awaited, opposite.ack_prog)
+
+    def to_stream(self, now, port, pending, flow):
+        state = self.port_state[port]
+        if len(state["stream"]) >= STREAM_QUEUE_DEPTH:
+            return False
+        pending.path = "stream"
+        self.outcomes[pending.entry.id].path = "stream"
+        self.outcomes[pending.entry.id].ack_add = pending.ack_add
+        pending.ready_ps = now + ENGINE_TO_SCHEDULER_PS
+        if flow is not None:
+            flow.unsent[port & 1] += 1
+        state["stream"].append(pending)
+        self.at(pending.ready_ps, self.wire, port)
+        return True
+
+    def discard(self, now, port, pending, reason):
+        outcome = self.outcomes[pending.entry.id]
+        outcome.path = "discard"
+        outcome.discarded = True
+        self.free_slots(now, port, pending)
+
+    # Generations
+
+    def open(self, port, record):
+        flow = FlowState(record.generation)
+        old = self.flows[port >> 1].get(record.flow)
+        if old is not None:
+            flow.waiting_open = old.waiting_open
+        self.flows[port >> 1][record.flow] = flow
+        return flow
+
+    def wait_open(self, now, port, flow, pending):
+        pending.path = "opening"
+        self.outcomes[pending.entry.id].path = "opening"
+        flow.waiting_open[port & 1].append(pending)
+        if flow.waiting_since is None:
+            flow.waiting_since = now
+
+    def marker(self, now, port, record):
+        flow = self.flow_of(port, record)
+        end = port & 1
+        if flow is None or (flow.state != "open" and now >= flow.hold_until
+                            and record.generation != flow.generation):
+            flow = self.open(port, record)
+        if flow.state == "open" and flow.generation == record.generation:
+            flow.dirs[end].done = True
+            self.check_opening(now, port >> 1, record.flow)
+        elif generation_newer(record.generation, flow.generation):
+            if flow.state == "open" and flow.dirs[0].done and flow.dirs[1].done and not flow.waiting_open[end]:
+                flow = self.open(port, record)
+                flow.dirs[end].done = True
+                return
+            marker = Pending(None, port, self.phase, read_ps=now, slots=0)
+            marker.marker_record = record
+            flow.waiting_open[end].append(marker)
+            if flow.waiting_since is None:
+                flow.waiting_since = now
+
+    def check_opening(self, now, pair, index):
+        flow = self.flows[pair].get(index)
+        if flow is None or not (flow.waiting_open[0] or flow.waiting_open[1]):
+            return
+        ready = (flow.state == "open" and flow.dirs[0].done and flow.dirs[1].done) or \
+            (flow.state != "open" and now >= flow.hold_until)
+        if not ready:
+            return
+        waiting = [flow.waiting_open[0], flow.waiting_open[1]]
+        first = None
+        for queue in waiting:
+            if queue and (first is None or queue[0].read_ps < first.read_ps):
+                first = queue[0]
+        record = first.record if first.entry is not None else first.marker_record
+        new = FlowState(record.generation)
+        new.waiting_open = [deque(), deque()]
+        self.flows[pair][index] = new
+        for end in (0, 1):
+            port = 2 * pair + end
+            for pending in waiting[end]:
+                if pending.entry is None:
+                    self.marker(now, port, pending.marker_record)
+                    continue
+                self.outcomes[pending.entry.id].path = ""
+                self.decide(now, port, pending)
+
+    # Parking and release
+
+    def try_head(self, now, port, flow):
+        end = port & 1
+        if flow.unsent[end] or not flow.parked[end]:
+            return
+        head = flow.parked[end][0]
+        record = head.record
+        opposite = flow.dirs[end ^ 1]
+        if record.gated:
+            if head.stamp is None:
+                return
+            due = head.stamp + (record.gap + 1) * BYTE_PS
+        else:
+            if head.fields[3] & ACK and not opposite.learned and not flow.no_syn:
+                return
+            previous = flow.previous_last[end]
+            due = now if previous is None else previous + (record.gap + 1) * BYTE_PS
+            if head.path == "learn" and opposite.learned_ps is not None:
+                due = max(due, opposite.learned_ps)
+        flow.parked[end].pop(0)
+        self.outcomes[head.entry.id].stamp_ps = head.stamp
+        flow.unsent[end] += 1
+        flow.timer = 0
+        head.due = due
+        head.ack_add = opposite.offset if opposite.learned else 0
+        head.ready_ps = now + ENGINE_TO_SCHEDULER_PS
+        self.outcomes[head.entry.id].ack_add = head.ack_add
+        state = self.port_state[port]
+        state["release"].append(head)
+        self.at(max(head.ready_ps, due), self.wire, port)
+
+    # Scheduler
+
+    def wire(self, now, port):
+        state = self.port_state[port]
+        if now < state["wire_free"]:
+            self.at(state["wire_free"], self.wire, port)
+            return
+        due = [p for p in state["release"] if p.ready_ps <= now and p.due <= now]
+        chosen = None
+        if due:
+            chosen = min(due, key=lambda p: (p.due, p.ready_ps))
+            state["release"].remove(chosen)
+        elif state["stream"]:
+            head = state["stream"][0]
+            start = state["previous_last"] + (head.record.gap + 1) * BYTE_PS
+            if head.ready_ps <= now and start <= now:
+                chosen = state["stream"].popleft()
+                self.decide_queue(now, port)
+            elif max(head.ready_ps, start) > now:
+                self.at(max(head.ready_ps, start), self.wire, port)
+        if chosen is not None:
+            self.send(now, port, chosen)
+
+    def send(self, now, port, pending):
+        state = self.port_state[port]
+        record = pending.record
+        last = now + frame_span_bytes(record.length) * BYTE_PS
+        state["previous_last"] = last
+        state["wire_free"] = last + (MIN_IDLE + 1) * BYTE_PS
+        self.at(state["wire_free"], self.wire, port)
+        outcome = self.outcomes[pending.entry.id]
+        outcome.start_ps = now
+        self.last_activity = last
+        discarded = self.dut.link_down(port, now, self.run_ps)
+        outcome.discarded = discarded
+        if not discarded:
+            frame = build_frame(record, pending.entry.extension, self.ports[port], pending.ack_add)
+            self.pins.append(PinFrame(port, "tx", now, last, frame))
+            self.through_dut(now, port, frame)
+        self.at(now + REPORT_TO_ENGINE_PS, self.tx_report, port, pending, last)
+
+    def through_dut(self, now, port, frame):
+        pair, direction = port >> 1, port & 1
+        index = self.dut_count.get((pair, direction), 0)
+        self.dut_count[(pair, direction)] = index + 1
+        if (pair, direction, index) in self.dut.drops:
+            return
+        delay = self.dut.latency_ns(pair, direction) * 1000 + self.dut.holds.get((pair, direction, index), 0) * 1000
+        frame = translate(frame, self.dut.seqdelta.get((pair, direction), 0),
+                          self.dut.seqdelta.get((pair, direction ^ 1), 0))
+        self.at(now + delay, self.arrive, port ^ 1, frame)
+
+    def arrive(self, now, port, frame):
+        if self.dut.link_down(port, now, self.run_ps):
+            return
+        first = max(now, self.rx_free[port])
+        last = first + frame_span_bytes(len(frame)) * BYTE_PS
+        self.rx_free[port] = last + (MIN_IDLE + 1) * BYTE_PS
+        self.pins.append(PinFrame(port, "rx", first, last, frame))
+        self.last_activity = last
+        self.capture(first, port, frame)
+        self.at(last + RX_TO_ENGINE_PS, self.receive, port, frame, last)
+
+    def tx_report(self, now, port, pending, last):
+        state = self.port_state[port]
+        record = pending.record
+        self.free_slots(now, port, pending)
+        if record.type != TYPE_TCP:
+            return
+        flow = self.flow_of(port, record)
+        if flow is None or flow.state != "open" or flow.generation != record.generation:
+            return
+        end = port & 1
+        seq, seq_end, ack, flags = pending.fields
+        direction = flow.dirs[end]
+        if not direction.first_known:
+            direction.first_known = True
+            direction.offset = seq
+            if self.no_syn_rule == NO_SYN_ZERO_AT_SEND and not flags & SYN:
+                direction.learned = True
+                direction.offset = 0
+                direction.seq_prog = seq
+                direction.learned_ps = now
+                self.offsets[(port >> 1, record.flow, record.generation, end)] = 0
+        direction.sent_seq = seq_end if direction.sent_seq is None else serial_max(direction.sent_seq, seq_end)
+        if flags & ACK:
+            direction.sent_ack = ack if direction.sent_ack is None else serial_max(direction.sent_ack, ack)
+        if record.last:
+            direction.done = True
+        flow.unsent[end] -= 1
+        flow.previous_last[end] = last
+        self.try_head(now, port, flow)
+        self.check_opening(now, port >> 1, record.flow)
+
+    # Receive path
+
+    def classify(self, port, parsed):
+        if not parsed.tcp:
+            return None
+        base = self.client_port_base[port >> 1]
+        for client in (parsed.source_port, parsed.destination_port):
+            if base <= client < base + 0x8000:
+                offset = client - base
+                return offset & 0x7FF, offset >> 11 & 15
+        return None
+
+    def capture(self, first, port, frame):
+        parsed = parse_frame(frame)
+        key = self.classify(port, parsed)
+        data = frame[parsed.l3:-4] if parsed.ipv4 else frame[:-4]
+        record = formats.CaptureRecord(
+            timestamp=first // BYTE_PS, length=len(frame), port=port, fcs_error=not parsed.fcs_ok,
+            vlan=parsed.vlan, ipv4=parsed.ipv4, tci=parsed.tci,
+            flow=key[0] if key else 0, generation=key[1] if key else 0, classified=key is not None,
+            data=(bytes(data) + bytes(52))[:52])
+        self.captures[port].append((first, record))
+
+    def receive(self, now, port, frame, last):
+        parsed = parse_frame(frame)
+        key = self.classify(port, parsed)
+        if key is None or not parsed.fcs_ok:
+            return
+        pair = port >> 1
+        flow = self.flows[pair].get(key[0])
+        if flow is None or flow.state != "open" or flow.generation != key[1]:
+            return
+        sender = (port & 1) ^ 1
+        direction = flow.dirs[sender]
+        if not direction.first_known:
+            return
+        if not direction.learned:
+            first_sent = direction.offset
+            direction.offset = (parsed.seq - first_sent) & MASK32
+            direction.learned = True
+            direction.learned_ps = last
+            direction.seq_prog = (first_sent + ((parsed.seq_end - parsed.seq) & MASK32)) & MASK32
+            self.offsets[(pair, key[0], key[1], sender)] = direction.offset
+        else:
+            start = (parsed.seq - direction.offset) & MASK32
+            end = (parsed.seq_end - direction.offset) & MASK32
+            if serial_le(start, direction.seq_prog) and serial_lt(direction.seq_prog, end):
+                direction.seq_prog = end
+        if parsed.flags & ACK:
+            direction.ack_prog = parsed.ack if direction.ack_prog is None else serial_max(direction.ack_prog,
+                                                                                          parsed.ack)
+        receiver = sender ^ 1
+        for pending in flow.parked[receiver]:
+            record = pending.record
+            if not record.gated or pending.stamp is not None:
+                continue
+            if record.awaited_kind == KIND_SEQUENCE:
+                hit = serial_le(record.awaited, direction.seq_prog)
+            else:
+                hit = bool(parsed.flags & ACK) and parsed.ack == record.awaited
+            if not hit:
+                break
+            pending.stamp = last
+        self.try_head(now, 2 * pair + receiver, flow)
+
+    # Sweep and timeouts
+
+    def sweep(self, now):
+        for pair in (0, 1):
+            for index, flow in list(self.flows[pair].items()):
+                if flow.state != "open":
+                    self.check_opening(now, pair, index)
+                    continue
+                waiting = None
+                for end in (0, 1):
+                    if flow.parked[end] and not flow.unsent[end]:
+                        head = flow.parked[end][0]
+                        if head.record.gated and head.stamp is None:
+                            opposite = flow.dirs[end ^ 1]
+                            sent = opposite.sent_seq if head.record.awaited_kind == KIND_SEQUENCE \
+                                else opposite.sent_ack
+                            if sent is not None and serial_le(head.record.awaited, sent):
+                                waiting = 2 * pair + end
+                if waiting is None:
+                    flow.timer = 0
+                else:
+                    flow.timer += 1
+                    if flow.timer >= self.timeout_ms:
+                        self.close(now, pair, index, flow, formats.REPORT_TIMED_OUT, waiting)
+                        continue
+                if (flow.waiting_open[0] or flow.waiting_open[1]) and flow.waiting_since is not None \
+                        and now - flow.waiting_since >= self.timeout_ms * SWEEP_PS and self.stuck(flow):
+                    port = 2 * pair + (0 if flow.waiting_open[0] else 1)
+                    self.close(now, pair, index, flow, formats.REPORT_SUPERSEDED, port, hold=False)
+                    self.check_opening(now, pair, index)
+        self.at(now + SWEEP_PS, self.sweep)
+
+    def stuck(self, flow):
+        """A parked head waits for a peer that was never sent, so its timer cannot run."""
+        for end in (0, 1):
+            if flow.parked[end] and not flow.unsent[end]:
+                head = flow.parked[end][0]
+                if head.record.gated and head.stamp is None:
+                    opposite = flow.dirs[end ^ 1]
+                    sent = opposite.sent_seq if head.record.awaited_kind == KIND_SEQUENCE else opposite.sent_ack
+                    if sent is None or not serial_le(head.record.awaited, sent):
+                        return True
+        return False
+
+    def close(self, now, pair, index, flow, kind, port, hold=True):
+        flow.state = "closed"
+        flow.hold_until = now + (self.timeout_ms * SWEEP_PS if hold else 0)
+        self.reports.append((now, formats.ReportRecord(timestamp=now // BYTE_PS, port=port, kind=kind,
+                                                       flow=index, generation=flow.generation)))
+        self.closed[(pair, index, flow.generation)] = (kind, port, now)
+        for end in (0, 1):
+            for pending in flow.parked[end]:
+                self.discard(now, 2 * pair + end, pending, "flow closed")
+            flow.parked[end] = []
+
+    def abort(self, now):
+        for pair in (0, 1):
+            for index, flow in list(self.flows[pair].items()):
+                if flow.state == "open" and (flow.parked[0] or flow.parked[1] or flow.unsent[0] or flow.unsent[1]
+                                             or not (flow.dirs[0].done and flow.dirs[1].done)):
+                    self.close(now, pair, index, flow, formats.REPORT_TIMED_OUT, 2 * pair)
+        for port in range(4):
+            state = self.port_state[port]
+            state["stopped"] = True
+            for pending in list(state["queue"]) + list(state["stream"]) + list(state["release"]):
+                self.outcomes[pending.entry.id].discarded = True
+            state["queue"].clear()
+            state["stream"].clear()
+            state["release"].clear()
+        keep = (self.arrive, self.receive, self.start_phase, self.sweep)
+        self.events = [e for e in self.events if e[2] in keep]
+        heapq.heapify(self.events)
+
+
+def simulate(phases, ports, client_port_base, timeout_ms, read_ahead, dut, no_syn_rule=NO_SYN_RULE):
+    return Simulator(ports, client_port_base, timeout_ms, read_ahead, dut, no_syn_rule).run(phases)
+
+
+# Synthetic testbench output, used to test the checker
+
+def pins_lines(result):
+    lines = []
+    for frame in sorted(result.pins, key=lambda f: (f.first_ps, f.port, f.direction)):
+        lines.append("%d %s %d %d %s" % (frame.port, frame.direction, frame.first_ps, frame.last_ps, frame.data.hex()))
+    return lines
+
+
+def host_out_lines(result, read_values=(), records_per_block=16, flush_ps=SWEEP_PS):
+    """Drain, status and read-response packets in the order the bridge would send them."""
+    packets = []
+    for address, value in read_values:
+        packets.append((0, formats.Packet(formats.PACKET_READ_RESPONSE, 0, [address, value, formats.READ_OK])))
+    streams = {p: [] for p in range(4)}
+    for port, items in result.captures.items():
+        streams[port].extend(items)
+    for time, report in result.reports:
+        streams[report.port].append((time, report))
+    end = 0
+    for port in range(4):
+        items = sorted(streams[port], key=lambda item: item[0])
+        sequence = 0
+        block = []
+        opened = None
+        for time, record in items + [(None, None)]:
+            if block and (time is None or len(block) == records_per_block or time - opened >= flush_ps):
+                flushed = opened + flush_ps if time is None or time - opened >= flush_ps else time
+                data = formats.encode_block(port, formats.BLOCK_CAPTURE, sequence, block)
+                packets.append((flushed, formats.Packet(formats.PACKET_DRAIN, port >> 1,
+                                                        formats.words_from_bytes(data))))
+                sequence += 1
+                block = []
+            if time is None:
+                break
+            if not block:
+                opened = time
+            block.append(formats.encode_capture(record))
+            end = max(end, time)
+    for time in range(0, end + flush_ps, 100 * 1000 * 1000):
+        count = time // (100 * 1000 * 1000)
+        packets.append((time, formats.status_packet(count, count, 0x3C)))
+    packets.sort(key=lambda item: item[0])
+    return [" ".join("%08x" % w for w in formats.encode_packet(p)) for _, p in packets]

@@ -1,0 +1,74 @@
+import filecmp
+import os
+
+import pytest
+
+from tgen_model import cases, check, formats
+from tgen_model.case import main as case_main
+from tgen_model.selftest import model_run
+
+REQUIRED = ["loop_distance", "release_fg", "unequal_readahead", "index_reuse", "midconnection", "late_old_syn",
+            "reset_tx", "reset_mem", "reset_gate", "reset_host", "reset_rx0", "fill_fullrate", "syn_options",
+            "capture_vlan_ts", "readahead_future_gated", "slow_responses_17", "dropped_peer",
+            "generation_unread_end", "midconnection_delayed_ack", "parked_stamps", "link_pull", "smoke"]
+
+COMMITTED = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
+
+
+def test_every_directed_case_is_defined():
+    assert sorted(cases.NAMES) == sorted(REQUIRED)
+
+
+def test_list_option(capsys):
+    assert case_main(["--list"]) == 0
+    out = capsys.readouterr().out
+    assert all(name in out for name in REQUIRED)
+
+
+@pytest.mark.parametrize("name", REQUIRED)
+def test_case_passes_its_own_model_run(name, tmp_path):
+    case, result = model_run(name, str(tmp_path / "case"), str(tmp_path / "run"))
+    assert check.check(str(tmp_path / "case"), str(tmp_path / "run")) == []
+    assert case.run_ns <= 3_200_000
+
+    # Fill files decode, with every port stream closed by an end-of-stream record
+    for number in range(len(case.phases)):
+        for channel in (0, 1):
+            name_hex = "fill_ch%d.hex" % channel if number == 0 else "fill_ch%d_phase%d.hex" % (channel, number)
+            words = [int(line, 16) for line in open(tmp_path / "case" / name_hex)]
+            blocks = formats.decode_blocks(formats.bytes_from_words(words))
+            sequence = {}
+            last = {}
+            for header, records in blocks:
+                assert header.port >> 1 == channel and header.kind == formats.BLOCK_REPLAY
+                assert header.sequence == sequence.get(header.port, 0)
+                sequence[header.port] = header.sequence + 1
+                last[header.port] = formats.decode_record(records[-1])
+            assert all(r.type == formats.TYPE_END and not r.last for r in last.values())
+
+
+def test_cases_are_deterministic(tmp_path):
+    case_main(["--name", "smoke", "--out", str(tmp_path / "a")])
+    case_main(["--name", "smoke", "--out", str(tmp_path / "b")])
+    comparison = filecmp.dircmp(tmp_path / "a", tmp_path / "b")
+    assert not comparison.diff_files and not comparison.left_only
+
+
+def test_committed_smoke_case_is_current(tmp_path):
+    case_main(["--name", "smoke", "--out", str(tmp_path / "smoke")])
+    comparison = filecmp.dircmp(os.path.join(COMMITTED, "smoke"), tmp_path / "smoke")
+    assert not comparison.diff_files and not comparison.left_only and not comparison.right_only
+
+
+def test_host_script_items_are_well_formed(tmp_path):
+    case_main(["--name", "reset_gate", "--out", str(tmp_path / "c")])
+    lines = [l for l in open(tmp_path / "c" / "host_script.txt").read().splitlines() if l and not l.startswith("#")]
+    assert lines[-1] == "END"
+    for line in lines:
+        words = line.split()
+        assert words[0] in ("W", "R", "F", "WAIT", "WAITLINK", "RESET", "END")
+        if words[0] == "W":
+            int(words[1], 16), int(words[2], 16)
+        if words[0] == "F":
+            assert os.path.exists(tmp_path / "c" / words[2])
+    assert "RESET gate" in lines

@@ -1,0 +1,556 @@
+import copy
+import json
+import os
+import struct
+
+import pytest
+
+from tgen_model import check, formats
+from tgen_model.frames import parse_frame, with_fcs, tcp_checksum
+from tgen_model.predict import pins_lines, host_out_lines, PinFrame, translate
+from tgen_model.selftest import model_run
+
+BYTE = 8000
+
+
+@pytest.fixture(scope="module")
+def smoke(tmp_path_factory):
+    root = tmp_path_factory.mktemp("smoke")
+    case, result = model_run("smoke", str(root / "case"), str(root / "good"))
+    with open(root / "case" / "expected.json") as handle:
+        expected = json.load(handle)
+    return root, result, expected
+
+
+def write_run(directory, result):
+    os.makedirs(directory, exist_ok=True)
+    with open(os.path.join(directory, "pins.log"), "w") as handle:
+        handle.write("".join(line + "\n" for line in pins_lines(result)))
+    with open(os.path.join(directory, "host_out.txt"), "w") as handle:
+        handle.write("".join(line + "\n" for line in host_out_lines(result, records_per_block=4)))
+
+
+def violations(root, result, name):
+    run = str(root / name)
+    write_run(run, result)
+    return check.check(str(root / "case"), run)
+
+
+def kinds(found):
+    return {v.kind for v in found}
+
+
+def tx_frame(result, entry_id):
+    outcome = result.outcomes[entry_id]
+    for frame in result.pins:
+        if frame.direction == "tx" and frame.port == outcome.port and frame.first_ps == outcome.start_ps:
+            return frame
+    raise KeyError(entry_id)
+
+
+def records_of(expected, cls=None, gated=None, kind=None):
+    out = []
+    for item in expected["records"]:
+        if cls is not None and item["class"] != cls:
+            continue
+        if gated is not None and item["gated"] != gated:
+            continue
+        if kind is not None and item["type"] != kind:
+            continue
+        out.append(item)
+    return out
+
+
+def rx_of(result, frame):
+    """The frame that the DUT delivered for a transmitted frame."""
+    sent = parse_frame(frame.data)
+    for other in result.pins:
+        if other.direction == "rx" and other.port == frame.port ^ 1:
+            parsed = parse_frame(other.data)
+            if parsed.tcp and parsed.ip_id == sent.ip_id and parsed.source_port == sent.source_port \
+                    and other.first_ps > frame.first_ps:
+                return other
+            if not parsed.tcp and other.data == frame.data:
+                return other
+    return None
+
+
+def refresh(data, seq=None, ack=None, ip_checksum=None, tcp_fix=True):
+    parsed = parse_frame(data)
+    body = bytearray(data[:-4])
+    start = parsed.l3 + 20
+    if seq is not None:
+        body[start + 4:start + 8] = struct.pack("!I", seq & 0xFFFFFFFF)
+    if ack is not None:
+        body[start + 8:start + 12] = struct.pack("!I", ack & 0xFFFFFFFF)
+    if ip_checksum is not None:
+        body[parsed.l3 + 10:parsed.l3 + 12] = struct.pack("!H", ip_checksum)
+    if tcp_fix:
+        ip = bytes(body[parsed.l3:parsed.l3 + 20])
+        tcp = bytes(body[start:start + parsed.tcp_offset])
+        body[start + 16:start + 18] = struct.pack("!H", tcp_checksum(ip, tcp, parsed.ip_total - 20))
+    return with_fcs(body)
+
+
+def shifted(frame, delta):
+    return PinFrame(frame.port, frame.direction, frame.first_ps + delta, frame.last_ps + delta, frame.data)
+
+
+def replace(result, old, new):
+    mutated = copy.deepcopy(result)
+    for n, frame in enumerate(mutated.pins):
+        if frame.port == old.port and frame.direction == old.direction and frame.first_ps == old.first_ps:
+            if new is None:
+                del mutated.pins[n]
+            else:
+                mutated.pins[n] = new
+            return mutated
+    raise KeyError(old)
+
+
+# Good run
+
+def test_good_log_passes(smoke):
+    root, result, _ = smoke
+    assert violations(root, result, "good") == []
+
+
+def test_cli_exit_codes(smoke, capsys):
+    root, result, _ = smoke
+    assert check.main([str(root / "case"), str(root / "good")]) == 0
+    bad = str(root / "cli_bad")
+    write_run(bad, result)
+    with open(os.path.join(bad, "pins.log"), "a") as handle:
+        handle.write("0 tx 5 not-a-number\n")
+    assert check.main([str(root / "case"), bad]) == 2
+    with open(os.path.join(bad, "pins.log"), "w") as handle:
+        handle.write("".join(line + "\n" for line in pins_lines(result)))
+    with open(os.path.join(bad, "host_out.txt"), "a") as handle:
+        handle.write("30000005 1 2\n")
+    assert check.main([str(root / "case"), bad]) == 2
+    os.remove(os.path.join(bad, "host_out.txt"))
+    assert check.main([str(root / "case"), bad]) == 2
+
+
+def test_cli_reports_violations(smoke, capsys):
+    root, result, expected = smoke
+    item = records_of(expected, kind=formats.TYPE_TCP)[0]
+    frame = tx_frame(result, item["id"])
+    data = bytearray(frame.data)
+    data[-1] ^= 0xFF
+    write_run(str(root / "cli_fcs"), replace(result, frame, PinFrame(frame.port, "tx", frame.first_ps,
+                                                                     frame.last_ps, bytes(data))))
+    assert check.main([str(root / "case"), str(root / "cli_fcs")]) == 1
+    assert "FCS" in capsys.readouterr().out
+
+
+# Frame content
+
+def test_bad_fcs(smoke):
+    root, result, expected = smoke
+    frame = tx_frame(result, records_of(expected, kind=formats.TYPE_TCP)[0]["id"])
+    data = bytearray(frame.data)
+    data[-2] ^= 0x10
+    bad = replace(result, frame, PinFrame(frame.port, "tx", frame.first_ps, frame.last_ps, bytes(data)))
+    assert "FCS" in kinds(violations(root, bad, "fcs"))
+
+
+def test_bad_ipv4_checksum(smoke):
+    root, result, expected = smoke
+    frame = tx_frame(result, records_of(expected, kind=formats.TYPE_TCP)[2]["id"])
+    parsed = parse_frame(frame.data)
+    checksum = struct.unpack_from("!H", frame.data, parsed.l3 + 10)[0] ^ 0x0101
+    bad = replace(result, frame, PinFrame(frame.port, "tx", frame.first_ps, frame.last_ps,
+                                          refresh(frame.data, ip_checksum=checksum)))
+    assert "IPv4 checksum" in kinds(violations(root, bad, "ipsum"))
+
+
+def test_bad_tcp_checksum(smoke):
+    root, result, expected = smoke
+    frame = tx_frame(result, records_of(expected, kind=formats.TYPE_TCP)[3]["id"])
+    data = bytearray(frame.data[:-4])
+    parsed = parse_frame(frame.data)
+    data[parsed.l3 + 37] ^= 0x40
+    bad = replace(result, frame, PinFrame(frame.port, "tx", frame.first_ps, frame.last_ps, with_fcs(data)))
+    assert "TCP checksum" in kinds(violations(root, bad, "tcpsum"))
+
+
+def test_bad_sequence(smoke):
+    root, result, expected = smoke
+    frame = tx_frame(result, records_of(expected, kind=formats.TYPE_TCP)[4]["id"])
+    parsed = parse_frame(frame.data)
+    bad = replace(result, frame, PinFrame(frame.port, "tx", frame.first_ps, frame.last_ps,
+                                          refresh(frame.data, seq=parsed.seq + 1)))
+    found = kinds(violations(root, bad, "seq"))
+    assert "sequence" in found and "TCP checksum" not in found
+
+
+def translated_ack_frame(result, expected):
+    """A frame whose acknowledgment carries a non-zero learned offset."""
+    for item in records_of(expected, kind=formats.TYPE_TCP):
+        outcome = result.outcomes[item["id"]]
+        if outcome.ack_add and outcome.start_ps is not None:
+            return tx_frame(result, item["id"])
+    raise AssertionError("smoke has no translated acknowledgment")
+
+
+def test_bad_acknowledgment(smoke):
+    root, result, expected = smoke
+    frame = translated_ack_frame(result, expected)
+    parsed = parse_frame(frame.data)
+    bad = replace(result, frame, PinFrame(frame.port, "tx", frame.first_ps, frame.last_ps,
+                                          refresh(frame.data, ack=parsed.ack - 0x10000)))
+    assert "acknowledgment" in kinds(violations(root, bad, "ack"))
+
+
+def test_acknowledgment_without_offset(smoke):
+    root, result, expected = smoke
+    frame = translated_ack_frame(result, expected)
+    parsed = parse_frame(frame.data)
+    outcome = [o for o in result.outcomes.values() if o.start_ps == frame.first_ps and o.port == frame.port][0]
+    bad = replace(result, frame, PinFrame(frame.port, "tx", frame.first_ps, frame.last_ps,
+                                          refresh(frame.data, ack=parsed.ack - outcome.ack_add)))
+    assert "acknowledgment" in kinds(violations(root, bad, "ack0"))
+
+
+def test_bad_filler(smoke):
+    root, result, expected = smoke
+    item = max(records_of(expected, kind=formats.TYPE_TCP), key=lambda i: i["length"])
+    frame = tx_frame(result, item["id"])
+    data = bytearray(frame.data[:-4])
+    data[-3] = 0x5A
+    bad = replace(result, frame, PinFrame(frame.port, "tx", frame.first_ps, frame.last_ps, with_fcs(data)))
+    assert "content" in kinds(violations(root, bad, "filler"))
+
+
+def test_bad_mac_header(smoke):
+    root, result, expected = smoke
+    frame = tx_frame(result, records_of(expected, kind=formats.TYPE_TCP)[1]["id"])
+    data = bytearray(frame.data[:-4])
+    data[6] ^= 0x01
+    bad = replace(result, frame, PinFrame(frame.port, "tx", frame.first_ps, frame.last_ps, with_fcs(data)))
+    assert "content" in kinds(violations(root, bad, "mac"))
+
+
+def test_unexpected_and_duplicate_frames(smoke):
+    root, result, expected = smoke
+    frame = tx_frame(result, records_of(expected, kind=formats.TYPE_TCP)[0]["id"])
+    last = max(f.last_ps for f in result.pins)
+    bad = copy.deepcopy(result)
+    bad.pins.append(shifted(frame, last + 10_000_000 - frame.first_ps))
+    assert "sent twice" in kinds(violations(root, bad, "twice"))
+    stray = bytearray(frame.data[:-4])
+    stray[18] ^= 0x77
+    bad = copy.deepcopy(result)
+    bad.pins.append(PinFrame(frame.port, "tx", last + 10_000_000, last + 10_000_000 + 600_000, with_fcs(stray)))
+    assert "unexpected frame" in kinds(violations(root, bad, "stray"))
+
+
+# Gating
+
+def gated_with_peer(result, expected):
+    out = []
+    for item in records_of(expected, cls="gated"):
+        frame = tx_frame(result, item["id"])
+        out.append((item, frame))
+    return out
+
+
+def peer_arrival(root, result, item):
+    run = str(root / "probe")
+    write_run(run, result)
+    expected, dut = check.load_case(str(root / "case"))
+    checker = check.Checker(expected, dut, check.read_pins(os.path.join(run, "pins.log")),
+                            check.read_host_out(os.path.join(run, "host_out.txt")))
+    checker.run()
+    record = checker.records[item["id"]]
+    key = record["fg"] + ((item["port"] & 1) ^ 1,)
+    exact, _ = checker.progress(key, record["record"])
+    return exact, checker
+
+
+def test_gated_frame_before_its_peer(smoke):
+    root, result, expected = smoke
+    item, frame = gated_with_peer(result, expected)[2]
+    exact, _ = peer_arrival(root, result, item)
+    bad = replace(result, frame, shifted(frame, exact - frame.first_ps - 50 * BYTE))
+    assert "gating" in kinds(violations(root, bad, "early"))
+
+
+def test_gated_frame_whose_peer_was_lost(smoke):
+    root, result, expected = smoke
+    item, frame = gated_with_peer(result, expected)[2]
+    exact, checker = peer_arrival(root, result, item)
+    peer = [f for f in result.pins if f.direction == "rx" and f.port == item["port"] and f.last_ps == exact][0]
+    bad = replace(result, peer, None)
+    assert "gating" in kinds(violations(root, bad, "lost_peer"))
+
+
+def test_gated_gap_shorter_than_recorded(smoke):
+    root, result, expected = smoke
+    for item, frame in gated_with_peer(result, expected):
+        if item["gap"] > 30:
+            break
+    exact, _ = peer_arrival(root, result, item)
+    target = exact + (item["gap"] - 5) * BYTE
+    bad = replace(result, frame, shifted(frame, target - frame.first_ps))
+    assert "gated gap" in kinds(violations(root, bad, "gated_gap"))
+
+
+def test_release_later_than_two_microseconds(smoke):
+    root, result, expected = smoke
+    item, frame = gated_with_peer(result, expected)[-1]
+    bad = replace(result, frame, shifted(frame, 3_000_000))
+    assert "release latency" in kinds(violations(root, bad, "late"))
+
+
+# Gaps
+
+def test_minimum_gap(smoke):
+    root, result, expected = smoke
+    frames = sorted((f for f in result.pins if f.direction == "tx" and f.port == 3), key=lambda f: f.first_ps)
+    victim = frames[-1]
+    target = frames[-2].last_ps + 6 * BYTE
+    bad = replace(result, victim, shifted(victim, target - victim.first_ps))
+    assert "minimum gap" in kinds(violations(root, bad, "min_gap"))
+
+
+def stream_frame(result, expected, minimum_gap=20):
+    for item in records_of(expected, cls="stream"):
+        if item["gap"] >= minimum_gap and item["index"] > 0:
+            frame = tx_frame(result, item["id"])
+            previous = max((f for f in result.pins if f.direction == "tx" and f.port == frame.port
+                            and f.first_ps < frame.first_ps), key=lambda f: f.first_ps, default=None)
+            if previous is not None:
+                return item, frame
+    raise AssertionError("no stream record to shift")
+
+
+def test_ungated_gap_too_short(smoke):
+    root, result, expected = smoke
+    item, frame = stream_frame(result, expected)
+    bad = replace(result, frame, shifted(frame, -3 * BYTE))
+    assert "ungated gap" in kinds(violations(root, bad, "short_gap"))
+
+
+def test_ungated_gap_too_long(smoke):
+    root, result, expected = smoke
+    item, frame = stream_frame(result, expected)
+    bad = replace(result, frame, shifted(frame, 3 * BYTE))
+    assert "ungated gap" in kinds(violations(root, bad, "long_gap"))
+
+
+def test_parked_ungated_record_too_early(smoke):
+    root, result, expected = smoke
+    item = [i for i in records_of(expected, cls="order") if i["gap"] > 30][0]
+    frame = tx_frame(result, item["id"])
+    bad = replace(result, frame, shifted(frame, -10 * BYTE))
+    assert "ungated gap" in kinds(violations(root, bad, "order_gap"))
+
+
+# Order and completeness
+
+def test_flow_order_on_a_port(smoke):
+    root, result, expected = smoke
+    by_flow = {}
+    for item in records_of(expected, kind=formats.TYPE_TCP):
+        by_flow.setdefault((item["port"], item["flow"]), []).append(item)
+    first, second = [items for items in by_flow.values() if len(items) >= 3][0][1:3]
+    a, b = tx_frame(result, first["id"]), tx_frame(result, second["id"])
+    bad = replace(result, a, PinFrame(a.port, "tx", b.first_ps, b.first_ps + a.last_ps - a.first_ps, a.data))
+    bad = replace(bad, b, PinFrame(b.port, "tx", a.first_ps, a.first_ps + b.last_ps - b.first_ps, b.data))
+    assert "order" in kinds(violations(root, bad, "order"))
+
+
+def test_record_never_sent(smoke):
+    root, result, expected = smoke
+    item = [i for i in records_of(expected, kind=formats.TYPE_TCP) if i["last"] and not i["gated"]]
+    item = item[0] if item else records_of(expected, kind=formats.TYPE_TCP)[-1]
+    frame = tx_frame(result, item["id"])
+    bad = replace(result, frame, None)
+    delivered = rx_of(result, frame)
+    if delivered is not None:
+        bad = replace(bad, delivered, None)
+    assert "never sent" in kinds(violations(root, bad, "never"))
+
+
+def strip_flow(result, expected, root):
+    """Loses the peer of a flow's final gated record, which then never leaves."""
+    item = max((i for i in records_of(expected, cls="gated") if i["last"]),
+               key=lambda i: result.outcomes[i["id"]].start_ps)
+    exact, _ = peer_arrival(root, result, item)
+    bad = copy.deepcopy(result)
+    frame = tx_frame(result, item["id"])
+    delivered = rx_of(result, frame)
+    gone = [f for f in bad.pins if f.direction == "rx" and f.port == item["port"] and f.last_ps == exact]
+    gone.append(frame)
+    if delivered is not None:
+        gone.append(delivered)
+    keys = {(f.port, f.direction, f.first_ps) for f in gone}
+    bad.pins = [f for f in bad.pins if (f.port, f.direction, f.first_ps) not in keys]
+    for port in range(4):
+        bad.captures[port] = [(t, r) for t, r in bad.captures[port] if (port, "rx", t) not in keys]
+    return item, exact, bad
+
+
+def test_timed_out_flow_must_be_reported(smoke):
+    root, result, expected = smoke
+    item, exact, bad = strip_flow(result, expected, root)
+    assert kinds(violations(root, bad, "no_report")) == {"timeout report"}
+
+    later = exact + 2_000_000_000
+    good = copy.deepcopy(bad)
+    good.reports.append((later, formats.ReportRecord(timestamp=later // BYTE, port=item["port"],
+                                                     kind=formats.REPORT_TIMED_OUT, flow=item["flow"],
+                                                     generation=item["generation"])))
+    assert violations(root, good, "with_report") == []
+
+    wrong_port = copy.deepcopy(bad)
+    wrong_port.reports.append((later, formats.ReportRecord(timestamp=later // BYTE, port=item["port"] ^ 1,
+                                                           kind=formats.REPORT_TIMED_OUT, flow=item["flow"],
+                                                           generation=item["generation"])))
+    assert "timeout report" in kinds(violations(root, wrong_port, "wrong_port"))
+
+    early = copy.deepcopy(bad)
+    sooner = exact - 20_000_000
+    early.reports.append((sooner, formats.ReportRecord(timestamp=sooner // BYTE, port=item["port"],
+                                                       kind=formats.REPORT_TIMED_OUT, flow=item["flow"],
+                                                       generation=item["generation"])))
+    assert "timeout report" in kinds(violations(root, early, "early_report"))
+
+
+def test_false_timeout_report(smoke):
+    root, result, expected = smoke
+    bad = copy.deepcopy(result)
+    item = records_of(expected, kind=formats.TYPE_TCP)[0]
+    bad.reports.append((50_000_000, formats.ReportRecord(timestamp=50_000_000 // BYTE, port=item["port"],
+                                                         kind=formats.REPORT_TIMED_OUT, flow=item["flow"],
+                                                         generation=item["generation"])))
+    assert "false report" in kinds(violations(root, bad, "false_report"))
+
+
+# Capture stream
+
+def first_capture(result, port=1):
+    return result.captures[port][0]
+
+
+def test_capture_record_missing(smoke):
+    root, result, _ = smoke
+    bad = copy.deepcopy(result)
+    del bad.captures[1][2]
+    assert "capture missing" in kinds(violations(root, bad, "cap_missing"))
+
+
+def test_capture_timestamp_off(smoke):
+    root, result, _ = smoke
+    bad = copy.deepcopy(result)
+    time, record = bad.captures[0][3]
+    record.timestamp += 10
+    assert "capture timestamp" in kinds(violations(root, bad, "cap_ts"))
+
+
+@pytest.mark.parametrize("field,value", [
+    ("fcs_error", True), ("vlan", True), ("ipv4", False), ("classified", False), ("flow", 77), ("generation", 3),
+])
+def test_capture_flags(smoke, field, value):
+    root, result, _ = smoke
+    bad = copy.deepcopy(result)
+    for time, record in bad.captures[2]:
+        if record.classified and record.ipv4:
+            setattr(record, field, value)
+            break
+    assert "capture record" in kinds(violations(root, bad, "cap_" + field))
+
+
+def test_capture_length_and_bytes(smoke):
+    root, result, _ = smoke
+    bad = copy.deepcopy(result)
+    bad.captures[3][1][1].length += 1
+    assert "capture record" in kinds(violations(root, bad, "cap_length"))
+    bad = copy.deepcopy(result)
+    record = bad.captures[3][2][1]
+    record.data = record.data[:30] + bytes([record.data[30] ^ 1]) + record.data[31:]
+    assert "capture record" in kinds(violations(root, bad, "cap_data"))
+
+
+def test_capture_block_crc_and_sequence(smoke):
+    root, result, _ = smoke
+    run = str(root / "cap_crc")
+    write_run(run, result)
+    path = os.path.join(run, "host_out.txt")
+    lines = open(path).read().splitlines()
+    index = next(n for n, line in enumerate(lines) if line.startswith("2"))
+    words = lines[index].split()
+    words[-1] = "%08x" % (int(words[-1], 16) ^ 1)
+    lines[index] = " ".join(words)
+    open(path, "w").write("\n".join(lines) + "\n")
+    assert "capture block" in kinds(check.check(str(root / "case"), run))
+
+    run = str(root / "cap_seq")
+    write_run(run, result)
+    path = os.path.join(run, "host_out.txt")
+    lines = open(path).read().splitlines()
+    drains = [n for n, line in enumerate(lines) if line.startswith("2")]
+    del lines[drains[1]]
+    open(path, "w").write("\n".join(lines) + "\n")
+    assert "capture block" in kinds(check.check(str(root / "case"), run))
+
+
+def test_acknowledgment_before_learning(smoke):
+    root, result, expected = smoke
+    item = [i for i in records_of(expected, cls="gated") if i["port"] == 0 and i["flow"] == 1][0]
+    frame = tx_frame(result, item["id"])
+    exact, _ = peer_arrival(root, result, item)
+    bad = replace(result, frame, shifted(frame, exact - frame.first_ps - 300 * BYTE))
+    assert "acknowledgment" in kinds(violations(root, bad, "ack_early"))
+
+
+def test_capture_overflow_report_accounts_for_dropped_records(smoke):
+    root, result, _ = smoke
+    bad = copy.deepcopy(result)
+    first, _ = bad.captures[1][1]
+    del bad.captures[1][1:3]
+    assert "capture missing" in kinds(violations(root, bad, "overflow_missing"))
+    bad.captures[1].insert(1, (first, formats.ReportRecord(timestamp=first // BYTE, port=1,
+                                                           kind=formats.REPORT_CAPTURE_OVERFLOW, count=2)))
+    assert violations(root, bad, "overflow_reported") == []
+
+
+@pytest.mark.parametrize("name,kind,check_kind", [
+    ("dropped_peer", formats.REPORT_TIMED_OUT, "timeout report"),
+    ("link_pull", formats.REPORT_LINK_DOWN, "link report"),
+])
+def test_missing_reports_in_directed_cases(tmp_path, name, kind, check_kind):
+    case, result = model_run(name, str(tmp_path / "case"), str(tmp_path / "good"))
+    assert check.check(str(tmp_path / "case"), str(tmp_path / "good")) == []
+    bad = copy.deepcopy(result)
+    bad.reports = [(t, r) for t, r in bad.reports if r.kind != kind]
+    write_run(str(tmp_path / "bad"), bad)
+    assert check_kind in kinds(check.check(str(tmp_path / "case"), str(tmp_path / "bad")))
+
+
+def test_no_syn_offset_from_a_later_segment_is_caught(tmp_path):
+    from tgen_model.case import Case, Phase, write_case
+    from tgen_model.flows import Session
+    from tgen_model.frames import ACK, PSH
+    from tgen_model.predict import DutConfig, simulate, NO_SYN_FIRST_ARRIVAL
+
+    session = Session(seed=5)
+    flow = session.flow(0, 0, server_port=5001)
+    d0 = flow.send(0, ACK | PSH, payload=100, at=125)
+    d1 = flow.send(0, ACK | PSH, payload=100, delay=12)
+    flow.send(1, ACK, peer=d0, delay=40)
+    flow.send(1, ACK, peer=d1, delay=40)
+    case = Case("nosyn_drop", "first no-SYN segment lost", 5, [Phase(session)],
+                dut=DutConfig(drops={(0, 0, 0)}))
+    good = write_case(case, str(tmp_path / "case"))
+    write_run(str(tmp_path / "good"), good)
+    assert check.check(str(tmp_path / "case"), str(tmp_path / "good")) == []
+
+    # An engine that learns from the first segment to arrive releases the ACK of the lost segment.
+    recording = case.phases[0].record()
+    wrong = simulate([(recording, 0, None)], session.ports, session.client_port_base, 1, 96, case.dut,
+                     no_syn_rule=NO_SYN_FIRST_ARRIVAL)
+    write_run(str(tmp_path / "bad"), wrong)
+    assert "gating" in kinds(check.check(str(tmp_path / "case"), str(tmp_path / "bad")))
