@@ -88,6 +88,7 @@ package tgen_pkg;
     logic [31:0] seq_end;
     logic [31:0] ack;
     logic [7:0]  tcp_flags;
+    logic [15:0] ordinal;
   } rec_msg_t;
 
   // Hand-over, engine to scheduler

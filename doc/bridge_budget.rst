@@ -1,0 +1,111 @@
+Bridge timing budget
+====================
+
+The USB FIFO bridge is a 32-bit synchronous FIFO in 245 style. The bridge
+chip drives usb_clk at 100 MHz, and both sides launch and sample on its
+rising edge. Inside the FPGA, usb_clk passes through PLL_HOST with feedback
+from the clock tree, so the internal clk_host edge sits on the usb_clk pin
+edge. Every bridge pin goes through a flop in clk_host, and ``tgen_host_pins``
+holds the protocol. The register map and packet handling are described in
+the host bridge and local registers document.
+
+Protocol
+--------
+
+A word moves from the bridge on every rising edge where RD_N and RXF_N were
+both low, and to the bridge on every edge where WR_N and TXE_N were both low.
+The FPGA decides from registered copies of RXF_N and TXE_N, so it learns one
+cycle late whether a word moved. On a read this does no harm, because the
+FPGA takes a word only when its copy of RXF_N shows that the word moved. On a
+write, the FPGA keeps the last words in a four-word ring and sends a refused
+word again once TXE_N is low. We assume that TXE_N, once high, stays high for
+at least two cycles. A shorter pulse could let the bridge take a word after
+refusing the one before it, and the FPGA flags that case in bit 3 of
+BRIDGE_ERRORS.
+
+The bus is shared, so the FPGA alternates between read bursts and write
+bursts. A read burst lasts until RXF_N is high or 512 words have moved, and
+it ends only if words are waiting to be written. A write burst ends in the
+same way when RXF_N is low. The following example, taken from a simulation
+of ``tgen_host_pins``, shows two words read and one written. Each row gives
+the pins just before rising edge n.
+
+====  ====  ====  ====  =======  =====  ==========================================
+Edge  OE_N  RD_N  WR_N  FPGA OE  RXF_N  Event
+====  ====  ====  ====  =======  =====  ==========================================
+0     1     1     1     0        0      FPGA samples RXF_N low
+2     0     1     1     0        0      bridge sees OE_N low and drives the bus
+3     0     0     1     0        0      first word moves
+4     0     0     1     0        0      second word moves, RXF_N rises after it
+5     0     0     1     0        1      no transfer, FPGA samples RXF_N high
+7     0     1     1     0        1      RD_N high
+8     1     1     1     0        1      bridge sees OE_N high and releases the bus
+10    1     1     1     1        1      FPGA drives the bus
+12    1     1     0     1        1      word moves to the bridge
+====  ====  ====  ====  =======  =====  ==========================================
+
+The FPGA drives the bus two edges after the bridge has seen OE_N high, and
+the bridge sees OE_N low three edges after the FPGA has released the bus.
+The output-enable paths therefore have a spare cycle and can be given two
+cycles in the timing constraints.
+
+Budget at 100 MHz
+-----------------
+
+The clock comes from the bridge, so the clock trace delay cancels on the
+input path and adds to the output path. Figures marked as assumed stand for
+the bridge chip and the board and must be checked against the parts fitted.
+The FPGA figures are estimates for flops placed next to their pins and must
+be replaced by the routed figures.
+
+===================================================  ========  ==========
+Item                                                 ns        Source
+===================================================  ========  ==========
+Clock period                                         10.0
+Bridge clock to output, maximum                      7.0       assumed
+Bridge clock to output, minimum                      1.0       assumed
+Bridge input setup                                   1.0       assumed
+Bridge input hold                                    1.0       assumed
+Board trace, each signal and usb_clk                 0.5       assumed
+PLL_HOST phase error                                 0.3       assumed
+FPGA input, pin to flop including setup              2.5       estimate
+FPGA output, flop to pin, maximum                    4.5       estimate
+FPGA output, flop to pin, minimum                    2.5       estimate
+===================================================  ========  ==========
+
+The input path has 10.0 - 7.0 - 0.3 = 2.7 ns for the FPGA input, which leaves
+0.2 ns over the estimate. The output path has 10.0 - 0.5 - 0.5 - 1.0 - 0.3 =
+7.7 ns for the FPGA output, which leaves 3.2 ns. Hold at the bridge is met by
+2.5 + 0.5 + 0.5 - 0.3 = 3.2 ns against 1.0 ns, and hold at the FPGA by the
+bridge minimum of 1.0 ns.
+
+The input margin is too thin to rely on. Two fixes are available without
+changing the protocol: the capture flops of usb_data, usb_rxf_n and usb_txe_n
+can be placed in the I/O cells, which removes the fabric routing from the
+input path, or PLL_HOST can shift clk_host 1.5 ns later than the pin edge,
+which moves 1.5 ns from the output margin to the input margin and leaves
+1.7 ns on both. The shift also moves the FPGA hold check to 1.5 ns after the
+pin edge, so hold must then be checked with the minimum input delay of the
+routed design. One of the two must be chosen when the top level is
+constrained.
+
+Configuration flash
+-------------------
+
+The flash clock reaches its pin through USRMCLK. MOSI changes with the
+falling SCK edge at the flop, and MISO is taken from its input flop just
+before the SCK pin falls at the end of the bit. The flash therefore has a
+full SCK period from its own falling edge to the sample.
+
+===================================================  ========  ==========
+Item                                                 ns        Source
+===================================================  ========  ==========
+SCK period at divider 0 (50 MHz)                     20.0
+USRMCLK path to the clock pin                        5.0       assumed
+Flash clock to output                                8.0       assumed
+FPGA input, pin to flop including setup              2.5       estimate
+===================================================  ========  ==========
+
+At divider 0 the MISO path needs 5.0 + 8.0 + 2.5 = 15.5 ns of the 20 ns
+period. The reset divider of 1 (25 MHz) doubles the period, and we use it
+unless a faster clock is shown to work on the board.
