@@ -1,0 +1,877 @@
+-- Replay messages of one port pair, the DUT between its ports and the gating engine
+
+const
+  SLOTS: 2;
+  RECORDS: 4;
+  FLOWS: 2;
+  RELEASE_SIZE: 1;
+  WIRE: 3;
+  MODULUS: 16;
+  HALF: 8;
+  DELTA_EVEN: 5;
+  DELTA_ODD: 11;
+
+  -- false restores learning a no-SYN offset from the DUT
+  FIX_NOSYN_OFFSET: true;
+
+type
+  port_t: 0..1;
+  slot_t: 0..SLOTS-1;
+  count_t: 0..SLOTS;
+  flow_t: 0..FLOWS-1;
+  index_t: 0..RECORDS-1;
+  length_t: 0..RECORDS;
+  value_t: 0..MODULUS-1;
+  gen_t: 0..3;
+  wire_t: 0..WIRE-1;
+  scenario_t: 0..3;
+  state_t: enum { CLOSED, OPEN, HOLD };
+  outcome_t: enum { RUNNING, COMPLETED, TIMED_OUT, EVICTED, SUPERSEDED };
+
+  record_t: record
+    flow: flow_t;
+    gen: gen_t;
+    start: boolean;
+    last: boolean;
+    gated: boolean;
+    await_ack: boolean;
+    awaited: value_t;
+    peer: index_t;
+    syn: boolean;
+    ackf: boolean;
+    seq: value_t;
+    seq_end: value_t;
+    ack: value_t;
+  end;
+
+  frame_t: record
+    origin: index_t;
+    flow: flow_t;
+    gen: gen_t;
+    ackf: boolean;
+    seq: value_t;
+    seq_end: value_t;
+    ack: value_t;
+  end;
+
+  direction_t: record
+    learned: boolean;
+    offset: value_t;
+    seq_prog: value_t;
+    ack_prog: value_t;
+    sent_seq: value_t;
+    sent_ack: value_t;
+    done: boolean;
+  end;
+
+  entry_t: record
+    gen: gen_t;
+    state: state_t;
+    nosyn: boolean;
+    dir: array[port_t] of direction_t;
+  end;
+
+  queue_t: record
+    n: count_t;
+    slot: array[slot_t] of slot_t;
+  end;
+
+var
+  lossy: boolean;
+  script: array[port_t] of array[index_t] of record_t;
+  script_len: array[port_t] of length_t;
+  next_read: array[port_t] of length_t;
+
+  store: array[port_t] of array[slot_t] of index_t;
+  stamped: array[port_t] of array[slot_t] of boolean;
+  ack_add: array[port_t] of array[slot_t] of value_t;
+  discard_flag: array[port_t] of array[slot_t] of boolean;
+
+  free: array[port_t] of array[slot_t] of boolean;
+  reader: array[port_t] of queue_t;
+  park: array[flow_t] of array[port_t] of queue_t;
+  unsent: array[flow_t] of array[port_t] of boolean;
+  wheel: array[port_t] of array[slot_t] of boolean;
+  release: array[port_t] of array[slot_t] of boolean;
+  stream: array[port_t] of queue_t;
+  report: array[port_t] of queue_t;
+
+  entry: array[flow_t] of entry_t;
+  wire: array[port_t] of array[wire_t] of frame_t;
+  wire_n: array[port_t] of 0..WIRE;
+
+  -- checker state
+  returned: array[port_t] of array[index_t] of boolean;
+  last_sent: array[port_t] of array[flow_t] of length_t;
+  outcome: array[flow_t] of array[gen_t] of outcome_t;
+
+-- serial arithmetic
+
+function add(a: value_t; b: value_t): value_t;
+begin
+  return (a + b) % MODULUS;
+end;
+
+function sub(a: value_t; b: value_t): value_t;
+begin
+  return (a + MODULUS - b) % MODULUS;
+end;
+
+function ge(a: value_t; b: value_t): boolean;
+begin
+  return sub(a, b) < HALF;
+end;
+
+function gt(a: value_t; b: value_t): boolean;
+begin
+  return a != b & ge(a, b);
+end;
+
+function newer(g: gen_t; h: gen_t): boolean;
+begin
+  return (g + 4 - h) % 4 = 1;
+end;
+
+-- DUT translation
+
+function flow_nosyn(f: flow_t; g: gen_t): boolean;
+begin
+  return exists p: port_t do exists i: index_t do
+    i < script_len[p] & script[p][i].flow = f & script[p][i].gen = g &
+    script[p][i].start & !script[p][i].syn
+  endexists endexists;
+end;
+
+-- The fixed rule takes a no-SYN direction's offset as zero, so the DUT of the
+-- model must not translate such a flow. A translating DUT then shows as timeouts.
+function dut_delta(d: port_t; f: flow_t; g: gen_t): value_t;
+begin
+  if FIX_NOSYN_OFFSET & flow_nosyn(f, g) then
+    return 0;
+  elsif d = 0 then
+    return DELTA_EVEN;
+  else
+    return DELTA_ODD;
+  end;
+end;
+
+-- queues
+
+procedure push(var queue: queue_t; s: slot_t);
+begin
+  assert queue.n < SLOTS "queue overflow";
+  queue.slot[queue.n] := s;
+  queue.n := queue.n + 1;
+end;
+
+procedure pop(var queue: queue_t);
+begin
+  for i: slot_t do
+    if i + 1 < queue.n then
+      queue.slot[i] := queue.slot[i + 1];
+    end;
+  end;
+  queue.n := queue.n - 1;
+  undefine queue.slot[queue.n];
+end;
+
+function head_record(f: flow_t; q: port_t): record_t;
+begin
+  return script[q][store[q][park[f][q].slot[0]]];
+end;
+
+function head_gen(f: flow_t; q: port_t): gen_t;
+begin
+  return script[q][store[q][park[f][q].slot[0]]].gen;
+end;
+
+function head_start(f: flow_t; q: port_t): boolean;
+begin
+  return script[q][store[q][park[f][q].slot[0]]].start;
+end;
+
+procedure free_slot(q: port_t; s: slot_t);
+begin
+  undefine store[q][s];
+  undefine stamped[q][s];
+  undefine ack_add[q][s];
+  undefine discard_flag[q][s];
+  free[q][s] := true;
+end;
+
+procedure discard(q: port_t; s: slot_t);
+begin
+  if !lossy then
+    error "record discarded with a lossless DUT";
+  end;
+  cover true "record discarded";
+  discard_flag[q][s] := true;
+  push(report[q], s);
+end;
+
+-- flow entry
+
+function satisfied(f: flow_t; q: port_t; s: slot_t): boolean;
+var r: record_t;
+begin
+  r := script[q][store[q][s]];
+  if r.gen != entry[f].gen | entry[f].state != OPEN then
+    return false;
+  end;
+  if r.gated & !stamped[q][s] then
+    return false;
+  end;
+  if r.ackf & !entry[f].dir[1 - q].learned & !((r.start & !r.syn) | entry[f].nosyn) then
+    return false;
+  end;
+  return true;
+end;
+
+procedure mark_nosyn(f: flow_t; r: record_t);
+begin
+  if r.start & !r.syn & r.gen = entry[f].gen & entry[f].state = OPEN then
+    entry[f].nosyn := true;
+  end;
+end;
+
+procedure hand_over(f: flow_t; q: port_t; s: slot_t; to_stream: boolean);
+begin
+  if entry[f].dir[1 - q].learned then
+    ack_add[q][s] := entry[f].dir[1 - q].offset;
+  else
+    ack_add[q][s] := 0;
+  end;
+  discard_flag[q][s] := false;
+  unsent[f][q] := true;
+  if to_stream then
+    push(stream[q], s);
+  else
+    wheel[q][s] := true;
+  end;
+  cover script[q][store[q][s]].ackf & !entry[f].dir[1 - q].learned "no-SYN record sent before learning";
+end;
+
+procedure try_head(f: flow_t; q: port_t);
+var s: slot_t;
+begin
+  if park[f][q].n > 0 & !unsent[f][q] then
+    s := park[f][q].slot[0];
+    if satisfied(f, q, s) then
+      pop(park[f][q]);
+      hand_over(f, q, s, false);
+    end;
+  end;
+end;
+
+procedure open_flow(f: flow_t; g: gen_t);
+begin
+  entry[f].gen := g;
+  entry[f].state := OPEN;
+  entry[f].nosyn := false;
+  for d: port_t do
+    entry[f].dir[d].learned := false;
+    undefine entry[f].dir[d].offset;
+    undefine entry[f].dir[d].seq_prog;
+    undefine entry[f].dir[d].ack_prog;
+    undefine entry[f].dir[d].sent_seq;
+    undefine entry[f].dir[d].sent_ack;
+    entry[f].dir[d].done := false;
+  end;
+end;
+
+function can_open(f: flow_t): boolean;
+begin
+  return entry[f].state = CLOSED |
+    (entry[f].state = OPEN & entry[f].dir[0].done & entry[f].dir[1].done);
+end;
+
+procedure try_open(f: flow_t);
+var found: boolean; g: gen_t; r: record_t;
+begin
+  found := false;
+  if can_open(f) then
+    for q: port_t do
+      if !found & park[f][q].n > 0 then
+        r := head_record(f, q);
+        if newer(r.gen, entry[f].gen) & r.start then
+          found := true;
+          g := r.gen;
+        end;
+      end;
+    end;
+  end;
+  if found then
+    cover true "parked generation opens";
+    open_flow(f, g);
+    for q: port_t do
+      if park[f][q].n > 0 then
+        mark_nosyn(f, head_record(f, q));
+      end;
+    end;
+    for q: port_t do
+      try_head(f, q);
+    end;
+  end;
+end;
+
+procedure close_flow(f: flow_t; why: outcome_t; hold: boolean);
+begin
+  for q: port_t do
+    for i: slot_t do
+      if park[f][q].n > 0 then
+        if head_gen(f, q) = entry[f].gen then
+          discard(q, park[f][q].slot[0]);
+          pop(park[f][q]);
+        end;
+      end;
+    end;
+  end;
+  cover why = TIMED_OUT "flow timed out";
+  cover why = EVICTED "flow evicted";
+  cover why = SUPERSEDED "generation superseded";
+  outcome[f][entry[f].gen] := why;
+  if hold then
+    entry[f].state := HOLD;
+  else
+    entry[f].state := CLOSED;
+  end;
+end;
+
+-- the timer runs only while the head's awaited peer has left the other port
+function waiting_on_peer(f: flow_t; q: port_t): boolean;
+var s: slot_t; r: record_t;
+begin
+  if entry[f].state != OPEN | park[f][q].n = 0 | unsent[f][q] then
+    return false;
+  end;
+  s := park[f][q].slot[0];
+  r := script[q][store[q][s]];
+  if r.gen != entry[f].gen | satisfied(f, q, s) then
+    return false;
+  end;
+  alias o: entry[f].dir[1 - q] do
+    if r.gated & !stamped[q][s] then
+      if r.await_ack then
+        return !isundefined(o.sent_ack) & ge(o.sent_ack, r.awaited);
+      else
+        return !isundefined(o.sent_seq) & ge(o.sent_seq, r.awaited);
+      end;
+    end;
+    return !isundefined(o.offset);
+  end;
+end;
+
+-- receive event, segment sent by end d
+procedure receive(d: port_t; x: frame_t);
+var f: flow_t; q: port_t; first: value_t; rec_start: value_t; rec_end: value_t;
+    stop: boolean; s: slot_t; r: record_t;
+begin
+  f := x.flow;
+  q := 1 - d;
+  returned[d][x.origin] := true;
+  if x.gen != entry[f].gen | entry[f].state != OPEN then
+    cover x.gen != entry[f].gen "segment of another generation dropped";
+    return;
+  end;
+
+  alias o: entry[f].dir[d] do
+    if !o.learned then
+      if isundefined(o.offset) then
+        error "segment received before its transmit report";
+      end;
+      first := o.offset;
+      o.offset := sub(x.seq, first);
+      o.learned := true;
+      o.seq_prog := add(first, sub(x.seq_end, x.seq));
+      assert o.offset = dut_delta(d, f, x.gen) "offset learned from a segment other than the first";
+    else
+      rec_start := sub(x.seq, o.offset);
+      rec_end := sub(x.seq_end, o.offset);
+      if ge(o.seq_prog, rec_start) & gt(rec_end, o.seq_prog) then
+        o.seq_prog := rec_end;
+      end;
+    end;
+    if x.ackf then
+      if isundefined(o.ack_prog) then
+        o.ack_prog := x.ack;
+      elsif gt(x.ack, o.ack_prog) then
+        o.ack_prog := x.ack;
+      end;
+    end;
+
+    -- stamping walk
+    stop := false;
+    for i: slot_t do
+      if !stop & i < park[f][q].n then
+        s := park[f][q].slot[i];
+        r := script[q][store[q][s]];
+        if r.gen != entry[f].gen then
+          stop := true;
+        elsif r.gated & !stamped[q][s] then
+          if (!r.await_ack & ge(o.seq_prog, r.awaited)) |
+             (r.await_ack & x.ackf & x.ack = r.awaited) then
+            cover i > 0 "walk stamps behind the head";
+            stamped[q][s] := true;
+          else
+            stop := true;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  try_head(f, q);
+end;
+
+-- scheduler start of a frame
+procedure transmit(q: port_t; s: slot_t);
+var r: record_t;
+begin
+  r := script[q][store[q][s]];
+  if store[q][s] + 1 <= last_sent[q][r.flow] then
+    error "records of a flow left out of stream order";
+  end;
+  last_sent[q][r.flow] := store[q][s] + 1;
+  if r.gated & !returned[1 - q][r.peer] then
+    error "gated record left before its peer came back";
+  end;
+  if r.ackf & ack_add[q][s] != dut_delta(1 - q, r.flow, r.gen) &
+     !(flow_nosyn(r.flow, r.gen) & ack_add[q][s] = 0) then
+    error "acknowledgment sent with a wrong offset";
+  end;
+  push(report[q], s);
+end;
+
+-- ownership
+
+function release_count(p: port_t): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for s: slot_t do
+    if release[p][s] then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function handed_over(p: port_t; f: flow_t): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for s: slot_t do
+    if (wheel[p][s] | release[p][s]) & script[p][store[p][s]].flow = f then n := n + 1; end;
+    if s < stream[p].n then
+      if script[p][store[p][stream[p].slot[s]]].flow = f then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+function owners(p: port_t; s: slot_t): 0..16;
+var n: 0..16;
+begin
+  n := 0;
+  if free[p][s] then n := n + 1; end;
+  if wheel[p][s] then n := n + 1; end;
+  if release[p][s] then n := n + 1; end;
+  for i: slot_t do
+    if i < reader[p].n & reader[p].slot[i] = s then n := n + 1; end;
+    if i < stream[p].n & stream[p].slot[i] = s then n := n + 1; end;
+    if i < report[p].n & report[p].slot[i] = s then n := n + 1; end;
+    for f: flow_t do
+      if i < park[f][p].n & park[f][p].slot[i] = s then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+-- scenarios
+
+procedure write_record(p: port_t; i: index_t; f: flow_t; g: gen_t; start: boolean; last: boolean;
+              syn: boolean; ackf: boolean; seq: value_t; seq_end: value_t; ack: value_t;
+              gated: boolean; await_ack: boolean; awaited: value_t; peer: index_t);
+begin
+  script[p][i].flow := f;
+  script[p][i].gen := g;
+  script[p][i].start := start;
+  script[p][i].last := last;
+  script[p][i].syn := syn;
+  script[p][i].ackf := ackf;
+  script[p][i].seq := seq;
+  script[p][i].seq_end := seq_end;
+  script[p][i].ack := ack;
+  script[p][i].gated := gated;
+  script[p][i].await_ack := await_ack;
+  script[p][i].awaited := awaited;
+  script[p][i].peer := peer;
+  if i + 1 > script_len[p] then
+    script_len[p] := i + 1;
+  end;
+end;
+
+procedure load(scenario: scenario_t);
+begin
+  switch scenario
+  case 0:
+    -- handshake flow 0 beside a no-SYN flow 1
+    write_record(0, 0, 0, 0, true,  false, true,  false, 0, 1, 0,   false, false, 0, 0);
+    write_record(0, 1, 1, 0, true,  true,  false, true,  8, 10, 2,  false, false, 0, 0);
+    write_record(0, 2, 0, 0, false, true,  false, true,  1, 3, 5,   true,  false, 5, 0);
+    write_record(1, 0, 0, 0, true,  false, true,  true,  4, 5, 1,   true,  false, 1, 0);
+    write_record(1, 1, 1, 0, true,  true,  false, true,  2, 2, 10,  true,  false, 10, 1);
+    write_record(1, 2, 0, 0, false, true,  false, true,  5, 5, 3,   true,  false, 3, 2);
+  case 1:
+    -- no-SYN flow, two segments before the first answer
+    write_record(0, 0, 0, 0, true,  false, false, true,  8, 10, 2,  false, false, 0, 0);
+    write_record(0, 1, 0, 0, false, true,  false, true,  10, 12, 2, false, false, 0, 0);
+    write_record(1, 0, 0, 0, true,  false, false, true,  2, 2, 10,  true,  false, 10, 0);
+    write_record(1, 1, 0, 0, false, true,  false, true,  2, 2, 12,  true,  false, 12, 1);
+  case 2:
+    -- index reuse, generation 1 read behind generation 0
+    write_record(0, 0, 0, 0, true,  false, true,  false, 0, 1, 0,   false, false, 0, 0);
+    write_record(0, 1, 0, 0, false, true,  false, true,  1, 1, 5,   true,  false, 5, 0);
+    write_record(0, 2, 0, 1, true,  true,  true,  false, 8, 9, 0,   false, false, 0, 0);
+    write_record(1, 0, 0, 0, true,  true,  true,  true,  4, 5, 1,   true,  false, 1, 0);
+    write_record(1, 1, 0, 1, true,  true,  true,  true,  12, 13, 9, true,  false, 9, 2);
+  case 3:
+    -- acknowledgment-kind record behind a sequence-kind head, one peer for both
+    write_record(0, 0, 0, 0, true,  false, false, true,  8, 10, 2,  false, false, 0, 0);
+    write_record(0, 1, 0, 0, false, false, false, true,  10, 12, 2, false, false, 0, 0);
+    write_record(0, 2, 0, 0, false, false, false, true,  12, 14, 4, true,  false, 4, 0);
+    write_record(0, 3, 0, 0, false, true,  false, true,  14, 14, 4, true,  true,  10, 0);
+    write_record(1, 0, 0, 0, true,  false, false, true,  2, 4, 10,  true,  false, 10, 0);
+    write_record(1, 1, 0, 0, false, true,  false, true,  4, 4, 12,  true,  false, 12, 1);
+  end;
+end;
+
+ruleset scenario: scenario_t; mode: boolean do
+  startstate "load scenario"
+  begin
+    lossy := mode;
+    for p: port_t do
+      script_len[p] := 0;
+      next_read[p] := 0;
+      reader[p].n := 0;
+      stream[p].n := 0;
+      report[p].n := 0;
+      for s: slot_t do
+        undefine store[p][s];
+        undefine stamped[p][s];
+        undefine ack_add[p][s];
+        undefine discard_flag[p][s];
+        free[p][s] := true;
+        wheel[p][s] := false;
+        release[p][s] := false;
+      end;
+      wire_n[p] := 0;
+      for w: wire_t do
+        undefine wire[p][w];
+      end;
+      for i: index_t do
+        returned[p][i] := false;
+      end;
+      for f: flow_t do
+        last_sent[p][f] := 0;
+      end;
+    end;
+    for f: flow_t do
+      for q: port_t do
+        park[f][q].n := 0;
+        unsent[f][q] := false;
+      end;
+      for g: gen_t do
+        outcome[f][g] := RUNNING;
+      end;
+      open_flow(f, 3);
+      entry[f].state := CLOSED;
+    end;
+    load(scenario);
+  end;
+end;
+
+-- reader
+
+ruleset p: port_t do
+  rule "read record"
+    next_read[p] < script_len[p] & exists s: slot_t do free[p][s] endexists
+  ==>
+  var chosen: slot_t; found: boolean;
+  begin
+    found := false;
+    for s: slot_t do
+      if !found & free[p][s] then
+        chosen := s;
+        found := true;
+      end;
+    end;
+    free[p][chosen] := false;
+    store[p][chosen] := next_read[p];
+    stamped[p][chosen] := false;
+    push(reader[p], chosen);
+    next_read[p] := next_read[p] + 1;
+  end;
+end;
+
+-- stream decision
+
+ruleset q: port_t do
+  rule "stream decision"
+    reader[q].n > 0
+  ==>
+  var s: slot_t; r: record_t; f: flow_t;
+  begin
+    s := reader[q].slot[0];
+    pop(reader[q]);
+    r := script[q][store[q][s]];
+    f := r.flow;
+
+    if newer(r.gen, entry[f].gen) & r.start & park[f][q].n = 0 & can_open(f) then
+      open_flow(f, r.gen);
+    end;
+
+    if (r.gen != entry[f].gen & !newer(r.gen, entry[f].gen)) |
+       (r.gen = entry[f].gen & entry[f].state != OPEN) then
+      discard(q, s);
+    elsif newer(r.gen, entry[f].gen) then
+      push(park[f][q], s);
+    else
+      mark_nosyn(f, r);
+
+      -- read after its peer returned
+      alias o: entry[f].dir[1 - q] do
+        if r.gated then
+          if !r.await_ack & !isundefined(o.seq_prog) then
+            stamped[q][s] := ge(o.seq_prog, r.awaited);
+            cover stamped[q][s] "read after its peer returned";
+          elsif r.await_ack & !isundefined(o.ack_prog) then
+            stamped[q][s] := ge(o.ack_prog, r.awaited);
+          end;
+        end;
+      end;
+
+      if park[f][q].n > 0 | unsent[f][q] then
+        push(park[f][q], s);
+      elsif r.gated |
+            (r.ackf & !entry[f].dir[1 - q].learned & !((r.start & !r.syn) | entry[f].nosyn)) then
+        push(park[f][q], s);
+        try_head(f, q);
+      else
+        hand_over(f, q, s, true);
+      end;
+    end;
+  end;
+end;
+
+-- scheduler
+
+ruleset q: port_t; s: slot_t do
+  rule "wheel to release set"
+    wheel[q][s] & release_count(q) < RELEASE_SIZE
+  ==>
+  begin
+    wheel[q][s] := false;
+    release[q][s] := true;
+  end;
+
+  rule "send from release set"
+    release[q][s]
+  ==>
+  begin
+    cover exists t: slot_t do wheel[q][t] endexists "release set full, wheel entry waits";
+    release[q][s] := false;
+    transmit(q, s);
+  end;
+end;
+
+ruleset q: port_t do
+  rule "send stream head"
+    stream[q].n > 0
+  ==>
+  var s: slot_t;
+  begin
+    s := stream[q].slot[0];
+    pop(stream[q]);
+    transmit(q, s);
+  end;
+end;
+
+-- transmit report
+
+ruleset q: port_t do
+  rule "transmit report"
+    report[q].n > 0 &
+    (discard_flag[q][report[q].slot[0]] | wire_n[q] < WIRE)
+  ==>
+  var s: slot_t; r: record_t; f: flow_t; w: wire_t;
+  begin
+    s := report[q].slot[0];
+    pop(report[q]);
+    if discard_flag[q][s] then
+      free_slot(q, s);
+    else
+      r := script[q][store[q][s]];
+      f := r.flow;
+      unsent[f][q] := false;
+
+      -- The frame enters the DUT only once its report has been taken, because
+      -- a frame lasts longer than the report crossing.
+      w := wire_n[q];
+      wire_n[q] := wire_n[q] + 1;
+      wire[q][w].origin := store[q][s];
+      wire[q][w].flow := f;
+      wire[q][w].gen := r.gen;
+      wire[q][w].ackf := r.ackf;
+      wire[q][w].seq := add(r.seq, dut_delta(q, f, r.gen));
+      wire[q][w].seq_end := add(r.seq_end, dut_delta(q, f, r.gen));
+      if r.ackf then
+        wire[q][w].ack := sub(add(r.ack, ack_add[q][s]), dut_delta(1 - q, f, r.gen));
+      end;
+
+      cover r.gen != entry[f].gen | entry[f].state != OPEN "frame of a closed generation sent";
+      if r.gen = entry[f].gen & entry[f].state = OPEN then
+        alias o: entry[f].dir[q] do
+          if isundefined(o.offset) then
+            if FIX_NOSYN_OFFSET & !r.syn then
+              o.offset := 0;
+              o.learned := true;
+              o.seq_prog := r.seq;
+            else
+              o.offset := r.seq;
+            end;
+          end;
+          if isundefined(o.sent_seq) then
+            o.sent_seq := r.seq_end;
+          elsif gt(r.seq_end, o.sent_seq) then
+            o.sent_seq := r.seq_end;
+          end;
+          if r.ackf then
+            if isundefined(o.sent_ack) then
+              o.sent_ack := r.ack;
+            elsif gt(r.ack, o.sent_ack) then
+              o.sent_ack := r.ack;
+            end;
+          end;
+          if r.last then
+            o.done := true;
+          end;
+        end;
+        if entry[f].dir[0].done & entry[f].dir[1].done then
+          outcome[f][entry[f].gen] := COMPLETED;
+        end;
+      end;
+
+      free_slot(q, s);
+      try_head(f, q);
+      try_head(f, 1 - q);
+      try_open(f);
+    end;
+  end;
+end;
+
+-- DUT
+
+procedure take_frame(d: port_t; w: wire_t);
+begin
+  for i: wire_t do
+    if i >= w & i + 1 < wire_n[d] then
+      wire[d][i] := wire[d][i + 1];
+    end;
+  end;
+  wire_n[d] := wire_n[d] - 1;
+  undefine wire[d][wire_n[d]];
+end;
+
+-- A lossless DUT keeps the order of each direction. A lossy one may also drop
+-- and reorder, and the engine treats a reordered segment as a lost one.
+ruleset d: port_t; w: wire_t do
+  rule "DUT delivers"
+    w < wire_n[d] & (lossy | w = 0)
+  ==>
+  var x: frame_t;
+  begin
+    x := wire[d][w];
+    take_frame(d, w);
+    receive(d, x);
+  end;
+
+  rule "DUT drops"
+    lossy & w < wire_n[d]
+  ==>
+  begin
+    take_frame(d, w);
+  end;
+end;
+
+-- sweep
+
+ruleset f: flow_t do
+  rule "timeout"
+    lossy & (waiting_on_peer(f, 0) | waiting_on_peer(f, 1))
+  ==>
+  begin
+    close_flow(f, TIMED_OUT, true);
+  end;
+
+  rule "closing hold ends"
+    entry[f].state = HOLD
+  ==>
+  begin
+    entry[f].state := CLOSED;
+    try_open(f);
+  end;
+end;
+
+ruleset q: port_t; f: flow_t do
+  rule "evict"
+    lossy & next_read[q] < script_len[q] &
+    !(exists s: slot_t do free[q][s] endexists) &
+    waiting_on_peer(f, q)
+  ==>
+  begin
+    close_flow(f, EVICTED, true);
+  end;
+
+  rule "supersede"
+    lossy & entry[f].state = OPEN &
+    !(entry[f].dir[0].done & entry[f].dir[1].done) &
+    park[f][q].n > 0 & unsent[f][q] = false &
+    newer(head_gen(f, q), entry[f].gen) & head_start(f, q)
+  ==>
+  begin
+    close_flow(f, SUPERSEDED, false);
+    try_open(f);
+  end;
+end;
+
+-- every flow generation completes, or is closed and reported
+function finished(): boolean;
+begin
+  return
+    (forall p: port_t do
+      next_read[p] = script_len[p] & reader[p].n = 0 & stream[p].n = 0 & report[p].n = 0 &
+      (forall s: slot_t do free[p][s] endforall) &
+      wire_n[p] = 0
+    endforall) &
+    (forall p: port_t do forall i: index_t do
+      i >= script_len[p] |
+      (outcome[script[p][i].flow][script[p][i].gen] != RUNNING &
+       (lossy | outcome[script[p][i].flow][script[p][i].gen] = COMPLETED))
+    endforall endforall);
+end;
+
+rule "replay finished"
+  finished()
+==>
+begin
+end;
+
+invariant "slot owned once"
+  forall p: port_t do forall s: slot_t do owners(p, s) = 1 endforall endforall;
+
+invariant "one handed-over record per flow and port"
+  forall p: port_t do forall f: flow_t do
+    handed_over(p, f) <= 1 & (handed_over(p, f) = 1 -> unsent[f][p])
+  endforall endforall;
+
+invariant "release set size"
+  forall p: port_t do release_count(p) <= RELEASE_SIZE endforall;
