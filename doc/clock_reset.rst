@@ -493,8 +493,9 @@ three domains receives an abort signal that is asserted while any of the three
 is in reset and released in its own clock only once all three are out. While
 the abort is asserted, schedulers discard their queues, readers stop, and the
 engines stop granting slots. After the release, every pending queue is
-flushed and its free list rebuilt with all 256 slots, every flow is closed,
-and the host must arm the replay again. A clk_mem reset also re-runs the
+flushed and its free list rebuilt with all 256 slots, every open flow is
+closed and reported, every flow entry is left free for the next session, and
+the host must arm the replay again. A clk_mem reset also re-runs the
 SDRAM power-up sequence, because refresh stops while the controller is in
 reset and the content cannot be trusted afterwards. The host must then
 reprogram and refill the rings.

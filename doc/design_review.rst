@@ -4,14 +4,25 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 only faults that they could show. The architecture was reviewed again after
-the first round of fixes. Each row below is one fault with its failing case,
-its severity, the fix now in the design, and the test or run that covers it.
-Rows 1 to 11 come from the first review and rows 12 to 17 from the second.
+the first round of fixes, the gating rules were then model-checked, and the
+revised plan was reviewed a third time. Each row below is one fault with its
+failing case, its severity, the fix now in the design or the reason for
+none, and the test or run that covers it. Rows 1 to 11 come from the first
+review, rows 12 to 17 from the second, row 18 from the model check and rows
+19 to 28 from the review of the revised plan. Where a later row changed an
+earlier fix, the earlier row says so.
 
-Testbench cases live in ``tb/cases/``, the Murphi models in ``formal/``, and
-the runs behind ``make pnr`` and ``make rate``. Of these, only
-``tests/test_pinplan.py`` had been run when this table was written. The other
-cases and models are named here so that each fault has exactly one owner test.
+Testbench cases are named as the reference model defines them in
+``model/tgen_model/cases.py`` and are run on the top-level testbench with
+``flow/tb_cases.sh``. ``tests/cases/`` holds the cases that came out of the
+model check. When this table was last revised, the cases had been checked
+only against the reference model's own run (``python3 -m pytest tests``), the
+pin plan by ``tests/test_pinplan.py``, and the gating rules by ``make model``
+with the four-stage loop model. No case had run against the RTL, because the
+engine RTL is not written. Of the items named below, the cases
+``eviction_rate``, ``dut_reorder``, ``reset_rx1`` to ``reset_rx3`` and
+``dut_latency_sweep`` and the ``make rate`` target were not written yet, and
+the six-stage loop model had not been run.
 
 .. list-table::
    :header-rows: 1
@@ -30,14 +41,14 @@ cases and models are named here so that each fault has exactly one owner test.
      - high
      - 12-byte descriptor with 52 header bytes, and a header-extension record
        after a SYN whose options do not fit
-     - ``tb/cases/syn_options`` (byte-exact SYN with options and timestamps)
+     - ``syn_options`` (byte-exact SYN with options and timestamps)
    * - 2
      - 48 captured bytes from the destination MAC kept only 14 TCP bytes, 10
        behind a VLAN tag, so the flags were the last field captured.
      - medium
      - 12-byte capture descriptor with a 48-bit timestamp and the VLAN TCI,
        and 52 captured bytes from the IPv4 header for IPv4 frames
-     - ``tb/cases/capture_vlan_ts``
+     - ``capture_vlan_ts``
    * - 3
      - A same-flow operation two cycles behind read the entry before the
        first one's write and wrote stale progress back. At three cycles the
@@ -45,8 +56,8 @@ cases and models are named here so that each fault has exactly one owner test.
        lost its release and timed out.
      - high
      - the compute stage compares its flow with all three operations in
-       flight and takes the newest match
-     - ``formal/engine_loop.m``, ``tb/cases/loop_distance`` (distances 1, 2
+       flight and takes the newest match. Changed by row 21
+     - ``formal/engine_loop.m``, ``loop_distance`` (distances 1, 2
        and 3)
    * - 4
      - With one FIFO release queue per port, ten back-to-back released
@@ -57,7 +68,7 @@ cases and models are named here so that each fault has exactly one owner test.
      - release set with at most one entry per flow, handed over only when the
        flow has no earlier unsent record on the port, served by earliest due
        time. Gated gaps count from the peer segment
-     - ``formal/replay_messages.m``, ``tb/cases/release_fg``
+     - ``formal/replay_messages.m``, ``release_fg``
    * - 5
      - Two readers running at different distances ahead delivered a SYN-ACK
        about 86 us before its SYN. A closed index discarded it, or an open older generation let
@@ -66,15 +77,15 @@ cases and models are named here so that each fault has exactly one owner test.
      - flow-start flag on each end's first record, a generation opens on its
        first record from either port once the previous one is finished, and
        newer-generation records park until then
-     - ``formal/replay_messages.m``, ``tb/cases/unequal_readahead``,
-       ``tb/cases/index_reuse``
+     - ``formal/replay_messages.m``, ``unequal_readahead``,
+       ``index_reuse``
    * - 6
      - A flow recorded without its handshake had ACK set on both ends' first
        records with neither offset learned, so each end waited for the other
        until the timeout.
      - high
      - a flow-start record without SYN is sent with an offset of 0
-     - ``tb/cases/midconnection``
+     - ``midconnection``
    * - 7
      - With a 10 ms timeout, an old SYN held 15 ms in the DUT arrived after
        its index had been reused, taught the new generation a false offset
@@ -82,8 +93,8 @@ cases and models are named here so that each fault has exactly one owner test.
      - medium
      - the client port carries the generation, segments of any other
        generation are dropped, and a closed index stays closed for at least
-       the timeout
-     - ``tb/cases/late_old_syn``
+       the timeout. Changed by row 22
+     - ``late_old_syn``
    * - 8
      - A register write refused during a clk_gate reset was performed at the
        reset's release, and an access in the first cycle after the release
@@ -91,7 +102,7 @@ cases and models are named here so that each fault has exactly one owner test.
      - medium
      - register accesses cross through request and response FIFOs that hold
        both sides empty until both are out of reset
-     - ``tb/cases/reset_tx``, ``reset_mem``, ``reset_gate``, ``reset_host``,
+     - ``reset_tx``, ``reset_mem``, ``reset_gate``, ``reset_host``,
        ``reset_rx0`` to ``reset_rx3``, each alone in mid-traffic with an
        access in the first cycle after release
    * - 9
@@ -106,8 +117,9 @@ cases and models are named here so that each fault has exactly one owner test.
      - 160 parked slots at 234,962 gated records a second last 0.68 ms, not
        the 1 ms of extra DUT latency that the plan claimed.
      - medium
-     - the specification states the 0.68 ms limit and the eviction beyond it
-     - ``make rate`` with ``tb/cases/dut_latency_sweep`` (full-length run,
+     - the specification states the 0.68 ms limit and the eviction beyond it.
+       The eviction order was changed by row 23
+     - ``make rate`` with ``dut_latency_sweep`` (full-length run,
        DUT latency raised until evictions start)
    * - 11
      - A 64 KB fill block at 400 MB/s filled the 16 KB bridge buffer in about
@@ -115,8 +127,8 @@ cases and models are named here so that each fault has exactly one owner test.
        stopped reading the bridge.
      - low
      - fill credits stand for on-chip buffer space and return only when their
-       data is written to SDRAM
-     - ``tb/cases/fill_fullrate`` (full-rate fill on one pair, register
+       data is written to SDRAM. Changed by row 25
+     - ``fill_fullrate`` (full-rate fill on one pair, register
        traffic and fill on the other)
    * - 12
      - An unpaced reader filled the slots with gated records whose peers had
@@ -126,22 +138,22 @@ cases and models are named here so that each fault has exactly one owner test.
      - a flow's timer runs, and the flow can be evicted, only after its
        parked head's awaited peer has left the other port. If no flow
        qualifies, the reader waits
-     - ``tb/cases/readahead_future_gated``
+     - ``readahead_future_gated``
    * - 13
      - Sixteen slow responses filled the 16-entry release set and blocked
        every other flow of the port until one of them fell due.
      - high
      - a timing wheel over all 256 slots of the port, from which a record
        moves into the release set only when it is due within 2 us
-     - ``tb/cases/slow_responses_17``
+     - ``slow_responses_17``
    * - 14
      - The DUT dropped a data segment, a later segment or a cumulative ACK
        moved progress past the awaited value, and the gated segment left
        although its peer had never arrived.
      - high
      - sequence progress advances only over contiguous data, and an
-       acknowledgment-kind record needs an exact match
-     - ``tb/cases/dropped_peer``
+       acknowledgment-kind record needs an exact match. Changed by row 20
+     - ``dropped_peer``
    * - 15
      - A new generation of an index opened while the old one still had
        unread records on one end, which then were discarded or mixed with
@@ -150,19 +162,156 @@ cases and models are named here so that each fault has exactly one owner test.
      - last flag on each end's last record, an empty-end marker for an end
        without records, and the new generation opens only when both ends are
        done or the old one is closed
-     - ``tb/cases/generation_unread_end``, ``formal/replay_messages.m``
+     - ``generation_unread_end``, ``formal/replay_messages.m``
    * - 16
      - In a connection that was open at capture start, a delayed ACK left
        both ends waiting for an unlearned offset until the timeout.
      - high
      - every record of a no-SYN flow is sent with an acknowledgment offset of
        0 until the opposite offset is learned
-     - ``tb/cases/midconnection_delayed_ack``
+     - ``midconnection_delayed_ack``
    * - 17
      - A returned segment that satisfied several parked records stamped only
        the head, so records parked behind it lost their peer's arrival time
        and left late.
      - medium
      - the engine walks the parking list and stamps every record that the
-       segment satisfies, stopping at the first that it does not
-     - ``tb/cases/parked_stamps``
+       segment satisfies, stopping at the first that it does not. Changed by
+       row 19
+     - ``parked_stamps``
+   * - 18
+     - In a flow recorded without its handshake, the DUT dropped or delayed
+       the first data segment of one direction and delivered the second. The
+       engine learned that direction's offset from the second segment, off
+       by the first one's length, and released the acknowledgment that
+       waited for the lost segment.
+     - high
+     - a direction whose first sent segment has no SYN takes offset 0 and is
+       learned at that segment's transmit report, with progress starting at
+       its sequence number. A DUT that translates the sequence numbers of
+       such a connection makes the flow time out, which the specification
+       lists as a limit
+     - ``formal/replay_messages.m`` and its mutant with the fix switched
+       off, ``midconnection``, ``tests/cases/formal_nosyn_offset``
+   * - 19
+     - Receive events were checked only against the head of the parking
+       list. In an ack-clocked bulk transfer with the server 5 ms away, the
+       client's ACK A4 came back while D5, stamped by A2, was still waiting
+       out its 5 ms gap. A4 met D5 at the head and was lost, and D7, which
+       waited for A4, timed out although the DUT had lost nothing.
+     - high
+     - a stamp cursor per flow and port on the first gated record not yet
+       stamped. Every receive event is checked against the cursor record and
+       stamps onward from it. The cursor costs 9 bits per port in the flow
+       entry
+     - ``ack_clocked_bulk``
+   * - 20
+     - An acknowledgment-kind record named only a value, and pure ACKs
+       repeat values. A zero-window ACK and the window update sent 200 ms
+       later carry the same acknowledgment, so a server segment recorded
+       30 us after the update left 200 ms early on the first one and a DUT
+       that tracks windows dropped it. A fast retransmission gated on the
+       third duplicate ACK left on the first.
+     - high
+     - the record also carries an ordinal, the n-th segment with that
+       acknowledgment, in its recorded IPv4 header checksum field, and the
+       engine counts per direction the segments that repeat the current
+       acknowledgment progress
+     - ``window_update``
+   * - 21
+     - The gating check needs the record's kind and awaited value from the
+       slot metadata, whose address comes from the flow entry, so the loop
+       reads two tables. In a four-stage loop with a bypass on the entry
+       only, a transmit report moved the head to D6 and a receive event that
+       satisfied D6 followed one cycle later. The event read the metadata of
+       the old head, D6 was never stamped, and the flow timed out.
+     - high
+     - a six-stage loop (entry read and register, metadata read and
+       register, compute, write-back of both) with a bypass on each table,
+       keyed by its address and covering every stage up to the landed write,
+       newest match first. The release path grows by two clk_gate cycles
+       (22 ns)
+     - ``formal/engine_loop.m`` as a six-stage model with both tables and
+       both bypasses
+   * - 22
+     - With a 100 ms timeout, generation G of an index stalled on a dropped
+       segment and G + 1 started 20 ms later and parked behind it. The
+       timeout discarded G + 1's parked records with G's, and the closing
+       hold then discarded every G + 1 record for another 100 ms. A pulled
+       cable did the same to every open index, and after a session abort a
+       stale generation in the EBR made the next session's generation 0 look
+       older and be discarded.
+     - high
+     - the closing hold covers only the closed generation, G + 1 opens as
+       soon as G is closed, a G + 1 flow start supersedes a G whose timer
+       runs, parked G + 1 records survive G's discard, and the abort sweep
+       leaves every entry free with no hold
+     - ``index_reuse``, ``link_pull``
+   * - 23
+     - The sweep found one eviction candidate per port per millisecond.
+       With short flows at the 512-byte average and the DUT dropping 10 % of
+       the SYNs, 4.7 blocked flows a millisecond appeared on a pair and at
+       most 2 could be evicted. The parking slots ran out after about 13 ms,
+       and the pair fell to 43 % of its flow rate.
+     - high
+     - a FIFO per port of the flows in the order their timers started,
+       evicted from its head in one operation once a port whose reader waits
+       has fewer than 16 free slots. The specification derives the eviction
+       rate
+     - ``eviction_rate`` (not written yet)
+   * - 24
+     - The slot metadata, about 155 bits, was planned at 3 EBR per port,
+       but an EBR gives at most 36 bits per access. The distributed-RAM
+       fallback costs about 4,400 LUTs per port, not 1,000, which would take
+       the upgrade to about 91 % of the LUTs.
+     - medium
+     - one metadata table per engine of 512 slots in 5 EBR (512 x 36 mode),
+       read in one access. The resource table now counts 176 EBR for the
+       shipping image and 204 of 208 for the upgrade
+     - the resource table of the specification, ``make synth``
+   * - 25
+     - Credits returned only for bytes written to SDRAM, so the 64-byte
+       header of every block leaked a quarter of a credit and the 32-credit
+       window was gone after 128 blocks, about 0.28 s at full rate. A
+       dropped block leaked all of its credits. Separately, a status packet
+       could wait 164 us behind one whole drain block, more than half of the
+       272 us credit loop.
+     - medium
+     - a credit returns when its 256 bytes leave the fill buffer for any
+       reason, ring room gates the buffer on its own, and drain data goes in
+       packets of at most 256 words with status packets between them. The
+       host turnaround that is left, 265 us, is an assumed figure
+     - ``fill_fullrate``
+   * - 26
+     - A DUT swapped two server segments. The second arrived first and was
+       ignored, because progress moves only over contiguous data, and the
+       first then filled only its own range. An acknowledgment that
+       overtook an earlier one was lost the same way. The flow timed out and
+       was reported as if the DUT had dropped a segment.
+     - medium
+     - none. The result is a reported close and never an early release, and
+       remembering out-of-order ranges needs a further table and loop
+       change. The specification lists the false timeout as a limit
+     - ``dut_reorder`` (expected to time out and be reported),
+       ``tests/cases/formal_reorder_timeout``
+   * - 27
+     - A firewall SYN proxy answered the client's SYN with its own SYN-ACK
+       before the server's SYN-ACK record had left port 1. The engine
+       learned that direction's offset against a placeholder that held no
+       sent sequence number, so the client's ACK never matched and the
+       proxy timed out the handshake.
+     - medium
+     - a segment that arrives before its direction's first transmit report
+       is kept with a pending flag, and learning finishes once that end's
+       flow-start record has been read. Records that await the direction
+       are checked only after that
+     - ``syn_proxy``
+   * - 28
+     - The gap field allowed 34 s, but times are compared modulo 2^32 and a
+       difference of 2^31 ticks (17.18 s) or more reads as past. A long-poll
+       reply recorded 20 s after its request left about 300 ns after it.
+     - low
+     - the gap holds at most 2^31 - 1 byte times. The host splits longer
+       idles, and the fill engine drops a block with a larger gap as a block
+       error
+     - the record decoder test in ``tests/test_model_formats.py``

@@ -64,8 +64,11 @@ A replay record is 16 words. Words 0 to 2 are the descriptor and words 3 to
    * - [31]
      - awaited kind: 0 sequence, 1 acknowledgment
 
-Word 1 is the gap in byte times and word 2 the awaited value, both unsigned
-32 bits.
+Word 1 is the gap in byte times and word 2 the awaited value, both unsigned.
+The gap is at most 2^31 - 1 byte times (17.18 s), because the engine and the
+scheduler compare times modulo 2^32 and would take a longer gap for one that
+has already run out. The host splits a longer idle, and the fill engine treats
+a record with a larger gap as a block error.
 
 A TCP record carries a 20-byte IPv4 header (IHL 5) in bytes 12 to 31 and the
 first 32 bytes of the TCP header in bytes 32 to 63. That is enough for a data
@@ -73,6 +76,12 @@ segment with the timestamp option. The MAC header is not stored, because it
 comes from the port's registers. The builder fills the frame with zero bytes
 up to the recorded length and sends the IPv4 header as recorded, apart from
 the rewriting rules below.
+
+The builder always sends a fresh IPv4 header checksum, so the recorded one in
+bytes 22 and 23 is free. In a gated record of the acknowledgment kind these
+two bytes hold the *ordinal* of the awaited acknowledgment, 1 to 15, most
+significant byte first. The ordinal is explained with the awaited kinds
+below. In every other record the field is ignored.
 
 A SYN whose TCP header is longer than 32 bytes is followed by one *header
 extension* record. Its bytes 12 to 63 continue the TCP header from TCP byte
@@ -116,7 +125,7 @@ to 1,023 records.
      - 0
 
 A fill block with a wrong magic, version, port for its channel, sequence
-number or CRC is dropped whole, the fill error counter counts it, and the
+number or CRC, or with a record whose gap is above 2^31 - 1, is dropped whole, the fill error counter counts it, and the
 sticky fill error bit of the channel is set. No record of a block reaches the
 replay ring before its CRC has been checked. The fill engine writes the
 records beyond the ring's committed write pointer and commits them when the
@@ -201,8 +210,8 @@ holds the kind in [7:0] and a count in [31:16], and words 4 to 15 are 0.
      - evicted: closed early to free a slot
      - 0
    * - 3
-     - superseded: a newer generation started while this one had unsent
-       records
+     - superseded: a flow-start record of the next generation arrived
+       while this one had a running timer
      - 0
    * - 4
      - capture overflow
@@ -249,7 +258,7 @@ payload length in words in [15:0]. Bits [25:16] are 0.
        2 no such unit, 3 time-out)
    * - device to host
      - 2 drain data
-     - whole capture blocks
+     - capture block words, at most 256 per packet. A block may span packets
    * - device to host
      - 3 status
      - word 0: cumulative fill credits granted, channel 1 in [31:16] and
@@ -259,7 +268,11 @@ payload length in words in [15:0]. Bits [25:16] are 0.
 
 A register write gets no response. Every register read gets exactly one
 response, in order. A status packet is sent whenever a credit count changes,
-at most once per microsecond, and at least once every 100 us.
+at most once per microsecond, and at least once every 100 us. Because a
+packet in progress is never cut, drain data is sent in packets of at most 256
+words, and status packets go between them. A status packet then waits at most
+2.6 us behind a drain packet, where a whole block of 16,384 words would hold
+the bus for 164 us.
 
 Credits
 ~~~~~~~
@@ -267,8 +280,16 @@ Credits
 Each fill channel has an 8 KB on-chip buffer, 32 credits of 256 bytes. The
 host may send fill data only within the credits granted, that is, the bytes
 sent on a channel never exceed 256 times the channel's cumulative count. A
-credit is granted again, and the count advances, when its 256 bytes have been
-written to SDRAM and the target ring has room for them. The device always
+credit is granted again, and the count advances, when its 256 bytes leave the
+on-chip buffer, whatever the reason. Block header bytes leave when the header
+has been checked, record bytes when they have been written to the ring, and
+the bytes of a dropped block when it is dropped. Every byte of a block
+therefore returns its credit. A full block, 1,023 records and its 64-byte
+header, is 65,536 bytes and returns exactly 256 credits.
+
+Ring room is a separate gate. The fill engine moves records out of the buffer
+only while the target ring has room for them, so a full ring holds the
+channel's credits until the replay reader frees space. The device always
 reads the bridge, so a full ring or a burst of fill on one pair can never
 stall the other pair or the register bus.
 
@@ -318,63 +339,129 @@ Offsets and progress
 The DUT may shift sequence numbers, so each direction learns an *offset*. The
 builder sends the recorded sequence number and sets the acknowledgment to the
 recorded value plus the offset of the opposite direction, modulo 2^32, with
-fresh IPv4 and TCP checksums. Until the offset of direction d is learned, its
-slot in the flow entry holds the first sequence number sent in direction d,
-taken from the first transmit report of that direction.
+fresh IPv4 and TCP checksums.
 
-A receive event of direction d is processed as follows.
+How a direction learns depends on its first sent segment, which is the
+flow-start record of that end.
+
+* If that segment carries SYN, the offset field of the direction holds its
+  sequence number, taken from the direction's first transmit report, until
+  the offset is learned. The first receive event of the direction then sets
+  the offset to the received sequence number minus that number, and sequence
+  progress to the first sent sequence number plus the segment's length in
+  sequence space (sequence end minus sequence, where SYN and FIN count one
+  each).
+* If it has no SYN, the direction takes an offset of 0 and is learned when
+  that segment is reported sent. Its sequence progress starts at that
+  segment's sequence number, so the segment itself must come back to move it.
+
+A direction without SYN is never held for learning, so several of its
+segments can be in the DUT at once. Learning from the first one to arrive
+would take a wrong offset whenever the DUT drops or delays that one, which is
+why such a direction is learned when it sends. The formal models document
+gives the case.
+
+A DUT that answers for the far end, such as a firewall SYN proxy, can send
+the first segment of a direction before the appliance has sent anything that
+way. The engine then keeps the received sequence number and sequence end with
+a pending flag, and finishes learning once the flow-start record of that end
+has been read, because the record message carries its recorded sequence
+number. The offset becomes the received sequence number minus the recorded
+one, and sequence progress is moved back by the offset. Records that await
+the direction are checked only after that. For example, a SYN proxy answers
+the client's SYN (ISN c0) on port 0 with its own SYN-ACK (ISN p0) before the
+server's SYN-ACK record (ISN s0) has left port 1. Once that record has been
+read, the offset of direction 1 is p0 - s0 and its progress is s0 + 1. The
+client's ACK, which awaits s0 + 1, is then satisfied and leaves acknowledging
+p0 + 1, which is what the proxy expects.
+
+A receive event of direction d is then processed as follows.
 
 * A generation other than the entry's is dropped and counted.
-* If direction d is not learned, the offset becomes the received sequence
-  number minus the first sent sequence number, the direction is learned, and
-  sequence progress becomes the first sent sequence number plus the segment's
-  length in sequence space (sequence end minus sequence, where SYN and FIN
-  count one each).
 * If direction d is learned, the segment's recorded start and end are its
   received values minus the offset. Sequence progress moves to the recorded
   end only when the recorded start is at or before the current progress and
   the end is beyond it. A segment after a hole does not move progress, so a
   segment lost in the DUT leaves the flow waiting until it times out.
 * With ACK set, acknowledgment progress becomes the serial maximum of itself
-  and the received acknowledgment.
+  and the received acknowledgment. The engine also keeps an *acknowledgment
+  count* per direction, the number of received segments with ACK set whose
+  acknowledgment equals the current acknowledgment progress. The count
+  restarts at 1 when progress moves and saturates at 15.
 
-Awaited kinds and the exact-peer rule
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Awaited kinds
+~~~~~~~~~~~~~
 
-A gated record names the kind of progress it waits for and the awaited value.
-A record of kind *sequence* waits until the sequence progress of the opposite
-direction reaches its awaited value. A record of kind *acknowledgment* waits
-for a segment of the opposite direction with ACK set whose acknowledgment
-equals the awaited value exactly. An acknowledgment that jumps past the
-awaited value does not satisfy it, because the segment it stood for was lost,
-and the flow times out and is reported.
+A gated record names the kind of progress that it waits for and the awaited
+value. A record of kind *sequence* waits until the sequence progress of the
+opposite direction reaches its awaited value. A record of kind
+*acknowledgment* waits for one particular segment of the opposite direction,
+the n-th segment with ACK set whose acknowledgment equals the awaited value
+A, where n is the record's ordinal. It is satisfied by the receive event with
+acknowledgment A that makes the acknowledgment count equal n. The value alone
+would not do, because acknowledgments repeat in ordinary traffic (window
+updates, duplicate ACKs, keep-alive replies). For example, a client sends a
+zero-window ACK Z and, 200 ms later, a window update W with the same
+acknowledgment A, and the server's next data segment S follows W by 30 us.
+S is recorded with awaited value A and ordinal 2, so it leaves 30 us after W
+has come back through the DUT, and not 200 ms early on Z. The host writes 15
+for any later occurrence, so a record with ordinal 15 is satisfied by the
+15th segment with that value or any later one.
 
-Only the head of the flow's parking list on the receiving port, where the
-records that await direction d are sent, is checked against a receive event. When the head is satisfied, the event's time of the last FCS byte at
-the pins becomes its *stamp*, and the engine walks the rest of that list in
-order and stamps every further record that the same event satisfies. The walk
-stops at the first record that it does not satisfy. A stamped record is
-handed to the release path when it becomes the head, with a due time of stamp
-plus gap. For example, if a client's two back-to-back data segments were both
-answered by one server ACK in the capture, both parked client records that
-await that ACK are stamped by it, and each keeps its own peer time.
+An acknowledgment that jumps past A before the n-th occurrence has arrived
+does not satisfy the record, because the segment it stood for was lost. The
+flow then times out and is reported.
 
-A record that reaches the engine after its peer has already returned (sequence
-kind: progress at or beyond the awaited value, acknowledgment kind:
-acknowledgment progress at or beyond it) is satisfied with the time it was
-read as its stamp. Its gap is then longer than recorded, never shorter. This
-is a stated limit, and for the acknowledgment kind it is the only case in
-which a value beyond the awaited one counts.
+Stamp cursor
+~~~~~~~~~~~~
+
+A flow keeps a *stamp cursor* for each port. It points to the first gated
+record in the flow's parking list on that port that has not been stamped yet.
+Records parked only to keep the flow's order are skipped. Every receive event
+of direction d is checked against the cursor record on the port where it
+arrives, which is the port that sends the records awaiting direction d. If
+the event satisfies that record, the record is *stamped* with the event's
+time of the last FCS byte at the RX pins. The cursor then moves on and stamps
+every further record that the same event satisfies, and it stops at the first
+one that the event does not satisfy. A stamped record is handed to the
+release path when it becomes the head, with a due time of stamp plus gap.
+
+The cursor runs ahead of the head because a flow's peers often come back
+while an earlier record of the flow is still waiting out its gap. Take a bulk
+transfer captured near the client, with the server 5 ms away and the client
+acknowledging every second segment. The server's records are D5 (awaiting the
+client's ACK A2, gap 5 ms), D6 (ungated), D7 (awaiting A4, gap 5 ms) and so
+on, and A2 and A4 leave the client port 24.6 us apart. A2 stamps D5 and the
+cursor moves past D6 to D7. A4 arrives while D5 is still waiting and stamps
+D7, which then leaves 5 ms after A4 came back. One event can also stamp
+several records. If two back-to-back client segments were both answered by
+one server ACK in the capture, that ACK stamps both parked client records, and
+each keeps its own gap from it.
+
+The cursor looks at one record at a time, so a peer that arrives while the
+cursor waits on an earlier record is not kept. The host must therefore give
+the gated records of one flow and port their peers in the order in which the
+opposite end sent them. Taking as each record's peer the last segment of the
+opposite direction before it in the capture keeps that order.
+
+A record that reaches the engine after its peer has already returned is
+satisfied when it is read, with the time it was read as its stamp. For the
+sequence kind this is the case when sequence progress is at or beyond the
+awaited value. For the acknowledgment kind it is the case when
+acknowledgment progress equals A with a count of at least n, or when
+acknowledgment progress is already beyond A. The gap of such a record is
+longer than recorded, never shorter. The last case is the read-late limit
+listed below.
 
 Stream decisions
 ~~~~~~~~~~~~~~~~
 
 A record message for flow f on port q is decided in this order.
 
-#. A record of an older generation than the entry's, or of a flow that is
-   closed or in its closing hold, is discarded and counted. A record of a
-   newer generation is parked on its own port, gated on the opening of its
-   generation.
+#. A record of an older generation than the entry's, or of a generation that
+   has been closed, is discarded and counted. A record of a newer generation
+   opens it under the generation rules below, or else is parked on its own
+   port, gated on the opening.
 #. If the flow has a parked record on q, or a record handed over but not yet
    reported, the record is parked behind it, whatever its own gate.
 #. A gated record is parked. So is a TCP record with ACK set while the
@@ -411,14 +498,22 @@ received segment. The per-pair base is a 16-bit register that both ports of
 the pair hold. A segment whose generation is not the flow entry's current one
 is dropped and counted by the engine.
 
-A generation G + 1 of index f opens on its first record from either port, and
-only when both ends of generation G are done or G is closed. An end is *done*
-when its record with the last flag has been sent or its empty-end marker has
-been read. Until then a G + 1 record is parked on its own port, gated on the
-opening. An index closed by timeout or eviction stays in its closing hold for
-at least the timeout before a flow-start record may reopen it. A generation
-that is still open with unsent records when the hold has expired and a
-flow-start record of G + 1 arrives is closed and reported superseded.
+A generation G + 1 of index f opens on its first record from either port, as
+soon as both ends of G are done or G is closed. An end is *done* when its
+record with the last flag has been sent or its empty-end marker has been read.
+Until then a G + 1 record is parked on its own port, gated on the opening. A
+flow-start record of G + 1 that arrives while G has a running timer
+supersedes G at once. G is then closed and reported superseded, and G + 1
+opens.
+
+When G is closed, by timeout, eviction or superseding, its parked records are
+discarded, and parked records of G + 1 stay parked and open the index. The
+closed generation keeps a *closing hold* for at least the timeout, in which
+its own late records are discarded. Its late segments are dropped by the
+generation check anyway. The hold applies to no other generation, so it never
+delays G + 1. Once the hold has run out, a flow-start record of any generation
+opens the index, which is how a generation number comes round again after 16
+generations. A record that is not a flow start never opens an index.
 
 Release path
 ~~~~~~~~~~~~
@@ -444,13 +539,35 @@ Transmit reports
 The scheduler sends one transmit report per slot, with the time of the first
 preamble byte at the pins (or, for a discarded frame, its send time). On a
 report of record R of flow f on port q, the engine advances the sent
-sequence end and sent acknowledgment of that direction (serial maximum), keeps
-the sequence number as the offset placeholder if it was the direction's first
-sent segment, marks the end done if R carried the last flag, and makes the
-next parked record of the flow on q the head. A satisfied head is handed over
-at once. A flow's next parked record therefore follows only when the previous
-one has been reported, which leaves the whole of that frame's time for the
-round trip.
+sequence end and sent acknowledgment of that direction (serial maximum). If R
+was the direction's first sent segment, the engine keeps its sequence number
+as the offset placeholder when R carries SYN, and learns the direction with
+an offset of 0 when it does not. It marks the end done if R carried the last
+flag, and makes the next parked record of the flow on q the head. A stamped
+head, or one parked only for order, is handed over at once. A flow's next
+parked record therefore follows only when the previous one has been reported,
+which leaves the whole of that frame's time for the round trip.
+
+Engine loop
+~~~~~~~~~~~
+
+The engine runs one operation per clk_gate cycle through a loop of six
+stages: flow entry read, entry register, slot metadata read, metadata
+register, compute, and write-back of both the entry and the metadata. The
+flow entry is addressed by flow index. The slot metadata is one table per
+engine of 512 entries, addressed by {port, slot}, and an operation reads it
+at the slot that its entry names (the head or the cursor record). Checking a
+receive event, handing over a head and deciding whether a timer runs all need
+the record's kind and awaited value, which only the metadata holds.
+
+The compute stage has not seen the writes of the operations ahead of it that
+have not yet landed in the tables. These are up to five operations for the
+entry and up to three for the metadata. Each table therefore has a
+bypass keyed by its address (flow index for the entry, {port, slot} for the
+metadata) that covers every stage between its read and the cycle in which
+its write lands, and the newest match wins. Operations are receive events,
+stream decisions for both ports, transmit reports, cursor and parking-list
+steps, eviction steps and sweep steps, with receive events first.
 
 Timeout and eviction
 ~~~~~~~~~~~~~~~~~~~~
@@ -464,11 +581,26 @@ counts its timer. A flow whose timer reaches the pair's timeout register (in
 ms, 12 bits) is closed, its parked records are discarded, and a timed-out
 report is written.
 
-When a port's free list is empty and its reader is waiting, the engine evicts
-the flow with a running timer that has waited longest on that port, reports it
-evicted and frees its slots. The sweep keeps the longest-waiting candidate of
-each port. If no flow on the port has a running timer, nothing is evicted and
-the reader waits until a slot is freed.
+Each port keeps a FIFO of flow indices (256 entries of 12 bits, in
+distributed RAM) in the order in which their timers started on that port.
+Eviction starts when a port is down to 16 free slots and its reader is
+waiting. The engine then evicts the flow at the head of the FIFO in
+one operation, skipping entries whose flow has been released or closed since
+its timer started. The evicted flow is closed, reported evicted, and its
+parked records are discarded, which frees their slots. If the FIFO holds no
+live flow, nothing is evicted and the reader waits until a slot is freed.
+
+Eviction costs one operation to close the flow, one for each stale FIFO entry
+skipped (at most 256), and two for each slot it frees (the discard hand-over
+and its transmit report). A pair can therefore free slots by eviction at up
+to half the loop's spare rate of at least 76 million operations a second (see
+the engine budget), more than 80 times the 469,924 records a second that its
+two readers take at the 512-byte average. For example, short flows of 5
+records per end start at 47 per millisecond on a pair. If the DUT drops the
+SYN of 10 % of them, 4.7 blocked flows a millisecond each park about 4.5
+records per port, and evicting them takes about 4.7 x (1 + 2 x 9) = 89
+operations a millisecond. Blocked flows are then evicted as fast as they
+appear once the watermark is reached, and the healthy flows keep their rate.
 
 Link loss
 ~~~~~~~~~
@@ -478,7 +610,8 @@ receive clock lost) keeps its schedule and discards each frame at its send
 time. A discarded frame is reported like a sent one, so the engine's progress
 moves on. The flows that waited on that port time out and are reported, the
 other pair is untouched, and replay of new flows resumes when the link
-returns. Link down and link up are reported with kinds 6 and 7.
+returns, because the next generation of a closed index opens at once. Link
+down and link up are reported with kinds 6 and 7.
 
 Resets
 ~~~~~~
@@ -486,21 +619,51 @@ Resets
 A reset of one domain alone has the effects listed in the clock and reset
 plan. A receive clock that stops acts as a reset of its port's receive path
 and as a link down of the port, and a bridge clock that stops acts as a
-clk_host reset. Seen from the host, a reset of rx_clk[p] loses port p's frames while it
-lasts and nothing else, a reset of clk_host loses the bridge's state while the
-replay keeps running and the capture rings keep filling, and a reset of
-clk_tx, clk_mem or clk_gate ends the replay session of both pairs. The host
-then reprograms what the reset domain lost and arms again. A domain's
-registers return to their reset values with it.
+clk_host reset. Seen from the host, a reset of rx_clk[p] loses port p's
+frames while it lasts and nothing else, a reset of clk_host loses the
+bridge's state while the replay keeps running and the capture rings keep
+filling, and a reset of clk_tx, clk_mem or clk_gate ends the replay session
+of both pairs. The host then reprograms what the reset domain lost and arms
+again. A domain's registers return to their reset values with it.
 
-After a session abort every flow of both pairs is closed, and every flow that
-was open is reported as timed out. The engine finds them by sweeping its flow
-table once the abort ends, because the EBR content survives a logic reset. An
-update in flight at the reset edge can be lost, so a flow is reported as it
-stood after its last completed operation. The reports wait in the report FIFO
-until the memory side accepts them, which after a clk_mem reset is once the
-host has programmed the capture rings again. A clk_mem reset loses the SDRAM
-content, because refresh stops while the controller is in reset.
+After a session abort every flow that was open is reported as timed out. The
+engine finds them by sweeping its flow table once the abort ends, because the
+EBR content survives a logic reset. The sweep leaves every entry free, with
+no closing hold and no generation, so the first record of any generation in
+the next session opens its index. An update in flight at the reset edge can
+be lost, so a flow is reported as it stood after its last completed
+operation. The reports wait in the report FIFO until the memory side accepts
+them, which after a clk_mem reset is once the host has programmed the capture
+rings again. A clk_mem reset loses the SDRAM content, because refresh stops
+while the controller is in reset.
+
+Limits
+~~~~~~
+
+The rules leave the following limits. All but the third end in a reported
+close or a longer gap. Under the third a record can leave although its own
+peer was lost, but never before a later segment of the opposite direction has
+come back.
+
+* A DUT that reorders segments within one direction of a flow makes that
+  flow time out, and the flow is reported like one with a lost segment.
+  Contiguous progress ignores a segment that arrives after a hole, and an
+  acknowledgment that arrives before an earlier one finds the cursor on the
+  earlier record and is not kept. Load balancers and multi-queue firewalls
+  can reorder in this way. Remembering out-of-order ranges would remove the
+  limit, and this design does not do it.
+* A DUT that translates the sequence numbers of a connection whose handshake
+  it never saw makes that no-SYN flow time out, because a direction without
+  SYN is learned with an offset of 0.
+* An acknowledgment-kind record read after its peer has returned is
+  satisfied by progress, not by its exact segment. If acknowledgment
+  progress is already beyond A when the record is read, it leaves even if
+  its own peer was lost in the DUT.
+* The acknowledgment count saturates at 15, so a record that awaits the 15th
+  or a later segment with one value is satisfied by the 15th.
+* Gated records park for at most 0.68 ms of DUT latency beyond the
+  recording's own at full rate (see the parking limit), and flows beyond it
+  are evicted.
 
 Budgets
 -------
@@ -588,8 +751,28 @@ Each pair's fill needs 2 x 15.04 = 30.1 MB/s at the 512-byte average, and the
 host can have at most 8 KB of a channel in flight. The host's turnaround,
 from the status packet that grants a credit to the fill data that uses it,
 must therefore stay below 8,192 B / 30.1 MB/s = 272 us to sustain the rate.
-Between the last fill word and its credit, the device adds the SDRAM write of
-the line and at most 1 us before the status packet.
+The device's own part of that loop is small.
+
+.. list-table:: Credit loop per pair
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - 256 bytes leave the fill buffer (the SDRAM line write behind at most
+       four lines of higher-priority clients, estimate)
+     - 3.0 us
+   * - the next status packet falls due (spacing)
+     - 1.0 us
+   * - a drain packet of 256 words and its header already on the bus
+     - 2.6 us
+   * - host turnaround, status packet to the fill data that uses the credit
+       (assumed)
+     - 265 us
+   * - Total
+     - 271.6 us
+
+The host figure is an assumption about the host's software and USB stack,
+and a host that turns a credit round more slowly gets a lower fill rate.
 
 Engine operations
 ~~~~~~~~~~~~~~~~~
@@ -598,9 +781,11 @@ The loop runs one operation per clk_gate cycle, 90 million a second. During
 bursts on both ports of a pair the engine sees at most 2 x 1.49 million
 receive events, the same number of stream decisions and the same number of
 transmit reports, 8.9 million operations a second. The sweep adds 2,048 steps
-per millisecond (2.05 million a second) and parking-list walks add at most
-one step per released record, so the busiest engine stays below 14 million
-operations a second, 16 % of its cycles.
+per millisecond (2.05 million a second), and cursor and parking-list steps
+add at most one step per stamped or released record, so the busiest engine
+stays below 14 million operations a second, 16 % of its cycles. That leaves
+at least 76 million operations a second for eviction, which runs only while
+a port is short of slots.
 
 Parking limit
 ~~~~~~~~~~~~~
@@ -610,9 +795,9 @@ Each port has 256 slots. With the default read-ahead limit of 96, at least
 512-byte rate, records park for the DUT's extra latency at 234,962 a second,
 so 160 slots cover 160 / 234,962 = 0.68 ms of DUT latency beyond the
 recording's own. A read-ahead limit of 64 raises this to 0.82 ms. Beyond the
-limit the free list runs empty and the engine evicts the longest-waiting flow
-whose peer has left, so the appliance keeps running and reports evictions
-instead of stalling.
+limit the free slots fall below the watermark and the engine evicts flows in
+the order in which their timers started, so the appliance keeps running and
+reports evictions instead of stalling.
 
 Release latency
 ~~~~~~~~~~~~~~~
@@ -640,9 +825,9 @@ which the RTL of each unit confirms.
    * - receive-event FIFO (1 rx_clk write, 3 clk_gate)
      - 4
      - 41 ns
-   * - engine: arbitration, four loop stages, hand-over write (clk_gate)
-     - 6
-     - 67 ns
+   * - engine: arbitration, six loop stages, hand-over write (clk_gate)
+     - 8
+     - 89 ns
    * - hand-over FIFO (1 clk_gate write, 3 clk_tx)
      - 4
      - 35 ns
@@ -654,7 +839,7 @@ which the RTL of each unit confirms.
      - 16 ns
    * - Total
      -
-     - 263 ns
+     - 285 ns
 
 The builder reads the slot and computes the checksum during the 8 preamble
 bytes, so it adds nothing. The path leaves 1.7 us of the budget unused. A
@@ -692,14 +877,14 @@ synthesis results as units land. The EBR figures below are the design's.
      - 2
      - 10,000
      - 40
-     - 84
-     - flow entry of 378 bits, 42 EBR per engine
+     - 88
+     - flow entry of about 396 bits, 44 EBR per engine
    * - engine slot metadata
-     - 4
+     - 2
      - in the engine
      - none
-     - 12
-     - about 155 bits per slot, 3 EBR per port when packed
+     - 10
+     - 512 slots of about 155 bits, 5 EBR per engine in 512 x 36 mode
    * - pending-segment queue
      - 4
      - 4,000
@@ -734,28 +919,42 @@ synthesis results as units land. The EBR figures below are the design's.
      -
      - 48,800
      - 124
-     - 174 (84 %)
+     - 176 (85 %)
      -
 
 The flow entry sets the engine's RAM. Per direction it holds learned (1),
 offset (32), sequence progress (32), acknowledgment progress (32), sent
-sequence end (32), sent acknowledgment (32) and done (1), 162 bits, and per
-flow it holds generation (4), state (2), timer (12), running (1) and no-SYN
-(1), 20 bits, and per port a parking head, tail and valid bit (17), 34 bits.
-That is 2 x 162 + 20 + 34 = 378 bits, 42 EBR at 2,048 x 9 per EBR. The sent
-values and done flags, which the second review's fixes need, cost 14 EBR per
-engine against the first plan's 246-bit entry. The slot metadata (flow, next
-pointer, gap, awaited value or due time, recorded sequence end and
-acknowledgment, flags) had no figure in the first plan and is an estimate
-until the engine RTL lands. If it does not pack into 3 EBR per port, it goes
-to distributed RAM at about 1,000 LUTs per port.
+sequence end (32), sent acknowledgment (32) and done (1), 162 bits. Per flow
+it holds generation (4), state (2), timer (12), running (1) and no-SYN (1),
+20 bits, and per port a parking head, tail and valid bit (17) and a stamp
+cursor with its valid bit (9), 52 bits. That is 2 x 162 + 20 + 52 = 396
+bits, 44 EBR at 2,048 x 9 per EBR.
+
+The acknowledgment count (4 bits) and the pending flag of early learning
+(1 bit) of each direction are not in that figure. With them the entry is 406
+bits and needs 46 EBR per engine, which would bring the shipping image to 180
+EBR and the upgrade to all 208. The engine RTL must find these 10 bits within
+the 396, or the upgrade is left with no EBR to spare.
+
+The slot metadata holds, per slot, the flow (11), next pointer (8), gap (32),
+awaited value or stamp (32), recorded sequence end (32), acknowledgment (32)
+and flags, about 155 bits, and with the ordinal (4) and a stamped flag it
+stays below the 180 bits of 5 EBR in 512 x 36 mode. One table serves both
+ports of the engine, addressed by {port, slot}, so it is read in one access
+per loop pass. In distributed RAM a 155-bit slot table would cost about
+4,400 LUTs per port (2,480 for the bits, about 1,240 for the write ports and
+700 for the read multiplexers), which is why it sits in EBR. The timer-order FIFOs of the
+eviction, 256 x 12 bits per port, are in distributed RAM at about 200 LUTs
+each.
 
 The requirement puts the upgrade at about 9,400 LUTs and 32 EBR, bringing the
-device to 70 % of its LUTs (58,200) and 75 % of its EBR (156). The design's
-shipping image already holds 174 EBR, and the upgrade adds 28 (below), so the
-upgraded device needs 202 of 208 EBR, 97 %. We keep the requirement's figures
-as its estimate and record that the EBR budget is the tightest resource of
-the upgrade, with 6 EBR to spare.
+device to 70 % of its LUTs (58,200) and 75 % of its EBR (156 of 208). The
+design's shipping image already holds 176 EBR, and the upgrade adds 28
+(below), so the upgraded device needs 204 of 208 EBR, 98 %, with 4 to spare.
+The requirement's 75 % contradicts this arithmetic. We keep the
+requirement's figure as the target and record that the design's count is
+above it, mainly because the flow entry (88 EBR against 40) carries the
+progress, sent values and cursors that the gating rules need at full width.
 
 Choices
 -------
@@ -789,6 +988,15 @@ shown.
      - Address and port translation leaves it alone, see below.
    * - The hashed index has 4,096 buckets and four probes.
      - It stays at most half full, so a flow rarely finds no bucket.
+   * - The ordinal of an acknowledgment-kind record is carried in the
+       recorded IPv4 header checksum.
+     - The builder always sends a fresh checksum, so the field costs no
+       record space.
+   * - The gap is limited to 2^31 - 1 byte times.
+     - Times are compared modulo 2^32, and an idle of more than 17 s is rare
+       enough for the host to split.
+   * - Eviction starts at 16 free slots on a port whose reader waits.
+     - The reader can then go on reading while the freed slots come back.
 
 NAT-aware upgrade
 -----------------

@@ -43,8 +43,10 @@ module tgen_async_fifo #(
 
   logic [WIDTH-1:0] mem [DEPTH];
 
-  // Write side
   logic [DEPTH_LOG2:0] wptr, wptr_gray, rptr_gray_w, rptr_w;
+  logic [DEPTH_LOG2:0] rptr, rptr_gray, wptr_gray_r, wptr_r, avail;
+
+  // Write side
 
   tgen_sync #(.WIDTH(DEPTH_LOG2 + 1)) rptr_sync (.clk(wr_clk), .d(rptr_gray), .q(rptr_gray_w));
 
@@ -67,7 +69,6 @@ module tgen_async_fifo #(
   end
 
   // Read side
-  logic [DEPTH_LOG2:0] rptr, rptr_gray, wptr_gray_r, wptr_r, avail;
   logic                stage_valid;
   logic [WIDTH-1:0]    stage_data;
 

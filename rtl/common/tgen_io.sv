@@ -1,4 +1,5 @@
 // ECP5 I/O register wrappers with behavioural models for simulation
+/* verilator lint_off DECLFILENAME */
 
 module tgen_oddr (
   input  logic clk,

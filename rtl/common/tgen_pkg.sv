@@ -1,4 +1,6 @@
 // Shared formats and constants
+// Constants that a given module does not use are expected here
+/* verilator lint_off UNUSEDPARAM */
 package tgen_pkg;
 
   // Record types
@@ -142,3 +144,4 @@ package tgen_pkg;
   /* verilator lint_on UNUSEDSIGNAL */
 
 endpackage
+/* verilator lint_on UNUSEDPARAM */

@@ -14,15 +14,22 @@ module tgen_pll #(
   parameter real SIM_PERIOD_NS    = 8.0,
   parameter real SIM_PHASE_NS     = 0.0
 ) (
+  // Unused by the behavioural model of a generated clock
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic clk_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic clk_op,
   output logic clk_os,
   output logic locked
 );
 `ifdef TGEN_SIM
+  /* verilator lint_off PROCASSINIT */
+  /* verilator lint_off UNUSEDSIGNAL */
   logic op = 1'b0;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic os = 1'b0;
   logic lock_state = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   if (SIM_PASS_THROUGH) begin : pass
     assign clk_op = clk_in;
