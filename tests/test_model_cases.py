@@ -10,7 +10,8 @@ from tgen_model.selftest import model_run
 REQUIRED = ["loop_distance", "release_fg", "unequal_readahead", "index_reuse", "midconnection", "late_old_syn",
             "reset_tx", "reset_mem", "reset_gate", "reset_host", "reset_rx0", "fill_fullrate", "syn_options",
             "capture_vlan_ts", "readahead_future_gated", "slow_responses_17", "dropped_peer",
-            "generation_unread_end", "midconnection_delayed_ack", "parked_stamps", "link_pull", "smoke"]
+            "generation_unread_end", "midconnection_delayed_ack", "parked_stamps", "link_pull", "ack_clocked_bulk",
+            "window_update", "syn_proxy", "smoke"]
 
 COMMITTED = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 
@@ -29,7 +30,7 @@ def test_list_option(capsys):
 def test_case_passes_its_own_model_run(name, tmp_path):
     case, result = model_run(name, str(tmp_path / "case"), str(tmp_path / "run"))
     assert check.check(str(tmp_path / "case"), str(tmp_path / "run")) == []
-    assert case.run_ns <= 3_200_000
+    assert case.run_ns <= 2_100_000
 
     # Fill files decode, with every port stream closed by an end-of-stream record
     for number in range(len(case.phases)):

@@ -265,7 +265,7 @@ def peer_arrival(root, result, item):
     checker.run()
     record = checker.records[item["id"]]
     key = record["fg"] + ((item["port"] & 1) ^ 1,)
-    exact, _ = checker.progress(key, record["record"])
+    exact, _ = checker.progress(key, record["record"], record["ordinal"])
     return exact, checker
 
 
@@ -534,7 +534,7 @@ def test_no_syn_offset_from_a_later_segment_is_caught(tmp_path):
     from tgen_model.case import Case, Phase, write_case
     from tgen_model.flows import Session
     from tgen_model.frames import ACK, PSH
-    from tgen_model.predict import DutConfig, simulate, NO_SYN_FIRST_ARRIVAL
+    from tgen_model.predict import DutConfig, simulate, FAULT_NO_SYN_FIRST_ARRIVAL
 
     session = Session(seed=5)
     flow = session.flow(0, 0, server_port=5001)
@@ -551,6 +551,63 @@ def test_no_syn_offset_from_a_later_segment_is_caught(tmp_path):
     # An engine that learns from the first segment to arrive releases the ACK of the lost segment.
     recording = case.phases[0].record()
     wrong = simulate([(recording, 0, None)], session.ports, session.client_port_base, 1, 96, case.dut,
-                     no_syn_rule=NO_SYN_FIRST_ARRIVAL)
+                     faults=(FAULT_NO_SYN_FIRST_ARRIVAL,))
     write_run(str(tmp_path / "bad"), wrong)
     assert "gating" in kinds(check.check(str(tmp_path / "case"), str(tmp_path / "bad")))
+
+
+# Faults of the revised gating rules, each shown in a bad log
+
+def fault_run(case, faults, directory):
+    from tgen_model.predict import Simulator
+    first = case.first
+    phases = [(phase.record(), phase.run_offset_ns * 1000, None) for phase in case.phases]
+    result = Simulator(first.ports, first.client_port_base, first.timeout_ms, first.read_ahead, case.dut,
+                       faults).run(phases)
+    write_run(directory, result)
+    return result
+
+
+@pytest.mark.parametrize("name,fault,check_kind", [
+    ("ack_clocked_bulk", "stamp_head_only", "never sent"),
+    ("window_update", "ack_any_occurrence", "gating"),
+    ("syn_proxy", "ignore_early_arrival", "never sent"),
+])
+def test_revised_rule_fault_is_caught(tmp_path, name, fault, check_kind):
+    from tgen_model import cases
+    from tgen_model.case import write_case
+    case = cases.build(name)
+    good = write_case(case, str(tmp_path / "case"))
+    write_run(str(tmp_path / "good"), good)
+    assert check.check(str(tmp_path / "case"), str(tmp_path / "good")) == []
+    fault_run(case, (fault,), str(tmp_path / "bad"))
+    assert check_kind in kinds(check.check(str(tmp_path / "case"), str(tmp_path / "bad")))
+
+
+def test_superseded_only_with_a_newer_generation(tmp_path):
+    case, result = model_run("dropped_peer", str(tmp_path / "case"), str(tmp_path / "good"))
+    bad = copy.deepcopy(result)
+    for time, report in bad.reports:
+        if report.kind == formats.REPORT_TIMED_OUT:
+            report.kind = formats.REPORT_SUPERSEDED
+    write_run(str(tmp_path / "bad"), bad)
+    assert "timeout report" in kinds(check.check(str(tmp_path / "case"), str(tmp_path / "bad")))
+
+    case, result = model_run("late_old_syn", str(tmp_path / "reuse"), str(tmp_path / "reuse_good"))
+    for time, report in result.reports:
+        if report.kind == formats.REPORT_TIMED_OUT and report.flow == 50:
+            report.kind = formats.REPORT_SUPERSEDED
+    write_run(str(tmp_path / "reuse_superseded"), result)
+    assert check.check(str(tmp_path / "reuse"), str(tmp_path / "reuse_superseded")) == []
+
+
+def test_old_expected_format_is_refused(smoke, tmp_path):
+    root, result, expected = smoke
+    old = dict(expected, format=1)
+    os.makedirs(tmp_path / "old")
+    for name in os.listdir(root / "case"):
+        if name != "expected.json":
+            os.symlink(root / "case" / name, tmp_path / "old" / name)
+    with open(tmp_path / "old" / "expected.json", "w") as handle:
+        json.dump(old, handle)
+    assert check.main([str(tmp_path / "old"), str(root / "good")]) == 2

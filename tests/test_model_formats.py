@@ -19,7 +19,7 @@ def test_crc_matches_the_ethernet_check_value():
 
 @pytest.mark.parametrize("record", [
     Record(formats.TYPE_TCP, length=1518, flow=2047, generation=15, last=True, start=True, gated=True,
-           awaited_kind=1, gap=0xFFFFFFFF, awaited=0x89ABCDEF, header=tcp_header()),
+           awaited_kind=1, gap=0x7FFFFFFF, awaited=0x89ABCDEF, header=formats.with_ordinal(tcp_header(), 15)),
     Record(formats.TYPE_TCP, length=64, flow=0, generation=0, header=tcp_header()),
     Record(formats.TYPE_EXTENSION, length=90, flow=17, generation=3, header=bytes(range(52))),
     Record(formats.TYPE_RAW, length=1522, gap=12, header=bytes(range(100, 152))),
@@ -33,11 +33,41 @@ def test_record_round_trip(record):
 
 
 def test_record_word_zero_layout():
+    header = formats.with_ordinal(tcp_header(), 2)
     record = Record(formats.TYPE_TCP, length=0x5EE, flow=0x2AA, generation=0xA, last=True, start=True, gated=True,
-                    awaited_kind=1, header=tcp_header())
+                    awaited_kind=1, header=header)
     word0 = struct.unpack_from("<I", formats.encode_record(record))[0]
     assert word0 == 0 | 1 << 2 | 0x5EE << 3 | 0x2AA << 14 | 0xA << 25 | 1 << 29 | 1 << 30 | 1 << 31
-    assert formats.encode_record(record)[12:] == tcp_header()
+    assert formats.encode_record(record)[12:] == header
+    assert formats.encode_record(record)[22:24] == b"\x00\x02"
+
+
+def test_gap_limit():
+    record = Record(formats.TYPE_RAW, length=64, gap=formats.MAX_GAP, header=bytes(52))
+    data = formats.encode_record(record)
+    assert formats.decode_record(data).gap == (1 << 31) - 1
+    with pytest.raises(FormatError):
+        formats.encode_record(Record(formats.TYPE_RAW, length=64, gap=1 << 31, header=bytes(52)))
+    with pytest.raises(FormatError):
+        formats.decode_record(data[:4] + struct.pack("<I", 1 << 31) + data[8:])
+
+
+@pytest.mark.parametrize("ordinal", [0, 16, 0xFFFF])
+def test_ordinal_range(ordinal):
+    record = Record(formats.TYPE_TCP, length=100, gated=True, awaited_kind=1,
+                    header=formats.with_ordinal(tcp_header(), ordinal))
+    with pytest.raises(FormatError):
+        formats.encode_record(record)
+    good = formats.encode_record(Record(formats.TYPE_TCP, length=100, gated=True, awaited_kind=1,
+                                        header=formats.with_ordinal(tcp_header(), 1)))
+    with pytest.raises(FormatError):
+        formats.decode_record(good[:22] + struct.pack("!H", ordinal) + good[24:])
+
+
+def test_ordinal_only_in_ack_kind_gated_records():
+    for gated, kind in ((False, 1), (True, 0)):
+        record = Record(formats.TYPE_TCP, length=100, gated=gated, awaited_kind=kind, header=tcp_header())
+        assert formats.decode_record(formats.encode_record(record)) == record
 
 
 def test_syn_with_long_options_needs_an_extension():

@@ -1,8 +1,11 @@
 import struct
 
-from tgen_model import formats, regs
+import pytest
+
+from tgen_model import cases, formats, regs
+from tgen_model.case import run_model
 from tgen_model.flows import Session, default_ports, PortConfig
-from tgen_model.frames import (ACK, SYN, parse_frame, fcs_ok, ipv4_checksum, tcp_checksum, mac_bytes,
+from tgen_model.frames import (ACK, PSH, SYN, parse_frame, fcs_ok, ipv4_checksum, tcp_checksum, mac_bytes,
                                frame_span_bytes)
 from tgen_model.predict import (DutConfig, build_frame, record_fields, translate, simulate, serial_le,
                                 generation_newer)
@@ -142,7 +145,8 @@ def test_model_drop_times_the_flow_out():
 
 def test_dut_file_round_trip():
     dut = DutConfig(latency={(0, 1): 1500}, seqdelta={(1, 0): 0xDEADBEEF}, drops={(0, 0, 4)},
-                    holds={(1, 1, 2): 900}, cables=[(1, 10, 20)], rxstops=[(2, 30, 40)], ppm={3: -100})
+                    holds={(1, 1, 2): 900}, cables=[(1, 10, 20)], rxstops=[(2, 30, 40)], ppm={3: -100},
+                    synproxy={(0, 0): 0x5EED0000})
     again = DutConfig.parse("\n".join(dut.lines()))
     assert again == dut
 
@@ -154,3 +158,146 @@ def test_register_table():
     assert regs.address("rx.client_port_base", 2) == 0x0A0000
     assert regs.address("mem.capture_base", 2) == 0x010050
     assert regs.mac_words(mac_bytes("00:11:22:33:44:55")) == (0x0011, 0x22334455)
+
+
+# Acknowledgment ordinals
+
+def test_ordinals_name_the_occurrence():
+    case = cases.build("window_update")
+    recording = case.phases[0].record()
+    ordinals = {}
+    for port in (0, 2):
+        for entry in recording.ports[port]:
+            if formats.names_ordinal(entry.record):
+                ordinals[entry.id] = formats.record_ordinal(entry.record)
+                assert formats.encode_record(entry.record)[22:24] == struct.pack("!H", ordinals[entry.id])
+    assert sorted(ordinals.values()) == [2, 3]
+
+
+def test_ordinal_that_cannot_be_named():
+    session = Session(seed=4)
+    flow = session.flow(0, 3)
+    flow.handshake(at=10)
+    first = flow.request(100, delay=20)
+    second = flow.request(100, delay=12)
+    flow.send(1, ACK, peer=second, delay=20)
+    old = flow.send(1, ACK, peer=first, delay=20, ack=first.seq_end)
+    with pytest.raises(ValueError):
+        flow.send(0, ACK | PSH, payload=10, peer=old)
+    again = None
+    for _ in range(15):
+        again = flow.send(1, ACK, delay=12)
+    with pytest.raises(ValueError):
+        flow.send(0, ACK | PSH, payload=10, peer=again)
+
+
+def test_model_waits_for_the_named_occurrence():
+    case = cases.build("window_update")
+    recording = case.phases[0].record()
+    result = run_model(case)
+    for entry in recording.ports[0] + recording.ports[2]:
+        if formats.names_ordinal(entry.record):
+            peer = entry.segment.peer
+            arrival = result.outcomes[peer.entry.id].start_ps
+            assert result.outcomes[entry.id].start_ps > arrival + 2_000_000
+
+
+# Long idles
+
+def test_long_idle_is_split_by_filler_frames():
+    session = Session(seed=2)
+    session.raw(1, 100, "udp", 64)
+    session.raw(1, 100 + 5 * formats.MAX_GAP, "udp", 64)
+    recording = session.record()
+    entries = recording.ports[1]
+    assert len(entries) == 2 + 4 and len(recording.fillers) == 4
+    for entry in entries:
+        record = formats.decode_record(formats.encode_record(entry.record))
+        assert record.gap <= formats.MAX_GAP
+    for before, after in zip(entries, entries[1:]):
+        assert after.time == before.time + frame_span_bytes(before.record.length) + 1 + after.record.gap
+    assert entries[-1].time == 100 + 5 * formats.MAX_GAP and entries[-1].record.gap >= 12
+
+
+def test_gated_gap_beyond_the_field_is_refused():
+    session = Session(seed=2)
+    flow = session.flow(0, 5, timestamps=False)
+    syn = flow.send(0, SYN, at=10, options=b"")
+    flow.send(1, SYN | ACK, peer=syn, delay=formats.MAX_GAP + 1, options=b"")
+    with pytest.raises(ValueError):
+        session.record()
+
+
+# Stamp cursor, generations, learning before sending
+
+def test_stamped_records_queue_behind_a_waiting_one():
+    case = cases.build("ack_clocked_bulk")
+    recording = case.phases[0].record()
+    result = run_model(case)
+    waiting_behind = 0
+    for port in (1, 2):
+        previous = None
+        for entry in recording.ports[port]:
+            outcome = result.outcomes[entry.id]
+            if entry.record.gated and entry.segment.payload:
+                due = outcome.stamp_ps + (entry.record.gap + 1) * 8000
+                assert due <= outcome.start_ps <= due + 2_000_000
+                if previous is not None and outcome.stamp_ps < previous.start_ps:
+                    waiting_behind += 1
+            previous = outcome
+    assert waiting_behind >= 20
+
+
+def test_new_generation_opens_when_the_old_one_closes():
+    case = cases.build("late_old_syn")
+    recording = case.phases[0].record()
+    result = run_model(case)
+    kind, port, closed_ps = result.closed[(0, 50, 0)]
+    assert kind == formats.REPORT_TIMED_OUT
+    new = [e for p in (0, 1) for e in recording.ports[p] if e.record.flow == 50 and e.record.generation == 1]
+    decided = min(result.outcomes[e.id].decided_ps for e in new if e.record.start)
+    assert closed_ps <= decided < closed_ps + 1_000_000
+    assert all(result.outcomes[e.id].start_ps is not None for e in new)
+
+
+def test_new_generation_supersedes_a_waiting_one_at_once():
+    # Raw frames on port 0 pace its reader, so the second SYN is read while the first flow's timer runs.
+    session = Session(seed=6)
+    for generation, at in ((0, 1250), (1, 27500)):
+        flow = session.flow(0, 7, generation=generation, timestamps=False)
+        syn = flow.send(0, SYN, at=at, options=b"")
+        flow.send(1, SYN | ACK, peer=syn, delay=40, options=b"")
+    for n in range(100):
+        session.raw(0, 1500 + 250 * n, "udp", 64)
+    recording = session.record()
+    result = simulate([(recording, 0, None)], session.ports, session.client_port_base, 1, 96,
+                      DutConfig(drops={(0, 0, 0)}))
+    kind, port, closed_ps = result.closed[(0, 7, 0)]
+    assert kind == formats.REPORT_SUPERSEDED and port == 1
+    second = [e for e in recording.ports[0] if e.record.generation == 1][0]
+    assert closed_ps <= result.outcomes[second.id].decided_ps < closed_ps + 5_000_000
+    assert closed_ps < 500_000_000
+    assert all(result.outcomes[e.id].start_ps is not None for p in (0, 1) for e in recording.ports[p]
+               if e.record.generation == 1)
+
+
+def test_syn_proxy_offset_is_learned_before_the_server_end_sends():
+    case = cases.build("syn_proxy")
+    recording = case.phases[0].record()
+    result = run_model(case)
+    for index in (280, 281):
+        server_start = [e for e in recording.ports[1] if e.record.flow == index][0]
+        seq = record_fields(server_start.record)[0]
+        assert result.offsets[(0, index, 0, 1)] == (0x5EED0000 - seq) & 0xFFFFFFFF
+        client_ack = [e for e in recording.ports[0] if e.record.flow == index][1]
+        assert result.outcomes[client_ack.id].start_ps < result.outcomes[server_start.id].start_ps
+    proxied = [f for f in result.pins if f.direction == "rx" and f.port == 0
+               and parse_frame(f.data).flags == SYN | ACK]
+    assert len(proxied) == 2 and all(parse_frame(f.data).seq == 0x5EED0000 for f in proxied)
+
+
+def test_unknown_fault_is_refused():
+    session, flow, recording = one_flow()
+    with pytest.raises(ValueError):
+        simulate([(recording, 0, None)], session.ports, session.client_port_base, 1, 96, DutConfig(),
+                 faults=("no_such_fault",))

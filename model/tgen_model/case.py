@@ -9,7 +9,7 @@ from typing import Optional
 
 from . import formats, regs
 from .flows import BYTE_PS, Session
-from .predict import DutConfig, simulate, RELEASE_LIMIT_PS, PREFETCH_PS, NO_SYN_RULE
+from .predict import DutConfig, simulate, RELEASE_LIMIT_PS, PREFETCH_PS
 
 US = 1000
 MS = 1_000_000
@@ -28,6 +28,9 @@ CAPTURE_FLUSH_NS = 1_000_000
 
 # Time allowed for configuration and fill ahead of a second run
 REARM_NS = 25000
+
+# Version of expected.json. Version 2 records carry acknowledgment ordinals.
+FORMAT = 2
 
 
 @dataclass
@@ -284,7 +287,7 @@ def expected(case, result):
     predicted_tx = [{"id": o.entry_id, "start_ps": o.start_ps, "ack_add": o.ack_add}
                     for o in result.outcomes.values() if o.start_ps is not None and not o.discarded]
     return {
-        "format": 1,
+        "format": FORMAT,
         "name": case.name,
         "description": case.description,
         "seed": case.seed,
@@ -298,7 +301,6 @@ def expected(case, result):
         "client_port_base": list(first.client_port_base),
         "phases": [{"run_offset_ns": p.run_offset_ns, "abort_ns": p.abort_ns, "reset": p.reset}
                    for p in case.phases],
-        "rules": {"no_syn_offset": NO_SYN_RULE},
         "relax": case.relax,
         "windows": case.windows,
         "run_ns": case.run_ns,

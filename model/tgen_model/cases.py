@@ -265,7 +265,7 @@ def reset_rx0(seed=1):
 
 def fill_fullrate(seed=1):
     session = Session(seed=seed)
-    start = 1000
+    start = 600
     for burst in range(8):
         for port in (0, 1):
             for n in range(64):
@@ -417,6 +417,61 @@ def link_pull(seed=1):
     return case
 
 
+def ack_clocked_bulk(seed=1):
+    session = Session(seed=seed)
+    for pair, index, client in ((0, 260, 0), (1, 261, 1)):
+        flow = session.flow(pair, index, server_port=5001, client_end=client)
+        flow.handshake(at=_us(5 + 3 * pair))
+        request = flow.request(60, delay=40)
+        server = client ^ 1
+
+        # Each pure ACK clocks out the segment four behind it, after a response time that spans three ACKs.
+        data = flow.burst(server, [1448] * 4, peer=request, delay=_us(2))
+        total = 16
+        for n in range(total):
+            ack = flow.ack(client, data[n], delay=12)
+            if n + 4 < total:
+                data.append(flow.send(server, ACK, payload=1448, peer=ack, delay=_us(40)))
+        flow.teardown(None, delay=_us(5))
+    return Case("ack_clocked_bulk", "an ACK-clocked bulk transfer whose response time is longer than the ACK "
+                "spacing, so several released segments wait at once", seed, [Phase(session)], run_ns=400 * US)
+
+
+def window_update(seed=1):
+    session = Session(seed=seed)
+
+    # Pair A: a zero-window ACK, then a window update with the same acknowledgment
+    flow = session.flow(0, 270, server_port=8000)
+    flow.handshake(at=_us(5))
+    request = flow.request(1000, delay=40)
+    flow.send(1, ACK, peer=request, delay=40, window=0)
+    update = flow.send(1, ACK, delay=_us(20))
+    more = flow.send(0, ACK | PSH, payload=1000, peer=update, delay=40)
+    reply = flow.send(1, ACK | PSH, payload=300, peer=more, delay=_us(2))
+    flow.teardown(flow.ack(0, reply), delay=_us(1))
+
+    # Pair B: three ACKs of one value, the last one awaited
+    dup = session.flow(1, 271, server_port=8001)
+    dup.handshake(at=_us(6))
+    sent = [dup.request(500, delay=40), dup.request(500, delay=12), dup.request(500, delay=12)]
+    acks = [dup.send(1, ACK, peer=segment, delay=20, ack=sent[0].seq_end) for segment in sent]
+    retry = dup.send(0, ACK | PSH, payload=200, peer=acks[2], delay=_us(4))
+    answer = dup.send(1, ACK | PSH, payload=100, peer=retry, delay=_us(1))
+    dup.teardown(dup.ack(0, answer), delay=_us(1))
+    return Case("window_update", "records gated on the second and third occurrence of one acknowledgment value",
+                seed, [Phase(session)], run_ns=300 * US)
+
+
+def syn_proxy(seed=1):
+    session = Session(seed=seed)
+    _web(session.flow(0, 280, server_port=443), at=5)
+    _web(session.flow(0, 281, server_port=443), at=40, response=(1448, 600))
+    _web(session.flow(1, 282, server_port=80), at=6)
+    dut = DutConfig(synproxy={(0, 0): 0x5EED0000})
+    return Case("syn_proxy", "a SYN proxy on pair A answers the client before the server end has sent anything",
+                seed, [Phase(session)], dut=dut, run_ns=300 * US)
+
+
 CASES = {
     "loop_distance": loop_distance,
     "release_fg": release_fg,
@@ -439,6 +494,9 @@ CASES = {
     "midconnection_delayed_ack": midconnection_delayed_ack,
     "parked_stamps": parked_stamps,
     "link_pull": link_pull,
+    "ack_clocked_bulk": ack_clocked_bulk,
+    "window_update": window_update,
+    "syn_proxy": syn_proxy,
     "smoke": smoke,
 }
 NAMES = list(CASES)

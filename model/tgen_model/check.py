@@ -17,6 +17,11 @@ from .frames import ACK, SYN, MIN_IDLE, parse_frame, ipv4_checksum, tcp_checksum
 from .predict import DutConfig, build_frame, record_fields, serial_le, serial_lt, MASK32
 
 MS_PS = 1_000_000_000
+FORMAT = 2
+
+# A gated record whose peer came back must leave long before its flow is
+# closed. This margin covers frames already leaving its port.
+STALL_MARGIN_PS = 100_000_000
 
 
 class Unparsable(Exception):
@@ -90,6 +95,8 @@ def read_host_out(path):
 def load_case(case_dir):
     with open(os.path.join(case_dir, "expected.json")) as handle:
         expected = json.load(handle)
+    if expected.get("format") != FORMAT:
+        raise Unparsable("expected.json format %r, this checker reads %d" % (expected.get("format"), FORMAT))
     with open(os.path.join(case_dir, "dut.txt")) as handle:
         dut = DutConfig.parse(handle.read())
     return expected, dut
@@ -152,6 +159,7 @@ class Checker:
             if record.type == formats.TYPE_TCP:
                 item["fields"] = record_fields(record)
                 item["fg"] = (item["port"] >> 1, record.flow, record.generation)
+                item["ordinal"] = formats.record_ordinal(record) if formats.names_ordinal(record) else 0
 
     def record_key(self, port, record):
         if record.type == formats.TYPE_RAW:
@@ -197,6 +205,7 @@ class Checker:
         self.read_capture()
         self.check_reports()
         self.check_capture()
+        self.check_stalls()
         return self.violations
 
     def match_tx(self):
@@ -248,17 +257,23 @@ class Checker:
     # Offsets learned by the engine, read from the pins
 
     def learn_offsets(self):
+        # The first sequence number of each end is its flow-start record's, sent or not.
         self.first_sent = {}
+        no_syn = set()
+        for item in sorted(self.expected["records"], key=lambda i: (i["phase"], i["port"], i["index"])):
+            if item["record"].type == formats.TYPE_TCP and item["record"].start:
+                key = item["fg"] + (item["port"] & 1,)
+                if key not in self.first_sent:
+                    self.first_sent[key] = item["fields"][0]
+                    if not item["fields"][3] & SYN:
+                        no_syn.add(key)
         self.first_frame = {}
         for port, frames in self.tx.items():
             for frame in frames:
                 item = frame.record
                 if item is None or item["record"].type != formats.TYPE_TCP:
                     continue
-                key = item["fg"] + (port & 1,)
-                if key not in self.first_sent:
-                    self.first_sent[key] = frame.parsed.seq
-                    self.first_frame[key] = frame
+                self.first_frame.setdefault(item["fg"] + (port & 1,), frame)
         self.arrivals = defaultdict(list)
         for port, frames in self.rx.items():
             for frame in sorted(frames, key=lambda f: f.last):
@@ -272,15 +287,15 @@ class Checker:
                 self.arrivals[key].append(frame)
         self.offsets = {}
         self.learned_at = {}
-        zero_at_send = self.expected.get("rules", {}).get("no_syn_offset") == "zero_at_send"
+        # A direction that starts without SYN takes offset 0 once its first segment is sent.
         self.at_send = set()
-        for key, frame in self.first_frame.items():
-            if zero_at_send and not frame.parsed.flags & SYN:
+        for key in no_syn:
+            if key in self.first_frame:
                 self.at_send.add(key)
                 self.offsets[key] = 0
-                self.learned_at[key] = frame.first
+                self.learned_at[key] = self.first_frame[key].first
         for key, frames in self.arrivals.items():
-            if key in self.first_sent and key not in self.at_send:
+            if key in self.first_sent and key not in no_syn:
                 self.offsets[key] = (frames[0].parsed.seq - self.first_sent[key]) & MASK32
                 self.learned_at[key] = frames[0].last
 
@@ -288,15 +303,19 @@ class Checker:
         """A received segment of this flow direction fell in a window where the engine may have missed it."""
         return any(self.in_window(frame.port, frame.first) for frame in self.arrivals.get(key, []))
 
-    def progress(self, key, record):
-        """Time of the last byte of the received segment that satisfies a gated record, or None."""
+    def progress(self, key, record, ordinal=0):
+        """Last byte of the received segment that satisfies a gated record exactly, and of the one after
+        which a record read late would count as satisfied, or None for either."""
         frames = self.arrivals.get(key, [])
+        if key in self.at_send:
+            frames = [f for f in frames if f.first >= self.learned_at[key]]
         if not frames or key not in self.first_sent:
             return None, None
         offset = self.offsets.get(key, 0)
         first = self.first_sent[key]
         seq_prog = first if key in self.at_send else None
         ack_prog = None
+        count = 0
         late = None
         for frame in frames:
             parsed = frame.parsed
@@ -308,15 +327,18 @@ class Checker:
                 if serial_le(start, seq_prog) and serial_lt(seq_prog, end):
                     seq_prog = end
             if parsed.flags & ACK:
-                ack_prog = parsed.ack if ack_prog is None else (parsed.ack if serial_lt(ack_prog, parsed.ack)
-                                                               else ack_prog)
+                if ack_prog is None or serial_lt(ack_prog, parsed.ack):
+                    ack_prog, count = parsed.ack, 1
+                elif parsed.ack == ack_prog:
+                    count = min(count + 1, formats.MAX_ORDINAL)
             if record.awaited_kind == KIND_SEQUENCE:
                 if serial_le(record.awaited, seq_prog):
                     return frame.last, frame.last
             else:
-                if parsed.flags & ACK and parsed.ack == record.awaited:
+                if parsed.flags & ACK and parsed.ack == record.awaited and count == ordinal:
                     return frame.last, frame.last
-                if late is None and ack_prog is not None and serial_le(record.awaited, ack_prog):
+                if late is None and ack_prog is not None and \
+                        ((ack_prog == record.awaited and count >= ordinal) or serial_lt(record.awaited, ack_prog)):
                     late = frame.last
         return None, late
 
@@ -431,7 +453,7 @@ class Checker:
             if self.may_abort(fg) and self.uncertain(fg + ((port & 1) ^ 1,)):
                 continue
             if record.gated:
-                exact, _ = self.progress(fg + ((port & 1) ^ 1,), record)
+                exact, _ = self.progress(fg + ((port & 1) ^ 1,), record, item["ordinal"])
                 if exact is None:
                     # Only a head whose peer has left the other port runs its timer.
                     ports = self.required_reports.setdefault(fg, set())
@@ -451,7 +473,7 @@ class Checker:
             key = item["fg"] + ((item["port"] & 1) ^ 1,)
             if self.may_abort(item["fg"]) and self.uncertain(key):
                 continue
-            exact, late = self.progress(key, record)
+            exact, late = self.progress(key, record, item["ordinal"])
             where = "%s (port %d, flow %d)" % (item["id"], item["port"], record.flow)
             if exact is None:
                 if item["class"] == "loose" and late is not None and frame.first > late:
@@ -628,7 +650,7 @@ class Checker:
                 continue
             exact_ports = ports - {"any"}
             kinds = (formats.REPORT_TIMED_OUT, formats.REPORT_EVICTED)
-            if self.may_abort(fg):
+            if self.may_abort(fg) or self.newer_generation(fg):
                 kinds = formats.FLOW_REPORTS
             good = [r for r in found if r.kind in kinds and (r.port in exact_ports or not exact_ports)]
             if not good:
@@ -636,7 +658,10 @@ class Checker:
                           "on port(s) %s and was not reported timed out there"
                           % (fg[0], fg[1], fg[2], sorted(ports, key=str)))
 
+        self.reported_unsent = []
         for fg, port, item in self.unsent:
+            if fg in reports and not self.port_has_window(port) and not self.may_abort(fg):
+                self.reported_unsent.append((fg, port, item))
             if fg in reports or self.port_has_window(port) or self.may_abort(fg):
                 continue
             self.fail("never sent", "%s (port %d, flow %d) never left although nothing held it back"
@@ -656,6 +681,26 @@ class Checker:
             for kind in (formats.REPORT_LINK_DOWN, formats.REPORT_LINK_UP):
                 if kind not in self.link_reports[port]:
                     self.fail("link report", "no %s report on port %d" % (formats.REPORT_NAMES[kind], port))
+
+    def newer_generation(self, fg):
+        """Another generation of the same index is in the case, so this one may be superseded."""
+        return any(key[:2] == fg[:2] and key != fg for key in self.flow_info)
+
+    def check_stalls(self):
+        """A flow that was reported must not have held back a gated record whose peer came back long before."""
+        for fg, port, item in self.reported_unsent:
+            record = item["record"]
+            if not record.gated:
+                continue
+            exact, _ = self.progress(fg + ((port & 1) ^ 1,), record, item["ordinal"])
+            if exact is None:
+                continue
+            due = exact + (record.gap + 1) * self.byte + self.release + STALL_MARGIN_PS
+            times = [r.timestamp * self.byte + self.centre for r in self.flow_reports.get(fg, [])] \
+                if self.centre is not None else []
+            if not times or min(times) > due:
+                self.fail("never sent", "%s (port %d, flow %d) never left although its peer came back at %d ps, "
+                          "long before the flow was reported" % (item["id"], port, fg[1], exact))
 
     def check_capture(self):
         complete = self.relax.get("capture_complete", True)
@@ -720,6 +765,7 @@ class Checker:
         """Every capture record keeps one offset from the pins, except across allowed restarts."""
         restarts_allowed = self.relax.get("ts_restarts", 0)
         known = [(o, r) for o, r in offsets if o is not None]
+        self.centre = None
         if not known:
             return
         known.sort(key=lambda pair: pair[0] + pair[1].timestamp * self.byte)
@@ -735,8 +781,9 @@ class Checker:
                     self.fail("capture timestamp", "port %d capture record at tick %d is %d ps off the pin time"
                               % (record.port, record.timestamp, offset - centre))
         centre = statistics.median(o for o, _ in groups[0])
+        self.centre = centre
         for offset, record in offsets:
-            if offset is not None:
+            if offset is not None or record.kind != formats.REPORT_TIMED_OUT:
                 continue
             flow_key = (record.port >> 1, record.flow, record.generation)
             time = record.timestamp * self.byte + centre

@@ -16,6 +16,11 @@ BYTE_PS = 8000
 MASK32 = 0xFFFFFFFF
 DEFAULT_CLIENT_PORT_BASE = (0x8000, 0x4000)
 
+# Idles too long for one gap are split by minimum frames of the local
+# experimental EtherType, which the DUT is expected to pass or drop.
+IDLE_FILLER_BYTES = 64
+IDLE_ETHERTYPE = 0x88B5
+
 
 @dataclass
 class PortConfig:
@@ -62,6 +67,7 @@ class Segment:
     time: Optional[int] = None
     length: int = 0
     previous: Optional["Segment"] = None
+    ordinal: int = 0
 
     @property
     def port(self):
@@ -191,16 +197,31 @@ class Flow:
         if length > limit:
             raise ValueError("segment of %d bytes on port %d" % (length, seg.port))
         seg.length = length
-        if peer is not None:
-            kind, value = seg.awaited()
-            if kind == KIND_ACKNOWLEDGMENT:
-                for other in self.segments:
-                    if other is peer:
-                        break
-                    if other.end == peer.end and other.flags & ACK and other.ack == value:
-                        raise ValueError("flow %d: awaited acknowledgment %08x is not unique" % (self.index, value))
+        if peer is not None and seg.awaited()[0] == KIND_ACKNOWLEDGMENT:
+            seg.ordinal = self.ordinal_of(peer)
         self.segments.append(seg)
         return seg
+
+    def ordinal_of(self, peer):
+        """Occurrence of the peer's acknowledgment among the acknowledgments its end sent up to it."""
+        highest = None
+        count = 0
+        for other in self.segments:
+            if other.end != peer.end or not other.flags & ACK:
+                continue
+            if highest is None or serial_lt(highest, other.ack):
+                highest, count = other.ack, 1
+            elif other.ack == highest:
+                count += 1
+            if other is peer:
+                break
+        if peer.ack != highest:
+            raise ValueError("flow %d: awaited acknowledgment %08x is below one sent before it"
+                             % (self.index, peer.ack))
+        if count > formats.MAX_ORDINAL:
+            raise ValueError("flow %d: acknowledgment %08x repeats %d times, more than the engine counts"
+                             % (self.index, peer.ack, count))
+        return count
 
     def ts_value_of(self, seg):
         return getattr(seg, "ts_sent", 0)
@@ -349,6 +370,8 @@ def _tcp_record(seg, rng):
                     last=seg.last, start=seg.start, gated=awaited is not None,
                     awaited_kind=awaited[0] if awaited else 0, awaited=awaited[1] if awaited else 0,
                     header=header)
+    if formats.names_ordinal(record):
+        record.header = formats.with_ordinal(record.header, seg.ordinal)
     extension = None
     if len(tcp) > 32:
         extension = Record(TYPE_EXTENSION, length=seg.length, flow=flow.index, generation=flow.generation & 15,
@@ -362,6 +385,7 @@ class Recording:
     def __init__(self, session):
         self.session = session
         self.ports = {p: [] for p in range(4)}
+        self.fillers = []
         self._schedule()
         self._build()
 
@@ -440,6 +464,9 @@ class Recording:
         for port in range(4):
             previous_last = -1
             for n, (time, _, item) in enumerate(sorted(items[port], key=lambda x: (x[0], x[1]))):
+                gated = isinstance(item, Segment) and item.peer is not None
+                if not isinstance(item, Marker) and not gated:
+                    previous_last = self._fill_idle(port, previous_last, time)
                 entry_id = "p%dr%d" % (port, len(self.ports[port]))
                 if isinstance(item, Marker):
                     flow = item.flow
@@ -460,8 +487,28 @@ class Recording:
                     item.entry = entry
                 if record.gap < 0:
                     raise ValueError("negative gap on %s" % entry_id)
+                if record.gap > formats.MAX_GAP:
+                    raise ValueError("%s waits %d byte times after its peer, beyond the gap field"
+                                     % (entry_id, record.gap))
                 self.ports[port].append(entry)
                 previous_last = time + frame_span_bytes(record.length)
+
+    def _fill_idle(self, port, previous_last, time):
+        """Splits an idle too long for one gap with short filler frames, and returns the new last byte."""
+        span = frame_span_bytes(IDLE_FILLER_BYTES)
+        cfg = self.session.ports[port]
+        while time - previous_last - 1 > formats.MAX_GAP:
+            gap = min(formats.MAX_GAP, time - previous_last - 1 - span - 1 - MIN_IDLE)
+            start = previous_last + 1 + gap
+            body = cfg.dst_mac + cfg.src_mac + struct.pack("!HI", IDLE_ETHERTYPE, len(self.fillers))
+            header = (body + bytes(formats.HEADER_BYTES))[:formats.HEADER_BYTES]
+            record = Record(TYPE_RAW, length=IDLE_FILLER_BYTES, gap=gap, header=header)
+            raw = RawFrame(port=port, at=start, data=header, length=IDLE_FILLER_BYTES, time=start)
+            self.fillers.append(raw)
+            self.ports[port].append(Entry("p%dr%d" % (port, len(self.ports[port])), port, record, time=start,
+                                          raw=raw))
+            previous_last = start + span
+        return previous_last
 
     @property
     def flows(self):

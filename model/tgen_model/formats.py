@@ -46,6 +46,14 @@ MIN_FRAME = 64
 MAX_FRAME = 1518
 MAX_FRAME_TAGGED = 1522
 
+# Gaps of 2^31 byte times (17.18 s) and more are split by the host.
+MAX_GAP = (1 << 31) - 1
+
+# An ack-kind gated record names the occurrence of its acknowledgment in the
+# IPv4 checksum field, which the builder overwrites. The engine counts to 15.
+ORDINAL_OFFSET = 10
+MAX_ORDINAL = 15
+
 
 class FormatError(ValueError):
     pass
@@ -95,6 +103,25 @@ class Record:
         return self.type == TYPE_END and self.last
 
 
+def record_ordinal(record):
+    return struct.unpack_from("!H", record.header, ORDINAL_OFFSET)[0]
+
+
+def with_ordinal(header, ordinal):
+    header = bytearray(header)
+    header[ORDINAL_OFFSET:ORDINAL_OFFSET + 2] = struct.pack("!H", _field(ordinal, 16, "ordinal"))
+    return bytes(header)
+
+
+def names_ordinal(record):
+    return record.type == TYPE_TCP and record.gated and record.awaited_kind == KIND_ACKNOWLEDGMENT
+
+
+def _check_ordinal(record):
+    if names_ordinal(record) and not 1 <= record_ordinal(record) <= MAX_ORDINAL:
+        raise FormatError("ack-kind gated record with ordinal %d, not 1..%d" % (record_ordinal(record), MAX_ORDINAL))
+
+
 def end_of_stream():
     return Record(TYPE_END)
 
@@ -110,6 +137,9 @@ def encode_record(record, max_length=MAX_FRAME_TAGGED):
         raise FormatError("record header is %d bytes, not 52" % len(record.header))
     if record.type != TYPE_END and not MIN_FRAME <= record.length <= max_length:
         raise FormatError("frame length %d outside 64..%d" % (record.length, max_length))
+    if not 0 <= record.gap <= MAX_GAP:
+        raise FormatError("gap %d outside 0..%d" % (record.gap, MAX_GAP))
+    _check_ordinal(record)
     word0 = (record.type
              | int(bool(record.last)) << 2
              | _field(record.length, 11, "length") << 3
@@ -153,6 +183,8 @@ def decode_record(data, max_length=MAX_FRAME_TAGGED):
         return record
     if not MIN_FRAME <= record.length <= max_length:
         raise FormatError("frame length %d outside 64..%d" % (record.length, max_length))
+    if gap > MAX_GAP:
+        raise FormatError("gap %d beyond %d" % (gap, MAX_GAP))
     if record.type == TYPE_EXTENSION:
         if record.last or record.start or record.gated or record.awaited_kind or gap or awaited:
             raise FormatError("header extension with descriptor fields other than length, flow, generation")
@@ -165,6 +197,7 @@ def decode_record(data, max_length=MAX_FRAME_TAGGED):
         raise FormatError("TCP record with IP protocol %d" % record.header[9])
     if record.header[32] >> 4 < 5:
         raise FormatError("TCP data offset %d below 5" % (record.header[32] >> 4))
+    _check_ordinal(record)
     return record
 
 

@@ -23,14 +23,15 @@ READ_INTERVAL_PS = 500_000
 STREAM_QUEUE_DEPTH = 16
 SLOTS = 256
 
-# A direction whose first sent segment has no SYN takes offset 0 and is learned
-# when that segment is reported sent, so a lost first segment leaves a hole.
-# The older rule learned from the first segment to arrive, which a lost or
-# overtaken first segment turns into a wrong offset.
-NO_SYN_ZERO_AT_SEND = "zero_at_send"
-NO_SYN_FIRST_ARRIVAL = "first_arrival"
-NO_SYN_RULE = NO_SYN_ZERO_AT_SEND
 SWEEP_PS = 1_000_000_000
+
+# Engine faults that the checker must catch. Each puts back a rule that the
+# gating rules replaced, and is used only to make bad logs.
+FAULT_NO_SYN_FIRST_ARRIVAL = "no_syn_first_arrival"
+FAULT_STAMP_HEAD_ONLY = "stamp_head_only"
+FAULT_ACK_ANY_OCCURRENCE = "ack_any_occurrence"
+FAULT_IGNORE_EARLY_ARRIVAL = "ignore_early_arrival"
+FAULTS = (FAULT_NO_SYN_FIRST_ARRIVAL, FAULT_STAMP_HEAD_ONLY, FAULT_ACK_ANY_OCCURRENCE, FAULT_IGNORE_EARLY_ARRIVAL)
 
 # The host fills the rings and waits this long before it sets run, and the
 # model assumes that the readers start reading at arm.
@@ -119,6 +120,22 @@ def translate(frame, seq_add, ack_sub):
     return with_fcs(data)
 
 
+def proxy_synack(syn_frame, isn):
+    """The SYN-ACK with which a SYN proxy answers a client's SYN."""
+    syn = parse_frame(syn_frame)
+    link = syn_frame[6:12] + syn_frame[0:6] + syn_frame[12:syn.l3]
+    ip = bytearray(syn.ip_header())
+    ip[2:4] = struct.pack("!H", 44)
+    ip[4:6] = b"\0\0"
+    ip[12:20] = syn.ip_destination + syn.ip_source
+    ip[10:12] = struct.pack("!H", ipv4_checksum(ip))
+    tcp = bytearray(struct.pack("!HHIIHHHH", syn.destination_port, syn.source_port, isn & MASK32,
+                                (syn.seq + 1) & MASK32, 6 << 12 | SYN | ACK, 64240, 0, 0) + b"\x02\x04\x05\xb4")
+    tcp[16:18] = struct.pack("!H", tcp_checksum(ip, tcp, len(tcp)))
+    body = bytes(link) + bytes(ip) + bytes(tcp)
+    return with_fcs(body + bytes(max(0, 60 - len(body))))
+
+
 # DUT channel description
 
 @dataclass
@@ -130,6 +147,7 @@ class DutConfig:
     cables: list = field(default_factory=list)
     rxstops: list = field(default_factory=list)
     ppm: dict = field(default_factory=dict)
+    synproxy: dict = field(default_factory=dict)
 
     def latency_ns(self, pair, direction):
         return self.latency.get((pair, direction), 2000)
@@ -150,6 +168,8 @@ class DutConfig:
             out.append("rxstop %d %d %d" % (port, start, stop))
         for port, ppm in sorted(self.ppm.items()):
             out.append("ppm %d %d" % (port, ppm))
+        for (pair, direction), isn in sorted(self.synproxy.items()):
+            out.append("synproxy %d %d %08x" % (pair, direction, isn & MASK32))
         return out
 
     @classmethod
@@ -175,6 +195,8 @@ class DutConfig:
                     dut.rxstops.append(tuple(int(a) for a in args))
                 elif key == "ppm" and len(args) == 2:
                     dut.ppm[int(args[0])] = int(args[1])
+                elif key == "synproxy" and len(args) == 3 and int(args[0]) in (0, 1) and int(args[1]) in (0, 1):
+                    dut.synproxy[(int(args[0]), int(args[1]))] = int(args[2], 16)
                 else:
                     raise ValueError
             except ValueError:
@@ -226,10 +248,14 @@ class Outcome:
 class Direction:
     def __init__(self):
         self.learned = False
-        self.first_known = False
+        self.first_seq = None
+        self.no_syn = False
+        self.sent = False
+        self.pending = None
         self.offset = 0
         self.seq_prog = 0
         self.ack_prog = None
+        self.ack_count = 0
         self.sent_seq = None
         self.sent_ack = None
         self.done = False
@@ -240,7 +266,6 @@ class FlowState:
     def __init__(self, generation):
         self.generation = generation
         self.state = "open"
-        self.hold_until = 0
         self.no_syn = False
         self.dirs = [Direction(), Direction()]
         self.parked = [[], []]
@@ -248,7 +273,6 @@ class FlowState:
         self.previous_last = [None, None]
         self.timer = 0
         self.waiting_open = [deque(), deque()]
-        self.waiting_since = None
 
 
 @dataclass
@@ -273,8 +297,11 @@ class SimResult:
 class Simulator:
     """Event model of the appliance as the specification describes it, with an ideal DUT channel."""
 
-    def __init__(self, ports, client_port_base, timeout_ms, read_ahead, dut, no_syn_rule=NO_SYN_RULE):
-        self.no_syn_rule = no_syn_rule
+    def __init__(self, ports, client_port_base, timeout_ms, read_ahead, dut, faults=()):
+        unknown = set(faults) - set(FAULTS)
+        if unknown:
+            raise ValueError("unknown engine fault %s" % sorted(unknown))
+        self.faults = set(faults)
         self.ports = ports
         self.client_port_base = client_port_base
         self.timeout_ms = timeout_ms
@@ -291,6 +318,7 @@ class Simulator:
         self.flows = [{}, {}]
         self.dut_count = {}
         self.rx_free = [0, 0, 0, 0]
+        self.proxies = {}
         self.run_ps = 0
         self.abort_ps = None
 
@@ -380,7 +408,8 @@ class Simulator:
             pending = state["queue"][0]
             if not self.decide(now, port, pending):
                 return
-            state["queue"].popleft()
+            # Deciding can put records that waited for their generation back at the front.
+            state["queue"].remove(pending)
             self.kick(now, port)
 
     def flow_of(self, port, record):
@@ -402,17 +431,14 @@ class Simulator:
                 self.marker(now, port, record)
             return True
         flow = self.flow_of(port, record)
-        if flow is None or (flow.state != "open" and now >= flow.hold_until):
-            if flow is not None and flow.state != "open" and record.generation == flow.generation:
+        if flow is None:
+            flow = self.open(port, record)
+        elif flow.state != "open":
+            # The hold of a closed generation turns away only that generation and older ones.
+            if not generation_newer(record.generation, flow.generation):
                 self.discard(now, port, pending, "closed")
                 return True
             flow = self.open(port, record)
-        elif flow.state != "open":
-            if record.generation == flow.generation or not generation_newer(record.generation, flow.generation):
-                self.discard(now, port, pending, "closed")
-                return True
-            self.wait_open(now, port, flow, pending)
-            return True
         elif record.generation != flow.generation:
             if not generation_newer(record.generation, flow.generation):
                 self.discard(now, port, pending, "older generation")
@@ -420,6 +446,10 @@ class Simulator:
             if flow.dirs[0].done and flow.dirs[1].done and not flow.waiting_open[end]:
                 flow = self.open(port, record)
             else:
+                waiting = self.timer_port(flow, port >> 1)
+                if record.start and waiting is not None and not flow.waiting_open[end]:
+                    self.close(now, port >> 1, record.flow, flow, formats.REPORT_SUPERSEDED, waiting)
+                    return self.decide(now, port, pending)
                 self.wait_open(now, port, flow, pending)
                 return True
         elif flow.waiting_open[end]:
@@ -430,8 +460,8 @@ class Simulator:
     def decide_open(self, now, port, flow, pending):
         record = pending.record
         end = port & 1
-        if record.start and not pending.fields[3] & SYN:
-            flow.no_syn = True
+        if record.start:
+            self.first_read(now, port, flow, pending)
         opposite = flow.dirs[end ^ 1]
         outcome = self.outcomes[pending.entry.id]
         if flow.parked[end] or flow.unsent[end]:
@@ -462,12 +492,62 @@ class Simulator:
         pending.ack_add = opposite.offset if opposite.learned else 0
         return self.to_stream(now, port, pending, flow)
 
+    def first_read(self, now, port, flow, pending):
+        """The flow-start record of an end gives its recorded first sequence number."""
+        direction = flow.dirs[port & 1]
+        direction.first_seq = pending.fields[0]
+        if not pending.fields[3] & SYN:
+            direction.no_syn = True
+            flow.no_syn = True
+            direction.pending = None
+            return
+        if direction.pending is not None and not direction.learned:
+            seq, seq_end = direction.pending
+            direction.pending = None
+            key = (port >> 1, pending.record.flow, pending.record.generation, port & 1)
+            self.learn(key, direction, seq, seq_end, now)
+            self.stamp_late(now, port ^ 1, flow)
+
+    def learn(self, key, direction, seq, seq_end, now):
+        direction.offset = (seq - direction.first_seq) & MASK32
+        direction.seq_prog = (direction.first_seq + ((seq_end - seq) & MASK32)) & MASK32
+        direction.learned = True
+        direction.learned_ps = now
+        self.offsets[key] = direction.offset
+
+    def stamp_late(self, now, port, flow):
+        """Stamps the parked records on port that a direction learned after their peer came back satisfies."""
+        opposite = flow.dirs[(port & 1) ^ 1]
+        for pending in flow.parked[port & 1]:
+            if not pending.record.gated or pending.stamp is not None:
+                continue
+            if not self.satisfied_late(opposite, pending.record):
+                break
+            pending.stamp = now
+            pending.path = "late"
+            self.outcomes[pending.entry.id].path = "late"
+        self.try_head(now, port, flow)
+
     def satisfied_late(self, opposite, record):
         if not opposite.learned:
             return False
         if record.awaited_kind == KIND_SEQUENCE:
             return serial_le(record.awaited, opposite.seq_prog)
-        return opposite.ack_prog is not None and serial_le(record.awaited, opposite.ack_prog)
+        if opposite.ack_prog is None:
+            return False
+        if FAULT_ACK_ANY_OCCURRENCE in self.faults:
+            return serial_le(record.awaited, opposite.ack_prog)
+        if opposite.ack_prog == record.awaited:
+            return opposite.ack_count >= formats.record_ordinal(record)
+        return serial_lt(record.awaited, opposite.ack_prog)
+
+    def satisfies(self, direction, record, parsed):
+        """Whether a receive event satisfies a gated record."""
+        if record.awaited_kind == KIND_SEQUENCE:
+            return serial_le(record.awaited, direction.seq_prog)
+        if not parsed.flags & ACK or parsed.ack != record.awaited:
+            return False
+        return FAULT_ACK_ANY_OCCURRENCE in self.faults or direction.ack_count == formats.record_ordinal(record)
 
     def to_stream(self, now, port, pending, flow):
         state = self.port_state[port]
@@ -503,14 +583,11 @@ class Simulator:
         pending.path = "opening"
         self.outcomes[pending.entry.id].path = "opening"
         flow.waiting_open[port & 1].append(pending)
-        if flow.waiting_since is None:
-            flow.waiting_since = now
 
     def marker(self, now, port, record):
         flow = self.flow_of(port, record)
         end = port & 1
-        if flow is None or (flow.state != "open" and now >= flow.hold_until
-                            and record.generation != flow.generation):
+        if flow is None or (flow.state != "open" and generation_newer(record.generation, flow.generation)):
             flow = self.open(port, record)
         if flow.state == "open" and flow.generation == record.generation:
             flow.dirs[end].done = True
@@ -523,15 +600,12 @@ class Simulator:
             marker = Pending(None, port, self.phase, read_ps=now, slots=0)
             marker.marker_record = record
             flow.waiting_open[end].append(marker)
-            if flow.waiting_since is None:
-                flow.waiting_since = now
 
     def check_opening(self, now, pair, index):
         flow = self.flows[pair].get(index)
         if flow is None or not (flow.waiting_open[0] or flow.waiting_open[1]):
             return
-        ready = (flow.state == "open" and flow.dirs[0].done and flow.dirs[1].done) or \
-            (flow.state != "open" and now >= flow.hold_until)
+        ready = flow.state != "open" or (flow.dirs[0].done and flow.dirs[1].done)
         if not ready:
             return
         waiting = [flow.waiting_open[0], flow.waiting_open[1]]
@@ -545,12 +619,16 @@ class Simulator:
         self.flows[pair][index] = new
         for end in (0, 1):
             port = 2 * pair + end
+            blocked = []
             for pending in waiting[end]:
                 if pending.entry is None:
                     self.marker(now, port, pending.marker_record)
                     continue
                 self.outcomes[pending.entry.id].path = ""
-                self.decide(now, port, pending)
+                if blocked or not self.decide(now, port, pending):
+                    blocked.append(pending)
+            # Records that found the stream queue full are decided again in order when it has room.
+            self.port_state[port]["queue"].extendleft(reversed(blocked))
 
     # Parking and release
 
@@ -632,9 +710,51 @@ class Simulator:
         if (pair, direction, index) in self.dut.drops:
             return
         delay = self.dut.latency_ns(pair, direction) * 1000 + self.dut.holds.get((pair, direction, index), 0) * 1000
+        if self.proxy(now + delay, pair, direction, frame):
+            return
         frame = translate(frame, self.dut.seqdelta.get((pair, direction), 0),
                           self.dut.seqdelta.get((pair, direction ^ 1), 0))
         self.at(now + delay, self.arrive, port ^ 1, frame)
+
+    def proxy(self, at, pair, direction, frame):
+        """A SYN proxy on the pair: answers the client's SYN itself, opens the server side once the
+        client's ACK is in, then splices the two with a sequence shift. Returns True when it took the frame."""
+        clients = [d for d in (0, 1) if (pair, d) in self.dut.synproxy]
+        parsed = parse_frame(frame)
+        if not clients or not parsed.tcp:
+            return False
+        client = clients[0]
+        client_port, server_port = 2 * pair + client, 2 * pair + (client ^ 1)
+        ends = (parsed.source_port, parsed.destination_port)
+        connection = (pair,) + (ends if direction == client else ends[::-1])
+        state = self.proxies.get(connection)
+        if direction == client:
+            if state is None:
+                if parsed.flags & (SYN | ACK) != SYN:
+                    return False
+                isn = self.dut.synproxy[(pair, client)]
+                self.proxies[connection] = {"stage": "answered", "syn": frame, "isn": isn, "held": [], "shift": 0}
+                self.at(at, self.arrive, client_port, proxy_synack(frame, isn))
+                return True
+            if state["stage"] == "answered":
+                state["stage"] = "connecting"
+                self.at(at, self.arrive, server_port, state["syn"])
+            if state["stage"] == "connecting":
+                state["held"].append(frame)
+                return True
+            self.at(at, self.arrive, server_port, translate(frame, 0, state["shift"]))
+            return True
+        if state is None:
+            return False
+        if state["stage"] == "connecting" and parsed.flags & SYN:
+            state["shift"] = (state["isn"] - parsed.seq) & MASK32
+            state["stage"] = "open"
+            for held in state["held"]:
+                self.at(at, self.arrive, server_port, translate(held, 0, state["shift"]))
+            state["held"] = []
+        elif state["stage"] == "open":
+            self.at(at, self.arrive, client_port, translate(frame, state["shift"], 0))
+        return True
 
     def arrive(self, now, port, frame):
         if self.dut.link_down(port, now, self.run_ps):
@@ -659,10 +779,9 @@ class Simulator:
         end = port & 1
         seq, seq_end, ack, flags = pending.fields
         direction = flow.dirs[end]
-        if not direction.first_known:
-            direction.first_known = True
-            direction.offset = seq
-            if self.no_syn_rule == NO_SYN_ZERO_AT_SEND and not flags & SYN:
+        if not direction.sent:
+            direction.sent = True
+            if direction.no_syn and FAULT_NO_SYN_FIRST_ARRIVAL not in self.faults:
                 direction.learned = True
                 direction.offset = 0
                 direction.seq_prog = seq
@@ -712,33 +831,39 @@ class Simulator:
             return
         sender = (port & 1) ^ 1
         direction = flow.dirs[sender]
-        if not direction.first_known:
+        if not direction.sent and (direction.no_syn or FAULT_IGNORE_EARLY_ARRIVAL in self.faults):
             return
+        if parsed.flags & ACK:
+            if direction.ack_prog is None or serial_lt(direction.ack_prog, parsed.ack):
+                direction.ack_prog = parsed.ack
+                direction.ack_count = 1
+            elif parsed.ack == direction.ack_prog:
+                direction.ack_count = min(direction.ack_count + 1, formats.MAX_ORDINAL)
         if not direction.learned:
-            first_sent = direction.offset
-            direction.offset = (parsed.seq - first_sent) & MASK32
-            direction.learned = True
-            direction.learned_ps = last
-            direction.seq_prog = (first_sent + ((parsed.seq_end - parsed.seq) & MASK32)) & MASK32
-            self.offsets[(pair, key[0], key[1], sender)] = direction.offset
+            # A segment that the DUT sends before its end's flow-start record is read (a SYN proxy) waits
+            # for that record, and no gate of this direction is evaluated until then.
+            if direction.first_seq is None:
+                if direction.pending is None:
+                    direction.pending = (parsed.seq, parsed.seq_end)
+                return
+            self.learn((pair,) + key + (sender,), direction, parsed.seq, parsed.seq_end, last)
         else:
             start = (parsed.seq - direction.offset) & MASK32
             end = (parsed.seq_end - direction.offset) & MASK32
             if serial_le(start, direction.seq_prog) and serial_lt(direction.seq_prog, end):
                 direction.seq_prog = end
-        if parsed.flags & ACK:
-            direction.ack_prog = parsed.ack if direction.ack_prog is None else serial_max(direction.ack_prog,
-                                                                                          parsed.ack)
+
+        # Stamp cursor: the first unstamped gated record parked on the other port, then every further one
+        # that this segment satisfies.
         receiver = sender ^ 1
-        for pending in flow.parked[receiver]:
+        parked = flow.parked[receiver]
+        if FAULT_STAMP_HEAD_ONLY in self.faults and (not parked or parked[0].stamp is not None):
+            parked = []
+        for pending in parked:
             record = pending.record
             if not record.gated or pending.stamp is not None:
                 continue
-            if record.awaited_kind == KIND_SEQUENCE:
-                hit = serial_le(record.awaited, direction.seq_prog)
-            else:
-                hit = bool(parsed.flags & ACK) and parsed.ack == record.awaited
-            if not hit:
+            if not self.satisfies(direction, record, parsed):
                 break
             pending.stamp = last
         self.try_head(now, 2 * pair + receiver, flow)
@@ -751,45 +876,29 @@ class Simulator:
                 if flow.state != "open":
                     self.check_opening(now, pair, index)
                     continue
-                waiting = None
-                for end in (0, 1):
-                    if flow.parked[end] and not flow.unsent[end]:
-                        head = flow.parked[end][0]
-                        if head.record.gated and head.stamp is None:
-                            opposite = flow.dirs[end ^ 1]
-                            sent = opposite.sent_seq if head.record.awaited_kind == KIND_SEQUENCE \
-                                else opposite.sent_ack
-                            if sent is not None and serial_le(head.record.awaited, sent):
-                                waiting = 2 * pair + end
+                waiting = self.timer_port(flow, pair)
                 if waiting is None:
                     flow.timer = 0
                 else:
                     flow.timer += 1
                     if flow.timer >= self.timeout_ms:
                         self.close(now, pair, index, flow, formats.REPORT_TIMED_OUT, waiting)
-                        continue
-                if (flow.waiting_open[0] or flow.waiting_open[1]) and flow.waiting_since is not None \
-                        and now - flow.waiting_since >= self.timeout_ms * SWEEP_PS and self.stuck(flow):
-                    port = 2 * pair + (0 if flow.waiting_open[0] else 1)
-                    self.close(now, pair, index, flow, formats.REPORT_SUPERSEDED, port, hold=False)
-                    self.check_opening(now, pair, index)
         self.at(now + SWEEP_PS, self.sweep)
 
-    def stuck(self, flow):
-        """A parked head waits for a peer that was never sent, so its timer cannot run."""
+    def timer_port(self, flow, pair):
+        """Port of the parked head whose awaited peer has left the other port, which runs the timer."""
         for end in (0, 1):
             if flow.parked[end] and not flow.unsent[end]:
                 head = flow.parked[end][0]
                 if head.record.gated and head.stamp is None:
                     opposite = flow.dirs[end ^ 1]
                     sent = opposite.sent_seq if head.record.awaited_kind == KIND_SEQUENCE else opposite.sent_ack
-                    if sent is None or not serial_le(head.record.awaited, sent):
-                        return True
-        return False
+                    if sent is not None and serial_le(head.record.awaited, sent):
+                        return 2 * pair + end
+        return None
 
-    def close(self, now, pair, index, flow, kind, port, hold=True):
+    def close(self, now, pair, index, flow, kind, port, reopen=True):
         flow.state = "closed"
-        flow.hold_until = now + (self.timeout_ms * SWEEP_PS if hold else 0)
         self.reports.append((now, formats.ReportRecord(timestamp=now // BYTE_PS, port=port, kind=kind,
                                                        flow=index, generation=flow.generation)))
         self.closed[(pair, index, flow.generation)] = (kind, port, now)
@@ -797,13 +906,15 @@ class Simulator:
             for pending in flow.parked[end]:
                 self.discard(now, 2 * pair + end, pending, "flow closed")
             flow.parked[end] = []
+        if reopen:
+            self.check_opening(now, pair, index)
 
     def abort(self, now):
         for pair in (0, 1):
             for index, flow in list(self.flows[pair].items()):
                 if flow.state == "open" and (flow.parked[0] or flow.parked[1] or flow.unsent[0] or flow.unsent[1]
                                              or not (flow.dirs[0].done and flow.dirs[1].done)):
-                    self.close(now, pair, index, flow, formats.REPORT_TIMED_OUT, 2 * pair)
+                    self.close(now, pair, index, flow, formats.REPORT_TIMED_OUT, 2 * pair, reopen=False)
         for port in range(4):
             state = self.port_state[port]
             state["stopped"] = True
@@ -817,8 +928,8 @@ class Simulator:
         heapq.heapify(self.events)
 
 
-def simulate(phases, ports, client_port_base, timeout_ms, read_ahead, dut, no_syn_rule=NO_SYN_RULE):
-    return Simulator(ports, client_port_base, timeout_ms, read_ahead, dut, no_syn_rule).run(phases)
+def simulate(phases, ports, client_port_base, timeout_ms, read_ahead, dut, faults=()):
+    return Simulator(ports, client_port_base, timeout_ms, read_ahead, dut, faults).run(phases)
 
 
 # Synthetic testbench output, used to test the checker
