@@ -89,6 +89,43 @@ pin edge, so hold must then be checked with the minimum input delay of the
 routed design. One of the two must be chosen when the top level is
 constrained.
 
+Status interval
+---------------
+
+The periodic status timer restarts when a status header enters the transmit
+path and falls due 8,500 cycles (85 us) later. The interval between two
+status packets at the pins is therefore 85 us plus the longest time from a
+status packet falling due to its last word leaving the pins. We take the
+worst case with TXE_N low and the host sending at the same time.
+
+A write burst ends only after 512 words, when the skid ring is empty, or
+when TXE_N is high. The words ahead of the status packet fit in one write
+burst, and the transmitter leaves the ring empty at most once on the way, in
+the idle cycle between the last drain packet and the status header. At most
+two read bursts can therefore go ahead of the status packet: one that is
+running when it falls due, or that starts when the write burst in progress
+reaches 512 words, and one that starts at the idle cycle. A read burst holds
+the bus for 512 reads and seven cycles of turnaround (write stop, idle,
+OE_N, read stop, release, idle and drive).
+
+==========================================================  ======
+Step                                                        Cycles
+==========================================================  ======
+Drain packet in progress, header and 256 words              257
+Words already in the output register and the skid ring      5
+Idle cycle in the transmitter before the status header      1
+Status packet                                               3
+First read burst with turnaround                            519
+Second read burst with turnaround                           519
+Output flops and the bridge sampling edge                   2
+Total                                                       1,306
+==========================================================  ======
+
+The wait is at most 13.06 us, so status packets leave the pins at most
+98.1 us apart while TXE_N is low. A period of 100 us would give up to
+113.1 us. Without host traffic the two read bursts drop out and the wait is
+at most 2.7 us.
+
 Configuration flash
 -------------------
 

@@ -8,8 +8,9 @@ to the fill FIFO of their channel and queues register requests for the
 register master. The register master serves one request at a time. Units 0x00
 (global) and 0x0D (flash) are served locally, and units 0x01 to 0x0C through
 their register crossings. A transmitter builds the device-to-host packets
-from read responses, status and drain blocks. The timing at the pins is
-derived in the bridge timing budget.
+from read responses, status and drain blocks, which it cuts into packets of
+at most 256 words. The timing at the pins is derived in the bridge timing
+budget.
 
 Packet handling
 ---------------
@@ -51,22 +52,123 @@ register is still full when the next word of the channel arrives, the new
 word is dropped, counted in FILL_DROPPED and flagged in BRIDGE_ERRORS. The
 credit protocol keeps this from happening in normal operation.
 
-At each packet boundary the transmitter sends a waiting read response first,
-then a due status packet, then a drain block, taking the two drain channels
-in turn. A status packet is due when a credit count differs from the one last
-sent and at least 110 cycles (1.1 us) have passed since the last status
-packet started, or when 5000 cycles (50 us) have passed. The first status
-packet goes out right after reset. A drain packet's length is 16 times the
-record count in the block header's second word, plus 16. If the drain stream
-marks ``last`` early, the packet is padded with zero words to that length. If
-``last`` comes late, the words up to it are discarded. Both cases set the
-channel's framing bit in BRIDGE_ERRORS.
+Device-to-host packets
+----------------------
 
-A packet in progress is never interrupted, so a status packet can wait
-behind a drain packet. A drain packet of a full 1023-record block (16,384
-words) takes 164 us at the full bridge rate. The 100 us status interval
-therefore holds only while drain blocks stay below 5,000 words (311 records),
-because the 50 us period leaves 50 us for the packet in progress.
+A packet in progress is never cut. At each packet boundary the transmitter
+takes the first of these that is ready:
+
+1. a status packet that is overdue,
+2. the oldest read response,
+3. a status packet for a credit change,
+4. the next drain packet, once it has been gathered whole.
+
+Drain packets
+~~~~~~~~~~~~~
+
+Capture blocks arrive on the two drain channels as word streams, with
+``last`` on the final word of each block. The transmitter cuts every block
+into packets of at most 256 payload words. Each packet is gathered in one of
+two 256-word buffer slots (one EBR) before its header goes out, so a drain
+stream that stalls in mid-block never holds the bus, and the next packet is
+gathered while the previous one is sent. A block keeps its channel until its
+last packet has been gathered. When both channels have blocks waiting, they
+take turns block by block. Read responses and status packets can go between
+the packets of a block.
+
+=======  ============================================
+Bits     Drain packet header field
+=======  ============================================
+[31:28]  2 (drain data)
+[27]     0
+[26]     channel
+[25]     block ends, set on the last packet of a block
+[24:16]  0
+[15:0]   payload words, 1 to 256
+=======  ============================================
+
+Every packet of a block except the last carries exactly 256 words, and the
+last one carries the rest. A full block of 1,023 records (16,384 words)
+therefore goes out as 64 packets of 256 words with bit 25 set on the 64th,
+and a block of 40 records (656 words) as packets of 256, 256 and 144 words.
+The host rebuilds a block by appending the payloads of one channel up to and
+including a packet with bit 25 set.
+
+The block length is taken from the record count in the block header's
+second word and is 16 x (count + 1) words. If the drain stream marks
+``last`` early, the rest of the block is filled with zero words, which can
+take further packets. If ``last`` comes late, the words after the block
+length are discarded. A word marked ``last`` at the start of a block cannot
+carry a block header, so it is dropped and no packet is sent. Each of these
+cases sets the channel's framing bit in BRIDGE_ERRORS.
+
+Status packets
+~~~~~~~~~~~~~~
+
+The first status packet goes out right after reset. After that, a status
+packet falls due for a credit change once 110 cycles (1.1 us) have passed
+since the previous one started, and in any case once 8,500 cycles (85 us)
+have passed, when it is overdue. An overdue status packet goes ahead of read
+responses, so a host that keeps reads queued cannot hold off the periodic
+status. A status packet for a credit change waits behind queued read
+responses, and under a continuous stream of reads it can wait until it
+becomes overdue.
+
+The bridge guarantees the following. The figures at the pins hold while the
+bridge chip keeps TXE_N low, and every cycle with TXE_N high adds to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Bound
+   * - Payload of a drain packet
+     - at most 256 words
+   * - Spacing of status packets, start to start
+     - at least 110 cycles (1.1 us)
+   * - Words sent ahead of an overdue status packet
+     - at most 257 (a drain packet and its header)
+   * - Words sent ahead of a status packet for a credit change
+     - at most 273 (a drain packet and its header and four read responses),
+       2.7 us
+   * - Read bursts that the pins put ahead of a status packet, only while
+       the host is sending
+     - at most two, 10.4 us
+   * - Interval between status packets at the pins
+     - at most 98.1 us
+
+The interval bound, and the reason the periodic timer runs at 85 us rather
+than 100 us, are derived in the bridge timing budget. In the unit testbench, with 1,023-record blocks on both
+channels, fill data keeping the read side busy and random TXE_N stalls of 2
+to 16 cycles for part of the run, the longest interval seen over nine seeds
+was 89.3 us.
+
+A fill credit reaches the host in the next status packet. The device's part
+of the credit loop in the bridge is therefore small, and the host's part
+dominates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Source
+   * - Spacing from the previous status packet
+     - 1.1 us
+     - bridge
+   * - Packet in progress and queued read responses (273 words)
+     - 2.7 us
+     - bridge
+   * - Read bursts at the pins, only while the host is sending
+     - up to 10.4 us
+     - bridge
+   * - Host turnaround, status packet to the fill data that uses the credit
+     - 265 us
+     - assumed
+
+The host turnaround is an assumption about the host's software and USB
+stack, not a property of the bridge. The specification sets the credit loop
+against the 8 KB buffer of a fill channel (Budgets, Bridge).
 
 Global unit 0x00
 ----------------
@@ -90,8 +192,8 @@ Offset  Name              Access  Reset       Description
 0x3C    STALE_RESPONSES   RO      0           cycles with a dropped crossing response
 0x40    FILL_WORDS_0      RO      0           fill words passed on channel 0
 0x44    FILL_WORDS_1      RO      0           fill words passed on channel 1
-0x48    DRAIN_BLOCKS_0    RO      0           drain packets sent on channel 0
-0x4C    DRAIN_BLOCKS_1    RO      0           drain packets sent on channel 1
+0x48    DRAIN_BLOCKS_0    RO      0           drain blocks sent on channel 0, counted at the last packet
+0x4C    DRAIN_BLOCKS_1    RO      0           drain blocks sent on channel 1, counted at the last packet
 0x50    PARTIAL_WORDS     RO      0           words received with a byte enable low
 ======  ================  ======  ==========  ==================================================================
 

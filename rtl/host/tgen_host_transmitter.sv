@@ -1,13 +1,13 @@
 // Device-to-host packet transmitter.
-// At each packet boundary it picks a read response first, then a due status
-// packet, then a drain block from the two channels in turn. A drain packet's
-// length is taken from the record count in the block header's second word, so
-// the first two words are held before the header goes out. If the drain stream
-// marks `last` on another word than the length says, the packet is padded with
-// zeros or the excess words are discarded, and a framing error is counted.
+// Drain blocks are cut into packets of at most DRAIN_PACKET_WORDS words, and each
+// packet is gathered whole in one of two buffer slots before its header goes out,
+// so a slow drain stream never holds the bus in mid-packet. At each packet boundary
+// an overdue status packet goes first, then a read response, then a status packet
+// for a credit change, then a gathered drain packet.
 module tgen_host_transmitter #(
   parameter int STATUS_MIN_CYCLES    = 110,
-  parameter int STATUS_PERIOD_CYCLES = 5000
+  parameter int STATUS_PERIOD_CYCLES = 8500,
+  parameter int DRAIN_PACKET_WORDS   = 256
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -37,6 +37,9 @@ module tgen_host_transmitter #(
 
   import tgen_pkg::*;
 
+  localparam int SLOT_LOG2   = $clog2(DRAIN_PACKET_WORDS);
+  localparam int LENGTH_BITS = SLOT_LOG2 + 1;
+
   // Read response queue
   logic [65:0] responses [4];
   logic [2:0]  response_wptr, response_rptr;
@@ -65,63 +68,153 @@ module tgen_host_transmitter #(
   // Status schedule
   logic [13:0]      status_age;
   logic [1:0][15:0] sent_credit;
-  logic             status_due, status_start;
+  logic             status_overdue, status_due, status_start;
 
-  assign status_due = status_age >= 14'(STATUS_PERIOD_CYCLES)
-                   || (status_age >= 14'(STATUS_MIN_CYCLES) && credit_count != sent_credit);
+  assign status_overdue = status_age >= 14'(STATUS_PERIOD_CYCLES);
+  assign status_due     = status_overdue
+                       || (status_age >= 14'(STATUS_MIN_CYCLES) && credit_count != sent_credit);
 
   always_ff @(posedge clk) begin
-    if (rst)                                        status_age <= 14'(STATUS_PERIOD_CYCLES);
-    else if (status_start)                          status_age <= '0;
-    else if (status_age < 14'(STATUS_PERIOD_CYCLES)) status_age <= status_age + 1'b1;
+    if (rst)                 status_age <= 14'(STATUS_PERIOD_CYCLES);
+    else if (status_start)   status_age <= '0;
+    else if (!status_overdue) status_age <= status_age + 1'b1;
   end
 
-  // Packet sequencer
-  typedef enum logic [3:0] {
-    IDLE, RSP_HEADER, RSP_ADDR, RSP_DATA, RSP_STATUS, STATUS_HEADER, STATUS_CREDIT,
-    STATUS_BITS, DRAIN_FIRST, DRAIN_SECOND, DRAIN_HEADER, DRAIN_MAGIC, DRAIN_COUNT,
-    DRAIN_BODY, DRAIN_PAD, DRAIN_DISCARD
-  } state_t;
+  // Packet buffer, two slots
+  logic                 buffer_we;
+  logic [SLOT_LOG2:0]   buffer_waddr, buffer_raddr;
+  logic [31:0]          buffer_wdata, buffer_rdata;
 
-  state_t      state;
-  logic        channel, last_channel;
-  logic [31:0] first_word, second_word;
-  logic        second_last;
-  logic [15:0] remaining;
-  logic [31:0] status_snapshot;
-  logic        can_emit, emit;
-  logic [31:0] emit_word;
+  tgen_ram_sdp #(.WIDTH(32), .DEPTH_LOG2(SLOT_LOG2 + 1)) buffer (
+    .wclk  (clk),
+    .we    (buffer_we),
+    .waddr (buffer_waddr),
+    .wdata (buffer_wdata),
+    .rclk  (clk),
+    .re    (1'b1),
+    .raddr (buffer_raddr),
+    .rdata (buffer_rdata)
+  );
 
-  assign can_emit = !tx_valid || tx_ready;
+  logic [1:0]                  slot_full;
+  logic [1:0][LENGTH_BITS-1:0] slot_length;
+  logic [1:0]                  slot_end;
+  logic [1:0]                  slot_channel;
 
-  // Channel choice, alternating when both have a block waiting
-  logic pick_valid, pick_channel;
+  // Gather side
+  typedef enum logic [1:0] {GATHER_IDLE, GATHER_TAKE, GATHER_PAD, GATHER_DISCARD} gather_t;
+
+  gather_t                gather;
+  logic                   gather_channel, last_channel;
+  logic                   gather_slot;
+  logic [SLOT_LOG2-1:0]   packet_count;
+  logic [1:0]             block_stage;
+  logic [14:0]            block_left;
+  logic                   drain_take, word_last;
+  logic [31:0]            word;
+
+  assign word      = drain_data[gather_channel];
+  assign word_last = drain_last[gather_channel];
 
   always_comb begin
-    pick_valid   = |drain_valid;
-    pick_channel = drain_valid[!last_channel] ? !last_channel : last_channel;
-  end
-
-  logic        drain_take;
-  logic        drain_word_last;
-  logic [31:0] drain_word;
-
-  assign drain_word      = drain_data[channel];
-  assign drain_word_last = drain_last[channel];
-
-  always_comb begin
-    drain_take = 1'b0;
-    case (state)
-      DRAIN_FIRST, DRAIN_SECOND, DRAIN_DISCARD: drain_take = drain_valid[channel];
-      DRAIN_BODY:                               drain_take = drain_valid[channel] && can_emit;
-      default:                                  drain_take = 1'b0;
+    case (gather)
+      GATHER_TAKE:    drain_take = drain_valid[gather_channel] && !slot_full[gather_slot];
+      GATHER_DISCARD: drain_take = drain_valid[gather_channel];
+      default:        drain_take = 1'b0;
     endcase
   end
 
   always_comb begin
-    drain_ready          = '0;
-    drain_ready[channel] = drain_take;
+    drain_ready                 = '0;
+    drain_ready[gather_channel] = drain_take;
   end
+
+  // Block stage 0 is the magic word, 1 the word with the record count, and 2 the
+  // rest, which block_left counts down. A lone word marked last cannot carry a
+  // block header, so it is dropped and never reaches a packet.
+  logic lone_word, write_word, block_end, packet_end;
+
+  assign lone_word  = gather == GATHER_TAKE && drain_take && word_last && block_stage == 2'd0;
+  assign write_word = (gather == GATHER_TAKE && drain_take && !lone_word)
+                   || (gather == GATHER_PAD && !slot_full[gather_slot]);
+  assign block_end  = block_stage == 2'd2 && block_left == 15'd1;
+  assign packet_end = block_end || packet_count == SLOT_LOG2'(DRAIN_PACKET_WORDS - 1);
+
+  assign buffer_we    = write_word;
+  assign buffer_waddr = {gather_slot, packet_count};
+  assign buffer_wdata = gather == GATHER_PAD ? 32'd0 : word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gather         <= GATHER_IDLE;
+      gather_channel <= 1'b0;
+      last_channel   <= 1'b1;
+      gather_slot    <= 1'b0;
+      packet_count   <= '0;
+      block_stage    <= '0;
+    end else begin
+      case (gather)
+        GATHER_IDLE: begin
+          block_stage  <= '0;
+          packet_count <= '0;
+          if (|drain_valid) begin
+            gather         <= GATHER_TAKE;
+            gather_channel <= drain_valid[!last_channel] ? !last_channel : last_channel;
+            last_channel   <= drain_valid[!last_channel] ? !last_channel : last_channel;
+          end
+        end
+
+        GATHER_TAKE, GATHER_PAD: begin
+          if (lone_word) gather <= GATHER_IDLE;
+
+          if (write_word) begin
+            // A block of n records is 16 (n + 1) words, so 16 n + 14 follow the count word
+            if (block_stage != 2'd2) block_stage <= block_stage + 2'd1;
+            if (block_stage == 2'd1) block_left <= {1'b0, word[25:16], 4'd14};
+            else                     block_left <= block_left - 15'd1;
+
+            if (packet_end) begin
+              packet_count <= '0;
+              gather_slot  <= !gather_slot;
+            end else begin
+              packet_count <= packet_count + 1'b1;
+            end
+
+            if (block_end && gather == GATHER_TAKE && !word_last) gather <= GATHER_DISCARD;
+            else if (block_end)                                   gather <= GATHER_IDLE;
+            else if (gather == GATHER_TAKE && word_last)          gather <= GATHER_PAD;
+          end
+        end
+
+        GATHER_DISCARD: if (drain_take && word_last) gather <= GATHER_IDLE;
+
+        default: gather <= GATHER_IDLE;
+      endcase
+    end
+  end
+
+  // Framing errors: lone last word, last before the block end, or no last at it
+  logic framing;
+
+  assign framing = lone_word
+                || (gather == GATHER_TAKE && write_word && word_last && !block_end)
+                || (gather == GATHER_TAKE && write_word && block_end && !word_last);
+
+  // Packet sequencer
+  typedef enum logic [3:0] {
+    IDLE, RSP_HEADER, RSP_ADDR, RSP_DATA, RSP_STATUS, STATUS_HEADER, STATUS_CREDIT,
+    STATUS_BITS, DRAIN_HEADER, DRAIN_BODY
+  } state_t;
+
+  state_t               state;
+  logic                 send_slot;
+  logic [SLOT_LOG2-1:0] read_index;
+  logic [31:0]          status_snapshot;
+  logic                 can_emit, emit, body_last;
+  logic [31:0]          emit_word;
+
+  assign can_emit  = !tx_valid || tx_ready;
+  assign body_last = LENGTH_BITS'(read_index) == slot_length[send_slot] - 1'b1;
 
   always_comb begin
     emit      = 1'b0;
@@ -134,14 +227,18 @@ module tgen_host_transmitter #(
       STATUS_HEADER: begin emit = can_emit; emit_word = {PKT_STATUS, 12'd0, 16'd2}; end
       STATUS_CREDIT: begin emit = can_emit; emit_word = {sent_credit[1], sent_credit[0]}; end
       STATUS_BITS:   begin emit = can_emit; emit_word = status_snapshot; end
-      DRAIN_HEADER:  begin emit = can_emit; emit_word = {PKT_DRAIN, 1'b0, channel, 10'd0, remaining}; end
-      DRAIN_MAGIC:   begin emit = can_emit; emit_word = first_word; end
-      DRAIN_COUNT:   begin emit = can_emit; emit_word = second_word; end
-      DRAIN_BODY:    begin emit = drain_take; emit_word = drain_word; end
-      DRAIN_PAD:     begin emit = can_emit; emit_word = '0; end
+      DRAIN_HEADER:  begin
+        emit      = can_emit;
+        emit_word = {PKT_DRAIN, 1'b0, slot_channel[send_slot], slot_end[send_slot], 9'd0,
+                     16'(slot_length[send_slot])};
+      end
+      DRAIN_BODY:    begin emit = can_emit; emit_word = buffer_rdata; end
       default:       begin emit = 1'b0; emit_word = '0; end
     endcase
   end
+
+  // The RAM read runs one word ahead, so buffer_rdata always holds the word at read_index
+  assign buffer_raddr = {send_slot, state == DRAIN_BODY && emit ? read_index + 1'b1 : read_index};
 
   assign response_pop = state == RSP_STATUS && can_emit;
   assign status_start = state == STATUS_HEADER && can_emit;
@@ -155,26 +252,24 @@ module tgen_host_transmitter #(
     if (emit) tx_data <= emit_word;
   end
 
-  logic framing;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      state        <= IDLE;
-      channel      <= 1'b0;
-      last_channel <= 1'b1;
-      sent_credit  <= '0;
+      state       <= IDLE;
+      send_slot   <= 1'b0;
+      read_index  <= '0;
+      sent_credit <= '0;
     end else begin
       case (state)
         IDLE: begin
-          if (response_ready) state <= RSP_HEADER;
-          else if (status_due) begin
+          read_index <= '0;
+          if (response_ready && !status_overdue) begin
+            state <= RSP_HEADER;
+          end else if (status_due) begin
             state           <= STATUS_HEADER;
             sent_credit     <= credit_count;
             status_snapshot <= status_bits;
-          end else if (pick_valid) begin
-            state        <= DRAIN_FIRST;
-            channel      <= pick_channel;
-            last_channel <= pick_channel;
+          end else if (slot_full[send_slot]) begin
+            state <= DRAIN_HEADER;
           end
         end
 
@@ -185,75 +280,47 @@ module tgen_host_transmitter #(
         STATUS_HEADER: if (emit) state <= STATUS_CREDIT;
         STATUS_CREDIT: if (emit) state <= STATUS_BITS;
         STATUS_BITS:   if (emit) state <= IDLE;
-
-        // A lone word marked last cannot carry a block header, so it is dropped
-        DRAIN_FIRST: begin
-          if (drain_take) begin
-            first_word <= drain_word;
-            if (drain_word_last) state <= IDLE;
-            else                 state <= DRAIN_SECOND;
-          end
-        end
-
-        DRAIN_SECOND: begin
-          if (drain_take) begin
-            second_word <= drain_word;
-            second_last <= drain_word_last;
-            remaining   <= {2'b00, drain_word[25:16] + 10'd1, 4'd0};
-            state       <= DRAIN_HEADER;
-          end
-        end
-
-        DRAIN_HEADER: if (emit) state <= DRAIN_MAGIC;
-        DRAIN_MAGIC:  if (emit) state <= DRAIN_COUNT;
-
-        DRAIN_COUNT: begin
-          if (emit) begin
-            remaining <= remaining - 16'd2;
-            if (second_last) state <= DRAIN_PAD;
-            else             state <= DRAIN_BODY;
-          end
-        end
+        DRAIN_HEADER:  if (emit) state <= DRAIN_BODY;
 
         DRAIN_BODY: begin
-          if (drain_take) begin
-            remaining <= remaining - 1'b1;
-            if (remaining == 16'd1 && drain_word_last) state <= IDLE;
-            else if (remaining == 16'd1)               state <= DRAIN_DISCARD;
-            else if (drain_word_last)                  state <= DRAIN_PAD;
-          end
-        end
-
-        DRAIN_PAD: begin
           if (emit) begin
-            remaining <= remaining - 1'b1;
-            if (remaining == 16'd1) state <= IDLE;
+            read_index <= read_index + 1'b1;
+            if (body_last) begin
+              state     <= IDLE;
+              send_slot <= !send_slot;
+            end
           end
         end
-
-        DRAIN_DISCARD: if (drain_take && drain_word_last) state <= IDLE;
 
         default: state <= IDLE;
       endcase
     end
   end
 
-  // Drain accounting
-  always_comb begin
-    framing = 1'b0;
-    case (state)
-      DRAIN_FIRST:  framing = drain_take && drain_word_last;
-      DRAIN_COUNT:  framing = emit && second_last;
-      DRAIN_BODY:   framing = drain_take && (remaining == 16'd1) != drain_word_last;
-      default:      framing = 1'b0;
-    endcase
+  // Slot hand-over between the two sides
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_full <= '0;
+    end else begin
+      if (write_word && packet_end) slot_full[gather_slot] <= 1'b1;
+      if (state == DRAIN_BODY && emit && body_last) slot_full[send_slot] <= 1'b0;
+    end
   end
 
+  always_ff @(posedge clk) begin
+    if (write_word && packet_end) begin
+      slot_length[gather_slot]  <= LENGTH_BITS'(packet_count) + 1'b1;
+      slot_end[gather_slot]     <= block_end;
+      slot_channel[gather_slot] <= gather_channel;
+    end
+  end
+
+  // Counters
   always_comb begin
-    count_drain_block = '0;
-    count_drain_framing = '0;
-    count_drain_block[channel]   = (state == DRAIN_HEADER) && emit;
-    count_drain_framing[channel] = framing;
+    count_drain_block                          = '0;
+    count_drain_framing                        = '0;
+    count_drain_block[slot_channel[send_slot]] = state == DRAIN_HEADER && emit && slot_end[send_slot];
+    count_drain_framing[gather_channel]        = framing;
   end
 
 endmodule

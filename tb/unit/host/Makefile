@@ -1,11 +1,11 @@
 # Host bridge unit testbench and checks
 ROOT     := $(abspath ../../..)
-BUILD    := $(ROOT)/build/host
+BUILD    ?= $(ROOT)/build/host
 HOST_RTL ?= $(ROOT)/rtl/host
 TB_DIR   ?= $(BUILD)/tb
 SEEDS    ?= 1 2 3 4 5 6 7 8
 
-RTL := $(ROOT)/rtl/common/tgen_pkg.sv $(ROOT)/rtl/common/tgen_sync.sv \
+RTL := $(ROOT)/rtl/common/tgen_pkg.sv $(ROOT)/rtl/common/tgen_sync.sv $(ROOT)/rtl/common/tgen_ram_sdp.sv \
        $(HOST_RTL)/tgen_host_pins.sv $(HOST_RTL)/tgen_host_receiver.sv \
        $(HOST_RTL)/tgen_host_reg_master.sv $(HOST_RTL)/tgen_host_transmitter.sv \
        $(HOST_RTL)/tgen_host_global.sv $(HOST_RTL)/tgen_host_flash.sv \
@@ -13,7 +13,7 @@ RTL := $(ROOT)/rtl/common/tgen_pkg.sv $(ROOT)/rtl/common/tgen_sync.sv \
 MODULES := tgen_host_bridge tgen_host_pins tgen_host_receiver tgen_host_reg_master \
            tgen_host_transmitter tgen_host_global tgen_host_flash
 
-.PHONY: test lint synth pnr clean
+.PHONY: test faults lint synth pnr clean
 
 # One run with the default seed, then runs with random seeds and random initial values
 test: $(TB_DIR)/Vtb_host
@@ -30,6 +30,27 @@ $(TB_DIR)/Vtb_host: tb_host.sv $(RTL)
 	mkdir -p $(TB_DIR)
 	verilator --binary --timing -j 2 -DTGEN_SIM --top-module tb_host -Mdir $(TB_DIR) \
 	  -Wno-fatal -Wno-INITIALDLY -Wno-WIDTHEXPAND $(RTL) tb_host.sv -o Vtb_host
+
+# Each planted fault in a copy of the transmitter must make the testbench fail
+# with the message of the check that is meant to catch it
+fault_packet_limit_sed     := s/DRAIN_PACKET_WORDS *= 256/DRAIN_PACKET_WORDS = 257/
+fault_packet_limit_expect  := drain packet of 257 words, limit 256
+fault_status_period_sed    := s/STATUS_PERIOD_CYCLES *= 8500/STATUS_PERIOD_CYCLES = 10000/
+fault_status_period_expect := status gap of [0-9]+ ns under drain load
+
+faults: fault-packet_limit fault-status_period
+
+fault-%:
+	rm -rf $(BUILD)/fault_$* && mkdir -p $(BUILD)/fault_$*
+	cp -r $(ROOT)/rtl/host $(BUILD)/fault_$*/rtl
+	sed -E -i '$(fault_$*_sed)' $(BUILD)/fault_$*/rtl/tgen_host_transmitter.sv
+	! cmp -s $(ROOT)/rtl/host/tgen_host_transmitter.sv $(BUILD)/fault_$*/rtl/tgen_host_transmitter.sv
+	$(MAKE) --no-print-directory HOST_RTL=$(BUILD)/fault_$*/rtl TB_DIR=$(BUILD)/fault_$*/tb $(BUILD)/fault_$*/tb/Vtb_host
+	$(BUILD)/fault_$*/tb/Vtb_host > $(BUILD)/fault_$*/result.txt || true
+	grep -E "ERROR.*$(fault_$*_expect)" $(BUILD)/fault_$*/result.txt > $(BUILD)/fault_$*/caught.txt
+	head -3 $(BUILD)/fault_$*/caught.txt
+	! grep -qx PASS $(BUILD)/fault_$*/result.txt
+	@echo "fault $* caught"
 
 # The package holds constants for every unit, so its unused ones are waived
 # here, as is everything in the vendor cell library

@@ -111,10 +111,18 @@ module tb_host;
   realtime     status_times [$];
   logic [31:0] status_credit [$];
   logic [31:0] status_word [$];
-  logic [31:0] drain_rx [2][16384];
+  localparam int DRAIN_PACKET_LIMIT = 256;
+  localparam int STREAM_WORDS       = 65536;
+
+  logic [31:0] drain_rx [2][STREAM_WORDS];
   int          drain_rx_count [2] = '{0, 0};
   int          drain_rx_length [2][64];
   int          drain_rx_blocks [2] = '{0, 0};
+  int          drain_rx_packets [2] = '{0, 0};
+  int          drain_block_words [2] = '{0, 0};
+  int          drain_block_target [2] = '{0, 0};
+  int          drain_packet_max = 0;
+  int          status_inside_block = 0;
 
   logic [31:0] packet [$];
   int          packet_length = -1;
@@ -135,11 +143,32 @@ module tb_host;
         end
         4'd2: begin
           int c = int'(packet[0][26]);
-          drain_rx_length[c][drain_rx_blocks[c]++] = packet_length;
-          for (int i = 1; i <= packet_length; i++) drain_rx[c][drain_rx_count[c]++] = packet[i];
+          if (packet_length == 0 || packet_length > DRAIN_PACKET_LIMIT)
+            fail($sformatf("drain packet of %0d words, limit %0d", packet_length, DRAIN_PACKET_LIMIT));
+          if (packet[0][27] || packet[0][24:16] != '0) fail($sformatf("drain header %08x", packet[0]));
+          if (packet_length > drain_packet_max) drain_packet_max = packet_length;
+          drain_rx_packets[c]++;
+
+          // Blocks are rebuilt from their packets and end on the block-end bit
+          for (int i = 1; i <= packet_length; i++) begin
+            if (drain_block_words[c] == 1) drain_block_target[c] = 16 * (int'(packet[i][25:16]) + 1);
+            drain_block_words[c]++;
+            drain_rx[c][drain_rx_count[c]++] = packet[i];
+          end
+          if (drain_block_words[c] >= 2 && drain_block_words[c] > drain_block_target[c])
+            fail($sformatf("drain ch%0d block runs to %0d words, header says %0d", c, drain_block_words[c],
+                           drain_block_target[c]));
+          if (packet[0][25]) begin
+            if (drain_block_words[c] != drain_block_target[c])
+              fail($sformatf("drain ch%0d block ends at %0d words, header says %0d", c, drain_block_words[c],
+                             drain_block_target[c]));
+            drain_rx_length[c][drain_rx_blocks[c]++] = drain_block_words[c];
+            drain_block_words[c] = 0;
+          end
         end
         4'd3: begin
           if (packet_length != 2) fail("status length");
+          if (drain_block_words[0] != 0 || drain_block_words[1] != 0) status_inside_block++;
           status_times.push_back($realtime);
           status_credit.push_back(packet[1]);
           status_word.push_back(packet[2]);
@@ -220,7 +249,7 @@ module tb_host;
   end
 
   // Fill FIFO sinks
-  logic [31:0] fill_rx [2][16384];
+  logic [31:0] fill_rx [2][STREAM_WORDS];
   int          fill_rx_count [2] = '{0, 0};
   logic [1:0]  fill_block = '0;
 
@@ -233,10 +262,10 @@ module tb_host;
   end
 
   // Drain FIFO sources
-  logic [31:0] drain_tx [2][16384];
-  logic        drain_tx_last [2][16384];
+  logic [31:0] drain_tx [2][STREAM_WORDS];
+  logic        drain_tx_last [2][STREAM_WORDS];
   int          drain_tx_head [2] = '{0, 0}, drain_tx_tail [2] = '{0, 0};
-  logic [31:0] drain_expect [2][16384];
+  logic [31:0] drain_expect [2][STREAM_WORDS];
   int          drain_expect_count [2] = '{0, 0};
   int          drain_expect_length [2][64];
   int          drain_expect_blocks [2] = '{0, 0};
@@ -252,21 +281,38 @@ module tb_host;
     end
   end
 
-  task automatic drain_block(input int c, input int records, input int early_last);
+  task automatic drain_block(input int c, input int records, input int early_last, input int extra = 0);
     int words = 16 + 16 * records;
-    for (int i = 0; i < words; i++) begin
+    for (int i = 0; i < words + extra; i++) begin
       logic [31:0] w;
       w = i == 0 ? 32'h4B42_4754 : i == 1 ? {6'd0, 10'(records), 16'h0001} : $urandom;
       if (early_last == 0 || i < early_last) begin
         drain_tx[c][drain_tx_tail[c]] = w;
-        drain_tx_last[c][drain_tx_tail[c]] = early_last != 0 ? i == early_last - 1 : i == words - 1;
+        drain_tx_last[c][drain_tx_tail[c]] = early_last != 0 ? i == early_last - 1 : i == words + extra - 1;
         drain_tx_tail[c]++;
-        drain_expect[c][drain_expect_count[c]++] = w;
-      end else begin
-        drain_expect[c][drain_expect_count[c]++] = 32'd0;
       end
+      if (i < words) drain_expect[c][drain_expect_count[c]++] = early_last == 0 || i < early_last ? w : 32'd0;
     end
     drain_expect_length[c][drain_expect_blocks[c]++] = words;
+  endtask
+
+  task automatic check_drain();
+    for (int c = 0; c < 2; c++) begin
+      if (drain_rx_blocks[c] != drain_expect_blocks[c] || drain_rx_count[c] != drain_expect_count[c])
+        fail($sformatf("drain ch%0d: %0d blocks of %0d words, want %0d of %0d", c, drain_rx_blocks[c],
+                       drain_rx_count[c], drain_expect_blocks[c], drain_expect_count[c]));
+      for (int i = 0; i < drain_expect_blocks[c]; i++)
+        if (drain_rx_length[c][i] != drain_expect_length[c][i]) fail($sformatf("drain ch%0d block %0d length", c, i));
+      for (int i = 0; i < drain_expect_count[c]; i++)
+        if (drain_rx[c][i] != drain_expect[c][i]) begin
+          fail($sformatf("drain ch%0d word %0d: %08x, want %08x", c, i, drain_rx[c][i], drain_expect[c][i]));
+          break;
+        end
+    end
+  endtask
+
+  task automatic wait_drain(input int c);
+    for (int guard = 0; guard < 400000 && drain_rx_count[c] != drain_expect_count[c]; guard++) @(posedge clk);
   endtask
 
   // SPI flash model, mode 0
@@ -360,6 +406,26 @@ module tb_host;
     if (!rst && dut.transmitter.status_start) status_starts.push_back($realtime);
   end
 
+  // Words sent ahead of a due status packet: the packet in progress and up to
+  // four queued read responses
+  localparam int STATUS_WAIT_LIMIT = DRAIN_PACKET_LIMIT + 1 + 4 * 4;
+
+  int status_wait = -1, status_wait_max = 0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      status_wait = -1;
+    end else if (dut.transmitter.status_start) begin
+      if (status_wait > status_wait_max) status_wait_max = status_wait;
+      if (status_wait > STATUS_WAIT_LIMIT)
+        fail($sformatf("status packet waited behind %0d words, limit %0d", status_wait, STATUS_WAIT_LIMIT));
+      status_wait = -1;
+    end else if (dut.transmitter.status_due) begin
+      if (status_wait < 0) status_wait = 0;
+      if (dut.transmitter.emit) status_wait++;
+    end
+  end
+
   // Soft reset pulse length
   realtime soft_rise = 0, soft_width = 0;
 
@@ -370,7 +436,7 @@ module tb_host;
   logic [31:0] value;
   response_t   rsp;
   realtime     t_sent;
-  logic [31:0] fill_expect [2][16384];
+  logic [31:0] fill_expect [2][STREAM_WORDS];
   int          fill_expect_count [2] = '{0, 0};
 
   initial begin
@@ -495,25 +561,87 @@ module tb_host;
 
     // Early last is padded to the header's length
     drain_block(1, 2, 20);
-    for (int guard = 0; guard < 20000 && drain_rx_count[1] != drain_expect_count[1]; guard++) @(posedge clk);
+    wait_drain(1);
     tx_stall_percent = 10;
 
-    for (int c = 0; c < 2; c++) begin
-      if (drain_rx_blocks[c] != drain_expect_blocks[c] || drain_rx_count[c] != drain_expect_count[c])
-        fail($sformatf("drain ch%0d: %0d packets of %0d words, want %0d of %0d", c, drain_rx_blocks[c],
-                       drain_rx_count[c], drain_expect_blocks[c], drain_expect_count[c]));
-      for (int i = 0; i < drain_expect_blocks[c]; i++)
-        if (drain_rx_length[c][i] != drain_expect_length[c][i]) fail($sformatf("drain ch%0d packet %0d length", c, i));
-      for (int i = 0; i < drain_expect_count[c]; i++)
-        if (drain_rx[c][i] != drain_expect[c][i]) begin
-          fail($sformatf("drain ch%0d word %0d: %08x, want %08x", c, i, drain_rx[c][i], drain_expect[c][i]));
-          break;
-        end
-    end
+    check_drain();
     read_expect(32'h0000_0014, 32'h0000_0020, 0);
     read_expect(32'h0000_0048, 32'd3, 0);
     read_expect(32'h0000_004C, 32'd4, 0);
     $display("%0t drain done", $time);
+
+    // Full blocks span drain packets, and status packets go between them. The
+    // host keeps the read side busy with fill data, so every write burst competes
+    // with read bursts. Credits change every 4 us for the first 600 us, and after
+    // that only the periodic status packets remain.
+    begin
+      realtime gap_max;
+      int      status_before, first_status, fill_base;
+
+      send_write(32'h0000_0014, 32'h7F);
+      wait_idle();
+      status_before = status_inside_block;
+      first_status = status_times.size();
+      fill_base = fill_rx_count[0];
+      fill_expect_count[0] = fill_base;
+      rx_stall_percent = 0;
+      tx_stall_percent = 0;
+      drain_block(0, 1023, 0);
+      drain_block(1, 1023, 0);
+      drain_block(1, 40, 100);
+      drain_block(0, 1023, 0);
+      drain_block(1, 1, 0, 37);
+      drain_block(1, 1023, 0);
+      for (int p = 0; p < 40; p++) begin
+        h2d.push_back({4'd3, 2'd0, 10'd0, 16'd1000});
+        for (int i = 0; i < 1000; i++) begin
+          logic [31:0] w;
+          w = $urandom;
+          h2d.push_back(w);
+          fill_expect[0][fill_expect_count[0]++] = w;
+        end
+      end
+      fork
+        begin
+          for (int i = 1; drain_rx_count[0] != drain_expect_count[0] || drain_rx_count[1] != drain_expect_count[1];
+               i++) begin
+            if (i < 150) credit_count[0] = credit_count[0] + 16'd1;
+            if (i < 150 && i % 3 == 0) credit_count[1] = credit_count[1] + 16'd1;
+            if (i == 300) tx_stall_percent = 10;
+            repeat (400) @(posedge clk);
+          end
+        end
+        begin
+          wait_drain(0);
+          wait_drain(1);
+        end
+      join
+      wait_idle();
+      repeat (500) @(posedge clk);
+      tx_stall_percent = 10;
+      rx_stall_percent = 5;
+
+      check_drain();
+      if (fill_rx_count[0] != fill_expect_count[0]) fail($sformatf("fill ch0: %0d words, want %0d", fill_rx_count[0],
+                                                                    fill_expect_count[0]));
+      for (int i = fill_base; i < fill_expect_count[0]; i++)
+        if (fill_rx[0][i] != fill_expect[0][i]) begin
+          fail($sformatf("fill ch0 word %0d: %08x, want %08x", i, fill_rx[0][i], fill_expect[0][i]));
+          break;
+        end
+      gap_max = 0;
+      for (int i = first_status + 1; i < status_times.size(); i++)
+        if (status_times[i] - status_times[i-1] > gap_max) gap_max = status_times[i] - status_times[i-1];
+      if (gap_max > 100000.0) fail($sformatf("status gap of %0.0f ns under drain load", gap_max));
+      if (status_inside_block - status_before < 20)
+        fail($sformatf("%0d status packets inside drain blocks", status_inside_block - status_before));
+      read_expect(32'h0000_0014, 32'h0000_0020, 0);
+      read_expect(32'h0000_0048, 32'd5, 0);
+      read_expect(32'h0000_004C, 32'd8, 0);
+      $display("%0t full blocks done: %0d and %0d drain packets, longest %0d words, %0d status packets inside blocks, longest status gap %0.0f ns, longest status wait %0d words",
+               $time, drain_rx_packets[0], drain_rx_packets[1], drain_packet_max, status_inside_block - status_before,
+               gap_max, status_wait_max);
+    end
 
     // Credit changes bring status packets, at most one per microsecond
     begin
@@ -581,7 +709,7 @@ module tb_host;
   end
 
   initial begin
-    #5ms;
+    #10ms;
     $display("FAIL time limit");
     $finish;
   end
