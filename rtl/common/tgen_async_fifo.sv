@@ -48,11 +48,30 @@ module tgen_async_fifo #(
 
   // Write side
 
-  tgen_sync #(.WIDTH(DEPTH_LOG2 + 1)) rptr_sync (.clk(wr_clk), .d(rptr_gray), .q(rptr_gray_w));
+  // Pointer synchronizers are cleared with the hold, so no stale pointer
+  // survives a reset of the other side
+  (* async_reg = "true" *) logic [DEPTH_LOG2:0] rptr_gray_meta;
 
-  assign rptr_w   = from_gray(rptr_gray_w);
+  always_ff @(posedge wr_clk or posedge wr_hold) begin
+    if (wr_hold) begin
+      rptr_gray_meta <= '0;
+      rptr_gray_w    <= '0;
+    end else begin
+      rptr_gray_meta <= rptr_gray;
+      rptr_gray_w    <= rptr_gray_meta;
+    end
+  end
+
+  // The converted pointer is registered to keep the Gray decode off the
+  // full check. It lags by one more cycle, which only makes the FIFO look
+  // fuller than it is.
+  always_ff @(posedge wr_clk or posedge wr_hold) begin
+    if (wr_hold) rptr_w <= '0;
+    else         rptr_w <= from_gray(rptr_gray_w);
+  end
+
   assign wr_free  = wr_hold ? '0 : (DEPTH_LOG2 + 1)'(DEPTH) - (wptr - rptr_w);
-  assign wr_ready = !wr_hold && (wptr - rptr_w) != (DEPTH_LOG2 + 1)'(DEPTH);
+  assign wr_ready = !wr_hold && wptr != {~rptr_w[DEPTH_LOG2], rptr_w[DEPTH_LOG2-1:0]};
 
   always_ff @(posedge wr_clk) begin
     if (wr_valid && wr_ready) mem[wptr[DEPTH_LOG2-1:0]] <= wr_data;
@@ -72,17 +91,31 @@ module tgen_async_fifo #(
   logic                stage_valid;
   logic [WIDTH-1:0]    stage_data;
 
-  tgen_sync #(.WIDTH(DEPTH_LOG2 + 1)) wptr_sync (.clk(rd_clk), .d(wptr_gray), .q(wptr_gray_r));
+  (* async_reg = "true" *) logic [DEPTH_LOG2:0] wptr_gray_meta;
 
-  assign wptr_r = from_gray(wptr_gray_r);
-  assign avail  = wptr_r - rptr;
+  always_ff @(posedge rd_clk or posedge rd_hold) begin
+    if (rd_hold) begin
+      wptr_gray_meta <= '0;
+      wptr_gray_r    <= '0;
+    end else begin
+      wptr_gray_meta <= wptr_gray;
+      wptr_gray_r    <= wptr_gray_meta;
+    end
+  end
+
+  always_ff @(posedge rd_clk or posedge rd_hold) begin
+    if (rd_hold) wptr_r <= '0;
+    else         wptr_r <= from_gray(wptr_gray_r);
+  end
+
+  assign avail = wptr_r - rptr;
 
   logic out_free, stage_to_out, stage_free, fetch;
 
   assign out_free     = !rd_valid || rd_ready;
   assign stage_to_out = stage_valid && out_free;
   assign stage_free   = !stage_valid || stage_to_out;
-  assign fetch        = !rd_hold && avail != '0 && stage_free;
+  assign fetch        = !rd_hold && wptr_r != rptr && stage_free;
 
   always_ff @(posedge rd_clk) begin
     if (fetch) stage_data <= mem[rptr[DEPTH_LOG2-1:0]];

@@ -34,13 +34,13 @@ module tgen_pll #(
   if (SIM_PASS_THROUGH) begin : pass
     assign clk_op = clk_in;
   end else begin : generated
-    always #(SIM_PERIOD_NS / 2.0) op = ~op;
+    always #(SIM_PERIOD_NS * 0.5ns) op = ~op;
     assign clk_op = op;
   end
 
   initial begin
-    #(SIM_PHASE_NS);
-    forever #(SIM_PERIOD_NS / 2.0) os = ~os;
+    #(SIM_PHASE_NS * 1.0ns);
+    forever #(SIM_PERIOD_NS * 0.5ns) os = ~os;
   end
 
   initial #(1us) lock_state = 1'b1;

@@ -1,0 +1,12 @@
+# Unit tests of the shared crossing primitives
+ROOT := $(abspath ../../..)
+BUILD ?= $(ROOT)/build/unit/common
+COMMON := $(ROOT)/rtl/common
+
+.PHONY: test
+test:
+	mkdir -p $(BUILD)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_async_fifo \
+	  --Mdir $(BUILD)/fifo $(COMMON)/tgen_sync.sv $(COMMON)/tgen_reset_sync.sv $(COMMON)/tgen_async_fifo.sv tb_async_fifo.sv > $(BUILD)/fifo_build.log
+	$(BUILD)/fifo/Vtb_async_fifo | tee $(BUILD)/fifo_run.log
+	grep -q '^PASS' $(BUILD)/fifo_run.log
