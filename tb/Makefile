@@ -1,0 +1,82 @@
+# Top-level testbench: Verilator and Icarus builds, model self-test
+ROOT := $(abspath ..)
+BUILD ?= $(ROOT)/build/tb
+
+TB_SOURCES := tb_pkg.sv phy_model.sv dut_model.sv sdram_model.sv usb_host_model.sv x_check.sv
+RTL_LIST ?= $(ROOT)/rtl/files.f
+RTL_SOURCES = $(addprefix $(ROOT)/,$(shell sed -e 's/\#.*//' $(RTL_LIST) 2>/dev/null))
+RTL_INCLUDES = $(addprefix -I,$(sort $(dir $(RTL_SOURCES))))
+
+# ZERODLY flags every computed delay in the models
+VERILATOR := verilator
+VERILATOR_FLAGS := --binary --timing -j 2 -O2 -Wno-ZERODLY --timescale 1ns/1ps
+IVERILOG := iverilog
+IVERILOG_FLAGS := -g2012
+
+SEED ?= 1
+TIMEOUT_NS ?= 5000000
+SDRAM_ARGS ?= +sdram_refresh_scale=64
+PLUSARGS ?=
+RUN_ARGS = +case=$(abspath $(CASE)) +out=$(abspath $(OUT)) +seed=$(SEED) +timeout_ns=$(TIMEOUT_NS) \
+           $(SDRAM_ARGS) $(PLUSARGS)
+
+.PHONY: sim icarus selftest selftest-verilator selftest-icarus case-args clean
+
+sim: $(BUILD)/obj/Vtb_top case-args
+	mkdir -p $(OUT)
+	$(BUILD)/obj/Vtb_top $(RUN_ARGS)
+	@grep -qx PASS $(OUT)/tb_result.txt
+
+icarus: $(BUILD)/icarus/tb_top.vvp case-args
+	mkdir -p $(OUT)
+	vvp -n $(BUILD)/icarus/tb_top.vvp $(RUN_ARGS)
+	@grep -qx PASS $(OUT)/tb_result.txt
+
+case-args:
+	@test -n "$(CASE)" -a -n "$(OUT)" || { echo "usage: make sim CASE=<case dir> OUT=<run dir>"; exit 1; }
+	@test -f $(CASE)/host_script.txt -a -f $(CASE)/dut.txt || { echo "$(CASE) is not a case directory"; exit 1; }
+
+$(RTL_LIST):
+	@echo "$(RTL_LIST) is missing"; exit 1
+
+$(BUILD)/obj/Vtb_top: $(TB_SOURCES) tb_top.sv $(RTL_LIST) $(RTL_SOURCES)
+	mkdir -p $(BUILD)
+	$(VERILATOR) $(VERILATOR_FLAGS) -DTGEN_SIM $(RTL_INCLUDES) --top-module tb_top -Mdir $(BUILD)/obj \
+	  $(RTL_SOURCES) $(TB_SOURCES) tb_top.sv
+
+# The first file gives a time unit to RTL files that have none
+$(BUILD)/icarus/tb_top.vvp: $(TB_SOURCES) tb_top.sv $(RTL_LIST) $(RTL_SOURCES)
+	mkdir -p $(BUILD)/icarus
+	printf '`timescale 1ns/1ps\n' > $(BUILD)/icarus/timescale.v
+	$(IVERILOG) $(IVERILOG_FLAGS) -DTGEN_SIM $(RTL_INCLUDES) -s tb_top -o $@ \
+	  $(BUILD)/icarus/timescale.v $(RTL_SOURCES) $(TB_SOURCES) tb_top.sv
+
+# Self-test of the models, without tgen_top
+SELFTEST_ARGS := +seed=$(SEED) +sdram_powerup_ns=2000 +sdram_refresh_scale=8192
+
+selftest: selftest-verilator selftest-icarus
+
+selftest-verilator: $(BUILD)/selftest/obj/Vselftest_top
+	rm -rf $(BUILD)/selftest/verilator && mkdir -p $(BUILD)/selftest/verilator
+	$< +out=$(BUILD)/selftest/verilator +case=$(BUILD)/selftest/verilator $(SELFTEST_ARGS) \
+	  > $(BUILD)/selftest/verilator.log 2>&1 || { tail -n 30 $(BUILD)/selftest/verilator.log; exit 1; }
+	@grep 'selftest:' $(BUILD)/selftest/verilator.log
+	@grep -qx PASS $(BUILD)/selftest/verilator/selftest_result.txt
+
+selftest-icarus: $(BUILD)/selftest/selftest_top.vvp
+	rm -rf $(BUILD)/selftest/icarus && mkdir -p $(BUILD)/selftest/icarus
+	vvp -n $< +out=$(BUILD)/selftest/icarus +case=$(BUILD)/selftest/icarus $(SELFTEST_ARGS) \
+	  > $(BUILD)/selftest/icarus.log 2>&1 || { tail -n 30 $(BUILD)/selftest/icarus.log; exit 1; }
+	@grep 'selftest:' $(BUILD)/selftest/icarus.log
+	@grep -qx PASS $(BUILD)/selftest/icarus/selftest_result.txt
+
+$(BUILD)/selftest/obj/Vselftest_top: $(TB_SOURCES) selftest_top.sv
+	mkdir -p $(BUILD)/selftest
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module selftest_top -Mdir $(BUILD)/selftest/obj $(TB_SOURCES) selftest_top.sv
+
+$(BUILD)/selftest/selftest_top.vvp: $(TB_SOURCES) selftest_top.sv
+	mkdir -p $(BUILD)/selftest
+	$(IVERILOG) $(IVERILOG_FLAGS) -s selftest_top -o $@ $(TB_SOURCES) selftest_top.sv
+
+clean:
+	rm -rf $(BUILD)
