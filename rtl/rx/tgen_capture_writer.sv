@@ -108,7 +108,8 @@ module tgen_capture_writer
       case (write_state)
         WRITE_IDLE: begin
           word <= '0;
-          if (take) write_state <= (drops != 16'd0) ? WRITE_REPORT : WRITE_RECORD;
+          if (take && drops != 16'd0) write_state <= WRITE_REPORT;
+          else if (take)              write_state <= WRITE_RECORD;
           if (refuse) held <= 1'b0;
         end
 
