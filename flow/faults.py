@@ -146,7 +146,9 @@ def run(build, only):
         copy_tree(copy)
         lines[number - 1] = mutated
         (copy / row["file"]).write_text("".join(lines))
-        result = subprocess.run(row["check"], shell=True, cwd=copy, capture_output=True, text=True)
+        # Checks run with the interpreter that runs this script
+        check = re.sub(r"^python3 ", sys.executable + " ", row["check"])
+        result = subprocess.run(check, shell=True, cwd=copy, capture_output=True, text=True)
         (copy / "check.log").write_text(result.stdout + result.stderr)
         if result.returncode != 0:
             caught += 1
