@@ -1,0 +1,142 @@
+// Transmit common unit: timestamp, replay start and stop, MDIO masters
+//
+// The 48-bit timestamp counts clk_tx cycles from reset. Arming latches a
+// start time, and run rises in the first cycle the timestamp reaches it.
+//
+// Register map (unit 0x0C), byte offsets:
+//   0x00 control: write [0] arm, [1] stop; read [0] armed, [1] running
+//   0x04 start time [31:0], 0x08 start time [47:32]
+//   0x0C timestamp [31:0], the read latches [47:32] for 0x10
+//   0x10 latched timestamp [47:32]
+//   0x14 PHY reset [3:0], 1 holds phy_reset[p]
+//   0x20 MDIO left command, 0x28 MDIO right command:
+//        [15:0] write data, [20:16] register, [25:21] PHY, [26] read
+//   0x24 MDIO left status, 0x2C MDIO right status: [15:0] read data, [16] busy
+module tgen_tx_common (
+  input  logic        clk,
+  input  logic        rst,
+  output logic [47:0] ts,
+  output logic        run,
+  output logic        armed,
+  output logic [3:0]  phy_reset,
+
+  output logic [1:0]  mdc,
+  output logic [1:0]  mdio_out,
+  output logic [1:0]  mdio_oe,
+  input  logic [1:0]  mdio_in,
+
+  input  logic        reg_req_valid,
+  output logic        reg_req_ready,
+  input  logic        reg_req_write,
+  input  logic [15:0] reg_req_addr,
+  input  logic [31:0] reg_req_wdata,
+  output logic        reg_rsp_valid,
+  input  logic        reg_rsp_ready,
+  output logic [31:0] reg_rsp_rdata,
+  output logic        reg_rsp_error
+);
+
+  // Timestamp
+  always_ff @(posedge clk) ts <= rst ? '0 : ts + 48'd1;
+
+  // Register access
+  logic        access, write_access;
+  logic [47:0] start_time;
+  logic [15:0] ts_high_latch;
+  logic        start_reached;
+  logic [31:0] read_data;
+  logic        read_error;
+
+  logic [1:0]  mdio_command, mdio_busy;
+  logic [15:0] mdio_read_data [2];
+
+  assign reg_req_ready = !reg_rsp_valid;
+  assign access        = reg_req_valid && reg_req_ready;
+  assign write_access  = access && reg_req_write;
+
+  always_comb begin
+    read_error = 1'b0;
+    read_data  = '0;
+    unique case (reg_req_addr)
+      16'h0000: read_data = {30'd0, run, armed};
+      16'h0004: read_data = start_time[31:0];
+      16'h0008: read_data = {16'd0, start_time[47:32]};
+      16'h000C: read_data = ts[31:0];
+      16'h0010: read_data = {16'd0, ts_high_latch};
+      16'h0014: read_data = {28'd0, phy_reset};
+      16'h0020, 16'h0028: read_data = '0;
+      16'h0024: read_data = {15'd0, mdio_busy[0], mdio_read_data[0]};
+      16'h002C: read_data = {15'd0, mdio_busy[1], mdio_read_data[1]};
+      default:  read_error = 1'b1;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reg_rsp_valid <= 1'b0;
+      start_time    <= '0;
+      ts_high_latch <= '0;
+      phy_reset     <= '0;
+    end else begin
+      if (access) begin
+        reg_rsp_valid <= 1'b1;
+        reg_rsp_rdata <= reg_req_write ? 32'd0 : read_data;
+        reg_rsp_error <= read_error;
+        if (!reg_req_write && reg_req_addr == 16'h000C) ts_high_latch <= ts[47:32];
+      end else if (reg_rsp_ready) begin
+        reg_rsp_valid <= 1'b0;
+      end
+
+      if (write_access) begin
+        unique case (reg_req_addr)
+          16'h0004: start_time[31:0]  <= reg_req_wdata;
+          16'h0008: start_time[47:32] <= reg_req_wdata[15:0];
+          16'h0014: phy_reset         <= reg_req_wdata[3:0];
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // Arm and run
+  always_ff @(posedge clk) begin
+    start_reached <= ts >= start_time;
+
+    if (rst) begin
+      armed <= 1'b0;
+      run   <= 1'b0;
+    end else if (write_access && reg_req_addr == 16'h0000 && reg_req_wdata[1]) begin
+      armed <= 1'b0;
+      run   <= 1'b0;
+    end else if (write_access && reg_req_addr == 16'h0000 && reg_req_wdata[0]) begin
+      armed <= 1'b1;
+      run   <= 1'b0;
+    end else if (armed && start_reached) begin
+      armed <= 1'b0;
+      run   <= 1'b1;
+    end
+  end
+
+  // MDIO masters, left side PHYs 0 and 1, right side PHYs 2 and 3
+  assign mdio_command[0] = write_access && reg_req_addr == 16'h0020;
+  assign mdio_command[1] = write_access && reg_req_addr == 16'h0028;
+
+  for (genvar side = 0; side < 2; side++) begin : g_mdio
+    tgen_tx_mdio mdio (
+      .clk              (clk),
+      .rst              (rst),
+      .command_valid    (mdio_command[side]),
+      .command_read     (reg_req_wdata[26]),
+      .command_phy      (reg_req_wdata[25:21]),
+      .command_register (reg_req_wdata[20:16]),
+      .command_data     (reg_req_wdata[15:0]),
+      .busy             (mdio_busy[side]),
+      .read_data        (mdio_read_data[side]),
+      .mdc              (mdc[side]),
+      .mdio_out         (mdio_out[side]),
+      .mdio_oe          (mdio_oe[side]),
+      .mdio_in          (mdio_in[side])
+    );
+  end
+
+endmodule
