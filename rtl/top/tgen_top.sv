@@ -503,7 +503,14 @@ module tgen_top
   logic [1:0][31:0] host_drain_data;
   logic [31:0]      sdram_dq_o, sdram_dq_oe, sdram_dq_i;
 
-  tgen_sync #(.WIDTH(1)) arm_to_mem (.clk(clk_mem), .d(armed), .q(arm_mem));
+  // The memory session lasts from arm until the replay stops. The OR is
+  // registered so that the hand-over from armed to run cannot glitch into
+  // the synchronizer.
+  logic session_tx;
+
+  always_ff @(posedge clk_tx) session_tx <= armed || run;
+
+  tgen_sync #(.WIDTH(1)) arm_to_mem (.clk(clk_mem), .d(session_tx), .q(arm_mem));
 
   tgen_mem_system memory (
     .clk           (clk_mem),
