@@ -7,19 +7,20 @@ THREADS ?= 2
 TIME_LIMIT ?= 300
 
 RUMUR_FLAGS = --threads $(THREADS) --deadlock-detection stuck
-# one thread keeps a mutant's counterexample the same from run to run
-MUTANT_FLAGS = --threads 1 --deadlock-detection stuck
 CFLAGS_MODEL = -O2 -mcx16
 
 MODELS = replay_messages engine_loop
+
+LOOP_MUTANTS = entry1 entry5 meta3 link3 nohold nopop
+MESSAGE_MUTANTS = nosyn cursor ordinal supersede duplicate
 
 .PHONY: model mutants tool clean FORCE
 .SECONDARY:
 
 model: $(addprefix $(BUILD)/,$(addsuffix .pass,$(MODELS)))
 
-mutants: $(BUILD)/engine_loop_bypass2.caught $(BUILD)/engine_loop_bypass3.caught \
-         $(BUILD)/replay_messages_nosyn.caught
+mutants: $(addprefix $(BUILD)/engine_loop_,$(addsuffix .caught,$(LOOP_MUTANTS))) \
+         $(addprefix $(BUILD)/replay_messages_,$(addsuffix .caught,$(MESSAGE_MUTANTS)))
 
 tool:
 	@command -v $(RUMUR) >/dev/null || { echo "FAIL: $(RUMUR) is not installed (Debian package rumur)"; exit 1; }
@@ -48,27 +49,50 @@ $(BUILD)/%.pass: %.m Makefile FORCE | tool
 	  { echo "FAIL: $* summary line missing or unparsed"; exit 1; }
 	@touch $@
 
+# Mutants: the edit that makes each one and the error that must stop it
+EDIT_engine_loop_entry1 = s/^  MUTANT: 0;/  MUTANT: 1;/
+EDIT_engine_loop_entry5 = s/^  MUTANT: 0;/  MUTANT: 2;/
+EDIT_engine_loop_meta3 = s/^  MUTANT: 0;/  MUTANT: 3;/
+EDIT_engine_loop_link3 = s/^  MUTANT: 0;/  MUTANT: 4;/
+EDIT_engine_loop_nohold = s/^  POINTER_HOLD: true;/  POINTER_HOLD: false;/
+EDIT_engine_loop_nopop = s/^  POP_CURSOR: true;/  POP_CURSOR: false;/
+EDIT_replay_messages_nosyn = s/^  FIX_NOSYN_OFFSET: true;/  FIX_NOSYN_OFFSET: false;/
+EDIT_replay_messages_cursor = s/^  FIX_CURSOR: true;/  FIX_CURSOR: false;/
+EDIT_replay_messages_ordinal = s/^  FIX_ORDINAL: true;/  FIX_ORDINAL: false;/
+EDIT_replay_messages_supersede = s/^  SUPERSEDE_AT_ONCE: false;/  SUPERSEDE_AT_ONCE: true;/
+EDIT_replay_messages_duplicate = s/^  DUT_DUPLICATES: false;/  DUT_DUPLICATES: true;/
+
+EXPECT_engine_loop_entry1 = pipelined result differs from the sequential reference
+EXPECT_engine_loop_entry5 = pipelined result differs from the sequential reference
+EXPECT_engine_loop_meta3 = pipelined result differs from the sequential reference
+EXPECT_engine_loop_link3 = pipelined result differs from the sequential reference
+EXPECT_engine_loop_nohold = metadata read from a stale address
+EXPECT_engine_loop_nopop = deadlock
+EXPECT_replay_messages_nosyn = offset learned from a segment other than the first
+EXPECT_replay_messages_cursor = flow timed out with a lossless DUT
+EXPECT_replay_messages_ordinal = gated record left before its peer came back
+EXPECT_replay_messages_supersede = record discarded with a lossless DUT
+EXPECT_replay_messages_duplicate = gated record left before its peer came back
+
+# One thread keeps a counterexample the same from run to run. The cursor
+# mutant is found deep in the search, so it gets two.
+THREADS_engine_loop_nopop = 2
+
+$(BUILD)/engine_loop_%.m: engine_loop.m Makefile | tool
+	sed '$(EDIT_engine_loop_$*)' $< > $@
+	! cmp -s $< $@ || { echo "FAIL: the edit for engine_loop_$* changed nothing"; exit 1; }
+
+$(BUILD)/replay_messages_%.m: replay_messages.m Makefile | tool
+	sed '$(EDIT_replay_messages_$*)' $< > $@
+	! cmp -s $< $@ || { echo "FAIL: the edit for replay_messages_$* changed nothing"; exit 1; }
+
 # A mutant is caught only when its run stops on the expected error.
-$(BUILD)/engine_loop_bypass%.m: engine_loop.m | tool
-	sed 's/^  MUTANT: 0;/  MUTANT: $*;/' $< > $@
-	grep -q '^  MUTANT: $*;' $@
-
-$(BUILD)/replay_messages_nosyn.m: replay_messages.m | tool
-	sed 's/^  FIX_NOSYN_OFFSET: true;/  FIX_NOSYN_OFFSET: false;/' $< > $@
-	grep -q '^  FIX_NOSYN_OFFSET: false;' $@
-
-$(BUILD)/engine_loop_bypass%.caught: $(BUILD)/engine_loop_bypass%.m FORCE
-	$(call verify,$<,engine_loop_bypass$*,$(MUTANT_FLAGS))
-	@grep -q 'pipelined result differs from the sequential reference' $(BUILD)/engine_loop_bypass$*.log || \
-	  { echo "FAIL: mutant without the distance-$* bypass was not caught"; exit 1; }
-	@echo "caught: engine_loop without the distance-$* bypass"
-	@touch $@
-
-$(BUILD)/replay_messages_nosyn.caught: $(BUILD)/replay_messages_nosyn.m FORCE
-	$(call verify,$<,replay_messages_nosyn,$(MUTANT_FLAGS))
-	@grep -q 'offset learned from a segment other than the first' $(BUILD)/replay_messages_nosyn.log || \
-	  { echo "FAIL: learning from a reordered no-SYN segment was not caught"; exit 1; }
-	@echo "caught: replay_messages with the no-SYN offset learned from the DUT"
+$(BUILD)/%.caught: $(BUILD)/%.m FORCE
+	$(call verify,$<,$*,--threads $(or $(THREADS_$*),1) --deadlock-detection stuck)
+	@test -n '$(EXPECT_$*)' || { echo "FAIL: no expected error for $*"; exit 1; }
+	@grep -A2 'trace for the error' $(BUILD)/$*.log | grep -q '$(EXPECT_$*)' || \
+	  { echo "FAIL: mutant $* was not caught"; exit 1; }
+	@echo "caught: $*"
 	@touch $@
 
 FORCE:

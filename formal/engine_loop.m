@@ -1,14 +1,28 @@
--- Gating engine loop, cycle by cycle, with its flow table, bypasses and port queues
+-- Gating engine loop, cycle by cycle, with the flow table, slot metadata, bypasses and holds
 
 const
   FLOWS: 2;
   SEGMENTS: 2;
   RECORDS: 3;
+  -- flow 1 is cut to its first segment and first two records
+  SEGMENTS_1: 1;
+  RECORDS_1: 2;
+  SLOTS: 6;
   MODULUS: 8;
   HALF: 4;
 
-  -- 2 or 3 removes the bypass from the write that far ahead
+  -- removes one bypass: 1 entry from write-back at compute, 2 entry from
+  -- the second history register at metadata read, 3 metadata and 4 link
+  -- from the second history register at compute
   MUTANT: 0;
+
+  -- false lets an operation read metadata through a pointer that an
+  -- operation of its flow one or two cycles ahead may still move
+  POINTER_HOLD: true;
+
+  -- false leaves the cursor on a record parked for order when that record
+  -- is handed over between two walk steps
+  POP_CURSOR: true;
 
 type
   flow_t: 0..FLOWS-1;
@@ -16,17 +30,21 @@ type
   segment_count_t: 0..SEGMENTS;
   record_count_t: 0..RECORDS;
   record_index_t: 0..RECORDS-1;
-  kind_t: enum { RECEIVE, DECISION, REPORT };
+  slot_t: 0..SLOTS;
+  real_slot_t: 0..SLOTS-1;
+  stamp_t: 0..SEGMENTS+1;
+  kind_t: enum { RECEIVE, DECISION, REPORT, WALK };
   handover_t: enum { NONE, TO_STREAM, TO_RELEASE };
-  pick_t: 0..2*FLOWS+1;
+  pick_t: 0..4*FLOWS;
 
   entry_t: record
     learned: boolean;
     offset: value_t;
     seq_prog: value_t;
-    decided: record_count_t;
-    head: record_count_t;
     unsent: boolean;
+    head: slot_t;
+    tail: slot_t;
+    cursor: slot_t;
   end;
 
   op_t: record
@@ -34,47 +52,67 @@ type
     kind: kind_t;
     flow: flow_t;
     arg: record_index_t;
+    progress: value_t;
+    entry: entry_t;
+    address: slot_t;
+    word: stamp_t;
+    link: slot_t;
   end;
 
   write_t: record
     valid: boolean;
     flow: flow_t;
-    data: entry_t;
+    entry: entry_t;
+    meta_we: boolean;
+    meta_address: real_slot_t;
+    meta: stamp_t;
+    link_we: boolean;
+    link_address: real_slot_t;
+    link: slot_t;
   end;
 
-  sent_t: record
-    flow: flow_t;
+  result_t: record
+    out: handover_t;
+    index: record_index_t;
+    stamp: stamp_t;
+    walk: boolean;
+    walk_stamp: record_index_t;
+    walk_progress: value_t;
+  end;
+
+  handed_t: record
+    valid: boolean;
     index: record_index_t;
   end;
 
 var
-  -- flow table (EBR) and the sequential reference
+  -- flow table, slot metadata, next pointers and the sequential reference
   table: array[flow_t] of entry_t;
+  meta: array[real_slot_t] of stamp_t;
+  link: array[real_slot_t] of slot_t;
   reference: array[flow_t] of entry_t;
+  reference_meta: array[real_slot_t] of stamp_t;
+  reference_link: array[real_slot_t] of slot_t;
 
-  -- loop stages
+  -- loop stages and write-back history
   stage1: op_t;
   stage2: op_t;
   stage3: op_t;
-  ebr_latch: entry_t;
-  ebr_output: entry_t;
-  write1: write_t;
-  write2: write_t;
-  write3: write_t;
+  stage4: op_t;
+  stage5: op_t;
+  stage6: write_t;
+  history1: write_t;
+  history2: write_t;
 
-  -- inputs
-  segment_ready: array[flow_t] of boolean;
+  -- inputs and walk steps
   segments_taken: array[flow_t] of segment_count_t;
-  record_ready: array[flow_t] of boolean;
   records_taken: array[flow_t] of record_count_t;
+  walk_wait: array[flow_t] of boolean;
+  walk_stamp: array[flow_t] of record_index_t;
+  walk_progress: array[flow_t] of value_t;
 
   -- scheduler
-  stream_n: 0..FLOWS;
-  stream: array[0..FLOWS-1] of sent_t;
-  release: array[flow_t] of boolean;
-  release_index: array[flow_t] of record_index_t;
-  report_n: 0..FLOWS;
-  report: array[0..FLOWS-1] of sent_t;
+  handed: array[flow_t] of handed_t;
   sent: array[flow_t] of record_count_t;
 
 -- serial arithmetic on the narrowed 32-bit fields
@@ -109,24 +147,133 @@ begin
   end;
 end;
 
--- Segment k covers recorded bytes 2k to 2k+2. Record 0 is ungated and
--- record j > 0 waits for segment j-1.
+-- Records of a flow on the odd port. Record 0 waits for segment 0,
+-- record 1 is ungated and parks only for order, record 2 waits for segment 1.
+-- Segment k covers recorded bytes 2k to 2k+2. Slots are not reused.
+
+function empty(): slot_t;
+begin
+  return SLOTS;
+end;
+
+function read_stamp(): stamp_t;
+begin
+  return SEGMENTS;
+end;
+
+function unstamped(): stamp_t;
+begin
+  return SEGMENTS + 1;
+end;
+
+function slot_of(f: flow_t; j: record_index_t): real_slot_t;
+begin
+  return f * RECORDS + j;
+end;
+
+function record_of(s: real_slot_t): record_index_t;
+begin
+  return s % RECORDS;
+end;
+
+function gated(j: record_index_t): boolean;
+begin
+  return j != 1;
+end;
+
+function peer(j: record_index_t): record_index_t;
+begin
+  return j / 2;
+end;
+
 function awaited(j: record_index_t): value_t;
 begin
-  return (2 * j) % MODULUS;
+  return (2 * peer(j) + 2) % MODULUS;
 end;
 
-function ready(e: entry_t; j: record_index_t): boolean;
+function segment_limit(f: flow_t): segment_count_t;
 begin
-  return j = 0 | (e.learned & ge(e.seq_prog, awaited(j)));
+  if f = 0 then return SEGMENTS; else return SEGMENTS_1; end;
 end;
 
--- one operation applied to one entry, as the engine specifies it
-procedure apply(op: op_t; var e: entry_t; var out: handover_t; var out_index: record_index_t);
+function record_limit(f: flow_t): record_count_t;
+begin
+  if f = 0 then return RECORDS; else return RECORDS_1; end;
+end;
+
+-- pointer whose slot metadata an operation reads
+function pointer(kind: kind_t; e: entry_t): slot_t;
+begin
+  switch kind
+  case RECEIVE, WALK:
+    return e.cursor;
+  case REPORT:
+    return e.head;
+  else
+    return empty();
+  end;
+end;
+
+-- a stamped or skipped record at the cursor
+procedure advance(var e: entry_t; c: real_slot_t; next: slot_t; stamp: stamp_t;
+                  k: record_index_t; progress: value_t; var r: result_t);
+begin
+  if c = e.head & !e.unsent then
+    r.out := TO_RELEASE;
+    r.index := record_of(c);
+    r.stamp := stamp;
+    e.unsent := true;
+    if c = e.tail then
+      e.head := empty();
+      e.tail := empty();
+    else
+      e.head := next;
+    end;
+  end;
+  if c = e.tail then
+    e.cursor := empty();
+  else
+    e.cursor := next;
+    r.walk := true;
+    r.walk_stamp := k;
+    r.walk_progress := progress;
+  end;
+end;
+
+procedure check_cursor(var e: entry_t; word: stamp_t; next: slot_t; k: record_index_t;
+                       progress: value_t; var w: write_t; var r: result_t);
+var c: real_slot_t;
+begin
+  if e.cursor != empty() then
+    c := e.cursor;
+    if word != unstamped() then
+      advance(e, c, next, word, k, progress, r);
+    elsif ge(progress, awaited(record_of(c))) then
+      w.meta_we := true;
+      w.meta_address := c;
+      w.meta := k;
+      advance(e, c, next, k, k, progress, r);
+    end;
+  end;
+end;
+
+-- one operation applied to one entry and the metadata at its pointer, as the engine specifies it
+procedure apply(op: op_t; var e: entry_t; word: stamp_t; next: slot_t; var w: write_t; var r: result_t);
 var rx_seq: value_t; rx_end: value_t; first: value_t; rec_start: value_t; rec_end: value_t;
+    ready: boolean; s: real_slot_t;
 begin
-  out := NONE;
-  undefine out_index;
+  r.out := NONE;
+  undefine r.index;
+  undefine r.stamp;
+  r.walk := false;
+  undefine r.walk_stamp;
+  undefine r.walk_progress;
+  w.meta_we := false;
+  undefine w.meta_address;
+  undefine w.meta;
+  w.link_we := false;
+  undefine w.link_address;
+  undefine w.link;
 
   switch op.kind
   case RECEIVE:
@@ -144,31 +291,110 @@ begin
         e.seq_prog := rec_end;
       end;
     end;
+    check_cursor(e, word, next, op.arg, e.seq_prog, w, r);
+
+  case WALK:
+    check_cursor(e, word, next, op.arg, op.progress, w, r);
+
   case DECISION:
-    e.decided := e.decided + 1;
+    s := slot_of(op.flow, op.arg);
+    ready := !gated(op.arg) | (e.learned & ge(e.seq_prog, awaited(op.arg)));
+    if e.head = empty() & !e.unsent & ready then
+      if gated(op.arg) then
+        r.out := TO_RELEASE;
+      else
+        r.out := TO_STREAM;
+      end;
+      r.index := op.arg;
+      r.stamp := read_stamp();
+      e.unsent := true;
+    else
+      w.meta_we := true;
+      w.meta_address := s;
+      if ready then
+        w.meta := read_stamp();
+      else
+        w.meta := unstamped();
+      end;
+      if e.head = empty() then
+        e.head := s;
+      else
+        w.link_we := true;
+        w.link_address := e.tail;
+        w.link := s;
+      end;
+      e.tail := s;
+      if e.cursor = empty() & !ready then
+        e.cursor := s;
+      end;
+    end;
+
   case REPORT:
     e.unsent := false;
-  end;
-
-  -- head step
-  if !e.unsent & e.head < e.decided then
-    if ready(e, e.head) then
-      if op.kind = DECISION & op.arg = e.head & e.head = 0 then
-        out := TO_STREAM;
-      else
-        out := TO_RELEASE;
+    if e.head != empty() then
+      if word != unstamped() then
+        r.out := TO_RELEASE;
+        r.index := record_of(e.head);
+        r.stamp := word;
+        e.unsent := true;
+        if e.cursor = e.head & POP_CURSOR then
+          if e.head = e.tail then
+            e.cursor := empty();
+          else
+            e.cursor := next;
+          end;
+        end;
+        if e.head = e.tail then
+          e.head := empty();
+          e.tail := empty();
+        else
+          e.head := next;
+        end;
       end;
-      out_index := e.head;
-      e.unsent := true;
-      e.head := e.head + 1;
     end;
   end;
 end;
 
-function same(a: entry_t; b: entry_t): boolean;
+function same_entry(a: entry_t; b: entry_t): boolean;
 begin
   return a.learned = b.learned & a.offset = b.offset & a.seq_prog = b.seq_prog &
-         a.decided = b.decided & a.head = b.head & a.unsent = b.unsent;
+         a.unsent = b.unsent & a.head = b.head & a.tail = b.tail & a.cursor = b.cursor;
+end;
+
+function same_write(a: write_t; b: write_t): boolean;
+begin
+  if a.meta_we != b.meta_we | a.link_we != b.link_we then
+    return false;
+  end;
+  if a.meta_we then
+    if a.meta_address != b.meta_address | a.meta != b.meta then
+      return false;
+    end;
+  end;
+  if a.link_we then
+    if a.link_address != b.link_address | a.link != b.link then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+function same_result(a: result_t; b: result_t): boolean;
+begin
+  if a.out != b.out | a.walk != b.walk then
+    return false;
+  end;
+  if a.out != NONE then
+    if a.index != b.index | a.stamp != b.stamp then
+      return false;
+    end;
+  end;
+  if a.walk then
+    if a.walk_stamp != b.walk_stamp | a.walk_progress != b.walk_progress then
+      return false;
+    end;
+  end;
+  return true;
 end;
 
 procedure clear_op(var op: op_t);
@@ -177,38 +403,92 @@ begin
   undefine op.kind;
   undefine op.flow;
   undefine op.arg;
+  undefine op.progress;
+  undefine op.entry;
+  undefine op.address;
+  undefine op.word;
+  undefine op.link;
 end;
 
 procedure clear_write(var w: write_t);
 begin
   w.valid := false;
   undefine w.flow;
-  undefine w.data;
+  undefine w.entry;
+  w.meta_we := false;
+  undefine w.meta_address;
+  undefine w.meta;
+  w.link_we := false;
+  undefine w.link_address;
+  undefine w.link;
 end;
 
--- arbiter: receive events first, then reports and decisions in any order
-function any_segment(): boolean;
+-- holds at issue
+
+function in_loop(f: flow_t; op: op_t): boolean;
 begin
-  return exists f: flow_t do segment_ready[f] endexists;
+  return op.valid & op.flow = f;
 end;
 
-function legal(pick: pick_t): boolean;
+-- Stage 3 forms the metadata address before the two operations ahead of
+-- it have computed, so neither may be one that can move the pointer it uses.
+function moves_pointer(f: flow_t; kind: kind_t; op: op_t): boolean;
 begin
-  if pick < FLOWS then
-    return segment_ready[pick];
-  elsif pick < 2 * FLOWS then
-    return !any_segment() & record_ready[pick - FLOWS];
-  elsif pick = 2 * FLOWS then
-    return !any_segment() & report_n > 0;
-  else
-    return !any_segment() & report_n = 0 &
-           !(exists f: flow_t do record_ready[f] endexists);
+  if !in_loop(f, op) then
+    return false;
   end;
+  switch kind
+  case RECEIVE:
+    return op.kind != REPORT;
+  case WALK, REPORT:
+    return true;
+  else
+    return false;
+  end;
+end;
+
+function pointer_held(f: flow_t; kind: kind_t): boolean;
+begin
+  return POINTER_HOLD & (moves_pointer(f, kind, stage1) | moves_pointer(f, kind, stage2));
+end;
+
+-- One event's walk must end before the next event of the flow looks at the
+-- cursor, so that every record is checked against the events in their order.
+-- An exact acknowledgment match would otherwise be missed.
+function walking(f: flow_t; op: op_t): boolean;
+begin
+  return in_loop(f, op) & (op.kind = RECEIVE | op.kind = WALK);
+end;
+
+function receive_held(f: flow_t): boolean;
+begin
+  return walk_wait[f] | walking(f, stage1) | walking(f, stage2) | walking(f, stage3) |
+         walking(f, stage4) | walking(f, stage5);
 end;
 
 function busy(): boolean;
 begin
-  return stage1.valid | stage2.valid | stage3.valid | write1.valid | write2.valid | write3.valid;
+  return stage1.valid | stage2.valid | stage3.valid | stage4.valid | stage5.valid |
+         stage6.valid | history1.valid | history2.valid;
+end;
+
+function legal(pick: pick_t): boolean;
+var f: flow_t;
+begin
+  if pick = 4 * FLOWS then
+    return busy();
+  end;
+  f := pick % FLOWS;
+  switch pick / FLOWS
+  case 0:
+    return segments_taken[f] < segment_limit(f) & !receive_held(f) & !pointer_held(f, RECEIVE);
+  case 1:
+    return records_taken[f] < record_limit(f);
+  case 2:
+    return handed[f].valid & !pointer_held(f, REPORT);
+  else
+    return walk_wait[f] & !pointer_held(f, WALK);
+  end;
 end;
 
 startstate "reset"
@@ -217,217 +497,247 @@ begin
     table[f].learned := false;
     table[f].offset := 0;
     table[f].seq_prog := 0;
-    table[f].decided := 0;
-    table[f].head := 0;
     table[f].unsent := false;
+    table[f].head := empty();
+    table[f].tail := empty();
+    table[f].cursor := empty();
     reference[f] := table[f];
-    segment_ready[f] := false;
     segments_taken[f] := 0;
-    record_ready[f] := false;
     records_taken[f] := 0;
-    release[f] := false;
-    undefine release_index[f];
+    walk_wait[f] := false;
+    undefine walk_stamp[f];
+    undefine walk_progress[f];
+    handed[f].valid := false;
+    undefine handed[f].index;
     sent[f] := 0;
+  end;
+  for s: real_slot_t do
+    meta[s] := unstamped();
+    link[s] := empty();
+    reference_meta[s] := meta[s];
+    reference_link[s] := link[s];
   end;
   clear_op(stage1);
   clear_op(stage2);
   clear_op(stage3);
-  undefine ebr_latch;
-  undefine ebr_output;
-  clear_write(write1);
-  clear_write(write2);
-  clear_write(write3);
-  stream_n := 0;
-  undefine stream;
-  report_n := 0;
-  undefine report;
-end;
-
--- inputs arrive between edges
-
-ruleset f: flow_t do
-  rule "segment arrives"
-    !segment_ready[f] & segments_taken[f] < SEGMENTS
-  ==>
-  begin
-    segment_ready[f] := true;
-  end;
-
-  rule "record arrives"
-    !record_ready[f] & records_taken[f] < RECORDS
-  ==>
-  begin
-    record_ready[f] := true;
-  end;
-end;
-
--- scheduler
-
-rule "send stream head"
-  stream_n > 0
-==>
-var frame: sent_t;
-begin
-  frame := stream[0];
-  for i: 0..FLOWS-2 do
-    stream[i] := stream[i + 1];
-  end;
-  stream_n := stream_n - 1;
-  undefine stream[stream_n];
-  if frame.index != sent[frame.flow] then
-    error "records of a flow left out of order";
-  end;
-  sent[frame.flow] := sent[frame.flow] + 1;
-  report[report_n] := frame;
-  report_n := report_n + 1;
-end;
-
-ruleset f: flow_t do
-  rule "send from release set"
-    release[f]
-  ==>
-  begin
-    if release_index[f] != sent[f] then
-      error "records of a flow left out of order";
-    end;
-    if release_index[f] > segments_taken[f] then
-      error "gated record left before its peer was received";
-    end;
-    sent[f] := sent[f] + 1;
-    report[report_n].flow := f;
-    report[report_n].index := release_index[f];
-    report_n := report_n + 1;
-    release[f] := false;
-    undefine release_index[f];
-  end;
+  clear_op(stage4);
+  clear_op(stage5);
+  clear_write(stage6);
+  clear_write(history1);
+  clear_write(history2);
 end;
 
 -- one clock edge of the loop
 
 ruleset pick: pick_t do
   rule "clock"
-    legal(pick) & (busy() | pick < 2 * FLOWS + 1)
+    legal(pick)
   ==>
-  var input: entry_t; result: entry_t; expected: entry_t;
-      out: handover_t; out_index: record_index_t;
-      ref_out: handover_t; ref_index: record_index_t;
-      next_latch: entry_t; next_output: entry_t;
+  var e: entry_t; word: stamp_t; next: slot_t; w: write_t; r: result_t;
+      ref_entry: entry_t; ref_address: slot_t; ref_word: stamp_t; ref_next: slot_t;
+      ref_write: write_t; ref_result: result_t;
+      new_write: write_t; next_stage2: op_t; next_stage4: op_t; f: flow_t;
   begin
-    -- compute stage, newest in-flight write wins
-    if stage3.valid then
-      input := ebr_output;
-      if write3.valid & write3.flow = stage3.flow & MUTANT != 3 then
-        input := write3.data;
+    -- compute, stage 5
+    clear_write(new_write);
+    if stage5.valid then
+      f := stage5.flow;
+      e := stage5.entry;
+      if history1.valid & history1.flow = f then
+        e := history1.entry;
       end;
-      if write2.valid & write2.flow = stage3.flow & MUTANT != 2 then
-        input := write2.data;
+      if stage6.valid & stage6.flow = f & MUTANT != 1 then
+        e := stage6.entry;
       end;
-      if write1.valid & write1.flow = stage3.flow then
-        input := write1.data;
-      end;
-      result := input;
-      apply(stage3, result, out, out_index);
 
-      expected := reference[stage3.flow];
-      apply(stage3, expected, ref_out, ref_index);
-      if !same(result, expected) | out != ref_out then
+      if stage5.address != pointer(stage5.kind, e) then
+        error "metadata read from a stale address";
+      end;
+
+      if stage5.address != empty() then
+        word := stage5.word;
+        next := stage5.link;
+        if history2.meta_we & history2.meta_address = stage5.address & MUTANT != 3 then
+          word := history2.meta;
+        end;
+        if history1.meta_we & history1.meta_address = stage5.address then
+          word := history1.meta;
+        end;
+        if stage6.meta_we & stage6.meta_address = stage5.address then
+          word := stage6.meta;
+        end;
+        if history2.link_we & history2.link_address = stage5.address & MUTANT != 4 then
+          next := history2.link;
+        end;
+        if history1.link_we & history1.link_address = stage5.address then
+          next := history1.link;
+        end;
+        if stage6.link_we & stage6.link_address = stage5.address then
+          next := stage6.link;
+        end;
+      else
+        undefine word;
+        undefine next;
+      end;
+
+      w.valid := true;
+      w.flow := f;
+      apply(stage5, e, word, next, w, r);
+      w.entry := e;
+
+      -- sequential reference
+      ref_entry := reference[f];
+      ref_address := pointer(stage5.kind, ref_entry);
+      if ref_address != empty() then
+        ref_word := reference_meta[ref_address];
+        ref_next := reference_link[ref_address];
+      else
+        undefine ref_word;
+        undefine ref_next;
+      end;
+      apply(stage5, ref_entry, ref_word, ref_next, ref_write, ref_result);
+      if !same_entry(e, ref_entry) | !same_write(w, ref_write) | !same_result(r, ref_result) then
         error "pipelined result differs from the sequential reference";
       end;
-      if out != NONE then
-        if out_index != ref_index then
-          error "pipelined result differs from the sequential reference";
-        end;
+      reference[f] := ref_entry;
+      if ref_write.meta_we then
+        reference_meta[ref_write.meta_address] := ref_write.meta;
       end;
-      reference[stage3.flow] := expected;
-
-      switch out
-      case TO_STREAM:
-        stream[stream_n].flow := stage3.flow;
-        stream[stream_n].index := out_index;
-        stream_n := stream_n + 1;
-      case TO_RELEASE:
-        if release[stage3.flow] then
-          error "second release-set entry for one flow";
-        end;
-        release[stage3.flow] := true;
-        release_index[stage3.flow] := out_index;
-      case NONE:
+      if ref_write.link_we then
+        reference_link[ref_write.link_address] := ref_write.link;
       end;
+      new_write := w;
+
+      -- hand-over and walk
+      if r.out != NONE then
+        if handed[f].valid then
+          error "second hand-over for one flow";
+        end;
+        if gated(r.index) & r.stamp != read_stamp() & r.stamp != peer(r.index) then
+          error "record stamped by a segment other than its peer";
+        end;
+        handed[f].valid := true;
+        handed[f].index := r.index;
+      end;
+      if r.walk then
+        walk_wait[f] := true;
+        walk_stamp[f] := r.walk_stamp;
+        walk_progress[f] := r.walk_progress;
+      end;
+
+      cover stage5.kind = RECEIVE & r.out != NONE & stage6.valid & stage6.flow = f &
+            !stage6.entry.unsent & stage5.entry.unsent
+            "transmit report one cycle ahead of the receive event that releases the head";
+      cover stage5.kind = WALK & stage5.address != empty() & word = read_stamp()
+            "walk steps over a record parked for order";
+      cover history2.meta_we & history2.meta_address = stage5.address
+            "metadata written on the edge of its read";
+      cover history2.link_we & history2.link_address = stage5.address
+            "link written on the edge of its read";
     end;
 
-    -- EBR in normal mode: a read and a write of one address on one edge return the old word
-    if stage2.valid then
-      next_output := ebr_latch;
-    else
-      undefine next_output;
-    end;
-    if stage1.valid then
-      next_latch := table[stage1.flow];
-    else
-      undefine next_latch;
-    end;
-    if write1.valid then
-      table[write1.flow] := write1.data;
-    end;
-    ebr_output := next_output;
-    ebr_latch := next_latch;
-
-    -- write-back history
-    write3 := write2;
-    write2 := write1;
+    -- metadata read, stage 3, with the entry bypass from write-back and history
     if stage3.valid then
-      write1.valid := true;
-      write1.flow := stage3.flow;
-      write1.data := result;
+      next_stage4 := stage3;
+      f := stage3.flow;
+      e := stage3.entry;
+      if history2.valid & history2.flow = f & MUTANT != 2 then
+        e := history2.entry;
+      end;
+      if history1.valid & history1.flow = f then
+        e := history1.entry;
+      end;
+      if stage6.valid & stage6.flow = f then
+        e := stage6.entry;
+      end;
+      cover history2.valid & history2.flow = f & !(history1.valid & history1.flow = f) &
+            !(stage6.valid & stage6.flow = f) "entry written on the edge of its read";
+      next_stage4.entry := e;
+      next_stage4.address := pointer(stage3.kind, e);
+      if next_stage4.address != empty() then
+        next_stage4.word := meta[next_stage4.address];
+        next_stage4.link := link[next_stage4.address];
+      else
+        undefine next_stage4.word;
+        undefine next_stage4.link;
+      end;
     else
-      clear_write(write1);
+      clear_op(next_stage4);
     end;
 
+    -- entry read, stage 1
+    if stage1.valid then
+      next_stage2 := stage1;
+      next_stage2.entry := table[stage1.flow];
+    else
+      clear_op(next_stage2);
+    end;
+
+    -- writes land after the reads of the same edge
+    if stage6.valid then
+      table[stage6.flow] := stage6.entry;
+      if stage6.meta_we then
+        meta[stage6.meta_address] := stage6.meta;
+      end;
+      if stage6.link_we then
+        link[stage6.link_address] := stage6.link;
+      end;
+    end;
+
+    history2 := history1;
+    history1 := stage6;
+    stage6 := new_write;
+    stage5 := stage4;
+    stage4 := next_stage4;
     stage3 := stage2;
-    stage2 := stage1;
+    stage2 := next_stage2;
 
     -- next operation into stage 1
-    if pick < FLOWS then
+    clear_op(stage1);
+    if pick < 4 * FLOWS then
+      f := pick % FLOWS;
       stage1.valid := true;
-      stage1.kind := RECEIVE;
-      stage1.flow := pick;
-      stage1.arg := segments_taken[pick];
-      segments_taken[pick] := segments_taken[pick] + 1;
-      segment_ready[pick] := false;
-    elsif pick < 2 * FLOWS then
-      stage1.valid := true;
-      stage1.kind := DECISION;
-      stage1.flow := pick - FLOWS;
-      stage1.arg := records_taken[pick - FLOWS];
-      records_taken[pick - FLOWS] := records_taken[pick - FLOWS] + 1;
-      record_ready[pick - FLOWS] := false;
-    elsif pick = 2 * FLOWS then
-      stage1.valid := true;
-      stage1.kind := REPORT;
-      stage1.flow := report[0].flow;
-      stage1.arg := report[0].index;
-      for i: 0..FLOWS-2 do
-        report[i] := report[i + 1];
+      stage1.flow := f;
+      switch pick / FLOWS
+      case 0:
+        stage1.kind := RECEIVE;
+        stage1.arg := segments_taken[f];
+        segments_taken[f] := segments_taken[f] + 1;
+      case 1:
+        stage1.kind := DECISION;
+        stage1.arg := records_taken[f];
+        records_taken[f] := records_taken[f] + 1;
+      case 2:
+        stage1.kind := REPORT;
+        stage1.arg := handed[f].index;
+        if handed[f].index != sent[f] then
+          error "records of a flow left out of order";
+        end;
+        if gated(handed[f].index) & peer(handed[f].index) >= segments_taken[f] then
+          error "gated record left before its peer was received";
+        end;
+        sent[f] := sent[f] + 1;
+        handed[f].valid := false;
+        undefine handed[f].index;
+      else
+        stage1.kind := WALK;
+        stage1.arg := walk_stamp[f];
+        stage1.progress := walk_progress[f];
+        walk_wait[f] := false;
+        undefine walk_stamp[f];
+        undefine walk_progress[f];
       end;
-      report_n := report_n - 1;
-      undefine report[report_n];
-    else
-      clear_op(stage1);
     end;
-
-    cover stage3.valid & write1.valid & stage3.flow = write1.flow "same flow at distance 1";
-    cover stage3.valid & write2.valid & stage3.flow = write2.flow & !(write1.valid & write1.flow = stage3.flow) "same flow at distance 2";
-    cover stage3.valid & write3.valid & stage3.flow = write3.flow &
-          !(write1.valid & write1.flow = stage3.flow) & !(write2.valid & write2.flow = stage3.flow) "same flow at distance 3";
   end;
 end;
 
 function finished(): boolean;
 begin
-  return !busy() & stream_n = 0 & report_n = 0 &
+  return !busy() &
     (forall f: flow_t do
-      !segment_ready[f] & !record_ready[f] & !release[f] &
-      segments_taken[f] = SEGMENTS & records_taken[f] = RECORDS & sent[f] = RECORDS
+      !walk_wait[f] & !handed[f].valid &
+      segments_taken[f] = segment_limit(f) & records_taken[f] = record_limit(f) &
+      sent[f] = record_limit(f)
     endforall);
 end;
 
@@ -437,5 +747,7 @@ rule "replay finished"
 begin
 end;
 
-invariant "table equals the reference when the loop is empty"
-  busy() | forall f: flow_t do same(table[f], reference[f]) endforall;
+invariant "tables equal the reference when the loop is empty"
+  busy() |
+  ((forall f: flow_t do same_entry(table[f], reference[f]) endforall) &
+   (forall s: real_slot_t do meta[s] = reference_meta[s] & link[s] = reference_link[s] endforall));

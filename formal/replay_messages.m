@@ -1,7 +1,7 @@
 -- Replay messages of one port pair, the DUT between its ports and the gating engine
 
 const
-  SLOTS: 2;
+  SLOTS: 3;
   RECORDS: 4;
   FLOWS: 2;
   RELEASE_SIZE: 1;
@@ -10,9 +10,24 @@ const
   HALF: 8;
   DELTA_EVEN: 5;
   DELTA_ODD: 11;
+  ORDINALS: 3;
 
   -- false restores learning a no-SYN offset from the DUT
   FIX_NOSYN_OFFSET: true;
+
+  -- false checks a receive event against the parked head only
+  FIX_CURSOR: true;
+
+  -- false lets any acknowledgment of the awaited value satisfy an
+  -- acknowledgment-kind record
+  FIX_ORDINAL: true;
+
+  -- true closes generation G at once when a G+1 flow start arrives while
+  -- G has a running timer
+  SUPERSEDE_AT_ONCE: false;
+
+  -- true lets the lossy DUT deliver a frame twice
+  DUT_DUPLICATES: false;
 
 type
   port_t: 0..1;
@@ -24,8 +39,9 @@ type
   value_t: 0..MODULUS-1;
   gen_t: 0..3;
   wire_t: 0..WIRE-1;
-  scenario_t: 0..3;
-  state_t: enum { CLOSED, OPEN, HOLD };
+  scenario_t: 0..5;
+  ordinal_t: 0..ORDINALS;
+  state_t: enum { CLOSED, OPEN };
   outcome_t: enum { RUNNING, COMPLETED, TIMED_OUT, EVICTED, SUPERSEDED };
 
   record_t: record
@@ -36,6 +52,7 @@ type
     gated: boolean;
     await_ack: boolean;
     awaited: value_t;
+    ordinal: ordinal_t;
     peer: index_t;
     syn: boolean;
     ackf: boolean;
@@ -59,6 +76,8 @@ type
     offset: value_t;
     seq_prog: value_t;
     ack_prog: value_t;
+    ack_count: ordinal_t;
+    pending: boolean;
     sent_seq: value_t;
     sent_ack: value_t;
     done: boolean;
@@ -76,8 +95,15 @@ type
     slot: array[slot_t] of slot_t;
   end;
 
+  flow_queue_t: record
+    n: 0..FLOWS;
+    flow: array[flow_t] of flow_t;
+  end;
+
 var
   lossy: boolean;
+  scenario_now: scenario_t;
+  slots_used: array[port_t] of count_t;
   script: array[port_t] of array[index_t] of record_t;
   script_len: array[port_t] of length_t;
   next_read: array[port_t] of length_t;
@@ -99,6 +125,10 @@ var
   entry: array[flow_t] of entry_t;
   wire: array[port_t] of array[wire_t] of frame_t;
   wire_n: array[port_t] of 0..WIRE;
+
+  -- flows in the order their timers started, per port
+  timer_order: array[port_t] of flow_queue_t;
+  queued: array[flow_t] of array[port_t] of boolean;
 
   -- checker state
   returned: array[port_t] of array[index_t] of boolean;
@@ -133,6 +163,12 @@ begin
 end;
 
 -- DUT translation
+
+-- In scenario 5 the DUT answers the even end's SYN itself, for the odd end
+function proxy(): boolean;
+begin
+  return scenario_now = 5;
+end;
 
 function flow_nosyn(f: flow_t; g: gen_t): boolean;
 begin
@@ -263,6 +299,73 @@ begin
   end;
 end;
 
+-- peer already back when the record is read or learning completes
+function peer_met(f: flow_t; d: port_t; r: record_t): boolean;
+begin
+  alias o: entry[f].dir[d] do
+    if o.pending then
+      return false;
+    end;
+    if r.await_ack then
+      if isundefined(o.ack_prog) then
+        return false;
+      end;
+      if FIX_ORDINAL then
+        return (o.ack_prog = r.awaited & o.ack_count >= r.ordinal) | gt(o.ack_prog, r.awaited);
+      end;
+      return ge(o.ack_prog, r.awaited);
+    end;
+    if !o.learned then
+      return false;
+    end;
+    return ge(o.seq_prog, r.awaited);
+  end;
+end;
+
+-- stamp from the cursor with the progress already made
+procedure restamp(f: flow_t; q: port_t);
+var stop: boolean; s: slot_t; r: record_t;
+begin
+  stop := false;
+  for i: slot_t do
+    if !stop & i < park[f][q].n then
+      s := park[f][q].slot[i];
+      r := script[q][store[q][s]];
+      if r.gen != entry[f].gen then
+        stop := true;
+      elsif r.gated & !stamped[q][s] then
+        if peer_met(f, 1 - q, r) then
+          stamped[q][s] := true;
+        else
+          stop := true;
+        end;
+      end;
+    end;
+  end;
+  try_head(f, q);
+end;
+
+-- The record message of an end's flow start carries its first sequence
+-- number, which completes a learning that began before the end sent anything.
+procedure note_start(f: flow_t; q: port_t; r: record_t);
+begin
+  if r.start & r.gen = entry[f].gen & entry[f].state = OPEN then
+    alias me: entry[f].dir[q] do
+      if me.pending then
+        cover true "learning completed when the flow start is read";
+        me.offset := sub(me.offset, r.seq);
+        me.seq_prog := sub(me.seq_prog, me.offset);
+        me.learned := true;
+        me.pending := false;
+        assert me.offset = dut_delta(q, f, r.gen) "offset learned from a segment other than the first";
+        restamp(f, 1 - q);
+      elsif !me.learned & isundefined(me.offset) then
+        me.offset := r.seq;
+      end;
+    end;
+  end;
+end;
+
 procedure open_flow(f: flow_t; g: gen_t);
 begin
   entry[f].gen := g;
@@ -273,6 +376,8 @@ begin
     undefine entry[f].dir[d].offset;
     undefine entry[f].dir[d].seq_prog;
     undefine entry[f].dir[d].ack_prog;
+    undefine entry[f].dir[d].ack_count;
+    entry[f].dir[d].pending := false;
     undefine entry[f].dir[d].sent_seq;
     undefine entry[f].dir[d].sent_ack;
     entry[f].dir[d].done := false;
@@ -282,7 +387,7 @@ end;
 function can_open(f: flow_t): boolean;
 begin
   return entry[f].state = CLOSED |
-    (entry[f].state = OPEN & entry[f].dir[0].done & entry[f].dir[1].done);
+    (entry[f].dir[0].done & entry[f].dir[1].done);
 end;
 
 procedure try_open(f: flow_t);
@@ -306,6 +411,7 @@ begin
     for q: port_t do
       if park[f][q].n > 0 then
         mark_nosyn(f, head_record(f, q));
+        note_start(f, q, head_record(f, q));
       end;
     end;
     for q: port_t do
@@ -314,7 +420,7 @@ begin
   end;
 end;
 
-procedure close_flow(f: flow_t; why: outcome_t; hold: boolean);
+procedure close_flow(f: flow_t; why: outcome_t);
 begin
   for q: port_t do
     for i: slot_t do
@@ -330,11 +436,7 @@ begin
   cover why = EVICTED "flow evicted";
   cover why = SUPERSEDED "generation superseded";
   outcome[f][entry[f].gen] := why;
-  if hold then
-    entry[f].state := HOLD;
-  else
-    entry[f].state := CLOSED;
-  end;
+  entry[f].state := CLOSED;
 end;
 
 -- the timer runs only while the head's awaited peer has left the other port
@@ -357,14 +459,48 @@ begin
         return !isundefined(o.sent_seq) & ge(o.sent_seq, r.awaited);
       end;
     end;
-    return !isundefined(o.offset);
+    return !isundefined(o.sent_seq);
   end;
+end;
+
+-- A flow enters its port's timer order when its timer starts and stays
+-- until eviction pops it, so each flow has at most one entry per port.
+procedure track_timers();
+begin
+  for q: port_t do
+    for f: flow_t do
+      if waiting_on_peer(f, q) & !queued[f][q] then
+        timer_order[q].flow[timer_order[q].n] := f;
+        timer_order[q].n := timer_order[q].n + 1;
+        queued[f][q] := true;
+      end;
+    end;
+  end;
+end;
+
+procedure pop_timer_order(q: port_t);
+begin
+  queued[timer_order[q].flow[0]][q] := false;
+  for i: flow_t do
+    if i + 1 < timer_order[q].n then
+      timer_order[q].flow[i] := timer_order[q].flow[i + 1];
+    end;
+  end;
+  timer_order[q].n := timer_order[q].n - 1;
+  undefine timer_order[q].flow[timer_order[q].n];
+end;
+
+function eviction_candidate(q: port_t): boolean;
+begin
+  return exists i: flow_t do
+    i < timer_order[q].n & waiting_on_peer(timer_order[q].flow[i], q)
+  endexists;
 end;
 
 -- receive event, segment sent by end d
 procedure receive(d: port_t; x: frame_t);
 var f: flow_t; q: port_t; first: value_t; rec_start: value_t; rec_end: value_t;
-    stop: boolean; s: slot_t; r: record_t;
+    stop: boolean; s: slot_t; r: record_t; head_stamped: boolean;
 begin
   f := x.flow;
   q := 1 - d;
@@ -375,10 +511,22 @@ begin
   end;
 
   alias o: entry[f].dir[d] do
-    if !o.learned then
-      if isundefined(o.offset) then
-        error "segment received before its transmit report";
+    if isundefined(o.sent_seq) & !proxy() then
+      error "segment received before its transmit report";
+    end;
+
+    -- sequence progress and learning
+    if o.pending then
+      if ge(o.seq_prog, x.seq) & gt(x.seq_end, o.seq_prog) then
+        o.seq_prog := x.seq_end;
       end;
+    elsif !o.learned & isundefined(o.offset) then
+      cover true "segment arrives before its end's flow start is read";
+      o.pending := true;
+      o.offset := x.seq;
+      o.seq_prog := x.seq_end;
+    elsif !o.learned then
+      cover isundefined(o.sent_seq) "offset learned before the end sent anything";
       first := o.offset;
       o.offset := sub(x.seq, first);
       o.learned := true;
@@ -391,28 +539,45 @@ begin
         o.seq_prog := rec_end;
       end;
     end;
+
+    -- acknowledgment progress and its repeat count
     if x.ackf then
       if isundefined(o.ack_prog) then
         o.ack_prog := x.ack;
+        o.ack_count := 1;
       elsif gt(x.ack, o.ack_prog) then
         o.ack_prog := x.ack;
+        o.ack_count := 1;
+      elsif x.ack = o.ack_prog & o.ack_count < ORDINALS then
+        o.ack_count := o.ack_count + 1;
       end;
     end;
 
-    -- stamping walk
-    stop := false;
-    for i: slot_t do
-      if !stop & i < park[f][q].n then
-        s := park[f][q].slot[i];
-        r := script[q][store[q][s]];
-        if r.gen != entry[f].gen then
-          stop := true;
-        elsif r.gated & !stamped[q][s] then
-          if (!r.await_ack & ge(o.seq_prog, r.awaited)) |
-             (r.await_ack & x.ackf & x.ack = r.awaited) then
-            cover i > 0 "walk stamps behind the head";
-            stamped[q][s] := true;
-          else
+    -- stamping walk from the cursor, or from the head only without it
+    if !o.pending then
+      head_stamped := false;
+      if park[f][q].n > 0 then
+        head_stamped := stamped[q][park[f][q].slot[0]];
+      end;
+      stop := false;
+      for i: slot_t do
+        if !stop & i < park[f][q].n then
+          s := park[f][q].slot[i];
+          r := script[q][store[q][s]];
+          if r.gen != entry[f].gen then
+            stop := true;
+          elsif r.gated & !stamped[q][s] then
+            if (!r.await_ack & ge(o.seq_prog, r.awaited)) |
+               (r.await_ack & x.ackf & x.ack = r.awaited &
+                (!FIX_ORDINAL | o.ack_count = r.ordinal)) then
+              cover i > 0 "walk stamps behind the head";
+              cover i > 0 & head_stamped "cursor stamps behind a stamped head";
+              cover r.await_ack & r.ordinal > 1 "acknowledgment repeat satisfies its ordinal";
+              stamped[q][s] := true;
+            else
+              stop := true;
+            end;
+          elsif !FIX_CURSOR then
             stop := true;
           end;
         end;
@@ -489,7 +654,8 @@ end;
 
 procedure write_record(p: port_t; i: index_t; f: flow_t; g: gen_t; start: boolean; last: boolean;
               syn: boolean; ackf: boolean; seq: value_t; seq_end: value_t; ack: value_t;
-              gated: boolean; await_ack: boolean; awaited: value_t; peer: index_t);
+              gated: boolean; await_ack: boolean; awaited: value_t; peer: index_t;
+              ordinal: ordinal_t);
 begin
   script[p][i].flow := f;
   script[p][i].gen := g;
@@ -504,6 +670,7 @@ begin
   script[p][i].await_ack := await_ack;
   script[p][i].awaited := awaited;
   script[p][i].peer := peer;
+  script[p][i].ordinal := ordinal;
   if i + 1 > script_len[p] then
     script_len[p] := i + 1;
   end;
@@ -514,41 +681,66 @@ begin
   switch scenario
   case 0:
     -- handshake flow 0 beside a no-SYN flow 1
-    write_record(0, 0, 0, 0, true,  false, true,  false, 0, 1, 0,   false, false, 0, 0);
-    write_record(0, 1, 1, 0, true,  true,  false, true,  8, 10, 2,  false, false, 0, 0);
-    write_record(0, 2, 0, 0, false, true,  false, true,  1, 3, 5,   true,  false, 5, 0);
-    write_record(1, 0, 0, 0, true,  false, true,  true,  4, 5, 1,   true,  false, 1, 0);
-    write_record(1, 1, 1, 0, true,  true,  false, true,  2, 2, 10,  true,  false, 10, 1);
-    write_record(1, 2, 0, 0, false, true,  false, true,  5, 5, 3,   true,  false, 3, 2);
+    write_record(0, 0, 0, 0, true,  false, true,  false, 0, 1, 0,   false, false, 0, 0, 0);
+    write_record(0, 1, 1, 0, true,  true,  false, true,  8, 10, 2,  false, false, 0, 0, 0);
+    write_record(0, 2, 0, 0, false, true,  false, true,  1, 3, 5,   true,  false, 5, 0, 0);
+    write_record(1, 0, 0, 0, true,  false, true,  true,  4, 5, 1,   true,  false, 1, 0, 0);
+    write_record(1, 1, 1, 0, true,  true,  false, true,  2, 2, 10,  true,  false, 10, 1, 0);
+    write_record(1, 2, 0, 0, false, true,  false, true,  5, 5, 3,   true,  false, 3, 2, 0);
   case 1:
     -- no-SYN flow, two segments before the first answer
-    write_record(0, 0, 0, 0, true,  false, false, true,  8, 10, 2,  false, false, 0, 0);
-    write_record(0, 1, 0, 0, false, true,  false, true,  10, 12, 2, false, false, 0, 0);
-    write_record(1, 0, 0, 0, true,  false, false, true,  2, 2, 10,  true,  false, 10, 0);
-    write_record(1, 1, 0, 0, false, true,  false, true,  2, 2, 12,  true,  false, 12, 1);
+    write_record(0, 0, 0, 0, true,  false, false, true,  8, 10, 2,  false, false, 0, 0, 0);
+    write_record(0, 1, 0, 0, false, true,  false, true,  10, 12, 2, false, false, 0, 0, 0);
+    write_record(1, 0, 0, 0, true,  false, false, true,  2, 2, 10,  true,  false, 10, 0, 0);
+    write_record(1, 1, 0, 0, false, true,  false, true,  2, 2, 12,  true,  false, 12, 1, 0);
   case 2:
     -- index reuse, generation 1 read behind generation 0
-    write_record(0, 0, 0, 0, true,  false, true,  false, 0, 1, 0,   false, false, 0, 0);
-    write_record(0, 1, 0, 0, false, true,  false, true,  1, 1, 5,   true,  false, 5, 0);
-    write_record(0, 2, 0, 1, true,  true,  true,  false, 8, 9, 0,   false, false, 0, 0);
-    write_record(1, 0, 0, 0, true,  true,  true,  true,  4, 5, 1,   true,  false, 1, 0);
-    write_record(1, 1, 0, 1, true,  true,  true,  true,  12, 13, 9, true,  false, 9, 2);
+    write_record(0, 0, 0, 0, true,  false, true,  false, 0, 1, 0,   false, false, 0, 0, 0);
+    write_record(0, 1, 0, 0, false, true,  false, true,  1, 1, 5,   true,  false, 5, 0, 0);
+    write_record(0, 2, 0, 1, true,  true,  true,  false, 8, 9, 0,   false, false, 0, 0, 0);
+    write_record(1, 0, 0, 0, true,  true,  true,  true,  4, 5, 1,   true,  false, 1, 0, 0);
+    write_record(1, 1, 0, 1, true,  true,  true,  true,  12, 13, 9, true,  false, 9, 2, 0);
   case 3:
     -- acknowledgment-kind record behind a sequence-kind head, one peer for both
-    write_record(0, 0, 0, 0, true,  false, false, true,  8, 10, 2,  false, false, 0, 0);
-    write_record(0, 1, 0, 0, false, false, false, true,  10, 12, 2, false, false, 0, 0);
-    write_record(0, 2, 0, 0, false, false, false, true,  12, 14, 4, true,  false, 4, 0);
-    write_record(0, 3, 0, 0, false, true,  false, true,  14, 14, 4, true,  true,  10, 0);
-    write_record(1, 0, 0, 0, true,  false, false, true,  2, 4, 10,  true,  false, 10, 0);
-    write_record(1, 1, 0, 0, false, true,  false, true,  4, 4, 12,  true,  false, 12, 1);
+    write_record(0, 0, 0, 0, true,  false, false, true,  8, 10, 2,  false, false, 0, 0, 0);
+    write_record(0, 1, 0, 0, false, false, false, true,  10, 12, 2, false, false, 0, 0, 0);
+    write_record(0, 2, 0, 0, false, false, false, true,  12, 14, 4, true,  false, 4, 0, 0);
+    write_record(0, 3, 0, 0, false, true,  false, true,  14, 14, 4, true,  true,  10, 0, 1);
+    write_record(1, 0, 0, 0, true,  false, false, true,  2, 4, 10,  true,  false, 10, 0, 0);
+    write_record(1, 1, 0, 0, false, true,  false, true,  4, 4, 12,  true,  false, 12, 1, 0);
+  case 4:
+    -- two even-end segments with one acknowledgment value return while the
+    -- odd end's stamped head waits behind an unsent record
+    write_record(0, 0, 0, 0, true,  false, false, true,  8, 10, 2,  false, false, 0, 0, 0);
+    write_record(0, 1, 0, 0, false, true,  false, true,  10, 12, 2, false, false, 0, 0, 0);
+    write_record(1, 0, 0, 0, true,  false, false, true,  2, 2, 8,   false, false, 0, 0, 0);
+    write_record(1, 1, 0, 0, false, false, false, true,  2, 2, 10,  true,  false, 10, 0, 0);
+    write_record(1, 2, 0, 0, false, true,  false, true,  2, 2, 12,  true,  true,  2, 1, 2);
+  case 5:
+    -- handshake through a DUT that answers the SYN for the odd end
+    write_record(0, 0, 0, 0, true,  false, true,  false, 0, 1, 0,   false, false, 0, 0, 0);
+    write_record(0, 1, 0, 0, false, true,  false, true,  1, 1, 5,   true,  false, 5, 0, 0);
+    write_record(1, 0, 0, 0, true,  true,  true,  true,  4, 5, 1,   true,  false, 1, 0, 0);
   end;
+end;
+
+function slot_count(scenario: scenario_t; p: port_t): count_t;
+begin
+  if scenario = 4 & p = 1 then
+    return 3;
+  end;
+  return 2;
 end;
 
 ruleset scenario: scenario_t; mode: boolean do
   startstate "load scenario"
   begin
     lossy := mode;
+    scenario_now := scenario;
     for p: port_t do
+      slots_used[p] := slot_count(scenario, p);
+      timer_order[p].n := 0;
+      undefine timer_order[p].flow;
       script_len[p] := 0;
       next_read[p] := 0;
       reader[p].n := 0;
@@ -559,7 +751,7 @@ ruleset scenario: scenario_t; mode: boolean do
         undefine stamped[p][s];
         undefine ack_add[p][s];
         undefine discard_flag[p][s];
-        free[p][s] := true;
+        free[p][s] := s < slots_used[p];
         wheel[p][s] := false;
         release[p][s] := false;
       end;
@@ -578,6 +770,7 @@ ruleset scenario: scenario_t; mode: boolean do
       for q: port_t do
         park[f][q].n := 0;
         unsent[f][q] := false;
+        queued[f][q] := false;
       end;
       for g: gen_t do
         outcome[f][g] := RUNNING;
@@ -625,6 +818,12 @@ ruleset q: port_t do
     r := script[q][store[q][s]];
     f := r.flow;
 
+    if SUPERSEDE_AT_ONCE & newer(r.gen, entry[f].gen) & r.start & entry[f].state = OPEN &
+       !(entry[f].dir[0].done & entry[f].dir[1].done) &
+       (waiting_on_peer(f, 0) | waiting_on_peer(f, 1)) then
+      close_flow(f, SUPERSEDED);
+    end;
+
     if newer(r.gen, entry[f].gen) & r.start & park[f][q].n = 0 & can_open(f) then
       open_flow(f, r.gen);
     end;
@@ -636,17 +835,12 @@ ruleset q: port_t do
       push(park[f][q], s);
     else
       mark_nosyn(f, r);
+      note_start(f, q, r);
 
       -- read after its peer returned
-      alias o: entry[f].dir[1 - q] do
-        if r.gated then
-          if !r.await_ack & !isundefined(o.seq_prog) then
-            stamped[q][s] := ge(o.seq_prog, r.awaited);
-            cover stamped[q][s] "read after its peer returned";
-          elsif r.await_ack & !isundefined(o.ack_prog) then
-            stamped[q][s] := ge(o.ack_prog, r.awaited);
-          end;
-        end;
+      if r.gated then
+        stamped[q][s] := peer_met(f, 1 - q, r);
+        cover stamped[q][s] "read after its peer returned";
       end;
 
       if park[f][q].n > 0 | unsent[f][q] then
@@ -659,6 +853,7 @@ ruleset q: port_t do
         hand_over(f, q, s, true);
       end;
     end;
+    track_timers();
   end;
 end;
 
@@ -715,27 +910,31 @@ ruleset q: port_t do
 
       -- The frame enters the DUT only once its report has been taken, because
       -- a frame lasts longer than the report crossing.
-      w := wire_n[q];
-      wire_n[q] := wire_n[q] + 1;
-      wire[q][w].origin := store[q][s];
-      wire[q][w].flow := f;
-      wire[q][w].gen := r.gen;
-      wire[q][w].ackf := r.ackf;
-      wire[q][w].seq := add(r.seq, dut_delta(q, f, r.gen));
-      wire[q][w].seq_end := add(r.seq_end, dut_delta(q, f, r.gen));
-      if r.ackf then
-        wire[q][w].ack := sub(add(r.ack, ack_add[q][s]), dut_delta(1 - q, f, r.gen));
+      if proxy() & q = 1 & store[q][s] = 0 then
+        cover true "DUT absorbs the end's own answer";
+      else
+        w := wire_n[q];
+        wire_n[q] := wire_n[q] + 1;
+        wire[q][w].origin := store[q][s];
+        wire[q][w].flow := f;
+        wire[q][w].gen := r.gen;
+        wire[q][w].ackf := r.ackf;
+        wire[q][w].seq := add(r.seq, dut_delta(q, f, r.gen));
+        wire[q][w].seq_end := add(r.seq_end, dut_delta(q, f, r.gen));
+        if r.ackf then
+          wire[q][w].ack := sub(add(r.ack, ack_add[q][s]), dut_delta(1 - q, f, r.gen));
+        end;
       end;
 
       cover r.gen != entry[f].gen | entry[f].state != OPEN "frame of a closed generation sent";
       if r.gen = entry[f].gen & entry[f].state = OPEN then
         alias o: entry[f].dir[q] do
-          if isundefined(o.offset) then
-            if FIX_NOSYN_OFFSET & !r.syn then
+          if isundefined(o.sent_seq) then
+            if FIX_NOSYN_OFFSET & !r.syn & !o.learned & !o.pending then
               o.offset := 0;
               o.learned := true;
               o.seq_prog := r.seq;
-            else
+            elsif !o.learned & !o.pending & isundefined(o.offset) then
               o.offset := r.seq;
             end;
           end;
@@ -765,6 +964,7 @@ ruleset q: port_t do
       try_head(f, 1 - q);
       try_open(f);
     end;
+    track_timers();
   end;
 end;
 
@@ -781,6 +981,23 @@ begin
   undefine wire[d][wire_n[d]];
 end;
 
+-- the proxy's own SYN-ACK, sent to the even port when it takes the SYN
+procedure answer_for_odd_end(x: frame_t);
+var r: record_t; w: wire_t;
+begin
+  r := script[1][0];
+  assert wire_n[1] < WIRE "DUT wire overflow";
+  w := wire_n[1];
+  wire_n[1] := wire_n[1] + 1;
+  wire[1][w].origin := 0;
+  wire[1][w].flow := x.flow;
+  wire[1][w].gen := x.gen;
+  wire[1][w].ackf := r.ackf;
+  wire[1][w].seq := add(r.seq, dut_delta(1, x.flow, x.gen));
+  wire[1][w].seq_end := add(r.seq_end, dut_delta(1, x.flow, x.gen));
+  wire[1][w].ack := r.ack;
+end;
+
 -- A lossless DUT keeps the order of each direction. A lossy one may also drop
 -- and reorder, and the engine treats a reordered segment as a lost one.
 ruleset d: port_t; w: wire_t do
@@ -791,7 +1008,11 @@ ruleset d: port_t; w: wire_t do
   begin
     x := wire[d][w];
     take_frame(d, w);
+    if proxy() & d = 0 & x.origin = 0 then
+      answer_for_odd_end(x);
+    end;
     receive(d, x);
+    track_timers();
   end;
 
   rule "DUT drops"
@@ -799,6 +1020,14 @@ ruleset d: port_t; w: wire_t do
   ==>
   begin
     take_frame(d, w);
+  end;
+
+  rule "DUT delivers a copy"
+    DUT_DUPLICATES & lossy & w < wire_n[d]
+  ==>
+  begin
+    receive(d, wire[d][w]);
+    track_timers();
   end;
 end;
 
@@ -809,38 +1038,63 @@ ruleset f: flow_t do
     lossy & (waiting_on_peer(f, 0) | waiting_on_peer(f, 1))
   ==>
   begin
-    close_flow(f, TIMED_OUT, true);
-  end;
-
-  rule "closing hold ends"
-    entry[f].state = HOLD
-  ==>
-  begin
-    entry[f].state := CLOSED;
+    close_flow(f, TIMED_OUT);
     try_open(f);
+    track_timers();
   end;
 end;
 
-ruleset q: port_t; f: flow_t do
+-- Eviction takes the oldest running timer of the port, dropping entries of
+-- flows that were released or closed since they entered.
+ruleset q: port_t do
   rule "evict"
     lossy & next_read[q] < script_len[q] &
     !(exists s: slot_t do free[q][s] endexists) &
-    waiting_on_peer(f, q)
+    eviction_candidate(q)
   ==>
+  var f: flow_t;
   begin
-    close_flow(f, EVICTED, true);
-  end;
-
-  rule "supersede"
-    lossy & entry[f].state = OPEN &
-    !(entry[f].dir[0].done & entry[f].dir[1].done) &
-    park[f][q].n > 0 & unsent[f][q] = false &
-    newer(head_gen(f, q), entry[f].gen) & head_start(f, q)
-  ==>
-  begin
-    close_flow(f, SUPERSEDED, false);
+    while !waiting_on_peer(timer_order[q].flow[0], q) do
+      pop_timer_order(q);
+    end;
+    f := timer_order[q].flow[0];
+    pop_timer_order(q);
+    close_flow(f, EVICTED);
     try_open(f);
+    track_timers();
   end;
+end;
+
+-- A newer flow start waiting behind a stalled generation closes it when its
+-- timer expires.
+ruleset q: port_t; f: flow_t do
+  rule "supersede"
+    lossy & entry[f].state = OPEN & (waiting_on_peer(f, 0) | waiting_on_peer(f, 1)) &
+    park[f][q].n > 0 & newer(head_gen(f, q), entry[f].gen) & head_start(f, q)
+  ==>
+  begin
+    close_flow(f, SUPERSEDED);
+    try_open(f);
+    track_timers();
+  end;
+end;
+
+-- Nothing is left to move, so a running timer would expire.
+function quiet(): boolean;
+begin
+  return forall p: port_t do
+    wire_n[p] = 0 & reader[p].n = 0 & stream[p].n = 0 & report[p].n = 0 &
+    (next_read[p] = script_len[p] | !(exists s: slot_t do free[p][s] endexists)) &
+    !(exists s: slot_t do wheel[p][s] | release[p][s] endexists)
+  endforall;
+end;
+
+rule "lossless flow stalls"
+  !lossy & quiet() &
+  (exists f: flow_t do waiting_on_peer(f, 0) | waiting_on_peer(f, 1) endexists)
+==>
+begin
+  error "flow timed out with a lossless DUT";
 end;
 
 -- every flow generation completes, or is closed and reported
@@ -849,7 +1103,7 @@ begin
   return
     (forall p: port_t do
       next_read[p] = script_len[p] & reader[p].n = 0 & stream[p].n = 0 & report[p].n = 0 &
-      (forall s: slot_t do free[p][s] endforall) &
+      (forall s: slot_t do s >= slots_used[p] | free[p][s] endforall) &
       wire_n[p] = 0
     endforall) &
     (forall p: port_t do forall i: index_t do
@@ -866,7 +1120,9 @@ begin
 end;
 
 invariant "slot owned once"
-  forall p: port_t do forall s: slot_t do owners(p, s) = 1 endforall endforall;
+  forall p: port_t do forall s: slot_t do
+    owners(p, s) = 1 | (s >= slots_used[p] & owners(p, s) = 0)
+  endforall endforall;
 
 invariant "one handed-over record per flow and port"
   forall p: port_t do forall f: flow_t do
@@ -875,3 +1131,8 @@ invariant "one handed-over record per flow and port"
 
 invariant "release set size"
   forall p: port_t do release_count(p) <= RELEASE_SIZE endforall;
+
+invariant "every running timer is in its port's timer order"
+  forall p: port_t do forall f: flow_t do
+    waiting_on_peer(f, p) -> queued[f][p]
+  endforall endforall;

@@ -1,108 +1,113 @@
 # Model checking of the gating rules and the engine loop
 
-We ran `make -C formal model` and `make -C formal mutants` with rumur
-2025.02.02 (Debian package), compiling the generated C with `cc -O2 -mcx16`
-and running each verifier under `timeout 300`. The models are described in
-doc/formal_models.rst.
+We ran `make -C formal model mutants` with rumur 2025.02.02 (Debian package),
+compiling the generated C with `cc -O2 -mcx16` and running each verifier
+under `timeout 300`. The models are described in doc/formal_models.rst. The
+runs below are of the revised rules (stamp cursor, acknowledgment ordinal,
+learning before sending, the generation and eviction changes) and of the loop
+with the slot metadata read.
 
 ## Results
 
 | Run | States | Rules fired | Time | Result |
 |---|---|---|---|---|
-| replay_messages | 65,896 | 247,317 | 2 s | no error, 11 of 11 covers hit |
-| engine_loop | 21,467,761 | 63,871,761 | 129 s | no error, 3 of 3 covers hit |
-| engine_loop, distance-2 bypass removed | 2,105 | 3,261 | 0 s | stops on the reference mismatch, so the mutant is caught |
-| engine_loop, distance-3 bypass removed | 5,730 | 8,834 | 0 s | stops on the reference mismatch, so the mutant is caught |
-| replay_messages, no-SYN fix off | 1,331 | 2,869 | 0 s | stops on the wrong learned offset, so the rule fault is shown |
+| replay_messages | 83,881 | 252,101 | 4 s | no error, 17 of 17 covers hit |
+| engine_loop | 6,414,903 | 13,949,508 | 86 s | no error, 5 of 5 covers hit |
+| engine_loop entry1, entry5, meta3, link3 | 2,795 to 282,174 | | 0 to 5 s | each stops on the reference mismatch |
+| engine_loop nohold | 8,279 | 8,278 | 0 s | stops on "metadata read from a stale address" |
+| engine_loop nopop | 779,361 to 3,430,100 | | 10 to 49 s | stops on deadlock (two threads, so the count varies) |
+| replay_messages nosyn, cursor, ordinal | 2,153 to 68,226 | | 0 to 8 s | each stops on its expected error |
+| replay_messages supersede, duplicate | 1,449 and 148,664 | | 0 and 21 s | each stops on its expected error |
 
-`make model` took 2 min 32 s of wall time in all, with a peak of 1.1 GB
-(the loop model). A second run of `make model mutants` took 3 min 24 s, with
-the loop model at 142 s, so the loop model has about twice its run time in
-hand against the 300 s limit on a shared machine. The models ran on two
-threads and the mutants on one. If the limit is ever reached, the loop model
-can be cut to two records per flow (one ungated, one gated on the second
-segment), which we ran at 2,990,072 states in 17 s with no error and every
-cover hit.
-
-The mutant check was also seen to fail on a bad input. Asking it to catch a
-"mutant" with `MUTANT: 1`, which removes nothing, ran the full loop model
-(21,467,761 states in 251 s on one thread) and stopped with
-`FAIL: mutant without the distance-1 bypass was not caught`.
+The whole of `make model mutants` took between 7 min 26 s and 7 min 56 s of
+wall time in two runs, much of it in compiling the generated C. The loop model ran between 73 s and 97 s in
+five runs on the shared machine and peaks at 670 MB.
 
 Summary lines as printed:
 
 ```
 replay_messages: exit 0
-	65896 states, 247317 rules fired in 2s.
+	83881 states, 252101 rules fired in 4s.
 engine_loop: exit 0
-	21467761 states, 63871761 rules fired in 129s.
-	cover "same flow at distance 3" hit 3369494 times
+	6414903 states, 13949508 rules fired in 86s.
+caught: engine_loop_entry1
+caught: engine_loop_entry5
+caught: engine_loop_meta3
+caught: engine_loop_link3
+caught: engine_loop_nohold
+caught: engine_loop_nopop
+caught: replay_messages_nosyn
+caught: replay_messages_cursor
+caught: replay_messages_ordinal
+caught: replay_messages_supersede
+caught: replay_messages_duplicate
 ```
 
-## Loop mutant
+## Loop model, before and after
 
-Without the distance-2 bypass the counterexample is two receive events of
-flow 0, its first and second segments, entering the loop one idle cycle apart. Without
-the distance-3 bypass they are two idle cycles apart. In both, the second
-event reads the entry from before the first one's write:
+The loop now reads two tables. The slot address comes from the entry's
+cursor or head, so the metadata read sits two stages behind the entry read.
 
-```
-Rule "clock", pick: 0 fired.    stage1 RECEIVE flow 0 segment 0
-Rule "clock", pick: 5 fired.    idle
-Rule "clock", pick: 5 fired.    idle (distance-3 run only)
-Rule "clock", pick: 0 fired.    stage1 RECEIVE flow 0 segment 1
-...
-pipelined result differs from the sequential reference
-reference[0].offset:6  reference[0].seq_prog:2  reference[0].learned:true
-```
+| | Four-stage loop | Six-stage loop |
+|---|---|---|
+| tables | flow table | flow table, slot metadata, next pointers |
+| entry bypass | 3 writes at compute | 3 at the metadata read, 2 at compute |
+| slot bypass | none | 3 writes at compute, each table |
+| issue holds | none | moved pointer, walk order |
+| operations | receive, decision, report | receive, decision, report, walk step |
+| size | 2 flows, 2 segments and 3 records each | flow 0 as before, flow 1 with 1 segment and 2 records |
+| states, time | 21,467,761, 129 s | 6,414,903, 86 s |
+| variants | 2 (bypass removed) | 6 (4 bypasses, hold, cursor move) |
 
-The stale entry still shows the offset unlearned, so the second segment
-teaches offset 0 and progress 2, where the reference reaches progress 4. The
-record gated on that segment is never released, which is the lost update of
-the loop forwarding fault in the design review table.
+A draft of the six-stage model at the old size explored 22.6 million states
+in 300 s with 4.5 million still queued and was stopped by the time limit, so
+flow 1 was cut to its first segment and two records.
 
-## Rule fault in the no-SYN offset
+## Faults found
 
-The message model first ran with the offset of every direction learned from
-the first segment received. It failed in scenario 1 with a lossy DUT:
+The first run of the six-stage model failed after 13,604 states on
+"metadata read from a stale address". The hold we had written compared the
+candidate with stages 2 and 3, one stage late, so a receive event entered
+one cycle behind the decision that set the cursor. Comparing with stages 1
+and 2 fixed it, and the next run hit the time limit at full size. With flow 1
+cut, the model deadlocked after 4.2 million states: a transmit report handed
+over the record under the cursor while a walk step was still pending, and
+the walk then lost the rest of the list. The report now moves the cursor with
+the head. The following run failed again on the stale address after 704,462
+states, because a transmit report can now move the cursor, so walk steps are
+held behind reports too. The run after that passed.
 
-```
-Assertion failed: offset learned from a segment other than the first
-Rule "transmit report", q: 0 fired.   entry[0].dir[0].offset:8 (first sent sequence)
-Rule "transmit report", q: 0 fired.   second segment 10..12 on the wire
-Rule "DUT delivers", d: 0, w: 1 fired.   entry[0].dir[0].offset:7  seq_prog:10
-```
+In the message model, the rules passed at once. Two of them fail on cases
+that the previous scenarios did not reach. Superseding G at once while its
+timer runs closed a healthy generation in scenario 2 with a lossless DUT
+(1,449 states), because every round trip runs a timer. The committed model
+lets G+1 wait and supersedes G only when its timer expires. A DUT that
+delivers a frame twice released an acknowledgment-kind record one segment
+early (148,664 states). Both are kept as variants that must fail, so the
+rule text is checked as written.
 
-The DUT offset was 5. With the assertion removed, the next error was "gated
-record left before its peer came back": the odd end's acknowledgment of the
-first segment left although that segment was still in the DUT. SYN flows
-passed with the old rule (scenarios 0 and 2 alone, no error). We changed the
-rule so that a direction whose first sent segment has no SYN takes offset 0,
-learned at its first transmit report, with progress starting at that
-segment's sequence number.
-
-| Rule | replay_messages result |
+| Rule | Result |
 |---|---|
-| offset learned from the first received segment | error after 1,331 states (scenario 1, lossy) |
-| no-SYN direction fixed at offset 0 | no error, 65,896 states |
+| head check without the cursor | lossless timeout, scenario 4, 68,226 states |
+| acknowledgment match without the ordinal | early release, scenario 4, 33,393 states |
+| G+1 supersedes G at once | lossless discard, scenario 2, 1,449 states |
+| ordinal with a duplicating DUT | early release, scenario 4, 148,664 states |
+| stamp cursor, ordinal, G+1 waits for G | no error, 83,881 states |
 
-## Reordering
+## Checks seen to fail
 
-An earlier DUT model reordered frames in lossless runs too. It deadlocked in
-scenario 1 with the fix in place: the second segment arrived first, was
-ignored by contiguous progress, and the record gated on it waited forever. A
-scratch variant of scenario 3 with only the odd direction reordered
-deadlocked the same way through the stamping walk, which stopped at the
-unsatisfied head and missed the exact acknowledgment match behind it. With
-timers these flows time out and are reported, so the rules were kept, and the
-lossless DUT now keeps the order of each direction. The lossy runs still
-reorder.
+An edit that left the model unchanged stopped with "FAIL: the edit for
+replay_messages_cursor changed nothing". A variant whose edit changed text
+but not meaning ran to "No error found" and stopped with "FAIL: mutant
+replay_messages_nosyn was not caught". `make model TIME_LIMIT=10` stopped
+with "FAIL: engine_loop ran past 10 s".
 
 ## Not checked
 
-Timing (gaps, due times, the 2 us release budget), the read-ahead limit,
-header extensions, raw frames, end-of-stream records, link loss, resets,
-acknowledgment progress in the loop and sweep or walk steps as loop
-operations are outside both models. A model larger than two slots per port
-(three slots ran in 5 s with no error) no longer reaches an eviction, so the
-committed size stays at two.
+Timing (gaps, due times, the 2 us release budget), the read-ahead limit, the
+eviction watermark, header extensions, raw frames, end-of-stream records,
+link loss, resets and the abort sweep are outside both models. The loop
+model leaves out the acknowledgment direction and ordinals, sweep steps,
+the discard walk, learning before sending, the port bit of the slot key and
+slot reuse. The fix for duplicated segments (count a repeat only for a pure
+acknowledgment or a segment that advances the progress) was not modelled.
