@@ -27,12 +27,12 @@ module tgen_clocks (
     .locked (lock_tx)
   );
 
-  // 25 MHz x 16 / 3 = 133.33 MHz, VCO 666.7 MHz, SDRAM clock 99 degrees late
+  // 25 MHz x 16 / 3 = 133.33 MHz, VCO 666.7 MHz, SDRAM clock 117 degrees late
   tgen_pll #(
     .CLKI_DIV(3), .CLKFB_DIV(16), .CLKOP_DIV(5), .CLKOP_CPHASE(2),
-    .CLKOS_DIV(5), .CLKOS_CPHASE(3), .CLKOS_FPHASE(3), .CLKOS_USED(1'b1),
+    .CLKOS_DIV(5), .CLKOS_CPHASE(3), .CLKOS_FPHASE(5), .CLKOS_USED(1'b1),
     .SITE("X124/Y94/EHXPLL_LR"),
-    .SIM_PERIOD_NS(7.5), .SIM_PHASE_NS(2.0625)
+    .SIM_PERIOD_NS(7.5), .SIM_PHASE_NS(2.4375)
   ) pll_mem (
     .clk_in (clk25),
     .clk_op (clk_mem),

@@ -1,0 +1,156 @@
+Memory registers
+================
+
+The memory unit is register unit 0x01 and answers in clk_mem. It holds the
+placement of the eight SDRAM rings, their pointers, and the counters of the
+fill, capture and drain paths. Every register is 32 bits wide and word
+aligned. A read of an offset that is not listed returns 0 with the error flag
+set, and so does a write. A write to a read-only register is ignored without
+an error.
+
+Rings
+-----
+
+Each port has a replay ring, filled by the host and read by the replay reader,
+and a capture ring, written by the capture ring writer and read by the drain
+engine. A ring is given by its base and size in bytes. Both must be multiples
+of 256, and the size must be at least 512. The ring holds at most size/64 - 1
+records, because one record position is kept free to tell a full ring from an
+empty one. The pointers are byte offsets from the base, always multiples of 64.
+
+The base and size are used as they are written, so they must only be changed
+while the session is disarmed. A rising arm clears every ring pointer to 0, the
+fill and drain block sequence numbers to 0, and sets both credit counts to 32.
+
+The replay ring registers of port p are at 0x10*p, and the capture ring
+registers of port p are at 0x40 + 0x10*p.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00 + 0x10*p
+     - REPLAY_BASE[p]
+     - rw
+     - p * 0x0100_0000
+     - Replay ring base, bits [26:8]
+   * - 0x04 + 0x10*p
+     - REPLAY_SIZE[p]
+     - rw
+     - 0x0100_0000
+     - Replay ring size, bits [27:8]
+   * - 0x08 + 0x10*p
+     - REPLAY_WRITE[p]
+     - ro
+     - 0
+     - Committed write pointer, advanced when a fill block passes its CRC check
+   * - 0x0C + 0x10*p
+     - REPLAY_READ[p]
+     - ro
+     - 0
+     - Read pointer, advanced when records have been fetched on chip
+   * - 0x40 + 0x10*p
+     - CAPTURE_BASE[p]
+     - rw
+     - 0x0400_0000 + p * 0x0100_0000
+     - Capture ring base, bits [26:8]
+   * - 0x44 + 0x10*p
+     - CAPTURE_SIZE[p]
+     - rw
+     - 0x0100_0000
+     - Capture ring size, bits [27:8]
+   * - 0x48 + 0x10*p
+     - CAPTURE_WRITE[p]
+     - ro
+     - 0
+     - Write pointer, advanced when records have been written to SDRAM
+   * - 0x4C + 0x10*p
+     - CAPTURE_READ[p]
+     - ro
+     - 0
+     - Read pointer, advanced when the drain engine has fetched records
+
+Counters and status
+-------------------
+
+Counters are 32 bits, count from reset of clk_mem and wrap. They are not
+cleared by arm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x80, 0x84
+     - FILL_BLOCKS[c]
+     - ro
+     - 0
+     - Fill blocks of channel c accepted and committed
+   * - 0x88, 0x8C
+     - FILL_ERRORS[c]
+     - ro
+     - 0
+     - Fill blocks of channel c dropped (magic, version, kind, port, sequence or CRC)
+   * - 0x90
+     - STATUS
+     - rw
+     - 0
+     - [0] fill error on channel 0, [1] fill error on channel 1 (sticky, write 1 to clear),
+       [8] SDRAM power-up sequence done, [9] session running
+   * - 0x94
+     - CREDITS
+     - ro
+     - 0
+     - [15:0] fill credits granted on channel 0, [31:16] on channel 1, cumulative modulo 2^16
+   * - 0xA0 + 4*p
+     - CAPTURE_DROPPED[p]
+     - ro
+     - 0
+     - Capture and report records of port p dropped because the capture ring was full
+   * - 0xB0 + 4*p
+     - REPLAY_RECORDS[p]
+     - ro
+     - 0
+     - Record messages of port p sent to the gating engine
+   * - 0xC0 + 4*p
+     - DRAIN_BLOCKS[p]
+     - ro
+     - 0
+     - Capture blocks of port p sent to the host
+   * - 0xD0
+     - REFRESH_COUNT
+     - ro
+     - 0
+     - AUTO REFRESH commands issued after the power-up sequence
+
+Fill blocks
+-----------
+
+A fill block whose first word is not the magic number starts a search for the
+next magic word, and the loss is counted once in FILL_ERRORS. A block with a
+bad version, kind or port is counted, and the search for the next magic word
+starts after its header. A block with an unexpected sequence number is skipped
+whole and counted, and the next expected number becomes its number plus one,
+so a lost block is counted once rather than for every block after it. A block
+with a bad CRC has already been written beyond the committed write pointer.
+It is counted, the pointer stays where it was, and the next block overwrites
+the same ring positions. A credit stands for 256 bytes taken from the channel,
+header words included, and is returned once those words are in SDRAM or have
+been dropped.
+
+Capture blocks
+--------------
+
+The drain engine of pair k sends blocks of ports 2k and 2k+1. A block holds
+the records of one port and at most 16 records. It is sent when 16 records are
+waiting in the ring, or when records have waited 1 ms. The capture ring writer
+writes a partly filled 256-byte line after 100 us, so a record reaches the host
+within about 1.1 ms on a quiet port. Report records from the gating engine are
+placed between capture records in the ring of the port they name.

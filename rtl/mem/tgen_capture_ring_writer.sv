@@ -1,0 +1,171 @@
+// Capture ring writer of one port
+//
+// Capture records from the receive side and report records built from engine
+// reports are staged and written into the port's capture ring, reports only
+// between records. A record or report that finds the ring full is dropped and
+// counted. A partly filled line is written after FLUSH_CYCLES, so a quiet port
+// still reaches the drain engine in time.
+module tgen_capture_ring_writer
+  import tgen_pkg::*;
+  import tgen_mem_pkg::*;
+#(
+  parameter int FLUSH_CYCLES = 13333
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 run,
+  input  logic                 clear,
+  input  logic [47:0]          ts,
+
+  // Capture records
+  input  logic                 capw_valid,
+  input  logic [31:0]          capw_data,
+  input  logic                 capw_last,
+  output logic                 capw_ready,
+
+  // Engine reports for this port
+  input  logic                 report_valid,
+  input  report_t              report,
+  output logic                 report_ready,
+
+  // Capture ring
+  input  logic [LINE_BITS-1:0] base_line,
+  input  logic [RING_BITS-1:0] size,
+  input  logic [RING_BITS-1:0] ring_read,
+  output logic [RING_BITS-1:0] written,
+
+  output logic                 record_dropped,
+  output logic                 busy,
+
+  // SDRAM client
+  output logic                 req_valid,
+  output logic [LINE_BITS-1:0] req_line,
+  output logic [3:0]           req_mask,
+  input  logic                 req_ready,
+  input  logic                 pull,
+  input  logic [5:0]           pull_word,
+  output logic [31:0]          pull_data
+);
+
+  typedef enum logic [1:0] {IDLE, RECORD, DROP, REPORT} state_t;
+
+  state_t      state;
+  logic [3:0]  report_word;
+  logic [31:0] report_data;
+  report_t     held;
+  logic [47:0] held_ts;
+
+  // Stager
+  logic        stage_valid, stage_ready, stage_room, stage_idle, stage_busy, stage_flush;
+  logic [31:0] stage_data;
+  logic        line_done;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tgen_ring_stager #(.STAGE_LOG2(5)) stager (
+    .clk              (clk),
+    .rst              (rst || clear),
+    .base_line        (base_line),
+    .size             (size),
+    .ring_read        (ring_read),
+    .restart          (1'b0),
+    .restart_position ('0),
+    .written          (written),
+    .ring_room        (stage_room),
+    .in_valid         (stage_valid),
+    .in_data          (stage_data),
+    .in_ready         (stage_ready),
+    .enable           (run),
+    .flush            (stage_flush),
+    .idle             (stage_idle),
+    .busy             (stage_busy),
+    .line_done        (line_done),
+    .line_records     (),
+    .req_valid        (req_valid),
+    .req_line         (req_line),
+    .req_mask         (req_mask),
+    .req_ready        (req_ready),
+    .pull             (pull),
+    .pull_word        (pull_word),
+    .pull_data        (pull_data)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign busy = stage_busy;
+
+  // Report record words
+  always_comb begin
+    case (report_word)
+      4'd0:    report_data = held_ts[31:0];
+      4'd1:    report_data = {3'b000, held.port, 11'd0, held_ts[47:32]};
+      4'd2:    report_data = {1'b1, held.generation, held.flow, 16'd0};
+      4'd3:    report_data = {held.count, 8'd0, held.kind};
+      default: report_data = '0;
+    endcase
+  end
+
+  assign stage_valid  = (state == RECORD && capw_valid) || state == REPORT;
+  assign stage_data   = state == REPORT ? report_data : capw_data;
+  assign capw_ready   = (state == RECORD && stage_ready) || state == DROP;
+  assign report_ready = state == IDLE && report_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state          <= IDLE;
+      report_word    <= '0;
+      held           <= '0;
+      held_ts        <= '0;
+      record_dropped <= 1'b0;
+    end else begin
+      record_dropped <= 1'b0;
+
+      case (state)
+        // Reports go first, but only between records
+        IDLE: begin
+          if (report_valid) begin
+            held        <= report;
+            held_ts     <= ts;
+            report_word <= '0;
+            if (run && stage_room && !clear) begin
+              state <= REPORT;
+            end else begin
+              record_dropped <= run;
+            end
+          end else if (capw_valid) begin
+            if (run && stage_room && !clear) begin
+              state <= RECORD;
+            end else begin
+              state          <= DROP;
+              record_dropped <= run;
+            end
+          end
+        end
+
+        RECORD: if (capw_valid && capw_ready && capw_last) state <= IDLE;
+
+        DROP: if (capw_valid && capw_last) state <= IDLE;
+
+        REPORT: if (stage_ready) begin
+          report_word <= report_word + 1'b1;
+          if (report_word == 4'd15) state <= IDLE;
+        end
+
+        default: state <= IDLE;
+      endcase
+
+      // A clear empties the stager, so a record or report half staged is dropped with it
+      if (clear && state == REPORT) state <= IDLE;
+      if (clear && state == RECORD && !(capw_valid && capw_last)) state <= DROP;
+    end
+  end
+
+  // Partial line flush
+  logic [$clog2(FLUSH_CYCLES + 1)-1:0] wait_cycles;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear || stage_idle || line_done) wait_cycles <= '0;
+    else if (wait_cycles != FLUSH_CYCLES[$clog2(FLUSH_CYCLES + 1)-1:0]) wait_cycles <= wait_cycles + 1'b1;
+  end
+
+  assign stage_flush = wait_cycles == FLUSH_CYCLES[$clog2(FLUSH_CYCLES + 1)-1:0];
+
+endmodule

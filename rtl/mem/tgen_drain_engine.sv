@@ -1,0 +1,340 @@
+// Drain engine of one port pair
+//
+// The loader picks a port whose capture ring holds a full block, or any records
+// that have waited FLUSH_CYCLES, reads up to 16 records into a 32-record buffer
+// and computes their CRC on the way in. The sender then puts out the block header
+// and the records. Loading the next block overlaps sending the current one.
+module tgen_drain_engine
+  import tgen_pkg::*;
+  import tgen_mem_pkg::*;
+#(
+  parameter logic CHANNEL      = 1'b0,
+  parameter int   FLUSH_CYCLES = 133333
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 run,
+  input  logic                 clear,
+
+  // Capture rings of the pair
+  input  logic [LINE_BITS-1:0] base_line     [2],
+  input  logic [RING_BITS-1:0] size          [2],
+  input  logic [RING_BITS-1:0] written       [2],
+  output logic [RING_BITS-1:0] read_position [2],
+
+  // SDRAM client
+  output logic                 req_valid,
+  output logic [LINE_BITS-1:0] req_line,
+  output logic [3:0]           req_mask,
+  input  logic                 req_ready,
+  input  logic                 read_in_valid,
+  input  logic [5:0]           read_in_word,
+  input  logic [31:0]          read_in_data,
+
+  // Capture blocks
+  output logic                 drain_valid,
+  output logic [31:0]          drain_data,
+  output logic                 drain_last,
+  input  logic                 drain_ready,
+
+  output logic [1:0]           block_sent,
+  output logic                 busy
+);
+
+  localparam int AGE_BITS = $clog2(FLUSH_CYCLES + 1);
+
+  // Buffer of 32 records
+  logic [5:0]  buffer_write, buffer_read;
+  logic [5:0]  buffered;
+  logic        buffer_re;
+  logic [8:0]  buffer_raddr;
+  logic [31:0] buffer_rdata;
+
+  logic [1:0]  fetch_first;
+  logic [2:0]  fetch_count;
+  logic [1:0]  data_record;
+  logic        data_used;
+
+  // Read data is registered here first, for the CRC that follows
+  logic        read_valid;
+  logic [5:0]  read_word;
+  logic [31:0] read_data;
+
+  always_ff @(posedge clk) begin
+    read_valid <= read_in_valid && !rst;
+    read_word  <= read_in_word;
+    read_data  <= read_in_data;
+  end
+
+  assign buffered    = buffer_write - buffer_read;
+  assign data_record = read_word[5:4];
+  assign data_used   = read_valid && data_record >= fetch_first
+                       && {1'b0, data_record} < 3'(fetch_first) + fetch_count;
+
+  tgen_ram_sdp #(.WIDTH(32), .DEPTH_LOG2(9)) buffer (
+    .wclk  (clk),
+    .we    (data_used),
+    .waddr ({buffer_write[4:0] + 5'(data_record) - 5'(fetch_first), read_word[3:0]}),
+    .wdata (read_data),
+    .rclk  (clk),
+    .re    (buffer_re),
+    .raddr (buffer_raddr),
+    .rdata (buffer_rdata)
+  );
+
+  // Records waiting per port, three cycles late, and how long they have waited
+  logic [4:0]           available [2];
+  logic [AGE_BITS-1:0]  age [2];
+  logic [1:0]           aged;
+  logic [1:0]           eligible;
+  logic                 block_start;
+  logic                 start_port;
+  logic [2:0]           settle;
+  logic                 block_room;
+  logic                 advancing;
+  logic [RING_BITS:0]   advance_sum;
+
+  for (genvar q = 0; q < 2; q++) begin : g_waiting
+    tgen_ring_count #(.CLAMP(DRAIN_BLOCK_RECORDS)) waiting (
+      .clk    (clk),
+      .ahead  (written[q]),
+      .behind (read_position[q]),
+      .size   (size[q]),
+      .count  (available[q])
+    );
+  end
+
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      eligible[q] = available[q] == 5'(DRAIN_BLOCK_RECORDS)
+                    || (available[q] != 0 && aged[q]);
+    end
+  end
+
+  // Loader
+  typedef enum logic [1:0] {CHOOSE, REQUEST, LOAD, DONE} load_state_t;
+
+  load_state_t          load_state;
+  logic                 load_port;
+  logic                 last_port;
+  logic [4:0]           load_left;
+  logic [4:0]           load_total;
+  logic [31:0]          load_crc;
+  logic [RING_BITS-1:0] position;
+  logic [2:0]           line_space, take;
+  logic [31:0]          sequence_number [2];
+
+  // Finished block waiting for the sender
+  logic        ready_valid;
+  logic        ready_port;
+  logic [4:0]  ready_count;
+  logic [31:0] ready_crc;
+  logic [31:0] ready_sequence;
+  logic        ready_take;
+
+  assign position    = read_position[load_port];
+  assign line_space  = 3'd4 - 3'(position[1:0]);
+  assign take        = (load_left >= 5'(line_space)) ? line_space : 3'(load_left);
+  assign start_port  = (eligible == 2'b11) ? !last_port : eligible[1];
+  assign block_start = run && load_state == CHOOSE && settle == 0 && eligible != 0 && block_room;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      load_state       <= CHOOSE;
+      load_port        <= 1'b0;
+      last_port        <= 1'b1;
+      load_left        <= '0;
+      load_total       <= '0;
+      load_crc         <= CRC_INIT;
+      fetch_first      <= '0;
+      fetch_count      <= '0;
+      buffer_write     <= '0;
+      read_position[0] <= '0;
+      read_position[1] <= '0;
+      sequence_number[0] <= '0;
+      sequence_number[1] <= '0;
+      req_valid        <= 1'b0;
+      req_line         <= '0;
+      req_mask         <= '0;
+      ready_valid      <= 1'b0;
+      ready_port       <= 1'b0;
+      ready_count      <= '0;
+      ready_crc        <= '0;
+      ready_sequence   <= '0;
+      age[0]           <= '0;
+      age[1]           <= '0;
+      aged             <= '0;
+      settle           <= '0;
+      block_room       <= 1'b0;
+      advancing        <= 1'b0;
+      advance_sum      <= '0;
+    end else begin
+      if (settle != 0) settle <= settle - 1'b1;
+
+      // Only the loader fills the buffer, so a room flag a cycle old is safe
+      block_room <= buffered <= 6'(32 - DRAIN_BLOCK_RECORDS);
+
+      for (int q = 0; q < 2; q++) begin
+        if (available[q] == 0 || (load_state == REQUEST && load_port == q[0])) age[q] <= '0;
+        else if (age[q] != AGE_BITS'(FLUSH_CYCLES)) age[q] <= age[q] + 1'b1;
+        aged[q] <= age[q] == AGE_BITS'(FLUSH_CYCLES) && !(load_state == REQUEST && load_port == q[0]);
+      end
+
+      if (ready_take) ready_valid <= 1'b0;
+
+      case (load_state)
+        CHOOSE: if (block_start) begin
+          load_port  <= start_port;
+          last_port  <= start_port;
+          load_left  <= available[start_port];
+          load_total <= available[start_port];
+          load_crc   <= CRC_INIT;
+          load_state <= REQUEST;
+        end
+
+        REQUEST: begin
+          fetch_first <= position[1:0];
+          fetch_count <= take;
+          req_valid   <= 1'b1;
+          req_line    <= ring_line(base_line[load_port], position);
+          req_mask    <= line_mask(position[1:0], take);
+          load_state  <= LOAD;
+        end
+
+        LOAD: begin
+          if (req_valid && req_ready) req_valid <= 1'b0;
+          if (data_used) load_crc <= crc32_word(load_crc, read_data);
+          advancing <= 1'b0;
+          if (read_valid && read_word == 6'd63) begin
+            buffer_write <= buffer_write + 6'(fetch_count);
+            advance_sum  <= {1'b0, position} + (RING_BITS + 1)'(fetch_count);
+            advancing    <= 1'b1;
+          end
+          if (advancing) begin
+            read_position[load_port] <= advance_sum >= {1'b0, size[load_port]}
+                                        ? RING_BITS'(advance_sum - {1'b0, size[load_port]})
+                                        : advance_sum[RING_BITS-1:0];
+            load_left                <= load_left - 5'(fetch_count);
+            settle                   <= 3'd4;
+            load_state               <= load_left == 5'(fetch_count) ? DONE : REQUEST;
+          end
+        end
+
+        DONE: if (!ready_valid) begin
+          ready_valid                <= 1'b1;
+          ready_port                 <= load_port;
+          ready_count                <= load_total;
+          ready_crc                  <= ~load_crc;
+          ready_sequence             <= sequence_number[load_port];
+          sequence_number[load_port] <= sequence_number[load_port] + 1'b1;
+          load_state                 <= CHOOSE;
+        end
+
+        default: load_state <= CHOOSE;
+      endcase
+    end
+  end
+
+  // Sender. Words pass from the buffer RAM's output register to an output
+  // register, so nothing but a register follows the block RAM.
+  typedef enum logic [1:0] {SEND_IDLE, SEND_HEADER, SEND_RECORDS} send_state_t;
+
+  send_state_t send_state;
+  logic [3:0]  header_word;
+  logic        send_port;
+  logic [4:0]  send_count;
+  logic [31:0] send_crc, send_sequence;
+  logic [8:0]  fetch_index;
+  logic [8:0]  load_index;
+  logic [8:0]  send_words;
+  logic        fetched;
+  logic        out_free, fetched_moves;
+  logic [31:0] header_data;
+
+  assign ready_take = send_state == SEND_IDLE && ready_valid;
+  assign send_words = {send_count, 4'd0};
+
+  always_comb begin
+    case (header_word)
+      4'd0:    header_data = BLOCK_MAGIC;
+      4'd1:    header_data = {6'd0, 5'd0, send_count, 5'd0, 1'b1, CHANNEL, send_port, BLOCK_VERSION};
+      4'd2:    header_data = send_sequence;
+      4'd3:    header_data = send_crc;
+      default: header_data = '0;
+    endcase
+  end
+
+  assign out_free      = !drain_valid || drain_ready;
+  assign fetched_moves = fetched && out_free;
+  assign buffer_re     = send_state == SEND_RECORDS && fetch_index != send_words && (!fetched || fetched_moves);
+  assign buffer_raddr  = {buffer_read[4:0] + fetch_index[8:4], fetch_index[3:0]};
+
+  assign busy = req_valid || load_state == LOAD || send_state != SEND_IDLE || drain_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      send_state    <= SEND_IDLE;
+      header_word   <= '0;
+      send_port     <= 1'b0;
+      send_count    <= '0;
+      send_crc      <= '0;
+      send_sequence <= '0;
+      fetch_index   <= '0;
+      load_index    <= '0;
+      fetched       <= 1'b0;
+      buffer_read   <= '0;
+      block_sent    <= '0;
+      drain_valid   <= 1'b0;
+      drain_data    <= '0;
+      drain_last    <= 1'b0;
+    end else begin
+      block_sent <= '0;
+      if (drain_valid && drain_ready) drain_valid <= 1'b0;
+
+      case (send_state)
+        SEND_IDLE: if (ready_valid) begin
+          send_port     <= ready_port;
+          send_count    <= ready_count;
+          send_crc      <= ready_crc;
+          send_sequence <= ready_sequence;
+          header_word   <= '0;
+          send_state    <= SEND_HEADER;
+        end
+
+        SEND_HEADER: if (out_free) begin
+          drain_valid <= 1'b1;
+          drain_data  <= header_data;
+          drain_last  <= 1'b0;
+          header_word <= header_word + 1'b1;
+          if (header_word == 4'd15) begin
+            fetch_index <= '0;
+            load_index  <= '0;
+            fetched     <= 1'b0;
+            send_state  <= SEND_RECORDS;
+          end
+        end
+
+        SEND_RECORDS: begin
+          if (buffer_re) fetch_index <= fetch_index + 1'b1;
+          if (buffer_re) fetched <= 1'b1;
+          else if (fetched_moves) fetched <= 1'b0;
+
+          if (fetched_moves) begin
+            drain_valid <= 1'b1;
+            drain_data  <= buffer_rdata;
+            drain_last  <= load_index == send_words - 1'b1;
+            load_index  <= load_index + 1'b1;
+            if (load_index == send_words - 1'b1) begin
+              buffer_read           <= buffer_read + 6'(send_count);
+              block_sent[send_port] <= 1'b1;
+              send_state            <= SEND_IDLE;
+            end
+          end
+        end
+
+        default: send_state <= SEND_IDLE;
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,200 @@
+// SDRAM client arbiter
+//
+// Clients ask for one 256-byte line at a time and are granted in four fixed
+// classes: capture writes, replay reads that are running low, fill and drain,
+// then the remaining replay reads. Within a class the grant rotates. The grant
+// goes to a one-entry register ahead of the controller, and write data and read
+// data are routed by the transfer tag that the controller returns. The pick of
+// each class and the grant are registered, so a granted request is still seen
+// for two cycles and a grant is made at most every third cycle, far more often
+// than a line is transferred.
+module tgen_mem_arbiter
+  import tgen_mem_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  // Client requests
+  input  logic [CLIENTS-1:0] req_valid,
+  input  logic [3:0]         replay_urgent,
+  input  logic [18:0]        req_line [CLIENTS],
+  input  logic [3:0]         req_mask [CLIENTS],
+  output logic [CLIENTS-1:0] req_ready,
+
+  // Client data
+  output logic [CLIENTS-1:0] pull,
+  output logic [5:0]         pull_word,
+  input  logic [31:0]        pull_data [CLIENTS],
+  output logic [CLIENTS-1:0] read_valid,
+  output logic [5:0]         read_word,
+  output logic [31:0]        read_data,
+
+  // Controller
+  output logic        ctrl_valid,
+  input  logic        ctrl_ready,
+  output logic        ctrl_write,
+  output logic [18:0] ctrl_line,
+  output logic [3:0]  ctrl_mask,
+  output logic [3:0]  ctrl_tag,
+  input  logic        ctrl_pull,
+  input  logic [3:0]  ctrl_pull_tag,
+  input  logic [5:0]  ctrl_pull_word,
+  input  logic        ctrl_wr_done,
+  output logic [31:0] ctrl_wr_data,
+  input  logic        ctrl_rd_valid,
+  input  logic [3:0]  ctrl_rd_tag,
+  input  logic [5:0]  ctrl_rd_word,
+  input  logic        ctrl_rd_done,
+  input  logic [31:0] ctrl_rd_data,
+
+  output logic        idle
+);
+
+  // Writers are capture (0..3) and fill (8, 9)
+  localparam logic [CLIENTS-1:0] WRITERS = 12'b0011_0000_1111;
+
+  function automatic logic [2:0] rotate_pick(input logic [3:0] request, input logic [1:0] start);
+    logic [2:0] pick;
+    pick = 3'b000;
+    for (int k = 3; k >= 0; k--) begin
+      if (request[2'(int'(start) + k)]) pick = {1'b1, 2'(int'(start) + k)};
+    end
+    return pick;
+  endfunction
+
+  logic [1:0] rotate [4];
+
+  // Class requests
+  logic [3:0] class_request [4];
+
+  logic [CLIENTS-1:0] grant;
+  logic               grant_valid, grant_settle;
+
+  always_comb begin
+    class_request[0] = req_valid[3:0];
+    class_request[1] = req_valid[7:4] & replay_urgent;
+    class_request[2] = req_valid[11:8];
+    class_request[3] = req_valid[7:4] & ~replay_urgent;
+  end
+
+  // Winner
+  logic [2:0] pick [4];
+  logic       found;
+  logic [1:0] winner_class;
+  logic [3:0] winner;
+  logic       load;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) pick[c] <= rst ? 3'b000 : rotate_pick(class_request[c], rotate[c]);
+  end
+
+  always_comb begin
+    found        = 1'b1;
+    winner_class = 2'd0;
+    winner       = '0;
+    if (pick[0][2]) begin
+      winner_class = 2'd0;
+      winner       = {2'b00, pick[0][1:0]};
+    end else if (pick[1][2]) begin
+      winner_class = 2'd1;
+      winner       = {2'b01, pick[1][1:0]};
+    end else if (pick[2][2]) begin
+      winner_class = 2'd2;
+      winner       = {2'b10, pick[2][1:0]};
+    end else if (pick[3][2]) begin
+      winner_class = 2'd3;
+      winner       = {2'b01, pick[3][1:0]};
+    end else begin
+      found = 1'b0;
+    end
+  end
+
+  assign load      = found && !grant_valid && !grant_settle && (!ctrl_valid || ctrl_ready);
+  assign req_ready = grant;
+
+  // Request of the granted client, through a one-hot select
+  logic [18:0] granted_line;
+  logic [3:0]  granted_mask;
+
+  always_comb begin
+    granted_line = '0;
+    granted_mask = '0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (grant[c]) begin
+        granted_line = granted_line | req_line[c];
+        granted_mask = granted_mask | req_mask[c];
+      end
+    end
+  end
+
+  // Grant and request registers
+  logic [3:0] in_flight;
+  logic [3:0] grant_tag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant       <= '0;
+      grant_valid <= 1'b0;
+      grant_settle <= 1'b0;
+      grant_tag   <= '0;
+      ctrl_valid  <= 1'b0;
+      ctrl_write  <= 1'b0;
+      ctrl_line   <= '0;
+      ctrl_mask   <= '0;
+      ctrl_tag    <= '0;
+      for (int c = 0; c < 4; c++) rotate[c] <= '0;
+      in_flight   <= '0;
+    end else begin
+      grant        <= '0;
+      grant_valid  <= 1'b0;
+      grant_settle <= grant_valid;
+      if (load) begin
+        grant[winner]        <= 1'b1;
+        grant_valid          <= 1'b1;
+        grant_tag            <= winner;
+        rotate[winner_class] <= winner[1:0] + 1'b1;
+      end
+
+      if (ctrl_valid && ctrl_ready) ctrl_valid <= 1'b0;
+      if (grant_valid) begin
+        ctrl_valid <= 1'b1;
+        ctrl_write <= WRITERS[grant_tag];
+        ctrl_line  <= granted_line;
+        ctrl_mask  <= granted_mask;
+        ctrl_tag   <= grant_tag;
+      end
+      in_flight <= in_flight + 4'(load) - 4'(ctrl_wr_done) - 4'(ctrl_rd_done);
+    end
+  end
+
+  assign idle = in_flight == 0;
+
+  // Write data, two cycles after the pull at the client and registered here
+  logic [CLIENTS-1:0] data_select, pull_delay;
+  logic [31:0]        selected_data;
+
+  always_comb begin
+    pull = '0;
+    if (ctrl_pull) pull[ctrl_pull_tag] = 1'b1;
+    selected_data = '0;
+    for (int c = 0; c < CLIENTS; c++) if (data_select[c] && WRITERS[c]) selected_data = selected_data | pull_data[c];
+  end
+
+  assign pull_word = ctrl_pull_word;
+
+  always_ff @(posedge clk) begin
+    pull_delay   <= pull;
+    data_select  <= pull_delay;
+    ctrl_wr_data <= selected_data;
+  end
+
+  // Read data
+  always_comb begin
+    read_valid = '0;
+    if (ctrl_rd_valid) read_valid[ctrl_rd_tag] = 1'b1;
+  end
+
+  assign read_word = ctrl_rd_word;
+  assign read_data = ctrl_rd_data;
+
+endmodule

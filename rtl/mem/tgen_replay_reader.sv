@@ -1,0 +1,344 @@
+// Replay reader of one port
+//
+// The reader keeps up to 32 records of the port's replay ring on chip, fetched a
+// line at a time up to the committed write pointer. For each record it takes a free
+// slot, copies the 16 words into the pending store, and then sends the record
+// message. A SYN followed by a header extension record takes a second slot and
+// both are copied before the message leaves.
+module tgen_replay_reader
+  import tgen_pkg::*;
+  import tgen_mem_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 run,
+  input  logic                 clear,
+
+  // Replay ring
+  input  logic [LINE_BITS-1:0] base_line,
+  input  logic [RING_BITS-1:0] size,
+  input  logic [RING_BITS-1:0] committed,
+  output logic [RING_BITS-1:0] read_position,
+
+  // SDRAM client
+  output logic                 req_valid,
+  output logic                 req_urgent,
+  output logic [LINE_BITS-1:0] req_line,
+  output logic [3:0]           req_mask,
+  input  logic                 req_ready,
+  input  logic                 read_valid,
+  input  logic [5:0]           read_word,
+  input  logic [31:0]          read_data,
+
+  // Free slots
+  input  logic                 slot_valid,
+  input  logic [7:0]           slot,
+  output logic                 slot_ready,
+
+  // Pending store write port
+  output logic                 store_we,
+  output logic [7:0]           store_slot,
+  output logic [3:0]           store_word,
+  output logic [31:0]          store_data,
+
+  // Record message
+  output logic                 msg_valid,
+  output rec_msg_t             msg,
+  input  logic                 msg_ready,
+
+  output logic                 record_sent,
+  output logic                 busy
+);
+
+  // On-chip buffer of 32 records
+  logic [5:0]  buffer_write, buffer_read, buffered;
+  logic [4:0]  buffer_raddr_record;
+  logic [3:0]  buffer_raddr_word;
+  logic        buffer_re;
+  logic [31:0] buffer_rdata, word;
+
+  assign buffered = buffer_write - buffer_read;
+
+  // Fetch of one line
+  logic                 fetch_busy;
+  logic [1:0]           fetch_first;
+  logic [2:0]           fetch_count;
+  logic [2:0]           available;
+  logic [2:0]           line_space, take;
+  logic [2:0]           settle;
+  logic                 fetch_room;
+  logic                 advancing;
+  logic [RING_BITS:0]   advance_sum;
+  logic [1:0]           data_record;
+  logic                 data_used;
+
+  assign busy = fetch_busy;
+
+  // Records ready in the ring, at most a line's worth, three cycles late
+  tgen_ring_count #(.CLAMP(4)) ready_count (
+    .clk    (clk),
+    .ahead  (committed),
+    .behind (read_position),
+    .size   (size),
+    .count  (available)
+  );
+
+  always_comb begin
+    line_space = 3'd4 - 3'(read_position[1:0]);
+    take       = (available >= line_space) ? line_space : available;
+  end
+
+  assign data_record = read_word[5:4];
+  assign data_used   = read_valid && data_record >= fetch_first
+                       && {1'b0, data_record} < 3'(fetch_first) + fetch_count;
+
+  tgen_ram_sdp #(.WIDTH(32), .DEPTH_LOG2(9)) buffer (
+    .wclk  (clk),
+    .we    (data_used),
+    .waddr ({buffer_write[4:0] + 5'(data_record) - 5'(fetch_first), read_word[3:0]}),
+    .wdata (read_data),
+    .rclk  (clk),
+    .re    (buffer_re),
+    .raddr ({buffer_raddr_record, buffer_raddr_word}),
+    .rdata (buffer_rdata)
+  );
+
+  // The RAM output is registered before any use, for the block RAM's slow output
+  always_ff @(posedge clk) word <= buffer_rdata;
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      fetch_busy    <= 1'b0;
+      fetch_first   <= '0;
+      fetch_count   <= '0;
+      buffer_write  <= '0;
+      read_position <= '0;
+      req_valid     <= 1'b0;
+      req_urgent    <= 1'b0;
+      req_line      <= '0;
+      req_mask      <= '0;
+      settle        <= '0;
+      fetch_room    <= 1'b0;
+      advancing     <= 1'b0;
+      advance_sum   <= '0;
+    end else begin
+      // A fetch waits until the record count has seen the last pointer move
+      if (settle != 0) settle <= settle - 1'b1;
+
+      if (run && !fetch_busy && settle == 0 && available != 0 && fetch_room) begin
+        fetch_busy  <= 1'b1;
+        fetch_first <= read_position[1:0];
+        fetch_count <= take;
+        req_valid   <= 1'b1;
+        req_line    <= ring_line(base_line, read_position);
+        req_mask    <= line_mask(read_position[1:0], take);
+      end
+
+      if (req_valid && req_ready) req_valid <= 1'b0;
+      req_urgent <= buffered < 6'd4;
+      fetch_room <= buffered <= 6'd28;
+
+      advancing <= 1'b0;
+      if (read_valid && read_word == 6'd63) begin
+        buffer_write <= buffer_write + 6'(fetch_count);
+        advance_sum  <= {1'b0, read_position} + (RING_BITS + 1)'(fetch_count);
+        advancing    <= 1'b1;
+      end
+
+      if (advancing) begin
+        fetch_busy    <= 1'b0;
+        settle        <= 3'd4;
+        read_position <= advance_sum >= {1'b0, size} ? RING_BITS'(advance_sum - {1'b0, size})
+                                                     : advance_sum[RING_BITS-1:0];
+      end
+    end
+  end
+
+  // Record copy and message
+  typedef enum logic [3:0] {IDLE, TAKE_SLOT, COPY, CHECK, PEEK_WAIT, PEEK, TAKE_EXT, COPY_EXT, SEND} state_t;
+
+  state_t      state;
+  logic [4:0]  copy_count;
+  logic        copy_valid, copy_issued;
+  logic [3:0]  copy_word, issued_word;
+  logic        copy_ext, issued_ext;
+  logic [7:0]  main_slot, ext_slot;
+  logic        has_ext;
+  logic [31:0] word0, gap, awaited, seq_word, ack_word, tcp_word;
+  // Acknowledgment ordinal, carried in the recorded IPv4 header checksum
+  logic [15:0] ordinal;
+  logic [15:0] total_length;
+
+  assign slot_ready = state == TAKE_SLOT || state == TAKE_EXT;
+
+  always_comb begin
+    buffer_re           = 1'b0;
+    buffer_raddr_record = buffer_read[4:0];
+    buffer_raddr_word   = copy_count[3:0];
+    case (state)
+      COPY:     buffer_re = !copy_count[4];
+      CHECK:    begin
+        buffer_re           = 1'b1;
+        buffer_raddr_record = buffer_read[4:0] + 5'd1;
+        buffer_raddr_word   = 4'd0;
+      end
+      COPY_EXT: begin
+        buffer_re           = !copy_count[4];
+        buffer_raddr_record = buffer_read[4:0] + 5'd1;
+      end
+      default: ;
+    endcase
+  end
+
+  // Store writes, two cycles behind the buffer reads
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      copy_issued <= 1'b0;
+      issued_word <= '0;
+      issued_ext  <= 1'b0;
+      copy_valid  <= 1'b0;
+      copy_word   <= '0;
+      copy_ext    <= 1'b0;
+    end else begin
+      copy_issued <= (state == COPY || state == COPY_EXT) && !copy_count[4];
+      issued_word <= copy_count[3:0];
+      issued_ext  <= state == COPY_EXT;
+      copy_valid  <= copy_issued;
+      copy_word   <= issued_word;
+      copy_ext    <= issued_ext;
+    end
+  end
+
+  assign store_we   = copy_valid;
+  assign store_slot = copy_ext ? ext_slot : main_slot;
+  assign store_word = copy_word;
+  assign store_data = word;
+
+  logic syn_record;
+
+  assign syn_record = word0[1:0] == REC_TCP && tcp_word[8 + TCP_SYN];
+
+  always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      state       <= IDLE;
+      copy_count  <= '0;
+      main_slot   <= '0;
+      ext_slot    <= '0;
+      has_ext     <= 1'b0;
+      buffer_read <= '0;
+      word0       <= '0;
+      gap         <= '0;
+      awaited     <= '0;
+      total_length <= '0;
+      seq_word    <= '0;
+      ordinal     <= '0;
+      ack_word    <= '0;
+      tcp_word    <= '0;
+    end else begin
+      // Fields of the main record as its words go by
+      if (copy_valid && !copy_ext) begin
+        case (copy_word)
+          4'd0:  word0    <= word;
+          4'd1:  gap      <= word;
+          4'd2:  awaited  <= word;
+          4'd3:  total_length <= {word[23:16], word[31:24]};
+          4'd5:  ordinal  <= {word[23:16], word[31:24]};
+          4'd9:  seq_word <= word;
+          4'd10: ack_word <= word;
+          4'd11: tcp_word <= word;
+          default: ;
+        endcase
+      end
+
+      case (state)
+        IDLE: if (run && buffered != 0) state <= TAKE_SLOT;
+
+        TAKE_SLOT: if (slot_valid) begin
+          main_slot  <= slot;
+          has_ext    <= 1'b0;
+          copy_count <= '0;
+          state      <= COPY;
+        end
+
+        COPY: begin
+          if (!copy_count[4]) copy_count <= copy_count + 1'b1;
+          // The last store write and field capture land two cycles after the last read
+          else if (!copy_issued && !copy_valid) state <= CHECK;
+        end
+
+        CHECK: begin
+          if (!syn_record) begin
+            buffer_read <= buffer_read + 1'b1;
+            state       <= SEND;
+          end else if (buffered >= 6'd2) begin
+            state <= PEEK_WAIT;
+          end
+        end
+
+        PEEK_WAIT: state <= PEEK;
+
+        PEEK: begin
+          if (word[1:0] == REC_EXT) begin
+            state <= TAKE_EXT;
+          end else begin
+            buffer_read <= buffer_read + 1'b1;
+            state       <= SEND;
+          end
+        end
+
+        TAKE_EXT: if (slot_valid) begin
+          ext_slot   <= slot;
+          has_ext    <= 1'b1;
+          copy_count <= '0;
+          state      <= COPY_EXT;
+        end
+
+        COPY_EXT: begin
+          if (!copy_count[4]) copy_count <= copy_count + 1'b1;
+          else if (!copy_issued && !copy_valid) begin
+            buffer_read <= buffer_read + 6'd2;
+            state       <= SEND;
+          end
+        end
+
+        SEND: if (msg_ready) state <= IDLE;
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // Message fields, registered from the captured words while the copy finishes
+  logic [15:0] payload;
+  logic [31:0] seq, seq_end;
+  logic        tcp;
+
+  always_ff @(posedge clk) begin
+    payload <= total_length - 16'd20 - {10'd0, tcp_word[7:4], 2'b00};
+    seq_end <= seq + {16'd0, payload} + 32'(tcp_word[8 + TCP_SYN]) + 32'(tcp_word[8 + TCP_FIN]);
+  end
+
+  always_comb begin
+    tcp          = word0[1:0] == REC_TCP;
+    seq          = {seq_word[7:0], seq_word[15:8], seq_word[23:16], seq_word[31:24]};
+
+    msg          = '0;
+    msg.slot     = main_slot;
+    msg.ext      = has_ext;
+    msg.ext_slot = has_ext ? ext_slot : 8'd0;
+    msg.word0    = word0;
+    msg.gap      = gap;
+    msg.awaited  = awaited;
+    msg.ordinal  = ordinal;
+    if (tcp) begin
+      msg.seq       = seq;
+      msg.seq_end   = seq_end;
+      msg.ack       = {ack_word[7:0], ack_word[15:8], ack_word[23:16], ack_word[31:24]};
+      msg.tcp_flags = tcp_word[15:8];
+    end
+  end
+
+  assign msg_valid   = state == SEND;
+  assign record_sent = msg_valid && msg_ready;
+
+endmodule

@@ -1,0 +1,28 @@
+# Unit testbench of the memory system
+ROOT  := $(abspath ../../..)
+BUILD := $(ROOT)/build/mem
+COMMON := $(ROOT)/rtl/common
+MEM    := $(ROOT)/rtl/mem
+
+RTL := $(COMMON)/tgen_pkg.sv $(MEM)/tgen_mem_pkg.sv $(COMMON)/tgen_sync.sv $(MEM)/tgen_ring_count.sv \
+       $(COMMON)/tgen_ram_sdp.sv $(COMMON)/tgen_io.sv $(MEM)/tgen_sdram_ctrl.sv \
+       $(MEM)/tgen_mem_arbiter.sv $(MEM)/tgen_ring_stager.sv $(MEM)/tgen_fill_engine.sv \
+       $(MEM)/tgen_replay_reader.sv $(MEM)/tgen_capture_ring_writer.sv \
+       $(MEM)/tgen_drain_engine.sv $(MEM)/tgen_mem_regs.sv $(MEM)/tgen_mem_system.sv
+TB  := tb_sdram_model.sv tb_mem.sv
+
+.PHONY: test lint clean
+
+test: $(BUILD)/sim/Vtb_mem
+	$(BUILD)/sim/Vtb_mem | tee $(BUILD)/tb_mem.log
+	grep -q "^PASS tb_mem" $(BUILD)/tb_mem.log
+
+$(BUILD)/sim/Vtb_mem: $(RTL) $(TB)
+	verilator --binary --timing -j 2 -Wno-fatal -DTGEN_SIM --timescale 1ns/1ps \
+	  --top-module tb_mem -Mdir $(BUILD)/sim $(RTL) $(TB)
+
+lint:
+	verilator --lint-only -Wall -DTGEN_SIM lint.vlt $(RTL) --top-module tgen_mem_system
+
+clean:
+	rm -rf $(BUILD)/sim $(BUILD)/tb_mem.log
