@@ -1,8 +1,10 @@
 // Counter crossing as a Gray-coded bus
 //
-// The source must change by at most one count per source cycle. The output is
-// registered after the Gray-to-binary conversion, so it lags the source by
-// LATENCY destination cycles plus the synchronizer's uncertainty of one count.
+// The source must change by at most one count per source cycle. The Gray
+// decode is split over two registered steps (within bytes, then across
+// bytes) to keep a 48-bit XOR chain out of one cycle, so the output lags the
+// source by a fixed LATENCY of destination cycles plus the synchronizer's
+// uncertainty of one count.
 module tgen_gray_sync #(
   parameter int WIDTH = 48
 ) (
@@ -11,6 +13,9 @@ module tgen_gray_sync #(
   input  logic             dst_clk,
   output logic [WIDTH-1:0] dst_bin
 );
+
+  localparam int GROUP  = 8;
+  localparam int GROUPS = (WIDTH + GROUP - 1) / GROUP;
 
   logic [WIDTH-1:0] src_gray;
 
@@ -24,11 +29,41 @@ module tgen_gray_sync #(
     .q   (dst_gray)
   );
 
+  // Decode within each byte, and each byte's parity
+  logic [WIDTH-1:0]  local_prefix, local_next;
+  logic [GROUPS-1:0] parity, parity_next;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      logic running;
+      running = 1'b0;
+      for (int i = GROUP - 1; i >= 0; i--) begin
+        if (g * GROUP + i < WIDTH) begin
+          running = running ^ dst_gray[g * GROUP + i];
+          local_next[g * GROUP + i] = running;
+        end
+      end
+      parity_next[g] = running;
+    end
+  end
+
+  always_ff @(posedge dst_clk) begin
+    local_prefix <= local_next;
+    parity       <= parity_next;
+  end
+
+  // Fold in the parity of every higher byte
   logic [WIDTH-1:0] converted;
 
   always_comb begin
-    converted[WIDTH-1] = dst_gray[WIDTH-1];
-    for (int i = WIDTH - 2; i >= 0; i--) converted[i] = converted[i+1] ^ dst_gray[i];
+    for (int g = 0; g < GROUPS; g++) begin
+      logic above;
+      above = 1'b0;
+      for (int h = g + 1; h < GROUPS; h++) above = above ^ parity[h];
+      for (int i = 0; i < GROUP; i++) begin
+        if (g * GROUP + i < WIDTH) converted[g * GROUP + i] = local_prefix[g * GROUP + i] ^ above;
+      end
+    end
   end
 
   always_ff @(posedge dst_clk) dst_bin <= converted;

@@ -1,7 +1,14 @@
 // ECP5 I/O register wrappers with behavioural models for simulation
 /* verilator lint_off DECLFILENAME */
 
-module tgen_oddr (
+// Simulation delays are assumed figures for LVCMOS33 outputs and inputs,
+// taken mid-range: clock to pad 2.5 to 4.0 ns, pad to input register 0.8 to
+// 1.5 ns. Every output gets the same delay, so forwarded clocks (TXC,
+// sdram_clk) keep their phase to the data they go with.
+module tgen_oddr #(
+  // simulation only
+  parameter real SIM_CLOCK_TO_PAD_NS = 3.25
+) (
   input  logic clk,
   input  logic d_rise,
   input  logic d_fall,
@@ -9,6 +16,7 @@ module tgen_oddr (
 );
 `ifdef TGEN_SIM
   logic rise_hold, fall_hold;
+  logic register_q;
 
   always_ff @(posedge clk) begin
     rise_hold <= d_rise;
@@ -16,23 +24,30 @@ module tgen_oddr (
   end
 
   // ODDRX1F launches D0 after the rising edge and D1 after the falling edge
-  assign q = clk ? rise_hold : fall_hold;
+  assign register_q = clk ? rise_hold : fall_hold;
+  assign #(SIM_CLOCK_TO_PAD_NS * 1ns) q = register_q;
 `else
   ODDRX1F prim (.SCLK(clk), .RST(1'b0), .D0(d_rise), .D1(d_fall), .Q(q));
 `endif
 endmodule
 
-module tgen_iddr (
+module tgen_iddr #(
+  // simulation only
+  parameter real SIM_PAD_TO_REGISTER_NS = 1.15
+) (
   input  logic clk,
   input  logic d,
   output logic q_rise,
   output logic q_fall
 );
 `ifdef TGEN_SIM
+  logic pad_d;
   logic rise_sample, fall_sample;
 
-  always_ff @(posedge clk) rise_sample <= d;
-  always_ff @(negedge clk) fall_sample <= d;
+  assign #(SIM_PAD_TO_REGISTER_NS * 1ns) pad_d = d;
+
+  always_ff @(posedge clk) rise_sample <= pad_d;
+  always_ff @(negedge clk) fall_sample <= pad_d;
 
   // Both halves are presented together after the next rising edge
   always_ff @(posedge clk) begin

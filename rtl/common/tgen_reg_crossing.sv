@@ -69,7 +69,9 @@ module tgen_reg_crossing (
   // Responses
   logic rsp_fifo_ready;
 
-  assign reg_rsp_ready = rsp_fifo_ready && (tag_tail != tag_head);
+  // A unit answers only requests it has taken, so the tag queue is never
+  // empty when a response arrives
+  assign reg_rsp_ready = rsp_fifo_ready;
 
   always_ff @(posedge clk_unit) begin
     if (rst_unit) begin
@@ -87,7 +89,7 @@ module tgen_reg_crossing (
   tgen_async_fifo #(.WIDTH(37), .DEPTH_LOG2(2)) response_fifo (
     .wr_clk   (clk_unit),
     .wr_rst   (rst_unit),
-    .wr_valid (reg_rsp_valid && (tag_tail != tag_head)),
+    .wr_valid (reg_rsp_valid),
     .wr_data  ({tag_queue[tag_head[1:0]], reg_rsp_rdata, reg_rsp_error}),
     .wr_ready (rsp_fifo_ready),
     .wr_free  (),

@@ -32,18 +32,35 @@ module tgen_pll #(
   /* verilator lint_on PROCASSINIT */
 
   if (SIM_PASS_THROUGH) begin : pass
+    // A PLL on an outside clock loses lock when that clock stops, so lock
+    // drops 100 ns after the last input edge and returns 1 us after the
+    // input runs again.
+    realtime last_edge;
+    realtime running_since;
+
     assign clk_op = clk_in;
+
+    always @(clk_in) begin
+      if ($realtime - last_edge > 100ns) running_since = $realtime;
+      last_edge = $realtime;
+    end
+
+    initial forever begin
+      #(10ns);
+      if ($realtime - last_edge > 100ns) lock_state = 1'b0;
+      else if ($realtime - running_since >= 1us) lock_state = 1'b1;
+    end
   end else begin : generated
     always #(SIM_PERIOD_NS * 0.5ns) op = ~op;
     assign clk_op = op;
+
+    initial #(1us) lock_state = 1'b1;
   end
 
   initial begin
     #(SIM_PHASE_NS * 1.0ns);
     forever #(SIM_PERIOD_NS * 0.5ns) os = ~os;
   end
-
-  initial #(1us) lock_state = 1'b1;
 
   assign clk_os = CLKOS_USED ? os : 1'b0;
   assign locked = lock_state;

@@ -228,7 +228,8 @@ module tgen_top
   logic [3:0][31:0]  capw_data;
 
   for (genvar port = 0; port < 4; port++) begin : rx_path
-    tgen_rx_port #(.PORT(2'(port))) rx_port (
+    // The Gray bus lags clk_tx by five receive cycles
+    tgen_rx_port #(.PORT(2'(port)), .TS_RX_LAG(5)) rx_port (
       .clk           (rx_clk[port]),
       .rst           (rst_rx[port]),
       .rgmii_rx_ctl  (rgmii_rx_ctl[port]),

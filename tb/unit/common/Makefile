@@ -10,3 +10,7 @@ test:
 	  --Mdir $(BUILD)/fifo $(COMMON)/tgen_sync.sv $(COMMON)/tgen_reset_sync.sv $(COMMON)/tgen_async_fifo.sv tb_async_fifo.sv > $(BUILD)/fifo_build.log
 	$(BUILD)/fifo/Vtb_async_fifo | tee $(BUILD)/fifo_run.log
 	grep -q '^PASS' $(BUILD)/fifo_run.log
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_gray_sync \
+	  --Mdir $(BUILD)/gray $(COMMON)/tgen_sync.sv $(COMMON)/tgen_gray_sync.sv tb_gray_sync.sv > $(BUILD)/gray_build.log
+	$(BUILD)/gray/Vtb_gray_sync | tee $(BUILD)/gray_run.log
+	grep -q '^PASS' $(BUILD)/gray_run.log
