@@ -244,14 +244,32 @@ assumed 0.3 ns mismatch between the ODDRX1F outputs and 0.1 ns of trace skew
 (A), the PHY sees 1.6 ns of setup and of hold against its 1.0 ns
 requirement (A).
 
-On receive, the PHY launches data within +-0.5 ns of each RXC edge (A). The
-receive cells must sample 2.0 ns after each data transition, so the DELAYG
-delay of RXD and RX_CTL minus the insertion delay of rx_clk from the PCLK pin
-to the IDDRX1F must be 2.0 ns. The eye is 4.0 ns wide at 125 MHz DDR, and
+On receive, the PHY launches data within +-0.5 ns of each RXC edge (A), the
+low nibble and RX_DV with the rising edge and the high nibble and
+RX_DV xor RX_ER with the falling edge. The receive cells must sample 2.0 ns
+after each data transition, so the DELAYG delay of RXD and RX_CTL minus the
+insertion delay of rx_clk from the PCLK pin to the IDDRX1F must be 2.0 ns,
+modulo the 4.0 ns half period. The eye is 4.0 ns wide at 125 MHz DDR, and
 after the PHY skew and a 1.0 ns setup-plus-hold window (A) this leaves
-+-0.5 ns for the delay setting and the insertion delay together. nextpnr does
-not report pad-to-register timing, so the DELAYG value is derived by hand from
-the device timing and cannot be checked by the flow.
++-0.5 ns for the delay setting and the insertion delay together.
+
+The design sets DEL_VALUE to 80 steps, 2.0 ns at about 25 ps a step (A), which
+is right for an insertion delay near 0. The delayed low nibble is then
+sampled on the falling edge of rx_clk and its high nibble on the rising edge
+that follows, so ``tgen_rgmii_rx`` pairs the previous falling sample with the
+current rising one (``LOW_ON_FALL`` set). A byte then reaches the MAC three
+rx_clk cycles after its low nibble was at the pins, and the receive
+timestamps subtract those three cycles. If the insertion delay were near
+4 ns instead, the low nibble would fall on the rising edge, the usual pairing
+would apply (``LOW_ON_FALL`` clear) with a two-cycle pipeline, and a wrong
+choice swaps the nibbles of every byte. Between those values the delay must
+change to keep the sampling point in the eye, and DEL_VALUE cannot exceed
+127 steps (about 3.2 ns).
+
+**Open budget item.** nextpnr does not report pad-to-register timing or the
+insertion delay of rx_clk, so neither the DELAYG value nor the pairing can be
+checked by the flow. Both stand on the assumed figures above until they are
+derived from the device's timing data for the four PCLK pins.
 
 Bridge
 ~~~~~~
@@ -460,10 +478,11 @@ synchronous ``rst``. The reset sources are listed below.
    * - rx_clk[p]
      - PLL_TX unlocked, soft reset bit 3 + p, rx clock monitor (clock
        absent)
-     - port p's MAC receive, parser, classifier, rx registers, the receive
-       side of its capture FIFO
+     - port p's MAC receive, parser, classifier, rx registers except the
+       client-port base, the receive side of its capture FIFO
      - port p's receive events and capture records stop, the other ports
-       carry on
+       carry on. After the release the tuple table is cleared for 2,048
+       cycles, during which no segment is classified
    * - clk_mem
      - PLL_MEM unlocked, soft reset bit 1
      - SDRAM controller, arbiter, rings, fill, reader, capture ring writer,

@@ -5,24 +5,32 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 only faults that they could show. The architecture was reviewed again after
 the first round of fixes, the gating rules were then model-checked, and the
-revised plan was reviewed a third time. Each row below is one fault with its
+revised plan was reviewed a third time and its rules model-checked again,
+with the loop modelled in six stages. Each row below is one fault with its
 failing case, its severity, the fix now in the design or the reason for
 none, and the test or run that covers it. Rows 1 to 11 come from the first
-review, rows 12 to 17 from the second, row 18 from the model check and rows
-19 to 28 from the review of the revised plan. Where a later row changed an
-earlier fix, the earlier row says so.
+review, rows 12 to 17 from the second, row 18 from the first model check,
+rows 19 to 28 from the review of the revised plan and rows 29 to 34 from the
+model check of the revised rules. Where a later row changed an earlier fix,
+the earlier row says so.
 
 Testbench cases are named as the reference model defines them in
 ``model/tgen_model/cases.py`` and are run on the top-level testbench with
-``flow/tb_cases.sh``. ``tests/cases/`` holds the cases that came out of the
-model check. When this table was last revised, the cases had been checked
-only against the reference model's own run (``python3 -m pytest tests``), the
-pin plan by ``tests/test_pinplan.py``, and the gating rules by ``make model``
-with the four-stage loop model. No case had run against the RTL, because the
-engine RTL is not written. Of the items named below, the cases
-``eviction_rate``, ``dut_reorder``, ``reset_rx1`` to ``reset_rx3`` and
-``dut_latency_sweep`` and the ``make rate`` target were not written yet, and
-the six-stage loop model had not been run.
+``flow/tb_cases.sh``. Each ``tests/cases/formal_*`` directory describes one
+model-check counterexample as a case for the engine's unit testbench. Model
+runs are named by file and, for a variant that must fail, by the variant name
+of the formal models document (for example ``engine_loop.m`` variant nohold).
+
+When this table was last revised, the top-level cases had been checked only
+against the reference model's own run (``python3 -m pytest tests``), the pin
+plan by ``tests/test_pinplan.py``, and the gating rules by ``make model`` and
+``make -C formal mutants`` with the six-stage loop model, whose results are
+in the formal models document. No top-level case had run against the whole
+RTL. The engine's unit testbench carried the no-SYN, reorder and supersede
+counterexamples, and the other ``formal_*`` cases were described but not yet
+written into it. Of the items named below, the cases ``eviction_rate``,
+``dut_reorder``, ``reset_rx1`` to ``reset_rx3`` and ``dut_latency_sweep`` and
+the ``make rate`` target were not written yet.
 
 .. list-table::
    :header-rows: 1
@@ -231,8 +239,9 @@ the six-stage loop model had not been run.
        keyed by its address and covering every stage up to the landed write,
        newest match first. The release path grows by two clk_gate cycles
        (22 ns)
-     - ``formal/engine_loop.m`` as a six-stage model with both tables and
-       both bypasses
+     - ``formal/engine_loop.m`` as a six-stage model with all three tables
+       and their bypasses, its variants entry1, entry5, meta3 and link3
+       (one bypass removed each), ``tests/cases/formal_loop_bypass``
    * - 22
      - With a 100 ms timeout, generation G of an index stalled on a dropped
        segment and G + 1 started 20 ms later and parked behind it. The
@@ -245,7 +254,7 @@ the six-stage loop model had not been run.
      - the closing hold covers only the closed generation, G + 1 opens as
        soon as G is closed, a G + 1 flow start supersedes a G whose timer
        runs, parked G + 1 records survive G's discard, and the abort sweep
-       leaves every entry free with no hold
+       leaves every entry free with no hold. Changed by row 32
      - ``index_reuse``, ``link_pull``
    * - 23
      - The sweep found one eviction candidate per port per millisecond.
@@ -257,7 +266,7 @@ the six-stage loop model had not been run.
      - a FIFO per port of the flows in the order their timers started,
        evicted from its head in one operation once a port whose reader waits
        has fewer than 16 free slots. The specification derives the eviction
-       rate
+       rate. Changed by row 34
      - ``eviction_rate`` (not written yet)
    * - 24
      - The slot metadata, about 155 bits, was planned at 3 EBR per port,
@@ -266,8 +275,9 @@ the six-stage loop model had not been run.
        the upgrade to about 91 % of the LUTs.
      - medium
      - one metadata table per engine of 512 slots in 5 EBR (512 x 36 mode),
-       read in one access. The resource table now counts 176 EBR for the
-       shipping image and 204 of 208 for the upgrade
+       read in one access. Changed by rows 31 and 34, after which the
+       resource table counts 198 EBR for the shipping image and 226 for the
+       upgrade, 18 more than the device has
      - the resource table of the specification, ``make synth``
    * - 25
      - Credits returned only for bytes written to SDRAM, so the 64-byte
@@ -315,3 +325,82 @@ the six-stage loop model had not been run.
        idles, and the fill engine drops a block with a larger gap as a block
        error
      - the record decoder test in ``tests/test_model_formats.py``
+   * - 29
+     - In the six-stage loop a stream decision parked a gated record as the
+       flow's new cursor, and a receive event of the same flow entered one
+       cycle later. It formed its slot address at the metadata read from the
+       entry before the decision, which had no cursor, so no bypass could
+       repair the read and the record was never stamped (8,279 states). A
+       hold that compared with stages 2 and 3 was one stage late and failed
+       the same way, and once transmit reports could move the cursor, a walk
+       step one cycle behind a report failed again (704,462 states).
+     - high
+     - no operation of a flow is issued while another of the same flow is
+       one or two cycles ahead (the engine holds every kind). A receive event
+       also waits while an event or walk step of its flow is in the loop or
+       queued, so one walk ends before the next event looks at the cursor.
+       No variant removes this second rule, so the model has not shown that
+       it is needed
+     - ``formal/engine_loop.m`` and its variant nohold,
+       ``tests/cases/formal_loop_pointer_hold``
+   * - 30
+     - A receive event stamped the head and moved the cursor onto a record
+       parked only for order, leaving a walk step to step over it. The
+       head's transmit report handed that record over first and emptied the
+       list, and a new gated record was parked. The walk then read the
+       departed record's next pointer, found the list ended and cleared the
+       cursor, so the new record was never stamped and the flow timed out
+       (deadlock after about 4.2 million states).
+     - high
+     - a transmit report that hands over the record under the cursor moves
+       the cursor on with the head
+     - ``formal/engine_loop.m`` and its variant nopop,
+       ``tests/cases/formal_loop_cursor_pop``
+   * - 31
+     - A stream decision that parks R2 behind the tail R1 writes two slots
+       in one write-back, R2's metadata and R1's next pointer. With one
+       metadata RAM and one write address, one of the two writes is lost
+       unless the loop stalls a cycle. Without R1's pointer, R2 never
+       becomes the head and its flow times out.
+     - medium
+     - next pointers in their own RAM with their own write address and
+       bypass (1 EBR per engine). The stamp and the flow index have their
+       own RAMs too, so the slot tables take 9 EBR per engine
+     - ``formal/engine_loop.m`` (three tables) and its variant link3, the
+       resource table of the specification, ``make synth``
+   * - 32
+     - With a G + 1 flow start superseding G at once while G's timer ran,
+       the odd port read generation 1's SYN-ACK ahead while generation 0's
+       SYN-ACK waited for a SYN still in the DUT. A timer runs during every
+       round trip, so the healthy generation 0 was closed and its SYN-ACK
+       discarded under a lossless DUT (1,449 states).
+     - high
+     - G + 1 waits until G completes or is closed, and a parked G + 1 flow
+       start supersedes G only when G's timer expires
+     - ``formal/replay_messages.m`` and its variant supersede,
+       ``tests/cases/formal_supersede_healthy``, ``index_reuse``
+   * - 33
+     - A DUT that delivered a segment twice raised the acknowledgment count
+       with the copy, and an acknowledgment-kind record with ordinal 2 left
+       before the second segment had come back (148,664 states).
+     - medium
+     - a repeat counts only for a pure ACK or a segment that moves sequence
+       progress, so a copied data segment no longer counts. A DUT that
+       duplicates a pure ACK stays a limit that the specification states.
+       The fix itself has not been model-checked
+     - ``formal/replay_messages.m`` variant duplicate (shows the case),
+       ``tests/cases/formal_duplicate_ack``
+   * - 34
+     - The eviction FIFO took one entry per timer start and held 256. A
+       timer starts on every round trip, and entries leave only while a port
+       is short of slots, so in normal running the FIFO was full of stale
+       entries after the first 256 round trips. A flow that stalled later
+       found no room and could never be evicted, and the port's reader waited
+       for slots until that flow timed out.
+     - medium
+     - one eviction list per port with a queued bit per flow, at most one
+       entry per flow (2,048 entries, 2 EBR per port). Eviction runs while
+       the port has fewer than 16 free slots
+     - the eviction-order check of ``formal/replay_messages.m`` (every flow
+       with a running timer is in its port's list), ``eviction_rate`` (not
+       written yet)

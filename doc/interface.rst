@@ -189,10 +189,16 @@ channel in any order, and the device keeps the order of register accesses.
 Fill data of a channel may be split between packets at any word, also inside
 a block. The device sends read responses in the order of the reads, and
 drain data in packets of at most 256 words, so a capture block spans several
-packets. Status packets go between packets, and a status packet waits at most
-2.6 us behind a drain packet. A packet with an unknown type, or a register
-access packet of the wrong length, is counted in the global registers and
-skipped by its length.
+packets. Every drain packet of a block but the last carries 256 words, and
+the last one has header bit 25 set. Status packets go between packets. While
+TXE_N stays low they leave the pins at most 98.1 us apart, also under full
+drain load, because the bridge starts one 85 us after the previous one at the
+latest. A packet with an unknown type, or a register access packet of the
+wrong length, is counted in the global registers and skipped by its length.
+
+The bridge queues 32 register requests and drops, and counts, one that finds
+the queue full. Writes get no response, so the host must send a read after at
+most 31 writes and wait for its response before it sends more.
 
 Register bus
 ------------
@@ -255,9 +261,7 @@ Register map
      - clk_host
      - SPI command registers
 
-The registers of each unit follow the cases below, except those of the gate
-units, the transmit ports and the transmit common unit, which are not written
-up yet.
+The registers of each unit follow the cases below.
 
 Requests that meet
 ------------------
@@ -330,18 +334,32 @@ When two entries of a port's release set are due, the one with the earlier
 due time is started first. With equal due times the order is free. The
 entries belong to different flows, because a flow never has more than one
 entry, so either order keeps every flow's order. The second frame counts the
-first as a frame already leaving the port in the release latency rule.
+first as a frame already leaving the port in the release latency rule. When
+more than 16 releases fall due within the 1.8 us before their starts, the
+ones that do not fit in the set wait in arrival order in their 64-tick
+buckets, so among them the order is by bucket and free within one bucket.
 
 Receive event and stream decision on one flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 When a receive event and a stream decision for the same flow are ready in the
 same cycle, the receive event enters the engine's loop first and the stream
-decision follows and sees its update. For example, a gated record read in the
-same cycle as the segment it awaits is handed over rather than parked. The
-order among the engine's other operations (transmit reports, parking steps,
-sweep steps) is the engine's, and each sees every earlier operation's update
-through the loop's bypasses on the flow entry and the slot metadata.
+decision follows two cycles later, held by the issue hold, and sees its
+update. For example, a gated record read in the same cycle as the segment it
+awaits is handed over rather than parked. The order among the engine's other
+operations (transmit reports, walk and head steps, sweep and eviction steps)
+is the engine's, and each sees every earlier operation's update through the
+loop's bypasses on the flow entry and the slot metadata. A second receive
+event of the flow waits until the first one's walk has ended.
+
+Base write and arriving segments
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of an rx unit's client-port base clears that port's tuple table, as a
+reset of the port does, and the clear takes 2,048 rx_clk cycles. A segment
+that ends during the clear is not classified, whichever value of the base it
+carries, and raises no receive event. The host writes the base before it arms
+the replay, so in normal operation no segment meets the clear.
 
 Other shared resources
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -355,5 +373,11 @@ each port's records stay in arrival order in its own ring.
 .. include:: interface/host_registers.rst
 
 .. include:: interface/mem_registers.rst
+
+.. include:: interface/gate_registers.rst
+
+.. include:: interface/tx_registers.rst
+
+.. include:: interface/txcommon_registers.rst
 
 .. include:: interface/rx_registers.rst

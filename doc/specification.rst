@@ -51,8 +51,8 @@ A replay record is 16 words. Words 0 to 2 are the descriptor and words 3 to
        of stream record, 1 marks an empty-end marker and 0 the end of the
        port's stream
    * - [13:3]
-     - frame length in bytes with FCS, 64 to 1518, or to 1522 when the port
-       inserts a VLAN tag
+     - frame length on the wire in bytes, with FCS and with the VLAN tag
+       when the port inserts one, 64 to 1518, or to 1522 tagged
    * - [24:14]
      - flow index, 0 to 2047
    * - [28:25]
@@ -74,8 +74,11 @@ A TCP record carries a 20-byte IPv4 header (IHL 5) in bytes 12 to 31 and the
 first 32 bytes of the TCP header in bytes 32 to 63. That is enough for a data
 segment with the timestamp option. The MAC header is not stored, because it
 comes from the port's registers. The builder fills the frame with zero bytes
-up to the recorded length and sends the IPv4 header as recorded, apart from
-the rewriting rules below.
+up to the recorded length less the FCS and sends the IPv4 header as recorded,
+apart from the rewriting rules below. Because the length already counts an
+inserted tag, a 64-byte frame of the capture is recorded with length 68 for a
+port that inserts a VLAN tag, and the builder then sends the same header and
+filler as on an untagged port.
 
 The builder always sends a fresh IPv4 header checksum, so the recorded one in
 bytes 22 and 23 is free. In a gated record of the acknowledgment kind these
@@ -210,8 +213,8 @@ holds the kind in [7:0] and a count in [31:16], and words 4 to 15 are 0.
      - evicted: closed early to free a slot
      - 0
    * - 3
-     - superseded: a flow-start record of the next generation arrived
-       while this one had a running timer
+     - superseded: the flow timed out while a flow-start record of the next
+       generation was parked
      - 0
    * - 4
      - capture overflow
@@ -235,7 +238,8 @@ Bridge packets
 
 The bridge carries packets of 32-bit words in both directions. The header
 word holds the type in [31:28], the channel (pair 0 or 1) in [27:26] and the
-payload length in words in [15:0]. Bits [25:16] are 0.
+payload length in words in [15:0]. Bit 25 is set on the last drain packet of
+a capture block, and the other bits of [25:16] are 0.
 
 .. list-table:: Bridge packets
    :header-rows: 1
@@ -258,7 +262,9 @@ payload length in words in [15:0]. Bits [25:16] are 0.
        2 no such unit, 3 time-out)
    * - device to host
      - 2 drain data
-     - capture block words, at most 256 per packet. A block may span packets
+     - capture block words, at most 256 per packet. Every packet of a block
+       but the last carries exactly 256 words, and the last one has bit 25
+       set
    * - device to host
      - 3 status
      - word 0: cumulative fill credits granted, channel 1 in [31:16] and
@@ -267,12 +273,22 @@ payload length in words in [15:0]. Bits [25:16] are 0.
        domain in reset (tx, mem, gate, reserved)
 
 A register write gets no response. Every register read gets exactly one
-response, in order. A status packet is sent whenever a credit count changes,
-at most once per microsecond, and at least once every 100 us. Because a
-packet in progress is never cut, drain data is sent in packets of at most 256
-words, and status packets go between them. A status packet then waits at most
-2.6 us behind a drain packet, where a whole block of 16,384 words would hold
-the bus for 164 us.
+response, in order. The bridge queues 32 register requests and drops one that
+finds the queue full, so the host must put a read after at most 31 writes and
+wait for its response before it sends more. A flash page program of 64 word
+writes, for example, needs two such reads.
+
+A status packet is sent when a credit count changes, at most once every
+1.1 us, and at least once every 100 us at the pins, also under full drain
+load. The bridge starts a periodic status packet 85 us after the previous
+one, because up to 13.1 us can pass before it reaches the pins (the bridge
+timing budget derives both figures). A packet in progress is never cut, so
+drain data is sent in packets of at most 256 words with status packets between
+them. A whole block of 16,384 words would hold the bus for 164 us. The host
+rebuilds a block by joining the payloads of one channel up to and including
+the packet with bit 25 set. A full block of 1,023 records goes out as 64
+packets of 256 words, and a block of 40 records (656 words) as 256, 256 and
+144 words.
 
 Credits
 ~~~~~~~
@@ -387,7 +403,11 @@ A receive event of direction d is then processed as follows.
   and the received acknowledgment. The engine also keeps an *acknowledgment
   count* per direction, the number of received segments with ACK set whose
   acknowledgment equals the current acknowledgment progress. The count
-  restarts at 1 when progress moves and saturates at 15.
+  restarts at 1 when progress moves and saturates at 15. A segment that
+  repeats the current acknowledgment counts only if it is a pure ACK (its
+  sequence end equals its sequence number) or if it has just moved sequence
+  progress. A copy of a data segment that the DUT sends twice does neither,
+  so it cannot stand in for the next repeat.
 
 Awaited kinds
 ~~~~~~~~~~~~~
@@ -423,8 +443,10 @@ arrives, which is the port that sends the records awaiting direction d. If
 the event satisfies that record, the record is *stamped* with the event's
 time of the last FCS byte at the RX pins. The cursor then moves on and stamps
 every further record that the same event satisfies, and it stops at the first
-one that the event does not satisfy. A stamped record is handed to the
-release path when it becomes the head, with a due time of stamp plus gap.
+one that the event does not satisfy. Each further record costs the engine one
+*walk step*, an operation that the loop queues for itself and that carries the
+event's time and progress. A stamped record is handed to the release path when
+it becomes the head, with a due time of stamp plus gap.
 
 The cursor runs ahead of the head because a flow's peers often come back
 while an earlier record of the flow is still waiting out its gap. Take a bulk
@@ -494,17 +516,23 @@ The host assigns each flow's client port as
   client port = per-pair base + generation x 2048 + flow index
 
 so the classifier reads both the flow index and the generation from every
-received segment. The per-pair base is a 16-bit register that both ports of
-the pair hold. A segment whose generation is not the flow entry's current one
+received segment. The per-pair base is a 16-bit register of which both ports
+of the pair hold a copy, and the host must write both with the same value
+before it arms the replay. A segment whose generation is not the flow entry's current one
 is dropped and counted by the engine.
 
 A generation G + 1 of index f opens on its first record from either port, as
 soon as both ends of G are done or G is closed. An end is *done* when its
 record with the last flag has been sent or its empty-end marker has been read.
-Until then a G + 1 record is parked on its own port, gated on the opening. A
-flow-start record of G + 1 that arrives while G has a running timer
-supersedes G at once. G is then closed and reported superseded, and G + 1
-opens.
+Until then a G + 1 record is parked on its own port, gated on the opening,
+also while G has a running timer. If G's timer reaches the timeout while a
+flow-start record of G + 1 is parked, G is closed and reported superseded
+instead of timed out, and G + 1 opens.
+
+G + 1 does not supersede G when it arrives, because a timer runs during every
+round trip. A reader that runs ahead on one port would otherwise close a
+healthy G whose SYN-ACK was still waiting for a SYN in the DUT. The formal
+models document gives the case.
 
 When G is closed, by timeout, eviction or superseding, its parked records are
 discarded, and parked records of G + 1 stay parked and open the index. The
@@ -521,13 +549,21 @@ Release path
 Each port's scheduler has a stream queue, a timing wheel and a release set.
 The stream queue is a short FIFO of ungated records in stream order. The
 timing wheel holds every satisfied record handed over for release, keyed by
-its due time, and can hold all 256 slots of the port. A record moves from the
-wheel into the 16-entry release set once it is due within the next 2 us.
+its due time. It has 256 buckets of 64 ticks, which cover 16,384 ticks
+(131 us) and can hold all 256 slots of the port. A record due further ahead
+waits in an overflow list that the scheduler walks every half turn. A bucket
+moves into the 16-entry release set once its start is at most 160 ticks
+ahead, so a record enters the set at most 223 ticks (1.8 us) before it
+starts.
+
 When the wire is free, the scheduler starts the due entry of the release set
 with the earliest due time, and otherwise the stream head once its gap has
-run. The 12-byte minimum always applies. Releases that fall due together
-leave in due-time order, and a later one counts the earlier ones as frames
-already leaving the port.
+run. A release and the stream head that can start in the same cycle leave in
+that order. The 12-byte minimum always applies. Releases in the set leave in
+due-time order, and a later one counts the earlier ones as frames already
+leaving the port. When more than 16 releases fall due within one window,
+the extra ones wait in arrival order in their buckets, so among them the
+due-time order holds to the bucket (64 ticks, 512 ns) and not to the tick.
 
 Because the wheel covers every slot, slow responses cannot fill the release
 set. Sixteen flows whose records fall due late sit in the wheel, and any other
@@ -544,7 +580,11 @@ was the direction's first sent segment, the engine keeps its sequence number
 as the offset placeholder when R carries SYN, and learns the direction with
 an offset of 0 when it does not. It marks the end done if R carried the last
 flag, and makes the next parked record of the flow on q the head. A stamped
-head, or one parked only for order, is handed over at once. A flow's next
+head, or one parked only for order, is handed over at once. If the stamp
+cursor sat on the record that the report hands over, the cursor moves on with
+the head. Otherwise a walk step still queued for that record would resume from
+a slot that has left the list, find the list ended, and leave the next parked
+record unstamped. A flow's next
 parked record therefore follows only when the previous one has been reported,
 which leaves the whole of that frame's time for the round trip.
 
@@ -554,11 +594,17 @@ Engine loop
 The engine runs one operation per clk_gate cycle through a loop of six
 stages: flow entry read, entry register, slot metadata read, metadata
 register, compute, and write-back of both the entry and the metadata. The
-flow entry is addressed by flow index. The slot metadata is one table per
-engine of 512 entries, addressed by {port, slot}, and an operation reads it
-at the slot that its entry names (the head or the cursor record). Checking a
+flow entry is addressed by flow index. The slot metadata has 512 entries per
+engine, addressed by {port, slot}, and an operation reads it at the slot that
+its entry names (the head or the cursor record). Checking a
 receive event, handing over a head and deciding whether a timer runs all need
 the record's kind and awaited value, which only the metadata holds.
+
+The slot metadata is split into RAMs for its fixed part, the stamp and the
+next pointer. A stream decision that parks a record writes its own slot
+and the next pointer of the old tail in the same write-back, at two
+addresses, so the next pointers need their own RAM with their own write
+address. The fixed part is written once, when the decision enters the loop.
 
 The compute stage has not seen the writes of the operations ahead of it that
 have not yet landed in the tables. These are up to five operations for the
@@ -566,8 +612,26 @@ entry and up to three for the metadata. Each table therefore has a
 bypass keyed by its address (flow index for the entry, {port, slot} for the
 metadata) that covers every stage between its read and the cycle in which
 its write lands, and the newest match wins. Operations are receive events,
-stream decisions for both ports, transmit reports, cursor and parking-list
-steps, eviction steps and sweep steps, with receive events first.
+stream decisions for both ports, transmit reports, walk steps, head steps,
+eviction steps and sweep steps, with receive events first.
+
+A bypass cannot repair a read from the wrong address. The slot address is
+formed in the metadata-read stage from the cursor or head of an entry that the
+two operations ahead have not yet computed. The loop therefore holds
+operations at issue under two rules:
+
+* *Issue hold.* No operation of flow f is issued while another operation of
+  f is one or two cycles ahead. The formal model needs the hold only for
+  receive events (behind a decision, receive event or walk step), walk steps
+  and transmit reports (behind any operation), and holding every kind is the
+  simpler rule that the engine uses. A same-flow operation then waits at most
+  two cycles while other flows' work is issued.
+* *Walk order.* A receive event of f is not issued while a receive event or
+  walk step of f is in the loop or a walk step of f waits to enter it. One
+  event's walk therefore ends before the next event looks at the cursor.
+
+Stream decisions read no slot and take the tail's address from the bypassed
+entry, so they would be correct without the hold.
 
 Timeout and eviction
 ~~~~~~~~~~~~~~~~~~~~
@@ -581,26 +645,34 @@ counts its timer. A flow whose timer reaches the pair's timeout register (in
 ms, 12 bits) is closed, its parked records are discarded, and a timed-out
 report is written.
 
-Each port keeps a FIFO of flow indices (256 entries of 12 bits, in
-distributed RAM) in the order in which their timers started on that port.
-Eviction starts when a port is down to 16 free slots and its reader is
-waiting. The engine then evicts the flow at the head of the FIFO in
-one operation, skipping entries whose flow has been released or closed since
-its timer started. The evicted flow is closed, reported evicted, and its
-parked records are discarded, which frees their slots. If the FIFO holds no
-live flow, nothing is evicted and the reader waits until a slot is freed.
+Each port keeps an *eviction list* of flows in the order in which their
+timers started on that port. A queued bit per flow and port keeps a flow to
+one entry per port, so the list needs 2,048 entries of flow index and
+generation (15 bits), 2 EBR per port. A flow enters the list when its timer
+starts and it is not already queued, and it leaves only when eviction reaches
+it. One entry per timer start would not do, because a timer starts on every
+round trip. A list of fixed size would fill with stale entries, and a flow that
+then stalled would find no room and could never be evicted.
 
-Eviction costs one operation to close the flow, one for each stale FIFO entry
-skipped (at most 256), and two for each slot it frees (the discard hand-over
-and its transmit report). A pair can therefore free slots by eviction at up
-to half the loop's spare rate of at least 76 million operations a second (see
-the engine budget), more than 80 times the 469,924 records a second that its
-two readers take at the 512-byte average. For example, short flows of 5
-records per end start at 47 per millisecond on a pair. If the DUT drops the
-SYN of 10 % of them, 4.7 blocked flows a millisecond each park about 4.5
-records per port, and evicting them takes about 4.7 x (1 + 2 x 9) = 89
-operations a millisecond. Blocked flows are then evicted as fast as they
-appear once the watermark is reached, and the healthy flows keep their rate.
+Eviction runs while a port has fewer than 16 free slots and its reader is
+below the read-ahead limit, that is, while the reader would take a slot. The
+engine then takes the flow at the head of the list, one eviction step every
+16 clk_gate cycles per port, and closes it as evicted if its timer still runs
+on that port. An entry whose flow has been released or closed since its timer
+started is dropped. The evicted flow's parked records are discarded, which
+frees their slots. If the list holds no live flow, nothing is evicted and the
+reader waits until a slot is freed.
+
+One step every 16 cycles is 5.6 million steps a second per port, against the
+234,962 records a second that a reader takes at the 512-byte average. For
+example, short flows of 5 records per end start at 47 per millisecond on a
+pair. If the DUT drops the SYN of 10 % of them, 4.7 blocked flows a
+millisecond each park about 4.5 records per port. Evicting them takes 4.7
+steps and about 4.7 x (1 + 2 x 9) = 89 loop operations a millisecond, so
+blocked flows are evicted as fast as they appear once the watermark is
+reached, and the healthy flows keep their rate. The slow case is a list full of
+stale entries. Skipping 2,047 of them before a live one takes 2,047 x 16
+cycles = 364 us, and the port's reader waits for that long.
 
 Link loss
 ~~~~~~~~~
@@ -624,7 +696,15 @@ frames while it lasts and nothing else, a reset of clk_host loses the
 bridge's state while the replay keeps running and the capture rings keep
 filling, and a reset of clk_tx, clk_mem or clk_gate ends the replay session
 of both pairs. The host then reprograms what the reset domain lost and arms
-again. A domain's registers return to their reset values with it.
+again. A domain's registers return to their reset values with it, except the
+client-port base of an rx unit, which keeps its value through a reset of its
+port.
+
+After a reset of rx_clk[p], and after every write of the base, the
+classifier clears its tuple table, which takes 2,048 rx_clk cycles (16.4 us).
+A segment that ends during the clear is not classified. It is captured with
+the classified bit clear and raises no receive event. A segment lost this way counts like one dropped in
+the DUT, and its flow times out if something waited for it.
 
 After a session abort every flow that was open is reported as timed out. The
 engine finds them by sweeping its flow table once the abort ends, because the
@@ -640,10 +720,10 @@ while the controller is in reset.
 Limits
 ~~~~~~
 
-The rules leave the following limits. All but the third end in a reported
-close or a longer gap. Under the third a record can leave although its own
-peer was lost, but never before a later segment of the opposite direction has
-come back.
+The rules leave the following limits. All but the third and fourth end in a
+reported close or a longer gap. Under those two a record can leave although
+its own peer was lost or has not yet come back, but never before a segment
+of the opposite direction with the awaited acknowledgment has arrived.
 
 * A DUT that reorders segments within one direction of a flow makes that
   flow time out, and the flow is reported like one with a lost segment.
@@ -659,6 +739,10 @@ come back.
   satisfied by progress, not by its exact segment. If acknowledgment
   progress is already beyond A when the record is read, it leaves even if
   its own peer was lost in the DUT.
+* A DUT that sends a pure ACK twice makes the copy count as the next repeat
+  of that acknowledgment, so an acknowledgment-kind record with a higher
+  ordinal can leave one segment early. A copy cannot be told from a recorded
+  repeat such as a duplicate ACK.
 * The acknowledgment count saturates at 15, so a record that awaits the 15th
   or a later segment with one value is satisfied by the 15th.
 * Gated records park for at most 0.68 ms of DUT latency beyond the
@@ -744,8 +828,8 @@ Bridge
 ~~~~~~
 
 The bridge peaks at 4 B x 100 MHz = 400 MB/s. Fill and drain need 120.4 MB/s,
-and status packets add at most 12 MB/s (three words per microsecond), so the
-bridge runs below 34 % of its peak.
+and status packets add at most 10.9 MB/s (three words every 1.1 us), so the
+bridge runs below 33 % of its peak.
 
 Each pair's fill needs 2 x 15.04 = 30.1 MB/s at the 512-byte average, and the
 host can have at most 8 KB of a channel in flight. The host's turnaround,
@@ -762,16 +846,19 @@ The device's own part of that loop is small.
        four lines of higher-priority clients, estimate)
      - 3.0 us
    * - the next status packet falls due (spacing)
-     - 1.0 us
-   * - a drain packet of 256 words and its header already on the bus
-     - 2.6 us
+     - 1.1 us
+   * - a drain packet and its header, and four read responses, ahead of it
+     - 2.7 us
+   * - two read bursts that the pins put ahead of it while the host sends
+     - 10.4 us
    * - host turnaround, status packet to the fill data that uses the credit
        (assumed)
-     - 265 us
+     - at most 254 us
    * - Total
-     - 271.6 us
+     - at most 271.2 us
 
-The host figure is an assumption about the host's software and USB stack,
+The device's part is 17.2 us, so the host must turn a credit round within
+254 us. That figure is an assumption about the host's software and USB stack,
 and a host that turns a credit round more slowly gets a lower fill rate.
 
 Engine operations
@@ -783,9 +870,10 @@ receive events, the same number of stream decisions and the same number of
 transmit reports, 8.9 million operations a second. The sweep adds 2,048 steps
 per millisecond (2.05 million a second), and cursor and parking-list steps
 add at most one step per stamped or released record, so the busiest engine
-stays below 14 million operations a second, 16 % of its cycles. That leaves
-at least 76 million operations a second for eviction, which runs only while
-a port is short of slots.
+stays below 14 million operations a second, 16 % of its cycles. Eviction
+runs only while a port is short of slots, at one step every 16 cycles per
+port, which is at most 11.3 million steps a second for the pair and fits in
+the 76 million operations a second that are left.
 
 Parking limit
 ~~~~~~~~~~~~~
@@ -804,60 +892,89 @@ Release latency
 
 A released segment's first preamble byte must leave within 2 us of the
 gating segment's last FCS byte at the RX pins, beyond its recorded gap and
-any frame already leaving the port. The stage counts below are estimates,
-which the RTL of each unit confirms.
+any frame already leaving the port. The table counts the path for a receive
+event that stamps its flow's parked head, with the release already due when
+it reaches the scheduler. The receive and crossing rows are counted from the
+RTL and the transmit row is measured in the transmit port's unit testbench.
+The engine rows are the engine's own figures and the busy-sequencer row the
+transmit port's, and both are still estimates.
 
-.. list-table:: Release path (estimate)
+.. list-table:: Release path
    :header-rows: 1
 
    * - Step
      - Cycles
      - Time
-   * - RGMII input cells and byte assembly (rx_clk)
-     - 3
+     - Basis
+   * - RGMII input cells and nibble pairing, last FCS byte at the pins to
+       the MAC
+     - 3 rx_clk
      - 24 ns
-   * - FCS check and end of segment (rx_clk)
-     - 2
+     - RTL
+   * - MAC delay line, last frame byte after RX_DV falls
+     - 2 rx_clk
      - 16 ns
-   * - parse, classify, build the receive event (rx_clk)
-     - 4
-     - 32 ns
-   * - receive-event FIFO (1 rx_clk write, 3 clk_gate)
-     - 4
-     - 41 ns
-   * - engine: arbitration, six loop stages, hand-over write (clk_gate)
-     - 8
-     - 89 ns
-   * - hand-over FIFO (1 clk_gate write, 3 clk_tx)
-     - 4
-     - 35 ns
-   * - wheel or release set, due compare, start (clk_tx)
-     - 4
-     - 32 ns
-   * - MAC start to the first preamble byte at the pins (clk_tx)
-     - 2
-     - 16 ns
+     - RTL
+   * - parser checks, receive event, output register
+     - 3 rx_clk
+     - 24 ns
+     - RTL
+   * - receive-event FIFO, write edge, five read cycles and one of phase
+     - 1 rx_clk, 6 clk_gate
+     - 75 ns
+     - RTL
+   * - arbitration against the other port's event
+     - 1 clk_gate
+     - 11 ns
+     - estimate
+   * - issue hold behind an operation of the same flow
+     - 2 clk_gate
+     - 22 ns
+     - estimate
+   * - loop stages 1 to 6 and the hand-over queue register
+     - 7 clk_gate
+     - 78 ns
+     - estimate
+   * - hand-over FIFO, write edge, five read cycles and one of phase
+     - 1 clk_gate, 6 clk_tx
+     - 59 ns
+     - RTL
+   * - sequencer busy with other work when the hand-over arrives
+     - about 20 clk_tx
+     - 160 ns
+     - estimate
+   * - hand-over taken to the first preamble byte at the pins (slot rows,
+       release set, due compare, builder, MAC start, TX_PIN_DELAY)
+     - 20 clk_tx
+     - 160 ns
+     - measured
    * - Total
      -
-     - 285 ns
+     - 629 ns
+     -
 
-The builder reads the slot and computes the checksum during the 8 preamble
-bytes, so it adds nothing. The path leaves 1.7 us of the budget unused. A
-gated record whose gap is longer than the path leaves at exactly its gap.
+The path leaves 1.37 us of the budget. A gated record whose gap is longer
+than the path leaves at exactly its gap. A record that is stamped by a walk
+step rather than by the event itself waits about 7 more clk_gate cycles
+(78 ns) per step, and a receive event also waits for any walk of its flow
+still in progress (the walk order rule). The slack covers about 17 such
+steps, and a longer walk ahead of the event is not bounded by this budget.
+With the other nibble pairing (see the clock and reset plan) the first row is
+2 cycles.
 
 Resources
 ---------
 
 The requirement estimates 48,800 LUTs (58 % of 83,640) and 124 EBR for the
-shipping image. The LUT figures are the requirement's and are replaced by
-synthesis results as units land. The EBR figures below are the design's.
+shipping image. The LUT column below is the requirement's estimate and is
+replaced by synthesis results as units land. The EBR column is the design's.
 
 .. list-table:: EBR per unit
    :header-rows: 1
 
    * - Unit
      - Count
-     - LUTs (estimate)
+     - LUTs (requirement)
      - EBR (requirement)
      - EBR (design)
      - Basis
@@ -872,19 +989,25 @@ synthesis results as units land. The EBR figures below are the design's.
      - 6,000
      - 4
      - 4
-     - tuple check table
-   * - gating engine with flow table
+     - tuple table, 2,048 x 9 bits per port
+   * - gating engine flow table
      - 2
      - 10,000
      - 40
-     - 88
-     - flow entry of about 396 bits, 44 EBR per engine
-   * - engine slot metadata
+     - 94
+     - entry of 416 bits and two queued bits at 2,048 x 9 bits per EBR, 47 per engine
+   * - engine slot tables
      - 2
      - in the engine
      - none
-     - 10
-     - 512 slots of about 155 bits, 5 EBR per engine in 512 x 36 mode
+     - 18
+     - fixed part (195 bits) in 6 EBR at 512 x 36, stamp, next pointer and flow in 1 each, 9 per engine
+   * - engine eviction lists
+     - 4
+     - in the engine
+     - none
+     - 8
+     - 2,048 entries of 15 bits, 2 EBR per port
    * - pending-segment queue
      - 4
      - 4,000
@@ -919,42 +1042,55 @@ synthesis results as units land. The EBR figures below are the design's.
      -
      - 48,800
      - 124
-     - 176 (85 %)
+     - 198 (95 %)
      -
 
-The flow entry sets the engine's RAM. Per direction it holds learned (1),
-offset (32), sequence progress (32), acknowledgment progress (32), sent
-sequence end (32), sent acknowledgment (32) and done (1), 162 bits. Per flow
-it holds generation (4), state (2), timer (12), running (1) and no-SYN (1),
-20 bits, and per port a parking head, tail and valid bit (17) and a stamp
-cursor with its valid bit (9), 52 bits. That is 2 x 162 + 20 + 52 = 396
-bits, 44 EBR at 2,048 x 9 per EBR.
+The flow entry sets the engine's RAM. Per direction it holds the first-sent,
+learned, pending, done and two valid flags (6 bits), the acknowledgment count
+(4), the offset, sequence progress, acknowledgment progress, sent sequence end
+and sent acknowledgment (5 x 32), 170 bits. Per port it holds a parking head,
+tail and valid bit (17), a stamp cursor with its valid bit (9) and the unsent
+and running bits (2), 28 bits. Per flow it holds generation (4), state (2),
+no-SYN (1), a successor bit for a parked flow start of the next generation (1)
+and the timer (12), 20 bits. That is 2 x 170 + 2 x 28 + 20 = 416 bits. The
+eviction list's queued bit per port brings it to 418, which still fits in 47
+EBR of 9 bits (423 bits).
 
-The acknowledgment count (4 bits) and the pending flag of early learning
-(1 bit) of each direction are not in that figure. With them the entry is 406
-bits and needs 46 EBR per engine, which would bring the shipping image to 180
-EBR and the upgrade to all 208. The engine RTL must find these 10 bits within
-the 396, or the upgrade is left with no EBR to spare.
+The slot tables are addressed by {port, slot}, 512 entries per engine. The
+fixed part of a record (type, flags, generation, ordinal, awaited value, gap,
+extension slot, recorded sequence, sequence end, acknowledgment and length)
+is 195 bits and takes 6 EBR in 512 x 36 mode. The stamp (33 bits), the next
+pointer (8) and the flow index (11) have one EBR each, because each is written
+at its own address or time. In distributed RAM even the 155 bits of the first
+plan cost about 4,400 LUTs per port, which is why the slot metadata sits in
+EBR. A synthesis of the
+engine RTL with synth_ecp5 maps each engine to 56 EBR (47 + 6 + 1 + 1 + 1),
+which matches these figures. That RTL still keeps a 256-entry eviction list in
+distributed RAM, so the 2 EBR per port of the eviction lists are not in it yet.
 
-The slot metadata holds, per slot, the flow (11), next pointer (8), gap (32),
-awaited value or stamp (32), recorded sequence end (32), acknowledgment (32)
-and flags, about 155 bits, and with the ordinal (4) and a stamped flag it
-stays below the 180 bits of 5 EBR in 512 x 36 mode. One table serves both
-ports of the engine, addressed by {port, slot}, so it is read in one access
-per loop pass. In distributed RAM a 155-bit slot table would cost about
-4,400 LUTs per port (2,480 for the bits, about 1,240 for the write ports and
-700 for the read multiplexers), which is why it sits in EBR. The timer-order FIFOs of the
-eviction, 256 x 12 bits per port, are in distributed RAM at about 200 LUTs
-each.
+The same synthesis gives 9,119 LUT4 and 287 distributed-RAM cells per engine,
+so the two engines need about 18,200 LUTs against the requirement's 10,000,
+and the shipping image about 57,000 LUTs (68 %) if the other units meet their
+estimates. With the upgrade's 9,400 that is about 66,400 LUTs (79 %) against
+the requirement's 70 %.
 
 The requirement puts the upgrade at about 9,400 LUTs and 32 EBR, bringing the
 device to 70 % of its LUTs (58,200) and 75 % of its EBR (156 of 208). The
-design's shipping image already holds 176 EBR, and the upgrade adds 28
-(below), so the upgraded device needs 204 of 208 EBR, 98 %, with 4 to spare.
-The requirement's 75 % contradicts this arithmetic. We keep the
-requirement's figure as the target and record that the design's count is
-above it, mainly because the flow entry (88 EBR against 40) carries the
-progress, sent values and cursors that the gating rules need at full width.
+design's shipping image holds 198 EBR and the upgrade adds 28 (below), so the
+upgraded device needs 226 EBR, 18 more than the device has. The earlier count
+was 176 + 28 = 204. Since then the flow entry has grown from 396 to 416 bits
+(6 EBR), the slot metadata has become four RAMs (8 EBR), and the eviction lists
+have moved to EBR (8 EBR), so 176 + 6 + 8 + 8 = 198.
+
+The upgrade therefore does not fit as the design stands. The savings that we
+can see are the next pointers and flow indices of the slot tables in
+distributed RAM (4 EBR), a fixed slot part of at most 180 bits (2 EBR) and a
+flow entry of at most 405 bits (4 EBR). Together they leave the upgrade at 216
+EBR, still 8 over, so the RAM plan needs a further change before the upgrade
+can be built. We keep the requirement's 75 % as the target and record that
+the design's count is above it, mainly because the flow entry (94 EBR against
+40) carries the progress, sent values and cursors that the gating rules need
+at full width.
 
 Choices
 -------
@@ -967,16 +1103,20 @@ shown.
 
    * - Choice
      - Reason
-   * - A domain's registers are reset with the domain.
+   * - A domain's registers are reset with the domain, except the
+       client-port base of each rx unit.
      - A register that outlived its domain's reset would need a second reset
-       tree.
+       tree. The base is configuration only, and the rx clock monitor holds
+       its port's reset whenever the PHY clock is lost.
    * - Flows open at a session abort are reported as timed out.
      - The host treats both alike, a flow closed before it completed, and
        the report kinds are fixed.
    * - A clk_mem reset loses the SDRAM content and the host refills the
        rings.
      - Refresh stops while the controller is in reset.
-   * - Two release-set entries with equal due times leave in either order.
+   * - Two release-set entries with equal due times leave in either order,
+       and releases beyond the 16 in the set keep due-time order only to
+       their 64-tick bucket.
      - They belong to different flows, so every flow keeps its order.
    * - The planning figure for the SDRAM stays at 373 MB/s.
      - It is the requirement's, and the timing-based worst case of 421.6 MB/s
@@ -995,8 +1135,13 @@ shown.
    * - The gap is limited to 2^31 - 1 byte times.
      - Times are compared modulo 2^32, and an idle of more than 17 s is rare
        enough for the host to split.
-   * - Eviction starts at 16 free slots on a port whose reader waits.
+   * - Eviction starts when a port has fewer than 16 free slots and its
+       reader would take one.
      - The reader can then go on reading while the freed slots come back.
+   * - A repeated acknowledgment counts only for a pure ACK or a segment that
+       moves sequence progress.
+     - A DUT that duplicates a data segment would otherwise release a record
+       one acknowledgment early.
 
 NAT-aware upgrade
 -----------------
