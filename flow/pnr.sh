@@ -11,5 +11,5 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --placer static --seed "$seed" \
   --textcfg "$out/tgen_top.config" \
   --report "$out/report.json" \
-  --placed-svg "$out/placement.svg" \
+  --write "$out/routed.json" \
   --log "$out/nextpnr.log"
