@@ -259,6 +259,8 @@ module tgen_top
     tgen_sync #(.WIDTH(1)) link_to_tx (.clk(clk_tx), .d(link_up_rx[port]), .q(link_up_tx[port]));
   end
 
+  logic arm_mem;
+
   // Receive events into clk_gate
   logic [3:0]      gate_event_valid, gate_event_ready;
   rx_event_t [3:0] gate_event;
@@ -411,6 +413,28 @@ module tgen_top
     );
   end
 
+  // Link reports join the engine reports of each pair
+  logic [3:0]    link_up_mem;
+  logic [1:0]    merged_report_valid, merged_report_ready;
+  report_t [1:0] merged_report;
+
+  tgen_sync #(.WIDTH(4)) link_to_mem (.clk(clk_mem), .d(link_up_rx), .q(link_up_mem));
+
+  for (genvar pair = 0; pair < 2; pair++) begin : link_report
+    tgen_link_reporter #(.PAIR(pair)) reporter (
+      .clk           (clk_mem),
+      .rst           (rst_mem),
+      .session       (arm_mem),
+      .link_up       (link_up_mem[2*pair +: 2]),
+      .engine_valid  (mem_report_valid[pair]),
+      .engine_ready  (mem_report_ready[pair]),
+      .engine_report (mem_report[pair]),
+      .report_valid  (merged_report_valid[pair]),
+      .report_ready  (merged_report_ready[pair]),
+      .report        (merged_report[pair])
+    );
+  end
+
   // Pending-queue record storage
   logic [3:0]        store_we, store_re;
   logic [3:0][7:0]   store_wslot, store_rslot;
@@ -494,7 +518,6 @@ module tgen_top
   end
 
   // Memory system
-  logic             arm_mem;
   logic [1:0]       host_fill_valid, host_fill_ready, mem_fill_valid, mem_fill_ready;
   logic [1:0][31:0] host_fill_data, mem_fill_data;
   logic [1:0][15:0] fill_credits_mem, fill_credits_host;
@@ -533,9 +556,9 @@ module tgen_top
     .capw_data     (capw_data),
     .capw_last     (capw_last),
     .capw_ready    (capw_ready),
-    .report_valid  (mem_report_valid),
-    .report        (mem_report),
-    .report_ready  (mem_report_ready),
+    .report_valid  (merged_report_valid),
+    .report        (merged_report),
+    .report_ready  (merged_report_ready),
     .fill_valid    (mem_fill_valid),
     .fill_data     (mem_fill_data),
     .fill_ready    (mem_fill_ready),
