@@ -78,7 +78,7 @@ Release latency
 
 The table counts the cycles from the hand-over of a release that is already
 due, taken by an idle scheduler with the wire free, to its first preamble byte
-at the pins. The unit testbench measures the same 20 cycles.
+at the pins. The unit testbench measures the same 21 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +87,9 @@ at the pins. The unit testbench measures the same 20 cycles.
      - Cycles
    * - hand-over held, taken, slot RAM rows written, placement decided
      - 5
-   * - start time widened and entry written into the release set
-     - 2
+   * - start time widened, entry written into the release set and compared
+       with its earliest entry
+     - 3
    * - earliest entry found, start and go compares
      - 3
    * - commit registered
@@ -100,10 +101,10 @@ at the pins. The unit testbench measures the same 20 cycles.
    * - first preamble byte at the pins (``TX_PIN_DELAY``)
      - 2
    * - total
-     - 20 (160 ns)
+     - 21 (168 ns)
 
 A busy sequencer can hold the hand-over for up to about 20 more cycles, so the
-port adds at most about 40 cycles (0.32 us) to the 2 us release budget, beyond
+port adds at most about 41 cycles (0.33 us) to the 2 us release budget, beyond
 any frame already leaving.
 
 Register map

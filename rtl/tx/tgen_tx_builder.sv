@@ -2,9 +2,10 @@
 //
 // A committed slot is read from the pending store while its own preamble is
 // leaving, one word per cycle, into a small word buffer. The header bytes go
-// out from that buffer with the MAC header from the port registers, and the
+// out from that buffer behind the MAC header from the port registers, and the
 // rewritten acknowledgment and both checksums are patched in as the bytes
-// pass, since they sit late enough in the header to be ready by then.
+// pass, since they sit late enough in the header to be ready by then. Store
+// data arrives already registered by the port.
 module tgen_tx_builder
   import tgen_pkg::tx_report_t, tgen_pkg::REC_RAW, tgen_pkg::TX_PIN_DELAY;
 (
@@ -92,7 +93,8 @@ module tgen_tx_builder
   logic [31:0] buffer [32];
   logic        tag_valid;
   logic [4:0]  tag_pos;
-  logic [4:0]  buffer_index;
+  logic [4:0]  buffer_index, buffer_waddr;
+  logic        buffer_we;
 
   always_comb begin
     if (tag_pos == 5'd0) buffer_index = 5'd0;
@@ -102,12 +104,15 @@ module tgen_tx_builder
   end
 
   always_ff @(posedge clk) begin
-    if (tag_valid && tag_pos != 5'd1) buffer[buffer_index] <= store_rdata;
+    buffer_we    <= !rst && tag_valid && tag_pos != 5'd1;
+    buffer_waddr <= buffer_index;
+    if (buffer_we) buffer[buffer_waddr] <= store_rdata;
   end
 
   // Checksum parts
   logic        part_valid;
   logic [31:0] part_word;
+  logic        part_descriptor, part_tcp_word3;
   logic [15:0] part_low, part_high;
   logic [16:0] ip_part, tcp_part;
   logic        sum_valid;
@@ -116,6 +121,7 @@ module tgen_tx_builder
   logic [31:0] new_ack;
   logic [16:0] ack_sum;
 
+  assign part_word = store_rdata;
   assign part_low  = {part_word[7:0], part_word[15:8]};
   assign part_high = {part_word[23:16], part_word[31:24]};
 
@@ -217,19 +223,20 @@ module tgen_tx_builder
     if (start) read_pos <= '0;
     else if (read_active) read_pos <= read_pos + 5'd1;
 
-    tag_pos   <= read_pos;
-    part_word <= store_rdata;
+    tag_pos         <= read_pos;
+    part_descriptor <= tag_valid && tag_pos == 5'd1;
+    part_tcp_word3  <= tag_valid && tag_pos == 5'd2;
   end
 
   // Descriptor fields
   always_ff @(posedge clk) begin
-    if (tag_valid && tag_pos == 5'd1) begin
-      rtype  <= store_rdata[1:0];
-      length <= store_rdata[13:3];
+    if (part_descriptor) begin
+      rtype  <= part_word[1:0];
+      length <= part_word[13:3];
     end
-    if (tag_valid && tag_pos == 5'd2) begin
-      data_offset <= store_rdata[7:4];
-      ack_flag    <= store_rdata[12];
+    if (part_tcp_word3) begin
+      data_offset <= part_word[7:4];
+      ack_flag    <= part_word[12];
     end
   end
 
@@ -250,7 +257,7 @@ module tgen_tx_builder
     if (start) begin
       frame_bytes <= '1;
       frame_last  <= '1;
-    end else if (cycle == 5'd6) begin
+    end else if (cycle == 5'd7) begin
       frame_bytes <= header_longer ? header_end : recorded_longer ? recorded_bytes : 12'd60;
       frame_last  <= (header_longer ? header_end : recorded_longer ? recorded_bytes : 12'd60)
                      - 12'd1;
@@ -295,11 +302,10 @@ module tgen_tx_builder
   logic [7:0]  a_byte;
   logic [31:0] a_word;
   logic [1:0]  a_lane;
-  logic [11:0] emit_index, emit_next, payload_index, payload_next, ip_tcp_last;
-  logic        mac_zone, header_zone, raw_zone;
+  logic [11:0] emit_index, payload_index, payload_next, ip_tcp_last;
+  logic        mac_zone, header_zone, raw_zone, first_pending;
   logic        emit_go, b_load, a_load;
 
-  logic [7:0]  header_byte;
   logic        sel_zero, sel_const;
   logic [7:0]  sel_byte;
   logic [4:0]  sel_word;
@@ -307,32 +313,37 @@ module tgen_tx_builder
 
   always_ff @(posedge clk) ip_tcp_last <= 12'd19 + {6'd0, data_offset, 2'b00};
 
-  // Header byte and patch code of the next index, registered a step ahead
-  logic [7:0] header_byte_q;
-  logic [3:0] patch_q;
+  // MAC header byte of the current index, picked a step ahead by a one-hot
+  // token that marks the next index, so the select is a shallow AND-OR
+  localparam int MAC_HEADER_MAX = 18;
 
-  function automatic logic [7:0] header_byte_at(input logic [4:0] index);
-    unique case (index)
-      5'd0:  return dst_mac[47:40];
-      5'd1:  return dst_mac[39:32];
-      5'd2:  return dst_mac[31:24];
-      5'd3:  return dst_mac[23:16];
-      5'd4:  return dst_mac[15:8];
-      5'd5:  return dst_mac[7:0];
-      5'd6:  return src_mac[47:40];
-      5'd7:  return src_mac[39:32];
-      5'd8:  return src_mac[31:24];
-      5'd9:  return src_mac[23:16];
-      5'd10: return src_mac[15:8];
-      5'd11: return src_mac[7:0];
-      5'd12: return vlan ? 8'h81 : 8'h08;
-      5'd13: return 8'h00;
-      5'd14: return vlan_tci[15:8];
-      5'd15: return vlan_tci[7:0];
-      5'd16: return 8'h08;
-      default: return 8'h00;
-    endcase
-  endfunction
+  logic [MAC_HEADER_MAX-1:0] header_token;
+  logic [7:0]                header_byte, header_next;
+
+  always_comb begin
+    header_next = '0;
+    for (int i = 0; i < 6; i++) begin
+      if (header_token[i]) header_next |= dst_mac[47-8*i -: 8];
+      if (header_token[6+i]) header_next |= src_mac[47-8*i -: 8];
+    end
+    if (header_token[12]) header_next |= vlan ? 8'h81 : 8'h08;
+    if (header_token[14]) header_next |= vlan_tci[15:8];
+    if (header_token[15]) header_next |= vlan_tci[7:0];
+    if (header_token[16]) header_next |= 8'h08;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      header_byte  <= dst_mac[47:40];
+      header_token <= MAC_HEADER_MAX'(2);
+    end else if (a_load) begin
+      header_byte  <= header_next;
+      header_token <= header_token << 1;
+    end
+  end
+
+  // Patch code of the next index, registered a step ahead
+  logic [3:0] patch_q;
 
   function automatic logic [3:0] patch_at(input logic [6:0] index);
     unique case (index)
@@ -347,8 +358,6 @@ module tgen_tx_builder
       default: return 4'd0;
     endcase
   endfunction
-
-  assign header_byte = header_byte_q;
 
   always_comb begin
     unique case (patch_q)
@@ -365,12 +374,19 @@ module tgen_tx_builder
     if (mac_zone) sel_byte = header_byte;
   end
 
+  // The record type lands a cycle after the first byte is chosen, so that
+  // byte carries both the MAC header byte and raw byte 0, and the output
+  // stage picks one by the type.
   always_comb begin
     sel_zero  = 1'b0;
     sel_const = 1'b0;
     sel_word  = payload_index[6:2];
     sel_lane  = payload_index[1:0];
-    if (raw) begin
+    if (first_pending) begin
+      sel_word  = 5'd0;
+      sel_lane  = 2'd0;
+      sel_const = 1'b1;
+    end else if (raw) begin
       sel_word = emit_index[6:2];
       sel_lane = emit_index[1:0];
       sel_zero = !raw_zone;
@@ -383,7 +399,10 @@ module tgen_tx_builder
     end
   end
 
-  assign emit_go = active && !discard && cycle == 5'd3 && !a_valid && !mac_tx_valid;
+  // Emission starts in cycle 3 of the frame, registered to keep it off the
+  // load enable's path
+  always_ff @(posedge clk) emit_go <= !rst && !start && active && !discard && cycle == 5'd2;
+
   assign b_load  = (!mac_tx_valid || mac_tx_ready) && a_valid && !(a_first && mac_tx_busy);
   assign a_load  = emit_go || (b_load && !a_last);
 
@@ -404,27 +423,22 @@ module tgen_tx_builder
       if (mac_tx_valid && mac_tx_ready && mac_tx_last) emit_done <= 1'b1;
     end
 
-    if (start) begin
-      header_byte_q <= dst_mac[47:40];
-      patch_q       <= '0;
-    end else if (a_load) begin
-      header_byte_q <= header_byte_at(emit_next[4:0]);
-      patch_q       <= patch_at(payload_next[6:0]);
-    end
+    if (start) patch_q <= '0;
+    else if (a_load) patch_q <= patch_at(payload_next[6:0]);
 
     if (start) begin
       emit_index    <= '0;
-      emit_next     <= 12'd1;
       payload_index <= vlan_enable ? -12'd18 : -12'd14;
       payload_next  <= vlan_enable ? -12'd17 : -12'd13;
       mac_zone      <= 1'b1;
       header_zone   <= 1'b0;
       raw_zone      <= 1'b1;
+      first_pending <= 1'b1;
     end else if (a_load) begin
-      emit_index    <= emit_next;
-      emit_next     <= emit_next + 12'd1;
+      emit_index    <= emit_index + 12'd1;
       payload_index <= payload_next;
       payload_next  <= payload_next + 12'd1;
+      first_pending <= 1'b0;
       if (payload_index == 12'hFFF) mac_zone <= 1'b0;
       if (payload_index == 12'hFFF) header_zone <= 1'b1;
       else if (payload_index == ip_tcp_last) header_zone <= 1'b0;
@@ -445,7 +459,7 @@ module tgen_tx_builder
       mac_tx_first <= a_first;
       mac_tx_last  <= a_last;
       if (a_zero) mac_tx_data <= 8'h00;
-      else if (a_const) mac_tx_data <= a_byte;
+      else if (a_const && !raw) mac_tx_data <= a_byte;
       else mac_tx_data <= a_word[8*a_lane +: 8];
     end
   end

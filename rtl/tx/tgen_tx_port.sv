@@ -80,6 +80,12 @@ module tgen_tx_port
   assign hold        = armed && !run;
   assign transmit_ok = run && link_up && enable;
 
+  // The pending store's block RAM output is registered here and nowhere
+  // else, since its clock-to-output alone takes about half the cycle.
+  logic [31:0] store_q;
+
+  always_ff @(posedge clk) store_q <= store_rdata;
+
   // Scheduler
   logic        drop_push, drop_room;
   logic [7:0]  drop_slot;
@@ -109,7 +115,7 @@ module tgen_tx_port
     .fetch_re        (fetch_re),
     .fetch_slot      (fetch_slot),
     .fetch_grant     (fetch_grant),
-    .store_rdata     (store_rdata),
+    .store_rdata     (store_q),
     .builder_idle    (builder_idle),
     .commit          (commit),
     .commit_slot     (commit_slot),
@@ -152,7 +158,7 @@ module tgen_tx_port
     .store_re      (builder_re),
     .store_rslot   (builder_rslot),
     .store_rword   (builder_rword),
-    .store_rdata   (store_rdata),
+    .store_rdata   (store_q),
     .mac_tx_valid  (mac_tx_valid),
     .mac_tx_data   (mac_tx_data),
     .mac_tx_first  (mac_tx_first),

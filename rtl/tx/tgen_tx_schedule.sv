@@ -181,14 +181,19 @@ module tgen_tx_schedule
     detach_due <= state != DETACH && $signed(boundary - horizon_end) < 32'sd0;
   end
 
-  assign place_delta = insert_start - boundary;
+  // Registered a cycle ahead of CLASSIFY. A walked record's start lands in
+  // insert_start only at the end of WALK, so that state takes it from the RAM.
+  always_ff @(posedge clk) place_delta <= (state == WALK ? slot_q[31:0] : insert_start) - boundary;
 
-  // Sequencer choices in IDLE, highest first
+  // Sequencer choices in IDLE, highest first, each a flat product of
+  // registered terms to keep the arbitration shallow
   logic ebr_free, feed_ok, walk_ok, pop_ok, take_handover, take_discard;
   logic choose_detach, choose_feed, choose_pop, choose_revisit, choose_walk;
+  logic idle_free, handover_ok, revisit_ok;
 
   // The build reads the slot RAM in the second and third cycles after a commit
-  assign ebr_free = !commit_q1 && !commit_q2;
+  always_ff @(posedge clk) ebr_free <= !rst && !commit && !commit_q1;
+
   assign feed_ok  = late_valid && set_room && ebr_free;
   assign walk_ok  = walk_valid && ebr_free;
   assign pop_ok   = !head_loaded && queue_filled;
@@ -202,28 +207,23 @@ module tgen_tx_schedule
   always_ff @(posedge clk) begin
     if (rst) held_valid <= 1'b0;
     else if (handover_valid && handover_ready) held_valid <= 1'b1;
-    else if (take_handover) held_valid <= 1'b0;
+    else if (take_handover || take_discard) held_valid <= 1'b0;
     if (handover_valid && handover_ready) held <= handover;
   end
 
-  always_comb begin
-    take_handover = 1'b0;
-    if (state == IDLE && !detach_due && !feed_ok && held_valid) begin
-      if (held.discard) take_handover = drop_room;
-      else if (held.release_set) take_handover = 1'b1;
-      else take_handover = !queue_full;
-    end
-  end
+  assign idle_free   = state == IDLE && !detach_due && !feed_ok;
+  assign handover_ok = held_valid && !held.discard && (held.release_set || !queue_full);
+  assign revisit_ok  = revisit && !walk_valid;
 
   assign choose_detach  = state == IDLE && detach_due;
   assign choose_feed    = state == IDLE && !detach_due && feed_ok;
-  assign choose_pop     = state == IDLE && !detach_due && !feed_ok && !take_handover && pop_ok;
-  assign choose_revisit = state == IDLE && !detach_due && !feed_ok && !take_handover && !pop_ok
-                          && revisit && !walk_valid;
-  assign choose_walk    = state == IDLE && !detach_due && !feed_ok && !take_handover && !pop_ok
-                          && !(revisit && !walk_valid) && walk_ok;
+  assign take_handover  = idle_free && handover_ok;
+  assign choose_pop     = idle_free && !handover_ok && pop_ok;
+  assign choose_revisit = idle_free && !handover_ok && !pop_ok && revisit_ok;
+  assign choose_walk    = idle_free && !handover_ok && !pop_ok && !revisit_ok && walk_ok;
 
-  assign take_discard = take_handover && held.discard;
+  // A discard needs no list memory, so it is taken in any state
+  assign take_discard = held_valid && held.discard && drop_room;
   assign drop_push    = take_discard;
   assign drop_slot    = held.slot;
 
@@ -329,39 +329,31 @@ module tgen_tx_schedule
   end
 
   // Read requests, set up in the cycle before the read so the RAM address
-  // comes straight from flops
+  // comes straight from flops. The addresses follow the wanted operations
+  // rather than the final choice, since an address without its enable is
+  // harmless, and only the enables wait for the choice.
+  logic       in_span;
+  logic [9:0] idle_link_addr;
+
+  assign in_span = !place_delta[31] && place_delta < SPAN;
+
+  always_comb begin
+    if (detach_due) idle_link_addr = {REGION_HEAD, boundary[BUCKET_LOG2+7:BUCKET_LOG2]};
+    else if (feed_ok) idle_link_addr = {REGION_NEXT, late_head};
+    else if (pop_ok) idle_link_addr = {REGION_QUEUE, queue_read};
+    else idle_link_addr = {REGION_NEXT, walk_slot};
+  end
+
   always_ff @(posedge clk) begin
-    link_re <= 1'b0;
-    slot_re <= 1'b0;
-    if (rst) begin
-      link_re <= 1'b0;
-    end else if (choose_detach) begin
-      link_re    <= 1'b1;
-      link_raddr <= {REGION_HEAD, boundary[BUCKET_LOG2+7:BUCKET_LOG2]};
-    end else if (choose_feed) begin
-      link_re    <= 1'b1;
-      link_raddr <= {REGION_NEXT, late_head};
-    end else if (choose_walk) begin
-      link_re    <= 1'b1;
-      link_raddr <= {REGION_NEXT, walk_slot};
-    end else if (choose_pop) begin
-      link_re    <= 1'b1;
-      link_raddr <= {REGION_QUEUE, queue_read};
-    end else if (state == CLASSIFY) begin
-      link_re    <= !place_delta[31] && place_delta < SPAN;
-      link_raddr <= {REGION_HEAD, insert_start[BUCKET_LOG2+7:BUCKET_LOG2]};
-    end
+    link_re <= !rst && (choose_detach || choose_feed || choose_walk || choose_pop
+                        || (state == CLASSIFY && in_span));
+    if (state == CLASSIFY) link_raddr <= {REGION_HEAD, insert_start[BUCKET_LOG2+7:BUCKET_LOG2]};
+    else link_raddr <= idle_link_addr;
 
     // The build reads row 0 and then row 1 of the committed slot
-    if (rst) begin
-      slot_re <= 1'b0;
-    end else if (commit_q1 || commit_q2) begin
-      slot_re    <= 1'b1;
-      slot_raddr <= {commit_q2, committed_slot};
-    end else if (choose_feed || choose_walk) begin
-      slot_re    <= 1'b1;
-      slot_raddr <= {1'b1, choose_feed ? late_head : walk_slot};
-    end
+    slot_re <= !rst && (commit_q1 || commit_q2 || choose_feed || choose_walk);
+    if (commit_q1 || commit_q2) slot_raddr <= {commit_q2, committed_slot};
+    else slot_raddr <= {1'b1, late_valid && set_room && !detach_due ? late_head : walk_slot};
   end
 
   // Sequencer
@@ -400,7 +392,7 @@ module tgen_tx_schedule
           end else if (choose_feed) begin
             insert_slot <= late_head;
             state       <= FEED_READ;
-          end else if (take_handover && !held.discard) begin
+          end else if (take_handover) begin
             insert_slot     <= held.slot;
             insert_start    <= held.due + START_SHIFT;
             insert_ack_add  <= held.ack_add;
@@ -580,7 +572,6 @@ module tgen_tx_schedule
   end
 
   logic        fetch_clamp;
-  logic [31:0] fetched_gap;
 
   assign fetch_re   = head_loaded && !stream_valid && !fetch_wait && !fetch_clamp;
   assign fetch_slot = stream_slot;
@@ -593,20 +584,21 @@ module tgen_tx_schedule
     end else if (fetch_clamp) begin
       fetch_clamp  <= 1'b0;
       stream_valid <= 1'b1;
-      stream_gap   <= fetched_gap < 32'(MIN_GAP_BYTES) ? 32'(MIN_GAP_BYTES) : fetched_gap;
+      stream_gap   <= store_rdata < 32'(MIN_GAP_BYTES) ? 32'(MIN_GAP_BYTES) : store_rdata;
     end else if (fetch_wait) begin
       fetch_wait  <= 1'b0;
       fetch_clamp <= 1'b1;
     end else if (fetch_re && fetch_grant) begin
       fetch_wait <= 1'b1;
     end
-    fetched_gap <= store_rdata;
   end
 
-  // Release set entries
+  // Release set entries. Slot and start sit in distributed RAM, which is
+  // written by insertions and read only by the scan below.
   logic [SET_SIZE-1:0] entry_valid;
-  logic [7:0]          entry_slot  [SET_SIZE];
-  logic [35:0]         entry_start [SET_SIZE];
+  logic [43:0]         entry_ram [SET_SIZE];
+  logic [7:0]          entry_slot;
+  logic [35:0]         entry_start;
 
   // Insertion: start time widened to 36 bits, then a free entry
   logic        stage1_valid, stage2_valid;
@@ -616,13 +608,19 @@ module tgen_tx_schedule
   logic [3:0]  stage2_index;
 
   logic        widen_ahead, widen_wrapped;
+  // Only the borrow and sign of the difference are needed
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32:0] widen_delta;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  widen_high;
   logic [3:0]  free_index;
   logic [SET_SIZE-1:0] taken;
 
   always_comb begin
-    widen_ahead   = $signed(stage1_start - now32) >= 32'sd0;
-    widen_wrapped = stage1_start < now32;
+    // One subtraction gives both the serial and the unsigned order
+    widen_delta   = {1'b0, stage1_start} - {1'b0, now32};
+    widen_ahead   = !widen_delta[31];
+    widen_wrapped = widen_delta[32];
     widen_high    = now[35:32];
     if (widen_ahead && widen_wrapped) widen_high = now[35:32] + 4'd1;
     else if (!widen_ahead && !widen_wrapped) widen_high = now[35:32] - 4'd1;
@@ -649,8 +647,13 @@ module tgen_tx_schedule
   end
 
   // Earliest entry: a background scan keeps the minimum, insertions merge
-  // into it at once, and a removal forces a fresh scan of all 16 entries.
-  // The scan reads one entry a cycle and compares it in the next.
+  // into it, and a removal forces a fresh scan of all 16 entries. Every
+  // compare result is registered before it moves the minimum, so the scan
+  // takes two cycles an entry (load and apply, then compare) and an
+  // insertion merges a cycle after its compare. A merge that may have moved
+  // the pass minimum sends the loaded candidate back to its compare.
+  // Insertions come from FEED and ACT, at least four cycles apart, so an
+  // insertion's compare never meets the merge of the one before.
   logic        best_known, best_exists;
   logic [3:0]  best_index;
   logic [7:0]  best_slot;
@@ -661,62 +664,71 @@ module tgen_tx_schedule
   logic [7:0]  pass_slot;
   logic [35:0] pass_start;
 
-  logic        candidate_loaded, candidate_valid;
+  logic        candidate_loaded, candidate_valid, candidate_compare, candidate_wins;
   logic [3:0]  candidate_index;
   logic [7:0]  candidate_slot;
   logic [35:0] candidate_start;
 
-  logic        candidate_wins;
-  logic        insert_beats_best, insert_beats_pass;
+  logic        stage3_valid, insert_beats_best, insert_beats_pass;
+  logic [3:0]  stage3_index;
+  logic [7:0]  stage3_slot;
+  logic [35:0] stage3_start;
 
-  assign candidate_wins    = candidate_valid
-                             && (!pass_valid || before36(candidate_start, pass_start));
-  assign insert_beats_best = !best_exists || before36(stage2_start, best_start);
-  assign insert_beats_pass = !pass_valid || before36(stage2_start, pass_start);
+  always_ff @(posedge clk) if (stage2_valid) entry_ram[stage2_index] <= {stage2_slot, stage2_start};
+
+  assign {entry_slot, entry_start} = entry_ram[scan_index];
+
+  always_ff @(posedge clk) begin
+    stage3_index      <= stage2_index;
+    stage3_slot       <= stage2_slot;
+    stage3_start      <= stage2_start;
+    insert_beats_best <= !best_exists || before36(stage2_start, best_start);
+    insert_beats_pass <= !pass_valid || before36(stage2_start, pass_start);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_valid      <= '0;
-      best_known       <= 1'b0;
-      best_exists      <= 1'b0;
-      pass_valid       <= 1'b0;
-      scan_index       <= '0;
-      candidate_loaded <= 1'b0;
+      entry_valid       <= '0;
+      best_known        <= 1'b0;
+      best_exists       <= 1'b0;
+      pass_valid        <= 1'b0;
+      scan_index        <= '0;
+      candidate_loaded  <= 1'b0;
+      candidate_compare <= 1'b0;
+      stage3_valid      <= 1'b0;
     end else begin
+      stage3_valid <= stage2_valid && !remove;
 
-      if (stage2_valid) begin
-        entry_valid[stage2_index] <= 1'b1;
-        entry_slot[stage2_index]  <= stage2_slot;
-        entry_start[stage2_index] <= stage2_start;
-      end
+      if (stage2_valid) entry_valid[stage2_index] <= 1'b1;
 
       if (remove) begin
         entry_valid[remove_index] <= 1'b0;
-        best_known       <= 1'b0;
-        pass_valid       <= 1'b0;
-        scan_index       <= '0;
-        candidate_loaded <= 1'b0;
+        best_known        <= 1'b0;
+        pass_valid        <= 1'b0;
+        scan_index        <= '0;
+        candidate_loaded  <= 1'b0;
+        candidate_compare <= 1'b0;
       end else if (stage2_valid) begin
+        // scan holds while the compares run
+      end else if (stage3_valid) begin
         if (best_known && insert_beats_best) begin
           best_exists <= 1'b1;
-          best_index  <= stage2_index;
-          best_slot   <= stage2_slot;
-          best_start  <= stage2_start;
+          best_index  <= stage3_index;
+          best_slot   <= stage3_slot;
+          best_start  <= stage3_start;
         end
         if (insert_beats_pass) begin
-          pass_valid <= 1'b1;
-          pass_index <= stage2_index;
-          pass_slot  <= stage2_slot;
-          pass_start <= stage2_start;
+          pass_valid        <= 1'b1;
+          pass_index        <= stage3_index;
+          pass_slot         <= stage3_slot;
+          pass_start        <= stage3_start;
+          candidate_compare <= candidate_loaded;
         end
+      end else if (candidate_compare) begin
+        candidate_wins    <= candidate_valid
+                             && (!pass_valid || before36(candidate_start, pass_start));
+        candidate_compare <= 1'b0;
       end else begin
-        candidate_loaded <= 1'b1;
-        candidate_index  <= scan_index;
-        candidate_valid  <= entry_valid[scan_index];
-        candidate_slot   <= entry_slot[scan_index];
-        candidate_start  <= entry_start[scan_index];
-        scan_index       <= scan_index + 4'd1;
-
         if (candidate_loaded && candidate_index == 4'(SET_SIZE - 1)) begin
           pass_valid <= 1'b0;
           if (!best_known) begin
@@ -732,6 +744,14 @@ module tgen_tx_schedule
           pass_slot  <= candidate_slot;
           pass_start <= candidate_start;
         end
+
+        candidate_loaded  <= 1'b1;
+        candidate_compare <= 1'b1;
+        candidate_index   <= scan_index;
+        candidate_valid   <= entry_valid[scan_index];
+        candidate_slot    <= entry_slot;
+        candidate_start   <= entry_start;
+        scan_index        <= scan_index + 4'd1;
       end
     end
   end

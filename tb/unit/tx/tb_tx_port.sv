@@ -497,6 +497,27 @@ module tb_tx_port;
     check_start(31, base + 40000 + 1 - TX_PIN_DELAY, "release in the overflow list");
     check_start(30, base + 100000 + 1 - TX_PIN_DELAY, "release in the overflow list");
 
+    // A release due just beyond the wheel span, handed over right after a
+    // turn's revisit. The next revisit must come early enough that a long
+    // overflow list walked ahead of it cannot make it late.
+    $display("test overflow revisit near miss");
+    for (int s = 130; s < 191; s++) begin
+      make_tcp(s, 64, 12, 5, 8'h10, 32'h0F00_0000 + 32'(s), 32'h0F80_0000, 46);
+      store_record(s);
+    end
+    while (dut.schedule.boundary[13:0] != 14'd0) @(posedge clk);
+    base = longint'(dut.schedule.boundary);
+    first = reports;
+    give(130, 1'b1, 32'(base + 16384 + 16 + 1), 32'h0);
+    for (int i = 0; i < 60; i++) give(131 + i, 1'b1, 32'(base + 40000 + 300 * i + 1), 32'h0);
+    wait_reports(first + 61, 70000);
+    check_report(first, 130, 1'b0);
+    check_start(130, base + 16384 + 16, "release due just beyond the wheel span");
+    for (int i = 0; i < 60; i++) begin
+      check_report(first + 1 + i, 131 + i, 1'b0);
+      check_start(131 + i, base + 40000 + 300 * i, "release behind the near miss");
+    end
+
     // Twenty releases held far ahead, then a late one due soon
     $display("test held releases and a late one");
     for (int s = 40; s < 61; s++) begin
