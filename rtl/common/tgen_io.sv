@@ -14,6 +14,9 @@ module tgen_oddr #(
   input  logic d_fall,
   output logic q
 );
+  timeunit 1ns;
+  timeprecision 1ps;
+
 `ifdef TGEN_SIM
   logic rise_hold, fall_hold;
   logic register_q;
@@ -40,6 +43,9 @@ module tgen_iddr #(
   output logic q_rise,
   output logic q_fall
 );
+  timeunit 1ns;
+  timeprecision 1ps;
+
 `ifdef TGEN_SIM
   logic pad_d;
   logic rise_sample, fall_sample;
@@ -66,6 +72,9 @@ module tgen_delay #(
   input  logic a,
   output logic z
 );
+  timeunit 1ns;
+  timeprecision 1ps;
+
 `ifdef TGEN_SIM
   assign #(STEPS * 0.025ns) z = a;
 `else

@@ -22,6 +22,9 @@ module tgen_pll #(
   output logic clk_os,
   output logic locked
 );
+  timeunit 1ns;
+  timeprecision 1ps;
+
 `ifdef TGEN_SIM
   /* verilator lint_off PROCASSINIT */
   /* verilator lint_off UNUSEDSIGNAL */

@@ -428,7 +428,7 @@ module tgen_tx_schedule
           state <= HANDOVER_ROW1;
         end
 
-        HANDOVER_ROW1: state <= insert_new ? CLASSIFY : IDLE;
+        HANDOVER_ROW1: state <= state_t'(insert_new ? CLASSIFY : IDLE);
 
         CLASSIFY: begin
           if (place_delta[31]) insert_place <= PLACE_PAST;
@@ -467,7 +467,7 @@ module tgen_tx_schedule
 
         BUCKET_HEAD: begin
           bucket_last  <= head_last;
-          state        <= head_valid ? BUCKET_LINK : IDLE;
+          state        <= state_t'(head_valid ? BUCKET_LINK : IDLE);
         end
 
         BUCKET_LINK: state <= IDLE;
