@@ -6,10 +6,13 @@ out=${2:-build/pnr/seed$seed}
 json=${3:-build/synth/tgen_top.json}
 mkdir -p "$out"
 
+# PNR_EXTRA is for exploratory runs only (their records say what it held);
+# sign-off runs leave it empty.
+
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$json" --lpf constraints/tgen.lpf \
   --placer static --seed "$seed" \
   --textcfg "$out/tgen_top.config" \
   --report "$out/report.json" \
   --write "$out/routed.json" \
-  --log "$out/nextpnr.log"
+  --log "$out/nextpnr.log" ${PNR_EXTRA:-}
