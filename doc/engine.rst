@@ -1,0 +1,519 @@
+Gating engine
+=============
+
+Each port pair has one gating engine (``rtl/engine/tgen_gate_engine.sv``) in
+clk_gate at 90 MHz. It decides, for every record that the two replay readers
+bring in, whether the record goes to its port's stream queue at once, waits
+in its pending-queue slot until its peer segment has come back through the
+DUT, or is discarded. It learns each direction's sequence offset from the
+receive events, hands satisfied records to the release set with a due time,
+frees slots when the schedulers report them sent, and closes flows that stall.
+This page walks through how it does that, for someone who has to change it.
+
+Everything the engine does happens as one *operation* through a six-stage
+loop, one operation per cycle. An operation reads one flow entry and the
+metadata of one slot, computes, and writes both back. Receive events, record
+decisions and transmit reports come from outside. Walk steps and head steps
+are queued by the loop itself when an operation needs a second slot's
+metadata. Sweep, eviction, clear and peek steps come from local sequencers.
+
+Ports
+-----
+
+Index 0 of a two-wide port is the pair's even port and index 1 the odd port.
+All handshakes are valid/ready. The crossings into other domains sit in the
+top level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Type
+     - Function
+   * - clk, rst
+     - in
+     - 1 each
+     - clk_gate and its synchronous reset
+   * - abort
+     - in
+     - 1
+     - session abort level
+   * - ts
+     - in
+     - 48
+     - timestamp in clk_gate, 8 ns ticks (the engine uses bits 31:0)
+   * - event_valid, event_ready, rx_event
+     - in, out, in
+     - 2, 2, rx_event_t x 2
+     - receive events of segments that arrived at each port
+   * - rec_valid, rec_ready, rec_msg
+     - in, out, in
+     - 2, 2, rec_msg_t x 2
+     - record messages from each port's replay reader
+   * - txr_valid, txr_ready, tx_report
+     - in, out, in
+     - 2, 2, tx_report_t x 2
+     - transmit reports from each port's scheduler
+   * - slot_valid, slot_ready, slot
+     - out, in, out
+     - 2, 2, 8 x 2
+     - free slots granted to each reader
+   * - handover_valid, handover_ready, handover
+     - out, in, out
+     - 2, 2, handover_t x 2
+     - records handed to each port's scheduler
+   * - report_valid, report_ready, report
+     - out, in, out
+     - 1, 1, report_t
+     - flow and discard reports toward the capture rings
+   * - reg_req_*, reg_rsp_*
+     - 
+     - 
+     - register unit, see the gating engine registers
+
+The parameters are ``PAIR`` (0 or 1, the high bit of the report's port) and
+``MS_TICKS`` (timestamp ticks per sweep pass, 125,000 for 1 ms).
+
+Tables
+------
+
+Flow entry
+~~~~~~~~~~
+
+The flow table holds 2,048 entries of 416 bits in EBR, read and written once
+per operation. A direction is named after the end that sends it, so direction
+d belongs to port d and its segments arrive at port d ^ 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - generation, state
+     - 4, 2
+     - current generation, and free, open or closing hold
+   * - nosyn
+     - 1
+     - a flow-start record without SYN was decided, so acknowledgments may
+       leave before the opposite offset is learned
+   * - successor
+     - 1
+     - a flow-start record of the next generation is parked
+   * - timer
+     - 12
+     - ms the flow has waited without a hand-over, or the closing hold
+   * - per port: parked, head, tail
+     - 17
+     - the flow's parking list on that port
+   * - per port: cursor_valid, cursor
+     - 9
+     - stamp cursor, the first gated record of the list not yet stamped
+   * - per port: unsent, running
+     - 2
+     - a record of the flow is handed over and not yet reported, and the
+       parked head waits for a peer that has left the other port
+   * - per direction: first_sent, learned, pending, done
+     - 4
+     - a transmit report was seen, the offset is learned, a segment arrived
+       before any report (learning waits for the flow-start record), the end
+       is done
+   * - per direction: offset
+     - 32
+     - learned offset, or the first sent sequence number (or the received
+       one while pending) until learned
+   * - per direction: seq_progress, ack_progress, ack_count
+     - 32, 32, 4
+     - contiguous sequence progress in recorded space, highest received
+       acknowledgment, and how often it has been received (saturates at 15)
+   * - per direction: sent_seq, sent_ack and their valid bits
+     - 32, 32, 2
+     - highest recorded sequence end and acknowledgment sent
+
+Slot tables
+~~~~~~~~~~~
+
+Slots are addressed as {port, slot}, 512 per engine. The static part of a
+record is written when its decision enters the loop and is never written
+again while the slot is in use, so it needs no bypass. The stamp and the next
+pointer change while the record is parked, and they sit in their own RAMs
+because a decision writes its own stamp and the tail's next pointer in the
+same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Width
+     - Contents
+     - Written by
+   * - slot info
+     - 195
+     - type, last, generation, flow start, gated, awaited kind, ACK and SYN
+       flags, ordinal (saturated to 4 bits), awaited value, gap, extension
+       slot, recorded sequence, sequence end and acknowledgment, length
+     - decision, at stage 1
+   * - slot stamp
+     - 33
+     - stamped flag and stamp time
+     - decision, walk, head step
+   * - slot next
+     - 8
+     - next record in the parking list
+     - decision, on the old tail
+   * - slot flow
+     - 11
+     - flow index, read by a transmit report before it enters the loop
+     - decision, at stage 1
+
+The loop
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Name
+     - Work
+   * - 0
+     - arbitration
+     - each source waits in a candidate register that holds its finished
+       operation, and one candidate is granted into a one-hot register
+   * - 1
+     - entry read
+     - the granted candidate's operation; flow-table address; a decision
+       writes its slot info and slot flow
+   * - 2
+     - entry register
+     - flow-table data out; find which recent writes match this flow
+   * - 3
+     - metadata read
+     - apply the entry bypass, pick the cursor, head or own slot, address
+       the slot tables
+   * - 4
+     - metadata register
+     - slot tables out; all arithmetic on the entry alone (learning,
+       progress, acknowledgment count, read-late compares, the whole stream
+       decision, timer increment, pointer compares)
+   * - 5
+     - compute
+     - the compares against the metadata and every choice that follows
+       from them (stamp, skip, hand over, class of the head, timer runs)
+   * - 6
+     - write-back
+     - one block per kind of operation assembles the entry, stamp, next
+       pointer and outputs from those choices; the tables and the history
+       registers take them at the end of the cycle, and the hand-over,
+       follow-up, report, free-slot and counter pushes go through one output
+       register
+
+The EBRs run in normal mode, so a read and a write of one address on one edge
+return the old word. An operation reads its entry at the end of stage 1 and
+its slot metadata at the end of stage 3, and writes both at the end of stage
+6.
+
+Holds
+~~~~~
+
+The arbiter never issues an operation while an operation of the same flow is
+in stage 1, 2 or 3. Stage 3 picks the slot to read from the entry's pointers,
+and the operations ahead of it have not finished, so without the hold it
+could read through a cursor or head that is about to move. The formal model
+needs the hold only for receive events, walk steps and transmit reports,
+and only for one and two cycles, because its write-back stage is a register.
+Ours assembles the entry in write-back, so its word exists only as wires
+during that cycle, and we hold every kind for three cycles instead. The
+entry is then final from stage 3 on, which lets stage 4 do the entry-only
+work and stage 5 the metadata compares. A same-flow operation waits at most
+three cycles, and the arbiter issues other flows' work meanwhile.
+
+Whether a candidate's flow sits in stage 2 or 3 in the next cycle is
+registered a cycle ahead. Stage 1 holds the candidate granted in the cycle
+before, so the check against it uses a registered table of which candidates
+share a flow, and the grant needs no flow compare at all.
+
+A receive event also waits while a receive event or walk step of its flow is
+in stages 1 to 6, or while a walk step of its flow waits in the follow-up
+queue (whose flows are kept beside it). One event's stamping walk therefore
+ends before the next event of the flow looks at the cursor.
+
+Bypasses
+~~~~~~~~
+
+With the hold, the writes that an operation's entry read can miss come from
+the operations four and five cycles ahead. The one four ahead landed a cycle
+after the read and the one five ahead on the read edge itself. When the
+operation reaches stage 3 they sit in the first and second history
+registers, which keep every write-back word for two cycles. Stage 2 compares
+the flow with write-back and the first history register, which become those
+two sources one cycle later, and stage 3 takes the newer match. Every
+operation carries its entry out whether it writes it or not, so a match is
+always current.
+
+The slot stamp and next pointer need no bypass. The same-flow write closest
+to the metadata read is four cycles ahead, and it has landed a cycle before
+the read. Writes from other flows never touch the slot, because a slot
+belongs to one flow's list at a time, and the static slot info is written at
+stage 1 of the decision, long before any pointer names the slot.
+
+The formal model of the loop covers these bypasses at every distance with
+its holds, and every schedule of this arbiter, seen from write-back, is one
+the model explores. The model's bypasses from write-back at compute and into
+stage 3 never fire here and are left out. The unit testbench shows that the
+second history register is needed: built without it (``make mutant``), it
+loses the parked record of an operation five cycles behind its decision.
+
+Operations
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - From
+     - Slot read
+     - Does
+     - May queue
+   * - receive event
+     - event input, port q
+     - cursor of port q
+     - updates the sender direction (learning, progress, acknowledgment
+       count), then checks the cursor record
+     - walk step, or head step of q after learning
+   * - walk step
+     - follow-up queue
+     - cursor of its port
+     - checks the next cursor record against the same event
+     - walk step, head step
+   * - decision
+     - record input, port q
+     - none
+     - classifies the record against the entry, opens a generation, parks
+       it, hands it over or discards it
+     - head step (both ports), walk step after late learning
+   * - transmit report
+     - report input, port q
+     - the reported slot
+     - frees the slot, clears unsent, advances sent values, learns a no-SYN
+       direction, marks the end done
+     - head step of q (both ports when learning or completing)
+   * - head step
+     - follow-up queue
+     - head of its port
+     - discards a dead head, opens the next generation, hands a ready head
+       over
+     - head step of the same or the other port
+   * - sweep step
+     - sweep sequencer
+     - head of its port
+     - decides whether the head's timer runs, counts the timer, times out
+     - head step (both ports) after a close
+   * - eviction step
+     - eviction queue
+     - none
+     - closes the flow if its timer still runs on that port
+     - head step (both ports)
+   * - clear step
+     - after reset or abort
+     - none
+     - reports an open flow and writes a free entry
+     - none
+   * - peek
+     - register write
+     - none
+     - captures the entry for the registers
+     - none
+
+Every operation queues at most one follow-up. When two are needed, the
+first carries a flag that queues the second when it ends, so a head step of
+one port with ``both`` set steps the other port after it.
+
+Records and their lists
+-----------------------
+
+A decision classifies the record against the entry. A record of the entry's
+generation in an open flow is current. One of a newer generation (one to
+seven ahead) is newer, and so is the first record of any generation when the
+entry is free. Anything else is dead. A newer flow start opens the generation
+at once if its own port's list is empty and the entry is free, in its closing
+hold, or has both ends done. Otherwise it parks, and the head step opens the
+generation when it becomes the head and the old one has finished or closed.
+
+A current record is parked if its port's list is not empty or the flow has
+an unsent record on that port (order), if it is gated and its peer has not
+been seen, or if it has ACK set while the opposite offset is unknown in a
+flow that is not no-SYN. A gated record whose peer has already come back is
+stamped with the decision time. A record that need not park is handed over
+at once, to the stream queue if ungated and to the release set with a due
+time of decision time plus gap if gated and read late.
+
+The stamp cursor runs ahead of the head. For example, a server's records on
+port 1 are D5 (awaiting the client's ACK A2), D6 (ungated) and D7 (awaiting
+A4). When A2 arrives, the receive event stamps D5, hands it over because it is
+the head, and queues a walk step. The walk step finds D6 ungated and moves
+the cursor on, and the next one finds D7 unsatisfied and stops. When A4
+arrives while D5 is still unsent, it stamps D7 directly. D6 is handed over
+when D5's transmit report arrives, with the end of D5's frame as its time base
+(transmit start plus 8 plus length), and D7 when D6's report arrives, with its
+own stamp.
+
+The head step is the only place a parked record leaves its list, apart from
+the walk handing over a head that it has just stamped. It frees dead heads
+(their slots go straight back to the free list because they were never
+handed over), opens a newer generation whose flow start is at the head, takes
+an end-of-stream marker of the current generation as the end's done flag, and
+hands over a head that is stamped (or ungated) and needs no learning, as long
+as the flow has nothing unsent on that port.
+
+Timers and closes
+-----------------
+
+The sweep visits every entry once per pass, first for the even port and then
+for the odd port, in cycles that the loop has no other work for, and a pass
+starts every ``MS_TICKS`` timestamp ticks. A pass takes at least 8,192
+cycles (91 us), because each sweep candidate refills a cycle after it is
+taken. A port's step marks the head as waiting when it
+is a current gated record not yet stamped whose awaited value the opposite
+direction has already sent (``sent_seq`` or ``sent_ack``), or a record that
+waits only for the opposite offset after the opposite direction sent its
+first segment. The odd step then counts the flow's timer if either port
+waits, and clears it otherwise. Any hand-over also clears the timer. When the
+timer reaches the timeout register the flow is closed and reported timed out,
+or superseded if a flow start of the next generation is parked.
+
+A close puts the entry into its closing hold with the same generation, and a
+head step chain discards the closed generation's parked records on both
+ports. Records of the next generation stay parked and open the index at once.
+After the timeout the hold ends and the entry is free, so the first record of
+any generation may open it again.
+
+A port's eviction queue (256 entries in distributed RAM) receives a flow when
+its sweep step first sees the head waiting. While the port's free list holds
+fewer than 16 slots and the reader may still take slots (its read-ahead is
+below the limit), the engine takes one queued flow every 16 cycles and closes
+it as evicted if its timer still runs on that port. Stale entries are dropped
+on the way. A flow without a running timer is never evicted, so the reader
+then simply waits.
+
+Free slots, read-ahead and queues
+---------------------------------
+
+Each port's free list is a 256-entry FIFO in two distributed-RAM banks, so a
+record and its header extension can return in the same cycle. A slot is
+granted to the reader only while the port's read-ahead (slots granted and not
+yet decided) is below the limit register.
+
+Hand-overs, follow-ups and reports leave the loop through queues that never
+refuse a push, so the loop never stalls. The arbiter issues an operation only
+when each queue it may push has room for every operation already in the loop.
+Follow-up steps themselves are always allowed, because each one takes an
+entry from the follow-up queue before it can add one.
+
+After a reset, and after a session abort ends, the engine clears its flow
+table with 2,048 clear steps (reporting every flow that was open and not done
+as timed out) and refills both free lists, and only then grants slots. While
+the abort is asserted, and during the clear, arriving events, messages and
+reports are taken and dropped. The report queue keeps its contents through an
+abort.
+
+Release latency
+---------------
+
+A receive event that releases the head of its flow leaves the engine as a
+hand-over nine clk_gate cycles after it appears at the head of its
+receive-event FIFO: one cycle into its candidate register, one into stage 1,
+five more through write-back, one in the output register and one in the
+hand-over queue's head register. That is 100 ns at 90 MHz. The hold can add
+up to three cycles when another operation of the same flow is just ahead,
+and a record stamped by a walk step rather than by the event itself waits
+about ten more cycles per step. These figures replace the plan's six cycles (67 ns) in the release budget of
+the specification, which leaves the path well inside 2 us.
+
+Resources and timing
+--------------------
+
+One engine synthesizes to about 12,500 LUTs (nextpnr's COMB count, carry
+chains and distributed-RAM cells included), 8,200 flip-flops and 56 EBR. The
+EBR are the flow table (47, 416 bits at 2,048 x 9), the slot info (6, 195
+bits at 512 x 36) and one each for the slot stamp, next pointer and slot flow.
+The eviction queues, free lists and output queues are in distributed RAM.
+
+Placed and routed alone at a 120 MHz target, the engine reaches 102.6 MHz and
+104.5 MHz on two placement seeds, so it closes clk_gate's 90 MHz with 14 % in
+hand but misses the unit target of a third above it. The worst paths are the
+learning and progress arithmetic of stage 4 and the arbiter's walk-hold
+precompute, and most of their delay is routing. The runs and what
+each change did are recorded in ``runs/engine_ooc/README.md``.
+
+Verification
+------------
+
+The unit testbench in ``tb/unit/engine`` plays both readers, both schedulers
+and a DUT, and checks every hand-over (never twice, never before its peer,
+in flow order per port), every report and the free lists after each test.
+``make -C tb/unit/engine test`` runs it and ``make -C tb/unit/engine mutant``
+builds the engine without the second history register's bypass and passes
+only if the testbench then fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it shows
+   * - loop distance
+     - a decision and its peer, a peer and a late decision, and a transmit
+       report and the first receive event, offered one to eight cycles apart,
+       give the same offset, progress and hand-over at every distance
+   * - flows F and G
+     - G's record on the same port is released within 30 cycles of its peer
+       with the right due time while ten records of F go one by one
+   * - dropped peer
+     - the record whose peer the DUT drops never leaves, and the flow is
+       reported timed out once on the waiting port
+   * - acknowledgment jump
+     - an acknowledgment beyond the awaited one does not release the record,
+       and the flow times out
+   * - no-SYN flow
+     - with a delayed acknowledgment, every record leaves with 0 added
+   * - parked stamps
+     - two records stamped behind an unsent head keep their own stamps (due
+       at 4,500 and 5,400 ticks)
+   * - index reuse
+     - an end marker and the last flag finish generation 0, and generation 1
+       opens only then
+   * - abort
+     - every open flow is reported and both free lists are whole afterwards
+   * - eviction
+     - nothing is evicted while no timer runs, and afterwards only flows
+       whose peers left are evicted
+   * - supersede
+     - a stalled generation with the next flow start parked is reported
+       superseded at its timeout, and the next generation completes
+   * - registers
+     - defaults, the read-ahead clamp, a counter write, and error responses
+   * - no-SYN offset, reordered segments
+     - the counterexamples of the formal models (lost, held and translated
+       first segment, and a reordered pair) end in one timeout report and
+       release nothing early
+
+The testbench does not model the receive and transmit units' own timing, the
+crossings, link loss or header-extension slots, so those are left to the
+top-level testbench.
+
+Choices
+-------
+
+A record that the engine discards at its decision, or when its flow closes,
+was never handed over, so its slot goes straight back to the free list
+instead of through a discard hand-over and a transmit report. The
+``discard`` flag of the hand-over is therefore never set.
+
+An eviction step is taken only while the port has fewer than 16 free slots
+and its read-ahead is below the limit, which is how the engine tells that the
+reader would take a slot if it had one. At most one step per port runs every
+16 cycles, so slots freed by one eviction return before the next is judged.
+
+The timer is per flow. A hand-over on either port clears it, so a port that
+stalls while the other still moves is timed out only once the other port
+stops too.

@@ -1,0 +1,172 @@
+// Loop stage 4: everything that needs the flow entry but no slot metadata
+module tgen_engine_prepare
+  import tgen_pkg::*;
+  import tgen_engine_pkg::*;
+(
+  // Each kind uses a few fields of the operation and the entry
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  op_t         op,
+  input  flow_entry_t entry,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [11:0] timeout,
+  output prepared_t   prepared
+);
+
+  direction_t sender;
+  /* verilator lint_off UNUSEDSIGNAL */
+  direction_t own;
+  port_list_t list;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign sender = entry.dir[!op.port];
+  assign own    = entry.dir[op.port];
+  assign list   = entry.port[op.port];
+
+  // Receive event: progress, learning and acknowledgment count of the sender
+  logic [31:0] learned_offset, first_progress, end_ahead;
+  logic        contiguous_start, contiguous_end, proxy_extends;
+  logic        ack_advances, ack_repeats;
+
+  always_comb begin
+    learned_offset   = op.seq - sender.offset;
+    first_progress   = add_sub(sender.offset, op.seq_end, op.seq);
+
+    // Recorded start at or before progress, recorded end beyond it
+    contiguous_start = !add_sub(sender.seq_progress, sender.offset, op.seq)[31];
+    end_ahead        = sub_sub(op.seq_end, sender.offset, sender.seq_progress);
+    contiguous_end   = !end_ahead[31] && end_ahead != 32'd0;
+    proxy_extends    = serial_ge(sender.seq_progress, op.seq) && serial_gt(op.seq_end, sender.seq_progress);
+
+    ack_advances = !sender.ack_valid || serial_gt(op.ack, sender.ack_progress);
+    ack_repeats  = op.ack == sender.ack_progress;
+  end
+
+  direction_t received;
+  logic       learned_now;
+
+  always_comb begin
+    received    = sender;
+    learned_now = 1'b0;
+
+    if (sender.learned) begin
+      if (contiguous_start && contiguous_end) received.seq_progress = op.seq_end - sender.offset;
+    end else if (sender.first_sent) begin
+      received.offset       = learned_offset;
+      received.seq_progress = first_progress;
+      received.learned      = 1'b1;
+      learned_now           = 1'b1;
+    end else if (!sender.pending) begin
+      // Segment ahead of the first transmit report, kept as received
+      received.pending      = 1'b1;
+      received.offset       = op.seq;
+      received.seq_progress = op.seq_end;
+    end else if (proxy_extends) begin
+      received.seq_progress = op.seq_end;
+    end
+
+    if (op.ack_flag) begin
+      if (ack_advances) begin
+        received.ack_valid    = 1'b1;
+        received.ack_progress = op.ack;
+        received.ack_count    = 4'd1;
+      end else if (ack_repeats && sender.ack_count != 4'd15) begin
+        received.ack_count = sender.ack_count + 4'd1;
+      end
+    end
+  end
+
+  // Kind, and the sender direction as stage 5 will see it
+  logic [8:0] kind;
+  logic       receive, generation_match, sender_learned;
+
+  always_comb begin
+    kind = '0;
+    case (op.kind)
+      OP_RECEIVE: kind[KIND_RECEIVE] = 1'b1;
+      OP_DECIDE:  kind[KIND_DECIDE]  = 1'b1;
+      OP_REPORT:  kind[KIND_REPORT]  = 1'b1;
+      OP_HEAD:    kind[KIND_HEAD]    = 1'b1;
+      OP_WALK:    kind[KIND_WALK]    = 1'b1;
+      OP_SWEEP:   kind[KIND_SWEEP]   = 1'b1;
+      OP_EVICT:   kind[KIND_EVICT]   = 1'b1;
+      OP_CLEAR:   kind[KIND_CLEAR]   = 1'b1;
+      OP_PEEK:    kind[KIND_PEEK]    = 1'b1;
+      default: ;
+    endcase
+    receive          = op.kind == OP_RECEIVE;
+    generation_match = entry.state == FLOW_OPEN && op.generation == entry.generation;
+    sender_learned   = receive ? received.learned : sender.learned;
+  end
+
+  // Decision: class, opening, and where the record goes
+  logic [1:0] first_class, decide_class;
+  logic       marker, start, opened, late, late_sequence, late_ack, nosyn_after, learned_after, waits;
+  logic       current, park, flow_record;
+
+  assign late_sequence = serial_ge(sender.seq_progress, op.info.awaited);
+  assign late_ack      = sender.ack_valid
+                         && ((sender.ack_progress == op.info.awaited && sender.ack_count >= op.info.ordinal)
+                             || serial_gt(sender.ack_progress, op.info.awaited));
+
+  always_comb begin
+    marker      = op.info.rtype == REC_END;
+    flow_record = op.info.rtype == REC_TCP || (marker && op.info.last);
+    start       = op.info.rtype == REC_TCP && op.info.flow_start;
+    first_class = classify(entry.state, entry.generation, op.info.generation, op.info.flow_start || marker);
+    opened      = flow_record && first_class == CLASS_NEWER && start && !list.parked
+                  && (entry.state != FLOW_OPEN || (entry.dir[0].done && entry.dir[1].done));
+    decide_class  = !flow_record ? CLASS_NEWER : opened ? CLASS_CURRENT : first_class;
+    current       = flow_record && decide_class == CLASS_CURRENT && !marker;
+
+    // An opening clears both directions
+    learned_after = sender.learned && !opened;
+    nosyn_after   = (entry.nosyn && !opened) || (current && op.info.flow_start && !op.info.syn);
+    late          = op.info.gated && learned_after && (op.info.await_ack ? late_ack : late_sequence);
+    waits         = op.info.ack_flag && !learned_after && !nosyn_after;
+    park          = list.parked || list.unsent || (op.info.gated && !late) || waits;
+  end
+
+  // Sweep timer
+  logic [11:0] timer_next;
+
+  assign timer_next = (entry.timer == 12'hFFF) ? entry.timer : entry.timer + 12'd1;
+
+  always_comb begin
+    prepared                = '0;
+    prepared.kind           = kind;
+    prepared.received       = received;
+    prepared.walk_progress  = receive ? received.seq_progress : (op.late ? sender.seq_progress : op.seq_end);
+    prepared.walk_count     = receive ? received.ack_count : op.ack_count;
+    prepared.learned_now    = learned_now;
+    prepared.walk_active    = generation_match && sender_learned;
+    prepared.sender_ready   = sender_learned || entry.nosyn;
+    prepared.ack_add        = sender_learned ? (receive ? received.offset : sender.offset) : 32'd0;
+    prepared.cursor_is_head = list.cursor == list.head;
+    prepared.cursor_is_tail = list.cursor == list.tail;
+    prepared.head_is_tail   = list.head == list.tail;
+    prepared.can_open       = entry.state != FLOW_OPEN || (entry.dir[0].done && entry.dir[1].done);
+    prepared.timer_next     = timer_next;
+    prepared.timer_expired  = timer_next >= timeout;
+
+    // A flow start whose direction was learned before it was sent keeps the
+    // received sequence number and end until its recorded number is known
+    prepared.proxy_offset   = own.offset - op.info.seq;
+    prepared.proxy_progress = add_sub(op.info.seq, own.seq_progress, own.offset);
+
+    prepared.decide_class         = decide_class;
+    prepared.decide_opened        = opened;
+    prepared.decide_park          = flow_record && ((decide_class == CLASS_NEWER)
+                                    || (decide_class == CLASS_CURRENT && (marker ? (list.parked || list.unsent) : park)));
+    prepared.decide_candidate     = flow_record && op.info.gated && (decide_class == CLASS_NEWER || (current && !late));
+    prepared.decide_stamped       = current && late;
+    prepared.decide_send          = current && !park;
+    prepared.decide_release       = op.info.gated;
+    prepared.decide_end_done      = flow_record && decide_class == CLASS_CURRENT && marker && !list.parked && !list.unsent;
+    prepared.decide_proxy         = current && op.info.flow_start && own.pending && !opened && op.info.syn;
+    prepared.decide_pending_clear = current && op.info.flow_start && own.pending && !opened;
+    prepared.decide_nosyn         = nosyn_after;
+    prepared.decide_successor     = flow_record && first_class == CLASS_NEWER && !opened && start;
+    prepared.decide_ack_add       = learned_after ? sender.offset : 32'd0;
+  end
+
+endmodule

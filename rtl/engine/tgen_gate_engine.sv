@@ -1,0 +1,968 @@
+// Gating engine of one port pair
+//
+// Every receive event, record decision, transmit report and internal step is
+// one operation through a six-stage loop: flow entry read, entry register,
+// slot metadata read, metadata register, compute, write-back. The arbiter
+// keeps two operations of one flow at least four cycles apart, so the pointer
+// that stage 3 reads through never moves under it, and the two entry writes
+// that a read can still miss reach stage 3 from two history registers.
+// Parked records stay in their pending-queue slots, linked per flow and port,
+// and free slots, hand-overs and reports leave through small queues that the
+// arbiter never overfills.
+module tgen_gate_engine
+  import tgen_pkg::*;
+  import tgen_engine_pkg::*;
+#(
+  parameter int PAIR     = 0,
+  parameter int MS_TICKS = 125000
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  // The port name is the top level's
+  /* verilator lint_off SYMRSVDWORD */
+  input  logic                  abort,
+  /* verilator lint_on SYMRSVDWORD */
+  // Times in the engine are the low 32 bits, compared serially
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [47:0]           ts,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic [1:0]            event_valid,
+  output logic [1:0]            event_ready,
+  input  rx_event_t [1:0]       rx_event,
+
+  input  logic [1:0]            rec_valid,
+  output logic [1:0]            rec_ready,
+  input  rec_msg_t [1:0]        rec_msg,
+
+  input  logic [1:0]            txr_valid,
+  output logic [1:0]            txr_ready,
+  input  tx_report_t [1:0]      tx_report,
+
+  output logic [1:0]            slot_valid,
+  input  logic [1:0]            slot_ready,
+  output logic [1:0][7:0]       slot,
+
+  output logic [1:0]            handover_valid,
+  input  logic [1:0]            handover_ready,
+  output handover_t [1:0]       handover,
+
+  output logic                  report_valid,
+  input  logic                  report_ready,
+  output report_t               report,
+
+  input  logic                  reg_req_valid,
+  output logic                  reg_req_ready,
+  input  logic                  reg_req_write,
+  input  logic [15:0]           reg_req_addr,
+  input  logic [31:0]           reg_req_wdata,
+  output logic                  reg_rsp_valid,
+  input  logic                  reg_rsp_ready,
+  output logic [31:0]           reg_rsp_rdata,
+  output logic                  reg_rsp_error
+);
+
+  localparam int HANDOVER_DEPTH_LOG2 = 4;
+  localparam int FOLLOW_DEPTH_LOG2   = 4;
+  localparam int REPORT_DEPTH_LOG2   = 5;
+  localparam int EVICT_DEPTH_LOG2    = 8;
+
+  // Room that the six loop stages and the output register may still claim.
+  // The flags are registered, so one more operation can enter before they fall.
+  localparam int HANDOVER_LIMIT = 2**HANDOVER_DEPTH_LOG2 - 8;
+  localparam int FOLLOW_LIMIT   = 2**FOLLOW_DEPTH_LOG2 - 8;
+  localparam int REPORT_LIMIT   = 2**REPORT_DEPTH_LOG2 - 10;
+
+  localparam logic [8:0] EVICT_WATERMARK = 9'd16;
+
+  // Session modes
+  typedef enum logic [1:0] {MODE_HELD, MODE_CLEAR, MODE_RUN} mode_t;
+
+  mode_t       mode;
+  logic        run, held;
+  logic [10:0] clear_index;
+  logic        clear_issued;
+
+  assign run  = mode == MODE_RUN;
+  assign held = mode == MODE_HELD;
+
+  logic [31:0] now;
+
+  assign now = ts[31:0];
+
+  // Registers
+  logic [11:0] timeout;
+  logic [8:0]  read_ahead_limit;
+  logic [6:0]  increment;
+  logic        peek_pending, peek_taken, peek_capture;
+  logic [10:0] peek_flow;
+  flow_entry_t peek_entry;
+  logic [1:0][8:0] free_count, read_ahead;
+
+  tgen_engine_regs regs (
+    .clk              (clk),
+    .rst              (rst),
+    .reg_req_valid    (reg_req_valid),
+    .reg_req_ready    (reg_req_ready),
+    .reg_req_write    (reg_req_write),
+    .reg_req_addr     (reg_req_addr),
+    .reg_req_wdata    (reg_req_wdata),
+    .reg_rsp_valid    (reg_rsp_valid),
+    .reg_rsp_ready    (reg_rsp_ready),
+    .reg_rsp_rdata    (reg_rsp_rdata),
+    .reg_rsp_error    (reg_rsp_error),
+    .timeout          (timeout),
+    .read_ahead_limit (read_ahead_limit),
+    .increment        (increment),
+    .peek_pending     (peek_pending),
+    .peek_flow        (peek_flow),
+    .peek_taken       (peek_taken),
+    .peek_capture     (peek_capture),
+    .peek_entry       (peek_entry),
+    .free_count       (free_count),
+    .read_ahead       (read_ahead),
+    .clearing         (!run)
+  );
+
+  // Loop stages and write-back history
+  logic        s1_valid, s2_valid, s3_valid, s4_valid, s5_valid, s6_valid;
+  op_t         s1_op, s2_op, s3_op, s4_op, s5_op, s6_op;
+  logic [10:0] s6_flow;
+  result_t     s6_result;
+  logic        h1_valid;
+  logic [10:0] h1_flow;
+  flow_entry_t h1_entry, h2_entry;
+
+  assign s6_flow = s6_op.flow;
+
+  // Write-back's pushes leave through one more register. The table writes
+  // leave from write-back itself, so their fields are not used here.
+  logic        out_valid;
+  logic [10:0] out_flow;
+  /* verilator lint_off UNUSEDSIGNAL */
+  result_t     out_result;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Write-back outputs
+  logic        s6_entry_write;
+
+  assign s6_entry_write = s6_valid && s6_result.entry_write;
+
+  // Follow-up queue
+  logic        follow_valid, follow_pop;
+  follow_t     follow_head;
+  logic [FOLLOW_DEPTH_LOG2:0] follow_count;
+
+  tgen_engine_fifo #(.WIDTH($bits(follow_t)), .DEPTH_LOG2(FOLLOW_DEPTH_LOG2)) follow_queue (
+    .clk       (clk),
+    .rst       (rst || held),
+    .push      (out_valid && out_result.follow_valid),
+    .push_data (out_result.follow),
+    .pop       (follow_pop),
+    .valid     (follow_valid),
+    .head      (follow_head),
+    .count     (follow_count)
+  );
+
+  // Flows of the walk steps in the queue, in queue order, to hold back
+  // receive events of those flows
+  logic [15:0]       walk_queued;
+  logic [15:0][10:0] walk_queued_flow;
+  logic [3:0]        walk_push_position, walk_pop_position;
+
+  always_ff @(posedge clk) begin
+    if (rst || held) begin
+      walk_queued        <= '0;
+      walk_push_position <= '0;
+      walk_pop_position  <= '0;
+    end else begin
+      if (follow_pop) begin
+        walk_queued[walk_pop_position] <= 1'b0;
+        walk_pop_position <= walk_pop_position + 4'd1;
+      end
+      if (out_valid && out_result.follow_valid) begin
+        walk_queued[walk_push_position]      <= out_result.follow.walk;
+        walk_queued_flow[walk_push_position] <= out_flow;
+        walk_push_position <= walk_push_position + 4'd1;
+      end
+    end
+  end
+
+  // Hand-over queues
+  logic [1:0] handover_push;
+  logic [1:0][HANDOVER_DEPTH_LOG2:0] handover_count;
+
+  for (genvar p = 0; p < 2; p++) begin : handover_queues
+    assign handover_push[p] = out_valid && out_result.handover_valid && out_result.handover_port == p;
+
+    tgen_engine_fifo #(.WIDTH($bits(handover_t)), .DEPTH_LOG2(HANDOVER_DEPTH_LOG2)) queue (
+      .clk       (clk),
+      .rst       (rst || held),
+      .push      (handover_push[p]),
+      .push_data (out_result.handover),
+      .pop       (handover_valid[p] && handover_ready[p]),
+      .valid     (handover_valid[p]),
+      .head      (handover[p]),
+      .count     (handover_count[p])
+    );
+  end
+
+  // Report queue, with the discard summaries merged behind the loop's reports
+  logic        summary_push, report_push;
+  report_t     summary, report_in;
+  logic [REPORT_DEPTH_LOG2:0] report_count;
+
+  assign report_push = (out_valid && out_result.report_valid) || summary_push;
+  assign report_in   = (out_valid && out_result.report_valid) ? out_result.report : summary;
+
+  tgen_engine_fifo #(.WIDTH($bits(report_t)), .DEPTH_LOG2(REPORT_DEPTH_LOG2)) report_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (report_push),
+    .push_data (report_in),
+    .pop       (report_valid && report_ready),
+    .valid     (report_valid),
+    .head      (report),
+    .count     (report_count)
+  );
+
+  // Free lists and slot grants
+  logic [1:0] free_valid, free_filling, grant;
+  logic [1:0][7:0] free_head;
+  logic [1:0][1:0] decide_slots;
+
+  for (genvar p = 0; p < 2; p++) begin : free_lists
+    logic [1:0] push;
+    logic [7:0] push_slot [2];
+
+    assign push         = (out_valid && out_result.free_port == p) ? out_result.free : 2'b00;
+    assign push_slot[0] = out_result.free_slot;
+    assign push_slot[1] = out_result.free_ext_slot;
+
+    tgen_engine_free_list list (
+      .clk       (clk),
+      .rst       (rst),
+      .clear     (held),
+      .filling   (free_filling[p]),
+      .push      (push),
+      .push_slot (push_slot),
+      .pop       (grant[p]),
+      .valid     (free_valid[p]),
+      .head      (free_head[p]),
+      .count     (free_count[p])
+    );
+
+    assign grant[p] = run && free_valid[p] && read_ahead[p] < read_ahead_limit
+                      && (!slot_valid[p] || slot_ready[p]);
+
+    always_ff @(posedge clk) begin
+      if (rst || !run) begin
+        slot_valid[p] <= 1'b0;
+        slot[p]       <= '0;
+      end else if (grant[p]) begin
+        slot_valid[p] <= 1'b1;
+        slot[p]       <= free_head[p];
+      end else if (slot_ready[p]) begin
+        slot_valid[p] <= 1'b0;
+      end
+    end
+
+    // Read-ahead: granted and not yet decided
+    always_ff @(posedge clk) begin
+      if (rst || !run) read_ahead[p] <= '0;
+      else read_ahead[p] <= read_ahead[p] + 9'(grant[p]) - 9'(decide_slots[p]);
+    end
+  end
+
+  // Eviction candidates in the order their timers started
+  logic [1:0] event_take, rec_take, evict_take;
+  logic [1:0] evict_valid, evict_pop, evict_wanted;
+  logic [1:0][14:0] evict_head;
+  logic [1:0][EVICT_DEPTH_LOG2:0] evict_count;
+  logic [1:0][3:0] evict_pause;
+
+  for (genvar p = 0; p < 2; p++) begin : evict_queues
+    logic push;
+
+    assign push = out_valid && out_result.evict_push && out_result.evict_port == p
+                  && evict_count[p] != (EVICT_DEPTH_LOG2 + 1)'(2**EVICT_DEPTH_LOG2);
+
+    tgen_engine_fifo #(.WIDTH(15), .DEPTH_LOG2(EVICT_DEPTH_LOG2)) queue (
+      .clk       (clk),
+      .rst       (rst || held),
+      .push      (push),
+      .push_data ({out_flow, out_result.evict_generation}),
+      .pop       (evict_pop[p]),
+      .valid     (evict_valid[p]),
+      .head      (evict_head[p]),
+      .count     (evict_count[p])
+    );
+
+    // One eviction step per port every 16 cycles while the reader starves
+    always_ff @(posedge clk) begin
+      evict_wanted[p] <= run && !free_filling[p] && evict_pause[p] == '0
+                         && free_count[p] < EVICT_WATERMARK && read_ahead[p] < read_ahead_limit;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || !run)       evict_pause[p] <= '0;
+      else if (evict_take[p]) evict_pause[p] <= '1;
+      else if (evict_pause[p] != '0) evict_pause[p] <= evict_pause[p] - 4'd1;
+    end
+  end
+
+  // Millisecond sweep, every flow's even port first and then its odd port
+  logic [31:0] last_tick;
+  logic        sweep_active, sweep_load, pass_start;
+  logic [11:0] sweep_index;
+
+  always_ff @(posedge clk) begin
+    if (rst || !run) begin
+      last_tick    <= now;
+      sweep_active <= 1'b0;
+      sweep_index  <= '0;
+      pass_start   <= 1'b0;
+    end else begin
+      pass_start <= 1'b0;
+      if (now - last_tick >= 32'(MS_TICKS)) begin
+        last_tick <= now;
+        if (!sweep_active) begin
+          sweep_active <= 1'b1;
+          sweep_index  <= '0;
+          pass_start   <= 1'b1;
+        end
+      end
+      if (sweep_load) begin
+        sweep_index <= sweep_index + 12'd1;
+        if (sweep_index == 12'hFFF) sweep_active <= 1'b0;
+      end
+    end
+  end
+
+  // Discarded-record counts, reported once per pass
+  logic [1:0][15:0] discard_count;
+  logic [1:0][10:0] discard_flow;
+  logic [1:0][3:0]  discard_generation;
+  logic [1:0]       summary_due;
+  logic             summary_port;
+  logic [1:0]       summary_sent;
+
+  assign summary_port = !summary_due[0];
+  assign summary_push = summary_due != 2'b00 && !(out_valid && out_result.report_valid)
+                        && report_count < (REPORT_DEPTH_LOG2 + 1)'(REPORT_LIMIT);
+  assign summary      = '{kind: REPORT_DISCARDED, port: {PAIR[0], summary_port},
+                          flow: discard_flow[summary_port], generation: discard_generation[summary_port],
+                          count: discard_count[summary_port]};
+
+  for (genvar p = 0; p < 2; p++) begin : discards
+    logic note;
+
+    assign note            = out_valid && out_result.discard_note && out_result.discard_port == p;
+    assign summary_sent[p] = summary_push && summary_port == p;
+
+    always_ff @(posedge clk) begin
+      if (rst || held) begin
+        discard_count[p]      <= '0;
+        discard_flow[p]       <= '0;
+        discard_generation[p] <= '0;
+        summary_due[p]        <= 1'b0;
+      end else begin
+        if (pass_start && discard_count[p] != '0) summary_due[p] <= 1'b1;
+        else if (summary_sent[p])                 summary_due[p] <= 1'b0;
+
+        if (summary_sent[p])                 discard_count[p] <= 16'(note);
+        else if (note && discard_count[p] != 16'hFFFF) discard_count[p] <= discard_count[p] + 16'd1;
+
+        if (note) begin
+          discard_flow[p]       <= out_flow;
+          discard_generation[p] <= out_result.discard_generation;
+        end
+      end
+    end
+  end
+
+  // Transmit reports look up their flow, and register it, before arbitration
+  logic        staged_valid, staged_ready, staged_port, staged_take, staged_load;
+  logic [7:0]  staged_slot;
+  logic [31:0] staged_time;
+  logic [10:0] staged_lookup, staged_flow;
+  logic        txr_pick;
+
+  assign txr_pick    = txr_valid[0] ? (txr_valid[1] ? !staged_port : 1'b0) : 1'b1;
+  assign staged_load = run && txr_valid != 2'b00 && !staged_valid;
+
+  always_comb begin
+    txr_ready = '0;
+    if (!run)             txr_ready = rst ? 2'b00 : 2'b11;
+    else if (staged_load) txr_ready[txr_pick] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !run) begin
+      staged_valid <= 1'b0;
+      staged_ready <= 1'b0;
+      staged_port  <= 1'b0;
+      staged_slot  <= '0;
+      staged_time  <= '0;
+      staged_flow  <= '0;
+    end else if (staged_load) begin
+      staged_valid <= 1'b1;
+      staged_ready <= 1'b0;
+      staged_port  <= txr_pick;
+      staged_slot  <= tx_report[txr_pick].slot;
+      staged_time  <= tx_report[txr_pick].ts_start;
+    end else if (staged_take) begin
+      staged_valid <= 1'b0;
+      staged_ready <= 1'b0;
+    end else if (staged_valid && !staged_ready) begin
+      staged_ready <= 1'b1;
+      staged_flow  <= staged_lookup;
+    end
+  end
+
+  // Record static data, written when the decision enters the loop
+  logic       info_write;
+  logic [8:0] info_address;
+
+  assign info_write   = s1_valid && s1_op.kind == OP_DECIDE;
+  assign info_address = {s1_op.port, s1_op.slot};
+
+  tgen_engine_ram #(.WIDTH(11), .DEPTH_LOG2(9)) slot_flow (
+    .clk   (clk),
+    .we    (info_write),
+    .waddr (info_address),
+    .wdata (s1_op.flow),
+    .re    (staged_load),
+    .raddr ({txr_pick, tx_report[txr_pick].slot}),
+    .rdata (staged_lookup)
+  );
+
+  // Arbiter
+  //
+  // Each source is copied into a candidate register that holds its finished
+  // operation. Whether a candidate's flow is in stage 2 or 3 next cycle, or, for a
+  // receive event, has a walk in flight, is worked out a cycle ahead and
+  // registered, so only the compare with stage 1 is left for the issue cycle.
+  // A taken candidate refills a cycle later.
+  localparam int CANDIDATES = 10;
+  localparam int C_EVENT  = 0;
+  localparam int C_FOLLOW = 2;
+  localparam int C_REPORT = 3;
+  localparam int C_REC    = 4;
+  localparam int C_SWEEP  = 6;
+  localparam int C_EVICT  = 7;
+  localparam int C_PEEK   = 9;
+
+  op_t  pick;
+  logic pick_valid;
+  logic clear_take;
+  logic event_last, rec_last;
+
+  logic [CANDIDATES-1:0] candidate_valid, candidate_near, candidate_far, candidate_load, candidate_take, candidate_ok;
+  logic [CANDIDATES-1:0] granted;
+  logic                  granted_clear;
+  logic [10:0]           granted_clear_flow;
+  logic                  room_handover, room_follow, room_report;
+
+  always_ff @(posedge clk) begin
+    room_handover <= handover_count[0] < (HANDOVER_DEPTH_LOG2 + 1)'(HANDOVER_LIMIT)
+                     && handover_count[1] < (HANDOVER_DEPTH_LOG2 + 1)'(HANDOVER_LIMIT);
+    room_follow   <= follow_count < (FOLLOW_DEPTH_LOG2 + 1)'(FOLLOW_LIMIT);
+    room_report   <= report_count < (REPORT_DEPTH_LOG2 + 1)'(REPORT_LIMIT);
+  end
+  op_t                   candidate [CANDIDATES];
+  op_t                   source [CANDIDATES];
+  logic [CANDIDATES-1:0] source_valid;
+  logic [1:0]            candidate_walk_hold;
+
+  // Operation builders. Sequence end and SYN already carry what the flags say.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic op_t receive_op(input logic port, input rx_event_t event_in);
+    op_t op;
+    op            = '0;
+    op.kind       = OP_RECEIVE;
+    op.port       = port;
+    op.flow       = event_in.flow;
+    op.generation = event_in.generation;
+    op.time_value = event_in.ts_last;
+    op.seq        = event_in.seq;
+    op.seq_end    = event_in.seq_end;
+    op.ack        = event_in.ack;
+    op.ack_flag   = event_in.ack_flag;
+    return op;
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic op_t decide_op(input logic port, input rec_msg_t message);
+    op_t         op;
+    desc_word0_t word0;
+    word0 = message.word0;
+    op                    = '0;
+    op.kind               = OP_DECIDE;
+    op.port               = port;
+    op.flow               = word0.flow;
+    op.generation         = word0.generation;
+    op.slot               = message.slot;
+    op.info.rtype         = word0.rtype;
+    op.info.last          = word0.last;
+    op.info.generation    = word0.generation;
+    op.info.flow_start    = word0.flow_start;
+    op.info.gated         = word0.gated;
+    op.info.await_ack     = word0.await_ack;
+    op.info.ack_flag      = message.tcp_flags[TCP_ACK];
+    op.info.syn           = message.tcp_flags[TCP_SYN];
+    op.info.ordinal       = (message.ordinal == 16'd0) ? 4'd1
+                          : (message.ordinal > 16'd15) ? 4'd15 : message.ordinal[3:0];
+    op.info.awaited       = message.awaited;
+    op.info.gap           = message.gap[30:0];
+    op.info.ext           = message.ext;
+    op.info.ext_slot      = message.ext_slot;
+    op.info.seq           = message.seq;
+    op.info.seq_end       = message.seq_end;
+    op.info.ack           = message.ack;
+    op.info.length        = word0.length;
+    return op;
+  endfunction
+
+  function automatic op_t follow_op(input follow_t step);
+    op_t op;
+    op            = '0;
+    op.kind       = step.walk ? OP_WALK : OP_HEAD;
+    op.port       = step.port;
+    op.flow       = step.flow;
+    op.generation = step.generation;
+    op.time_value = step.time_value;
+    op.seq_end    = step.seq_progress;
+    op.ack        = step.ack;
+    op.ack_flag   = step.ack_flag;
+    op.ack_count  = step.ack_count;
+    op.late       = step.late;
+    op.then_head  = step.then_head;
+    op.head_port  = step.head_port;
+    op.both       = step.both;
+    return op;
+  endfunction
+
+  function automatic op_t simple_op(input op_kind_t kind, input logic port, input logic [10:0] flow,
+                                    input logic [3:0] generation, input logic [7:0] slot_number,
+                                    input logic [31:0] time_value);
+    op_t op;
+    op            = '0;
+    op.kind       = kind;
+    op.port       = port;
+    op.flow       = flow;
+    op.generation = generation;
+    op.slot       = slot_number;
+    op.time_value = time_value;
+    return op;
+  endfunction
+
+  // Sources
+  always_comb begin
+    source[C_EVENT]     = receive_op(1'b0, rx_event[0]);
+    source[C_EVENT + 1] = receive_op(1'b1, rx_event[1]);
+    source[C_FOLLOW]    = follow_op(follow_head);
+    source[C_REPORT]    = simple_op(OP_REPORT, staged_port, staged_flow, 4'd0, staged_slot, staged_time);
+    source[C_REC]       = decide_op(1'b0, rec_msg[0]);
+    source[C_REC + 1]   = decide_op(1'b1, rec_msg[1]);
+    source[C_SWEEP]     = simple_op(OP_SWEEP, sweep_index[11], sweep_index[10:0], 4'd0, 8'd0, now);
+    source[C_EVICT]     = simple_op(OP_EVICT, 1'b0, evict_head[0][14:4], evict_head[0][3:0], 8'd0, now);
+    source[C_EVICT + 1] = simple_op(OP_EVICT, 1'b1, evict_head[1][14:4], evict_head[1][3:0], 8'd0, now);
+    source[C_PEEK]      = simple_op(OP_PEEK, 1'b0, peek_flow, 4'd0, 8'd0, now);
+    source_valid = {1'b0, evict_valid, sweep_active, rec_valid, 1'b0, follow_valid, event_valid};
+  end
+
+  // The staged report and the peek request serve as their own candidates
+  assign candidate_load = run ? (source_valid & ~candidate_valid) : '0;
+  assign sweep_load     = candidate_load[C_SWEEP];
+  assign follow_pop     = candidate_load[C_FOLLOW];
+  assign evict_pop      = candidate_load[C_EVICT +: 2];
+
+  // A receive event waits while its flow has a receive event or walk step in
+  // the loop, or a walk step queued, so one event's walk ends before the next
+  function automatic logic walk_in_flight(input logic [10:0] flow);
+    logic busy;
+    busy = (s1_valid && s1_op.flow == flow && (s1_op.kind == OP_RECEIVE || s1_op.kind == OP_WALK))
+        || (s2_valid && s2_op.flow == flow && (s2_op.kind == OP_RECEIVE || s2_op.kind == OP_WALK))
+        || (s3_valid && s3_op.flow == flow && (s3_op.kind == OP_RECEIVE || s3_op.kind == OP_WALK))
+        || (s4_valid && s4_op.flow == flow && (s4_op.kind == OP_RECEIVE || s4_op.kind == OP_WALK))
+        || (s5_valid && s5_op.flow == flow && (s5_op.kind == OP_RECEIVE || s5_op.kind == OP_WALK))
+        || (s6_valid && s6_op.flow == flow && (s6_op.kind == OP_RECEIVE || s6_op.kind == OP_WALK))
+        || (out_valid && out_result.follow_valid && out_result.follow.walk && out_flow == flow)
+        || (candidate_valid[C_FOLLOW] && candidate[C_FOLLOW].kind == OP_WALK
+            && candidate[C_FOLLOW].flow == flow);
+    for (int i = 0; i < 16; i++) busy = busy || (walk_queued[i] && walk_queued_flow[i] == flow);
+    return busy;
+  endfunction
+
+  logic [CANDIDATES-1:0][10:0] next_flow;
+
+  always_comb begin
+    for (int i = 0; i < CANDIDATES; i++) next_flow[i] = candidate_load[i] ? source[i].flow : candidate[i].flow;
+    next_flow[C_REPORT] = staged_flow;
+    next_flow[C_PEEK]   = peek_flow;
+  end
+
+  // Flow matches between candidates, for the check against stage 1, which
+  // holds the candidate granted in the cycle before
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] same_flow;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < CANDIDATES; i++) begin
+      candidate_near[i] <= s1_valid && s1_op.flow == next_flow[i];
+      candidate_far[i]  <= s2_valid && s2_op.flow == next_flow[i];
+      for (int j = 0; j < CANDIDATES; j++) same_flow[i][j] <= next_flow[i] == next_flow[j];
+    end
+    for (int i = 0; i < 2; i++) candidate_walk_hold[i] <= walk_in_flight(next_flow[C_EVENT + i]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !run) begin
+      candidate_valid <= '0;
+    end else begin
+      for (int i = 0; i < CANDIDATES; i++) begin
+        if (candidate_load[i])      candidate_valid[i] <= 1'b1;
+        else if (candidate_take[i]) candidate_valid[i] <= 1'b0;
+      end
+      // A report counts once its flow is registered, a peek once it is not taken
+      candidate_valid[C_REPORT] <= staged_ready && !staged_take;
+      candidate_valid[C_PEEK]   <= peek_pending && !peek_taken;
+    end
+    for (int i = 0; i < CANDIDATES; i++) begin
+      if (candidate_load[i] || i == C_REPORT || i == C_PEEK) candidate[i] <= source[i];
+    end
+  end
+
+  // Issue: a candidate may go when no stage from 1 to 3 holds its flow. A
+  // clear step never meets another operation.
+  always_comb begin
+    for (int i = 0; i < CANDIDATES; i++)
+      candidate_ok[i] = candidate_valid[i] && !candidate_near[i] && !candidate_far[i]
+                        && (granted & same_flow[i]) == '0;
+    for (int p = 0; p < 2; p++) begin
+      candidate_ok[C_EVENT + p] = candidate_ok[C_EVENT + p] && room_handover && room_follow
+                                  && !candidate_walk_hold[p];
+      candidate_ok[C_REC + p]   = candidate_ok[C_REC + p] && room_handover && room_follow && room_report;
+      candidate_ok[C_EVICT + p] = candidate_ok[C_EVICT + p] && room_follow && room_report && evict_wanted[p];
+    end
+    candidate_ok[C_FOLLOW] = candidate_ok[C_FOLLOW] && room_handover;
+    candidate_ok[C_REPORT] = candidate_ok[C_REPORT] && room_follow;
+    candidate_ok[C_SWEEP]  = candidate_ok[C_SWEEP] && room_follow && room_report;
+  end
+
+  // One-hot grant in priority order: receive events, follow-ups, transmit
+  // reports, decisions, sweep, eviction, peek
+  logic event_first, rec_first, evict_first;
+  logic any_event, any_rec, any_evict, higher;
+
+  always_comb begin
+    any_event   = candidate_ok[C_EVENT +: 2] != 2'b00;
+    any_rec     = candidate_ok[C_REC +: 2] != 2'b00;
+    any_evict   = candidate_ok[C_EVICT +: 2] != 2'b00;
+    event_first = (candidate_ok[C_EVENT] && candidate_ok[C_EVENT + 1]) ? !event_last : candidate_ok[C_EVENT + 1];
+    rec_first   = (candidate_ok[C_REC] && candidate_ok[C_REC + 1]) ? !rec_last : candidate_ok[C_REC + 1];
+    evict_first = !candidate_ok[C_EVICT];
+
+    candidate_take = '0;
+    higher         = 1'b0;
+    if (run) begin
+      candidate_take[C_EVENT + int'(event_first)] = any_event;
+      higher = any_event;
+      candidate_take[C_FOLLOW] = !higher && candidate_ok[C_FOLLOW];
+      higher = higher || candidate_ok[C_FOLLOW];
+      candidate_take[C_REPORT] = !higher && candidate_ok[C_REPORT];
+      higher = higher || candidate_ok[C_REPORT];
+      candidate_take[C_REC + int'(rec_first)] = !higher && any_rec;
+      higher = higher || any_rec;
+      candidate_take[C_SWEEP] = !higher && candidate_ok[C_SWEEP];
+      higher = higher || candidate_ok[C_SWEEP];
+      candidate_take[C_EVICT + int'(evict_first)] = !higher && any_evict;
+      higher = higher || any_evict;
+      candidate_take[C_PEEK] = !higher && candidate_ok[C_PEEK];
+    end
+    clear_take = mode == MODE_CLEAR && !clear_issued && room_report;
+
+    event_take  = candidate_take[C_EVENT +: 2];
+    rec_take    = candidate_take[C_REC +: 2];
+    evict_take  = candidate_take[C_EVICT +: 2];
+    staged_take = candidate_take[C_REPORT];
+    peek_taken  = candidate_take[C_PEEK];
+  end
+
+  // The grant is registered, and stage 1 takes its operation from the
+  // granted candidate, which holds it until the end of that cycle
+
+  always_ff @(posedge clk) begin
+    if (rst || held) begin
+      granted       <= '0;
+      granted_clear <= 1'b0;
+    end else begin
+      granted       <= candidate_take;
+      granted_clear <= clear_take;
+    end
+    granted_clear_flow <= clear_index;
+  end
+
+  always_comb begin
+    pick = granted_clear ? simple_op(OP_CLEAR, 1'b0, granted_clear_flow, 4'd0, 8'd0, now) : '0;
+    for (int i = 0; i < CANDIDATES; i++) pick = pick | (granted[i] ? candidate[i] : '0);
+    pick_valid = granted != '0 || granted_clear;
+  end
+
+  // Inputs are taken into empty candidates. Ports that are not running take
+  // and drop what arrives.
+  always_comb begin
+    if (rst)       event_ready = 2'b00;
+    else if (!run) event_ready = 2'b11;
+    else           event_ready = ~candidate_valid[C_EVENT +: 2];
+
+    if (rst)       rec_ready = 2'b00;
+    else if (!run) rec_ready = 2'b11;
+    else           rec_ready = ~candidate_valid[C_REC +: 2];
+  end
+
+  for (genvar p = 0; p < 2; p++) begin : decide_counts
+    assign decide_slots[p] = candidate_load[C_REC + p] ? (rec_msg[p].ext ? 2'd2 : 2'd1) : 2'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      event_last <= 1'b0;
+      rec_last   <= 1'b0;
+    end else begin
+      if (event_take != '0) event_last <= event_take[1];
+      if (rec_take != '0)   rec_last   <= rec_take[1];
+    end
+  end
+
+  // Session control
+  logic loop_busy;
+
+  assign loop_busy = s1_valid || s2_valid || s3_valid || s4_valid || s5_valid || s6_valid || out_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mode         <= MODE_HELD;
+      clear_index  <= '0;
+      clear_issued <= 1'b0;
+    end else if (abort) begin
+      mode         <= MODE_HELD;
+      clear_index  <= '0;
+      clear_issued <= 1'b0;
+    end else begin
+      case (mode)
+        MODE_HELD: mode <= MODE_CLEAR;
+        MODE_CLEAR: begin
+          if (clear_take) begin
+            clear_index <= clear_index + 11'd1;
+            if (clear_index == 11'h7FF) clear_issued <= 1'b1;
+          end
+          if (clear_issued && !loop_busy && free_filling == 2'b00) mode <= MODE_RUN;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // Loop: entry read and entry register
+  flow_entry_t entry_read, entry_raw;
+
+  assign s1_valid = pick_valid;
+  assign s1_op    = pick;
+
+  always_ff @(posedge clk) begin
+    if (rst || held) begin
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
+    end
+    s2_op     <= s1_op;
+    s3_op     <= s2_op;
+    entry_raw <= entry_read;
+  end
+
+  tgen_engine_ram #(.WIDTH($bits(flow_entry_t)), .DEPTH_LOG2(11)) flow_table (
+    .clk   (clk),
+    .we    (s6_entry_write),
+    .waddr (s6_flow),
+    .wdata (s6_result.entry),
+    .re    (1'b1),
+    .raddr (s1_op.flow),
+    .rdata (entry_read)
+  );
+
+  // Loop: metadata read with the entry bypass. The matches are found in
+  // stage 2 against the operations that will sit in the two history
+  // registers one cycle later. Every operation's result carries the entry as
+  // it left it, written or not, so any match is current.
+  logic        match_first, match_second;
+  logic        uses_cursor, uses_head;
+  flow_entry_t entry_fixed, s4_entry, s5_entry;
+  logic [8:0]  meta_address;
+
+  always_ff @(posedge clk) begin
+    match_first  <= s6_valid && s6_flow == s2_op.flow;
+`ifndef TGEN_MUTANT_NO_BYPASS2
+    match_second <= h1_valid && h1_flow == s2_op.flow;
+`else
+    match_second <= 1'b0;
+`endif
+    uses_cursor  <= s2_op.kind == OP_RECEIVE || s2_op.kind == OP_WALK;
+    uses_head    <= s2_op.kind == OP_HEAD || s2_op.kind == OP_SWEEP;
+  end
+
+  function automatic logic [7:0] pointer_of(input port_list_t [1:0] lists, input logic port, input logic cursor);
+    return cursor ? lists[port].cursor : lists[port].head;
+  endfunction
+
+  always_comb begin
+    logic [7:0] pointer;
+
+    entry_fixed = entry_raw;
+    pointer     = pointer_of(entry_raw.port, s3_op.port, uses_cursor);
+    if (match_second) begin
+      entry_fixed = h2_entry;
+      pointer     = pointer_of(h2_entry.port, s3_op.port, uses_cursor);
+    end
+    if (match_first) begin
+      entry_fixed = h1_entry;
+      pointer     = pointer_of(h1_entry.port, s3_op.port, uses_cursor);
+    end
+
+    meta_address = {s3_op.port, (uses_cursor || uses_head) ? pointer : s3_op.slot};
+  end
+
+  slot_info_t info_raw;
+  stamp_t     stamp_raw;
+  logic [7:0] next_raw;
+
+  tgen_engine_ram #(.WIDTH($bits(slot_info_t)), .DEPTH_LOG2(9)) slot_info (
+    .clk   (clk),
+    .we    (info_write),
+    .waddr (info_address),
+    .wdata (s1_op.info),
+    .re    (1'b1),
+    .raddr (meta_address),
+    .rdata (info_raw)
+  );
+
+  tgen_engine_ram #(.WIDTH($bits(stamp_t)), .DEPTH_LOG2(9)) slot_stamp (
+    .clk   (clk),
+    .we    (s6_valid && s6_result.stamp_write),
+    .waddr (s6_result.stamp_address),
+    .wdata (s6_result.stamp),
+    .re    (1'b1),
+    .raddr (meta_address),
+    .rdata (stamp_raw)
+  );
+
+  tgen_engine_ram #(.WIDTH(8), .DEPTH_LOG2(9)) slot_next (
+    .clk   (clk),
+    .we    (s6_valid && s6_result.next_write),
+    .waddr (s6_result.next_address),
+    .wdata (s6_result.next),
+    .re    (1'b1),
+    .raddr (meta_address),
+    .rdata (next_raw)
+  );
+
+  // Loop: metadata register and the entry-only work
+  meta_t       s5_meta, s6_meta;
+  prepared_t   prepared, s5_prepared, s6_prepared;
+  port_list_t  s5_own_list, s5_other_list, s6_own_list, s6_other_list;
+  direction_t  s5_own_dir, s5_sender_dir, s6_own_dir, s6_sender_dir;
+  flow_entry_t s6_entry;
+  decision_t   decision, s6_decision;
+
+  tgen_engine_prepare prepare (
+    .op       (s4_op),
+    .entry    (s4_entry),
+    .timeout  (timeout),
+    .prepared (prepared)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst || held) begin
+      s4_valid <= 1'b0;
+      s5_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+      s5_valid <= s4_valid;
+    end
+    s4_op         <= s3_op;
+    s4_entry      <= entry_fixed;
+    s5_op         <= s4_op;
+    s5_entry      <= s4_entry;
+    s5_prepared   <= prepared;
+    s5_own_list   <= s4_entry.port[s4_op.port];
+    s5_other_list <= s4_entry.port[!s4_op.port];
+    s5_own_dir    <= s4_entry.dir[s4_op.port];
+    s5_sender_dir <= s4_entry.dir[!s4_op.port];
+    s5_meta       <= '{info: info_raw, stamp: stamp_raw, next: next_raw};
+  end
+
+  // Loop: compute, the compares and the choices
+  tgen_engine_decide decide (
+    .op         (s5_op),
+    .entry      (s5_entry),
+    .prepared   (s5_prepared),
+    .own_list   (s5_own_list),
+    .own_dir    (s5_own_dir),
+    .sender_dir (s5_sender_dir),
+    .meta       (s5_meta),
+    .now        (now),
+    .decision   (decision)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst || held) s6_valid <= 1'b0;
+    else             s6_valid <= s5_valid;
+    s6_op         <= s5_op;
+    s6_entry      <= s5_entry;
+    s6_prepared   <= s5_prepared;
+    s6_own_list   <= s5_own_list;
+    s6_other_list <= s5_other_list;
+    s6_own_dir    <= s5_own_dir;
+    s6_sender_dir <= s5_sender_dir;
+    s6_meta       <= s5_meta;
+    s6_decision   <= decision;
+  end
+
+  // Loop: write-back. The tables take the assembled words at the end of
+  // this cycle, and the history registers keep them for the bypass.
+  tgen_engine_step #(.PAIR(PAIR)) step (
+    .op         (s6_op),
+    .entry      (s6_entry),
+    .own_list   (s6_own_list),
+    .other_list (s6_other_list),
+    .own_dir    (s6_own_dir),
+    .sender_dir (s6_sender_dir),
+    .prepared   (s6_prepared),
+    .meta       (s6_meta),
+    .decision   (s6_decision),
+    .now        (now),
+    .result     (s6_result)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst || held) h1_valid <= 1'b0;
+    else             h1_valid <= s6_valid;
+    h1_flow  <= s6_flow;
+    h1_entry <= s6_result.entry;
+    h2_entry <= h1_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || held) out_valid <= 1'b0;
+    else             out_valid <= s6_valid;
+    out_flow   <= s6_flow;
+    out_result <= s6_result;
+  end
+
+  assign increment    = out_valid ? out_result.increment : '0;
+  assign peek_capture = out_valid && out_result.peek_capture;
+  assign peek_entry   = out_result.entry;
+
+endmodule
