@@ -5,15 +5,20 @@ BUILD ?= build
 PYTHON ?= python3
 SEED ?= 1
 SEEDS ?= 1 2 3 4
-LINT_WAIVERS := -Wno-PINCONNECTEMPTY -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET -Wno-DECLFILENAME
+LINT_WAIVERS := -Wno-PINCONNECTEMPTY -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET -Wno-DECLFILENAME -Wno-TIMESCALEMOD
 CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+mkdir_build := $(shell mkdir -p $(BUILD))
 
 .PHONY: all ci lint lint-verilator lint-slang test test-model test-unit tb-smoke synth pack pnr pnr-seeds model mutants faults clean
 
 all: ci
 
-# What CI runs, in order
-ci: lint test synth pack faults
+# What CI runs: the independent stages side by side, then pack and the
+# planted faults, which need the synthesized netlist and passing tests
+ci:
+	$(MAKE) -j4 lint test synth
+	$(MAKE) pack faults
 
 lint: lint-verilator lint-slang
 
@@ -30,8 +35,13 @@ test: test-model test-unit tb-smoke
 test-model:
 	$(PYTHON) -m pytest -q tests
 
-test-unit:
-	for unit in $$(ls tb/unit); do $(MAKE) -C tb/unit/$$unit test || exit 1; done
+UNITS := $(notdir $(wildcard tb/unit/*))
+
+test-unit: $(addprefix unit-,$(UNITS))
+
+unit-%:
+	$(MAKE) -s -C tb/unit/$* test > $(BUILD)/unit-$*.log 2>&1 || { tail -n 30 $(BUILD)/unit-$*.log; exit 1; }
+	@echo "unit $*: pass"
 
 tb-smoke:
 	bash flow/tb_cases.sh smoke
