@@ -1,6 +1,8 @@
 # Top-level testbench: Verilator and Icarus builds, model self-test
 ROOT := $(abspath ..)
-BUILD ?= $(ROOT)/build/tb
+BUILD ?= build/tb
+# A relative BUILD is taken from the repository root, as flow/tb_cases.sh gives it
+BUILD_DIR := $(abspath $(if $(filter /%,$(BUILD)),$(BUILD),$(ROOT)/$(BUILD)))
 
 TB_SOURCES := tb_pkg.sv phy_model.sv dut_model.sv sdram_model.sv usb_host_model.sv x_check.sv
 RTL_LIST ?= $(ROOT)/rtl/files.f
@@ -22,14 +24,14 @@ RUN_ARGS = +case=$(abspath $(CASE)) +out=$(abspath $(OUT)) +seed=$(SEED) +timeou
 
 .PHONY: sim icarus selftest selftest-verilator selftest-icarus case-args clean
 
-sim: $(BUILD)/obj/Vtb_top case-args
+sim: $(BUILD_DIR)/obj/Vtb_top case-args
 	mkdir -p $(OUT)
-	$(BUILD)/obj/Vtb_top $(RUN_ARGS)
+	$(BUILD_DIR)/obj/Vtb_top $(RUN_ARGS)
 	@grep -qx PASS $(OUT)/tb_result.txt
 
-icarus: $(BUILD)/icarus/tb_top.vvp case-args
+icarus: $(BUILD_DIR)/icarus/tb_top.vvp case-args
 	mkdir -p $(OUT)
-	vvp -n $(BUILD)/icarus/tb_top.vvp $(RUN_ARGS)
+	vvp -n $(BUILD_DIR)/icarus/tb_top.vvp $(RUN_ARGS)
 	@grep -qx PASS $(OUT)/tb_result.txt
 
 case-args:
@@ -39,44 +41,44 @@ case-args:
 $(RTL_LIST):
 	@echo "$(RTL_LIST) is missing"; exit 1
 
-$(BUILD)/obj/Vtb_top: $(TB_SOURCES) tb_top.sv $(RTL_LIST) $(RTL_SOURCES)
-	mkdir -p $(BUILD)
-	$(VERILATOR) $(VERILATOR_FLAGS) -DTGEN_SIM $(RTL_INCLUDES) --top-module tb_top -Mdir $(BUILD)/obj \
+$(BUILD_DIR)/obj/Vtb_top: $(TB_SOURCES) tb_top.sv $(RTL_LIST) $(RTL_SOURCES)
+	mkdir -p $(BUILD_DIR)
+	$(VERILATOR) $(VERILATOR_FLAGS) -DTGEN_SIM $(RTL_INCLUDES) --top-module tb_top -Mdir $(BUILD_DIR)/obj \
 	  $(RTL_SOURCES) $(TB_SOURCES) tb_top.sv
 
 # The first file gives a time unit to RTL files that have none
-$(BUILD)/icarus/tb_top.vvp: $(TB_SOURCES) tb_top.sv $(RTL_LIST) $(RTL_SOURCES)
-	mkdir -p $(BUILD)/icarus
-	printf '`timescale 1ns/1ps\n' > $(BUILD)/icarus/timescale.v
+$(BUILD_DIR)/icarus/tb_top.vvp: $(TB_SOURCES) tb_top.sv $(RTL_LIST) $(RTL_SOURCES)
+	mkdir -p $(BUILD_DIR)/icarus
+	printf '`timescale 1ns/1ps\n' > $(BUILD_DIR)/icarus/timescale.v
 	$(IVERILOG) $(IVERILOG_FLAGS) -DTGEN_SIM $(RTL_INCLUDES) -s tb_top -o $@ \
-	  $(BUILD)/icarus/timescale.v $(RTL_SOURCES) $(TB_SOURCES) tb_top.sv
+	  $(BUILD_DIR)/icarus/timescale.v $(RTL_SOURCES) $(TB_SOURCES) tb_top.sv
 
 # Self-test of the models, without tgen_top
 SELFTEST_ARGS := +seed=$(SEED) +sdram_powerup_ns=2000 +sdram_refresh_scale=8192
 
 selftest: selftest-verilator selftest-icarus
 
-selftest-verilator: $(BUILD)/selftest/obj/Vselftest_top
-	rm -rf $(BUILD)/selftest/verilator && mkdir -p $(BUILD)/selftest/verilator
-	$< +out=$(BUILD)/selftest/verilator +case=$(BUILD)/selftest/verilator $(SELFTEST_ARGS) \
-	  > $(BUILD)/selftest/verilator.log 2>&1 || { tail -n 30 $(BUILD)/selftest/verilator.log; exit 1; }
-	@grep 'selftest:' $(BUILD)/selftest/verilator.log
-	@grep -qx PASS $(BUILD)/selftest/verilator/selftest_result.txt
+selftest-verilator: $(BUILD_DIR)/selftest/obj/Vselftest_top
+	rm -rf $(BUILD_DIR)/selftest/verilator && mkdir -p $(BUILD_DIR)/selftest/verilator
+	$< +out=$(BUILD_DIR)/selftest/verilator +case=$(BUILD_DIR)/selftest/verilator $(SELFTEST_ARGS) \
+	  > $(BUILD_DIR)/selftest/verilator.log 2>&1 || { tail -n 30 $(BUILD_DIR)/selftest/verilator.log; exit 1; }
+	@grep 'selftest:' $(BUILD_DIR)/selftest/verilator.log
+	@grep -qx PASS $(BUILD_DIR)/selftest/verilator/selftest_result.txt
 
-selftest-icarus: $(BUILD)/selftest/selftest_top.vvp
-	rm -rf $(BUILD)/selftest/icarus && mkdir -p $(BUILD)/selftest/icarus
-	vvp -n $< +out=$(BUILD)/selftest/icarus +case=$(BUILD)/selftest/icarus $(SELFTEST_ARGS) \
-	  > $(BUILD)/selftest/icarus.log 2>&1 || { tail -n 30 $(BUILD)/selftest/icarus.log; exit 1; }
-	@grep 'selftest:' $(BUILD)/selftest/icarus.log
-	@grep -qx PASS $(BUILD)/selftest/icarus/selftest_result.txt
+selftest-icarus: $(BUILD_DIR)/selftest/selftest_top.vvp
+	rm -rf $(BUILD_DIR)/selftest/icarus && mkdir -p $(BUILD_DIR)/selftest/icarus
+	vvp -n $< +out=$(BUILD_DIR)/selftest/icarus +case=$(BUILD_DIR)/selftest/icarus $(SELFTEST_ARGS) \
+	  > $(BUILD_DIR)/selftest/icarus.log 2>&1 || { tail -n 30 $(BUILD_DIR)/selftest/icarus.log; exit 1; }
+	@grep 'selftest:' $(BUILD_DIR)/selftest/icarus.log
+	@grep -qx PASS $(BUILD_DIR)/selftest/icarus/selftest_result.txt
 
-$(BUILD)/selftest/obj/Vselftest_top: $(TB_SOURCES) selftest_top.sv
-	mkdir -p $(BUILD)/selftest
-	$(VERILATOR) $(VERILATOR_FLAGS) --top-module selftest_top -Mdir $(BUILD)/selftest/obj $(TB_SOURCES) selftest_top.sv
+$(BUILD_DIR)/selftest/obj/Vselftest_top: $(TB_SOURCES) selftest_top.sv
+	mkdir -p $(BUILD_DIR)/selftest
+	$(VERILATOR) $(VERILATOR_FLAGS) --top-module selftest_top -Mdir $(BUILD_DIR)/selftest/obj $(TB_SOURCES) selftest_top.sv
 
-$(BUILD)/selftest/selftest_top.vvp: $(TB_SOURCES) selftest_top.sv
-	mkdir -p $(BUILD)/selftest
+$(BUILD_DIR)/selftest/selftest_top.vvp: $(TB_SOURCES) selftest_top.sv
+	mkdir -p $(BUILD_DIR)/selftest
 	$(IVERILOG) $(IVERILOG_FLAGS) -s selftest_top -o $@ $(TB_SOURCES) selftest_top.sv
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD_DIR)

@@ -54,6 +54,9 @@ module dut_model
   int          hold_index [MAX_RULES];
   longint      hold_time [MAX_RULES];
   int          hold_count;
+  bit          proxy_on;
+  int          proxy_client;
+  logic [31:0] proxy_isn;
 
   initial begin
     string case_dir, line, keyword, arg1, arg2, arg3, arg4, extra;
@@ -66,6 +69,9 @@ module dut_model
     seq_delta[1] = 0;
     drop_count = 0;
     hold_count = 0;
+    proxy_on = 0;
+    proxy_client = 0;
+    proxy_isn = 0;
     line_number = 0;
     #1;
     if (!$value$plusargs("case=%s", case_dir)) begin
@@ -89,7 +95,14 @@ module dut_model
           pair = is_dec(arg1) ? int'(dec_value(arg1)) : -1;
           direction = is_dec(arg2) ? int'(dec_value(arg2)) : -1;
           port = pair;
-          if (keyword == "latency" || keyword == "seqdelta" || keyword == "drop" || keyword == "hold") begin
+          if (keyword == "synproxy") begin
+            ok = pair >= 0 && pair <= 1 && direction >= 0 && direction <= 1 && is_hex(arg3) && arg4.len() == 0;
+            if (ok && pair == PAIR && !proxy_on) begin
+              proxy_on = 1;
+              proxy_client = direction;
+              proxy_isn = arg3.atohex();
+            end
+          end else if (keyword == "latency" || keyword == "seqdelta" || keyword == "drop" || keyword == "hold") begin
             if (pair < 0 || pair > 1 || direction < 0 || direction > 1) ok = 0;
             else if (keyword == "latency") ok = is_dec(arg3) && arg4.len() == 0;
             else if (keyword == "seqdelta") ok = is_hex(arg3) && arg4.len() == 0;
@@ -144,6 +157,11 @@ module dut_model
 
   function automatic logic [FRAME_BITS-1:0] translate(input logic [FRAME_BITS-1:0] frame, input int length,
                                                      input int direction);
+    return shift_numbers(frame, length, seq_delta[direction], seq_delta[direction ^ 1]);
+  endfunction
+
+  function automatic logic [FRAME_BITS-1:0] shift_numbers(input logic [FRAME_BITS-1:0] frame, input int length,
+                                                         input logic [31:0] seq_add, input logic [31:0] ack_sub);
     logic [FRAME_BITS-1:0] result;
     int ip, tcp, header_length;
     logic [15:0] ethertype, checksum;
@@ -168,8 +186,8 @@ module dut_model
       end
       flags = frame[8 * (tcp + 13) +: 8];
       checksum = {frame[8 * (tcp + 16) +: 8], frame[8 * (tcp + 17) +: 8]};
-      new_seq = seq + seq_delta[direction];
-      new_ack = flags[4] ? ack - seq_delta[direction ^ 1] : ack;
+      new_seq = seq + seq_add;
+      new_ack = flags[4] ? ack - ack_sub : ack;
       checksum = checksum_update(checksum, seq, new_seq);
       checksum = checksum_update(checksum, ack, new_ack);
       for (int k = 0; k < 4; k++) begin
@@ -224,8 +242,9 @@ module dut_model
   // a frame never leaves before it has fully arrived and its FCS is redone.
   task automatic accept(input int direction, input logic [FRAME_BITS-1:0] frame, input int length,
                         input longint first_byte, input longint last_byte);
-    int index, slot;
-    longint extra;
+    int index;
+    longint extra, due;
+    bit taken;
     index = frame_index[direction];
     frame_index[direction]++;
     for (int r = 0; r < drop_count; r++) begin
@@ -242,6 +261,19 @@ module dut_model
     extra = 0;
     for (int r = 0; r < hold_count; r++)
       if (hold_direction[r] == direction && hold_index[r] == index) extra += hold_time[r];
+    due = first_byte + latency[direction] + extra;
+    if (due < last_byte + FORWARD_MIN) due = last_byte + FORWARD_MIN;
+    if (proxy_on) begin
+      proxy_takes(direction, frame, length, due, taken);
+      if (taken) return;
+    end
+    enqueue(direction, translate(frame, length, direction), length, due);
+  endtask
+
+  // Queue a frame for the port that the direction sends to
+  task automatic enqueue(input int direction, input logic [FRAME_BITS-1:0] frame, input int length,
+                         input longint due);
+    int slot;
     slot = -1;
     for (int s = 0; s < SLOTS && slot < 0; s++)
       if (!slot_used[direction][s]) slot = s;
@@ -249,16 +281,212 @@ module dut_model
       report($sformatf("more than %0d frames in flight in direction %0d", SLOTS, direction));
       return;
     end
-    slot_frame[direction][slot] = translate(frame, length, direction);
+    slot_frame[direction][slot] = frame;
     slot_length[direction][slot] = length;
-    slot_due[direction][slot] = first_byte + latency[direction] + extra;
-    if (slot_due[direction][slot] < last_byte + FORWARD_MIN) slot_due[direction][slot] = last_byte + FORWARD_MIN;
+    slot_due[direction][slot] = due;
     slot_order[direction][slot] = arrivals;
     slot_used[direction][slot] = 1;
     used[direction]++;
     arrivals++;
     if (next_slot[direction] < 0 || slot_due[direction][slot] < slot_due[direction][next_slot[direction]])
       next_slot[direction] = slot;
+  endtask
+
+  // SYN proxy on the client direction. It answers a client's SYN itself,
+  // passes the SYN on to the server once the client's next segment arrives,
+  // holds the client's segments until the server's SYN-ACK, and from then on
+  // shifts the server's sequence numbers onto the proxy's own.
+  localparam int PROXY_ANSWERED = 1;
+  localparam int PROXY_CONNECTING = 2;
+  localparam int PROXY_OPEN = 3;
+  localparam int MAX_HELD = 64;
+  localparam int MAX_CONNECTIONS = 64;
+
+  // A connection is found by its client and server ports
+  logic [31:0]           proxy_key [MAX_CONNECTIONS];
+  int                    proxy_stage [MAX_CONNECTIONS];
+  logic [FRAME_BITS-1:0] proxy_syn [MAX_CONNECTIONS];
+  int                    proxy_syn_length [MAX_CONNECTIONS];
+  logic [31:0]           proxy_shift [MAX_CONNECTIONS];
+  int                    connections;
+  logic [FRAME_BITS-1:0] held_frame [MAX_HELD];
+  int                    held_length [MAX_HELD];
+  int                    held_connection [MAX_HELD];
+  int                    held_count;
+
+  initial begin
+    connections = 0;
+    held_count = 0;
+  end
+
+  function automatic int find_connection(input logic [31:0] key);
+    for (int c = 0; c < connections; c++)
+      if (proxy_key[c] == key) return c;
+    return -1;
+  endfunction
+
+  task automatic tcp_fields(input logic [FRAME_BITS-1:0] frame, input int length, output bit is_tcp, output int ip,
+                            output logic [15:0] source, output logic [15:0] destination,
+                            output logic [31:0] seq, output logic [7:0] flags);
+    int header_length;
+    logic [15:0] ethertype;
+    is_tcp = 0;
+    ip = 14;
+    ethertype = {frame[8 * 12 +: 8], frame[8 * 13 +: 8]};
+    if (ethertype == 16'h8100) begin
+      ip = 18;
+      ethertype = {frame[8 * 16 +: 8], frame[8 * 17 +: 8]};
+    end
+    header_length = 4 * frame[8 * ip +: 4];
+    if (!(ethertype == 16'h0800 && frame[8 * ip + 4 +: 4] == 4'd4 && header_length == 20 &&
+          frame[8 * (ip + 9) +: 8] == 8'd6 && ip + 40 <= length - 4))
+      return;
+    source = {frame[8 * (ip + 20) +: 8], frame[8 * (ip + 21) +: 8]};
+    destination = {frame[8 * (ip + 22) +: 8], frame[8 * (ip + 23) +: 8]};
+    for (int k = 0; k < 4; k++) seq[31 - 8 * k -: 8] = frame[8 * (ip + 24 + k) +: 8];
+    flags = frame[8 * (ip + 33) +: 8];
+    is_tcp = 1;
+  endtask
+
+  function automatic logic [15:0] ones_sum(input logic [FRAME_BITS-1:0] frame, input int start, input int count,
+                                           input logic [15:0] sum);
+    for (int i = 0; i < count; i += 2)
+      sum = ones_add(sum, {frame[8 * (start + i) +: 8], (i + 1 < count) ? frame[8 * (start + i + 1) +: 8] : 8'd0});
+    return sum;
+  endfunction
+
+  // The proxy's SYN-ACK: addresses and ports swapped, MSS 1460, 64 bytes
+  task automatic proxy_synack(input logic [FRAME_BITS-1:0] syn, input int ip, input logic [31:0] isn,
+                              output logic [FRAME_BITS-1:0] frame, output int length);
+    logic [31:0] ack, crc;
+    logic [15:0] sum;
+    int tcp;
+    // Only the first 64 bytes are sent
+    frame = syn;
+    for (int i = 0; i < 64; i++) frame[8 * i +: 8] = 8'd0;
+    for (int i = 0; i < 6; i++) begin
+      frame[8 * i +: 8] = syn[8 * (6 + i) +: 8];
+      frame[8 * (6 + i) +: 8] = syn[8 * i +: 8];
+    end
+    for (int i = 12; i < ip + 20; i++) frame[8 * i +: 8] = syn[8 * i +: 8];
+    frame[8 * (ip + 2) +: 8] = 8'd0;
+    frame[8 * (ip + 3) +: 8] = 8'd44;
+    frame[8 * (ip + 4) +: 16] = 16'd0;
+    frame[8 * (ip + 10) +: 16] = 16'd0;
+    for (int i = 0; i < 4; i++) begin
+      frame[8 * (ip + 12 + i) +: 8] = syn[8 * (ip + 16 + i) +: 8];
+      frame[8 * (ip + 16 + i) +: 8] = syn[8 * (ip + 12 + i) +: 8];
+    end
+    sum = ~ones_sum(frame, ip, 20, 16'd0);
+    frame[8 * (ip + 10) +: 8] = sum[15:8];
+    frame[8 * (ip + 11) +: 8] = sum[7:0];
+
+    tcp = ip + 20;
+    for (int i = 0; i < 2; i++) begin
+      frame[8 * (tcp + i) +: 8] = syn[8 * (tcp + 2 + i) +: 8];
+      frame[8 * (tcp + 2 + i) +: 8] = syn[8 * (tcp + i) +: 8];
+    end
+    for (int k = 0; k < 4; k++) ack[31 - 8 * k -: 8] = syn[8 * (tcp + 4 + k) +: 8];
+    ack = ack + 1;
+    for (int k = 0; k < 4; k++) begin
+      frame[8 * (tcp + 4 + k) +: 8] = isn[31 - 8 * k -: 8];
+      frame[8 * (tcp + 8 + k) +: 8] = ack[31 - 8 * k -: 8];
+    end
+    frame[8 * (tcp + 12) +: 8] = 8'h60;
+    frame[8 * (tcp + 13) +: 8] = 8'h12;
+    frame[8 * (tcp + 14) +: 8] = 8'hFA;
+    frame[8 * (tcp + 15) +: 8] = 8'hF0;
+    frame[8 * (tcp + 20) +: 32] = {8'hB4, 8'h05, 8'h04, 8'h02};
+
+    // Pseudo header, then the 24 TCP bytes
+    sum = ones_sum(frame, ip + 12, 8, 16'd0);
+    sum = ones_add(sum, 16'd6);
+    sum = ones_add(sum, 16'd24);
+    sum = ~ones_sum(frame, tcp, 24, sum);
+    frame[8 * (tcp + 16) +: 8] = sum[15:8];
+    frame[8 * (tcp + 17) +: 8] = sum[7:0];
+
+    length = (tcp + 24 > 60 ? tcp + 24 : 60) + 4;
+    crc = 32'hFFFFFFFF;
+    for (int i = 0; i < length - 4; i++) crc = crc32_step(crc, frame[8 * i +: 8]);
+    frame[8 * (length - 4) +: 32] = ~crc;
+  endtask
+
+  task automatic proxy_takes(input int direction, input logic [FRAME_BITS-1:0] frame, input int length,
+                             input longint due, output bit taken);
+    int ip, synack_length, kept, c;
+    bit is_tcp;
+    logic [15:0] source, destination;
+    logic [31:0] seq, key;
+    logic [7:0] flags;
+    logic [FRAME_BITS-1:0] synack;
+
+    taken = 0;
+    tcp_fields(frame, length, is_tcp, ip, source, destination, seq, flags);
+    if (!is_tcp) return;
+    key = (direction == proxy_client) ? {source, destination} : {destination, source};
+    c = find_connection(key);
+
+    if (direction == proxy_client) begin
+      if (c < 0) begin
+        if ((flags & 8'h12) != 8'h02) return;
+        if (connections == MAX_CONNECTIONS) begin
+          report("SYN proxy tracks too many connections");
+          return;
+        end
+        c = connections;
+        connections++;
+        proxy_key[c] = key;
+        proxy_stage[c] = PROXY_ANSWERED;
+        proxy_syn[c] = frame;
+        proxy_syn_length[c] = length;
+        proxy_shift[c] = 0;
+        proxy_synack(frame, ip, proxy_isn, synack, synack_length);
+        enqueue(direction ^ 1, synack, synack_length, due);
+        taken = 1;
+        return;
+      end
+      if (proxy_stage[c] == PROXY_ANSWERED) begin
+        proxy_stage[c] = PROXY_CONNECTING;
+        enqueue(direction, proxy_syn[c], proxy_syn_length[c], due);
+      end
+      if (proxy_stage[c] == PROXY_CONNECTING) begin
+        if (held_count == MAX_HELD) report("SYN proxy holds too many segments");
+        else begin
+          held_frame[held_count] = frame;
+          held_length[held_count] = length;
+          held_connection[held_count] = c;
+          held_count++;
+        end
+        taken = 1;
+        return;
+      end
+      enqueue(direction, shift_numbers(frame, length, 32'd0, proxy_shift[c]), length, due);
+      taken = 1;
+      return;
+    end
+
+    if (c < 0) return;
+    if (proxy_stage[c] == PROXY_CONNECTING && flags[1]) begin
+      proxy_shift[c] = proxy_isn - seq;
+      proxy_stage[c] = PROXY_OPEN;
+      kept = 0;
+      for (int i = 0; i < held_count; i++) begin
+        if (held_connection[i] == c) begin
+          enqueue(direction ^ 1, shift_numbers(held_frame[i], held_length[i], 32'd0, proxy_shift[c]),
+                  held_length[i], due);
+        end else begin
+          held_frame[kept] = held_frame[i];
+          held_length[kept] = held_length[i];
+          held_connection[kept] = held_connection[i];
+          kept++;
+        end
+      end
+      held_count = kept;
+    end else if (proxy_stage[c] == PROXY_OPEN) begin
+      enqueue(direction, shift_numbers(frame, length, proxy_shift[c], 32'd0), length, due);
+    end
+    taken = 1;
   endtask
 
   int even_seen, odd_seen;

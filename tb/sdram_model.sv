@@ -162,6 +162,11 @@ module sdram_model #(
     if (!mask[1]) word[15:8] = data[15:8];
     hash_data[slot] = word;
   endtask
+
+  task automatic forget_content();
+    for (int i = 0; i < (1 << HASH_BITS); i++) hash_used[i] = 0;
+    hash_fill = 0;
+  endtask
 `else
   logic [15:0] memory [int unsigned];
 
@@ -176,10 +181,15 @@ module sdram_model #(
     if (!mask[1]) word[15:8] = data[15:8];
     memory[{7'd0, key}] = word;
   endtask
+
+  task automatic forget_content();
+    memory.delete();
+  endtask
 `endif
 
   // Run settings
   longint board_delay;
+  longint powerup_wait;
   longint powerup_time;
   longint refresh_window;
   int     refresh_rows;
@@ -189,7 +199,8 @@ module sdram_model #(
     if (!$value$plusargs("sdram_board_ps=%d", value)) value = 1500;
     board_delay = longint'(value);
     if (!$value$plusargs("sdram_powerup_ns=%d", value)) value = 100000;
-    powerup_time = longint'(value) * 1000;
+    powerup_wait = longint'(value) * 1000;
+    powerup_time = powerup_wait;
     if (!$value$plusargs("sdram_refresh_scale=%d", value)) value = 1;
     if (value < 1 || value > REFRESH_ROWS || (REFRESH_ROWS % value) != 0) begin
       $display("sdram%0d: sdram_refresh_scale must divide 8192, using 1", PART);
@@ -557,6 +568,33 @@ module sdram_model #(
     end
   endtask
 
+  // CKE low after the power-up sequence has begun is taken as a reset of the
+  // controller. Power-down is not used otherwise, so the device starts over:
+  // open rows and bursts are dropped, the content is forgotten, and the full
+  // power-up sequence is required again once CKE is back.
+  bit restart_pending;
+
+  initial restart_pending = 0;
+
+  task automatic controller_reset();
+    $display("sdram%0d: CKE low, power-up sequence required again, at %0d ps", PART, $time);
+    init_state = WAIT_POWERUP;
+    init_refreshes = 0;
+    mode_set = 0;
+    initialized = 0;
+    for (int b = 0; b < 4; b++) begin
+      bank_active[b] = 0;
+      auto_precharge[b] = 0;
+      read_valid[b] = 0;
+      ras_reported[b] = 0;
+    end
+    write_active = 0;
+    refresh_overdue = 0;
+    forget_content();
+    restart_pending = 1;
+    powerup_time = -NEVER;
+  endtask
+
   task automatic command_terminate();
     check_mode_delay("BURST TERMINATE");
     for (int b = 0; b < 4; b++)
@@ -600,10 +638,12 @@ module sdram_model #(
       command_edge = 0;
     end else if (cke == 1'b0) begin
       command_edge = 0;
-      if (init_state == READY && (write_active || bank_active[0] || bank_active[1] || bank_active[2] ||
-          bank_active[3]))
-        report("CKE low with a bank open (power-down and clock suspend are not modelled)");
+      if (init_state != WAIT_POWERUP) controller_reset();
     end else begin
+      if (restart_pending) begin
+        powerup_time = $time + powerup_wait;
+        restart_pending = 0;
+      end
       command_edge = (cs_n == 1'b0);
       command = {ras_n, cas_n, we_n};
       if (cs_n == 1'b0 && command != 3'b111 && $time < powerup_time)

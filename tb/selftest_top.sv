@@ -277,7 +277,7 @@ module standin_device (
 
   initial begin
     #30000000;
-    out_words.push_back({4'd2, 2'd1, 10'd0, 16'd16});
+    out_words.push_back({4'd2, 2'd1, 1'b1, 9'd0, 16'd16});
     out_words.push_back(32'h4B424754);
     for (int i = 1; i < 16; i++) out_words.push_back(32'd0);
   end
@@ -367,7 +367,7 @@ module selftest_top;
     $fdisplay(fd, "rxstop 3 40000 45000");
     $fclose(fd);
     fd = $fopen({out_dir, "/host_script.txt"}, "w");
-    $fdisplay(fd, "W 000008 12345678");
+    $fdisplay(fd, "W 000008 12345678 run");
     $fdisplay(fd, "R 000008 12345678 ffffffff");
     $fdisplay(fd, "R 000000 5447454e");
     $fdisplay(fd, "# wrong on purpose, the bridge must flag it");
@@ -426,6 +426,9 @@ module selftest_top;
 
   initial phy_rst_n = 4'hF;
 
+  longint run_time;
+  longint tx_reset_time;
+
   for (genvar p = 0; p < 4; p++) begin : phys
     wire [31:0] port_err_fd;
     assign port_err_fd = (p == 2) ? phy_bad_fd : (p == 3) ? phy_hold_fd : err_fd;
@@ -438,6 +441,8 @@ module selftest_top;
       .rxd             (rxd[4 * p +: 4]),
       .phy_rst_n       (phy_rst_n[p]),
       .checks_on       (checks_on),
+      .run_time        (run_time),
+      .tx_reset_time   (tx_reset_time),
       .log_fd          (log_fd),
       .err_fd          (port_err_fd),
       .to_dut_frame    (to_dut_frame[p]),
@@ -862,7 +867,8 @@ module selftest_top;
     .usb_clk (usb_clk), .usb_data (usb_data), .usb_be (usb_be), .rxf_n (rxf_n), .txe_n (txe_n),
     .rd_n (rd_n), .wr_n (wr_n), .oe_n (oe_n), .siwu_n (siwu_n), .rst_n (rst_n),
     .phy_link (link_up), .phy_plugged (plugged), .checks_on (checks_on), .err_fd (bridge_fd),
-    .script_done (script_done), .errors (bridge_errors)
+    .script_done (script_done), .run_time (run_time), .tx_reset_time (tx_reset_time),
+    .errors (bridge_errors)
   );
 
   standin_device device (
@@ -876,7 +882,9 @@ module selftest_top;
   int edges_stopped_end;
   logic [2:0] link_samples;
 
+  // The windows count from the script's run write
   initial begin
+    wait (run_time >= 0);
     #15000000 link_samples[0] = seen_link[3];
     #10000000 link_samples[1] = seen_link[3];
     #10000000 link_samples[2] = seen_link[3];

@@ -21,7 +21,7 @@ module tb_top;
     timeout = longint'(value) * 1000;
     if (!$value$plusargs("reset_ns=%d", value)) value = 20000;
     reset_period = longint'(value) * 1000;
-    if (!$value$plusargs("drain_ns=%d", value)) value = 50000;
+    if (!$value$plusargs("drain_ns=%d", value)) value = 150000;
     drain_time = longint'(value) * 1000;
     log_fd = $fopen({out_dir, "/pins.log"}, "w");
     err_fd = $fopen({out_dir, "/tb_errors.txt"}, "w");
@@ -122,6 +122,10 @@ module tb_top;
     .led          (led)
   );
 
+  // Host events that the PHYs time their windows from
+  longint run_time;
+  longint tx_reset_time;
+
   // PHYs and the two DUT pairs
   // Nets rather than variables, because Icarus cannot drive variable array
   // elements from output ports
@@ -153,6 +157,8 @@ module tb_top;
       .rxd             (rgmii_rxd[4 * p +: 4]),
       .phy_rst_n       (phy_rst_n[p]),
       .checks_on       (checks_on),
+      .run_time        (run_time),
+      .tx_reset_time   (tx_reset_time),
       .log_fd          (log_fd),
       .err_fd          (err_fd),
       .to_dut_frame    (to_dut_frame[p]),
@@ -246,6 +252,8 @@ module tb_top;
     .checks_on   (checks_on),
     .err_fd      (err_fd),
     .script_done (script_done),
+    .run_time    (run_time),
+    .tx_reset_time (tx_reset_time),
     .errors      (bridge_errors)
   );
 

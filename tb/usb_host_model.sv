@@ -19,6 +19,8 @@ module usb_host_model
   input  logic        checks_on,
   input  int          err_fd,
   output logic        script_done,
+  output longint      run_time,
+  output longint      tx_reset_time,
   output int          errors
 );
 
@@ -93,14 +95,33 @@ module usb_host_model
     end
   end
 
-  // Words toward the device, whole packets at a time
+  // Words toward the device, whole packets at a time. The run write and the
+  // tx reset write are found again by their position in the word stream.
   logic [31:0] down_words [$];
+  longint      words_queued;
+  longint      words_taken;
+  longint      run_word;
+  longint      tx_reset_word;
+
+  initial begin
+    words_queued = 0;
+    words_taken = 0;
+    run_word = -1;
+    run_time = -1;
+    tx_reset_word = -1;
+    tx_reset_time = -1;
+  end
+
+  task automatic queue_word(input logic [31:0] word);
+    down_words.push_back(word);
+    words_queued++;
+  endtask
 
   task automatic send_packet(input logic [3:0] kind, input logic [1:0] channel, input logic [31:0] first,
                              input logic [31:0] second, input int length);
-    down_words.push_back({kind, channel, 10'd0, 16'(length)});
-    if (length > 0) down_words.push_back(first);
-    if (length > 1) down_words.push_back(second);
+    queue_word({kind, channel, 10'd0, 16'(length)});
+    if (length > 0) queue_word(first);
+    if (length > 1) queue_word(second);
   endtask
 
   // Chip pins
@@ -162,7 +183,15 @@ module usb_host_model
     // Host to device
     if (!rxf_n && output_enable && read) begin
       if (!drive_enable) report("RD_N low before the bridge drove the bus (OE_N must lead)");
-      if (down_words.size() > 0) void'(down_words.pop_front());
+      if (down_words.size() > 0) begin
+        void'(down_words.pop_front());
+        words_taken++;
+        if (words_taken == run_word && run_time < 0) begin
+          run_time = $time;
+          $display("bridge: run write taken at %0d ps", $time);
+        end
+        if (words_taken == tx_reset_word) tx_reset_time = $time;
+      end
       busy_cycles++;
     end
 
@@ -198,6 +227,8 @@ module usb_host_model
   logic [31:0] read_expect;
   logic [31:0] read_mask;
   bit          read_checked;
+  logic [31:0] read_value;
+  logic [31:0] read_status;
   logic [15:0] credit_seen [2];
   longint      credit_words [2];
   longint      sent_words [2];
@@ -231,12 +262,48 @@ module usb_host_model
     up_words.push_back(word);
     if (up_words.size() == 1) begin
       up_length = int'(word[15:0]);
-      if (word[25:16] != 0) report($sformatf("packet header %08h has bits 25..16 set", word));
+      if (word[31:28] == 4'd2 ? (word[27] || word[24:16] != 0) : word[25:16] != 0)
+        report($sformatf("packet header %08h has reserved bits set", word));
     end
     if (up_words.size() == up_length + 1) begin
       finish_packet();
       up_words.delete();
     end
+  endtask
+
+  // Drain blocks arrive cut into packets of at most 256 words, and bit 25 of
+  // the header marks the last packet of a block
+  longint block_words [2];
+  longint block_length [2];
+
+  initial begin
+    for (int c = 0; c < 2; c++) begin
+      block_words[c] = 0;
+      block_length[c] = 0;
+    end
+  end
+
+  task automatic take_drain(input int channel, input bit block_ends);
+    logic [31:0] word1;
+    if (up_length == 0 || up_length > 256)
+      report($sformatf("drain packet of %0d words", up_length));
+    if (block_words[channel] == 0) begin
+      if (up_length < 2) begin
+        report("drain packet too short for a block header");
+        return;
+      end
+      word1 = up_words[2];
+      block_length[channel] = 16 * (longint'(word1[25:16]) + 1);
+    end
+    block_words[channel] += longint'(up_length);
+    if (!block_ends && up_length != 256)
+      report($sformatf("drain packet of %0d words inside a block on channel %0d", up_length, channel));
+    if (block_ends && block_words[channel] != block_length[channel])
+      report($sformatf("drain block of %0d words on channel %0d, its header gives %0d", block_words[channel],
+                       channel, block_length[channel]));
+    if (!block_ends && block_words[channel] >= block_length[channel])
+      report($sformatf("drain block on channel %0d runs past its %0d words", channel, block_length[channel]));
+    if (block_ends) block_words[channel] = 0;
   endtask
 
   task automatic finish_packet();
@@ -264,13 +331,12 @@ module usb_host_model
           else if (read_checked && ((up_words[2] ^ read_expect) & read_mask) != 0)
             report($sformatf("read of %08h returned %08h, expected %08h mask %08h", read_address, up_words[2],
                              read_expect, read_mask));
+          read_value = up_words[2];
+          read_status = up_words[3];
           read_pending = 0;
         end
       end
-      4'd2: begin
-        if (up_length == 0 || up_length % 16 != 0)
-          report($sformatf("drain packet of %0d words is not whole blocks", up_length));
-      end
+      4'd2: take_drain(int'(header[26]), header[25]);
       4'd3: begin
         if (up_length != 2) report($sformatf("status packet of %0d words", up_length));
         else begin
@@ -360,8 +426,8 @@ module usb_host_model
           count++;
         end
         if (count > 0) begin
-          down_words.push_back({4'd3, 2'(channel), 10'd0, 16'(count)});
-          for (int i = 0; i < count; i++) down_words.push_back(chunk[i]);
+          queue_word({4'd3, 2'(channel), 10'd0, 16'(count)});
+          for (int i = 0; i < count; i++) queue_word(chunk[i]);
           sent_words[channel] += longint'(count);
         end
       end
@@ -409,13 +475,44 @@ module usb_host_model
     end
   endtask
 
+  // A rising arm restarts the device's cumulative credit counts at 32, and
+  // status packets sent before that may still carry the old session's counts.
+  // Once the memory session runs (the status register shows the mask bits),
+  // the host reads the credit register and counts from its value, because the
+  // status packet with the new count may already have gone by.
+  localparam int ARM_POLLS = 200;
+
+  task automatic wait_armed(input logic [31:0] address, input logic [31:0] mask, input logic [31:0] credits);
+    int polls;
+    polls = 0;
+    read_value = 0;
+    read_status = 0;
+    while (polls < ARM_POLLS) begin
+      register_read(address, 0, 32'd0, 32'd0);
+      if (read_status == 0 && (read_value & mask) == mask) break;
+      polls++;
+      #(100 * 2 * HALF_PERIOD);
+    end
+    if (polls == ARM_POLLS) report($sformatf("register %08h never showed %08h after arm", address, mask));
+    register_read(credits, 0, 32'd0, 32'd0);
+    if (read_status != 0) report($sformatf("read of the credit register %08h returned status %0d", credits,
+                                           read_status));
+    for (int c = 0; c < 2; c++) begin
+      credit_seen[c] = read_value[16 * c +: 16];
+      credit_words[c] = 64 * longint'(credit_seen[c]);
+      sent_words[c] = 0;
+    end
+  endtask
+
   // There is no soft-reset bit for the host domain, so the bridge clock is
   // held low for +host_reset_ns instead and PLL_HOST loses lock. Words not yet
   // taken by the device, partial packets and running fills are dropped.
   task automatic host_reset();
     clock_stopped = 1;
     #(host_stop);
+    words_taken += longint'(down_words.size());
     down_words.delete();
+    for (int c = 0; c < 2; c++) block_words[c] = 0;
     for (int c = 0; c < 2; c++) fill_abort[c] = 1;
     reset_host_state();
     clock_stopped = 0;
@@ -453,9 +550,10 @@ module usb_host_model
       if (arg3.len() > 0 && arg3[0] == "#") arg3 = "";
       ok = 1;
       if (keyword == "W") begin
-        if (is_hex(arg1) && is_hex(arg2) && arg3.len() == 0)
+        if (is_hex(arg1) && is_hex(arg2) && (arg3.len() == 0 || arg3 == "run")) begin
           send_packet(4'd1, 2'd0, arg1.atohex(), arg2.atohex(), 2);
-        else ok = 0;
+          if (arg3 == "run" && run_word < 0) run_word = words_queued;
+        end else ok = 0;
       end else if (keyword == "R") begin
         if (!is_hex(arg1) || !(arg2 == "-" || is_hex(arg2)) || !(arg3.len() == 0 || is_hex(arg3))) ok = 0;
         else register_read(arg1.atohex(), arg2 != "-", (arg2 == "-") ? 32'd0 : arg2.atohex(),
@@ -476,6 +574,9 @@ module usb_host_model
       end else if (keyword == "WAIT") begin
         if (is_dec(arg1) && arg2.len() == 0) #(dec_value(arg1) * 1000);
         else ok = 0;
+      end else if (keyword == "ARMED") begin
+        if (is_hex(arg1) && is_hex(arg2) && is_hex(arg3)) wait_armed(arg1.atohex(), arg2.atohex(), arg3.atohex());
+        else ok = 0;
       end else if (keyword == "WAITLINK") begin
         if (arg1.len() == 0) begin
           while (!links_seen()) #(2 * HALF_PERIOD);
@@ -484,7 +585,10 @@ module usb_host_model
         domain = domain_bit(arg1);
         if (domain < 0 || arg2.len() != 0) ok = 0;
         else if (domain == 31) host_reset();
-        else send_packet(4'd1, 2'd0, 32'h0000000C, 32'd1 << domain, 2);
+        else begin
+          send_packet(4'd1, 2'd0, 32'h0000000C, 32'd1 << domain, 2);
+          if (domain == 0) tx_reset_word = words_queued;
+        end
       end else if (keyword == "END") begin
         ended = 1;
       end else begin

@@ -21,7 +21,10 @@ def test_every_directed_case_is_defined():
 
 
 def test_list_option(capsys):
+    # flow/tb_cases.sh takes every word of --list as a case name
     assert case_main(["--list"]) == 0
+    assert sorted(capsys.readouterr().out.split()) == sorted(REQUIRED)
+    assert case_main(["--describe"]) == 0
     out = capsys.readouterr().out
     assert all(name in out for name in REQUIRED)
 
@@ -30,7 +33,8 @@ def test_list_option(capsys):
 def test_case_passes_its_own_model_run(name, tmp_path):
     case, result = model_run(name, str(tmp_path / "case"), str(tmp_path / "run"))
     assert check.check(str(tmp_path / "case"), str(tmp_path / "run")) == []
-    assert case.run_ns <= 2_100_000
+    # At most 2 ms of replay, then the 1.1 ms capture flush of the last records
+    assert case.run_ns <= 2_200_000
 
     # Fill files decode, with every port stream closed by an end-of-stream record
     for number in range(len(case.phases)):
@@ -67,9 +71,15 @@ def test_host_script_items_are_well_formed(tmp_path):
     assert lines[-1] == "END"
     for line in lines:
         words = line.split()
-        assert words[0] in ("W", "R", "F", "WAIT", "WAITLINK", "RESET", "END")
-        if words[0] == "W":
+        assert words[0] in ("W", "R", "F", "WAIT", "WAITLINK", "ARMED", "RESET", "END")
+        if words[0] in ("W", "ARMED"):
             int(words[1], 16), int(words[2], 16)
+        if words[0] == "ARMED":
+            assert len(words) == 4 and int(words[3], 16) == 0x010094
+        if words[0] == "W":
+            assert len(words) == 3 or words[3] == "run"
         if words[0] == "F":
             assert os.path.exists(tmp_path / "c" / words[2])
     assert "RESET gate" in lines
+    assert sum(1 for line in lines if line.startswith("ARMED ")) == 2
+    assert sum(1 for line in lines if line.startswith("W ") and line.endswith(" run")) == 2

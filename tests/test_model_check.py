@@ -497,6 +497,31 @@ def test_capture_block_crc_and_sequence(smoke):
     assert "capture block" in kinds(check.check(str(root / "case"), run))
 
 
+def test_drain_blocks_across_packets(smoke):
+    root, result, _ = smoke
+    run = str(root / "drain_split")
+    write_run(run, result)
+    path = os.path.join(run, "host_out.txt")
+    lines = open(path).read().splitlines()
+    index = next(n for n, line in enumerate(lines) if line.startswith("2") and len(line.split()) > 40)
+    header, payload = int(lines[index].split()[0], 16), lines[index].split()[1:]
+
+    # Split into two packets: the records still rebuild, but a packet inside a block must carry 256 words
+    head = "%08x" % (header & ~(formats.BLOCK_ENDS | 0xFFFF) | 20)
+    tail = "%08x" % (header & ~0xFFFF | (len(payload) - 20))
+    bad = lines[:index] + [" ".join([head] + payload[:20]), " ".join([tail] + payload[20:])] + lines[index + 1:]
+    open(path, "w").write("\n".join(bad) + "\n")
+    found = kinds(check.check(str(root / "case"), run))
+    assert "drain packet" in found
+    assert not {"capture block", "capture record", "capture missing"} & found
+
+    # Without the block-ends bit the block swallows the next packets of its channel
+    bad = list(lines)
+    bad[index] = " ".join(["%08x" % (header & ~formats.BLOCK_ENDS)] + payload)
+    open(path, "w").write("\n".join(bad) + "\n")
+    assert "capture block" in kinds(check.check(str(root / "case"), run))
+
+
 def test_acknowledgment_before_learning(smoke):
     root, result, expected = smoke
     item = [i for i in records_of(expected, cls="gated") if i["port"] == 0 and i["flow"] == 1][0]

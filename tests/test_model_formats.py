@@ -201,8 +201,51 @@ def test_bridge_packets():
     assert status.link_up == (False, True, False, True) and status.in_reset["gate"]
     block = formats.encode_block(3, formats.BLOCK_CAPTURE, 0, [formats.encode_capture(
         formats.CaptureRecord(timestamp=1, length=64, port=3))])
-    drained = formats.parse_device_packet(formats.Packet(formats.PACKET_DRAIN, 1, formats.words_from_bytes(block)))
+    drained = formats.parse_device_packet(formats.Packet(formats.PACKET_DRAIN, 1, formats.words_from_bytes(block),
+                                                         block_ends=True))
     assert drained[0][0].port == 3
+
+
+def test_drain_packets_rebuild_blocks():
+    # 40 records are 656 words, sent as 256, 256 and 144
+    records = [formats.encode_capture(formats.CaptureRecord(timestamp=i, length=64, port=1)) for i in range(40)]
+    words = formats.words_from_bytes(formats.encode_block(1, formats.BLOCK_CAPTURE, 7, records))
+    packets = formats.drain_packets(0, words)
+    assert [len(p.payload) for p in packets] == [256, 256, 144]
+    assert [p.block_ends for p in packets] == [False, False, True]
+    header = formats.encode_packet(packets[-1])[0]
+    assert header == 2 << 28 | 1 << 25 | 144
+    decoded, _ = formats.decode_packet(formats.encode_packet(packets[-1]))
+    assert decoded.block_ends and decoded.payload == packets[-1].payload
+
+    drain = formats.DrainAssembler()
+    other = formats.drain_packets(1, formats.words_from_bytes(formats.encode_block(
+        2, formats.BLOCK_CAPTURE, 0, records[:3])))
+    assert formats.parse_device_packet(packets[0], drain) == []
+    assert formats.parse_device_packet(other[0], drain)[0][0].port == 2
+    assert formats.parse_device_packet(packets[1], drain) == []
+    blocks = formats.parse_device_packet(packets[2], drain)
+    assert len(blocks) == 1 and blocks[0][0].sequence == 7 and len(blocks[0][1]) == 40
+    assert drain.partial() == {}
+
+
+def test_drain_packets_reject():
+    records = [formats.encode_capture(formats.CaptureRecord(timestamp=i, length=64, port=0)) for i in range(40)]
+    words = formats.words_from_bytes(formats.encode_block(0, formats.BLOCK_CAPTURE, 0, records))
+    drain = formats.DrainAssembler()
+    with pytest.raises(FormatError):
+        formats.parse_device_packet(formats.Packet(formats.PACKET_DRAIN, 0, words[:100]), drain)
+    with pytest.raises(FormatError):
+        formats.parse_device_packet(formats.Packet(formats.PACKET_DRAIN, 0, words[:300], block_ends=True), drain)
+    # The block ends one packet early
+    drain = formats.DrainAssembler()
+    formats.parse_device_packet(formats.Packet(formats.PACKET_DRAIN, 0, words[:256]), drain)
+    with pytest.raises(FormatError):
+        formats.parse_device_packet(formats.Packet(formats.PACKET_DRAIN, 0, words[256:512], block_ends=True), drain)
+    with pytest.raises(FormatError):
+        formats.decode_packet([2 << 28 | 1 << 24 | 1, 0])
+    with pytest.raises(FormatError):
+        formats.encode_packet(formats.Packet(formats.PACKET_STATUS, 0, [0, 0], block_ends=True))
 
 
 @pytest.mark.parametrize("packet", [
@@ -211,9 +254,9 @@ def test_bridge_packets():
     formats.Packet(formats.PACKET_STATUS, 0, [1, 1 << 10]),
     formats.Packet(7, 0, []),
     formats.Packet(formats.PACKET_DRAIN, 0, formats.words_from_bytes(
-        formats.encode_block(2, formats.BLOCK_CAPTURE, 0, []))),
+        formats.encode_block(2, formats.BLOCK_CAPTURE, 0, [])), block_ends=True),
     formats.Packet(formats.PACKET_DRAIN, 0, formats.words_from_bytes(
-        formats.encode_block(0, formats.BLOCK_REPLAY, 0, []))),
+        formats.encode_block(0, formats.BLOCK_REPLAY, 0, [])), block_ends=True),
 ])
 def test_device_packet_rejects(packet):
     with pytest.raises(FormatError):

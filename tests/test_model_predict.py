@@ -136,6 +136,21 @@ def test_model_learns_offsets_and_keeps_flow_order():
             assert parsed.ack == (record_fields(entry.record)[2] + 0xFFFFFF00) & 0xFFFFFFFF
 
 
+def test_dut_latency_has_a_store_and_forward_floor():
+    # A 1448-byte segment lasts about 12 us, far longer than 1 us of latency
+    session, flow, recording = one_flow()
+    dut = DutConfig(latency={(0, 0): 1000, (0, 1): 1000})
+    result = simulate([(recording, 0, None)], session.ports, session.client_port_base, 1, 96, dut)
+    sent = {(f.port, f.data): f for f in result.pins if f.direction == "tx"}
+    arrived = [f for f in result.pins if f.direction == "rx"]
+    assert arrived
+    for frame in arrived:
+        origin = sent[(frame.port ^ 1, frame.data)]
+        assert frame.first_ps >= max(origin.first_ps + 1_000_000, origin.last_ps + 16_000)
+    longest = max(arrived, key=lambda f: len(f.data))
+    assert len(longest.data) > 1000
+
+
 def test_model_drop_times_the_flow_out():
     session, flow, recording = one_flow()
     dut = DutConfig(drops={(0, 1, 1)})
@@ -153,10 +168,17 @@ def test_dut_file_round_trip():
 
 def test_register_table():
     assert regs.address("global.soft_reset") == 0x00000C
-    assert regs.address("tx.vlan", 3) == 0x070014
+    assert regs.address("tx.vlan_tci", 3) == 0x070004
+    assert regs.address("tx.dst_mac_high", 1) == 0x05000C
     assert regs.address("gate.timeout", 1) == 0x030000
+    assert regs.address("gate.timed_out", 0) == 0x02000C
     assert regs.address("rx.client_port_base", 2) == 0x0A0000
-    assert regs.address("mem.capture_base", 2) == 0x010050
+    assert regs.address("rx.frames", 3) == 0x0B0040
+    assert regs.address("mem.replay_size", 3) == 0x010034
+    assert regs.address("mem.capture_base", 2) == 0x010060
+    assert regs.address("mem.fill_errors", 1) == 0x01008C
+    assert regs.address("mem.status") == 0x010090
+    assert regs.address(regs.RUN_REGISTER) == 0x0C0008
     assert regs.mac_words(mac_bytes("00:11:22:33:44:55")) == (0x0011, 0x22334455)
 
 

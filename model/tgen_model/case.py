@@ -23,8 +23,14 @@ RING_SIZE = 0x0800000
 # be twice as late, plus this slack, without changing it.
 DECISION_SLACK_PS = 5_000_000
 
-# Partial capture blocks are drained after this time
-CAPTURE_FLUSH_NS = 1_000_000
+# A record on a quiet port reaches the host within this time: the capture
+# ring writer flushes a partial line after 100 us, and the drain engine sends
+# a partial block once its records have waited 1 ms.
+CAPTURE_FLUSH_NS = 1_100_000
+
+# Run time kept after the last predicted event beyond the flush, because the
+# testbench's frames can trail the model's by some microseconds
+SETTLE_MARGIN_NS = 50_000
 
 # Time allowed for configuration and fill ahead of a second run
 REARM_NS = 25000
@@ -77,13 +83,12 @@ def _configure(session, lines):
     lines.append("# port and pair configuration")
     for cfg in session.ports:
         high, low = regs.mac_words(cfg.dst_mac)
-        lines.append("W %06x %08x" % (regs.address("tx.dst_mac_high", cfg.port), high))
         lines.append("W %06x %08x" % (regs.address("tx.dst_mac_low", cfg.port), low))
+        lines.append("W %06x %08x" % (regs.address("tx.dst_mac_high", cfg.port), high))
         high, low = regs.mac_words(cfg.src_mac)
-        lines.append("W %06x %08x" % (regs.address("tx.src_mac_high", cfg.port), high))
         lines.append("W %06x %08x" % (regs.address("tx.src_mac_low", cfg.port), low))
-        vlan = (regs.VLAN_ENABLE | cfg.tci) if cfg.vlan else 0
-        lines.append("W %06x %08x" % (regs.address("tx.vlan", cfg.port), vlan))
+        lines.append("W %06x %08x" % (regs.address("tx.src_mac_high", cfg.port), high))
+        lines.append("W %06x %08x" % (regs.address("tx.vlan_tci", cfg.port), cfg.tci if cfg.vlan else 0))
     for pair in (0, 1):
         for port in (2 * pair, 2 * pair + 1):
             lines.append("W %06x %08x" % (regs.address("rx.client_port_base", port), session.client_port_base[pair]))
@@ -95,6 +100,10 @@ def _configure(session, lines):
         lines.append("W %06x %08x" % (regs.address("mem.replay_size", port), RING_SIZE))
         lines.append("W %06x %08x" % (regs.address("mem.capture_base", port), CAPTURE_RING_BASE + port * RING_SIZE))
         lines.append("W %06x %08x" % (regs.address("mem.capture_size", port), RING_SIZE))
+
+
+def _tx_control(cfg):
+    return regs.TX_ENABLE | (regs.TX_VLAN if cfg.vlan else 0)
 
 
 def fill_name(channel, phase):
@@ -112,15 +121,20 @@ def host_script(case):
             now = phase.run_offset_ns
         _configure(phase.session, lines)
         lines.append("# arm, fill and run")
+        lines.append("W %06x %08x" % (control, regs.CONTROL_STOP))
+        lines.append("W %06x %08x" % (regs.address("txc.start_low"), 0))
+        lines.append("W %06x %08x" % (regs.address("txc.start_high"), regs.START_HELD))
         lines.append("W %06x %08x" % (control, regs.CONTROL_ARM))
+        lines.append("ARMED %06x %08x %06x" % (regs.address("mem.status"), regs.MEM_SESSION_RUNNING,
+                                              regs.address("mem.credits")))
         late = set(case.late_fill) if number == 0 else set()
         for channel in (0, 1):
             if channel not in late:
                 lines.append("F %d %s" % (channel, fill_name(channel, number)))
         lines.append("WAIT 20000")
-        for port in range(4):
-            lines.append("W %06x %08x" % (regs.address("tx.enable", port), 1))
-        lines.append("W %06x %08x" % (control, regs.CONTROL_ARM | regs.CONTROL_RUN))
+        for cfg in phase.session.ports:
+            lines.append("W %06x %08x" % (regs.address("tx.control", cfg.port), _tx_control(cfg)))
+        lines.append("W %06x %08x run" % (regs.address(regs.RUN_REGISTER), 0))
         for channel in sorted(late):
             lines.append("F %d %s" % (channel, fill_name(channel, number)))
         if number == 0:
@@ -142,14 +156,34 @@ def host_script(case):
         lines.append("R %06x - 00000000" % regs.address("gate.timed_out", pair))
     lines.append("R %06x - 00000000" % regs.address("mem.fill_errors", 0))
     lines.append("END")
-    return lines
+    return _paced(lines)
+
+
+# The bridge queues 32 register requests and drops the rest, and only a read
+# response tells the host that the queue has drained.
+WRITES_PER_READ = 31
+
+
+def _paced(lines):
+    out = []
+    writes = 0
+    for line in lines:
+        if line.startswith("R "):
+            writes = 0
+        elif line.startswith("W ") or (line.startswith("RESET ") and line != "RESET host"):
+            if writes == WRITES_PER_READ:
+                out.append("R %06x %08x ffffffff" % (regs.address("global.id"), regs.GLOBAL_ID))
+                writes = 0
+            writes += 1
+        out.append(line)
+    return out
 
 
 def _first_access(domain):
     if domain == "tx":
         return "R %06x - 00000000" % regs.address("tx.frames", 0)
     if domain == "mem":
-        return "R %06x - 00000000" % regs.address("mem.sdram_status")
+        return "R %06x - 00000000" % regs.address("mem.status")
     if domain == "gate":
         return "R %06x - 00000000" % regs.address("gate.opened", 0)
     if domain == "host":
@@ -321,7 +355,7 @@ def settle_run(case, result):
     times = [f.last_ps for f in result.pins] + [t for t, _ in result.reports]
     if times:
         end_ns = (max(times) - case.phases[0].run_offset_ns * 1000) // 1000
-        case.run_ns = max(case.run_ns, end_ns + CAPTURE_FLUSH_NS + 50 * US)
+        case.run_ns = max(case.run_ns, end_ns + CAPTURE_FLUSH_NS + SETTLE_MARGIN_NS)
 
 
 def write_case(case, out):
@@ -350,9 +384,13 @@ def main(argv=None):
     parser.add_argument("--out", help="case directory to write")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--records-per-block", type=int, default=None)
-    parser.add_argument("--list", action="store_true", help="list the cases and stop")
+    parser.add_argument("--list", action="store_true", help="print the case names, one a line, and stop")
+    parser.add_argument("--describe", action="store_true", help="print each case with its description and stop")
     args = parser.parse_args(argv)
     if args.list:
+        print("\n".join(cases.NAMES))
+        return 0
+    if args.describe:
         for name in cases.NAMES:
             print("%-28s %s" % (name, cases.describe(name)))
         return 0

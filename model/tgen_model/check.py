@@ -585,6 +585,7 @@ class Checker:
         sequence = {}
         restart = bool(self.relax.get("capture_restart"))
         gaps = bool(self.relax.get("capture_sequence_gaps"))
+        pending = {0: [], 1: []}
         for line, packet in self.packets:
             if packet.type == formats.PACKET_READ_RESPONSE:
                 if len(packet.payload) != 3 or packet.payload[2] > 3:
@@ -596,9 +597,27 @@ class Checker:
                 continue
             if packet.type != formats.PACKET_DRAIN:
                 raise Unparsable("host_out.txt line %d: packet type %d" % (line, packet.type))
-            data = formats.bytes_from_words(packet.payload)
+
+            # Blocks come cut into packets of at most 256 words, the last one marked
+            if packet.channel not in pending:
+                self.fail("drain packet", "host_out.txt line %d: drain channel %d" % (line, packet.channel))
+                continue
+            if not 1 <= len(packet.payload) <= formats.MAX_DRAIN_WORDS or \
+                    (not packet.block_ends and len(packet.payload) != formats.MAX_DRAIN_WORDS):
+                self.fail("drain packet", "host_out.txt line %d: %d words%s" % (
+                    line, len(packet.payload), "" if packet.block_ends else " inside a block"))
+            pending[packet.channel].extend(packet.payload)
+            if not packet.block_ends:
+                continue
+            data = formats.bytes_from_words(pending[packet.channel])
+            pending[packet.channel] = []
             offset = 0
+            blocks = 0
             while offset < len(data):
+                blocks += 1
+                if blocks == 2:
+                    self.fail("capture block", "host_out.txt line %d: drain channel %d has more than one block "
+                              "before its block-ends bit" % (line, packet.channel))
                 try:
                     header = formats.decode_block_header(data[offset:offset + 64])
                 except FormatError as error:
@@ -607,7 +626,9 @@ class Checker:
                 body = data[offset + 64:offset + 64 + 64 * header.count]
                 offset += 64 + 64 * header.count
                 if len(body) < 64 * header.count:
-                    raise Unparsable("host_out.txt line %d: capture block cut short" % line)
+                    self.fail("capture block", "host_out.txt line %d: port %d block %d cut short at %d of %d "
+                              "records" % (line, header.port, header.sequence, len(body) // 64, header.count))
+                    break
                 if header.kind != formats.BLOCK_CAPTURE or header.port >> 1 != packet.channel:
                     self.fail("capture block", "host_out.txt line %d: block of kind %d, port %d on channel %d"
                               % (line, header.kind, header.port, packet.channel))
@@ -631,6 +652,10 @@ class Checker:
                         self.fail("capture record", "record of port %d in a block of port %d"
                                   % (record.port, header.port))
                     self.capture[header.port].append(record)
+        for channel, words in sorted(pending.items()):
+            if words:
+                self.fail("capture block", "drain channel %d ends in a block cut short after %d words"
+                          % (channel, len(words)))
 
     def check_reports(self):
         reports = defaultdict(list)

@@ -370,6 +370,8 @@ PACKET_READ_RESPONSE = 1
 PACKET_DRAIN = 2
 PACKET_STATUS = 3
 MAX_PACKET_WORDS = 4096
+MAX_DRAIN_WORDS = 256
+BLOCK_ENDS = 1 << 25
 
 READ_OK = 0
 READ_IN_RESET = 1
@@ -382,6 +384,7 @@ class Packet:
     type: int
     channel: int
     payload: list = field(default_factory=list)
+    block_ends: bool = False
 
 
 @dataclass
@@ -405,6 +408,10 @@ def encode_packet(packet):
     if len(packet.payload) > 0xFFFF:
         raise FormatError("packet payload of %d words" % len(packet.payload))
     header = packet.type << 28 | _field(packet.channel, 2, "channel") << 26 | len(packet.payload)
+    if packet.block_ends:
+        if packet.type != PACKET_DRAIN:
+            raise FormatError("block-ends bit on a packet of type %d" % packet.type)
+        header |= BLOCK_ENDS
     return [header] + [_field(w, 32, "payload word") for w in packet.payload]
 
 
@@ -413,12 +420,16 @@ def decode_packet(words):
     if not words:
         raise FormatError("empty packet")
     header = words[0]
-    if header >> 16 & 0x3FF:
+    kind = header >> 28
+    reserved = header >> 16 & (0x1FF if kind == PACKET_DRAIN else 0x3FF)
+    if reserved:
         raise FormatError("packet header %08x has reserved bits set" % header)
     length = header & 0xFFFF
     if len(words) < 1 + length:
         raise FormatError("packet of %d payload words cut short at %d" % (length, len(words) - 1))
-    return Packet(type=header >> 28, channel=header >> 26 & 3, payload=list(words[1:1 + length])), 1 + length
+    packet = Packet(type=kind, channel=header >> 26 & 3, payload=list(words[1:1 + length]),
+                    block_ends=kind == PACKET_DRAIN and bool(header & BLOCK_ENDS))
+    return packet, 1 + length
 
 
 def register_write(address, data):
@@ -434,8 +445,52 @@ def fill_packets(channel, words, max_words=MAX_PACKET_WORDS):
             for i in range(0, len(words), max_words)]
 
 
-def parse_device_packet(packet):
-    """Turns a device-to-host packet into a ReadResponse, Status or list of capture blocks."""
+def drain_packets(channel, block_words, max_words=MAX_DRAIN_WORDS):
+    """Cuts one capture block into drain packets, the last one marked."""
+    packets = [Packet(PACKET_DRAIN, channel, list(block_words[i:i + max_words]))
+               for i in range(0, len(block_words), max_words)]
+    packets[-1].block_ends = True
+    return packets
+
+
+class DrainAssembler:
+    """Joins the drain packets of each channel back into capture blocks."""
+
+    def __init__(self):
+        self.pending = {0: [], 1: []}
+
+    def add(self, packet):
+        """Takes one drain packet and returns the blocks that it completes, as decode_block gives them."""
+        if packet.channel not in self.pending:
+            raise FormatError("drain packet on channel %d" % packet.channel)
+        if not 1 <= len(packet.payload) <= MAX_DRAIN_WORDS:
+            raise FormatError("drain packet of %d words" % len(packet.payload))
+        words = self.pending[packet.channel]
+        if not packet.block_ends and len(packet.payload) != MAX_DRAIN_WORDS:
+            raise FormatError("drain packet of %d words inside a block" % len(packet.payload))
+        words.extend(packet.payload)
+        if not packet.block_ends:
+            if len(words) >= 2 and len(words) >= 16 * ((words[1] >> 16 & 0x3FF) + 1):
+                raise FormatError("capture block on channel %d runs past its record count" % packet.channel)
+            return []
+        self.pending[packet.channel] = []
+        blocks = decode_blocks(bytes_from_words(words))
+        if len(blocks) != 1:
+            raise FormatError("%d capture blocks between two block ends" % len(blocks))
+        for header, _ in blocks:
+            if header.kind != BLOCK_CAPTURE:
+                raise FormatError("drain packet carries a replay block")
+            if header.port >> 1 != packet.channel:
+                raise FormatError("capture block of port %d on drain channel %d" % (header.port, packet.channel))
+        return blocks
+
+    def partial(self):
+        return {channel: len(words) for channel, words in self.pending.items() if words}
+
+
+def parse_device_packet(packet, drain=None):
+    """Turns a device-to-host packet into a ReadResponse, Status or the list of capture blocks that it
+    completes. Drain packets are joined in drain, a DrainAssembler kept across the packets of a run."""
     if packet.type == PACKET_READ_RESPONSE:
         if len(packet.payload) != 3:
             raise FormatError("read response with %d payload words" % len(packet.payload))
@@ -454,13 +509,7 @@ def parse_device_packet(packet):
                       link_up=tuple(bool(w1 >> (2 + p) & 1) for p in range(4)),
                       in_reset={"tx": bool(w1 >> 6 & 1), "mem": bool(w1 >> 7 & 1), "gate": bool(w1 >> 8 & 1)})
     if packet.type == PACKET_DRAIN:
-        blocks = decode_blocks(bytes_from_words(packet.payload))
-        for header, _ in blocks:
-            if header.kind != BLOCK_CAPTURE:
-                raise FormatError("drain packet carries a replay block")
-            if header.port >> 1 != packet.channel:
-                raise FormatError("capture block of port %d on drain channel %d" % (header.port, packet.channel))
-        return blocks
+        return (drain if drain is not None else DrainAssembler()).add(packet)
     raise FormatError("device packet type %d" % packet.type)
 
 

@@ -25,6 +25,12 @@ SLOTS = 256
 
 SWEEP_PS = 1_000_000_000
 
+# DUT latency runs from the first preamble byte leaving one port to the first
+# preamble byte of the forwarded frame at the other, but the DUT stores and
+# forwards, so a frame never starts back before this long after its own last
+# FCS byte.
+FORWARD_MIN_PS = 16_000
+
 # Engine faults that the checker must catch. Each puts back a rule that the
 # gating rules replaced, and is used only to make bad logs.
 FAULT_NO_SYN_FIRST_ARRIVAL = "no_syn_first_arrival"
@@ -710,11 +716,13 @@ class Simulator:
         if (pair, direction, index) in self.dut.drops:
             return
         delay = self.dut.latency_ns(pair, direction) * 1000 + self.dut.holds.get((pair, direction, index), 0) * 1000
-        if self.proxy(now + delay, pair, direction, frame):
+        last = now + frame_span_bytes(len(frame)) * BYTE_PS
+        at = max(now + delay, last + FORWARD_MIN_PS)
+        if self.proxy(at, pair, direction, frame):
             return
         frame = translate(frame, self.dut.seqdelta.get((pair, direction), 0),
                           self.dut.seqdelta.get((pair, direction ^ 1), 0))
-        self.at(now + delay, self.arrive, port ^ 1, frame)
+        self.at(at, self.arrive, port ^ 1, frame)
 
     def proxy(self, at, pair, direction, frame):
         """A SYN proxy on the pair: answers the client's SYN itself, opens the server side once the
@@ -961,8 +969,8 @@ def host_out_lines(result, read_values=(), records_per_block=16, flush_ps=SWEEP_
             if block and (time is None or len(block) == records_per_block or time - opened >= flush_ps):
                 flushed = opened + flush_ps if time is None or time - opened >= flush_ps else time
                 data = formats.encode_block(port, formats.BLOCK_CAPTURE, sequence, block)
-                packets.append((flushed, formats.Packet(formats.PACKET_DRAIN, port >> 1,
-                                                        formats.words_from_bytes(data))))
+                packets.extend((flushed, packet) for packet in
+                               formats.drain_packets(port >> 1, formats.words_from_bytes(data)))
                 sequence += 1
                 block = []
             if time is None:
