@@ -40,7 +40,8 @@ UNITS := $(notdir $(wildcard tb/unit/*))
 test-unit: $(addprefix unit-,$(UNITS))
 
 unit-%:
-	$(MAKE) -s -C tb/unit/$* test > $(BUILD)/unit-$*.log 2>&1 || { tail -n 30 $(BUILD)/unit-$*.log; exit 1; }
+	mkdir -p $(abspath $(BUILD))/unit/$*
+	$(MAKE) -s -C tb/unit/$* test BUILD=$(abspath $(BUILD))/unit/$* > $(BUILD)/unit-$*.log 2>&1 || { tail -n 30 $(BUILD)/unit-$*.log; exit 1; }
 	@echo "unit $*: pass"
 
 tb-smoke:

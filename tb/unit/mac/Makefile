@@ -19,6 +19,7 @@ test: $(BUILD)/Vtb_mac_loop
 	$(BUILD)/Vtb_mac_loop
 
 $(BUILD)/Vtb_mac_loop: $(RTL) tb_mac_loop.sv
+	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --top-module tb_mac_loop -Mdir $(BUILD) $^
 
 clean:

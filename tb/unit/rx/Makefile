@@ -24,6 +24,7 @@ test: $(BUILD)/Vtb_rx_port
 	$(BUILD)/Vtb_rx_port
 
 $(BUILD)/Vtb_rx_port: $(RTL) tb_rx_port.sv
+	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --top-module tb_rx_port -Mdir $(BUILD) $^
 
 clean:
