@@ -8,6 +8,8 @@ and --run reports both. A row marked equivalent stays listed and does not
 count towards the three that must be caught.
 """
 import argparse
+import collections
+import concurrent.futures
 import csv
 import pathlib
 import random
@@ -116,48 +118,53 @@ def copy_tree(target):
             shutil.copy2(source, destination)
 
 
-def run(build, only):
+def run_row(row, build, operators):
+    """Plant one row's fault in a copy of the tree and run its check."""
+    path = ROOT / row["file"]
+    lines = path.read_text().splitlines(keepends=True) if path.exists() else []
+    number = int(row["line"])
+    if number > len(lines) or lines[number - 1].rstrip("\n") != row["original"]:
+        return "gone", f"fault {row['id']}: line gone ({row['file']}:{number})"
+    mutated = apply_operator(lines[number - 1], operators[row["operator"]])
+    if mutated == lines[number - 1]:
+        return "missed", f"fault {row['id']}: operator {row['operator']} does not apply"
+    copy = build / f"fault{row['id']}"
+    copy_tree(copy)
+    lines[number - 1] = mutated
+    (copy / row["file"]).write_text("".join(lines))
+    # Checks run with the interpreter that runs this script
+    check = re.sub(r"^python3 ", sys.executable + " ", row["check"])
+    result = subprocess.run(check, shell=True, cwd=copy, capture_output=True, text=True)
+    (copy / "check.log").write_text(result.stdout + result.stderr)
+    where = f"({row['file']}:{number} {row['operator']})"
+    if result.returncode != 0:
+        return "caught", f"fault {row['id']}: caught by '{row['check']}' {where}"
+    return "missed", f"fault {row['id']}: MISSED by '{row['check']}' {where}"
+
+
+def run(build, only, jobs):
     rows = load_table()
     if not rows:
         print("faults: the table is empty")
         return 1
     operators = {op[0]: op for op in OPERATORS}
-    caught = missed = gone = equivalent = 0
+    counts = collections.Counter()
+    selected = []
     for row in rows:
         if only and row["id"] not in only:
             continue
         if row["status"] == "equivalent":
-            equivalent += 1
+            counts["equivalent"] += 1
             print(f"fault {row['id']}: listed as equivalent, not run")
             continue
-        path = ROOT / row["file"]
-        lines = path.read_text().splitlines(keepends=True) if path.exists() else []
-        number = int(row["line"])
-        if number > len(lines) or lines[number - 1].rstrip("\n") != row["original"]:
-            gone += 1
-            print(f"fault {row['id']}: line gone ({row['file']}:{number})")
-            continue
-        mutated = apply_operator(lines[number - 1], operators[row["operator"]])
-        if mutated == lines[number - 1]:
-            print(f"fault {row['id']}: operator {row['operator']} does not apply")
-            missed += 1
-            continue
-        copy = build / f"fault{row['id']}"
-        copy_tree(copy)
-        lines[number - 1] = mutated
-        (copy / row["file"]).write_text("".join(lines))
-        # Checks run with the interpreter that runs this script
-        check = re.sub(r"^python3 ", sys.executable + " ", row["check"])
-        result = subprocess.run(check, shell=True, cwd=copy, capture_output=True, text=True)
-        (copy / "check.log").write_text(result.stdout + result.stderr)
-        if result.returncode != 0:
-            caught += 1
-            print(f"fault {row['id']}: caught by '{row['check']}' ({row['file']}:{number} {row['operator']})")
-        else:
-            missed += 1
-            print(f"fault {row['id']}: MISSED by '{row['check']}' ({row['file']}:{number} {row['operator']})")
-    print(f"faults: {caught} caught, {missed} missed, {gone} lines gone, {equivalent} equivalent")
-    if missed or caught < 3:
+        selected.append(row)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        for outcome, line in pool.map(lambda r: run_row(r, build, operators), selected):
+            counts[outcome] += 1
+            print(line, flush=True)
+    print(f"faults: {counts['caught']} caught, {counts['missed']} missed, "
+          f"{counts['gone']} lines gone, {counts['equivalent']} equivalent")
+    if counts["missed"] or counts["caught"] < 3:
         return 1
     return 0
 
@@ -170,11 +177,12 @@ def main():
     parser.add_argument("--run", action="store_true")
     parser.add_argument("--only", action="append", default=[])
     parser.add_argument("--build", default=str(ROOT / "build" / "faults"))
+    parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     if args.draw:
         draw(args.draw, args.seed, args.area or range(len(AREAS)))
     if args.run:
-        return run(pathlib.Path(args.build), args.only)
+        return run(pathlib.Path(args.build), args.only, args.jobs)
     return 0
 
 
