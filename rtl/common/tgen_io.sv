@@ -4,10 +4,18 @@
 // Simulation delays are assumed figures for LVCMOS33 outputs and inputs,
 // taken mid-range: clock to pad 2.5 to 4.0 ns, pad to input register 0.8 to
 // 1.5 ns. Every output gets the same delay, so forwarded clocks (TXC,
-// sdram_clk) keep their phase to the data they go with.
+// sdram_clk) keep their phase to the data they go with. A unit testbench that
+// loops pins back without a board can set both to zero with the macros.
+`ifndef TGEN_SIM_CLOCK_TO_PAD_NS
+`define TGEN_SIM_CLOCK_TO_PAD_NS 3.25
+`endif
+`ifndef TGEN_SIM_PAD_TO_REGISTER_NS
+`define TGEN_SIM_PAD_TO_REGISTER_NS 1.15
+`endif
+
 module tgen_oddr #(
   // simulation only
-  parameter real SIM_CLOCK_TO_PAD_NS = 3.25
+  parameter real SIM_CLOCK_TO_PAD_NS = `TGEN_SIM_CLOCK_TO_PAD_NS
 ) (
   input  logic clk,
   input  logic d_rise,
@@ -36,7 +44,7 @@ endmodule
 
 module tgen_iddr #(
   // simulation only
-  parameter real SIM_PAD_TO_REGISTER_NS = 1.15
+  parameter real SIM_PAD_TO_REGISTER_NS = `TGEN_SIM_PAD_TO_REGISTER_NS
 ) (
   input  logic clk,
   input  logic d,

@@ -11,7 +11,8 @@ RTL := $(ROOT)/rtl/common/tgen_pkg.sv \
        $(ROOT)/rtl/mac/tgen_rgmii_rx.sv \
        $(ROOT)/rtl/mac/tgen_mac_rx.sv
 
-VERILATOR_FLAGS := --binary --timing -j 2 -DTGEN_SIM --timescale 1ns/1ps -Wno-lint -Wno-style
+# The loopback has no board, so the pads get no delay
+VERILATOR_FLAGS := --binary --timing -j 2 -DTGEN_SIM -DTGEN_SIM_CLOCK_TO_PAD_NS=0.0 -DTGEN_SIM_PAD_TO_REGISTER_NS=0.0 --timescale 1ns/1ps -Wno-lint -Wno-style
 
 .PHONY: test clean
 
