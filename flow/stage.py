@@ -26,10 +26,14 @@ def main():
                         help="a file listing more inputs, one per line")
     parser.add_argument("--outputs", nargs="*", default=[])
     parser.add_argument("--stamps", default="build/stamps")
-    parser.add_argument("command", nargs=argparse.REMAINDER)
-    args = parser.parse_args()
-
-    command = args.command[1:] if args.command[:1] == ["--"] else args.command
+    argv = sys.argv[1:]
+    if "--" not in argv:
+        sys.exit("stage: the command follows --")
+    split = argv.index("--")
+    args = parser.parse_args(argv[:split])
+    command = argv[split + 1:]
+    if not command:
+        sys.exit("stage: no command after --")
     inputs = list(args.inputs)
     for filelist in args.filelist:
         inputs.append(filelist)
