@@ -294,3 +294,25 @@ bounded by the transmit rate, and a reader is in it only while it is nearly
 empty. The fourth class may wait behind fill and drain, but a reader in it
 still holds 4 records or more, and it moves up to the second class before it
 runs dry.
+
+Block CRCs
+----------
+
+Each fill block and each capture block carries a CRC-32 of its records. Only
+one client moves data on the controller's write stream at a time, and only one
+on its read stream, so we compute the CRCs there rather than in every engine.
+One CRC unit sits on the write stream and keeps a CRC per fill engine, and one
+sits on the read stream and keeps a CRC per drain engine. A word counts when it
+belongs to an engine of the unit and its record is in the line's record mask,
+so the DQM-masked records of a partial line are skipped.
+
+The write stream carries a word three cycles after its pull, and the CRC unit
+adds three register stages (input, data part, state), so the CRC of a fill
+block is final six cycles after its last word is pulled. The stager reports
+idle three cycles after that pull, and the fill engine then waits five more
+cycles before it compares the CRC with the block header. A
+drain block is handed to the sender only after the loader's settle time of four
+cycles, and its CRC is final three cycles after the last word returns.
+
+Ring sizes are powers of two, so every ring position wraps by masking with
+size - 1, and ring occupancy is the masked difference of two pointers.

@@ -41,6 +41,7 @@ rtl/mem/tgen_replay_reader.sv
 rtl/mem/tgen_ring_count.sv
 rtl/mem/tgen_ring_stager.sv
 rtl/mem/tgen_sdram_ctrl.sv
+rtl/mem/tgen_stream_crc.sv
 rtl/rx/tgen_capture_writer.sv
 rtl/rx/tgen_rx_classifier.sv
 rtl/rx/tgen_rx_parser.sv

@@ -13,10 +13,19 @@ Rings
 
 Each port has a replay ring, filled by the host and read by the replay reader,
 and a capture ring, written by the capture ring writer and read by the drain
-engine. A ring is given by its base and size in bytes. Both must be multiples
-of 256, and the size must be at least 512. The ring holds at most size/64 - 1
-records, because one record position is kept free to tell a full ring from an
-empty one. The pointers are byte offsets from the base, always multiples of 64.
+engine. A ring is given by its base and size in bytes. The base must be a multiple of
+256, and the size must be a power of two of at least 512, so a pointer wraps by
+masking and no ring needs a compare and subtract. A write of any other size is
+answered with the error flag and leaves the size as it was. The ring holds at
+most size/64 - 1 records, because one record position is kept free to tell a
+full ring from an empty one. The pointers are byte offsets from the base,
+always multiples of 64.
+
+A fill block is written into its replay ring beyond the committed write
+pointer and becomes visible only once its CRC has been checked, so a replay
+ring must hold the largest block that the host sends. A block of 1,023
+records needs a ring of at least 64 KB. With 128 KB or more the next block can
+be written while the reader still works on the previous one.
 
 The base and size are used as they are written, so they must only be changed
 while the session is disarmed. A rising arm clears every ring pointer to 0, the
@@ -42,7 +51,7 @@ registers of port p are at 0x40 + 0x10*p.
      - REPLAY_SIZE[p]
      - rw
      - 0x0100_0000
-     - Replay ring size, bits [27:8]
+     - Replay ring size, bits [27:8], a power of two of at least 0x200
    * - 0x08 + 0x10*p
      - REPLAY_WRITE[p]
      - ro
@@ -62,7 +71,7 @@ registers of port p are at 0x40 + 0x10*p.
      - CAPTURE_SIZE[p]
      - rw
      - 0x0100_0000
-     - Capture ring size, bits [27:8]
+     - Capture ring size, bits [27:8], a power of two of at least 0x200
    * - 0x48 + 0x10*p
      - CAPTURE_WRITE[p]
      - ro
@@ -78,7 +87,10 @@ Counters and status
 -------------------
 
 Counters are 32 bits, count from reset of clk_mem and wrap. They are not
-cleared by arm.
+cleared by arm. The counters are kept in LUT RAM and a sweep adds the events
+of one counter per cycle, so a read can miss the events of the last 21 cycles
+(160 ns). The unit takes no request in the first 21 cycles after a reset of
+clk_mem, while the sweep clears the RAM.
 
 .. list-table::
    :header-rows: 1
@@ -141,9 +153,17 @@ whole and counted, and the next expected number becomes its number plus one,
 so a lost block is counted once rather than for every block after it. A block
 with a bad CRC has already been written beyond the committed write pointer.
 It is counted, the pointer stays where it was, and the next block overwrites
-the same ring positions. A credit stands for 256 bytes taken from the channel,
-header words included, and is returned once those words are in SDRAM or have
-been dropped.
+the same ring positions.
+
+A credit stands for 256 bytes of the channel's 8 KB fill buffer, header words
+included. It returns once those bytes have left the buffer, whatever became of
+them. Header words leave when the engine takes them, records when their line
+has been written to SDRAM, and the words of a dropped block when they are
+dropped. The count of such words is kept across blocks, so a credit can be
+made of the end of one block and the start of the next. Ring room is a
+separate gate, and no credit is returned while the block in progress waits for
+room in its replay ring. For example, a block of 1,023 records is 65,536 bytes
+and returns exactly 256 credits, whether it is committed or dropped.
 
 Capture blocks
 --------------

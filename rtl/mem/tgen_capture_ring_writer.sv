@@ -30,7 +30,7 @@ module tgen_capture_ring_writer
 
   // Capture ring
   input  logic [LINE_BITS-1:0] base_line,
-  input  logic [RING_BITS-1:0] size,
+  input  logic [RING_BITS-1:0] mask,
   input  logic [RING_BITS-1:0] ring_read,
   output logic [RING_BITS-1:0] written,
 
@@ -65,12 +65,13 @@ module tgen_capture_ring_writer
     .clk              (clk),
     .rst              (rst || clear),
     .base_line        (base_line),
-    .size             (size),
+    .mask             (mask),
     .ring_read        (ring_read),
     .restart          (1'b0),
     .restart_position ('0),
     .written          (written),
     .ring_room        (stage_room),
+    .record_space     (),
     .in_valid         (stage_valid),
     .in_data          (stage_data),
     .in_ready         (stage_ready),

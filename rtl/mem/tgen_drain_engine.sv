@@ -1,9 +1,10 @@
 // Drain engine of one port pair
 //
 // The loader picks a port whose capture ring holds a full block, or any records
-// that have waited FLUSH_CYCLES, reads up to 16 records into a 32-record buffer
-// and computes their CRC on the way in. The sender then puts out the block header
-// and the records. Loading the next block overlaps sending the current one.
+// that have waited FLUSH_CYCLES, and reads up to 16 records into a 32-record
+// buffer. Their CRC is taken from the SDRAM read stream. The sender then puts out
+// the block header and the records. Loading the next block overlaps sending the
+// current one.
 module tgen_drain_engine
   import tgen_pkg::*;
   import tgen_mem_pkg::*;
@@ -18,7 +19,7 @@ module tgen_drain_engine
 
   // Capture rings of the pair
   input  logic [LINE_BITS-1:0] base_line     [2],
-  input  logic [RING_BITS-1:0] size          [2],
+  input  logic [RING_BITS-1:0] mask          [2],
   input  logic [RING_BITS-1:0] written       [2],
   output logic [RING_BITS-1:0] read_position [2],
 
@@ -30,6 +31,10 @@ module tgen_drain_engine
   input  logic                 read_in_valid,
   input  logic [5:0]           read_in_word,
   input  logic [31:0]          read_in_data,
+
+  // CRC of the records read, from the read stream
+  output logic                 crc_restart,
+  input  logic [31:0]          crc,
 
   // Capture blocks
   output logic                 drain_valid,
@@ -55,7 +60,7 @@ module tgen_drain_engine
   logic [1:0]  data_record;
   logic        data_used;
 
-  // Read data is registered here first, for the CRC that follows
+  // Read data is registered here first, the buffer RAM's write port is far away
   logic        read_valid;
   logic [5:0]  read_word;
   logic [31:0] read_data;
@@ -92,14 +97,13 @@ module tgen_drain_engine
   logic [2:0]           settle;
   logic                 block_room;
   logic                 advancing;
-  logic [RING_BITS:0]   advance_sum;
 
   for (genvar q = 0; q < 2; q++) begin : g_waiting
     tgen_ring_count #(.CLAMP(DRAIN_BLOCK_RECORDS)) waiting (
       .clk    (clk),
       .ahead  (written[q]),
       .behind (read_position[q]),
-      .size   (size[q]),
+      .mask   (mask[q]),
       .count  (available[q])
     );
   end
@@ -119,7 +123,6 @@ module tgen_drain_engine
   logic                 last_port;
   logic [4:0]           load_left;
   logic [4:0]           load_total;
-  logic [31:0]          load_crc;
   logic [RING_BITS-1:0] position;
   logic [2:0]           line_space, take;
   logic [31:0]          sequence_number [2];
@@ -145,7 +148,7 @@ module tgen_drain_engine
       last_port        <= 1'b1;
       load_left        <= '0;
       load_total       <= '0;
-      load_crc         <= CRC_INIT;
+      crc_restart      <= 1'b0;
       fetch_first      <= '0;
       fetch_count      <= '0;
       buffer_write     <= '0;
@@ -167,8 +170,8 @@ module tgen_drain_engine
       settle           <= '0;
       block_room       <= 1'b0;
       advancing        <= 1'b0;
-      advance_sum      <= '0;
     end else begin
+      crc_restart <= 1'b0;
       if (settle != 0) settle <= settle - 1'b1;
 
       // Only the loader fills the buffer, so a room flag a cycle old is safe
@@ -188,7 +191,7 @@ module tgen_drain_engine
           last_port  <= start_port;
           load_left  <= available[start_port];
           load_total <= available[start_port];
-          load_crc   <= CRC_INIT;
+          crc_restart <= 1'b1;
           load_state <= REQUEST;
         end
 
@@ -203,28 +206,25 @@ module tgen_drain_engine
 
         LOAD: begin
           if (req_valid && req_ready) req_valid <= 1'b0;
-          if (data_used) load_crc <= crc32_word(load_crc, read_data);
           advancing <= 1'b0;
           if (read_valid && read_word == 6'd63) begin
             buffer_write <= buffer_write + 6'(fetch_count);
-            advance_sum  <= {1'b0, position} + (RING_BITS + 1)'(fetch_count);
             advancing    <= 1'b1;
           end
           if (advancing) begin
-            read_position[load_port] <= advance_sum >= {1'b0, size[load_port]}
-                                        ? RING_BITS'(advance_sum - {1'b0, size[load_port]})
-                                        : advance_sum[RING_BITS-1:0];
+            read_position[load_port] <= ring_step(position, fetch_count, mask[load_port]);
             load_left                <= load_left - 5'(fetch_count);
             settle                   <= 3'd4;
             load_state               <= load_left == 5'(fetch_count) ? DONE : REQUEST;
           end
         end
 
-        DONE: if (!ready_valid) begin
+        // The CRC of the last word is three cycles behind it, well within the settle time
+        DONE: if (!ready_valid && settle == 0) begin
           ready_valid                <= 1'b1;
           ready_port                 <= load_port;
           ready_count                <= load_total;
-          ready_crc                  <= ~load_crc;
+          ready_crc                  <= ~crc;
           ready_sequence             <= sequence_number[load_port];
           sequence_number[load_port] <= sequence_number[load_port] + 1'b1;
           load_state                 <= CHOOSE;
@@ -235,8 +235,9 @@ module tgen_drain_engine
     end
   end
 
-  // Sender. Words pass from the buffer RAM's output register to an output
-  // register, so nothing but a register follows the block RAM.
+  // Sender. Words pass from the buffer RAM to a word register and then to the
+  // output register, so nothing but a register follows the block RAM's slow
+  // output. Each stage moves when the one after it is free.
   typedef enum logic [1:0] {SEND_IDLE, SEND_HEADER, SEND_RECORDS} send_state_t;
 
   send_state_t send_state;
@@ -246,9 +247,10 @@ module tgen_drain_engine
   logic [31:0] send_crc, send_sequence;
   logic [8:0]  fetch_index;
   logic [8:0]  load_index;
-  logic [8:0]  send_words;
-  logic        fetched;
-  logic        out_free, fetched_moves;
+  logic [8:0]  send_words, last_index;
+  logic        fetched, word_valid;
+  logic [31:0] word_data;
+  logic        out_free, word_moves, fetched_moves;
   logic [31:0] header_data;
 
   assign ready_take = send_state == SEND_IDLE && ready_valid;
@@ -265,7 +267,8 @@ module tgen_drain_engine
   end
 
   assign out_free      = !drain_valid || drain_ready;
-  assign fetched_moves = fetched && out_free;
+  assign word_moves    = word_valid && out_free;
+  assign fetched_moves = fetched && (!word_valid || word_moves);
   assign buffer_re     = send_state == SEND_RECORDS && fetch_index != send_words && (!fetched || fetched_moves);
   assign buffer_raddr  = {buffer_read[4:0] + fetch_index[8:4], fetch_index[3:0]};
 
@@ -281,7 +284,10 @@ module tgen_drain_engine
       send_sequence <= '0;
       fetch_index   <= '0;
       load_index    <= '0;
+      last_index    <= '0;
       fetched       <= 1'b0;
+      word_valid    <= 1'b0;
+      word_data     <= '0;
       buffer_read   <= '0;
       block_sent    <= '0;
       drain_valid   <= 1'b0;
@@ -309,7 +315,9 @@ module tgen_drain_engine
           if (header_word == 4'd15) begin
             fetch_index <= '0;
             load_index  <= '0;
+            last_index  <= send_words - 1'b1;
             fetched     <= 1'b0;
+            word_valid  <= 1'b0;
             send_state  <= SEND_RECORDS;
           end
         end
@@ -320,11 +328,18 @@ module tgen_drain_engine
           else if (fetched_moves) fetched <= 1'b0;
 
           if (fetched_moves) begin
+            word_valid <= 1'b1;
+            word_data  <= buffer_rdata;
+          end else if (word_moves) begin
+            word_valid <= 1'b0;
+          end
+
+          if (word_moves) begin
             drain_valid <= 1'b1;
-            drain_data  <= buffer_rdata;
-            drain_last  <= load_index == send_words - 1'b1;
+            drain_data  <= word_data;
+            drain_last  <= load_index == last_index;
             load_index  <= load_index + 1'b1;
-            if (load_index == send_words - 1'b1) begin
+            if (load_index == last_index) begin
               buffer_read           <= buffer_read + 6'(send_count);
               block_sent[send_port] <= 1'b1;
               send_state            <= SEND_IDLE;

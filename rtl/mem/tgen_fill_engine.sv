@@ -2,9 +2,11 @@
 //
 // The engine parses replay blocks from the channel's word stream and writes their
 // records into the replay ring of the block's port, beyond the committed write
-// pointer. Only when the last line is written and the CRC matches is the pointer
-// moved on, so the reader never sees a record of a bad block. A credit is returned
-// for every 256 bytes taken from the channel, once the words are in SDRAM.
+// pointer. The CRC is taken from the SDRAM write stream, and only when the last
+// line is written and the CRC matches is the pointer moved on, so the reader never
+// sees a record of a bad block. A credit returns for every 256 bytes that leave
+// the fill buffer (header words when taken, records once written, dropped words
+// when dropped), but never while a block waits for room in its ring.
 module tgen_fill_engine
   import tgen_pkg::*;
   import tgen_mem_pkg::*;
@@ -23,9 +25,13 @@ module tgen_fill_engine
 
   // Replay rings of the pair
   input  logic [LINE_BITS-1:0] base_line [2],
-  input  logic [RING_BITS-1:0] size      [2],
+  input  logic [RING_BITS-1:0] mask      [2],
   input  logic [RING_BITS-1:0] ring_read [2],
   output logic [RING_BITS-1:0] committed [2],
+
+  // CRC of the records written, from the write stream
+  output logic                 crc_restart,
+  input  logic [31:0]          crc,
 
   output logic [15:0]          credits,
   output logic                 block_done,
@@ -42,7 +48,7 @@ module tgen_fill_engine
   output logic [31:0]          pull_data
 );
 
-  typedef enum logic [1:0] {HEADER, RECORDS, FINISH, SKIP} state_t;
+  typedef enum logic [2:0] {HEADER, RECORDS, FINISH, CHECK, SKIP} state_t;
 
   state_t      state;
   logic [3:0]  header_word;
@@ -54,7 +60,7 @@ module tgen_fill_engine
   logic [31:0] block_crc;
   logic [31:0] expected [2];
   logic [13:0] words_left;
-  logic [31:0] crc;
+  logic [2:0]  check_wait;
   logic        crc_good, sequence_good;
 
   // Both compares settle for several cycles before they are used
@@ -63,8 +69,20 @@ module tgen_fill_engine
     sequence_good <= block_sequence == expected[port];
   end
 
+  // Ring of the block's port. The port is known twelve words before the stager
+  // restarts, so the selects are registered to keep them off the ring arithmetic.
+  logic [LINE_BITS-1:0] port_base;
+  logic [RING_BITS-1:0] port_mask, port_read, port_committed;
+
+  always_ff @(posedge clk) begin
+    port_base      <= base_line[port];
+    port_mask      <= mask[port];
+    port_read      <= ring_read[port];
+    port_committed <= committed[port];
+  end
+
   // Stager on the ring of the block's port
-  logic                 stage_valid, stage_ready, stage_room, stage_idle, stage_busy;
+  logic                 stage_valid, stage_room, stage_space, stage_idle, stage_busy;
   logic                 stage_flush, stage_restart;
   logic                 line_done;
   logic [2:0]           line_records;
@@ -73,16 +91,19 @@ module tgen_fill_engine
   tgen_ring_stager #(.STAGE_LOG2(5)) stager (
     .clk              (clk),
     .rst              (rst || clear),
-    .base_line        (base_line[port]),
-    .size             (size[port]),
-    .ring_read        (ring_read[port]),
+    .base_line        (port_base),
+    .mask             (port_mask),
+    .ring_read        (port_read),
     .restart          (stage_restart),
-    .restart_position (committed[port]),
+    .restart_position (port_committed),
     .written          (stage_written),
     .ring_room        (stage_room),
+    .record_space     (stage_space),
     .in_valid         (stage_valid),
     .in_data          (fill_data),
-    .in_ready         (stage_ready),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .in_ready         (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .enable           (run),
     .flush            (stage_flush),
     .idle             (stage_idle),
@@ -98,25 +119,35 @@ module tgen_fill_engine
     .pull_data        (pull_data)
   );
 
-  assign busy = stage_busy;
+  assign busy        = stage_busy;
+  assign crc_restart = stage_restart;
 
-  // Records pass to the stager a whole record at a time while the ring has room
-  logic record_start, pass;
+  // Records pass to the stager a whole record at a time while both the stager and
+  // the ring have room. The ring flag is registered once more here, to keep it
+  // off the wide enable, and a record takes 16 cycles, which covers the lag. The
+  // stager's own flag must be used as it is, because the stager takes a record
+  // only on that flag.
+  logic record_start, ring_open, in_records, pass;
+
+  always_ff @(posedge clk) ring_open <= stage_room;
 
   assign record_start = words_left[3:0] == 4'd0;
-  assign pass         = run && state == RECORDS && stage_ready && (!record_start || stage_room);
+  assign pass         = run && in_records && (!record_start || (stage_space && ring_open));
   assign stage_valid  = fill_valid && pass;
   assign fill_ready   = !run || state == HEADER || state == SKIP || pass;
   assign stage_flush  = state == FINISH;
 
   // Header checks
   logic [31:0] word;
-  logic        take;
+  logic        pass_through;
   logic        word1_good;
 
   assign word       = fill_data;
-  assign take       = fill_valid && fill_ready;
   assign word1_good = word[7:0] == BLOCK_VERSION && word[9] == CHANNEL && !word[10];
+
+  // Words outside a block's records are always taken. This is kept apart from
+  // fill_ready, so the header registers do not wait on the record path.
+  assign pass_through = fill_valid && (state == HEADER || state == SKIP);
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -131,7 +162,8 @@ module tgen_fill_engine
       expected[0]    <= '0;
       expected[1]    <= '0;
       words_left     <= '0;
-      crc            <= CRC_INIT;
+      in_records     <= 1'b0;
+      check_wait     <= '0;
       committed[0]   <= '0;
       committed[1]   <= '0;
       stage_restart  <= 1'b0;
@@ -144,7 +176,7 @@ module tgen_fill_engine
 
       if (run) begin
         case (state)
-          HEADER: if (take) begin
+          HEADER: if (pass_through) begin
             header_word <= header_word + 1'b1;
             case (header_word)
               4'd0: if (word != BLOCK_MAGIC) begin
@@ -163,7 +195,6 @@ module tgen_fill_engine
               4'd2: block_sequence <= word;
               4'd3: block_crc <= word;
               4'd15: begin
-                crc        <= CRC_INIT;
                 words_left <= {record_count, 4'd0};
                 if (!header_good) begin
                   block_error <= 1'b1;
@@ -176,6 +207,7 @@ module tgen_fill_engine
                   end else if (record_count != 0) begin
                     stage_restart <= 1'b1;
                     state         <= RECORDS;
+                    in_records    <= 1'b1;
                   end else begin
                     block_done <= block_crc == 32'h0000_0000;
                     block_error <= block_crc != 32'h0000_0000;
@@ -186,13 +218,23 @@ module tgen_fill_engine
             endcase
           end
 
-          RECORDS: if (stage_valid && stage_ready) begin
-            crc        <= crc32_word(crc, word);
+          RECORDS: if (stage_valid) begin
             words_left <= words_left - 1'b1;
-            if (words_left == 14'd1) state <= FINISH;
+            if (words_left == 14'd1) begin
+              state      <= FINISH;
+              in_records <= 1'b0;
+            end
           end
 
+          // The last word reaches the CRC three cycles after the stager goes idle
           FINISH: if (stage_idle) begin
+            check_wait <= 3'd5;
+            state      <= CHECK;
+          end
+
+          CHECK: if (check_wait != 0) begin
+            check_wait <= check_wait - 1'b1;
+          end else begin
             if (crc_good) begin
               committed[port] <= stage_written;
               block_done      <= 1'b1;
@@ -203,7 +245,7 @@ module tgen_fill_engine
             state <= HEADER;
           end
 
-          SKIP: if (take) begin
+          SKIP: if (pass_through) begin
             words_left <= words_left - 1'b1;
             if (words_left == 14'd1) state <= HEADER;
           end
@@ -214,26 +256,34 @@ module tgen_fill_engine
     end
   end
 
-  // Credits for words settled: header and dropped words at once, records once written
-  logic [7:0] settled;
-  logic       settle_word;
+  // Words that have left the fill buffer and not yet been returned as a credit.
+  // Header and dropped words leave when taken, records once their line is written.
+  // The count can build up while a block waits for ring room, so it is kept wide
+  // enough for the whole fill buffer and the stager. The words and the credit
+  // decision are registered, so a credit can return at most every other cycle.
+  logic [11:0] settled;
+  logic [6:0]  leaving;
+  logic        credit_due, ring_blocked;
 
-  assign settle_word = take && !(run && state == RECORDS);
+  assign ring_blocked = (state == RECORDS || state == FINISH) && !stage_room;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      credits <= '0;
-      settled <= '0;
+      credits    <= '0;
+      settled    <= '0;
+      leaving    <= '0;
+      credit_due <= 1'b0;
     end else if (clear) begin
-      credits <= 16'd32;
-      settled <= '0;
+      credits    <= 16'd32;
+      settled    <= '0;
+      leaving    <= '0;
+      credit_due <= 1'b0;
     end else begin
-      if (settled >= 8'd64) begin
-        credits <= credits + 1'b1;
-        settled <= settled - 8'd64 + 8'(settle_word) + (line_done ? {1'b0, line_records, 4'd0} : 8'd0);
-      end else begin
-        settled <= settled + 8'(settle_word) + (line_done ? {1'b0, line_records, 4'd0} : 8'd0);
-      end
+      leaving    <= 7'(fill_valid && (!run || state == HEADER || state == SKIP))
+                    + (line_done ? {line_records, 4'd0} : 7'd0);
+      credit_due <= settled >= 12'd64 && !ring_blocked && !credit_due;
+      credits    <= credits + 16'(credit_due);
+      settled    <= settled + 12'(leaving) - (credit_due ? 12'd64 : 12'd0);
     end
   end
 

@@ -35,6 +35,13 @@ package tgen_mem_pkg;
     return base_line + line_offset[LINE_BITS-1:0];
   endfunction
 
+  // Ring sizes are powers of two, so a position wraps by masking it with size - 1
+  function automatic logic [RING_BITS-1:0] ring_step(input logic [RING_BITS-1:0] position,
+                                                     input logic [2:0] count,
+                                                     input logic [RING_BITS-1:0] mask);
+    return (position + RING_BITS'(count)) & mask;
+  endfunction
+
   // Records of a line that a transfer covers, from the first record on
   function automatic logic [3:0] line_mask(input logic [1:0] first, input logic [2:0] count);
     logic [3:0] mask;

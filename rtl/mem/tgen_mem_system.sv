@@ -107,9 +107,9 @@ module tgen_mem_system
 
   // Ring configuration and pointers
   logic [LINE_BITS-1:0] replay_base   [4];
-  logic [RING_BITS-1:0] replay_size   [4];
+  logic [RING_BITS-1:0] replay_mask   [4];
   logic [LINE_BITS-1:0] capture_base  [4];
-  logic [RING_BITS-1:0] capture_size  [4];
+  logic [RING_BITS-1:0] capture_mask  [4];
   logic [RING_BITS-1:0] replay_write  [4];
   logic [RING_BITS-1:0] replay_read   [4];
   logic [RING_BITS-1:0] capture_write [4];
@@ -251,7 +251,7 @@ module tgen_mem_system
       .report         (report[p / 2]),
       .report_ready   (port_report_ready[p]),
       .base_line      (capture_base[p]),
-      .size           (capture_size[p]),
+      .mask           (capture_mask[p]),
       .ring_read      (capture_read[p]),
       .written        (capture_write[p]),
       .record_dropped (capture_dropped[p]),
@@ -276,7 +276,7 @@ module tgen_mem_system
       .run           (run),
       .clear         (clear),
       .base_line     (replay_base[p]),
-      .size          (replay_size[p]),
+      .mask          (replay_mask[p]),
       .committed     (replay_write[p]),
       .read_position (replay_read[p]),
       .req_valid     (client_req[CLIENT_REPLAY + p]),
@@ -302,6 +302,45 @@ module tgen_mem_system
     );
   end
 
+  // Block CRCs on the shared streams. A fill word counts when the write stream
+  // carries it to SDRAM, three cycles after its pull, and a drain word when the
+  // read stream returns it. Words outside the line's record mask are skipped.
+  logic [1:0]  fill_crc_restart, drain_crc_restart;
+  logic [31:0] fill_crc [2];
+  logic [31:0] drain_crc [2];
+  logic [2:0]  fill_word_used;
+  logic [2:0]  fill_word_client;
+  logic        drain_word_used;
+
+  always_ff @(posedge clk) begin
+    fill_word_used[0]   <= ctrl_pull && ctrl_pull_tag[3:1] == 3'(CLIENT_FILL / 2)
+                           && client_mask[CLIENT_FILL + int'(ctrl_pull_tag[0])][ctrl_pull_word[5:4]];
+    fill_word_client[0] <= ctrl_pull_tag[0];
+    fill_word_used[2:1]   <= fill_word_used[1:0];
+    fill_word_client[2:1] <= fill_word_client[1:0];
+  end
+
+  assign drain_word_used = ctrl_rd_valid && ctrl_rd_tag[3:1] == 3'(CLIENT_DRAIN / 2)
+                           && client_mask[CLIENT_DRAIN + int'(ctrl_rd_tag[0])][ctrl_rd_word[5:4]];
+
+  tgen_stream_crc #(.ENGINES(2)) fill_stream_crc (
+    .clk       (clk),
+    .restart   (fill_crc_restart),
+    .in_valid  (fill_word_used[2]),
+    .in_engine (fill_word_client[2]),
+    .in_data   (ctrl_wr_data),
+    .crc       (fill_crc)
+  );
+
+  tgen_stream_crc #(.ENGINES(2)) drain_stream_crc (
+    .clk       (clk),
+    .restart   (drain_crc_restart),
+    .in_valid  (drain_word_used),
+    .in_engine (ctrl_rd_tag[0]),
+    .in_data   (ctrl_rd_data),
+    .crc       (drain_crc)
+  );
+
   // Fill and drain engines per pair
   logic [1:0]  fill_done, fill_error;
   logic [1:0]  drain_sent [2];
@@ -309,21 +348,21 @@ module tgen_mem_system
 
   for (genvar k = 0; k < 2; k++) begin : g_pair
     logic [LINE_BITS-1:0] pair_replay_base   [2];
-    logic [RING_BITS-1:0] pair_replay_size   [2];
+    logic [RING_BITS-1:0] pair_replay_mask   [2];
     logic [RING_BITS-1:0] pair_replay_read   [2];
     logic [RING_BITS-1:0] pair_replay_write  [2];
     logic [LINE_BITS-1:0] pair_capture_base  [2];
-    logic [RING_BITS-1:0] pair_capture_size  [2];
+    logic [RING_BITS-1:0] pair_capture_mask  [2];
     logic [RING_BITS-1:0] pair_capture_write [2];
     logic [RING_BITS-1:0] pair_capture_read  [2];
 
     always_comb begin
       for (int b = 0; b < 2; b++) begin
         pair_replay_base[b]   = replay_base[2 * k + b];
-        pair_replay_size[b]   = replay_size[2 * k + b];
+        pair_replay_mask[b]   = replay_mask[2 * k + b];
         pair_replay_read[b]   = replay_read[2 * k + b];
         pair_capture_base[b]  = capture_base[2 * k + b];
-        pair_capture_size[b]  = capture_size[2 * k + b];
+        pair_capture_mask[b]  = capture_mask[2 * k + b];
         pair_capture_write[b] = capture_write[2 * k + b];
       end
     end
@@ -342,9 +381,11 @@ module tgen_mem_system
       .fill_data   (fill_data[k]),
       .fill_ready  (fill_ready[k]),
       .base_line   (pair_replay_base),
-      .size        (pair_replay_size),
+      .mask        (pair_replay_mask),
       .ring_read   (pair_replay_read),
       .committed   (pair_replay_write),
+      .crc_restart (fill_crc_restart[k]),
+      .crc         (fill_crc[k]),
       .credits     (credits[k]),
       .block_done  (fill_done[k]),
       .block_error (fill_error[k]),
@@ -369,7 +410,7 @@ module tgen_mem_system
       .run           (run),
       .clear         (clear),
       .base_line     (pair_capture_base),
-      .size          (pair_capture_size),
+      .mask          (pair_capture_mask),
       .written       (pair_capture_write),
       .read_position (pair_capture_read),
       .req_valid     (client_req[CLIENT_DRAIN + k]),
@@ -379,6 +420,8 @@ module tgen_mem_system
       .read_in_valid (client_read[CLIENT_DRAIN + k]),
       .read_in_word  (read_word),
       .read_in_data  (read_data),
+      .crc_restart   (drain_crc_restart[k]),
+      .crc           (drain_crc[k]),
       .drain_valid   (drain_valid[k]),
       .drain_data    (drain_data[k]),
       .drain_last    (drain_last[k]),
@@ -407,9 +450,9 @@ module tgen_mem_system
     .reg_rsp_rdata    (reg_rsp_rdata),
     .reg_rsp_error    (reg_rsp_error),
     .replay_base      (replay_base),
-    .replay_size      (replay_size),
+    .replay_mask      (replay_mask),
     .capture_base     (capture_base),
-    .capture_size     (capture_size),
+    .capture_mask     (capture_mask),
     .replay_write     (replay_write),
     .replay_read      (replay_read),
     .capture_write    (capture_write),

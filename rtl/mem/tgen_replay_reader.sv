@@ -16,7 +16,7 @@ module tgen_replay_reader
 
   // Replay ring
   input  logic [LINE_BITS-1:0] base_line,
-  input  logic [RING_BITS-1:0] size,
+  input  logic [RING_BITS-1:0] mask,
   input  logic [RING_BITS-1:0] committed,
   output logic [RING_BITS-1:0] read_position,
 
@@ -68,7 +68,6 @@ module tgen_replay_reader
   logic [2:0]           settle;
   logic                 fetch_room;
   logic                 advancing;
-  logic [RING_BITS:0]   advance_sum;
   logic [1:0]           data_record;
   logic                 data_used;
 
@@ -79,7 +78,7 @@ module tgen_replay_reader
     .clk    (clk),
     .ahead  (committed),
     .behind (read_position),
-    .size   (size),
+    .mask   (mask),
     .count  (available)
   );
 
@@ -120,7 +119,6 @@ module tgen_replay_reader
       settle        <= '0;
       fetch_room    <= 1'b0;
       advancing     <= 1'b0;
-      advance_sum   <= '0;
     end else begin
       // A fetch waits until the record count has seen the last pointer move
       if (settle != 0) settle <= settle - 1'b1;
@@ -141,15 +139,13 @@ module tgen_replay_reader
       advancing <= 1'b0;
       if (read_valid && read_word == 6'd63) begin
         buffer_write <= buffer_write + 6'(fetch_count);
-        advance_sum  <= {1'b0, read_position} + (RING_BITS + 1)'(fetch_count);
         advancing    <= 1'b1;
       end
 
       if (advancing) begin
         fetch_busy    <= 1'b0;
         settle        <= 3'd4;
-        read_position <= advance_sum >= {1'b0, size} ? RING_BITS'(advance_sum - {1'b0, size})
-                                                     : advance_sum[RING_BITS-1:0];
+        read_position <= ring_step(read_position, fetch_count, mask);
       end
     end
   end
@@ -308,14 +304,18 @@ module tgen_replay_reader
     end
   end
 
-  // Message fields, registered from the captured words while the copy finishes
+  // Message fields, registered from the captured words while the copy finishes.
+  // The TCP word is captured four cycles before the copy ends, which covers the
+  // three stages of the sequence end.
   logic [15:0] payload;
+  logic [16:0] advance;
   logic [31:0] seq, seq_end;
   logic        tcp;
 
   always_ff @(posedge clk) begin
     payload <= total_length - 16'd20 - {10'd0, tcp_word[7:4], 2'b00};
-    seq_end <= seq + {16'd0, payload} + 32'(tcp_word[8 + TCP_SYN]) + 32'(tcp_word[8 + TCP_FIN]);
+    advance <= {1'b0, payload} + 17'(tcp_word[8 + TCP_SYN]) + 17'(tcp_word[8 + TCP_FIN]);
+    seq_end <= seq + 32'(advance);
   end
 
   always_comb begin

@@ -7,17 +7,15 @@ module tgen_ring_count
   input  logic                           clk,
   input  logic [RING_BITS-1:0]           ahead,
   input  logic [RING_BITS-1:0]           behind,
-  input  logic [RING_BITS-1:0]           size,
+  input  logic [RING_BITS-1:0]           mask,
   output logic [$clog2(CLAMP + 1)-1:0]   count
 );
 
   logic [RING_BITS-1:0] difference, distance;
-  logic                 wrapped;
 
   always_ff @(posedge clk) begin
     difference <= ahead - behind;
-    wrapped    <= ahead < behind;
-    distance   <= wrapped ? difference + size : difference;
+    distance   <= difference & mask;
     count      <= distance >= RING_BITS'(CLAMP) ? ($clog2(CLAMP + 1))'(CLAMP) : ($clog2(CLAMP + 1))'(distance);
   end
 

@@ -14,12 +14,13 @@ module tgen_ring_stager
 
   // Ring
   input  logic [LINE_BITS-1:0] base_line,
-  input  logic [RING_BITS-1:0] size,
+  input  logic [RING_BITS-1:0] mask,
   input  logic [RING_BITS-1:0] ring_read,
   input  logic                 restart,
   input  logic [RING_BITS-1:0] restart_position,
   output logic [RING_BITS-1:0] written,
   output logic                 ring_room,
+  output logic                 record_space,
 
   // Record words
   input  logic                 in_valid,
@@ -49,15 +50,12 @@ module tgen_ring_stager
   logic [2:0]            count;
   logic [1:0]            first;
   logic                  advancing;
-  logic [RING_BITS:0]    advance_sum;
 
   assign staged   = stage_write - stage_read;
-  // The room flag is a cycle old, so it keeps one record in hand
-  logic stage_room;
+  // The space flag is a cycle old, so it keeps one record in hand
+  always_ff @(posedge clk) record_space <= staged < (STAGE_LOG2 + 1)'(STAGE_RECORDS - 1) && !rst;
 
-  always_ff @(posedge clk) stage_room <= staged < (STAGE_LOG2 + 1)'(STAGE_RECORDS - 1) && !rst;
-
-  assign in_ready = in_word != 0 || stage_room;
+  assign in_ready = in_word != 0 || record_space;
   // Idle is a cycle old, which only makes a waiting client wait a cycle longer
   always_ff @(posedge clk) idle <= !busy && staged == 0 && in_word == 0 && !rst;
 
@@ -84,30 +82,36 @@ module tgen_ring_stager
   );
 
   // Ring occupancy, staged and partly staged records included. The staged count
-  // is delayed with the distance, so a finished line moves records from one to
-  // the other in the same cycle and the sum never dips.
-  logic [RING_BITS-1:0] difference, distance, used, size_limit;
-  logic                 wrapped;
-  logic [STAGE_LOG2+1:0] staged_delay [2];
+  // is registered with the difference, so a finished line moves records from one
+  // to the other in the same cycle and the sum never dips.
+  logic [RING_BITS-1:0]  difference, used;
+  logic [STAGE_LOG2+1:0] staged_delay;
 
   always_ff @(posedge clk) begin
-    difference      <= written - ring_read;
-    wrapped         <= written < ring_read;
-    staged_delay[0] <= (STAGE_LOG2 + 2)'(staged) + (STAGE_LOG2 + 2)'(in_word != 0);
-    distance        <= wrapped ? difference + size : difference;
-    staged_delay[1] <= staged_delay[0];
-    used            <= distance + RING_BITS'(staged_delay[1]);
-    size_limit      <= size - 1'b1;
-    ring_room       <= used < size_limit && !rst;
+    difference   <= written - ring_read;
+    staged_delay <= (STAGE_LOG2 + 2)'(staged) + (STAGE_LOG2 + 2)'(in_word != 0);
+    used         <= (difference & mask) + RING_BITS'(staged_delay);
+    ring_room    <= used < mask && !rst;
   end
 
-  // Line choice
-  logic [2:0] line_space;
-  logic [2:0] take;
+  // Line choice, registered a cycle ahead of the line start. The staged count is
+  // a cycle old, which is safe while records only arrive, so the choice waits a
+  // cycle after a line or a restart has moved the read side.
+  logic [STAGE_LOG2:0] staged_last;
+  logic [2:0]          line_space, take, start_take;
+  logic                settling, start;
 
   always_comb begin
     line_space = 3'd4 - 3'(written[1:0]);
-    take       = (staged >= (STAGE_LOG2 + 1)'(line_space)) ? line_space : 3'(staged);
+    take       = (staged_last >= (STAGE_LOG2 + 1)'(line_space)) ? line_space : 3'(staged_last);
+  end
+
+  always_ff @(posedge clk) begin
+    staged_last <= staged;
+    settling    <= busy || restart;
+    start_take  <= take;
+    start       <= enable && !busy && !start && !settling && !restart && staged_last != 0
+                   && (staged_last >= (STAGE_LOG2 + 1)'(line_space) || flush) && !rst;
   end
 
   always_ff @(posedge clk) begin
@@ -125,7 +129,6 @@ module tgen_ring_stager
       line_done    <= 1'b0;
       line_records <= '0;
       advancing    <= 1'b0;
-      advance_sum  <= '0;
     end else begin
       line_done <= 1'b0;
 
@@ -136,29 +139,24 @@ module tgen_ring_stager
       end
 
       // Start a line write
-      if (enable && !busy && staged != 0 && (staged >= (STAGE_LOG2 + 1)'(line_space) || flush)) begin
+      if (start) begin
         busy      <= 1'b1;
         req_valid <= 1'b1;
         req_line  <= ring_line(base_line, written);
-        req_mask  <= line_mask(written[1:0], take);
-        count     <= take;
+        req_mask  <= line_mask(written[1:0], start_take);
+        count     <= start_take;
         first     <= written[1:0];
       end
 
       if (req_valid && req_ready) req_valid <= 1'b0;
 
-      // Line written once its last word is pulled, the pointer wraps a cycle later
-      advancing <= 1'b0;
-      if (pull && pull_word == 6'd63) begin
-        advance_sum <= {1'b0, written} + (RING_BITS + 1)'(count);
-        advancing   <= 1'b1;
-      end
+      // Line written once its last word is pulled
+      advancing <= pull && pull_word == 6'd63;
 
       if (advancing) begin
         busy         <= 1'b0;
         stage_read   <= stage_read + (STAGE_LOG2 + 1)'(count);
-        written      <= advance_sum >= {1'b0, size} ? RING_BITS'(advance_sum - {1'b0, size})
-                                                    : advance_sum[RING_BITS-1:0];
+        written      <= ring_step(written, count, mask);
         line_done    <= 1'b1;
         line_records <= count;
       end

@@ -1,10 +1,10 @@
 # Unit testbench of the memory system
 ROOT  := $(abspath ../../..)
-BUILD := $(ROOT)/build/mem
+BUILD ?= $(ROOT)/build/mem
 COMMON := $(ROOT)/rtl/common
 MEM    := $(ROOT)/rtl/mem
 
-RTL := $(COMMON)/tgen_pkg.sv $(MEM)/tgen_mem_pkg.sv $(COMMON)/tgen_sync.sv $(MEM)/tgen_ring_count.sv \
+RTL := $(COMMON)/tgen_pkg.sv $(MEM)/tgen_mem_pkg.sv $(COMMON)/tgen_sync.sv $(MEM)/tgen_ring_count.sv $(MEM)/tgen_stream_crc.sv \
        $(COMMON)/tgen_ram_sdp.sv $(COMMON)/tgen_io.sv $(MEM)/tgen_sdram_ctrl.sv \
        $(MEM)/tgen_mem_arbiter.sv $(MEM)/tgen_ring_stager.sv $(MEM)/tgen_fill_engine.sv \
        $(MEM)/tgen_replay_reader.sv $(MEM)/tgen_capture_ring_writer.sv \
@@ -22,7 +22,7 @@ $(BUILD)/sim/Vtb_mem: $(RTL) $(TB)
 	  --top-module tb_mem -Mdir $(BUILD)/sim $(RTL) $(TB)
 
 lint:
-	verilator --lint-only -Wall -DTGEN_SIM lint.vlt $(RTL) --top-module tgen_mem_system
+	verilator --lint-only -Wall -DTGEN_SIM --timescale 1ns/1ps lint.vlt $(RTL) --top-module tgen_mem_system
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/tb_mem.log

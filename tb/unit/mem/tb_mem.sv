@@ -102,6 +102,7 @@ module tb_mem #(
 
   int errors = 0;
   int messages_checked = 0;
+  int messages_expected = 0;
   int captures_checked = 0;
 
   task automatic check(input bit condition, input string what);
@@ -121,10 +122,12 @@ module tb_mem #(
 
   initial for (int p = 0; p < 4; p++) slot_next[p] = 8'(p * 16);
 
+  logic [3:0] slot_hold = '0;
+
   always @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (slot_valid[p] && slot_ready[p]) slot_next[p] <= slot_next[p] + 1'b1;
-      slot_valid[p] <= !chance(20);
+      slot_valid[p] <= !chance(20) && !slot_hold[p];
     end
   end
 
@@ -146,6 +149,12 @@ module tb_mem #(
       rec_ready[p] <= !chance(30);
     end
   end
+
+  // With many records in flight, slots are reused before the end of a test, so
+  // each message is checked against the store as soon as it arrives
+  bit live_check = 1'b0;
+
+  always @(negedge clk) if (live_check) for (int p = 0; p < 4; p++) check_messages(p);
 
   // Fill words, sent in order from the queue
   logic [31:0] fill_queue [2][$];
@@ -276,18 +285,31 @@ module tb_mem #(
   endfunction
 
   // Block of records, pushed to a fill queue, optionally with a bad CRC
+  bit paced = 1'b0;
+
+  longint paced_words [2];
+
+  task automatic send_word(input int channel, input logic [31:0] word);
+    if (paced) begin
+      host_queue[channel].push_back(word);
+      paced_words[channel]++;
+    end else begin
+      fill_queue[channel].push_back(word);
+    end
+  endtask
+
   task automatic send_block(input int channel, input int port, input int sequence_number,
                             input record_t records [$], input bit bad_crc, input bit expect_records);
     logic [31:0] crc;
     crc = 32'hFFFF_FFFF;
     foreach (records[i]) for (int w = 0; w < 16; w++) crc = crc_bytes(crc, records[i][w]);
     crc = ~crc ^ (bad_crc ? 32'h0000_0100 : 32'h0);
-    fill_queue[channel].push_back(BLOCK_MAGIC);
-    fill_queue[channel].push_back({6'd0, 10'(records.size()), 5'd0, 1'b0, 2'(port), BLOCK_VERSION});
-    fill_queue[channel].push_back(32'(sequence_number));
-    fill_queue[channel].push_back(crc);
-    for (int w = 4; w < 16; w++) fill_queue[channel].push_back('0);
-    foreach (records[i]) for (int w = 0; w < 16; w++) fill_queue[channel].push_back(records[i][w]);
+    send_word(channel, BLOCK_MAGIC);
+    send_word(channel, {6'd0, 10'(records.size()), 5'd0, 1'b0, 2'(port), BLOCK_VERSION});
+    send_word(channel, 32'(sequence_number));
+    send_word(channel, crc);
+    for (int w = 4; w < 16; w++) send_word(channel, '0);
+    foreach (records[i]) for (int w = 0; w < 16; w++) send_word(channel, records[i][w]);
 
     if (expect_records) begin
       int i;
@@ -302,10 +324,48 @@ module tb_mem #(
           i++;
         end
         expected[port].push_back(e);
+        messages_expected++;
         i++;
       end
     end
   endtask
+
+  // Host words that wait for credits. A word moves into the fill queue only
+  // within the credits granted, and the queue stands for the 8 KB fill buffer,
+  // so it must never hold more than 2048 words.
+  logic [31:0] host_queue [2][$];
+  longint      host_sent [2];
+  longint      credit_total [2];
+  logic [15:0] credit_seen [2];
+  int          buffer_peak [2];
+
+  task automatic credit_restart();
+    for (int c = 0; c < 2; c++) begin
+      host_queue[c].delete();
+      host_sent[c]    = 0;
+      credit_total[c] = 32;
+      credit_seen[c]  = 16'd32;
+      buffer_peak[c]  = 0;
+      paced_words[c]  = 0;
+    end
+  endtask
+
+  initial credit_restart();
+
+  always @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      int buffered;
+      credit_total[c] += longint'(16'(fill_credits[c] - credit_seen[c]));
+      credit_seen[c]   = fill_credits[c];
+      if (host_queue[c].size() != 0 && host_sent[c] < credit_total[c] * 64 && !chance(10)) begin
+        fill_queue[c].push_back(host_queue[c].pop_front());
+        host_sent[c]++;
+      end
+      buffered = fill_queue[c].size() - fill_index[c];
+      if (buffered > buffer_peak[c]) buffer_peak[c] = buffered;
+      if (buffered > 2048) check(1'b0, $sformatf("channel %0d: %0d words in the fill buffer", c, buffered));
+    end
+  end
 
   // Fill driver
   always @(posedge clk) begin
@@ -471,6 +531,17 @@ module tb_mem #(
     end
   endtask
 
+  // Every expected message of a port has been seen
+  task automatic wait_drained(input int port, input int limit);
+    int waited;
+    waited = 0;
+    while (expected[port].size() != 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(expected[port].size() == 0, $sformatf("port %0d: %0d messages missing", port, expected[port].size()));
+  endtask
+
   task automatic wait_cycles(input int n);
     repeat (n) @(posedge clk);
   endtask
@@ -491,6 +562,9 @@ module tb_mem #(
     record_t     block [$];
     logic        error;
     int          blocks, fill_words;
+    logic [31:0] captured_before, ring_read_position;
+    longint      credit_before;
+    int          room_records;
 
     // CRC reference vector, "12345678"
     check(~crc_bytes(crc_bytes(32'hFFFF_FFFF, 32'h3433_3231), 32'h3837_3635) == 32'h9AE0_DAAF, "testbench CRC");
@@ -629,6 +703,136 @@ module tb_mem #(
     reg_read(16'h0068, value);
     check(value == 20 * 64, $sformatf("capture write pointer of port 2: %h", value));
 
+
+    // Disarm, refused ring sizes and smaller rings for the tests below
+    $display("%0t disarm and re-arm", $realtime);
+    arm = 1'b0;
+    do reg_read(16'h0090, value); while (value[9]);
+    reg_access(1'b1, 16'h0034, 32'h0000_0300, value, error);
+    check(error, "a ring size of three lines is refused");
+    reg_access(1'b1, 16'h0034, 32'h0000_0100, value, error);
+    check(error, "a ring size of one line is refused");
+    reg_read(16'h0034, value);
+    check(value == 32'h0100_0000, $sformatf("replay size of port 3 after refused writes: %h", value));
+    reg_write(16'h0034, 32'h0000_0200);
+    for (int p = 0; p < 3; p++) reg_write(16'(16'h0004 + 16 * p), 32'h0002_0000);
+    reg_write(16'h0044, 32'h0000_0800);
+    reg_read(16'h0024, value);
+    check(value == 32'h0002_0000, $sformatf("replay size of port 2: %h", value));
+
+    arm = 1'b1;
+    do reg_read(16'h0090, value); while (!value[9]);
+    for (int p = 0; p < 4; p++) begin
+      for (int r = 0; r < 2; r++) begin
+        reg_read(16'(16'h0008 + 16 * p + 64 * r), value);
+        check(value == 0, $sformatf("ring %0d of port %0d: write pointer %h after re-arm", r, p, value));
+        reg_read(16'(16'h000C + 16 * p + 64 * r), value);
+        check(value == 0, $sformatf("ring %0d of port %0d: read pointer %h after re-arm", r, p, value));
+      end
+    end
+    reg_read(16'h0094, value);
+    check(value == {16'd32, 16'd32}, $sformatf("credits after re-arm %h", value));
+    credit_restart();
+    for (int p = 0; p < 4; p++) drain_sequence[p] = 0;
+    paced      = 1'b1;
+    live_check = 1'b1;
+
+    // Replay ring of port 3 holds seven records, so ten blocks of five wrap it
+    // six times, with a SYN and its extension in every block
+    $display("%0t replay ring wrap-around", $realtime);
+    for (int b = 0; b < 10; b++) begin
+      block = {};
+      block.push_back(tcp_record(100 + b, 8'h10, 32'(b * 5000), 32'(b), b, 5));
+      block.push_back(tcp_record(200 + b, 8'h02, 32'(b * 5000 + 1), 32'h0, 0, 12));
+      block.push_back(typed_record(REC_EXT, 200 + b));
+      block.push_back(tcp_record(300 + b, 8'h18, 32'(b * 5000 + 2), 32'(b + 7), 3 * b, 8));
+      block.push_back(typed_record(REC_RAW, 400 + b));
+      send_block(1, 3, b, block, 1'b0, 1'b1);
+    end
+    wait_drained(3, 200000);
+    reg_read(16'h0038, value);
+    check(value == 32'(50 % 8 * 64), $sformatf("replay write pointer of port 3 after wrapping: %h", value));
+
+    // Capture ring of port 0 holds 31 records, 80 records in rounds of 8 wrap it
+    $display("%0t capture ring wrap-around", $realtime);
+    reg_read(16'h00A0, value);
+    captured_before = value;
+    for (int round = 0; round < 10; round++) begin
+      for (int i = 0; i < 8; i++) begin
+        push_capture(0, 100 + 8 * round + i);
+        capture_expected[0].push_back(capture_record(0, 100 + 8 * round + i));
+      end
+      wait_cycles(1500);
+    end
+    wait_cycles(8000);
+    check_drain(0, blocks);
+    check(capture_expected[0].size() == 0, $sformatf("port 0: %0d capture records missing after wrapping",
+                                                     capture_expected[0].size()));
+    reg_read(16'h00A0, value);
+    check(value == captured_before, "capture records dropped on port 0 while wrapping");
+    reg_read(16'h0048, value);
+    check(value == 32'(80 % 32 * 64), $sformatf("capture write pointer of port 0 after wrapping: %h", value));
+
+    // Full-size blocks of 1,023 records, 256 credits each. Port 0 gets no slots
+    // at first, so its third block finds the ring full and must wait for room.
+    $display("%0t credits over full-size blocks", $realtime);
+    slot_hold[0] = 1'b1;
+    for (int b = 0; b < 5; b++) begin
+      block = {};
+      for (int i = 0; i < BLOCK_MAX_RECORDS; i++)
+        block.push_back(tcp_record((b * 400 + i) % 2048, 8'h10, 32'(b * 32'h0100_0000 + i * 1460), 32'(i), i % 1400, 5 + i % 4));
+      send_block(0, b % 2, b / 2, block, 1'b0, 1'b1);
+    end
+    for (int b = 0; b < 5; b++) begin
+      block = {};
+      for (int i = 0; i < BLOCK_MAX_RECORDS; i++)
+        block.push_back(tcp_record((b * 300 + i) % 2048, 8'h18, 32'(i * 700), 32'(b + i), i % 900, 8));
+      // Blocks 1 and 3 are dropped, one for its CRC and one for its sequence number
+      send_block(1, 2, b == 3 ? 5 : b == 4 ? 6 : b, block, b == 1, b != 1 && b != 3);
+    end
+
+    // Wait for the third block of port 0 to stall on ring room
+    do begin
+      credit_before = credit_total[0];
+      wait_cycles(3000);
+    end while (credit_total[0] != credit_before);
+    reg_read(16'h0008, value);
+    reg_read(16'h000C, ring_read_position);
+    check(value == 32'(2 * BLOCK_MAX_RECORDS * 64), $sformatf("port 0 stalled with write pointer %h", value));
+    room_records = 2047 - int'((value - ring_read_position) / 64);
+    $display("%0t port 0 stalled: room for %0d records, %0d credits granted", $realtime, room_records,
+             credit_total[0]);
+
+    // All but the last few of the records that fitted have been written by now.
+    // Their credits must be held while the ring is full.
+    check(credit_total[0] < 32 + (4 * 16384 + 16 + (room_records - 4) * 16) / 64,
+          $sformatf("%0d credits returned while the ring of port 0 was full", credit_total[0]));
+    wait_cycles(2000);
+    check(credit_total[0] == credit_before, "a credit was returned while the ring was full");
+    slot_hold[0] = 1'b0;
+
+    for (int p = 0; p < 3; p++) wait_drained(p, 600000);
+    for (int waited = 0; (host_queue[0].size() != 0 || host_queue[1].size() != 0) && waited < 100000; waited += 100)
+      wait_cycles(100);
+    check(host_queue[0].size() == 0 && host_queue[1].size() == 0,
+          $sformatf("%0d and %0d fill words still wait for credits", host_queue[0].size(), host_queue[1].size()));
+    wait_cycles(2000);
+    for (int c = 0; c < 2; c++) begin
+      check(paced_words[c] % 64 == 0 && credit_total[c] == 32 + paced_words[c] / 64,
+            $sformatf("channel %0d: %0d credits for %0d words, %0d expected", c, credit_total[c], paced_words[c],
+                      32 + paced_words[c] / 64));
+      $display("channel %0d: %0d words, %0d credits, fill buffer peak %0d words", c, paced_words[c],
+               credit_total[c], buffer_peak[c]);
+    end
+    reg_read(16'h0094, value);
+    check(value == {16'(32 + paced_words[1] / 64), 16'(32 + paced_words[0] / 64)}, $sformatf("CREDITS register %h", value));
+    reg_read(16'h0008, value);
+    check(value == 32'(3 * BLOCK_MAX_RECORDS % 2048 * 64), $sformatf("replay write pointer of port 0: %h", value));
+    reg_read(16'h000C, value);
+    check(value == 32'(3 * BLOCK_MAX_RECORDS % 2048 * 64), $sformatf("replay read pointer of port 0: %h", value));
+    reg_read(16'h008C, value);
+    check(value == 2, $sformatf("fill errors of channel 1 after re-arm: %0d", value));
+
     // Refresh kept running
     reg_read(16'h00D0, value);
     check(value == 32'(sdram.refreshes - 2), $sformatf("refresh count %0d, model saw %0d", value, sdram.refreshes));
@@ -637,14 +841,15 @@ module tb_mem #(
 
     $display("%0d record messages, %0d capture records, %0d refreshes, %0d reads and %0d writes of bursts checked",
              messages_checked, captures_checked, sdram.refreshes, sdram.reads, sdram.writes);
-    check(messages_checked == 25 && captures_checked == 36, "number of records checked");
+    check(messages_checked == messages_expected && messages_checked == 25 + 40 + 2 * 3069 + 2046
+          && captures_checked == 36 + 80, "number of records checked");
     if (errors == 0) $display("PASS tb_mem");
     else $display("FAIL tb_mem: %0d errors", errors);
     $finish;
   end
 
   initial begin
-    #5ms;
+    #60ms;
     $display("FAIL tb_mem: time-out");
     $finish;
   end
