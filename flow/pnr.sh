@@ -11,7 +11,7 @@ mkdir -p "$out"
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$json" --lpf constraints/tgen.lpf \
-  --placer static --seed "$seed" \
+  --placer static --router router2 --seed "$seed" \
   --textcfg "$out/tgen_top.config" \
   --report "$out/report.json" \
   --write "$out/routed.json" \

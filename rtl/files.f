@@ -47,6 +47,7 @@ rtl/rx/tgen_rx_classifier.sv
 rtl/rx/tgen_rx_parser.sv
 rtl/rx/tgen_rx_port.sv
 rtl/top/tgen_clocks.sv
+rtl/top/tgen_drain_resync.sv
 rtl/top/tgen_link_reporter.sv
 rtl/top/tgen_pll.sv
 rtl/top/tgen_reset_ctrl.sv

@@ -509,6 +509,7 @@ module usb_host_model
   // taken by the device, partial packets and running fills are dropped.
   task automatic host_reset();
     clock_stopped = 1;
+    $display("bridge: usb_clk stopped at %0d ps", $time);
     #(host_stop);
     words_taken += longint'(down_words.size());
     down_words.delete();

@@ -1,6 +1,7 @@
 import copy
 import json
 import os
+import shutil
 import struct
 
 import pytest
@@ -520,6 +521,24 @@ def test_drain_blocks_across_packets(smoke):
     bad[index] = " ".join(["%08x" % (header & ~formats.BLOCK_ENDS)] + payload)
     open(path, "w").write("\n".join(bad) + "\n")
     assert "capture block" in kinds(check.check(str(root / "case"), run))
+
+
+def test_frame_cut_by_a_reset(smoke, tmp_path):
+    root, result, expected = smoke
+    item = [i for i in records_of(expected, cls="stream") if i["length"] > 100][0]
+    frame = tx_frame(result, item["id"])
+    bad = replace(result, frame, PinFrame(frame.port, "tx", frame.first_ps, frame.first_ps + 70 * BYTE,
+                                          frame.data[:60]))
+    assert {"FCS", "content"} <= kinds(violations(root, bad, "cut"))
+
+    # With the reset case's allowance the cut frame is set aside
+    case = tmp_path / "case"
+    shutil.copytree(root / "case", case)
+    relaxed = dict(expected, relax={"truncated_tx": 1})
+    (case / "expected.json").write_text(json.dumps(relaxed))
+    run = str(tmp_path / "run")
+    write_run(run, bad)
+    assert not {"FCS", "content", "frame timing"} & kinds(check.check(str(case), run))
 
 
 def test_acknowledgment_before_learning(smoke):

@@ -213,12 +213,14 @@ class Checker:
         for port, frames in self.tx.items():
             for frame in frames:
                 item = self.by_key.get(self.frame_key(frame))
+                # A frame cut by a reset may still carry its record's header
+                cut = item is None or len(frame.data) < item["record"].length
+                if self.relax.get("truncated_tx") and not frame.parsed.fcs_ok and cut \
+                        and truncated[port] < self.relax["truncated_tx"]:
+                    truncated[port] += 1
+                    frame.truncated = True
+                    continue
                 if item is None:
-                    if self.relax.get("truncated_tx") and not frame.parsed.fcs_ok \
-                            and truncated[port] < self.relax["truncated_tx"]:
-                        truncated[port] += 1
-                        frame.truncated = True
-                        continue
                     self.fail("unexpected frame", "port %d tx at %d ps (pins.log line %d) matches no record"
                               % (port, frame.first, frame.line))
                     continue

@@ -2,8 +2,11 @@
 //
 // The SDRAM controller serves twelve clients through the arbiter: four capture
 // ring writers, four replay readers, two fill engines and two drain engines.
-// A rising arm waits until no transfer is in flight, clears every ring pointer,
-// block sequence number and credit count, and then lets the clients run.
+// A rising arm waits until no transfer is in flight, clears every replay ring
+// pointer and credit count, and then lets the clients run. The capture rings
+// and drain engines start with the first session after a reset and then keep
+// running through later sessions, so records and abort reports not yet
+// drained when the host re-arms are kept.
 module tgen_mem_system
   import tgen_pkg::*;
   import tgen_mem_pkg::*;
@@ -116,7 +119,7 @@ module tgen_mem_system
   logic [RING_BITS-1:0] capture_read  [4];
 
   // Session control
-  logic       armed, run, starting, clear, quiescent;
+  logic       armed, run, starting, clear, quiescent, capture_run;
   logic [3:0] capture_busy, reader_busy;
   logic [1:0] fill_busy, drain_busy;
 
@@ -124,6 +127,11 @@ module tgen_mem_system
 
   assign quiescent = arbiter_idle && client_req == 0
                      && capture_busy == 0 && reader_busy == 0 && fill_busy == 0 && drain_busy == 0;
+
+  always_ff @(posedge clk) begin
+    if (rst) capture_run <= 1'b0;
+    else if (run) capture_run <= 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -240,8 +248,8 @@ module tgen_mem_system
     ) writer (
       .clk            (clk),
       .rst            (rst),
-      .run            (run),
-      .clear          (clear),
+      .run            (capture_run),
+      .clear          (1'b0),
       .ts             (ts),
       .capw_valid     (capw_valid[p]),
       .capw_data      (capw_data[p]),
@@ -407,8 +415,8 @@ module tgen_mem_system
     ) drain (
       .clk           (clk),
       .rst           (rst),
-      .run           (run),
-      .clear         (clear),
+      .run           (capture_run),
+      .clear         (1'b0),
       .base_line     (pair_capture_base),
       .mask          (pair_capture_mask),
       .written       (pair_capture_write),

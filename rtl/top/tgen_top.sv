@@ -183,6 +183,7 @@ module tgen_top
   tgen_tx_common tx_common (
     .clk           (clk_tx),
     .rst           (rst_tx),
+    .rst_por       (rst_tx_por),
     .ts            (ts_tx),
     .run           (run),
     .armed         (armed),
@@ -645,6 +646,26 @@ module tgen_top
   logic        flash_sck;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  logic [1:0]       bridge_drain_valid, bridge_drain_ready, bridge_drain_last;
+  logic [1:0][31:0] bridge_drain_data;
+
+  for (genvar pair = 0; pair < 2; pair++) begin : drain_align
+    tgen_drain_resync resync (
+      .clk       (clk_host),
+      .rst       (rst_host),
+      .in_valid  (host_drain_valid[pair]),
+      .in_ready  (host_drain_ready[pair]),
+      .in_data   (host_drain_data[pair]),
+      .in_last   (host_drain_last[pair]),
+      .out_valid (bridge_drain_valid[pair]),
+      .out_ready (bridge_drain_ready[pair]),
+      .out_data  (bridge_drain_data[pair]),
+      .out_last  (bridge_drain_last[pair])
+    );
+  end
+
+  logic bridge_rd_n, bridge_wr_n, bridge_oe_n;
+
   tgen_host_bridge host (
     .clk              (clk_host),
     .rst              (rst_host),
@@ -656,9 +677,9 @@ module tgen_top
     .usb_be_i         (usb_be_i),
     .usb_rxf_n        (usb_rxf_n),
     .usb_txe_n        (usb_txe_n),
-    .usb_rd_n         (usb_rd_n),
-    .usb_wr_n         (usb_wr_n),
-    .usb_oe_n         (usb_oe_n),
+    .usb_rd_n         (bridge_rd_n),
+    .usb_wr_n         (bridge_wr_n),
+    .usb_oe_n         (bridge_oe_n),
     .usb_siwu_n       (usb_siwu_n),
     .usb_rst_n        (usb_rst_n),
     .usb_wakeup_n_o   (usb_wakeup_n_o),
@@ -667,10 +688,10 @@ module tgen_top
     .fill_valid       (host_fill_valid),
     .fill_data        (host_fill_data),
     .fill_ready       (host_fill_ready),
-    .drain_valid      (host_drain_valid),
-    .drain_data       (host_drain_data),
-    .drain_last       (host_drain_last),
-    .drain_ready      (host_drain_ready),
+    .drain_valid      (bridge_drain_valid),
+    .drain_data       (bridge_drain_data),
+    .drain_last       (bridge_drain_last),
+    .drain_ready      (bridge_drain_ready),
     .reg_req_valid    (host_req_valid),
     .reg_req_ready    (host_req_ready),
     .reg_req_tag      (host_req_tag),
@@ -697,12 +718,19 @@ module tgen_top
     .flash_miso       (flash_miso)
   );
 
+  // The bridge's pin registers reset synchronously, and clk_host stops with
+  // usb_clk, so the strobes and drivers are also forced off by the reset
+  // level itself. No transfer can then happen while the bridge is in reset.
+  assign usb_rd_n = bridge_rd_n || rst_host;
+  assign usb_wr_n = bridge_wr_n || rst_host;
+  assign usb_oe_n = bridge_oe_n || rst_host;
+
   for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : usb_data_pad
-    assign usb_data[bit_index] = usb_data_oe[bit_index] ? usb_data_o[bit_index] : 1'bz;
+    assign usb_data[bit_index] = usb_data_oe[bit_index] && !rst_host ? usb_data_o[bit_index] : 1'bz;
   end
 
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : usb_be_pad
-    assign usb_be[bit_index] = usb_be_oe[bit_index] ? usb_be_o[bit_index] : 1'bz;
+    assign usb_be[bit_index] = usb_be_oe[bit_index] && !rst_host ? usb_be_o[bit_index] : 1'bz;
   end
 
   assign usb_data_i   = usb_data;

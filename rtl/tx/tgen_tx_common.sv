@@ -1,6 +1,6 @@
 // Transmit common unit: timestamp, replay start and stop, MDIO masters
 //
-// The 48-bit timestamp counts clk_tx cycles from reset. Arming latches a
+// The 48-bit timestamp counts clk_tx cycles from power-on. Arming latches a
 // start time, and run rises in the first cycle the timestamp reaches it.
 //
 // Register map (unit 0x0C), byte offsets:
@@ -15,6 +15,7 @@
 module tgen_tx_common (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_por,
   output logic [47:0] ts,
   output logic        run,
   output logic        armed,
@@ -37,7 +38,9 @@ module tgen_tx_common (
 );
 
   // Timestamp
-  always_ff @(posedge clk) ts <= rst ? '0 : ts + 48'd1;
+  // The timestamp restarts only at power-on, so capture times stay
+  // monotonic across a transmit reset
+  always_ff @(posedge clk) ts <= rst_por ? '0 : ts + 48'd1;
 
   // Register access
   logic        access, write_access;

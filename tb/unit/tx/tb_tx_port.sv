@@ -23,7 +23,7 @@ module tb_tx_port;
   logic [31:0] c_rsp_rdata;
 
   tgen_tx_common common (
-    .clk(clk), .rst(rst), .ts(ts), .run(run), .armed(armed), .phy_reset(phy_reset),
+    .clk(clk), .rst(rst), .rst_por(rst), .ts(ts), .run(run), .armed(armed), .phy_reset(phy_reset),
     .mdc(mdc), .mdio_out(mdio_out), .mdio_oe(mdio_oe), .mdio_in(mdio_in),
     .reg_req_valid(c_req_valid), .reg_req_ready(c_req_ready), .reg_req_write(c_req_write),
     .reg_req_addr(c_req_addr), .reg_req_wdata(c_req_wdata), .reg_rsp_valid(c_rsp_valid),
