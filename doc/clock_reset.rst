@@ -395,10 +395,10 @@ pointer and "data" is the storage-to-output bound.
      - level synchronizer
      - 10.0 ns
    * - link_up
-     - rx_clk[p] to clk_tx and clk_host
-     - 8
+     - rx_clk[p] to clk_tx, clk_mem and clk_host
+     - 12
      - level synchronizer
-     - 8.0 ns, 10.0 ns
+     - 8.0 ns, 7.5 ns, 10.0 ns
    * - rx clock monitor toggle
      - rx_clk[p] to clk_tx
      - 4
@@ -488,6 +488,7 @@ synchronous ``rst``. The reset sources are listed below.
      - SDRAM controller, arbiter, rings, fill, reader, capture ring writer,
        drain, mem registers
      - aborts the replay session of both pairs, the SDRAM content is lost
+       with the capture records not yet drained
    * - clk_gate
      - PLL_GATE unlocked, soft reset bit 2
      - both engines, gate A and B registers
@@ -496,7 +497,8 @@ synchronous ``rst``. The reset sources are listed below.
      - PLL_HOST unlocked
      - bridge, register master, DMA, flash access, global and flash
        registers
-     - replay and capture keep running, status and drain wait for the host
+     - replay and capture keep running, status and drain wait for the host,
+       the capture block being drained is lost
 
 The timestamp counter and the four rx clock monitors live in clk_tx but are
 reset only when PLL_TX loses lock (``rst_tx_por``), so the timestamps stay
@@ -519,6 +521,15 @@ SDRAM power-up sequence, because refresh stops while the controller is in
 reset and the content cannot be trusted afterwards. The host must then
 reprogram and refill the rings.
 
+The capture rings and the drain engines are outside the session. They start
+at the first arm after a clk_mem reset and run until the next clk_mem reset,
+while an arm clears only the replay rings, the replay readers and the fill
+credits. Capture records and abort reports that are still in the rings at a
+re-arm are therefore drained afterwards. The capture ring base and size must
+be written before that first arm. Records and reports that reach the memory
+side before it are dropped, so a clk_mem reset loses the undrained capture
+records and also the abort reports that had not reached a ring.
+
 Crossings during reset
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -537,3 +548,15 @@ FIFOs. The engine of the pair sees no more events from that port, and the
 scheduler treats the port as down. A stopped usb_clk unlocks PLL_HOST, which
 resets clk_host. The replay continues, and the bridge starts afresh when the
 clock returns.
+
+The bridge pins need more than the FIFO rule. Their output registers reset
+synchronously, and clk_host stops with usb_clk, so a register can hold its
+last value through the whole reset. ``tgen_top`` therefore also forces
+usb_rd_n, usb_wr_n and usb_oe_n high and turns off the usb_data and usb_be
+drivers with the rst_host level itself. No word moves
+on the bridge while clk_host is in reset. The drain engine in clk_mem may be
+halfway through a capture block when the drain FIFO empties, and it goes on
+with the rest of the block after the release. ``tgen_drain_resync`` in
+clk_host therefore drops drain words after a reset until a block magic
+arrives in the word after a block's last word, so the interrupted block is
+lost whole.

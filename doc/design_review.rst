@@ -10,8 +10,9 @@ with the loop modelled in six stages. Each row below is one fault with its
 failing case, its severity, the fix now in the design or the reason for
 none, and the test or run that covers it. Rows 1 to 11 come from the first
 review, rows 12 to 17 from the second, row 18 from the first model check,
-rows 19 to 28 from the review of the revised plan and rows 29 to 34 from the
-model check of the revised rules. Where a later row changed an earlier fix,
+rows 19 to 28 from the review of the revised plan, rows 29 to 34 from the
+model check of the revised rules and rows 35 to 38 from the top-level
+testbench. Where a later row changed an earlier fix,
 the earlier row says so.
 
 Testbench cases are named as the reference model defines them in
@@ -21,7 +22,7 @@ model-check counterexample as a case for the engine's unit testbench. Model
 runs are named by file and, for a variant that must fail, by the variant name
 of the formal models document (for example ``engine_loop.m`` variant nohold).
 
-When this table was last revised, the top-level cases had been checked only
+When rows 1 to 34 were written, the top-level cases had been checked only
 against the reference model's own run (``python3 -m pytest tests``), the pin
 plan by ``tests/test_pinplan.py``, and the gating rules by ``make model`` and
 ``make -C formal mutants`` with the six-stage loop model, whose results are
@@ -30,7 +31,10 @@ RTL. The engine's unit testbench carried the no-SYN, reorder and supersede
 counterexamples, and the other ``formal_*`` cases were described but not yet
 written into it. Of the items named below, the cases ``eviction_rate``,
 ``dut_reorder``, ``reset_rx1`` to ``reset_rx3`` and ``dut_latency_sweep`` and
-the ``make rate`` target were not written yet.
+the ``make rate`` target were not written yet. Rows 35 to 38 come from runs of
+the top-level cases against the whole RTL. A case listed in
+``tests/known_misses.txt`` is expected to fail and is reported by
+``flow/tb_cases.sh`` as a listed miss.
 
 .. list-table::
    :header-rows: 1
@@ -404,3 +408,43 @@ the ``make rate`` target were not written yet.
      - the eviction-order check of ``formal/replay_messages.m`` (every flow
        with a running timer is in its port's list), ``eviction_rate`` (not
        written yet)
+   * - 35
+     - A clk_gate or clk_tx reset in mid-traffic was followed by a re-arm.
+       The arm cleared the capture rings and the drain engines with the
+       replay state, so capture records not yet drained and the timed-out
+       reports of the aborted session never reached the host.
+     - high
+     - the capture rings and drain engines run from the first arm after a
+       clk_mem reset until the next clk_mem reset, and an arm clears only the
+       replay rings, the replay readers and the fill credits. The capture
+       ring base and size must be written before that first arm
+     - ``reset_gate``, ``reset_tx``
+   * - 36
+     - During a clk_host reset in mid-traffic a word was written to the
+       bridge, because the bridge's pin registers reset synchronously and
+       clk_host stops with usb_clk. After the release the drain engine sent
+       the rest of the capture block it had been sending, and the host
+       received a malformed block.
+     - high
+     - the rst_host level forces RD_N, WR_N and OE_N high and turns off the
+       data and byte-enable drivers, asynchronously. After a clk_host reset
+       the drain stream is dropped up to the next block header, so the
+       interrupted block is lost whole
+     - ``reset_host``
+   * - 37
+     - After a pulled cable on port 1 and a lost receive clock on port 2, no
+       unit produced link down or link up reports (kinds 6 and 7).
+     - medium
+     - a link reporter per pair in clk_mem merges a report into the engine's
+       report stream when a port's synchronized link state differs from the
+       last one reported. A drop shorter than the wait to be served is not
+       reported
+     - ``link_pull``
+   * - 38
+     - A clk_mem reset in mid-traffic loses the SDRAM content, and with it
+       the capture records not yet drained and the abort reports that had not
+       reached a ring.
+     - medium
+     - none yet. The loss is stated in the specification, and the case is
+       listed in ``tests/known_misses.txt``
+     - ``reset_mem`` (listed miss)

@@ -117,13 +117,13 @@ port p.
      - inout
      - 32
      - usb_clk
-     - bridge data
+     - bridge data, not driven while clk_host is in reset
    * - usb_be
      - inout
      - 4
      - usb_clk
-     - byte enables, driven all ones on writes. A read word with a byte
-       enable low is counted as partial
+     - byte enables, driven all ones on writes and not driven while clk_host
+       is in reset. A read word with a byte enable low is counted as partial
    * - usb_rxf_n
      - in
      - 1
@@ -138,7 +138,8 @@ port p.
      - out
      - 1 each
      - usb_clk
-     - read strobe, write strobe, bus turn to the bridge
+     - read strobe, write strobe, bus turn to the bridge, all held high
+       while clk_host is in reset
    * - usb_siwu_n
      - out
      - 1
@@ -195,6 +196,12 @@ TXE_N stays low they leave the pins at most 98.1 us apart, also under full
 drain load, because the bridge starts one 85 us after the previous one at the
 latest. A packet with an unknown type, or a register access packet of the
 wrong length, is counted in the global registers and skipped by its length.
+
+While clk_host is in reset the FPGA holds RD_N, WR_N and OE_N high and
+drives neither usb_data nor usb_be, so no word moves in either direction.
+After the reset, drain data of each channel resumes at the start of the next
+capture block. The block that was being sent when the reset came is dropped
+whole, and its sequence number is missing from the port's blocks.
 
 The bridge queues 32 register requests and drops, and counts, one that finds
 the queue full. Writes get no response, so the host must send a read after at
@@ -305,6 +312,16 @@ block whose port is not in the channel's pair is dropped. Drain channel c
 reads only the capture rings of pair c. The two channels therefore never share
 a ring. Their SDRAM lines are served by the arbiter in turn, and the order
 between channels is free.
+
+Arm and capture on one ring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An arm never touches the capture rings. Capture records and reports that are
+waiting in a ring when the host arms are drained after the arm in ring order,
+and the capture block sequence numbers run on. The capture ring base and size
+must be written before the first arm after a clk_mem reset. The ring writer
+and the drain use them as they stand, so a later write moves the ring under
+the records already in it, and what the host then receives is not defined.
 
 Fill and replay read on one ring
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -119,8 +119,8 @@ to 1,023 records.
      - [7:0] version 1, [9:8] port, [10] kind (0 replay, 1 capture), [25:16]
        record count, other bits 0
    * - 2
-     - block sequence number, per port, starting at 0 after arm and counting
-       up by one per block
+     - block sequence number, per port, counting up by one per block. Replay
+       blocks start at 0 after arm and capture blocks after a clk_mem reset
    * - 3
      - CRC-32 over the record bytes in order, the Ethernet FCS polynomial
        (reflected, initial value and final XOR 0xFFFFFFFF)
@@ -183,7 +183,9 @@ Capture record
        destination MAC otherwise, zero-padded
 
 The timestamp is correct to one tick (8 ns) after the receive path's fixed
-delay has been subtracted. It covers 26 days before it wraps. A runt (below
+delay has been subtracted. It covers 26 days before it wraps. The counter
+starts at 0 when PLL_TX locks at power-on and a clk_tx reset does not clear
+it, so capture timestamps keep rising across a transmit reset. A runt (below
 64 bytes) and an oversize frame (above 1518, or 1522 tagged) are recognized
 from the length field. Starting the capture at the IPv4 header keeps a TCP
 header with the timestamp option whole, also behind a VLAN tag.
@@ -231,7 +233,8 @@ holds the kind in [7:0] and a count in [31:16], and words 4 to 15 are 0.
 
 A flow report (kinds 1 to 3) goes into the capture ring of the port whose
 parked head waited, or of the pair's even port when the flow had no parked
-record. The report's timestamp is taken when the memory side writes it.
+record. A link report (kinds 6 and 7) goes into the ring of the port whose
+link changed. The report's timestamp is taken when the memory side writes it.
 
 Bridge packets
 ~~~~~~~~~~~~~~
@@ -682,8 +685,15 @@ receive clock lost) keeps its schedule and discards each frame at its send
 time. A discarded frame is reported like a sent one, so the engine's progress
 moves on. The flows that waited on that port time out and are reported, the
 other pair is untouched, and replay of new flows resumes when the link
-returns, because the next generation of a closed index opens at once. Link
-down and link up are reported with kinds 6 and 7.
+returns, because the next generation of a closed index opens at once.
+
+Link down and link up are reported with kinds 6 and 7. They are made in
+clk_mem by a link reporter per pair, which watches the synchronized link_up
+of its two ports during a session and remembers the state it last reported
+for each. When a port's state differs from that, the reporter merges a report
+into the engine's report stream, behind any engine report that is waiting.
+A drop that ends before the reporter is served is not reported, and at the
+start of a session the current states count as reported.
 
 Resets
 ~~~~~~
@@ -695,7 +705,8 @@ clk_host reset. Seen from the host, a reset of rx_clk[p] loses port p's
 frames while it lasts and nothing else, a reset of clk_host loses the
 bridge's state while the replay keeps running and the capture rings keep
 filling, and a reset of clk_tx, clk_mem or clk_gate ends the replay session
-of both pairs. The host then reprograms what the reset domain lost and arms
+of both pairs. A clk_host reset also loses the capture block that was being
+drained. The host then reprograms what the reset domain lost and arms
 again. A domain's registers return to their reset values with it, except the
 client-port base of an rx unit, which keeps its value through a reset of its
 port.
@@ -712,10 +723,36 @@ EBR content survives a logic reset. The sweep leaves every entry free, with
 no closing hold and no generation, so the first record of any generation in
 the next session opens its index. An update in flight at the reset edge can
 be lost, so a flow is reported as it stood after its last completed
-operation. The reports wait in the report FIFO until the memory side accepts
-them, which after a clk_mem reset is once the host has programmed the capture
-rings again. A clk_mem reset loses the SDRAM content, because refresh stops
-while the controller is in reset.
+operation. The reports wait in the report FIFO until the memory side takes
+them.
+
+The capture rings and the drain engines are not part of a session. They run
+from the first arm after a clk_mem reset until the next clk_mem reset, and a
+later arm clears only the replay rings, the replay readers and the fill
+credits. Capture records and abort reports that have not been drained yet
+therefore survive a re-arm. For example, when the host re-arms at once after
+a clk_gate reset, the timed-out reports of the aborted session still reach it
+behind the capture records that were already in the rings, and the capture
+block sequence numbers run on. The capture rings are in use from that first
+arm, so their base and size registers must be written before it.
+
+A clk_mem reset loses the SDRAM content, because refresh stops while the
+controller is in reset. The capture records not yet drained are lost with it,
+and so are the abort reports that had not reached a ring, because the memory
+side drops every record and report that reaches it before the first arm. The
+design does not keep them yet (the reset_mem testbench case fails on this and
+is listed as a miss).
+
+While clk_host is in reset the bridge makes no transfer. Its pin registers
+reset synchronously and clk_host stops with usb_clk when PLL_HOST loses lock,
+so the reset level itself holds RD_N, WR_N and OE_N high and turns off the
+data and byte-enable drivers, asynchronously. The drain engine can be stopped
+in the middle of a capture block while clk_host is in reset, and it sends the
+rest of that block afterwards. After the reset the bridge therefore drops
+drain words up to the next block header, which is the block magic in the
+word after a block's last word. The host loses the interrupted block rather
+than receiving a malformed one, and sees the loss as a gap in that port's
+block sequence numbers.
 
 Limits
 ~~~~~~
@@ -1114,6 +1151,10 @@ shown.
    * - A clk_mem reset loses the SDRAM content and the host refills the
        rings.
      - Refresh stops while the controller is in reset.
+   * - Capture rings and drain engines run from the first arm after a
+       clk_mem reset until the next one.
+     - Records and abort reports that are still in the rings at a re-arm
+       then reach the host.
    * - Two release-set entries with equal due times leave in either order,
        and releases beyond the 16 in the set keep due-time order only to
        their 64-tick bucket.

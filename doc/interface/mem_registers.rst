@@ -27,9 +27,14 @@ ring must hold the largest block that the host sends. A block of 1,023
 records needs a ring of at least 64 KB. With 128 KB or more the next block can
 be written while the reader still works on the previous one.
 
-The base and size are used as they are written, so they must only be changed
-while the session is disarmed. A rising arm clears every ring pointer to 0, the
-fill and drain block sequence numbers to 0, and sets both credit counts to 32.
+The base and size are used as they are written. A replay ring's registers
+must only be changed while the session is disarmed. A rising arm clears the
+replay ring pointers and the fill block sequence numbers to 0 and sets both
+credit counts to 32. The capture rings and drain engines start with the first
+session after a clk_mem reset and keep running through later sessions, so a
+capture ring's base and size must be written before that first arm, and its
+pointers and the drain block sequence numbers are cleared only by a clk_mem
+reset.
 
 The replay ring registers of port p are at 0x10*p, and the capture ring
 registers of port p are at 0x40 + 0x10*p.
