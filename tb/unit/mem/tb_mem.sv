@@ -562,7 +562,7 @@ module tb_mem #(
     record_t     block [$];
     logic        error;
     int          blocks, fill_words;
-    logic [31:0] captured_before, ring_read_position;
+    logic [31:0] captured_before, ring_read_position, read_value, capture_start;
     longint      credit_before;
     int          room_records;
 
@@ -722,18 +722,21 @@ module tb_mem #(
 
     arm = 1'b1;
     do reg_read(16'h0090, value); while (!value[9]);
+    // A re-arm clears the replay rings only; capture rings and drain block
+    // numbers run on from the first session
     for (int p = 0; p < 4; p++) begin
-      for (int r = 0; r < 2; r++) begin
-        reg_read(16'(16'h0008 + 16 * p + 64 * r), value);
-        check(value == 0, $sformatf("ring %0d of port %0d: write pointer %h after re-arm", r, p, value));
-        reg_read(16'(16'h000C + 16 * p + 64 * r), value);
-        check(value == 0, $sformatf("ring %0d of port %0d: read pointer %h after re-arm", r, p, value));
-      end
+      reg_read(16'(16'h0008 + 16 * p), value);
+      check(value == 0, $sformatf("replay ring of port %0d: write pointer %h after re-arm", p, value));
+      reg_read(16'(16'h000C + 16 * p), value);
+      check(value == 0, $sformatf("replay ring of port %0d: read pointer %h after re-arm", p, value));
+      reg_read(16'(16'h0048 + 16 * p), value);
+      reg_read(16'(16'h004C + 16 * p), read_value);
+      check(value == read_value, $sformatf("capture ring of port %0d not drained across the re-arm: %h, %h",
+                                           p, value, read_value));
     end
     reg_read(16'h0094, value);
     check(value == {16'd32, 16'd32}, $sformatf("credits after re-arm %h", value));
     credit_restart();
-    for (int p = 0; p < 4; p++) drain_sequence[p] = 0;
     paced      = 1'b1;
     live_check = 1'b1;
 
@@ -757,6 +760,7 @@ module tb_mem #(
     $display("%0t capture ring wrap-around", $realtime);
     reg_read(16'h00A0, value);
     captured_before = value;
+    reg_read(16'h0048, capture_start);
     for (int round = 0; round < 10; round++) begin
       for (int i = 0; i < 8; i++) begin
         push_capture(0, 100 + 8 * round + i);
@@ -771,7 +775,8 @@ module tb_mem #(
     reg_read(16'h00A0, value);
     check(value == captured_before, "capture records dropped on port 0 while wrapping");
     reg_read(16'h0048, value);
-    check(value == 32'(80 % 32 * 64), $sformatf("capture write pointer of port 0 after wrapping: %h", value));
+    check(value == (capture_start + 32'(80 * 64)) % 32'(32 * 64),
+          $sformatf("capture write pointer of port 0 after wrapping: %h from %h", value, capture_start));
 
     // Full-size blocks of 1,023 records, 256 credits each. Port 0 gets no slots
     // at first, so its third block finds the ring full and must wait for room.
