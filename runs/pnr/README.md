@@ -58,3 +58,9 @@ their pins and memories, and only then try seeds.
 
 The placement picture (placement.png) is drawn by `flow/placement_png.py`
 from the placed netlist of the same seed, written with `--no-route`.
+
+Colours in placement.png: orange the port schedulers and builders, purple the
+receive ports, red and pink the engines of pairs A and B, blue the memory
+system, light blue the pending stores, green the host bridge, brown the
+register crossings, grey the rest. The engines fill the middle and lower
+left of the device, and the memory system sits by its banks on the right.
