@@ -54,6 +54,9 @@ module dut_model
   int          hold_index [MAX_RULES];
   longint      hold_time [MAX_RULES];
   int          hold_count;
+  int          copy_direction [MAX_RULES];
+  int          copy_index [MAX_RULES];
+  int          copy_count;
   bit          proxy_on;
   int          proxy_client;
   logic [31:0] proxy_isn;
@@ -69,6 +72,7 @@ module dut_model
     seq_delta[1] = 0;
     drop_count = 0;
     hold_count = 0;
+    copy_count = 0;
     proxy_on = 0;
     proxy_client = 0;
     proxy_isn = 0;
@@ -102,11 +106,12 @@ module dut_model
               proxy_client = direction;
               proxy_isn = arg3.atohex();
             end
-          end else if (keyword == "latency" || keyword == "seqdelta" || keyword == "drop" || keyword == "hold") begin
+          end else if (keyword == "latency" || keyword == "seqdelta" || keyword == "drop" || keyword == "hold"
+                       || keyword == "duplicate") begin
             if (pair < 0 || pair > 1 || direction < 0 || direction > 1) ok = 0;
             else if (keyword == "latency") ok = is_dec(arg3) && arg4.len() == 0;
             else if (keyword == "seqdelta") ok = is_hex(arg3) && arg4.len() == 0;
-            else if (keyword == "drop") ok = is_dec(arg3) && arg4.len() == 0;
+            else if (keyword == "drop" || keyword == "duplicate") ok = is_dec(arg3) && arg4.len() == 0;
             else ok = is_dec(arg3) && is_dec(arg4);
             if (ok && pair == PAIR) begin
               if (keyword == "latency") latency[direction] = dec_value(arg3) * 1000;
@@ -120,6 +125,10 @@ module dut_model
                 hold_index[hold_count] = int'(dec_value(arg3));
                 hold_time[hold_count] = dec_value(arg4) * 1000;
                 hold_count++;
+              end else if (keyword == "duplicate" && copy_count < MAX_RULES) begin
+                copy_direction[copy_count] = direction;
+                copy_index[copy_count] = int'(dec_value(arg3));
+                copy_count++;
               end else begin
                 report($sformatf("dut.txt line %0d exceeds %0d rules", line_number, MAX_RULES));
               end
@@ -268,6 +277,14 @@ module dut_model
       if (taken) return;
     end
     enqueue(direction, translate(frame, length, direction), length, due);
+
+    // A copy has the same due time and leaves right behind the original
+    for (int r = 0; r < copy_count; r++) begin
+      if (copy_direction[r] == direction && copy_index[r] == index) begin
+        $display("dut%0d: frame %0d of direction %0d sent twice", PAIR, index, direction);
+        enqueue(direction, translate(frame, length, direction), length, due);
+      end
+    end
   endtask
 
   // Queue a frame for the port that the direction sends to

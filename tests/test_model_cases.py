@@ -11,7 +11,8 @@ REQUIRED = ["loop_distance", "release_fg", "unequal_readahead", "index_reuse", "
             "reset_tx", "reset_mem", "reset_gate", "reset_host", "reset_rx0", "fill_fullrate", "syn_options",
             "capture_vlan_ts", "readahead_future_gated", "slow_responses_17", "dropped_peer",
             "generation_unread_end", "midconnection_delayed_ack", "parked_stamps", "link_pull", "ack_clocked_bulk",
-            "window_update", "syn_proxy", "smoke"]
+            "window_update", "syn_proxy", "reset_rx1", "reset_rx2", "reset_rx3", "dut_reorder", "eviction_rate",
+            "cursor_stamped_head", "ack_ordinal", "duplicate_ack", "supersede_healthy", "smoke"]
 
 COMMITTED = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 
@@ -29,12 +30,34 @@ def test_list_option(capsys):
     assert all(name in out for name in REQUIRED)
 
 
+LONG = ["rate_line", "dut_latency_sweep"]
+
+
+def test_long_cases_are_listed_apart(capsys):
+    # make rate takes its cases from --list-long, and CI's list leaves them out
+    assert case_main(["--list-long"]) == 0
+    assert sorted(capsys.readouterr().out.split()) == sorted(LONG)
+    assert not set(LONG) & set(cases.NAMES)
+    for name in LONG:
+        assert cases.build(name).claims
+
+
+def test_duplicate_line_of_the_dut_description():
+    from tgen_model.predict import DutConfig
+    dut = DutConfig(duplicates={(0, 1, 7)})
+    assert "duplicate 0 1 7" in dut.lines()
+    assert DutConfig.parse("\n".join(dut.lines())).duplicates == {(0, 1, 7)}
+    with pytest.raises(formats.FormatError):
+        DutConfig.parse("duplicate 0 1")
+
+
 @pytest.mark.parametrize("name", REQUIRED)
 def test_case_passes_its_own_model_run(name, tmp_path):
     case, result = model_run(name, str(tmp_path / "case"), str(tmp_path / "run"))
     assert check.check(str(tmp_path / "case"), str(tmp_path / "run")) == []
-    # At most 2 ms of replay, then the 1.1 ms capture flush of the last records
-    assert case.run_ns <= 2_200_000
+    # At most 2 ms of replay, then the 1.1 ms capture flush of the last records. Eviction needs one sweep
+    # to list the blocked flows, and a 2 ms timeout for the ones left to close at the second.
+    assert case.run_ns <= (3_200_000 if name == "eviction_rate" else 2_200_000)
 
     # Fill files decode, with every port stream closed by an end-of-stream record
     for number in range(len(case.phases)):

@@ -616,6 +616,10 @@ def fault_run(case, faults, directory):
     ("ack_clocked_bulk", "stamp_head_only", "never sent"),
     ("window_update", "ack_any_occurrence", "gating"),
     ("syn_proxy", "ignore_early_arrival", "never sent"),
+    ("cursor_stamped_head", "stamp_head_only", "never sent"),
+    ("ack_ordinal", "ack_any_occurrence", "gating"),
+    ("duplicate_ack", "count_every_repeat", "gating"),
+    ("supersede_healthy", "supersede_at_once", "claim"),
 ])
 def test_revised_rule_fault_is_caught(tmp_path, name, fault, check_kind):
     from tgen_model import cases
@@ -655,3 +659,24 @@ def test_old_expected_format_is_refused(smoke, tmp_path):
     with open(tmp_path / "old" / "expected.json", "w") as handle:
         json.dump(old, handle)
     assert check.main([str(tmp_path / "old"), str(root / "good")]) == 2
+
+
+def test_eviction_claims_are_checked(tmp_path):
+    case, result = model_run("eviction_rate", str(tmp_path / "case"), str(tmp_path / "good"))
+    assert check.check(str(tmp_path / "case"), str(tmp_path / "good")) == []
+
+    # Blocked flows reported timed out instead of evicted fall short of the claim
+    bad = copy.deepcopy(result)
+    for time, report in bad.reports:
+        if report.kind == formats.REPORT_EVICTED:
+            report.kind = formats.REPORT_TIMED_OUT
+    write_run(str(tmp_path / "bad"), bad)
+    assert "claim" in kinds(check.check(str(tmp_path / "case"), str(tmp_path / "bad")))
+
+    # A healthy flow late by more than the claim
+    late = copy.deepcopy(result)
+    frame = [f for f in late.pins if f.direction == "tx" and f.port == 0][-1]
+    frame.first_ps += 30_000_000
+    frame.last_ps += 30_000_000
+    write_run(str(tmp_path / "late"), late)
+    assert "claim" in kinds(check.check(str(tmp_path / "case"), str(tmp_path / "late")))

@@ -275,15 +275,17 @@ def test_new_generation_opens_when_the_old_one_closes():
     recording = case.phases[0].record()
     result = run_model(case)
     kind, port, closed_ps = result.closed[(0, 50, 0)]
-    assert kind == formats.REPORT_TIMED_OUT
+    # The next generation's flow start is parked when the old one times out
+    assert kind == formats.REPORT_SUPERSEDED
     new = [e for p in (0, 1) for e in recording.ports[p] if e.record.flow == 50 and e.record.generation == 1]
     decided = min(result.outcomes[e.id].decided_ps for e in new if e.record.start)
     assert closed_ps <= decided < closed_ps + 1_000_000
     assert all(result.outcomes[e.id].start_ps is not None for e in new)
 
 
-def test_new_generation_supersedes_a_waiting_one_at_once():
+def test_new_generation_supersedes_a_waiting_one_at_its_timeout():
     # Raw frames on port 0 pace its reader, so the second SYN is read while the first flow's timer runs.
+    # It parks, and the first flow is superseded only when its timer reaches the timeout.
     session = Session(seed=6)
     for generation, at in ((0, 1250), (1, 27500)):
         flow = session.flow(0, 7, generation=generation, timestamps=False)
@@ -296,9 +298,10 @@ def test_new_generation_supersedes_a_waiting_one_at_once():
                       DutConfig(drops={(0, 0, 0)}))
     kind, port, closed_ps = result.closed[(0, 7, 0)]
     assert kind == formats.REPORT_SUPERSEDED and port == 1
-    second = [e for e in recording.ports[0] if e.record.generation == 1][0]
-    assert closed_ps <= result.outcomes[second.id].decided_ps < closed_ps + 5_000_000
-    assert closed_ps < 500_000_000
+    first, second = [e for e in recording.ports[0] if e.record.flow == 7]
+    assert result.outcomes[first.id].start_ps < 1_000_000_000 <= closed_ps
+    assert result.outcomes[second.id].read_ps < closed_ps <= result.outcomes[second.id].decided_ps
+    assert result.outcomes[second.id].decided_ps < closed_ps + 5_000_000
     assert all(result.outcomes[e.id].start_ps is not None for p in (0, 1) for e in recording.ports[p]
                if e.record.generation == 1)
 

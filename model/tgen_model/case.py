@@ -71,6 +71,7 @@ class Case:
     drift_allowance_ps: int = 1000
     drift_ppm: int = 200
     timestamp_tolerance_ps: int = 24000
+    claims: dict = field(default_factory=dict)
 
     @property
     def first(self):
@@ -257,7 +258,9 @@ def classify(case, result, recording, phase_number):
             if record.type == formats.TYPE_END:
                 classes[entry.id] = "end"
                 continue
-            if outcome.start_ps is None or outcome.decided_ps is None:
+            # A record that waited for its generation to open leaves on its own due time, which the
+            # specification does not tie to the port's stream, so only the minimum gap is checked.
+            if outcome.start_ps is None or outcome.decided_ps is None or outcome.waited_open:
                 classes[entry.id] = "loose"
                 continue
             latest = outcome.decided_ps + max(DECISION_SLACK_PS, outcome.decided_ps - read_start)
@@ -320,7 +323,7 @@ def expected(case, result):
                           "no_syn": _no_syn(flow) if flow.segments else False, "expect": expect})
     predicted_tx = [{"id": o.entry_id, "start_ps": o.start_ps, "ack_add": o.ack_add}
                     for o in result.outcomes.values() if o.start_ps is not None and not o.discarded]
-    return {
+    out = {
         "format": FORMAT,
         "name": case.name,
         "description": case.description,
@@ -348,6 +351,10 @@ def expected(case, result):
                         "time_ps": v[2]} for k, v in sorted(result.closed.items())],
         },
     }
+    # Claims are written only where a case makes them, so older cases read as before
+    if case.claims:
+        out["claims"] = case.claims
+    return out
 
 
 def settle_run(case, result):
@@ -385,10 +392,15 @@ def main(argv=None):
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--records-per-block", type=int, default=None)
     parser.add_argument("--list", action="store_true", help="print the case names, one a line, and stop")
+    parser.add_argument("--list-long", action="store_true",
+                        help="print the names of the long cases (many minutes each), one a line, and stop")
     parser.add_argument("--describe", action="store_true", help="print each case with its description and stop")
     args = parser.parse_args(argv)
     if args.list:
         print("\n".join(cases.NAMES))
+        return 0
+    if args.list_long:
+        print("\n".join(cases.LONG_NAMES))
         return 0
     if args.describe:
         for name in cases.NAMES:
@@ -396,8 +408,8 @@ def main(argv=None):
         return 0
     if not args.name or not args.out:
         parser.error("--name and --out are required")
-    if args.name not in cases.NAMES:
-        parser.error("unknown case %r (try --list)" % args.name)
+    if args.name not in cases.NAMES and args.name not in cases.LONG_NAMES:
+        parser.error("unknown case %r (try --list or --list-long)" % args.name)
     case = cases.build(args.name, args.seed)
     if args.records_per_block:
         case.records_per_block = args.records_per_block

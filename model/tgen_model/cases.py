@@ -472,6 +472,208 @@ def syn_proxy(seed=1):
                 seed, [Phase(session)], dut=dut, run_ns=300 * US)
 
 
+# Eviction, reordering and receive resets
+
+def eviction_rate(seed=1):
+    session = Session(seed=seed, timeout_ms=2)
+
+    # The DUT drops the SYN of each blocked flow, the first frames of their client ports. Their indices
+    # are below the healthy ones, so a sweep lists them first.
+    blocked = []
+    for n in range(24):
+        flow = session.flow(0, 400 + n, server_port=80, client_end=n % 2)
+        _web(flow, at=2 + 2.5 * n, response=(200,) * 6)
+        blocked.append(flow)
+    healthy = []
+    for n in range(150):
+        flow = session.flow(0, 600 + n, server_port=80, client_end=n % 2)
+        _web(flow, at=70 + 10 * n, response=(400, 300))
+        healthy.append(flow)
+    dut = DutConfig()
+    first = [0, 0]
+    for flow in blocked:
+        dut.drops.add((0, flow.client_end, first[flow.client_end]))
+        first[flow.client_end] += 1
+
+    # Parked blocked flows keep both readers short of slots, and the first sweep lists them for eviction
+    claims = {"complete": True, "evicted": {"flows": [list(f.key) for f in blocked], "min": 8},
+              "on_time": {"flows": [list(f.key) for f in healthy], "late_ps": 20 * US * 1000}}
+    return Case("eviction_rate", "blocked flows fill the slots and are evicted while healthy flows keep "
+                "their times", seed, [Phase(session)], dut=dut, run_ns=1600 * US, claims=claims)
+
+
+def dut_reorder(seed=1):
+    session = Session(seed=seed)
+
+    # Pair A: D1 overtakes D0 in the DUT, and A1 awaits the end of D1
+    swapped = session.flow(0, 320, server_port=80)
+    syn, synack, final = swapped.handshake(at=_us(5))
+    d0 = swapped.send(0, ACK | PSH, payload=100, delay=12)
+    d1 = swapped.send(0, ACK | PSH, payload=100, delay=12)
+    swapped.send(1, ACK, peer=d1, delay=40)
+    _web(session.flow(0, 321, server_port=80), at=8)
+
+    # Pair B: the pure ACK P2 of the second request overtakes P1, the data segment that acknowledges the
+    # first. R awaits the end of P1 and N the acknowledgment in P2.
+    acks = session.flow(1, 322, server_port=80)
+    syn, synack, final = acks.handshake(at=_us(6))
+    first = acks.request(100, delay=12)
+    second = acks.request(100, delay=12)
+    p1 = acks.send(1, ACK | PSH, payload=300, peer=first, delay=40, ack=first.seq_end)
+    p2 = acks.send(1, ACK, delay=12, ack=second.seq_end)
+    acks.send(0, ACK | PSH, payload=50, peer=p1, delay=40)
+    acks.send(0, ACK, peer=p2, delay=12)
+    _web(session.flow(1, 323, server_port=80, client_end=1), at=9)
+
+    case = Case("dut_reorder", "the DUT swaps two segments within one direction of a flow on each pair",
+                seed, [Phase(session)], run_ns=400 * US, claims={"complete": True},
+                relax={"reordered": [list(swapped.key), list(acks.key)]})
+    result = _model(case)
+    case.dut.holds[(0, 0, _tx_index(result, d0.entry.id))] = 10 * US
+    case.dut.holds[(1, 1, _tx_index(result, p1.entry.id))] = 10 * US
+    return case
+
+
+def _reset_rx(port, seed):
+    session = Session(seed=seed)
+    _mixed(session, 120, at=5, count=6)
+    case = Case("reset_rx%d" % port, "port %d receive reset in mid-traffic" % port, seed, [Phase(session)],
+                run_ns=2 * MS, resets=[(80 * US, "rx%d" % port)])
+    _abort_window(case, [port], 75 * US, 90 * US)
+    return case
+
+
+def reset_rx1(seed=1):
+    return _reset_rx(1, seed)
+
+
+def reset_rx2(seed=1):
+    return _reset_rx(2, seed)
+
+
+def reset_rx3(seed=1):
+    return _reset_rx(3, seed)
+
+
+# Model-check counterexamples run through the whole design
+
+def _two_segments_one_ack(session, pair, index, x_at, d1_delay=12):
+    """D0 and D1 both carry ACK 2000. On the odd end, X leaves at x_at, A0 waits for the end of D0 and A1
+    for the second segment with ACK 2000 (ordinal 2), which is D1."""
+    flow = session.flow(pair, index, server_port=9100 + index, isn=(1000, 2000))
+    x = flow.send(1, ACK, at=_us(x_at), ack=1000)
+    d0 = flow.send(0, ACK | PSH, payload=100, at=_us(5))
+    d1 = flow.send(0, ACK | PSH, payload=100, delay=d1_delay)
+    a0 = flow.send(1, ACK, peer=d0, delay=40)
+    a1 = flow.send(1, ACK, peer=d1, delay=40, await_ack=True)
+    return flow, (x, d0, d1, a0, a1)
+
+
+def cursor_stamped_head(seed=1):
+    session = Session(seed=seed)
+    # X leaves long after D0 and D1 are back, so A0 is stamped while it waits behind X
+    _two_segments_one_ack(session, 0, 0, x_at=40)
+    return Case("cursor_stamped_head", "a stamped head held behind an unsent record, with the record behind it "
+                "stamped by the next segment", seed, [Phase(session)], run_ns=150 * US, claims={"complete": True})
+
+
+def ack_ordinal(seed=1):
+    session = Session(seed=seed)
+    # X leaves at once and D1 follows D0 by 20 us, so only the ordinal keeps A1 from leaving on D0
+    _two_segments_one_ack(session, 0, 0, x_at=2, d1_delay=_us(20))
+    _two_segments_one_ack(session, 1, 0, x_at=40)
+    return Case("ack_ordinal", "two segments with one acknowledgment value, the second one awaited",
+                seed, [Phase(session)], run_ns=150 * US, claims={"complete": True})
+
+
+def duplicate_ack(seed=1):
+    session = Session(seed=seed)
+    flow, (x, d0, d1, a0, a1) = _two_segments_one_ack(session, 0, 0, x_at=2)
+    case = Case("duplicate_ack", "the DUT delivers a data segment twice and holds the next one for 50 us",
+                seed, [Phase(session)], run_ns=200 * US, claims={"complete": True})
+    result = _model(case)
+    case.dut.duplicates.add((0, 0, _tx_index(result, d0.entry.id)))
+    case.dut.holds[(0, 0, _tx_index(result, d1.entry.id))] = 50 * US
+    return case
+
+
+def supersede_healthy(seed=1):
+    session = Session(seed=seed)
+    # Raw frames pace port 1's reader, and the recorded response times spread over its lead, so that for
+    # some index generation 1's SYN-ACK is read while generation 0's SYN is still in the DUT.
+    _hog(session, 1, 300, 1, 1)
+    for n in range(10):
+        index = 300 + n
+        at = 10 + 25 * n
+        old = session.flow(0, index, generation=0, one_way=_us(10 + 10 * n), server_port=80)
+        syn = old.send(0, SYN, at=_us(at), options=old.syn_options(0))
+        synack = old.send(1, SYN | ACK, peer=syn, delay=40, options=old.syn_options(1))
+        old.send(0, ACK, peer=synack, delay=12)
+        new = session.flow(0, index, generation=1, one_way=_us(10 + 10 * n), server_port=80)
+        syn = new.send(0, SYN, at=_us(at + 2 * (10 + 10 * n) + 5), options=new.syn_options(0))
+        new.send(1, SYN | ACK, peer=syn, delay=40, options=new.syn_options(1))
+    dut = DutConfig(latency={(0, 0): 20000, (0, 1): 20000})
+    return Case("supersede_healthy", "the next generation is read ahead while the current one's SYN is in the "
+                "DUT, and must wait for it", seed, [Phase(session)], dut=dut, run_ns=400 * US,
+                claims={"complete": True})
+
+
+# Long cases, run by make rate outside CI
+
+# Frame sizes whose average is 512 bytes
+LINE_SIZES = (64, 128, 512, 896, 960)
+
+
+def _line_flows(session, pair, first_index, count, duration_us, one_way):
+    """Ping-pong flows that keep both ports of a pair at line rate. Every segment after the first on each
+    end waits for the other end's previous one, and the recording packs the frames back to back."""
+    overhead = 14 + 20 + 20 + 4
+    flows = []
+    for n in range(count):
+        flow = session.flow(pair, first_index + n, server_port=7000 + n, one_way=one_way, timestamps=False)
+        size = LINE_SIZES[n % len(LINE_SIZES)]
+        last = flow.send(0, ACK | PSH, payload=size - overhead, at=_us(1 + 0.5 * n))
+        other = flow.send(1, ACK | PSH, payload=LINE_SIZES[(n + 1) % len(LINE_SIZES)] - overhead,
+                          at=_us(1 + 0.5 * n))
+        rounds = int(duration_us * 125 / 532 / count)
+        for k in range(rounds):
+            size = LINE_SIZES[(n + k) % len(LINE_SIZES)] - overhead
+            last, other = (flow.send(0, ACK | PSH, payload=size, peer=other, delay=12),
+                           flow.send(1, ACK | PSH, payload=size, peer=last, delay=12))
+        flows.append(flow)
+    return flows
+
+
+def rate_line(seed=1):
+    session = Session(seed=seed, timeout_ms=10)
+    for pair in (0, 1):
+        _line_flows(session, pair, 500, 12, 5000, one_way=250)
+    claims = {"complete": True,
+              "rate": {"ports": [0, 1, 2, 3], "from_ns": 500 * US, "to_ns": 4500 * US,
+                       "min_frames_per_s": 230_000}}
+    return Case("rate_line", "all four ports at line rate at a 512-byte average with every record gated",
+                seed, [Phase(session)], run_ns=6 * MS, records_per_block=1023, claims=claims)
+
+
+def dut_latency_sweep(seed=1):
+    # Pair A adds 0.5 ms to the recording's latency and pair B 0.9 ms, below and above the parking limit
+    # of 0.68 ms, so only pair B may evict, and it must.
+    session = Session(seed=seed, timeout_ms=10)
+    below = _line_flows(session, 0, 500, 160, 5000, one_way=250)
+    above = _line_flows(session, 1, 500, 160, 5000, one_way=250)
+    dut = DutConfig(latency={(0, 0): 502_000, (0, 1): 502_000, (1, 0): 902_000, (1, 1): 902_000})
+    claims = {"evicted": {"flows": [list(f.key) for f in above], "min": 1}}
+    return Case("dut_latency_sweep", "DUT latency below and above the parking limit with every record gated",
+                seed, [Phase(session)], dut=dut, run_ns=8 * MS, records_per_block=1023, claims=claims)
+
+
+LONG_CASES = {
+    "rate_line": rate_line,
+    "dut_latency_sweep": dut_latency_sweep,
+}
+LONG_NAMES = list(LONG_CASES)
+
+
 CASES = {
     "loop_distance": loop_distance,
     "release_fg": release_fg,
@@ -497,6 +699,15 @@ CASES = {
     "ack_clocked_bulk": ack_clocked_bulk,
     "window_update": window_update,
     "syn_proxy": syn_proxy,
+    "reset_rx1": reset_rx1,
+    "reset_rx2": reset_rx2,
+    "reset_rx3": reset_rx3,
+    "dut_reorder": dut_reorder,
+    "eviction_rate": eviction_rate,
+    "cursor_stamped_head": cursor_stamped_head,
+    "ack_ordinal": ack_ordinal,
+    "duplicate_ack": duplicate_ack,
+    "supersede_healthy": supersede_healthy,
     "smoke": smoke,
 }
 NAMES = list(CASES)
@@ -504,7 +715,7 @@ DESCRIPTIONS = {}
 
 
 def build(name, seed=1):
-    return CASES[name](seed)
+    return CASES[name](seed) if name in CASES else LONG_CASES[name](seed)
 
 
 def describe(name):

@@ -23,6 +23,9 @@ FORMAT = 2
 # closed. This margin covers frames already leaving its port.
 STALL_MARGIN_PS = 100_000_000
 
+# Claims that a case may make beyond the general rules
+CLAIMS = ("complete", "evicted", "on_time", "rate")
+
 
 class Unparsable(Exception):
     pass
@@ -206,6 +209,7 @@ class Checker:
         self.check_reports()
         self.check_capture()
         self.check_stalls()
+        self.check_claims()
         return self.violations
 
     def match_tx(self):
@@ -321,17 +325,21 @@ class Checker:
         late = None
         for frame in frames:
             parsed = frame.parsed
+            moved = False
             if seq_prog is None:
                 seq_prog = (first + ((parsed.seq_end - parsed.seq) & MASK32)) & MASK32
+                moved = True
             else:
                 start = (parsed.seq - offset) & MASK32
                 end = (parsed.seq_end - offset) & MASK32
                 if serial_le(start, seq_prog) and serial_lt(seq_prog, end):
                     seq_prog = end
+                    moved = True
+            # A repeat counts only for a pure ACK or a segment that moved progress
             if parsed.flags & ACK:
                 if ack_prog is None or serial_lt(ack_prog, parsed.ack):
                     ack_prog, count = parsed.ack, 1
-                elif parsed.ack == ack_prog:
+                elif parsed.ack == ack_prog and (parsed.seq_end == parsed.seq or moved):
                     count = min(count + 1, formats.MAX_ORDINAL)
             if record.awaited_kind == KIND_SEQUENCE:
                 if serial_le(record.awaited, seq_prog):
@@ -709,15 +717,80 @@ class Checker:
                 if kind not in self.link_reports[port]:
                     self.fail("link report", "no %s report on port %d" % (formats.REPORT_NAMES[kind], port))
 
+    def check_claims(self):
+        claims = self.expected.get("claims", {})
+        unknown = sorted(set(claims) - set(CLAIMS))
+        if unknown:
+            raise Unparsable("expected.json makes claims %s that this checker does not know" % unknown)
+
+        # Every flow that the model completes must complete, with no report
+        if claims.get("complete"):
+            for fg, info in sorted(self.flow_info.items()):
+                if info["expect"] != "complete":
+                    continue
+                missing = sorted(item["id"] for item in self.records.values()
+                                 if item.get("fg") == fg and item["frame"] is None)
+                if missing:
+                    self.fail("claim", "pair %d flow %d generation %d should complete, but %s never left"
+                              % (fg + (", ".join(missing[:4]),)))
+                for report in self.flow_reports.get(fg, []):
+                    self.fail("claim", "pair %d flow %d generation %d should complete, but was reported %s"
+                              % (fg + (report.name,)))
+
+        # At least the claimed number of evictions, and only of the flows named
+        evicted = claims.get("evicted")
+        if evicted is not None:
+            allowed = {tuple(key) for key in evicted["flows"]}
+            count = 0
+            for fg, found in sorted(self.flow_reports.items()):
+                for report in found:
+                    if report.kind != formats.REPORT_EVICTED:
+                        continue
+                    if fg in allowed:
+                        count += 1
+                    else:
+                        self.fail("claim", "pair %d flow %d generation %d was evicted but never stalled" % fg)
+            if count < evicted["min"]:
+                self.fail("claim", "%d stalled flows reported evicted, at least %d claimed" % (count, evicted["min"]))
+
+        # Records of the named flows leave no later than claimed after the model's start times
+        on_time = claims.get("on_time")
+        if on_time is not None:
+            predicted = {p["id"]: p["start_ps"] for p in self.expected["predicted"]["tx"]}
+            flows = {tuple(key) for key in on_time["flows"]}
+            for item in sorted(self.records.values(), key=lambda i: i["id"]):
+                if item.get("fg") not in flows or item["id"] not in predicted or item["phase"] != 0:
+                    continue
+                due = self.run_ps + predicted[item["id"]] + on_time["late_ps"]
+                frame = item["frame"]
+                if frame is None or frame.first > due:
+                    self.fail("claim", "%s (flow %d) left more than %d ps after the model's time"
+                              % (item["id"], item["fg"][1], on_time["late_ps"]))
+
+        # Frames started on each port within the window, against the claimed rate
+        rate = claims.get("rate")
+        if rate is not None:
+            start = self.run_ps + rate["from_ns"] * 1000
+            stop = self.run_ps + rate["to_ns"] * 1000
+            for port in rate["ports"]:
+                frames = [f for f in self.tx[port] if start <= f.first < stop]
+                per_second = len(frames) * 1_000_000_000_000 / (stop - start)
+                if per_second < rate["min_frames_per_s"]:
+                    self.fail("claim", "port %d sent %.0f frames a second between %d and %d ns, claimed at least "
+                              "%d" % (port, per_second, rate["from_ns"], rate["to_ns"], rate["min_frames_per_s"]))
+
     def newer_generation(self, fg):
         """Another generation of the same index is in the case, so this one may be superseded."""
         return any(key[:2] == fg[:2] and key != fg for key in self.flow_info)
 
     def check_stalls(self):
         """A flow that was reported must not have held back a gated record whose peer came back long before."""
+        # The stamp cursor does not keep a peer that overtook an earlier one, so a flow that the DUT
+        # reorders may be reported with such a record unsent
+        reordered = {tuple(key) for key in self.relax.get("reordered", [])}
         for fg, port, item in self.reported_unsent:
             record = item["record"]
-            if not record.gated:
+            if not record.gated or fg in reordered:
                 continue
             exact, _ = self.progress(fg + ((port & 1) ^ 1,), record, item["ordinal"])
             if exact is None:
@@ -781,6 +854,11 @@ class Checker:
         expect = {"fcs_error": not parsed.fcs_ok, "vlan": parsed.vlan, "tci": parsed.tci if parsed.vlan else 0,
                   "ipv4": parsed.ipv4, "port": frame.port}
         decoded = self.classify(parsed, frame.port >> 1)
+        # The classifier clears its tuple table after a receive reset, and a segment that ends during the
+        # clear is captured unclassified
+        if decoded is not None and not record.classified and self.in_window(frame.port, frame.first):
+            decoded = None
+            expect["flow"], expect["generation"] = 0, 0
         expect["classified"] = decoded is not None
         if decoded is not None:
             expect["flow"], expect["generation"] = decoded

@@ -68,6 +68,7 @@ class Segment:
     length: int = 0
     previous: Optional["Segment"] = None
     ordinal: int = 0
+    await_ack: bool = False
 
     @property
     def port(self):
@@ -90,7 +91,7 @@ class Segment:
         peer = self.peer
         if peer is None:
             return None
-        if peer.seq_end != peer.seq:
+        if peer.seq_end != peer.seq and not self.await_ack:
             return KIND_SEQUENCE, peer.seq_end
         return KIND_ACKNOWLEDGMENT, peer.ack
 
@@ -159,7 +160,7 @@ class Flow:
         return None
 
     def send(self, end, flags, payload=0, peer=None, delay=MIN_IDLE, at=None, options=None, ack=None,
-             window=None):
+             window=None, await_ack=False):
         if peer is not None and peer.end == end:
             raise ValueError("a segment cannot wait for its own end")
         if peer is not None:
@@ -184,7 +185,7 @@ class Flow:
         seg = Segment(flow=self, end=end, flags=flags, seq=self.snd_next[end], ack=ack_value, payload=payload,
                       options=bytes(options), window=self.window if window is None else window,
                       ip_id=self.ip_id[end], peer=peer, delay=delay, at=at,
-                      previous=self.own_previous(end))
+                      previous=self.own_previous(end), await_ack=await_ack)
         seg.ts_sent = self.ts_value[end] - 1
         self.ip_id[end] = (self.ip_id[end] + 1) & 0xFFFF
         self.snd_next[end] = seg.seq_end

@@ -25,6 +25,11 @@ SLOTS = 256
 
 SWEEP_PS = 1_000_000_000
 
+# Eviction runs while a port has fewer free slots than this and its reader
+# would take one, one step every 16 clk_gate cycles
+EVICT_WATERMARK = 16
+EVICT_STEP_PS = 177_778
+
 # DUT latency runs from the first preamble byte leaving one port to the first
 # preamble byte of the forwarded frame at the other, but the DUT stores and
 # forwards, so a frame never starts back before this long after its own last
@@ -37,7 +42,10 @@ FAULT_NO_SYN_FIRST_ARRIVAL = "no_syn_first_arrival"
 FAULT_STAMP_HEAD_ONLY = "stamp_head_only"
 FAULT_ACK_ANY_OCCURRENCE = "ack_any_occurrence"
 FAULT_IGNORE_EARLY_ARRIVAL = "ignore_early_arrival"
-FAULTS = (FAULT_NO_SYN_FIRST_ARRIVAL, FAULT_STAMP_HEAD_ONLY, FAULT_ACK_ANY_OCCURRENCE, FAULT_IGNORE_EARLY_ARRIVAL)
+FAULT_COUNT_EVERY_REPEAT = "count_every_repeat"
+FAULT_SUPERSEDE_AT_ONCE = "supersede_at_once"
+FAULTS = (FAULT_NO_SYN_FIRST_ARRIVAL, FAULT_STAMP_HEAD_ONLY, FAULT_ACK_ANY_OCCURRENCE, FAULT_IGNORE_EARLY_ARRIVAL,
+          FAULT_COUNT_EVERY_REPEAT, FAULT_SUPERSEDE_AT_ONCE)
 
 # The host fills the rings and waits this long before it sets run, and the
 # model assumes that the readers start reading at arm.
@@ -154,6 +162,7 @@ class DutConfig:
     rxstops: list = field(default_factory=list)
     ppm: dict = field(default_factory=dict)
     synproxy: dict = field(default_factory=dict)
+    duplicates: set = field(default_factory=set)
 
     def latency_ns(self, pair, direction):
         return self.latency.get((pair, direction), 2000)
@@ -176,6 +185,8 @@ class DutConfig:
             out.append("ppm %d %d" % (port, ppm))
         for (pair, direction), isn in sorted(self.synproxy.items()):
             out.append("synproxy %d %d %08x" % (pair, direction, isn & MASK32))
+        for pair, direction, index in sorted(self.duplicates):
+            out.append("duplicate %d %d %d" % (pair, direction, index))
         return out
 
     @classmethod
@@ -193,6 +204,8 @@ class DutConfig:
                     dut.seqdelta[(int(args[0]), int(args[1]))] = int(args[2], 16)
                 elif key == "drop" and len(args) == 3:
                     dut.drops.add(tuple(int(a) for a in args))
+                elif key == "duplicate" and len(args) == 3:
+                    dut.duplicates.add(tuple(int(a) for a in args))
                 elif key == "hold" and len(args) == 4:
                     dut.holds[tuple(int(a) for a in args[:3])] = int(args[3])
                 elif key == "cable" and len(args) == 3:
@@ -249,6 +262,7 @@ class Outcome:
     discarded: bool = False
     ack_add: int = 0
     stamp_ps: Optional[int] = None
+    waited_open: bool = False
 
 
 class Direction:
@@ -364,7 +378,8 @@ class Simulator:
             self.port_state.append({
                 "entries": entries, "read": 0, "slots": 0, "queue": deque(), "stream": deque(),
                 "release": [], "previous_last": run_ps - BYTE_PS, "wire_free": run_ps,
-                "stopped": False, "reading": True,
+                "stopped": False, "reading": True, "evict_list": deque(), "evict_queued": set(),
+                "evicting": False,
             })
             for entry in recording.ports[p]:
                 self.outcomes[entry.id] = Outcome(entry.id, p, number)
@@ -381,7 +396,11 @@ class Simulator:
             return
         entry = state["entries"][state["read"]]
         slots = 2 if entry.extension is not None else 1
-        if state["slots"] + slots > SLOTS or len(state["queue"]) >= self.read_ahead:
+        if len(state["queue"]) >= self.read_ahead:
+            return
+        if SLOTS - state["slots"] < EVICT_WATERMARK:
+            self.want_eviction(now, port)
+        if state["slots"] + slots > SLOTS:
             return
         state["read"] += 1
         state["slots"] += slots
@@ -393,6 +412,36 @@ class Simulator:
         self.decide_queue(now, port)
         state["reading"] = True
         self.at(now + READ_INTERVAL_PS, self.read, port)
+
+    # Eviction
+
+    def want_eviction(self, now, port):
+        state = self.port_state[port]
+        if not state["evicting"] and state["evict_list"]:
+            state["evicting"] = True
+            self.at(now + EVICT_STEP_PS, self.evict_step, port)
+
+    def evict_step(self, now, port):
+        """Takes the flow at the head of the port's list and evicts it if its timer still runs there."""
+        state = self.port_state[port]
+        state["evicting"] = False
+        wants = not state["stopped"] and state["read"] < len(state["entries"]) - 1 \
+            and len(state["queue"]) < self.read_ahead
+        if not wants or SLOTS - state["slots"] >= EVICT_WATERMARK or not state["evict_list"]:
+            return
+        index, generation = state["evict_list"].popleft()
+        state["evict_queued"].discard(index)
+        flow = self.flows[port >> 1].get(index)
+        if flow is not None and flow.state == "open" and flow.generation == generation \
+                and self.timer_port(flow, port >> 1) == port:
+            self.close(now, port >> 1, index, flow, formats.REPORT_EVICTED, port)
+        self.want_eviction(now, port)
+
+    def list_for_eviction(self, pair, index, flow, port):
+        state = self.port_state[port]
+        if index not in state["evict_queued"]:
+            state["evict_queued"].add(index)
+            state["evict_list"].append((index, flow.generation))
 
     def kick(self, now, port):
         state = self.port_state[port]
@@ -453,7 +502,8 @@ class Simulator:
                 flow = self.open(port, record)
             else:
                 waiting = self.timer_port(flow, port >> 1)
-                if record.start and waiting is not None and not flow.waiting_open[end]:
+                if FAULT_SUPERSEDE_AT_ONCE in self.faults and record.start and waiting is not None \
+                        and not flow.waiting_open[end]:
                     self.close(now, port >> 1, record.flow, flow, formats.REPORT_SUPERSEDED, waiting)
                     return self.decide(now, port, pending)
                 self.wait_open(now, port, flow, pending)
@@ -588,6 +638,7 @@ class Simulator:
     def wait_open(self, now, port, flow, pending):
         pending.path = "opening"
         self.outcomes[pending.entry.id].path = "opening"
+        self.outcomes[pending.entry.id].waited_open = True
         flow.waiting_open[port & 1].append(pending)
 
     def marker(self, now, port, record):
@@ -723,6 +774,9 @@ class Simulator:
         frame = translate(frame, self.dut.seqdelta.get((pair, direction), 0),
                           self.dut.seqdelta.get((pair, direction ^ 1), 0))
         self.at(at, self.arrive, port ^ 1, frame)
+        # A copy follows the original as soon as the receiving wire is free
+        if (pair, direction, index) in self.dut.duplicates:
+            self.at(at, self.arrive, port ^ 1, frame)
 
     def proxy(self, at, pair, direction, frame):
         """A SYN proxy on the pair: answers the client's SYN itself, opens the server side once the
@@ -841,25 +895,32 @@ class Simulator:
         direction = flow.dirs[sender]
         if not direction.sent and (direction.no_syn or FAULT_IGNORE_EARLY_ARRIVAL in self.faults):
             return
-        if parsed.flags & ACK:
-            if direction.ack_prog is None or serial_lt(direction.ack_prog, parsed.ack):
-                direction.ack_prog = parsed.ack
-                direction.ack_count = 1
-            elif parsed.ack == direction.ack_prog:
-                direction.ack_count = min(direction.ack_count + 1, formats.MAX_ORDINAL)
-        if not direction.learned:
-            # A segment that the DUT sends before its end's flow-start record is read (a SYN proxy) waits
-            # for that record, and no gate of this direction is evaluated until then.
-            if direction.first_seq is None:
-                if direction.pending is None:
-                    direction.pending = (parsed.seq, parsed.seq_end)
-                return
+        moved = False
+        if not direction.learned and direction.first_seq is not None:
             self.learn((pair,) + key + (sender,), direction, parsed.seq, parsed.seq_end, last)
-        else:
+            moved = True
+        elif direction.learned:
             start = (parsed.seq - direction.offset) & MASK32
             end = (parsed.seq_end - direction.offset) & MASK32
             if serial_le(start, direction.seq_prog) and serial_lt(direction.seq_prog, end):
                 direction.seq_prog = end
+                moved = True
+
+        # A repeated acknowledgment counts only for a pure ACK or a segment that moved progress, so a
+        # copy of a data segment cannot stand in for the next repeat.
+        if parsed.flags & ACK:
+            if direction.ack_prog is None or serial_lt(direction.ack_prog, parsed.ack):
+                direction.ack_prog = parsed.ack
+                direction.ack_count = 1
+            elif parsed.ack == direction.ack_prog and (parsed.seq_end == parsed.seq or moved
+                                                       or FAULT_COUNT_EVERY_REPEAT in self.faults):
+                direction.ack_count = min(direction.ack_count + 1, formats.MAX_ORDINAL)
+        if not direction.learned:
+            # A segment that the DUT sends before its end's flow-start record is read (a SYN proxy) waits
+            # for that record, and no gate of this direction is evaluated until then.
+            if direction.pending is None:
+                direction.pending = (parsed.seq, parsed.seq_end)
+            return
 
         # Stamp cursor: the first unstamped gated record parked on the other port, then every further one
         # that this segment satisfies.
@@ -888,10 +949,22 @@ class Simulator:
                 if waiting is None:
                     flow.timer = 0
                 else:
+                    self.list_for_eviction(pair, index, flow, waiting)
                     flow.timer += 1
                     if flow.timer >= self.timeout_ms:
-                        self.close(now, pair, index, flow, formats.REPORT_TIMED_OUT, waiting)
+                        self.close(now, pair, index, flow, self.close_kind(flow), waiting)
+        for port in range(len(self.port_state)):
+            if SLOTS - self.port_state[port]["slots"] < EVICT_WATERMARK:
+                self.want_eviction(now, port)
         self.at(now + SWEEP_PS, self.sweep)
+
+    def close_kind(self, flow):
+        """A flow that times out with a flow start of its next generation parked is superseded."""
+        for queue in flow.waiting_open:
+            for pending in queue:
+                if pending.entry is not None and pending.record.start:
+                    return formats.REPORT_SUPERSEDED
+        return formats.REPORT_TIMED_OUT
 
     def timer_port(self, flow, pair):
         """Port of the parked head whose awaited peer has left the other port, which runs the timer."""

@@ -514,6 +514,212 @@ task automatic supersede();
   expect_free_slots();
 endtask
 
+// Operations of flow 5 in the order they enter the loop, for the loop counterexamples
+string loop_order[$];
+
+always @(negedge clk) begin
+  if (engine.s1_valid && engine.s1_op.flow == 5 && test_name.substr(0, 3) == "loop")
+    loop_order.push_back($sformatf("%s/%0d@%0d", engine.s1_op.kind.name(), engine.s1_op.port, cycle));
+end
+
+function automatic string order_text();
+  string text;
+  text = "";
+  foreach (loop_order[i]) text = {text, (i == 0) ? "" : " ", loop_order[i]};
+  return text;
+endfunction
+
+// A tb-side fault for the loop counterexamples: +loop_fault=no_hold forces
+// the arbiter's same-flow hold off, so a design without it can be seen to
+// fail. It breaks the entry bypass as well, so only the loop tests use it.
+string loop_fault;
+
+task automatic apply_loop_fault();
+  if (loop_fault == "no_hold") begin
+    force engine.candidate_near = '0;
+    force engine.candidate_far = '0;
+    force engine.same_flow = '0;
+  end
+endtask
+
+task automatic release_loop_fault();
+  if (loop_fault == "no_hold") begin
+    release engine.candidate_near;
+    release engine.candidate_far;
+    release engine.same_flow;
+  end
+endtask
+
+// Flow 5 with the even direction learned from its SYN, and the data segment
+// S0 reported sent. Returns the SYN and S0.
+task automatic learned_even_end(output int syn, output int s0, input bit [31:0] shift);
+  longint ignored;
+  syn = add_record(0, 5, 0, 1, 0, 1, 0, 32'd1000, 0, 32'd0, 0, 0, 32'd0, 0, -1);
+  s0  = add_record(0, 5, 0, 0, 0, 0, 1, 32'd1001, 100, 32'd7001, 0, 0, 32'd0, 0, -1);
+  take_slot(0, syn);
+  @(negedge clk);
+  offer_message(0, syn, ignored);
+  wait_handed(syn, 50);
+  @(negedge clk);
+  offer_report(0, syn, 100, ignored);
+  run_cycles(20);
+  @(negedge clk);
+  records[syn].arrived = 1'b1;
+  offer_event(1, segment(syn, shift, 32'd400), ignored);
+  run_cycles(20);
+  take_slot(0, s0);
+  @(negedge clk);
+  offer_message(0, s0, ignored);
+  wait_handed(s0, 50);
+  @(negedge clk);
+  offer_report(0, s0, 600, ignored);
+  run_cycles(20);
+endtask
+
+// Formal counterexample: a receive event right behind the decision that sets
+// the stamp cursor (variant 0), or behind a transmit report of its flow with
+// the record already parked (variant 1). A report passes a staging register
+// first, so in variant 1 the event is offered k cycles after the report.
+task automatic loop_pointer_hold(input int variant, input int k);
+  int syn, s0, r0;
+  longint first, second, ignored;
+  bit [31:0] shift;
+  bit [31:0] arrival;
+
+  start_test($sformatf("loop pointer hold, variant %0d, k %0d", variant, k));
+  loop_order.delete();
+  shift   = 32'h0002_0000;
+  arrival = 32'd1500;
+  learned_even_end(syn, s0, shift);
+  r0 = add_record(1, 5, 0, 1, 1, 1, 1, 32'd7000, 0, 32'd1101, 1, 0, 32'd1101, 60, s0);
+  take_slot(1, r0);
+  apply_loop_fault();
+
+  if (variant == 0) begin
+    // R0's message, and S0 back at port 1 in the next cycle
+    fork
+      begin
+        @(negedge clk);
+        offer_message(1, r0, first);
+      end
+      begin
+        @(negedge clk);
+        @(negedge clk);
+        records[s0].arrived = 1'b1;
+        offer_event(1, segment(s0, shift, arrival), second);
+      end
+    join
+  end else begin
+    // R0 parked first, then S0's own transmit report and its arrival a cycle apart
+    @(negedge clk);
+    offer_message(1, r0, ignored);
+    run_cycles(20);
+    expect_not_handed(r0);
+    fork
+      begin
+        @(negedge clk);
+        offer_report(0, s0, 600, first);
+      end
+      begin
+        @(negedge clk);
+        repeat (k) @(negedge clk);
+        records[s0].arrived = 1'b1;
+        offer_event(1, segment(s0, shift, arrival), second);
+      end
+    join
+  end
+  run_cycles(60);
+  release_loop_fault();
+
+  first  = (variant == 0) ? issued_decide : issued_report;
+  second = issued_receive;
+  if (variant == 0 && second - first < 3)
+    fail($sformatf("receive event issued %0d cycles behind the decision", second - first));
+  expect_handed(r0, 1'b1);
+  expect_due(r0, longint'(arrival) + 60);
+  if (count_reports(1, -1) != 0 || count_reports(2, -1) != 0) fail("flow closed");
+  $display("loop pointer hold variant %0d: offered %0d apart, issued %0d apart", variant, k, second - first);
+endtask
+
+// Formal counterexample: the transmit report that hands over the record
+// under the stamp cursor. R0 (gated on S0) and R1 (ungated) are parked on
+// port 1. S0 stamps R0 and leaves a walk step for R1. R0's report follows as
+// soon as R0 is handed over, R2 (gated on S1) is read right behind it, and
+// S1 then arrives. With +loop_bad_input S1 comes back with a sequence number
+// that does not continue S0, so R2 must stay parked and the test must fail.
+task automatic loop_cursor_pop();
+  int syn, s0, s1, r0, r1, r2;
+  longint ignored, report_taken, message_taken;
+  bit [31:0] shift;
+  int n;
+
+  start_test("loop cursor pop");
+  loop_order.delete();
+  shift = 32'h0003_0000;
+  learned_even_end(syn, s0, shift);
+  s1 = add_record(0, 5, 0, 0, 1, 0, 1, 32'd1101, 100, 32'd7001, 0, 0, 32'd0, 0, -1);
+  r0 = add_record(1, 5, 0, 1, 0, 1, 1, 32'd7000, 0, 32'd1101, 1, 0, 32'd1101, 30, s0);
+  r1 = add_record(1, 5, 0, 0, 0, 0, 1, 32'd7001, 50, 32'd1101, 0, 0, 32'd0, 20, -1);
+  r2 = add_record(1, 5, 0, 0, 1, 0, 1, 32'd7051, 0, 32'd1201, 1, 0, 32'd1201, 40, s1);
+
+  // R0 and R1 parked, S1 sent
+  take_slot(1, r0);
+  @(negedge clk);
+  offer_message(1, r0, ignored);
+  take_slot(1, r1);
+  @(negedge clk);
+  offer_message(1, r1, ignored);
+  take_slot(0, s1);
+  @(negedge clk);
+  offer_message(0, s1, ignored);
+  wait_handed(s1, 50);
+  @(negedge clk);
+  offer_report(0, s1, 800, ignored);
+  take_slot(1, r2);
+  run_cycles(30);
+  expect_not_handed(r0);
+  expect_not_handed(r1);
+
+  // S0 stamps R0, whose report comes back the cycle its hand-over appears,
+  // with R2's message right behind it
+  apply_loop_fault();
+  @(negedge clk);
+  records[s0].arrived = 1'b1;
+  offer_event(1, segment(s0, shift, 32'd1500), ignored);
+  n = 0;
+  while (!records[r0].handed && n < 50) begin
+    #1;
+    @(negedge clk);
+    n++;
+  end
+  expect_handed(r0, 1'b1);
+  fork
+    offer_report(1, r0, 1600, report_taken);
+    begin
+      @(negedge clk);
+      offer_message(1, r2, message_taken);
+    end
+  join
+  run_cycles(40);
+  expect_handed(r1, 1'b0);
+  expect_not_handed(r2);
+
+  // R1 leaves, then S1 comes back
+  @(negedge clk);
+  offer_report(1, r1, 1700, ignored);
+  run_cycles(30);
+  @(negedge clk);
+  records[s1].arrived = 1'b1;
+  offer_event(1, segment(s1, $test$plusargs("loop_bad_input") ? shift + 32'd7 : shift, 32'd2000), ignored);
+  run_cycles(60);
+  release_loop_fault();
+  expect_handed(r2, 1'b1);
+  expect_due(r2, 2000 + 40);
+  if (count_reports(1, -1) != 0 || count_reports(2, -1) != 0) fail("flow closed");
+  $display("loop cursor pop: R0 report taken at %0d, R2 message at %0d; %s", report_taken, message_taken,
+           order_text());
+endtask
+
 // Register defaults, limits and error responses
 task automatic registers();
   logic [31:0] data;
@@ -538,19 +744,36 @@ task automatic registers();
   expect_free_slots();
 endtask
 
+`include "tb_gate_engine_features.svh"
+
+// +only=<word> runs only the tests whose names start with it
+function automatic bit selected(input string name);
+  string only;
+  if (!$value$plusargs("only=%s", only)) return 1'b1;
+  return name.substr(0, only.len() - 1) == only;
+endfunction
+
 task automatic run_tests();
-  registers();
-  for (int variant = 0; variant < 3; variant++)
-    for (int k = 1; k <= 8; k++) loop_distance(variant, k);
-  flows_f_and_g();
-  dropped_peer();
-  ack_jump();
-  nosyn_delayed_ack();
-  parked_stamps();
-  index_reuse();
-  abort_mid_traffic();
-  eviction();
-  supersede();
-  for (int variant = 0; variant < 3; variant++) nosyn_offset(variant);
-  reorder_timeout();
+  if (!$value$plusargs("loop_fault=%s", loop_fault)) loop_fault = "";
+  if (selected("loop pointer hold")) begin
+    loop_pointer_hold(0, 1);
+    for (int k = 1; k <= 6; k++) loop_pointer_hold(1, k);
+  end
+  if (selected("loop cursor pop")) loop_cursor_pop();
+  if (selected("registers")) registers();
+  if (selected("loop distance"))
+    for (int variant = 0; variant < 3; variant++)
+      for (int k = 1; k <= 8; k++) loop_distance(variant, k);
+  if (selected("flows F and G")) flows_f_and_g();
+  if (selected("dropped peer")) dropped_peer();
+  if (selected("acknowledgment jump")) ack_jump();
+  if (selected("no-SYN flow")) nosyn_delayed_ack();
+  if (selected("parked stamps")) parked_stamps();
+  if (selected("index reuse")) index_reuse();
+  if (selected("abort")) abort_mid_traffic();
+  if (selected("eviction")) eviction();
+  if (selected("supersede")) supersede();
+  if (selected("no-SYN offset")) for (int variant = 0; variant < 3; variant++) nosyn_offset(variant);
+  if (selected("reordered")) reorder_timeout();
+  run_feature_tests();
 endtask
