@@ -11,7 +11,7 @@ module tgen_tx_builder
 (
   input  logic        clk,
   input  logic        rst,
-  input  logic [35:0] now,
+  input  logic [32:0] now,
 
   input  logic [47:0] dst_mac,
   input  logic [47:0] src_mac,
@@ -42,7 +42,7 @@ module tgen_tx_builder
   input  logic        mac_tx_busy,
 
   output logic        launched,
-  output logic [35:0] launch_end,
+  output logic [32:0] launch_end,
 
   output logic        report_push,
   output tx_report_t  report,
@@ -63,7 +63,7 @@ module tgen_tx_builder
   logic [10:0] length;
   logic [3:0]  data_offset;
   logic        ack_flag;
-  logic [11:0] frame_bytes;
+  logic [11:0] frame_length;
   logic        raw;
 
   assign raw = rtype == REC_RAW;
@@ -115,11 +115,10 @@ module tgen_tx_builder
   logic        part_descriptor, part_tcp_word3;
   logic [15:0] part_low, part_high;
   logic [16:0] ip_part, tcp_part;
-  logic        sum_valid;
   logic [19:0] ip_acc;
   logic [21:0] tcp_acc;
   logic [31:0] new_ack;
-  logic [16:0] ack_sum;
+  logic [8:0]  fold_line;
 
   assign part_word = store_rdata;
   assign part_low  = {part_word[7:0], part_word[15:8]};
@@ -147,6 +146,7 @@ module tgen_tx_builder
   logic [16:0] pair_sum;
   assign pair_sum = part_low + part_high;
 
+  // Parts, then the acknowledgment and two folds after the last word
   always_ff @(posedge clk) begin
     ip_part  <= '0;
     tcp_part <= '0;
@@ -154,43 +154,42 @@ module tgen_tx_builder
       if (ip_full) ip_part <= pair_sum;
       else if (ip_low) ip_part <= {1'b0, part_low};
       if (tcp_full) tcp_part <= pair_sum;
-      else if (tcp_high) tcp_part <= {1'b0, part_high};
-      else if (tcp_length) tcp_part <= {1'b0, part_high - 16'd20};
+      else if (tcp_high || tcp_length) tcp_part <= {1'b0, part_high};
       else if (tcp_protocol) tcp_part <= {9'd0, part_word[15:8]};
     end
+    if (fold_line[2]) tcp_part <= {1'b0, new_ack[31:16]};
+    if (fold_line[3]) tcp_part <= {1'b0, new_ack[15:0]};
+    if (fold_line[5] || fold_line[7]) begin
+      ip_part  <= 17'(ip_acc[19:16]);
+      tcp_part <= 17'(tcp_acc[21:16]);
+    end
 
-    if (part_valid && ack_word)
-      new_ack <= {part_low, part_high} + (ack_flag ? ack_add : 32'd0);
+    if (part_valid && ack_word) new_ack <= {part_low, part_high} + ack_add;
   end
+
+  // After the last word the rewritten acknowledgment joins the TCP sum as two
+  // more parts, and each sum is then folded twice through its own adder by
+  // feeding its high bits back as a part. The TCP length is the IPv4 total
+  // length less 20, so the sum starts at -20 in ones' complement and takes the
+  // total length as it is. Parts are zero outside their cycles, so the sums
+  // run freely.
+  logic        fold_step;
+  logic [15:0] ip_checksum, tcp_checksum;
+
+  assign fold_step = fold_line[6] || fold_line[8];
 
   always_ff @(posedge clk) begin
     if (start) begin
       ip_acc  <= '0;
-      tcp_acc <= '0;
-    end else if (sum_valid) begin
-      ip_acc  <= ip_acc + 20'(ip_part);
-      tcp_acc <= tcp_acc + 22'(tcp_part);
-    end
-    ack_sum <= new_ack[31:16] + new_ack[15:0];
-  end
-
-  // Fold after the last part
-  logic [6:0]  fold_line;
-  logic [21:0] fold_tcp;
-  logic [19:0] fold_ip;
-  logic [16:0] fold_tcp1, fold_ip1;
-  logic [15:0] ip_checksum, tcp_checksum;
-
-  always_ff @(posedge clk) begin
-    fold_tcp  <= tcp_acc + 22'(ack_sum);
-    fold_ip   <= ip_acc;
-    fold_tcp1 <= fold_tcp[15:0] + 16'(fold_tcp[21:16]);
-    fold_ip1  <= fold_ip[15:0] + 16'(fold_ip[19:16]);
-    if (fold_line[6]) begin
-      tcp_checksum <= ~(fold_tcp1[15:0] + 16'(fold_tcp1[16]));
-      ip_checksum  <= ~(fold_ip1[15:0] + 16'(fold_ip1[16]));
+      tcp_acc <= 22'h00FFEB;
+    end else begin
+      ip_acc  <= (fold_step ? 20'(ip_acc[15:0]) : ip_acc) + 20'(ip_part);
+      tcp_acc <= (fold_step ? 22'(tcp_acc[15:0]) : tcp_acc) + 22'(tcp_part);
     end
   end
+
+  assign ip_checksum  = ~ip_acc[15:0];
+  assign tcp_checksum = ~tcp_acc[15:0];
 
   // Read pipeline control
   logic reads_done;
@@ -200,14 +199,12 @@ module tgen_tx_builder
       read_active <= 1'b0;
       tag_valid   <= 1'b0;
       part_valid  <= 1'b0;
-      sum_valid   <= 1'b0;
       fold_line   <= '0;
       reads_done  <= 1'b0;
     end else begin
       tag_valid  <= read_active;
       part_valid <= tag_valid;
-      sum_valid  <= part_valid;
-      fold_line  <= {fold_line[5:0], 1'b0};
+      fold_line  <= {fold_line[7:0], 1'b0};
 
       if (start) begin
         read_active <= 1'b1;
@@ -240,29 +237,27 @@ module tgen_tx_builder
     end
   end
 
-  // Frame length without FCS, never shorter than the header or 60 bytes
-  logic [11:0] mac_header_bytes, header_end, recorded_bytes;
+  // Frame length with FCS, never shorter than the header or 64 bytes. Counting
+  // the FCS here spares a subtraction from the recorded length.
+  logic [6:0]  header_fcs;
   logic        recorded_longer, header_longer;
   logic [11:0] frame_last, frame_span;
 
-  assign mac_header_bytes = vlan ? 12'd18 : 12'd14;
-
   always_ff @(posedge clk) begin
-    header_end      <= raw ? 12'd52 : mac_header_bytes + 12'd20 + {6'd0, data_offset, 2'b00};
-    recorded_bytes  <= {1'b0, length} - 12'd4;
-    recorded_longer <= !recorded_bytes[11] && recorded_bytes > 12'd60;
-    header_longer   <= header_end > 12'd60
-                       && (recorded_bytes[11] || header_end > recorded_bytes);
+    header_fcs      <= raw ? 7'd56 : (vlan ? 7'd42 : 7'd38) + {1'b0, data_offset, 2'b00};
+    recorded_longer <= length > 11'd64;
+    header_longer   <= header_fcs > 7'd64 && {4'd0, header_fcs} > length;
 
     if (start) begin
-      frame_bytes <= '1;
+      frame_length <= '1;
       frame_last  <= '1;
-    end else if (cycle == 5'd7) begin
-      frame_bytes <= header_longer ? header_end : recorded_longer ? recorded_bytes : 12'd60;
-      frame_last  <= (header_longer ? header_end : recorded_longer ? recorded_bytes : 12'd60)
-                     - 12'd1;
+    end else begin
+      if (cycle == 5'd7)
+        frame_length <= header_longer ? {5'd0, header_fcs}
+                        : recorded_longer ? {1'b0, length} : 12'd64;
+      if (cycle == 5'd8) frame_last <= frame_length - 12'd5;
     end
-    frame_span <= frame_bytes + 12'd12;
+    frame_span <= frame_length + 12'(8 - TX_PIN_DELAY);
   end
 
   // Frame control
@@ -288,10 +283,15 @@ module tgen_tx_builder
       vlan    <= vlan_enable;
     end
     if (info_valid) begin
-      ack_add  <= info_ack_add;
       ext      <= info_ext;
       ext_slot <= info_ext_slot;
     end
+
+    // A segment without ACK keeps its acknowledgment. The offset is cleared
+    // once both it and the flag are in, before the acknowledgment word, so
+    // the add needs no gate.
+    if (cycle == 5'd8 && !ack_flag) ack_add <= '0;
+    else if (info_valid) ack_add <= info_ack_add;
   end
 
   assign idle = !active;
@@ -464,14 +464,16 @@ module tgen_tx_builder
     end
   end
 
-  // Start time, then the launch to the scheduler once the frame span is known
-  logic        virtual_start, real_start, launch_wait;
-  logic [35:0] start_time;
+  // Start time, taken as the pin time TX_PIN_DELAY cycles after the start,
+  // then the launch to the scheduler once the frame span is known
+  logic                    virtual_start, real_start, launch_wait, pin_known;
+  logic [TX_PIN_DELAY-1:0] pin_line;
+  logic [32:0]             pin_time;
 
   assign virtual_start = active && discard && cycle == 5'd6 && !launch_wait && !launch_done;
   assign real_start    = awaiting_start && mac_tx_start;
-  assign launched      = launch_wait && cycle >= 5'd9;
-  assign launch_end    = start_time + 36'(frame_span);
+  assign launched      = launch_wait && pin_known && cycle >= 5'd9;
+  assign launch_end    = pin_time + 33'(frame_span);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -479,30 +481,35 @@ module tgen_tx_builder
       launch_done    <= 1'b0;
       awaiting_start <= 1'b0;
       reported       <= 1'b0;
+      pin_line       <= '0;
+      pin_known      <= 1'b0;
     end else begin
       if (start) begin
         launch_done <= 1'b0;
         reported    <= 1'b0;
+        pin_known   <= 1'b0;
       end
       if (b_load && a_first) awaiting_start <= 1'b1;
       if (virtual_start || real_start) begin
         launch_wait    <= 1'b1;
         awaiting_start <= 1'b0;
       end
+      pin_line <= TX_PIN_DELAY'({pin_line, virtual_start || real_start});
+      if (pin_line[TX_PIN_DELAY-1]) pin_known <= 1'b1;
       if (launched) begin
         launch_wait <= 1'b0;
         launch_done <= 1'b1;
       end
       if (report_push) reported <= 1'b1;
     end
-    if (virtual_start || real_start) start_time <= now;
+    if (pin_line[TX_PIN_DELAY-1]) pin_time <= now;
   end
 
   assign report_due  = active && launch_done && reads_done && !reported;
   assign report_push = active && launch_done && reads_done && !reported && report_room;
 
   assign report.slot      = slot;
-  assign report.ts_start  = start_time[31:0] + 32'(TX_PIN_DELAY);
+  assign report.ts_start  = pin_time[31:0];
   assign report.discarded = discard;
 
 endmodule

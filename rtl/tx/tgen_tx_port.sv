@@ -21,7 +21,7 @@ module tgen_tx_port
 (
   input  logic        clk,
   input  logic        rst,
-  // The scheduler works on the low 36 bits, the rest is kept for a uniform bus
+  // The port works on the low 33 bits, the rest is kept for a uniform bus
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [47:0] ts,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -61,8 +61,8 @@ module tgen_tx_port
   output logic        reg_rsp_error
 );
 
-  logic [35:0] now;
-  assign now = ts[35:0];
+  logic [32:0] now;
+  assign now = ts[32:0];
 
   // Port registers
   logic        enable, vlan_enable;
@@ -95,7 +95,7 @@ module tgen_tx_port
   logic        commit, info_valid, info_ext, launched;
   logic [7:0]  commit_slot, info_ext_slot;
   logic [31:0] info_ack_add;
-  logic [35:0] launch_end;
+  logic [32:0] launch_end;
   logic [8:0]  stream_entries, wheel_entries;
   logic [4:0]  release_entries;
   logic        overflow_insert;
@@ -232,33 +232,38 @@ module tgen_tx_port
     if (report_push) report_fifo[report_wr] <= report_in;
   end
 
-  // Register access
-  logic        access, write_access;
+  // Register access. The map is decoded once and the registers are then
+  // picked by word index.
+  localparam int REGISTERS = 12;
+
+  logic        access, write_access, in_map;
+  logic [3:0]  reg_index;
   logic [31:0] read_data;
-  logic        read_error;
 
   assign reg_req_ready = !reg_rsp_valid;
   assign access        = reg_req_valid && reg_req_ready;
-  assign write_access  = access && reg_req_write;
+  assign reg_index     = reg_req_addr[5:2];
+  assign in_map        = reg_req_addr[15:6] == '0 && reg_req_addr[1:0] == 2'd0
+                         && reg_index < 4'(REGISTERS);
+  assign write_access  = access && reg_req_write && in_map;
 
   always_comb begin
-    read_error = 1'b0;
-    read_data  = '0;
-    unique case (reg_req_addr)
-      16'h0000: read_data = {30'd0, vlan_enable, enable};
-      16'h0004: read_data = {16'd0, vlan_tci};
-      16'h0008: read_data = dst_mac[31:0];
-      16'h000C: read_data = {16'd0, dst_mac[47:32]};
-      16'h0010: read_data = src_mac[31:0];
-      16'h0014: read_data = {16'd0, src_mac[47:32]};
-      16'h0018: read_data = {5'd0, armed, run, link_up, 3'd0, release_entries,
-                             7'd0, stream_entries};
-      16'h001C: read_data = {23'd0, wheel_entries};
-      16'h0020: read_data = frames_sent;
-      16'h0024: read_data = frames_discarded;
-      16'h0028: read_data = {27'd0, release_high_water};
-      16'h002C: read_data = wheel_overflow;
-      default:  read_error = 1'b1;
+    read_data = '0;
+    unique case (reg_index)
+      4'd0:    read_data = {30'd0, vlan_enable, enable};
+      4'd1:    read_data = {16'd0, vlan_tci};
+      4'd2:    read_data = dst_mac[31:0];
+      4'd3:    read_data = {16'd0, dst_mac[47:32]};
+      4'd4:    read_data = src_mac[31:0];
+      4'd5:    read_data = {16'd0, src_mac[47:32]};
+      4'd6:    read_data = {5'd0, armed, run, link_up, 3'd0, release_entries,
+                            7'd0, stream_entries};
+      4'd7:    read_data = {23'd0, wheel_entries};
+      4'd8:    read_data = frames_sent;
+      4'd9:    read_data = frames_discarded;
+      4'd10:   read_data = {27'd0, release_high_water};
+      4'd11:   read_data = wheel_overflow;
+      default: ;
     endcase
   end
 
@@ -273,20 +278,20 @@ module tgen_tx_port
     end else begin
       if (access) begin
         reg_rsp_valid <= 1'b1;
-        reg_rsp_rdata <= reg_req_write ? 32'd0 : read_data;
-        reg_rsp_error <= read_error;
+        reg_rsp_rdata <= reg_req_write || !in_map ? 32'd0 : read_data;
+        reg_rsp_error <= !in_map;
       end else if (reg_rsp_ready) begin
         reg_rsp_valid <= 1'b0;
       end
 
       if (write_access) begin
-        unique case (reg_req_addr)
-          16'h0000: {vlan_enable, enable} <= reg_req_wdata[1:0];
-          16'h0004: vlan_tci <= reg_req_wdata[15:0];
-          16'h0008: dst_mac[31:0] <= reg_req_wdata;
-          16'h000C: dst_mac[47:32] <= reg_req_wdata[15:0];
-          16'h0010: src_mac[31:0] <= reg_req_wdata;
-          16'h0014: src_mac[47:32] <= reg_req_wdata[15:0];
+        unique case (reg_index)
+          4'd0:    {vlan_enable, enable} <= reg_req_wdata[1:0];
+          4'd1:    vlan_tci <= reg_req_wdata[15:0];
+          4'd2:    dst_mac[31:0] <= reg_req_wdata;
+          4'd3:    dst_mac[47:32] <= reg_req_wdata[15:0];
+          4'd4:    src_mac[31:0] <= reg_req_wdata;
+          4'd5:    src_mac[47:32] <= reg_req_wdata[15:0];
           default: ;
         endcase
       end
@@ -296,10 +301,10 @@ module tgen_tx_port
   // Counters
   logic clear_sent, clear_discarded, clear_high_water, clear_overflow;
 
-  assign clear_sent       = write_access && reg_req_addr == 16'h0020;
-  assign clear_discarded  = write_access && reg_req_addr == 16'h0024;
-  assign clear_high_water = write_access && reg_req_addr == 16'h0028;
-  assign clear_overflow   = write_access && reg_req_addr == 16'h002C;
+  assign clear_sent       = write_access && reg_index == 4'd8;
+  assign clear_discarded  = write_access && reg_index == 4'd9;
+  assign clear_high_water = write_access && reg_index == 4'd10;
+  assign clear_overflow   = write_access && reg_index == 4'd11;
 
   always_ff @(posedge clk) begin
     if (rst || clear_sent) frames_sent <= '0;

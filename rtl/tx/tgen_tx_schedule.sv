@@ -2,18 +2,17 @@
 //
 // Ungated records wait in the stream queue and leave once their gap has run
 // after the previous frame. Satisfied records wait in a timing wheel of 256
-// buckets of 64 ticks keyed by their start time, or in an overflow list when
+// buckets of 64 ticks keyed by their due time, or in an overflow list when
 // they are due beyond the wheel, and move into the 16-entry release set only
 // when their bucket comes within the horizon. The set's earliest entry leaves
-// as soon as the wire is free, ahead of a stream head that is due no earlier.
-// All list and queue memory sits in two block RAMs owned by one sequencer.
+// once it is due and the wire is free, ahead of the stream head. All list and
+// queue memory sits in two block RAMs owned by one sequencer.
 module tgen_tx_schedule
-  import tgen_pkg::handover_t, tgen_pkg::RELEASE_SET_ENTRIES, tgen_pkg::TX_PIN_DELAY,
-         tgen_pkg::MIN_GAP_BYTES;
+  import tgen_pkg::handover_t, tgen_pkg::RELEASE_SET_ENTRIES, tgen_pkg::MIN_GAP_BYTES;
 (
   input  logic        clk,
   input  logic        rst,
-  input  logic [35:0] now,
+  input  logic [32:0] now,
   input  logic        hold,
   input  logic        restart,
 
@@ -38,7 +37,7 @@ module tgen_tx_schedule
   output logic        info_ext,
   output logic [7:0]  info_ext_slot,
   input  logic        launched,
-  input  logic [35:0] launch_end,
+  input  logic [32:0] launch_end,
 
   output logic [8:0]  stream_entries,
   output logic [4:0]  release_entries,
@@ -48,22 +47,20 @@ module tgen_tx_schedule
 
   localparam int          SET_SIZE    = RELEASE_SET_ENTRIES;
   localparam int          BUCKET_LOG2 = 6;
-  localparam logic [31:0] SPAN        = 32'd16384;
-  localparam logic [31:0] HORIZON     = 32'd160;
-  localparam logic [31:0] START_SHIFT = 32'(1 - TX_PIN_DELAY);
+  localparam int          HORIZON     = 160;
   // Commit runs this many cycles ahead of the MAC start pulse
-  localparam logic [35:0] LEAD        = 36'd10;
+  localparam logic [32:0] LEAD        = 33'd10;
 
   // Link RAM regions
   localparam logic [1:0] REGION_NEXT  = 2'd0;
   localparam logic [1:0] REGION_HEAD  = 2'd1;
   localparam logic [1:0] REGION_QUEUE = 2'd2;
 
-  function automatic logic before36(input logic [35:0] a, input logic [35:0] b);
-    return $signed(a - b) < 36'sd0;
+  function automatic logic before32(input logic [31:0] a, input logic [31:0] b);
+    return $signed(a - b) < 32'sd0;
   endfunction
 
-  // Slot RAM: row 0 {ext_slot[3:0], ack_add}, row 1 {ext_slot[7:4], start}
+  // Slot RAM: row 0 {ext_slot[3:0], ack_add}, row 1 {ext_slot[7:4], due}
   logic        slot_we, slot_re;
   logic [8:0]  slot_waddr, slot_raddr;
   logic [35:0] slot_wdata, slot_rdata;
@@ -119,13 +116,12 @@ module tgen_tx_schedule
   typedef enum logic [4:0] {
     INIT, IDLE, HANDOVER_ROW0, HANDOVER_ROW1, CLASSIFY, ACT, BUCKET_WAIT, BUCKET_HEAD,
     BUCKET_LINK, DETACH_READ, DETACH_WAIT, DETACH, DETACH_LINK, FEED_READ, FEED_WAIT, FEED,
-    WALK_READ, WALK_WAIT, WALK, POP_READ, POP_WAIT, POP
+    FEED_PUT, WALK_READ, WALK_WAIT, WALK, WALK_HOLD, POP_READ, POP_WAIT, POP
   } state_t;
 
   typedef enum logic [1:0] {PLACE_PAST, PLACE_BUCKET, PLACE_OVERFLOW} place_t;
 
   (* fsm_encoding = "one-hot" *) state_t state;
-  logic [7:0]  init_index;
   logic [31:0] boundary;
   logic        detach_due;
 
@@ -136,12 +132,12 @@ module tgen_tx_schedule
   logic [7:0]  insert_slot;
   logic [3:0]  insert_ext_high, insert_ext_low;
   logic [31:0] insert_ack_add;
-  logic [31:0] insert_start;
+  logic [31:0] insert_due;
   logic        insert_new;
   place_t      insert_place;
   logic [7:0]  bucket_last;
 
-  logic [7:0]  queue_read, queue_write;
+  logic [8:0]  queue_read, queue_write;
   logic [8:0]  queue_count;
   logic        head_loaded, stream_valid, fetch_wait;
   logic [7:0]  stream_slot;
@@ -149,12 +145,9 @@ module tgen_tx_schedule
 
   logic [4:0]  set_count, set_count_next;
   logic        set_room, queue_filled, queue_full;
-  logic [8:0]  queue_count_next;
   logic [8:0]  wheel_count;
 
   logic        set_insert;
-  logic [7:0]  set_insert_slot;
-  logic [31:0] set_insert_start;
 
   logic        commit_release, commit_stream;
   logic        remove;
@@ -162,34 +155,41 @@ module tgen_tx_schedule
   logic        commit_q1, commit_q2, commit_q3;
   logic [7:0]  committed_slot;
 
-  logic [35:0] ts_ahead;
-  logic [31:0] now32;
-  assign now32 = now[31:0];
+  logic [32:0] now_q;
+  always_ff @(posedge clk) now_q <= now;
 
-  always_ff @(posedge clk) ts_ahead <= now + LEAD;
+  // Bucket and horizon checks. A bucket is detached once its first due time
+  // is no more than HORIZON + 1 ticks ahead of now_q, which is a tick old and
+  // a cycle older again when the flag is used. Bucket numbers are compared,
+  // and the part of the horizon below a bucket becomes a carry from the low
+  // bits of now_q. HORIZON + 1 must stay below three buckets and must not be
+  // a whole number of buckets.
+  localparam int HORIZON_WHOLE = (HORIZON + 1) >> BUCKET_LOG2;
+  localparam logic [BUCKET_LOG2-1:0] HORIZON_CARRY_FROM =
+    BUCKET_LOG2'((1 << BUCKET_LOG2) - (HORIZON + 1) % (1 << BUCKET_LOG2));
 
-  // Bucket and horizon checks. A bucket is detached once its start is no
-  // more than HORIZON ticks ahead. horizon_end is a cycle old when used,
-  // hence the second tick.
-  logic [31:0] horizon_end;
-  logic [31:0] place_delta;
+  logic [31-BUCKET_LOG2:0] horizon_gap, place_delta;
+  logic [2:0]              horizon_last;
 
-  always_ff @(posedge clk) horizon_end <= now32 + HORIZON + 32'd2;
+  assign horizon_gap  = boundary[31:BUCKET_LOG2] - now_q[31:BUCKET_LOG2];
+  assign horizon_last = 3'(HORIZON_WHOLE) + 3'(now_q[BUCKET_LOG2-1:0] >= HORIZON_CARRY_FROM);
 
   // Cleared while the boundary steps, so a stale flag never detaches twice
   always_ff @(posedge clk) begin
-    detach_due <= state != DETACH && $signed(boundary - horizon_end) < 32'sd0;
+    detach_due <= state != DETACH
+                  && (horizon_gap[31-BUCKET_LOG2]
+                      || (horizon_gap[30-BUCKET_LOG2:2] == '0
+                          && {1'b0, horizon_gap[1:0]} <= horizon_last));
   end
 
-  // Registered a cycle ahead of CLASSIFY. A walked record's start lands in
-  // insert_start only at the end of WALK, so that state takes it from the RAM.
-  always_ff @(posedge clk) place_delta <= (state == WALK ? slot_q[31:0] : insert_start) - boundary;
+  // Distance in buckets, registered a cycle ahead of CLASSIFY
+  always_ff @(posedge clk) place_delta <= insert_due[31:BUCKET_LOG2] - boundary[31:BUCKET_LOG2];
 
   // Sequencer choices in IDLE, highest first, each a flat product of
   // registered terms to keep the arbitration shallow
   logic ebr_free, feed_ok, walk_ok, pop_ok, take_handover, take_discard;
-  logic choose_detach, choose_feed, choose_pop, choose_revisit, choose_walk;
-  logic idle_free, handover_ok, revisit_ok;
+  logic choose_detach, choose_feed, choose_pop, choose_walk, take_revisit;
+  logic idle_free, handover_ok;
 
   // The build reads the slot RAM in the second and third cycles after a commit
   always_ff @(posedge clk) ebr_free <= !rst && !commit && !commit_q1;
@@ -213,14 +213,16 @@ module tgen_tx_schedule
 
   assign idle_free   = state == IDLE && !detach_due && !feed_ok;
   assign handover_ok = held_valid && !held.discard && (held.release_set || !queue_full);
-  assign revisit_ok  = revisit && !walk_valid;
 
   assign choose_detach  = state == IDLE && detach_due;
   assign choose_feed    = state == IDLE && !detach_due && feed_ok;
   assign take_handover  = idle_free && handover_ok;
   assign choose_pop     = idle_free && !handover_ok && pop_ok;
-  assign choose_revisit = idle_free && !handover_ok && !pop_ok && revisit_ok;
-  assign choose_walk    = idle_free && !handover_ok && !pop_ok && !revisit_ok && walk_ok;
+  assign choose_walk    = idle_free && !handover_ok && !pop_ok && walk_ok;
+
+  // A revisit touches no RAM and needs no walk in progress, so it goes along
+  // with any choice and stays off the priority chain
+  assign take_revisit = state == IDLE && revisit && !walk_valid;
 
   // A discard needs no list memory, so it is taken in any state
   assign take_discard = held_valid && held.discard && drop_room;
@@ -235,14 +237,12 @@ module tgen_tx_schedule
     link_we    = 1'b0;
     link_waddr = '0;
     link_wdata = '0;
-    set_insert       = 1'b0;
-    set_insert_slot  = insert_slot;
-    set_insert_start = insert_start;
+    set_insert = 1'b0;
 
     unique case (state)
       INIT: begin
         link_we    = 1'b1;
-        link_waddr = {REGION_HEAD, init_index};
+        link_waddr = {REGION_HEAD, boundary[BUCKET_LOG2+7:BUCKET_LOG2]};
       end
 
       HANDOVER_ROW0: begin
@@ -254,7 +254,7 @@ module tgen_tx_schedule
           link_waddr = {REGION_NEXT, insert_slot};
           link_wdata = '0;
         end else begin
-          link_waddr = {REGION_QUEUE, queue_write};
+          link_waddr = {REGION_QUEUE, queue_write[7:0]};
           link_wdata = {9'd0, insert_slot};
         end
       end
@@ -262,7 +262,7 @@ module tgen_tx_schedule
       HANDOVER_ROW1: begin
         slot_we    = 1'b1;
         slot_waddr = {1'b1, insert_slot};
-        slot_wdata = {insert_ext_high, insert_start};
+        slot_wdata = {insert_ext_high, insert_due};
       end
 
       CLASSIFY: begin
@@ -296,7 +296,7 @@ module tgen_tx_schedule
 
       BUCKET_HEAD: begin
         link_we    = 1'b1;
-        link_waddr = {REGION_HEAD, insert_start[BUCKET_LOG2+7:BUCKET_LOG2]};
+        link_waddr = {REGION_HEAD, insert_due[BUCKET_LOG2+7:BUCKET_LOG2]};
         link_wdata = {1'b1, head_valid ? head_first : insert_slot, insert_slot};
       end
 
@@ -318,11 +318,7 @@ module tgen_tx_schedule
         link_wdata = {8'd0, 1'b1, detach_first};
       end
 
-      FEED: begin
-        set_insert       = 1'b1;
-        set_insert_slot  = insert_slot;
-        set_insert_start = slot_q[31:0];
-      end
+      FEED_PUT: set_insert = 1'b1;
 
       default: ;
     endcase
@@ -335,19 +331,19 @@ module tgen_tx_schedule
   logic       in_span;
   logic [9:0] idle_link_addr;
 
-  assign in_span = !place_delta[31] && place_delta < SPAN;
+  assign in_span = place_delta[31-BUCKET_LOG2:8] == '0;
 
   always_comb begin
     if (detach_due) idle_link_addr = {REGION_HEAD, boundary[BUCKET_LOG2+7:BUCKET_LOG2]};
     else if (feed_ok) idle_link_addr = {REGION_NEXT, late_head};
-    else if (pop_ok) idle_link_addr = {REGION_QUEUE, queue_read};
+    else if (pop_ok) idle_link_addr = {REGION_QUEUE, queue_read[7:0]};
     else idle_link_addr = {REGION_NEXT, walk_slot};
   end
 
   always_ff @(posedge clk) begin
     link_re <= !rst && (choose_detach || choose_feed || choose_walk || choose_pop
                         || (state == CLASSIFY && in_span));
-    if (state == CLASSIFY) link_raddr <= {REGION_HEAD, insert_start[BUCKET_LOG2+7:BUCKET_LOG2]};
+    if (state == CLASSIFY) link_raddr <= {REGION_HEAD, insert_due[BUCKET_LOG2+7:BUCKET_LOG2]};
     else link_raddr <= idle_link_addr;
 
     // The build reads row 0 and then row 1 of the committed slot
@@ -355,6 +351,14 @@ module tgen_tx_schedule
     if (commit_q1 || commit_q2) slot_raddr <= {commit_q2, committed_slot};
     else slot_raddr <= {1'b1, late_valid && set_room && !detach_due ? late_head : walk_slot};
   end
+
+  // Wheel occupancy. A hand-over that does not go straight into the set
+  // joins, and a walked or fed record that goes into the set leaves.
+  logic wheel_join, wheel_leave;
+
+  assign wheel_join  = state == ACT && insert_new && !(insert_place == PLACE_PAST && set_room);
+  assign wheel_leave = state == FEED
+                       || (state == ACT && !insert_new && insert_place == PLACE_PAST && set_room);
 
   // Sequencer
   logic [31:0] next_boundary;
@@ -365,7 +369,6 @@ module tgen_tx_schedule
 
     if (rst) begin
       state          <= INIT;
-      init_index     <= '0;
       boundary       <= '0;
       late_valid     <= 1'b0;
       overflow_valid <= 1'b0;
@@ -378,11 +381,12 @@ module tgen_tx_schedule
       insert_new     <= 1'b0;
     end else begin
       unique case (state)
+        // The boundary counts through the heads while they are cleared
         INIT: begin
-          init_index <= init_index + 8'd1;
-          if (init_index == 8'd255) begin
+          boundary <= next_boundary;
+          if (boundary[BUCKET_LOG2+7:BUCKET_LOG2] == 8'd255) begin
             state    <= IDLE;
-            boundary <= {now32[31:BUCKET_LOG2], {BUCKET_LOG2{1'b0}}};
+            boundary <= {now[31:BUCKET_LOG2], {BUCKET_LOG2{1'b0}}};
           end
         end
 
@@ -394,7 +398,7 @@ module tgen_tx_schedule
             state       <= FEED_READ;
           end else if (take_handover) begin
             insert_slot     <= held.slot;
-            insert_start    <= held.due + START_SHIFT;
+            insert_due      <= held.due;
             insert_ack_add  <= held.ack_add;
             insert_ext_low  <= held.ext ? held.ext_slot[3:0] : held.slot[3:0];
             insert_ext_high <= held.ext ? held.ext_slot[7:4] : held.slot[7:4];
@@ -402,14 +406,16 @@ module tgen_tx_schedule
             state           <= HANDOVER_ROW0;
           end else if (choose_pop) begin
             state <= POP_READ;
-          end else if (choose_revisit) begin
+          end else if (choose_walk) begin
+            insert_slot <= walk_slot;
+            state       <= WALK_READ;
+          end
+
+          if (take_revisit) begin
             walk_slot      <= overflow_head;
             walk_valid     <= overflow_valid;
             overflow_valid <= 1'b0;
             revisit        <= 1'b0;
-          end else if (choose_walk) begin
-            insert_slot <= walk_slot;
-            state       <= WALK_READ;
           end
         end
 
@@ -424,15 +430,15 @@ module tgen_tx_schedule
         BUCKET_WAIT: state <= BUCKET_HEAD;
 
         HANDOVER_ROW0: begin
-          if (!insert_new) queue_write <= queue_write + 8'd1;
+          if (!insert_new) queue_write <= queue_write + 9'd1;
           state <= HANDOVER_ROW1;
         end
 
         HANDOVER_ROW1: state <= state_t'(insert_new ? CLASSIFY : IDLE);
 
         CLASSIFY: begin
-          if (place_delta[31]) insert_place <= PLACE_PAST;
-          else if (place_delta < SPAN) insert_place <= PLACE_BUCKET;
+          if (place_delta[31-BUCKET_LOG2]) insert_place <= PLACE_PAST;
+          else if (in_span) insert_place <= PLACE_BUCKET;
           else insert_place <= PLACE_OVERFLOW;
           state <= ACT;
         end
@@ -441,24 +447,17 @@ module tgen_tx_schedule
           state <= IDLE;
           unique case (insert_place)
             PLACE_PAST: begin
-              if (set_room) begin
-                if (!insert_new) wheel_count <= wheel_count - 9'd1;
-              end else begin
-                if (insert_new) wheel_count <= wheel_count + 9'd1;
+              if (!set_room) begin
                 late_tail  <= insert_slot;
                 late_valid <= 1'b1;
                 if (!late_valid) late_head <= insert_slot;
               end
             end
             PLACE_BUCKET: begin
-              if (insert_new) wheel_count <= wheel_count + 9'd1;
               state <= BUCKET_WAIT;
             end
             default: begin
-              if (insert_new) begin
-                wheel_count     <= wheel_count + 9'd1;
-                overflow_insert <= 1'b1;
-              end
+              if (insert_new) overflow_insert <= 1'b1;
               overflow_head  <= insert_slot;
               overflow_valid <= 1'b1;
             end
@@ -491,28 +490,34 @@ module tgen_tx_schedule
         DETACH_LINK: state <= IDLE;
 
         FEED: begin
-          late_head   <= next_slot;
-          late_valid  <= next_valid;
-          wheel_count <= wheel_count - 9'd1;
-          state       <= IDLE;
+          late_head  <= next_slot;
+          late_valid <= next_valid;
+          insert_due <= slot_q[31:0];
+          state      <= FEED_PUT;
         end
+
+        FEED_PUT: state <= IDLE;
 
         WALK: begin
-          walk_slot    <= next_slot;
-          walk_valid   <= next_valid;
-          insert_start <= slot_q[31:0];
-          insert_new   <= 1'b0;
-          state        <= CLASSIFY;
+          walk_slot  <= next_slot;
+          walk_valid <= next_valid;
+          insert_due <= slot_q[31:0];
+          insert_new <= 1'b0;
+          state      <= WALK_HOLD;
         end
 
+        WALK_HOLD: state <= CLASSIFY;
+
         POP: begin
-          queue_read  <= queue_read + 8'd1;
+          queue_read  <= queue_read + 9'd1;
           head_loaded <= 1'b1;
           state       <= IDLE;
         end
 
         default: state <= IDLE;
       endcase
+
+      if (wheel_join || wheel_leave) wheel_count <= wheel_count + (wheel_leave ? 9'h1FF : 9'd1);
 
       if (commit_stream) head_loaded <= 1'b0;
     end
@@ -536,18 +541,15 @@ module tgen_tx_schedule
     set_count_next = set_count;
     if (set_take && !remove) set_count_next = set_count_up;
     if (!set_take && remove) set_count_next = set_count_down;
-
-    // Pushes and pops are separate sequencer states, never in one cycle
-    queue_count_next = queue_count;
-    if (queue_push) queue_count_next = queue_count + 9'd1;
-    if (queue_pop) queue_count_next = queue_count - 9'd1;
   end
+
+  // Pushes and pops are separate sequencer states, never in one cycle
+  assign queue_count = queue_write - queue_read;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       set_count    <= '0;
       set_room     <= 1'b1;
-      queue_count  <= '0;
       queue_filled <= 1'b0;
       queue_full   <= 1'b0;
     end else begin
@@ -555,7 +557,6 @@ module tgen_tx_schedule
       if (set_take && !remove) set_room <= set_count < 5'(SET_SIZE - 1);
       else if (!set_take && remove) set_room <= 1'b1;
       else set_room <= set_count < 5'(SET_SIZE);
-      queue_count  <= queue_count_next;
       if (queue_push) begin
         queue_filled <= 1'b1;
         queue_full   <= queue_count == 9'd255;
@@ -571,7 +572,9 @@ module tgen_tx_schedule
     if (state == POP) stream_slot <= link_q[7:0];
   end
 
-  logic        fetch_clamp;
+  logic        fetch_clamp, gap_short;
+
+  assign gap_short = store_rdata[31:4] == '0 && store_rdata[3:0] < 4'(MIN_GAP_BYTES);
 
   assign fetch_re   = head_loaded && !stream_valid && !fetch_wait && !fetch_clamp;
   assign fetch_slot = stream_slot;
@@ -584,7 +587,8 @@ module tgen_tx_schedule
     end else if (fetch_clamp) begin
       fetch_clamp  <= 1'b0;
       stream_valid <= 1'b1;
-      stream_gap   <= store_rdata < 32'(MIN_GAP_BYTES) ? 32'(MIN_GAP_BYTES) : store_rdata;
+      // A gap below the minimum has only its low four bits to raise
+      stream_gap   <= {store_rdata[31:4], gap_short ? 4'(MIN_GAP_BYTES) : store_rdata[3:0]};
     end else if (fetch_wait) begin
       fetch_wait  <= 1'b0;
       fetch_clamp <= 1'b1;
@@ -593,178 +597,127 @@ module tgen_tx_schedule
     end
   end
 
-  // Release set entries. Slot and start sit in distributed RAM, which is
-  // written by insertions and read only by the scan below.
+
+  // Release set. Entries sit in distributed RAM, written by insertions and
+  // read by the scan. One comparator keeps the earliest entry: an insertion is
+  // compared with it directly, and a removal clears it and starts a scan of
+  // all 16 entries. A candidate is loaded in one cycle and compared in the
+  // next, and a win moves the minimum while the next candidate loads, so no
+  // compare sees a stale minimum. A full scan takes 32 cycles, well inside the
+  // 84 cycles of the shortest frame.
   logic [SET_SIZE-1:0] entry_valid;
-  logic [43:0]         entry_ram [SET_SIZE];
-  logic [7:0]          entry_slot;
-  logic [35:0]         entry_start;
-
-  // Insertion: start time widened to 36 bits, then a free entry
-  logic        stage1_valid, stage2_valid;
-  logic [7:0]  stage1_slot, stage2_slot;
-  logic [31:0] stage1_start;
-  logic [35:0] stage2_start;
-  logic [3:0]  stage2_index;
-
-  logic        widen_ahead, widen_wrapped;
-  // Only the borrow and sign of the difference are needed
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [32:0] widen_delta;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [3:0]  widen_high;
-  logic [3:0]  free_index;
-  logic [SET_SIZE-1:0] taken;
+  logic [39:0]         entry_ram [SET_SIZE];
+  logic [3:0]          free_index;
 
   always_comb begin
-    // One subtraction gives both the serial and the unsigned order
-    widen_delta   = {1'b0, stage1_start} - {1'b0, now32};
-    widen_ahead   = !widen_delta[31];
-    widen_wrapped = widen_delta[32];
-    widen_high    = now[35:32];
-    if (widen_ahead && widen_wrapped) widen_high = now[35:32] + 4'd1;
-    else if (!widen_ahead && !widen_wrapped) widen_high = now[35:32] - 4'd1;
-
-    taken = entry_valid;
-    if (stage2_valid) taken[stage2_index] = 1'b1;
     free_index = '0;
-    for (int i = SET_SIZE - 1; i >= 0; i--) if (!taken[i]) free_index = 4'(i);
+    for (int i = SET_SIZE - 1; i >= 0; i--) if (!entry_valid[i]) free_index = 4'(i);
   end
+
+  // Insertion, written in the cycle that the sequencer offers it and compared
+  // from the RAM. Insertions come from FEED_PUT and ACT, at least four cycles
+  // apart, so one waits at most.
+  logic       added_valid;
+  logic [3:0] added_index;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
-    end else begin
-      stage1_valid <= set_insert;
-      stage2_valid <= stage1_valid;
+    if (set_insert) begin
+      entry_ram[free_index] <= {insert_slot, insert_due};
+      added_index           <= free_index;
     end
-    stage1_slot  <= set_insert_slot;
-    stage1_start <= set_insert_start;
-    stage2_slot  <= stage1_slot;
-    stage2_start <= {widen_high, stage1_start};
-    stage2_index <= free_index;
   end
 
-  // Earliest entry: a background scan keeps the minimum, insertions merge
-  // into it, and a removal forces a fresh scan of all 16 entries. Every
-  // compare result is registered before it moves the minimum, so the scan
-  // takes two cycles an entry (load and apply, then compare) and an
-  // insertion merges a cycle after its compare. A merge that may have moved
-  // the pass minimum sends the loaded candidate back to its compare.
-  // Insertions come from FEED and ACT, at least four cycles apart, so an
-  // insertion's compare never meets the merge of the one before.
+  // Comparator
   logic        best_known, best_exists;
   logic [3:0]  best_index;
   logic [7:0]  best_slot;
-  logic [35:0] best_start;
+  logic [31:0] best_due;
 
-  logic        pass_valid;
-  logic [3:0]  pass_index, scan_index;
-  logic [7:0]  pass_slot;
-  logic [35:0] pass_start;
+  logic        compare, apply, cand_valid, cand_scan, cand_wins;
+  logic [3:0]  cand_index;
+  logic [7:0]  cand_slot;
+  logic [31:0] cand_due;
+  logic [4:0]  scan_index;
+  logic [3:0]  cand_address;
+  logic        load_added, load_scan;
 
-  logic        candidate_loaded, candidate_valid, candidate_compare, candidate_wins;
-  logic [3:0]  candidate_index;
-  logic [7:0]  candidate_slot;
-  logic [35:0] candidate_start;
-
-  logic        stage3_valid, insert_beats_best, insert_beats_pass;
-  logic [3:0]  stage3_index;
-  logic [7:0]  stage3_slot;
-  logic [35:0] stage3_start;
-
-  always_ff @(posedge clk) if (stage2_valid) entry_ram[stage2_index] <= {stage2_slot, stage2_start};
-
-  assign {entry_slot, entry_start} = entry_ram[scan_index];
-
-  always_ff @(posedge clk) begin
-    stage3_index      <= stage2_index;
-    stage3_slot       <= stage2_slot;
-    stage3_start      <= stage2_start;
-    insert_beats_best <= !best_exists || before36(stage2_start, best_start);
-    insert_beats_pass <= !pass_valid || before36(stage2_start, pass_start);
-  end
+  // An insertion takes the comparator even from a scan candidate in its
+  // compare cycle, which is then loaded again later.
+  assign load_added = added_valid && (!compare || cand_scan) && !remove;
+  assign load_scan  = !added_valid && !compare && !best_known && !scan_index[4] && !remove;
+  assign cand_address = added_valid ? added_index : scan_index[3:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_valid       <= '0;
-      best_known        <= 1'b0;
-      best_exists       <= 1'b0;
-      pass_valid        <= 1'b0;
-      scan_index        <= '0;
-      candidate_loaded  <= 1'b0;
-      candidate_compare <= 1'b0;
-      stage3_valid      <= 1'b0;
+      added_valid <= 1'b0;
+      entry_valid <= '0;
+      best_known  <= 1'b0;
+      best_exists <= 1'b0;
+      compare     <= 1'b0;
+      apply       <= 1'b0;
+      scan_index  <= '0;
     end else begin
-      stage3_valid <= stage2_valid && !remove;
+      if (set_insert) added_valid <= 1'b1;
+      else if (load_added) added_valid <= 1'b0;
 
-      if (stage2_valid) entry_valid[stage2_index] <= 1'b1;
+      if (set_insert) entry_valid[free_index] <= 1'b1;
 
       if (remove) begin
+        // A scan candidate is met again by the fresh scan, while an insertion
+        // still in the comparator is compared again with the emptied minimum
         entry_valid[remove_index] <= 1'b0;
-        best_known        <= 1'b0;
-        pass_valid        <= 1'b0;
-        scan_index        <= '0;
-        candidate_loaded  <= 1'b0;
-        candidate_compare <= 1'b0;
-      end else if (stage2_valid) begin
-        // scan holds while the compares run
-      end else if (stage3_valid) begin
-        if (best_known && insert_beats_best) begin
-          best_exists <= 1'b1;
-          best_index  <= stage3_index;
-          best_slot   <= stage3_slot;
-          best_start  <= stage3_start;
-        end
-        if (insert_beats_pass) begin
-          pass_valid        <= 1'b1;
-          pass_index        <= stage3_index;
-          pass_slot         <= stage3_slot;
-          pass_start        <= stage3_start;
-          candidate_compare <= candidate_loaded;
-        end
-      end else if (candidate_compare) begin
-        candidate_wins    <= candidate_valid
-                             && (!pass_valid || before36(candidate_start, pass_start));
-        candidate_compare <= 1'b0;
+        best_known  <= 1'b0;
+        best_exists <= 1'b0;
+        scan_index  <= '0;
+        apply       <= 1'b0;
+        compare     <= !cand_scan && (compare || apply);
       end else begin
-        if (candidate_loaded && candidate_index == 4'(SET_SIZE - 1)) begin
-          pass_valid <= 1'b0;
-          if (!best_known) begin
-            best_known  <= 1'b1;
-            best_exists <= pass_valid || candidate_wins;
-            best_index  <= candidate_wins ? candidate_index : pass_index;
-            best_slot   <= candidate_wins ? candidate_slot : pass_slot;
-            best_start  <= candidate_wins ? candidate_start : pass_start;
-          end
-        end else if (candidate_loaded && candidate_wins) begin
-          pass_valid <= 1'b1;
-          pass_index <= candidate_index;
-          pass_slot  <= candidate_slot;
-          pass_start <= candidate_start;
+        if (apply && cand_wins) begin
+          best_exists <= 1'b1;
+          best_index  <= cand_index;
+          best_slot   <= cand_slot;
+          best_due    <= cand_due;
+        end
+        if (apply && cand_scan && scan_index[4]) best_known <= 1'b1;
+
+        apply <= compare && !load_added;
+        if (compare && !load_added) begin
+          compare   <= 1'b0;
+          cand_wins <= cand_valid && (!best_exists || before32(cand_due, best_due));
+          if (cand_scan) scan_index <= scan_index + 5'd1;
         end
 
-        candidate_loaded  <= 1'b1;
-        candidate_compare <= 1'b1;
-        candidate_index   <= scan_index;
-        candidate_valid   <= entry_valid[scan_index];
-        candidate_slot    <= entry_slot;
-        candidate_start   <= entry_start;
-        scan_index        <= scan_index + 4'd1;
+        if (load_added || load_scan) compare <= 1'b1;
       end
+    end
+
+    if (load_added || load_scan) begin
+      cand_valid <= entry_valid[cand_address];
+      cand_scan  <= load_scan;
+      cand_index <= cand_address;
+      {cand_slot, cand_due} <= entry_ram[cand_address];
     end
   end
 
-  // Previous frame end and the wire's earliest free time
-  logic [35:0] prev_end, free_at;
-  logic        prev_pending;
+  // Previous frame end and the wire's earliest free time. Wire times are 33
+  // bits wide, so an idle port's end can be held 2^31 ticks back, which no gap
+  // reaches, and still be compared serially.
+  logic [32:0] prev_end, prev_q;
+  logic [32:0] wire_wait;
+  logic        prev_pending, idle_long;
   logic [1:0]  settle;
-  logic [2:0]  idle_age;
 
-  assign idle_age = 3'((now - prev_end) >> 33);
+  // Decisions look AHEAD ticks past now_q. The wire is free once that point
+  // has passed prev_end + MIN_GAP_BYTES, and with AHEAD equal to
+  // MIN_GAP_BYTES this is a compare of prev_end with now_q.
+  localparam int AHEAD = 32'(LEAD) + 2;
+
+  always_ff @(posedge clk) prev_q <= prev_end;
 
   always_ff @(posedge clk) begin
+    wire_wait <= prev_q - now_q - 33'(AHEAD - MIN_GAP_BYTES);
+    idle_long <= wire_wait[32:31] == 2'b10;
+
     if (rst) begin
       prev_end     <= now;
       prev_pending <= 1'b0;
@@ -781,20 +734,25 @@ module tgen_tx_schedule
       end else if (restart) begin
         prev_end <= now;
         settle   <= 2'd3;
-      end else if (!idle_age[2] && idle_age[1:0] != 2'd0) begin
-        // Keep an idle port's last end within reach of the serial compare
-        prev_end <= now - (36'd1 << 33);
+      end else if (idle_long) begin
+        prev_end <= {now[32:31] - 2'd1, now[30:0]};
       end
     end
-    free_at <= prev_end + 36'(MIN_GAP_BYTES);
   end
 
-  // Decision pipeline
+  // Decision pipeline. A due release goes ahead of the stream head.
   logic        release_valid1, release_valid2, stream_valid1, stream_valid2;
-  logic [35:0] release_at, stream_at;
+  logic        release_due1, release_go, stream_go;
   logic [3:0]  release_index1, release_index2;
   logic [7:0]  release_slot1, release_slot2;
-  logic        release_go, release_first, stream_go;
+  logic [31:0] release_wait;
+  logic [32:0] stream_wait;
+
+  // Waits of the earliest release and of the stream head. The stream head
+  // waits its gap beyond the wire's free time, which wire_wait gives a cycle
+  // late, so its limit is AHEAD rather than AHEAD - 1.
+  assign release_wait = best_due - now_q[31:0];
+  assign stream_wait  = wire_wait + {1'b0, stream_gap};
 
   always_ff @(posedge clk) begin
     if (rst || commit) begin
@@ -809,14 +767,14 @@ module tgen_tx_schedule
       stream_valid2  <= stream_valid1;
     end
 
-    release_at     <= before36(best_start, free_at) ? free_at : best_start;
+    release_due1   <= release_wait[31]
+                      || (release_wait[30:4] == '0 && release_wait[3:0] <= 4'(AHEAD));
     release_index1 <= best_index;
     release_slot1  <= best_slot;
-    stream_at      <= prev_end + {4'd0, stream_gap};
 
-    release_go     <= !before36(ts_ahead, release_at);
-    stream_go      <= !before36(ts_ahead, stream_at);
-    release_first  <= !stream_valid1 || !before36(stream_at, release_at);
+    release_go     <= release_due1 && wire_wait[32];
+    stream_go      <= stream_wait[32]
+                      || (stream_wait[31:4] == '0 && stream_wait[3:0] < 4'(AHEAD));
     release_index2 <= release_index1;
     release_slot2  <= release_slot1;
   end
@@ -831,9 +789,9 @@ module tgen_tx_schedule
   end
 
   assign want_release = may_commit && !commit && !commit_q1 && !restart
-                        && release_valid2 && release_go && release_first;
+                        && release_valid2 && release_go;
   assign want_stream  = may_commit && !commit && !commit_q1 && !restart
-                        && stream_valid2 && stream_go && !(release_valid2 && release_first);
+                        && stream_valid2 && stream_go && !(release_valid2 && release_go);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -130,7 +130,7 @@ module tb_tx_port;
   endtask
 
   // Record construction
-  function automatic void put_bytes(input int slot, input logic [7:0] b [64]);
+  function automatic void put_bytes(input int slot, input logic [63:0][7:0] b);
     for (int w = 0; w < 16; w++) rec[slot][w] = {b[4*w+3], b[4*w+2], b[4*w+1], b[4*w]};
   endfunction
 
@@ -138,7 +138,7 @@ module tb_tx_port;
                                    input int data_offset, input logic [7:0] flags,
                                    input logic [31:0] seq, input logic [31:0] ack,
                                    input int total_length);
-    logic [7:0] b [64];
+    logic [63:0][7:0] b;
     logic [31:0] word0;
     for (int i = 0; i < 64; i++) b[i] = 8'(8'hA0 + i);
     word0 = {1'b0, 1'b0, 1'b0, 4'd0, 11'(slot), 11'(length), 1'b0, REC_TCP};
@@ -161,14 +161,14 @@ module tb_tx_port;
   endfunction
 
   function automatic void make_ext(input int slot, input int main_slot);
-    logic [7:0] b [64];
+    logic [63:0][7:0] b;
     for (int i = 0; i < 64; i++) b[i] = 8'(8'h30 + i);
     {b[3], b[2], b[1], b[0]} = {7'd0, 11'(main_slot), rec[main_slot][0][13:3], 1'b0, REC_EXT};
     put_bytes(slot, b);
   endfunction
 
   function automatic void make_raw(input int slot, input int length, input int gap);
-    logic [7:0] b [64];
+    logic [63:0][7:0] b;
     for (int i = 0; i < 64; i++) b[i] = 8'(8'h11 * i + slot);
     {b[3], b[2], b[1], b[0]} = {7'd0, 11'(slot), 11'(length), 1'b0, REC_RAW};
     {b[7], b[6], b[5], b[4]} = 32'(gap);
@@ -631,6 +631,19 @@ module tb_tx_port;
     wait_reports(first + 1, 100);
     check_report(first, 120, 1'b1);
     if (report_arrival[first] - handover_time[handovers - 1] > 4) fail("discard report late");
+
+    // Counters after discards handed over back to back
+    $display("test counters");
+    port_write(16'h0020, 32'd0);
+    port_write(16'h0024, 32'd0);
+    first = reports;
+    for (int i = 0; i < 6; i++) give(123 + i, 1'b0, 32'd0, 32'h0, 1'b0, 0, 1'b1);
+    wait_reports(first + 6, 200);
+    for (int i = 0; i < 6; i++) check_report(first + i, 123 + i, 1'b1);
+    port_read(16'h0024, value);
+    if (value != 32'd6) fail($sformatf("frames discarded %0d after six discards", value));
+    port_read(16'h0020, value);
+    if (value != 32'd0) fail($sformatf("frames sent %0d after a clear", value));
 
     // Stop discards at the send time, a new start sends again
     $display("test stop and restart");

@@ -1,12 +1,191 @@
 # Transmit port, out-of-context timing and area
 
-tgen_tx_port was synthesized alone with `synth_ecp5 -nowidelut` and placed
-and routed with
+tgen_tx_port is synthesized alone with `synth_ecp5 -nowidelut` and placed and
+routed with
 `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 165 --seed N`
-on seeds 1 and 2. The unit target is 165 MHz, and we aimed at 175 MHz to leave
-margin for the full device.
+on seeds 1 and 2. clk_tx runs at 125 MHz, and the unit target is 165 MHz, a
+third above it. Area is counted in LUT-equivalents (LUT4 + 2 x CCU2C + 4 x
+TRELLIS_DPR16X4). Per-module figures come from a synthesis that keeps the
+hierarchy (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`), and the
+placed figures from a flat synthesis of the same sources. "Before" is commit
+d1f8ac8, and every other figure comes from the working tree on d1f8ac8 with
+the transmit sources of this record.
 
-## Cause and fix
+## Area reduction
+
+The scheduler, builder and port took 3,083 LUT-equivalents against the 2,200
+a port that the requirement's frame builder and rewriter line allows. We first
+took the per-module statistics and then, inside each module, counted the
+logic in the input cone of each register group. Most of the scheduler's 1,625
+was arithmetic: eleven 36-bit adders and compares in the release decision and
+the release set, six 32-bit ones in the wheel and the hand-over, and three
+copies of the release-set minimum (best, pass and candidate) with their load
+muxes. The builder spent 412 of its 1,006 on CCU2C, about half of them in the
+checksums, which folded through six adders after the accumulators. The port's
+register read compared the full 16-bit address twelve times.
+
+The release set now keeps 32-bit due times in distributed RAM and has one
+comparator. An insertion is written in the cycle the sequencer offers it and
+is compared with the running minimum from the RAM a cycle later. A removal
+clears the minimum and starts a scan of the 16 entries, two cycles an entry,
+and an insertion that meets a scan candidate in its compare cycle takes the
+comparator and the candidate is read again. The scan is the 32 cycles it was.
+Times on the wire side (previous end, stream start) are 33 bits wide, so an
+idle port's end can still be held 2^31 ticks back, beyond any gap.
+
+Most adders of the decision went by comparing against the registered now
+rather than a time ahead of it. With LEAD + 2 equal to MIN_GAP_BYTES the wire
+is free once the previous end has passed now, so free_at and its adder are
+gone. That registered difference plus the gap is the stream head's wait, which
+replaces the stream start adder, and it also tells an idle port, which
+replaces the age subtraction. A due release now goes ahead of the stream head,
+as the specification states it, so the compare of the stream start with the
+release start is gone as well. The wheel is keyed by due time as the
+specification says, which removes the start shift adder, and the horizon
+check compares bucket numbers with now_q, with the part of the horizon below a
+bucket as a carry from its low bits. Walked and fed records move their due
+time into the insertion register in a cycle of their own, so placement and
+insertion each take one source.
+
+In the builder the TCP sum starts at -20 in ones' complement and takes the
+IPv4 total length as it is. The rewritten acknowledgment joins the TCP sum as
+two more parts after the last word, and both sums fold twice through their
+own accumulators. The checksums are the inverted accumulators. The
+acknowledgment offset is cleared through the register's reset when ACK is
+clear, so the add has no gate. Frame lengths are counted with the FCS, which
+removes a subtraction, and the start time is taken at the pins, two cycles
+after the MAC start, which removes the TX_PIN_DELAY adder. The port decodes
+its map once and picks registers by word index.
+
+Two attempts were taken out again. The three 32-bit counters in one
+distributed RAM with a shared incrementer saved 24 LUT-equivalents but failed
+165 MHz (141.94 and 136.44 MHz). The path ran from the RAM clear counter
+through the address mux, the RAM and the 32-bit increment back into the RAM.
+A one-hot patch select in the builder saved nothing.
+
+| Module | Before LUT4 | Before CCU2C | Before DPR16X4 | Before LUT-eq | After LUT4 | After CCU2C | After DPR16X4 | After LUT-eq |
+|---|---|---|---|---|---|---|---|---|
+| tgen_tx_schedule | 871 | 355 | 11 | 1,625 | 630 | 139 | 10 | 948 |
+| tgen_tx_builder | 530 | 206 | 16 | 1,006 | 514 | 116 | 16 | 810 |
+| tgen_tx_port (own logic) | 308 | 50 | 11 | 452 | 279 | 50 | 11 | 423 |
+| Total | 1,709 | 611 | 38 | 3,083 | 1,423 | 305 | 37 | 2,181 |
+
+Flip-flops went from 2,027 to 1,606 in the same synthesis, and the two block
+RAMs are unchanged.
+
+The flat synthesis and the placed runs of the same sources:
+
+| Design | LUT4 | CCU2C | DPR16X4 | LUT-eq | FF | TRELLIS_COMB | Fmax seed 1 | Fmax seed 2 |
+|---|---|---|---|---|---|---|---|---|
+| Before (d1f8ac8) | 1,752 | 611 | 38 | 3,126 | 2,147 | 3,456 | 173.43 | 168.21 |
+| Counters in distributed RAM (dropped) | | | | | | | 141.94 | 136.44 |
+| Before the revisit change | 1,469 | 305 | 37 | 2,227 | 1,695 | 2,463 | 177.21 | 157.65 |
+| Final | 1,465 | 305 | 37 | 2,223 | 1,695 | 2,459 | 168.92 | 181.36 |
+
+Fmax is in MHz. The flat count is 42 LUT-equivalents above the sum of the
+modules, as it was before (43), and nextpnr packs about 10 % more
+TRELLIS_COMB than the LUT-equivalents count, also as before.
+
+The first placed runs of the final logic failed seed 2 at 157.65 MHz. The
+path ran from the hand-over holding register through the IDLE priority chain
+into the walk pointer, five LUT levels with 4.5 ns of routing. A revisit of
+the overflow list touches no RAM and needs no walk in progress, so it now
+goes along with any IDLE choice and has left the chain. Both seeds then
+closed.
+
+Report lines of the final design, seed 1, whose worst path runs from the
+wheel boundary through the horizon subtraction:
+
+```
+Info: 	              DP16KD:       2/    208     0%
+Info: 	          TRELLIS_FF:    1695/  83640     2%
+Info: 	        TRELLIS_COMB:    2459/  83640     2%
+Info: 	        TRELLIS_RAMW:      37/  10455     0%
+Info: Max frequency for clock 'clk': 168.92 MHz (PASS at 165.00 MHz)
+```
+
+Seed 2:
+
+```
+Info: Max frequency for clock 'clk': 181.36 MHz (PASS at 165.00 MHz)
+```
+
+## Behaviour and latency
+
+The release path from hand-over to the first preamble byte at the pins is
+still 21 cycles as the unit testbench measures it. The specification's
+release latency table now carries that figure (it showed 20). Walk and feed
+sequences take one cycle more each. The transmit report of a sent frame leaves
+two cycles later than before, because the start time is taken at the pins.
+Both checksums are final two cycles later than before. A probe of the unit
+testbench (not kept) found the IPv4 checksum ready at least 11 cycles before
+its first byte is picked and the TCP checksum at least 24 cycles before.
+
+Two rules changed with the narrower times and are in the specification. A
+bucket moves into the release set by its first due time rather than its first
+start. A release that has waited more than 2^31 ticks (17 s) past its due
+time, which only a port held armed that long can cause, is taken as due in
+the future. The 36-bit keys stretched this to about 275 s.
+
+## Tests
+
+The unit testbench now runs in Verilator and then in Icarus Verilog 13
+(`make -C tb/unit/tx test`, or the `verilator` and `icarus` targets alone),
+and both pass on the final sources. `make -C tb/unit/tx lint` gives no
+warning. Icarus took the RTL as it was. The testbench passed an unpacked byte
+array to a function, which Icarus does not support, and now builds records
+in a packed one. Icarus also caught a register used before its declaration in
+the dropped counter RAM, which Verilator had accepted.
+
+The testbench gained a case of six hand-over discards back to back, after
+which FRAMES_DISCARDED must read 6 and FRAMES_SENT 0 following their clears.
+With hand-over discards left out of the count (a copy of the port RTL), it
+fails:
+
+```
+ERROR at ts 225335: frames discarded 0 after six discards
+```
+
+The six top-level cases smoke, release_fg, slow_responses_17, syn_options,
+window_update and link_pull pass on d1f8ac8 with only the transmit sources
+and the specification changed (`flow/tb_cases.sh`, run in a clean export of
+that commit). With the uncommitted engine, memory and model sources of the
+working tree at the time, five pass and window_update fails:
+
+```
+ungated gap: p2r2 (port 2) starts 104000 ps after its flow's previous frame, recorded gap needs 328000 ps
+```
+
+The same failure comes with the transmit sources of d1f8ac8 in that tree, so
+these changes do not cause it. In the clean export, `make lint-verilator
+lint-slang synth pack` also passes, and the packed design holds 64,258
+TRELLIS_COMB and 191 DP16KD. Planted fault 6 (builder line 155)
+still names its line and is caught by the unit testbench (`slot 0 byte 25:
+bd, expected be`).
+
+## Not met or not checked
+
+The target of 2,200 LUT-equivalents a port is met by the sum of the three
+modules (2,181) and missed by 23 in the flat synthesis of the port (2,223),
+where nextpnr packs 2,459 TRELLIS_COMB. Seed 1 closes 165 MHz with little to
+spare (168.92 MHz), on the wheel's horizon subtraction. No run was made inside
+the full device, and the block RAMs' clock-to-output is not part of these
+out-of-context figures.
+
+The checksum margins above come from a probe copy of the builder that was not
+kept. The testbench checks every byte of every frame, so a late checksum fails
+it, but it does not measure the margin. The busy-sequencer row of the release
+latency (about 20 cycles) is still an estimate, and walk and feed sequences
+are now a cycle longer. The transmit register page of the interface document
+still describes buckets, the release-set insertion and WHEEL_OVERFLOW by start
+time, and needs the due-time wording of the specification.
+
+## Timing closure at 165 MHz (earlier run)
+
+This is the record of the run on commit cbd1ed6 that first closed the port at
+165 MHz. It aimed at 175 MHz to leave margin for the full device.
+
+### Cause and fix
 
 The starting design failed 165 MHz on both seeds. Its worst path ran from the
 builder's byte counter through the 17-way MAC header byte select. We now keep a
@@ -39,7 +218,7 @@ The record type then lands a cycle after the first byte is chosen, so that
 byte carries both the MAC header byte and raw byte 0 and the output stage picks
 one by the type.
 
-## Results
+### Results
 
 | Step | TRELLIS_COMB | TRELLIS_FF | DP16KD | TRELLIS_RAMW | Fmax seed 1 | Fmax seed 2 |
 |---|---|---|---|---|---|---|
@@ -74,7 +253,7 @@ ERROR: Max frequency for clock 'clk': 163.96 MHz (FAIL at 165.00 MHz)
 ERROR: Max frequency for clock 'clk': 160.15 MHz (FAIL at 165.00 MHz)
 ```
 
-## Tests
+### Tests
 
 `make -C tb/unit/tx test` passes and `make -C tb/unit/tx lint` gives no
 warning. The testbench gained a case for an overflow-list record due 16 ticks
@@ -90,7 +269,7 @@ ERROR at ts 188844: release due just beyond the wheel span: slot 130 starts at 1
 
 The new case also passes on the starting RTL.
 
-## Not met or not checked
+### Not met or not checked
 
 Both seeds close 165 MHz, but neither reaches the 175 MHz aim (173.43 and
 168.21 MHz). The worst paths left are in the sequencer's IDLE arbitration and
