@@ -6,8 +6,8 @@ oscillator into the transmit, memory and gating clocks, a fourth PLL cleans up
 the bridge clock, and each PHY brings its own receive clock. Every domain has
 its own reset, asserted asynchronously and released in its own clock. Data
 crosses between domains only through the primitives in ``rtl/common``: the
-asynchronous FIFO with Gray pointers, the two-flop level synchronizer, the
-Gray-coded counter bus and the dual-clock pending store.
+asynchronous FIFO with Gray pointers, its one-entry form, the two-flop level
+synchronizer, the Gray-coded counter bus and the dual-clock pending store.
 
 Clocks
 ------
@@ -290,7 +290,7 @@ setup against hold once d and the bridge figures are known.
 Clock crossings
 ---------------
 
-Every crossing uses one of four primitives, and each has its own bound on the
+Every crossing uses one of five primitives, and each has its own bound on the
 routed delay.
 
 * **Asynchronous FIFO** (``tgen_async_fifo``). Each Gray pointer bit must
@@ -298,6 +298,16 @@ routed delay.
   clock, so that the bits of one pointer value never skew by a full source
   cycle. The storage-to-output path must be shorter than one read-clock
   period. Both sides are held empty until both are out of reset.
+* **One-entry asynchronous FIFO** (``tgen_async_single``). The entry is a
+  register on the write side and each pointer is a single bit that flips per
+  transfer, so it needs no distributed RAM and no read multiplexer. The read
+  side copies the entry into its output register once the write pointer has
+  passed its two synchronizer flops. The entry-to-output path must be shorter
+  than one read-clock period and each pointer shorter than one period of its
+  own clock. The reset rule is that of the FIFO above. A transfer takes about
+  three cycles of each clock before the next can be written, so we use it
+  only where one transfer is open at a time or the sender is slower than
+  that.
 * **Level synchronizer** (``tgen_sync``, two flops). Every bit is independent
   and quasi-static. The path to the first flop must be shorter than one
   destination period, which keeps the resolution time of the synchronizer.
@@ -327,7 +337,7 @@ pointer and "data" is the storage-to-output bound.
    * - record messages
      - clk_mem to clk_gate
      - 4
-     - async FIFO
+     - async FIFO, one entry
      - pointer 7.5 / 11.1 ns, data 11.1 ns
    * - free slots
      - clk_gate to clk_mem
@@ -352,7 +362,7 @@ pointer and "data" is the storage-to-output bound.
    * - timestamp ts[47:0]
      - clk_tx to rx_clk[p], clk_gate, clk_mem
      - 6
-     - Gray counter bus
+     - Gray counter bus, two source registers
      - 8.0 ns per bit
    * - capture records
      - rx_clk[p] to clk_mem
@@ -361,19 +371,19 @@ pointer and "data" is the storage-to-output bound.
      - pointer 8.0 / 7.5 ns, data 7.5 ns
    * - register requests
      - clk_host to mem, gate, tx, rx_clk[p]
-     - 7
-     - async FIFO
+     - 12
+     - async FIFO, one entry
      - pointer 10.0 / unit period, data unit period
    * - register responses
      - mem, gate, tx, rx_clk[p] to clk_host
-     - 7
-     - async FIFO
+     - 12
+     - async FIFO, one entry
      - pointer unit period / 10.0 ns, data 10.0 ns
    * - unit in reset
      - mem, gate, tx, rx_clk[p] to clk_host
-     - 7
-     - level synchronizer
-     - 10.0 ns
+     - 12
+     - reset synchronizer
+     - release within one destination period
    * - fill data
      - clk_host to clk_mem
      - 2
@@ -424,6 +434,13 @@ pointer and "data" is the storage-to-output bound.
      - 4
      - dual-clock RAM
      - none beyond each port's own clock
+
+The timestamp bus has one Gray source register for clk_gate and clk_mem and
+one for the four receive ports. The receive copy lags clk_tx by five rx_clk
+cycles (source register, two synchronizer flops and two decode stages) and a
+byte reaches the MAC three cycles after its low nibble was at the pins, so
+the receive source register holds the count plus two. The MAC then takes a
+byte's pin time straight from the bus, without an adder per port.
 
 The bounds are to be checked on the routed design against the cross-domain
 paths that nextpnr lists in its timing report. That check belongs to the

@@ -200,8 +200,11 @@ wrong length, is counted in the global registers and skipped by its length.
 While clk_host is in reset the FPGA holds RD_N, WR_N and OE_N high and
 drives neither usb_data nor usb_be, so no word moves in either direction.
 After the reset, drain data of each channel resumes at the start of the next
-capture block. The block that was being sent when the reset came is dropped
-whole, and its sequence number is missing from the port's blocks.
+capture block. The rest of the block that was being sent when the reset came
+is dropped, and its sequence number is missing from the port's blocks. Its
+first packets may already have reached the host, because a block of more than
+256 words spans several packets, so the host must discard the payload it has
+gathered on each channel without a block-ends bit when the bridge resets.
 
 The bridge queues 32 register requests and drops, and counts, one that finds
 the queue full. Writes get no response, so the host must send a read after at
@@ -216,7 +219,10 @@ register master serves one access at a time, in the order the packets
 arrived, and starts the next only when the previous one has completed. An
 access to a unit outside clk_host crosses into the unit's domain through a
 request FIFO and a response FIFO and is answered by the unit with exactly one
-response.
+response. Each unit has its own pair of FIFOs, and each FIFO holds one entry,
+because only one access is open at a time. An access that timed out can
+still be open in its unit, so the unit side keeps the tags of up to four
+accepted requests and stops taking requests while four are unanswered.
 
 .. list-table:: Read response status
    :header-rows: 1

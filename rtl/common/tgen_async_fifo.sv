@@ -145,3 +145,88 @@ module tgen_async_fifo #(
   assign rd_count = avail + (DEPTH_LOG2 + 1)'(stage_valid) + (DEPTH_LOG2 + 1)'(rd_valid);
 
 endmodule
+
+// Asynchronous FIFO of one entry, for crossings that carry one transfer at a
+// time. The entry is a write-side register that the read side copies into its
+// output register once the one-bit write pointer has passed its synchronizer,
+// so the crossing needs neither distributed RAM nor a read multiplexer. The
+// reset rule is that of tgen_async_fifo.
+module tgen_async_single #(
+  parameter int WIDTH = 32
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst,
+  input  logic             wr_valid,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_ready,
+
+  input  logic             rd_clk,
+  input  logic             rd_rst,
+  output logic             rd_valid,
+  output logic [WIDTH-1:0] rd_data,
+  input  logic             rd_ready
+);
+
+  // Cross resets
+  logic wr_hold, rd_hold;
+
+  tgen_reset_sync #(.STAGES(2)) rd_reset_in_wr (.clk(wr_clk), .arst(rd_rst | wr_rst), .rst(wr_hold));
+  tgen_reset_sync #(.STAGES(2)) wr_reset_in_rd (.clk(rd_clk), .arst(wr_rst | rd_rst), .rst(rd_hold));
+
+  // A one-bit pointer is its own Gray code, so the synchronizers carry the
+  // names of the FIFO's pointer stages
+  logic wptr, rptr;
+
+  // Write side
+  logic [WIDTH-1:0] entry;
+  logic             rptr_w;
+
+  (* async_reg = "true" *) logic rptr_gray_meta;
+
+  assign wr_ready = !wr_hold && wptr == rptr_w;
+
+  always_ff @(posedge wr_clk or posedge wr_hold) begin
+    if (wr_hold) begin
+      rptr_gray_meta <= 1'b0;
+      rptr_w         <= 1'b0;
+      wptr           <= 1'b0;
+    end else begin
+      rptr_gray_meta <= rptr;
+      rptr_w         <= rptr_gray_meta;
+      if (wr_valid && wr_ready) wptr <= !wptr;
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_valid && wr_ready) entry <= wr_data;
+  end
+
+  // Read side
+  logic wptr_r, fetch;
+
+  (* async_reg = "true" *) logic wptr_gray_meta;
+
+  assign fetch = !rd_hold && wptr_r != rptr && (!rd_valid || rd_ready);
+
+  always_ff @(posedge rd_clk or posedge rd_hold) begin
+    if (rd_hold) begin
+      wptr_gray_meta <= 1'b0;
+      wptr_r         <= 1'b0;
+      rptr           <= 1'b0;
+      rd_valid       <= 1'b0;
+    end else begin
+      wptr_gray_meta <= wptr;
+      wptr_r         <= wptr_gray_meta;
+      if (fetch) rptr <= !rptr;
+
+      if (fetch)         rd_valid <= 1'b1;
+      else if (rd_ready) rd_valid <= 1'b0;
+    end
+  end
+
+  // The entry has been stable for at least one read cycle when it is taken
+  always_ff @(posedge rd_clk) begin
+    if (fetch) rd_data <= entry;
+  end
+
+endmodule

@@ -1,5 +1,6 @@
 // Register request and response crossing between clk_host and a unit's domain.
-// Requests and responses travel through asynchronous FIFOs, so neither side
+// Requests and responses travel through one-entry asynchronous FIFOs, because
+// the register master has only one access open at a time, and neither side
 // accepts a transfer while the other side is in reset. The request tag is kept
 // on the unit side and returned with the response, which lets the bridge drop
 // an answer that arrives after its time-out.
@@ -36,28 +37,24 @@ module tgen_reg_crossing (
   tgen_reset_sync #(.STAGES(2)) unit_reset_sync (.clk(clk_host), .arst(rst_unit), .rst(unit_in_reset));
 
   // Requests
-  logic        req_fifo_valid, req_fifo_ready;
-  logic [52:0] req_fifo_data;
-  logic [3:0]  unit_tag;
+  logic       req_fifo_valid, req_fifo_ready;
+  logic [3:0] unit_tag;
 
-  tgen_async_fifo #(.WIDTH(53), .DEPTH_LOG2(2)) request_fifo (
+  tgen_async_single #(.WIDTH(53)) request_fifo (
     .wr_clk   (clk_host),
     .wr_rst   (rst_host),
     .wr_valid (req_valid),
     .wr_data  ({req_tag, req_write, req_addr, req_wdata}),
     .wr_ready (req_ready),
-    .wr_free  (),
     .rd_clk   (clk_unit),
     .rd_rst   (rst_unit),
     .rd_valid (req_fifo_valid),
-    .rd_data  (req_fifo_data),
-    .rd_ready (req_fifo_ready),
-    .rd_count ()
+    .rd_data  ({unit_tag, reg_req_write, reg_req_addr, reg_req_wdata}),
+    .rd_ready (req_fifo_ready)
   );
 
-  assign {unit_tag, reg_req_write, reg_req_addr, reg_req_wdata} = req_fifo_data;
-
-  // Tags of accepted requests, in order
+  // Tags of accepted requests, in order. A request that timed out can still
+  // be open in the unit when the next one arrives.
   logic [3:0] tag_queue [4];
   logic [2:0] tag_head, tag_tail;
   logic       tag_full;
@@ -86,19 +83,17 @@ module tgen_reg_crossing (
     end
   end
 
-  tgen_async_fifo #(.WIDTH(37), .DEPTH_LOG2(2)) response_fifo (
+  tgen_async_single #(.WIDTH(37)) response_fifo (
     .wr_clk   (clk_unit),
     .wr_rst   (rst_unit),
     .wr_valid (reg_rsp_valid),
     .wr_data  ({tag_queue[tag_head[1:0]], reg_rsp_rdata, reg_rsp_error}),
     .wr_ready (rsp_fifo_ready),
-    .wr_free  (),
     .rd_clk   (clk_host),
     .rd_rst   (rst_host),
     .rd_valid (rsp_valid),
     .rd_data  ({rsp_tag, rsp_rdata, rsp_error}),
-    .rd_ready (rsp_ready),
-    .rd_count ()
+    .rd_ready (rsp_ready)
   );
 
 endmodule

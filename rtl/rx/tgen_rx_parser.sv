@@ -85,7 +85,7 @@ module tgen_rx_parser
 
   // Capture bytes, written through a one-hot slot pointer
   logic [CAPTURE_BYTES-1:0][7:0] capture;
-  logic [CAPTURE_BYTES-1:0]      capture_slot, capture_filled;
+  logic [CAPTURE_BYTES-1:0]      capture_slot;
   logic                          capture_restart;
 
   assign capture_restart = mac_rx_first || (l3_first && ethertype_ipv4);
@@ -189,17 +189,18 @@ module tgen_rx_parser
         length_step <= l4_count == 5'd13;
       end
 
-      // Capture
+      // Capture. The bytes beyond the first are cleared on a restart, which
+      // maps onto the flops' synchronous reset and leaves the zero padding
+      // of a short capture without logic.
       if (capture_restart) begin
-        capture[0]     <= mac_rx_data;
-        capture_slot   <= CAPTURE_BYTES'(2);
-        capture_filled <= CAPTURE_BYTES'(1);
+        capture[0] <= mac_rx_data;
+        for (int i = 1; i < CAPTURE_BYTES; i++) capture[i] <= 8'd0;
+        capture_slot <= CAPTURE_BYTES'(2);
       end else begin
         for (int i = 0; i < CAPTURE_BYTES; i++) begin
           if (capture_slot[i]) capture[i] <= mac_rx_data;
         end
-        capture_slot   <= capture_slot << 1;
-        capture_filled <= capture_filled | capture_slot;
+        capture_slot <= capture_slot << 1;
       end
 
       // Clear the layer flags here rather than at the next first byte, to
@@ -281,9 +282,7 @@ module tgen_rx_parser
     record[31:0]  = ts_first[31:0];
     record[63:32] = {ipv4, vlan, fcs_error, PORT, length_field, ts_first[47:32]};
     record[95:64] = {classified, classified ? generation : 4'd0, classified ? flow : 11'd0, tci};
-    for (int i = 0; i < CAPTURE_BYTES; i++) begin
-      record[96 + 8*i +: 8] = capture_filled[i] ? capture[i] : 8'd0;
-    end
+    record[511:96] = capture;
   end
 
   assign record_valid = finish;

@@ -210,16 +210,26 @@ module tgen_top
     assign mdio_in[side] = mdio[side];
   end
 
-  // Timestamp copies in the other domains
+  // Timestamp copies in the other domains. The receive copies run two ticks
+  // ahead, which takes the MAC's pin-time adder out of every port.
+  localparam int TS_RX_LEAD = 2;
+
   logic [47:0]      ts_mem, ts_gate;
   logic [3:0][47:0] ts_rx;
 
-  tgen_gray_sync #(.WIDTH(48)) ts_to_mem  (.src_clk(clk_tx), .src_bin(ts_tx), .dst_clk(clk_mem),  .dst_bin(ts_mem));
-  tgen_gray_sync #(.WIDTH(48)) ts_to_gate (.src_clk(clk_tx), .src_bin(ts_tx), .dst_clk(clk_gate), .dst_bin(ts_gate));
+  tgen_gray_sync #(.WIDTH(48), .DESTINATIONS(2)) ts_to_core (
+    .src_clk (clk_tx),
+    .src_bin (ts_tx),
+    .dst_clk ({clk_gate, clk_mem}),
+    .dst_bin ({ts_gate, ts_mem})
+  );
 
-  for (genvar port = 0; port < 4; port++) begin : ts_rx_sync
-    tgen_gray_sync #(.WIDTH(48)) ts_to_rx (.src_clk(clk_tx), .src_bin(ts_tx), .dst_clk(rx_clk[port]), .dst_bin(ts_rx[port]));
-  end
+  tgen_gray_sync #(.WIDTH(48), .DESTINATIONS(4)) ts_to_rx (
+    .src_clk (clk_tx),
+    .src_bin (ts_tx + 48'(TS_RX_LEAD)),
+    .dst_clk (rx_clk),
+    .dst_bin (ts_rx)
+  );
 
   // Receive ports
   logic [3:0]        link_up_rx, link_up_tx;
@@ -229,8 +239,8 @@ module tgen_top
   logic [3:0][31:0]  capw_data;
 
   for (genvar port = 0; port < 4; port++) begin : rx_path
-    // The Gray bus lags clk_tx by five receive cycles
-    tgen_rx_port #(.PORT(2'(port)), .TS_RX_LAG(5)) rx_port (
+    // The Gray bus lags clk_tx by five receive cycles, less its lead
+    tgen_rx_port #(.PORT(2'(port)), .TS_RX_LAG(5 - TS_RX_LEAD)) rx_port (
       .clk           (rx_clk[port]),
       .rst           (rst_rx[port]),
       .rgmii_rx_ctl  (rgmii_rx_ctl[port]),
@@ -290,19 +300,19 @@ module tgen_top
   logic [3:0][7:0]  gate_slot, mem_slot;
 
   for (genvar port = 0; port < 4; port++) begin : record_crossing
-    tgen_async_fifo #(.WIDTH($bits(rec_msg_t)), .DEPTH_LOG2(2)) record_fifo (
+    // The reader writes 16 words into the pending store for every message,
+    // which is slower than the round trip of a one-entry crossing
+    tgen_async_single #(.WIDTH($bits(rec_msg_t))) record_fifo (
       .wr_clk   (clk_mem),
       .wr_rst   (rst_mem),
       .wr_valid (mem_rec_valid[port]),
       .wr_data  (mem_rec[port]),
       .wr_ready (mem_rec_ready[port]),
-      .wr_free  (),
       .rd_clk   (clk_gate),
       .rd_rst   (rst_gate),
       .rd_valid (gate_rec_valid[port]),
       .rd_data  (gate_rec[port]),
-      .rd_ready (gate_rec_ready[port]),
-      .rd_count ()
+      .rd_ready (gate_rec_ready[port])
     );
 
     tgen_async_fifo #(.WIDTH(8), .DEPTH_LOG2(4)) slot_fifo (

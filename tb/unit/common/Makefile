@@ -2,14 +2,21 @@
 ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/unit/common
 COMMON := $(ROOT)/rtl/common
+VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style
 
 .PHONY: test
 test:
 	mkdir -p $(BUILD)
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_async_fifo \
-	  --Mdir $(BUILD)/fifo $(COMMON)/tgen_sync.sv $(COMMON)/tgen_reset_sync.sv $(COMMON)/tgen_async_fifo.sv tb_async_fifo.sv > $(BUILD)/fifo_build.log
+	$(VERILATOR) --top-module tb_async_fifo \
+	  --Mdir $(BUILD)/fifo $(COMMON)/tgen_sync.sv $(COMMON)/tgen_reset_sync.sv $(COMMON)/tgen_async_fifo.sv \
+	  tb_async_fifo.sv > $(BUILD)/fifo_build.log
 	$(BUILD)/fifo/Vtb_async_fifo | tee $(BUILD)/fifo_run.log
 	grep -q '^PASS' $(BUILD)/fifo_run.log
+	$(VERILATOR) --top-module tb_async_fifo -GSINGLE=1 \
+	  --Mdir $(BUILD)/single $(COMMON)/tgen_sync.sv $(COMMON)/tgen_reset_sync.sv $(COMMON)/tgen_async_fifo.sv \
+	  tb_async_fifo.sv > $(BUILD)/single_build.log
+	$(BUILD)/single/Vtb_async_fifo | tee $(BUILD)/single_run.log
+	grep -q '^PASS' $(BUILD)/single_run.log
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_gray_sync \
 	  --Mdir $(BUILD)/gray $(COMMON)/tgen_sync.sv $(COMMON)/tgen_gray_sync.sv tb_gray_sync.sv > $(BUILD)/gray_build.log
 	$(BUILD)/gray/Vtb_gray_sync | tee $(BUILD)/gray_run.log

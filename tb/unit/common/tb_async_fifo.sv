@@ -1,11 +1,14 @@
-// Async FIFO: order, back-pressure and a reset on each side mid-stream
+// Async FIFO: order, back-pressure and a reset on each side mid-stream.
+// SINGLE selects the one-entry FIFO.
 `timescale 1ns/1ps
-module tb_async_fifo;
+module tb_async_fifo #(
+  parameter bit SINGLE = 1'b0
+);
 
   logic wr_clk = 0, rd_clk = 0;
   logic wr_rst = 1, rd_rst = 1;
   logic wr_valid = 0, rd_ready = 0;
-  logic [15:0] wr_data = 0;
+  logic [15:0] wr_data;
   logic wr_ready, rd_valid;
   logic [15:0] rd_data;
   logic [4:0] wr_free, rd_count;
@@ -13,10 +16,17 @@ module tb_async_fifo;
   always #4.0 wr_clk = ~wr_clk;
   always #5.55 rd_clk = ~rd_clk;
 
-  tgen_async_fifo #(.WIDTH(16), .DEPTH_LOG2(4)) dut (
-    .wr_clk, .wr_rst, .wr_valid, .wr_data, .wr_ready, .wr_free,
-    .rd_clk, .rd_rst, .rd_valid, .rd_data, .rd_ready, .rd_count
-  );
+  if (SINGLE) begin : g_single
+    tgen_async_single #(.WIDTH(16)) dut (
+      .wr_clk, .wr_rst, .wr_valid, .wr_data, .wr_ready,
+      .rd_clk, .rd_rst, .rd_valid, .rd_data, .rd_ready
+    );
+  end else begin : g_ring
+    tgen_async_fifo #(.WIDTH(16), .DEPTH_LOG2(4)) dut (
+      .wr_clk, .wr_rst, .wr_valid, .wr_data, .wr_ready, .wr_free,
+      .rd_clk, .rd_rst, .rd_valid, .rd_data, .rd_ready, .rd_count
+    );
+  end
 
   int errors = 0;
   int received = 0;
@@ -85,7 +95,8 @@ module tb_async_fifo;
     checking = 1;
     repeat (3000) @(posedge wr_clk);
 
-    if (received < 2000) begin
+    // One word per round trip of about three cycles on each side
+    if (received < (SINGLE ? 800 : 2000)) begin
       $display("FAIL: only %0d words received", received); errors++;
     end
     if (errors == 0) $display("PASS: %0d words in order", received);
