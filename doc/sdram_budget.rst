@@ -159,21 +159,22 @@ routed I/O timing shows a wider spread, the read data can instead be captured
 by a fabric register on a separate clock phase chosen for the read window, at
 the price of a crossing back into clk_mem.
 
-The read data reaches the clients in the eleventh cycle after the READ leaves
-the command register. The controller counts five cycles to the pins (three
+The read data reaches the clients in the twelfth cycle after the READ leaves
+the command register. The controller counts six cycles to the pins (four
 pipeline stages, the output stage and the I/O register), then four cycles to
 the capture edge, one in the IDDRX1F and one fabric register. The count is the
 READ_LATENCY parameter of tgen_mem_system and must be changed with the phase.
-Write data is pulled from the client three cycles before the output stage,
-because the client's block RAM output and the arbiter's select are each
-registered once.
+Write data is pulled from the client four cycles before the output stage. The
+arbiter registers the pull on its way to the clients, and the client's block
+RAM output, its output register and the arbiter's merged word take one cycle
+each.
 
 Bus turnaround
 --------------
 
 After the last READ of a line the SDRAM drives the bus until tHZ after the
-tenth SDRAM clock edge that follows. Seen from the FPGA that is about 17 cycles
-after the READ left the command register, and the DQ enables rise 4 cycles after
+tenth SDRAM clock edge that follows. Seen from the FPGA that is about 18 cycles
+after the READ left the command register, and the DQ enables rise 5 cycles after
 a WRITE leaves it. The first WRITE after a READ therefore waits 13 cycles
 instead of 8. A READ may follow the last WRITE of a line directly.
 
@@ -245,7 +246,7 @@ and tRCD. In the worst case every line loses 5 cycles, so the efficiency is
 even mix of reads and writes a line loses about 2 cycles, for about 95% or
 509 MB/s.
 
-A client has one line outstanding at a time. A client alone leaves 10 to 15
+A client has one line outstanding at a time. A client alone leaves 11 to 16
 idle cycles between its lines, because it asks for the next line only when the
 previous one is done and the request passes the registered arbiter, so one
 client alone gets about 80% of the peak. With more than one client busy the
@@ -295,24 +296,38 @@ empty. The fourth class may wait behind fill and drain, but a reader in it
 still holds 4 records or more, and it moves up to the second class before it
 runs dry.
 
+A client names its line by the offset in its ring, and the arbiter adds the
+ring base in a register stage of its own between the grant and the controller.
+The bases sit in a small LUT RAM of the register unit, so no client keeps an
+adder or a copy of its base.
+
 Block CRCs
 ----------
 
-Each fill block and each capture block carries a CRC-32 of its records. Only
-one client moves data on the controller's write stream at a time, and only one
-on its read stream, so we compute the CRCs there rather than in every engine.
-One CRC unit sits on the write stream and keeps a CRC per fill engine, and one
-sits on the read stream and keeps a CRC per drain engine. A word counts when it
-belongs to an engine of the unit and its record is in the line's record mask,
-so the DQM-masked records of a partial line are skipped.
+Each fill block and each capture block carries a CRC-32 of its records. One
+CRC unit serves both fill engines and both drain engines. The controller's
+burst sequencer gives every word, read or written, a cycle of its own. A read
+word reaches the clients READ_LATENCY cycles after that cycle, and a fill word
+is held back in a shift register until it lies the same distance behind its
+own. The merged stream then carries at most one word per cycle, and a
+simulation check in tgen_mem_system reports a cycle in which both would
+arrive. A word counts when its record is in the line's record mask, so the
+DQM-masked records of a partial line are skipped.
 
-The write stream carries a word three cycles after its pull, and the CRC unit
-adds three register stages (input, data part, state), so the CRC of a fill
-block is final six cycles after its last word is pulled. The stager reports
-idle three cycles after that pull, and the fill engine then waits five more
-cycles before it compares the CRC with the block header. A
-drain block is handed to the sender only after the loader's settle time of four
-cycles, and its CRC is final three cycles after the last word returns.
+The unit keeps a state register per engine and a working copy for the engine
+of the last word. A word of the same engine as the word before steps the
+working copy, and any other word steps a copy of its engine's state that was
+read a cycle ahead, so no engine select sits inside the one-cycle loop. With
+READ_LATENCY at 12, the CRC of a fill block is final fourteen cycles after its
+last word is pulled. The stager reports idle three cycles after that pull, and
+the fill engine waits thirteen more cycles before it compares the CRC with the
+block header. A drain block is handed to the sender only after the loader's
+settle time of four cycles, and its CRC is final three cycles after the last
+word returns.
 
-Ring sizes are powers of two, so every ring position wraps by masking with
-size - 1, and ring occupancy is the masked difference of two pointers.
+Ring sizes are powers of two from 512 bytes to 16 MB, so every ring position
+wraps by masking with size - 1, fits in 18 bits, and ring occupancy is the
+masked difference of two pointers. A capture ring's difference is formed once,
+in its writer, and the drain engine reads it from there. 16 MB per ring is
+the requirement's second of buffering per direction, 4 x 16 MB = 64 MB for
+each of replay and capture.

@@ -555,8 +555,8 @@ timing wheel holds every satisfied record handed over for release, keyed by
 its due time. It has 256 buckets of 64 ticks, which cover 16,384 ticks
 (131 us) and can hold all 256 slots of the port. A record due further ahead
 waits in an overflow list that the scheduler walks every half turn. A bucket
-moves into the 16-entry release set once its start is at most 160 ticks
-ahead, so a record enters the set at most 223 ticks (1.8 us) before it
+moves into the 16-entry release set once its first due time is at most 160
+ticks ahead, so a record enters the set at most 223 ticks (1.8 us) before it
 starts.
 
 When the wire is free, the scheduler starts the due entry of the release set
@@ -727,21 +727,25 @@ operation. The reports wait in the report FIFO until the memory side takes
 them.
 
 The capture rings and the drain engines are not part of a session. They run
-from the first arm after a clk_mem reset until the next clk_mem reset, and a
-later arm clears only the replay rings, the replay readers and the fill
-credits. Capture records and abort reports that have not been drained yet
+from the first arm that follows a write of a capture ring register after a
+clk_mem reset, until the next clk_mem reset, and a later arm clears only the
+replay rings, the replay readers and the fill credits. Capture records and abort reports that have not been drained yet
 therefore survive a re-arm. For example, when the host re-arms at once after
 a clk_gate reset, the timed-out reports of the aborted session still reach it
 behind the capture records that were already in the rings, and the capture
-block sequence numbers run on. The capture rings are in use from that first
-arm, so their base and size registers must be written before it.
+block sequence numbers run on. The capture rings are in use from that arm,
+so their base and size registers must be written before it.
 
 A clk_mem reset loses the SDRAM content, because refresh stops while the
-controller is in reset. The capture records not yet drained are lost with it,
-and so are the abort reports that had not reached a ring, because the memory
-side drops every record and report that reaches it before the first arm. The
-design does not keep them yet (the reset_mem testbench case fails on this and
-is listed as a miss).
+controller is in reset, and with it the capture records not yet drained. The
+abort reports of the session that the reset ended are kept. They wait in the
+engine's report queue until the capture rings start again, and then reach the
+host ahead of the records of the new session, timestamped when they are
+written. Frames that arrive before the capture rings start are dropped without
+a count. The rings wait for a register write because the transmit side keeps
+its arm through a clk_mem reset, so a session can restart at once with the
+ring registers back at their reset values, and records written then would land
+outside the rings that the host programs next.
 
 While clk_host is in reset the bridge makes no transfer. Its pin registers
 reset synchronously and clk_host stops with usb_clk when PLL_HOST loses lock,
@@ -750,9 +754,13 @@ data and byte-enable drivers, asynchronously. The drain engine can be stopped
 in the middle of a capture block while clk_host is in reset, and it sends the
 rest of that block afterwards. After the reset the bridge therefore drops
 drain words up to the next block header, which is the block magic in the
-word after a block's last word. The host loses the interrupted block rather
-than receiving a malformed one, and sees the loss as a gap in that port's
-block sequence numbers.
+word after a block's last word. The reset loses every drain word that has not
+yet left the pins, in the bridge's packet buffers and in the drain FIFOs, and
+with it every block that such a word belongs to. The host may then hold the
+first packets of one block on each channel without the packet that has bit 25
+set. It must discard them when the bridge resets, and it sees each lost block
+as a gap in its port's block sequence numbers. Every block whose last packet
+reaches the host is whole.
 
 Limits
 ~~~~~~
@@ -785,6 +793,11 @@ of the opposite direction with the awaited acknowledgment has arrived.
 * Gated records park for at most 0.68 ms of DUT latency beyond the
   recording's own at full rate (see the parking limit), and flows beyond it
   are evicted.
+* Due times in the release set are compared modulo 2^32 like every other
+  time, so a release that has waited more than 2^31 ticks (17 s) past its
+  due time is taken as due in the future and leaves up to 2^31 ticks later.
+  Only a port held that long, as an armed replay that has not started, can
+  keep a due release waiting.
 
 Budgets
 -------
@@ -982,15 +995,15 @@ transmit port's, and both are still estimates.
      - estimate
    * - hand-over taken to the first preamble byte at the pins (slot rows,
        release set, due compare, builder, MAC start, TX_PIN_DELAY)
-     - 20 clk_tx
-     - 160 ns
+     - 21 clk_tx
+     - 168 ns
      - measured
    * - Total
      -
-     - 629 ns
+     - 637 ns
      -
 
-The path leaves 1.37 us of the budget. A gated record whose gap is longer
+The path leaves 1.36 us of the budget. A gated record whose gap is longer
 than the path leaves at exactly its gap. A record that is stamped by a walk
 step rather than by the event itself waits about 7 more clk_gate cycles
 (78 ns) per step, and a receive event also waits for any walk of its flow
@@ -1151,10 +1164,13 @@ shown.
    * - A clk_mem reset loses the SDRAM content and the host refills the
        rings.
      - Refresh stops while the controller is in reset.
-   * - Capture rings and drain engines run from the first arm after a
-       clk_mem reset until the next one.
+   * - Capture rings and drain engines run from the first arm that follows a
+       write of a capture ring register after a clk_mem reset, until the next
+       clk_mem reset.
      - Records and abort reports that are still in the rings at a re-arm
-       then reach the host.
+       then reach the host. The register write keeps a session that restarts
+       at once after a clk_mem reset, on the transmit side's arm, away from
+       rings that the host has not programmed again.
    * - Two release-set entries with equal due times leave in either order,
        and releases beyond the 16 in the set keep due-time order only to
        their 64-tick bucket.

@@ -14,9 +14,10 @@ Rings
 Each port has a replay ring, filled by the host and read by the replay reader,
 and a capture ring, written by the capture ring writer and read by the drain
 engine. A ring is given by its base and size in bytes. The base must be a multiple of
-256, and the size must be a power of two of at least 512, so a pointer wraps by
+256, and the size must be a power of two from 512 bytes to 16 MB, so a pointer wraps by
 masking and no ring needs a compare and subtract. A write of any other size is
-answered with the error flag and leaves the size as it was. The ring holds at
+answered with the error flag and leaves the size as it was. 16 MB holds about
+a second of records of one port at the 512-byte average. The ring holds at
 most size/64 - 1 records, because one record position is kept free to tell a
 full ring from an empty one. The pointers are byte offsets from the base,
 always multiples of 64.
@@ -31,10 +32,14 @@ The base and size are used as they are written. A replay ring's registers
 must only be changed while the session is disarmed. A rising arm clears the
 replay ring pointers and the fill block sequence numbers to 0 and sets both
 credit counts to 32. The capture rings and drain engines start with the first
-session after a clk_mem reset and keep running through later sessions, so a
-capture ring's base and size must be written before that first arm, and its
-pointers and the drain block sequence numbers are cleared only by a clk_mem
-reset.
+session that follows a write of a capture ring register after a clk_mem reset,
+and keep running through later sessions. A capture ring's base and size must
+therefore be written before that arm, and its pointers and the drain block
+sequence numbers are cleared only by a clk_mem reset. Until the capture rings
+start, engine reports wait in the engine's report queue and capture records
+are dropped without a count. The write is asked for because the transmit side
+keeps its arm through a clk_mem reset, so a session can restart before the
+host has programmed the rings again.
 
 The replay ring registers of port p are at 0x10*p, and the capture ring
 registers of port p are at 0x40 + 0x10*p.
@@ -56,7 +61,7 @@ registers of port p are at 0x40 + 0x10*p.
      - REPLAY_SIZE[p]
      - rw
      - 0x0100_0000
-     - Replay ring size, bits [27:8], a power of two of at least 0x200
+     - Replay ring size, bits [27:8], a power of two from 0x200 to 0x0100_0000
    * - 0x08 + 0x10*p
      - REPLAY_WRITE[p]
      - ro
@@ -76,7 +81,7 @@ registers of port p are at 0x40 + 0x10*p.
      - CAPTURE_SIZE[p]
      - rw
      - 0x0100_0000
-     - Capture ring size, bits [27:8], a power of two of at least 0x200
+     - Capture ring size, bits [27:8], a power of two from 0x200 to 0x0100_0000
    * - 0x48 + 0x10*p
      - CAPTURE_WRITE[p]
      - ro
@@ -93,9 +98,11 @@ Counters and status
 
 Counters are 32 bits, count from reset of clk_mem and wrap. They are not
 cleared by arm. The counters are kept in LUT RAM and a sweep adds the events
-of one counter per cycle, so a read can miss the events of the last 21 cycles
-(160 ns). The unit takes no request in the first 21 cycles after a reset of
-clk_mem, while the sweep clears the RAM.
+of one counter per cycle. A counter read holds the sweep for a cycle, so a pass
+takes 21 to 32 cycles and a read can miss the events of the last 32 cycles
+(240 ns). The unit takes no request in the first 21 cycles after a reset of
+clk_mem, while the sweep clears the counters and writes the reset values of
+the ring bases and sizes.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +182,9 @@ Capture blocks
 
 The drain engine of pair k sends blocks of ports 2k and 2k+1. A block holds
 the records of one port and at most 16 records. It is sent when 16 records are
-waiting in the ring, or when records have waited 1 ms. The capture ring writer
-writes a partly filled 256-byte line after 100 us, so a record reaches the host
-within about 1.1 ms on a quiet port. Report records from the gating engine are
-placed between capture records in the ring of the port they name.
+waiting in the ring, or when records have waited between 1.01 ms and 1.03 ms.
+The capture ring writer writes a partly filled 256-byte line after 101 us to
+102 us, so a record reaches the host within about 1.14 ms on a quiet port.
+Both waits count ticks of a shared cycle counter (2,048 and 128 cycles). Report
+records from the gating engine are placed between capture records in the ring
+of the port they name.

@@ -15,6 +15,10 @@ module tgen_capture_ring_writer
   input  logic                 rst,
   input  logic                 run,
   input  logic                 clear,
+  // A timer uses only the low bits of its tick
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0]          cycle_count,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [47:0]          ts,
 
   // Capture records
@@ -29,17 +33,17 @@ module tgen_capture_ring_writer
   output logic                 report_ready,
 
   // Capture ring
-  input  logic [LINE_BITS-1:0] base_line,
   input  logic [RING_BITS-1:0] mask,
   input  logic [RING_BITS-1:0] ring_read,
   output logic [RING_BITS-1:0] written,
+  output logic [RING_BITS-1:0] difference,
 
   output logic                 record_dropped,
   output logic                 busy,
 
   // SDRAM client
   output logic                 req_valid,
-  output logic [LINE_BITS-1:0] req_line,
+  output logic [RING_BITS-3:0] req_offset,
   output logic [3:0]           req_mask,
   input  logic                 req_ready,
   input  logic                 pull,
@@ -64,12 +68,12 @@ module tgen_capture_ring_writer
   tgen_ring_stager #(.STAGE_LOG2(5)) stager (
     .clk              (clk),
     .rst              (rst || clear),
-    .base_line        (base_line),
     .mask             (mask),
     .ring_read        (ring_read),
     .restart          (1'b0),
     .restart_position ('0),
     .written          (written),
+    .difference       (difference),
     .ring_room        (stage_room),
     .record_space     (),
     .in_valid         (stage_valid),
@@ -82,7 +86,7 @@ module tgen_capture_ring_writer
     .line_done        (line_done),
     .line_records     (),
     .req_valid        (req_valid),
-    .req_line         (req_line),
+    .req_offset       (req_offset),
     .req_mask         (req_mask),
     .req_ready        (req_ready),
     .pull             (pull),
@@ -94,20 +98,16 @@ module tgen_capture_ring_writer
   assign busy = stage_busy;
 
   // Report record words
-  always_comb begin
-    case (report_word)
-      4'd0:    report_data = held_ts[31:0];
-      4'd1:    report_data = {3'b000, held.port, 11'd0, held_ts[47:32]};
-      4'd2:    report_data = {1'b1, held.generation, held.flow, 16'd0};
-      4'd3:    report_data = {held.count, 8'd0, held.kind};
-      default: report_data = '0;
-    endcase
-  end
+  assign report_data = report_word == 4'd0 ? held_ts[31:0]
+                       : report_word == 4'd1 ? {3'b000, held.port, 11'd0, held_ts[47:32]}
+                       : report_word == 4'd2 ? {1'b1, held.generation, held.flow, 16'd0}
+                       : report_word == 4'd3 ? {held.count, 8'd0, held.kind}
+                       : 32'd0;
 
   assign stage_valid  = (state == RECORD && capw_valid) || state == REPORT;
   assign stage_data   = state == REPORT ? report_data : capw_data;
   assign capw_ready   = (state == RECORD && stage_ready) || state == DROP;
-  assign report_ready = state == IDLE && report_valid;
+  assign report_ready = state == IDLE && report_valid && run;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -120,16 +120,17 @@ module tgen_capture_ring_writer
       record_dropped <= 1'b0;
 
       case (state)
-        // Reports go first, but only between records
+        // Reports go first, but only between records. Before the first arm they
+        // wait in the engine's queue, so the reports of an aborted session are kept.
         IDLE: begin
-          if (report_valid) begin
+          if (report_valid && run) begin
             held        <= report;
             held_ts     <= ts;
             report_word <= '0;
-            if (run && stage_room && !clear) begin
+            if (stage_room && !clear) begin
               state <= REPORT;
             end else begin
-              record_dropped <= run;
+              record_dropped <= 1'b1;
             end
           end else if (capw_valid) begin
             if (run && stage_room && !clear) begin
@@ -159,14 +160,26 @@ module tgen_capture_ring_writer
     end
   end
 
-  // Partial line flush
-  logic [$clog2(FLUSH_CYCLES + 1)-1:0] wait_cycles;
+  // Partial line flush, timed in ticks of 2^FLUSH_SHIFT cycles of the shared
+  // cycle counter
+  localparam int FLUSH_SHIFT = FLUSH_CYCLES >= 256 ? $clog2(FLUSH_CYCLES) - 7 : 0;
+  localparam int FLUSH_TICKS = (FLUSH_CYCLES + 2 ** FLUSH_SHIFT - 1) / 2 ** FLUSH_SHIFT + 1;
+  localparam int WAIT_BITS   = $clog2(FLUSH_TICKS + 1);
 
-  always_ff @(posedge clk) begin
-    if (rst || clear || stage_idle || line_done) wait_cycles <= '0;
-    else if (wait_cycles != FLUSH_CYCLES[$clog2(FLUSH_CYCLES + 1)-1:0]) wait_cycles <= wait_cycles + 1'b1;
+  logic                 tick;
+  logic [WAIT_BITS-1:0] wait_ticks;
+
+  if (FLUSH_SHIFT == 0) begin : g_every_cycle
+    assign tick = 1'b1;
+  end else begin : g_tick
+    always_ff @(posedge clk) tick <= &cycle_count[FLUSH_SHIFT-1:0];
   end
 
-  assign stage_flush = wait_cycles == FLUSH_CYCLES[$clog2(FLUSH_CYCLES + 1)-1:0];
+  always_ff @(posedge clk) begin
+    if (rst || clear || stage_idle || line_done) wait_ticks <= '0;
+    else if (tick && wait_ticks != WAIT_BITS'(FLUSH_TICKS)) wait_ticks <= wait_ticks + 1'b1;
+  end
+
+  assign stage_flush = wait_ticks == WAIT_BITS'(FLUSH_TICKS);
 
 endmodule

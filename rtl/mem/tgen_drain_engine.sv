@@ -16,16 +16,20 @@ module tgen_drain_engine
   input  logic                 rst,
   input  logic                 run,
   input  logic                 clear,
+  // A timer uses only the low bits of its tick
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0]          cycle_count,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Capture rings of the pair
-  input  logic [LINE_BITS-1:0] base_line     [2],
   input  logic [RING_BITS-1:0] mask          [2],
-  input  logic [RING_BITS-1:0] written       [2],
+  input  logic [RING_BITS-1:0] difference    [2],
   output logic [RING_BITS-1:0] read_position [2],
 
   // SDRAM client
   output logic                 req_valid,
-  output logic [LINE_BITS-1:0] req_line,
+  output logic [RING_BITS-3:0] req_offset,
+  output logic                 req_port,
   output logic [3:0]           req_mask,
   input  logic                 req_ready,
   input  logic                 read_in_valid,
@@ -46,7 +50,19 @@ module tgen_drain_engine
   output logic                 busy
 );
 
-  localparam int AGE_BITS = $clog2(FLUSH_CYCLES + 1);
+  // Ages count ticks of 2^AGE_SHIFT cycles of the shared cycle counter, so a
+  // port is flushed between FLUSH_CYCLES and two ticks later
+  localparam int AGE_SHIFT = FLUSH_CYCLES >= 256 ? $clog2(FLUSH_CYCLES) - 7 : 0;
+  localparam int AGE_TICKS = (FLUSH_CYCLES + 2 ** AGE_SHIFT - 1) / 2 ** AGE_SHIFT + 1;
+  localparam int AGE_BITS  = $clog2(AGE_TICKS + 1);
+
+  logic tick;
+
+  if (AGE_SHIFT == 0) begin : g_every_cycle
+    assign tick = 1'b1;
+  end else begin : g_tick
+    always_ff @(posedge clk) tick <= &cycle_count[AGE_SHIFT-1:0];
+  end
 
   // Buffer of 32 records
   logic [5:0]  buffer_write, buffer_read;
@@ -76,16 +92,16 @@ module tgen_drain_engine
   assign data_used   = read_valid && data_record >= fetch_first
                        && {1'b0, data_record} < 3'(fetch_first) + fetch_count;
 
-  tgen_ram_sdp #(.WIDTH(32), .DEPTH_LOG2(9)) buffer (
-    .wclk  (clk),
-    .we    (data_used),
-    .waddr ({buffer_write[4:0] + 5'(data_record) - 5'(fetch_first), read_word[3:0]}),
-    .wdata (read_data),
-    .rclk  (clk),
-    .re    (buffer_re),
-    .raddr (buffer_raddr),
-    .rdata (buffer_rdata)
-  );
+  // Buffer RAM. The sender reads only whole blocks and the loader writes only
+  // free records, so a read never meets a write of the same word and the RAM
+  // is built without collision logic.
+  (* no_rw_check *) logic [31:0] buffer [512];
+
+  always_ff @(posedge clk) begin
+    if (data_used) buffer[{buffer_write[4:0] + 5'(data_record) - 5'(fetch_first), read_word[3:0]}] <= read_data;
+  end
+
+  always_ff @(posedge clk) if (buffer_re) buffer_rdata <= buffer[buffer_raddr];
 
   // Records waiting per port, three cycles late, and how long they have waited
   logic [4:0]           available [2];
@@ -98,14 +114,15 @@ module tgen_drain_engine
   logic                 block_room;
   logic                 advancing;
 
-  for (genvar q = 0; q < 2; q++) begin : g_waiting
-    tgen_ring_count #(.CLAMP(DRAIN_BLOCK_RECORDS)) waiting (
-      .clk    (clk),
-      .ahead  (written[q]),
-      .behind (read_position[q]),
-      .mask   (mask[q]),
-      .count  (available[q])
-    );
+  // The writer's difference of the ring pointers is a cycle old, and two more
+  // stages mask and clamp it
+  logic [RING_BITS-1:0] distance [2];
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 2; q++) begin
+      distance[q]  <= difference[q] & mask[q];
+      available[q] <= distance[q] >= RING_BITS'(DRAIN_BLOCK_RECORDS) ? 5'(DRAIN_BLOCK_RECORDS) : 5'(distance[q]);
+    end
   end
 
   always_comb begin
@@ -124,6 +141,7 @@ module tgen_drain_engine
   logic [4:0]           load_left;
   logic [4:0]           load_total;
   logic [RING_BITS-1:0] position;
+  logic                 prepared;
   logic [2:0]           line_space, take;
   logic [31:0]          sequence_number [2];
 
@@ -135,7 +153,7 @@ module tgen_drain_engine
   logic [31:0] ready_sequence;
   logic        ready_take;
 
-  assign position    = read_position[load_port];
+  assign req_port    = load_port;
   assign line_space  = 3'd4 - 3'(position[1:0]);
   assign take        = (load_left >= 5'(line_space)) ? line_space : 3'(load_left);
   assign start_port  = (eligible == 2'b11) ? !last_port : eligible[1];
@@ -157,7 +175,7 @@ module tgen_drain_engine
       sequence_number[0] <= '0;
       sequence_number[1] <= '0;
       req_valid        <= 1'b0;
-      req_line         <= '0;
+      req_offset       <= '0;
       req_mask         <= '0;
       ready_valid      <= 1'b0;
       ready_port       <= 1'b0;
@@ -170,8 +188,10 @@ module tgen_drain_engine
       settle           <= '0;
       block_room       <= 1'b0;
       advancing        <= 1'b0;
+      prepared         <= 1'b0;
     end else begin
       crc_restart <= 1'b0;
+      position    <= read_position[load_port];
       if (settle != 0) settle <= settle - 1'b1;
 
       // Only the loader fills the buffer, so a room flag a cycle old is safe
@@ -179,8 +199,8 @@ module tgen_drain_engine
 
       for (int q = 0; q < 2; q++) begin
         if (available[q] == 0 || (load_state == REQUEST && load_port == q[0])) age[q] <= '0;
-        else if (age[q] != AGE_BITS'(FLUSH_CYCLES)) age[q] <= age[q] + 1'b1;
-        aged[q] <= age[q] == AGE_BITS'(FLUSH_CYCLES) && !(load_state == REQUEST && load_port == q[0]);
+        else if (tick && age[q] != AGE_BITS'(AGE_TICKS)) age[q] <= age[q] + 1'b1;
+        aged[q] <= age[q] == AGE_BITS'(AGE_TICKS) && !(load_state == REQUEST && load_port == q[0]);
       end
 
       if (ready_take) ready_valid <= 1'b0;
@@ -195,13 +215,17 @@ module tgen_drain_engine
           load_state <= REQUEST;
         end
 
+        // The read position of the port is registered in the first cycle
         REQUEST: begin
-          fetch_first <= position[1:0];
-          fetch_count <= take;
-          req_valid   <= 1'b1;
-          req_line    <= ring_line(base_line[load_port], position);
-          req_mask    <= line_mask(position[1:0], take);
-          load_state  <= LOAD;
+          prepared <= !prepared;
+          if (prepared) begin
+            fetch_first <= position[1:0];
+            fetch_count <= take;
+            req_valid   <= 1'b1;
+            req_offset  <= position[RING_BITS-1:2];
+            req_mask    <= line_mask(position[1:0], take);
+            load_state  <= LOAD;
+          end
         end
 
         LOAD: begin
@@ -215,7 +239,8 @@ module tgen_drain_engine
             read_position[load_port] <= ring_step(position, fetch_count, mask[load_port]);
             load_left                <= load_left - 5'(fetch_count);
             settle                   <= 3'd4;
-            load_state               <= load_left == 5'(fetch_count) ? DONE : REQUEST;
+            if (load_left == 5'(fetch_count)) load_state <= DONE;
+            else load_state <= REQUEST;
           end
         end
 
@@ -248,6 +273,7 @@ module tgen_drain_engine
   logic [8:0]  fetch_index;
   logic [8:0]  load_index;
   logic [8:0]  send_words, last_index;
+  logic        last_word;
   logic        fetched, word_valid;
   logic [31:0] word_data;
   logic        out_free, word_moves, fetched_moves;
@@ -285,6 +311,7 @@ module tgen_drain_engine
       fetch_index   <= '0;
       load_index    <= '0;
       last_index    <= '0;
+      last_word     <= 1'b0;
       fetched       <= 1'b0;
       word_valid    <= 1'b0;
       word_data     <= '0;
@@ -316,6 +343,7 @@ module tgen_drain_engine
             fetch_index <= '0;
             load_index  <= '0;
             last_index  <= send_words - 1'b1;
+            last_word   <= 1'b0;
             fetched     <= 1'b0;
             word_valid  <= 1'b0;
             send_state  <= SEND_RECORDS;
@@ -337,9 +365,11 @@ module tgen_drain_engine
           if (word_moves) begin
             drain_valid <= 1'b1;
             drain_data  <= word_data;
-            drain_last  <= load_index == last_index;
+            // The last-word flag is compared a word ahead, to keep it off the enables
+            drain_last  <= last_word;
             load_index  <= load_index + 1'b1;
-            if (load_index == last_index) begin
+            last_word   <= load_index + 1'b1 == last_index;
+            if (last_word) begin
               buffer_read           <= buffer_read + 6'(send_count);
               block_sent[send_port] <= 1'b1;
               send_state            <= SEND_IDLE;

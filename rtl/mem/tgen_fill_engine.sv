@@ -11,7 +11,8 @@ module tgen_fill_engine
   import tgen_pkg::*;
   import tgen_mem_pkg::*;
 #(
-  parameter logic CHANNEL = 1'b0
+  parameter logic CHANNEL  = 1'b0,
+  parameter int   CRC_WAIT = 13
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -24,7 +25,6 @@ module tgen_fill_engine
   output logic                 fill_ready,
 
   // Replay rings of the pair
-  input  logic [LINE_BITS-1:0] base_line [2],
   input  logic [RING_BITS-1:0] mask      [2],
   input  logic [RING_BITS-1:0] ring_read [2],
   output logic [RING_BITS-1:0] committed [2],
@@ -40,7 +40,8 @@ module tgen_fill_engine
 
   // SDRAM client
   output logic                 req_valid,
-  output logic [LINE_BITS-1:0] req_line,
+  output logic [RING_BITS-3:0] req_offset,
+  output logic                 req_port,
   output logic [3:0]           req_mask,
   input  logic                 req_ready,
   input  logic                 pull,
@@ -60,22 +61,22 @@ module tgen_fill_engine
   logic [31:0] block_crc;
   logic [31:0] expected [2];
   logic [13:0] words_left;
-  logic [2:0]  check_wait;
-  logic        crc_good, sequence_good;
+  logic        record_start;
+  logic [4:0]  check_wait;
+  logic        crc_good, crc_zero, sequence_good;
 
-  // Both compares settle for several cycles before they are used
+  // The compares settle for several cycles before they are used
   always_ff @(posedge clk) begin
     crc_good      <= ~crc == block_crc;
+    crc_zero      <= block_crc == 32'h0000_0000;
     sequence_good <= block_sequence == expected[port];
   end
 
   // Ring of the block's port. The port is known twelve words before the stager
   // restarts, so the selects are registered to keep them off the ring arithmetic.
-  logic [LINE_BITS-1:0] port_base;
   logic [RING_BITS-1:0] port_mask, port_read, port_committed;
 
   always_ff @(posedge clk) begin
-    port_base      <= base_line[port];
     port_mask      <= mask[port];
     port_read      <= ring_read[port];
     port_committed <= committed[port];
@@ -88,15 +89,17 @@ module tgen_fill_engine
   logic [2:0]           line_records;
   logic [RING_BITS-1:0] stage_written;
 
-  tgen_ring_stager #(.STAGE_LOG2(5)) stager (
+  tgen_ring_stager #(.STAGE_LOG2(5), .WRITER_SPACE(1'b1)) stager (
     .clk              (clk),
     .rst              (rst || clear),
-    .base_line        (port_base),
     .mask             (port_mask),
     .ring_read        (port_read),
     .restart          (stage_restart),
     .restart_position (port_committed),
     .written          (stage_written),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .difference       (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .ring_room        (stage_room),
     .record_space     (stage_space),
     .in_valid         (stage_valid),
@@ -111,7 +114,7 @@ module tgen_fill_engine
     .line_done        (line_done),
     .line_records     (line_records),
     .req_valid        (req_valid),
-    .req_line         (req_line),
+    .req_offset       (req_offset),
     .req_mask         (req_mask),
     .req_ready        (req_ready),
     .pull             (pull),
@@ -121,18 +124,18 @@ module tgen_fill_engine
 
   assign busy        = stage_busy;
   assign crc_restart = stage_restart;
+  assign req_port    = port;
 
   // Records pass to the stager a whole record at a time while both the stager and
-  // the ring have room. The ring flag is registered once more here, to keep it
-  // off the wide enable, and a record takes 16 cycles, which covers the lag. The
-  // stager's own flag must be used as it is, because the stager takes a record
-  // only on that flag.
-  logic record_start, ring_open, in_records, pass;
+  // the ring have room. The stager takes every word offered, so both flags are
+  // registered once more here to keep them off the wide enable. The space flag
+  // is then two cycles old, which still leaves room for the record because a
+  // record takes 16 cycles and the flag keeps one record in hand.
+  logic record_open, in_records, pass;
 
-  always_ff @(posedge clk) ring_open <= stage_room;
+  always_ff @(posedge clk) record_open <= stage_space && stage_room;
 
-  assign record_start = words_left[3:0] == 4'd0;
-  assign pass         = run && in_records && (!record_start || (stage_space && ring_open));
+  assign pass         = run && in_records && (!record_start || record_open);
   assign stage_valid  = fill_valid && pass;
   assign fill_ready   = !run || state == HEADER || state == SKIP || pass;
   assign stage_flush  = state == FINISH;
@@ -162,6 +165,7 @@ module tgen_fill_engine
       expected[0]    <= '0;
       expected[1]    <= '0;
       words_left     <= '0;
+      record_start   <= 1'b0;
       in_records     <= 1'b0;
       check_wait     <= '0;
       committed[0]   <= '0;
@@ -205,12 +209,13 @@ module tgen_fill_engine
                     block_error <= 1'b1;
                     if (record_count != 0) state <= SKIP;
                   end else if (record_count != 0) begin
+                    record_start  <= 1'b1;
                     stage_restart <= 1'b1;
                     state         <= RECORDS;
                     in_records    <= 1'b1;
                   end else begin
-                    block_done <= block_crc == 32'h0000_0000;
-                    block_error <= block_crc != 32'h0000_0000;
+                    block_done  <= crc_zero;
+                    block_error <= !crc_zero;
                   end
                 end
               end
@@ -218,17 +223,19 @@ module tgen_fill_engine
             endcase
           end
 
+          // The next word starts a record when this one ends the last
           RECORDS: if (stage_valid) begin
-            words_left <= words_left - 1'b1;
+            words_left   <= words_left - 1'b1;
+            record_start <= words_left[3:0] == 4'd1;
             if (words_left == 14'd1) begin
               state      <= FINISH;
               in_records <= 1'b0;
             end
           end
 
-          // The last word reaches the CRC three cycles after the stager goes idle
+          // The last word's CRC step ends CRC_WAIT cycles after the stager goes idle
           FINISH: if (stage_idle) begin
-            check_wait <= 3'd5;
+            check_wait <= 5'(CRC_WAIT);
             state      <= CHECK;
           end
 

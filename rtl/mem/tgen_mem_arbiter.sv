@@ -2,12 +2,14 @@
 //
 // Clients ask for one 256-byte line at a time and are granted in four fixed
 // classes: capture writes, replay reads that are running low, fill and drain,
-// then the remaining replay reads. Within a class the grant rotates. The grant
-// goes to a one-entry register ahead of the controller, and write data and read
-// data are routed by the transfer tag that the controller returns. The pick of
-// each class and the grant are registered, so a granted request is still seen
-// for two cycles and a grant is made at most every third cycle, far more often
-// than a line is transferred.
+// then the remaining replay reads. Within a class the grant rotates. A client
+// names the line by its offset in the ring, and the arbiter adds the ring base
+// once for all clients, in a stage of its own ahead of the one-entry register
+// in front of the controller. Write data and read data are routed by the
+// transfer tag that the controller returns. The pick of each class and the
+// grant are registered, so a granted request is still seen for two cycles and
+// a grant is made at most every third cycle, far more often than a line is
+// transferred.
 module tgen_mem_arbiter
   import tgen_mem_pkg::*;
 (
@@ -17,8 +19,13 @@ module tgen_mem_arbiter
   // Client requests
   input  logic [CLIENTS-1:0] req_valid,
   input  logic [3:0]         replay_urgent,
-  input  logic [18:0]        req_line [CLIENTS],
+  input  logic [RING_BITS-3:0] req_offset [CLIENTS],
+  input  logic [CLIENTS-1:0] req_port,
   input  logic [3:0]         req_mask [CLIENTS],
+
+  // Base of the granted ring, from the register unit
+  output logic [2:0]           base_ring,
+  input  logic [LINE_BITS-1:0] ring_base,
   output logic [CLIENTS-1:0] req_ready,
 
   // Client data
@@ -55,9 +62,11 @@ module tgen_mem_arbiter
 
   function automatic logic [2:0] rotate_pick(input logic [3:0] request, input logic [1:0] start);
     logic [2:0] pick;
+    logic [1:0] index;
     pick = 3'b000;
     for (int k = 3; k >= 0; k--) begin
-      if (request[2'(int'(start) + k)]) pick = {1'b1, 2'(int'(start) + k)};
+      index = start + k[1:0];
+      if (request[index]) pick = {1'b1, index};
     end
     return pick;
   endfunction
@@ -68,7 +77,8 @@ module tgen_mem_arbiter
   logic [3:0] class_request [4];
 
   logic [CLIENTS-1:0] grant;
-  logic               grant_valid, grant_settle;
+  logic [3:0]         grant_tag;
+  logic               grant_valid, stage_valid;
 
   always_comb begin
     class_request[0] = req_valid[3:0];
@@ -109,45 +119,61 @@ module tgen_mem_arbiter
     end
   end
 
-  assign load      = found && !grant_valid && !grant_settle && (!ctrl_valid || ctrl_ready);
+  assign load      = found && !grant_valid && !stage_valid && (!ctrl_valid || ctrl_ready);
   assign req_ready = grant;
 
   // Request of the granted client, through a one-hot select
-  logic [18:0] granted_line;
-  logic [3:0]  granted_mask;
+  logic [RING_BITS-3:0] granted_offset;
+  logic [3:0]           granted_mask;
+  logic                 granted_port;
 
   always_comb begin
-    granted_line = '0;
-    granted_mask = '0;
+    granted_offset = '0;
+    granted_mask   = '0;
+    granted_port   = 1'b0;
     for (int c = 0; c < CLIENTS; c++) begin
       if (grant[c]) begin
-        granted_line = granted_line | req_line[c];
-        granted_mask = granted_mask | req_mask[c];
+        granted_offset = granted_offset | req_offset[c];
+        granted_mask   = granted_mask | req_mask[c];
+        granted_port   = granted_port | req_port[c];
       end
     end
   end
 
-  // Grant and request registers
-  logic [3:0] in_flight;
-  logic [3:0] grant_tag;
+  // Ring of the grant. Capture writers and readers own one ring each, and the
+  // fill and drain engines of a pair name one of the pair's two rings.
+  assign base_ring[2]   = grant_tag < 4'(CLIENT_REPLAY) || grant_tag >= 4'(CLIENT_DRAIN);
+  assign base_ring[1:0] = grant_tag >= 4'(CLIENT_FILL) ? {grant_tag[0], granted_port} : grant_tag[1:0];
+
+  // Grant, base and request registers
+  logic [3:0]           in_flight;
+  logic [LINE_BITS-1:0] stage_base;
+  logic [RING_BITS-3:0] stage_offset;
+  logic [3:0]           stage_mask, stage_tag;
+  logic                 stage_write;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      grant       <= '0;
-      grant_valid <= 1'b0;
-      grant_settle <= 1'b0;
-      grant_tag   <= '0;
-      ctrl_valid  <= 1'b0;
-      ctrl_write  <= 1'b0;
-      ctrl_line   <= '0;
-      ctrl_mask   <= '0;
-      ctrl_tag    <= '0;
-      for (int c = 0; c < 4; c++) rotate[c] <= '0;
-      in_flight   <= '0;
-    end else begin
       grant        <= '0;
       grant_valid  <= 1'b0;
-      grant_settle <= grant_valid;
+      stage_valid  <= 1'b0;
+      grant_tag    <= '0;
+      stage_base   <= '0;
+      stage_offset <= '0;
+      stage_mask   <= '0;
+      stage_tag    <= '0;
+      stage_write  <= 1'b0;
+      ctrl_valid   <= 1'b0;
+      ctrl_write   <= 1'b0;
+      ctrl_line    <= '0;
+      ctrl_mask    <= '0;
+      ctrl_tag     <= '0;
+      for (int c = 0; c < 4; c++) rotate[c] <= '0;
+      in_flight    <= '0;
+    end else begin
+      grant       <= '0;
+      grant_valid <= 1'b0;
+      stage_valid <= grant_valid;
       if (load) begin
         grant[winner]        <= 1'b1;
         grant_valid          <= 1'b1;
@@ -155,38 +181,47 @@ module tgen_mem_arbiter
         rotate[winner_class] <= winner[1:0] + 1'b1;
       end
 
-      if (ctrl_valid && ctrl_ready) ctrl_valid <= 1'b0;
       if (grant_valid) begin
-        ctrl_valid <= 1'b1;
-        ctrl_write <= WRITERS[grant_tag];
-        ctrl_line  <= granted_line;
-        ctrl_mask  <= granted_mask;
-        ctrl_tag   <= grant_tag;
+        stage_base   <= ring_base;
+        stage_offset <= granted_offset;
+        stage_mask   <= granted_mask;
+        stage_tag    <= grant_tag;
+        stage_write  <= WRITERS[grant_tag];
       end
-      in_flight <= in_flight + 4'(load) - 4'(ctrl_wr_done) - 4'(ctrl_rd_done);
+
+      if (ctrl_valid && ctrl_ready) ctrl_valid <= 1'b0;
+      if (stage_valid) begin
+        ctrl_valid <= 1'b1;
+        ctrl_write <= stage_write;
+        ctrl_line  <= stage_base + LINE_BITS'(stage_offset);
+        ctrl_mask  <= stage_mask;
+        ctrl_tag   <= stage_tag;
+      end
+      // Counted from the grant register, a cycle after the load, while the
+      // client's request still holds the memory system busy
+      in_flight <= in_flight + 4'(grant_valid) - 4'(ctrl_wr_done) - 4'(ctrl_rd_done);
     end
   end
 
   assign idle = in_flight == 0;
 
-  // Write data, two cycles after the pull at the client and registered here
-  logic [CLIENTS-1:0] data_select, pull_delay;
-  logic [31:0]        selected_data;
-
-  always_comb begin
-    pull = '0;
-    if (ctrl_pull) pull[ctrl_pull_tag] = 1'b1;
-    selected_data = '0;
-    for (int c = 0; c < CLIENTS; c++) if (data_select[c] && WRITERS[c]) selected_data = selected_data | pull_data[c];
-  end
-
-  assign pull_word = ctrl_pull_word;
+  // The pull is registered on its way to the clients, and their write data
+  // comes two cycles after it. A writer's word is zero outside its own pull, so
+  // the words are merged with an OR and registered here.
+  logic [31:0] selected_data;
 
   always_ff @(posedge clk) begin
-    pull_delay   <= pull;
-    data_select  <= pull_delay;
-    ctrl_wr_data <= selected_data;
+    pull <= '0;
+    if (ctrl_pull && !rst) pull[ctrl_pull_tag] <= 1'b1;
+    pull_word <= ctrl_pull_word;
   end
+
+  always_comb begin
+    selected_data = '0;
+    for (int c = 0; c < CLIENTS; c++) if (WRITERS[c]) selected_data = selected_data | pull_data[c];
+  end
+
+  always_ff @(posedge clk) ctrl_wr_data <= selected_data;
 
   // Read data
   always_comb begin

@@ -1,9 +1,10 @@
 // Memory-side constants and helpers
 package tgen_mem_pkg;
 
-  // SDRAM geometry, 32-bit words, 256-byte lines
+  // SDRAM geometry, 32-bit words, 256-byte lines. Ring positions count records,
+  // and a ring holds at most 16 MB.
   localparam int LINE_BITS  = 19;
-  localparam int RING_BITS  = 22;
+  localparam int RING_BITS  = 18;
 
   // Arbiter client numbers
   localparam int CLIENT_CAPTURE = 0;
@@ -23,16 +24,6 @@ package tgen_mem_pkg;
     c = crc ^ data;
     for (int i = 0; i < 32; i++) c = c[0] ? ((c >> 1) ^ 32'hEDB8_8320) : (c >> 1);
     return c;
-  endfunction
-
-  // Line address of a ring position
-  function automatic logic [LINE_BITS-1:0] ring_line(input logic [LINE_BITS-1:0] base_line,
-                                                     input logic [RING_BITS-1:0] position);
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [RING_BITS-1:0] line_offset;
-    /* verilator lint_on UNUSEDSIGNAL */
-    line_offset = position >> 2;
-    return base_line + line_offset[LINE_BITS-1:0];
   endfunction
 
   // Ring sizes are powers of two, so a position wraps by masking it with size - 1

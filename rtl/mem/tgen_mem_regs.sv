@@ -2,7 +2,7 @@
 //
 // Offsets (bytes):
 //   0x00 + 0x10*p  REPLAY_BASE[p]     rw  replay ring base, bits [26:8]
-//   0x04 + 0x10*p  REPLAY_SIZE[p]     rw  replay ring size, bits [27:8], a power of two
+//   0x04 + 0x10*p  REPLAY_SIZE[p]     rw  replay ring size, bits [27:8], a power of two up to 16 MB
 //   0x08 + 0x10*p  REPLAY_WRITE[p]    ro  committed write pointer, byte offset
 //   0x0C + 0x10*p  REPLAY_READ[p]     ro  read pointer, byte offset
 //   0x40 + 0x10*p  CAPTURE_BASE[p]    rw
@@ -36,10 +36,10 @@ module tgen_mem_regs
   output logic [31:0]          reg_rsp_rdata,
   output logic                 reg_rsp_error,
 
-  // Ring configuration
-  output logic [LINE_BITS-1:0] replay_base  [4],
+  // Ring configuration, the base of ring {capture, port} read without a clock
+  input  logic [2:0]           base_ring,
+  output logic [LINE_BITS-1:0] ring_base,
   output logic [RING_BITS-1:0] replay_mask  [4],
-  output logic [LINE_BITS-1:0] capture_base [4],
   output logic [RING_BITS-1:0] capture_mask [4],
 
   // Ring pointers
@@ -57,24 +57,36 @@ module tgen_mem_regs
   input  logic                 refresh_strobe,
   input  logic [15:0]          credits [2],
   input  logic                 sdram_ready,
-  input  logic                 running
+  input  logic                 running,
+  output logic                 capture_written
 );
 
   // Counters live in LUT RAM indexed by offset[6:2]. Events wait in small
   // queued counts, and a sweep adds one queued count to its RAM word per
   // cycle, so a full pass takes SWEEP cycles and a read lags its events by at
-  // most that. The host reads a second copy of the RAM, written alongside.
+  // most that. A host read of a counter borrows the RAM's read port for one
+  // cycle, and the sweep waits in that cycle. The word is registered before
+  // the response, so a read is answered two cycles after it is taken.
   localparam int SWEEP = 21;
 
+  // Capture drops can come in every cycle, and a pass with host reads takes up
+  // to 32 cycles, so they keep six bits. Every other event is at least 16
+  // cycles apart and keeps two.
+  localparam logic [SWEEP-1:0] WIDE_EVENTS = 21'h00_0F00;
+
   logic [SWEEP-1:0] events;
-  logic [4:0]       queued [SWEEP];
-  logic [4:0]       sweep, update_index;
-  logic [4:0]       update_add;
-  logic [31:0]      update_value;
-  logic             clearing, update_clear;
-  logic [31:0]      counters      [32];
-  logic [31:0]      counters_host [32];
+  logic [5:0]       queued [SWEEP];
+  logic [4:0]       sweep, update_index, counter_raddr;
+  logic [5:0]       update_add;
+  logic [31:0]      update_value, counter_rdata;
+  logic             clearing, update_write, sweep_hold;
+  logic [31:0]      counters [32];
   logic [1:0]       fill_sticky;
+
+  // Access registers, filled when a request is taken
+  logic        pending, answer, write_held, ring_held, read_error_held;
+  logic [4:0]  index_held;
+  logic [31:0] ring_value_held, counter_value_held;
 
   always_comb begin
     events        = '0;
@@ -86,22 +98,25 @@ module tgen_mem_regs
     events[20]    = refresh_strobe;
   end
 
+  assign counter_raddr = sweep_hold ? index_held : sweep;
+  assign counter_rdata = counters[counter_raddr];
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < SWEEP; k++) begin
       if (rst) queued[k] <= '0;
-      else if (sweep == 5'(k)) queued[k] <= 5'(events[k]);
-      else queued[k] <= queued[k] + 5'(events[k]);
+      else if (sweep == 5'(k) && !sweep_hold) queued[k] <= 6'(events[k]);
+      else queued[k] <= (queued[k] + 6'(events[k])) & (WIDE_EVENTS[k] ? 6'h3F : 6'h03);
     end
 
     update_index <= sweep;
     update_add   <= queued[sweep];
-    update_value <= counters[sweep];
-    update_clear <= clearing;
+    update_value <= clearing ? 32'd0 : counter_rdata;
+    update_write <= !sweep_hold;
 
     if (rst) begin
       sweep    <= '0;
       clearing <= 1'b1;
-    end else begin
+    end else if (!sweep_hold) begin
       sweep <= sweep == 5'(SWEEP - 1) ? 5'd0 : sweep + 1'b1;
       if (sweep == 5'(SWEEP - 1)) clearing <= 1'b0;
     end
@@ -109,125 +124,151 @@ module tgen_mem_regs
 
   // The first pass after reset writes the queued counts over whatever the RAM held
   always_ff @(posedge clk) begin
-    counters[update_index]      <= (update_clear ? 32'd0 : update_value) + 32'(update_add);
-    counters_host[update_index] <= (update_clear ? 32'd0 : update_value) + 32'(update_add);
+    if (update_write) counters[update_index] <= update_value + 32'(update_add);
   end
 
-  // Size in lines from the line part of a ring mask, its lowest clear bit
-  function automatic logic [19:0] mask_size(input logic [19:0] lines);
-    return ~lines & {lines[18:0], 1'b1};
-  endfunction
-
-  // Register access. A read is answered a cycle after it is taken, because the
-  // ring and counter selects are registered before the final one.
-  logic [31:0] ring_value, counter_value;
-  logic [31:0] ring_value_held, counter_value_held;
-  logic        read_error, read_error_held, ring_held, pending, write_held;
-  logic [1:0]  ring;
-
-  assign ring          = reg_req_addr[5:4];
-  assign reg_req_ready = !reg_rsp_valid && !pending && !clearing;
+  // Ring bases and sizes as written, for reads, in LUT RAM indexed by
+  // {offset[6], offset[5:4], offset[2]}. The clearing pass writes the reset values.
+  logic [19:0] shadow [16];
+  logic [3:0]  shadow_waddr, shadow_raddr;
+  logic [19:0] shadow_wdata, shadow_default;
+  logic        shadow_we;
 
   always_comb begin
-    ring_value = '0;
-    case ({reg_req_addr[6], reg_req_addr[3:2]})
-      3'b000: ring_value = {5'd0, replay_base[ring], 8'd0};
-      3'b001: ring_value = {4'd0, mask_size(replay_mask[ring][RING_BITS-1:2]), 8'd0};
-      3'b010: ring_value = {4'd0, replay_write[ring], 6'd0};
-      3'b011: ring_value = {4'd0, replay_read[ring], 6'd0};
-      3'b100: ring_value = {5'd0, capture_base[ring], 8'd0};
-      3'b101: ring_value = {4'd0, mask_size(capture_mask[ring][RING_BITS-1:2]), 8'd0};
-      3'b110: ring_value = {4'd0, capture_write[ring], 6'd0};
-      default: ring_value = {4'd0, capture_read[ring], 6'd0};
-    endcase
+    if (sweep[0]) shadow_default = 20'h1_0000;
+    else shadow_default = {1'b0, sweep[3], sweep[2:1], 16'd0};
+  end
 
-    counter_value = '0;
-    read_error    = reg_req_addr[15:8] != 8'h00 || reg_req_addr[1:0] != 2'b00;
+  // Ring pointer of a read, by {capture, read side, ring}
+  logic [RING_BITS-1:0] pointers [16];
+  logic [3:0]           pointer_index;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      pointers[p]      = replay_write[p];
+      pointers[4 + p]  = replay_read[p];
+      pointers[8 + p]  = capture_write[p];
+      pointers[12 + p] = capture_read[p];
+    end
+  end
+
+  // Register access. Ring values, status and credits are registered when a
+  // request is taken, and the response leaves two cycles later.
+  logic [1:0] ring;
+  logic       read_error;
+
+  assign ring          = reg_req_addr[5:4];
+  assign reg_req_ready = !reg_rsp_valid && !pending && !answer && !clearing;
+  assign shadow_raddr  = {reg_req_addr[6], ring, reg_req_addr[2]};
+  assign pointer_index = {reg_req_addr[6], reg_req_addr[2], ring};
+
+  always_comb begin
+    read_error = reg_req_addr[15:8] != 8'h00 || reg_req_addr[1:0] != 2'b00;
     if (reg_req_addr[7]) begin
       case (reg_req_addr[6:2])
-        5'h00, 5'h01, 5'h02, 5'h03,
+        5'h00, 5'h01, 5'h02, 5'h03, 5'h04, 5'h05,
         5'h08, 5'h09, 5'h0A, 5'h0B, 5'h0C, 5'h0D, 5'h0E, 5'h0F,
-        5'h10, 5'h11, 5'h12, 5'h13, 5'h14: counter_value = counters_host[reg_req_addr[6:2]];
-        5'h04:   counter_value = {22'd0, running, sdram_ready, 6'd0, fill_sticky};
-        5'h05:   counter_value = {credits[1], credits[0]};
+        5'h10, 5'h11, 5'h12, 5'h13, 5'h14: ;
         default: read_error = 1'b1;
       endcase
     end
   end
 
-  // A ring size must be a power of two of at least two lines. Any other value is
-  // refused with an error and the size stays as it was. A ring write is taken
+  // A ring size must be a power of two from two lines to 16 MB. Any other value
+  // is refused with an error and the size stays as it was. A ring write is taken
   // into registers and applied in the next cycle, while the response waits.
   logic                 ring_config_write, size_write, size_good;
   logic [19:0]          size_lines;
+  logic [15:0]          size_less;
   logic [2:0]           config_kind;
   logic [1:0]           config_ring;
-  logic [LINE_BITS-1:0] config_base;
   logic [RING_BITS-1:0] config_mask;
 
   assign size_lines        = reg_req_wdata[27:8];
-  assign size_good         = size_lines >= 20'd2 && (size_lines & (size_lines - 1'b1)) == 20'd0;
+  assign size_less         = size_lines[16:1] - 1'b1;
+  assign size_good         = size_lines[19:17] == 3'd0 && !size_lines[0] && size_lines[16:1] != 16'd0
+                             && (size_lines[16:1] & size_less) == 16'd0;
   assign size_write        = reg_req_write && reg_req_addr[15:7] == 9'd0 && reg_req_addr[3:0] == 4'h4;
   assign ring_config_write = reg_req_valid && reg_req_ready && reg_req_write
                              && reg_req_addr[15:7] == 9'd0 && reg_req_addr[3] == 1'b0
                              && reg_req_addr[1:0] == 2'b00 && (!size_write || size_good);
 
+  assign shadow_we    = clearing ? !sweep[4] : ring_config_write;
+  assign shadow_waddr = clearing ? sweep[3:0] : shadow_raddr;
+  assign shadow_wdata = clearing ? shadow_default
+                        : reg_req_addr[2] ? size_lines : {1'b0, reg_req_wdata[26:8]};
+
+  // The arbiter reads the bases from a copy of their half of the shadow
+  logic [LINE_BITS-1:0] bases [8];
+
+  always_ff @(posedge clk) begin
+    if (shadow_we) shadow[shadow_waddr] <= shadow_wdata;
+    if (shadow_we && !shadow_waddr[0]) bases[shadow_waddr[3:1]] <= shadow_wdata[LINE_BITS-1:0];
+  end
+
+  assign ring_base = bases[base_ring];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int p = 0; p < 4; p++) begin
-        replay_base[p]  <= LINE_BITS'(p * 32'h0001_0000);
-        replay_mask[p]  <= RING_BITS'(32'h0003_FFFF);
-        capture_base[p] <= LINE_BITS'(32'h0004_0000 + p * 32'h0001_0000);
-        capture_mask[p] <= RING_BITS'(32'h0003_FFFF);
+        replay_mask[p]  <= '1;
+        capture_mask[p] <= '1;
       end
-      fill_sticky        <= '0;
-      config_kind        <= '0;
-      config_ring        <= '0;
-      config_base        <= '0;
-      config_mask        <= '0;
-      pending            <= 1'b0;
-      write_held         <= 1'b0;
-      ring_held          <= 1'b0;
-      read_error_held    <= 1'b0;
-      ring_value_held    <= '0;
+      fill_sticky     <= '0;
+      capture_written <= 1'b0;
+      config_kind     <= '0;
+      config_ring     <= '0;
+      config_mask     <= '0;
+      pending         <= 1'b0;
+      answer          <= 1'b0;
+      sweep_hold      <= 1'b0;
+      write_held      <= 1'b0;
+      ring_held       <= 1'b0;
       counter_value_held <= '0;
-      reg_rsp_valid      <= 1'b0;
-      reg_rsp_rdata      <= '0;
-      reg_rsp_error      <= 1'b0;
+      read_error_held <= 1'b0;
+      index_held      <= '0;
+      ring_value_held <= '0;
+      reg_rsp_valid   <= 1'b0;
+      reg_rsp_rdata   <= '0;
+      reg_rsp_error   <= 1'b0;
     end else begin
-      fill_sticky <= fill_sticky | fill_block_error;
+      fill_sticky     <= fill_sticky | fill_block_error;
+      capture_written <= pending && config_kind[2] && config_kind[1];
 
       if (reg_rsp_valid && reg_rsp_ready) reg_rsp_valid <= 1'b0;
 
-      if (pending && config_kind[2]) begin
-        case (config_kind[1:0])
-          2'b00:   replay_base[config_ring]  <= config_base;
-          2'b01:   replay_mask[config_ring]  <= config_mask;
-          2'b10:   capture_base[config_ring] <= config_base;
-          default: capture_mask[config_ring] <= config_mask;
-        endcase
+      if (pending && config_kind[2] && config_kind[0]) begin
+        if (config_kind[1]) capture_mask[config_ring] <= config_mask;
+        else replay_mask[config_ring] <= config_mask;
       end
 
-      pending <= 1'b0;
-      if (pending) begin
+      pending            <= 1'b0;
+      answer             <= pending;
+      sweep_hold         <= 1'b0;
+      counter_value_held <= counter_rdata;
+      if (answer) begin
         reg_rsp_valid <= 1'b1;
         reg_rsp_error <= read_error_held;
-        reg_rsp_rdata <= (write_held || read_error_held) ? 32'd0
-                         : ring_held ? ring_value_held : counter_value_held;
+        if (write_held || read_error_held) reg_rsp_rdata <= '0;
+        else if (ring_held) reg_rsp_rdata <= ring_value_held;
+        else reg_rsp_rdata <= counter_value_held;
       end
 
       if (reg_req_valid && reg_req_ready) begin
-        pending            <= 1'b1;
-        write_held         <= reg_req_write;
-        ring_held          <= !reg_req_addr[7];
-        read_error_held    <= read_error || (size_write && !size_good);
-        ring_value_held    <= ring_value;
-        counter_value_held <= counter_value;
+        pending         <= 1'b1;
+        write_held      <= reg_req_write;
+        ring_held       <= !reg_req_addr[7] || reg_req_addr[6:3] == 4'h2;
+        sweep_hold      <= reg_req_addr[7] && !reg_req_write;
+        read_error_held <= read_error || (size_write && !size_good);
+        index_held      <= reg_req_addr[6:2];
+        if (reg_req_addr[7] && reg_req_addr[2]) ring_value_held <= {credits[1], credits[0]};
+        else if (reg_req_addr[7]) ring_value_held <= {22'd0, running, sdram_ready, 6'd0, fill_sticky};
+        else if (reg_req_addr[3]) ring_value_held <= {8'd0, pointers[pointer_index], 6'd0};
+        else ring_value_held <= {4'd0, shadow[shadow_raddr], 8'd0};
 
         config_kind <= {ring_config_write, reg_req_addr[6], reg_req_addr[2]};
         config_ring <= ring;
-        config_base <= reg_req_wdata[26:8];
-        config_mask <= {size_lines - 1'b1, 2'b11};
+        config_mask <= {size_less[14:0], 3'b111};
 
         if (reg_req_write && reg_req_addr == 16'h0090) begin
           fill_sticky <= (fill_sticky & ~reg_req_wdata[1:0]) | fill_block_error;

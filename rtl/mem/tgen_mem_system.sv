@@ -4,16 +4,17 @@
 // ring writers, four replay readers, two fill engines and two drain engines.
 // A rising arm waits until no transfer is in flight, clears every replay ring
 // pointer and credit count, and then lets the clients run. The capture rings
-// and drain engines start with the first session after a reset and then keep
-// running through later sessions, so records and abort reports not yet
-// drained when the host re-arms are kept.
+// and drain engines start with the first session after a reset that follows a
+// write of a capture ring register, and then keep running through later
+// sessions, so records and abort reports not yet drained when the host
+// re-arms are kept.
 module tgen_mem_system
   import tgen_pkg::*;
   import tgen_mem_pkg::*;
 #(
   parameter int SDRAM_INIT_CYCLES    = 13334,
   parameter int REFRESH_CYCLES       = 1000,
-  parameter int READ_LATENCY         = 11,
+  parameter int READ_LATENCY         = 12,
   parameter int CAPTURE_FLUSH_CYCLES = 13333,
   parameter int DRAIN_FLUSH_CYCLES   = 133333
 ) (
@@ -91,7 +92,8 @@ module tgen_mem_system
   // Arbiter client ports
   logic [CLIENTS-1:0] client_req, client_ready, client_pull, client_read;
   logic [3:0]         replay_urgent;
-  logic [18:0]        client_line [CLIENTS];
+  logic [RING_BITS-3:0] client_offset [CLIENTS];
+  logic [CLIENTS-1:0] client_port;
   logic [3:0]         client_mask [CLIENTS];
   logic [31:0]        client_data [CLIENTS];
   logic [5:0]         pull_word, read_word;
@@ -109,28 +111,45 @@ module tgen_mem_system
   logic        sdram_ready, refresh_strobe;
 
   // Ring configuration and pointers
-  logic [LINE_BITS-1:0] replay_base   [4];
+  logic [2:0]           base_ring;
+  logic [LINE_BITS-1:0] ring_base;
   logic [RING_BITS-1:0] replay_mask   [4];
-  logic [LINE_BITS-1:0] capture_base  [4];
   logic [RING_BITS-1:0] capture_mask  [4];
   logic [RING_BITS-1:0] replay_write  [4];
   logic [RING_BITS-1:0] replay_read   [4];
   logic [RING_BITS-1:0] capture_write [4];
   logic [RING_BITS-1:0] capture_read  [4];
+  logic [RING_BITS-1:0] capture_difference [4];
 
   // Session control
-  logic       armed, run, starting, clear, quiescent, capture_run;
+  logic       armed, run, starting, clear, quiescent, capture_run, capture_written;
   logic [3:0] capture_busy, reader_busy;
   logic [1:0] fill_busy, drain_busy;
 
   tgen_sync #(.WIDTH(1), .STAGES(2)) arm_sync (.clk(clk), .d(arm), .q(armed));
 
-  assign quiescent = arbiter_idle && client_req == 0
-                     && capture_busy == 0 && reader_busy == 0 && fill_busy == 0 && drain_busy == 0;
+  // Registered, because a session starts only from a stopped replay side and a
+  // cycle later does no harm
+  always_ff @(posedge clk) begin
+    quiescent <= arbiter_idle && client_req == 0
+                 && capture_busy == 0 && reader_busy == 0 && fill_busy == 0 && drain_busy == 0;
+  end
+
+  // The capture rings start with the first session that follows a write of a
+  // capture ring register. The transmit side keeps its arm through a clk_mem
+  // reset, so a session can restart at once with the ring registers at their
+  // reset values, and records written then would land outside the rings that
+  // the host programs next.
+  logic capture_configured;
 
   always_ff @(posedge clk) begin
-    if (rst) capture_run <= 1'b0;
-    else if (run) capture_run <= 1'b1;
+    if (rst) begin
+      capture_configured <= 1'b0;
+      capture_run        <= 1'b0;
+    end else begin
+      if (capture_written) capture_configured <= 1'b1;
+      if (clear && capture_configured) capture_run <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -151,6 +170,14 @@ module tgen_mem_system
         starting <= 1'b0;
       end
     end
+  end
+
+  // Shared cycle counter for the flush timers
+  logic [11:0] cycle_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) cycle_count <= '0;
+    else cycle_count <= cycle_count + 1'b1;
   end
 
   // Controller
@@ -199,8 +226,11 @@ module tgen_mem_system
     .rst            (rst),
     .req_valid      (client_req),
     .replay_urgent  (replay_urgent),
-    .req_line       (client_line),
+    .req_offset     (client_offset),
+    .req_port       (client_port),
     .req_mask       (client_mask),
+    .base_ring      (base_ring),
+    .ring_base      (ring_base),
     .req_ready      (client_ready),
     .pull           (client_pull),
     .pull_word      (pull_word),
@@ -227,10 +257,17 @@ module tgen_mem_system
     .idle           (arbiter_idle)
   );
 
-  // Readers supply no write data
+  // Only the fill and drain engines choose between two rings
+  assign client_port[CLIENT_FILL-1:0] = '0;
+
+  // Write data of the writers, none from the readers
+  logic [31:0] capture_pull_data [4];
+  logic [31:0] fill_pull_data    [2];
+
   always_comb begin
-    for (int c = CLIENT_REPLAY; c < CLIENT_REPLAY + 4; c++) client_data[c] = '0;
-    for (int c = CLIENT_DRAIN; c < CLIENT_DRAIN + 2; c++) client_data[c] = '0;
+    for (int c = 0; c < CLIENTS; c++) client_data[c] = '0;
+    for (int p = 0; p < 4; p++) client_data[CLIENT_CAPTURE + p] = capture_pull_data[p];
+    for (int k = 0; k < 2; k++) client_data[CLIENT_FILL + k] = fill_pull_data[k];
   end
 
   // Capture ring writers and reports of the pair
@@ -250,6 +287,7 @@ module tgen_mem_system
       .rst            (rst),
       .run            (capture_run),
       .clear          (1'b0),
+      .cycle_count    (cycle_count),
       .ts             (ts),
       .capw_valid     (capw_valid[p]),
       .capw_data      (capw_data[p]),
@@ -258,19 +296,19 @@ module tgen_mem_system
       .report_valid   (port_report_valid[p]),
       .report         (report[p / 2]),
       .report_ready   (port_report_ready[p]),
-      .base_line      (capture_base[p]),
       .mask           (capture_mask[p]),
       .ring_read      (capture_read[p]),
       .written        (capture_write[p]),
+      .difference     (capture_difference[p]),
       .record_dropped (capture_dropped[p]),
       .busy           (capture_busy[p]),
       .req_valid      (client_req[CLIENT_CAPTURE + p]),
-      .req_line       (client_line[CLIENT_CAPTURE + p]),
+      .req_offset     (client_offset[CLIENT_CAPTURE + p]),
       .req_mask       (client_mask[CLIENT_CAPTURE + p]),
       .req_ready      (client_ready[CLIENT_CAPTURE + p]),
       .pull           (client_pull[CLIENT_CAPTURE + p]),
       .pull_word      (pull_word),
-      .pull_data      (client_data[CLIENT_CAPTURE + p])
+      .pull_data      (capture_pull_data[p])
     );
   end
 
@@ -283,13 +321,12 @@ module tgen_mem_system
       .rst           (rst),
       .run           (run),
       .clear         (clear),
-      .base_line     (replay_base[p]),
       .mask          (replay_mask[p]),
       .committed     (replay_write[p]),
       .read_position (replay_read[p]),
       .req_valid     (client_req[CLIENT_REPLAY + p]),
       .req_urgent    (replay_urgent[p]),
-      .req_line      (client_line[CLIENT_REPLAY + p]),
+      .req_offset    (client_offset[CLIENT_REPLAY + p]),
       .req_mask      (client_mask[CLIENT_REPLAY + p]),
       .req_ready     (client_ready[CLIENT_REPLAY + p]),
       .read_valid    (client_read[CLIENT_REPLAY + p]),
@@ -310,44 +347,72 @@ module tgen_mem_system
     );
   end
 
-  // Block CRCs on the shared streams. A fill word counts when the write stream
-  // carries it to SDRAM, three cycles after its pull, and a drain word when the
-  // read stream returns it. Words outside the line's record mask are skipped.
+  // Block CRCs of the fill and drain engines on one merged stream. A fill word
+  // is held back until it lies READ_LATENCY cycles behind its burst slot, as a
+  // read word does, so the two never arrive in the same cycle. Words outside
+  // the line's record mask are skipped.
+  localparam int FILL_DELAY = READ_LATENCY - 4;
+
   logic [1:0]  fill_crc_restart, drain_crc_restart;
+  logic [31:0] block_crc [4];
   logic [31:0] fill_crc [2];
   logic [31:0] drain_crc [2];
-  logic [2:0]  fill_word_used;
-  logic [2:0]  fill_word_client;
+  logic [3:0]  fill_word_used;
+  logic [3:0]  fill_word_client;
   logic        drain_word_used;
+
+  logic        fill_late_valid  [FILL_DELAY];
+  logic        fill_late_client [FILL_DELAY];
+  logic [31:0] fill_late_data   [FILL_DELAY];
 
   always_ff @(posedge clk) begin
     fill_word_used[0]   <= ctrl_pull && ctrl_pull_tag[3:1] == 3'(CLIENT_FILL / 2)
                            && client_mask[CLIENT_FILL + int'(ctrl_pull_tag[0])][ctrl_pull_word[5:4]];
     fill_word_client[0] <= ctrl_pull_tag[0];
-    fill_word_used[2:1]   <= fill_word_used[1:0];
-    fill_word_client[2:1] <= fill_word_client[1:0];
+    fill_word_used[3:1]   <= fill_word_used[2:0];
+    fill_word_client[3:1] <= fill_word_client[2:0];
+
+    fill_late_valid[0]  <= fill_word_used[3] && !rst;
+    fill_late_client[0] <= fill_word_client[3];
+    fill_late_data[0]   <= fill_word_used[3] ? ctrl_wr_data : 32'd0;
+    for (int s = 1; s < FILL_DELAY; s++) begin
+      fill_late_valid[s]  <= fill_late_valid[s-1] && !rst;
+      fill_late_client[s] <= fill_late_client[s-1];
+      fill_late_data[s]   <= fill_late_data[s-1];
+    end
   end
 
   assign drain_word_used = ctrl_rd_valid && ctrl_rd_tag[3:1] == 3'(CLIENT_DRAIN / 2)
                            && client_mask[CLIENT_DRAIN + int'(ctrl_rd_tag[0])][ctrl_rd_word[5:4]];
 
-  tgen_stream_crc #(.ENGINES(2)) fill_stream_crc (
+  logic        crc_valid;
+  logic [1:0]  crc_engine;
+  logic [31:0] crc_data;
+
+  assign crc_valid  = fill_late_valid[FILL_DELAY-1] || drain_word_used;
+  assign crc_engine = drain_word_used ? {1'b1, ctrl_rd_tag[0]} : {1'b0, fill_late_client[FILL_DELAY-1]};
+  assign crc_data   = fill_late_data[FILL_DELAY-1] | (drain_word_used ? ctrl_rd_data : 32'd0);
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!rst && fill_late_valid[FILL_DELAY-1] && drain_word_used) $error("fill and drain words meet at the CRC");
+  end
+`endif
+
+  tgen_stream_crc #(.ENGINES(4)) block_stream_crc (
     .clk       (clk),
-    .restart   (fill_crc_restart),
-    .in_valid  (fill_word_used[2]),
-    .in_engine (fill_word_client[2]),
-    .in_data   (ctrl_wr_data),
-    .crc       (fill_crc)
+    .rst       (rst),
+    .restart   ({drain_crc_restart, fill_crc_restart}),
+    .in_valid  (crc_valid),
+    .in_engine (crc_engine),
+    .in_data   (crc_data),
+    .crc       (block_crc)
   );
 
-  tgen_stream_crc #(.ENGINES(2)) drain_stream_crc (
-    .clk       (clk),
-    .restart   (drain_crc_restart),
-    .in_valid  (drain_word_used),
-    .in_engine (ctrl_rd_tag[0]),
-    .in_data   (ctrl_rd_data),
-    .crc       (drain_crc)
-  );
+  assign fill_crc[0]  = block_crc[0];
+  assign fill_crc[1]  = block_crc[1];
+  assign drain_crc[0] = block_crc[2];
+  assign drain_crc[1] = block_crc[3];
 
   // Fill and drain engines per pair
   logic [1:0]  fill_done, fill_error;
@@ -355,23 +420,19 @@ module tgen_mem_system
   logic [15:0] credits [2];
 
   for (genvar k = 0; k < 2; k++) begin : g_pair
-    logic [LINE_BITS-1:0] pair_replay_base   [2];
     logic [RING_BITS-1:0] pair_replay_mask   [2];
     logic [RING_BITS-1:0] pair_replay_read   [2];
     logic [RING_BITS-1:0] pair_replay_write  [2];
-    logic [LINE_BITS-1:0] pair_capture_base  [2];
     logic [RING_BITS-1:0] pair_capture_mask  [2];
-    logic [RING_BITS-1:0] pair_capture_write [2];
+    logic [RING_BITS-1:0] pair_capture_difference [2];
     logic [RING_BITS-1:0] pair_capture_read  [2];
 
     always_comb begin
       for (int b = 0; b < 2; b++) begin
-        pair_replay_base[b]   = replay_base[2 * k + b];
         pair_replay_mask[b]   = replay_mask[2 * k + b];
         pair_replay_read[b]   = replay_read[2 * k + b];
-        pair_capture_base[b]  = capture_base[2 * k + b];
         pair_capture_mask[b]  = capture_mask[2 * k + b];
-        pair_capture_write[b] = capture_write[2 * k + b];
+        pair_capture_difference[b] = capture_difference[2 * k + b];
       end
     end
 
@@ -380,7 +441,7 @@ module tgen_mem_system
     assign capture_read[2 * k]     = pair_capture_read[0];
     assign capture_read[2 * k + 1] = pair_capture_read[1];
 
-    tgen_fill_engine #(.CHANNEL(k[0])) fill (
+    tgen_fill_engine #(.CHANNEL(k[0]), .CRC_WAIT(5 + FILL_DELAY)) fill (
       .clk         (clk),
       .rst         (rst),
       .run         (run),
@@ -388,7 +449,6 @@ module tgen_mem_system
       .fill_valid  (fill_valid[k]),
       .fill_data   (fill_data[k]),
       .fill_ready  (fill_ready[k]),
-      .base_line   (pair_replay_base),
       .mask        (pair_replay_mask),
       .ring_read   (pair_replay_read),
       .committed   (pair_replay_write),
@@ -399,12 +459,13 @@ module tgen_mem_system
       .block_error (fill_error[k]),
       .busy        (fill_busy[k]),
       .req_valid   (client_req[CLIENT_FILL + k]),
-      .req_line    (client_line[CLIENT_FILL + k]),
+      .req_offset  (client_offset[CLIENT_FILL + k]),
+      .req_port    (client_port[CLIENT_FILL + k]),
       .req_mask    (client_mask[CLIENT_FILL + k]),
       .req_ready   (client_ready[CLIENT_FILL + k]),
       .pull        (client_pull[CLIENT_FILL + k]),
       .pull_word   (pull_word),
-      .pull_data   (client_data[CLIENT_FILL + k])
+      .pull_data   (fill_pull_data[k])
     );
 
     assign fill_credits[k] = credits[k];
@@ -417,12 +478,13 @@ module tgen_mem_system
       .rst           (rst),
       .run           (capture_run),
       .clear         (1'b0),
-      .base_line     (pair_capture_base),
+      .cycle_count   (cycle_count),
       .mask          (pair_capture_mask),
-      .written       (pair_capture_write),
+      .difference    (pair_capture_difference),
       .read_position (pair_capture_read),
       .req_valid     (client_req[CLIENT_DRAIN + k]),
-      .req_line      (client_line[CLIENT_DRAIN + k]),
+      .req_offset    (client_offset[CLIENT_DRAIN + k]),
+      .req_port      (client_port[CLIENT_DRAIN + k]),
       .req_mask      (client_mask[CLIENT_DRAIN + k]),
       .req_ready     (client_ready[CLIENT_DRAIN + k]),
       .read_in_valid (client_read[CLIENT_DRAIN + k]),
@@ -457,9 +519,9 @@ module tgen_mem_system
     .reg_rsp_ready    (reg_rsp_ready),
     .reg_rsp_rdata    (reg_rsp_rdata),
     .reg_rsp_error    (reg_rsp_error),
-    .replay_base      (replay_base),
+    .base_ring        (base_ring),
+    .ring_base        (ring_base),
     .replay_mask      (replay_mask),
-    .capture_base     (capture_base),
     .capture_mask     (capture_mask),
     .replay_write     (replay_write),
     .replay_read      (replay_read),
@@ -473,7 +535,8 @@ module tgen_mem_system
     .refresh_strobe   (refresh_strobe),
     .credits          (credits),
     .sdram_ready      (sdram_ready),
-    .running          (run)
+    .running          (run),
+    .capture_written  (capture_written)
   );
 
 endmodule

@@ -15,7 +15,6 @@ module tgen_replay_reader
   input  logic                 clear,
 
   // Replay ring
-  input  logic [LINE_BITS-1:0] base_line,
   input  logic [RING_BITS-1:0] mask,
   input  logic [RING_BITS-1:0] committed,
   output logic [RING_BITS-1:0] read_position,
@@ -23,7 +22,7 @@ module tgen_replay_reader
   // SDRAM client
   output logic                 req_valid,
   output logic                 req_urgent,
-  output logic [LINE_BITS-1:0] req_line,
+  output logic [RING_BITS-3:0] req_offset,
   output logic [3:0]           req_mask,
   input  logic                 req_ready,
   input  logic                 read_valid,
@@ -64,7 +63,6 @@ module tgen_replay_reader
   logic [1:0]           fetch_first;
   logic [2:0]           fetch_count;
   logic [2:0]           available;
-  logic [2:0]           line_space, take;
   logic [2:0]           settle;
   logic                 fetch_room;
   logic                 advancing;
@@ -73,34 +71,30 @@ module tgen_replay_reader
 
   assign busy = fetch_busy;
 
-  // Records ready in the ring, at most a line's worth, three cycles late
-  tgen_ring_count #(.CLAMP(4)) ready_count (
+  // Records ready from the read position to the end of its line, two cycles
+  // late. A fetch takes all of them.
+  tgen_ring_count ready_count (
     .clk    (clk),
     .ahead  (committed),
     .behind (read_position),
-    .mask   (mask),
     .count  (available)
   );
 
-  always_comb begin
-    line_space = 3'd4 - 3'(read_position[1:0]);
-    take       = (available >= line_space) ? line_space : available;
-  end
-
+  // Words of the fetched records
   assign data_record = read_word[5:4];
   assign data_used   = read_valid && data_record >= fetch_first
                        && {1'b0, data_record} < 3'(fetch_first) + fetch_count;
 
-  tgen_ram_sdp #(.WIDTH(32), .DEPTH_LOG2(9)) buffer (
-    .wclk  (clk),
-    .we    (data_used),
-    .waddr ({buffer_write[4:0] + 5'(data_record) - 5'(fetch_first), read_word[3:0]}),
-    .wdata (read_data),
-    .rclk  (clk),
-    .re    (buffer_re),
-    .raddr ({buffer_raddr_record, buffer_raddr_word}),
-    .rdata (buffer_rdata)
-  );
+  // Buffer RAM. A read never meets a write of the same word, because only
+  // whole records are read and a fetch writes only free ones, so the RAM is
+  // built without collision logic.
+  (* no_rw_check *) logic [31:0] buffer [512];
+
+  always_ff @(posedge clk) begin
+    if (data_used) buffer[{buffer_write[4:0] + 5'(data_record) - 5'(fetch_first), read_word[3:0]}] <= read_data;
+  end
+
+  always_ff @(posedge clk) if (buffer_re) buffer_rdata <= buffer[{buffer_raddr_record, buffer_raddr_word}];
 
   // The RAM output is registered before any use, for the block RAM's slow output
   always_ff @(posedge clk) word <= buffer_rdata;
@@ -114,7 +108,7 @@ module tgen_replay_reader
       read_position <= '0;
       req_valid     <= 1'b0;
       req_urgent    <= 1'b0;
-      req_line      <= '0;
+      req_offset    <= '0;
       req_mask      <= '0;
       settle        <= '0;
       fetch_room    <= 1'b0;
@@ -123,19 +117,22 @@ module tgen_replay_reader
       // A fetch waits until the record count has seen the last pointer move
       if (settle != 0) settle <= settle - 1'b1;
 
+      // Start a fetch
       if (run && !fetch_busy && settle == 0 && available != 0 && fetch_room) begin
         fetch_busy  <= 1'b1;
         fetch_first <= read_position[1:0];
-        fetch_count <= take;
+        fetch_count <= available;
         req_valid   <= 1'b1;
-        req_line    <= ring_line(base_line, read_position);
-        req_mask    <= line_mask(read_position[1:0], take);
+        req_offset  <= read_position[RING_BITS-1:2];
+        req_mask    <= line_mask(read_position[1:0], available);
       end
 
+      // Request, urgency and buffer room
       if (req_valid && req_ready) req_valid <= 1'b0;
       req_urgent <= buffered < 6'd4;
       fetch_room <= buffered <= 6'd28;
 
+      // Line received
       advancing <= 1'b0;
       if (read_valid && read_word == 6'd63) begin
         buffer_write <= buffer_write + 6'(fetch_count);
@@ -167,6 +164,7 @@ module tgen_replay_reader
 
   assign slot_ready = state == TAKE_SLOT || state == TAKE_EXT;
 
+  // Buffer reads of the copy and of the look at the next record
   always_comb begin
     buffer_re           = 1'b0;
     buffer_raddr_record = buffer_read[4:0];
@@ -210,9 +208,10 @@ module tgen_replay_reader
   assign store_word = copy_word;
   assign store_data = word;
 
-  logic syn_record;
+  logic syn_record, tcp;
 
-  assign syn_record = word0[1:0] == REC_TCP && tcp_word[8 + TCP_SYN];
+  assign syn_record = tcp_word[8 + TCP_SYN];
+  assign tcp        = word0[1:0] == REC_TCP;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -231,7 +230,7 @@ module tgen_replay_reader
       ack_word    <= '0;
       tcp_word    <= '0;
     end else begin
-      // Fields of the main record as its words go by
+      // Fields of the main record as its words go by, TCP fields zero for other types
       if (copy_valid && !copy_ext) begin
         case (copy_word)
           4'd0:  word0    <= word;
@@ -239,18 +238,20 @@ module tgen_replay_reader
           4'd2:  awaited  <= word;
           4'd3:  total_length <= {word[23:16], word[31:24]};
           4'd5:  ordinal  <= {word[23:16], word[31:24]};
-          4'd9:  seq_word <= word;
-          4'd10: ack_word <= word;
-          4'd11: tcp_word <= word;
+          4'd9:  seq_word <= tcp ? word : 32'd0;
+          4'd10: ack_word <= tcp ? word : 32'd0;
+          4'd11: tcp_word <= tcp ? word : 32'd0;
           default: ;
         endcase
       end
 
+      // Copy sequence
       case (state)
         IDLE: if (run && buffered != 0) state <= TAKE_SLOT;
 
         TAKE_SLOT: if (slot_valid) begin
           main_slot  <= slot;
+          ext_slot   <= '0;
           has_ext    <= 1'b0;
           copy_count <= '0;
           state      <= COPY;
@@ -307,35 +308,31 @@ module tgen_replay_reader
   // Message fields, registered from the captured words while the copy finishes.
   // The TCP word is captured four cycles before the copy ends, which covers the
   // three stages of the sequence end.
-  logic [15:0] payload;
+  logic [6:0]  header_bytes;
   logic [16:0] advance;
   logic [31:0] seq, seq_end;
-  logic        tcp;
+
+  assign seq = {seq_word[7:0], seq_word[15:8], seq_word[23:16], seq_word[31:24]};
 
   always_ff @(posedge clk) begin
-    payload <= total_length - 16'd20 - {10'd0, tcp_word[7:4], 2'b00};
-    advance <= {1'b0, payload} + 17'(tcp_word[8 + TCP_SYN]) + 17'(tcp_word[8 + TCP_FIN]);
-    seq_end <= seq + 32'(advance);
+    header_bytes <= 7'd20 + {1'b0, tcp_word[7:4], 2'b00} - 7'(tcp_word[8 + TCP_SYN]) - 7'(tcp_word[8 + TCP_FIN]);
+    advance      <= {1'b0, total_length} - 17'(header_bytes);
+    seq_end      <= tcp ? seq + 32'(advance) : 32'd0;
   end
 
   always_comb begin
-    tcp          = word0[1:0] == REC_TCP;
-    seq          = {seq_word[7:0], seq_word[15:8], seq_word[23:16], seq_word[31:24]};
-
-    msg          = '0;
-    msg.slot     = main_slot;
-    msg.ext      = has_ext;
-    msg.ext_slot = has_ext ? ext_slot : 8'd0;
-    msg.word0    = word0;
-    msg.gap      = gap;
-    msg.awaited  = awaited;
-    msg.ordinal  = ordinal;
-    if (tcp) begin
-      msg.seq       = seq;
-      msg.seq_end   = seq_end;
-      msg.ack       = {ack_word[7:0], ack_word[15:8], ack_word[23:16], ack_word[31:24]};
-      msg.tcp_flags = tcp_word[15:8];
-    end
+    msg           = '0;
+    msg.slot      = main_slot;
+    msg.ext       = has_ext;
+    msg.ext_slot  = ext_slot;
+    msg.word0     = word0;
+    msg.gap       = gap;
+    msg.awaited   = awaited;
+    msg.ordinal   = ordinal;
+    msg.seq       = seq;
+    msg.seq_end   = seq_end;
+    msg.ack       = {ack_word[7:0], ack_word[15:8], ack_word[23:16], ack_word[31:24]};
+    msg.tcp_flags = tcp_word[15:8];
   end
 
   assign msg_valid   = state == SEND;

@@ -7,18 +7,20 @@
 module tgen_ring_stager
   import tgen_mem_pkg::*;
 #(
-  parameter int STAGE_LOG2 = 5
+  parameter int STAGE_LOG2  = 5,
+  // The writer checks record_space itself and every word it offers is taken
+  parameter bit WRITER_SPACE = 1'b0
 ) (
   input  logic                 clk,
   input  logic                 rst,
 
   // Ring
-  input  logic [LINE_BITS-1:0] base_line,
   input  logic [RING_BITS-1:0] mask,
   input  logic [RING_BITS-1:0] ring_read,
   input  logic                 restart,
   input  logic [RING_BITS-1:0] restart_position,
   output logic [RING_BITS-1:0] written,
+  output logic [RING_BITS-1:0] difference,
   output logic                 ring_room,
   output logic                 record_space,
 
@@ -35,7 +37,7 @@ module tgen_ring_stager
 
   // SDRAM client
   output logic                 req_valid,
-  output logic [LINE_BITS-1:0] req_line,
+  output logic [RING_BITS-3:0] req_offset,
   output logic [3:0]           req_mask,
   input  logic                 req_ready,
   input  logic                 pull,
@@ -48,50 +50,54 @@ module tgen_ring_stager
   logic [STAGE_LOG2:0]   stage_write, stage_read, staged;
   logic [3:0]            in_word;
   logic [2:0]            count;
-  logic [1:0]            first;
   logic                  advancing;
 
   assign staged   = stage_write - stage_read;
   // The space flag is a cycle old, so it keeps one record in hand
   always_ff @(posedge clk) record_space <= staged < (STAGE_LOG2 + 1)'(STAGE_RECORDS - 1) && !rst;
 
-  assign in_ready = in_word != 0 || record_space;
+  assign in_ready = in_word != 0 || record_space || WRITER_SPACE;
   // Idle is a cycle old, which only makes a waiting client wait a cycle longer
   always_ff @(posedge clk) idle <= !busy && staged == 0 && in_word == 0 && !rst;
 
-  // Staging buffer
+  // Staging buffer. The record of a pulled word is counted here from the line
+  // start, so the controller's word count reaches the RAM address directly.
   logic [STAGE_LOG2-1:0] pull_record;
 
-  assign pull_record = stage_read[STAGE_LOG2-1:0] + STAGE_LOG2'(pull_word[5:4]) - STAGE_LOG2'(first);
-
   // The RAM output is registered once more, because the block RAM's own
-  // clock-to-output time leaves no room for the arbiter's data select.
+  // clock-to-output time leaves no room for the arbiter's data select. It is
+  // zero outside its pull, so the arbiter merges the writers with an OR.
   logic [31:0] buffer_rdata;
+  logic        pulled;
 
-  always_ff @(posedge clk) pull_data <= buffer_rdata;
+  always_ff @(posedge clk) begin
+    pulled    <= pull;
+    pull_data <= pulled ? buffer_rdata : 32'd0;
+  end
 
-  tgen_ram_sdp #(.WIDTH(32), .DEPTH_LOG2(STAGE_LOG2 + 4)) buffer (
-    .wclk  (clk),
-    .we    (in_valid && in_ready),
-    .waddr ({stage_write[STAGE_LOG2-1:0], in_word}),
-    .wdata (in_data),
-    .rclk  (clk),
-    .re    (pull),
-    .raddr ({pull_record, pull_word[3:0]}),
-    .rdata (buffer_rdata)
-  );
+  // Buffer RAM without collision logic. Only a record outside the line's mask
+  // can be read while it is written, and DQM keeps that word off the SDRAM.
+  (* no_rw_check *) logic [31:0] buffer [2 ** (STAGE_LOG2 + 4)];
 
-  // Ring occupancy, staged and partly staged records included. The staged count
-  // is registered with the difference, so a finished line moves records from one
-  // to the other in the same cycle and the sum never dips.
-  logic [RING_BITS-1:0]  difference, used;
-  logic [STAGE_LOG2+1:0] staged_delay;
+  always_ff @(posedge clk) begin
+    if (in_valid && in_ready) buffer[{stage_write[STAGE_LOG2-1:0], in_word}] <= in_data;
+  end
+
+  always_ff @(posedge clk) if (pull) buffer_rdata <= buffer[{pull_record, pull_word[3:0]}];
+
+  // Ring room, staged and partly staged records included. The staged count
+  // follows the difference stage for stage, so a finished line moves records
+  // from one to the other in the same cycle and the sum never dips. The
+  // difference is also the reading side's record count.
+  logic [RING_BITS-1:0]  free;
+  logic [STAGE_LOG2+1:0] staged_delay, staged_free;
 
   always_ff @(posedge clk) begin
     difference   <= written - ring_read;
     staged_delay <= (STAGE_LOG2 + 2)'(staged) + (STAGE_LOG2 + 2)'(in_word != 0);
-    used         <= (difference & mask) + RING_BITS'(staged_delay);
-    ring_room    <= used < mask && !rst;
+    free         <= ~difference & mask;
+    staged_free  <= staged_delay;
+    ring_room    <= (free[RING_BITS-1:STAGE_LOG2+2] != 0 || free[STAGE_LOG2+1:0] > staged_free) && !rst;
   end
 
   // Line choice, registered a cycle ahead of the line start. The staged count is
@@ -101,10 +107,8 @@ module tgen_ring_stager
   logic [2:0]          line_space, take, start_take;
   logic                settling, start;
 
-  always_comb begin
-    line_space = 3'd4 - 3'(written[1:0]);
-    take       = (staged_last >= (STAGE_LOG2 + 1)'(line_space)) ? line_space : 3'(staged_last);
-  end
+  assign line_space = 3'd4 - 3'(written[1:0]);
+  assign take       = (staged_last >= (STAGE_LOG2 + 1)'(line_space)) ? line_space : 3'(staged_last);
 
   always_ff @(posedge clk) begin
     staged_last <= staged;
@@ -122,10 +126,10 @@ module tgen_ring_stager
       written      <= '0;
       busy         <= 1'b0;
       req_valid    <= 1'b0;
-      req_line     <= '0;
+      req_offset   <= '0;
       req_mask     <= '0;
       count        <= '0;
-      first        <= '0;
+      pull_record  <= '0;
       line_done    <= 1'b0;
       line_records <= '0;
       advancing    <= 1'b0;
@@ -140,15 +144,16 @@ module tgen_ring_stager
 
       // Start a line write
       if (start) begin
-        busy      <= 1'b1;
-        req_valid <= 1'b1;
-        req_line  <= ring_line(base_line, written);
-        req_mask  <= line_mask(written[1:0], start_take);
-        count     <= start_take;
-        first     <= written[1:0];
+        busy        <= 1'b1;
+        req_valid   <= 1'b1;
+        req_offset  <= written[RING_BITS-1:2];
+        req_mask    <= line_mask(written[1:0], start_take);
+        count       <= start_take;
+        pull_record <= stage_read[STAGE_LOG2-1:0] - STAGE_LOG2'(written[1:0]);
       end
 
       if (req_valid && req_ready) req_valid <= 1'b0;
+      if (pull && pull_word[3:0] == 4'hF) pull_record <= pull_record + 1'b1;
 
       // Line written once its last word is pulled
       advancing <= pull && pull_word == 6'd63;

@@ -4,7 +4,7 @@
 // bank row, and the last burst carries auto precharge, so no row stays open.
 // A line's bank is its low two address bits, so consecutive lines rotate over the
 // banks and the next line's ACTIVE is issued during the current line's bursts.
-// Write data is pulled from the client three cycles ahead of the output stage,
+// Write data is pulled from the client four cycles ahead of the output stage,
 // and read data returns READ_LATENCY cycles after its READ leaves the command
 // register.
 module tgen_sdram_ctrl #(
@@ -17,7 +17,7 @@ module tgen_sdram_ctrl #(
   parameter int T_RFC          = 10,
   parameter int T_MRD          = 2,
   parameter int READ_TO_WRITE  = 13,
-  parameter int READ_LATENCY   = 11
+  parameter int READ_LATENCY   = 12
 ) (
   input  logic        clk,
   input  logic        clk_out,
@@ -31,7 +31,7 @@ module tgen_sdram_ctrl #(
   input  logic [3:0]  req_mask,
   input  logic [3:0]  req_tag,
 
-  // Write data, wr_data three cycles after wr_pull
+  // Write data, wr_data four cycles after wr_pull
   output logic        wr_pull,
   output logic [3:0]  wr_tag,
   output logic [5:0]  wr_word,
@@ -86,6 +86,7 @@ module tgen_sdram_ctrl #(
 
   init_state_t init_state;
   logic [15:0] init_timer;
+  logic        init_zero;
 
   // Bank and command timers
   logic [3:0] bank_open;
@@ -117,25 +118,35 @@ module tgen_sdram_ctrl #(
   assign init_done = init_state == RUNNING;
   assign req_ready = init_done && !next_valid;
 
-  // Command choice
+  // Command choice. The all-banks-idle flag is registered for the refresh,
+  // which is late by a cycle at most. An ACTIVE in the cycle it is taken
+  // clears it, and no other command opens a bank.
   logic banks_idle;
   logic next_bank_idle;
   logic issue_continue, issue_start, issue_column, issue_active, issue_refresh;
 
-  always_comb begin
-    banks_idle = 1'b1;
-    for (int b = 0; b < 4; b++) if (bank_open[b] || bank_timer[b] != 0) banks_idle = 1'b0;
-    next_bank_idle = !bank_open[next_bank] && bank_timer[next_bank] == 0;
+  always_ff @(posedge clk) begin
+    banks_idle <= !issue_active;
+    for (int b = 0; b < 4; b++) if (bank_open[b] || bank_timer[b] != 0) banks_idle <= 1'b0;
   end
 
-  assign issue_continue = init_done && current_busy && column_gap == 0;
-  assign issue_start    = init_done && !current_busy && next_valid && next_active && next_rcd == 0
-                          && column_gap == 0 && (!next_write || read_gap == 0);
+  assign next_bank_idle = !bank_open[next_bank] && bank_timer[next_bank] == 0;
+
+  // Zero flags of the command timers, registered with them so that no compare
+  // sits in the command choice
+  logic column_gap_zero, read_gap_zero, next_rcd_zero, rrd_zero, rfc_zero;
+
+  assign issue_continue = init_done && current_busy && column_gap_zero;
+  assign issue_start    = init_done && !current_busy && next_valid && next_active && next_rcd_zero
+                          && column_gap_zero && (!next_write || read_gap_zero);
   assign issue_column   = issue_continue || issue_start;
-  assign issue_active   = init_done && !issue_column && next_valid && !next_active && next_bank_idle
-                          && rrd_timer == 0 && rfc_timer == 0 && !refresh_pending;
-  assign issue_refresh  = init_done && !issue_column && refresh_pending && !current_busy
-                          && !(next_valid && next_active) && banks_idle && rfc_timer == 0;
+  // An ACTIVE is for a next line that is not active yet and a start for one
+  // that is, so an ACTIVE only gives way to a continuing line. A refresh waits
+  // for an idle controller and cannot meet a column command.
+  assign issue_active   = init_done && !issue_continue && next_valid && !next_active && next_bank_idle
+                          && rrd_zero && rfc_zero && !refresh_pending;
+  assign issue_refresh  = init_done && refresh_pending && !current_busy
+                          && !(next_valid && next_active) && banks_idle && rfc_zero;
 
   // Column command fields
   logic        column_write, column_last;
@@ -162,6 +173,23 @@ module tgen_sdram_ctrl #(
     column_last = column_beat == 3'd7;
   end
 
+  // Timer zero flags
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      column_gap_zero <= 1'b1;
+      read_gap_zero   <= 1'b1;
+      next_rcd_zero   <= 1'b1;
+      rrd_zero        <= 1'b1;
+      rfc_zero        <= 1'b1;
+    end else begin
+      column_gap_zero <= !issue_column && column_gap <= 3'd1;
+      read_gap_zero   <= (issue_column && !column_write) ? READ_TO_WRITE == 1 : read_gap <= 4'd1;
+      next_rcd_zero   <= issue_active ? T_RCD == 1 : next_rcd <= 2'd1;
+      rrd_zero        <= issue_active ? T_RRD == 1 : rrd_timer <= 2'd1;
+      rfc_zero        <= issue_refresh ? T_RFC == 1 : rfc_timer <= 4'd1;
+    end
+  end
+
   // Command register
   logic [3:0]  command;
   logic [1:0]  command_ba;
@@ -173,6 +201,7 @@ module tgen_sdram_ctrl #(
     if (rst) begin
       init_state      <= INIT_WAIT;
       init_timer      <= 16'(INIT_CYCLES);
+      init_zero       <= INIT_CYCLES == 0;
       command         <= CMD_INHIBIT;
       command_ba      <= '0;
       command_a       <= '0;
@@ -216,34 +245,40 @@ module tgen_sdram_ctrl #(
       if (read_gap != 0)   read_gap   <= read_gap - 1'b1;
       if (next_rcd != 0)   next_rcd   <= next_rcd - 1'b1;
 
-      // Power-up sequence
+      // Power-up sequence. The zero flag follows the timer, so no compare sits
+      // ahead of the command register.
       if (init_timer != 0) init_timer <= init_timer - 1'b1;
+      init_zero <= init_timer <= 16'd1;
 
       case (init_state)
-        INIT_WAIT: if (init_timer == 0) begin
+        INIT_WAIT: if (init_zero) begin
           command      <= CMD_PRECHARGE;
           command_a    <= 13'h0400;
           init_timer   <= 16'(T_RP - 1);
+          init_zero    <= T_RP - 1 == 0;
           init_state   <= INIT_PRECHARGE;
         end
-        INIT_PRECHARGE: if (init_timer == 0) begin
+        INIT_PRECHARGE: if (init_zero) begin
           command      <= CMD_REFRESH;
           init_timer   <= 16'(T_RFC - 1);
+          init_zero    <= T_RFC - 1 == 0;
           init_state   <= INIT_REFRESH_1;
         end
-        INIT_REFRESH_1: if (init_timer == 0) begin
+        INIT_REFRESH_1: if (init_zero) begin
           command      <= CMD_REFRESH;
           init_timer   <= 16'(T_RFC - 1);
+          init_zero    <= T_RFC - 1 == 0;
           init_state   <= INIT_REFRESH_2;
         end
-        INIT_REFRESH_2: if (init_timer == 0) begin
+        INIT_REFRESH_2: if (init_zero) begin
           command      <= CMD_MODE;
           command_ba   <= 2'b00;
           command_a    <= MODE_WORD;
           init_timer   <= 16'(T_MRD - 1);
+          init_zero    <= T_MRD - 1 == 0;
           init_state   <= INIT_MODE;
         end
-        INIT_MODE: if (init_timer == 0) begin
+        INIT_MODE: if (init_zero) begin
           command_dqm  <= 4'h0;
           init_state   <= INIT_SETTLE;
         end
@@ -354,13 +389,15 @@ module tgen_sdram_ctrl #(
   assign wr_done = wr_pull && burst_word == 6'd63;
 
   // Command and write data pipeline to the I/O registers
-  logic [3:0]  command_pipe  [3];
-  logic [1:0]  ba_pipe       [3];
-  logic [12:0] a_pipe        [3];
-  logic        cke_pipe      [3];
-  logic [3:0]  dqm_idle_pipe [3];
-  logic        data_flag     [3];
-  logic        data_masked   [3];
+  localparam int PIPE = 4;
+
+  logic [3:0]  command_pipe  [PIPE];
+  logic [1:0]  ba_pipe       [PIPE];
+  logic [12:0] a_pipe        [PIPE];
+  logic        cke_pipe      [PIPE];
+  logic [3:0]  dqm_idle_pipe [PIPE];
+  logic        data_flag     [PIPE];
+  logic        data_masked   [PIPE];
 
   always_ff @(posedge clk) begin
     command_pipe[0]  <= command;
@@ -370,7 +407,7 @@ module tgen_sdram_ctrl #(
     dqm_idle_pipe[0] <= command_dqm;
     data_flag[0]     <= wr_pull;
     data_masked[0]   <= !burst_mask[burst_word[5:4]];
-    for (int s = 1; s < 3; s++) begin
+    for (int s = 1; s < PIPE; s++) begin
       command_pipe[s]  <= command_pipe[s-1];
       ba_pipe[s]       <= ba_pipe[s-1];
       a_pipe[s]        <= a_pipe[s-1];
@@ -380,7 +417,7 @@ module tgen_sdram_ctrl #(
       data_masked[s]   <= data_masked[s-1];
     end
     if (rst) begin
-      for (int s = 0; s < 3; s++) begin
+      for (int s = 0; s < PIPE; s++) begin
         command_pipe[s]  <= CMD_INHIBIT;
         cke_pipe[s]      <= 1'b0;
         dqm_idle_pipe[s] <= 4'hF;
@@ -399,13 +436,13 @@ module tgen_sdram_ctrl #(
   logic        out_flag;
 
   always_ff @(posedge clk) begin
-    out_command <= command_pipe[2];
-    out_ba      <= ba_pipe[2];
-    out_a       <= a_pipe[2];
-    out_cke     <= cke_pipe[2];
-    out_dqm     <= dqm_idle_pipe[2] | {4{data_flag[2] && data_masked[2]}};
+    out_command <= command_pipe[PIPE-1];
+    out_ba      <= ba_pipe[PIPE-1];
+    out_a       <= a_pipe[PIPE-1];
+    out_cke     <= cke_pipe[PIPE-1];
+    out_dqm     <= dqm_idle_pipe[PIPE-1] | {4{data_flag[PIPE-1] && data_masked[PIPE-1]}};
     out_dq      <= wr_data;
-    out_flag    <= data_flag[2];
+    out_flag    <= data_flag[PIPE-1];
     if (rst) begin
       out_command <= CMD_INHIBIT;
       out_cke     <= 1'b0;
@@ -447,7 +484,7 @@ module tgen_sdram_ctrl #(
   // Output enables stay in the fabric, one register per bit for placement.
   // They rise one cycle ahead of the first word, so the slower enable path has settled.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 32; i++) sdram_dq_oe[i] <= data_flag[2] || out_flag;
+    for (int i = 0; i < 32; i++) sdram_dq_oe[i] <= data_flag[PIPE-1] || out_flag;
     if (rst) sdram_dq_oe <= '0;
   end
 

@@ -11,18 +11,27 @@ RTL := $(COMMON)/tgen_pkg.sv $(MEM)/tgen_mem_pkg.sv $(COMMON)/tgen_sync.sv $(MEM
        $(MEM)/tgen_drain_engine.sv $(MEM)/tgen_mem_regs.sv $(MEM)/tgen_mem_system.sv
 TB  := tb_sdram_model.sv tb_mem.sv
 
-.PHONY: test lint clean
+.PHONY: test icarus lint clean
 
-test: $(BUILD)/sim/Vtb_mem
+test: $(BUILD)/sim/Vtb_mem icarus
 	$(BUILD)/sim/Vtb_mem | tee $(BUILD)/tb_mem.log
 	grep -q "^PASS tb_mem" $(BUILD)/tb_mem.log
+
+# Four-state run in Icarus
+icarus: $(BUILD)/icarus/tb_mem_x.vvp
+	vvp -n $< | tee $(BUILD)/tb_mem_x.log
+	grep -q "^PASS tb_mem_x" $(BUILD)/tb_mem_x.log
 
 $(BUILD)/sim/Vtb_mem: $(RTL) $(TB)
 	verilator --binary --timing -j 2 -Wno-fatal -DTGEN_SIM --timescale 1ns/1ps \
 	  --top-module tb_mem -Mdir $(BUILD)/sim $(RTL) $(TB)
 
+$(BUILD)/icarus/tb_mem_x.vvp: $(RTL) tb_mem_x.sv
+	mkdir -p $(BUILD)/icarus
+	iverilog -g2012 -DTGEN_SIM -s tb_mem_x -o $@ $(RTL) tb_mem_x.sv
+
 lint:
 	verilator --lint-only -Wall -DTGEN_SIM --timescale 1ns/1ps lint.vlt $(RTL) --top-module tgen_mem_system
 
 clean:
-	rm -rf $(BUILD)/sim $(BUILD)/tb_mem.log
+	rm -rf $(BUILD)/sim $(BUILD)/icarus $(BUILD)/tb_mem.log $(BUILD)/tb_mem_x.log
