@@ -273,20 +273,40 @@ module usb_host_model
 
   // Drain blocks arrive cut into packets of at most 256 words, and bit 25 of
   // the header marks the last packet of a block
+  localparam logic [31:0] BLOCK_MAGIC = 32'h4B424754;
+
   longint block_words [2];
   longint block_length [2];
+  int     blocks_discarded [2];
 
   initial begin
     for (int c = 0; c < 2; c++) begin
       block_words[c] = 0;
       block_length[c] = 0;
+      blocks_discarded[c] = 0;
     end
   end
 
+  function automatic bit starts_block(input int channel);
+    logic [31:0] word1;
+    if (up_length < 2 || up_words[1] != BLOCK_MAGIC) return 0;
+    word1 = up_words[2];
+    return word1[7:0] == 8'd1 && word1[10] && word1[9] == 1'(channel);
+  endfunction
+
+  // A real driver drops a block whose last packet never came and takes the
+  // new one, so one lost packet does not spoil every later block. Outside a
+  // bridge reset the device must never cut a block short, which is an error.
   task automatic take_drain(input int channel, input bit block_ends);
     logic [31:0] word1;
     if (up_length == 0 || up_length > 256)
       report($sformatf("drain packet of %0d words", up_length));
+    if (block_words[channel] != 0 && starts_block(channel)) begin
+      report($sformatf("drain block on channel %0d cut short after %0d words by a new block", channel,
+                       block_words[channel]));
+      blocks_discarded[channel]++;
+      block_words[channel] = 0;
+    end
     if (block_words[channel] == 0) begin
       if (up_length < 2) begin
         report("drain packet too short for a block header");
@@ -504,6 +524,30 @@ module usb_host_model
     end
   endtask
 
+  // The marker line gives, per channel, the payload words of whole packets
+  // that were dropped, followed by the words of a drain packet that the reset
+  // cut short
+  task automatic discard_blocks();
+    logic [31:0] header;
+    bit cut [2];
+    header = (up_words.size() > 0) ? up_words[0] : 32'd0;
+    for (int c = 0; c < 2; c++) begin
+      cut[c] = up_words.size() > 1 && header[31:28] == 4'd2 && header[26] == 1'(c);
+      if (block_words[c] != 0 || cut[c]) begin
+        blocks_discarded[c]++;
+        $display("bridge: reset drops a partly gathered block on channel %0d, %0d words in whole packets%s",
+                 c, block_words[c], cut[c] ? " and a cut packet" : "");
+      end
+    end
+    if (out_fd != 0) begin
+      $fwrite(out_fd, "reset %0d %0d %0d", $time, block_words[0], block_words[1]);
+      if (cut[0] || cut[1])
+        for (int i = 0; i < up_words.size(); i++) $fwrite(out_fd, " %08h", up_words[i]);
+      $fwrite(out_fd, "\n");
+      $fflush(out_fd);
+    end
+  endtask
+
   // There is no soft-reset bit for the host domain, so the bridge clock is
   // held low for +host_reset_ns instead and PLL_HOST loses lock. Words not yet
   // taken by the device, partial packets and running fills are dropped.
@@ -513,6 +557,9 @@ module usb_host_model
     #(host_stop);
     words_taken += longint'(down_words.size());
     down_words.delete();
+
+    // Drop partly gathered blocks and note them in the packet log
+    discard_blocks();
     for (int c = 0; c < 2; c++) block_words[c] = 0;
     for (int c = 0; c < 2; c++) fill_abort[c] = 1;
     reset_host_state();
@@ -607,6 +654,9 @@ module usb_host_model
   end
 
   final begin
+    if (blocks_discarded[0] + blocks_discarded[1] > 0)
+      $display("bridge: %0d and %0d partly gathered drain blocks discarded on channels 0 and 1",
+               blocks_discarded[0], blocks_discarded[1]);
     if (out_fd != 0) $fclose(out_fd);
   end
 

@@ -1,4 +1,5 @@
 import copy
+import re
 import json
 import os
 import shutil
@@ -680,3 +681,117 @@ def test_eviction_claims_are_checked(tmp_path):
     frame.last_ps += 30_000_000
     write_run(str(tmp_path / "late"), late)
     assert "claim" in kinds(check.check(str(tmp_path / "case"), str(tmp_path / "late")))
+
+
+# Bridge reset between the packets of a capture block
+
+@pytest.fixture(scope="module")
+def bridge_reset(tmp_path_factory):
+    root = tmp_path_factory.mktemp("bridge_reset")
+    case, result = model_run("reset_host", str(root / "case"), str(root / "good"))
+    return root, result
+
+
+def drain_lines(result):
+    return [line for line in host_out_lines(result, records_per_block=16)]
+
+
+def cut_block(lines, marker=True, time=10 ** 12):
+    """Drops the last packet of the first block that spans two packets, with the host's reset marker
+    after its first packet when marker is set. Returns the lines and the channel."""
+    first = next(n for n, line in enumerate(lines)
+                 if line.startswith("2") and not int(line.split()[0], 16) & formats.BLOCK_ENDS)
+    header = int(lines[first].split()[0], 16)
+    channel = header >> 26 & 3
+    tail = next(n for n in range(first + 1, len(lines))
+                if lines[n].startswith("2") and int(lines[n].split()[0], 16) >> 26 & 3 == channel)
+    out = list(lines)
+    del out[tail]
+    if marker:
+        dropped = [0, 0]
+        dropped[channel] = len(lines[first].split()) - 1
+        out.insert(first + 1, "reset %d %d %d" % ((time,) + tuple(dropped)))
+    return out, channel
+
+
+def write_lines(result, directory, lines):
+    write_run(directory, result)
+    with open(os.path.join(directory, "host_out.txt"), "w") as handle:
+        handle.write("".join(line + "\n" for line in lines))
+
+
+def test_bridge_reset_drops_the_partly_gathered_block(bridge_reset):
+    root, result = bridge_reset
+    lines, _ = cut_block(drain_lines(result))
+    run = str(root / "reset_cut")
+    write_lines(result, run, lines)
+    notes = []
+    assert check.check(str(root / "case"), run, notes) == []
+    assert any("discarded after 256 of its 272 words" in note for note in notes)
+
+    # Records of frames that arrived after the reset cannot have been lost with it
+    lines, _ = cut_block(drain_lines(result), time=1)
+    run = str(root / "reset_early")
+    write_lines(result, run, lines)
+    assert "capture missing" in kinds(check.check(str(root / "case"), run))
+
+    # A block cut in its first packet is named from the words that arrived
+    lines = drain_lines(result)
+    first = next(n for n, line in enumerate(lines)
+                 if line.startswith("2") and not int(line.split()[0], 16) & formats.BLOCK_ENDS)
+    words = lines[first].split()
+    channel = int(words[0], 16) >> 26 & 3
+    tail = next(n for n in range(first + 1, len(lines))
+                if lines[n].startswith("2") and int(lines[n].split()[0], 16) >> 26 & 3 == channel)
+    lines = lines[:first] + ["reset %d 0 0 %s" % (10 ** 12, " ".join(words[:40]))] + lines[first + 1:tail] \
+        + lines[tail + 1:]
+    run = str(root / "reset_first_packet")
+    write_lines(result, run, lines)
+    notes = []
+    assert check.check(str(root / "case"), run, notes) == []
+    assert any("discarded after 39 of its 272 words, in its first packet" in note for note in notes)
+
+    # Without the reset the cut block is a fault of the device
+    lines, _ = cut_block(drain_lines(result), marker=False)
+    run = str(root / "cut_no_reset")
+    write_lines(result, run, lines)
+    assert "capture block" in kinds(check.check(str(root / "case"), run))
+
+
+def test_bridge_reset_still_catches_a_corrupted_record(bridge_reset):
+    root, result = bridge_reset
+    lines, channel = cut_block(drain_lines(result))
+    marker = next(n for n, line in enumerate(lines) if line.startswith("reset"))
+    index = next(n for n in range(marker + 1, len(lines))
+                 if lines[n].startswith("2") and int(lines[n].split()[0], 16) >> 26 & 3 == channel
+                 and len(lines[n].split()) > 40)
+    words = lines[index].split()
+    words[30] = "%08x" % (int(words[30], 16) ^ 0x100)
+    lines[index] = " ".join(words)
+    run = str(root / "reset_crc")
+    write_lines(result, run, lines)
+    assert "capture block" in kinds(check.check(str(root / "case"), run))
+
+
+def test_bridge_reset_excuses_no_other_lost_record(bridge_reset):
+    root, result = bridge_reset
+    lines, channel = cut_block(drain_lines(result))
+    port = max(range(4), key=lambda p: len(result.captures[p]) if p >> 1 == channel else -1)
+
+    # A record lost from a later block of the same channel is still missed
+    bad = copy.deepcopy(result)
+    del bad.captures[port][-3]
+    bad_lines, _ = cut_block(drain_lines(bad))
+    run = str(root / "reset_missing")
+    write_lines(bad, run, bad_lines)
+    assert "capture missing" in kinds(check.check(str(root / "case"), run))
+
+    # A marker whose count disagrees with the log is refused
+    lines = [re.sub(r"^reset (\d+) (\d+) (\d+)$", lambda m: "reset %s %d %d" % (m[1], int(m[2]) + 1, int(m[3])),
+                    line) for line in lines]
+    run = str(root / "reset_count")
+    write_lines(result, run, lines)
+    assert "drain packet" in kinds(check.check(str(root / "case"), run))
+    with open(os.path.join(run, "host_out.txt"), "a") as handle:
+        handle.write("reset 5 0 0 2400\n")
+    assert check.main([str(root / "case"), run]) == 2

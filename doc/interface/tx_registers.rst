@@ -27,18 +27,19 @@ A released record is due at ``due`` (timestamp ticks, low 32 bits). It starts
 at ``due + 1 - TX_PIN_DELAY``, which puts its first preamble byte at the pins
 ``due + 1`` and leaves exactly ``gap`` idle byte times after its peer, or as
 soon after that as the wire allows. Among the releases that can start, the one
-with the earliest due time goes first, and a release that can start in the same
-cycle as the stream head goes before it.
+with the earliest due time goes first, and a release that can start goes before
+the stream head.
 
 For example, a stream of 64-byte frames with recorded gaps of 12 starts a frame
 every 84 cycles. A release due at ``T`` behind a frame that ends at ``E``
 starts at ``max(T - 1, E + 12)``.
 
-Satisfied records wait in a wheel of 256 buckets of 64 ticks, which covers
-16,384 ticks (131 us) and can hold all 256 slots of the port. A record due
-beyond that waits in an overflow list that is walked every half turn. A bucket
-moves into the 16-entry release set once its start is no more than 160 ticks
-ahead, so a record enters the set at most 223 ticks (1.8 us) before it starts.
+Satisfied records wait in a wheel of 256 buckets of 64 ticks, keyed by their
+due times. The wheel covers 16,384 ticks (131 us) and can hold all 256 slots of
+the port. A record due beyond that waits in an overflow list that is walked
+every half turn. A bucket moves into the 16-entry release set once its first
+due time is no more than 160 ticks ahead, so a record enters the set at most
+223 ticks (1.8 us) before it starts.
 When more than 16 releases are due within that window, the extra ones wait in
 arrival order inside their 64-tick buckets, so among those the due-time order
 holds to the bucket and not to the tick.
@@ -87,10 +88,10 @@ at the pins. The unit testbench measures the same 21 cycles.
      - Cycles
    * - hand-over held, taken, slot RAM rows written, placement decided
      - 5
-   * - start time widened, entry written into the release set and compared
-       with its earliest entry
+   * - entry written into the release set, read back and compared with its
+       earliest entry
      - 3
-   * - earliest entry found, start and go compares
+   * - earliest entry updated, due and go compares
      - 3
    * - commit registered
      - 1
@@ -186,9 +187,9 @@ and error 1.
      - WHEEL_OVERFLOW
      - RO, write clears
      - 0
-     - Releases handed over with a start 16,384 ticks or more beyond the next
-       bucket due to move (about 131 us ahead), which go to the overflow
-       list.
+     - Releases handed over with a due time 256 buckets (16,384 ticks, about
+       131 us) or more beyond the next bucket to move, which go to the
+       overflow list.
 
 A write to any register is answered with rdata 0. A write to a read-only
 status register is ignored.

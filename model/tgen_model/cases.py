@@ -250,8 +250,7 @@ def reset_host(seed=1):
     _mixed(session, 110, at=5, count=6)
     _hog(session, 2, 60, 3, 4)
     return Case("reset_host", "bridge and DMA reset in mid-traffic while the replay runs on", seed,
-                [Phase(session)], run_ns=450 * US, resets=[(80 * US, "host")],
-                relax={"capture_complete": False, "capture_sequence_gaps": True})
+                [Phase(session)], run_ns=450 * US, resets=[(80 * US, "host")])
 
 
 def reset_rx0(seed=1):

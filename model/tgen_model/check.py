@@ -26,6 +26,9 @@ STALL_MARGIN_PS = 100_000_000
 # Claims that a case may make beyond the general rules
 CLAIMS = ("complete", "evicted", "on_time", "rate")
 
+# The drain engine puts at most this many records in a capture block
+CAPTURE_BLOCK_RECORDS = 16
+
 
 class Unparsable(Exception):
     pass
@@ -41,6 +44,22 @@ class Frame:
     line: int
     parsed: object = None
     record: Optional[dict] = None
+
+
+@dataclass
+class BridgeReset:
+    """Marker that the host model writes into host_out.txt when it resets the bridge."""
+    time: int
+    dropped: tuple
+    cut: list
+
+
+@dataclass
+class LostRecords:
+    """Place in a port's capture stream where blocks lost at a bridge reset belonged. Only frames that
+    arrived before the reset can be missing there, at most the given number (None for no limit)."""
+    most: Optional[int]
+    before: int
 
 
 @dataclass
@@ -81,6 +100,16 @@ def read_host_out(path):
         for number, line in enumerate(handle, 1):
             text = line.strip()
             if not text or text.startswith("#"):
+                continue
+            if text.startswith("reset"):
+                fields = text.split()
+                try:
+                    cut = [int(w, 16) for w in fields[4:]]
+                    if len(fields) < 4 or len(fields) == 5 or any(w >> 32 for w in cut):
+                        raise ValueError
+                    packets.append((number, BridgeReset(int(fields[1]), (int(fields[2]), int(fields[3])), cut)))
+                except ValueError:
+                    raise Unparsable("host_out.txt line %d: %r" % (number, text[:80])) from None
                 continue
             try:
                 words = [int(w, 16) for w in text.split()]
@@ -128,9 +157,13 @@ class Checker:
         self.base = expected["client_port_base"]
         self.flow_info = {(f["pair"], f["flow"], f["generation"]): f for f in expected["flows"]}
         self.no_syn_added = {}
+        self.notes = []
 
     def fail(self, kind, message):
         self.violations.append(Violation(kind, message))
+
+    def note(self, message):
+        self.notes.append(message)
 
     def slack(self, span_ps):
         return self.drift + span_ps * self.ppm // 1_000_000
@@ -592,11 +625,17 @@ class Checker:
 
     def read_capture(self):
         self.capture = defaultdict(list)
-        sequence = {}
-        restart = bool(self.relax.get("capture_restart"))
-        gaps = bool(self.relax.get("capture_sequence_gaps"))
+        self.sequence = {}
+        self.gap_allowed = set()
+        self.lost = defaultdict(int)
+        self.reset_time = None
         pending = {0: [], 1: []}
         for line, packet in self.packets:
+            if isinstance(packet, BridgeReset):
+                self.reset_time = packet.time
+                self.drop_partial(line, packet, pending)
+                self.gap_allowed = set(range(4))
+                continue
             if packet.type == formats.PACKET_READ_RESPONSE:
                 if len(packet.payload) != 3 or packet.payload[2] > 3:
                     raise Unparsable("host_out.txt line %d: read response %s" % (line, packet.payload))
@@ -616,6 +655,13 @@ class Checker:
                     (not packet.block_ends and len(packet.payload) != formats.MAX_DRAIN_WORDS):
                 self.fail("drain packet", "host_out.txt line %d: %d words%s" % (
                     line, len(packet.payload), "" if packet.block_ends else " inside a block"))
+
+            # Only a bridge reset may cut a block short. The host then takes the new block.
+            if pending[packet.channel] and starts_block(packet):
+                self.fail("capture block", "host_out.txt line %d: a block starts on drain channel %d after %d words "
+                          "of an unfinished block, with no bridge reset between them"
+                          % (line, packet.channel, len(pending[packet.channel])))
+                pending[packet.channel] = []
             pending[packet.channel].extend(packet.payload)
             if not packet.block_ends:
                 continue
@@ -646,12 +692,9 @@ class Checker:
                     self.fail("capture block", "host_out.txt line %d: port %d block %d has a bad CRC"
                               % (line, header.port, header.sequence))
                     continue
-                expect = sequence.get(header.port, 0)
-                forward = gaps and header.sequence > expect
-                if header.sequence != expect and not (restart and header.sequence == 0) and not forward:
-                    self.fail("capture block", "port %d capture block %d where %d was due"
-                              % (header.port, header.sequence, expect))
-                sequence[header.port] = header.sequence + 1
+                self.take_sequence(header)
+                if self.lost.get(header.port):
+                    self.capture[header.port].append(LostRecords(self.lost.pop(header.port), self.reset_time))
                 for start in range(0, len(body), 64):
                     try:
                         record = formats.decode_capture(body[start:start + 64])
@@ -666,6 +709,78 @@ class Checker:
             if words:
                 self.fail("capture block", "drain channel %d ends in a block cut short after %d words"
                           % (channel, len(words)))
+        # A port with no block after the reset may have lost its last blocks without a trace, since the
+        # drain FIFO can hold whole blocks
+        for port in sorted(self.gap_allowed):
+            self.capture[port].append(LostRecords(None, self.reset_time))
+            self.note("port %d sent no capture block after the bridge reset, so records of frames that arrived "
+                      "before it may be missing at its end" % port)
+
+    def take_sequence(self, header):
+        """Checks a block's sequence number. The first block of a port after a bridge reset may skip the
+        numbers of blocks that the reset lost, and their records may then be missing."""
+        port = header.port
+        expect = self.sequence.get(port, 0)
+        restart = self.relax.get("capture_restart") and header.sequence == 0
+        if header.sequence != expect and not restart:
+            if port in self.gap_allowed and header.sequence > expect:
+                self.lost[port] += (header.sequence - expect) * CAPTURE_BLOCK_RECORDS
+                self.note("port %d capture blocks %d to %d were lost at the bridge reset"
+                          % (port, expect, header.sequence - 1))
+            else:
+                self.fail("capture block", "port %d capture block %d where %d was due"
+                          % (port, header.sequence, expect))
+        self.gap_allowed.discard(port)
+        self.sequence[port] = header.sequence + 1
+
+    def drop_partial(self, line, marker, pending):
+        """Sets aside the blocks that the host had partly gathered when the bridge reset."""
+        for channel in (0, 1):
+            words = pending[channel]
+            pending[channel] = []
+            if len(words) != marker.dropped[channel]:
+                self.fail("drain packet", "host_out.txt line %d: the host dropped %d words on drain channel %d "
+                          "at the bridge reset, but %d are open in the log"
+                          % (line, marker.dropped[channel], channel, len(words)))
+            if not words:
+                continue
+            try:
+                header = formats.decode_block_header(formats.bytes_from_words(words[:16]))
+            except FormatError as error:
+                self.fail("capture block", "host_out.txt line %d: block cut by the bridge reset: %s" % (line, error))
+                continue
+            if header.kind != formats.BLOCK_CAPTURE or header.port >> 1 != channel:
+                self.fail("capture block", "host_out.txt line %d: block of kind %d, port %d on channel %d"
+                          % (line, header.kind, header.port, channel))
+                continue
+            self.take_sequence(header)
+            self.lost[header.port] += header.count
+            self.note("bridge reset at %d ps: port %d capture block %d (%d records) discarded after %d of its %d "
+                      "words" % (marker.time, header.port, header.sequence, header.count, len(words),
+                                 16 * (header.count + 1)))
+
+        # A drain packet cut short, which may have been a block's first
+        if len(marker.cut) < 2 or marker.cut[0] >> 28 != formats.PACKET_DRAIN:
+            return
+        channel = marker.cut[0] >> 26 & 3
+        words = marker.cut[1:]
+        if marker.dropped[channel] or channel not in pending:
+            return
+        if len(words) < 3 or words[0] != formats.BLOCK_MAGIC:
+            self.note("bridge reset at %d ps: a drain packet on channel %d cut after %d words"
+                      % (marker.time, channel, len(words)))
+            return
+        header = formats.BlockHeader(port=words[1] >> 8 & 3, kind=words[1] >> 10 & 1, sequence=words[2],
+                                     count=words[1] >> 16 & 0x3FF, crc=0)
+        if header.kind != formats.BLOCK_CAPTURE or header.port >> 1 != channel:
+            self.fail("capture block", "host_out.txt line %d: cut block of kind %d, port %d on channel %d"
+                      % (line, header.kind, header.port, channel))
+            return
+        self.take_sequence(header)
+        self.lost[header.port] += header.count
+        self.note("bridge reset at %d ps: port %d capture block %d (%d records) discarded after %d of its %d "
+                  "words, in its first packet" % (marker.time, header.port, header.sequence, header.count,
+                                                   len(words), 16 * (header.count + 1)))
 
     def check_reports(self):
         reports = defaultdict(list)
@@ -688,7 +803,10 @@ class Checker:
             if self.may_abort(fg) or self.newer_generation(fg):
                 kinds = formats.FLOW_REPORTS
             good = [r for r in found if r.kind in kinds and (r.port in exact_ports or not exact_ports)]
-            if not good:
+            if not good and self.lost_on(exact_ports or {2 * fg[0], 2 * fg[0] + 1}):
+                self.note("pair %d flow %d generation %d has no timeout report, which may have been in a block "
+                          "lost at the bridge reset" % fg)
+            elif not good:
                 self.fail("timeout report", "pair %d flow %d generation %d waits for a peer that never came back "
                           "on port(s) %s and was not reported timed out there"
                           % (fg[0], fg[1], fg[2], sorted(ports, key=str)))
@@ -716,6 +834,9 @@ class Checker:
             for kind in (formats.REPORT_LINK_DOWN, formats.REPORT_LINK_UP):
                 if kind not in self.link_reports[port]:
                     self.fail("link report", "no %s report on port %d" % (formats.REPORT_NAMES[kind], port))
+
+    def lost_on(self, ports):
+        return any(isinstance(r, LostRecords) for port in ports for r in self.capture.get(port, []))
 
     def check_claims(self):
         claims = self.expected.get("claims", {})
@@ -809,15 +930,20 @@ class Checker:
             frames = sorted(self.rx[port], key=lambda f: f.first)
             position = 0
             skip = 0
+            lost = None
             for record in self.capture[port]:
+                if isinstance(record, LostRecords):
+                    lost = record
+                    continue
                 if isinstance(record, formats.ReportRecord):
                     if record.kind == formats.REPORT_CAPTURE_OVERFLOW:
                         skip += record.count
                     if record.kind in formats.FLOW_REPORTS:
                         offsets.append((None, record))
                     continue
+                reach = len(frames) if lost is not None else position + 1 + skip + 64
                 match = None
-                for ahead in range(position, min(len(frames), position + 1 + skip + 64)):
+                for ahead in range(position, min(len(frames), reach)):
                     if self.capture_matches(record, frames[ahead]):
                         match = ahead
                         break
@@ -826,21 +952,28 @@ class Checker:
                               "received frame" % (port, record.timestamp, record.length))
                     continue
                 for missed in frames[position:match]:
-                    if skip:
-                        skip -= 1
-                    elif complete and not self.in_window(port, missed.first):
-                        self.fail("capture missing", "port %d rx frame at %d ps (pins.log line %d) has no "
-                                  "capture record" % (port, missed.first, missed.line))
+                    skip, lost = self.excuse_missing(port, missed, skip, lost, complete)
                 self.check_capture_fields(record, frames[match])
                 offsets.append((frames[match].first - record.timestamp * self.byte, record))
                 position = match + 1
+                lost = None
             for missed in frames[position:]:
-                if skip:
-                    skip -= 1
-                elif complete and not self.in_window(port, missed.first):
-                    self.fail("capture missing", "port %d rx frame at %d ps (pins.log line %d) has no capture "
-                              "record" % (port, missed.first, missed.line))
+                skip, lost = self.excuse_missing(port, missed, skip, lost, complete)
         self.check_timestamps(offsets)
+
+    def excuse_missing(self, port, missed, skip, lost, complete):
+        """A frame without a capture record is excused by an overflow report or a block lost at a bridge
+        reset, or else fails."""
+        if skip:
+            return skip - 1, lost
+        if lost is not None and missed.last <= lost.before and lost.most != 0:
+            if lost.most is not None:
+                lost = LostRecords(lost.most - 1, lost.before)
+            return skip, lost
+        if complete and not self.in_window(port, missed.first):
+            self.fail("capture missing", "port %d rx frame at %d ps (pins.log line %d) has no capture record"
+                      % (port, missed.first, missed.line))
+        return skip, lost
 
     def capture_matches(self, record, frame):
         parsed = frame.parsed
@@ -921,6 +1054,13 @@ class Checker:
         return min(times) if times else None
 
 
+def starts_block(packet):
+    """A drain packet whose payload opens with a capture block header of its own channel."""
+    words = packet.payload
+    return len(words) >= 2 and words[0] == formats.BLOCK_MAGIC and words[1] & 0xFF == formats.BLOCK_VERSION \
+        and words[1] >> 10 & 1 == formats.BLOCK_CAPTURE and words[1] >> 9 & 1 == packet.channel
+
+
 def first_difference(expected, actual):
     for index, (a, b) in enumerate(zip(expected, actual)):
         if a != b:
@@ -928,11 +1068,15 @@ def first_difference(expected, actual):
     return "length %d, expected %d" % (len(actual), len(expected))
 
 
-def check(case_dir, run_dir):
+def check(case_dir, run_dir, notes=None):
     expected, dut = load_case(case_dir)
     pins = read_pins(os.path.join(run_dir, "pins.log"))
     packets = read_host_out(os.path.join(run_dir, "host_out.txt"))
-    return Checker(expected, dut, pins, packets).run()
+    checker = Checker(expected, dut, pins, packets)
+    violations = checker.run()
+    if notes is not None:
+        notes.extend(checker.notes)
+    return violations
 
 
 def main(argv=None):
@@ -941,8 +1085,9 @@ def main(argv=None):
     parser.add_argument("case_dir")
     parser.add_argument("run_dir")
     args = parser.parse_args(argv)
+    notes = []
     try:
-        violations = check(args.case_dir, args.run_dir)
+        violations = check(args.case_dir, args.run_dir, notes)
     except (Unparsable, FormatError, OSError, KeyError, ValueError, json.JSONDecodeError) as error:
         print("unparsable input: %s" % error)
         return 2
@@ -950,6 +1095,8 @@ def main(argv=None):
         # A checker fault must never read as a pass or as a list of violations.
         print("checker error: %s: %s" % (type(error).__name__, error))
         return 2
+    for note in notes:
+        print("skipped: %s" % note)
     for violation in violations:
         print(violation)
     print("%d violation(s)" % len(violations))
