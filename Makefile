@@ -10,7 +10,8 @@ CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 mkdir_build := $(shell mkdir -p $(BUILD))
 
-.PHONY: all ci lint lint-verilator lint-slang test test-model test-unit tb-smoke synth pack pnr pnr-seeds model mutants faults clean
+.PHONY: all ci lint lint-verilator lint-slang test test-model test-unit tb-smoke synth pack pnr pnr-seeds model mutants faults \
+        hold crossings bit netlist-smoke icarus coverage rate clean
 
 all: ci
 
@@ -61,6 +62,46 @@ pnr: synth
 
 pnr-seeds: synth
 	for seed in $(SEEDS); do sh flow/pnr.sh $$seed $(BUILD)/pnr/seed$$seed $(BUILD)/synth/tgen_top.json & done; wait
+
+# Checks of a routed run (make pnr SEED=n first)
+PNR_RUN = $(BUILD)/pnr/seed$(SEED)
+
+hold:
+	$(PYTHON) flow/timing_check.py $(PNR_RUN)
+
+crossings:
+	$(PYTHON) flow/crossing_check.py $(PNR_RUN)
+
+bit:
+	sh flow/bit.sh $(PNR_RUN) $(BUILD)/bit
+
+# Smoke case on the synthesized netlist
+netlist-smoke:
+	$(PYTHON) flow/stage.py netlist --filelist rtl/files.f --inputs flow/synth.sh flow/netlist/boxes.sv \
+	  --outputs $(BUILD)/netlist/tgen_top_netlist.v -- sh flow/synth.sh $(BUILD)/netlist netlist
+	TB_TARGET=netlist-sim NETLIST=$(abspath $(BUILD)/netlist/tgen_top_netlist.v) BUILD=$(BUILD)/netlist \
+	  PYTHON=$(PYTHON) bash flow/tb_cases.sh smoke
+
+# Four-state run of the top-level testbench in Icarus
+icarus:
+	BUILD=$(BUILD)/icarus PYTHON=$(PYTHON) bash flow/icarus.sh
+
+# Line coverage over the smoke case and the directed cases
+COVERAGE_CASES ?= all
+coverage:
+	mkdir -p $(BUILD)/coverage
+	COVERAGE=1 BUILD=$(BUILD)/coverage PYTHON=$(PYTHON) bash flow/tb_cases.sh $(COVERAGE_CASES) \
+	  | tee $(BUILD)/coverage/cases.log
+	$(PYTHON) flow/coverage_report.py $(BUILD)/coverage/tbcases --log $(BUILD)/coverage/cases.log \
+	  --report $(BUILD)/coverage/coverage.md
+
+# Full-length rate runs, as the reference model lists them
+RATE_TIMEOUT_NS ?= 200000000
+rate:
+	@cases=$$(PYTHONPATH=model $(PYTHON) -m tgen_model.case --list-long 2>/dev/null) || \
+	  { echo "rate: the reference model lists no long cases (python3 -m tgen_model.case --list-long failed)"; exit 1; }; \
+	test -n "$$cases" || { echo "rate: the reference model lists no long cases"; exit 1; }; \
+	TIMEOUT_NS=$(RATE_TIMEOUT_NS) BUILD=$(BUILD)/rate PYTHON=$(PYTHON) bash flow/tb_cases.sh $$cases
 
 model:
 	$(MAKE) -C formal model

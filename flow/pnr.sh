@@ -5,14 +5,18 @@ seed=${1:-1}
 out=${2:-build/pnr/seed$seed}
 json=${3:-build/synth/tgen_top.json}
 mkdir -p "$out"
+nextpnr-ecp5 --version > "$out/version.txt" 2>&1
+
+# router1 because on the same placement router2 left clk_mem 19 MHz and
+# clk_tx 11 MHz slower (runs/pnr_standin)
 
 # PNR_EXTRA is for exploratory runs only (their records say what it held);
 # sign-off runs leave it empty.
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$json" --lpf constraints/tgen.lpf \
-  --placer static --router router2 --seed "$seed" \
+  --placer static --router router1 --seed "$seed" \
   --textcfg "$out/tgen_top.config" \
-  --report "$out/report.json" \
+  --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" \
   --log "$out/nextpnr.log" ${PNR_EXTRA:-}

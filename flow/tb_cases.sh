@@ -2,11 +2,12 @@
 # Top-level testbench cases: generate, simulate, check.
 # Cases named in tests/known_misses.txt are expected to fail and are reported
 # as listed misses; one of them passing is reported too, so the list stays true.
+# TB_TARGET names the testbench build that runs them (sim, or netlist-sim).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 PYTHON=${PYTHON:-python3}
 export PYTHONPATH=$PWD/model
-build=${BUILD:-build}/tbcases
+build=$(realpath -m "${BUILD:-build}")/tbcases
 
 if [ $# -eq 0 ] || [ "$1" = all ]; then
   set -- $($PYTHON -m tgen_model.case --list)
@@ -21,7 +22,7 @@ for name in "$@"; do
   status=pass
   $PYTHON -m tgen_model.case --name "$name" --out "$case_dir" > "$build/$name/generate.log" 2>&1 || status=fail
   if [ $status = pass ]; then
-    make -s -C tb sim CASE="$PWD/$case_dir" OUT="$PWD/$run_dir" > "$build/$name/sim.log" 2>&1 || status=fail
+    make -s -C tb "${TB_TARGET:-sim}" CASE="$case_dir" OUT="$run_dir" > "$build/$name/sim.log" 2>&1 || status=fail
   fi
   if [ $status = pass ]; then
     grep -qx PASS "$run_dir/tb_result.txt" 2>/dev/null || status=fail

@@ -11,7 +11,8 @@ RTL_INCLUDES = $(addprefix -I,$(sort $(dir $(RTL_SOURCES))))
 
 # ZERODLY flags every computed delay in the models
 VERILATOR := verilator
-VERILATOR_FLAGS := --binary --timing -j 2 -O2 -Wno-ZERODLY --timescale 1ns/1ps
+VERILATOR_JOBS ?= 2
+VERILATOR_FLAGS := --binary --timing -j $(VERILATOR_JOBS) -O2 -Wno-ZERODLY --timescale 1ns/1ps
 IVERILOG := iverilog
 IVERILOG_FLAGS := -g2012
 
@@ -22,11 +23,21 @@ PLUSARGS ?=
 RUN_ARGS = +case=$(abspath $(CASE)) +out=$(abspath $(OUT)) +seed=$(SEED) +timeout_ns=$(TIMEOUT_NS) \
            $(SDRAM_ARGS) $(PLUSARGS)
 
-.PHONY: sim icarus selftest selftest-verilator selftest-icarus case-args clean
+.PHONY: sim icarus netlist-sim selftest selftest-verilator selftest-icarus case-args clean
 
-sim: $(BUILD_DIR)/obj/Vtb_top case-args
+# COVERAGE=1 builds the Verilator model with line coverage in its own folder
+# and writes each run's counts into the run folder
+ifeq ($(COVERAGE),1)
+VERILATOR_FLAGS += --coverage-line
+MODEL_DIR := $(BUILD_DIR)/coverage
+RUN_ARGS += +verilator+coverage+file+$(abspath $(OUT))/coverage.dat
+else
+MODEL_DIR := $(BUILD_DIR)/obj
+endif
+
+sim: $(MODEL_DIR)/Vtb_top case-args
 	mkdir -p $(OUT)
-	$(BUILD_DIR)/obj/Vtb_top $(RUN_ARGS)
+	$(MODEL_DIR)/Vtb_top $(RUN_ARGS)
 	@grep -qx PASS $(OUT)/tb_result.txt
 
 icarus: $(BUILD_DIR)/icarus/tb_top.vvp case-args
@@ -41,10 +52,28 @@ case-args:
 $(RTL_LIST):
 	@echo "$(RTL_LIST) is missing"; exit 1
 
-$(BUILD_DIR)/obj/Vtb_top: $(TB_SOURCES) tb_top.sv $(RTL_LIST) $(RTL_SOURCES)
+$(MODEL_DIR)/Vtb_top: $(TB_SOURCES) tb_top.sv $(RTL_LIST) $(RTL_SOURCES)
 	mkdir -p $(BUILD_DIR)
-	$(VERILATOR) $(VERILATOR_FLAGS) -DTGEN_SIM $(RTL_INCLUDES) --top-module tb_top -Mdir $(BUILD_DIR)/obj \
+	$(VERILATOR) $(VERILATOR_FLAGS) -DTGEN_SIM $(RTL_INCLUDES) --top-module tb_top -Mdir $(MODEL_DIR) \
 	  $(RTL_SOURCES) $(TB_SOURCES) tb_top.sv
+
+# Synthesized netlist (flow/synth.sh with "netlist") with the ECP5 cell models.
+# The PLLs and I/O cells take the RTL's own simulation models.
+NETLIST ?=
+ECP5_CELLS := $(shell yosys-config --datdir)/ecp5
+NETLIST_SOURCES = $(abspath $(NETLIST)) $(ROOT)/rtl/common/tgen_io.sv $(ROOT)/rtl/top/tgen_pll.sv \
+                  $(ROOT)/rtl/top/tgen_clocks.sv $(ROOT)/flow/netlist/cells.sv $(ECP5_CELLS)/cells_sim.v
+
+netlist-sim: $(BUILD_DIR)/netlist/Vtb_top case-args
+	mkdir -p $(OUT)
+	$(BUILD_DIR)/netlist/Vtb_top $(RUN_ARGS)
+	@grep -qx PASS $(OUT)/tb_result.txt
+
+$(BUILD_DIR)/netlist/Vtb_top: $(TB_SOURCES) tb_top.sv $(NETLIST_SOURCES)
+	@test -n "$(NETLIST)" -a -f "$(NETLIST)" || { echo "netlist $(NETLIST) is missing"; exit 1; }
+	mkdir -p $(BUILD_DIR)/netlist
+	$(VERILATOR) $(VERILATOR_FLAGS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DTGEN_SIM \
+	  -I$(ECP5_CELLS) --top-module tb_top -Mdir $(BUILD_DIR)/netlist $(NETLIST_SOURCES) $(TB_SOURCES) tb_top.sv
 
 # The first file gives a time unit to RTL files that have none
 $(BUILD_DIR)/icarus/tb_top.vvp: $(TB_SOURCES) tb_top.sv $(RTL_LIST) $(RTL_SOURCES)
