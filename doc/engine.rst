@@ -10,12 +10,15 @@ receive events, hands satisfied records to the release set with a due time,
 frees slots when the schedulers report them sent, and closes flows that stall.
 This page walks through how it does that, for someone who has to change it.
 
-Everything the engine does happens as one *operation* through a six-stage
+Everything the engine does happens as one *operation* through a seven-stage
 loop, one operation per cycle. An operation reads one flow entry and the
 metadata of one slot, computes, and writes both back. Receive events, record
 decisions and transmit reports come from outside. Walk steps and head steps
 are queued by the loop itself when an operation needs a second slot's
 metadata. Sweep, eviction, clear and peek steps come from local sequencers.
+Two operations of one flow are always at least seven cycles apart, so each
+one reads the entry that the one before it wrote and the loop needs no
+bypass.
 
 Ports
 -----
@@ -81,7 +84,7 @@ Tables
 Flow entry
 ~~~~~~~~~~
 
-The flow table holds 2,048 entries of 416 bits in EBR, read and written once
+The flow table holds 2,048 entries of 420 bits in EBR, read and written once
 per operation. A direction is named after the end that sends it, so direction
 d belongs to port d and its segments arrive at port d ^ 1.
 
@@ -110,19 +113,20 @@ d belongs to port d and its segments arrive at port d ^ 1.
    * - per port: cursor_valid, cursor
      - 9
      - stamp cursor, the first gated record of the list not yet stamped
-   * - per port: unsent, running
-     - 2
-     - a record of the flow is handed over and not yet reported, and the
-       parked head waits for a peer that has left the other port
-   * - per direction: first_sent, learned, pending, done
-     - 4
-     - a transmit report was seen, the offset is learned, a segment arrived
-       before any report (learning waits for the flow-start record), the end
-       is done
+   * - per port: unsent, running, queued
+     - 3
+     - a record of the flow is handed over and not yet reported, the parked
+       head waits for a peer that has left the other port, and the flow has
+       an entry in the port's eviction list
+   * - per direction: first_sent, based, learned, pending, done
+     - 5
+     - a transmit report was seen, the offset holds the recorded first
+       sequence number, the offset is learned, a segment arrived before the
+       flow-start record was read, the end is done
    * - per direction: offset
      - 32
-     - learned offset, or the first sent sequence number (or the received
-       one while pending) until learned
+     - learned offset, or until then the recorded first sequence number (or
+       the received one while pending)
    * - per direction: seq_progress, ack_progress, ack_count
      - 32, 32, 4
      - contiguous sequence progress in recorded space, highest received
@@ -186,11 +190,11 @@ The loop
        writes its slot info and slot flow
    * - 2
      - entry register
-     - flow-table data out; find which recent writes match this flow
+     - flow-table data out
    * - 3
      - metadata read
-     - apply the entry bypass, pick the cursor, head or own slot, address
-       the slot tables
+     - pick the cursor, head or own slot and address the slot tables; order
+       the entry's port and direction halves by the operation's port
    * - 4
      - metadata register
      - slot tables out; all arithmetic on the entry alone (learning,
@@ -203,66 +207,70 @@ The loop
    * - 6
      - write-back
      - one block per kind of operation assembles the entry, stamp, next
-       pointer and outputs from those choices; the tables and the history
-       registers take them at the end of the cycle, and the hand-over,
-       follow-up, report, free-slot and counter pushes go through one output
-       register
+       pointer and outputs from those choices into the output register
+   * - 7
+     - output
+     - the tables are written from the output register, and the hand-over,
+       follow-up, report, free-slot and counter pushes leave from it
 
-The EBRs run in normal mode, so a read and a write of one address on one edge
-return the old word. An operation reads its entry at the end of stage 1 and
-its slot metadata at the end of stage 3, and writes both at the end of stage
-6.
+An operation reads its entry at the end of stage 1 and its slot metadata at
+the end of stage 3, and writes both at the end of stage 7. The writes leave
+from a register because the flow table's 47 EBRs are spread over the device,
+and the route to them took a third of the cycle.
 
 Holds
 ~~~~~
 
 The arbiter never issues an operation while an operation of the same flow is
-in stage 1, 2 or 3. Stage 3 picks the slot to read from the entry's pointers,
-and the operations ahead of it have not finished, so without the hold it
-could read through a cursor or head that is about to move. The formal model
-needs the hold only for receive events, walk steps and transmit reports,
-and only for one and two cycles, because its write-back stage is a register.
-Ours assembles the entry in write-back, so its word exists only as wires
-during that cycle, and we hold every kind for three cycles instead. The
-entry is then final from stage 3 on, which lets stage 4 do the entry-only
-work and stage 5 the metadata compares. A same-flow operation waits at most
-three cycles, and the arbiter issues other flows' work meanwhile.
+in stages 1 to 6. An operation writes its entry at the end of stage 7 and the
+next one of its flow reads it at the end of its own stage 1, at least seven
+cycles later, so the read always returns the word that the operation ahead
+wrote. The pointer that stage 3 reads through is therefore final too. A
+same-flow operation waits at most six cycles, and the arbiter issues other
+flows' work meanwhile. For example, a decision of flow 5 issued in cycle 100
+writes the entry at the end of cycle 106, and a receive event of flow 5 that
+arrives in cycle 101 is issued in cycle 107 and reads the new entry at the
+end of that cycle.
 
-Whether a candidate's flow sits in stage 2 or 3 in the next cycle is
-registered a cycle ahead. Stage 1 holds the candidate granted in the cycle
-before, so the check against it uses a registered table of which candidates
-share a flow, and the grant needs no flow compare at all.
+Whether a candidate's flow sits in stages 2 to 6 in the next cycle is
+registered a cycle ahead (``candidate_near`` for stage 2, ``candidate_far``
+for stages 3 to 6). Stage 1 holds the candidate granted in the cycle before,
+so the check against it uses a registered table of which candidates share a
+flow (``same_flow``), and the grant needs no flow compare at all.
 
 A receive event also waits while a receive event or walk step of its flow is
-in stages 1 to 6, or while a walk step of its flow waits in the follow-up
+in stages 1 to 7, or while a walk step of its flow waits in the follow-up
 queue (whose flows are kept beside it). One event's stamping walk therefore
-ends before the next event of the flow looks at the cursor.
+ends before the next event of the flow looks at the cursor. This check
+compares the event's flow with 24 others, so it is made from the candidate
+register, and an event always spends one cycle in its candidate before it
+can be issued. Finally, a
+receive event does not pass a decision or a transmit report of its flow that
+was already waiting when the event arrived. Both wait out the same hold, and
+without this rule the event's priority (or the report's flow lookup, which
+takes two cycles) would turn their order round.
 
 Bypasses
 ~~~~~~~~
 
-With the hold, the writes that an operation's entry read can miss come from
-the operations four and five cycles ahead. The one four ahead landed a cycle
-after the read and the one five ahead on the read edge itself. When the
-operation reaches stage 3 they sit in the first and second history
-registers, which keep every write-back word for two cycles. Stage 2 compares
-the flow with write-back and the first history register, which become those
-two sources one cycle later, and stage 3 takes the newer match. Every
-operation carries its entry out whether it writes it or not, so a match is
-always current.
+There are none. With a hold of six cycles every write of the flow has landed
+before the entry is read, and the slot stamp and next pointer were written
+at least three cycles before their read as well. Writes from other
+flows never touch a slot, because a slot belongs to one flow's list at a
+time, and the static slot info is written at stage 1 of the decision, long
+before any pointer names the slot. No table is read on the edge that writes
+the same address for a value that is used, so the RAMs are built without
+Yosys's read-during-write logic (``no_rw_check``).
 
-The slot stamp and next pointer need no bypass. The same-flow write closest
-to the metadata read is four cycles ahead, and it has landed a cycle before
-the read. Writes from other flows never touch the slot, because a slot
-belongs to one flow's list at a time, and the static slot info is written at
-stage 1 of the decision, long before any pointer names the slot.
-
-The formal model of the loop covers these bypasses at every distance with
-its holds, and every schedule of this arbiter, seen from write-back, is one
-the model explores. The model's bypasses from write-back at compute and into
-stage 3 never fire here and are left out. The unit testbench shows that the
-second history register is needed: built without it (``make mutant``), it
-loses the parked record of an operation five cycles behind its decision.
+The loop model of the formal models document has six stages, writes at the
+end of stage 6 and repairs the shorter same-flow distances with three
+bypasses. The engine no longer has that structure. It writes one stage later
+and holds every same-flow operation until the write has landed, so each
+operation works on the entry that the model's sequential reference would give
+it. The model has not been rerun for this structure. The unit testbench shows
+that the hold must cover stage 6: built with it one cycle shorter
+(``make mutant``), the engine loses the parked record of a receive event that
+follows its decision closely.
 
 Operations
 ----------
@@ -310,7 +318,7 @@ Operations
      - decides whether the head's timer runs, counts the timer, times out
      - head step (both ports) after a close
    * - eviction step
-     - eviction queue
+     - eviction list
      - none
      - closes the flow if its timer still runs on that port
      - head step (both ports)
@@ -388,13 +396,43 @@ ports. Records of the next generation stay parked and open the index at once.
 After the timeout the hold ends and the entry is free, so the first record of
 any generation may open it again.
 
-A port's eviction queue (256 entries in distributed RAM) receives a flow when
-its sweep step first sees the head waiting. While the port's free list holds
-fewer than 16 slots and the reader may still take slots (its read-ahead is
-below the limit), the engine takes one queued flow every 16 cycles and closes
-it as evicted if its timer still runs on that port. Stale entries are dropped
-on the way. A flow without a running timer is never evicted, so the reader
-then simply waits.
+Each port has an eviction list of 2,048 entries (flow index and generation,
+two EBR), kept in the order in which flows joined it. A sweep step that sees
+the head waiting appends the flow unless the flow's queued bit for that port
+is set, and sets the bit, so a flow has at most one entry per port and the
+list never overflows. While the port's free list holds fewer than 16 slots
+and the reader may still take slots (its read-ahead is below the limit), the
+engine takes the head of the list every 16 cycles. The eviction step clears
+the queued bit and closes the flow as evicted if it is open in the listed
+generation and its timer still runs on that port. Otherwise the entry was
+stale (the flow was released or closed since) and is simply dropped. A flow
+that is still stalled after a stale entry left is appended again by its next
+sweep step. A flow without a running timer is never evicted, so when the list
+holds no live flow the reader simply waits. The queued bits survive a close
+and an opening, because the list entry does, and only a clear resets them
+together with the lists.
+
+The local candidate holds an eviction step only while eviction is wanted. If
+the free list refills before the step is issued, the step leaves the
+candidate and its entry stays at the head of the list.
+
+Learning
+--------
+
+A direction learns its offset from its first received segment against the
+recorded first sequence number of its end. That number comes from the
+end's flow-start record when it is decided (``based`` set, the number in
+``offset``), so a segment that arrives before the end has sent anything is
+learned at once. A SYN proxy does exactly that: it answers the client's SYN
+with its own SYN-ACK before the server's SYN-ACK has left port 1. If the
+segment arrives before the flow-start record has been read, its sequence
+number and end are kept with ``pending`` set, and the decision of the
+flow-start record finishes the learning (offset = received sequence number
+minus recorded one, progress moved back by the offset). It then queues a late
+walk on the other port, so the records that await the direction are checked
+only now. Later segments that arrive while learning is pending move only
+the acknowledgment fields. A direction whose first record has no SYN is
+learned with offset 0 at its first transmit report, as before.
 
 Free slots, read-ahead and queues
 ---------------------------------
@@ -405,7 +443,12 @@ granted to the reader only while the port's read-ahead (slots granted and not
 yet decided) is below the limit register.
 
 Hand-overs, follow-ups and reports leave the loop through queues that never
-refuse a push, so the loop never stalls. The arbiter issues an operation only
+refuse a push, so the loop never stalls. The hand-over and report queues
+pass every entry through their distributed RAM, so a push into an empty
+queue reaches its head two cycles later. The follow-up queue puts a push into
+an empty queue straight into its head register, a cycle later. With two
+cycles there, the window_update case released a record parked for order
+224 ns early, and we have not yet found why. The arbiter issues an operation only
 when each queue it may push has room for every operation already in the loop.
 Follow-up steps themselves are always allowed, because each one takes an
 entry from the follow-up queue before it can add one.
@@ -421,30 +464,35 @@ Release latency
 ---------------
 
 A receive event that releases the head of its flow leaves the engine as a
-hand-over nine clk_gate cycles after it appears at the head of its
-receive-event FIFO: one cycle into its candidate register, one into stage 1,
-five more through write-back, one in the output register and one in the
-hand-over queue's head register. That is 100 ns at 90 MHz. The hold can add
-up to three cycles when another operation of the same flow is just ahead,
-and a record stamped by a walk step rather than by the event itself waits
-about ten more cycles per step. These figures replace the plan's six cycles (67 ns) in the release budget of
-the specification, which leaves the path well inside 2 us.
+hand-over eleven clk_gate cycles after it appears at the head of its
+receive-event FIFO: one cycle into its candidate register, one while its walk
+check is registered, one into stage 1, five more through write-back, one in
+the output register and two through the hand-over queue. That is 122 ns at
+90 MHz. The hold can add up to six
+cycles when another operation of the same flow is just ahead, and an event
+that meets the other port's event in the same cycle waits two more. A record
+stamped by a walk step rather than by the event itself waits about ten more
+cycles per step. The path stays well inside 2 us.
 
 Resources and timing
 --------------------
 
-One engine synthesizes to about 12,500 LUTs (nextpnr's COMB count, carry
-chains and distributed-RAM cells included), 8,200 flip-flops and 56 EBR. The
-EBR are the flow table (47, 416 bits at 2,048 x 9), the slot info (6, 195
-bits at 512 x 36) and one each for the slot stamp, next pointer and slot flow.
-The eviction queues, free lists and output queues are in distributed RAM.
+One engine synthesizes to about 7,600 LUT-equivalents (LUT4 plus two per
+carry cell and four per distributed-RAM cell, run 18 of the engine's
+out-of-context run record), 6,800 flip-flops and 60 EBR. The EBR are the
+flow table (47, 420 bits at 2,048 x 9), the slot info (6, 195 bits at
+512 x 36), one each for the slot stamp, next pointer and slot flow, and two
+for each port's eviction list. The free lists and output queues are in
+distributed RAM.
 
-Placed and routed alone at a 120 MHz target, the engine reaches 102.6 MHz and
-104.5 MHz on two placement seeds, so it closes clk_gate's 90 MHz with 14 % in
-hand but misses the unit target of a third above it. The worst paths are the
-learning and progress arithmetic of stage 4 and the arbiter's walk-hold
-precompute, and most of their delay is routing. The runs and what
-each change did are recorded in ``runs/engine_ooc/README.md``.
+Placed and routed alone at a 120 MHz target, the engine reaches 127.9 MHz,
+130.1 MHz, 127.5 MHz and 126.1 MHz on placement seeds 1 to 4 (run 17), and
+run 18, which differs only in the follow-up queue, reaches 130.2 MHz and
+130.4 MHz on seeds 1 and 2. It meets the unit target of a third above
+clk_gate's 90 MHz with about 5 % to spare. The
+worst paths run from arbiter and register-unit flags or through the stage 4
+arithmetic, and routing is two thirds to three quarters of them. The runs and
+what each change did are in the engine's out-of-context run record.
 
 Verification
 ------------
@@ -453,8 +501,8 @@ The unit testbench in ``tb/unit/engine`` plays both readers, both schedulers
 and a DUT, and checks every hand-over (never twice, never before its peer,
 in flow order per port), every report and the free lists after each test.
 ``make -C tb/unit/engine test`` runs it and ``make -C tb/unit/engine mutant``
-builds the engine without the second history register's bypass and passes
-only if the testbench then fails.
+builds the engine with the same-flow hold one cycle short (stages 1 to 5
+only) and passes only if the testbench then fails.
 
 .. list-table::
    :header-rows: 1
@@ -465,6 +513,9 @@ only if the testbench then fails.
      - a decision and its peer, a peer and a late decision, and a transmit
        report and the first receive event, offered one to eight cycles apart,
        give the same offset, progress and hand-over at every distance
+   * - loop pointer hold, loop cursor pop
+     - the loop model's counterexamples for the issue hold and for the
+       cursor that moves with the head
    * - flows F and G
      - G's record on the same port is released within 30 cycles of its peer
        with the right due time while ten records of F go one by one
@@ -517,3 +568,18 @@ reader would take a slot if it had one. At most one step per port runs every
 The timer is per flow. A hand-over on either port clears it, so a port that
 stalls while the other still moves is timed out only once the other port
 stops too.
+
+The loop holds same-flow operations for six cycles instead of bypassing the
+entry. A bypass over the 420-bit entry cost about 900 LUTs and sat on the
+stage 3 path into the slot-table address, while an operation that meets
+another of its flow in the loop waits at most three cycles longer. Follow-up
+steps of one flow are ten cycles apart anyway.
+
+Receive events and decisions of both ports share one candidate each, taken
+in turn. The candidates' flow compares are most of the arbiter, and one
+candidate per kind halves them, while the loop takes one operation a cycle
+against a few million events and decisions a second.
+
+The counters of the register unit share one adder, which visits each counter
+every seven cycles and adds what arrived since its last visit. A counter
+access waits for its turn.

@@ -9,9 +9,11 @@ read-only register. Every register returns to its reset value with a clk_gate
 reset.
 
 Counters count up by one per event and wrap at 2^32. The host may write any
-value to a counter. A host write and an engine update of the same counter in
-one cycle are resolved in favour of the write, so the update of that cycle is
-lost.
+value to a counter. The counters share one adder that visits each of them
+every seven clk_gate cycles, and an access to a counter waits for that visit,
+so it takes up to six cycles longer than other accesses. A read returns
+the count as of the visit. A write replaces the count, and the events of that
+counter in the seven cycles before the visit are lost.
 
 Registers
 ---------
@@ -113,13 +115,16 @@ Registers
        Bits 6:3 generation. Bit 7 no-SYN flow. Bits 9:8 learned, bits 11:10
        done, bits 13:12 timer running, bits 15:14 records parked, bits 17:16
        record handed over and unsent, bits 19:18 learning pending, each with
-       the even end or port in the lower bit.
+       the even end or port in the lower bit. Bits 21:20 flow on the port's
+       eviction list, bits 23:22 recorded first sequence number held in the
+       offset.
    * - 0x0038
      - PEEK_OFFSET_EVEN
      - RO
      - 0x00000000
-     - Offset of the even end's direction, or its first sent sequence
-       number while not learned.
+     - Offset of the even end's direction. Until it is learned, the
+       recorded first sequence number of the even end, or while learning is
+       pending the sequence number of the segment that arrived first.
    * - 0x003C
      - PEEK_OFFSET_ODD
      - RO

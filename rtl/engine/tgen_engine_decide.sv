@@ -33,8 +33,8 @@ module tgen_engine_decide
     sent_seq_reached = serial_ge(sender_dir.sent_seq, info.awaited);
     sent_ack_reached = serial_ge(sender_dir.sent_ack, info.awaited);
     late_ack_met     = sender_dir.ack_valid
-                       && ((sender_dir.ack_progress == info.awaited && sender_dir.ack_count >= info.ordinal)
-                           || serial_gt(sender_dir.ack_progress, info.awaited));
+                       && ((sender_dir.ack_progress == info.awaited) ? sender_dir.ack_count >= info.ordinal
+                                                                     : serial_ge(sender_dir.ack_progress, info.awaited));
     event_ack_met    = op.ack_flag && op.ack == info.awaited && prepared.walk_count == info.ordinal;
     generation_match = info.generation == entry.generation;
   end
@@ -46,12 +46,11 @@ module tgen_engine_decide
 
     decision = '0;
 
-    decision.walk_due              = op.time_value + 32'(info.gap);
-    decision.head_due              = stamp.stamped ? stamp.time_value + 32'(info.gap) : op.time_value + 32'(info.gap);
+    // A walk hands over only a record that it stamps now, so one due serves
+    // the walk and the head step
+    decision.due                   = (stamp.stamped ? stamp.time_value : op.time_value) + 32'(info.gap);
     decision.now_due               = now + 32'(op.info.gap);
     decision.report_base           = op.time_value + 32'd8 + 32'(info.length);
-    decision.report_proxy_offset   = own_dir.offset - info.seq;
-    decision.report_proxy_progress = add_sub(info.seq, own_dir.seq_progress, own_dir.offset);
 
     // Walk: skip a record that needs no stamp, stamp one that the event satisfies
     examine   = prepared.walk_active && own_list.cursor_valid;
@@ -92,12 +91,11 @@ module tgen_engine_decide
     done_after = own_dir.done || (counted && info.last);
     decision.report_tcp      = tcp;
     decision.report_first    = first;
-    decision.report_proxy    = first && own_dir.pending && info.syn;
-    decision.report_learn    = first && !own_dir.pending && !own_dir.learned;
+    decision.report_learn    = first && !own_dir.learned && !own_dir.based;
     decision.report_sent_seq = first || (counted && serial_gt(info.seq_end, own_dir.sent_seq));
     decision.report_sent_ack = counted && info.ack_flag && (!own_dir.sent_ack_valid || serial_gt(info.ack, own_dir.sent_ack));
     decision.report_done     = counted && info.last;
-    decision.report_both     = (first && !own_dir.pending && !own_dir.learned && !info.syn)
+    decision.report_both     = (first && !own_dir.learned && !own_dir.based && !info.syn)
                                || (!(own_dir.done && sender_dir.done) && done_after && sender_dir.done);
 
     // Sweep: the head waits for a peer that has left the other port

@@ -22,10 +22,18 @@ module tgen_engine_free_list (
   logic [7:0] bank_odd  [128];
   logic [7:0] write_position, read_position, fill_slot;
 
-  // Slot for each bank this cycle
+  // Slot for each bank this cycle. Single bits are taken apart outside the
+  // processes, which Icarus wants.
   logic [7:0] first_slot, second_slot;
   logic       first_write, second_write;
   logic [1:0] written;
+  logic       push_record, push_ext, odd_position;
+  logic [6:0] row;
+
+  assign push_record  = push[0];
+  assign push_ext     = push[1];
+  assign odd_position = write_position[0];
+  assign row          = write_position[7:1];
 
   always_comb begin
     if (filling) begin
@@ -33,15 +41,15 @@ module tgen_engine_free_list (
       second_slot  = fill_slot + 8'd1;
       first_write  = 1'b1;
       second_write = 1'b1;
-    end else if (push[0]) begin
+    end else if (push_record) begin
       first_slot   = push_slot[0];
       second_slot  = push_slot[1];
       first_write  = 1'b1;
-      second_write = push[1];
+      second_write = push_ext;
     end else begin
       first_slot   = push_slot[1];
       second_slot  = push_slot[1];
-      first_write  = push[1];
+      first_write  = push_ext;
       second_write = 1'b0;
     end
     written = 2'(first_write) + 2'(second_write);
@@ -53,20 +61,20 @@ module tgen_engine_free_list (
   logic [6:0] even_address, odd_address;
 
   always_comb begin
-    if (!write_position[0]) begin
+    if (!odd_position) begin
       even_write   = first_write;
       even_slot    = first_slot;
-      even_address = write_position[7:1];
+      even_address = row;
       odd_write    = second_write;
       odd_slot     = second_slot;
-      odd_address  = write_position[7:1];
+      odd_address  = row;
     end else begin
       odd_write    = first_write;
       odd_slot     = first_slot;
-      odd_address  = write_position[7:1];
+      odd_address  = row;
       even_write   = second_write;
       even_slot    = second_slot;
-      even_address = write_position[7:1] + 7'd1;
+      even_address = row + 7'd1;
     end
   end
 

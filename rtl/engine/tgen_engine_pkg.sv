@@ -11,6 +11,7 @@ package tgen_engine_pkg;
   // One direction, named after the end that sends it
   typedef struct packed {
     logic        first_sent;
+    logic        based;
     logic        learned;
     logic        pending;
     logic        done;
@@ -33,6 +34,7 @@ package tgen_engine_pkg;
     logic [7:0] cursor;
     logic       unsent;
     logic       running;
+    logic       queued;
   } port_list_t;
 
   typedef struct packed {
@@ -167,6 +169,7 @@ package tgen_engine_pkg;
     logic        decide_release;
     logic        decide_end_done;
     logic        decide_proxy;
+    logic        decide_base;
     logic        decide_pending_clear;
     logic        decide_nosyn;
     logic        decide_successor;
@@ -184,12 +187,9 @@ package tgen_engine_pkg;
 
   // Stage 5 results: the compares on the metadata and the choices they make
   typedef struct packed {
-    logic [31:0] walk_due;
-    logic [31:0] head_due;
+    logic [31:0] due;
     logic [31:0] now_due;
     logic [31:0] report_base;
-    logic [31:0] report_proxy_offset;
-    logic [31:0] report_proxy_progress;
     logic        walk_satisfied;
     logic        walk_advance;
     logic        walk_hand;
@@ -202,7 +202,6 @@ package tgen_engine_pkg;
     logic        head_other;
     logic        report_tcp;
     logic        report_first;
-    logic        report_proxy;
     logic        report_learn;
     logic        report_sent_seq;
     logic        report_sent_ack;

@@ -7,37 +7,40 @@ module tgen_engine_prepare
   /* verilator lint_off UNUSEDSIGNAL */
   input  op_t         op,
   input  flow_entry_t entry,
+  input  port_list_t  list,
+  input  direction_t  own,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  direction_t  sender,
   input  logic [11:0] timeout,
   output prepared_t   prepared
 );
 
-  direction_t sender;
-  /* verilator lint_off UNUSEDSIGNAL */
-  direction_t own;
-  port_list_t list;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign sender = entry.dir[!op.port];
-  assign own    = entry.dir[op.port];
-  assign list   = entry.port[op.port];
-
   // Receive event: progress, learning and acknowledgment count of the sender
-  logic [31:0] learned_offset, first_progress, end_ahead;
-  logic        contiguous_start, contiguous_end, proxy_extends;
+  logic [31:0] learned_offset, first_progress, recorded_end;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] start_behind, end_ahead, end_behind, ack_ahead, ack_behind;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        contiguous_start, contiguous_end, contiguous;
   logic        ack_advances, ack_repeats;
 
   always_comb begin
     learned_offset   = op.seq - sender.offset;
     first_progress   = add_sub(sender.offset, op.seq_end, op.seq);
 
-    // Recorded start at or before progress, recorded end beyond it
-    contiguous_start = !add_sub(sender.seq_progress, sender.offset, op.seq)[31];
+    // Recorded start at or before progress, recorded end beyond it. A
+    // serial "greater" is taken from the signs of both differences, which
+    // keeps a 32-bit zero test off this stage's longest path.
+    recorded_end     = op.seq_end - sender.offset;
+    start_behind     = add_sub(sender.seq_progress, sender.offset, op.seq);
+    contiguous_start = !start_behind[31];
     end_ahead        = sub_sub(op.seq_end, sender.offset, sender.seq_progress);
-    contiguous_end   = !end_ahead[31] && end_ahead != 32'd0;
-    proxy_extends    = serial_ge(sender.seq_progress, op.seq) && serial_gt(op.seq_end, sender.seq_progress);
+    end_behind       = add_sub(sender.seq_progress, sender.offset, op.seq_end);
+    contiguous_end   = !end_ahead[31] && end_behind[31];
+    contiguous       = sender.learned && contiguous_start && contiguous_end;
 
-    ack_advances = !sender.ack_valid || serial_gt(op.ack, sender.ack_progress);
+    ack_ahead    = op.ack - sender.ack_progress;
+    ack_behind   = sender.ack_progress - op.ack;
+    ack_advances = !sender.ack_valid || (!ack_ahead[31] && ack_behind[31]);
     ack_repeats  = op.ack == sender.ack_progress;
   end
 
@@ -48,21 +51,19 @@ module tgen_engine_prepare
     received    = sender;
     learned_now = 1'b0;
 
-    if (sender.learned) begin
-      if (contiguous_start && contiguous_end) received.seq_progress = op.seq_end - sender.offset;
-    end else if (sender.first_sent) begin
+    // A learned direction's progress moves last, below, after its compares
+    if (!sender.learned && sender.based) begin
       received.offset       = learned_offset;
       received.seq_progress = first_progress;
       received.learned      = 1'b1;
       learned_now           = 1'b1;
-    end else if (!sender.pending) begin
-      // Segment ahead of the first transmit report, kept as received
+    end else if (!sender.learned && !sender.pending) begin
+      // The first segment ahead of the flow-start record is kept as received
       received.pending      = 1'b1;
       received.offset       = op.seq;
       received.seq_progress = op.seq_end;
-    end else if (proxy_extends) begin
-      received.seq_progress = op.seq_end;
     end
+    if (contiguous) received.seq_progress = recorded_end;
 
     if (op.ack_flag) begin
       if (ack_advances) begin
@@ -104,9 +105,11 @@ module tgen_engine_prepare
   logic       current, park, flow_record;
 
   assign late_sequence = serial_ge(sender.seq_progress, op.info.awaited);
+  // Equal values compare the count, and otherwise a serial "at or after" is
+  // enough, which needs no zero test
   assign late_ack      = sender.ack_valid
-                         && ((sender.ack_progress == op.info.awaited && sender.ack_count >= op.info.ordinal)
-                             || serial_gt(sender.ack_progress, op.info.awaited));
+                         && ((sender.ack_progress == op.info.awaited) ? sender.ack_count >= op.info.ordinal
+                                                                       : serial_ge(sender.ack_progress, op.info.awaited));
 
   always_comb begin
     marker      = op.info.rtype == REC_END;
@@ -114,7 +117,7 @@ module tgen_engine_prepare
     start       = op.info.rtype == REC_TCP && op.info.flow_start;
     first_class = classify(entry.state, entry.generation, op.info.generation, op.info.flow_start || marker);
     opened      = flow_record && first_class == CLASS_NEWER && start && !list.parked
-                  && (entry.state != FLOW_OPEN || (entry.dir[0].done && entry.dir[1].done));
+                  && (entry.state != FLOW_OPEN || (own.done && sender.done));
     decide_class  = !flow_record ? CLASS_NEWER : opened ? CLASS_CURRENT : first_class;
     current       = flow_record && decide_class == CLASS_CURRENT && !marker;
 
@@ -135,7 +138,10 @@ module tgen_engine_prepare
     prepared                = '0;
     prepared.kind           = kind;
     prepared.received       = received;
-    prepared.walk_progress  = receive ? received.seq_progress : (op.late ? sender.seq_progress : op.seq_end);
+    // The late select of the new progress comes last, after the compares
+    prepared.walk_progress  = (receive && contiguous) ? recorded_end
+                            : receive ? (sender.learned ? sender.seq_progress : received.seq_progress)
+                            : op.late ? sender.seq_progress : op.seq_end;
     prepared.walk_count     = receive ? received.ack_count : op.ack_count;
     prepared.learned_now    = learned_now;
     prepared.walk_active    = generation_match && sender_learned;
@@ -144,7 +150,7 @@ module tgen_engine_prepare
     prepared.cursor_is_head = list.cursor == list.head;
     prepared.cursor_is_tail = list.cursor == list.tail;
     prepared.head_is_tail   = list.head == list.tail;
-    prepared.can_open       = entry.state != FLOW_OPEN || (entry.dir[0].done && entry.dir[1].done);
+    prepared.can_open       = entry.state != FLOW_OPEN || (own.done && sender.done);
     prepared.timer_next     = timer_next;
     prepared.timer_expired  = timer_next >= timeout;
 
@@ -163,6 +169,8 @@ module tgen_engine_prepare
     prepared.decide_release       = op.info.gated;
     prepared.decide_end_done      = flow_record && decide_class == CLASS_CURRENT && marker && !list.parked && !list.unsent;
     prepared.decide_proxy         = current && op.info.flow_start && own.pending && !opened && op.info.syn;
+    prepared.decide_base          = current && op.info.flow_start && op.info.syn
+                                    && (opened || (!own.pending && !own.learned));
     prepared.decide_pending_clear = current && op.info.flow_start && own.pending && !opened;
     prepared.decide_nosyn         = nosyn_after;
     prepared.decide_successor     = flow_record && first_class == CLASS_NEWER && !opened && start;

@@ -12,7 +12,10 @@ module tgen_engine_ram #(
   output logic [WIDTH-1:0]      rdata
 );
 
-  logic [WIDTH-1:0] mem [2**DEPTH_LOG2];
+  // The engine never uses a word read on the edge that writes its address,
+  // so Yosys need not build the collision bypass (about 700 LUTs and 1,400
+  // flip-flops over the engine's tables)
+  (* no_rw_check *) logic [WIDTH-1:0] mem [2**DEPTH_LOG2];
 
   // The EBR powers up at zero, which the engine reads as free entries. The
   // simulation copy starts the same way so that four-state runs see no X.

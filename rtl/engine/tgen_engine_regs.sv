@@ -34,28 +34,48 @@ module tgen_engine_regs
 
   localparam int COUNTERS = 7;
 
-  logic [31:0] counter [COUNTERS];
   logic        peek_done;
   flow_entry_t peek_data;
 
   logic take, write, read;
   logic [13:0] word;
+  logic        counter_word, counter_turn;
 
-  assign reg_req_ready = !rst && (!reg_rsp_valid || reg_rsp_ready);
+  // A counter access waits for that counter's turn of the shared adder
+  assign counter_word  = word >= 14'd2 && word <= 14'd8;
+  assign reg_req_ready = !rst && (!reg_rsp_valid || reg_rsp_ready) && (!counter_word || counter_turn);
   assign take  = reg_req_valid && reg_req_ready;
   assign write = take && reg_req_write;
   assign read  = take && !reg_req_write;
   assign word  = reg_req_addr[15:2];
 
-  // Counters, a host write wins over the increment of its cycle
+  // Counters in distributed RAM. One adder visits each counter every seven
+  // cycles and adds what arrived since its last visit. A host write replaces
+  // the sum, and a counter visited for the first time after reset starts at 0.
+  logic [31:0]         counter [COUNTERS];
+  logic [2:0]          visit;
+  logic [COUNTERS-1:0] unset;
+  logic [COUNTERS-1:0][3:0] arrived;
+  logic [31:0]         visited, counted;
+
+  assign counter_turn = word[2:0] - 3'd2 == visit;
+  assign visited      = unset[visit] ? 32'd0 : counter[visit];
+  assign counted      = visited + 32'(arrived[visit]);
+
+  always_ff @(posedge clk) begin
+    counter[visit] <= (write && counter_word) ? reg_req_wdata : counted;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int i = 0; i < COUNTERS; i++) counter[i] <= '0;
+      visit   <= '0;
+      unset   <= '1;
+      arrived <= '0;
     end else begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        if (write && word == 14'(2 + i)) counter[i] <= reg_req_wdata;
-        else if (increment[i])           counter[i] <= counter[i] + 32'd1;
-      end
+      visit        <= (visit == 3'(COUNTERS - 1)) ? 3'd0 : visit + 3'd1;
+      unset[visit] <= 1'b0;
+      for (int i = 0; i < COUNTERS; i++)
+        arrived[i] <= ((3'(i) == visit) ? 4'd0 : arrived[i]) + 4'(increment[i]);
     end
   end
 
@@ -93,18 +113,18 @@ module tgen_engine_regs
 
   assign read_only = word == 14'd9 || word == 14'd10 || word == 14'd11 || (word >= 14'd13 && word <= 14'd24);
 
-  always_comb begin
-    known = 1'b1;
-    rdata = '0;
-    case (word)
-      14'd0:  rdata = {20'd0, timeout};
-      14'd1:  rdata = {23'd0, read_ahead_limit};
-      14'd2, 14'd3, 14'd4, 14'd5, 14'd6, 14'd7, 14'd8: rdata = counter[word[2:0] - 3'd2];
-      14'd9:  rdata = {7'd0, free_count[1], 7'd0, free_count[0]};
-      14'd10: rdata = {7'd0, read_ahead[1], 7'd0, read_ahead[0]};
-      14'd11: rdata = {31'd0, clearing};
-      14'd12: rdata = {21'd0, peek_flow};
-      14'd13: rdata = {12'd0,
+  // Read words
+  logic [31:0] free_word, ahead_word, state_word, timer_word;
+  logic [9:0][31:0] peek_word;
+  logic [4:0]  peek_index;
+
+  assign peek_index = word[4:0] - 5'd14;
+
+  assign free_word  = {7'd0, free_count[1], 7'd0, free_count[0]};
+  assign ahead_word = {7'd0, read_ahead[1], 7'd0, read_ahead[0]};
+  assign state_word = {8'd0,
+                       peek_data.dir[1].based, peek_data.dir[0].based,
+                       peek_data.port[1].queued, peek_data.port[0].queued,
                        peek_data.dir[1].pending, peek_data.dir[0].pending,
                        peek_data.port[1].unsent, peek_data.port[0].unsent,
                        peek_data.port[1].parked, peek_data.port[0].parked,
@@ -112,17 +132,28 @@ module tgen_engine_regs
                        peek_data.dir[1].done, peek_data.dir[0].done,
                        peek_data.dir[1].learned, peek_data.dir[0].learned,
                        peek_data.nosyn, peek_data.generation, peek_data.state, peek_done};
-      14'd14: rdata = peek_data.dir[0].offset;
-      14'd15: rdata = peek_data.dir[1].offset;
-      14'd16: rdata = peek_data.dir[0].seq_progress;
-      14'd17: rdata = peek_data.dir[1].seq_progress;
-      14'd18: rdata = peek_data.dir[0].ack_progress;
-      14'd19: rdata = peek_data.dir[1].ack_progress;
-      14'd20: rdata = peek_data.dir[0].sent_seq;
-      14'd21: rdata = peek_data.dir[1].sent_seq;
-      14'd22: rdata = peek_data.dir[0].sent_ack;
-      14'd23: rdata = peek_data.dir[1].sent_ack;
-      14'd24: rdata = {19'd0, peek_data.successor, peek_data.timer};
+  assign timer_word = {19'd0, peek_data.successor, peek_data.timer};
+  assign peek_word  = {peek_data.dir[1].sent_ack, peek_data.dir[0].sent_ack,
+                       peek_data.dir[1].sent_seq, peek_data.dir[0].sent_seq,
+                       peek_data.dir[1].ack_progress, peek_data.dir[0].ack_progress,
+                       peek_data.dir[1].seq_progress, peek_data.dir[0].seq_progress,
+                       peek_data.dir[1].offset, peek_data.dir[0].offset};
+
+  always_comb begin
+    known = 1'b1;
+    rdata = '0;
+    case (word)
+      14'd0:  rdata = {20'd0, timeout};
+      14'd1:  rdata = {23'd0, read_ahead_limit};
+      14'd2, 14'd3, 14'd4, 14'd5, 14'd6, 14'd7, 14'd8: rdata = counted;
+      14'd9:  rdata = free_word;
+      14'd10: rdata = ahead_word;
+      14'd11: rdata = {31'd0, clearing};
+      14'd12: rdata = {21'd0, peek_flow};
+      14'd13: rdata = state_word;
+      14'd14, 14'd15, 14'd16, 14'd17, 14'd18, 14'd19, 14'd20, 14'd21, 14'd22, 14'd23:
+              rdata = peek_word[peek_index];
+      14'd24: rdata = timer_word;
       default: known = 1'b0;
     endcase
   end

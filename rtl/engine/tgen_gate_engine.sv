@@ -1,11 +1,12 @@
 // Gating engine of one port pair
 //
 // Every receive event, record decision, transmit report and internal step is
-// one operation through a six-stage loop: flow entry read, entry register,
-// slot metadata read, metadata register, compute, write-back. The arbiter
-// keeps two operations of one flow at least four cycles apart, so the pointer
-// that stage 3 reads through never moves under it, and the two entry writes
-// that a read can still miss reach stage 3 from two history registers.
+// one operation through a seven-stage loop: flow entry read, entry register,
+// slot metadata read, metadata register, compute, write-back, and an output
+// register from which the tables are written. The arbiter keeps two
+// operations of one flow at least seven cycles apart, so every entry read
+// sees the writes of its flow's earlier operations and the pointer that
+// stage 3 reads through never moves under it.
 // Parked records stay in their pending-queue slots, linked per flow and port,
 // and free slots, hand-overs and reports leave through small queues that the
 // arbiter never overfills.
@@ -65,7 +66,7 @@ module tgen_gate_engine
   localparam int HANDOVER_DEPTH_LOG2 = 4;
   localparam int FOLLOW_DEPTH_LOG2   = 4;
   localparam int REPORT_DEPTH_LOG2   = 5;
-  localparam int EVICT_DEPTH_LOG2    = 8;
+  localparam int EVICT_DEPTH_LOG2    = 11;
 
   // Room that the six loop stages and the output register may still claim.
   // The flags are registered, so one more operation can enter before they fall.
@@ -124,36 +125,29 @@ module tgen_gate_engine
     .clearing         (!run)
   );
 
-  // Loop stages and write-back history
+  // Loop stages
   logic        s1_valid, s2_valid, s3_valid, s4_valid, s5_valid, s6_valid;
   op_t         s1_op, s2_op, s3_op, s4_op, s5_op, s6_op;
   logic [10:0] s6_flow;
   result_t     s6_result;
-  logic        h1_valid;
-  logic [10:0] h1_flow;
-  flow_entry_t h1_entry, h2_entry;
 
   assign s6_flow = s6_op.flow;
 
-  // Write-back's pushes leave through one more register. The table writes
-  // leave from write-back itself, so their fields are not used here.
+  // Write-back's table writes and pushes leave through one more register,
+  // the output stage, because the flow table's EBRs sit far from the logic
   logic        out_valid;
   logic [10:0] out_flow;
-  /* verilator lint_off UNUSEDSIGNAL */
   result_t     out_result;
-  /* verilator lint_on UNUSEDSIGNAL */
 
-  // Write-back outputs
-  logic        s6_entry_write;
-
-  assign s6_entry_write = s6_valid && s6_result.entry_write;
-
-  // Follow-up queue
+  // Follow-up queue. A follow-up reaches its candidate a cycle after the push,
+  // because window_update (a top-level case) releases a record parked for
+  // order 224 ns early when follow-ups take one cycle longer. The cause is
+  // not yet understood.
   logic        follow_valid, follow_pop;
   follow_t     follow_head;
   logic [FOLLOW_DEPTH_LOG2:0] follow_count;
 
-  tgen_engine_fifo #(.WIDTH($bits(follow_t)), .DEPTH_LOG2(FOLLOW_DEPTH_LOG2)) follow_queue (
+  tgen_engine_fifo #(.WIDTH($bits(follow_t)), .DEPTH_LOG2(FOLLOW_DEPTH_LOG2), .BYPASS(1)) follow_queue (
     .clk       (clk),
     .rst       (rst || held),
     .push      (out_valid && out_result.follow_valid),
@@ -275,27 +269,56 @@ module tgen_gate_engine
   end
 
   // Eviction candidates in the order their timers started
-  logic [1:0] event_take, rec_take, evict_take;
+  logic [1:0] evict_take;
   logic [1:0] evict_valid, evict_pop, evict_wanted;
   logic [1:0][14:0] evict_head;
-  logic [1:0][EVICT_DEPTH_LOG2:0] evict_count;
   logic [1:0][3:0] evict_pause;
 
-  for (genvar p = 0; p < 2; p++) begin : evict_queues
-    logic push;
+  for (genvar p = 0; p < 2; p++) begin : evict_lists
+    logic                        push;
+    logic [EVICT_DEPTH_LOG2-1:0] write_position, read_position;
+    logic [EVICT_DEPTH_LOG2:0]   stored;
 
-    assign push = out_valid && out_result.evict_push && out_result.evict_port == p
-                  && evict_count[p] != (EVICT_DEPTH_LOG2 + 1)'(2**EVICT_DEPTH_LOG2);
+    assign push = out_valid && out_result.evict_push && out_result.evict_port == p;
 
-    tgen_engine_fifo #(.WIDTH(15), .DEPTH_LOG2(EVICT_DEPTH_LOG2)) queue (
-      .clk       (clk),
-      .rst       (rst || held),
-      .push      (push),
-      .push_data ({out_flow, out_result.evict_generation}),
-      .pop       (evict_pop[p]),
-      .valid     (evict_valid[p]),
-      .head      (evict_head[p]),
-      .count     (evict_count[p])
+    // The queued bit keeps a flow to one entry, so the list never overflows
+    always_ff @(posedge clk) begin
+      if (rst || held) begin
+        write_position <= '0;
+        read_position  <= '0;
+        stored         <= '0;
+      end else begin
+        if (push)           write_position <= write_position + 1'b1;
+        if (evict_pop[p])   read_position  <= read_position + 1'b1;
+        stored <= stored + (EVICT_DEPTH_LOG2 + 1)'(push) - (EVICT_DEPTH_LOG2 + 1)'(evict_pop[p]);
+      end
+    end
+
+    // The head word is registered once more behind the EBR, so it follows
+    // its position two cycles late and the count that says it is there is
+    // delayed by two cycles too
+    logic [14:0]               head_word;
+    logic [EVICT_DEPTH_LOG2:0] stored_late;
+
+    always_ff @(posedge clk) begin
+      if (rst || held) begin
+        stored_late    <= '0;
+        evict_valid[p] <= 1'b0;
+      end else begin
+        stored_late    <= stored;
+        evict_valid[p] <= stored_late != '0;
+      end
+      evict_head[p] <= head_word;
+    end
+
+    tgen_engine_ram #(.WIDTH(15), .DEPTH_LOG2(EVICT_DEPTH_LOG2)) list (
+      .clk   (clk),
+      .we    (push),
+      .waddr (write_position),
+      .wdata ({out_flow, out_result.evict_generation}),
+      .re    (1'b1),
+      .raddr (read_position),
+      .rdata (head_word)
     );
 
     // One eviction step per port every 16 cycles while the reader starves
@@ -350,9 +373,14 @@ module tgen_gate_engine
   assign summary_port = !summary_due[0];
   assign summary_push = summary_due != 2'b00 && !(out_valid && out_result.report_valid)
                         && report_count < (REPORT_DEPTH_LOG2 + 1)'(REPORT_LIMIT);
-  assign summary      = '{kind: REPORT_DISCARDED, port: {PAIR[0], summary_port},
-                          flow: discard_flow[summary_port], generation: discard_generation[summary_port],
-                          count: discard_count[summary_port]};
+  always_comb begin
+    summary            = '0;
+    summary.kind       = REPORT_DISCARDED;
+    summary.port       = {PAIR[0], summary_port};
+    summary.flow       = discard_flow[summary_port];
+    summary.generation = discard_generation[summary_port];
+    summary.count      = discard_count[summary_port];
+  end
 
   for (genvar p = 0; p < 2; p++) begin : discards
     logic note;
@@ -440,18 +468,19 @@ module tgen_gate_engine
   // Arbiter
   //
   // Each source is copied into a candidate register that holds its finished
-  // operation. Whether a candidate's flow is in stage 2 or 3 next cycle, or, for a
-  // receive event, has a walk in flight, is worked out a cycle ahead and
-  // registered, so only the compare with stage 1 is left for the issue cycle.
-  // A taken candidate refills a cycle later.
-  localparam int CANDIDATES = 10;
+  // operation: one for receive events and one for decisions (the two ports
+  // take turns), one for follow-ups, one for the staged transmit report and a
+  // local one for eviction, sweep and peek steps. Whether a candidate's flow
+  // is in stages 2 to 6 next cycle, or, for a receive event, has a walk in
+  // flight, is worked out a cycle ahead and registered, so only the check
+  // against stage 1 is left for the issue cycle. A taken candidate refills a
+  // cycle later.
+  localparam int CANDIDATES = 5;
   localparam int C_EVENT  = 0;
-  localparam int C_FOLLOW = 2;
-  localparam int C_REPORT = 3;
-  localparam int C_REC    = 4;
-  localparam int C_SWEEP  = 6;
-  localparam int C_EVICT  = 7;
-  localparam int C_PEEK   = 9;
+  localparam int C_FOLLOW = 1;
+  localparam int C_REPORT = 2;
+  localparam int C_REC    = 3;
+  localparam int C_LOCAL  = 4;
 
   op_t  pick;
   logic pick_valid;
@@ -470,10 +499,11 @@ module tgen_gate_engine
     room_follow   <= follow_count < (FOLLOW_DEPTH_LOG2 + 1)'(FOLLOW_LIMIT);
     room_report   <= report_count < (REPORT_DEPTH_LOG2 + 1)'(REPORT_LIMIT);
   end
-  op_t                   candidate [CANDIDATES];
-  op_t                   source [CANDIDATES];
+  op_t [CANDIDATES-1:0]  candidate;
+  op_t [CANDIDATES-1:0]  source;
   logic [CANDIDATES-1:0] source_valid;
-  logic [1:0]            candidate_walk_hold;
+  logic                  candidate_walk_hold;
+  logic                  decision_first, report_first;
 
   // Operation builders. Sequence end and SYN already carry what the flags say.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -527,7 +557,8 @@ module tgen_gate_engine
   function automatic op_t follow_op(input follow_t step);
     op_t op;
     op            = '0;
-    op.kind       = step.walk ? OP_WALK : OP_HEAD;
+    if (step.walk) op.kind = OP_WALK;
+    else           op.kind = OP_HEAD;
     op.port       = step.port;
     op.flow       = step.flow;
     op.generation = step.generation;
@@ -557,26 +588,67 @@ module tgen_gate_engine
     return op;
   endfunction
 
-  // Sources
+  // Sources. The two ports take turns for the event and decision
+  // candidates, and eviction goes ahead of the sweep and a peek.
+  logic       event_port, rec_port, local_evict, local_evict_port, local_sweep, local_peek;
+  logic       local_stale;
+  logic [14:0] evict_next;
+
+  assign evict_next = local_evict_port ? evict_head[1] : evict_head[0];
+
+  assign event_port = (event_valid == 2'b11) ? !event_last : event_valid[1];
+  assign rec_port   = (rec_valid == 2'b11) ? !rec_last : rec_valid[1];
+
   always_comb begin
-    source[C_EVENT]     = receive_op(1'b0, rx_event[0]);
-    source[C_EVENT + 1] = receive_op(1'b1, rx_event[1]);
-    source[C_FOLLOW]    = follow_op(follow_head);
-    source[C_REPORT]    = simple_op(OP_REPORT, staged_port, staged_flow, 4'd0, staged_slot, staged_time);
-    source[C_REC]       = decide_op(1'b0, rec_msg[0]);
-    source[C_REC + 1]   = decide_op(1'b1, rec_msg[1]);
-    source[C_SWEEP]     = simple_op(OP_SWEEP, sweep_index[11], sweep_index[10:0], 4'd0, 8'd0, now);
-    source[C_EVICT]     = simple_op(OP_EVICT, 1'b0, evict_head[0][14:4], evict_head[0][3:0], 8'd0, now);
-    source[C_EVICT + 1] = simple_op(OP_EVICT, 1'b1, evict_head[1][14:4], evict_head[1][3:0], 8'd0, now);
-    source[C_PEEK]      = simple_op(OP_PEEK, 1'b0, peek_flow, 4'd0, 8'd0, now);
-    source_valid = {1'b0, evict_valid, sweep_active, rec_valid, 1'b0, follow_valid, event_valid};
+    logic [1:0] evict_ready;
+    evict_ready      = evict_valid & evict_wanted;
+    local_evict      = evict_ready != 2'b00;
+    local_evict_port = !evict_ready[0];
+    local_sweep      = !local_evict && sweep_active;
+    local_peek       = !local_evict && !sweep_active && peek_pending;
   end
 
-  // The staged report and the peek request serve as their own candidates
+  always_comb begin
+    source[C_EVENT]  = receive_op(event_port, rx_event[event_port]);
+    source[C_FOLLOW] = follow_op(follow_head);
+    source[C_REPORT] = simple_op(OP_REPORT, staged_port, staged_flow, 4'd0, staged_slot, staged_time);
+    source[C_REC]    = decide_op(rec_port, rec_msg[rec_port]);
+    if (local_evict)
+      source[C_LOCAL] = simple_op(OP_EVICT, local_evict_port, evict_next[14:4], evict_next[3:0], 8'd0, 32'd0);
+    else if (local_sweep)
+      source[C_LOCAL] = simple_op(OP_SWEEP, sweep_index[11], sweep_index[10:0], 4'd0, 8'd0, 32'd0);
+    else
+      source[C_LOCAL] = simple_op(OP_PEEK, 1'b0, peek_flow, 4'd0, 8'd0, 32'd0);
+    source_valid = {local_evict || sweep_active || peek_pending, rec_valid != 2'b00, 1'b0, follow_valid,
+                    event_valid != 2'b00};
+  end
+
+  // The staged report serves as its own candidate. An eviction step that is
+  // no longer wanted leaves the local candidate without leaving its list.
+  /* verilator lint_off UNUSEDSIGNAL */
+  op_t local_waiting;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign local_waiting  = candidate[C_LOCAL];
+  assign local_stale    = candidate_valid[C_LOCAL] && local_waiting.kind == OP_EVICT
+                          && !evict_wanted[local_waiting.port];
   assign candidate_load = run ? (source_valid & ~candidate_valid) : '0;
-  assign sweep_load     = candidate_load[C_SWEEP];
   assign follow_pop     = candidate_load[C_FOLLOW];
-  assign evict_pop      = candidate_load[C_EVICT +: 2];
+  assign sweep_load     = candidate_load[C_LOCAL] && local_sweep;
+  assign peek_taken     = candidate_load[C_LOCAL] && local_peek;
+
+  for (genvar p = 0; p < 2; p++) begin : local_steps
+    assign evict_take[p] = candidate_take[C_LOCAL] && local_waiting.kind == OP_EVICT && local_waiting.port == p;
+    assign evict_pop[p]  = evict_take[p];
+  end
+
+  // Icarus takes no member of an indexed array element inside a function
+  /* verilator lint_off UNUSEDSIGNAL */
+  op_t follow_waiting, event_waiting;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign follow_waiting = candidate[C_FOLLOW];
+  assign event_waiting  = candidate[C_EVENT];
 
   // A receive event waits while its flow has a receive event or walk step in
   // the loop, or a walk step queued, so one event's walk ends before the next
@@ -589,8 +661,7 @@ module tgen_gate_engine
         || (s5_valid && s5_op.flow == flow && (s5_op.kind == OP_RECEIVE || s5_op.kind == OP_WALK))
         || (s6_valid && s6_op.flow == flow && (s6_op.kind == OP_RECEIVE || s6_op.kind == OP_WALK))
         || (out_valid && out_result.follow_valid && out_result.follow.walk && out_flow == flow)
-        || (candidate_valid[C_FOLLOW] && candidate[C_FOLLOW].kind == OP_WALK
-            && candidate[C_FOLLOW].flow == flow);
+        || (candidate_valid[C_FOLLOW] && follow_waiting.kind == OP_WALK && follow_waiting.flow == flow);
     for (int i = 0; i < 16; i++) busy = busy || (walk_queued[i] && walk_queued_flow[i] == flow);
     return busy;
   endfunction
@@ -598,23 +669,57 @@ module tgen_gate_engine
   logic [CANDIDATES-1:0][10:0] next_flow;
 
   always_comb begin
-    for (int i = 0; i < CANDIDATES; i++) next_flow[i] = candidate_load[i] ? source[i].flow : candidate[i].flow;
+    // An empty candidate loads whenever its source is valid, so its source's
+    // flow stands for it, and the load decision stays off this path
+    for (int i = 0; i < CANDIDATES; i++) next_flow[i] = candidate_valid[i] ? candidate[i].flow : source[i].flow;
     next_flow[C_REPORT] = staged_flow;
-    next_flow[C_PEEK]   = peek_flow;
   end
 
   // Flow matches between candidates, for the check against stage 1, which
   // holds the candidate granted in the cycle before
   logic [CANDIDATES-1:0][CANDIDATES-1:0] same_flow;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < CANDIDATES; i++) begin
+  for (genvar i = 0; i < CANDIDATES; i++) begin : flow_matches
+    always_ff @(posedge clk) begin
       candidate_near[i] <= s1_valid && s1_op.flow == next_flow[i];
-      candidate_far[i]  <= s2_valid && s2_op.flow == next_flow[i];
-      for (int j = 0; j < CANDIDATES; j++) same_flow[i][j] <= next_flow[i] == next_flow[j];
+      candidate_far[i]  <= (s2_valid && s2_op.flow == next_flow[i]) || (s3_valid && s3_op.flow == next_flow[i])
+                           || (s4_valid && s4_op.flow == next_flow[i])
+`ifndef TGEN_MUTANT_NO_BYPASS2
+                           || (s5_valid && s5_op.flow == next_flow[i])
+`endif
+                           ;
     end
-    for (int i = 0; i < 2; i++) candidate_walk_hold[i] <= walk_in_flight(next_flow[C_EVENT + i]);
+
+    for (genvar j = 0; j < CANDIDATES; j++) begin : pairs
+      always_ff @(posedge clk) same_flow[i][j] <= next_flow[i] == next_flow[j];
+    end
   end
+
+  // The walk check is the deepest compare of the arbiter, so it starts from
+  // the candidate register, and an event waits one cycle after it loads
+  logic event_fresh;
+
+  always_ff @(posedge clk) begin
+    candidate_walk_hold <= walk_in_flight(event_waiting.flow);
+    event_fresh         <= candidate_load[C_EVENT];
+  end
+
+  // A receive event does not pass a decision or transmit report of its flow
+  // that was waiting when the event arrived. Both wait out the same hold, and
+  // the event's priority, or the report's flow lookup, would otherwise turn
+  // their order round. Until the report's flow is known the event waits.
+  logic event_waits;
+
+  always_ff @(posedge clk) begin
+    if (rst || !run || staged_take)     report_first <= 1'b0;
+    else if (candidate_load[C_EVENT])   report_first <= staged_valid;
+
+    if (rst || !run || candidate_take[C_REC]) decision_first <= 1'b0;
+    else if (candidate_load[C_EVENT])         decision_first <= candidate_valid[C_REC];
+  end
+
+  assign event_waits = (decision_first && same_flow[C_EVENT][C_REC])
+                       || (report_first && (!candidate_valid[C_REPORT] || same_flow[C_EVENT][C_REPORT]));
 
   always_ff @(posedge clk) begin
     if (rst || !run) begin
@@ -624,69 +729,43 @@ module tgen_gate_engine
         if (candidate_load[i])      candidate_valid[i] <= 1'b1;
         else if (candidate_take[i]) candidate_valid[i] <= 1'b0;
       end
-      // A report counts once its flow is registered, a peek once it is not taken
+      if (local_stale) candidate_valid[C_LOCAL] <= 1'b0;
+      // A report counts once its flow is registered
       candidate_valid[C_REPORT] <= staged_ready && !staged_take;
-      candidate_valid[C_PEEK]   <= peek_pending && !peek_taken;
     end
     for (int i = 0; i < CANDIDATES; i++) begin
-      if (candidate_load[i] || i == C_REPORT || i == C_PEEK) candidate[i] <= source[i];
+      if (candidate_load[i] || i == C_REPORT) candidate[i] <= source[i];
     end
   end
 
-  // Issue: a candidate may go when no stage from 1 to 3 holds its flow. A
+  // Issue: a candidate may go when no stage from 1 to 6 holds its flow. A
   // clear step never meets another operation.
   always_comb begin
     for (int i = 0; i < CANDIDATES; i++)
       candidate_ok[i] = candidate_valid[i] && !candidate_near[i] && !candidate_far[i]
                         && (granted & same_flow[i]) == '0;
-    for (int p = 0; p < 2; p++) begin
-      candidate_ok[C_EVENT + p] = candidate_ok[C_EVENT + p] && room_handover && room_follow
-                                  && !candidate_walk_hold[p];
-      candidate_ok[C_REC + p]   = candidate_ok[C_REC + p] && room_handover && room_follow && room_report;
-      candidate_ok[C_EVICT + p] = candidate_ok[C_EVICT + p] && room_follow && room_report && evict_wanted[p];
-    end
+    candidate_ok[C_EVENT]  = candidate_ok[C_EVENT] && room_handover && room_follow
+                             && !event_fresh && !candidate_walk_hold && !event_waits;
     candidate_ok[C_FOLLOW] = candidate_ok[C_FOLLOW] && room_handover;
     candidate_ok[C_REPORT] = candidate_ok[C_REPORT] && room_follow;
-    candidate_ok[C_SWEEP]  = candidate_ok[C_SWEEP] && room_follow && room_report;
+    candidate_ok[C_REC]    = candidate_ok[C_REC] && room_handover && room_follow && room_report;
+    candidate_ok[C_LOCAL]  = candidate_ok[C_LOCAL] && room_follow && room_report && !local_stale;
   end
 
   // One-hot grant in priority order: receive events, follow-ups, transmit
-  // reports, decisions, sweep, eviction, peek
-  logic event_first, rec_first, evict_first;
-  logic any_event, any_rec, any_evict, higher;
-
+  // reports, decisions, local steps
   always_comb begin
-    any_event   = candidate_ok[C_EVENT +: 2] != 2'b00;
-    any_rec     = candidate_ok[C_REC +: 2] != 2'b00;
-    any_evict   = candidate_ok[C_EVICT +: 2] != 2'b00;
-    event_first = (candidate_ok[C_EVENT] && candidate_ok[C_EVENT + 1]) ? !event_last : candidate_ok[C_EVENT + 1];
-    rec_first   = (candidate_ok[C_REC] && candidate_ok[C_REC + 1]) ? !rec_last : candidate_ok[C_REC + 1];
-    evict_first = !candidate_ok[C_EVICT];
-
+    logic higher;
     candidate_take = '0;
     higher         = 1'b0;
     if (run) begin
-      candidate_take[C_EVENT + int'(event_first)] = any_event;
-      higher = any_event;
-      candidate_take[C_FOLLOW] = !higher && candidate_ok[C_FOLLOW];
-      higher = higher || candidate_ok[C_FOLLOW];
-      candidate_take[C_REPORT] = !higher && candidate_ok[C_REPORT];
-      higher = higher || candidate_ok[C_REPORT];
-      candidate_take[C_REC + int'(rec_first)] = !higher && any_rec;
-      higher = higher || any_rec;
-      candidate_take[C_SWEEP] = !higher && candidate_ok[C_SWEEP];
-      higher = higher || candidate_ok[C_SWEEP];
-      candidate_take[C_EVICT + int'(evict_first)] = !higher && any_evict;
-      higher = higher || any_evict;
-      candidate_take[C_PEEK] = !higher && candidate_ok[C_PEEK];
+      for (int i = 0; i < CANDIDATES; i++) begin
+        candidate_take[i] = !higher && candidate_ok[i];
+        higher = higher || candidate_ok[i];
+      end
     end
-    clear_take = mode == MODE_CLEAR && !clear_issued && room_report;
-
-    event_take  = candidate_take[C_EVENT +: 2];
-    rec_take    = candidate_take[C_REC +: 2];
-    evict_take  = candidate_take[C_EVICT +: 2];
+    clear_take  = mode == MODE_CLEAR && !clear_issued && room_report;
     staged_take = candidate_take[C_REPORT];
-    peek_taken  = candidate_take[C_PEEK];
   end
 
   // The grant is registered, and stage 1 takes its operation from the
@@ -703,9 +782,12 @@ module tgen_gate_engine
     granted_clear_flow <= clear_index;
   end
 
+  // Fields that only one kind carries come from their candidate as they are
   always_comb begin
-    pick = granted_clear ? simple_op(OP_CLEAR, 1'b0, granted_clear_flow, 4'd0, 8'd0, now) : '0;
+    pick = granted_clear ? simple_op(OP_CLEAR, 1'b0, granted_clear_flow, 4'd0, 8'd0, 32'd0) : '0;
     for (int i = 0; i < CANDIDATES; i++) pick = pick | (granted[i] ? candidate[i] : '0);
+    pick.seq   = candidate[C_EVENT].seq;
+    pick.info  = candidate[C_REC].info;
     pick_valid = granted != '0 || granted_clear;
   end
 
@@ -714,15 +796,15 @@ module tgen_gate_engine
   always_comb begin
     if (rst)       event_ready = 2'b00;
     else if (!run) event_ready = 2'b11;
-    else           event_ready = ~candidate_valid[C_EVENT +: 2];
+    else           event_ready = candidate_load[C_EVENT] ? (event_port ? 2'b10 : 2'b01) : 2'b00;
 
     if (rst)       rec_ready = 2'b00;
     else if (!run) rec_ready = 2'b11;
-    else           rec_ready = ~candidate_valid[C_REC +: 2];
+    else           rec_ready = candidate_load[C_REC] ? (rec_port ? 2'b10 : 2'b01) : 2'b00;
   end
 
   for (genvar p = 0; p < 2; p++) begin : decide_counts
-    assign decide_slots[p] = candidate_load[C_REC + p] ? (rec_msg[p].ext ? 2'd2 : 2'd1) : 2'd0;
+    assign decide_slots[p] = (candidate_load[C_REC] && rec_port == p) ? (rec_msg[p].ext ? 2'd2 : 2'd1) : 2'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -730,8 +812,8 @@ module tgen_gate_engine
       event_last <= 1'b0;
       rec_last   <= 1'b0;
     end else begin
-      if (event_take != '0) event_last <= event_take[1];
-      if (rec_take != '0)   rec_last   <= rec_take[1];
+      if (candidate_load[C_EVENT]) event_last <= event_port;
+      if (candidate_load[C_REC])   rec_last   <= rec_port;
     end
   end
 
@@ -785,53 +867,30 @@ module tgen_gate_engine
 
   tgen_engine_ram #(.WIDTH($bits(flow_entry_t)), .DEPTH_LOG2(11)) flow_table (
     .clk   (clk),
-    .we    (s6_entry_write),
-    .waddr (s6_flow),
-    .wdata (s6_result.entry),
+    .we    (out_valid && out_result.entry_write),
+    .waddr (out_flow),
+    .wdata (out_result.entry),
     .re    (1'b1),
     .raddr (s1_op.flow),
     .rdata (entry_read)
   );
 
-  // Loop: metadata read with the entry bypass. The matches are found in
-  // stage 2 against the operations that will sit in the two history
-  // registers one cycle later. Every operation's result carries the entry as
-  // it left it, written or not, so any match is current.
-  logic        match_first, match_second;
+  // Loop: metadata read. The hold keeps every earlier write of the flow
+  // landed before this entry was read, so the entry needs no bypass.
   logic        uses_cursor, uses_head;
-  flow_entry_t entry_fixed, s4_entry, s5_entry;
+  flow_entry_t s4_entry, s5_entry;
   logic [8:0]  meta_address;
 
   always_ff @(posedge clk) begin
-    match_first  <= s6_valid && s6_flow == s2_op.flow;
-`ifndef TGEN_MUTANT_NO_BYPASS2
-    match_second <= h1_valid && h1_flow == s2_op.flow;
-`else
-    match_second <= 1'b0;
-`endif
-    uses_cursor  <= s2_op.kind == OP_RECEIVE || s2_op.kind == OP_WALK;
-    uses_head    <= s2_op.kind == OP_HEAD || s2_op.kind == OP_SWEEP;
+    uses_cursor <= s2_op.kind == OP_RECEIVE || s2_op.kind == OP_WALK;
+    uses_head   <= s2_op.kind == OP_HEAD || s2_op.kind == OP_SWEEP;
   end
 
-  function automatic logic [7:0] pointer_of(input port_list_t [1:0] lists, input logic port, input logic cursor);
-    return cursor ? lists[port].cursor : lists[port].head;
-  endfunction
-
   always_comb begin
-    logic [7:0] pointer;
-
-    entry_fixed = entry_raw;
-    pointer     = pointer_of(entry_raw.port, s3_op.port, uses_cursor);
-    if (match_second) begin
-      entry_fixed = h2_entry;
-      pointer     = pointer_of(h2_entry.port, s3_op.port, uses_cursor);
-    end
-    if (match_first) begin
-      entry_fixed = h1_entry;
-      pointer     = pointer_of(h1_entry.port, s3_op.port, uses_cursor);
-    end
-
-    meta_address = {s3_op.port, (uses_cursor || uses_head) ? pointer : s3_op.slot};
+    logic [7:0] cursor, head;
+    cursor       = s3_op.port ? entry_raw.port[1].cursor : entry_raw.port[0].cursor;
+    head         = s3_op.port ? entry_raw.port[1].head : entry_raw.port[0].head;
+    meta_address = {s3_op.port, uses_cursor ? cursor : uses_head ? head : s3_op.slot};
   end
 
   slot_info_t info_raw;
@@ -850,9 +909,9 @@ module tgen_gate_engine
 
   tgen_engine_ram #(.WIDTH($bits(stamp_t)), .DEPTH_LOG2(9)) slot_stamp (
     .clk   (clk),
-    .we    (s6_valid && s6_result.stamp_write),
-    .waddr (s6_result.stamp_address),
-    .wdata (s6_result.stamp),
+    .we    (out_valid && out_result.stamp_write),
+    .waddr (out_result.stamp_address),
+    .wdata (out_result.stamp),
     .re    (1'b1),
     .raddr (meta_address),
     .rdata (stamp_raw)
@@ -860,9 +919,9 @@ module tgen_gate_engine
 
   tgen_engine_ram #(.WIDTH(8), .DEPTH_LOG2(9)) slot_next (
     .clk   (clk),
-    .we    (s6_valid && s6_result.next_write),
-    .waddr (s6_result.next_address),
-    .wdata (s6_result.next),
+    .we    (out_valid && out_result.next_write),
+    .waddr (out_result.next_address),
+    .wdata (out_result.next),
     .re    (1'b1),
     .raddr (meta_address),
     .rdata (next_raw)
@@ -871,14 +930,17 @@ module tgen_gate_engine
   // Loop: metadata register and the entry-only work
   meta_t       s5_meta, s6_meta;
   prepared_t   prepared, s5_prepared, s6_prepared;
-  port_list_t  s5_own_list, s5_other_list, s6_own_list, s6_other_list;
-  direction_t  s5_own_dir, s5_sender_dir, s6_own_dir, s6_sender_dir;
+  port_list_t  s4_own_list, s4_other_list, s5_own_list, s5_other_list, s6_own_list, s6_other_list;
+  direction_t  s4_own_dir, s4_sender_dir, s5_own_dir, s5_sender_dir, s6_own_dir, s6_sender_dir;
   flow_entry_t s6_entry;
   decision_t   decision, s6_decision;
 
   tgen_engine_prepare prepare (
     .op       (s4_op),
     .entry    (s4_entry),
+    .list     (s4_own_list),
+    .own      (s4_own_dir),
+    .sender   (s4_sender_dir),
     .timeout  (timeout),
     .prepared (prepared)
   );
@@ -892,15 +954,21 @@ module tgen_gate_engine
       s5_valid <= s4_valid;
     end
     s4_op         <= s3_op;
-    s4_entry      <= entry_fixed;
+    s4_entry      <= entry_raw;
+    s4_own_list   <= s3_op.port ? entry_raw.port[1] : entry_raw.port[0];
+    s4_other_list <= s3_op.port ? entry_raw.port[0] : entry_raw.port[1];
+    s4_own_dir    <= s3_op.port ? entry_raw.dir[1] : entry_raw.dir[0];
+    s4_sender_dir <= s3_op.port ? entry_raw.dir[0] : entry_raw.dir[1];
     s5_op         <= s4_op;
     s5_entry      <= s4_entry;
     s5_prepared   <= prepared;
-    s5_own_list   <= s4_entry.port[s4_op.port];
-    s5_other_list <= s4_entry.port[!s4_op.port];
-    s5_own_dir    <= s4_entry.dir[s4_op.port];
-    s5_sender_dir <= s4_entry.dir[!s4_op.port];
-    s5_meta       <= '{info: info_raw, stamp: stamp_raw, next: next_raw};
+    s5_own_list   <= s4_own_list;
+    s5_other_list <= s4_other_list;
+    s5_own_dir    <= s4_own_dir;
+    s5_sender_dir <= s4_sender_dir;
+    s5_meta.info  <= info_raw;
+    s5_meta.stamp <= stamp_raw;
+    s5_meta.next  <= next_raw;
   end
 
   // Loop: compute, the compares and the choices
@@ -930,8 +998,8 @@ module tgen_gate_engine
     s6_decision   <= decision;
   end
 
-  // Loop: write-back. The tables take the assembled words at the end of
-  // this cycle, and the history registers keep them for the bypass.
+  // Loop: write-back into the output register, from which the tables are
+  // written
   tgen_engine_step #(.PAIR(PAIR)) step (
     .op         (s6_op),
     .entry      (s6_entry),
@@ -945,14 +1013,6 @@ module tgen_gate_engine
     .now        (now),
     .result     (s6_result)
   );
-
-  always_ff @(posedge clk) begin
-    if (rst || held) h1_valid <= 1'b0;
-    else             h1_valid <= s6_valid;
-    h1_flow  <= s6_flow;
-    h1_entry <= s6_result.entry;
-    h2_entry <= h1_entry;
-  end
 
   always_ff @(posedge clk) begin
     if (rst || held) out_valid <= 1'b0;

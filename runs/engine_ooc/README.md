@@ -5,87 +5,137 @@ We synthesized `tgen_gate_engine` alone with Yosys (`read_slang -D SYNTHESIS`,
 `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 120`.
 The target is 120 MHz, a third above the 90 MHz of clk_gate. The unit
 testbench (`make -C tb/unit/engine test`) passed after every change below.
+LUT-equivalents are LUT4 + 2 x CCU2C + 4 x TRELLIS_DPR16X4 from the flat
+synthesis, and COMB is nextpnr's TRELLIS_COMB count of the same netlist.
 
 ## Runs
 
-| Run | Change | Fmax (routed) | COMB | FF | EBR | Worst path |
-|---|---|---|---|---|---|---|
-| 1 | first complete version | 71.1 MHz | 11,465 | 6,121 | 58 | eviction queue head (EBR output) through the arbiter into stage 1 |
-| 2 | arbiter fed from registers, room flags registered, eviction queues in distributed RAM | 81.5 MHz | 13,224 | 6,511 | 56 | stage 3: bypass select fanning out over the entry into the metadata address |
-| 3 | bypass matches registered in stage 2, address from pointer fields only, stage 5 inputs normalized by port | 75.5 MHz | not kept | not kept | 56 | stage 5: operation kind decode through the rules into write-back |
-| 4 | one block per operation kind, every entry-only choice moved to stage 4 | 88.7 MHz | 13,620 | 6,885 | 56 | arbiter: walk hold compares into the follow-up queue refill enable |
-| 5 | candidate registers, hold flags registered a cycle ahead | 92.1 MHz | 14,209 | 8,175 | 56 | stage 5: metadata compare into the entry assembly |
-| 6 | entry parts merged before one placement by port, walk operand chosen in stage 4 | 90.1 MHz | 12,589 | 7,779 | 56 | stage 5: compare into the merged entry |
-| 7 | stage 5 decides, write-back assembles, hold of three cycles, no metadata bypass | 98.6 MHz | 12,199 | 8,198 | 56 | write-back: report flags into the follow-up queue data |
-| 8 | report and head follow-up choices moved to stage 5 | 93.2 MHz | 12,139 | 8,203 | 56 | write-back: follow-up push into the queue's walk bookkeeping |
-| 9 | write-back pushes through an output register | 90.9 MHz (seed 1), 93.7 MHz (seed 2), 86.5 MHz (seed 3) | 12,127 | 8,457 | 56 | arbiter: grant into the 360-bit operation mux |
-| 10 | grant registered, stage 1 reads the granted candidate, stage 1 check through a candidate flow-match table | 104.5 MHz (seed 1), 102.6 MHz (seed 2) | 12,499 | 8,163 | 56 | seed 1: stage 4 arithmetic into its register; seed 2: the walk-hold precompute |
+Runs 1 to 10 are the first version of the engine (commit 8dd959d). Runs 11
+to 18 are the reworked engine in the working tree on top of commit d1f8ac8,
+each on the RTL as it stood at that step.
 
-The compute stage alone, between registers, went from 98.8 MHz (run 2) to
-102.5 MHz and 110.5 MHz (runs 3 and 4), while the whole engine stayed lower
-because of routing across the placed design.
+| Run | Change | Fmax (routed) | LUT-eq | COMB | FF | EBR | Worst path |
+|---|---|---|---|---|---|---|---|
+| 1 | first complete version | 71.1 MHz | | 11,465 | 6,121 | 58 | eviction queue head (EBR output) through the arbiter into stage 1 |
+| 2 | arbiter fed from registers, room flags registered, eviction queues in distributed RAM | 81.5 MHz | | 13,224 | 6,511 | 56 | stage 3: bypass select fanning out over the entry into the metadata address |
+| 3 | bypass matches registered in stage 2, address from pointer fields only, stage 5 inputs normalized by port | 75.5 MHz | | not kept | not kept | 56 | stage 5: operation kind decode through the rules into write-back |
+| 4 | one block per operation kind, every entry-only choice moved to stage 4 | 88.7 MHz | | 13,620 | 6,885 | 56 | arbiter: walk hold compares into the follow-up queue refill enable |
+| 5 | candidate registers, hold flags registered a cycle ahead | 92.1 MHz | | 14,209 | 8,175 | 56 | stage 5: metadata compare into the entry assembly |
+| 6 | entry parts merged before one placement by port, walk operand chosen in stage 4 | 90.1 MHz | | 12,589 | 7,779 | 56 | stage 5: compare into the merged entry |
+| 7 | stage 5 decides, write-back assembles, hold of three cycles, no metadata bypass | 98.6 MHz | | 12,199 | 8,198 | 56 | write-back: report flags into the follow-up queue data |
+| 8 | report and head follow-up choices moved to stage 5 | 93.2 MHz | | 12,139 | 8,203 | 56 | write-back: follow-up push into the queue's walk bookkeeping |
+| 9 | write-back pushes through an output register | 90.9 MHz (seed 1), 93.7 MHz (seed 2), 86.5 MHz (seed 3) | | 12,127 | 8,457 | 56 | arbiter: grant into the 360-bit operation mux |
+| 10 | grant registered, stage 1 reads the granted candidate, stage 1 check through a candidate flow-match table | 104.5 MHz (seed 1), 102.6 MHz (seed 2) | 11,632 | 12,499 | 8,163 | 56 | seed 1: stage 4 arithmetic into its register; seed 2: the walk-hold precompute |
+| 11 | eviction lists in EBR with queued bits, learning before sending, RAMs without read-during-write logic, counters on one shared adder, hold of five cycles and no entry bypass, port order set once in stage 3, queue heads filled only from RAM, write-back fields changed only by their kinds | 106.5 MHz (seed 1) | 8,484 | 9,080 | 7,114 | 60 | eviction list head (EBR output) through the flow compare of the hold flags |
+| 12 | one candidate each for receive events and decisions, one local candidate for eviction, sweep and peek; eviction list head registered behind the EBR | 114.9 MHz (seed 1) | 7,546 | 8,146 | 6,718 | 60 | stage 4: progress compare into the walk operand |
+| 13 | stage 4 serial "greater" from the signs of both differences, new progress selected last | 99.8 MHz (seed 1), 105.2 MHz (seed 2) | 7,603 | 8,211 | 6,718 | 60 | write-back: head-step pointer compare into the flow-table write data, 3.2 ns of route to the EBR |
+| 14 | tables written from the output register, hold of six cycles, head-step compare taken from stage 4 | 110.8 MHz (seed 1) | 7,449 | 8,057 | 6,836 | 60 | local candidate's source choice through the hold-flag compare |
+| 15 | hold flags taken from the candidate or, when it is empty, its source; eviction list state registered; one due adder for walk and head steps | 119.8 MHz (seed 1), 118.7 MHz (seed 2) | 7,417 | 8,021 | 6,782 | 60 | stage 4: late acknowledgment compare (with its zero test) through the decision into its register |
+| 16 | late acknowledgment compares without a zero test | 112.4 MHz (seed 1), 128.2 MHz (seed 2) | 7,435 | 8,039 | 6,782 | 60 | seed 1: event port choice through the walk check of the event candidate |
+| 17 | walk check made from the event candidate register, an event waits a cycle after it loads | 127.9 MHz (seed 1), 130.1 MHz (seed 2), 127.5 MHz (seed 3), 126.1 MHz (seed 4) | 7,458 | 8,062 | 6,783 | 60 | seed 1: counter RAM write data; seed 2: follow-up room flag into the eviction pause; seed 3: hold flag into the staged report; seed 4: stage 4 arithmetic |
+| 18 | follow-up queue takes a push into its empty head directly again, as before run 11 | 130.2 MHz (seed 1), 130.4 MHz (seed 2) | 7,595 | 8,199 | 6,787 | 60 | not recorded |
+
+Per module, from a synthesis that keeps the hierarchy (`--keep-hierarchy`,
+`synth_ecp5 -noflatten`), in LUT-equivalents. The first column is commit
+d1f8ac8, the second the working tree of run 16 (run 17 differs only in the
+arbiter's walk check).
+
+| Module | d1f8ac8 | Run 16 |
+|---|---|---|
+| top level (arbiter, stages, sweep, discards) | 4,120 | 2,439 |
+| write-back (`tgen_engine_step`) | 1,833 | 1,604 |
+| stage 4 (`tgen_engine_prepare`) | 1,470 | 1,142 |
+| registers | 1,190 | 719 |
+| stage 5 (`tgen_engine_decide`) | 659 | 496 |
+| eviction queues, then lists | 2 x 540 | 0 (4 EBR) |
+| free lists | 2 x 367 | 2 x 367 |
+| follow-up queue | 283 | 154 |
+| hand-over queues | 2 x 204 | 2 x 114 |
+| report queue | 217 | 168 |
+| RAM wrappers (read-during-write logic) | 714 | 0 |
+| total | 12,708 | 7,684 |
+| flip-flops | 11,043 | 8,894 |
+| EBR | 56 | 60 |
+
+The flat synthesis, which is what nextpnr places, gives 11,632 before and
+7,435 after (run 16).
 
 ## Cause and fix
 
 In every run most of the worst path was routing, about 8.5 ns of 10 to 14 ns,
-over five to ten LUT levels. The static placer spreads the engine's 12,000
-LUTs and 8,000 flip-flops widely, so every level costs about 1.5 ns. The fixes
-therefore cut levels between registers rather than move logic.
+over five to ten LUT levels. The static placer spreads the engine widely, so
+every level costs about 1.5 ns. The fixes therefore cut levels between
+registers rather than move logic.
 
-Run 1 failed in the arbiter, which took the eviction candidate straight from
-the EBR output (4.3 ns clock to output). Run 2 put every arbitration input
-behind a register. Its worst path then sat in stage 3, where one bypass select
-fanned out over all 416 entry bits before the metadata address was formed.
-Run 3 found the matches a stage earlier and formed the address from the
-pointer fields alone. That moved the worst path into the compute stage, and
-runs 4 to 6 took the entry-only work into stage 4 and flattened the compute
-into one block per operation. Run 5 also registered the arbiter's hold flags
-a cycle ahead.
+Runs 1 to 10 shaped the six-stage loop with its two history registers. Run 10
+found the matches a cycle ahead, registered the grant and reached 104.5 MHz,
+with about 12,500 COMB per engine.
 
-Run 7 split the compute. Stage 5 now only compares against the metadata and
-records each choice, and write-back assembles the words from those choices
-and writes them at the end of its cycle. The write-back word is no longer a
-register, so the issue hold grew from two cycles to three for every kind, and
-the entry bypass needs only the two history registers. The metadata bypass
-went away. The loop keeps its six stages and one operation per cycle.
+Runs 11 and 12 were driven by area. A look at the netlist of run 10 showed
+that the RAM wrappers carried about 700 LUTs and 1,400 flip-flops of
+read-during-write logic that Yosys adds when it cannot rule out a read and
+write of one address on one edge. The engine never uses such a read, so the
+RAMs now carry `no_rw_check`. The entry bypass (three 420-bit sources in
+stage 3) and the two history registers went away once the hold covered the
+whole write latency. In the arbiter, the flow compares of ten candidates
+(pairwise table, stage compares and the walk hold per event candidate) were
+about 1,600 LUTs, and merging the two event candidates, the two decision
+candidates and the four local ones into three cut them by about 900. The
+eviction lists moved to EBR (2 per port) with a queued bit per flow and port
+in the entry, which replaced two 540-LUT distributed-RAM FIFOs.
 
-Runs 8 and 9 showed how much the placement alone moves the result: the same
-kind of netlist landed anywhere from 86.5 MHz to 98.6 MHz. Run 9 registered
-the write-back pushes, and its seed 3 fell below 90 MHz in the arbiter, where
-the grant drove the whole operation mux. Run 10 registered the grant as a
-one-hot and lets stage 1 read the granted candidate, which still holds its
-operation in that cycle. The check against stage 1 then needs no flow compare,
-because a registered table says which candidates share a flow. Both seeds of
-run 10 are above 100 MHz, and the worst paths are now register to register
-inside stage 4 and inside the arbiter's hold precompute, at about 9.6 ns.
+Runs 13 to 17 were driven by timing. The worst paths moved from stage 4
+arithmetic (run 12) to the write-back into the far-away flow-table EBRs
+(run 13) and then into the arbiter (run 14). Run 14 writes the tables from
+the output register, which makes the loop seven stages with a hold of six
+cycles. Run 15 takes the load decision off the hold-flag path and came within
+0.3 ns of the target, and run 16 removes the zero test from its worst path.
+Run 16 met 120 MHz on seed 2 but not on seed 1, where the walk check of the
+event candidate started from the choice between the two ports' events. Run 17
+makes that check from the candidate register, which costs a receive event one
+cycle.
 
-Report lines of run 10:
+Run 18 undoes part of run 11. With every queue head filled only from RAM, the
+top-level case window_update failed: a record parked only for order (p2r2)
+left 104 ns after its flow's previous frame where its gap needs 328 ns. The
+same case passed with the engine of commit d1f8ac8 in the same tree, and
+with run 17's engine when only the follow-up queue went back to taking a
+push into its empty head directly, so run 18 does that. The extra cycle of a
+follow-up changes the order of some head steps, and we have not found which
+rule lets a head step with too early a time base hand the record over.
+
+Report lines of run 17 (run 18 below them):
 
 ```
-seed 1:
-Info: Max frequency for clock 'clk': 93.55 MHz (FAIL at 120.00 MHz)
-ERROR: Max frequency for clock 'clk': 104.53 MHz (FAIL at 120.00 MHz)
-seed 2:
-Info: Max frequency for clock 'clk': 90.67 MHz (FAIL at 120.00 MHz)
-ERROR: Max frequency for clock 'clk': 102.59 MHz (FAIL at 120.00 MHz)
-both:
-Info: 	              DP16KD:      56/    208    26%
-Info: 	          TRELLIS_FF:    8163/  83640     9%
-Info: 	        TRELLIS_COMB:   12499/  83640    14%
-Info: 	        TRELLIS_RAMW:     287/  10455     2%
+seed 1: Info: Max frequency for clock 'clk': 127.91 MHz (PASS at 120.00 MHz)
+seed 2: Info: Max frequency for clock 'clk': 130.14 MHz (PASS at 120.00 MHz)
+seed 3: Info: Max frequency for clock 'clk': 127.52 MHz (PASS at 120.00 MHz)
+seed 4: Info: Max frequency for clock 'clk': 126.10 MHz (PASS at 120.00 MHz)
+run 18, seed 1: Info: Max frequency for clock 'clk': 130.17 MHz (PASS at 120.00 MHz)
+run 18, seed 2: Info: Max frequency for clock 'clk': 130.43 MHz (PASS at 120.00 MHz)
+seed 3: Info: 1.48 ns logic, 6.37 ns routing
+all:    Info:               DP16KD:      60/    208    28%
+        Info:           TRELLIS_FF:    6783/  83640     8%
+        Info:         TRELLIS_COMB:    8062/  83640     9%
+        Info:         TRELLIS_RAMW:     167/  10455     1%
 ```
 
 ## Open
 
-The engine does not reach 120 MHz. Run 10 closes the 90 MHz clock with 14 %
-and 16 % in hand on two seeds out of context, less than the third that the
-team sets for a unit, and seed 3 of run 10 was not run. The next candidates
-are the learning and progress arithmetic of stage 4 and the walk-hold
-compares of the arbiter.
+Run 17 meets 120 MHz on seeds 1 to 4, by 0.40 to 0.65 ns, and run 18 on
+seeds 1 and 2 (seeds 3 and 4 not run). No run of the whole device has placed
+the new engine yet, so the margin that the device takes back is not known. Runs 13 to 16 show how far
+one seed can move the result (99.8 to 128.2 MHz on similar netlists), so a
+later change anywhere in the engine should be checked on three seeds again.
 
-The EBR count is 56 per engine: the flow table takes 47 (416 bits at 2,048 x
-9), the slot info 6 (195 bits at 512 x 36), and the stamp, next pointer and
-slot flow tables one each. The plan allowed 48.
+Run 18 is 7,595 LUT-equivalents, 95 above the 7,500 asked for. Run 17 met it
+(7,458), and the difference is the follow-up queue's direct path into its
+head register, which run 18 needs for window_update. Against 12,708 per
+engine (hierarchical) or 11,632 (flat) before, with the eviction lists and
+learning before sending included, it is still 4,000 less. nextpnr counts about
+600 more COMB than the LUT-equivalent sum (8,199 against 7,595 at run 18),
+and we have not traced the difference.
 
-The COMB count is 12,499 per engine against the requirement's estimate of
-10,000.
+The EBR count is 60 per engine: the flow table takes 47 (420 bits at 2,048 x
+9), the slot info 6 (195 bits at 512 x 36), the slot stamp, next pointer and
+slot flow tables one each, and the two eviction lists two each.
