@@ -11,8 +11,9 @@ failing case, its severity, the fix now in the design or the reason for
 none, and the test or run that covers it. Rows 1 to 11 come from the first
 review, rows 12 to 17 from the second, row 18 from the first model check,
 rows 19 to 28 from the review of the revised plan, rows 29 to 34 from the
-model check of the revised rules and rows 35 to 38 from the top-level
-testbench. Where a later row changed an earlier fix,
+model check of the revised rules, rows 35 to 38 from the top-level
+testbench, row 39 from the review of the loop rebuilt without bypasses and
+row 40 from the model check of that loop. Where a later row changed an earlier fix,
 the earlier row says so.
 
 Testbench cases are named as the reference model defines them in
@@ -67,10 +68,16 @@ the top-level cases against the whole RTL. A case listed in
        read and the write met on one EBR address in one edge. A healthy flow
        lost its release and timed out.
      - high
-     - the compute stage compares its flow with all three operations in
-       flight and takes the newest match. Changed by row 21
-     - ``formal/engine_loop.m``, ``loop_distance`` (distances 1, 2
-       and 3)
+     - an interlock in place of the bypasses. The arbiter holds an operation
+       while another operation of its flow is in stages 1 to 6 of the
+       seven-stage loop, so two operations of one flow enter it at least
+       seven cycles apart and the later one reads the entry after the earlier
+       one's write (row 39). The first fix, a bypass from every operation in
+       flight, was replaced with it
+     - ``formal/engine_loop.m`` and its variants short and gap3, the engine
+       unit testbench's tests "loop distance, variant 0" to "variant 2"
+       (distances 1 to 8) and "loop pointer hold", and
+       ``make -C tb/unit/engine mutant`` (hold one stage short)
    * - 4
      - With one FIFO release queue per port, ten back-to-back released
        segments of flow F held flow G's release about 109 us past its limit,
@@ -242,10 +249,11 @@ the top-level cases against the whole RTL. A case listed in
        register, compute, write-back of both) with a bypass on each table,
        keyed by its address and covering every stage up to the landed write,
        newest match first. The release path grows by two clk_gate cycles
-       (22 ns)
-     - ``formal/engine_loop.m`` as a six-stage model with all three tables
-       and their bypasses, its variants entry1, entry5, meta3 and link3
-       (one bypass removed each), ``tests/cases/formal_loop_bypass``
+       (22 ns). Changed by row 39, which replaces the bypasses with the
+       same-flow hold
+     - ``formal/engine_loop.m`` (a six-stage model with its bypasses when
+       this row was written, the seven-stage loop of row 39 now),
+       ``tests/cases/formal_loop_bypass``
    * - 22
      - With a 100 ms timeout, generation G of an index stalled on a dropped
        segment and G + 1 started 20 ms later and parked behind it. The
@@ -448,3 +456,37 @@ the top-level cases against the whole RTL. A case listed in
      - none yet. The loss is stated in the specification, and the case is
        listed in ``tests/known_misses.txt``
      - ``reset_mem`` (listed miss)
+   * - 39
+     - The loop was rebuilt in seven stages without bypasses, and the arbiter
+       holds an operation for up to six cycles while another of its flow is
+       in the loop. We tried one flow's back-to-back 64-byte segments on both
+       ports of a pair, 60.5 clk_gate cycles apart at 1.49 million a second.
+       In every segment time that flow has two receive events, two walk
+       steps, two transmit reports and two head steps, which the hold spaces
+       seven cycles apart (56 cycles), and the decisions for the burst's
+       records were made before it. The flow keeps up with 4.5 cycles to
+       spare. Its receive events wait at most 6 cycles for the hold and 21
+       behind earlier work of the flow, and the release path stays at 737 ns
+       plus 233 ns of the 2 us. Decisions read during the burst lag by up to
+       the burst's length and hold other flows' decisions in the shared
+       candidate for up to one segment time each. No fault
+     - low
+     - none needed. The specification's engine operations budget and
+       release path record the arithmetic
+     - arithmetic only. No testbench case runs one flow's burst on both
+       ports. ``formal/engine_loop.m`` covers the hold and the order rules at
+       every spacing of its size
+   * - 40
+     - The model check of the rebuilt loop found that a receive event can pass
+       the late walk queued by the decision that finishes learning before
+       sending. The walk check is registered while that decision is in stage
+       6 and counts only receive events and walk steps there, so the next
+       segment of the direction enters in the cycle after and stamps the
+       cursor record with its own time. The record is due later than the rule
+       gives, never earlier
+     - medium
+     - the walk check must also count a stage-6 operation whose result
+       queues a walk step. Not yet in the RTL
+     - ``formal/engine_loop.m`` variant latewalk (the RTL's check, fails as
+       expected), ``tests/cases/formal_late_walk`` (not yet in the engine
+       unit testbench)

@@ -5,12 +5,14 @@ The gating engine decides when each replay record may leave. It keeps the
 records of one flow in stream order on each port, holds a gated record until
 its peer segment has come back through the DUT, learns the sequence offset of
 each direction, and closes flows that stall. We checked these rules with two
-small Murphi models before writing the engine RTL. The message model covers
-the replay messages across both ports of a pair, the DUT and the engine, and
+small Murphi models before writing the engine RTL, and the loop model again
+after the loop was rebuilt without bypasses. The message model covers the
+replay messages across both ports of a pair, the DUT and the engine, and
 treats each engine operation as atomic. The loop model covers the engine's
-six-stage loop cycle by cycle, with the flow table, the slot metadata and the
-next pointers in EBR and every bypass between them. Both run with rumur under
-``make -C formal model`` (``make model`` at the top), outside CI.
+seven-stage loop cycle by cycle, with its candidate registers, the flow
+table, the slot stamps and next pointers, and the same-flow hold that
+replaced the bypasses. Both run with rumur under ``make -C formal model``
+(``make model`` at the top), outside CI.
 
 Both models are at the smallest size at which requests collide. Sequence
 numbers, offsets and generations are narrowed to a few bits but keep their
@@ -51,8 +53,10 @@ read but before the end has sent anything is learned at once. A segment that
 arrives before the record is read is kept raw (its sequence number in the
 offset field, its end in the sequence progress) with a pending flag, and the
 learning is finished when the flow-start record is read. Gates on that
-direction are evaluated only afterwards. A no-SYN direction takes offset 0 at
-its first transmit report.
+direction are evaluated only afterwards. As in the engine, later segments of
+a pending direction move no sequence progress, and only a flow-start record
+with SYN stores its number. A no-SYN direction takes offset 0 at its first
+transmit report, which also drops a pending segment.
 
 A generation G+1 opens on its first record from either port as soon as G has
 completed on both ends or is closed. The sweep may time out a flow whose timer
@@ -148,8 +152,9 @@ acknowledgment reaches the awaited value, without counting repeats.
 Loop model
 ----------
 
-``formal/engine_loop.m`` models one engine loop cycle by cycle. Every
-operation passes six stages:
+``formal/engine_loop.m`` models one engine loop cycle by cycle as the engine
+RTL builds it. Every operation passes seven stages and writes nothing until
+the last:
 
 .. list-table:: Loop stages
    :header-rows: 1
@@ -157,87 +162,61 @@ operation passes six stages:
    * - Stage
      - Work
    * - 1
-     - the flow index is on the flow-table read port
+     - the flow index is on the flow-table read port, and a decision writes its slot info
    * - 2
-     - flow-table output register
+     - flow-table output
    * - 3
-     - entry bypass, then the slot address (the cursor for a receive event or walk step, the head for a transmit report) is on the metadata and next-pointer read ports
-   * - 4
-     - metadata and next-pointer output registers
-   * - 5
-     - compute, with the entry, metadata and next-pointer bypasses
-   * - 6
-     - write-back of the entry, one metadata word and one next pointer
+     - the slot address (the cursor for a receive event or walk step, the head for a head step) is on the stamp and next-pointer read ports
+   * - 4 to 6
+     - the work of the engine's stages 4 to 6 on the entry and the slot read, carried as its result
+   * - 7
+     - output register, from which the entry, one stamp and one next pointer are written and the hand-over and follow-up leave
 
-All three tables are EBR in read-before-write mode, so a read and a write of
-one address on the same edge return the old word. A stream decision writes
-two slots, its own metadata word and the next pointer of the old tail, so the
-next pointers must sit in their own block with their own write address.
+There is no bypass. Ahead of stage 1 the model has the engine's candidate
+registers: one for receive events, one for stream decisions (the odd port's
+records and the even end's flow-start record, taken in turn when both wait),
+one for follow-ups, fed by the follow-up queue with its head register, and a
+transmit report that passes the two-cycle flow lookup before it becomes a
+candidate. The grant is the engine's fixed order (receive event, follow-up,
+transmit report, decision), and each candidate refills a cycle after it is
+taken. The model holds a candidate under the engine's rules:
 
-An operation reads its entry at the end of stage 1 and its slot at the end of
-stage 3, and a write lands at the end of stage 6. An entry can therefore miss
-the writes of the five operations ahead of it, and a slot those of the three
-ahead. We keep the write-back register and two history registers behind it,
-and take the newest match:
+* any candidate while an operation of its flow is in stages 1 to 6,
+* a receive event in the cycle after it loads, and while the walk check
+  registered in the cycle before found a receive event or walk step of its
+  flow in stages 1 to 6, a follow-up with a walk in stage 7, the follow-up
+  candidate or the follow-up queue,
+* a receive event behind a decision of its flow that was in its candidate
+  when the event loaded, and behind a transmit report that was being staged
+  then, until that report's flow is known.
 
-.. list-table:: Bypasses
-   :header-rows: 1
+Inputs arrive at any cycle. In each cycle a segment, a record of the odd
+port, the even end's flow-start record and a transmit report may each arrive,
+in any combination, and wait at their inputs until their candidate is free.
+The scheduler keeps at most one handed-over record per flow and may report it
+at any time after it has left stage 7.
 
-   * - Where
-     - Table, key
-     - Sources (distance)
-   * - stage 3
-     - entry, flow index
-     - write-back (3), history 1 (4), history 2 (5)
-   * - stage 5
-     - entry, flow index
-     - write-back (1), history 1 (2)
-   * - stage 5
-     - metadata and next pointer, {port, slot}
-     - write-back (1), history 1 (2), history 2 (3)
+A receive event updates the even direction. While that direction has no
+recorded first sequence number, the first segment is kept with the pending
+flag. The even end's flow-start record (SYN, recorded sequence 0) either
+stores the number (``based``) or, when a segment is pending, finishes the
+learning and queues a late walk on the odd port that checks the cursor
+against the progress in the entry. A head step follows every transmit report
+and hands over a stamped or ungated head, moving the cursor with it when the
+cursor was on that record.
 
-Stage 3 carries its bypassed entry forward, so the stage-5 entry bypass needs
-only the two operations that computed after it. History 2 holds the write that
-landed on the same edge as the read, which a read-before-write EBR misses.
-
-Stage 3 forms the slot address before the two operations ahead of it have
-computed. If either of them moves the pointer, the address is stale and no
-bypass can repair it, because the right slot was never read. The loop
-therefore holds an operation at issue:
-
-* A receive event of flow f is not issued while a stream decision, receive
-  event or walk step of f is one or two cycles ahead. A transmit report may
-  be, because it never moves the cursor while an event can be issued.
-* A walk step or transmit report of f is not issued while any operation of f
-  is one or two cycles ahead.
-* A receive event of f is not issued while a receive event or walk step of f
-  is in stages 1 to 5 or a walk step of f waits. The walk of one event then
-  ends before the next event looks at the cursor.
-
-Stream decisions are never held, because a decision reads no slot and writes
-the tail's next pointer at an address taken from the stage-5 entry. Holding
-any operation of f behind an operation of f in stages 2 and 3 is a simpler
-rule that the model also covers, because it allows fewer schedules.
-
-The cursor sits on a record parked only for order while the walk steps over
-it. If a transmit report hands that record over in between, the report moves
-the cursor on with the head. Without this the walk resumes from a slot that
-has left the list (see the counterexamples).
-
-Inputs arrive between clock edges at any time, so every spacing of same-flow
-operations is reached. The arbiter may issue any input that is not held, or
-idle. A satisfied head is handed over to the stream queue (an ungated record
-decided with nothing ahead of it) or to the release set. The scheduler is
-reduced to one handed-over record per flow, whose transmit report enters the
-loop as an operation when the model chooses.
-
-At every stage-5 compute the model applies the same operation to a sequential
-reference of all three tables and stops if the entry, the slot writes, the
-hand-over or the walk differ. It also stops if the slot that stage 3 read is
-not the one the bypassed entry points at. Whenever the loop is empty the
-tables must equal the reference. Records must leave in order, a gated record
-only after its segment was taken, its stamp must name its peer segment (or the
-read time), and the run must end with every record sent and reported.
+The model stops on the following errors. At stage 3 the entry that stage 1
+read must equal a sequential reference that applies every operation in issue
+order, and so must the stamp and next pointer read there. The flow table
+must never be read on the edge that writes the same flow, nor a slot on the
+edge that writes it, because the RAMs have no read-during-write logic. A slot
+read through a pointer must have had its info written. A hand-over must be
+the flow's next record while nothing of the flow is unsent, and a gated
+record must carry the time of its own peer segment, of its decision, or of
+the learning decision when its peer had arrived before it. The run must end
+with every record handed over and reported (a state whose only successor is
+itself is a deadlock), and whenever the loop is empty the tables must equal
+the reference.
 
 .. list-table:: Loop model size
    :header-rows: 1
@@ -249,17 +228,22 @@ read time), and the run must end with every record sent and reported.
    * - segments (even end), flow 0 and flow 1
      - 2 and 1
    * - records (odd end), flow 0 and flow 1
-     - 3 and 2 (gated on segment 0, ungated, gated on segment 1)
+     - 3 (gated on segment 0, ungated, gated on segment 1) and 1 (gated on segment 0)
+   * - even end's flow-start record
+     - flow 0 only, flow 1 starts with its number stored
    * - slots
      - one per record, not reused
+   * - follow-up queue
+     - 3 entries behind its head register
    * - sequence space
      - 3 bits, one flow's DUT offset wraps it
 
-A draft of this model at full size, three records and two segments on both
-flows, did not finish in 300 s (22.6 million states explored and 4.5 million
-still queued), so flow 1 was cut. It still collides with flow 0 at every distance.
+A draft with flow 1 at two records and with its transmit report explored
+7,266,274 states in 276 s, too close to the 300 s limit on a shared machine,
+so flow 1 was cut to one record that is never reported. Flow 1 still meets
+flow 0 in every candidate, in the follow-up queue and in every stage.
 
-Six variants are built by ``make -C formal mutants``, and each must stop on
+Four variants are built by ``make -C formal mutants``, and each must stop on
 its own error:
 
 .. list-table:: Loop variants
@@ -268,38 +252,61 @@ its own error:
    * - Variant
      - Change
      - Expected error
-   * - entry1
-     - no entry bypass from write-back at stage 5
-     - reference mismatch
-   * - entry5
-     - no entry bypass from history 2 at stage 3
-     - reference mismatch
-   * - meta3
-     - no metadata bypass from history 2
-     - reference mismatch
-   * - link3
-     - no next-pointer bypass from history 2
-     - reference mismatch
-   * - nohold
-     - no issue hold on a moved pointer
-     - metadata read from a stale address
-   * - nopop
-     - the report leaves the cursor in place
-     - deadlock
+   * - short
+     - the hold leaves out stage 6, as the engine's ``TGEN_MUTANT_NO_BYPASS2`` build does
+     - flow entry read on the edge that writes it
+   * - gap3
+     - the hold leaves out stage 3
+     - entry read before an earlier write of its flow landed
+   * - nowalk
+     - no walk check on receive events
+     - record stamped by a segment other than its peer
+   * - latewalk
+     - the walk check as the engine RTL has it, without a decision in stage 6 that queues a late walk
+     - record stamped by a segment other than its peer
 
-With the holds in place, a slot is written only by operations of its own
-flow, and those never reach stage 5 one or two cycles apart with a slot read
-between them. The metadata and next-pointer bypasses from write-back and
-history 1 never matched a slot read in the model (a scratch copy that asserts
-so passed over the whole state space), while the ones from history 2 did. The
-RTL may keep them, as slot reuse is outside the model.
+The committed model counts in the walk check a decision in stage 6 whose
+result queues a late walk, which the engine RTL does not yet do (see the
+counterexamples). Everything else in the model follows the RTL.
+
+A variant that leaves the cursor on a record that the head step hands over
+(the cursor-pop rule) explores the same 4,379,787 states as the model and
+finds no error, so it is not kept. The walk step that would step over that
+record is queued from stage 7 of the event and reaches its candidate two
+cycles later, while the record's transmit report can arrive only after the
+hand-over has left stage 7 and then spends three cycles in staging, and
+follow-ups are granted before reports. The rule stays in the engine, because
+the model's scheduler reports at once and a slower report is further behind.
+
+We had to decide the following to write the model.
+
+* The work of stages 4 to 6 is done in one step at the end of stage 3 and
+  carried to stage 7 as a result. With no bypass nothing read after stage 3
+  can change it, so the only timing that matters is the read at stages 1 and
+  3 and the write at stage 7.
+* The walk check, the arrival order and the candidates' refills are modelled
+  with the engine's own one-cycle registers, because the counterexample lies
+  in exactly that cycle. The flow compares that the engine registers a cycle
+  ahead (``candidate_near``, ``candidate_far``, ``same_flow``) are modelled
+  as compares in the issue cycle, which give the same answer because a
+  candidate's flow is known a cycle before it can be granted.
+* The second segment of flow 0 arrives only after the even end's flow-start
+  record has reached its candidate. A segment that arrives while learning is
+  pending moves no progress (the rule), so the records gated on it would wait
+  for the timeout, which is outside this model.
+* Stamps are labels (a segment, the decision, the learning decision, the
+  report base), not times. A record stamped at the learning decision is
+  correct only if its peer had arrived before that decision.
 
 The loop model leaves out the acknowledgment direction, acknowledgment-kind
-records and ordinals, sweep steps and the discard walk of a closed flow,
-generations and timers, learning before sending, both ports' lists (only the
-odd port's records are parked, so the port bit of the slot key is never
-exercised), slot reuse and the free list, and drops in the DUT. A walk step
-carries its event's stamp and sequence progress.
+records and ordinals, the odd direction's learning and the no-SYN fallback
+at the first transmit report, the even port's parking list (the even end's
+flow-start record is decided but its hand-over is not followed), sweep,
+eviction, clear and peek steps and the local candidate, generations, timers
+and closes, slot reuse and the free lists, the room checks of the output
+queues (the model's queues never fill), the receive events of the even port
+(so the event candidate's turn between ports is not exercised), the
+two-cycle hand-over queue, and drops in the DUT.
 
 Decisions the rules left open
 -----------------------------
@@ -391,6 +398,28 @@ Superseding at once closes a healthy generation
   timer expires with a G+1 flow start parked. Case
   ``tests/cases/formal_supersede_healthy``.
 
+A receive event passes the late walk of the learning decision
+  The loop model of the rebuilt engine found this case in the walk check as
+  the RTL has it (variant latewalk, 269,521 states). A segment S0 of the even
+  direction arrived before the even end's flow-start record was read and was
+  kept pending, with the odd end's record R0 (gated on S0) parked as the
+  cursor. The flow-start decision finished learning and queued a late walk
+  from its output register. The second segment S1 had loaded into the event
+  candidate while the decision was in the loop, and its walk check was
+  registered while the decision was in stage 6, where the check counts only
+  receive events and walk steps. S1 was therefore issued in the cycle in
+  which the decision was in stage 7, seven cycles after it. S1 read the
+  learned entry, found R0 under the cursor with progress 4 and stamped it
+  with its own time, ahead of the late walk. R0 is then due later than the
+  rule gives, never earlier, and leaves after its peer. The fix is to count
+  in the walk check every stage-6 operation whose result queues a walk step.
+  The committed model has it and the RTL does not yet. Case
+  ``tests/cases/formal_late_walk``.
+
+The next three cases were found by the six-stage loop model, whose loop had
+bypasses. The engine now has none, and the hold that replaced them covers the
+same operations (variants short and gap3).
+
 Lost update without an entry or slot bypass
   With any of the four bypasses in the loop variants removed, the model stops
   within 300,000 states on a reference mismatch. Without the stage-5 entry
@@ -432,43 +461,33 @@ Results
    * - replay_messages
      - 83,881
      - 252,101
-     - 4 s
+     - 5 s
      - no error, 17 of 17 covers hit
    * - engine_loop
-     - 6,414,903
-     - 13,949,508
-     - 86 s
-     - no error, 5 of 5 covers hit
-   * - engine_loop entry1
-     - 2,795
-     - 2,794
-     - 0 s
-     - reference mismatch (expected)
-   * - engine_loop entry5
-     - 136,507
-     - 169,312
-     - 2 s
-     - reference mismatch (expected)
-   * - engine_loop meta3
-     - 282,174
-     - 491,262
-     - 5 s
-     - reference mismatch (expected)
-   * - engine_loop link3
-     - 93,254
-     - 120,388
+     - 4,379,787
+     - 8,634,709
+     - 151 s
+     - no error, 6 of 6 covers hit
+   * - engine_loop short
+     - 12,276
+     - 26,227
      - 1 s
-     - reference mismatch (expected)
-   * - engine_loop nohold
-     - 8,279
-     - 8,278
-     - 0 s
-     - stale metadata address (expected)
-   * - engine_loop nopop
-     - 779,361 to 3,430,100
-     - 1,468,820 to 6,923,089
-     - 10 to 49 s
-     - deadlock (expected)
+     - entry read on the edge of its write (expected)
+   * - engine_loop gap3
+     - 10,643
+     - 19,743
+     - 1 s
+     - stale entry read (expected)
+   * - engine_loop nowalk
+     - 272,784
+     - 601,638
+     - 16 s
+     - record stamped by another segment (expected)
+   * - engine_loop latewalk
+     - 269,521
+     - 596,487
+     - 16 s
+     - record stamped by another segment (expected)
    * - replay_messages nosyn
      - 2,153
      - 4,521
@@ -495,11 +514,10 @@ Results
      - 21 s
      - early release (expected)
 
-The models use two threads. The variants use one, so that their
-counterexamples are the same on every run, except nopop, which is found deep
-in the search and uses two, so its counts vary from run to run. The
-loop model peaks at about 670 MB. A run fails if rumur is missing, if the
-summary line is missing or unparsed, if any error, deadlock or unhit cover is
-reported, or if it runs past 300 s. A variant fails if its edit changes
+The models use two threads and the variants one, so that their
+counterexamples are the same on every run. The figures are from one run of
+``make model`` on the working tree of the loop rebuild. A run fails if rumur
+is missing, if the summary line is missing or unparsed, if any error,
+deadlock or unhit cover is reported, or if it runs past 300 s. A variant fails if its edit changes
 nothing, if it runs past 300 s, or if it stops on any error other than its
 own.

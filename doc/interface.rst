@@ -61,7 +61,7 @@ port p.
    * - mdc
      - out
      - 2
-     - 2.5 MHz from clk_tx
+     - 2.40 MHz from clk_tx
      - management clock, [0] left side (PHY 0 and 1), [1] right side
    * - mdio
      - inout
@@ -77,7 +77,8 @@ port p.
      - in
      - 2
      - asynchronous
-     - PHY interrupt, one per side, open drain
+     - PHY interrupt, one per side, open drain. Not read by the design,
+       which polls the PHYs over MDIO
    * - sdram_clk
      - out
      - 1
@@ -199,12 +200,16 @@ wrong length, is counted in the global registers and skipped by its length.
 
 While clk_host is in reset the FPGA holds RD_N, WR_N and OE_N high and
 drives neither usb_data nor usb_be, so no word moves in either direction.
-After the reset, drain data of each channel resumes at the start of the next
-capture block. The rest of the block that was being sent when the reset came
-is dropped, and its sequence number is missing from the port's blocks. Its
-first packets may already have reached the host, because a block of more than
-256 words spans several packets, so the host must discard the payload it has
-gathered on each channel without a block-ends bit when the bridge resets.
+The reset loses every drain word that has not yet left the pins, in the
+drain FIFOs (up to 514 words a channel) and in the bridge's packet buffer
+(two packets of up to 256 words). A capture block is at most 272 words, so
+more than one block of a channel can be lost. After the reset, drain data of
+each channel resumes at the start of a capture block. Each lost block shows
+as a gap in its port's block sequence numbers, and every block whose last
+packet reaches the host is whole. The first packets of a lost block may
+already have reached the host, because a block of more than 256 words spans
+two packets, so the host must discard the payload it has gathered on each
+channel without a block-ends bit when the bridge resets.
 
 The bridge queues 32 register requests and drops, and counts, one that finds
 the queue full. Writes get no response, so the host must send a read after at
@@ -324,10 +329,14 @@ Arm and capture on one ring
 
 An arm never touches the capture rings. Capture records and reports that are
 waiting in a ring when the host arms are drained after the arm in ring order,
-and the capture block sequence numbers run on. The capture ring base and size
-must be written before the first arm after a clk_mem reset. The ring writer
-and the drain use them as they stand, so a later write moves the ring under
-the records already in it, and what the host then receives is not defined.
+and the capture block sequence numbers run on. After a clk_mem reset the
+capture rings start at the first arm that follows a write of a capture ring
+register, so their base and size must be written before that arm. Until the
+rings start, engine reports wait in the engine's report queue and are
+written once the rings run, while capture records of arriving frames are
+dropped without a count. The ring writer and the drain use the base and size
+as they stand, so a later write moves the ring under the records already in
+it, and what the host then receives is not defined.
 
 Fill and replay read on one ring
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

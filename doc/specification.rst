@@ -364,8 +364,8 @@ How a direction learns depends on its first sent segment, which is the
 flow-start record of that end.
 
 * If that segment carries SYN, the offset field of the direction holds its
-  sequence number, taken from the direction's first transmit report, until
-  the offset is learned. The first receive event of the direction then sets
+  sequence number, stored when the end's flow-start record is decided (the
+  direction's based flag), until the offset is learned. The first receive event of the direction then sets
   the offset to the received sequence number minus that number, and sequence
   progress to the first sent sequence number plus the segment's length in
   sequence space (sequence end minus sequence, where SYN and FIN count one
@@ -393,6 +393,15 @@ server's SYN-ACK record (ISN s0) has left port 1. Once that record has been
 read, the offset of direction 1 is p0 - s0 and its progress is s0 + 1. The
 client's ACK, which awaits s0 + 1, is then satisfied and leaves acknowledging
 p0 + 1, which is what the proxy expects.
+
+The decision that finishes the learning queues a walk step on the other port,
+so the records there that await the direction are checked against the new
+progress, with the decision time as their stamp. Later segments of a pending
+direction move only the acknowledgment fields. A DUT that sends a second
+segment of a direction before that end's flow-start record has been read
+therefore leaves the records that await it to the timeout. A segment that
+arrives after the flow-start record has been decided is learned at once,
+whether or not the end has sent anything.
 
 A receive event of direction d is then processed as follows.
 
@@ -579,13 +588,14 @@ The scheduler sends one transmit report per slot, with the time of the first
 preamble byte at the pins (or, for a discarded frame, its send time). On a
 report of record R of flow f on port q, the engine advances the sent
 sequence end and sent acknowledgment of that direction (serial maximum). If R
-was the direction's first sent segment, the engine keeps its sequence number
-as the offset placeholder when R carries SYN, and learns the direction with
-an offset of 0 when it does not. It marks the end done if R carried the last
-flag, and makes the next parked record of the flow on q the head. A stamped
-head, or one parked only for order, is handed over at once. If the stamp
-cursor sat on the record that the report hands over, the cursor moves on with
-the head. Otherwise a walk step still queued for that record would resume from
+was the direction's first sent segment and has no SYN, the engine learns the
+direction with an offset of 0. A SYN direction has held its recorded first
+sequence number since its flow-start decision, and the report stores it only
+as a fallback when it has not. It marks the end done if R carried the last
+flag, and queues a head step for the flow on q. A stamped head, or one parked only
+for order, is handed over by that step. If the stamp
+cursor sat on the record that the head step hands over, the cursor moves on
+with the head. Otherwise a walk step still queued for that record would resume from
 a slot that has left the list, find the list ended, and leave the next parked
 record unstamped. A flow's next
 parked record therefore follows only when the previous one has been reported,
@@ -594,47 +604,59 @@ which leaves the whole of that frame's time for the round trip.
 Engine loop
 ~~~~~~~~~~~
 
-The engine runs one operation per clk_gate cycle through a loop of six
+The engine runs one operation per clk_gate cycle through a loop of seven
 stages: flow entry read, entry register, slot metadata read, metadata
-register, compute, and write-back of both the entry and the metadata. The
-flow entry is addressed by flow index. The slot metadata has 512 entries per
-engine, addressed by {port, slot}, and an operation reads it at the slot that
-its entry names (the head or the cursor record). Checking a
+register, compute, write-back, and an output register from which the tables
+are written and the hand-over, follow-up, report and free-slot pushes leave.
+The flow entry is addressed by flow index. The slot metadata has 512 entries
+per engine, addressed by {port, slot}, and an operation reads it at the slot
+that its entry names (the cursor for a receive event or walk step, the head
+for a head or sweep step, its own slot for a transmit report). Checking a
 receive event, handing over a head and deciding whether a timer runs all need
 the record's kind and awaited value, which only the metadata holds.
 
 The slot metadata is split into RAMs for its fixed part, the stamp and the
-next pointer. A stream decision that parks a record writes its own slot
-and the next pointer of the old tail in the same write-back, at two
-addresses, so the next pointers need their own RAM with their own write
-address. The fixed part is written once, when the decision enters the loop.
+next pointer. A stream decision that parks a record writes its own stamp and
+the next pointer of the old tail in the same cycle, at two addresses, so the
+next pointers need their own RAM with their own write address. The fixed part
+is written once, when the decision enters the loop, long before any pointer
+names the slot.
 
-The compute stage has not seen the writes of the operations ahead of it that
-have not yet landed in the tables. These are up to five operations for the
-entry and up to three for the metadata. Each table therefore has a
-bypass keyed by its address (flow index for the entry, {port, slot} for the
-metadata) that covers every stage between its read and the cycle in which
-its write lands, and the newest match wins. Operations are receive events,
-stream decisions for both ports, transmit reports, walk steps, head steps,
-eviction steps and sweep steps, with receive events first.
+An operation reads its entry at the end of stage 1 and its slot metadata at
+the end of stage 3, and writes both at the end of stage 7. The loop has no
+bypass. The arbiter instead keeps the operations of one flow apart:
 
-A bypass cannot repair a read from the wrong address. The slot address is
-formed in the metadata-read stage from the cursor or head of an entry that the
-two operations ahead have not yet computed. The loop therefore holds
-operations at issue under two rules:
-
-* *Issue hold.* No operation of flow f is issued while another operation of
-  f is one or two cycles ahead. The formal model needs the hold only for
-  receive events (behind a decision, receive event or walk step), walk steps
-  and transmit reports (behind any operation), and holding every kind is the
-  simpler rule that the engine uses. A same-flow operation then waits at most
-  two cycles while other flows' work is issued.
+* *Same-flow hold.* No operation of flow f is issued while another operation
+  of f is in stages 1 to 6. Two operations of one flow therefore enter the
+  loop at least seven cycles apart, and the later one reads its entry on the
+  edge after the earlier one's write. Every earlier write of the flow has
+  landed, and the pointer that stage 3 reads through is final. Other flows
+  never write the flow's slots, because a slot belongs to one flow's list at a
+  time. For example, a decision of flow 5 issued in cycle 100 writes the entry
+  at the end of cycle 106, and a receive event of flow 5 that arrives in cycle
+  101 enters stage 1 in cycle 107. A same-flow operation waits at most six
+  cycles, and other flows' work is issued meanwhile.
 * *Walk order.* A receive event of f is not issued while a receive event or
-  walk step of f is in the loop or a walk step of f waits to enter it. One
-  event's walk therefore ends before the next event looks at the cursor.
+  walk step of f is in the loop, or while an operation that has queued a walk
+  step of f is in stage 7, or while a walk step of f waits to enter the loop.
+  One event's walk, and the walk that a decision queues when it finishes a
+  learning, therefore end before the next event looks at the cursor.
+* *Arrival order.* A receive event does not pass a stream decision or a
+  transmit report of its flow that was already waiting when the event
+  arrived. All three wait out the same hold, and the event's priority would
+  otherwise turn their order round.
 
-Stream decisions read no slot and take the tail's address from the bypassed
-entry, so they would be correct without the hold.
+No table is read on the edge that writes the same address for a value that is
+used, so the RAMs are built without read-during-write logic.
+
+Each kind of source waits in its own candidate register. Receive events of
+both ports share one candidate and are taken in turn, and so are the stream
+decisions of both ports. Follow-up steps (walk and head steps), the transmit
+report whose flow has been looked up, and the local sweep, eviction and peek
+steps have one candidate each. The grant goes to the first candidate that is
+not held, in the order receive event, follow-up, transmit report, decision,
+local step. A taken candidate refills a cycle later, and a receive event
+spends one cycle in its candidate before it can be issued.
 
 Timeout and eviction
 ~~~~~~~~~~~~~~~~~~~~
@@ -705,9 +727,9 @@ clk_host reset. Seen from the host, a reset of rx_clk[p] loses port p's
 frames while it lasts and nothing else, a reset of clk_host loses the
 bridge's state while the replay keeps running and the capture rings keep
 filling, and a reset of clk_tx, clk_mem or clk_gate ends the replay session
-of both pairs. A clk_host reset also loses the capture block that was being
-drained. The host then reprograms what the reset domain lost and arms
-again. A domain's registers return to their reset values with it, except the
+of both pairs. A clk_host reset also loses every capture block that had a
+word on its way to the host, as described below. The host then reprograms
+what the reset domain lost and arms again. A domain's registers return to their reset values with it, except the
 client-port base of an rx unit, which keeps its value through a reset of its
 port.
 
@@ -917,13 +939,29 @@ Engine operations
 The loop runs one operation per clk_gate cycle, 90 million a second. During
 bursts on both ports of a pair the engine sees at most 2 x 1.49 million
 receive events, the same number of stream decisions and the same number of
-transmit reports, 8.9 million operations a second. The sweep adds 2,048 steps
-per millisecond (2.05 million a second), and cursor and parking-list steps
-add at most one step per stamped or released record, so the busiest engine
-stays below 14 million operations a second, 16 % of its cycles. Eviction
-runs only while a port is short of slots, at one step every 16 cycles per
-port, which is at most 11.3 million steps a second for the pair and fits in
-the 76 million operations a second that are left.
+transmit reports. Each report queues one head step, and a walk step is queued
+at most once for each record that the cursor passes, so head and walk steps
+add at most the same number again each, 14.9 million operations a second in
+all. The sweep adds 4,096 steps per millisecond (both ports of every flow),
+4.1 million a second, so the busiest engine stays below 19 million operations
+a second, 21 % of its cycles. Eviction runs only while a port is short of
+slots, at one step every 16 cycles per port, which is at most 11.3 million
+steps a second for the pair and fits in the 71 million that are left.
+
+The same-flow hold limits one flow to one operation every seven cycles, 12.9
+million a second. At 1.49 million a second, 64-byte segments arrive 60.5
+clk_gate cycles apart on a port. The worst case for one flow is a burst of its
+own segments on both ports at once. In every 60.5 cycles it then has two
+receive events, two walk steps, two transmit reports and two head steps, eight
+operations that take 56 cycles at the hold's spacing, so the flow keeps up
+with 4.5 cycles to spare. The decisions for the burst's records were made
+before it, because a burst leaves from records already in the pending queue
+(see Bursts). Decisions for the records read during the burst come last in
+the grant order, so they take the flow's spare cycles, lag by up to the
+length of the burst and catch up at one every seven cycles once it ends (128
+records in 10 us), well inside the read-ahead. While such a decision waits in
+the shared decision candidate, the decisions of other flows wait behind it,
+each for at most one segment time.
 
 Parking limit
 ~~~~~~~~~~~~~
@@ -944,10 +982,10 @@ A released segment's first preamble byte must leave within 2 us of the
 gating segment's last FCS byte at the RX pins, beyond its recorded gap and
 any frame already leaving the port. The table counts the path for a receive
 event that stamps its flow's parked head, with the release already due when
-it reaches the scheduler. The receive and crossing rows are counted from the
-RTL and the transmit row is measured in the transmit port's unit testbench.
-The engine rows are the engine's own figures and the busy-sequencer row the
-transmit port's, and both are still estimates.
+it reaches the scheduler. The receive, crossing and engine rows are counted
+from the RTL, not measured, and the transmit row is measured in the transmit
+port's unit testbench. The busy-sequencer row is the transmit port's
+estimate.
 
 .. list-table:: Release path
    :header-rows: 1
@@ -973,18 +1011,23 @@ transmit port's, and both are still estimates.
      - 1 rx_clk, 6 clk_gate
      - 75 ns
      - RTL
-   * - arbitration against the other port's event
-     - 1 clk_gate
-     - 11 ns
-     - estimate
-   * - issue hold behind an operation of the same flow
+   * - event candidate register, and the cycle in which its walk check is
+       registered
      - 2 clk_gate
      - 22 ns
-     - estimate
-   * - loop stages 1 to 6 and the hand-over queue register
-     - 7 clk_gate
-     - 78 ns
-     - estimate
+     - RTL
+   * - the other port's event taken first into the shared candidate
+     - 2 clk_gate
+     - 22 ns
+     - RTL
+   * - same-flow hold behind an operation of the flow in stage 1
+     - 6 clk_gate
+     - 67 ns
+     - RTL
+   * - loop stages 1 to 7 and the engine's hand-over queue
+     - 9 clk_gate
+     - 100 ns
+     - RTL
    * - hand-over FIFO, write edge, five read cycles and one of phase
      - 1 clk_gate, 6 clk_tx
      - 59 ns
@@ -1000,15 +1043,21 @@ transmit port's, and both are still estimates.
      - measured
    * - Total
      -
-     - 637 ns
+     - 737 ns
      -
 
-The path leaves 1.36 us of the budget. A gated record whose gap is longer
-than the path leaves at exactly its gap. A record that is stamped by a walk
-step rather than by the event itself waits about 7 more clk_gate cycles
-(78 ns) per step, and a receive event also waits for any walk of its flow
-still in progress (the walk order rule). The slack covers about 17 such
-steps, and a longer walk ahead of the event is not bounded by this budget.
+The engine's share is 11 clk_gate cycles from the head of the receive-event
+FIFO to the hand-over leaving its queue, plus up to 6 of hold and 2 when the
+other port's event goes first. The path leaves 1.26 us of the budget. A gated
+record whose gap is longer than the path leaves at exactly its gap. A receive
+event also waits behind a decision and a transmit report of its flow that
+were waiting when it arrived, and behind a follow-up of its flow that is
+granted first, 7 cycles each, so at most 21 more cycles (233 ns) in all. A
+record that is stamped by a walk step rather than by the event itself waits
+about 10 more clk_gate cycles (111 ns) per step, and a receive event also
+waits for any walk of its flow still in progress (the walk order rule). The
+slack covers about 11 such steps, and a longer walk ahead of the event is not
+bounded by this budget.
 With the other nibble pairing (see the clock and reset plan) the first row is
 2 cycles.
 
@@ -1045,7 +1094,7 @@ replaced by synthesis results as units land. The EBR column is the design's.
      - 10,000
      - 40
      - 94
-     - entry of 416 bits and two queued bits at 2,048 x 9 bits per EBR, 47 per engine
+     - entry of 420 bits at 2,048 x 9 bits per EBR, 47 per engine
    * - engine slot tables
      - 2
      - in the engine
@@ -1096,15 +1145,14 @@ replaced by synthesis results as units land. The EBR column is the design's.
      -
 
 The flow entry sets the engine's RAM. Per direction it holds the first-sent,
-learned, pending, done and two valid flags (6 bits), the acknowledgment count
-(4), the offset, sequence progress, acknowledgment progress, sent sequence end
-and sent acknowledgment (5 x 32), 170 bits. Per port it holds a parking head,
-tail and valid bit (17), a stamp cursor with its valid bit (9) and the unsent
-and running bits (2), 28 bits. Per flow it holds generation (4), state (2),
-no-SYN (1), a successor bit for a parked flow start of the next generation (1)
-and the timer (12), 20 bits. That is 2 x 170 + 2 x 28 + 20 = 416 bits. The
-eviction list's queued bit per port brings it to 418, which still fits in 47
-EBR of 9 bits (423 bits).
+based, learned, pending, done and two valid flags (7 bits), the
+acknowledgment count (4), the offset, sequence progress, acknowledgment
+progress, sent sequence end and sent acknowledgment (5 x 32), 171 bits. Per
+port it holds a parking head, tail and valid bit (17), a stamp cursor with its
+valid bit (9) and the unsent, running and queued bits (3), 29 bits. Per flow
+it holds generation (4), state (2), no-SYN (1), a successor bit for a parked
+flow start of the next generation (1) and the timer (12), 20 bits. That is
+2 x 171 + 2 x 29 + 20 = 420 bits, which fits in 47 EBR of 9 bits (423 bits).
 
 The slot tables are addressed by {port, slot}, 512 entries per engine. The
 fixed part of a record (type, flags, generation, ordinal, awaited value, gap,
@@ -1114,21 +1162,22 @@ pointer (8) and the flow index (11) have one EBR each, because each is written
 at its own address or time. In distributed RAM even the 155 bits of the first
 plan cost about 4,400 LUTs per port, which is why the slot metadata sits in
 EBR. A synthesis of the
-engine RTL with synth_ecp5 maps each engine to 56 EBR (47 + 6 + 1 + 1 + 1),
-which matches these figures. That RTL still keeps a 256-entry eviction list in
-distributed RAM, so the 2 EBR per port of the eviction lists are not in it yet.
+engine RTL with synth_ecp5 maps each engine to 60 EBR (47 + 6 + 1 + 1 + 1 for
+the tables and 2 + 2 for the eviction lists), which matches these figures
+(run 18 of the engine's out-of-context run record, working tree of this
+change).
 
-The same synthesis gives 9,119 LUT4 and 287 distributed-RAM cells per engine,
-so the two engines need about 18,200 LUTs against the requirement's 10,000,
-and the shipping image about 57,000 LUTs (68 %) if the other units meet their
-estimates. With the upgrade's 9,400 that is about 66,400 LUTs (79 %) against
-the requirement's 70 %.
+The same run gives 7,595 LUT-equivalents per engine, so the two engines need
+about 15,200 against the requirement's 10,000, and the shipping image about
+54,000 LUTs (65 %) if the other units meet their estimates. With the
+upgrade's 9,400 that is about 63,400 LUTs (76 %) against the requirement's
+70 %.
 
 The requirement puts the upgrade at about 9,400 LUTs and 32 EBR, bringing the
 device to 70 % of its LUTs (58,200) and 75 % of its EBR (156 of 208). The
 design's shipping image holds 198 EBR and the upgrade adds 28 (below), so the
 upgraded device needs 226 EBR, 18 more than the device has. The earlier count
-was 176 + 28 = 204. Since then the flow entry has grown from 396 to 416 bits
+was 176 + 28 = 204. Since then the flow entry has grown from 396 to 420 bits
 (6 EBR), the slot metadata has become four RAMs (8 EBR), and the eviction lists
 have moved to EBR (8 EBR), so 176 + 6 + 8 + 8 = 198.
 

@@ -137,6 +137,8 @@ def classify(cell, source):
     rules = [
         (r"^(.*)\.wptr_gray_meta", "fifo", "write pointer"),
         (r"^(.*)\.rptr_gray_meta", "fifo", "read pointer"),
+        # One-entry FIFO: the held entry is taken straight into rd_data
+        (r"^(.*)\.rd_data", "fifo", "data"),
         (r"^(.*)\.(?:rd_reset_in_wr|wr_reset_in_rd)\.", "fifo", "reset"),
         (r"^(.*)\.gray_sync\.stage\[0\]", "gray", "bit"),
         (r"^(.*)\.stage\[0\]_", "sync", "bit"),
@@ -288,7 +290,7 @@ def main():
                 continue
             if launch == "pin":
                 bound = period[capture]
-            elif role in ("write pointer", "read pointer") or entry["kind"] == "gray":
+            elif role in ("write pointer", "read pointer", "data") or entry["kind"] == "gray":
                 bound = period[launch]
             else:
                 bound = period[capture]

@@ -6,12 +6,14 @@ CC ?= cc
 THREADS ?= 2
 TIME_LIMIT ?= 300
 
-RUMUR_FLAGS = --threads $(THREADS) --deadlock-detection stuck
+# The loop model's clock is always enabled, so a deadlock there is a state
+# whose only successor is itself
+deadlock = $(if $(filter engine_loop%,$(1)),stuttering,stuck)
 CFLAGS_MODEL = -O2 -mcx16
 
 MODELS = replay_messages engine_loop
 
-LOOP_MUTANTS = entry1 entry5 meta3 link3 nohold nopop
+LOOP_MUTANTS = short gap3 nowalk latewalk
 MESSAGE_MUTANTS = nosyn cursor ordinal supersede duplicate
 
 .PHONY: model mutants tool clean FORCE
@@ -40,7 +42,7 @@ endef
 
 # Every call runs the verifiers again, so a stale pass never stands in for a run.
 $(BUILD)/%.pass: %.m Makefile FORCE | tool
-	$(call verify,$<,$*,$(RUMUR_FLAGS))
+	$(call verify,$<,$*,--threads $(THREADS) --deadlock-detection $(call deadlock,$*))
 	@log=$(BUILD)/$*.log; \
 	grep -q 'No error found' $$log || { echo "FAIL: $* reports errors"; grep -m3 -A2 'trace for the error' $$log; exit 1; }; \
 	! grep -q -i 'deadlock' $$log || { echo "FAIL: $* deadlocks"; exit 1; }; \
@@ -50,33 +52,27 @@ $(BUILD)/%.pass: %.m Makefile FORCE | tool
 	@touch $@
 
 # Mutants: the edit that makes each one and the error that must stop it
-EDIT_engine_loop_entry1 = s/^  MUTANT: 0;/  MUTANT: 1;/
-EDIT_engine_loop_entry5 = s/^  MUTANT: 0;/  MUTANT: 2;/
-EDIT_engine_loop_meta3 = s/^  MUTANT: 0;/  MUTANT: 3;/
-EDIT_engine_loop_link3 = s/^  MUTANT: 0;/  MUTANT: 4;/
-EDIT_engine_loop_nohold = s/^  POINTER_HOLD: true;/  POINTER_HOLD: false;/
-EDIT_engine_loop_nopop = s/^  POP_CURSOR: true;/  POP_CURSOR: false;/
+EDIT_engine_loop_short = s/^  HOLD_LAST: 6;/  HOLD_LAST: 5;/
+EDIT_engine_loop_gap3 = s/^  HOLD_GAP: 0;/  HOLD_GAP: 3;/
+EDIT_engine_loop_nowalk = s/^  WALK_HOLD: true;/  WALK_HOLD: false;/
+EDIT_engine_loop_latewalk = s/^  LATE_WALK_HOLD: true;/  LATE_WALK_HOLD: false;/
 EDIT_replay_messages_nosyn = s/^  FIX_NOSYN_OFFSET: true;/  FIX_NOSYN_OFFSET: false;/
 EDIT_replay_messages_cursor = s/^  FIX_CURSOR: true;/  FIX_CURSOR: false;/
 EDIT_replay_messages_ordinal = s/^  FIX_ORDINAL: true;/  FIX_ORDINAL: false;/
 EDIT_replay_messages_supersede = s/^  SUPERSEDE_AT_ONCE: false;/  SUPERSEDE_AT_ONCE: true;/
 EDIT_replay_messages_duplicate = s/^  DUT_DUPLICATES: false;/  DUT_DUPLICATES: true;/
 
-EXPECT_engine_loop_entry1 = pipelined result differs from the sequential reference
-EXPECT_engine_loop_entry5 = pipelined result differs from the sequential reference
-EXPECT_engine_loop_meta3 = pipelined result differs from the sequential reference
-EXPECT_engine_loop_link3 = pipelined result differs from the sequential reference
-EXPECT_engine_loop_nohold = metadata read from a stale address
-EXPECT_engine_loop_nopop = deadlock
+EXPECT_engine_loop_short = flow entry read on the edge that writes it
+EXPECT_engine_loop_gap3 = entry read before an earlier write of its flow landed
+EXPECT_engine_loop_nowalk = record stamped by a segment other than its peer
+EXPECT_engine_loop_latewalk = record stamped by a segment other than its peer
 EXPECT_replay_messages_nosyn = offset learned from a segment other than the first
 EXPECT_replay_messages_cursor = flow timed out with a lossless DUT
 EXPECT_replay_messages_ordinal = gated record left before its peer came back
 EXPECT_replay_messages_supersede = record discarded with a lossless DUT
 EXPECT_replay_messages_duplicate = gated record left before its peer came back
 
-# One thread keeps a counterexample the same from run to run. The cursor
-# mutant is found deep in the search, so it gets two.
-THREADS_engine_loop_nopop = 2
+# One thread keeps a counterexample the same from run to run.
 
 $(BUILD)/engine_loop_%.m: engine_loop.m Makefile | tool
 	sed '$(EDIT_engine_loop_$*)' $< > $@
@@ -88,7 +84,7 @@ $(BUILD)/replay_messages_%.m: replay_messages.m Makefile | tool
 
 # A mutant is caught only when its run stops on the expected error.
 $(BUILD)/%.caught: $(BUILD)/%.m FORCE
-	$(call verify,$<,$*,--threads $(or $(THREADS_$*),1) --deadlock-detection stuck)
+	$(call verify,$<,$*,--threads 1 --deadlock-detection $(call deadlock,$*))
 	@test -n '$(EXPECT_$*)' || { echo "FAIL: no expected error for $*"; exit 1; }
 	@grep -A2 'trace for the error' $(BUILD)/$*.log | grep -q '$(EXPECT_$*)' || \
 	  { echo "FAIL: mutant $* was not caught"; exit 1; }

@@ -1,119 +1,165 @@
--- Gating engine loop, cycle by cycle, with the flow table, slot metadata, bypasses and holds
+-- Gating engine loop, cycle by cycle, with its candidates, tables, follow-up queue and same-flow hold
 
 const
   FLOWS: 2;
   SEGMENTS: 2;
   RECORDS: 3;
-  -- flow 1 is cut to its first segment and first two records
+  -- flow 1 is cut to its first segment and first record, and its record is
+  -- never reported sent
   SEGMENTS_1: 1;
-  RECORDS_1: 2;
+  RECORDS_1: 1;
   SLOTS: 6;
   MODULUS: 8;
   HALF: 4;
+  FOLLOW_DEPTH: 3;
 
-  -- removes one bypass: 1 entry from write-back at compute, 2 entry from
-  -- the second history register at metadata read, 3 metadata and 4 link
-  -- from the second history register at compute
-  MUTANT: 0;
+  -- last loop stage whose flow holds a candidate (6, or 5 for the engine's
+  -- short-hold build)
+  HOLD_LAST: 6;
 
-  -- false lets an operation read metadata through a pointer that an
-  -- operation of its flow one or two cycles ahead may still move
-  POINTER_HOLD: true;
+  -- a stage that the hold leaves out, or 0
+  HOLD_GAP: 0;
 
-  -- false leaves the cursor on a record parked for order when that record
-  -- is handed over between two walk steps
+  -- false leaves the cursor on a record parked for order when the head step
+  -- hands that record over
   POP_CURSOR: true;
+
+  -- false lets a receive event enter while a walk step of its flow is in
+  -- the loop or queued
+  WALK_HOLD: true;
+
+  -- false leaves out of the walk check a decision in stage 6 that queues a
+  -- late walk, as the engine RTL stands
+  LATE_WALK_HOLD: true;
 
 type
   flow_t: 0..FLOWS-1;
+  port_t: 0..1;
   value_t: 0..MODULUS-1;
   segment_count_t: 0..SEGMENTS;
   record_count_t: 0..RECORDS;
   record_index_t: 0..RECORDS-1;
   slot_t: 0..SLOTS;
   real_slot_t: 0..SLOTS-1;
-  stamp_t: 0..SEGMENTS+1;
-  kind_t: enum { RECEIVE, DECISION, REPORT, WALK };
-  handover_t: enum { NONE, TO_STREAM, TO_RELEASE };
-  pick_t: 0..4*FLOWS;
+  -- segment k's arrival, decision time, time of the late learning, report base, none
+  stamp_t: 0..SEGMENTS+3;
+  kind_t: enum { RECEIVE, DECISION, REPORT, WALK, HEAD };
+  scheduler_t: enum { IDLE, HANDED, REPORTED };
+  follow_count_t: 0..FOLLOW_DEPTH;
+  phase_t: 0..3;
+  start_t: enum { UNREAD, OFFERED, TAKEN };
 
   entry_t: record
+    based: boolean;
     learned: boolean;
+    pending: boolean;
     offset: value_t;
-    seq_prog: value_t;
+    progress: value_t;
     unsent: boolean;
     head: slot_t;
     tail: slot_t;
     cursor: slot_t;
   end;
 
+  follow_t: record
+    valid: boolean;
+    walk: boolean;
+    flow: flow_t;
+    time: stamp_t;
+    progress: value_t;
+    late: boolean;
+    then_head: boolean;
+  end;
+
+  -- stages 1 to 3 and the candidates
   op_t: record
     valid: boolean;
     kind: kind_t;
+    port: port_t;
     flow: flow_t;
     arg: record_index_t;
+    time: stamp_t;
     progress: value_t;
+    late: boolean;
+    then_head: boolean;
     entry: entry_t;
-    address: slot_t;
-    word: stamp_t;
-    link: slot_t;
   end;
 
-  write_t: record
+  -- stages 4 to 7, the outcome on its way to the output register
+  result_t: record
     valid: boolean;
+    kind: kind_t;
     flow: flow_t;
     entry: entry_t;
-    meta_we: boolean;
-    meta_address: real_slot_t;
-    meta: stamp_t;
+    stamp_we: boolean;
+    stamp_address: real_slot_t;
+    stamp: stamp_t;
     link_we: boolean;
     link_address: real_slot_t;
     link: slot_t;
-  end;
-
-  result_t: record
-    out: handover_t;
+    handover: boolean;
     index: record_index_t;
-    stamp: stamp_t;
-    walk: boolean;
-    walk_stamp: record_index_t;
-    walk_progress: value_t;
+    handed_stamp: stamp_t;
+    follow: follow_t;
   end;
 
-  handed_t: record
+  source_t: record
     valid: boolean;
-    index: record_index_t;
+    flow: flow_t;
   end;
 
 var
-  -- flow table, slot metadata, next pointers and the sequential reference
+  -- flow table, slot stamp, slot next, slot info written, and the sequential reference
   table: array[flow_t] of entry_t;
-  meta: array[real_slot_t] of stamp_t;
+  stamp: array[real_slot_t] of stamp_t;
   link: array[real_slot_t] of slot_t;
+  info: array[real_slot_t] of boolean;
   reference: array[flow_t] of entry_t;
-  reference_meta: array[real_slot_t] of stamp_t;
+  reference_stamp: array[real_slot_t] of stamp_t;
   reference_link: array[real_slot_t] of slot_t;
 
-  -- loop stages and write-back history
+  -- loop stages, stage 7 being the output register
   stage1: op_t;
   stage2: op_t;
   stage3: op_t;
-  stage4: op_t;
-  stage5: op_t;
-  stage6: write_t;
-  history1: write_t;
-  history2: write_t;
+  stage4: result_t;
+  stage5: result_t;
+  stage6: result_t;
+  stage7: result_t;
 
-  -- inputs and walk steps
-  segments_taken: array[flow_t] of segment_count_t;
-  records_taken: array[flow_t] of record_count_t;
-  walk_wait: array[flow_t] of boolean;
-  walk_stamp: array[flow_t] of record_index_t;
-  walk_progress: array[flow_t] of value_t;
+  -- candidates: receive event, follow-up, transmit report, decision
+  event_candidate: op_t;
+  follow_candidate: op_t;
+  decision_candidate: op_t;
+  event_fresh: boolean;
+  event_walk_hold: boolean;
+  decision_first: boolean;
+  report_first: boolean;
+  decision_last: port_t;
+
+  -- follow-up queue: memory and head register
+  follow_memory: array[0..FOLLOW_DEPTH-1] of follow_t;
+  follow_stored: follow_count_t;
+  follow_head: follow_t;
+
+  -- transmit report staging: 0 empty, 1 flow lookup, 2 flow registered, 3 candidate
+  report_phase: phase_t;
+  report_flow: flow_t;
+  report_index: record_index_t;
+
+  -- inputs
+  event_source: source_t;
+  record_source: source_t;
+  start_source: start_t;
+  report_source: source_t;
+  segments_offered: array[flow_t] of segment_count_t;
+  records_offered: array[flow_t] of record_count_t;
+  learned_after: segment_count_t;
 
   -- scheduler
-  handed: array[flow_t] of handed_t;
-  sent: array[flow_t] of record_count_t;
+  scheduler: array[flow_t] of scheduler_t;
+  handed_index: array[flow_t] of record_index_t;
+  handed_count: array[flow_t] of record_count_t;
 
 -- serial arithmetic on the narrowed 32-bit fields
 
@@ -149,21 +195,32 @@ end;
 
 -- Records of a flow on the odd port. Record 0 waits for segment 0,
 -- record 1 is ungated and parks only for order, record 2 waits for segment 1.
--- Segment k covers recorded bytes 2k to 2k+2. Slots are not reused.
+-- Segment k of the even end covers recorded bytes 2k to 2k+2, and the even
+-- end's flow-start record (flow 0 only) has recorded sequence 0.
 
 function empty(): slot_t;
 begin
   return SLOTS;
 end;
 
-function read_stamp(): stamp_t;
+function read_time(): stamp_t;
 begin
   return SEGMENTS;
 end;
 
-function unstamped(): stamp_t;
+function learn_time(): stamp_t;
 begin
   return SEGMENTS + 1;
+end;
+
+function report_base(): stamp_t;
+begin
+  return SEGMENTS + 2;
+end;
+
+function unstamped(): stamp_t;
+begin
+  return SEGMENTS + 3;
 end;
 
 function slot_of(f: flow_t; j: record_index_t): real_slot_t;
@@ -201,553 +258,760 @@ begin
   if f = 0 then return RECORDS; else return RECORDS_1; end;
 end;
 
--- pointer whose slot metadata an operation reads
-function pointer(kind: kind_t; e: entry_t): slot_t;
+-- slot whose stamp and next pointer an operation uses
+function pointer(op: op_t): slot_t;
 begin
-  switch kind
+  switch op.kind
   case RECEIVE, WALK:
-    return e.cursor;
-  case REPORT:
-    return e.head;
+    return op.entry.cursor;
+  case HEAD:
+    return op.entry.head;
   else
     return empty();
   end;
 end;
 
--- a stamped or skipped record at the cursor
-procedure advance(var e: entry_t; c: real_slot_t; next: slot_t; stamp: stamp_t;
-                  k: record_index_t; progress: value_t; var r: result_t);
+procedure clear_follow(var q: follow_t);
 begin
-  if c = e.head & !e.unsent then
-    r.out := TO_RELEASE;
-    r.index := record_of(c);
-    r.stamp := stamp;
-    e.unsent := true;
-    if c = e.tail then
-      e.head := empty();
-      e.tail := empty();
-    else
-      e.head := next;
-    end;
-  end;
-  if c = e.tail then
-    e.cursor := empty();
-  else
-    e.cursor := next;
-    r.walk := true;
-    r.walk_stamp := k;
-    r.walk_progress := progress;
-  end;
-end;
-
-procedure check_cursor(var e: entry_t; word: stamp_t; next: slot_t; k: record_index_t;
-                       progress: value_t; var w: write_t; var r: result_t);
-var c: real_slot_t;
-begin
-  if e.cursor != empty() then
-    c := e.cursor;
-    if word != unstamped() then
-      advance(e, c, next, word, k, progress, r);
-    elsif ge(progress, awaited(record_of(c))) then
-      w.meta_we := true;
-      w.meta_address := c;
-      w.meta := k;
-      advance(e, c, next, k, k, progress, r);
-    end;
-  end;
-end;
-
--- one operation applied to one entry and the metadata at its pointer, as the engine specifies it
-procedure apply(op: op_t; var e: entry_t; word: stamp_t; next: slot_t; var w: write_t; var r: result_t);
-var rx_seq: value_t; rx_end: value_t; first: value_t; rec_start: value_t; rec_end: value_t;
-    ready: boolean; s: real_slot_t;
-begin
-  r.out := NONE;
-  undefine r.index;
-  undefine r.stamp;
-  r.walk := false;
-  undefine r.walk_stamp;
-  undefine r.walk_progress;
-  w.meta_we := false;
-  undefine w.meta_address;
-  undefine w.meta;
-  w.link_we := false;
-  undefine w.link_address;
-  undefine w.link;
-
-  switch op.kind
-  case RECEIVE:
-    rx_seq := add(2 * op.arg, delta(op.flow));
-    rx_end := add(2 * op.arg + 2, delta(op.flow));
-    if !e.learned then
-      first := e.offset;
-      e.offset := sub(rx_seq, first);
-      e.learned := true;
-      e.seq_prog := add(first, sub(rx_end, rx_seq));
-    else
-      rec_start := sub(rx_seq, e.offset);
-      rec_end := sub(rx_end, e.offset);
-      if ge(e.seq_prog, rec_start) & gt(rec_end, e.seq_prog) then
-        e.seq_prog := rec_end;
-      end;
-    end;
-    check_cursor(e, word, next, op.arg, e.seq_prog, w, r);
-
-  case WALK:
-    check_cursor(e, word, next, op.arg, op.progress, w, r);
-
-  case DECISION:
-    s := slot_of(op.flow, op.arg);
-    ready := !gated(op.arg) | (e.learned & ge(e.seq_prog, awaited(op.arg)));
-    if e.head = empty() & !e.unsent & ready then
-      if gated(op.arg) then
-        r.out := TO_RELEASE;
-      else
-        r.out := TO_STREAM;
-      end;
-      r.index := op.arg;
-      r.stamp := read_stamp();
-      e.unsent := true;
-    else
-      w.meta_we := true;
-      w.meta_address := s;
-      if ready then
-        w.meta := read_stamp();
-      else
-        w.meta := unstamped();
-      end;
-      if e.head = empty() then
-        e.head := s;
-      else
-        w.link_we := true;
-        w.link_address := e.tail;
-        w.link := s;
-      end;
-      e.tail := s;
-      if e.cursor = empty() & !ready then
-        e.cursor := s;
-      end;
-    end;
-
-  case REPORT:
-    e.unsent := false;
-    if e.head != empty() then
-      if word != unstamped() then
-        r.out := TO_RELEASE;
-        r.index := record_of(e.head);
-        r.stamp := word;
-        e.unsent := true;
-        if e.cursor = e.head & POP_CURSOR then
-          if e.head = e.tail then
-            e.cursor := empty();
-          else
-            e.cursor := next;
-          end;
-        end;
-        if e.head = e.tail then
-          e.head := empty();
-          e.tail := empty();
-        else
-          e.head := next;
-        end;
-      end;
-    end;
-  end;
-end;
-
-function same_entry(a: entry_t; b: entry_t): boolean;
-begin
-  return a.learned = b.learned & a.offset = b.offset & a.seq_prog = b.seq_prog &
-         a.unsent = b.unsent & a.head = b.head & a.tail = b.tail & a.cursor = b.cursor;
-end;
-
-function same_write(a: write_t; b: write_t): boolean;
-begin
-  if a.meta_we != b.meta_we | a.link_we != b.link_we then
-    return false;
-  end;
-  if a.meta_we then
-    if a.meta_address != b.meta_address | a.meta != b.meta then
-      return false;
-    end;
-  end;
-  if a.link_we then
-    if a.link_address != b.link_address | a.link != b.link then
-      return false;
-    end;
-  end;
-  return true;
-end;
-
-function same_result(a: result_t; b: result_t): boolean;
-begin
-  if a.out != b.out | a.walk != b.walk then
-    return false;
-  end;
-  if a.out != NONE then
-    if a.index != b.index | a.stamp != b.stamp then
-      return false;
-    end;
-  end;
-  if a.walk then
-    if a.walk_stamp != b.walk_stamp | a.walk_progress != b.walk_progress then
-      return false;
-    end;
-  end;
-  return true;
+  q.valid := false;
+  undefine q.walk;
+  undefine q.flow;
+  undefine q.time;
+  undefine q.progress;
+  undefine q.late;
+  undefine q.then_head;
 end;
 
 procedure clear_op(var op: op_t);
 begin
   op.valid := false;
   undefine op.kind;
+  undefine op.port;
   undefine op.flow;
   undefine op.arg;
+  undefine op.time;
   undefine op.progress;
+  undefine op.late;
+  undefine op.then_head;
   undefine op.entry;
-  undefine op.address;
-  undefine op.word;
-  undefine op.link;
 end;
 
-procedure clear_write(var w: write_t);
+procedure clear_result(var w: result_t);
 begin
   w.valid := false;
+  undefine w.kind;
   undefine w.flow;
   undefine w.entry;
-  w.meta_we := false;
-  undefine w.meta_address;
-  undefine w.meta;
+  w.stamp_we := false;
+  undefine w.stamp_address;
+  undefine w.stamp;
   w.link_we := false;
   undefine w.link_address;
   undefine w.link;
+  w.handover := false;
+  undefine w.index;
+  undefine w.handed_stamp;
+  clear_follow(w.follow);
 end;
 
--- holds at issue
-
-function in_loop(f: flow_t; op: op_t): boolean;
+procedure hand_over(var w: result_t; j: record_index_t; t: stamp_t);
 begin
-  return op.valid & op.flow = f;
+  w.handover := true;
+  w.index := j;
+  w.handed_stamp := t;
 end;
 
--- Stage 3 forms the metadata address before the two operations ahead of
--- it have computed, so neither may be one that can move the pointer it uses.
-function moves_pointer(f: flow_t; kind: kind_t; op: op_t): boolean;
+procedure write_stamp(var w: result_t; s: real_slot_t; t: stamp_t);
 begin
-  if !in_loop(f, op) then
-    return false;
-  end;
-  switch kind
-  case RECEIVE:
-    return op.kind != REPORT;
-  case WALK, REPORT:
-    return true;
+  w.stamp_we := true;
+  w.stamp_address := s;
+  w.stamp := t;
+end;
+
+procedure queue_walk(var w: result_t; f: flow_t; t: stamp_t; p: value_t; late: boolean; then_head: boolean);
+begin
+  w.follow.valid := true;
+  w.follow.walk := true;
+  w.follow.flow := f;
+  w.follow.time := t;
+  if late then
+    undefine w.follow.progress;
   else
-    return false;
+    w.follow.progress := p;
+  end;
+  w.follow.late := late;
+  w.follow.then_head := then_head;
+end;
+
+procedure queue_head(var w: result_t; f: flow_t);
+begin
+  w.follow.valid := true;
+  w.follow.walk := false;
+  w.follow.flow := f;
+  undefine w.follow.time;
+  undefine w.follow.progress;
+  undefine w.follow.late;
+  undefine w.follow.then_head;
+end;
+
+-- One operation applied to the entry read at stage 1 and the slot read at
+-- stage 3, as stages 4 to 6 of the engine work it out
+procedure apply(op: op_t; var e: entry_t; word: stamp_t; next: slot_t; var w: result_t);
+var rx_seq: value_t; rx_end: value_t; first: value_t; progress: value_t; time: stamp_t;
+    contiguous: boolean; learned_now: boolean; late: boolean; then_head: boolean;
+    examine: boolean; skip: boolean; satisfied: boolean; last: boolean; advance: boolean;
+    hand: boolean; park: boolean; parked: boolean; c: real_slot_t; s: real_slot_t; j: record_index_t;
+begin
+  clear_result(w);
+  w.valid := true;
+  w.kind := op.kind;
+  w.flow := op.flow;
+
+  switch op.kind
+  case RECEIVE, WALK:
+    learned_now := false;
+    progress := 0;
+    if op.kind = RECEIVE then
+      rx_seq := add(2 * op.arg, delta(op.flow));
+      rx_end := add(2 * op.arg + 2, delta(op.flow));
+      contiguous := e.learned & ge(e.progress, sub(rx_seq, e.offset)) & gt(sub(rx_end, e.offset), e.progress);
+      if e.learned then
+        progress := e.progress;
+      end;
+      if !e.learned & e.based then
+        first := e.offset;
+        e.offset := sub(rx_seq, first);
+        e.progress := add(first, sub(rx_end, rx_seq));
+        e.learned := true;
+        learned_now := true;
+        progress := e.progress;
+      elsif !e.learned & !e.pending then
+        -- kept as received until the flow-start record is decided
+        e.pending := true;
+        e.offset := rx_seq;
+        e.progress := rx_end;
+      end;
+      if contiguous then
+        e.progress := sub(rx_end, e.offset);
+        progress := e.progress;
+      end;
+      time := op.arg;
+      late := false;
+      then_head := learned_now;
+    else
+      if op.late then
+        progress := e.progress;
+      else
+        progress := op.progress;
+      end;
+      time := op.time;
+      late := op.late;
+      then_head := op.then_head;
+    end;
+
+    examine := e.learned & e.cursor != empty();
+    advance := false;
+    last := false;
+    if examine then
+      c := e.cursor;
+      j := record_of(c);
+      skip := !gated(j) | word != unstamped();
+      satisfied := gated(j) & word = unstamped() & ge(progress, awaited(j));
+      last := c = e.tail;
+      advance := skip | satisfied;
+      hand := satisfied & c = e.head & !e.unsent;
+      if satisfied then
+        write_stamp(w, c, time);
+      end;
+      if hand then
+        hand_over(w, j, time);
+        e.unsent := true;
+        if last then
+          e.head := empty();
+          e.tail := empty();
+        else
+          e.head := next;
+        end;
+      end;
+      if advance then
+        if last then
+          e.cursor := empty();
+        else
+          e.cursor := next;
+        end;
+      end;
+    end;
+    if advance & !last then
+      queue_walk(w, op.flow, time, progress, late, then_head);
+    elsif (op.kind = RECEIVE & learned_now) | (op.kind = WALK & op.then_head) then
+      queue_head(w, op.flow);
+    end;
+
+  case DECISION:
+    if op.port = 0 then
+      -- the even end's flow-start record with SYN
+      if e.pending then
+        e.progress := sub(e.progress, e.offset);
+        e.learned := true;
+        e.pending := false;
+        queue_walk(w, op.flow, learn_time(), 0, true, true);
+      elsif !e.learned then
+        e.based := true;
+        e.offset := 0;
+      end;
+    else
+      j := op.arg;
+      s := slot_of(op.flow, j);
+      late := gated(j) & e.learned & ge(e.progress, awaited(j));
+      parked := e.head != empty();
+      park := parked | e.unsent | (gated(j) & !late);
+      if !park then
+        hand_over(w, j, read_time());
+        e.unsent := true;
+      else
+        if late then
+          write_stamp(w, s, read_time());
+        else
+          write_stamp(w, s, unstamped());
+        end;
+        if parked then
+          w.link_we := true;
+          w.link_address := e.tail;
+          w.link := s;
+        else
+          e.head := s;
+        end;
+        e.tail := s;
+        if e.cursor = empty() & gated(j) & !late then
+          e.cursor := s;
+        end;
+      end;
+    end;
+
+  case REPORT:
+    e.unsent := false;
+    queue_head(w, op.flow);
+
+  case HEAD:
+    if e.head != empty() then
+      c := e.head;
+      j := record_of(c);
+      hand := !e.unsent & (word != unstamped() | !gated(j));
+      if !gated(j) & word = unstamped() & !e.unsent then
+        write_stamp(w, c, report_base());
+      end;
+      if hand then
+        if gated(j) then
+          hand_over(w, j, word);
+        else
+          hand_over(w, j, report_base());
+        end;
+        e.unsent := true;
+        if c = e.tail then
+          e.head := empty();
+          e.tail := empty();
+          e.cursor := empty();
+        else
+          e.head := next;
+          if e.cursor = c & POP_CURSOR then
+            e.cursor := next;
+          end;
+        end;
+      end;
+    end;
+  end;
+  w.entry := e;
+end;
+
+function same_entry(a: entry_t; b: entry_t): boolean;
+begin
+  return a.based = b.based & a.learned = b.learned & a.pending = b.pending &
+         a.offset = b.offset & a.progress = b.progress & a.unsent = b.unsent &
+         a.head = b.head & a.tail = b.tail & a.cursor = b.cursor;
+end;
+
+-- hold at issue
+
+function in_stage(f: flow_t; n: 1..7): boolean;
+begin
+  switch n
+  case 1: return stage1.valid & stage1.flow = f;
+  case 2: return stage2.valid & stage2.flow = f;
+  case 3: return stage3.valid & stage3.flow = f;
+  case 4: return stage4.valid & stage4.flow = f;
+  case 5: return stage5.valid & stage5.flow = f;
+  case 6: return stage6.valid & stage6.flow = f;
+  else return stage7.valid & stage7.flow = f;
   end;
 end;
 
-function pointer_held(f: flow_t; kind: kind_t): boolean;
+function held(f: flow_t): boolean;
 begin
-  return POINTER_HOLD & (moves_pointer(f, kind, stage1) | moves_pointer(f, kind, stage2));
+  return exists n: 1..HOLD_LAST do n != HOLD_GAP & in_stage(f, n) endexists;
 end;
 
--- One event's walk must end before the next event of the flow looks at the
--- cursor, so that every record is checked against the events in their order.
--- An exact acknowledgment match would otherwise be missed.
-function walking(f: flow_t; op: op_t): boolean;
+function walk_op(f: flow_t; op: op_t): boolean;
 begin
-  return in_loop(f, op) & (op.kind = RECEIVE | op.kind = WALK);
+  return op.valid & op.flow = f & (op.kind = RECEIVE | op.kind = WALK);
 end;
 
-function receive_held(f: flow_t): boolean;
+function walk_result(f: flow_t; w: result_t): boolean;
 begin
-  return walk_wait[f] | walking(f, stage1) | walking(f, stage2) | walking(f, stage3) |
-         walking(f, stage4) | walking(f, stage5);
+  return w.valid & w.flow = f & (w.kind = RECEIVE | w.kind = WALK);
 end;
 
-function busy(): boolean;
+function walk_queued(f: flow_t): boolean;
+begin
+  return (follow_head.valid & follow_head.walk & follow_head.flow = f) |
+         (exists i: 0..FOLLOW_DEPTH-1 do
+            i < follow_stored & follow_memory[i].walk & follow_memory[i].flow = f endexists);
+end;
+
+-- as the engine forms it from the event candidate, a cycle ahead of its use
+function walk_in_flight(f: flow_t): boolean;
+begin
+  return WALK_HOLD &
+    (walk_op(f, stage1) | walk_op(f, stage2) | walk_op(f, stage3) |
+     walk_result(f, stage4) | walk_result(f, stage5) | walk_result(f, stage6) |
+     (LATE_WALK_HOLD & stage6.valid & stage6.flow = f & stage6.follow.valid & stage6.follow.walk) |
+     (stage7.valid & stage7.follow.valid & stage7.follow.walk & stage7.flow = f) |
+     walk_op(f, follow_candidate) | walk_queued(f));
+end;
+
+function loop_busy(): boolean;
 begin
   return stage1.valid | stage2.valid | stage3.valid | stage4.valid | stage5.valid |
-         stage6.valid | history1.valid | history2.valid;
+         stage6.valid | stage7.valid;
 end;
 
-function legal(pick: pick_t): boolean;
-var f: flow_t;
+function quiet(): boolean;
 begin
-  if pick = 4 * FLOWS then
-    return busy();
-  end;
-  f := pick % FLOWS;
-  switch pick / FLOWS
-  case 0:
-    return segments_taken[f] < segment_limit(f) & !receive_held(f) & !pointer_held(f, RECEIVE);
-  case 1:
-    return records_taken[f] < record_limit(f);
-  case 2:
-    return handed[f].valid & !pointer_held(f, REPORT);
-  else
-    return walk_wait[f] & !pointer_held(f, WALK);
-  end;
+  return !loop_busy() & !event_candidate.valid & !follow_candidate.valid &
+         !decision_candidate.valid & follow_stored = 0 & !follow_head.valid &
+         report_phase = 0 & !event_source.valid & !record_source.valid &
+         start_source != OFFERED & !report_source.valid;
 end;
 
-startstate "reset"
+function finished(): boolean;
+begin
+  return quiet() & start_source = TAKEN &
+    (forall f: flow_t do
+      (scheduler[f] = IDLE | f != 0) & segments_offered[f] = segment_limit(f) &
+      records_offered[f] = record_limit(f) & handed_count[f] = record_limit(f)
+    endforall);
+end;
+
+procedure restart();
 begin
   for f: flow_t do
+    table[f].based := f != 0;
     table[f].learned := false;
+    table[f].pending := false;
     table[f].offset := 0;
-    table[f].seq_prog := 0;
+    table[f].progress := 0;
     table[f].unsent := false;
     table[f].head := empty();
     table[f].tail := empty();
     table[f].cursor := empty();
     reference[f] := table[f];
-    segments_taken[f] := 0;
-    records_taken[f] := 0;
-    walk_wait[f] := false;
-    undefine walk_stamp[f];
-    undefine walk_progress[f];
-    handed[f].valid := false;
-    undefine handed[f].index;
-    sent[f] := 0;
+    segments_offered[f] := 0;
+    records_offered[f] := 0;
+    scheduler[f] := IDLE;
+    undefine handed_index[f];
+    handed_count[f] := 0;
   end;
   for s: real_slot_t do
-    meta[s] := unstamped();
+    stamp[s] := unstamped();
     link[s] := empty();
-    reference_meta[s] := meta[s];
+    info[s] := false;
+    reference_stamp[s] := stamp[s];
     reference_link[s] := link[s];
   end;
   clear_op(stage1);
   clear_op(stage2);
   clear_op(stage3);
-  clear_op(stage4);
-  clear_op(stage5);
-  clear_write(stage6);
-  clear_write(history1);
-  clear_write(history2);
+  clear_result(stage4);
+  clear_result(stage5);
+  clear_result(stage6);
+  clear_result(stage7);
+  clear_op(event_candidate);
+  clear_op(follow_candidate);
+  clear_op(decision_candidate);
+  event_fresh := false;
+  event_walk_hold := false;
+  decision_first := false;
+  report_first := false;
+  decision_last := 0;
+  for i: 0..FOLLOW_DEPTH-1 do
+    clear_follow(follow_memory[i]);
+  end;
+  follow_stored := 0;
+  clear_follow(follow_head);
+  report_phase := 0;
+  undefine report_flow;
+  undefine report_index;
+  event_source.valid := false;
+  undefine event_source.flow;
+  record_source.valid := false;
+  undefine record_source.flow;
+  start_source := UNREAD;
+  report_source.valid := false;
+  undefine report_source.flow;
+  learned_after := 0;
 end;
 
--- one clock edge of the loop
+startstate "reset"
+begin
+  restart();
+end;
 
-ruleset pick: pick_t do
+-- a hand-over still on its way to the output register
+function leaving(f: flow_t): boolean;
+begin
+  return (stage4.valid & stage4.flow = f & stage4.handover) |
+         (stage5.valid & stage5.flow = f & stage5.handover) |
+         (stage6.valid & stage6.flow = f & stage6.handover) |
+         (stage7.valid & stage7.flow = f & stage7.handover);
+end;
+
+-- Inputs that arrive in this cycle: a segment, a record on the odd port, the
+-- even end's flow-start record and a transmit report, FLOWS standing for
+-- none. The second segment of flow 0 comes only once the flow-start record
+-- has reached its candidate, because a segment that arrives while learning
+-- is pending is not added to the progress.
+function arrivals_legal(e: 0..FLOWS; r: 0..FLOWS; d: boolean; x: 0..FLOWS): boolean;
+begin
+  if e < FLOWS then
+    if event_source.valid | segments_offered[e] = segment_limit(e) then return false; end;
+    if e = 0 & segments_offered[0] > 0 & start_source != TAKEN then return false; end;
+  end;
+  if r < FLOWS then
+    if record_source.valid | records_offered[r] = record_limit(r) then return false; end;
+  end;
+  if d & start_source != UNREAD then
+    return false;
+  end;
+  if x < FLOWS then
+    if x != 0 | report_source.valid | scheduler[x] != HANDED | leaving(x) then return false; end;
+  end;
+  return true;
+end;
+
+-- one clock edge
+ruleset e: 0..FLOWS; r: 0..FLOWS; d: boolean; x: 0..FLOWS do
   rule "clock"
-    legal(pick)
+    arrivals_legal(e, r, d, x) & !finished()
   ==>
-  var e: entry_t; word: stamp_t; next: slot_t; w: write_t; r: result_t;
-      ref_entry: entry_t; ref_address: slot_t; ref_word: stamp_t; ref_next: slot_t;
-      ref_write: write_t; ref_result: result_t;
-      new_write: write_t; next_stage2: op_t; next_stage4: op_t; f: flow_t;
+  var ok_event: boolean; ok_follow: boolean; ok_report: boolean; ok_decision: boolean;
+      take_event: boolean; take_follow: boolean; take_report: boolean; take_decision: boolean;
+      issued: op_t; next_stage2: op_t; next_stage4: result_t; w: result_t; ent: entry_t;
+      address: slot_t; word: stamp_t; next: slot_t; f: flow_t;
+      load_event: boolean; load_follow: boolean; load_decision: boolean; load_report: boolean;
+      next_walk_hold: boolean; pop: boolean; through: boolean; from_memory: boolean;
+      next_head: follow_t; push: follow_t; port: port_t; start_waiting: boolean;
   begin
-    -- compute, stage 5
-    clear_write(new_write);
-    if stage5.valid then
-      f := stage5.flow;
-      e := stage5.entry;
-      if history1.valid & history1.flow = f then
-        e := history1.entry;
-      end;
-      if stage6.valid & stage6.flow = f & MUTANT != 1 then
-        e := stage6.entry;
-      end;
+    -- arbitration: receive events, follow-ups, transmit reports, decisions
+    ok_event := event_candidate.valid & !held(event_candidate.flow) & !event_fresh &
+                !event_walk_hold &
+                !(decision_first & decision_candidate.flow = event_candidate.flow) &
+                !(report_first & (report_phase != 3 | report_flow = event_candidate.flow));
+    ok_follow := follow_candidate.valid & !held(follow_candidate.flow);
+    ok_report := report_phase = 3 & !held(report_flow);
+    ok_decision := decision_candidate.valid & !held(decision_candidate.flow);
+    take_event := ok_event;
+    take_follow := ok_follow & !take_event;
+    take_report := ok_report & !take_event & !take_follow;
+    take_decision := ok_decision & !take_event & !take_follow & !take_report;
 
-      if stage5.address != pointer(stage5.kind, e) then
-        error "metadata read from a stale address";
-      end;
+    cover take_event & stage7.valid & stage7.flow = event_candidate.flow
+          "receive event issued seven cycles behind an operation of its flow";
+    cover event_candidate.valid & !held(event_candidate.flow) & !event_fresh & !event_walk_hold &
+          decision_first & decision_candidate.flow = event_candidate.flow
+          "receive event waits for a decision of its flow that was there first";
+    cover take_decision & decision_candidate.port = 0 & table[0].pending
+          "even end's flow start decided while a segment waits for it";
 
-      if stage5.address != empty() then
-        word := stage5.word;
-        next := stage5.link;
-        if history2.meta_we & history2.meta_address = stage5.address & MUTANT != 3 then
-          word := history2.meta;
+    clear_op(issued);
+    if take_event then issued := event_candidate; end;
+    if take_follow then issued := follow_candidate; end;
+    if take_decision then issued := decision_candidate; end;
+    if take_report then
+      issued.valid := true;
+      issued.kind := REPORT;
+      issued.port := 1;
+      issued.flow := report_flow;
+      issued.arg := report_index;
+    end;
+
+    -- stage 3: slot read at the address the entry names, and the work of stages 4 to 6
+    clear_result(next_stage4);
+    if stage3.valid then
+      f := stage3.flow;
+      ent := stage3.entry;
+      if !same_entry(ent, reference[f]) then
+        error "entry read before an earlier write of its flow landed";
+      end;
+      address := pointer(stage3);
+      if address != empty() then
+        if !info[address] then
+          error "slot info read before its decision wrote it";
         end;
-        if history1.meta_we & history1.meta_address = stage5.address then
-          word := history1.meta;
+        if stage7.valid & ((stage7.stamp_we & stage7.stamp_address = address) |
+                           (stage7.link_we & stage7.link_address = address)) then
+          error "slot metadata read on the edge that writes it";
         end;
-        if stage6.meta_we & stage6.meta_address = stage5.address then
-          word := stage6.meta;
-        end;
-        if history2.link_we & history2.link_address = stage5.address & MUTANT != 4 then
-          next := history2.link;
-        end;
-        if history1.link_we & history1.link_address = stage5.address then
-          next := history1.link;
-        end;
-        if stage6.link_we & stage6.link_address = stage5.address then
-          next := stage6.link;
+        word := stamp[address];
+        next := link[address];
+        if word != reference_stamp[address] | next != reference_link[address] then
+          error "slot metadata read before its write landed";
         end;
       else
-        undefine word;
-        undefine next;
+        word := unstamped();
+        next := empty();
       end;
 
-      w.valid := true;
-      w.flow := f;
-      apply(stage5, e, word, next, w, r);
-      w.entry := e;
+      cover stage3.kind = WALK & address != empty() & word = unstamped() & stage3.late &
+            gated(record_of(address))
+            "late walk after learning checks a gated record";
+      cover stage3.kind = HEAD & address != empty() & ent.cursor = address & address = ent.tail &
+            !ent.unsent
+            "head step hands over the last record, under the cursor";
+
+      apply(stage3, ent, word, next, w);
+      next_stage4 := w;
 
       -- sequential reference
-      ref_entry := reference[f];
-      ref_address := pointer(stage5.kind, ref_entry);
-      if ref_address != empty() then
-        ref_word := reference_meta[ref_address];
-        ref_next := reference_link[ref_address];
-      else
-        undefine ref_word;
-        undefine ref_next;
-      end;
-      apply(stage5, ref_entry, ref_word, ref_next, ref_write, ref_result);
-      if !same_entry(e, ref_entry) | !same_write(w, ref_write) | !same_result(r, ref_result) then
-        error "pipelined result differs from the sequential reference";
-      end;
-      reference[f] := ref_entry;
-      if ref_write.meta_we then
-        reference_meta[ref_write.meta_address] := ref_write.meta;
-      end;
-      if ref_write.link_we then
-        reference_link[ref_write.link_address] := ref_write.link;
-      end;
-      new_write := w;
+      reference[f] := w.entry;
+      if w.stamp_we then reference_stamp[w.stamp_address] := w.stamp; end;
+      if w.link_we then reference_link[w.link_address] := w.link; end;
 
-      -- hand-over and walk
-      if r.out != NONE then
-        if handed[f].valid then
-          error "second hand-over for one flow";
-        end;
-        if gated(r.index) & r.stamp != read_stamp() & r.stamp != peer(r.index) then
-          error "record stamped by a segment other than its peer";
-        end;
-        handed[f].valid := true;
-        handed[f].index := r.index;
-      end;
-      if r.walk then
-        walk_wait[f] := true;
-        walk_stamp[f] := r.walk_stamp;
-        walk_progress[f] := r.walk_progress;
+      if stage3.kind = DECISION & stage3.port = 0 & w.follow.valid then
+        learned_after := segments_offered[0];
       end;
 
-      cover stage5.kind = RECEIVE & r.out != NONE & stage6.valid & stage6.flow = f &
-            !stage6.entry.unsent & stage5.entry.unsent
-            "transmit report one cycle ahead of the receive event that releases the head";
-      cover stage5.kind = WALK & stage5.address != empty() & word = read_stamp()
-            "walk steps over a record parked for order";
-      cover history2.meta_we & history2.meta_address = stage5.address
-            "metadata written on the edge of its read";
-      cover history2.link_we & history2.link_address = stage5.address
-            "link written on the edge of its read";
+      if stage3.kind = REPORT then
+        scheduler[f] := IDLE;
+        undefine handed_index[f];
+      end;
+      if w.handover then
+        if scheduler[f] != IDLE then
+          error "second hand-over while a record of the flow is unsent";
+        end;
+        if w.index != handed_count[f] then
+          error "records of a flow left out of order";
+        end;
+        if gated(w.index) then
+          if w.handed_stamp < SEGMENTS then
+            if w.handed_stamp != peer(w.index) then
+              error "record stamped by a segment other than its peer";
+            end;
+          elsif w.handed_stamp = learn_time() then
+            if peer(w.index) >= learned_after then
+              error "record stamped at learning before its peer arrived";
+            end;
+          elsif w.handed_stamp != read_time() then
+            error "gated record handed over unstamped";
+          end;
+        end;
+        scheduler[f] := HANDED;
+        handed_index[f] := w.index;
+        handed_count[f] := handed_count[f] + 1;
+      end;
     end;
 
-    -- metadata read, stage 3, with the entry bypass from write-back and history
-    if stage3.valid then
-      next_stage4 := stage3;
-      f := stage3.flow;
-      e := stage3.entry;
-      if history2.valid & history2.flow = f & MUTANT != 2 then
-        e := history2.entry;
-      end;
-      if history1.valid & history1.flow = f then
-        e := history1.entry;
-      end;
-      if stage6.valid & stage6.flow = f then
-        e := stage6.entry;
-      end;
-      cover history2.valid & history2.flow = f & !(history1.valid & history1.flow = f) &
-            !(stage6.valid & stage6.flow = f) "entry written on the edge of its read";
-      next_stage4.entry := e;
-      next_stage4.address := pointer(stage3.kind, e);
-      if next_stage4.address != empty() then
-        next_stage4.word := meta[next_stage4.address];
-        next_stage4.link := link[next_stage4.address];
-      else
-        undefine next_stage4.word;
-        undefine next_stage4.link;
-      end;
-    else
-      clear_op(next_stage4);
-    end;
-
-    -- entry read, stage 1
+    -- stage 1: flow-table read, which must not meet the write of this edge
+    clear_op(next_stage2);
     if stage1.valid then
+      if stage7.valid & stage7.flow = stage1.flow then
+        error "flow entry read on the edge that writes it";
+      end;
       next_stage2 := stage1;
       next_stage2.entry := table[stage1.flow];
-    else
-      clear_op(next_stage2);
-    end;
-
-    -- writes land after the reads of the same edge
-    if stage6.valid then
-      table[stage6.flow] := stage6.entry;
-      if stage6.meta_we then
-        meta[stage6.meta_address] := stage6.meta;
-      end;
-      if stage6.link_we then
-        link[stage6.link_address] := stage6.link;
+      if stage1.kind = DECISION & stage1.port = 1 then
+        info[slot_of(stage1.flow, stage1.arg)] := true;
       end;
     end;
 
-    history2 := history1;
-    history1 := stage6;
-    stage6 := new_write;
+    -- walk check of the event candidate, registered for the next cycle
+    next_walk_hold := event_candidate.valid & walk_in_flight(event_candidate.flow);
+
+    -- output register: table writes, hand-over and follow-up push
+    clear_follow(push);
+    if stage7.valid then
+      table[stage7.flow] := stage7.entry;
+      if stage7.stamp_we then stamp[stage7.stamp_address] := stage7.stamp; end;
+      if stage7.link_we then link[stage7.link_address] := stage7.link; end;
+      push := stage7.follow;
+    end;
+
+    -- follow-up queue, a push into an empty queue going straight to its head
+    load_follow := !follow_candidate.valid & follow_head.valid;
+    pop := load_follow;
+    through := push.valid & follow_stored = 0 & (!follow_head.valid | pop);
+    from_memory := (!follow_head.valid | pop) & follow_stored != 0;
+    next_head := follow_head;
+    if from_memory then
+      next_head := follow_memory[0];
+      for i: 0..FOLLOW_DEPTH-2 do
+        follow_memory[i] := follow_memory[i + 1];
+      end;
+      clear_follow(follow_memory[FOLLOW_DEPTH-1]);
+      follow_stored := follow_stored - 1;
+    elsif through then
+      next_head := push;
+    elsif pop then
+      clear_follow(next_head);
+    end;
+    if push.valid & !through then
+      if follow_stored = FOLLOW_DEPTH then
+        error "follow-up queue overflows";
+      end;
+      follow_memory[follow_stored] := push;
+      follow_stored := follow_stored + 1;
+    end;
+
+    -- candidates: taken ones empty, empty ones load from their sources
+    load_event := !event_candidate.valid & event_source.valid;
+    start_waiting := start_source = OFFERED;
+    load_decision := !decision_candidate.valid & (record_source.valid | start_waiting);
+
+    if take_decision then
+      decision_first := false;
+    elsif load_event then
+      decision_first := decision_candidate.valid;
+    end;
+    if take_report then
+      report_first := false;
+    elsif load_event then
+      report_first := report_phase != 0;
+    end;
+    event_fresh := load_event;
+    event_walk_hold := next_walk_hold;
+
+    if take_event then clear_op(event_candidate); end;
+    if take_follow then clear_op(follow_candidate); end;
+    if take_decision then clear_op(decision_candidate); end;
+
+    if load_event then
+      f := event_source.flow;
+      event_candidate.valid := true;
+      event_candidate.kind := RECEIVE;
+      event_candidate.port := 1;
+      event_candidate.flow := f;
+      event_candidate.arg := segments_offered[f] - 1;
+      event_source.valid := false;
+      undefine event_source.flow;
+    end;
+    if load_follow then
+      follow_candidate.valid := true;
+      if follow_head.walk then
+        follow_candidate.kind := WALK;
+        follow_candidate.time := follow_head.time;
+        if !follow_head.late then
+          follow_candidate.progress := follow_head.progress;
+        end;
+        follow_candidate.late := follow_head.late;
+        follow_candidate.then_head := follow_head.then_head;
+      else
+        follow_candidate.kind := HEAD;
+      end;
+      follow_candidate.port := 1;
+      follow_candidate.flow := follow_head.flow;
+    end;
+    follow_head := next_head;
+    if load_decision then
+      -- the two ports take turns
+      if record_source.valid & start_waiting then
+        port := 1 - decision_last;
+        cover true "records of both ports wait for the decision candidate";
+      elsif start_waiting then
+        port := 0;
+      else
+        port := 1;
+      end;
+      decision_last := port;
+      decision_candidate.valid := true;
+      decision_candidate.kind := DECISION;
+      decision_candidate.port := port;
+      if port = 0 then
+        decision_candidate.flow := 0;
+        start_source := TAKEN;
+      else
+        f := record_source.flow;
+        decision_candidate.flow := f;
+        decision_candidate.arg := records_offered[f] - 1;
+        record_source.valid := false;
+        undefine record_source.flow;
+      end;
+    end;
+
+    -- transmit report staging: flow lookup, flow register, candidate
+    load_report := report_phase = 0 & report_source.valid;
+    if take_report then
+      report_phase := 0;
+      undefine report_flow;
+      undefine report_index;
+    elsif report_phase = 1 | report_phase = 2 then
+      report_phase := report_phase + 1;
+    elsif load_report then
+      report_phase := 1;
+      report_flow := report_source.flow;
+      report_index := handed_index[report_source.flow];
+      scheduler[report_source.flow] := REPORTED;
+      report_source.valid := false;
+      undefine report_source.flow;
+    end;
+
+    -- flags that nothing reads go back to rest, so equal states stay equal
+    if !event_candidate.valid then
+      decision_first := false;
+      report_first := false;
+    end;
+    if report_phase = 0 then
+      report_first := false;
+    end;
+
+    -- stages move on
+    stage7 := stage6;
+    stage6 := stage5;
     stage5 := stage4;
     stage4 := next_stage4;
     stage3 := stage2;
     stage2 := next_stage2;
+    stage1 := issued;
+    if stage1.valid then
+      undefine stage1.entry;
+    end;
 
-    -- next operation into stage 1
-    clear_op(stage1);
-    if pick < 4 * FLOWS then
-      f := pick % FLOWS;
-      stage1.valid := true;
-      stage1.flow := f;
-      switch pick / FLOWS
-      case 0:
-        stage1.kind := RECEIVE;
-        stage1.arg := segments_taken[f];
-        segments_taken[f] := segments_taken[f] + 1;
-      case 1:
-        stage1.kind := DECISION;
-        stage1.arg := records_taken[f];
-        records_taken[f] := records_taken[f] + 1;
-      case 2:
-        stage1.kind := REPORT;
-        stage1.arg := handed[f].index;
-        if handed[f].index != sent[f] then
-          error "records of a flow left out of order";
-        end;
-        if gated(handed[f].index) & peer(handed[f].index) >= segments_taken[f] then
-          error "gated record left before its peer was received";
-        end;
-        sent[f] := sent[f] + 1;
-        handed[f].valid := false;
-        undefine handed[f].index;
-      else
-        stage1.kind := WALK;
-        stage1.arg := walk_stamp[f];
-        stage1.progress := walk_progress[f];
-        walk_wait[f] := false;
-        undefine walk_stamp[f];
-        undefine walk_progress[f];
-      end;
+    -- arrivals
+    if e < FLOWS then
+      event_source.valid := true;
+      event_source.flow := e;
+      segments_offered[e] := segments_offered[e] + 1;
+    end;
+    if r < FLOWS then
+      record_source.valid := true;
+      record_source.flow := r;
+      records_offered[r] := records_offered[r] + 1;
+    end;
+    if d then
+      start_source := OFFERED;
+    end;
+    if x < FLOWS then
+      report_source.valid := true;
+      report_source.flow := x;
     end;
   end;
 end;
 
-function finished(): boolean;
-begin
-  return !busy() &
-    (forall f: flow_t do
-      !walk_wait[f] & !handed[f].valid &
-      segments_taken[f] = segment_limit(f) & records_taken[f] = record_limit(f) &
-      sent[f] = record_limit(f)
-    endforall);
-end;
-
-rule "replay finished"
+rule "replay finished, start again"
   finished()
 ==>
 begin
+  restart();
 end;
 
 invariant "tables equal the reference when the loop is empty"
-  busy() |
+  loop_busy() |
   ((forall f: flow_t do same_entry(table[f], reference[f]) endforall) &
-   (forall s: real_slot_t do meta[s] = reference_meta[s] & link[s] = reference_link[s] endforall));
+   (forall s: real_slot_t do stamp[s] = reference_stamp[s] & link[s] = reference_link[s] endforall));

@@ -359,7 +359,7 @@ begin
         me.pending := false;
         assert me.offset = dut_delta(q, f, r.gen) "offset learned from a segment other than the first";
         restamp(f, 1 - q);
-      elsif !me.learned & isundefined(me.offset) then
+      elsif !me.learned & isundefined(me.offset) & r.syn then
         me.offset := r.seq;
       end;
     end;
@@ -515,24 +515,21 @@ begin
       error "segment received before its transmit report";
     end;
 
-    -- sequence progress and learning
-    if o.pending then
-      if ge(o.seq_prog, x.seq) & gt(x.seq_end, o.seq_prog) then
-        o.seq_prog := x.seq_end;
-      end;
-    elsif !o.learned & isundefined(o.offset) then
+    -- sequence progress and learning. While learning is pending only the
+    -- first segment's sequence numbers are kept.
+    if !o.pending & !o.learned & isundefined(o.offset) then
       cover true "segment arrives before its end's flow start is read";
       o.pending := true;
       o.offset := x.seq;
       o.seq_prog := x.seq_end;
-    elsif !o.learned then
+    elsif !o.pending & !o.learned then
       cover isundefined(o.sent_seq) "offset learned before the end sent anything";
       first := o.offset;
       o.offset := sub(x.seq, first);
       o.learned := true;
       o.seq_prog := add(first, sub(x.seq_end, x.seq));
       assert o.offset = dut_delta(d, f, x.gen) "offset learned from a segment other than the first";
-    else
+    elsif !o.pending then
       rec_start := sub(x.seq, o.offset);
       rec_end := sub(x.seq_end, o.offset);
       if ge(o.seq_prog, rec_start) & gt(rec_end, o.seq_prog) then
@@ -930,9 +927,10 @@ ruleset q: port_t do
       if r.gen = entry[f].gen & entry[f].state = OPEN then
         alias o: entry[f].dir[q] do
           if isundefined(o.sent_seq) then
-            if FIX_NOSYN_OFFSET & !r.syn & !o.learned & !o.pending then
+            if FIX_NOSYN_OFFSET & !r.syn & !o.learned then
               o.offset := 0;
               o.learned := true;
+              o.pending := false;
               o.seq_prog := r.seq;
             elsif !o.learned & !o.pending & isundefined(o.offset) then
               o.offset := r.seq;

@@ -142,8 +142,14 @@ Counters
 --------
 
 The counters are 32 bits and wrap. They live in one EBR, and a read-modify-write
-sequencer folds the increments in, three cycles per counter, so a count can
-show up to about 50 rx_clk cycles after its frame ends. A port reset and
+sequencer folds the increments in, three cycles per counter, lowest counter
+first. An increment is registered on entry, and its pending flag and the
+sequencer's choice are registered again. A count is therefore in the EBR 7
+rx_clk cycles after the cycle in which the MAC or parser raises it when the
+sequencer is idle, and at most 52 cycles after it when every other counter
+is served once ahead of it. Each counter read that comes between adds two
+cycles. A carry out of BYTES_LOW reaches BYTES_HIGH as a new increment, at
+the earliest 6 cycles after BYTES_LOW is written. A port reset and
 CLEAR bit 0 write every counter to zero, which takes 16 cycles, and a counter
 read waits until that is done (STATUS bit 6 set).
 
