@@ -8,6 +8,8 @@ its own reset, asserted asynchronously and released in its own clock. Data
 crosses between domains only through the primitives in ``rtl/common``: the
 asynchronous FIFO with Gray pointers, its one-entry form, the two-flop level
 synchronizer, the Gray-coded counter bus and the dual-clock pending store.
+The capture FIFO of each receive port is built from a dual-clock RAM and two
+level synchronizers of the same kind.
 
 Clocks
 ------
@@ -169,10 +171,11 @@ only at the I/O cell. No logic runs on clk_tx90 or clk_mem_out.
   address, DQM and write data must leave from I/O output registers on
   clk_mem, so that their clock-to-pad delay matches that of sdram_clk.
   During a clk_mem reset the controller drives CKE low and sends no command.
-* **MDC.** MDC is a data output of the MDIO master in clk_tx, toggled every 25
-  cycles for 2.5 MHz. MDIO is driven and sampled with clock enables at MDC
-  edges, so it needs no synchronizer. During a clk_tx reset MDC is held low
-  and MDIO is released.
+* **MDC.** MDC is a data output of the MDIO master in clk_tx, high for 26
+  cycles and low for 26, which gives 2.40 MHz. MDIO is driven at the falling
+  edge of MDC and read at the rising edge through a two-flop synchronizer
+  (``mdio_sync``). Its two cycles of delay are small against the 416 ns bit.
+  During a clk_tx reset MDC is held low and MDIO is released.
 * **Flash clock.** The flash clock is a data signal of the flash access unit
   in clk_host that drives USRMCLK. During a clk_host reset it is held low and
   flash_cs_n high.
@@ -297,7 +300,10 @@ routed delay.
   reach the first synchronizer flop within one period of the pointer's own
   clock, so that the bits of one pointer value never skew by a full source
   cycle. The storage-to-output path must be shorter than one read-clock
-  period. Both sides are held empty until both are out of reset.
+  period. Both sides are held empty until both are out of reset. The write
+  side compares for full a cycle ahead, with and without the write of that
+  cycle, so wr_ready is one gate behind flops. The compare sees the read
+  pointer a cycle late, which only makes the FIFO look fuller.
 * **One-entry asynchronous FIFO** (``tgen_async_single``). The entry is a
   register on the write side and each pointer is a single bit that flips per
   transfer, so it needs no distributed RAM and no read multiplexer. The read
@@ -314,12 +320,16 @@ routed delay.
 * **Gray counter bus** (``tgen_gray_sync``). The source changes by at most one
   count per source cycle. Every bit must reach the first flop within one
   source period, so that at most one bit is in flight at any sampling edge.
-* **Dual-clock RAM** (``tgen_pending_store``). No synchronizer. The protocol
-  guarantees the order described below.
+* **Dual-clock RAM** (``tgen_pending_store`` and the record RAM of each
+  capture FIFO). No synchronizer on the data. The order of writes and reads
+  is guaranteed by the protocols described below.
 
 Periods: clk_tx and rx_clk 8.0 ns, clk_mem 7.5 ns, clk_host 10.0 ns, clk_gate
 11.1 ns. In the table, "pointer" bounds are given as write pointer / read
-pointer and "data" is the storage-to-output bound.
+pointer and "data" is the storage-to-output bound. The register crossings
+are listed by the domain of their unit, because each needs the period of
+that domain. The tx rows count the four transmit ports and the transmit
+common unit.
 
 .. list-table::
    :header-rows: 1
@@ -365,20 +375,70 @@ pointer and "data" is the storage-to-output bound.
      - Gray counter bus, two source registers
      - 8.0 ns per bit
    * - capture records
+     - rx_clk[p] write, clk_mem read
+     - 4
+     - dual-clock RAM (64 records)
+     - none beyond each port's own clock
+   * - capture write pointer
      - rx_clk[p] to clk_mem
      - 4
-     - async FIFO (64 records)
-     - pointer 8.0 / 7.5 ns, data 7.5 ns
-   * - register requests
-     - clk_host to mem, gate, tx, rx_clk[p]
-     - 12
+     - level synchronizer, 7-bit Gray pointer
+     - 7.5 ns
+   * - capture read pointer
+     - clk_mem to rx_clk[p]
+     - 4
+     - level synchronizer, 7-bit Gray pointer
+     - 8.0 ns
+   * - capture FIFO hold, write side
+     - clk_mem to rx_clk[p]
+     - 4
+     - reset synchronizer
+     - release within one destination period
+   * - capture FIFO hold, read side
+     - rx_clk[p] to clk_mem
+     - 4
+     - reset synchronizer
+     - release within one destination period
+   * - register requests, mem
+     - clk_host to mem
+     - 1
      - async FIFO, one entry
-     - pointer 10.0 / unit period, data unit period
-   * - register responses
-     - mem, gate, tx, rx_clk[p] to clk_host
-     - 12
+     - pointer 10.0 / 7.5 ns, data 7.5 ns
+   * - register requests, gate
+     - clk_host to gate
+     - 2
      - async FIFO, one entry
-     - pointer unit period / 10.0 ns, data 10.0 ns
+     - pointer 10.0 / 11.1 ns, data 11.1 ns
+   * - register requests, tx
+     - clk_host to tx
+     - 5
+     - async FIFO, one entry
+     - pointer 10.0 / 8.0 ns, data 8.0 ns
+   * - register requests, rx
+     - clk_host to rx_clk[p]
+     - 4
+     - async FIFO, one entry
+     - pointer 10.0 / 8.0 ns, data 8.0 ns
+   * - register responses, mem
+     - mem to clk_host
+     - 1
+     - async FIFO, one entry
+     - pointer 7.5 / 10.0 ns, data 10.0 ns
+   * - register responses, gate
+     - gate to clk_host
+     - 2
+     - async FIFO, one entry
+     - pointer 11.1 / 10.0 ns, data 10.0 ns
+   * - register responses, tx
+     - tx to clk_host
+     - 5
+     - async FIFO, one entry
+     - pointer 8.0 / 10.0 ns, data 10.0 ns
+   * - register responses, rx
+     - rx_clk[p] to clk_host
+     - 4
+     - async FIFO, one entry
+     - pointer 8.0 / 10.0 ns, data 10.0 ns
    * - unit in reset
      - mem, gate, tx, rx_clk[p] to clk_host
      - 12
@@ -399,24 +459,39 @@ pointer and "data" is the storage-to-output bound.
      - 2
      - Gray counter bus, 16 bits
      - 7.5 ns per bit
-   * - fill error, ring status bits
-     - clk_mem to clk_host
-     - 2
-     - level synchronizer
-     - 10.0 ns
    * - link_up
-     - rx_clk[p] to clk_tx, clk_mem and clk_host
-     - 12
+     - rx_clk[p] to clk_tx and clk_mem
+     - 8
      - level synchronizer
-     - 8.0 ns, 7.5 ns, 10.0 ns
+     - 8.0 ns, 7.5 ns
    * - rx clock monitor toggle
      - rx_clk[p] to clk_tx
      - 4
      - level synchronizer
      - 8.0 ns
+   * - session level
+     - clk_tx to clk_mem
+     - 1
+     - level synchronizer
+     - 7.5 ns
+   * - MDIO input
+     - pin to clk_tx
+     - 2
+     - level synchronizer
+     - 8.0 ns
+   * - bridge status levels
+     - rx_clk[p], tx and pin to clk_host
+     - 1
+     - level synchronizer
+     - 10.0 ns
    * - soft resets
-     - clk_host to tx, mem, gate, rx_clk[p]
-     - 7
+     - clk_host to tx, mem, gate
+     - 3
+     - reset synchronizer
+     - release within one destination period
+   * - receive resets
+     - clk_host and tx to rx_clk[p]
+     - 4
      - reset synchronizer
      - release within one destination period
    * - session abort
@@ -424,11 +499,6 @@ pointer and "data" is the storage-to-output bound.
      - 3
      - reset synchronizer
      - release within one destination period
-   * - PHY interrupt
-     - pin to clk_tx
-     - 2
-     - level synchronizer
-     - 8.0 ns
    * - pending store
      - clk_mem write, clk_tx read
      - 4
@@ -442,9 +512,30 @@ byte reaches the MAC three cycles after its low nibble was at the pins, so
 the receive source register holds the count plus two. The MAC then takes a
 byte's pin time straight from the bus, without an adder per port.
 
-The bounds are to be checked on the routed design against the cross-domain
-paths that nextpnr lists in its timing report. That check belongs to the
-release flow and has not been written or run.
+The bridge takes all of its status levels through one synchronizer in
+clk_host (``level_sync``): link_up of the four ports, the clock-present
+levels of the four rx clock monitors in clk_tx, the four PLL lock outputs and
+the usb_wakeup_n pin. Its two fill-error inputs are tied to zero in
+``tgen_top``, so no level crosses from clk_mem to clk_host and the
+fill-error bits of the status packet always read 0. A fill error shows only
+in the memory unit's registers.
+
+The session level (armed or running) is registered in clk_tx and crosses
+into clk_mem through ``arm_to_mem``. The memory system passes it through a
+second synchronizer (``arm_sync``) after it has been gated with the clk_mem
+abort. Both inputs of that gate are already in clk_mem, so ``arm_sync`` is
+not a crossing and only adds two cycles to the start of a session.
+
+**Open point.** The two phy_int_n inputs are not read by any logic and have
+no synchronizer. The PHYs are polled over MDIO instead. If the interrupt is
+ever made readable, it must first pass a level synchronizer into the domain
+of the register that shows it, and a row must be added here.
+
+``make crossings`` compares this table with the cross-domain paths of a
+routed run. No run of the whole design has routed yet, so none of these
+bounds has been checked. nextpnr times no path from a RAM write to a read in
+another clock, so the data bounds and the two dual-clock RAMs stay outside
+that check, and their order rests on the arguments below.
 
 Pending store ordering
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -473,12 +564,73 @@ The engine's free list must never hold a slot that is also handed over.
 Discarded records follow the same rule, because a discarded hand-over is
 reported back like a sent one.
 
+Capture FIFO ordering
+~~~~~~~~~~~~~~~~~~~~~
+
+The capture FIFO of a receive port holds 64 records in a dual-clock RAM,
+written in rx_clk[p] and read in clk_mem. Each side keeps a 7-bit record
+pointer and passes it to the other side in Gray code through a level
+synchronizer. The RAM write port is registered, and the write side's Gray
+pointer is registered to match, so a record's pointer changes on the same
+rx_clk edge that writes its last word. The read side sees that pointer two
+clk_mem edges later at the earliest and only then starts to read the record.
+It advances its own pointer once all 16 words are in its output buffer, so
+the write side never reuses a slot that is still being read. Both RAM ports
+are therefore timed in their own domains, as in the pending store.
+
+Each pointer changes at most once every 16 cycles of its own clock, because
+every record takes 16 writes or 16 reads. Two bits of one pointer can only
+be in flight at the same sampling edge if their delays differ by 16 source
+cycles, so the bound that matters is the synchronizer's own, one period of
+the destination clock. Each side takes the other side's reset through a
+two-flop reset synchronizer of its own (``write_reset``, ``read_reset``), so
+either reset empties the FIFO and holds both sides, as in the asynchronous
+FIFO.
+
 Resets
 ------
 
-Each domain's reset is asserted asynchronously and released on the second
+Each domain's reset is asserted asynchronously and released on the third
 edge of its own clock by ``tgen_reset_sync``. Units see an active-high
 synchronous ``rst``. The reset sources are listed below.
+
+No unit takes the domain reset itself. ``tgen_top`` gives every unit
+instance its own registered copy (``tgen_reset_copy``): each transmit port
+and its MAC, each receive port, each engine, the memory system, each link
+reporter, the bridge, each drain realigner, the transmit common unit, and
+the memory side of each capture FIFO. Inside the memory system every
+sub-unit takes a second copy from the memory system's copy: the SDRAM
+controller, the arbiter, each capture ring writer, each replay reader, the
+block CRC, each fill engine, each drain engine and the register unit. A copy
+asserts asynchronously with its domain reset and releases on the next edge
+of its clock, so the domain reset drives only the copies and each copy
+drives one unit. Without the copies a single flop drove every synchronous
+reset of its domain, and in the stand-in runs of runs/pnr_standin its net
+started the worst clk_tx and clk_mem paths.
+
+The copies delay every unit's release by one clock, and the memory
+sub-units' by two, and change nothing else in the order of release:
+
+* A crossing takes the copies of the units on its two sides, so its hold ends
+  on the second edge after the later copy releases. A unit is therefore out
+  of reset at least one of its own cycles before the FIFO in front of it
+  accepts or presents a transfer. On the memory side the crossings take the
+  memory system's copy, and their hold ends one clk_mem edge after the
+  sub-units release. A write that a unit offers in its first cycle out of
+  reset waits for the FIFO's hold to end, as before.
+* The register crossing reports a unit in reset from the unit's copy, so the
+  status bit and the error response for an early access cover the extra
+  cycle too.
+* The session abort is synchronized from the domain resets over three
+  stages, so it still releases after every unit of the three domains. Each
+  engine takes the abort through a copy of its own as well.
+* The bridge pins are forced off by the clk_host reset itself, not by the
+  bridge's copy, because the forcing must not wait for a clock edge.
+
+Each synchronizer and each copy is kept apart in synthesis by a ``keep``
+attribute on its always block. Yosys otherwise merges flops with the same
+inputs into one, even with ``keep`` on the signal, and the copies and the
+FIFOs' own hold synchronizers would collapse back into one flop per domain.
 
 .. list-table::
    :header-rows: 1
@@ -505,7 +657,8 @@ synchronous ``rst``. The reset sources are listed below.
      - SDRAM controller, arbiter, rings, fill, reader, capture ring writer,
        drain, mem registers
      - aborts the replay session of both pairs, the SDRAM content is lost
-       with the capture records not yet drained
+       with the capture records not yet drained, and capture stops until
+       the rings start again (see the session abort below)
    * - clk_gate
      - PLL_GATE unlocked, soft reset bit 2
      - both engines, gate A and B registers
@@ -514,8 +667,9 @@ synchronous ``rst``. The reset sources are listed below.
      - PLL_HOST unlocked
      - bridge, register master, DMA, flash access, global and flash
        registers
-     - replay and capture keep running, status and drain wait for the host,
-       the capture block being drained is lost
+     - replay and capture keep running, status and drain wait for the host.
+       Every capture block with a word still on its way to the pins is lost
+       (see crossings during reset below)
 
 The timestamp counter and the four rx clock monitors live in clk_tx but are
 reset only when PLL_TX loses lock (``rst_tx_por``), so the timestamps stay
@@ -538,14 +692,20 @@ SDRAM power-up sequence, because refresh stops while the controller is in
 reset and the content cannot be trusted afterwards. The host must then
 reprogram and refill the rings.
 
-The capture rings and the drain engines are outside the session. They start
-at the first arm after a clk_mem reset and run until the next clk_mem reset,
-while an arm clears only the replay rings, the replay readers and the fill
-credits. Capture records and abort reports that are still in the rings at a
-re-arm are therefore drained afterwards. The capture ring base and size must
-be written before that first arm. Records and reports that reach the memory
-side before it are dropped, so a clk_mem reset loses the undrained capture
-records and also the abort reports that had not reached a ring.
+The capture rings and the drain engines are outside the session. After a
+clk_mem reset they start at the first arm that follows a write of a capture
+ring register, and they run until the next clk_mem reset, while an arm
+clears only the replay rings, the replay readers and the fill credits.
+Capture records and abort reports that are still in the rings at a re-arm
+are therefore drained afterwards. The capture ring base and size must be
+written before the arm that starts the rings. Until then the engine reports
+wait in the engine's report queue, and the capture records of arriving
+frames are dropped without a count. A clk_mem reset therefore loses the
+capture records that were not yet drained, but the abort reports of the
+session that it ended are made after it and reach the host once the rings
+run. The rings wait for a register write because the transmit side keeps its
+arm through a clk_mem reset, so a session can restart before the host has
+programmed the rings again.
 
 Crossings during reset
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -571,9 +731,13 @@ synchronously, and clk_host stops with usb_clk, so a register can hold its
 last value through the whole reset. ``tgen_top`` therefore also forces
 usb_rd_n, usb_wr_n and usb_oe_n high and turns off the usb_data and usb_be
 drivers with the rst_host level itself. No word moves
-on the bridge while clk_host is in reset. The drain engine in clk_mem may be
-halfway through a capture block when the drain FIFO empties, and it goes on
-with the rest of the block after the release. ``tgen_drain_resync`` in
-clk_host therefore drops drain words after a reset until a block magic
-arrives in the word after a block's last word, so the interrupted block is
-lost whole.
+on the bridge while clk_host is in reset. A clk_host reset loses every drain
+word that has not yet left the pins: up to 514 words in each drain FIFO, the
+word in each realigner and up to two 256-word packets in the bridge's packet
+buffer. A capture block is at most 272 words, so a reset can lose several
+blocks of one channel. The drain engine in clk_mem may be halfway through a
+block when its drain FIFO empties, and it goes on with the rest of that
+block after the release. ``tgen_drain_resync`` in clk_host therefore drops
+drain words after a reset until a block magic arrives in the word after a
+block's last word. Each lost block leaves a gap in its port's block sequence
+numbers, and every block whose last packet reaches the host is whole.

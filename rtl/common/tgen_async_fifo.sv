@@ -70,8 +70,30 @@ module tgen_async_fifo #(
     else         rptr_w <= from_gray(rptr_gray_w);
   end
 
-  assign wr_free  = wr_hold ? '0 : (DEPTH_LOG2 + 1)'(DEPTH) - (wptr - rptr_w);
-  assign wr_ready = !wr_hold && wptr != {~rptr_w[DEPTH_LOG2], rptr_w[DEPTH_LOG2-1:0]};
+  assign wr_free = wr_hold ? '0 : (DEPTH_LOG2 + 1)'(DEPTH) - (wptr - rptr_w);
+
+  // Full is compared a cycle ahead, for the pointer as it is and as it will
+  // be after a write, so wr_ready is one gate behind flops. The compare
+  // uses the read pointer of the cycle before, which again only makes the
+  // FIFO look fuller.
+  logic [DEPTH_LOG2:0] full_mark;
+  logic                full_if_held, full_if_written, wrote;
+
+  assign full_mark = {~rptr_w[DEPTH_LOG2], rptr_w[DEPTH_LOG2-1:0]};
+
+  always_ff @(posedge wr_clk or posedge wr_hold) begin
+    if (wr_hold) begin
+      full_if_held    <= 1'b0;
+      full_if_written <= 1'b0;
+      wrote           <= 1'b0;
+    end else begin
+      full_if_held    <= wptr == full_mark;
+      full_if_written <= wptr + 1'b1 == full_mark;
+      wrote           <= wr_valid && wr_ready;
+    end
+  end
+
+  assign wr_ready = !wr_hold && !(wrote ? full_if_written : full_if_held);
 
   always_ff @(posedge wr_clk) begin
     if (wr_valid && wr_ready) mem[wptr[DEPTH_LOG2-1:0]] <= wr_data;

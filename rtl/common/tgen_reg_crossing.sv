@@ -57,9 +57,8 @@ module tgen_reg_crossing (
   // be open in the unit when the next one arrives.
   logic [3:0] tag_queue [4];
   logic [2:0] tag_head, tag_tail;
-  logic       tag_full;
+  logic       tag_full, tag_push, tag_pop;
 
-  assign tag_full       = (tag_tail - tag_head) == 3'd4;
   assign reg_req_valid  = req_fifo_valid && !tag_full;
   assign req_fifo_ready = reg_req_ready && !tag_full;
 
@@ -70,16 +69,23 @@ module tgen_reg_crossing (
   // empty when a response arrives
   assign reg_rsp_ready = rsp_fifo_ready;
 
+  assign tag_push = reg_req_valid && reg_req_ready;
+  assign tag_pop  = reg_rsp_valid && reg_rsp_ready;
+
+  // Full is registered from the next pointers, which keeps the subtraction
+  // out of the unit's request decode
   always_ff @(posedge clk_unit) begin
     if (rst_unit) begin
       tag_head <= '0;
       tag_tail <= '0;
+      tag_full <= 1'b0;
     end else begin
-      if (reg_req_valid && reg_req_ready) begin
+      if (tag_push) begin
         tag_queue[tag_tail[1:0]] <= unit_tag;
         tag_tail <= tag_tail + 1'b1;
       end
-      if (reg_rsp_valid && reg_rsp_ready) tag_head <= tag_head + 1'b1;
+      if (tag_pop) tag_head <= tag_head + 1'b1;
+      tag_full <= 3'(tag_tail + 3'(tag_push) - tag_head - 3'(tag_pop)) == 3'd4;
     end
   end
 

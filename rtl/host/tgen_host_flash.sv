@@ -109,6 +109,7 @@ module tgen_host_flash (
       sample_late <= 1'b0;
       bits_left  <= '0;
       half_timer <= '0;
+      tx_shift   <= '0;
     end else begin
       sample      <= 1'b0;
       sample_late <= sample;

@@ -35,7 +35,7 @@ module tgen_host_receiver #(
 
   logic        in_payload;
   kind_t       kind;
-  logic        channel;
+  logic [1:0]  fill_channel;
   logic [15:0] remaining;
   logic        second_word;
   logic [31:0] addr_hold;
@@ -64,16 +64,16 @@ module tgen_host_receiver #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      in_payload  <= 1'b0;
-      kind        <= KIND_SKIP;
-      channel     <= 1'b0;
-      remaining   <= '0;
-      second_word <= 1'b0;
+      in_payload   <= 1'b0;
+      kind         <= KIND_SKIP;
+      fill_channel <= '0;
+      remaining    <= '0;
+      second_word  <= 1'b0;
     end else if (header_word) begin
-      in_payload  <= head_length != 16'd0;
-      kind        <= head_kind;
-      channel     <= head_channel[0];
-      remaining   <= head_length;
+      in_payload   <= head_length != 16'd0;
+      kind         <= head_kind;
+      fill_channel <= head_kind == KIND_FILL ? 2'b01 << head_channel[0] : 2'b00;
+      remaining    <= head_length;
       second_word <= 1'b0;
     end else if (payload_word) begin
       in_payload  <= remaining != 16'd1;
@@ -89,21 +89,23 @@ module tgen_host_receiver #(
   assign count_packet  = header_word;
   assign count_unknown = header_word && head_kind == KIND_SKIP;
 
-  // Fill output stages
+  // Fill output stages. The channel is decoded at the header, and the data
+  // register loads whenever its slot is free, fill word or not, so that its
+  // enable does not wait for the decode.
   logic [1:0] fill_word;
 
   for (genvar c = 0; c < 2; c++) begin : g_fill
     logic slot_free;
 
-    assign fill_word[c] = payload_word && kind == KIND_FILL && channel == c;
+    assign fill_word[c] = payload_word && fill_channel[c];
     assign slot_free    = !fill_valid[c] || fill_ready[c];
 
     always_ff @(posedge clk) begin
-      if (rst)                          fill_valid[c] <= 1'b0;
+      if (rst)                            fill_valid[c] <= 1'b0;
       else if (fill_word[c] && slot_free) fill_valid[c] <= 1'b1;
-      else if (fill_ready[c])           fill_valid[c] <= 1'b0;
+      else if (fill_ready[c])             fill_valid[c] <= 1'b0;
 
-      if (fill_word[c] && slot_free) fill_data[c] <= rx_data;
+      if (slot_free) fill_data[c] <= rx_data;
     end
 
     assign count_fill_word[c]    = fill_word[c] && slot_free;

@@ -51,15 +51,15 @@ module tgen_rx_stats #(
   logic [17:0] byte_pending;
   logic [COUNTERS-1:0] pending_any;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int i = 0; i < COUNTERS; i++) begin
-      pending_any[i] = (i == BYTES_LOW) ? byte_pending != '0 : pending[i] != '0;
+      pending_any[i] <= (i == BYTES_LOW) ? byte_pending != '0 : pending[i] != '0;
     end
   end
 
-  // Lowest pending counter, registered. The choice is one cycle old when it
-  // is used, which is safe because the sequencer never takes two counters in
-  // consecutive cycles.
+  // Lowest pending counter, registered after the registered pending flags.
+  // The choice is two cycles old when it is used, which is safe because the
+  // sequencer spends at least three cycles on each counter that it takes.
   logic                  found;
   logic [INDEX_BITS-1:0] pick;
 
@@ -87,8 +87,15 @@ module tgen_rx_stats #(
 
   assign take  = state == IDLE && !read_request && found;
   assign sum   = {1'b0, value} + 33'(amount);
-  assign carry = state == ADD && index == INDEX_BITS'(BYTES_LOW) && sum[32];
   assign ready = state != CLEARING;
+
+  // The carry into BYTES_HIGH is registered, which keeps the 33-bit add out
+  // of the accumulator update. It lands a cycle after the low word is
+  // written, as an ordinary pending increment.
+  always_ff @(posedge clk) begin
+    carry <= state == ADD && index == INDEX_BITS'(BYTES_LOW) && sum[32];
+    if (rst || clear) carry <= 1'b0;
+  end
 
   always_comb begin
     ram_re    = 1'b0;
@@ -165,12 +172,15 @@ module tgen_rx_stats #(
       pending[i] <= next[3] ? 3'd7 : next[2:0];
     end
 
+    // The byte sum is formed on both outcomes of take, so take only
+    // selects between them after the carry chain
     begin
-      logic [18:0] next_bytes;
-      next_bytes = {1'b0, byte_pending};
-      if (take && pick == INDEX_BITS'(BYTES_LOW)) next_bytes = '0;
-      if (increment_held[BYTES_LOW]) next_bytes = next_bytes + 19'(byte_count_held);
-      byte_pending <= next_bytes[18] ? '1 : next_bytes[17:0];
+      logic [17:0] added;
+      logic [18:0] grown;
+      added = increment_held[BYTES_LOW] ? 18'(byte_count_held) : 18'd0;
+      grown = {1'b0, byte_pending} + {1'b0, added};
+      if (take && pick == INDEX_BITS'(BYTES_LOW)) byte_pending <= added;
+      else                                        byte_pending <= grown[18] ? '1 : grown[17:0];
     end
 
     if (rst || clear) begin

@@ -181,6 +181,9 @@ module tgen_mem_system
   end
 
   // Controller
+  logic sdram_rst;
+  tgen_reset_copy sdram_reset_copy (.clk(clk), .arst(rst), .rst(sdram_rst));
+
   tgen_sdram_ctrl #(
     .INIT_CYCLES    (SDRAM_INIT_CYCLES),
     .REFRESH_CYCLES (REFRESH_CYCLES),
@@ -188,7 +191,7 @@ module tgen_mem_system
   ) ctrl (
     .clk            (clk),
     .clk_out        (clk_out),
-    .rst            (rst),
+    .rst            (sdram_rst),
     .req_valid      (ctrl_valid),
     .req_ready      (ctrl_ready),
     .req_write      (ctrl_write),
@@ -221,9 +224,12 @@ module tgen_mem_system
     .sdram_dq_i     (sdram_dq_i)
   );
 
+  logic arbiter_rst;
+  tgen_reset_copy arbiter_reset_copy (.clk(clk), .arst(rst), .rst(arbiter_rst));
+
   tgen_mem_arbiter arbiter (
     .clk            (clk),
-    .rst            (rst),
+    .rst            (arbiter_rst),
     .req_valid      (client_req),
     .replay_urgent  (replay_urgent),
     .req_offset     (client_offset),
@@ -280,11 +286,14 @@ module tgen_mem_system
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_capture
+    logic writer_rst;
+    tgen_reset_copy writer_reset_copy (.clk(clk), .arst(rst), .rst(writer_rst));
+
     tgen_capture_ring_writer #(
       .FLUSH_CYCLES (CAPTURE_FLUSH_CYCLES)
     ) writer (
       .clk            (clk),
-      .rst            (rst),
+      .rst            (writer_rst),
       .run            (capture_run),
       .clear          (1'b0),
       .cycle_count    (cycle_count),
@@ -316,9 +325,12 @@ module tgen_mem_system
   logic [3:0] record_sent;
 
   for (genvar p = 0; p < 4; p++) begin : g_reader
+    logic reader_rst;
+    tgen_reset_copy reader_reset_copy (.clk(clk), .arst(rst), .rst(reader_rst));
+
     tgen_replay_reader reader (
       .clk           (clk),
-      .rst           (rst),
+      .rst           (reader_rst),
       .run           (run),
       .clear         (clear),
       .mask          (replay_mask[p]),
@@ -399,9 +411,12 @@ module tgen_mem_system
   end
 `endif
 
+  logic crc_rst;
+  tgen_reset_copy crc_reset_copy (.clk(clk), .arst(rst), .rst(crc_rst));
+
   tgen_stream_crc #(.ENGINES(4)) block_stream_crc (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (crc_rst),
     .restart   ({drain_crc_restart, fill_crc_restart}),
     .in_valid  (crc_valid),
     .in_engine (crc_engine),
@@ -441,9 +456,12 @@ module tgen_mem_system
     assign capture_read[2 * k]     = pair_capture_read[0];
     assign capture_read[2 * k + 1] = pair_capture_read[1];
 
+    logic fill_rst;
+    tgen_reset_copy fill_reset_copy (.clk(clk), .arst(rst), .rst(fill_rst));
+
     tgen_fill_engine #(.CHANNEL(k[0]), .CRC_WAIT(5 + FILL_DELAY)) fill (
       .clk         (clk),
-      .rst         (rst),
+      .rst         (fill_rst),
       .run         (run),
       .clear       (clear),
       .fill_valid  (fill_valid[k]),
@@ -470,12 +488,15 @@ module tgen_mem_system
 
     assign fill_credits[k] = credits[k];
 
+    logic drain_rst;
+    tgen_reset_copy drain_reset_copy (.clk(clk), .arst(rst), .rst(drain_rst));
+
     tgen_drain_engine #(
       .CHANNEL      (k[0]),
       .FLUSH_CYCLES (DRAIN_FLUSH_CYCLES)
     ) drain (
       .clk           (clk),
-      .rst           (rst),
+      .rst           (drain_rst),
       .run           (capture_run),
       .clear         (1'b0),
       .cycle_count   (cycle_count),
@@ -507,9 +528,12 @@ module tgen_mem_system
   assign unused_strobes = client_pull & 12'b1100_1111_0000 | client_read & 12'b0011_0000_1111;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  logic regs_rst;
+  tgen_reset_copy regs_reset_copy (.clk(clk), .arst(rst), .rst(regs_rst));
+
   tgen_mem_regs regs (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (regs_rst),
     .reg_req_valid    (reg_req_valid),
     .reg_req_ready    (reg_req_ready),
     .reg_req_write    (reg_req_write),

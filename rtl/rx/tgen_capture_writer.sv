@@ -99,7 +99,6 @@ module tgen_capture_writer
     if (write_hold) begin
       write_state   <= WRITE_IDLE;
       write_pointer <= '0;
-      write_gray    <= '0;
       held          <= 1'b0;
       word          <= '0;
     end else begin
@@ -117,7 +116,6 @@ module tgen_capture_writer
           word <= word + 4'd1;
           if (word == 4'd15) begin
             write_pointer <= write_pointer + 1'b1;
-            write_gray    <= to_gray(write_pointer + 1'b1);
             if (write_state == WRITE_REPORT) begin
               write_state <= WRITE_RECORD;
             end else begin
@@ -132,8 +130,10 @@ module tgen_capture_writer
     end
   end
 
+  // Shifting a word per write keeps the word multiplexer off the RAM input
   always_ff @(posedge clk) begin
-    if (record_valid && !held) held_record <= record;
+    if (record_valid && !held)            held_record <= record;
+    else if (write_state == WRITE_RECORD) held_record <= held_record >> 32;
   end
 
   // Drops since the last report, saturating
@@ -147,8 +147,17 @@ module tgen_capture_writer
     if (rst) drops <= '0;
   end
 
-  // Report record words 0 to 3, the rest zero
-  logic [31:0] report_word, record_word;
+  // The Gray pointer follows the binary one a cycle late, in step with the
+  // registered RAM write below, so the read side never sees a record before
+  // its last word is in the RAM
+  always_ff @(posedge clk or posedge write_hold) begin
+    if (write_hold) write_gray <= '0;
+    else            write_gray <= to_gray(write_pointer);
+  end
+
+  // Report record words 0 to 3, the rest zero. The report goes out before
+  // the record, while the held record has not shifted yet.
+  logic [31:0] report_word;
 
   always_comb begin
     case (word)
@@ -158,12 +167,14 @@ module tgen_capture_writer
       4'd3:    report_word = {report_count, 8'd0, REPORT_OVERFLOW};
       default: report_word = 32'd0;
     endcase
-    record_word = held_record[32*word +: 32];
   end
 
-  assign ram_we    = write_state != WRITE_IDLE;
-  assign ram_waddr = {write_pointer[SLOT_BITS-1:0], word};
-  assign ram_wdata = write_state == WRITE_REPORT ? report_word : record_word;
+  // RAM write port, registered
+  always_ff @(posedge clk) begin
+    ram_we    <= write_state != WRITE_IDLE;
+    ram_waddr <= {write_pointer[SLOT_BITS-1:0], word};
+    ram_wdata <= write_state == WRITE_REPORT ? report_word : held_record[31:0];
+  end
 
   // Read side fetch into the output buffer
   logic [SLOT_BITS:0] read_pointer, write_gray_sync, write_pointer_sync;

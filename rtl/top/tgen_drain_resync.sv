@@ -18,25 +18,37 @@ module tgen_drain_resync
   output logic        out_last
 );
 
-  logic aligned, block_start;
+  logic aligned, block_start, is_magic, take;
+
+  // Every word is taken whenever the output register is free, and a word
+  // that does not pass is simply not marked valid. The magic compare then
+  // ends in the output register instead of in the transmitter's gather logic.
+  assign is_magic = in_data == BLOCK_MAGIC;
+  assign in_ready = !out_valid || out_ready;
+  assign take     = in_valid && in_ready;
 
   // A block header can only follow a block's last word
   always_ff @(posedge clk) begin
     if (rst) begin
       aligned     <= 1'b0;
       block_start <= 1'b1;
-    end else if (in_valid && in_ready) begin
-      if (!aligned && block_start && in_data == BLOCK_MAGIC) aligned <= 1'b1;
-      block_start <= in_last;
+      out_valid   <= 1'b0;
+    end else begin
+      if (take) begin
+        if (!aligned && block_start && is_magic) aligned <= 1'b1;
+        block_start <= in_last;
+      end
+
+      if (take)           out_valid <= aligned || (block_start && is_magic);
+      else if (out_ready) out_valid <= 1'b0;
     end
   end
 
-  logic pass;
-
-  assign pass      = aligned || (block_start && in_data == BLOCK_MAGIC);
-  assign out_valid = in_valid && pass;
-  assign in_ready  = pass ? out_ready : 1'b1;
-  assign out_data  = in_data;
-  assign out_last  = in_last;
+  always_ff @(posedge clk) begin
+    if (take) begin
+      out_data <= in_data;
+      out_last <= in_last;
+    end
+  end
 
 endmodule

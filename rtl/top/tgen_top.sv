@@ -114,6 +114,32 @@ module tgen_top
     .abort_gate (abort_gate)
   );
 
+  // Reset copies, one per unit. Each copy releases a cycle after its domain
+  // reset and drives only its own unit, and the crossings take the copies of
+  // the units on their two sides, so a crossing's hold always ends after the
+  // release of both units.
+  logic [3:0] rst_tx_port, rst_tx_mac, rst_rx_port, rst_capture_mem;
+  logic [1:0] rst_engine, abort_engine, rst_link_reporter, rst_drain_resync;
+  logic       rst_tx_common, rst_memory, rst_bridge;
+
+  for (genvar port = 0; port < 4; port++) begin : port_reset
+    tgen_reset_copy tx_port_copy     (.clk(clk_tx),       .arst(rst_tx),       .rst(rst_tx_port[port]));
+    tgen_reset_copy tx_mac_copy      (.clk(clk_tx),       .arst(rst_tx),       .rst(rst_tx_mac[port]));
+    tgen_reset_copy rx_port_copy     (.clk(rx_clk[port]), .arst(rst_rx[port]), .rst(rst_rx_port[port]));
+    tgen_reset_copy capture_mem_copy (.clk(clk_mem),      .arst(rst_mem),      .rst(rst_capture_mem[port]));
+  end
+
+  for (genvar pair = 0; pair < 2; pair++) begin : pair_reset
+    tgen_reset_copy engine_copy   (.clk(clk_gate), .arst(rst_gate), .rst(rst_engine[pair]));
+    tgen_reset_copy abort_copy    (.clk(clk_gate), .arst(abort_gate), .rst(abort_engine[pair]));
+    tgen_reset_copy reporter_copy (.clk(clk_mem),  .arst(rst_mem),  .rst(rst_link_reporter[pair]));
+    tgen_reset_copy resync_copy   (.clk(clk_host), .arst(rst_host), .rst(rst_drain_resync[pair]));
+  end
+
+  tgen_reset_copy tx_common_copy (.clk(clk_tx),   .arst(rst_tx),   .rst(rst_tx_common));
+  tgen_reset_copy memory_copy    (.clk(clk_mem),  .arst(rst_mem),  .rst(rst_memory));
+  tgen_reset_copy bridge_copy    (.clk(clk_host), .arst(rst_host), .rst(rst_bridge));
+
   // Register crossings, host side indexed by unit
   logic [12:1]       host_req_valid, host_req_ready, host_req_write;
   logic [12:1][3:0]  host_req_tag, host_rsp_tag;
@@ -134,20 +160,20 @@ module tgen_top
   localparam int UNIT_TXCOMMON_INDEX = 12;
 
   assign unit_clk[UNIT_MEM_INDEX]          = clk_mem;
-  assign unit_rst[UNIT_MEM_INDEX]          = rst_mem;
+  assign unit_rst[UNIT_MEM_INDEX]          = rst_memory;
   assign unit_clk[UNIT_GATE_INDEX +: 2]    = {2{clk_gate}};
-  assign unit_rst[UNIT_GATE_INDEX +: 2]    = {2{rst_gate}};
+  assign unit_rst[UNIT_GATE_INDEX +: 2]    = rst_engine;
   assign unit_clk[UNIT_TX_INDEX +: 4]      = {4{clk_tx}};
-  assign unit_rst[UNIT_TX_INDEX +: 4]      = {4{rst_tx}};
+  assign unit_rst[UNIT_TX_INDEX +: 4]      = rst_tx_port;
   assign unit_clk[UNIT_RX_INDEX +: 4]      = rx_clk;
-  assign unit_rst[UNIT_RX_INDEX +: 4]      = rst_rx;
+  assign unit_rst[UNIT_RX_INDEX +: 4]      = rst_rx_port;
   assign unit_clk[UNIT_TXCOMMON_INDEX]     = clk_tx;
-  assign unit_rst[UNIT_TXCOMMON_INDEX]     = rst_tx;
+  assign unit_rst[UNIT_TXCOMMON_INDEX]     = rst_tx_common;
 
   for (genvar unit = 1; unit <= 12; unit++) begin : crossing
     tgen_reg_crossing reg_crossing (
       .clk_host      (clk_host),
-      .rst_host      (rst_host),
+      .rst_host      (rst_bridge),
       .req_valid     (host_req_valid[unit]),
       .req_ready     (host_req_ready[unit]),
       .req_tag       (host_req_tag[unit]),
@@ -182,7 +208,7 @@ module tgen_top
 
   tgen_tx_common tx_common (
     .clk           (clk_tx),
-    .rst           (rst_tx),
+    .rst           (rst_tx_common),
     .rst_por       (rst_tx_por),
     .ts            (ts_tx),
     .run           (run),
@@ -242,7 +268,7 @@ module tgen_top
     // The Gray bus lags clk_tx by five receive cycles, less its lead
     tgen_rx_port #(.PORT(2'(port)), .TS_RX_LAG(5 - TS_RX_LEAD)) rx_port (
       .clk           (rx_clk[port]),
-      .rst           (rst_rx[port]),
+      .rst           (rst_rx_port[port]),
       .rgmii_rx_ctl  (rgmii_rx_ctl[port]),
       .rgmii_rxd     (rgmii_rxd[4*port +: 4]),
       .ts            (ts_rx[port]),
@@ -260,7 +286,7 @@ module tgen_top
       .reg_rsp_rdata (unit_rsp_rdata[UNIT_RX_INDEX + port]),
       .reg_rsp_error (unit_rsp_error[UNIT_RX_INDEX + port]),
       .clk_mem       (clk_mem),
-      .rst_mem       (rst_mem),
+      .rst_mem       (rst_capture_mem[port]),
       .capw_valid    (capw_valid[port]),
       .capw_data     (capw_data[port]),
       .capw_last     (capw_last[port]),
@@ -279,13 +305,13 @@ module tgen_top
   for (genvar port = 0; port < 4; port++) begin : event_crossing
     tgen_async_fifo #(.WIDTH($bits(rx_event_t)), .DEPTH_LOG2(4)) event_fifo (
       .wr_clk   (rx_clk[port]),
-      .wr_rst   (rst_rx[port]),
+      .wr_rst   (rst_rx_port[port]),
       .wr_valid (event_valid[port]),
       .wr_data  (rx_event[port]),
       .wr_ready (event_ready[port]),
       .wr_free  (),
       .rd_clk   (clk_gate),
-      .rd_rst   (rst_gate),
+      .rd_rst   (rst_engine[port / 2]),
       .rd_valid (gate_event_valid[port]),
       .rd_data  (gate_event[port]),
       .rd_ready (gate_event_ready[port]),
@@ -304,12 +330,12 @@ module tgen_top
     // which is slower than the round trip of a one-entry crossing
     tgen_async_single #(.WIDTH($bits(rec_msg_t))) record_fifo (
       .wr_clk   (clk_mem),
-      .wr_rst   (rst_mem),
+      .wr_rst   (rst_memory),
       .wr_valid (mem_rec_valid[port]),
       .wr_data  (mem_rec[port]),
       .wr_ready (mem_rec_ready[port]),
       .rd_clk   (clk_gate),
-      .rd_rst   (rst_gate),
+      .rd_rst   (rst_engine[port / 2]),
       .rd_valid (gate_rec_valid[port]),
       .rd_data  (gate_rec[port]),
       .rd_ready (gate_rec_ready[port])
@@ -317,13 +343,13 @@ module tgen_top
 
     tgen_async_fifo #(.WIDTH(8), .DEPTH_LOG2(4)) slot_fifo (
       .wr_clk   (clk_gate),
-      .wr_rst   (rst_gate),
+      .wr_rst   (rst_engine[port / 2]),
       .wr_valid (gate_slot_valid[port]),
       .wr_data  (gate_slot[port]),
       .wr_ready (gate_slot_ready[port]),
       .wr_free  (),
       .rd_clk   (clk_mem),
-      .rd_rst   (rst_mem),
+      .rd_rst   (rst_memory),
       .rd_valid (mem_slot_valid[port]),
       .rd_data  (mem_slot[port]),
       .rd_ready (mem_slot_ready[port]),
@@ -340,13 +366,13 @@ module tgen_top
   for (genvar port = 0; port < 4; port++) begin : transmit_crossing
     tgen_async_fifo #(.WIDTH($bits(handover_t)), .DEPTH_LOG2(4)) handover_fifo (
       .wr_clk   (clk_gate),
-      .wr_rst   (rst_gate),
+      .wr_rst   (rst_engine[port / 2]),
       .wr_valid (gate_handover_valid[port]),
       .wr_data  (gate_handover[port]),
       .wr_ready (gate_handover_ready[port]),
       .wr_free  (),
       .rd_clk   (clk_tx),
-      .rd_rst   (rst_tx),
+      .rd_rst   (rst_tx_port[port]),
       .rd_valid (tx_handover_valid[port]),
       .rd_data  (tx_handover[port]),
       .rd_ready (tx_handover_ready[port]),
@@ -355,13 +381,13 @@ module tgen_top
 
     tgen_async_fifo #(.WIDTH($bits(tx_report_t)), .DEPTH_LOG2(4)) report_fifo (
       .wr_clk   (clk_tx),
-      .wr_rst   (rst_tx),
+      .wr_rst   (rst_tx_port[port]),
       .wr_valid (tx_report_valid[port]),
       .wr_data  (tx_report[port]),
       .wr_ready (tx_report_ready[port]),
       .wr_free  (),
       .rd_clk   (clk_gate),
-      .rd_rst   (rst_gate),
+      .rd_rst   (rst_engine[port / 2]),
       .rd_valid (gate_report_valid[port]),
       .rd_data  (gate_tx_report[port]),
       .rd_ready (gate_report_ready[port]),
@@ -376,8 +402,8 @@ module tgen_top
   for (genvar pair = 0; pair < 2; pair++) begin : gate
     tgen_gate_engine #(.PAIR(pair)) engine (
       .clk            (clk_gate),
-      .rst            (rst_gate),
-      .abort          (abort_gate),
+      .rst            (rst_engine[pair]),
+      .abort          (abort_engine[pair]),
       .ts             (ts_gate),
       .event_valid    (gate_event_valid[2*pair +: 2]),
       .event_ready    (gate_event_ready[2*pair +: 2]),
@@ -410,13 +436,13 @@ module tgen_top
 
     tgen_async_fifo #(.WIDTH($bits(report_t)), .DEPTH_LOG2(4)) engine_report_fifo (
       .wr_clk   (clk_gate),
-      .wr_rst   (rst_gate),
+      .wr_rst   (rst_engine[pair]),
       .wr_valid (engine_report_valid[pair]),
       .wr_data  (engine_report[pair]),
       .wr_ready (engine_report_ready[pair]),
       .wr_free  (),
       .rd_clk   (clk_mem),
-      .rd_rst   (rst_mem),
+      .rd_rst   (rst_link_reporter[pair]),
       .rd_valid (mem_report_valid[pair]),
       .rd_data  (mem_report[pair]),
       .rd_ready (mem_report_ready[pair]),
@@ -434,7 +460,7 @@ module tgen_top
   for (genvar pair = 0; pair < 2; pair++) begin : link_report
     tgen_link_reporter #(.PAIR(pair)) reporter (
       .clk           (clk_mem),
-      .rst           (rst_mem),
+      .rst           (rst_link_reporter[pair]),
       .session       (arm_mem),
       .link_up       (link_up_mem[2*pair +: 2]),
       .engine_valid  (mem_report_valid[pair]),
@@ -474,7 +500,7 @@ module tgen_top
   for (genvar port = 0; port < 4; port++) begin : tx_path
     tgen_tx_port tx_port (
       .clk            (clk_tx),
-      .rst            (rst_tx),
+      .rst            (rst_tx_port[port]),
       .ts             (ts_tx),
       .run            (run),
       .armed          (armed && !abort_tx),
@@ -510,7 +536,7 @@ module tgen_top
     tgen_tx_mac tx_mac (
       .clk_tx          (clk_tx),
       .clk_tx90        (clk_tx90),
-      .rst             (rst_tx),
+      .rst             (rst_tx_mac[port]),
       .mac_tx_valid    (mac_tx_valid[port]),
       .mac_tx_data     (mac_tx_data[port]),
       .mac_tx_first    (mac_tx_first[port]),
@@ -550,7 +576,7 @@ module tgen_top
   tgen_mem_system memory (
     .clk           (clk_mem),
     .clk_out       (clk_mem_out),
-    .rst           (rst_mem),
+    .rst           (rst_memory),
     .ts            (ts_mem),
     .arm           (arm_mem && !abort_mem),
     .slot_valid    (mem_slot_valid),
@@ -611,13 +637,13 @@ module tgen_top
   for (genvar pair = 0; pair < 2; pair++) begin : dma_crossing
     tgen_async_fifo #(.WIDTH(32), .DEPTH_LOG2(11)) fill_fifo (
       .wr_clk   (clk_host),
-      .wr_rst   (rst_host),
+      .wr_rst   (rst_bridge),
       .wr_valid (host_fill_valid[pair]),
       .wr_data  (host_fill_data[pair]),
       .wr_ready (host_fill_ready[pair]),
       .wr_free  (),
       .rd_clk   (clk_mem),
-      .rd_rst   (rst_mem),
+      .rd_rst   (rst_memory),
       .rd_valid (mem_fill_valid[pair]),
       .rd_data  (mem_fill_data[pair]),
       .rd_ready (mem_fill_ready[pair]),
@@ -626,13 +652,13 @@ module tgen_top
 
     tgen_async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) drain_fifo (
       .wr_clk   (clk_mem),
-      .wr_rst   (rst_mem),
+      .wr_rst   (rst_memory),
       .wr_valid (mem_drain_valid[pair]),
       .wr_data  ({mem_drain_last[pair], mem_drain_data[pair]}),
       .wr_ready (mem_drain_ready[pair]),
       .wr_free  (),
       .rd_clk   (clk_host),
-      .rd_rst   (rst_host),
+      .rd_rst   (rst_drain_resync[pair]),
       .rd_valid (host_drain_valid[pair]),
       .rd_data  ({host_drain_last[pair], host_drain_data[pair]}),
       .rd_ready (host_drain_ready[pair]),
@@ -662,7 +688,7 @@ module tgen_top
   for (genvar pair = 0; pair < 2; pair++) begin : drain_align
     tgen_drain_resync resync (
       .clk       (clk_host),
-      .rst       (rst_host),
+      .rst       (rst_drain_resync[pair]),
       .in_valid  (host_drain_valid[pair]),
       .in_ready  (host_drain_ready[pair]),
       .in_data   (host_drain_data[pair]),
@@ -678,7 +704,7 @@ module tgen_top
 
   tgen_host_bridge host (
     .clk              (clk_host),
-    .rst              (rst_host),
+    .rst              (rst_bridge),
     .usb_data_o       (usb_data_o),
     .usb_data_oe      (usb_data_oe),
     .usb_data_i       (usb_data_i),

@@ -16,12 +16,18 @@ VERILATOR_FLAGS := --binary --timing -j 2 -DTGEN_SIM -DTGEN_SIM_CLOCK_TO_PAD_NS=
 
 .PHONY: test clean
 
-test: $(BUILD)/Vtb_mac_loop
+test: $(BUILD)/Vtb_mac_loop $(BUILD)/stats/Vtb_rx_stats
 	$(BUILD)/Vtb_mac_loop
+	$(BUILD)/stats/Vtb_rx_stats | tee $(BUILD)/stats_run.log
+	grep -q '^PASS' $(BUILD)/stats_run.log
 
 $(BUILD)/Vtb_mac_loop: $(RTL) tb_mac_loop.sv
 	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --top-module tb_mac_loop -Mdir $(BUILD) $^
+
+$(BUILD)/stats/Vtb_rx_stats: $(ROOT)/rtl/mac/tgen_rx_stats.sv tb_rx_stats.sv
+	mkdir -p $(BUILD)/stats
+	verilator $(VERILATOR_FLAGS) --top-module tb_rx_stats -Mdir $(BUILD)/stats $^
 
 clean:
 	rm -rf $(BUILD)

@@ -4,7 +4,7 @@ BUILD ?= $(ROOT)/build/mem
 COMMON := $(ROOT)/rtl/common
 MEM    := $(ROOT)/rtl/mem
 
-RTL := $(COMMON)/tgen_pkg.sv $(MEM)/tgen_mem_pkg.sv $(COMMON)/tgen_sync.sv $(MEM)/tgen_ring_count.sv $(MEM)/tgen_stream_crc.sv \
+RTL := $(COMMON)/tgen_pkg.sv $(MEM)/tgen_mem_pkg.sv $(COMMON)/tgen_sync.sv $(COMMON)/tgen_reset_sync.sv $(MEM)/tgen_ring_count.sv $(MEM)/tgen_stream_crc.sv \
        $(COMMON)/tgen_ram_sdp.sv $(COMMON)/tgen_io.sv $(MEM)/tgen_sdram_ctrl.sv \
        $(MEM)/tgen_mem_arbiter.sv $(MEM)/tgen_ring_stager.sv $(MEM)/tgen_fill_engine.sv \
        $(MEM)/tgen_replay_reader.sv $(MEM)/tgen_capture_ring_writer.sv \
