@@ -485,8 +485,10 @@ the top-level cases against the whole RTL. A case listed in
        cursor record with its own time. The record is due later than the rule
        gives, never earlier
      - medium
-     - the walk check must also count a stage-6 operation whose result
-       queues a walk step. Not yet in the RTL
-     - ``formal/engine_loop.m`` variant latewalk (the RTL's check, fails as
-       expected), ``tests/cases/formal_late_walk`` (not yet in the engine
-       unit testbench)
+     - the walk check also counts a decision of the flow in stage 6, which
+       holds a receive event one cycle longer behind every decision of its
+       flow. The loop model checks the narrower term (a stage-6 result that
+       queues a walk step), which the RTL's term covers
+     - ``formal/engine_loop.m`` (passes with the fix; variant latewalk, the
+       old check, fails as expected). ``tests/cases/formal_late_walk`` is not
+       yet an engine unit test

@@ -130,7 +130,10 @@ d belongs to port d and its segments arrive at port d ^ 1.
    * - per direction: seq_progress, ack_progress, ack_count
      - 32, 32, 4
      - contiguous sequence progress in recorded space, highest received
-       acknowledgment, and how often it has been received (saturates at 15)
+       acknowledgment, and how often it has been received (saturates at 15).
+       A repeat is counted only for a pure ACK (sequence end equal to
+       sequence number) or a segment that moves or learns the sequence
+       progress, so a data segment that the DUT delivers twice counts once.
    * - per direction: sent_seq, sent_ack and their valid bits
      - 32, 32, 2
      - highest recorded sequence end and acknowledgment sent
@@ -262,15 +265,13 @@ before any pointer names the slot. No table is read on the edge that writes
 the same address for a value that is used, so the RAMs are built without
 Yosys's read-during-write logic (``no_rw_check``).
 
-The loop model of the formal models document has six stages, writes at the
-end of stage 6 and repairs the shorter same-flow distances with three
-bypasses. The engine no longer has that structure. It writes one stage later
-and holds every same-flow operation until the write has landed, so each
-operation works on the entry that the model's sequential reference would give
-it. The model has not been rerun for this structure. The unit testbench shows
-that the hold must cover stage 6: built with it one cycle shorter
-(``make mutant``), the engine loses the parked record of a receive event that
-follows its decision closely.
+The loop model of the formal models document follows this structure: seven
+stages, writes from the output register, the same-flow hold and the walk
+check. It is checked with a hold one stage short, a hold with a gap and a
+missing walk check, and stops on each (runs/model). The unit testbench shows
+the same for the hold: built with it one cycle shorter (``make mutant``),
+the engine loses the parked record of a receive event that follows its
+decision closely.
 
 Operations
 ----------
@@ -374,6 +375,19 @@ an end-of-stream marker of the current generation as the end's done flag, and
 hands over a head that is stamped (or ungated) and needs no learning, as long
 as the flow has nothing unsent on that port.
 
+An ungated head that was parked for order takes its time base from the head
+step, which is the end of the previous frame only when the step was queued by
+that frame's transmit report. A head step queued by anything else (the walk
+of a learning event, an opening, a close) carries another time, and it can
+reach the loop after the report has cleared ``unsent``. Each head step
+therefore records in ``unsent_seen`` whether its port had a record unsent
+when it was queued, and such a step neither stamps nor hands over an ungated
+head. The report's own step is queued behind it and does both. For example,
+in the window_update case the event that learned direction 0 handed the head
+over, walked on to the ungated request behind it and queued a head step with
+the event time. The head's report came in between, and the request left
+104 ns after the head's frame where its gap needed 328 ns.
+
 Timers and closes
 -----------------
 
@@ -443,12 +457,9 @@ granted to the reader only while the port's read-ahead (slots granted and not
 yet decided) is below the limit register.
 
 Hand-overs, follow-ups and reports leave the loop through queues that never
-refuse a push, so the loop never stalls. The hand-over and report queues
-pass every entry through their distributed RAM, so a push into an empty
-queue reaches its head two cycles later. The follow-up queue puts a push into
-an empty queue straight into its head register, a cycle later. With two
-cycles there, the window_update case released a record parked for order
-224 ns early, and we have not yet found why. The arbiter issues an operation only
+refuse a push, so the loop never stalls. Every queue passes each entry
+through its distributed RAM, so a push into an empty queue reaches its head
+two cycles later. The arbiter issues an operation only
 when each queue it may push has room for every operation already in the loop.
 Follow-up steps themselves are always allowed, because each one takes an
 entry from the follow-up queue before it can add one.
@@ -477,20 +488,20 @@ cycles per step. The path stays well inside 2 us.
 Resources and timing
 --------------------
 
-One engine synthesizes to about 7,600 LUT-equivalents (LUT4 plus two per
-carry cell and four per distributed-RAM cell, run 18 of the engine's
+One engine synthesizes to 7,487 LUT-equivalents (LUT4 plus two per carry
+cell and four per distributed-RAM cell, run 19 of the engine's
 out-of-context run record), 6,800 flip-flops and 60 EBR. The EBR are the
 flow table (47, 420 bits at 2,048 x 9), the slot info (6, 195 bits at
 512 x 36), one each for the slot stamp, next pointer and slot flow, and two
 for each port's eviction list. The free lists and output queues are in
 distributed RAM.
 
-Placed and routed alone at a 120 MHz target, the engine reaches 127.9 MHz,
-130.1 MHz, 127.5 MHz and 126.1 MHz on placement seeds 1 to 4 (run 17), and
-run 18, which differs only in the follow-up queue, reaches 130.2 MHz and
-130.4 MHz on seeds 1 and 2. It meets the unit target of a third above
-clk_gate's 90 MHz with about 5 % to spare. The
-worst paths run from arbiter and register-unit flags or through the stage 4
+Placed and routed alone at a 120 MHz target, the engine of run 19 reaches
+122.4 MHz and 120.4 MHz on placement seeds 1 and 2, which meets the unit
+target of a third above clk_gate's 90 MHz with almost nothing to spare on
+seed 2, and 119.3 MHz on seed 3, which misses it by 0.05 ns. Run 17, which had the same loop and queues, reached 126.1 to
+130.1 MHz on seeds 1 to 4. The worst paths run from arbiter and eviction
+flags through the candidates' flow compares, or through the stage 4
 arithmetic, and routing is two thirds to three quarters of them. The runs and
 what each change did are in the engine's out-of-context run record.
 
@@ -530,6 +541,10 @@ only) and passes only if the testbench then fails.
    * - parked stamps
      - two records stamped behind an unsent head keep their own stamps (due
        at 4,500 and 5,400 ticks)
+   * - order base
+     - a record parked for order behind a head that a learning event hands
+       over is due at the end of the head's frame plus its gap, with the
+       head's transmit report offered 0 to 24 cycles after the hand-over
    * - index reuse
      - an end marker and the last flag finish generation 0, and generation 1
        opens only then

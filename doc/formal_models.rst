@@ -262,7 +262,7 @@ its own error:
      - no walk check on receive events
      - record stamped by a segment other than its peer
    * - latewalk
-     - the walk check as the engine RTL has it, without a decision in stage 6 that queues a late walk
+     - the walk check as the engine RTL had it, without a decision in stage 6 that queues a late walk
      - record stamped by a segment other than its peer
 
 The committed model counts in the walk check a decision in stage 6 whose
@@ -400,7 +400,7 @@ Superseding at once closes a healthy generation
 
 A receive event passes the late walk of the learning decision
   The loop model of the rebuilt engine found this case in the walk check as
-  the RTL has it (variant latewalk, 269,521 states). A segment S0 of the even
+  the RTL had it (variant latewalk, 269,521 states). A segment S0 of the even
   direction arrived before the even end's flow-start record was read and was
   kept pending, with the odd end's record R0 (gated on S0) parked as the
   cursor. The flow-start decision finished learning and queued a late walk
@@ -411,8 +411,9 @@ A receive event passes the late walk of the learning decision
   which the decision was in stage 7, seven cycles after it. S1 read the
   learned entry, found R0 under the cursor with progress 4 and stamped it
   with its own time, ahead of the late walk. R0 is then due later than the
-  rule gives, never earlier, and leaves after its peer. The fix is to count
-  in the walk check every stage-6 operation whose result queues a walk step.
+  rule gives, never earlier, and leaves after its peer. The model counts in
+  the walk check every stage-6 operation whose result queues a walk step. The
+  RTL counts every decision of the flow in stage 6, which covers that term.
   The committed model has it and the RTL does not yet. Case
   ``tests/cases/formal_late_walk``.
 

@@ -637,8 +637,9 @@ bypass. The arbiter instead keeps the operations of one flow apart:
   101 enters stage 1 in cycle 107. A same-flow operation waits at most six
   cycles, and other flows' work is issued meanwhile.
 * *Walk order.* A receive event of f is not issued while a receive event or
-  walk step of f is in the loop, or while an operation that has queued a walk
-  step of f is in stage 7, or while a walk step of f waits to enter the loop.
+  walk step of f is in the loop, or while a stream decision of f is in stage
+  6, or while an operation that has queued a walk step of f is in stage 7, or
+  while a walk step of f waits to enter the loop.
   One event's walk, and the walk that a decision queues when it finishes a
   learning, therefore end before the next event looks at the cursor.
 * *Arrival order.* A receive event does not pass a stream decision or a

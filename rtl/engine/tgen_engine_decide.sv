@@ -74,7 +74,7 @@ module tgen_engine_decide
     decision.head_dead    = dead;
     decision.head_current = current;
     decision.head_hand    = current && info.rtype != REC_END && !own_list.unsent
-                            && (stamp.stamped || !info.gated) && ready;
+                            && (stamp.stamped || (!info.gated && !op.unsent_seen)) && ready;
 
     // The head step that follows: this port again after a discard or an end
     // marker, else the other port when asked for or after an opening

@@ -1,12 +1,10 @@
 // Synchronous FIFO in distributed RAM with a registered head
 //
-// Without BYPASS every entry passes through the RAM, so a push into an empty
-// FIFO shows at the head two cycles later and the head register needs no
-// second source. With BYPASS it shows a cycle later.
+// Every entry passes through the RAM, so a push into an empty FIFO shows at
+// the head two cycles later and the head register needs no second source.
 module tgen_engine_fifo #(
   parameter int WIDTH      = 32,
-  parameter int DEPTH_LOG2 = 4,
-  parameter bit BYPASS     = 0
+  parameter int DEPTH_LOG2 = 4
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -21,25 +19,18 @@ module tgen_engine_fifo #(
   (* ram_style = "distributed" *) logic [WIDTH-1:0] mem [2**DEPTH_LOG2];
   logic [DEPTH_LOG2-1:0] write_pointer, read_pointer;
   logic [DEPTH_LOG2:0]   stored;
-  logic                  load;
+  logic                  from_memory;
 
-  logic                  through, write, from_memory;
-
-  // With BYPASS a push into an empty FIFO goes straight to the head
-  assign through     = BYPASS && push && stored == '0 && (!valid || pop);
-  assign write       = push && !through;
   assign from_memory = (!valid || pop) && stored != '0;
-  assign load        = from_memory || through;
   assign count       = stored + (DEPTH_LOG2 + 1)'(valid);
 
   always_ff @(posedge clk) begin
-    if (write) mem[write_pointer] <= push_data;
+    if (push) mem[write_pointer] <= push_data;
   end
 
   always_ff @(posedge clk) begin
     if (rst)              head <= '0;
     else if (from_memory) head <= mem[read_pointer];
-    else if (through)     head <= push_data;
   end
 
   always_ff @(posedge clk) begin
@@ -49,10 +40,10 @@ module tgen_engine_fifo #(
       stored        <= '0;
       valid         <= 1'b0;
     end else begin
-      if (write)       write_pointer <= write_pointer + 1'b1;
+      if (push)        write_pointer <= write_pointer + 1'b1;
       if (from_memory) read_pointer  <= read_pointer + 1'b1;
-      stored <= stored + (DEPTH_LOG2 + 1)'(write) - (DEPTH_LOG2 + 1)'(from_memory);
-      if (load)     valid <= 1'b1;
+      stored <= stored + (DEPTH_LOG2 + 1)'(push) - (DEPTH_LOG2 + 1)'(from_memory);
+      if (from_memory) valid <= 1'b1;
       else if (pop) valid <= 1'b0;
     end
   end

@@ -103,6 +103,7 @@ package tgen_engine_pkg;
     logic        then_head;   // walk: head step on head_port when the walk stops
     logic        head_port;   // walk
     logic        both;        // head and walk: then the other port too
+    logic        unsent_seen; // head: its port had a record unsent when it was queued
     slot_info_t  info;        // decide
   } op_t;
 
@@ -128,6 +129,7 @@ package tgen_engine_pkg;
     logic        then_head;
     logic        head_port;
     logic        both;
+    logic        unsent_seen;
   } follow_t;
 
   // Operation kinds one-hot, as stage 4 registers them

@@ -21,7 +21,7 @@ module tgen_engine_prepare
   logic [31:0] start_behind, end_ahead, end_behind, ack_ahead, ack_behind;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        contiguous_start, contiguous_end, contiguous;
-  logic        ack_advances, ack_repeats;
+  logic        ack_advances, ack_repeats, pure_ack;
 
   always_comb begin
     learned_offset   = op.seq - sender.offset;
@@ -41,7 +41,7 @@ module tgen_engine_prepare
     ack_ahead    = op.ack - sender.ack_progress;
     ack_behind   = sender.ack_progress - op.ack;
     ack_advances = !sender.ack_valid || (!ack_ahead[31] && ack_behind[31]);
-    ack_repeats  = op.ack == sender.ack_progress;
+    pure_ack     = op.seq_end == op.seq;
   end
 
   direction_t received;
@@ -64,6 +64,10 @@ module tgen_engine_prepare
       received.seq_progress = op.seq_end;
     end
     if (contiguous) received.seq_progress = recorded_end;
+
+    // A repeat counts only for a pure ACK or a segment that moved progress,
+    // so a copy of a data segment from the DUT cannot stand in for the next one
+    ack_repeats = op.ack == sender.ack_progress && (pure_ack || learned_now || contiguous);
 
     if (op.ack_flag) begin
       if (ack_advances) begin

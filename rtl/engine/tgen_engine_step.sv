@@ -214,8 +214,11 @@ module tgen_engine_step
       end
       result.increment[COUNT_OPENED] = open;
 
-      // Ungated head parked for order: its time base is the previous frame's end
-      result.stamp_write   = current && !marker && !info.gated && !stamp.stamped && !own_list.unsent;
+      // Ungated head parked for order: its time base is the previous frame's
+      // end. A step queued while a record of the port was unsent carries an
+      // older time, and the report of that record queues the step that counts.
+      result.stamp_write   = current && !marker && !info.gated && !stamp.stamped && !own_list.unsent
+                             && !op.unsent_seen;
       result.stamp_address = {p, own_list.head};
       result.stamp         = stamp_of(1'b1, op.time_value);
 
@@ -449,6 +452,9 @@ module tgen_engine_step
 
     // Peek: capture the entry as the loop sees it
     if (kind[KIND_PEEK]) result.peek_capture = 1'b1;
+
+    // A head step remembers whether its port still had a record unsent
+    result.follow.unsent_seen = !result.follow.walk && (result.follow.port == p ? list.unsent : other.unsent);
 
     // Place the parts back by port. Every kind carries the entry out, changed
     // or not, and a clear leaves it all zero.

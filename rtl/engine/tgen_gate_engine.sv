@@ -139,15 +139,15 @@ module tgen_gate_engine
   logic [10:0] out_flow;
   result_t     out_result;
 
-  // Follow-up queue. A follow-up reaches its candidate a cycle after the push,
-  // because window_update (a top-level case) releases a record parked for
-  // order 224 ns early when follow-ups take one cycle longer. The cause is
-  // not yet understood.
+  // Follow-up queue. A push reaches the candidate two cycles after the
+  // write-back that made it, and a transmit report of the same flow can be
+  // issued meanwhile, so a head step carries whether its port had a record
+  // unsent when it was queued.
   logic        follow_valid, follow_pop;
   follow_t     follow_head;
   logic [FOLLOW_DEPTH_LOG2:0] follow_count;
 
-  tgen_engine_fifo #(.WIDTH($bits(follow_t)), .DEPTH_LOG2(FOLLOW_DEPTH_LOG2), .BYPASS(1)) follow_queue (
+  tgen_engine_fifo #(.WIDTH($bits(follow_t)), .DEPTH_LOG2(FOLLOW_DEPTH_LOG2)) follow_queue (
     .clk       (clk),
     .rst       (rst || held),
     .push      (out_valid && out_result.follow_valid),
@@ -571,6 +571,7 @@ module tgen_gate_engine
     op.then_head  = step.then_head;
     op.head_port  = step.head_port;
     op.both       = step.both;
+    op.unsent_seen = step.unsent_seen;
     return op;
   endfunction
 
@@ -651,7 +652,9 @@ module tgen_gate_engine
   assign event_waiting  = candidate[C_EVENT];
 
   // A receive event waits while its flow has a receive event or walk step in
-  // the loop, or a walk step queued, so one event's walk ends before the next
+  // the loop, or a walk step queued, so one event's walk ends before the next.
+  // A decision in stage 6 counts too, because the late walk of a decision
+  // that finishes learning is queued only from the output register.
   function automatic logic walk_in_flight(input logic [10:0] flow);
     logic busy;
     busy = (s1_valid && s1_op.flow == flow && (s1_op.kind == OP_RECEIVE || s1_op.kind == OP_WALK))
@@ -659,7 +662,8 @@ module tgen_gate_engine
         || (s3_valid && s3_op.flow == flow && (s3_op.kind == OP_RECEIVE || s3_op.kind == OP_WALK))
         || (s4_valid && s4_op.flow == flow && (s4_op.kind == OP_RECEIVE || s4_op.kind == OP_WALK))
         || (s5_valid && s5_op.flow == flow && (s5_op.kind == OP_RECEIVE || s5_op.kind == OP_WALK))
-        || (s6_valid && s6_op.flow == flow && (s6_op.kind == OP_RECEIVE || s6_op.kind == OP_WALK))
+        || (s6_valid && s6_op.flow == flow && (s6_op.kind == OP_RECEIVE || s6_op.kind == OP_WALK
+                                               || s6_op.kind == OP_DECIDE))
         || (out_valid && out_result.follow_valid && out_result.follow.walk && out_flow == flow)
         || (candidate_valid[C_FOLLOW] && follow_waiting.kind == OP_WALK && follow_waiting.flow == flow);
     for (int i = 0; i < 16; i++) busy = busy || (walk_queued[i] && walk_queued_flow[i] == flow);

@@ -209,9 +209,8 @@ task automatic learn_before_send(input bit read_first);
   expect_not_handed(synack);
 endtask
 
-// Off by default until the engine has the features, and +engine_features runs them
+// Eviction lists and learning before sending
 task automatic run_feature_tests();
-  if (!$test$plusargs("engine_features")) return;
   if (selected("eviction list")) eviction_list();
   if (selected("eviction pace")) eviction_pace();
   if (selected("learning before sending")) begin

@@ -745,6 +745,7 @@ task automatic registers();
 endtask
 
 `include "tb_gate_engine_features.svh"
+`include "tb_gate_engine_order.svh"
 
 // +only=<word> runs only the tests whose names start with it
 function automatic bit selected(input string name);
@@ -775,5 +776,6 @@ task automatic run_tests();
   if (selected("supersede")) supersede();
   if (selected("no-SYN offset")) for (int variant = 0; variant < 3; variant++) nosyn_offset(variant);
   if (selected("reordered")) reorder_timeout();
+  if (selected("order base")) for (int k = 0; k < 25; k++) order_base(k);
   run_feature_tests();
 endtask

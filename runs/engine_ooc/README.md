@@ -12,7 +12,8 @@ synthesis, and COMB is nextpnr's TRELLIS_COMB count of the same netlist.
 
 Runs 1 to 10 are the first version of the engine (commit 8dd959d). Runs 11
 to 18 are the reworked engine in the working tree on top of commit d1f8ac8,
-each on the RTL as it stood at that step.
+each on the RTL as it stood at that step, and run 19 is the working tree on
+top of commit 0b720c1.
 
 | Run | Change | Fmax (routed) | LUT-eq | COMB | FF | EBR | Worst path |
 |---|---|---|---|---|---|---|---|
@@ -34,6 +35,7 @@ each on the RTL as it stood at that step.
 | 16 | late acknowledgment compares without a zero test | 112.4 MHz (seed 1), 128.2 MHz (seed 2) | 7,435 | 8,039 | 6,782 | 60 | seed 1: event port choice through the walk check of the event candidate |
 | 17 | walk check made from the event candidate register, an event waits a cycle after it loads | 127.9 MHz (seed 1), 130.1 MHz (seed 2), 127.5 MHz (seed 3), 126.1 MHz (seed 4) | 7,458 | 8,062 | 6,783 | 60 | seed 1: counter RAM write data; seed 2: follow-up room flag into the eviction pause; seed 3: hold flag into the staged report; seed 4: stage 4 arithmetic |
 | 18 | follow-up queue takes a push into its empty head directly again, as before run 11 | 130.2 MHz (seed 1), 130.4 MHz (seed 2) | 7,595 | 8,199 | 6,787 | 60 | not recorded |
+| 19 | acknowledgment repeats counted only for a pure ACK or a segment that moves progress, head steps carry `unsent_seen`, follow-up queue through its RAM again as in run 17 | 122.4 MHz (seed 1), 120.4 MHz (seed 2), 119.3 MHz (seed 3, fails) | 7,487 | 8,091 | 6,791 | 60 | seed 1: stage 4 progress compare into the walk operand; seed 2: eviction wish through the local source choice into `candidate_far`; seed 3: counter RAM write data in the register unit |
 
 Per module, from a synthesis that keeps the hierarchy (`--keep-hierarchy`,
 `synth_ecp5 -noflatten`), in LUT-equivalents. The first column is commit
@@ -101,10 +103,29 @@ left 104 ns after its flow's previous frame where its gap needs 328 ns. The
 same case passed with the engine of commit d1f8ac8 in the same tree, and
 with run 17's engine when only the follow-up queue went back to taking a
 push into its empty head directly, so run 18 does that. The extra cycle of a
-follow-up changes the order of some head steps, and we have not found which
+follow-up changes the order of some head steps, and we had not found which
 rule lets a head step with too early a time base hand the record over.
 
-Report lines of run 17 (run 18 below them):
+Run 19 finds and fixes that rule. A loop trace of window_update with run
+17's follow-up queue showed it. The receive event that learned direction 0
+handed the head (p2r1) over, walked on to p2r2 and queued a head step
+with the event time as its base. The head's transmit report was issued
+while that step waited in the follow-up queue, so the step found `unsent`
+clear and handed p2r2 over due at the event time plus its gap, 84 ticks
+before the end of p2r1's frame. Every head step now carries `unsent_seen`,
+set when its port had a record unsent at the moment it was queued, and such
+a step neither stamps nor hands over an ungated head. The report's own head
+step, queued behind it, does both. With that rule the follow-up queue goes
+back to run 17's form, which saves the 108 LUT-equivalents of run 18. The
+unit test "order base" offers the report 0 to 24 cycles after the hand-over,
+and it fails for k = 0 to 6 on the RTL without the rule (due 84 to 90
+ticks early). Run 19 also counts a repeated acknowledgment only for a pure
+ACK or a segment that moves the sequence progress. Its worst paths are not
+the new logic. Seed 1 ends in the walk progress (stage 4), and seed 2 runs
+from the eviction wish through the arbiter's flow compare, as in runs 14
+and 17.
+
+Report lines of runs 17, 18 and 19:
 
 ```
 seed 1: Info: Max frequency for clock 'clk': 127.91 MHz (PASS at 120.00 MHz)
@@ -118,24 +139,55 @@ all:    Info:               DP16KD:      60/    208    28%
         Info:           TRELLIS_FF:    6783/  83640     8%
         Info:         TRELLIS_COMB:    8062/  83640     9%
         Info:         TRELLIS_RAMW:     167/  10455     1%
+run 19, seed 1: Info: Max frequency for clock 'clk': 122.38 MHz (PASS at 120.00 MHz)
+run 19, seed 1: Info: 2.94 ns logic, 5.23 ns routing
+run 19, seed 2: Info: Max frequency for clock 'clk': 120.42 MHz (PASS at 120.00 MHz)
+run 19, seed 2: Info: 2.02 ns logic, 6.29 ns routing
+run 19, seed 3: ERROR: Max frequency for clock 'clk': 119.29 MHz (FAIL at 120.00 MHz)
+run 19, seed 3: Info: 2.67 ns logic, 5.71 ns routing
+run 19:         Info:         TRELLIS_COMB:    8091/  83640     9%
 ```
 
 ## Open
 
-Run 17 meets 120 MHz on seeds 1 to 4, by 0.40 to 0.65 ns, and run 18 on
-seeds 1 and 2 (seeds 3 and 4 not run). No run of the whole device has placed
+Run 17 meets 120 MHz on seeds 1 to 4, by 0.40 to 0.65 ns, run 18 on
+seeds 1 and 2, and run 19 on seeds 1 and 2 by only 0.16 and 0.03 ns. Run 19
+misses by 0.05 ns on seed 3 (seed 4 not run), so its margin is smaller than
+run 17's on the same loop and queues, and none of its three worst paths is
+in the logic that run 19 changed. No run of the whole device has placed
 the new engine yet, so the margin that the device takes back is not known. Runs 13 to 16 show how far
 one seed can move the result (99.8 to 128.2 MHz on similar netlists), so a
 later change anywhere in the engine should be checked on three seeds again.
 
-Run 18 is 7,595 LUT-equivalents, 95 above the 7,500 asked for. Run 17 met it
-(7,458), and the difference is the follow-up queue's direct path into its
-head register, which run 18 needs for window_update. Against 12,708 per
+Run 19 is 7,487 LUT-equivalents (5,681 LUT4, 569 CCU2C, 167
+TRELLIS_DPR16X4), within the 7,500 asked for. Run 18 was 7,595 because of
+the follow-up queue's direct path, which run 19 no longer needs. Against 12,708 per
 engine (hierarchical) or 11,632 (flat) before, with the eviction lists and
 learning before sending included, it is still 4,000 less. nextpnr counts about
-600 more COMB than the LUT-equivalent sum (8,199 against 7,595 at run 18),
+600 more COMB than the LUT-equivalent sum (8,091 against 7,487 at run 19),
 and we have not traced the difference.
 
 The EBR count is 60 per engine: the flow table takes 47 (420 bits at 2,048 x
 9), the slot info 6 (195 bits at 512 x 36), the slot stamp, next pointer and
 slot flow tables one each, and the two eviction lists two each.
+
+## Run 20: walk check covers a decision in stage 6
+
+The loop model of the seven-stage loop found that a receive event could
+enter one cycle behind a decision that finishes learning and stamp the
+cursor record ahead of the decision's late walk. The walk check now also
+counts a decision of the flow in stage 6. Synthesized alone as before
+(`synth_ecp5 -nowidelut`, flat) and placed and routed out of context at
+120 MHz, static placer:
+
+| Run | LUT4 | CCU2C | DPR16X4 | LUT-equivalents | TRELLIS_COMB | FF | EBR | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|---|---|
+| 19 | 5,681 | 569 | 167 | 7,487 | 8,091 | 6,791 | 60 | 122.4 | 120.4 |
+| 20 | 5,673 | 564 | 167 | 7,469 | 8,069 | 6,793 | 60 | 119.8 | 119.4 |
+
+Run 20 misses 120 MHz by 0.02 and 0.04 ns. Its worst path on seed 1 runs
+from the hand-over room flag through the report room and the report-first
+choice into the candidate take and the eviction pop (5 LUT levels, 2.38 ns
+logic and 5.96 ns routing), which is arbitration, not the walk check. The
+engine's unit testbench (with the eviction-list and learning tests switched
+on) and its mutant build pass on this state.

@@ -17,7 +17,7 @@ learning before sending. The models are described in doc/formal_models.rst.
 | engine_loop short (hold without stage 6) | 12,276 | 26,227 | 1 s | stops on "flow entry read on the edge that writes it" |
 | engine_loop gap3 (hold without stage 3) | 10,643 | 19,743 | 1 s | stops on "entry read before an earlier write of its flow landed" |
 | engine_loop nowalk (no walk check) | 272,784 | 601,638 | 16 s | stops on "record stamped by a segment other than its peer" |
-| engine_loop latewalk (walk check as in the RTL) | 269,521 | 596,487 | 16 s | stops on "record stamped by a segment other than its peer" |
+| engine_loop latewalk (walk check without a decision in stage 6, as the RTL had before run 20 of the engine) | 269,521 | 596,487 | 16 s | stops on "record stamped by a segment other than its peer" |
 | replay_messages nosyn, cursor, ordinal, supersede, duplicate | 1,449 to 148,664 | | 0 to 22 s | each stops on its expected error |
 
 The whole of `make model` took 599 s (about 10 min) of wall time, most of
@@ -88,10 +88,12 @@ from its output register, but the next segment was issued in that very
 cycle. Its walk check had been registered while the decision sat in stage 6,
 and the check counts only receive events and walk steps there. The segment
 stamped the cursor record with its own time, ahead of the late walk, so the
-record is due later than the rule gives (never earlier). The engine RTL has
+record is due later than the rule gives (never earlier). The engine RTL had
 this check as the model's latewalk variant. The committed model counts a
-stage-6 operation whose result queues a walk step, which is the fix we
-propose for the RTL. The case is described in tests/cases/formal_late_walk.
+stage-6 operation whose result queues a walk step. The RTL now counts every
+decision of the flow in stage 6, which covers that term and holds a receive
+event one cycle longer in some cases; the model was not rerun with the
+RTL's wider term. The case is described in tests/cases/formal_late_walk.
 
 The message model now keeps only the first segment of a pending direction
 and stores a first sequence number only from a flow-start record with SYN,
