@@ -197,6 +197,13 @@ def main():
                 continue
             source = cells.get(end["cell"], {}).get("attributes", {}).get("src", "")
             kind, instance, role = classify(end["cell"], source)
+            if kind is None:
+                # Synthesis names a one-entry FIFO's output flop after the
+                # port it drives, or merges it into the flop behind, so the
+                # arc is known by its source, the held entry
+                match = re.match(r"^(.*)\.entry_TRELLIS_FF", net["driver"])
+                if match:
+                    kind, instance, role = "fifo", match.group(1), "data"
             if launch == "pin" and kind not in ("sync",):
                 continue
             if kind is None:

@@ -14,7 +14,7 @@ FREQUENCY = re.compile(r'^\s*FREQUENCY\s+PORT\s+"([^"]+)"\s+([0-9.]+)\s*MHz\s*;'
 CONSTRAINED = re.compile(r"^Info: constraining clock net '([^']+)' to ([0-9.]+) MHz$")
 PLL_INPUT = re.compile(r"^Info:\s+Input frequency of PLL '([^']+)' is constrained to ([0-9.]+) MHz$")
 DERIVED = re.compile(r"^Info:\s+Derived frequency constraint of ([0-9.]+) MHz for net (\S+)$")
-FMAX = re.compile(r"^Info: Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)$")
+FMAX = re.compile(r"^(?:Info|Warning|ERROR): Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)$")
 NO_PATHS = re.compile(r"^Info: Clock '([^']+)' has no interior paths$")
 HOLD_COUNT = re.compile(r"(\d+) Hold/min time violations")
 
@@ -69,7 +69,8 @@ def check_hold(section, problems):
 def check_setup(section, lines, lpf_clocks, problems):
     reported = {}
     for line in section:
-        if line.startswith("Info: Max frequency for clock"):
+        # A failing clock is a warning under --timing-allow-fail and an error without it
+        if re.match(r"^(?:Info|Warning|ERROR): Max frequency for clock", line):
             match = FMAX.match(line.rstrip())
             if not match:
                 problems.append(f"unparsed line: {line.strip()}")

@@ -70,6 +70,12 @@ def test_timing_fails_without_final_analysis(tmp_path):
     result = timing(tmp_path, HEADER + FMAX)
     assert result.returncode != 0 and "no final timing analysis" in result.stderr
 
+def test_timing_reports_a_missed_clock_given_as_a_warning(tmp_path):
+    missed = FMAX.replace("Info: Max frequency for clock                     '$glbnet$clk_tx': 140.10 MHz (PASS",
+                          "Warning: Max frequency for clock                     '$glbnet$clk_tx': 110.10 MHz (FAIL")
+    result = timing(tmp_path, HEADER + missed + HISTOGRAM)
+    assert result.returncode != 0 and "110.10" in result.stdout + result.stderr
+
 
 def test_timing_fails_on_a_missed_clock(tmp_path):
     missed = FMAX.replace("140.10 MHz (PASS", "110.10 MHz (FAIL")
