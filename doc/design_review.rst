@@ -30,10 +30,10 @@ plan by ``tests/test_pinplan.py``, and the gating rules by ``make model`` and
 in the formal models document. No top-level case had run against the whole
 RTL. The engine's unit testbench carried the no-SYN, reorder and supersede
 counterexamples, and the other ``formal_*`` cases were described but not yet
-written into it. Of the items named below, the cases ``eviction_rate``,
-``dut_reorder``, ``reset_rx1`` to ``reset_rx3`` and ``dut_latency_sweep`` and
-the ``make rate`` target were not written yet. Rows 35 to 38 come from runs of
-the top-level cases against the whole RTL. A case listed in
+written into it. Rows 35 to 38 come from runs of the top-level cases against
+the whole RTL. Since then every case named below has been written and run
+against the RTL (``flow/tb_cases.sh all`` and ``make rate``), and the
+loop counterexamples run in the engine's unit testbench. A case listed in
 ``tests/known_misses.txt`` is expected to fail and is reported by
 ``flow/tb_cases.sh`` as a listed miss.
 
@@ -279,7 +279,8 @@ the top-level cases against the whole RTL. A case listed in
        evicted from its head in one operation once a port whose reader waits
        has fewer than 16 free slots. The specification derives the eviction
        rate. Changed by row 34
-     - ``eviction_rate`` (not written yet)
+     - ``eviction_rate`` (listed miss: every blocked flow is evicted and no
+       healthy one, but healthy records leave late)
    * - 24
      - The slot metadata, about 155 bits, was planned at 3 EBR per port,
        but an EBR gives at most 36 bits per access. The distributed-RAM
@@ -436,8 +437,9 @@ the top-level cases against the whole RTL. A case listed in
      - high
      - the rst_host level forces RD_N, WR_N and OE_N high and turns off the
        data and byte-enable drivers, asynchronously. After a clk_host reset
-       the drain stream is dropped up to the next block header, so the
-       interrupted block is lost whole
+       the drain stream is dropped up to the next block header, so every
+       block that the reset cut is lost whole (every drain word not yet at
+       the pins is lost, which can be more than one block)
      - ``reset_host``
    * - 37
      - After a pulled cable on port 1 and a lost receive clock on port 2, no
@@ -453,9 +455,11 @@ the top-level cases against the whole RTL. A case listed in
        the capture records not yet drained and the abort reports that had not
        reached a ring.
      - medium
-     - none yet. The loss is stated in the specification, and the case is
-       listed in ``tests/known_misses.txt``
-     - ``reset_mem`` (listed miss)
+     - the capture rings start again only at the first arm that follows a
+       write of a capture ring register, and the engine's abort reports wait
+       in its report queue until then. The undrained capture records are
+       still lost with the SDRAM content, as the specification states
+     - ``reset_mem``
    * - 39
      - The loop was rebuilt in seven stages without bypasses, and the arbiter
        holds an operation for up to six cycles while another of its flow is
@@ -490,5 +494,6 @@ the top-level cases against the whole RTL. A case listed in
        flow. The loop model checks the narrower term (a stage-6 result that
        queues a walk step), which the RTL's term covers
      - ``formal/engine_loop.m`` (passes with the fix; variant latewalk, the
-       old check, fails as expected). ``tests/cases/formal_late_walk`` is not
-       yet an engine unit test
+       old check, fails as expected), and the engine unit test "late walk"
+       (``tests/cases/formal_late_walk``), which fails in the
+       ``make mutant-late-walk`` build without the fix

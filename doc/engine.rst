@@ -271,7 +271,9 @@ check. It is checked with a hold one stage short, a hold with a gap and a
 missing walk check, and stops on each (runs/model). The unit testbench shows
 the same for the hold: built with it one cycle shorter (``make mutant``),
 the engine loses the parked record of a receive event that follows its
-decision closely.
+decision closely. Built without the decision term of the walk check
+(``make mutant-late-walk``), it fails the late walk test, where a receive
+event stamps a record ahead of the walk that the learning decision queues.
 
 Operations
 ----------

@@ -1169,15 +1169,17 @@ the tables and 2 + 2 for the eviction lists), which matches these figures
 change).
 
 The same run gives 7,595 LUT-equivalents per engine, so the two engines need
-about 15,200 against the requirement's 10,000, and the shipping image about
-54,000 LUTs (65 %) if the other units meet their estimates. With the
-upgrade's 9,400 that is about 63,400 LUTs (76 %) against the requirement's
-70 %.
+about 15,200 against the requirement's 10,000. The other units are below
+their estimates by about as much, and the whole design places at 49,278
+TRELLIS_COMB (58.9 %) and 199 DP16KD (runs/pnr, commit e128914), one EBR
+more than the table, which we have not traced yet. With the upgrade's 9,400
+LUTs that is about 58,700 (70 %), as the requirement expects.
 
 The requirement puts the upgrade at about 9,400 LUTs and 32 EBR, bringing the
 device to 70 % of its LUTs (58,200) and 75 % of its EBR (156 of 208). The
-design's shipping image holds 198 EBR and the upgrade adds 28 (below), so the
-upgraded device needs 226 EBR, 18 more than the device has. The earlier count
+design's shipping image holds 199 EBR as placed (198 by the table) and the
+upgrade adds 28 (below), so the upgraded device needs 227 EBR, 19 more than
+the device has. The earlier count
 was 176 + 28 = 204. Since then the flow entry has grown from 396 to 420 bits
 (6 EBR), the slot metadata has become four RAMs (8 EBR), and the eviction lists
 have moved to EBR (8 EBR), so 176 + 6 + 8 + 8 = 198.
@@ -1185,8 +1187,8 @@ have moved to EBR (8 EBR), so 176 + 6 + 8 + 8 = 198.
 The upgrade therefore does not fit as the design stands. The savings that we
 can see are the next pointers and flow indices of the slot tables in
 distributed RAM (4 EBR), a fixed slot part of at most 180 bits (2 EBR) and a
-flow entry of at most 405 bits (4 EBR). Together they leave the upgrade at 216
-EBR, still 8 over, so the RAM plan needs a further change before the upgrade
+flow entry of at most 405 bits (4 EBR). Together they leave the upgrade at 217
+EBR, still 9 over, so the RAM plan needs a further change before the upgrade
 can be built. We keep the requirement's 75 % as the target and record that
 the design's count is above it, mainly because the flow entry (94 EBR against
 40) carries the progress, sent values and cursors that the gating rules need

@@ -663,7 +663,10 @@ module tgen_gate_engine
         || (s4_valid && s4_op.flow == flow && (s4_op.kind == OP_RECEIVE || s4_op.kind == OP_WALK))
         || (s5_valid && s5_op.flow == flow && (s5_op.kind == OP_RECEIVE || s5_op.kind == OP_WALK))
         || (s6_valid && s6_op.flow == flow && (s6_op.kind == OP_RECEIVE || s6_op.kind == OP_WALK
-                                               || s6_op.kind == OP_DECIDE))
+`ifndef TGEN_MUTANT_LATE_WALK
+                                               || s6_op.kind == OP_DECIDE
+`endif
+                                               ))
         || (out_valid && out_result.follow_valid && out_result.follow.walk && out_flow == flow)
         || (candidate_valid[C_FOLLOW] && follow_waiting.kind == OP_WALK && follow_waiting.flow == flow);
     for (int i = 0; i < 16; i++) busy = busy || (walk_queued[i] && walk_queued_flow[i] == flow);

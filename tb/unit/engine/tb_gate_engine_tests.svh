@@ -746,6 +746,7 @@ endtask
 
 `include "tb_gate_engine_features.svh"
 `include "tb_gate_engine_order.svh"
+`include "tb_gate_engine_latewalk.svh"
 
 // +only=<word> runs only the tests whose names start with it
 function automatic bit selected(input string name);
@@ -778,4 +779,5 @@ task automatic run_tests();
   if (selected("reordered")) reorder_timeout();
   if (selected("order base")) for (int k = 0; k < 25; k++) order_base(k);
   run_feature_tests();
+  run_late_walk_tests();
 endtask
