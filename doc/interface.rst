@@ -229,6 +229,14 @@ because only one access is open at a time. An access that timed out can
 still be open in its unit, so the unit side keeps the tags of up to four
 accepted requests and stops taking requests while four are unanswered.
 
+On the unit side a request register and a response holding register add two
+unit cycles to every access. A read of a unit that answers in the cycle after
+it takes the request completes 9 clk_host cycles after it is offered to the
+crossing when the unit runs on clk_tx, rx_clk or clk_mem, and 13 when it runs
+on clk_gate (register crossing unit testbench, working tree on bb75fda). A
+unit's own decode adds to this, for example up to six cycles for a gating
+engine counter.
+
 .. list-table:: Read response status
    :header-rows: 1
 

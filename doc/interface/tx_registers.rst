@@ -79,7 +79,7 @@ Release latency
 
 The table counts the cycles from the hand-over of a release that is already
 due, taken by an idle scheduler with the wire free, to its first preamble byte
-at the pins. The unit testbench measures the same 21 cycles.
+at the pins. The unit testbench measures the same 22 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -97,15 +97,15 @@ at the pins. The unit testbench measures the same 21 cycles.
      - 1
    * - builder reads the record, first byte at the MAC with ``valid``
      - 6
-   * - MAC ``start``
-     - 1
+   * - MAC input register and ``start``
+     - 2
    * - first preamble byte at the pins (``TX_PIN_DELAY``)
      - 2
    * - total
-     - 21 (168 ns)
+     - 22 (176 ns)
 
 A busy sequencer can hold the hand-over for up to about 20 more cycles, so the
-port adds at most about 41 cycles (0.33 us) to the 2 us release budget, beyond
+port adds at most about 42 cycles (0.34 us) to the 2 us release budget, beyond
 any frame already leaving.
 
 Register map

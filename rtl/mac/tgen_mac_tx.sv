@@ -1,9 +1,12 @@
 // Gigabit MAC transmit. A frame starts when the builder offers its first byte:
 // the MAC pulses start, sends seven preamble bytes and the SFD, then takes one
-// frame byte per cycle and appends the FCS. The output byte register holds
-// the first preamble byte in the start cycle, and tgen_rgmii_tx adds its own
-// register and the ODDR, so the byte is at the pins TX_PIN_DELAY (2) cycles
-// after start.
+// frame byte per cycle and appends the FCS. Every input passes a register
+// first and every output is a flop, because the builder can sit far from the
+// MAC. A byte offered in the cycle after mac_tx_ready was high is taken, so
+// ready rises two cycles before the first frame byte is needed and falls once
+// the last byte has arrived. The output byte register holds the first
+// preamble byte in the start cycle, and tgen_rgmii_tx adds its own register
+// and the ODDR, so the byte is at the pins TX_PIN_DELAY (2) cycles after start.
 module tgen_mac_tx (
   input  logic        clk,
   input  logic        rst,
@@ -34,14 +37,21 @@ module tgen_mac_tx (
   logic [2:0]  count;
   logic [31:0] crc;
   logic [13:0] length;
-  logic        data_ready;
   logic        frame_done;
   logic        underrun;
 
-  // A byte offered without first while idle is taken and thrown away, so a
-  // builder fault cannot hang the port.
-  assign mac_tx_ready = data_ready || (state == IDLE && mac_tx_valid && !mac_tx_first);
-  assign mac_tx_busy  = tx_en;
+  // Input register
+  logic       in_valid, in_first, in_last;
+  logic [7:0] in_data;
+
+  always_ff @(posedge clk) begin
+    in_valid <= !rst && mac_tx_valid;
+    in_first <= mac_tx_first;
+    in_last  <= mac_tx_last;
+    in_data  <= mac_tx_data;
+  end
+
+  assign mac_tx_busy = tx_en;
 
   always_ff @(posedge clk) begin
     mac_tx_start <= 1'b0;
@@ -50,9 +60,12 @@ module tgen_mac_tx (
     underrun     <= 1'b0;
 
     case (state)
+      // A byte offered without first while idle is taken and thrown away,
+      // so a builder fault cannot hang the port
       IDLE: begin
-        tx_en <= 1'b0;
-        if (mac_tx_valid && mac_tx_first) begin
+        tx_en        <= 1'b0;
+        mac_tx_ready <= in_valid && !in_first;
+        if (in_valid && in_first) begin
           state        <= PREAMBLE;
           count        <= 3'd0;
           tx_en        <= 1'b1;
@@ -63,34 +76,34 @@ module tgen_mac_tx (
 
       PREAMBLE: begin
         count <= count + 3'd1;
+        if (count == 3'd4) mac_tx_ready <= 1'b1;
         if (count == 3'd6) begin
-          tx_data    <= 8'hD5;
-          data_ready <= 1'b1;
-          crc        <= CRC_INIT;
-          length     <= 14'd4;
-          state      <= DATA;
+          tx_data <= 8'hD5;
+          crc     <= CRC_INIT;
+          length  <= 14'd4;
+          state   <= DATA;
         end else begin
           tx_data <= 8'h55;
         end
       end
 
       DATA: begin
-        if (mac_tx_valid) begin
-          tx_data <= mac_tx_data;
-          crc     <= crc32_byte(crc, mac_tx_data);
+        if (in_valid) begin
+          tx_data <= in_data;
+          crc     <= crc32_byte(crc, in_data);
           if (length != 14'h3FFF) length <= length + 14'd1;
-          if (mac_tx_last) begin
-            data_ready <= 1'b0;
-            count      <= 3'd0;
-            state      <= FCS;
+          if (in_last) begin
+            mac_tx_ready <= 1'b0;
+            count        <= 3'd0;
+            state        <= FCS;
           end
         end else begin
           // Builder ran dry: mark the byte as an error and end the frame
-          tx_data    <= 8'h00;
-          tx_er      <= 1'b1;
-          data_ready <= 1'b0;
-          underrun   <= 1'b1;
-          state      <= IDLE;
+          tx_data      <= 8'h00;
+          tx_er        <= 1'b1;
+          mac_tx_ready <= 1'b0;
+          underrun     <= 1'b1;
+          state        <= IDLE;
         end
       end
 
@@ -116,7 +129,7 @@ module tgen_mac_tx (
       tx_en        <= 1'b0;
       tx_er        <= 1'b0;
       tx_data      <= 8'h00;
-      data_ready   <= 1'b0;
+      mac_tx_ready <= 1'b0;
       mac_tx_start <= 1'b0;
       frame_done   <= 1'b0;
       underrun     <= 1'b0;

@@ -63,15 +63,15 @@ module tgen_capture_writer
 
   tgen_sync #(.WIDTH(SLOT_BITS + 1)) read_pointer_crossing (.clk(clk), .d(read_gray), .q(read_gray_sync));
 
-  // Room is judged from registered pointers. Being a cycle or two late is
-  // safe because the read side only frees space and the write pointer has
-  // settled before the next held record can be judged.
-  logic room_one, room_two;
+  // Room is judged from registered pointers through the room flag below, a
+  // cycle after the write pointer moves. That is safe because the read side
+  // only frees space, and a record that arrives while another is written is
+  // lost, so the next held record is judged a cycle after the write ends at
+  // the earliest.
+  logic room_ok;
 
   always_ff @(posedge clk) begin
     read_pointer_sync <= from_gray(read_gray_sync);
-    room_one          <= used <= 7'd63;
-    room_two          <= used <= 7'd62;
   end
 
   assign used = write_pointer - read_pointer_sync;
@@ -85,15 +85,15 @@ module tgen_capture_writer
   logic [15:0]  drops, report_count;
   logic         take, refuse;
 
-  // Decide on the held record
-  assign take   = write_state == WRITE_IDLE && held && (drops == 16'd0 ? room_one : room_two);
-  assign refuse = write_state == WRITE_IDLE && held && !take;
+  // Decide on the held record from flops. The room flag and the drop pulse
+  // are registered below, after the count they depend on.
+  assign take   = write_state == WRITE_IDLE && held && room_ok;
+  assign refuse = write_state == WRITE_IDLE && held && !room_ok;
 
   // A new record while one is held, or while the FIFO is in reset, is lost
   logic arrival_lost;
 
   assign arrival_lost = record_valid && (held || write_hold);
-  assign drop         = arrival_lost || refuse;
 
   always_ff @(posedge clk or posedge write_hold) begin
     if (write_hold) begin
@@ -145,6 +145,15 @@ module tgen_capture_writer
       drops <= drops + 16'd1;
     end
     if (rst) drops <= '0;
+  end
+
+  // Room for the held record, and for a report ahead of it when drops are
+  // waiting. The drop pulse is registered on its way to the count, and a
+  // pulse in flight already asks for room for the report, so no decision
+  // sees a count that lacks a drop made before it.
+  always_ff @(posedge clk) begin
+    room_ok <= (drops == 16'd0 && !drop) ? used <= 7'd63 : used <= 7'd62;
+    drop    <= !rst && (arrival_lost || refuse);
   end
 
   // The Gray pointer follows the binary one a cycle late, in step with the

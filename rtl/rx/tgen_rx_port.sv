@@ -152,11 +152,14 @@ module tgen_rx_port
     .count_mismatch       (count_mismatch)
   );
 
-  // Event output
+  // Event output. The register is loaded only when it was empty at the start
+  // of the cycle, so its wide enable comes from local flops and not from the
+  // event FIFO, which can sit by the engine. An event that meets the FIFO
+  // taking the previous one in the same cycle is therefore dropped too.
   logic event_sent, event_dropped;
 
-  assign event_sent    = parsed_event_valid && (!event_valid || event_ready);
-  assign event_dropped = parsed_event_valid && event_valid && !event_ready;
+  assign event_sent    = parsed_event_valid && !event_valid;
+  assign event_dropped = parsed_event_valid && event_valid;
 
   always_ff @(posedge clk) begin
     if (event_sent) begin

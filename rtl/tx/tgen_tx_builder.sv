@@ -257,7 +257,7 @@ module tgen_tx_builder
                         : recorded_longer ? {1'b0, length} : 12'd64;
       if (cycle == 5'd8) frame_last <= frame_length - 12'd5;
     end
-    frame_span <= frame_length + 12'(8 - TX_PIN_DELAY);
+    frame_span <= frame_length + 12'(7 - TX_PIN_DELAY);
   end
 
   // Frame control
@@ -403,7 +403,17 @@ module tgen_tx_builder
   // load enable's path
   always_ff @(posedge clk) emit_go <= !rst && !start && active && !discard && cycle == 5'd2;
 
-  assign b_load  = (!mac_tx_valid || mac_tx_ready) && a_valid && !(a_first && mac_tx_busy);
+  // The MAC's outputs are registered here before any logic, because the MAC
+  // sits by its pins. Its ready already leads by the cycle that this costs.
+  logic ready_seen, start_seen, busy_seen;
+
+  always_ff @(posedge clk) begin
+    ready_seen <= !rst && mac_tx_ready;
+    start_seen <= !rst && mac_tx_start;
+    busy_seen  <= !rst && mac_tx_busy;
+  end
+
+  assign b_load  = (!mac_tx_valid || ready_seen) && a_valid && !(a_first && busy_seen);
   assign a_load  = emit_go || (b_load && !a_last);
 
   always_ff @(posedge clk) begin
@@ -418,9 +428,9 @@ module tgen_tx_builder
       else if (b_load) a_valid <= 1'b0;
 
       if (b_load) mac_tx_valid <= 1'b1;
-      else if (mac_tx_ready) mac_tx_valid <= 1'b0;
+      else if (ready_seen) mac_tx_valid <= 1'b0;
 
-      if (mac_tx_valid && mac_tx_ready && mac_tx_last) emit_done <= 1'b1;
+      if (mac_tx_valid && ready_seen && mac_tx_last) emit_done <= 1'b1;
     end
 
     if (start) patch_q <= '0;
@@ -464,16 +474,24 @@ module tgen_tx_builder
     end
   end
 
-  // Start time, taken as the pin time TX_PIN_DELAY cycles after the start,
-  // then the launch to the scheduler once the frame span is known
-  logic                    virtual_start, real_start, launch_wait, pin_known;
-  logic [TX_PIN_DELAY-1:0] pin_line;
-  logic [32:0]             pin_time;
+  // Start time, taken as the pin time TX_PIN_DELAY cycles after the MAC's
+  // start, then the launch to the scheduler once the frame span is known.
+  // launch_end is the time of the frame's last byte, counted like the MAC's
+  // start: eight ticks of preamble and SFD and the frame length, less one. A
+  // discard starts virtually in the cycle in which the MAC would have started,
+  // and passes a register like the MAC's start does.
+  localparam int SEEN_TO_PIN = TX_PIN_DELAY - 1;
 
-  assign virtual_start = active && discard && cycle == 5'd6 && !launch_wait && !launch_done;
-  assign real_start    = awaiting_start && mac_tx_start;
+  logic                   virtual_start, virtual_seen, real_start, launch_wait, pin_known;
+  logic [SEEN_TO_PIN-1:0] pin_line;
+  logic [32:0]            pin_time;
+
+  assign virtual_start = active && discard && cycle == 5'd7 && !launch_wait && !launch_done;
+  assign real_start    = awaiting_start && start_seen;
   assign launched      = launch_wait && pin_known && cycle >= 5'd9;
   assign launch_end    = pin_time + 33'(frame_span);
+
+  always_ff @(posedge clk) virtual_seen <= !rst && virtual_start;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -490,19 +508,19 @@ module tgen_tx_builder
         pin_known   <= 1'b0;
       end
       if (b_load && a_first) awaiting_start <= 1'b1;
-      if (virtual_start || real_start) begin
+      if (virtual_seen || real_start) begin
         launch_wait    <= 1'b1;
         awaiting_start <= 1'b0;
       end
-      pin_line <= TX_PIN_DELAY'({pin_line, virtual_start || real_start});
-      if (pin_line[TX_PIN_DELAY-1]) pin_known <= 1'b1;
+      pin_line <= SEEN_TO_PIN'({pin_line, virtual_seen || real_start});
+      if (pin_line[SEEN_TO_PIN-1]) pin_known <= 1'b1;
       if (launched) begin
         launch_wait <= 1'b0;
         launch_done <= 1'b1;
       end
       if (report_push) reported <= 1'b1;
     end
-    if (pin_line[TX_PIN_DELAY-1]) pin_time <= now;
+    if (pin_line[SEEN_TO_PIN-1]) pin_time <= now;
   end
 
   assign report_due  = active && launch_done && reads_done && !reported;

@@ -1,6 +1,6 @@
 // Transmit port: scheduler, frame builder, transmit reports and registers
 //
-// The scheduler picks the next record and commits it ten cycles before its
+// The scheduler picks the next record and commits it eleven cycles before its
 // MAC start, the builder reads it from the pending store while the preamble
 // leaves, and the report goes back to the engine once the start time is known
 // and the slot has been read. Frames are discarded at their send times while
@@ -232,24 +232,26 @@ module tgen_tx_port
     if (report_push) report_fifo[report_wr] <= report_in;
   end
 
-  // Register access. The map is decoded once and the registers are then
-  // picked by word index.
+  // Register access in two steps. The request is decoded and copied in the
+  // cycle it is taken, and the write and the answer follow a cycle later from
+  // the copy, which keeps the crossing's request register off the register
+  // enables and the read multiplexer.
   localparam int REGISTERS = 12;
 
-  logic        access, write_access, in_map;
-  logic [3:0]  reg_index;
-  logic [31:0] read_data;
+  logic        access, in_map;
+  logic [3:0]  reg_index, answer_index;
+  logic        answer_due, answer_zero, write_access;
+  logic [31:0] read_data, write_data;
 
-  assign reg_req_ready = !reg_rsp_valid;
+  assign reg_req_ready = !reg_rsp_valid && !answer_due;
   assign access        = reg_req_valid && reg_req_ready;
   assign reg_index     = reg_req_addr[5:2];
   assign in_map        = reg_req_addr[15:6] == '0 && reg_req_addr[1:0] == 2'd0
                          && reg_index < 4'(REGISTERS);
-  assign write_access  = access && reg_req_write && in_map;
 
   always_comb begin
     read_data = '0;
-    unique case (reg_index)
+    unique case (answer_index)
       4'd0:    read_data = {30'd0, vlan_enable, enable};
       4'd1:    read_data = {16'd0, vlan_tci};
       4'd2:    read_data = dst_mac[31:0];
@@ -270,28 +272,38 @@ module tgen_tx_port
   always_ff @(posedge clk) begin
     if (rst) begin
       reg_rsp_valid <= 1'b0;
+      answer_due    <= 1'b0;
+      write_access  <= 1'b0;
       enable        <= 1'b0;
       vlan_enable   <= 1'b0;
       vlan_tci      <= '0;
       dst_mac       <= '0;
       src_mac       <= '0;
     end else begin
+      answer_due   <= access;
+      write_access <= access && reg_req_write && in_map;
       if (access) begin
-        reg_rsp_valid <= 1'b1;
-        reg_rsp_rdata <= reg_req_write || !in_map ? 32'd0 : read_data;
+        answer_index  <= reg_index;
+        answer_zero   <= reg_req_write || !in_map;
+        write_data    <= reg_req_wdata;
         reg_rsp_error <= !in_map;
+      end
+
+      if (answer_due) begin
+        reg_rsp_valid <= 1'b1;
+        reg_rsp_rdata <= answer_zero ? 32'd0 : read_data;
       end else if (reg_rsp_ready) begin
         reg_rsp_valid <= 1'b0;
       end
 
       if (write_access) begin
-        unique case (reg_index)
-          4'd0:    {vlan_enable, enable} <= reg_req_wdata[1:0];
-          4'd1:    vlan_tci <= reg_req_wdata[15:0];
-          4'd2:    dst_mac[31:0] <= reg_req_wdata;
-          4'd3:    dst_mac[47:32] <= reg_req_wdata[15:0];
-          4'd4:    src_mac[31:0] <= reg_req_wdata;
-          4'd5:    src_mac[47:32] <= reg_req_wdata[15:0];
+        unique case (answer_index)
+          4'd0:    {vlan_enable, enable} <= write_data[1:0];
+          4'd1:    vlan_tci <= write_data[15:0];
+          4'd2:    dst_mac[31:0] <= write_data;
+          4'd3:    dst_mac[47:32] <= write_data[15:0];
+          4'd4:    src_mac[31:0] <= write_data;
+          4'd5:    src_mac[47:32] <= write_data[15:0];
           default: ;
         endcase
       end
@@ -301,10 +313,10 @@ module tgen_tx_port
   // Counters
   logic clear_sent, clear_discarded, clear_high_water, clear_overflow;
 
-  assign clear_sent       = write_access && reg_index == 4'd8;
-  assign clear_discarded  = write_access && reg_index == 4'd9;
-  assign clear_high_water = write_access && reg_index == 4'd10;
-  assign clear_overflow   = write_access && reg_index == 4'd11;
+  assign clear_sent       = write_access && answer_index == 4'd8;
+  assign clear_discarded  = write_access && answer_index == 4'd9;
+  assign clear_high_water = write_access && answer_index == 4'd10;
+  assign clear_overflow   = write_access && answer_index == 4'd11;
 
   always_ff @(posedge clk) begin
     if (rst || clear_sent) frames_sent <= '0;

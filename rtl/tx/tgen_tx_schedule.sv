@@ -48,8 +48,9 @@ module tgen_tx_schedule
   localparam int          SET_SIZE    = RELEASE_SET_ENTRIES;
   localparam int          BUCKET_LOG2 = 6;
   localparam int          HORIZON     = 160;
-  // Commit runs this many cycles ahead of the MAC start pulse
-  localparam logic [32:0] LEAD        = 33'd10;
+  // Commit runs this many cycles ahead of the MAC start pulse. The MAC's
+  // input register takes one of them.
+  localparam logic [32:0] LEAD        = 33'd11;
 
   // Link RAM regions
   localparam logic [1:0] REGION_NEXT  = 2'd0;
@@ -699,27 +700,28 @@ module tgen_tx_schedule
     end
   end
 
-  // Previous frame end and the wire's earliest free time. Wire times are 33
-  // bits wide, so an idle port's end can be held 2^31 ticks back, which no gap
-  // reaches, and still be compared serially.
+  // Last byte of the previous frame and the wire's earliest free time. Wire
+  // times are 33 bits wide, so an idle port's end can be held 2^31 ticks back,
+  // which no gap reaches, and still be compared serially. A restart counts as
+  // a frame whose last byte left in the tick before it.
   logic [32:0] prev_end, prev_q;
   logic [32:0] wire_wait;
   logic        prev_pending, idle_long;
   logic [1:0]  settle;
 
   // Decisions look AHEAD ticks past now_q. The wire is free once that point
-  // has passed prev_end + MIN_GAP_BYTES, and with AHEAD equal to
-  // MIN_GAP_BYTES this is a compare of prev_end with now_q.
+  // has passed the frame's end, prev_end + 1, plus MIN_GAP_BYTES, and with
+  // AHEAD one above MIN_GAP_BYTES this is a compare of prev_end with now_q.
   localparam int AHEAD = 32'(LEAD) + 2;
 
   always_ff @(posedge clk) prev_q <= prev_end;
 
   always_ff @(posedge clk) begin
-    wire_wait <= prev_q - now_q - 33'(AHEAD - MIN_GAP_BYTES);
+    wire_wait <= prev_q - now_q;
     idle_long <= wire_wait[32:31] == 2'b10;
 
     if (rst) begin
-      prev_end     <= now;
+      prev_end     <= now_q;
       prev_pending <= 1'b0;
       settle       <= 2'd3;
     end else begin
@@ -732,10 +734,10 @@ module tgen_tx_schedule
         prev_end     <= launch_end;
         settle       <= 2'd3;
       end else if (restart) begin
-        prev_end <= now;
+        prev_end <= now_q;
         settle   <= 2'd3;
       end else if (idle_long) begin
-        prev_end <= {now[32:31] - 2'd1, now[30:0]};
+        prev_end <= {now_q[32:31] - 2'd1, now_q[30:0]};
       end
     end
   end
@@ -750,7 +752,8 @@ module tgen_tx_schedule
 
   // Waits of the earliest release and of the stream head. The stream head
   // waits its gap beyond the wire's free time, which wire_wait gives a cycle
-  // late, so its limit is AHEAD rather than AHEAD - 1.
+  // late and from the last byte rather than the end, so its limit is
+  // AHEAD - 1, which is MIN_GAP_BYTES.
   assign release_wait = best_due - now_q[31:0];
   assign stream_wait  = wire_wait + {1'b0, stream_gap};
 
@@ -774,7 +777,7 @@ module tgen_tx_schedule
 
     release_go     <= release_due1 && wire_wait[32];
     stream_go      <= stream_wait[32]
-                      || (stream_wait[31:4] == '0 && stream_wait[3:0] < 4'(AHEAD));
+                      || (stream_wait[31:4] == '0 && stream_wait[3:0] < 4'(MIN_GAP_BYTES));
     release_index2 <= release_index1;
     release_slot2  <= release_slot1;
   end

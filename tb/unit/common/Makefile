@@ -21,3 +21,17 @@ test:
 	  --Mdir $(BUILD)/gray $(COMMON)/tgen_sync.sv $(COMMON)/tgen_gray_sync.sv tb_gray_sync.sv > $(BUILD)/gray_build.log
 	$(BUILD)/gray/Vtb_gray_sync | tee $(BUILD)/gray_run.log
 	grep -q '^PASS' $(BUILD)/gray_run.log
+	$(VERILATOR) --top-module tb_reg_crossing -GUNIT_HALF=5.555 \
+	  --Mdir $(BUILD)/crossing_gate $(COMMON)/tgen_reset_sync.sv $(COMMON)/tgen_async_fifo.sv \
+	  $(COMMON)/tgen_reg_crossing.sv tb_reg_crossing.sv > $(BUILD)/crossing_gate_build.log
+	$(BUILD)/crossing_gate/Vtb_reg_crossing | tee $(BUILD)/crossing_gate_run.log
+	grep -q '^PASS' $(BUILD)/crossing_gate_run.log
+	$(VERILATOR) --top-module tb_reg_crossing -GUNIT_HALF=3.75 \
+	  --Mdir $(BUILD)/crossing_mem $(COMMON)/tgen_reset_sync.sv $(COMMON)/tgen_async_fifo.sv \
+	  $(COMMON)/tgen_reg_crossing.sv tb_reg_crossing.sv > $(BUILD)/crossing_mem_build.log
+	$(BUILD)/crossing_mem/Vtb_reg_crossing | tee $(BUILD)/crossing_mem_run.log
+	grep -q '^PASS' $(BUILD)/crossing_mem_run.log
+	yosys -q -p "read_slang --keep-hierarchy $(COMMON)/tgen_reset_sync.sv $(COMMON)/tgen_async_fifo.sv \
+	  $(COMMON)/tgen_reg_crossing.sv --top tgen_reg_crossing; synth -top tgen_reg_crossing; \
+	  write_json $(BUILD)/crossing.json"
+	python3 crossing_paths.py $(BUILD)/crossing.json

@@ -130,6 +130,10 @@ module tb_mac_loop;
   int          sent_bytes = 0;
 
   // Builder model
+  logic ready_seen = 1'b0;
+
+  always @(posedge clk_tx) ready_seen <= mac_tx_ready;
+
   task automatic send(input int length, input bit corrupt_frame, input int stop_after);
     frame_t frame;
     frame.data = {};
@@ -152,15 +156,16 @@ module tb_mac_loop;
       join_none
     end
 
-    // Inputs change on the falling edge, and a byte is taken on the rising
-    // edge that follows a falling edge with ready high.
+    // Inputs change on the falling edge. A byte is taken on the rising edge
+    // at the end of a cycle whose previous cycle had ready high, which the
+    // builder sees as its own registered copy of ready.
     @(negedge clk_tx);
     mac_tx_valid = 1'b1;
     mac_tx_first = 1'b1;
     mac_tx_last  = length == 1;
     mac_tx_data  = frame.data[0];
     for (int i = 0; i < length; i++) begin
-      while (!mac_tx_ready) @(negedge clk_tx);
+      while (!ready_seen) @(negedge clk_tx);
       @(negedge clk_tx);
       mac_tx_first = 1'b0;
       if (stop_after > 0 && i + 1 == stop_after) begin

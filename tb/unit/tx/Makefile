@@ -10,7 +10,9 @@ RTL := $(ROOT)/rtl/common/tgen_pkg.sv \
        $(ROOT)/rtl/tx/tgen_tx_builder.sv \
        $(ROOT)/rtl/tx/tgen_tx_port.sv \
        $(ROOT)/rtl/tx/tgen_tx_mdio.sv \
-       $(ROOT)/rtl/tx/tgen_tx_common.sv
+       $(ROOT)/rtl/tx/tgen_tx_common.sv \
+       $(ROOT)/rtl/mac/tgen_crc_pkg.sv \
+       $(ROOT)/rtl/mac/tgen_mac_tx.sv
 
 TB := tb_tx_mac.sv tb_tx_mdio_phy.sv tb_tx_port.sv
 

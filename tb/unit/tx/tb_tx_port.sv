@@ -80,7 +80,7 @@ module tb_tx_port;
   );
 
   tb_tx_mac mac (
-    .clk(clk), .ts(ts), .valid(mac_valid), .data(mac_data), .first(mac_first),
+    .clk(clk), .rst(rst), .ts(ts), .valid(mac_valid), .data(mac_data), .first(mac_first),
     .last(mac_last), .ready(mac_ready), .start(mac_start), .busy(mac_busy)
   );
 
@@ -322,8 +322,10 @@ module tb_tx_port;
     deadline = longint'(ts) + limit;
     while (reports < count && longint'(ts) < deadline) @(posedge clk);
     if (reports < count) fail($sformatf("only %0d of %0d reports", reports, count));
-    // A report comes before its frame has left, so let the MAC finish
+    // A report comes before its frame has left, so let the MAC finish and
+    // its monitor log the frame
     while (mac_busy || mac_valid) @(posedge clk);
+    @(posedge clk);
   endtask
 
   task automatic wait_cycles(input int count);
@@ -527,7 +529,7 @@ module tb_tx_port;
     base = longint'(ts) + 100;
     first = reports;
     for (int i = 0; i < 20; i++) give(40 + i, 1'b1, 32'(base + 20000 + 300 * i), 32'h0);
-    wait_cycles(10);
+    wait_cycles(40);
     port_read(16'h001C, value);
     if (value != 32'd20) fail($sformatf("wheel holds %0d, expected 20", value));
     latency = longint'(ts) + 400;

@@ -7,11 +7,125 @@ on seeds 1 and 2. clk_tx runs at 125 MHz, and the unit target is 165 MHz, a
 third above it. Area is counted in LUT-equivalents (LUT4 + 2 x CCU2C + 4 x
 TRELLIS_DPR16X4). Per-module figures come from a synthesis that keeps the
 hierarchy (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`), and the
-placed figures from a flat synthesis of the same sources. "Before" is commit
-d1f8ac8, and every other figure comes from the working tree on d1f8ac8 with
-the transmit sources of this record.
+placed figures from a flat synthesis of the same sources.
+
+## Registered launch handshake and register crossing
+
+"Before" in this section is commit bb75fda, and "after" is the working tree
+on bb75fda with the transmit, MAC and register crossing sources of this
+change.
+
+### Cause
+
+In the whole-design run on e128914 (runs/pnr, run 2, seed 1) the worst
+clk_tx path ran from the builder's launch_wait through the MAC's start into
+the builder's awaiting_start, 10.56 ns with 9.16 ns of routing. The placer put
+the builder in the middle of the device and the MAC by its pins, and the
+handshake between them was combinational at both ends: the MAC started from
+the builder's valid and first in the same cycle, its ready was partly made
+from them, and the builder used the MAC's start, ready and busy directly in
+its load enables. The register crossing in front of the port had the same
+shape, with its FIFO's output register driving the port's register decode.
+
+Out of context the port alone never shows this, because the MAC and the
+crossing sit in the top level. We therefore also placed a wrapper of the
+port, the MAC (tgen_mac_tx, without the RGMII cells) and the register
+crossing. Its worst path before the change was the crossing's FIFO output
+through the port's read multiplexer:
+
+```
+ERROR: Max frequency for clock      'clk': 164.31 MHz (FAIL at 165.02 MHz)
+Info:   clk-to-q  0.40  0.40 Source crossing.request_fifo.rd_data_TRELLIS_FF_Q_6.Q
+```
+
+### Fix
+
+Every signal between the builder and the MAC now has a register at each end.
+The MAC registers valid, data, first and last before any logic, and its
+ready, start and busy are flops, which the builder registers again. A byte
+offered in the cycle after ready was high is taken, so the MAC raises ready
+two cycles before it needs the first frame byte and drops it once the last
+byte has arrived. The MAC's input register delays the start by one cycle
+against the commit, so the scheduler commits a cycle earlier (LEAD 11, was
+10). The builder now reports the time of the frame's last byte as the launch
+end, and a restart takes the registered now_q, so the wire check needs no
+extra adder and the stream compare's limit becomes MIN_GAP_BYTES. Gaps are
+unchanged. The release path from the hand-over to the first preamble byte at
+the pins grows from 21 to 22 cycles.
+
+The register crossing now ends in a request register and a response holding
+register on the unit side (rtl/common/tgen_reg_crossing.sv), and the port's
+register block decodes and copies a request in the cycle it takes it and
+writes and answers a cycle later.
+
+### Results
+
+| Design | LUT4 | CCU2C | DPR16X4 | LUT-eq | FF | TRELLIS_COMB | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| port, before | 1,465 | 305 | 37 | 2,223 | 1,695 | 2,459 | 168.92 | 181.36 | 177.59 | 179.57 |
+| port, after | 1,477 | 305 | 37 | 2,235 | 1,737 | 2,471 | 173.25 | 178.83 | 162.71 | 170.94 |
+| port, MAC and crossing, before | 1,593 | 305 | 38 | 2,355 | 1,957 | 2,593 | 164.31 | 179.08 | 168.07 | 170.01 |
+| port, MAC and crossing, after | 1,618 | 305 | 38 | 2,380 | 2,101 | 2,618 | 181.19 | 174.09 | 174.70 | 181.16 |
+
+Fmax of clk is in MHz at a target of 165 MHz, and the wrapper's clk_host is
+timed at 133 MHz (above 275 MHz in every run). The port alone after the
+change, seeds 1 and 2:
+
+```
+Info: Max frequency for clock 'clk': 173.25 MHz (PASS at 165.02 MHz)
+Info: Max frequency for clock 'clk': 178.83 MHz (PASS at 165.02 MHz)
+```
+
+The wrapper after the change, seed 1, whose worst path is a block RAM output:
+
+```
+Info: 	          TRELLIS_FF:    2101/  83640     2%
+Info: 	        TRELLIS_COMB:    2618/  83640     3%
+Info: Max frequency for clock      'clk': 181.19 MHz (PASS at 165.02 MHz)
+```
+
+The change costs 12 LUT-equivalents and 42 flops in the port, and 25
+LUT-equivalents and 144 flops with the MAC and the crossing.
+
+### Tests
+
+`make -C tb/unit/tx test` passes in Verilator and Icarus. The testbench now
+drives the real tgen_mac_tx and checks the preamble, the SFD, the FCS and the
+12-byte minimum on its output, where it used to model the MAC. It measures
+the already due release at 22 cycles:
+
+```
+release already due: MAC start 20 cycles after the hand-over, first preamble byte at the pins after 22
+```
+
+Every start time in the testbench is checked to the cycle against its gap or
+due time. With the MAC's input register but the old lead and launch end (a
+copy of the sources, not kept), every stream gap comes out one byte time long:
+
+```
+ERROR at ts 12700: stream gap: slot 1 starts at 3629, expected 3628 (1 off)
+```
+
+The read of the wheel count after twenty held releases now waits 40 cycles
+instead of 10. With the extra cycle that the testbench now waits after each
+batch of reports, the old sources read 19 there as well, so the check had no
+margin. `make -C tb/unit/mac test` passes with its builder model changed to
+the registered ready, and `make -C tb/unit/tx lint` gives no warning.
+
+### Not met or not checked
+
+Seed 3 of the port alone fails at 162.71 MHz on the scheduler's boundary to
+detach_due path, which is unchanged by this work and passed at 177.59 MHz
+before. The wrapper passes on all four seeds. No run of the whole device was
+made, so the 9.16 ns path is not measured again. We tried to hold the MAC and
+the crossing's FIFOs apart from the port with nextpnr regions, to model the
+device's distances out of context, but the static placer did not finish
+legalising in 20 minutes, and those runs were dropped.
 
 ## Area reduction
+
+"Before" in this section is commit d1f8ac8, and every other figure comes
+from the working tree on d1f8ac8 with the transmit sources of this record.
 
 The scheduler, builder and port took 3,083 LUT-equivalents against the 2,200
 a port that the requirement's frame builder and rewriter line allows. We first
