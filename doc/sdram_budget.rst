@@ -159,15 +159,18 @@ routed I/O timing shows a wider spread, the read data can instead be captured
 by a fabric register on a separate clock phase chosen for the read window, at
 the price of a crossing back into clk_mem.
 
-The read data reaches the clients in the twelfth cycle after the READ leaves
-the command register. The controller counts six cycles to the pins (four
-pipeline stages, the output stage and the I/O register), then four cycles to
-the capture edge, one in the IDDRX1F and one fabric register. The count is the
-READ_LATENCY parameter of tgen_mem_system and must be changed with the phase.
-Write data is pulled from the client four cycles before the output stage. The
-arbiter registers the pull on its way to the clients, and the client's block
-RAM output, its output register and the arbiter's merged word take one cycle
-each.
+The read data reaches the clients in the thirteenth cycle after the READ
+leaves the command register. The controller counts seven cycles to the pins
+(five pipeline stages, the output stage and the I/O register), then four
+cycles to the capture edge, one in the IDDRX1F and one fabric register. The
+count is the READ_LATENCY parameter of tgen_mem_system and must be changed
+with the phase. Write data is pulled from the client five cycles before the
+output stage (WRITE_LEAD), as many as the command pipeline has stages, so a
+word meets its WRITE at the output stage. The arbiter registers the pull on
+its way to the clients, and the block RAM output, a register beside the RAM,
+the stager's output register and the arbiter's merged word take one cycle
+each. The pipeline stages all sit ahead of the output stage, so the pin timing
+above does not depend on them.
 
 Bus turnaround
 --------------
@@ -246,11 +249,13 @@ and tRCD. In the worst case every line loses 5 cycles, so the efficiency is
 even mix of reads and writes a line loses about 2 cycles, for about 95% or
 509 MB/s.
 
-A client has one line outstanding at a time. A client alone leaves 11 to 16
-idle cycles between its lines, because it asks for the next line only when the
-previous one is done and the request passes the registered arbiter, so one
-client alone gets about 80% of the peak. With more than one client busy the
-other clients' lines fill those cycles.
+A client has one line outstanding at a time and asks for the next line only
+when the previous one is done. The request then passes the registered arbiter
+and waits for its ACTIVE, and a reading client also waits for the read
+latency, so a client alone leaves idle cycles between its lines. In the unit
+testbench a capture or fill writer alone left 14 to 16 idle cycles, about 81%
+of the peak, and a replay reader or drain engine alone 27 or 28, about 70%.
+With more than one client busy the other clients' lines fill those cycles.
 
 Load at 512-byte frames
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -307,23 +312,28 @@ Block CRCs
 Each fill block and each capture block carries a CRC-32 of its records. One
 CRC unit serves both fill engines and both drain engines. The controller's
 burst sequencer gives every word, read or written, a cycle of its own. A read
-word reaches the clients READ_LATENCY cycles after that cycle, and a fill word
-is held back in a shift register until it lies the same distance behind its
-own. The merged stream then carries at most one word per cycle, and a
-simulation check in tgen_mem_system reports a cycle in which both would
-arrive. A word counts when its record is in the line's record mask, so the
-DQM-masked records of a partial line are skipped.
+word reaches the clients READ_LATENCY cycles after that cycle and the CRC unit
+a cycle later, and a fill word is held back in a shift register until it lies
+the same READ_LATENCY + 1 cycles behind its own. The merged stream then
+carries at most one word per cycle, and a simulation check in tgen_mem_system
+reports a cycle in which both would arrive. A word counts when its record is
+in the line's record mask, so the DQM-masked records of a partial line are
+skipped.
 
-The unit keeps a state register per engine and a working copy for the engine
-of the last word. A word of the same engine as the word before steps the
-working copy, and any other word steps a copy of its engine's state that was
-read a cycle ahead, so no engine select sits inside the one-cycle loop. With
-READ_LATENCY at 12, the CRC of a fill block is final fourteen cycles after its
-last word is pulled. The stager reports idle three cycles after that pull, and
-the fill engine waits thirteen more cycles before it compares the CRC with the
-block header. A drain block is handed to the sender only after the loader's
-settle time of four cycles, and its CRC is final three cycles after the last
-word returns.
+The unit keeps a state register per engine and a step register, which holds
+the state of the word in the step already XORed with that word's data. A word
+that follows one of its own engine takes the step's result as its state, and
+any other word takes its engine's state register, in both cases XORed with
+its own data on the way into the step register. Neither an engine select nor
+a data XOR therefore sits inside the one-cycle loop, which is three LUTs
+deep. Counted from the controller's pull of a fill block's last word, that
+word reaches the CRC unit READ_LATENCY + 1 cycles later and the engine's state
+register holds the final CRC from READ_LATENCY + 4 cycles on, 17 with
+READ_LATENCY at 13. The stager reports idle four cycles after the pull, and
+the fill engine waits READ_LATENCY + 2 cycles more before it compares the CRC
+with the block header, two more than it needs. A drain block is handed to the
+sender only after the loader's settle time of four cycles, and its CRC is
+final four cycles after the last word leaves the controller.
 
 Ring sizes are powers of two from 512 bytes to 16 MB, so every ring position
 wraps by masking with size - 1, fits in 18 bits, and ring occupancy is the

@@ -57,7 +57,7 @@ module tgen_capture_ring_writer
   logic [3:0]  report_word;
   logic [31:0] report_data;
   report_t     held;
-  logic [47:0] held_ts;
+  logic [15:0] held_ts_high;
 
   // Stager
   logic        stage_valid, stage_ready, stage_room, stage_idle, stage_busy, stage_flush;
@@ -97,12 +97,19 @@ module tgen_capture_ring_writer
 
   assign busy = stage_busy;
 
-  // Report record words
-  assign report_data = report_word == 4'd0 ? held_ts[31:0]
-                       : report_word == 4'd1 ? {3'b000, held.port, 11'd0, held_ts[47:32]}
-                       : report_word == 4'd2 ? {1'b1, held.generation, held.flow, 16'd0}
-                       : report_word == 4'd3 ? {held.count, 8'd0, held.kind}
-                       : 32'd0;
+  // Report record words, each registered a word ahead, so only the record
+  // select stands between the register and the staging RAM
+  always_ff @(posedge clk) begin
+    if (state == IDLE && report_valid && run) report_data <= ts[31:0];
+    else if (state == REPORT && stage_ready) begin
+      case (report_word)
+        4'd0:    report_data <= {3'b000, held.port, 11'd0, held_ts_high};
+        4'd1:    report_data <= {1'b1, held.generation, held.flow, 16'd0};
+        4'd2:    report_data <= {held.count, 8'd0, held.kind};
+        default: report_data <= 32'd0;
+      endcase
+    end
+  end
 
   assign stage_valid  = (state == RECORD && capw_valid) || state == REPORT;
   assign stage_data   = state == REPORT ? report_data : capw_data;
@@ -114,7 +121,7 @@ module tgen_capture_ring_writer
       state          <= IDLE;
       report_word    <= '0;
       held           <= '0;
-      held_ts        <= '0;
+      held_ts_high   <= '0;
       record_dropped <= 1'b0;
     end else begin
       record_dropped <= 1'b0;
@@ -125,7 +132,7 @@ module tgen_capture_ring_writer
         IDLE: begin
           if (report_valid && run) begin
             held        <= report;
-            held_ts     <= ts;
+            held_ts_high <= ts[47:32];
             report_word <= '0;
             if (stage_room && !clear) begin
               state <= REPORT;

@@ -54,7 +54,7 @@ module tgen_drain_engine
   // port is flushed between FLUSH_CYCLES and two ticks later
   localparam int AGE_SHIFT = FLUSH_CYCLES >= 256 ? $clog2(FLUSH_CYCLES) - 7 : 0;
   localparam int AGE_TICKS = (FLUSH_CYCLES + 2 ** AGE_SHIFT - 1) / 2 ** AGE_SHIFT + 1;
-  localparam int AGE_BITS  = $clog2(AGE_TICKS + 1);
+  localparam int AGE_BITS  = $clog2(AGE_TICKS + 2);
 
   logic tick;
 
@@ -106,7 +106,7 @@ module tgen_drain_engine
   // Records waiting per port, three cycles late, and how long they have waited
   logic [4:0]           available [2];
   logic [AGE_BITS-1:0]  age [2];
-  logic [1:0]           aged;
+  logic [1:0]           aged, age_clear, age_full;
   logic [1:0]           eligible;
   logic                 block_start;
   logic                 start_port;
@@ -141,8 +141,8 @@ module tgen_drain_engine
   logic [4:0]           load_left;
   logic [4:0]           load_total;
   logic [RING_BITS-1:0] position;
-  logic                 prepared;
-  logic [2:0]           line_space, take;
+  logic [1:0]           prepare_step;
+  logic [2:0]           line_space, take, take_held;
   logic [31:0]          sequence_number [2];
 
   // Finished block waiting for the sender
@@ -152,6 +152,20 @@ module tgen_drain_engine
   logic [31:0] ready_crc;
   logic [31:0] ready_sequence;
   logic        ready_take;
+
+  // Ages. An age restarts a cycle after its port runs empty or is loaded, and
+  // a reset reaches it the same way, which keeps the loader's wide reset off
+  // the counters. The full flag is a cycle old, so an age can pass the limit
+  // by one tick.
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 2; q++) begin
+      age_clear[q] <= rst || clear || available[q] == 0 || (load_state == REQUEST && load_port == q[0]);
+      age_full[q]  <= age[q] >= AGE_BITS'(AGE_TICKS);
+      aged[q]      <= age_full[q] && !age_clear[q];
+      if (age_clear[q]) age[q] <= '0;
+      else if (tick && !age_full[q]) age[q] <= age[q] + 1'b1;
+    end
+  end
 
   assign req_port    = load_port;
   assign line_space  = 3'd4 - 3'(position[1:0]);
@@ -182,13 +196,11 @@ module tgen_drain_engine
       ready_count      <= '0;
       ready_crc        <= '0;
       ready_sequence   <= '0;
-      age[0]           <= '0;
-      age[1]           <= '0;
-      aged             <= '0;
       settle           <= '0;
       block_room       <= 1'b0;
       advancing        <= 1'b0;
-      prepared         <= 1'b0;
+      prepare_step     <= '0;
+      take_held        <= '0;
     end else begin
       crc_restart <= 1'b0;
       position    <= read_position[load_port];
@@ -196,12 +208,6 @@ module tgen_drain_engine
 
       // Only the loader fills the buffer, so a room flag a cycle old is safe
       block_room <= buffered <= 6'(32 - DRAIN_BLOCK_RECORDS);
-
-      for (int q = 0; q < 2; q++) begin
-        if (available[q] == 0 || (load_state == REQUEST && load_port == q[0])) age[q] <= '0;
-        else if (tick && age[q] != AGE_BITS'(AGE_TICKS)) age[q] <= age[q] + 1'b1;
-        aged[q] <= age[q] == AGE_BITS'(AGE_TICKS) && !(load_state == REQUEST && load_port == q[0]);
-      end
 
       if (ready_take) ready_valid <= 1'b0;
 
@@ -215,16 +221,19 @@ module tgen_drain_engine
           load_state <= REQUEST;
         end
 
-        // The read position of the port is registered in the first cycle
+        // The read position of the port is registered in the first cycle and
+        // the records of the line in the second
         REQUEST: begin
-          prepared <= !prepared;
-          if (prepared) begin
-            fetch_first <= position[1:0];
-            fetch_count <= take;
-            req_valid   <= 1'b1;
-            req_offset  <= position[RING_BITS-1:2];
-            req_mask    <= line_mask(position[1:0], take);
-            load_state  <= LOAD;
+          prepare_step <= prepare_step + 1'b1;
+          take_held    <= take;
+          if (prepare_step == 2'd2) begin
+            prepare_step <= '0;
+            fetch_first  <= position[1:0];
+            fetch_count  <= take_held;
+            req_valid    <= 1'b1;
+            req_offset   <= position[RING_BITS-1:2];
+            req_mask     <= line_mask(position[1:0], take_held);
+            load_state   <= LOAD;
           end
         end
 

@@ -12,12 +12,14 @@ module tgen_fill_engine
   import tgen_mem_pkg::*;
 #(
   parameter logic CHANNEL  = 1'b0,
-  parameter int   CRC_WAIT = 13
+  parameter int   CRC_WAIT = 15
 ) (
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 run,
   input  logic                 clear,
+  // The domain reset or the clear, one register that the system provides
+  input  logic                 restart,
 
   // Fill words
   input  logic                 fill_valid,
@@ -57,12 +59,16 @@ module tgen_fill_engine
   logic        header_good;
   logic        port;
   logic [9:0]  record_count;
+  logic        record_empty;
   logic [31:0] block_sequence;
   logic [31:0] block_crc;
   logic [31:0] expected [2];
+  logic        sequence_take;
   logic [13:0] words_left;
+  logic        last_word, record_end;
   logic        record_start;
   logic [4:0]  check_wait;
+  logic        check_zero;
   logic        crc_good, crc_zero, sequence_good;
 
   // The compares settle for several cycles before they are used
@@ -91,7 +97,7 @@ module tgen_fill_engine
 
   tgen_ring_stager #(.STAGE_LOG2(5), .WRITER_SPACE(1'b1)) stager (
     .clk              (clk),
-    .rst              (rst || clear),
+    .rst              (restart),
     .mask             (port_mask),
     .ring_read        (port_read),
     .restart          (stage_restart),
@@ -127,16 +133,22 @@ module tgen_fill_engine
   assign req_port    = port;
 
   // Records pass to the stager a whole record at a time while both the stager and
-  // the ring have room. The stager takes every word offered, so both flags are
-  // registered once more here to keep them off the wide enable. The space flag
-  // is then two cycles old, which still leaves room for the record because a
-  // record takes 16 cycles and the flag keeps one record in hand.
+  // the ring have room. The stager takes every word offered, so the pass is
+  // decided a cycle ahead into a register of its own, which keeps the flags off
+  // the wide enable. The space flag is then two cycles old, which still leaves
+  // room for the record because a record takes 16 cycles and the flag keeps
+  // one record in hand. The first word of a block waits a cycle for the pass.
   logic record_open, in_records, pass;
 
-  always_ff @(posedge clk) record_open <= stage_space && stage_room;
+  assign record_open = stage_space && stage_room;
 
-  assign pass         = run && in_records && (!record_start || record_open);
-  assign stage_valid  = fill_valid && pass;
+  always_ff @(posedge clk) begin
+    if (restart) pass <= 1'b0;
+    else if (stage_valid) pass <= !last_word && (!record_end || record_open);
+    else pass <= in_records && (!record_start || record_open);
+  end
+
+  assign stage_valid  = fill_valid && pass && run;
   assign fill_ready   = !run || state == HEADER || state == SKIP || pass;
   assign stage_flush  = state == FINISH;
 
@@ -144,6 +156,11 @@ module tgen_fill_engine
   logic [31:0] word;
   logic        pass_through;
   logic        word1_good;
+
+  // Header words 2 and 3 are taken a cycle late from a register of their own,
+  // which keeps the header word decode off their wide enable
+  logic        header_take, header_crc;
+  logic [31:0] header_held;
 
   assign word       = fill_data;
   assign word1_good = word[7:0] == BLOCK_VERSION && word[9] == CHANNEL && !word[10];
@@ -153,21 +170,32 @@ module tgen_fill_engine
   assign pass_through = fill_valid && (state == HEADER || state == SKIP);
 
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
+    header_take <= run && pass_through && state == HEADER && header_word[3:1] == 3'd1;
+    header_crc  <= header_word[0];
+    header_held <= word;
+    if (header_take && header_crc) block_crc <= header_held;
+    if (header_take && !header_crc) block_sequence <= header_held;
+  end
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
       state          <= HEADER;
       header_word    <= '0;
       hunting        <= 1'b0;
       header_good    <= 1'b0;
       port           <= 1'b0;
       record_count   <= '0;
-      block_sequence <= '0;
-      block_crc      <= '0;
+      record_empty   <= 1'b1;
       expected[0]    <= '0;
       expected[1]    <= '0;
+      sequence_take  <= 1'b0;
       words_left     <= '0;
+      last_word      <= 1'b0;
+      record_end     <= 1'b0;
       record_start   <= 1'b0;
       in_records     <= 1'b0;
       check_wait     <= '0;
+      check_zero     <= 1'b0;
       committed[0]   <= '0;
       committed[1]   <= '0;
       stage_restart  <= 1'b0;
@@ -177,6 +205,11 @@ module tgen_fill_engine
       stage_restart <= 1'b0;
       block_done    <= 1'b0;
       block_error   <= 1'b0;
+
+      // The next sequence number of the port is stored a cycle after the
+      // header's last word, which keeps the header decode off its enable
+      sequence_take <= 1'b0;
+      if (sequence_take) expected[port] <= block_sequence + 1'b1;
 
       if (run) begin
         case (state)
@@ -195,20 +228,21 @@ module tgen_fill_engine
                 header_good  <= word1_good;
                 port         <= word[8];
                 record_count <= word[25:16];
+                record_empty <= word[25:16] == 10'd0;
               end
-              4'd2: block_sequence <= word;
-              4'd3: block_crc <= word;
               4'd15: begin
                 words_left <= {record_count, 4'd0};
+                last_word  <= 1'b0;
+                record_end <= 1'b0;
                 if (!header_good) begin
                   block_error <= 1'b1;
                   hunting     <= 1'b1;
                 end else begin
-                  expected[port] <= block_sequence + 1'b1;
+                  sequence_take <= 1'b1;
                   if (!sequence_good) begin
                     block_error <= 1'b1;
-                    if (record_count != 0) state <= SKIP;
-                  end else if (record_count != 0) begin
+                    if (!record_empty) state <= SKIP;
+                  end else if (!record_empty) begin
                     record_start  <= 1'b1;
                     stage_restart <= 1'b1;
                     state         <= RECORDS;
@@ -223,24 +257,20 @@ module tgen_fill_engine
             endcase
           end
 
-          // The next word starts a record when this one ends the last
-          RECORDS: if (stage_valid) begin
-            words_left   <= words_left - 1'b1;
-            record_start <= words_left[3:0] == 4'd1;
-            if (words_left == 14'd1) begin
-              state      <= FINISH;
-              in_records <= 1'b0;
-            end
-          end
+          // Words of the records, below
+          RECORDS: ;
 
           // The last word's CRC step ends CRC_WAIT cycles after the stager goes idle
           FINISH: if (stage_idle) begin
             check_wait <= 5'(CRC_WAIT);
+            check_zero <= CRC_WAIT == 0;
             state      <= CHECK;
           end
 
-          CHECK: if (check_wait != 0) begin
+          // The zero flag follows the wait a cycle ahead, off the commit enable
+          CHECK: if (!check_zero) begin
             check_wait <= check_wait - 1'b1;
+            check_zero <= check_wait == 5'd1;
           end else begin
             if (crc_good) begin
               committed[port] <= stage_written;
@@ -254,11 +284,25 @@ module tgen_fill_engine
 
           SKIP: if (pass_through) begin
             words_left <= words_left - 1'b1;
-            if (words_left == 14'd1) state <= HEADER;
+            last_word  <= words_left == 14'd2;
+            if (last_word) state <= HEADER;
           end
 
           default: state <= HEADER;
         endcase
+
+        // The next word starts a record when this one ends the last. The last
+        // and record end flags are compared a word ahead.
+        if (stage_valid) begin
+          words_left   <= words_left - 1'b1;
+          last_word    <= words_left == 14'd2;
+          record_end   <= words_left[3:0] == 4'd2;
+          record_start <= record_end;
+          if (last_word) begin
+            state      <= FINISH;
+            in_records <= 1'b0;
+          end
+        end
       end
     end
   end

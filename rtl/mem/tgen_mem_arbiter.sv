@@ -8,7 +8,7 @@
 // in front of the controller. Write data and read data are routed by the
 // transfer tag that the controller returns. The pick of each class and the
 // grant are registered, so a granted request is still seen for two cycles and
-// a grant is made at most every third cycle, far more often than a line is
+// a grant is made at most every fourth cycle, far more often than a line is
 // transferred.
 module tgen_mem_arbiter
   import tgen_mem_pkg::*;
@@ -87,19 +87,20 @@ module tgen_mem_arbiter
     class_request[3] = req_valid[7:4] & ~replay_urgent;
   end
 
-  // Winner
+  // Winner. Any request at all is registered beside the picks, and whether a
+  // grant may be made is decided a cycle ahead, so the load is one LUT.
   logic [2:0] pick [4];
-  logic       found;
+  logic       found, allowed;
   logic [1:0] winner_class;
   logic [3:0] winner;
   logic       load;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) pick[c] <= rst ? 3'b000 : rotate_pick(class_request[c], rotate[c]);
+    found <= req_valid != 0 && !rst;
   end
 
   always_comb begin
-    found        = 1'b1;
     winner_class = 2'd0;
     winner       = '0;
     if (pick[0][2]) begin
@@ -111,15 +112,19 @@ module tgen_mem_arbiter
     end else if (pick[2][2]) begin
       winner_class = 2'd2;
       winner       = {2'b10, pick[2][1:0]};
-    end else if (pick[3][2]) begin
+    end else begin
       winner_class = 2'd3;
       winner       = {2'b01, pick[3][1:0]};
-    end else begin
-      found = 1'b0;
     end
   end
 
-  assign load      = found && !grant_valid && !stage_valid && (!ctrl_valid || ctrl_ready);
+  // The controller register is free by the next cycle when it is empty now or
+  // being taken, and nothing else is on its way to it
+  always_ff @(posedge clk) begin
+    allowed <= !load && !grant_valid && !stage_valid && !(ctrl_valid && !ctrl_ready) && !rst;
+  end
+
+  assign load      = found && allowed;
   assign req_ready = grant;
 
   // Request of the granted client, through a one-hot select
@@ -206,7 +211,7 @@ module tgen_mem_arbiter
   assign idle = in_flight == 0;
 
   // The pull is registered on its way to the clients, and their write data
-  // comes two cycles after it. A writer's word is zero outside its own pull, so
+  // comes three cycles after it. A writer's word is zero outside its own pull, so
   // the words are merged with an OR and registered here.
   logic [31:0] selected_data;
 

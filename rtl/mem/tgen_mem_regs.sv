@@ -65,8 +65,7 @@ module tgen_mem_regs
   // queued counts, and a sweep adds one queued count to its RAM word per
   // cycle, so a full pass takes SWEEP cycles and a read lags its events by at
   // most that. A host read of a counter borrows the RAM's read port for one
-  // cycle, and the sweep waits in that cycle. The word is registered before
-  // the response, so a read is answered two cycles after it is taken.
+  // cycle, and the sweep waits in that cycle.
   localparam int SWEEP = 21;
 
   // Capture drops can come in every cycle, and a pass with host reads takes up
@@ -83,10 +82,16 @@ module tgen_mem_regs
   logic [31:0]      counters [32];
   logic [1:0]       fill_sticky;
 
-  // Access registers, filled when a request is taken
-  logic        pending, answer, write_held, ring_held, read_error_held;
-  logic [4:0]  index_held;
-  logic [31:0] ring_value_held, counter_value_held;
+  // A request is taken into registers and decoded in the next cycle. A ring
+  // write lands in the cycle after that, and the response leaves a cycle later.
+  logic        take, decoding, pending, answer;
+  logic        request_write, request_ring, request_size;
+  logic [15:0] request_addr;
+  logic [19:0] request_lines;
+  logic [1:0]  request_clear;
+  logic        write_held, ring_held, pointer_held, read_error_held;
+  logic [1:0]  kind_held;
+  logic [31:0] value_held, ring_value_held, counter_value_held;
 
   always_comb begin
     events        = '0;
@@ -98,7 +103,7 @@ module tgen_mem_regs
     events[20]    = refresh_strobe;
   end
 
-  assign counter_raddr = sweep_hold ? index_held : sweep;
+  assign counter_raddr = sweep_hold ? request_addr[6:2] : sweep;
   assign counter_rdata = counters[counter_raddr];
 
   always_ff @(posedge clk) begin
@@ -139,33 +144,31 @@ module tgen_mem_regs
     else shadow_default = {1'b0, sweep[3], sweep[2:1], 16'd0};
   end
 
-  // Ring pointer of a read, by {capture, read side, ring}
-  logic [RING_BITS-1:0] pointers [16];
-  logic [3:0]           pointer_index;
+  // Ring pointers of a read, by {capture, read side} and ring
+  logic [RING_BITS-1:0] pointers [4][4];
+  logic [RING_BITS-1:0] pointer_pick [4];
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      pointers[p]      = replay_write[p];
-      pointers[4 + p]  = replay_read[p];
-      pointers[8 + p]  = capture_write[p];
-      pointers[12 + p] = capture_read[p];
+      pointers[0][p] = replay_write[p];
+      pointers[1][p] = replay_read[p];
+      pointers[2][p] = capture_write[p];
+      pointers[3][p] = capture_read[p];
     end
   end
 
-  // Register access. Ring values, status and credits are registered when a
-  // request is taken, and the response leaves two cycles later.
+  // Request decode, from the registers of the taken request
   logic [1:0] ring;
   logic       read_error;
 
-  assign ring          = reg_req_addr[5:4];
-  assign reg_req_ready = !reg_rsp_valid && !pending && !answer && !clearing;
-  assign shadow_raddr  = {reg_req_addr[6], ring, reg_req_addr[2]};
-  assign pointer_index = {reg_req_addr[6], reg_req_addr[2], ring};
+  assign take         = reg_req_valid && reg_req_ready;
+  assign ring         = request_addr[5:4];
+  assign shadow_raddr = {request_addr[6], ring, request_addr[2]};
 
   always_comb begin
-    read_error = reg_req_addr[15:8] != 8'h00 || reg_req_addr[1:0] != 2'b00;
-    if (reg_req_addr[7]) begin
-      case (reg_req_addr[6:2])
+    read_error = request_addr[15:8] != 8'h00 || request_addr[1:0] != 2'b00;
+    if (request_addr[7]) begin
+      case (request_addr[6:2])
         5'h00, 5'h01, 5'h02, 5'h03, 5'h04, 5'h05,
         5'h08, 5'h09, 5'h0A, 5'h0B, 5'h0C, 5'h0D, 5'h0E, 5'h0F,
         5'h10, 5'h11, 5'h12, 5'h13, 5'h14: ;
@@ -175,28 +178,32 @@ module tgen_mem_regs
   end
 
   // A ring size must be a power of two from two lines to 16 MB. Any other value
-  // is refused with an error and the size stays as it was. A ring write is taken
-  // into registers and applied in the next cycle, while the response waits.
-  logic                 ring_config_write, size_write, size_good;
-  logic [19:0]          size_lines;
-  logic [15:0]          size_less;
-  logic [2:0]           config_kind;
+  // is refused with an error and the size stays as it was. The single set bit
+  // is found by groups of four rather than by a subtraction, which would put a
+  // carry chain ahead of the error flag.
+  function automatic logic single_bit(input logic [15:0] value);
+    logic [3:0] any, many;
+    for (int g = 0; g < 4; g++) begin
+      any[g]  = value[4*g +: 4] != 4'd0;
+      many[g] = (value[4*g +: 4] & (value[4*g +: 4] - 4'd1)) != 4'd0;
+    end
+    return any != 4'd0 && many == 4'd0 && (any & (any - 4'd1)) == 4'd0;
+  endfunction
+
+  logic                 config_write, size_good;
+  logic [14:0]          size_less;
+  logic                 config_held, config_capture, config_size;
   logic [1:0]           config_ring;
+  logic [19:0]          config_data;
   logic [RING_BITS-1:0] config_mask;
 
-  assign size_lines        = reg_req_wdata[27:8];
-  assign size_less         = size_lines[16:1] - 1'b1;
-  assign size_good         = size_lines[19:17] == 3'd0 && !size_lines[0] && size_lines[16:1] != 16'd0
-                             && (size_lines[16:1] & size_less) == 16'd0;
-  assign size_write        = reg_req_write && reg_req_addr[15:7] == 9'd0 && reg_req_addr[3:0] == 4'h4;
-  assign ring_config_write = reg_req_valid && reg_req_ready && reg_req_write
-                             && reg_req_addr[15:7] == 9'd0 && reg_req_addr[3] == 1'b0
-                             && reg_req_addr[1:0] == 2'b00 && (!size_write || size_good);
+  assign size_less    = request_lines[15:1] - 1'b1;
+  assign size_good    = request_lines[19:17] == 3'd0 && !request_lines[0] && single_bit(request_lines[16:1]);
+  assign config_write = request_ring && (!request_size || size_good);
 
-  assign shadow_we    = clearing ? !sweep[4] : ring_config_write;
+  assign shadow_we    = clearing ? !sweep[4] : config_held;
   assign shadow_waddr = clearing ? sweep[3:0] : shadow_raddr;
-  assign shadow_wdata = clearing ? shadow_default
-                        : reg_req_addr[2] ? size_lines : {1'b0, reg_req_wdata[26:8]};
+  assign shadow_wdata = clearing ? shadow_default : config_data;
 
   // The arbiter reads the bases from a copy of their half of the shadow
   logic [LINE_BITS-1:0] bases [8];
@@ -208,43 +215,104 @@ module tgen_mem_regs
 
   assign ring_base = bases[base_ring];
 
+  // Ready is a register of its own. It falls with every request taken and
+  // rises when the response is taken or the clearing pass ends.
+  always_ff @(posedge clk) begin
+    if (rst) reg_req_ready <= 1'b0;
+    else if (take) reg_req_ready <= 1'b0;
+    else if (clearing ? sweep == 5'(SWEEP - 1) : reg_rsp_valid && reg_rsp_ready) reg_req_ready <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      request_write <= reg_req_write;
+      request_addr  <= reg_req_addr;
+      // Ring writes are told apart from the address as it is taken
+      request_ring  <= reg_req_write && reg_req_addr[15:7] == 9'd0 && reg_req_addr[3] == 1'b0
+                       && reg_req_addr[1:0] == 2'b00;
+      request_size  <= reg_req_write && reg_req_addr[15:7] == 9'd0 && reg_req_addr[3:0] == 4'h4;
+      request_lines <= reg_req_wdata[27:8];
+      request_clear <= reg_req_wdata[1:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int p = 0; p < 4; p++) begin
         replay_mask[p]  <= '1;
         capture_mask[p] <= '1;
+        pointer_pick[p] <= '0;
       end
       fill_sticky     <= '0;
       capture_written <= 1'b0;
-      config_kind     <= '0;
+      config_held     <= 1'b0;
+      config_capture  <= 1'b0;
+      config_size     <= 1'b0;
       config_ring     <= '0;
+      config_data     <= '0;
       config_mask     <= '0;
+      decoding        <= 1'b0;
       pending         <= 1'b0;
       answer          <= 1'b0;
       sweep_hold      <= 1'b0;
       write_held      <= 1'b0;
       ring_held       <= 1'b0;
-      counter_value_held <= '0;
+      pointer_held    <= 1'b0;
+      kind_held       <= '0;
       read_error_held <= 1'b0;
-      index_held      <= '0;
+      value_held      <= '0;
       ring_value_held <= '0;
+      counter_value_held <= '0;
       reg_rsp_valid   <= 1'b0;
       reg_rsp_rdata   <= '0;
       reg_rsp_error   <= 1'b0;
     end else begin
-      fill_sticky     <= fill_sticky | fill_block_error;
-      capture_written <= pending && config_kind[2] && config_kind[1];
+      fill_sticky <= fill_sticky | fill_block_error;
 
       if (reg_rsp_valid && reg_rsp_ready) reg_rsp_valid <= 1'b0;
 
-      if (pending && config_kind[2] && config_kind[0]) begin
-        if (config_kind[1]) capture_mask[config_ring] <= config_mask;
-        else replay_mask[config_ring] <= config_mask;
+      decoding   <= take;
+      pending    <= decoding;
+      answer     <= pending;
+      sweep_hold <= decoding && request_addr[7] && !request_write;
+
+      // Decode
+      if (decoding) begin
+        write_held      <= request_write;
+        ring_held       <= !request_addr[7] || request_addr[6:3] == 4'h2;
+        pointer_held    <= !request_addr[7] && request_addr[3];
+        kind_held       <= {request_addr[6], request_addr[2]};
+        read_error_held <= read_error || (request_size && !size_good);
+        for (int k = 0; k < 4; k++) pointer_pick[k] <= pointers[k][ring];
+        if (request_addr[7] && request_addr[2]) value_held <= {credits[1], credits[0]};
+        else if (request_addr[7]) value_held <= {22'd0, running, sdram_ready, 6'd0, fill_sticky};
+        else value_held <= {4'd0, shadow[shadow_raddr], 8'd0};
+
+        config_held    <= config_write;
+        config_capture <= request_addr[6];
+        config_size    <= request_addr[2];
+        config_ring    <= ring;
+        config_data    <= request_addr[2] ? request_lines : {1'b0, request_lines[18:0]};
+        config_mask    <= {size_less, 3'b111};
+
+        if (request_write && request_addr == 16'h0090) begin
+          fill_sticky <= (fill_sticky & ~request_clear) | fill_block_error;
+        end
       end
 
-      pending            <= 1'b0;
-      answer             <= pending;
-      sweep_hold         <= 1'b0;
+      // Ring write and read value
+      capture_written <= pending && config_held && config_capture;
+      if (pending) begin
+        config_held <= 1'b0;
+        if (config_held && config_size) begin
+          if (config_capture) capture_mask[config_ring] <= config_mask;
+          else replay_mask[config_ring] <= config_mask;
+        end
+        if (pointer_held) ring_value_held <= {8'd0, pointer_pick[kind_held], 6'd0};
+        else ring_value_held <= value_held;
+      end
+
+      // Response
       counter_value_held <= counter_rdata;
       if (answer) begin
         reg_rsp_valid <= 1'b1;
@@ -252,27 +320,6 @@ module tgen_mem_regs
         if (write_held || read_error_held) reg_rsp_rdata <= '0;
         else if (ring_held) reg_rsp_rdata <= ring_value_held;
         else reg_rsp_rdata <= counter_value_held;
-      end
-
-      if (reg_req_valid && reg_req_ready) begin
-        pending         <= 1'b1;
-        write_held      <= reg_req_write;
-        ring_held       <= !reg_req_addr[7] || reg_req_addr[6:3] == 4'h2;
-        sweep_hold      <= reg_req_addr[7] && !reg_req_write;
-        read_error_held <= read_error || (size_write && !size_good);
-        index_held      <= reg_req_addr[6:2];
-        if (reg_req_addr[7] && reg_req_addr[2]) ring_value_held <= {credits[1], credits[0]};
-        else if (reg_req_addr[7]) ring_value_held <= {22'd0, running, sdram_ready, 6'd0, fill_sticky};
-        else if (reg_req_addr[3]) ring_value_held <= {8'd0, pointers[pointer_index], 6'd0};
-        else ring_value_held <= {4'd0, shadow[shadow_raddr], 8'd0};
-
-        config_kind <= {ring_config_write, reg_req_addr[6], reg_req_addr[2]};
-        config_ring <= ring;
-        config_mask <= {size_less[14:0], 3'b111};
-
-        if (reg_req_write && reg_req_addr == 16'h0090) begin
-          fill_sticky <= (fill_sticky & ~reg_req_wdata[1:0]) | fill_block_error;
-        end
       end
     end
   end

@@ -14,7 +14,7 @@ module tgen_mem_system
 #(
   parameter int SDRAM_INIT_CYCLES    = 13334,
   parameter int REFRESH_CYCLES       = 1000,
-  parameter int READ_LATENCY         = 12,
+  parameter int READ_LATENCY         = 13,
   parameter int CAPTURE_FLUSH_CYCLES = 13333,
   parameter int DRAIN_FLUSH_CYCLES   = 133333
 ) (
@@ -142,34 +142,85 @@ module tgen_mem_system
   // the host programs next.
   logic capture_configured;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      capture_configured <= 1'b0;
-      capture_run        <= 1'b0;
-    end else begin
-      if (capture_written) capture_configured <= 1'b1;
-      if (clear && capture_configured) capture_run <= 1'b1;
+  logic run_next, starting_next, clear_next, capture_run_next;
+
+  always_comb begin
+    run_next         = run;
+    starting_next    = starting;
+    clear_next       = 1'b0;
+    capture_run_next = capture_run || (clear && capture_configured);
+    if (!armed) begin
+      run_next      = 1'b0;
+      starting_next = 1'b0;
+    end else if (!run && !starting) begin
+      starting_next = 1'b1;
+    end else if (starting && quiescent && sdram_ready && !clear) begin
+      clear_next    = 1'b1;
+      run_next      = 1'b1;
+      starting_next = 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      run      <= 1'b0;
-      starting <= 1'b0;
-      clear    <= 1'b0;
+      capture_configured <= 1'b0;
+      capture_run        <= 1'b0;
+      run                <= 1'b0;
+      starting           <= 1'b0;
+      clear              <= 1'b0;
     end else begin
-      clear <= 1'b0;
-      if (!armed) begin
-        run      <= 1'b0;
-        starting <= 1'b0;
-      end else if (!run && !starting) begin
-        starting <= 1'b1;
-      end else if (starting && quiescent && sdram_ready && !clear) begin
-        clear    <= 1'b1;
-        run      <= 1'b1;
-        starting <= 1'b0;
+      if (capture_written) capture_configured <= 1'b1;
+      capture_run <= capture_run_next;
+      run         <= run_next;
+      starting    <= starting_next;
+      clear       <= clear_next;
+    end
+  end
+
+  // Copies of run and clear for the readers (0 to 3) and the fill engines (4,
+  // 5), and of the capture run for the capture writers (0 to 3) and the drain
+  // engines (4, 5). Each unit gets registers of its own placed beside it.
+  // They are kept, because synthesis would merge equal registers again. The
+  // restart copy is the clear with the domain reset in it, which a reader
+  // takes as its reset and a fill engine for everything but its credits.
+  logic [5:0] unit_run, unit_restart, capture_unit_run;
+  logic [1:0] fill_clear;
+
+  for (genvar u = 0; u < 6; u++) begin : g_session_copy
+    logic run_copy, restart_copy, capture_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        run_copy     <= 1'b0;
+        capture_copy <= 1'b0;
+      end else begin
+        run_copy     <= run_next;
+        capture_copy <= capture_run_next;
       end
     end
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) restart_copy <= 1'b1;
+      else restart_copy <= clear_next;
+    end
+
+    if (u >= 4) begin : g_fill_clear
+      logic clear_copy;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (rst) clear_copy <= 1'b0;
+        else clear_copy <= clear_next;
+      end
+
+      assign fill_clear[u - 4] = clear_copy;
+    end
+
+    assign unit_run[u]         = run_copy;
+    assign unit_restart[u]     = restart_copy;
+    assign capture_unit_run[u] = capture_copy;
   end
 
   // Shared cycle counter for the flush timers
@@ -180,13 +231,16 @@ module tgen_mem_system
     else cycle_count <= cycle_count + 1'b1;
   end
 
-  // Controller
+  // Controller. Write data is pulled WRITE_LEAD cycles ahead of the output stage.
+  localparam int WRITE_LEAD = 5;
+
   logic sdram_rst;
   tgen_reset_copy sdram_reset_copy (.clk(clk), .arst(rst), .rst(sdram_rst));
 
   tgen_sdram_ctrl #(
     .INIT_CYCLES    (SDRAM_INIT_CYCLES),
     .REFRESH_CYCLES (REFRESH_CYCLES),
+    .WRITE_LEAD     (WRITE_LEAD),
     .READ_LATENCY   (READ_LATENCY)
   ) ctrl (
     .clk            (clk),
@@ -294,7 +348,7 @@ module tgen_mem_system
     ) writer (
       .clk            (clk),
       .rst            (writer_rst),
-      .run            (capture_run),
+      .run            (capture_unit_run[p]),
       .clear          (1'b0),
       .cycle_count    (cycle_count),
       .ts             (ts),
@@ -325,14 +379,11 @@ module tgen_mem_system
   logic [3:0] record_sent;
 
   for (genvar p = 0; p < 4; p++) begin : g_reader
-    logic reader_rst;
-    tgen_reset_copy reader_reset_copy (.clk(clk), .arst(rst), .rst(reader_rst));
-
     tgen_replay_reader reader (
       .clk           (clk),
-      .rst           (reader_rst),
-      .run           (run),
-      .clear         (clear),
+      .rst           (unit_restart[p]),
+      .run           (unit_run[p]),
+      .clear         (1'b0),
       .mask          (replay_mask[p]),
       .committed     (replay_write[p]),
       .read_position (replay_read[p]),
@@ -359,19 +410,20 @@ module tgen_mem_system
     );
   end
 
-  // Block CRCs of the fill and drain engines on one merged stream. A fill word
-  // is held back until it lies READ_LATENCY cycles behind its burst slot, as a
-  // read word does, so the two never arrive in the same cycle. Words outside
-  // the line's record mask are skipped.
-  localparam int FILL_DELAY = READ_LATENCY - 4;
+  // Block CRCs of the fill and drain engines on one merged stream. A read word
+  // is registered once, and a fill word is held back until it lies the same
+  // READ_LATENCY + 1 cycles behind its burst slot, so the two never arrive in
+  // the same cycle. Words outside the line's record mask are skipped.
+  localparam int FILL_DELAY = READ_LATENCY + 1 - WRITE_LEAD;
 
   logic [1:0]  fill_crc_restart, drain_crc_restart;
   logic [31:0] block_crc [4];
   logic [31:0] fill_crc [2];
   logic [31:0] drain_crc [2];
-  logic [3:0]  fill_word_used;
-  logic [3:0]  fill_word_client;
-  logic        drain_word_used;
+  logic [WRITE_LEAD-1:0] fill_word_used;
+  logic [WRITE_LEAD-1:0] fill_word_client;
+  logic        drain_word_used, drain_word_engine;
+  logic [31:0] drain_word_data;
 
   logic        fill_late_valid  [FILL_DELAY];
   logic        fill_late_client [FILL_DELAY];
@@ -381,12 +433,12 @@ module tgen_mem_system
     fill_word_used[0]   <= ctrl_pull && ctrl_pull_tag[3:1] == 3'(CLIENT_FILL / 2)
                            && client_mask[CLIENT_FILL + int'(ctrl_pull_tag[0])][ctrl_pull_word[5:4]];
     fill_word_client[0] <= ctrl_pull_tag[0];
-    fill_word_used[3:1]   <= fill_word_used[2:0];
-    fill_word_client[3:1] <= fill_word_client[2:0];
+    fill_word_used[WRITE_LEAD-1:1]   <= fill_word_used[WRITE_LEAD-2:0];
+    fill_word_client[WRITE_LEAD-1:1] <= fill_word_client[WRITE_LEAD-2:0];
 
-    fill_late_valid[0]  <= fill_word_used[3] && !rst;
-    fill_late_client[0] <= fill_word_client[3];
-    fill_late_data[0]   <= fill_word_used[3] ? ctrl_wr_data : 32'd0;
+    fill_late_valid[0]  <= fill_word_used[WRITE_LEAD-1] && !rst;
+    fill_late_client[0] <= fill_word_client[WRITE_LEAD-1];
+    fill_late_data[0]   <= fill_word_used[WRITE_LEAD-1] ? ctrl_wr_data : 32'd0;
     for (int s = 1; s < FILL_DELAY; s++) begin
       fill_late_valid[s]  <= fill_late_valid[s-1] && !rst;
       fill_late_client[s] <= fill_late_client[s-1];
@@ -394,16 +446,20 @@ module tgen_mem_system
     end
   end
 
-  assign drain_word_used = ctrl_rd_valid && ctrl_rd_tag[3:1] == 3'(CLIENT_DRAIN / 2)
-                           && client_mask[CLIENT_DRAIN + int'(ctrl_rd_tag[0])][ctrl_rd_word[5:4]];
+  always_ff @(posedge clk) begin
+    drain_word_used   <= ctrl_rd_valid && ctrl_rd_tag[3:1] == 3'(CLIENT_DRAIN / 2)
+                         && client_mask[CLIENT_DRAIN + int'(ctrl_rd_tag[0])][ctrl_rd_word[5:4]] && !rst;
+    drain_word_engine <= ctrl_rd_tag[0];
+    drain_word_data   <= ctrl_rd_data;
+  end
 
   logic        crc_valid;
   logic [1:0]  crc_engine;
   logic [31:0] crc_data;
 
   assign crc_valid  = fill_late_valid[FILL_DELAY-1] || drain_word_used;
-  assign crc_engine = drain_word_used ? {1'b1, ctrl_rd_tag[0]} : {1'b0, fill_late_client[FILL_DELAY-1]};
-  assign crc_data   = fill_late_data[FILL_DELAY-1] | (drain_word_used ? ctrl_rd_data : 32'd0);
+  assign crc_engine = drain_word_used ? {1'b1, drain_word_engine} : {1'b0, fill_late_client[FILL_DELAY-1]};
+  assign crc_data   = fill_late_data[FILL_DELAY-1] | (drain_word_used ? drain_word_data : 32'd0);
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
@@ -459,11 +515,15 @@ module tgen_mem_system
     logic fill_rst;
     tgen_reset_copy fill_reset_copy (.clk(clk), .arst(rst), .rst(fill_rst));
 
-    tgen_fill_engine #(.CHANNEL(k[0]), .CRC_WAIT(5 + FILL_DELAY)) fill (
+    // The CRC of a block's last word is final READ_LATENCY + 4 cycles after its
+    // pull and the stager is idle four cycles after it, so the fill engine
+    // waits READ_LATENCY + 2 cycles more, with two to spare
+    tgen_fill_engine #(.CHANNEL(k[0]), .CRC_WAIT(READ_LATENCY + 2)) fill (
       .clk         (clk),
       .rst         (fill_rst),
-      .run         (run),
-      .clear       (clear),
+      .run         (unit_run[4 + k]),
+      .clear       (fill_clear[k]),
+      .restart     (unit_restart[4 + k]),
       .fill_valid  (fill_valid[k]),
       .fill_data   (fill_data[k]),
       .fill_ready  (fill_ready[k]),
@@ -497,7 +557,7 @@ module tgen_mem_system
     ) drain (
       .clk           (clk),
       .rst           (drain_rst),
-      .run           (capture_run),
+      .run           (capture_unit_run[4 + k]),
       .clear         (1'b0),
       .cycle_count   (cycle_count),
       .mask          (pair_capture_mask),

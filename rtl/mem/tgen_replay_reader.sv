@@ -56,7 +56,7 @@ module tgen_replay_reader
   logic        buffer_re;
   logic [31:0] buffer_rdata, word;
 
-  assign buffered = buffer_write - buffer_read;
+  always_ff @(posedge clk) buffered <= buffer_write - buffer_read;  // a cycle late, which only delays a copy or fetch
 
   // Fetch of one line
   logic                 fetch_busy;

@@ -49,6 +49,7 @@ module tgen_ring_stager
 
   logic [STAGE_LOG2:0]   stage_write, stage_read, staged;
   logic [3:0]            in_word;
+  logic                  in_middle, in_last;
   logic [2:0]            count;
   logic                  advancing;
 
@@ -56,23 +57,24 @@ module tgen_ring_stager
   // The space flag is a cycle old, so it keeps one record in hand
   always_ff @(posedge clk) record_space <= staged < (STAGE_LOG2 + 1)'(STAGE_RECORDS - 1) && !rst;
 
-  assign in_ready = in_word != 0 || record_space || WRITER_SPACE;
+  assign in_ready = in_middle || record_space || WRITER_SPACE;
   // Idle is a cycle old, which only makes a waiting client wait a cycle longer
-  always_ff @(posedge clk) idle <= !busy && staged == 0 && in_word == 0 && !rst;
+  always_ff @(posedge clk) idle <= !busy && staged == 0 && !in_middle && !rst;
 
   // Staging buffer. The record of a pulled word is counted here from the line
   // start, so the controller's word count reaches the RAM address directly.
   logic [STAGE_LOG2-1:0] pull_record;
 
-  // The RAM output is registered once more, because the block RAM's own
-  // clock-to-output time leaves no room for the arbiter's data select. It is
-  // zero outside its pull, so the arbiter merges the writers with an OR.
-  logic [31:0] buffer_rdata;
-  logic        pulled;
+  // The RAM output is zero outside its pull, through the block RAM's own
+  // read reset, so the arbiter merges the writers with an OR. It passes two
+  // registers on its way out. The block RAM's clock-to-output time leaves room
+  // for no more than a short route to the first, which has no other load and
+  // is placed beside the RAM.
+  logic [31:0] buffer_rdata, buffer_word;
 
   always_ff @(posedge clk) begin
-    pulled    <= pull;
-    pull_data <= pulled ? buffer_rdata : 32'd0;
+    buffer_word <= buffer_rdata;
+    pull_data   <= buffer_word;
   end
 
   // Buffer RAM without collision logic. Only a record outside the line's mask
@@ -83,7 +85,10 @@ module tgen_ring_stager
     if (in_valid && in_ready) buffer[{stage_write[STAGE_LOG2-1:0], in_word}] <= in_data;
   end
 
-  always_ff @(posedge clk) if (pull) buffer_rdata <= buffer[{pull_record, pull_word[3:0]}];
+  always_ff @(posedge clk) begin
+    if (pull) buffer_rdata <= buffer[{pull_record, pull_word[3:0]}];
+    else buffer_rdata <= 32'd0;
+  end
 
   // Ring room, staged and partly staged records included. The staged count
   // follows the difference stage for stage, so a finished line moves records
@@ -94,7 +99,7 @@ module tgen_ring_stager
 
   always_ff @(posedge clk) begin
     difference   <= written - ring_read;
-    staged_delay <= (STAGE_LOG2 + 2)'(staged) + (STAGE_LOG2 + 2)'(in_word != 0);
+    staged_delay <= (STAGE_LOG2 + 2)'(staged) + (STAGE_LOG2 + 2)'(in_middle);
     free         <= ~difference & mask;
     staged_free  <= staged_delay;
     ring_room    <= (free[RING_BITS-1:STAGE_LOG2+2] != 0 || free[STAGE_LOG2+1:0] > staged_free) && !rst;
@@ -123,6 +128,8 @@ module tgen_ring_stager
       stage_write  <= '0;
       stage_read   <= '0;
       in_word      <= '0;
+      in_middle    <= 1'b0;
+      in_last      <= 1'b0;
       written      <= '0;
       busy         <= 1'b0;
       req_valid    <= 1'b0;
@@ -136,10 +143,12 @@ module tgen_ring_stager
     end else begin
       line_done <= 1'b0;
 
-      // Staging
+      // Staging, with the word flags compared a word ahead
       if (in_valid && in_ready) begin
-        in_word <= in_word + 1'b1;
-        if (in_word == 4'd15) stage_write <= stage_write + 1'b1;
+        in_word   <= in_word + 1'b1;
+        in_middle <= !in_last;
+        in_last   <= in_word == 4'd14;
+        if (in_last) stage_write <= stage_write + 1'b1;
       end
 
       // Start a line write

@@ -4,9 +4,9 @@
 // bank row, and the last burst carries auto precharge, so no row stays open.
 // A line's bank is its low two address bits, so consecutive lines rotate over the
 // banks and the next line's ACTIVE is issued during the current line's bursts.
-// Write data is pulled from the client four cycles ahead of the output stage,
-// and read data returns READ_LATENCY cycles after its READ leaves the command
-// register.
+// Write data is pulled from the client WRITE_LEAD cycles ahead of the output
+// stage, and read data returns READ_LATENCY cycles after its READ leaves the
+// command register.
 module tgen_sdram_ctrl #(
   parameter int INIT_CYCLES    = 13334,
   parameter int REFRESH_CYCLES = 1000,
@@ -17,7 +17,8 @@ module tgen_sdram_ctrl #(
   parameter int T_RFC          = 10,
   parameter int T_MRD          = 2,
   parameter int READ_TO_WRITE  = 13,
-  parameter int READ_LATENCY   = 12
+  parameter int WRITE_LEAD     = 5,
+  parameter int READ_LATENCY   = WRITE_LEAD + 8
 ) (
   input  logic        clk,
   input  logic        clk_out,
@@ -31,7 +32,7 @@ module tgen_sdram_ctrl #(
   input  logic [3:0]  req_mask,
   input  logic [3:0]  req_tag,
 
-  // Write data, wr_data four cycles after wr_pull
+  // Write data, wr_data WRITE_LEAD cycles after wr_pull
   output logic        wr_pull,
   output logic [3:0]  wr_tag,
   output logic [5:0]  wr_word,
@@ -111,6 +112,7 @@ module tgen_sdram_ctrl #(
   // Current transfer in its column phase
   logic        current_busy, current_write;
   logic [2:0]  current_beat;
+  logic        current_last;
   logic [1:0]  current_bank;
   logic [3:0]  current_column;
   logic [3:0]  current_mask, current_tag;
@@ -122,7 +124,6 @@ module tgen_sdram_ctrl #(
   // which is late by a cycle at most. An ACTIVE in the cycle it is taken
   // clears it, and no other command opens a bank.
   logic banks_idle;
-  logic next_bank_idle;
   logic issue_continue, issue_start, issue_column, issue_active, issue_refresh;
 
   always_ff @(posedge clk) begin
@@ -130,22 +131,26 @@ module tgen_sdram_ctrl #(
     for (int b = 0; b < 4; b++) if (bank_open[b] || bank_timer[b] != 0) banks_idle <= 1'b0;
   end
 
-  assign next_bank_idle = !bank_open[next_bank] && bank_timer[next_bank] == 0;
-
   // Zero flags of the command timers, registered with them so that no compare
   // sits in the command choice
-  logic column_gap_zero, read_gap_zero, next_rcd_zero, rrd_zero, rfc_zero;
+  logic column_gap_zero, read_gap_zero, next_rcd_zero, rfc_zero;
 
-  assign issue_continue = init_done && current_busy && column_gap_zero;
-  assign issue_start    = init_done && !current_busy && next_valid && next_active && next_rcd_zero
+  // The ACTIVE is decided a cycle ahead from the timers as they will be, and
+  // only a continuing line or a refresh that has fallen due holds it back.
+  // Nothing but an ACTIVE can close the window in between.
+  logic active_due;
+
+  // A line is accepted only after the power-up sequence and a refresh falls
+  // due only after it, so the column and refresh choices need no init flag
+  assign issue_continue = current_busy && column_gap_zero;
+  assign issue_start    = !current_busy && next_valid && next_active && next_rcd_zero
                           && column_gap_zero && (!next_write || read_gap_zero);
   assign issue_column   = issue_continue || issue_start;
   // An ACTIVE is for a next line that is not active yet and a start for one
   // that is, so an ACTIVE only gives way to a continuing line. A refresh waits
   // for an idle controller and cannot meet a column command.
-  assign issue_active   = init_done && !issue_continue && next_valid && !next_active && next_bank_idle
-                          && rrd_zero && rfc_zero && !refresh_pending;
-  assign issue_refresh  = init_done && refresh_pending && !current_busy
+  assign issue_active   = active_due && !issue_continue && !refresh_pending;
+  assign issue_refresh  = refresh_pending && !current_busy
                           && !(next_valid && next_active) && banks_idle && rfc_zero;
 
   // Column command fields
@@ -170,7 +175,7 @@ module tgen_sdram_ctrl #(
       column_tag   = current_tag;
       column_beat  = current_beat;
     end
-    column_last = column_beat == 3'd7;
+    column_last = !issue_start && current_last;
   end
 
   // Timer zero flags
@@ -179,14 +184,16 @@ module tgen_sdram_ctrl #(
       column_gap_zero <= 1'b1;
       read_gap_zero   <= 1'b1;
       next_rcd_zero   <= 1'b1;
-      rrd_zero        <= 1'b1;
       rfc_zero        <= 1'b1;
+      active_due      <= 1'b0;
     end else begin
       column_gap_zero <= !issue_column && column_gap <= 3'd1;
       read_gap_zero   <= (issue_column && !column_write) ? READ_TO_WRITE == 1 : read_gap <= 4'd1;
       next_rcd_zero   <= issue_active ? T_RCD == 1 : next_rcd <= 2'd1;
-      rrd_zero        <= issue_active ? T_RRD == 1 : rrd_timer <= 2'd1;
       rfc_zero        <= issue_refresh ? T_RFC == 1 : rfc_timer <= 4'd1;
+      active_due      <= init_done && next_valid && !next_active && !issue_active && !refresh_pending
+                         && !bank_open[next_bank] && bank_timer[next_bank] <= 4'd1
+                         && rrd_timer <= 2'd1 && rfc_timer <= 4'd1;
     end
   end
 
@@ -228,6 +235,7 @@ module tgen_sdram_ctrl #(
       current_busy    <= 1'b0;
       current_write   <= 1'b0;
       current_beat    <= '0;
+      current_last    <= 1'b0;
       current_bank    <= '0;
       current_column  <= '0;
       current_mask    <= '0;
@@ -345,12 +353,14 @@ module tgen_sdram_ctrl #(
           current_tag    <= next_tag;
         end
         current_beat <= column_beat + 1'b1;
+        current_last <= column_beat == 3'd6;
+      end
 
-        if (column_last) begin
-          current_busy           <= 1'b0;
-          bank_open[column_bank] <= 1'b0;
-          bank_timer[column_bank] <= column_write ? 4'(WRITE_RECOVERY - 1) : 4'(READ_RECOVERY - 1);
-        end
+      // A start is never the last burst, so the line closing is the current one
+      if (issue_continue && current_last) begin
+        current_busy             <= 1'b0;
+        bank_open[current_bank]  <= 1'b0;
+        bank_timer[current_bank] <= current_write ? 4'(WRITE_RECOVERY - 1) : 4'(READ_RECOVERY - 1);
       end
     end
   end
@@ -360,6 +370,7 @@ module tgen_sdram_ctrl #(
   logic [5:0] burst_word;
   logic [3:0] burst_tag, burst_mask;
   logic [2:0] burst_left;
+  logic       burst_final;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -369,6 +380,7 @@ module tgen_sdram_ctrl #(
       burst_tag   <= '0;
       burst_mask  <= '0;
       burst_left  <= '0;
+      burst_final <= 1'b0;
     end else if (issue_column) begin
       burst_valid <= 1'b1;
       burst_write <= column_write;
@@ -376,9 +388,11 @@ module tgen_sdram_ctrl #(
       burst_tag   <= column_tag;
       burst_mask  <= column_mask;
       burst_left  <= 3'd7;
+      burst_final <= 1'b0;
     end else if (burst_valid) begin
-      burst_word <= burst_word + 1'b1;
-      burst_left <= burst_left - 1'b1;
+      burst_word  <= burst_word + 1'b1;
+      burst_left  <= burst_left - 1'b1;
+      burst_final <= burst_word == 6'd62;
       if (burst_left == 0) burst_valid <= 1'b0;
     end
   end
@@ -386,10 +400,10 @@ module tgen_sdram_ctrl #(
   assign wr_pull = burst_valid && burst_write;
   assign wr_tag  = burst_tag;
   assign wr_word = burst_word;
-  assign wr_done = wr_pull && burst_word == 6'd63;
+  assign wr_done = wr_pull && burst_final;
 
   // Command and write data pipeline to the I/O registers
-  localparam int PIPE = 4;
+  localparam int PIPE = WRITE_LEAD;
 
   logic [3:0]  command_pipe  [PIPE];
   logic [1:0]  ba_pipe       [PIPE];
@@ -490,15 +504,18 @@ module tgen_sdram_ctrl #(
 
   // Read return, timed from the READ in the command register
   logic        return_valid [READ_LATENCY];
+  logic        return_final [READ_LATENCY];
   logic [3:0]  return_tag   [READ_LATENCY];
   logic [5:0]  return_word  [READ_LATENCY];
 
   always_ff @(posedge clk) begin
     return_valid[0] <= burst_valid && !burst_write;
+    return_final[0] <= burst_final;
     return_tag[0]   <= burst_tag;
     return_word[0]  <= burst_word;
     for (int s = 1; s < READ_LATENCY; s++) begin
       return_valid[s] <= return_valid[s-1];
+      return_final[s] <= return_final[s-1];
       return_tag[s]   <= return_tag[s-1];
       return_word[s]  <= return_word[s-1];
     end
@@ -509,6 +526,6 @@ module tgen_sdram_ctrl #(
   assign rd_valid = return_valid[READ_LATENCY-1];
   assign rd_tag   = return_tag[READ_LATENCY-1];
   assign rd_word  = return_word[READ_LATENCY-1];
-  assign rd_done  = rd_valid && rd_word == 6'd63;
+  assign rd_done  = rd_valid && return_final[READ_LATENCY-1];
 
 endmodule

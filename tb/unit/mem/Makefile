@@ -23,6 +23,7 @@ icarus: $(BUILD)/icarus/tb_mem_x.vvp
 	grep -q "^PASS tb_mem_x" $(BUILD)/tb_mem_x.log
 
 $(BUILD)/sim/Vtb_mem: $(RTL) $(TB)
+	mkdir -p $(BUILD)/sim
 	verilator --binary --timing -j 2 -Wno-fatal -DTGEN_SIM --timescale 1ns/1ps \
 	  --top-module tb_mem -Mdir $(BUILD)/sim $(RTL) $(TB)
 

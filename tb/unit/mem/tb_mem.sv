@@ -2,7 +2,7 @@
 
 // Unit testbench of tgen_mem_system
 module tb_mem #(
-  parameter int READ_LATENCY = 12
+  parameter int READ_LATENCY = 13
 );
   import tgen_pkg::*;
   import tgen_mem_pkg::*;

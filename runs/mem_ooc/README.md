@@ -4,13 +4,219 @@ tgen_mem_system is synthesized alone with `synth_ecp5 -nowidelut` and placed
 and routed with
 `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 178 --seed N`
 on seeds 1 and 2, with fabric stand-ins for the SDRAM I/O registers. clk_mem
-runs at 133.33 MHz, and the unit target is 178 MHz, a third above it. The
-area target for the memory system is 6,000 LUT-equivalents (LUT4 + 2 x CCU2C +
-4 x TRELLIS_DPR16X4). Neither target is met yet. The second round below took
-the unit from 9,154 to 6,402 LUT-equivalents in the flat count (8,949 to 6,587
-in the hierarchical one), and to 165.3 and 149.2 MHz on its final state, with
-172.5 and 165.8 MHz on an earlier one. The first round had ended at 159.8 and
-153.7 MHz.
+runs at 133.33 MHz, and the unit target is 178 MHz, a third above it. Area is
+counted in LUT-equivalents (LUT4 + 2 x CCU2C + 4 x TRELLIS_DPR16X4). The third
+round below meets the timing target on both seeds, at 185.8 and 187.3 MHz,
+with 6,504 LUT-equivalents in the flat count. The area target of 6,000
+LUT-equivalents that the second round set is still missed. The second round
+had taken the unit from 9,154 to 6,402 LUT-equivalents and to 165.3 and 149.2
+MHz, and the first round had ended at 159.8 and 153.7 MHz.
+
+## Third round
+
+### Where the time went
+
+The starting state is rtl/mem of e128914, which gave every sub-unit its own
+reset copy after the second round. It places at 160.95 and 156.89 MHz. nextpnr
+reports only the worst path of a clock, so for every run of this round we also
+wrote the routed delays as SDF and listed every endpoint below 178 MHz with a
+small script that is not kept in the repository. The starting state had 32
+failing endpoints on seed 1 and 21 on seed 2, and routing was two thirds or
+more of each path. They fell into these groups:
+
+| Group | Worst slack, seed 1 / seed 2 (ns) |
+|---|---|
+| fill engine record pass into the enables of its word count and state | -0.60 / -0.76 |
+| controller command choice into the address register and bank timers | -0.52 / -0.15 |
+| drain loader read position into its line mask | -0.49 / -0.34 |
+| drain age counters behind the available count | -0.41 / 0.08 |
+| session clear net into the replay readers' resets | above 0.36 / -0.41 |
+| replay reader record count into its copy state | -0.22 / -0.13 |
+| block CRC loop | -0.16 / -0.13 |
+| capture writer report word select into the staging RAM | -0.04 / -0.09 |
+| arbiter transfer count behind the controller's done strobes | 0.09 / -0.07 |
+| register unit, ring pointers into the read value | -0.03 / 0.12 |
+
+Of the two paths named after the first round, the drain loader's pointer
+select was still among them. The controller's word count into the stagers' RAM
+addresses was not, with 3.9 ns to spare on seed 1, because the second round
+had registered the pull in the arbiter. On the full device the worst clk_mem
+path ran from the register unit's clearing flag through the register
+crossing's tag queue and the ring write decode into the write enable of the
+bases RAM.
+
+### Changes
+
+* The register unit takes a request into registers, with its ring write
+  decode, and checks it in the next cycle. A ring write lands a cycle after
+  that and the response leaves a cycle later than before. Ready is a register
+  of its own, the size check finds the single set bit by groups of four
+  instead of through a subtraction, and the pointer of a read is selected in
+  two registered steps. Nothing from the request port now reaches a RAM write
+  enable in the same cycle, which removes the full-device path above on the
+  unit's side.
+* Each stager's RAM output passes a register placed beside the RAM before the
+  stager's output register. To make room, the controller pulls write data five
+  cycles ahead of its output stage instead of four, and its command pipeline
+  grows to five stages, so READ_LATENCY goes from 12 to 13. All the stages sit
+  ahead of the output stage, so the SDRAM pin timing is unchanged.
+* The controller decides an ACTIVE a cycle ahead from the timers as they will
+  be, takes the end of a line from a flag registered with the beat, leaves the
+  init flag out of the column and refresh choice, and gives the arbiter done
+  strobes from registered last-word flags.
+* run, clear and the capture run have a kept copy register for every reader,
+  fill engine, capture writer and drain engine. A reader's copy of the clear
+  also asserts with the domain reset and is the reader's only reset, and a fill
+  engine takes the same combined register for everything but its credits.
+* The fill engine decides its record pass a cycle ahead into a register,
+  compares its last-word, record-end and check flags a word or a cycle ahead,
+  keeps an empty block flag, takes header words 2 and 3 from a register and
+  stores the port's next sequence number a cycle after the header. The stager
+  compares its word flags a word ahead.
+* The block CRC's step register holds the state of the word in the step
+  already XORed with its data, which takes the engine select and the data XOR
+  out of the loop and makes it three LUTs deep. Read words reach it through a
+  register, and fill words are held a cycle longer to match.
+* The arbiter registers whether any client asks beside its picks and decides a
+  cycle ahead whether a grant may be made, so the load is one LUT. A grant can
+  now follow every fourth cycle instead of every third.
+* The drain loader prepares a request in three cycles instead of two, and its
+  ages restart through a registered flag with a registered full flag. The
+  capture writer registers each report word a word ahead of its staging.
+* The replay reader's record count is a register. This is a timing-only change
+  of one line in tgen_replay_reader.sv, and no line of that file moves.
+
+### Results
+
+| Step | LUT4 | CCU2C | DPR16X4 | LUT-eq (flat) | FF | EBR | TRELLIS_COMB | Fmax seed 1 | Fmax seed 2 |
+|---|---|---|---|---|---|---|---|---|---|
+| starting state, rtl/mem of e128914 | 4,604 | 842 | 26 | 6,392 | 6,306 | 12 | 7,126 | 160.95 | 156.89 |
+| register unit, controller, a pull copy in each stager (READ_LATENCY 13), session copies, fill pass, CRC step register, reader count, drain request and ages, report words | 4,700 | 842 | 26 | 6,488 | 6,563 | 12 | 7,222 | 169.43 | 160.80 |
+| CRC input register, age and arbiter flags, size check by groups, command choice without the init flag, RAM read reset in the stager | 4,692 | 854 | 26 | 6,504 | 6,597 | 12 | 7,254 | 174.19 | 181.42 |
+| reader reset from its clear copy, empty block flag | 4,708 | 854 | 26 | 6,520 | 6,595 | 12 | 7,270 | 189.75 | 158.25 |
+| fill engine restart register, header words from a register | 4,700 | 854 | 26 | 6,512 | 6,665 | 12 | 7,262 | 185.39 | 164.55 |
+| second register after each stager RAM (READ_LATENCY 14) | 4,680 | 854 | 26 | 6,492 | 6,893 | 12 | 7,242 | 187.79 | 185.49 |
+| pull copies taken out again (READ_LATENCY 13) | 4,696 | 854 | 26 | 6,508 | 6,821 | 12 | 7,258 | 174.34 | 186.43 |
+| fill check flag, ring write decode as the request is taken | 4,698 | 854 | 26 | 6,510 | 6,825 | 12 | 7,260 | 180.90 | 179.24 |
+| next sequence number stored a cycle late (final) | 4,692 | 854 | 26 | 6,504 | 6,827 | 12 | 7,254 | 185.80 | 187.30 |
+
+Fmax is in MHz. Each row is a working tree on bb75fda with the unit test
+passing, and intermediate trees were not kept. The final row is the tree in
+which `cat rtl/mem/*.sv | sha256sum` gives eb70c585579742c7. Seeds 3 and 4,
+placed once from the final netlist for information, reach 186.36 and 187.27
+MHz.
+
+Seed 2 failed twice on paths that seed 1 passed with room, first the fill
+engine's reset into its state register and then one stager's block RAM into
+its output register, which the placer had pulled towards the arbiter. In
+nextpnr's model the block RAM's clock-to-output time is 4.25 ns of the 5.62 ns
+period, so the register behind it must sit beside it, and the extra register
+with no other load makes sure of that. The pull copy of the first row had
+cost a cycle of latency without a failing path behind it, so we took it out
+again. That run lost 13 MHz on seed 1, on the fill engine's commit enable,
+which the check flag and the late sequence number store then removed.
+
+Area grows by 112 LUT-equivalents (1.8 %) and 521 flops. Per module, from a
+hierarchical synthesis (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`),
+LUT-equivalents and flops for all instances of a module together:
+
+| Module | Count | LUT-eq before | LUT-eq after | FF before | FF after |
+|---|---|---|---|---|---|
+| capture ring writer, without its stager | 4 | 576 | 580 | 424 | 424 |
+| drain engine | 2 | 1,101 | 1,116 | 1,048 | 1,064 |
+| fill engine, without its stager | 2 | 727 | 737 | 604 | 682 |
+| arbiter | 1 | 403 | 409 | 165 | 166 |
+| register unit | 1 | 754 | 786 | 357 | 530 |
+| tgen_mem_system itself | 1 | 92 | 97 | 298 | 385 |
+| replay reader with its record count | 4 | 1,220 | 1,216 | 1,624 | 1,648 |
+| ring stager | 6 | 1,144 | 1,148 | 996 | 1,194 |
+| SDRAM controller | 1 | 267 | 267 | 471 | 520 |
+| block CRC | 1 | 303 | 339 | 266 | 199 |
+| Total | | 6,587 | 6,695 | | |
+
+The reset copies, the arm synchronizer and the I/O stand-ins hold flops only,
+139 before and 135 after. The register unit grows most, by the request and
+pointer registers, and the block CRC by the data XOR that now sits ahead of
+its step register.
+
+Report lines of the final design:
+
+```
+Info: 	              DP16KD:      12/    208     5%
+Info: 	          TRELLIS_FF:    6827/  83640     8%
+Info: 	        TRELLIS_COMB:    7254/  83640     8%
+Info: 	        TRELLIS_RAMW:      26/  10455     0%
+Info: 1.29 ns logic, 4.09 ns routing
+Info: Max frequency for clock 'clk': 185.80 MHz (PASS at 178.00 MHz)
+
+Info: 1.29 ns logic, 4.04 ns routing
+Info: Max frequency for clock 'clk': 187.30 MHz (PASS at 178.00 MHz)
+```
+
+The worst path of seed 1 runs from the drain sender's block count into the
+enable of its fetch flag, and that of seed 2 from a replay reader's urgency
+flag into the arbiter's replay pick. Most other endpoints within 0.5 ns of the
+target are block RAM outputs into the register behind them.
+
+### Latency
+
+READ_LATENCY is a parameter of tgen_mem_system and now defaults to 13, and the
+top level takes the default. The fill engine's CRC wait is READ_LATENCY + 2.
+We checked the margin that the SDRAM budget states for it in the unit
+testbench with the wait set lower. At READ_LATENCY the test passed, and at
+READ_LATENCY - 1 it failed with three fill errors on channel 0, as a check
+that compares the CRC too early should. The same testbench, with a probe bound
+into the controller, counted the idle data cycles between two lines of one
+client with no other line between them. The smallest values, which are the
+client's own, were 13 to 16 before and 14 to 16 after for a capture or fill
+writer, 26 before and 28 after for a replay reader, and 24 before and 27 after
+for a drain engine. The probe is not part of the repository.
+
+### Tests
+
+`make -C tb/unit/mem test` passes on the final state and passed after each
+step above, with this last line:
+
+```
+8249 record messages, 116 capture records, 348 refreshes, 16936 reads and 19104 writes of bursts checked
+PASS tb_mem
+```
+
+The Icarus four-state run `tb_mem_x` passes as well. `make lint` in the unit
+folder is clean. It needed two waivers in lint.vlt that the top-level lint
+already has, for the second module in tgen_reset_sync.sv and for the domain
+reset used both as an asynchronous and a synchronous reset, and it failed on
+these before this round too.
+
+The other checks ran on a copy of bb75fda that carries the final rtl/mem and
+tb/unit/mem, so that work in other units going on at the same time did not
+enter them. The top-level lint (Verilator and Yosys read_slang) is clean, the
+cases smoke, reset_mem, fill_fullrate, capture_vlan_ts and reset_host pass
+with `flow/tb_cases.sh` (5 passed, 0 failed), and the whole design
+synthesizes with `flow/synth.sh` and packs with `flow/pack.sh` (199 DP16KD,
+49,200 TRELLIS_COMB). The rest of the directed cases and `make ci` as a whole
+were not run.
+
+Planted fault 9 (flow/faults.csv, tgen_replay_reader.sv line 250) is still on
+its line and is caught. Its first run here was caught for the wrong reason.
+The fault copy of the tree has no build folder, the unit Makefile did not
+create one, and Verilator could not write its output, so the check failed
+before any simulation. The Makefile now creates the folder, and the fault is
+caught by the testbench itself (`FAIL: port 0 slot 0: word0 00000000,
+expected 420042b0`).
+
+### Not done or not checked
+
+The area target of 6,000 LUT-equivalents is missed by 504. The whole device
+was not placed and routed with this round, so the full-device clk_mem figures
+(113.0 to 123.6 MHz at e128914) are not updated, and the register slice on
+the unit side of the register crossing, which goes in beside this round, was
+not part of any run here. The block RAM outputs of the readers and drain
+engines still go straight into a register with 0.3 to 0.5 ns to spare, and a
+placement that moves one of those registers away from its RAM would fail
+again. The SDF script that listed the failing endpoints is not part of the
+repository, and its sums were checked against nextpnr's own worst path on the
+starting state only (6.213 ns on seed 1 in both).
 
 ## Second round
 
