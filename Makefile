@@ -10,16 +10,20 @@ CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 mkdir_build := $(shell mkdir -p $(BUILD))
 
-.PHONY: all ci lint lint-verilator lint-slang test test-model test-unit tb-smoke synth pack pnr pnr-seeds model mutants faults \
+.PHONY: all ci lint lint-verilator lint-slang test test-model test-unit tb-smoke tb-cases synth pack pnr pnr-seeds model mutants faults \
         hold crossings bit netlist-smoke icarus coverage rate clean
 
 all: ci
 
-# What CI runs: the independent stages side by side, then pack and the
-# planted faults, which need the synthesized netlist and passing tests
+# What CI runs. The directed cases take about a quarter of an hour on their
+# own cores, so they start first and run beside lint, the tests, synthesis
+# and then pack and the planted faults. Their report is printed at the end.
 ci:
-	$(MAKE) -j4 lint test synth
-	$(MAKE) pack faults
+	$(MAKE) tb-cases > $(BUILD)/tb-cases.log 2>&1 & cases=$$!; \
+	$(MAKE) -j4 lint test-model test-unit synth && $(MAKE) pack faults; status=$$?; \
+	wait $$cases; cases_status=$$?; \
+	cat $(BUILD)/tb-cases.log; \
+	test $$status -eq 0 -a $$cases_status -eq 0
 
 lint: lint-verilator lint-slang
 
@@ -46,7 +50,12 @@ unit-%:
 	@echo "unit $*: pass"
 
 tb-smoke:
-	bash flow/tb_cases.sh smoke
+	BUILD=$(BUILD) PYTHON=$(PYTHON) bash flow/tb_cases.sh smoke
+
+# Every short directed case, side by side on one testbench build
+TB_JOBS ?= 5
+tb-cases:
+	BUILD=$(BUILD) PYTHON=$(PYTHON) JOBS=$(TB_JOBS) CASE_TIMEOUT=900 bash flow/tb_cases.sh all
 
 # Stages are redone when the content of their inputs changes
 synth:
@@ -69,8 +78,10 @@ PNR_RUN = $(BUILD)/pnr/seed$(SEED)
 hold:
 	$(PYTHON) flow/timing_check.py $(PNR_RUN)
 
+# The crossing check takes the RTL names of the flops from the synthesized netlist
+# of the run, and has nextpnr write the routed delays into the run folder (routed.sdf)
 crossings:
-	$(PYTHON) flow/crossing_check.py $(PNR_RUN)
+	$(PYTHON) flow/crossing_check.py $(PNR_RUN) --netlist $(BUILD)/synth/tgen_top.json
 
 bit:
 	sh flow/bit.sh $(PNR_RUN) $(BUILD)/bit
@@ -86,14 +97,18 @@ netlist-smoke:
 icarus:
 	BUILD=$(BUILD)/icarus PYTHON=$(PYTHON) bash flow/icarus.sh
 
-# Line coverage over the smoke case and the directed cases
+# Line coverage over the smoke case and the directed cases. The cases run
+# side by side on one coverage build, and the report is written even when a
+# case fails, so that both the cases and the figure decide the result.
 COVERAGE_CASES ?= all
+COVERAGE_JOBS ?= 2
 coverage:
 	mkdir -p $(BUILD)/coverage
-	COVERAGE=1 BUILD=$(BUILD)/coverage PYTHON=$(PYTHON) bash flow/tb_cases.sh $(COVERAGE_CASES) \
-	  | tee $(BUILD)/coverage/cases.log
+	COVERAGE=1 BUILD=$(BUILD)/coverage JOBS=$(COVERAGE_JOBS) PYTHON=$(PYTHON) \
+	  bash flow/tb_cases.sh $(COVERAGE_CASES) > $(BUILD)/coverage/cases.log 2>&1; status=$$?; \
+	cat $(BUILD)/coverage/cases.log; \
 	$(PYTHON) flow/coverage_report.py $(BUILD)/coverage/tbcases --log $(BUILD)/coverage/cases.log \
-	  --report $(BUILD)/coverage/coverage.md
+	  --report $(BUILD)/coverage/coverage.md && exit $$status
 
 # Full-length rate runs, as the reference model lists them
 RATE_TIMEOUT_NS ?= 200000000

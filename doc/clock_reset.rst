@@ -7,7 +7,8 @@ the bridge clock, and each PHY brings its own receive clock. Every domain has
 its own reset, asserted asynchronously and released in its own clock. Data
 crosses between domains only through the primitives in ``rtl/common``: the
 asynchronous FIFO with Gray pointers, its one-entry form, the two-flop level
-synchronizer, the Gray-coded counter bus and the dual-clock pending store.
+synchronizer, the Gray-coded counter bus, the reset synchronizer and the
+dual-clock pending store.
 The capture FIFO of each receive port is built from a dual-clock RAM and two
 level synchronizers of the same kind.
 
@@ -293,16 +294,20 @@ setup against hold once d and the bridge figures are known.
 Clock crossings
 ---------------
 
-Every crossing uses one of five primitives, and each has its own bound on the
+Every crossing uses one of six primitives, and each has its own bound on the
 routed delay.
 
 * **Asynchronous FIFO** (``tgen_async_fifo``). Each Gray pointer bit must
   reach the first synchronizer flop within one period of the pointer's own
   clock, so that the bits of one pointer value never skew by a full source
-  cycle. The storage-to-output path must be shorter than one read-clock
-  period. Both sides are held empty until both are out of reset. The write
-  side compares for full a cycle ahead, with and without the write of that
-  cycle, so wr_ready is one gate behind flops. The compare sees the read
+  cycle. Where the storage is distributed RAM, the path from the write
+  clock through the RAM to the read side's register must be shorter than one
+  read-clock period. Where it is block RAM (the fill and drain FIFOs), the
+  read is registered in the read clock and comes at least two read edges
+  after the write pointer has changed, so no routed bound applies beyond each
+  port's own clock. Both sides are held empty until both are out of reset. The
+  write side compares for full a cycle ahead, with and without the write of
+  that cycle, so wr_ready is one gate behind flops. The compare sees the read
   pointer a cycle late, which only makes the FIFO look fuller.
 * **One-entry asynchronous FIFO** (``tgen_async_single``). The entry is a
   register on the write side and each pointer is a single bit that flips per
@@ -320,16 +325,27 @@ routed delay.
 * **Gray counter bus** (``tgen_gray_sync``). The source changes by at most one
   count per source cycle. Every bit must reach the first flop within one
   source period, so that at most one bit is in flight at any sampling edge.
+* **Reset synchronizer** (``tgen_reset_sync``). The reset asserts every flop
+  of the chain asynchronously and is released in the destination clock. The
+  path from each reset source to the chain must be shorter than one
+  destination period, so that all flops of the chain see a release in the
+  same cycle. The hold synchronizers inside each FIFO are of this kind and
+  have the same bound.
 * **Dual-clock RAM** (``tgen_pending_store`` and the record RAM of each
-  capture FIFO). No synchronizer on the data. The order of writes and reads
-  is guaranteed by the protocols described below.
+  capture FIFO, both in block RAM). No synchronizer on the data. The order of
+  writes and reads is guaranteed by the protocols described below.
 
 Periods: clk_tx and rx_clk 8.0 ns, clk_mem 7.5 ns, clk_host 10.0 ns, clk_gate
 11.1 ns. In the table, "pointer" bounds are given as write pointer / read
 pointer and "data" is the storage-to-output bound. The register crossings
 are listed by the domain of their unit, because each needs the period of
 that domain. The tx rows count the four transmit ports and the transmit
-common unit.
+common unit. The count is the number of crossings, one for each instance
+and pair of clocks, so a synchronizer that takes bits from four receive
+clocks counts four. Instances are RTL instance paths in ``tgen_top``, where
+``*`` stands for any text. The register crossings are named only down to
+``reg_crossing``, so that a change inside ``tgen_reg_crossing`` keeps its
+rows. An asynchronous input at a pin or a PLL lock output is written "pin".
 
 .. list-table::
    :header-rows: 1
@@ -338,171 +354,229 @@ common unit.
      - From, to
      - Count
      - Primitive
+     - Instances
      - Routed-delay bound
    * - receive events
      - rx_clk[p] to clk_gate
      - 4
      - async FIFO
+     - ``event_crossing[*].event_fifo``
      - pointer 8.0 / 11.1 ns, data 11.1 ns
    * - record messages
      - clk_mem to clk_gate
      - 4
      - async FIFO, one entry
+     - ``record_crossing[*].record_fifo``
      - pointer 7.5 / 11.1 ns, data 11.1 ns
    * - free slots
      - clk_gate to clk_mem
      - 4
      - async FIFO
+     - ``record_crossing[*].slot_fifo``
      - pointer 11.1 / 7.5 ns, data 7.5 ns
    * - engine reports
      - clk_gate to clk_mem
      - 2
      - async FIFO
+     - ``gate[*].engine_report_fifo``
      - pointer 11.1 / 7.5 ns, data 7.5 ns
    * - hand-overs
      - clk_gate to clk_tx
      - 4
      - async FIFO
+     - ``transmit_crossing[*].handover_fifo``
      - pointer 11.1 / 8.0 ns, data 8.0 ns
    * - transmit reports
      - clk_tx to clk_gate
      - 4
      - async FIFO
+     - ``transmit_crossing[*].report_fifo``
      - pointer 8.0 / 11.1 ns, data 11.1 ns
    * - timestamp ts[47:0]
      - clk_tx to rx_clk[p], clk_gate, clk_mem
      - 6
      - Gray counter bus, two source registers
+     - ``ts_to_rx.destination[*]``, ``ts_to_core.destination[*]``
      - 8.0 ns per bit
    * - capture records
      - rx_clk[p] write, clk_mem read
      - 4
      - dual-clock RAM (64 records)
+     - ``rx_path[*].rx_port.capture.ram.*``
      - none beyond each port's own clock
    * - capture write pointer
      - rx_clk[p] to clk_mem
      - 4
      - level synchronizer, 7-bit Gray pointer
+     - ``rx_path[*].rx_port.capture.write_pointer_crossing``
      - 7.5 ns
    * - capture read pointer
      - clk_mem to rx_clk[p]
      - 4
      - level synchronizer, 7-bit Gray pointer
+     - ``rx_path[*].rx_port.capture.read_pointer_crossing``
      - 8.0 ns
    * - capture FIFO hold, write side
      - clk_mem to rx_clk[p]
      - 4
      - reset synchronizer
-     - release within one destination period
+     - ``rx_path[*].rx_port.capture.write_reset``
+     - 8.0 ns
    * - capture FIFO hold, read side
      - rx_clk[p] to clk_mem
      - 4
      - reset synchronizer
-     - release within one destination period
+     - ``rx_path[*].rx_port.capture.read_reset``
+     - 7.5 ns
    * - register requests, mem
      - clk_host to mem
      - 1
      - async FIFO, one entry
+     - ``crossing[*].reg_crossing.*``
      - pointer 10.0 / 7.5 ns, data 7.5 ns
    * - register requests, gate
      - clk_host to gate
      - 2
      - async FIFO, one entry
+     - ``crossing[*].reg_crossing.*``
      - pointer 10.0 / 11.1 ns, data 11.1 ns
    * - register requests, tx
      - clk_host to tx
      - 5
      - async FIFO, one entry
+     - ``crossing[*].reg_crossing.*``
      - pointer 10.0 / 8.0 ns, data 8.0 ns
    * - register requests, rx
      - clk_host to rx_clk[p]
      - 4
      - async FIFO, one entry
+     - ``crossing[*].reg_crossing.*``
      - pointer 10.0 / 8.0 ns, data 8.0 ns
    * - register responses, mem
      - mem to clk_host
      - 1
      - async FIFO, one entry
+     - ``crossing[*].reg_crossing.*``
      - pointer 7.5 / 10.0 ns, data 10.0 ns
    * - register responses, gate
      - gate to clk_host
      - 2
      - async FIFO, one entry
+     - ``crossing[*].reg_crossing.*``
      - pointer 11.1 / 10.0 ns, data 10.0 ns
    * - register responses, tx
      - tx to clk_host
      - 5
      - async FIFO, one entry
+     - ``crossing[*].reg_crossing.*``
      - pointer 8.0 / 10.0 ns, data 10.0 ns
    * - register responses, rx
      - rx_clk[p] to clk_host
      - 4
      - async FIFO, one entry
+     - ``crossing[*].reg_crossing.*``
      - pointer 8.0 / 10.0 ns, data 10.0 ns
    * - unit in reset
      - mem, gate, tx, rx_clk[p] to clk_host
      - 12
      - reset synchronizer
-     - release within one destination period
+     - ``crossing[*].reg_crossing.*``
+     - 10.0 ns
+   * - register crossing hold, mem
+     - clk_host to clk_mem
+     - 1
+     - reset synchronizer
+     - ``crossing[*].reg_crossing.*``
+     - 7.5 ns
+   * - register crossing hold, gate
+     - clk_host to clk_gate
+     - 2
+     - reset synchronizer
+     - ``crossing[*].reg_crossing.*``
+     - 11.1 ns
+   * - register crossing hold, tx
+     - clk_host to clk_tx
+     - 5
+     - reset synchronizer
+     - ``crossing[*].reg_crossing.*``
+     - 8.0 ns
+   * - register crossing hold, rx
+     - clk_host to rx_clk[p]
+     - 4
+     - reset synchronizer
+     - ``crossing[*].reg_crossing.*``
+     - 8.0 ns
    * - fill data
      - clk_host to clk_mem
      - 2
      - async FIFO (8 KB)
-     - pointer 10.0 / 7.5 ns, data 7.5 ns
+     - ``dma_crossing[*].fill_fifo``
+     - pointer 10.0 / 7.5 ns, data in block RAM
    * - drain data
      - clk_mem to clk_host
      - 2
      - async FIFO
-     - pointer 7.5 / 10.0 ns, data 10.0 ns
+     - ``dma_crossing[*].drain_fifo``
+     - pointer 7.5 / 10.0 ns, data in block RAM
    * - fill credits, cumulative count
      - clk_mem to clk_host
      - 2
      - Gray counter bus, 16 bits
+     - ``dma_crossing[*].credit_sync.destination[*]``
      - 7.5 ns per bit
    * - link_up
      - rx_clk[p] to clk_tx and clk_mem
      - 8
      - level synchronizer
+     - ``rx_path[*].link_to_tx``, ``link_to_mem``
      - 8.0 ns, 7.5 ns
    * - rx clock monitor toggle
      - rx_clk[p] to clk_tx
      - 4
      - level synchronizer
+     - ``monitor[*].rx_monitor.toggle_sync``
      - 8.0 ns
    * - session level
      - clk_tx to clk_mem
      - 1
      - level synchronizer
+     - ``arm_to_mem``
      - 7.5 ns
    * - MDIO input
      - pin to clk_tx
      - 2
      - level synchronizer
+     - ``tx_common.g_mdio[*].mdio.mdio_sync``
      - 8.0 ns
    * - bridge status levels
      - rx_clk[p], tx and pin to clk_host
-     - 1
+     - 6
      - level synchronizer
+     - ``host.level_sync``
      - 10.0 ns
    * - soft resets
      - clk_host to tx, mem, gate
      - 3
      - reset synchronizer
-     - release within one destination period
+     - ``resets.tx_sync``, ``resets.mem_sync``, ``resets.gate_sync``
+     - 8.0, 7.5, 11.1 ns
    * - receive resets
      - clk_host and tx to rx_clk[p]
-     - 4
+     - 8
      - reset synchronizer
-     - release within one destination period
+     - ``resets.rx[*].rx_sync``
+     - 8.0 ns
    * - session abort
      - rst_tx, rst_mem, rst_gate to tx, mem, gate
-     - 3
+     - 6
      - reset synchronizer
-     - release within one destination period
+     - ``resets.abort_*_sync``
+     - 8.0, 7.5, 11.1 ns
    * - pending store
      - clk_mem write, clk_tx read
      - 4
      - dual-clock RAM
+     - ``pending[*].store.*``
      - none beyond each port's own clock
 
 The timestamp bus has one Gray source register for clk_gate and clk_mem and
@@ -531,11 +605,50 @@ no synchronizer. The PHYs are polled over MDIO instead. If the interrupt is
 ever made readable, it must first pass a level synchronizer into the domain
 of the register that shows it, and a row must be added here.
 
-``make crossings`` compares this table with the cross-domain paths of a
-routed run. No run of the whole design has routed yet, so none of these
-bounds has been checked. nextpnr times no path from a RAM write to a read in
-another clock, so the data bounds and the two dual-clock RAMs stay outside
-that check, and their order rests on the arguments below.
+Checking the crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make crossings SEED=n`` checks this table against the routed run of that
+seed. It follows every clocked input pin of the routed netlist back through
+logic and distributed RAM to the flops, RAMs and pins that launch its data,
+and keeps each path whose launch clock is not the pin's own. The RTL names of
+the capturing flop tell which primitive it belongs to: ``stage[0]`` of a level
+synchronizer, the ``*_gray_meta`` stages of a FIFO or the ``chain`` of a reset
+synchronizer. Synthesis often names a flop after another net, so the check
+reads these names from the synthesized netlist that the run was made from.
+Every other path must start at the storage of a FIFO, that is its entry
+register or its RAM, and end in that FIFO's read clock. Anything else is an
+unsynchronized crossing, and so is logic between the source flop and the
+first flop of a synchronizer, because a glitch there can be sampled. Both are
+reported with their path.
+
+The delay of a path is the clock-to-output time of its source, the routed
+delay of each net, the delay of each cell on the way and the setup time at
+the end. The cell figures come from the Trellis timing data for speed grade 8,
+for example 0.72 ns from the write clock of a distributed RAM to its output.
+Clock insertion is left out, because the two clocks of a crossing are
+unrelated. Block RAMs with their ports in two clocks carry no timed path, and
+the check only lists them.
+
+The check fails on a crossing that falls under no row or under more than one,
+on a row whose crossings are not all found or whose count differs, on a FIFO
+without both pointers, its data and both hold synchronizers, on a delay
+beyond the bound and on a net without a routed delay. Inputs at pins other
+than those into level synchronizers are not crossings. They belong to the
+external interfaces and their budgets above.
+
+On the seed 1 run of commit bb75fda the check finds every row of the table
+and nothing else, 4,115 timed paths in 117 instances and 50 block RAMs with
+two clocks, and every path is within its bound. The data paths are short
+(at most 3.96 ns, a register crossing's entry). The paths closest to their
+bounds are the resets into the hold synchronizers of the FIFOs, because each
+unit's reset copy has a wide fan-out (6.43 ns against 8.0 ns into the write
+side of a receive-event FIFO), and the lock output of PLL_GATE into the
+bridge's status synchronizer (7.97 ns against 10.0 ns). Synthesis merges the
+output register of the memory unit's request crossing into the address
+register of a distributed RAM, so four address bits come straight from the
+request entry through a multiplexer. The check traces them as data of that
+crossing, at 2.86 to 3.25 ns against 7.5 ns.
 
 Pending store ordering
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -717,6 +830,16 @@ port accepts a transfer while the logic behind it is in reset. A transfer
 offered in the first cycle after a release is accepted once both sides see
 the release, and is never lost. The interface document gives the outcome of
 a register access during a reset.
+
+Each register crossing ends on the unit side in a request register and a
+response holding register, so a unit sees only flops of the crossing. Their
+hold comes from a third reset synchronizer of the host and unit resets in the
+unit's clock (``unit_hold_sync``). The request register loads only while that
+hold is clear and empties on the first unit edge of either reset, and a
+request that the unit takes in that edge is still answered. An answer given
+while the hold is set is dropped with its tag, so no answer to a request sent
+before a bridge reset reaches the bridge after it. The tag queue resets with
+the unit alone, because a unit keeps its open requests through a bridge reset.
 
 A stopped rx_clk[p] is detected by its monitor after about 64 clk_tx cycles
 (0.5 us) without a toggle. The monitor holds rst_rx[p] asserted until the

@@ -98,9 +98,14 @@ def main():
         out.append(f"| {name} | {covered} | {count} | {text} |")
     verdict = "met" if total >= TARGET else "not met"
     out += ["", f"Total: {covered_total} of {lines_total} lines, {total:.1f}% against {TARGET:.0f}% ({verdict})"]
+
+    # A case that failed without being listed, or passed while listed, fails the run
+    wrong = [name for name, result in cases.items() if result.startswith(("FAIL", "pass, but listed"))]
+    if wrong:
+        out.append(f"Cases with an unexpected result: {', '.join(wrong)}")
     pathlib.Path(args.report).write_text("\n".join(out) + "\n")
     print("\n".join(out))
-    return 0 if total >= TARGET else 1
+    return 0 if total >= TARGET and not wrong else 1
 
 
 if __name__ == "__main__":

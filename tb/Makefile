@@ -23,7 +23,7 @@ PLUSARGS ?=
 RUN_ARGS = +case=$(abspath $(CASE)) +out=$(abspath $(OUT)) +seed=$(SEED) +timeout_ns=$(TIMEOUT_NS) \
            $(SDRAM_ARGS) $(PLUSARGS)
 
-.PHONY: sim icarus netlist-sim selftest selftest-verilator selftest-icarus case-args clean
+.PHONY: sim sim-model icarus netlist-sim netlist-sim-model selftest selftest-verilator selftest-icarus case-args clean
 
 # COVERAGE=1 builds the Verilator model with line coverage in its own folder
 # and writes each run's counts into the run folder
@@ -35,7 +35,16 @@ else
 MODEL_DIR := $(BUILD_DIR)/obj
 endif
 
-sim: $(MODEL_DIR)/Vtb_top case-args
+# Runs side by side share one model. Build it once with sim-model (or
+# netlist-sim-model), then give each run PREBUILT=1 so that none of them
+# starts a rebuild of its own when a source changes meanwhile.
+PREBUILT ?=
+
+sim-model: $(MODEL_DIR)/Vtb_top
+
+netlist-sim-model: $(BUILD_DIR)/netlist/Vtb_top
+
+sim: $(if $(PREBUILT),,$(MODEL_DIR)/Vtb_top) case-args
 	mkdir -p $(OUT)
 	$(MODEL_DIR)/Vtb_top $(RUN_ARGS)
 	@grep -qx PASS $(OUT)/tb_result.txt
@@ -58,21 +67,39 @@ $(MODEL_DIR)/Vtb_top: $(TB_SOURCES) tb_top.sv $(RTL_LIST) $(RTL_SOURCES)
 	  $(RTL_SOURCES) $(TB_SOURCES) tb_top.sv
 
 # Synthesized netlist (flow/synth.sh with "netlist") with the ECP5 cell models.
-# The PLLs and I/O cells take the RTL's own simulation models.
+# The PLLs and I/O cells take the RTL's own simulation models. The Yosys cell
+# library declares DP16KD only as a black box, which would leave every block
+# RAM output undriven, so the build takes a copy of the library without that
+# declaration and the block RAM model of flow/netlist/cells.sv.
 NETLIST ?=
 ECP5_CELLS := $(shell yosys-config --datdir)/ecp5
+NETLIST_LIBRARY = $(BUILD_DIR)/netlist/cells_sim.v
 NETLIST_SOURCES = $(abspath $(NETLIST)) $(ROOT)/rtl/common/tgen_io.sv $(ROOT)/rtl/top/tgen_pll.sv \
-                  $(ROOT)/rtl/top/tgen_clocks.sv $(ROOT)/flow/netlist/cells.sv $(ECP5_CELLS)/cells_sim.v
+                  $(ROOT)/rtl/top/tgen_clocks.sv $(ROOT)/flow/netlist/cells.sv $(NETLIST_LIBRARY)
 
-netlist-sim: $(BUILD_DIR)/netlist/Vtb_top case-args
+# The netlist model is about 190 MB of C++ in some 160 files. Built with four
+# jobs at -O1 rather than -Os it compiles in about half the time, and the
+# smoke case still runs at about a quarter of the RTL's speed.
+NETLIST_JOBS ?= 4
+NETLIST_FLAGS := --binary --timing -j $(NETLIST_JOBS) -O2 -Wno-ZERODLY --timescale 1ns/1ps -MAKEFLAGS OPT_FAST=-O1
+
+netlist-sim: $(if $(PREBUILT),,$(BUILD_DIR)/netlist/Vtb_top) case-args
 	mkdir -p $(OUT)
 	$(BUILD_DIR)/netlist/Vtb_top $(RUN_ARGS)
 	@grep -qx PASS $(OUT)/tb_result.txt
 
+$(NETLIST_LIBRARY): $(ECP5_CELLS)/cells_sim.v
+	mkdir -p $(dir $@)
+	awk '/^\(\* blackbox \*\)$$/ { held = $$0; next } \
+	     held != "" && /^module DP16KD\(/ { skip = 1 } \
+	     held != "" { if (!skip) print held; held = "" } \
+	     skip { if (/^endmodule/) skip = 0; next } { print }' $< > $@
+	@! grep -q 'module DP16KD' $@ || { echo "$@ still declares DP16KD"; rm -f $@; exit 1; }
+
 $(BUILD_DIR)/netlist/Vtb_top: $(TB_SOURCES) tb_top.sv $(NETLIST_SOURCES)
 	@test -n "$(NETLIST)" -a -f "$(NETLIST)" || { echo "netlist $(NETLIST) is missing"; exit 1; }
 	mkdir -p $(BUILD_DIR)/netlist
-	$(VERILATOR) $(VERILATOR_FLAGS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DTGEN_SIM \
+	$(VERILATOR) $(NETLIST_FLAGS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DTGEN_SIM \
 	  -I$(ECP5_CELLS) --top-module tb_top -Mdir $(BUILD_DIR)/netlist $(NETLIST_SOURCES) $(TB_SOURCES) tb_top.sv
 
 # The first file gives a time unit to RTL files that have none

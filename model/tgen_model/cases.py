@@ -617,6 +617,49 @@ def supersede_healthy(seed=1):
                 claims={"complete": True})
 
 
+# One flow's burst on both ports of a pair
+
+BURST_SEGMENTS = 64
+
+
+def burst_one_flow(seed=1):
+    session = Session(seed=seed)
+
+    # After the handshake each end sends 64 segments of 64 bytes back to back. Every server segment waits
+    # for the client segment of the same number, and every client segment from the 12th on for the server
+    # segment 11 before it, the nearest that the 3 us of recorded one-way delay allows.
+    flow = session.flow(0, 340, server_port=5201, timestamps=False, one_way=_us(3))
+    flow.handshake(at=_us(30))
+    lag = 11
+    client, server = [], []
+    for n in range(BURST_SEGMENTS):
+        peer = server[n - lag] if n >= lag else None
+        client.append(flow.send(0, ACK | PSH, payload=6, peer=peer, delay=12))
+        server.append(flow.send(1, ACK | PSH, payload=6, peer=client[n], delay=12))
+    flow.teardown(server[-1], delay=_us(2))
+
+    # Other flows on pair B during the burst and on pair A after it
+    _web(session.flow(0, 341, server_port=80), at=130)
+    for n in range(3):
+        _web(session.flow(1, 342 + n, server_port=443, client_end=n % 2), at=30 + 20 * n, response=(1448, 600))
+
+    # The DUT returns pair A's segments 2 us sooner than the recording, more than the release path takes,
+    # so every released segment is due before the wire is free and the burst stays back to back.
+    dut = DutConfig(latency={(0, 0): 1000, (0, 1): 1000})
+    case = Case("burst_one_flow", "one flow's 64 back-to-back 64-byte segments on both ports of a pair at once, "
+                "each released by the other end's", seed, [Phase(session)], dut=dut, run_ns=300 * US)
+
+    # Both ports must send 40 segments from the 13th on at line rate, 1,488,095 a second. The claim's
+    # 1,450,000 leaves room for one frame to fall outside the window.
+    result = _model(case)
+    starts = [result.outcomes[segments[12].entry.id].start_ps for segments in (client, server)]
+    window_ns = max(starts) // 1000
+    case.claims = {"complete": True,
+                   "rate": {"ports": [0, 1], "from_ns": window_ns, "to_ns": window_ns + 40 * 84 * 8,
+                            "min_frames_per_s": 1_450_000}}
+    return case
+
+
 # Long cases, run by make rate outside CI
 
 # Frame sizes whose average is 512 bytes
@@ -708,6 +751,7 @@ CASES = {
     "duplicate_ack": duplicate_ack,
     "supersede_healthy": supersede_healthy,
     "smoke": smoke,
+    "burst_one_flow": burst_one_flow,
 }
 NAMES = list(CASES)
 DESCRIPTIONS = {}

@@ -1,5 +1,174 @@
 # Top-level testbench cases
 
+`flow/tb_cases.sh` builds the Verilator model of the top-level testbench
+once, generates every case that it is given with the reference model, and
+then runs the cases side by side on that one model, the longest first (`-j
+N` or `JOBS=N`). Each run goes through `make -C tb sim PREBUILT=1`, which
+never rebuilds the model, so runs that start while someone edits the RTL
+cannot race on the model folder. A case passes only when the testbench
+writes PASS and `python3 -m tgen_model.check` finds no violation. Known
+misses follow tests/known_misses.txt as before, but only a case that ran to
+a verdict (a testbench FAIL or the checker's violations) can be a listed
+miss. A case that is not generated, leaves no verdict, crashes, runs past
+`CASE_TIMEOUT` seconds of wall time (900 in CI) or cannot be read by the
+checker fails whether it is listed or not. The log tails of every such
+failure are printed.
+
+`make ci` now runs every short case (`python3 -m tgen_model.case --list`,
+35 cases) with `make tb-cases`, five at a time, in the background beside
+lint, pytest, the unit testbenches, synthesis, pack and the planted faults.
+The smoke case is one of them, so it no longer runs on its own in CI. The
+long cases (`--list-long`) stay in `make rate`.
+
+## CI with every short case
+
+We ran `.ci/run` in a fresh clone of bb75fda with the files of this change
+copied over it, as CI would see them (`env -i`, empty HOME). CI itself uses
+about eight of the 15 cores, four make jobs and five case streams, with
+short peaks above that while the unit testbenches and the planted faults
+build. Other work on the machine kept the load average between 7.9 and 17.3
+(13.3 on average, sampled every 30 s), so the stages ran slower than they
+would alone.
+
+    tb cases: 33 passed, 0 failed, 2 listed misses, 0 listed but passing
+    faults: 8 caught, 0 missed, 0 lines gone, 0 equivalent
+    ci: finished in 1044 s
+
+| Stage | Finished after |
+|---|---|
+| testbench model (Verilator, 2 threads) | 92 s |
+| lint, pytest, unit testbenches | 261 s |
+| synthesis | 516 s |
+| pack | 541 s |
+| planted faults | about 690 s |
+| all 35 cases | 1,039 s |
+
+| Run | Cases in CI | Load average | Wall time |
+|---|---|---|---|
+| .ci/run at 9147cfc (README status) | smoke | not recorded | 748 s |
+| .ci/run, a first version of this change | 35 short cases | 17 to 19 | 1,451 s |
+| .ci/run, this change | 35 short cases | 7.9 to 17.3 | 1,044 s |
+
+As far as CI goes, the first version differed only in how the runner
+reported a listed case that crashed, in the tool check of `.ci/run` and in
+one unused constant, and its case results were the same. The cases are the last stage to finish.
+Their simulations took 4,156 CPU seconds in all (90 to 243 s each, by
+Verilator's own count) and 4,475 s of wall time. On an idle machine five
+streams would need about 4,156 / 5 + 92 = 923 s, so we expect CI to take
+about 16 minutes there. We have not measured that.
+
+| Case | Result | Wall time |
+|---|---|---|
+| loop_distance | pass | 104 s |
+| release_fg | pass | 94 s |
+| unequal_readahead | pass | 127 s |
+| index_reuse | pass | 118 s |
+| midconnection | pass | 157 s |
+| late_old_syn | pass | 173 s |
+| reset_tx | pass | 110 s |
+| reset_mem | pass | 103 s |
+| reset_gate | pass | 115 s |
+| reset_host | pass | 93 s |
+| reset_rx0 | pass | 140 s |
+| fill_fullrate | pass | 190 s |
+| syn_options | pass | 118 s |
+| capture_vlan_ts | pass | 92 s |
+| readahead_future_gated | pass | 141 s |
+| slow_responses_17 | pass | 91 s |
+| dropped_peer | pass | 175 s |
+| generation_unread_end | pass | 116 s |
+| midconnection_delayed_ack | pass | 121 s |
+| parked_stamps | pass | 112 s |
+| link_pull | pass | 154 s |
+| ack_clocked_bulk | pass | 102 s |
+| window_update | pass | 113 s |
+| syn_proxy | pass | 122 s |
+| reset_rx1 | pass | 137 s |
+| reset_rx2 | pass | 128 s |
+| reset_rx3 | pass | 124 s |
+| dut_reorder | pass | 175 s |
+| eviction_rate | fail (listed miss, 683 violations) | 263 s |
+| cursor_stamped_head | pass | 111 s |
+| ack_ordinal | pass | 116 s |
+| duplicate_ack | pass | 119 s |
+| supersede_healthy | pass | 115 s |
+| smoke | pass | 106 s |
+| burst_one_flow | fail (listed miss, below) | 115 s |
+
+## Runner on bad input
+
+We fed the runner inputs that it must reject, each once.
+
+| Input | Outcome |
+|---|---|
+| `-j 0` | "job count '0' is not a positive number", exit status 2 |
+| `smoke no_such_case smoke` | "a case is named twice", exit status 2 |
+| `no_such_case` beside smoke | FAIL, "the case was not generated", with the model's error, exit status 1 |
+| a copy of the tree whose case writer quarters every recorded gated gap of 40 byte times or more, smoke | FAIL, 7 "gated gap" violations, exit status 1 |
+| the same copy with midconnection_delayed_ack listed as a miss | "pass, but listed as a miss", exit status 1 |
+| the same copy with no_such_case listed as a miss | FAIL, "the case was not generated", exit status 1 |
+| `CASE_TIMEOUT=20`, smoke | FAIL, "stopped after 20 s", exit status 1 |
+| `TB_TARGET=netlist-sim` without a netlist | "the netlist-sim model did not build", exit status 1 |
+
+A first attempt at a broken copy, with the DUT drop removed from the smoke
+case's dut.txt, passed, as it should, because the checker reads the DUT's
+behaviour from dut.txt itself.
+
+## One flow's burst (burst_one_flow)
+
+The case replays the requirement's burst for a single flow. After its
+handshake, flow 340 of pair A sends 64 back-to-back 64-byte segments from
+each end at once. Every server segment waits for the client segment of the
+same number, and every client segment from the 12th on waits for the server
+segment 11 before it. The recording has 3 us of one-way delay and the DUT
+takes 1 us, so every released segment is due before its port is free and
+the recording's back-to-back spacing should come out again. Three short
+flows on pair B run during the burst and one on pair A after it. The
+checker applies its usual gap and release-latency checks, and the case
+claims in addition that ports 0 and 1 each send 40 segments from the 13th
+on at line rate (at least 1,450,000 frames a second against 1,488,095).
+The reference model's own run meets every check and the claim.
+
+On the design every gap and release-latency check passes, but the claim
+fails on both ports.
+
+    claim: port 0 sent 1227679 frames a second between 44592 and 71472 ns, claimed at least 1450000
+    claim: port 1 sent 1264881 frames a second between 44592 and 71472 ns, claimed at least 1450000
+
+Both CI runs gave these same figures. To find where the time goes we ran
+three scratch variants of the case on the testbench model of the first CI
+run (RTL of bb75fda). They are not in the repository. Idle is measured at
+the TX pins from the last FCS byte to the next first preamble byte, between
+consecutive 64-byte frames of the burst, so 104 ns is back to back. The
+rate column is 1 s / (568 ns + mean idle).
+
+| Run | Gaps measured | Mean idle | Frames a second |
+|---|---|---|---|
+| two flows alternating on port 0, every segment ungated | 127 | 104 ns | 1,488,095 |
+| one flow, 64 segments from one end parked behind its handshake | 64 | 120 ns (112 ns for 56 of 64) | 1,453,752 |
+| one flow, both ends at once, no segment gated within the burst | 64 and 63 | 138 and 128 ns | 1,416,932 and 1,436,782 |
+| burst_one_flow | 64 and 63 | 218 and 221 ns | 1,272,062 and 1,267,300 |
+
+The first run shows that the port and builder can send back to back. A
+flow's own segments cannot, because its next parked record is handed over
+only after the transmit report of the previous one has gone through the
+engine. That round trip alone takes about 680 ns, one clk_tx cycle more
+than a 64-byte frame. With both ends bursting, the other port's reports and
+head steps and the receive events wait out the same-flow hold with it, and
+with gated segments every receive event also stamps a record and queues a
+walk step. The engine operations budget of the specification counts these
+eight operations per segment time as throughput (56 of 60.5 cycles), but the
+hand-over of each segment is a serial chain through them, so the burst
+spreads to about 786 ns a frame. Gaps never come out short and releases stay
+inside the 2 us limit, because the checker counts each release from its
+flow's previous frame. We inferred this from the variants, not from a trace
+of the engine.
+
+No RTL was changed. The case stays in CI and is listed in
+tests/known_misses.txt with this cause.
+
+## Earlier run at 7b2cef5
+
 We ran every directed case with `flow/tb_cases.sh` on commit 7b2cef5, in
 five streams side by side after one Verilator build. Each case is generated
 by the reference model, simulated against tgen_top with the PHY, DUT, SDRAM
