@@ -497,3 +497,61 @@ loop counterexamples run in the engine's unit testbench. A case listed in
        old check, fails as expected), and the engine unit test "late walk"
        (``tests/cases/formal_late_walk``), which fails in the
        ``make mutant-late-walk`` build without the fix
+   * - 41
+     - The long case ``rate_line`` (12 ping-pong flows per pair at line rate,
+       every record gated) failed in the reference model, and on the design
+       the long cases ran at about 106,000 to 145,000 frames a second against
+       230,000. The read-ahead limit counted only records not yet decided, so
+       a reader parked gated records whose peers had not been sent until all
+       256 slots were taken. The free slots sat at the eviction watermark, a
+       sweep listed flows caught in an ordinary 2 us round trip, and eviction
+       closed them.
+     - high
+     - a record counts against the read-ahead until it is handed over, freed
+       or stamped, or is found waiting for a peer that has left the other port
+       (at its decision, by a check step that the peer's transmit report
+       queues, where a walk of the stamp cursor stops, or at a sweep step).
+       A stalled flow now holds the read-ahead rather than the slots, so a
+       sweep pass that begins with a read-ahead full also evicts flows whose
+       head has waited beyond the 0.68 ms parking limit. The specification's
+       Read-ahead section states the rule
+     - engine unit tests "read-ahead, peer sent" and "eviction, read-ahead
+       full", which both fail on the engine without the rule; ``rate_line``
+       passes in the model's own run, and ``make rate`` runs it on the design
+       at 222,750 frames a second per port with no eviction (listed miss for
+       a release and a stream head due in the same byte time).
+       ``dut_latency_sweep`` stays listed: its 160 ping-pong flows per pair
+       park about 160 records per port whatever the DUT's latency
+   * - 42
+     - With the read-ahead rule in place the reference model still sent
+       ``rate_line`` at about 214,000 frames a second. The recording's path
+       returned a frame's last byte its one-way delay after the frame's last
+       byte left, so a 960-byte frame began to come back before it had been
+       sent. The testbench's DUT stores and forwards and queues frames on the
+       receiving wire, so every gated record whose peer was long came back
+       later than recorded, and each hop of a ping-pong chain added the
+       difference to the replay's lag.
+     - medium
+     - the recording's path now behaves as the DUT does: the one-way delay
+       runs from first byte to first byte, a frame starts back no sooner than
+       2 byte times after its own last byte, and frames queue on the far end's
+       receive wire
+     - ``rate_line`` in the model's own run (no lag), and every directed
+       case's own model run (``python3 -m pytest tests``)
+   * - 43
+     - ``eviction_rate`` left healthy records up to 295 us after the model's
+       times, from about 18 us into the run with slots still free. The host
+       set run 20 us after it queued the fill, and the fill of about 140 KB on
+       channel 0 reached the rings at about 230 MB/s, so a port's records from
+       its third block on were read up to 30 us into the run. The model reads
+       every record from the arm on, and its timing classes trusted these
+       records' gaps.
+     - medium
+     - the host sets run only after the fill has had time to reach the rings
+       at 200 MB/s, and the model evicts a stalled flow when the engine's pass
+       would reach it. The engine's passes keep their own phase, counted from
+       its clear, so the model's passes can be up to a millisecond off them,
+       and the replay after the blocked flows' eviction, which the
+       read-ahead's turnover paces, drifts from the model
+     - ``eviction_rate`` (agrees to within 1 us until the first pass, listed
+       miss for the catch-up after it)

@@ -84,7 +84,7 @@ Tables
 Flow entry
 ~~~~~~~~~~
 
-The flow table holds 2,048 entries of 420 bits in EBR, read and written once
+The flow table holds 2,048 entries of 422 bits in EBR, read and written once
 per operation. A direction is named after the end that sends it, so direction
 d belongs to port d and its segments arrive at port d ^ 1.
 
@@ -110,9 +110,10 @@ d belongs to port d and its segments arrive at port d ^ 1.
    * - per port: parked, head, tail
      - 17
      - the flow's parking list on that port
-   * - per port: cursor_valid, cursor
-     - 9
-     - stamp cursor, the first gated record of the list not yet stamped
+   * - per port: cursor_valid, cursor, cursor_ahead
+     - 10
+     - stamp cursor, the first gated record of the list not yet stamped, and
+       whether that record may still count as read-ahead
    * - per port: unsent, running, queued
      - 3
      - a record of the flow is handed over and not yet reported, the parked
@@ -162,9 +163,10 @@ same cycle.
        slot, recorded sequence, sequence end and acknowledgment, length
      - decision, at stage 1
    * - slot stamp
-     - 33
-     - stamped flag and stamp time
-     - decision, walk, head step
+     - 34
+     - stamped flag, read-ahead flag and stamp time. Until a gated record is
+       stamped, the time is when it was found waiting for a sent peer
+     - decision, walk, head, check and sweep steps
    * - slot next
      - 8
      - next record in the parking list
@@ -267,7 +269,10 @@ Yosys's read-during-write logic (``no_rw_check``).
 
 The loop model of the formal models document follows this structure: seven
 stages, writes from the output register, the same-flow hold and the walk
-check. It is checked with a hold one stage short, a hold with a gap and a
+check. It leaves out the read-ahead count, the check step and the sweep's
+eviction of stalled flows. The check step is one more follow-up under the
+same hold, and its writes (the stamp word and ``cursor_ahead``) are read back
+only by later operations of its flow. It is checked with a hold one stage short, a hold with a gap and a
 missing walk check, and stops on each (runs/model). The unit testbench shows
 the same for the hold: built with it one cycle shorter (``make mutant``),
 the engine loses the parked record of a receive event that follows its
@@ -308,17 +313,25 @@ Operations
      - the reported slot
      - frees the slot, clears unsent, advances sent values, learns a no-SYN
        direction, marks the end done
-     - head step of q (both ports when learning or completing)
+     - head step of q (both ports when learning or completing), then a check
+       step on the other port
    * - head step
      - follow-up queue
      - head of its port
      - discards a dead head, opens the next generation, hands a ready head
        over
-     - head step of the same or the other port
+     - head step of the same or the other port, or the check step that the
+       chain carries
+   * - check step
+     - follow-up queue
+     - cursor of its port
+     - settles the cursor record's read-ahead if its peer has been sent
+     - none
    * - sweep step
      - sweep sequencer
      - head of its port
-     - decides whether the head's timer runs, counts the timer, times out
+     - decides whether the head's timer runs, counts the timer, times out,
+       settles a waiting head's read-ahead, evicts a stalled flow
      - head step (both ports) after a close
    * - eviction step
      - eviction list
@@ -338,7 +351,8 @@ Operations
 
 Every operation queues at most one follow-up. When two are needed, the
 first carries a flag that queues the second when it ends, so a head step of
-one port with ``both`` set steps the other port after it.
+one port with ``both`` set steps the other port after it, and a head step with
+``then_check`` set queues a check step on ``head_port`` when its chain ends.
 
 Records and their lists
 -----------------------
@@ -432,6 +446,19 @@ The local candidate holds an eviction step only while eviction is wanted. If
 the free list refills before the step is issued, the step leaves the
 candidate and its entry stays at the head of the list.
 
+A flow that stalls behind a lost segment holds the reader through the records
+that still count as read-ahead, while the slots may stay plentiful. The sweep
+step therefore also evicts a flow whose head is gated, waits for a sent peer
+and has waited longer than ``STALL_TICKS`` (the parking limit, 17/25 of a
+pass, 85,000 ticks or 0.68 ms) since the engine found it waiting, provided
+that the pass began with the read-ahead of either port at its limit
+(``ahead_full``, taken before each pass and carried in the sweep step's
+``late`` field). The step closes the flow as evicted and reports it on its own
+port. The time comes from the head's stamp word, which the operation that
+settles the record's read-ahead writes (next section), and a head that the
+sweep step itself settles starts waiting then, so it cannot be evicted in the
+same pass.
+
 Learning
 --------
 
@@ -455,8 +482,36 @@ Free slots, read-ahead and queues
 
 Each port's free list is a 256-entry FIFO in two distributed-RAM banks, so a
 record and its header extension can return in the same cycle. A slot is
-granted to the reader only while the port's read-ahead (slots granted and not
-yet decided) is below the limit register.
+granted to the reader only while the port's read-ahead count is below the
+limit register, and the slot register holds one granted slot ahead of the
+reader, which counts too.
+
+The count rises with every grant and falls when the output register
+*settles* a record, by one slot or by two with a header extension
+(``settled``, ``settled_port``). Which records count is the specification's
+read-ahead rule. A decision settles its record at once unless it parks it as
+read-ahead, and then sets the read-ahead flag in the record's stamp word. From
+there the flag is cleared, and the count lowered, by the first of these:
+
+* a receive event or walk step that stamps the record, or that stops at it
+  because its peer has been sent but not yet come back,
+* a head step that hands the record over or frees it,
+* a check step, which a transmit report queues for the stamp cursor of the
+  other port when the report moved the sent values and the entry's
+  ``cursor_ahead`` bit says that the cursor record may still count,
+* a sweep step that finds the record at the head waiting for a sent peer.
+
+Each of these reads the stamp word in stage 3, so the same-flow hold makes the
+clear and the decrement happen once. ``cursor_ahead`` is refreshed by every
+operation that reads the cursor record. A walk that moves the cursor on
+clears it, because the walk step that follows reads the new cursor record and
+settles it if its peer has left, and a head step that moves the cursor with
+the head sets it, because no operation has read that record yet. The bit can
+therefore only ask for a check step that finds nothing to do, never miss one.
+A check step is one more operation of the flow under the hold. In the case
+``burst_one_flow`` 16 of the burst flow's 134 transmit reports queued
+one. A version that set the bit when a walk moved the cursor queued 50 for
+the same 134 reports.
 
 Hand-overs, follow-ups and reports leave the loop through queues that never
 refuse a push, so the loop never stalls. Every queue passes each entry
@@ -490,22 +545,24 @@ cycles per step. The path stays well inside 2 us.
 Resources and timing
 --------------------
 
-One engine synthesizes to 7,487 LUT-equivalents (LUT4 plus two per carry
-cell and four per distributed-RAM cell, run 19 of the engine's
-out-of-context run record), 6,800 flip-flops and 60 EBR. The EBR are the
-flow table (47, 420 bits at 2,048 x 9), the slot info (6, 195 bits at
-512 x 36), one each for the slot stamp, next pointer and slot flow, and two
-for each port's eviction list. The free lists and output queues are in
+One engine synthesizes to 7,592 LUT-equivalents (LUT4 plus two per carry
+cell and four per distributed-RAM cell), 6,838 flip-flops and 60 EBR, in a
+flat ``synth_ecp5 -nowidelut`` run of the working tree of the read-ahead
+change. Run 20 of the engine's out-of-context run record had 7,469, so the
+read-ahead rule (the check step, the settle paths, the stall eviction and the
+two added bits of the entry and of the stamp word) costs about 120. The EBR
+are the flow table (47, 422 bits at 2,048 x 9), the slot info (6, 195 bits
+at 512 x 36), one each for the slot stamp, next pointer and slot flow, and
+two for each port's eviction list. The free lists and output queues are in
 distributed RAM.
 
-Placed and routed alone at a 120 MHz target, the engine of run 19 reaches
-122.4 MHz and 120.4 MHz on placement seeds 1 and 2, which meets the unit
-target of a third above clk_gate's 90 MHz with almost nothing to spare on
-seed 2, and 119.3 MHz on seed 3, which misses it by 0.05 ns. Run 17, which had the same loop and queues, reached 126.1 to
-130.1 MHz on seeds 1 to 4. The worst paths run from arbiter and eviction
-flags through the candidates' flow compares, or through the stage 4
-arithmetic, and routing is two thirds to three quarters of them. The runs and
-what each change did are in the engine's out-of-context run record.
+Placed and routed alone at a 120 MHz target, the same netlist reaches 121.3
+MHz and 121.1 MHz on placement seeds 1 and 2, against 119.8 and 119.4 MHz for
+run 20, which is within the spread between seeds. The worst paths are again
+the arbiter's room flags into the eviction pause (seed 1) and the stage 4
+arithmetic (seed 2), and routing is two thirds to three quarters of them. The
+earlier runs and what each change did are in the engine's out-of-context run
+record.
 
 Verification
 ------------
@@ -554,7 +611,9 @@ only) and passes only if the testbench then fails.
      - every open flow is reported and both free lists are whole afterwards
    * - eviction
      - nothing is evicted while no timer runs, and afterwards only flows
-       whose peers left are evicted
+       whose peers left are evicted. The replies hold the read-ahead at 96
+       here, so the sweep's stall eviction takes them. The eviction-list
+       tests raise the limit to 256, so that their fillers take slots instead
    * - supersede
      - a stalled generation with the next flow start parked is reported
        superseded at its timeout, and the next generation completes
@@ -564,6 +623,15 @@ only) and passes only if the testbench then fails.
      - the counterexamples of the formal models (lost, held and translated
        first segment, and a reordered pair) end in one timeout report and
        release nothing early
+   * - read-ahead, peer sent
+     - with a limit of 8, replies gated on SYNs that have not left hold the
+       reader at 8, and once the SYNs have left (and stay in the DUT) every
+       reply stops counting, through its decision, the report's check step or
+       the walk that stops at it, so the count falls back to the granted slot
+   * - eviction, read-ahead full
+     - flows stalled behind a dropped SYN fill a read-ahead of 16 while slots
+       stay plentiful, and each is evicted once by a pass after its head has
+       waited 3,400 ticks, while flows that wait 3,000 ticks are not
 
 The testbench does not model the receive and transmit units' own timing, the
 crossings, link loss or header-extension slots, so those are left to the

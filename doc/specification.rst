@@ -323,9 +323,9 @@ arms the replay. Each port's replay reader reads records ahead of their send
 time, takes a free slot of the port's pending queue for each record (two for a
 SYN with an extension), writes the record into the pending store, and passes
 a record message to the pair's gating engine. The engine grants a slot only
-from its free list and only while the port's read-ahead count, the records
-read but not yet handed to the scheduler or parked, is below the read-ahead
-limit register (default 96).
+from its free list and only while the port's read-ahead count is below the
+read-ahead limit register (default 96). Which records count is set out under
+Read-ahead below.
 
 For every record message the engine makes one *stream decision*. The record
 is handed to the port's stream queue, parked in its slot on the flow's
@@ -592,7 +592,8 @@ was the direction's first sent segment and has no SYN, the engine learns the
 direction with an offset of 0. A SYN direction has held its recorded first
 sequence number since its flow-start decision, and the report stores it only
 as a fallback when it has not. It marks the end done if R carried the last
-flag, and queues a head step for the flow on q. A stamped head, or one parked only
+flag, and queues a head step for the flow on q, which may be followed by a
+check step on the other port (see Read-ahead). A stamped head, or one parked only
 for order, is handed over by that step. If the stamp
 cursor sat on the record that the head step hands over, the cursor moves on
 with the head. Otherwise a walk step still queued for that record would resume from
@@ -610,8 +611,8 @@ register, compute, write-back, and an output register from which the tables
 are written and the hand-over, follow-up, report and free-slot pushes leave.
 The flow entry is addressed by flow index. The slot metadata has 512 entries
 per engine, addressed by {port, slot}, and an operation reads it at the slot
-that its entry names (the cursor for a receive event or walk step, the head
-for a head or sweep step, its own slot for a transmit report). Checking a
+that its entry names (the cursor for a receive event, walk step or check step,
+the head for a head or sweep step, its own slot for a transmit report). Checking a
 receive event, handing over a head and deciding whether a timer runs all need
 the record's kind and awaited value, which only the metadata holds.
 
@@ -659,6 +660,62 @@ not held, in the order receive event, follow-up, transmit report, decision,
 local step. A taken candidate refills a cycle later, and a receive event
 spends one cycle in its candidate before it can be issued.
 
+Read-ahead
+~~~~~~~~~~
+
+The read-ahead limit bounds how far a port's reader runs ahead of the
+records' send times, so that the pending queue keeps its other slots for
+records that wait for the DUT. A record counts against its port's limit from
+the grant of its slot until it is handed over, freed or stamped, or until the
+engine finds it parked for a gated peer that has already left the other port.
+From then on it waits for the DUT rather than for its turn, and it holds one
+of the slots that are left for parking. A record with a header extension
+counts two slots. The records that count are therefore the undecided ones,
+those parked only for order or for an unlearned offset, the records of a
+newer generation that wait for it to open, and gated records whose peer has
+not been sent.
+
+A peer has left when the sent sequence end or sent acknowledgment of the
+opposite direction has reached the record's awaited value, the same compare
+that starts a flow's timer. The engine makes it wherever an operation already
+reads the record:
+
+* the stream decision, for a record whose peer left before it was read,
+* a *check step* on the stamp cursor record of the other port, which a
+  transmit report queues behind its head step when the report moved the sent
+  values and that cursor record may still count (a bit per port in the flow
+  entry says so),
+* the record at which a walk of the stamp cursor stops,
+* the sweep step of a parked head.
+
+The one that finds the record waiting writes the time into the record's stamp
+field, which a gated record does not use until it is stamped, so the engine
+knows from then on how long the record has waited.
+
+A record further down the list than the stamp cursor keeps counting after its
+peer has left, until the cursor reaches it. That happens when a flow has more
+than one segment of a direction in the DUT at once, and it costs read-ahead,
+never a slot. In one flow's burst the walk that stamps a record
+often finds the next one already waiting and settles it, and a transmit
+report then needs no check step (see Engine operations for the cost when it
+does).
+
+For example, take a pair at line rate on which every record waits for the
+other end's previous segment, as in the case ``rate_line``, with the DUT as
+fast as the recording. A record is read about 400 us before its send time and
+counts until its peer leaves, 25 to 45 us before its own turn. It then
+waits about 2 us for the DUT and then its recorded response time of 20 to 39
+us in the release path. The reader stays at its limit of 96 records, 409 us of the port's
+stream, and only the records in their round trip hold parking slots. When
+only undecided records counted, the readers filled all 256 slots with gated
+records whose peers had not been sent, the free slots sat at the eviction
+watermark, and flows in an ordinary round trip were evicted.
+
+A flow that stalls behind a segment lost in the DUT keeps the records behind
+the lost one counting, because their peers are never sent, and they hold the
+reader back until the flow is closed. The sweep evicts such a flow once it has
+waited beyond the parking limit, as the next section describes.
+
 Timeout and eviction
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -687,18 +744,32 @@ engine then takes the flow at the head of the list, one eviction step every
 on that port. An entry whose flow has been released or closed since its timer
 started is dropped. The evicted flow's parked records are discarded, which
 frees their slots. If the list holds no live flow, nothing is evicted and the
-reader waits until a slot is freed.
+reader waits until a slot is freed. One step every 16 cycles is 5.6 million
+steps a second per port, against the 234,962 records a second that a reader
+takes at the 512-byte average. The slow case is a list full of stale entries.
+Skipping 2,047 of them before a live one takes 2,047 x 16 cycles = 364 us,
+and the port's reader waits for that long.
 
-One step every 16 cycles is 5.6 million steps a second per port, against the
-234,962 records a second that a reader takes at the 512-byte average. For
-example, short flows of 5 records per end start at 47 per millisecond on a
-pair. If the DUT drops the SYN of 10 % of them, 4.7 blocked flows a
-millisecond each park about 4.5 records per port. Evicting them takes 4.7
-steps and about 4.7 x (1 + 2 x 9) = 89 loop operations a millisecond, so
-blocked flows are evicted as fast as they appear once the watermark is
-reached, and the healthy flows keep their rate. The slow case is a list full of
-stale entries. Skipping 2,047 of them before a live one takes 2,047 x 16
-cycles = 364 us, and the port's reader waits for that long.
+A stalled flow holds the read-ahead rather than the slots, so the sweep
+evicts for the read-ahead as well. A sweep pass that begins with the
+read-ahead of either port of the pair at its limit evicts every open flow
+whose parked head is gated, waits for a peer that has left, and has waited
+longer than the parking limit of 0.68 ms (85,000 ticks) since the engine
+found it waiting. The step that sees such a head closes the flow as evicted
+and reports it on that port. Whether a read-ahead is full is taken once, as
+the pass begins, so the evictions that free it do not change the rest of the
+pass. A flow in an ordinary round trip never waits that long, and one that
+does is beyond the parking limit anyway. A stalled flow therefore holds a
+full reader back for at most 0.68 ms plus one sweep period and the pass's own
+length, about 1.8 ms, unless its timeout comes first.
+
+For example, short flows of 5 records per end start at 47 per millisecond on
+a pair. If the DUT drops the SYN of 10 % of them, 4.7 blocked flows a
+millisecond each leave about 4 records per port counting against the
+read-ahead behind the lost SYN, 19 a millisecond. They are evicted by the
+first pass that finds them waiting for 0.68 ms, so at most about 1.8 ms of
+them, 34 records, hold a port's read-ahead, and 62 of the 96 remain for the
+healthy flows.
 
 Link loss
 ~~~~~~~~~
@@ -816,6 +887,12 @@ of the opposite direction with the awaited acknowledgment has arrived.
 * Gated records park for at most 0.68 ms of DUT latency beyond the
   recording's own at full rate (see the parking limit), and flows beyond it
   are evicted.
+* A flow that stalls behind a segment lost in the DUT holds its port's reader
+  back through the records behind the lost one for up to about 1.8 ms before
+  the sweep evicts it, and for up to its timeout if the read-ahead is not
+  full when a pass begins. A record whose
+  peer leaves while the stamp cursor waits on an earlier record keeps
+  counting as read-ahead until the cursor reaches it.
 * Due times in the release set are compared modulo 2^32 like every other
   time, so a release that has waited more than 2^31 ticks (17 s) past its
   due time is taken as due in the future and leaves up to 2^31 ticks later.
@@ -894,7 +971,10 @@ same ports within those 124 us can overflow a FIFO, which is reported.
 
 On transmit, a burst of 64 segments per port leaves from records already in
 the pending queue, so at least 64 of each port's 256 slots must hold
-read-ahead. Refilling them is another 16 KB, so a burst in both directions on
+read-ahead. The burst's records count against the read-ahead until the
+segments that they wait for leave the other port, so the read-ahead limit
+must be at least 64, and its default of 96 leaves a third more. Refilling
+them is another 16 KB, so a burst in both directions on
 all four ports recovers in 248 us at the planning figure.
 
 Bridge
@@ -940,12 +1020,13 @@ Engine operations
 The loop runs one operation per clk_gate cycle, 90 million a second. During
 bursts on both ports of a pair the engine sees at most 2 x 1.49 million
 receive events, the same number of stream decisions and the same number of
-transmit reports. Each report queues one head step, and a walk step is queued
-at most once for each record that the cursor passes, so head and walk steps
-add at most the same number again each, 14.9 million operations a second in
-all. The sweep adds 4,096 steps per millisecond (both ports of every flow),
-4.1 million a second, so the busiest engine stays below 19 million operations
-a second, 21 % of its cycles. Eviction runs only while a port is short of
+transmit reports. Each report queues one head step and at most one check
+step, and a walk step is queued at most once for each record that the cursor
+passes, so head, check and walk steps add at most the same number again each,
+17.9 million operations a second in all. The sweep adds 4,096 steps per
+millisecond (both ports of every flow), 4.1 million a second, so the busiest
+engine stays below 22 million operations a second, 25 % of its cycles.
+Eviction runs only while a port is short of
 slots, at one step every 16 cycles per port, which is at most 11.3 million
 steps a second for the pair and fits in the 71 million that are left.
 
@@ -955,7 +1036,10 @@ clk_gate cycles apart on a port. The worst case for one flow is a burst of its
 own segments on both ports at once. In every 60.5 cycles it then has two
 receive events, two walk steps, two transmit reports and two head steps, eight
 operations that take 56 cycles at the hold's spacing, so the flow keeps up
-with 4.5 cycles to spare. The decisions for the burst's records were made
+with 4.5 cycles to spare. A check step is a ninth operation, and nine take 63
+cycles. It is queued only when the transmit report of a segment reaches the
+engine after a walk has looked at the record that awaits the segment, which
+in such a burst is rare. The decisions for the burst's records were made
 before it, because a burst leaves from records already in the pending queue
 (see Bursts). Decisions for the records read during the burst come last in
 the grant order, so they take the flow's spare cycles, lag by up to the
@@ -964,17 +1048,43 @@ records in 10 us), well inside the read-ahead. While such a decision waits in
 the shared decision candidate, the decisions of other flows wait behind it,
 each for at most one segment time.
 
+The case ``burst_one_flow`` runs such a burst on pair A with the DUT
+returning each segment within 1 us. Its burst left at 1.45 and 1.41 million
+frames a second on ports 0 and 1, against 1.49 million back to back, and
+16 of the burst flow's 134 transmit reports queued a check step
+(``flow/tb_cases.sh burst_one_flow``, working tree of this change).
+
 Parking limit
 ~~~~~~~~~~~~~
 
 Each port has 256 slots. With the default read-ahead limit of 96, at least
-160 slots are left for parked records. With every record gated at the full
-512-byte rate, records park for the DUT's extra latency at 234,962 a second,
-so 160 slots cover 160 / 234,962 = 0.68 ms of DUT latency beyond the
-recording's own. A read-ahead limit of 64 raises this to 0.82 ms. Beyond the
-limit the free slots fall below the watermark and the engine evicts flows in
-the order in which their timers started, so the appliance keeps running and
-reports evictions instead of stalling.
+160 slots are left for records whose peer has been sent. Such a record holds
+its slot from its peer's departure to its own: the DUT's latency, then its
+recorded gap in the release path. With every record gated at the full
+512-byte rate, the DUT's extra latency adds parked records at 234,962 a
+second, so 160 slots cover 160 / 234,962 = 0.68 ms of DUT latency beyond the
+recording's own. A read-ahead limit of 64 raises this to 0.82 ms.
+
+The figure assumes that the recording's own round trips are short, as they
+are on a LAN capture (2 us and a response time of tens of microseconds hold
+about 12 slots in ``rate_line``). Every record that waits out a long
+recorded response time in the release path takes a slot from the same 160.
+The DUT's extra latency also fills slots only where the recording offers
+records that do not depend on the delayed ones. Where every record waits for
+the previous segment of its flow, the replay slows down by the extra latency
+instead, and as many records are parked as there are flows waiting, whatever
+the latency. A recording of 160 such flows that share a port at line rate
+therefore keeps about 160 records parked for the DUT or their gap even with a
+DUT as fast as the recording.
+
+Beyond the limit the free slots fall below the watermark and the engine
+evicts flows in the order in which their timers started, so the appliance
+keeps running and reports evictions instead of stalling. The watermark of 16
+starts eviction once parked records leave fewer than 16 free slots while the
+reader is below its limit, that is, from about 145 parked records (0.62 ms)
+whenever a record has just stopped counting as read-ahead. A flow that
+waits beyond the 0.68 ms while the read-ahead is full is also evicted by the
+sweep (see Timeout and eviction).
 
 Release latency
 ~~~~~~~~~~~~~~~
@@ -1150,15 +1260,18 @@ based, learned, pending, done and two valid flags (7 bits), the
 acknowledgment count (4), the offset, sequence progress, acknowledgment
 progress, sent sequence end and sent acknowledgment (5 x 32), 171 bits. Per
 port it holds a parking head, tail and valid bit (17), a stamp cursor with its
-valid bit (9) and the unsent, running and queued bits (3), 29 bits. Per flow
-it holds generation (4), state (2), no-SYN (1), a successor bit for a parked
-flow start of the next generation (1) and the timer (12), 20 bits. That is
-2 x 171 + 2 x 29 + 20 = 420 bits, which fits in 47 EBR of 9 bits (423 bits).
+valid bit and a bit that says whether its record may still count as
+read-ahead (10), and the unsent, running and queued bits (3), 30 bits. Per
+flow it holds generation (4), state (2), no-SYN (1), a successor bit for a
+parked flow start of the next generation (1) and the timer (12), 20 bits.
+That is 2 x 171 + 2 x 30 + 20 = 422 bits, which fits in 47 EBR of 9 bits
+(423 bits).
 
 The slot tables are addressed by {port, slot}, 512 entries per engine. The
 fixed part of a record (type, flags, generation, ordinal, awaited value, gap,
 extension slot, recorded sequence, sequence end, acknowledgment and length)
-is 195 bits and takes 6 EBR in 512 x 36 mode. The stamp (33 bits), the next
+is 195 bits and takes 6 EBR in 512 x 36 mode. The stamp (34 bits with the
+read-ahead flag), the next
 pointer (8) and the flow index (11) have one EBR each, because each is written
 at its own address or time. In distributed RAM even the 155 bits of the first
 plan cost about 4,400 LUTs per port, which is why the slot metadata sits in
@@ -1244,6 +1357,15 @@ shown.
    * - The gap is limited to 2^31 - 1 byte times.
      - Times are compared modulo 2^32, and an idle of more than 17 s is rare
        enough for the host to split.
+   * - A record stops counting against the read-ahead once its peer has
+       left the other port, not once it is parked.
+     - A parked record whose peer has not been sent is still read ahead of
+       its send time. Counting it keeps the other slots for records that
+       wait for the DUT, which the parking limit is about.
+   * - A stalled flow is evicted for the read-ahead only after its head has
+       waited for 0.68 ms, at a sweep pass that begins with a read-ahead full.
+     - A flow in an ordinary round trip looks the same at one sweep, and the
+       parking limit is the wait beyond which eviction is specified anyway.
    * - Eviction starts when a port has fewer than 16 free slots and its
        reader would take one.
      - The reader can then go on reading while the freed slots come back.

@@ -56,8 +56,9 @@ def test_case_passes_its_own_model_run(name, tmp_path):
     case, result = model_run(name, str(tmp_path / "case"), str(tmp_path / "run"))
     assert check.check(str(tmp_path / "case"), str(tmp_path / "run")) == []
     # At most 2 ms of replay, then the 1.1 ms capture flush of the last records. Eviction needs one sweep
-    # to list the blocked flows, and a 2 ms timeout for the ones left to close at the second.
-    assert case.run_ns <= (3_200_000 if name == "eviction_rate" else 2_200_000)
+    # to list the blocked flows, and a 2 ms timeout for the ones left to close at the second, and its healthy
+    # flows wait for the eviction at the first pass.
+    assert case.run_ns <= (3_400_000 if name == "eviction_rate" else 2_200_000)
 
     # Fill files decode, with every port stream closed by an end-of-stream record
     for number in range(len(case.phases)):

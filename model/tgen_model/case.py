@@ -35,6 +35,12 @@ SETTLE_MARGIN_NS = 50_000
 # Time allowed for configuration and fill ahead of a second run
 REARM_NS = 25000
 
+# The host sets run only once the fill has reached the rings, because the model's
+# readers take every record from the arm on. The bridge model moved one channel's
+# fill at about 230 MB/s (eviction_rate), and the wait allows 200 MB/s.
+FILL_NS_PER_BYTE = 5
+FILL_SETTLE_NS = 20000
+
 # Version of expected.json. Version 2 records carry acknowledgment ordinals.
 FORMAT = 2
 
@@ -111,6 +117,15 @@ def fill_name(channel, phase):
     return "fill_ch%d.hex" % channel if phase == 0 else "fill_ch%d_phase%d.hex" % (channel, phase)
 
 
+def fill_wait_ns(case, number):
+    """Wait from the fill commands to run, long enough for the whole fill to reach the rings."""
+    late = set(case.late_fill) if number == 0 else set()
+    recording = case.phases[number].record()
+    words = [len(fill_words(recording, channel, case.records_per_block)) for channel in (0, 1)
+             if channel not in late]
+    return FILL_SETTLE_NS + 4 * max(words, default=0) * FILL_NS_PER_BYTE
+
+
 def host_script(case):
     control = regs.address("txc.control")
     lines = ["# case %s" % case.name, "WAITLINK",
@@ -118,7 +133,8 @@ def host_script(case):
     now = 0
     for number, phase in enumerate(case.phases):
         if number:
-            lines.append("WAIT %d" % max(0, phase.run_offset_ns - now - REARM_NS))
+            lines.append("WAIT %d" % max(0, phase.run_offset_ns - now - REARM_NS
+                                         - (fill_wait_ns(case, number) - FILL_SETTLE_NS)))
             now = phase.run_offset_ns
         _configure(phase.session, lines)
         lines.append("# arm, fill and run")
@@ -132,7 +148,7 @@ def host_script(case):
         for channel in (0, 1):
             if channel not in late:
                 lines.append("F %d %s" % (channel, fill_name(channel, number)))
-        lines.append("WAIT 20000")
+        lines.append("WAIT %d" % fill_wait_ns(case, number))
         for cfg in phase.session.ports:
             lines.append("W %06x %08x" % (regs.address("tx.control", cfg.port), _tx_control(cfg)))
         lines.append("W %06x %08x run" % (regs.address(regs.RUN_REGISTER), 0))

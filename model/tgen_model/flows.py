@@ -10,7 +10,7 @@ from . import formats
 from .formats import Record, TYPE_TCP, TYPE_EXTENSION, TYPE_RAW, KIND_SEQUENCE, KIND_ACKNOWLEDGMENT
 from .frames import (ACK, FIN, SYN, RST, PSH, NOP, build_ipv4, build_tcp, frame_span_bytes, mac_bytes,
                      option_mss, option_sack_permitted, option_timestamps, option_window_scale, tcp_checksum,
-                     PROTOCOL_UDP, MIN_IDLE)
+                     PROTOCOL_UDP, MIN_IDLE, FORWARD_MIN_BYTES)
 
 BYTE_PS = 8000
 MASK32 = 0xFFFFFFFF
@@ -19,6 +19,9 @@ DEFAULT_CLIENT_PORT_BASE = (0x8000, 0x4000)
 # Idles too long for one gap are split by minimum frames of the local
 # experimental EtherType, which the DUT is expected to pass or drop.
 IDLE_FILLER_BYTES = 64
+
+# One-way delay of the recorded path in byte times (2 us), first byte out to first byte in
+DEFAULT_ONE_WAY = 250
 IDLE_ETHERTYPE = 0x88B5
 
 
@@ -65,6 +68,7 @@ class Segment:
     start: bool = False
     last: bool = False
     time: Optional[int] = None
+    arrival: Optional[int] = None
     length: int = 0
     previous: Optional["Segment"] = None
     ordinal: int = 0
@@ -103,6 +107,7 @@ class RawFrame:
     data: bytes
     length: int
     time: Optional[int] = None
+    arrival: Optional[int] = None
 
 
 @dataclass(eq=False)
@@ -114,7 +119,7 @@ class Marker:
 
 
 class Flow:
-    def __init__(self, session, pair, index, generation=0, client_end=0, one_way=250, server_port=80,
+    def __init__(self, session, pair, index, generation=0, client_end=0, one_way=DEFAULT_ONE_WAY, server_port=80,
                  timestamps=True, window=64240, isn=None, offload=False, empty_end=None):
         if not 0 <= index <= formats.MAX_FLOW:
             raise ValueError("flow index %d" % index)
@@ -391,16 +396,20 @@ class Recording:
         self._build()
 
     def _schedule(self):
+        """Places every frame on its port's wire. The recorded path behaves as the testbench's DUT does: a
+        frame starts at the far end its one-way delay after it started here, but not before its own last byte
+        has left (store and forward), and frames queue on the far end's receive wire."""
         session = self.session
         port_free = [0, 0, 0, 0]
-        dependents = {}
+        receive_free = [0, 0, 0, 0]
+        after_send = {}
+        after_arrival = {}
         heap = []
         order = 0
 
         def desired(seg):
             if seg.peer is not None:
-                peer = seg.peer
-                t = peer.time + frame_span_bytes(peer.length) + peer.flow.one_way + 1 + seg.delay
+                t = seg.peer.arrival + 1 + seg.delay
             elif seg.previous is not None:
                 t = seg.previous.time + frame_span_bytes(seg.previous.length) + 1 + seg.delay
             else:
@@ -409,10 +418,16 @@ class Recording:
                 t = max(t, seg.previous.time + frame_span_bytes(seg.previous.length) + 1 + MIN_IDLE)
             return t
 
-        def push(item, t):
+        def push(t, arriving, item):
             nonlocal order
-            heapq.heappush(heap, (t, order, item))
+            heapq.heappush(heap, (t, order, arriving, item))
             order += 1
+
+        def release(dependents, item):
+            for dep in dependents.get(item, []):
+                waiting[dep] -= 1
+                if waiting[dep] == 0:
+                    push(desired(dep), False, dep)
 
         waiting = {}
         for flow in session.flows:
@@ -423,24 +438,33 @@ class Recording:
                 if own:
                     own[-1].last = True
             for seg in flow.segments:
-                deps = [d for d in (seg.peer, seg.previous) if d is not None]
-                waiting[seg] = len(set(deps))
-                for d in set(deps):
-                    dependents.setdefault(d, []).append(seg)
-                if not deps:
-                    push(seg, desired(seg))
+                waiting[seg] = 0
+                if seg.peer is not None:
+                    after_arrival.setdefault(seg.peer, []).append(seg)
+                    waiting[seg] += 1
+                if seg.previous is not None:
+                    after_send.setdefault(seg.previous, []).append(seg)
+                    waiting[seg] += 1
+                if not waiting[seg]:
+                    push(desired(seg), False, seg)
         for raw in session.raws:
-            push(raw, raw.at)
+            push(raw.at, False, raw)
 
         while heap:
-            t, _, item = heapq.heappop(heap)
+            t, _, arriving, item = heapq.heappop(heap)
             port = item.port
+            span = frame_span_bytes(item.length)
+            if arriving:
+                first = max(t, receive_free[port ^ 1])
+                item.arrival = first + span
+                receive_free[port ^ 1] = item.arrival + 1 + MIN_IDLE
+                release(after_arrival, item)
+                continue
             item.time = max(t, port_free[port])
-            port_free[port] = item.time + frame_span_bytes(item.length) + 1 + MIN_IDLE
-            for dep in dependents.get(item, []):
-                waiting[dep] -= 1
-                if waiting[dep] == 0:
-                    push(dep, desired(dep))
+            port_free[port] = item.time + span + 1 + MIN_IDLE
+            one_way = item.flow.one_way if isinstance(item, Segment) else DEFAULT_ONE_WAY
+            push(item.time + max(one_way, span + FORWARD_MIN_BYTES), True, item)
+            release(after_send, item)
         for seg, count in waiting.items():
             if count:
                 raise ValueError("flow %d: segment left unscheduled" % seg.flow.index)
@@ -480,7 +504,7 @@ class Recording:
                 else:
                     record, extension = _tcp_record(item, rng)
                     if item.peer is not None:
-                        arrival = item.peer.time + frame_span_bytes(item.peer.length) + item.flow.one_way
+                        arrival = item.peer.arrival
                         record.gap = time - arrival - 1
                     else:
                         record.gap = time - previous_last - 1

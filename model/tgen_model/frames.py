@@ -21,6 +21,9 @@ PREAMBLE_BYTES = 8
 FCS_BYTES = 4
 MIN_IDLE = 12
 
+# A store-and-forward hop starts a frame no sooner than this after its last byte came in
+FORWARD_MIN_BYTES = 2
+
 
 def ones_sum(data):
     if len(data) % 2:

@@ -8,7 +8,7 @@ from typing import Optional
 
 from . import formats
 from .formats import TYPE_TCP, TYPE_RAW, TYPE_END, KIND_SEQUENCE
-from .frames import (ACK, SYN, FIN, ETHERTYPE_VLAN, MIN_IDLE, ipv4_checksum, tcp_checksum,
+from .frames import (ACK, SYN, FIN, ETHERTYPE_VLAN, MIN_IDLE, FORWARD_MIN_BYTES, ipv4_checksum, tcp_checksum,
                      with_fcs, parse_frame, frame_span_bytes)
 
 BYTE_PS = 8000
@@ -30,11 +30,18 @@ SWEEP_PS = 1_000_000_000
 EVICT_WATERMARK = 16
 EVICT_STEP_PS = 177_778
 
+# A sweep step every two clk_gate cycles
+SWEEP_STEP_PS = 22_222
+
+# A head that has waited this long for a sent peer, the parking limit of 0.68 ms,
+# is evicted at its sweep step while a reader of its pair is held at the read-ahead limit
+STALL_PS = 680_000_000
+
 # DUT latency runs from the first preamble byte leaving one port to the first
 # preamble byte of the forwarded frame at the other, but the DUT stores and
 # forwards, so a frame never starts back before this long after its own last
 # FCS byte.
-FORWARD_MIN_PS = 16_000
+FORWARD_MIN_PS = FORWARD_MIN_BYTES * BYTE_PS
 
 # Engine faults that the checker must catch. Each puts back a rule that the
 # gating rules replaced, and is used only to make bad logs.
@@ -47,8 +54,8 @@ FAULT_SUPERSEDE_AT_ONCE = "supersede_at_once"
 FAULTS = (FAULT_NO_SYN_FIRST_ARRIVAL, FAULT_STAMP_HEAD_ONLY, FAULT_ACK_ANY_OCCURRENCE, FAULT_IGNORE_EARLY_ARRIVAL,
           FAULT_COUNT_EVERY_REPEAT, FAULT_SUPERSEDE_AT_ONCE)
 
-# The host fills the rings and waits this long before it sets run, and the
-# model assumes that the readers start reading at arm.
+# The readers start this long before run. The host sets run only once the fill
+# has reached the rings, so every record can be read from then on.
 PREFETCH_PS = 20_000_000
 
 
@@ -244,6 +251,8 @@ class Pending:
     ack_add: int = 0
     slots: int = 1
     fields: tuple = ()
+    ahead: bool = False
+    wait_since: int = 0
 
     @property
     def record(self):
@@ -292,6 +301,7 @@ class FlowState:
         self.unsent = [0, 0]
         self.previous_last = [None, None]
         self.timer = 0
+        self.running = [False, False]
         self.waiting_open = [deque(), deque()]
 
 
@@ -379,7 +389,7 @@ class Simulator:
                 "entries": entries, "read": 0, "slots": 0, "queue": deque(), "stream": deque(),
                 "release": [], "previous_last": run_ps - BYTE_PS, "wire_free": run_ps,
                 "stopped": False, "reading": True, "evict_list": deque(), "evict_queued": set(),
-                "evicting": False,
+                "evicting": False, "ahead": 0,
             })
             for entry in recording.ports[p]:
                 self.outcomes[entry.id] = Outcome(entry.id, p, number)
@@ -396,7 +406,7 @@ class Simulator:
             return
         entry = state["entries"][state["read"]]
         slots = 2 if entry.extension is not None else 1
-        if len(state["queue"]) >= self.read_ahead:
+        if state["ahead"] + slots > self.read_ahead:
             return
         if SLOTS - state["slots"] < EVICT_WATERMARK:
             self.want_eviction(now, port)
@@ -404,7 +414,8 @@ class Simulator:
             return
         state["read"] += 1
         state["slots"] += slots
-        pending = Pending(entry, port, self.phase, read_ps=now, slots=slots)
+        pending = Pending(entry, port, self.phase, read_ps=now, slots=slots, ahead=True)
+        state["ahead"] += slots
         if entry.record.type == TYPE_TCP:
             pending.fields = record_fields(entry.record)
         self.outcomes[entry.id].read_ps = now
@@ -421,21 +432,31 @@ class Simulator:
             state["evicting"] = True
             self.at(now + EVICT_STEP_PS, self.evict_step, port)
 
+    def short_of_slots(self, port):
+        state = self.port_state[port]
+        return not state["stopped"] and state["read"] < len(state["entries"]) - 1 \
+            and state["ahead"] < self.read_ahead and SLOTS - state["slots"] < EVICT_WATERMARK
+
+    def ahead_full(self, port):
+        return any(not self.port_state[p]["stopped"] and self.port_state[p]["ahead"] >= self.read_ahead
+                   for p in (port & 2, port | 1))
+
     def evict_step(self, now, port):
         """Takes the flow at the head of the port's list and evicts it if its timer still runs there."""
         state = self.port_state[port]
         state["evicting"] = False
-        wants = not state["stopped"] and state["read"] < len(state["entries"]) - 1 \
-            and len(state["queue"]) < self.read_ahead
-        if not wants or SLOTS - state["slots"] >= EVICT_WATERMARK or not state["evict_list"]:
+        if not self.short_of_slots(port) or not state["evict_list"]:
             return
+        self.evict_head(now, port)
+        self.want_eviction(now, port)
+
+    def evict_head(self, now, port):
+        state = self.port_state[port]
         index, generation = state["evict_list"].popleft()
         state["evict_queued"].discard(index)
         flow = self.flows[port >> 1].get(index)
-        if flow is not None and flow.state == "open" and flow.generation == generation \
-                and self.timer_port(flow, port >> 1) == port:
+        if flow is not None and flow.state == "open" and flow.generation == generation and flow.running[port & 1]:
             self.close(now, port >> 1, index, flow, formats.REPORT_EVICTED, port)
-        self.want_eviction(now, port)
 
     def list_for_eviction(self, pair, index, flow, port):
         state = self.port_state[port]
@@ -448,6 +469,39 @@ class Simulator:
         if not state["reading"]:
             state["reading"] = True
             self.at(now, self.read, port)
+
+    # Read-ahead. A record counts from its read until it is handed over, discarded or stamped, or until
+    # its peer has left the other port, because from then on it waits for the DUT and not for the reader.
+
+    def settle(self, now, port, pending):
+        if pending.ahead and pending.phase == self.phase:
+            pending.ahead = False
+            self.port_state[port]["ahead"] -= pending.slots
+            self.kick(now, port)
+
+    def peer_sent(self, opposite, record):
+        sent = opposite.sent_seq if record.awaited_kind == KIND_SEQUENCE else opposite.sent_ack
+        return sent is not None and serial_le(record.awaited, sent)
+
+    def settle_parked(self, now, port, flow, pending):
+        """A gated record parked by its decision counts only while it is unstamped and its peer unsent."""
+        if pending.stamp is not None:
+            self.settle(now, port, pending)
+        else:
+            self.settle_waiting(now, port, flow, pending)
+
+    def settle_waiting(self, now, port, flow, pending):
+        """A parked gated record whose peer has been sent stops counting, and it has waited since."""
+        if pending.ahead and pending.record.gated and pending.stamp is None \
+                and self.peer_sent(flow.dirs[(port & 1) ^ 1], pending.record):
+            pending.wait_since = now
+            self.settle(now, port, pending)
+
+    def cursor(self, flow, end):
+        for pending in flow.parked[end]:
+            if pending.record.gated and pending.stamp is None:
+                return pending
+        return None
 
     def free_slots(self, now, port, pending):
         if pending.phase != self.phase:
@@ -480,6 +534,7 @@ class Simulator:
         if record.type == TYPE_RAW:
             return self.to_stream(now, port, pending, None)
         if record.type == TYPE_END:
+            self.settle(now, port, pending)
             self.free_slots(now, port, pending)
             outcome.path = "end"
             if record.last:
@@ -516,6 +571,7 @@ class Simulator:
     def decide_open(self, now, port, flow, pending):
         record = pending.record
         end = port & 1
+        pending.wait_since = now
         if record.start:
             self.first_read(now, port, flow, pending)
         opposite = flow.dirs[end ^ 1]
@@ -529,6 +585,8 @@ class Simulator:
                     pending.stamp = now
                     outcome.path = "late"
             flow.parked[end].append(pending)
+            if record.gated:
+                self.settle_parked(now, port, flow, pending)
             return True
         if record.gated:
             if self.satisfied_late(opposite, record):
@@ -538,6 +596,7 @@ class Simulator:
                 pending.path = "gated"
             outcome.path = pending.path
             flow.parked[end].append(pending)
+            self.settle_parked(now, port, flow, pending)
             self.try_head(now, port, flow)
             return True
         if pending.fields[3] & ACK and not opposite.learned and not flow.no_syn:
@@ -578,10 +637,12 @@ class Simulator:
             if not pending.record.gated or pending.stamp is not None:
                 continue
             if not self.satisfied_late(opposite, pending.record):
+                self.settle_waiting(now, port, flow, pending)
                 break
             pending.stamp = now
             pending.path = "late"
             self.outcomes[pending.entry.id].path = "late"
+            self.settle(now, port, pending)
         self.try_head(now, port, flow)
 
     def satisfied_late(self, opposite, record):
@@ -609,12 +670,14 @@ class Simulator:
         state = self.port_state[port]
         if len(state["stream"]) >= STREAM_QUEUE_DEPTH:
             return False
+        self.settle(now, port, pending)
         pending.path = "stream"
         self.outcomes[pending.entry.id].path = "stream"
         self.outcomes[pending.entry.id].ack_add = pending.ack_add
         pending.ready_ps = now + ENGINE_TO_SCHEDULER_PS
         if flow is not None:
             flow.unsent[port & 1] += 1
+            flow.running[port & 1] = False
         state["stream"].append(pending)
         self.at(pending.ready_ps, self.wire, port)
         return True
@@ -623,6 +686,7 @@ class Simulator:
         outcome = self.outcomes[pending.entry.id]
         outcome.path = "discard"
         outcome.discarded = True
+        self.settle(now, port, pending)
         self.free_slots(now, port, pending)
 
     # Generations
@@ -708,9 +772,11 @@ class Simulator:
             if head.path == "learn" and opposite.learned_ps is not None:
                 due = max(due, opposite.learned_ps)
         flow.parked[end].pop(0)
+        self.settle(now, port, head)
         self.outcomes[head.entry.id].stamp_ps = head.stamp
         flow.unsent[end] += 1
         flow.timer = 0
+        flow.running[end] = False
         head.due = due
         head.ack_add = opposite.offset if opposite.learned else 0
         head.ready_ps = now + ENGINE_TO_SCHEDULER_PS
@@ -857,6 +923,9 @@ class Simulator:
         flow.unsent[end] -= 1
         flow.previous_last[end] = last
         self.try_head(now, port, flow)
+        waiting = self.cursor(flow, end ^ 1)
+        if waiting is not None:
+            self.settle_waiting(now, port ^ 1, flow, waiting)
         self.check_opening(now, port >> 1, record.flow)
 
     # Receive path
@@ -933,30 +1002,67 @@ class Simulator:
             if not record.gated or pending.stamp is not None:
                 continue
             if not self.satisfies(direction, record, parsed):
+                self.settle_waiting(now, 2 * pair + receiver, flow, pending)
                 break
             pending.stamp = last
+            self.settle(now, 2 * pair + receiver, pending)
         self.try_head(now, 2 * pair + receiver, flow)
 
     # Sweep and timeouts
 
     def sweep(self, now):
+        """Timers count at the start of a pass. The steps that settle waiting heads and evict stalled flows
+        follow at the times the engine's pass reaches them, the even port of every flow and then the odd one,
+        a step every two clk_gate cycles, with the read-ahead as it stood when the pass began."""
         for pair in (0, 1):
+            held = self.ahead_full(2 * pair)
             for index, flow in list(self.flows[pair].items()):
                 if flow.state != "open":
                     self.check_opening(now, pair, index)
                     continue
+                flow.running = [self.head_waits(flow, end) for end in (0, 1)]
                 waiting = self.timer_port(flow, pair)
                 if waiting is None:
                     flow.timer = 0
                 else:
-                    self.list_for_eviction(pair, index, flow, waiting)
+                    for end in (0, 1):
+                        if flow.running[end]:
+                            self.list_for_eviction(pair, index, flow, 2 * pair + end)
                     flow.timer += 1
                     if flow.timer >= self.timeout_ms:
                         self.close(now, pair, index, flow, self.close_kind(flow), waiting)
+                        continue
+                for end in (0, 1):
+                    self.at(now + (end * 2048 + index) * SWEEP_STEP_PS, self.sweep_step, pair, index, flow, end,
+                            held)
         for port in range(len(self.port_state)):
-            if SLOTS - self.port_state[port]["slots"] < EVICT_WATERMARK:
+            if self.short_of_slots(port):
                 self.want_eviction(now, port)
         self.at(now + SWEEP_PS, self.sweep)
+
+    def sweep_step(self, now, pair, index, flow, end, held):
+        if self.flows[pair].get(index) is flow and flow.state == "open" and self.head_waits(flow, end):
+            self.stalled(now, pair, index, flow, end, held)
+
+    def settle_head(self, now, flow, end, port):
+        head = flow.parked[end][0]
+        if head.ahead:
+            head.wait_since = now
+            self.settle(now, port, head)
+
+    def stalled(self, now, pair, index, flow, end, held):
+        """The sweep step of one end whose head waits for a sent peer: the head stops counting as read-ahead,
+        or, if it has waited past the parking limit and a reader of the pair was held at its read-ahead limit
+        as the pass began, the flow is evicted."""
+        head = flow.parked[end][0]
+        port = 2 * pair + end
+        if head.ahead:
+            self.settle_head(now, flow, end, port)
+            return False
+        if now - head.wait_since >= STALL_PS and held:
+            self.close(now, pair, index, flow, formats.REPORT_EVICTED, port)
+            return True
+        return False
 
     def close_kind(self, flow):
         """A flow that times out with a flow start of its next generation parked is superseded."""
@@ -969,14 +1075,16 @@ class Simulator:
     def timer_port(self, flow, pair):
         """Port of the parked head whose awaited peer has left the other port, which runs the timer."""
         for end in (0, 1):
-            if flow.parked[end] and not flow.unsent[end]:
-                head = flow.parked[end][0]
-                if head.record.gated and head.stamp is None:
-                    opposite = flow.dirs[end ^ 1]
-                    sent = opposite.sent_seq if head.record.awaited_kind == KIND_SEQUENCE else opposite.sent_ack
-                    if sent is not None and serial_le(head.record.awaited, sent):
-                        return 2 * pair + end
+            if self.head_waits(flow, end):
+                return 2 * pair + end
         return None
+
+    def head_waits(self, flow, end):
+        if flow.parked[end] and not flow.unsent[end]:
+            head = flow.parked[end][0]
+            if head.record.gated and head.stamp is None:
+                return self.peer_sent(flow.dirs[end ^ 1], head.record)
+        return False
 
     def close(self, now, pair, index, flow, kind, port, reopen=True):
         flow.state = "closed"

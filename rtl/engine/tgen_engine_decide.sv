@@ -2,7 +2,9 @@
 module tgen_engine_decide
   import tgen_pkg::*;
   import tgen_engine_pkg::*;
-(
+#(
+  parameter int STALL_TICKS = 85000
+) (
   // Each kind uses a few fields of the operation, the entry and the metadata
   /* verilator lint_off UNUSEDSIGNAL */
   input  op_t         op,
@@ -19,14 +21,15 @@ module tgen_engine_decide
 
   /* verilator lint_off UNUSEDSIGNAL */
   slot_info_t info;
-  /* verilator lint_on UNUSEDSIGNAL */
   stamp_t     stamp;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign info  = meta.info;
   assign stamp = meta.stamp;
 
   logic progress_reached, sent_seq_reached, sent_ack_reached, late_ack_met, event_ack_met;
-  logic generation_match;
+  logic generation_match, peer_sent, stalled;
+  logic [31:0] waited;
 
   always_comb begin
     progress_reached = serial_ge(prepared.walk_progress, info.awaited);
@@ -37,6 +40,12 @@ module tgen_engine_decide
                                                                      : serial_ge(sender_dir.ack_progress, info.awaited));
     event_ack_met    = op.ack_flag && op.ack == info.awaited && prepared.walk_count == info.ordinal;
     generation_match = info.generation == entry.generation;
+    peer_sent        = info.await_ack ? sender_dir.sent_ack_valid && sent_ack_reached
+                                      : sender_dir.first_sent && sent_seq_reached;
+
+    // A settled record's stamp time is when it was found waiting
+    waited  = now - stamp.time_value;
+    stalled = !stamp.ahead && waited >= 32'(STALL_TICKS);
   end
 
   always_comb begin
@@ -57,10 +66,17 @@ module tgen_engine_decide
     skip      = generation_match && (info.rtype != REC_TCP || !info.gated || stamp.stamped);
     satisfied = generation_match && info.rtype == REC_TCP && info.gated && !stamp.stamped
                 && (info.await_ack ? (op.late ? late_ack_met : event_ack_met) : progress_reached);
+    decision.walk_examine   = examine;
     decision.walk_satisfied = examine && satisfied;
     decision.walk_advance   = examine && (skip || satisfied);
     decision.walk_hand      = examine && satisfied && prepared.cursor_is_head && !own_list.unsent
                               && (!info.ack_flag || prepared.sender_ready);
+
+    // Read-ahead: a decision's own record, or the cursor record, waits for a
+    // peer that has already left the other port
+    decision.peer_sent    = peer_sent;
+    decision.cursor_waits = own_list.cursor_valid && entry.state == FLOW_OPEN && generation_match
+                            && info.rtype == REC_TCP && info.gated && !stamp.stamped && peer_sent;
 
     // Head: the class of the head record, and whether it can leave
     class_of = classify(entry.state, entry.generation, info.generation, info.flow_start || info.rtype == REC_END);
@@ -101,9 +117,11 @@ module tgen_engine_decide
     // Sweep: the head waits for a peer that has left the other port
     if (entry.state == FLOW_OPEN && own_list.parked && !own_list.unsent && info.rtype == REC_TCP
         && generation_match) begin
-      if (info.gated && !stamp.stamped)
-        decision.sweep_waits = info.await_ack ? (sender_dir.sent_ack_valid && sent_ack_reached)
-                                              : (sender_dir.first_sent && sent_seq_reached);
+      if (info.gated && !stamp.stamped) begin
+        decision.sweep_waits   = peer_sent;
+        decision.sweep_settle  = peer_sent && stamp.ahead;
+        decision.sweep_stalled = peer_sent && stalled;
+      end
       else if (info.ack_flag && !prepared.sender_ready)
         decision.sweep_waits = sender_dir.first_sent;
     end

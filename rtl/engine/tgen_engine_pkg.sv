@@ -32,6 +32,7 @@ package tgen_engine_pkg;
     logic [7:0] tail;
     logic       cursor_valid;
     logic [7:0] cursor;
+    logic       cursor_ahead;
     logic       unsent;
     logic       running;
     logic       queued;
@@ -68,8 +69,11 @@ package tgen_engine_pkg;
     logic [10:0] length;
   } slot_info_t;
 
+  // A parked record counts as read-ahead until it is stamped, handed over or
+  // freed, or its peer has been sent
   typedef struct packed {
     logic        stamped;
+    logic        ahead;
     logic [31:0] time_value;
   } stamp_t;
 
@@ -83,7 +87,8 @@ package tgen_engine_pkg;
     OP_SWEEP   = 4'd6,
     OP_EVICT   = 4'd7,
     OP_CLEAR   = 4'd8,
-    OP_PEEK    = 4'd9
+    OP_PEEK    = 4'd9,
+    OP_CHECK   = 4'd10
   } op_kind_t;
 
   // Fields are shared between kinds (see the field comments)
@@ -99,11 +104,12 @@ package tgen_engine_pkg;
     logic [31:0] ack;         // receive, walk
     logic        ack_flag;    // receive, walk
     logic [3:0]  ack_count;   // walk
-    logic        late;        // walk: check against progress, not the event
+    logic        late;        // walk: check against progress, not the event; sweep: a read-ahead was full
     logic        then_head;   // walk: head step on head_port when the walk stops
     logic        head_port;   // walk
     logic        both;        // head and walk: then the other port too
     logic        unsent_seen; // head: its port had a record unsent when it was queued
+    logic        then_check;  // head: a check step on head_port when the chain ends
     slot_info_t  info;        // decide
   } op_t;
 
@@ -117,6 +123,7 @@ package tgen_engine_pkg;
   // Follow-up operation queued by the loop itself
   typedef struct packed {
     logic        walk;
+    logic        check;
     logic        port;
     logic [10:0] flow;
     logic [3:0]  generation;
@@ -130,6 +137,7 @@ package tgen_engine_pkg;
     logic        head_port;
     logic        both;
     logic        unsent_seen;
+    logic        then_check;
   } follow_t;
 
   // Operation kinds one-hot, as stage 4 registers them
@@ -142,10 +150,11 @@ package tgen_engine_pkg;
   localparam int KIND_EVICT   = 6;
   localparam int KIND_CLEAR   = 7;
   localparam int KIND_PEEK    = 8;
+  localparam int KIND_CHECK   = 9;
 
   // Stage 4 results that depend on the entry alone
   typedef struct packed {
-    logic [8:0]  kind;
+    logic [9:0]  kind;
     direction_t  received;
     logic [31:0] walk_progress;
     logic [3:0]  walk_count;
@@ -192,9 +201,12 @@ package tgen_engine_pkg;
     logic [31:0] due;
     logic [31:0] now_due;
     logic [31:0] report_base;
+    logic        walk_examine;
     logic        walk_satisfied;
     logic        walk_advance;
     logic        walk_hand;
+    logic        peer_sent;
+    logic        cursor_waits;
     logic        head_open;
     logic        head_dead;
     logic        head_current;
@@ -210,6 +222,8 @@ package tgen_engine_pkg;
     logic        report_done;
     logic        report_both;
     logic        sweep_waits;
+    logic        sweep_settle;
+    logic        sweep_stalled;
   } decision_t;
 
   // The entry as stage 6 works on it, with the operation's port first
@@ -238,6 +252,8 @@ package tgen_engine_pkg;
     logic        handover_valid;
     logic        handover_port;
     handover_t   handover;
+    logic [1:0]  settled;
+    logic        settled_port;
     logic [1:0]  free;
     logic        free_port;
     logic [7:0]  free_slot;

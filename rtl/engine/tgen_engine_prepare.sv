@@ -81,7 +81,7 @@ module tgen_engine_prepare
   end
 
   // Kind, and the sender direction as stage 5 will see it
-  logic [8:0] kind;
+  logic [9:0] kind;
   logic       receive, generation_match, sender_learned;
 
   always_comb begin
@@ -96,6 +96,7 @@ module tgen_engine_prepare
       OP_EVICT:   kind[KIND_EVICT]   = 1'b1;
       OP_CLEAR:   kind[KIND_CLEAR]   = 1'b1;
       OP_PEEK:    kind[KIND_PEEK]    = 1'b1;
+      OP_CHECK:   kind[KIND_CHECK]   = 1'b1;
       default: ;
     endcase
     receive          = op.kind == OP_RECEIVE;

@@ -40,6 +40,15 @@ module tgen_engine_step
     return queued;
   endfunction
 
+  function automatic follow_t check_step(input logic port, input logic [10:0] flow);
+    follow_t queued;
+    queued       = '0;
+    queued.check = 1'b1;
+    queued.port  = port;
+    queued.flow  = flow;
+    return queued;
+  endfunction
+
   function automatic follow_t late_walk(input logic port, input logic [10:0] flow, input logic [3:0] generation,
                                         input logic [31:0] base, input logic head_port, input logic both);
     follow_t queued;
@@ -81,9 +90,10 @@ module tgen_engine_step
     return out;
   endfunction
 
-  function automatic stamp_t stamp_of(input logic stamped, input logic [31:0] time_value);
+  function automatic stamp_t stamp_of(input logic stamped, input logic ahead, input logic [31:0] time_value);
     stamp_t out;
     out.stamped    = stamped;
+    out.ahead      = ahead;
     out.time_value = time_value;
     return out;
   endfunction
@@ -95,13 +105,15 @@ module tgen_engine_step
   stamp_t     stamp;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [7:0] next;
-  logic [8:0] kind;
+  logic [9:0] kind;
+  logic [1:0] slots;
 
   assign p     = op.port;
   assign info  = meta.info;
   assign stamp = meta.stamp;
   assign next  = meta.next;
   assign kind  = prepared.kind;
+  assign slots = info.ext ? 2'd2 : 2'd1;
 
   always_comb begin
     logic [3:0]  generation;
@@ -110,7 +122,7 @@ module tgen_engine_step
     logic [11:0] timer;
     port_list_t  list, other;
     direction_t  own, sender;
-    logic        open, hand, last, marker, dead, current, pop, waits, expire, evict, raw, plain;
+    logic        open, hand, last, marker, dead, current, pop, waits, expire, evict, raw, plain, settle, counted;
 
     generation = entry.generation;
     state      = entry.state;
@@ -134,15 +146,23 @@ module tgen_engine_step
     evict      = 1'b0;
     raw        = 1'b0;
     plain      = 1'b0;
+    settle     = 1'b0;
+    counted    = 1'b0;
 
     // Receive event and walk step: the stamp cursor of port p
     if (kind[KIND_RECEIVE] || kind[KIND_WALK]) begin
       hand = decision.walk_hand;
       last = prepared.cursor_is_tail;
 
-      result.stamp_write   = decision.walk_satisfied;
+      // A stamped record no longer counts as read-ahead, and neither does the
+      // record the walk stops at once its peer has been sent
+      settle = stamp.ahead && (decision.walk_satisfied
+                               || (decision.walk_examine && !decision.walk_advance && decision.cursor_waits));
+      result.stamp_write   = decision.walk_satisfied || settle;
       result.stamp_address = {p, own_list.cursor};
-      result.stamp         = stamp_of(1'b1, op.time_value);
+      result.stamp         = decision.walk_satisfied ? stamp_of(1'b1, 1'b0, op.time_value) : stamp_of(1'b0, 1'b0, now);
+      result.settled       = settle ? slots : 2'd0;
+      result.settled_port  = p;
 
       result.handover_valid = hand;
       result.handover_port  = p;
@@ -150,9 +170,14 @@ module tgen_engine_step
                                           prepared.ack_add);
       result.increment[COUNT_HANDOVERS] = hand;
 
+      // The walk step that follows reads the next cursor record and settles
+      // it if its peer has left, so no check step is wanted meanwhile
       if (decision.walk_advance) begin
         list.cursor_valid = !last;
         list.cursor       = next;
+        list.cursor_ahead = 1'b0;
+      end else if (decision.walk_examine) begin
+        list.cursor_ahead = stamp.ahead && !settle;
       end
       if (hand) begin
         list.parked  = !last;
@@ -220,7 +245,12 @@ module tgen_engine_step
       result.stamp_write   = current && !marker && !info.gated && !stamp.stamped && !own_list.unsent
                              && !op.unsent_seen;
       result.stamp_address = {p, own_list.head};
-      result.stamp         = stamp_of(1'b1, op.time_value);
+      result.stamp         = stamp_of(1'b1, stamp.ahead && !pop, op.time_value);
+
+      // A record that leaves the list stops counting as read-ahead
+      settle               = pop && stamp.ahead;
+      result.settled       = settle ? slots : 2'd0;
+      result.settled_port  = p;
 
       result.handover_valid = hand;
       result.handover_port  = p;
@@ -238,8 +268,13 @@ module tgen_engine_step
       if (pop) begin
         list.parked = !last;
         list.head   = next;
-        if (last) list.cursor_valid = 1'b0;
-        else if (prepared.cursor_is_head) list.cursor = next;
+        if (last) begin
+          list.cursor_valid = 1'b0;
+          list.cursor_ahead = 1'b0;
+        end else if (prepared.cursor_is_head) begin
+          list.cursor       = next;
+          list.cursor_ahead = 1'b1;
+        end
       end
 
       // Discarded and end-marker slots go straight back to the free list
@@ -254,12 +289,20 @@ module tgen_engine_step
 
       result.entry_write = 1'b1;
 
+      // A check that the transmit report asked for comes at the end of the chain
       if (decision.head_again) begin
         result.follow_valid = 1'b1;
         result.follow       = head_step(p, op.flow, op.time_value, decision.head_again_both);
       end else if (decision.head_other) begin
         result.follow_valid = 1'b1;
         result.follow       = head_step(!p, op.flow, op.time_value, 1'b0);
+      end else if (op.then_check) begin
+        result.follow_valid = 1'b1;
+        result.follow       = check_step(op.head_port, op.flow);
+      end
+      if (decision.head_again || decision.head_other) begin
+        result.follow.then_check = op.then_check;
+        result.follow.head_port  = op.head_port;
       end
     end
 
@@ -291,9 +334,26 @@ module tgen_engine_step
       end
       if (decision.report_done) own.done = 1'b1;
 
-      result.entry_write  = decision.report_tcp;
-      result.follow_valid = decision.report_tcp;
-      result.follow       = head_step(p, op.flow, decision.report_base, decision.report_both);
+      // The other port's cursor record may wait for what this report sent
+      result.entry_write           = decision.report_tcp;
+      result.follow_valid          = decision.report_tcp;
+      result.follow                = head_step(p, op.flow, decision.report_base, decision.report_both);
+      result.follow.then_check     = (decision.report_sent_seq || decision.report_sent_ack)
+                                     && other_list.cursor_valid && other_list.cursor_ahead;
+      result.follow.head_port      = !p;
+    end
+
+    // Check step: the cursor record of port p stops counting as read-ahead
+    // once its peer has been sent
+    if (kind[KIND_CHECK]) begin
+      settle = stamp.ahead && decision.cursor_waits;
+      result.stamp_write   = settle;
+      result.stamp_address = {p, own_list.cursor};
+      result.stamp         = stamp_of(1'b0, 1'b0, now);
+      result.settled       = settle ? slots : 2'd0;
+      result.settled_port  = p;
+      list.cursor_ahead    = own_list.cursor_valid && stamp.ahead && !settle;
+      result.entry_write   = 1'b1;
     end
 
     // Stream decision of a record message on port p, settled in stage 4
@@ -343,10 +403,18 @@ module tgen_engine_step
         timer        = '0;
       end
 
+      // A parked record keeps counting as read-ahead unless it is stamped or
+      // gated on a peer that has already been sent. Everything else settles now.
+      counted = prepared.decide_park
+                && !(op.info.gated && prepared.decide_class == CLASS_CURRENT
+                     && (prepared.decide_stamped || (!prepared.decide_opened && decision.peer_sent)));
+      result.settled      = counted ? 2'd0 : (op.info.ext ? 2'd2 : 2'd1);
+      result.settled_port = p;
+
       // Park: link behind the tail, set its stamp, point the cursor at it if free
       result.stamp_write   = prepared.decide_park;
       result.stamp_address = {p, op.slot};
-      result.stamp         = stamp_of(prepared.decide_stamped, now);
+      result.stamp         = stamp_of(prepared.decide_stamped, counted, now);
       result.next_write    = prepared.decide_park && own_list.parked;
       result.next_address  = {p, own_list.tail};
       result.next          = op.slot;
@@ -357,6 +425,7 @@ module tgen_engine_step
         if (!own_list.cursor_valid && prepared.decide_candidate) begin
           list.cursor_valid = 1'b1;
           list.cursor       = op.slot;
+          list.cursor_ahead = counted;
         end
       end
 
@@ -387,6 +456,15 @@ module tgen_engine_step
       open  = entry.state == FLOW_OPEN;
       waits = decision.sweep_waits;
 
+      // A head that waits for a sent peer stops counting as read-ahead, from
+      // the time written here
+      settle               = decision.sweep_settle;
+      result.stamp_write   = settle;
+      result.stamp_address = {p, own_list.head};
+      result.stamp         = stamp_of(1'b0, 1'b0, now);
+      result.settled       = settle ? slots : 2'd0;
+      result.settled_port  = p;
+
       // A flow joins the port's eviction list once, when its timer runs there
       result.evict_push       = open && waits && !own_list.queued;
       result.evict_port       = p;
@@ -394,21 +472,26 @@ module tgen_engine_step
       list.running = open ? waits : own_list.running;
       if (result.evict_push) list.queued = 1'b1;
 
-      // A stalled generation with the next one's flow start parked is superseded
+      // A stalled generation with the next one's flow start parked is
+      // superseded. A head that has waited past the parking limit while a
+      // reader is held at its read-ahead limit is evicted, because its flow's
+      // records may be what holds the reader.
       expire = open && p && (waits || other_list.running) && prepared.timer_expired;
+      evict  = open && !expire && op.late && decision.sweep_stalled;
       if (open && p) timer = (waits || other_list.running) ? prepared.timer_next : 12'd0;
-      if (expire) begin
+      if (expire || evict) begin
         state         = FLOW_HOLD;
         timer         = '0;
         list.running  = 1'b0;
         other.running = 1'b0;
       end
-      result.report_valid = expire;
-      result.report       = report_of(entry.successor ? REPORT_SUPERSEDED : REPORT_TIMED_OUT,
-                                      !other_list.running, op.flow, entry.generation);
+      result.report_valid = expire || evict;
+      result.report       = report_of(evict ? REPORT_EVICTED : entry.successor ? REPORT_SUPERSEDED : REPORT_TIMED_OUT,
+                                      evict ? p : !other_list.running, op.flow, entry.generation);
       result.increment[COUNT_TIMED_OUT]  = expire && !entry.successor;
       result.increment[COUNT_SUPERSEDED] = expire && entry.successor;
-      result.follow_valid = expire;
+      result.increment[COUNT_EVICTED]    = evict;
+      result.follow_valid = expire || evict;
       result.follow       = head_step(1'b0, op.flow, now, 1'b1);
 
       // The closing hold ends after the timeout

@@ -223,7 +223,7 @@ module tgen_gate_engine
   // Free lists and slot grants
   logic [1:0] free_valid, free_filling, grant;
   logic [1:0][7:0] free_head;
-  logic [1:0][1:0] decide_slots;
+  logic [1:0][1:0] settled;
 
   for (genvar p = 0; p < 2; p++) begin : free_lists
     logic [1:0] push;
@@ -261,10 +261,10 @@ module tgen_gate_engine
       end
     end
 
-    // Read-ahead: granted and not yet decided
+    // Read-ahead: granted and not yet settled
     always_ff @(posedge clk) begin
       if (rst || !run) read_ahead[p] <= '0;
-      else read_ahead[p] <= read_ahead[p] + 9'(grant[p]) - 9'(decide_slots[p]);
+      else read_ahead[p] <= read_ahead[p] + 9'(grant[p]) - 9'(settled[p]);
     end
   end
 
@@ -557,8 +557,9 @@ module tgen_gate_engine
   function automatic op_t follow_op(input follow_t step);
     op_t op;
     op            = '0;
-    if (step.walk) op.kind = OP_WALK;
-    else           op.kind = OP_HEAD;
+    if (step.walk)       op.kind = OP_WALK;
+    else if (step.check) op.kind = OP_CHECK;
+    else                 op.kind = OP_HEAD;
     op.port       = step.port;
     op.flow       = step.flow;
     op.generation = step.generation;
@@ -572,6 +573,7 @@ module tgen_gate_engine
     op.head_port  = step.head_port;
     op.both       = step.both;
     op.unsent_seen = step.unsent_seen;
+    op.then_check  = step.then_check;
     return op;
   endfunction
 
@@ -592,8 +594,15 @@ module tgen_gate_engine
   // Sources. The two ports take turns for the event and decision
   // candidates, and eviction goes ahead of the sweep and a peek.
   logic       event_port, rec_port, local_evict, local_evict_port, local_sweep, local_peek;
-  logic       local_stale;
+  logic       local_stale, ahead_full;
   logic [14:0] evict_next;
+
+  // A sweep step may evict a stalled flow only in a pass that began with a
+  // reader held at the read-ahead limit. The flag is taken once per pass, so
+  // the evictions that free the read-ahead do not change the rest of the pass.
+  always_ff @(posedge clk) begin
+    if (!sweep_active) ahead_full <= read_ahead[0] >= read_ahead_limit || read_ahead[1] >= read_ahead_limit;
+  end
 
   assign evict_next = local_evict_port ? evict_head[1] : evict_head[0];
 
@@ -616,8 +625,10 @@ module tgen_gate_engine
     source[C_REC]    = decide_op(rec_port, rec_msg[rec_port]);
     if (local_evict)
       source[C_LOCAL] = simple_op(OP_EVICT, local_evict_port, evict_next[14:4], evict_next[3:0], 8'd0, 32'd0);
-    else if (local_sweep)
-      source[C_LOCAL] = simple_op(OP_SWEEP, sweep_index[11], sweep_index[10:0], 4'd0, 8'd0, 32'd0);
+    else if (local_sweep) begin
+      source[C_LOCAL]      = simple_op(OP_SWEEP, sweep_index[11], sweep_index[10:0], 4'd0, 8'd0, 32'd0);
+      source[C_LOCAL].late = ahead_full;
+    end
     else
       source[C_LOCAL] = simple_op(OP_PEEK, 1'b0, peek_flow, 4'd0, 8'd0, 32'd0);
     source_valid = {local_evict || sweep_active || peek_pending, rec_valid != 2'b00, 1'b0, follow_valid,
@@ -810,8 +821,16 @@ module tgen_gate_engine
     else           rec_ready = candidate_load[C_REC] ? (rec_port ? 2'b10 : 2'b01) : 2'b00;
   end
 
-  for (genvar p = 0; p < 2; p++) begin : decide_counts
-    assign decide_slots[p] = (candidate_load[C_REC] && rec_port == p) ? (rec_msg[p].ext ? 2'd2 : 2'd1) : 2'd0;
+  // The loop settles a record's read-ahead when it hands the record over,
+  // frees it or stamps it, or finds it waiting for a peer already sent
+  for (genvar p = 0; p < 2; p++) begin : settle_counts
+    assign settled[p] = (out_valid && out_result.settled_port == p) ? out_result.settled : 2'd0;
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+      if (run && 9'(settled[p]) > read_ahead[p]) $error("read-ahead of port %0d settles below zero", p);
+    end
+`endif
   end
 
   always_ff @(posedge clk) begin
@@ -889,7 +908,7 @@ module tgen_gate_engine
   logic [8:0]  meta_address;
 
   always_ff @(posedge clk) begin
-    uses_cursor <= s2_op.kind == OP_RECEIVE || s2_op.kind == OP_WALK;
+    uses_cursor <= s2_op.kind == OP_RECEIVE || s2_op.kind == OP_WALK || s2_op.kind == OP_CHECK;
     uses_head   <= s2_op.kind == OP_HEAD || s2_op.kind == OP_SWEEP;
   end
 
@@ -979,7 +998,7 @@ module tgen_gate_engine
   end
 
   // Loop: compute, the compares and the choices
-  tgen_engine_decide decide (
+  tgen_engine_decide #(.STALL_TICKS(MS_TICKS * 17 / 25)) decide (
     .op         (s5_op),
     .entry      (s5_entry),
     .prepared   (s5_prepared),

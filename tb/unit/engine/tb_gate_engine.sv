@@ -260,7 +260,12 @@ module tb_gate_engine;
       @(negedge clk);
       if (!reader_on[p] || next_read[p] >= stream[p].size()) continue;
       slot_ready[p] = 1'b1;
-      while (!slot_valid[p]) @(negedge clk);
+      while (!slot_valid[p] && reader_on[p]) @(negedge clk);
+      // A reader held at the read-ahead limit stops when its test ends
+      if (!reader_on[p]) begin
+        slot_ready[p] = 1'b0;
+        continue;
+      end
       id = stream[p][next_read[p]];
       records[id].slot = int'(slot[p]);
       if (slot_owner[p][slot[p]] != -1) fail($sformatf("slot %0d of port %0d granted twice", slot[p], p));

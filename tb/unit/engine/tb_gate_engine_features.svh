@@ -41,6 +41,7 @@ task automatic eviction_list();
   int n, free;
   start_test("eviction list");
   reg_write(16'h0000, 32'd4095);
+  reg_write(16'h0004, 32'd256);
   scheduler_on = 1'b1;
   dut_on       = 1'b1;
 
@@ -110,6 +111,7 @@ task automatic eviction_pace();
   int evicted;
   start_test("eviction pace");
   reg_write(16'h0000, 32'd4095);
+  reg_write(16'h0004, 32'd256);
   scheduler_on = 1'b1;
   dut_on       = 1'b1;
   for (int i = 0; i < 40; i++) begin

@@ -747,6 +747,7 @@ endtask
 `include "tb_gate_engine_features.svh"
 `include "tb_gate_engine_order.svh"
 `include "tb_gate_engine_latewalk.svh"
+`include "tb_gate_engine_ahead.svh"
 
 // +only=<word> runs only the tests whose names start with it
 function automatic bit selected(input string name);
@@ -780,4 +781,5 @@ task automatic run_tests();
   if (selected("order base")) for (int k = 0; k < 25; k++) order_base(k);
   run_feature_tests();
   run_late_walk_tests();
+  run_read_ahead_tests();
 endtask
