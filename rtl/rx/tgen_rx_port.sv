@@ -239,35 +239,51 @@ module tgen_rx_port
 
   logic is_counter;
 
-  assign is_counter    = reg_req_addr[15:6] == R_COUNTERS[15:6];
-  assign reg_req_ready = !rst && !reg_rsp_valid && !stats_request;
+  // Request register. Every decode below starts from these flops, which are
+  // placed with this unit, because the crossing's own flops can sit far away.
+  logic        request_valid, request_write;
+  logic [15:0] request_addr;
+  logic [15:0] request_wdata;
+
+  assign reg_req_ready = !rst && !request_valid && !reg_rsp_valid && !stats_request;
+
+  always_ff @(posedge clk) begin
+    request_valid <= !rst && reg_req_valid && reg_req_ready;
+    if (reg_req_valid && reg_req_ready) begin
+      request_write <= reg_req_write;
+      request_addr  <= reg_req_addr;
+      request_wdata <= reg_req_wdata[15:0];
+    end
+  end
+
+  assign is_counter = request_addr[15:6] == R_COUNTERS[15:6];
 
   always_ff @(posedge clk) begin
     table_clear <= 1'b0;
     stats_clear <= 1'b0;
 
-    if (reg_req_valid && reg_req_ready) begin
+    if (request_valid) begin
       reg_rsp_rdata <= 32'd0;
       reg_rsp_error <= 1'b0;
-      if (reg_req_write) begin
+      if (request_write) begin
         reg_rsp_valid <= 1'b1;
-        case (reg_req_addr)
+        case (request_addr)
           R_BASE: begin
-            base        <= reg_req_wdata[15:0];
+            base        <= request_wdata[15:0];
             table_clear <= 1'b1;
           end
           R_CLEAR: begin
-            stats_clear <= reg_req_wdata[0];
-            table_clear <= reg_req_wdata[1];
+            stats_clear <= request_wdata[0];
+            table_clear <= request_wdata[1];
           end
           default: reg_rsp_error <= 1'b1;
         endcase
-      end else if (is_counter && reg_req_addr[1:0] == 2'b00) begin
+      end else if (is_counter && request_addr[1:0] == 2'b00) begin
         stats_request <= 1'b1;
-        stats_index   <= reg_req_addr[5:2];
+        stats_index   <= request_addr[5:2];
       end else begin
         reg_rsp_valid <= 1'b1;
-        case (reg_req_addr)
+        case (request_addr)
           R_BASE:   reg_rsp_rdata <= {16'd0, base};
           R_STATUS: reg_rsp_rdata <= status;
           R_CLEAR:  reg_rsp_rdata <= 32'd0;

@@ -53,14 +53,30 @@ module tgen_tx_common (
   logic [1:0]  mdio_command, mdio_busy;
   logic [15:0] mdio_read_data [2];
 
-  assign reg_req_ready = !reg_rsp_valid;
-  assign access        = reg_req_valid && reg_req_ready;
-  assign write_access  = access && reg_req_write;
+  // Request register. Every decode below starts from these flops, which are
+  // placed with this unit, because the crossing's own flops can sit far away.
+  logic        request_valid, request_write;
+  logic [15:0] request_addr;
+  logic [31:0] request_wdata;
+
+  assign reg_req_ready = !request_valid && !reg_rsp_valid;
+
+  always_ff @(posedge clk) begin
+    request_valid <= !rst && reg_req_valid && reg_req_ready;
+    if (reg_req_valid && reg_req_ready) begin
+      request_write <= reg_req_write;
+      request_addr  <= reg_req_addr;
+      request_wdata <= reg_req_wdata;
+    end
+  end
+
+  assign access       = request_valid;
+  assign write_access = access && request_write;
 
   always_comb begin
     read_error = 1'b0;
     read_data  = '0;
-    unique case (reg_req_addr)
+    unique case (request_addr)
       16'h0000: read_data = {30'd0, run, armed};
       16'h0004: read_data = start_time[31:0];
       16'h0008: read_data = {16'd0, start_time[47:32]};
@@ -83,18 +99,18 @@ module tgen_tx_common (
     end else begin
       if (access) begin
         reg_rsp_valid <= 1'b1;
-        reg_rsp_rdata <= reg_req_write ? 32'd0 : read_data;
+        reg_rsp_rdata <= request_write ? 32'd0 : read_data;
         reg_rsp_error <= read_error;
-        if (!reg_req_write && reg_req_addr == 16'h000C) ts_high_latch <= ts[47:32];
+        if (!request_write && request_addr == 16'h000C) ts_high_latch <= ts[47:32];
       end else if (reg_rsp_ready) begin
         reg_rsp_valid <= 1'b0;
       end
 
       if (write_access) begin
-        unique case (reg_req_addr)
-          16'h0004: start_time[31:0]  <= reg_req_wdata;
-          16'h0008: start_time[47:32] <= reg_req_wdata[15:0];
-          16'h0014: phy_reset         <= reg_req_wdata[3:0];
+        unique case (request_addr)
+          16'h0004: start_time[31:0]  <= request_wdata;
+          16'h0008: start_time[47:32] <= request_wdata[15:0];
+          16'h0014: phy_reset         <= request_wdata[3:0];
           default: ;
         endcase
       end
@@ -108,10 +124,10 @@ module tgen_tx_common (
     if (rst) begin
       armed <= 1'b0;
       run   <= 1'b0;
-    end else if (write_access && reg_req_addr == 16'h0000 && reg_req_wdata[1]) begin
+    end else if (write_access && request_addr == 16'h0000 && request_wdata[1]) begin
       armed <= 1'b0;
       run   <= 1'b0;
-    end else if (write_access && reg_req_addr == 16'h0000 && reg_req_wdata[0]) begin
+    end else if (write_access && request_addr == 16'h0000 && request_wdata[0]) begin
       armed <= 1'b1;
       run   <= 1'b0;
     end else if (armed && start_reached) begin
@@ -121,18 +137,18 @@ module tgen_tx_common (
   end
 
   // MDIO masters, left side PHYs 0 and 1, right side PHYs 2 and 3
-  assign mdio_command[0] = write_access && reg_req_addr == 16'h0020;
-  assign mdio_command[1] = write_access && reg_req_addr == 16'h0028;
+  assign mdio_command[0] = write_access && request_addr == 16'h0020;
+  assign mdio_command[1] = write_access && request_addr == 16'h0028;
 
   for (genvar side = 0; side < 2; side++) begin : g_mdio
     tgen_tx_mdio mdio (
       .clk              (clk),
       .rst              (rst),
       .command_valid    (mdio_command[side]),
-      .command_read     (reg_req_wdata[26]),
-      .command_phy      (reg_req_wdata[25:21]),
-      .command_register (reg_req_wdata[20:16]),
-      .command_data     (reg_req_wdata[15:0]),
+      .command_read     (request_wdata[26]),
+      .command_phy      (request_wdata[25:21]),
+      .command_register (request_wdata[20:16]),
+      .command_data     (request_wdata[15:0]),
       .busy             (mdio_busy[side]),
       .read_data        (mdio_read_data[side]),
       .mdc              (mdc[side]),

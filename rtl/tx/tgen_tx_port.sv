@@ -318,12 +318,19 @@ module tgen_tx_port
   assign clear_high_water = write_access && answer_index == 4'd10;
   assign clear_overflow   = write_access && answer_index == 4'd11;
 
+  // The frame counters count a cycle after the report, because the report
+  // push comes from the builder, which can be placed far from them
+  logic count_sent, count_discarded;
+
   always_ff @(posedge clk) begin
+    count_sent      <= report_push && !report_in.discarded;
+    count_discarded <= report_push && report_in.discarded;
+
     if (rst || clear_sent) frames_sent <= '0;
-    else if (report_push && !report_in.discarded) frames_sent <= frames_sent + 32'd1;
+    else if (count_sent) frames_sent <= frames_sent + 32'd1;
 
     if (rst || clear_discarded) frames_discarded <= '0;
-    else if (report_push && report_in.discarded) frames_discarded <= frames_discarded + 32'd1;
+    else if (count_discarded) frames_discarded <= frames_discarded + 32'd1;
 
     if (rst || clear_high_water) release_high_water <= '0;
     else if (release_entries > release_high_water) release_high_water <= release_entries;
