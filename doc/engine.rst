@@ -542,6 +542,90 @@ that meets the other port's event in the same cycle waits two more. A record
 stamped by a walk step rather than by the event itself waits about ten more
 cycles per step. The path stays well inside 2 us.
 
+Transmit round trip
+-------------------
+
+When one flow sends a burst of 64-byte segments, each parked record can start
+only after the transmit report of the one before it has gone through the
+engine and its head step has handed the next one over. The whole round trip
+must fit in one frame time (84 bytes, 672 ns) for the burst to stay back to
+back. We traced it in ``burst_one_flow`` with a scratch copy of the testbench
+that prints each step of the burst flow on pair A (seed 1, working tree of
+the read-ahead change, run before and after the scheduler's direct
+insertion). The table gives the median over the 64 hand-overs of each port in
+the run after it. Outside the two insertion rows, the run before was within
+11 ns of these figures. A hand-over whose
+due time already lies before the wheel's current bucket now goes into the
+release set in the cycle in which the scheduler takes it, while its slot rows
+are written behind it, instead of four cycles later after the classify step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Median (port 0 / port 1)
+     - Least
+   * - commit to the MAC start pulse
+     - 88 / 88 ns
+     - 11 clk_tx
+   * - MAC start to the transmit report, once the builder has read the slot
+     - 88 / 88 ns
+     - 11 clk_tx
+   * - report crossing into clk_gate
+     - 70 / 69 ns
+     - 64 ns
+   * - report taken from the crossing to stage 1
+     - 56 / 78 ns
+     - 4 clk_gate
+   * - report in stage 1 to its head step leaving the follow-up queue
+     - 89 / 89 ns
+     - 8 clk_gate
+   * - head step in its candidate to stage 1
+     - 67 / 67 ns
+     - 2 clk_gate
+   * - head step in stage 1 to the hand-over push
+     - 67 / 67 ns
+     - 6 clk_gate
+   * - hand-over crossing into clk_tx
+     - 66 / 67 ns
+     - 62 ns
+   * - hand-over taken to the release-set insertion (before)
+     - 40 / 40 ns
+     - 5 clk_tx
+   * - hand-over taken to the release-set insertion (after)
+     - 8 / 8 ns
+     - 1 clk_tx
+   * - release-set insertion to the commit
+     - 64 / 56 ns
+     - 7 clk_tx
+
+Counted from a commit to the point at which the next record of the flow
+could be committed, the trip took a median of 688 ns on both ports before
+and 664 and 680 ns after, and 27 of port 0's 64 and 33 of port 1's 63 trips
+still took longer than 672 ns (41 and 38 before). Of the trip, 176 ns is
+fixed in the transmit port and about 135 ns is spent in the two crossings. The engine's share is at
+least 20 clk_gate cycles (222 ns), but the median is about 25 and the slow
+trips reach 33 to 35. The extra cycles are same-flow holds. In such a burst
+the flow has eight operations per frame time (a receive event, a walk step,
+a report and a head step for each port), and each takes seven cycles of the
+flow's issue slots, so the report and the head step usually find another
+operation of the flow just ahead of them. Port 1 also had four trips of 1 to
+1.7 us in which the head step found its record not yet stamped, because the
+peer from port 0 had not come back through the DUT. The case still misses its claim on
+port 1 (1,413,690 frames a second against 1,450,000), with or without the
+direct insertion.
+
+Shortening the trip further means fewer same-flow cycles per hand-over, for
+example a report that does its head step in the same operation (which needs
+a second read of the slot info) or a write-back forward in place of the
+hold. Saving cycles on the head step alone does not help. A scratch build
+that loaded a head or check step into the follow-up candidate straight from
+stage 6, three cycles ahead of the queue, slowed the burst to 1,264,881
+frames a second on both ports. We did not trace why, but the earlier head
+steps take issue slots of the flow that its receive events and walk steps
+would otherwise use to stamp the next records. That build was not checked
+against the loop model and is not in the design.
+
 Resources and timing
 --------------------
 

@@ -134,7 +134,7 @@ module tgen_tx_schedule
   logic [3:0]  insert_ext_high, insert_ext_low;
   logic [31:0] insert_ack_add;
   logic [31:0] insert_due;
-  logic        insert_new;
+  logic        insert_new, insert_direct;
   place_t      insert_place;
   logic [7:0]  bucket_last;
 
@@ -188,7 +188,7 @@ module tgen_tx_schedule
 
   // Sequencer choices in IDLE, highest first, each a flat product of
   // registered terms to keep the arbitration shallow
-  logic ebr_free, feed_ok, walk_ok, pop_ok, take_handover, take_discard;
+  logic ebr_free, feed_ok, walk_ok, pop_ok, take_handover, take_discard, take_direct;
   logic choose_detach, choose_feed, choose_pop, choose_walk, take_revisit;
   logic idle_free, handover_ok;
 
@@ -200,16 +200,25 @@ module tgen_tx_schedule
   assign pop_ok   = !head_loaded && queue_filled;
 
   // Hand-over holding register, so the choice below starts from flops
-  logic      held_valid;
+  logic      held_valid, held_past;
   handover_t held;
 
-  assign handover_ready = !held_valid;
+  logic [31-BUCKET_LOG2:0] arrival_delta;
 
+  assign handover_ready = !held_valid;
+  assign arrival_delta  = handover.due[31:BUCKET_LOG2] - boundary[31:BUCKET_LOG2];
+
+  // A release already due before the current bucket skips the wheel. The
+  // boundary only moves on, so the flag stays true until the take.
   always_ff @(posedge clk) begin
     if (rst) held_valid <= 1'b0;
     else if (handover_valid && handover_ready) held_valid <= 1'b1;
     else if (take_handover || take_discard) held_valid <= 1'b0;
-    if (handover_valid && handover_ready) held <= handover;
+    if (handover_valid && handover_ready) begin
+      held      <= handover;
+      held_past <= handover.release_set && !handover.discard && state != INIT
+                   && arrival_delta[31-BUCKET_LOG2];
+    end
   end
 
   assign idle_free   = state == IDLE && !detach_due && !feed_ok;
@@ -220,6 +229,15 @@ module tgen_tx_schedule
   assign take_handover  = idle_free && handover_ok;
   assign choose_pop     = idle_free && !handover_ok && pop_ok;
   assign choose_walk    = idle_free && !handover_ok && !pop_ok && walk_ok;
+
+  // A past-due release goes into the set as it is taken, while the slot RAM
+  // rows are still written behind it. The comparator holds one insertion, so
+  // the previous one must have been loaded. The product repeats the terms of
+  // take_handover from flops, since it feeds the set count.
+  logic added_valid;
+
+  assign take_direct = state == IDLE && !detach_due && !feed_ok && held_valid && held_past
+                       && set_room && !added_valid;
 
   // A revisit touches no RAM and needs no walk in progress, so it goes along
   // with any choice and stays off the priority chain
@@ -238,7 +256,7 @@ module tgen_tx_schedule
     link_we    = 1'b0;
     link_waddr = '0;
     link_wdata = '0;
-    set_insert = 1'b0;
+    set_insert = take_direct;
 
     unique case (state)
       INIT: begin
@@ -380,6 +398,7 @@ module tgen_tx_schedule
       head_loaded    <= 1'b0;
       wheel_count    <= '0;
       insert_new     <= 1'b0;
+      insert_direct  <= 1'b0;
     end else begin
       unique case (state)
         // The boundary counts through the heads while they are cleared
@@ -404,6 +423,7 @@ module tgen_tx_schedule
             insert_ext_low  <= held.ext ? held.ext_slot[3:0] : held.slot[3:0];
             insert_ext_high <= held.ext ? held.ext_slot[7:4] : held.slot[7:4];
             insert_new      <= held.release_set;
+            insert_direct   <= take_direct;
             state           <= HANDOVER_ROW0;
           end else if (choose_pop) begin
             state <= POP_READ;
@@ -435,7 +455,7 @@ module tgen_tx_schedule
           state <= HANDOVER_ROW1;
         end
 
-        HANDOVER_ROW1: state <= state_t'(insert_new ? CLASSIFY : IDLE);
+        HANDOVER_ROW1: state <= state_t'(insert_new && !insert_direct ? CLASSIFY : IDLE);
 
         CLASSIFY: begin
           if (place_delta[31-BUCKET_LOG2]) insert_place <= PLACE_PAST;
@@ -534,7 +554,8 @@ module tgen_tx_schedule
   assign queue_pop  = state == POP;
   logic [4:0] set_count_up, set_count_down;
 
-  assign set_take       = choose_feed || (state == ACT && insert_place == PLACE_PAST && set_room);
+  assign set_take       = choose_feed || take_direct
+                          || (state == ACT && insert_place == PLACE_PAST && set_room);
   assign set_count_up   = set_count + 5'd1;
   assign set_count_down = set_count - 5'd1;
 
@@ -616,14 +637,14 @@ module tgen_tx_schedule
   end
 
   // Insertion, written in the cycle that the sequencer offers it and compared
-  // from the RAM. Insertions come from FEED_PUT and ACT, at least four cycles
-  // apart, so one waits at most.
-  logic       added_valid;
+  // from the RAM. Insertions from FEED_PUT and ACT come at least four cycles
+  // apart, and a direct take waits until the comparator has loaded the one
+  // before it, so one waits at most.
   logic [3:0] added_index;
 
   always_ff @(posedge clk) begin
     if (set_insert) begin
-      entry_ram[free_index] <= {insert_slot, insert_due};
+      entry_ram[free_index] <= take_direct ? {held.slot, held.due} : {insert_slot, insert_due};
       added_index           <= free_index;
     end
   end

@@ -461,7 +461,7 @@ module tb_tx_port;
     latency = sent_start[24] - handover_time[handovers - 1];
     $display("release already due: MAC start %0d cycles after the hand-over, first preamble byte at the pins after %0d",
              latency, latency + TX_PIN_DELAY);
-    if (latency > 20) fail("an already due release took too long");
+    if (latency > 16) fail("an already due release took too long");
 
     // The stream head and a release due at the same start time
     first = reports;
