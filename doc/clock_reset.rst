@@ -46,7 +46,7 @@ Clocks
      - SDRAM controller, arbiter, rings, fill, replay reader, capture ring
        writer, drain
    * - clk_mem_out
-     - 133.33 MHz, +99 degrees
+     - 133.33 MHz, +117 degrees
      - 7.500 ns
      - PLL_MEM CLKOS
      - the sdram_clk output cell only
@@ -111,8 +111,8 @@ four PLLs have FEEDBK_PATH set to CLKOP.
      - 5
      - 2 / 0
      - 5
-     - 3 / 3
-     - 133.333 MHz, and 133.333 MHz at +2.0625 ns (99 degrees)
+     - 3 / 5
+     - 133.333 MHz, and 133.333 MHz at +2.4375 ns (117 degrees)
    * - PLL_HOST
      - usb_clk
      - 1
@@ -194,50 +194,13 @@ formulas.
 SDRAM
 ~~~~~
 
-The budget sets the phase of clk_mem_out. Times are taken from the clk_mem
-edge at the I/O registers. Write data and commands reach the pins at tCO, and
-sdram_clk reaches its pin at phi + tCO, where phi is the PLL phase shift. The
-mismatch between the two output paths and the board traces is s.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - clock period T
-     - 7.5 ns
-   * - SDRAM input setup tIS, hold tIH (A)
-     - 1.5 ns, 0.8 ns
-   * - SDRAM access time tAC at CL 3, output hold tOH (A)
-     - 5.4 ns, 3.0 ns
-   * - output path mismatch and trace skew s (A)
-     - 0.3 ns
-   * - FPGA clock to pad tCO (A)
-     - 2.5 to 4.0 ns
-   * - pad to input register t_in (A)
-     - 0.8 to 1.5 ns
-   * - board flight each way t_b (A)
-     - 0.3 to 0.6 ns
-   * - input register setup, hold (A)
-     - 0.5 ns, 0.5 ns
-
-For writes and commands the SDRAM edge must fall at least tIS + s after the
-data change and at least tIH + s before the next one, so 1.8 ns <= phi <=
-7.5 - 0.8 - 0.3 = 6.4 ns.
-
-For reads we write R = tCO + 2 t_b + t_in, between 3.9 and 6.7 ns. Data read
-by a command launched at edge 0 is valid at the input register from
-phi + R + 2T + tAC to phi + R + 3T + tOH. Sampling it at edge 4 (30 ns) needs
-phi + 6.7 + 20.4 <= 30 - 0.5, so phi <= 2.4 ns, and phi + 3.9 + 25.5 >=
-30 + 0.5, so phi >= 1.1 ns.
-
-Both hold for 1.8 ns <= phi <= 2.4 ns. The nearest fine step to the middle is
-phi = 2.0625 ns (99 degrees), which leaves 0.26 ns of write setup margin, 0.34
-ns of read setup margin and 0.96 ns of read hold margin. Read data is sampled
-by the I/O input register at the fourth clk_mem edge after the READ command
-leaves, which is CL + 1. The window is narrow because the assumed tCO range
-is wide. If the data sheet narrows it, the phase moves to the middle of the
-new window.
+The SDRAM budget document derives the phase of clk_mem_out from the assumed
+figures of the SDRAM and the board, with the controller's pipeline as built.
+sdram_clk lags clk_mem by 117 degrees (2.4375 ns, 13 steps of 0.1875 ns),
+which leaves 0.24 ns of write setup margin and 0.16 ns of read setup margin.
+Read data is sampled by the I/O input register, and the window is narrow
+because the assumed clock-to-pad range is wide. If the data sheet narrows it, the phase
+moves to the middle of the new window.
 
 RGMII
 ~~~~~

@@ -470,16 +470,19 @@ loop counterexamples run in the engine's unit testbench. A case listed in
        seven cycles apart (56 cycles), and the decisions for the burst's
        records were made before it. The flow keeps up with 4.5 cycles to
        spare. Its receive events wait at most 6 cycles for the hold and 21
-       behind earlier work of the flow, and the release path stays at 737 ns
+       behind earlier work of the flow, and the release path stays at 713 ns
        plus 233 ns of the 2 us. Decisions read during the burst lag by up to
        the burst's length and hold other flows' decisions in the shared
        candidate for up to one segment time each. No fault
      - low
      - none needed. The specification's engine operations budget and
        release path record the arithmetic
-     - arithmetic only. No testbench case runs one flow's burst on both
-       ports. ``formal/engine_loop.m`` covers the hold and the order rules at
-       every spacing of its size
+     - ``burst_one_flow`` (listed miss, see row 44). It runs one flow's 64
+       back-to-back 64-byte segments on both ports of pair A, each released
+       by the other end's, with the checker's gap and release-latency checks
+       and a claim of line rate. Gaps and release latency pass, but the
+       burst does not stay back to back. ``formal/engine_loop.m`` covers the
+       hold and the order rules at every spacing of its size
    * - 40
      - The model check of the rebuilt loop found that a receive event can pass
        the late walk queued by the decision that finishes learning before
@@ -555,3 +558,16 @@ loop counterexamples run in the engine's unit testbench. A case listed in
        read-ahead's turnover paces, drifts from the model
      - ``eviction_rate`` (agrees to within 1 us until the first pass, listed
        miss for the catch-up after it)
+   * - 44
+     - One flow's 64-byte burst on both ports of pair A left port 1 at 1.41
+       million frames a second against the 1.45 million claimed, because the
+       round trip from a transmit report to the next hand-over of the flow
+       (median 664 to 680 ns) does not fit in the 672 ns frame time. The
+       engine's share is 20 to 35 clk_gate cycles, most of them same-flow
+       holds, since the flow has eight operations in every frame time.
+     - medium
+     - partial: a hand-over that is already due enters the release set in
+       the cycle it is taken (4 clk_tx less). The same-flow holds remain, and
+       forwarding the flow entry in the loop is the fix still to be made
+     - ``burst_one_flow`` (listed miss), and the transmit unit testbench's
+       limit of 16 cycles for an already-due release

@@ -83,7 +83,7 @@ port p.
      - out
      - 1
      - clk_mem_out
-     - forwarded SDRAM clock, 133.33 MHz, 2.06 ns after clk_mem
+     - forwarded SDRAM clock, 133.33 MHz, 2.44 ns after clk_mem
    * - sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n
      - out
      - 1 each

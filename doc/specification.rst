@@ -1052,7 +1052,14 @@ The case ``burst_one_flow`` runs such a burst on pair A with the DUT
 returning each segment within 1 us. Its burst left at 1.45 and 1.41 million
 frames a second on ports 0 and 1, against 1.49 million back to back, and
 16 of the burst flow's 134 transmit reports queued a check step
-(``flow/tb_cases.sh burst_one_flow``, working tree of this change).
+(``flow/tb_cases.sh burst_one_flow``). The arithmetic above counts the
+flow's operations as throughput, but a flow's next parked record waits for
+the previous one's transmit report to pass through the engine, and the engine
+document (Transmit round trip) traces that round trip at a median of 664 to
+680 ns, with 20 to 35 clk_gate cycles in the engine, against a 64-byte frame
+time of 672 ns. A one-flow burst of 64-byte segments therefore does not stay
+back to back. Forwarding the flow entry instead of holding the operation
+would remove most of the engine's share.
 
 Parking limit
 ~~~~~~~~~~~~~
@@ -1148,18 +1155,19 @@ estimate.
      - 160 ns
      - estimate
    * - hand-over taken to the first preamble byte at the pins (slot rows,
-       release set, due compare, builder, MAC start, TX_PIN_DELAY)
-     - 21 clk_tx
-     - 168 ns
+       release set, due compare, builder, MAC input register and start,
+       TX_PIN_DELAY)
+     - 18 clk_tx
+     - 144 ns
      - measured
    * - Total
      -
-     - 737 ns
+     - 713 ns
      -
 
 The engine's share is 11 clk_gate cycles from the head of the receive-event
 FIFO to the hand-over leaving its queue, plus up to 6 of hold and 2 when the
-other port's event goes first. The path leaves 1.26 us of the budget. A gated
+other port's event goes first. The path leaves 1.29 us of the budget. A gated
 record whose gap is longer than the path leaves at exactly its gap. A receive
 event also waits behind a decision and a transmit report of its flow that
 were waiting when it arrived, and behind a follow-up of its flow that is
@@ -1222,8 +1230,8 @@ replaced by synthesis results as units land. The EBR column is the design's.
      - 4
      - 4,000
      - 32
-     - 36
-     - 256 x 16 words in 8 EBR, next pointers and free list in 1
+     - 32
+     - 256 x 16 words in 8 EBR (the free lists are the engine's distributed RAM)
    * - frame builder and scheduler
      - 4
      - 8,800
@@ -1240,19 +1248,21 @@ replaced by synthesis results as units land. The EBR column is the design's.
      - 1
      - 2,500
      - 8
-     - 8
-     - client line buffers
+     - 12
+     - one line buffer each for the four replay readers, the four capture
+       ring stagers, the two fill ring stagers and the two drain loaders
    * - host bridge, register bus, DMA
      - 1
      - 6,300
      - 8
-     - 10
-     - two 8 KB fill buffers (4 EBR each) and two drain buffers
+     - 11
+     - two 8 KB fill buffers (4 EBR each), two drain buffers and the
+       transmitter's packet buffer
    * - Total
      -
      - 48,800
      - 124
-     - 198 (95 %)
+     - 199 (96 %)
      -
 
 The flow entry sets the engine's RAM. Per direction it holds the first-sent,
@@ -1283,29 +1293,36 @@ change).
 
 The same run gives 7,595 LUT-equivalents per engine, so the two engines need
 about 15,200 against the requirement's 10,000. The other units are below
-their estimates by about as much, and the whole design places at 49,278
-TRELLIS_COMB (58.9 %) and 199 DP16KD (runs/pnr, commit e128914), one EBR
-more than the table, which we have not traced yet. With the upgrade's 9,400
-LUTs that is about 58,700 (70 %), as the requirement expects.
+their estimates by about as much, and the whole design places at 49,275
+TRELLIS_COMB (58.9 %) and 199 DP16KD (runs/pnr, run 3), as the table counts.
+With the upgrade's 9,400 LUTs that is about 58,700 (70 %), as the requirement
+expects.
 
 The requirement puts the upgrade at about 9,400 LUTs and 32 EBR, bringing the
 device to 70 % of its LUTs (58,200) and 75 % of its EBR (156 of 208). The
-design's shipping image holds 199 EBR as placed (198 by the table) and the
-upgrade adds 28 (below), so the upgraded device needs 227 EBR, 19 more than
-the device has. The earlier count
-was 176 + 28 = 204. Since then the flow entry has grown from 396 to 420 bits
-(6 EBR), the slot metadata has become four RAMs (8 EBR), and the eviction lists
-have moved to EBR (8 EBR), so 176 + 6 + 8 + 8 = 198.
+design's shipping image holds 199 EBR and the upgrade adds 28 (below), so the
+upgraded device needs 227 EBR, 19 more than the device has. The earlier count
+was 176 + 28 = 204. Since then the flow entry has grown from 396 to 422 bits
+(6 EBR), the slot metadata has become four RAMs (8 EBR), the eviction lists
+have moved to EBR (8 EBR), and the memory system's line buffers and the
+transmitter's packet buffer were counted (1 EBR), so 176 + 6 + 8 + 8 + 1 = 199.
 
-The upgrade therefore does not fit as the design stands. The savings that we
-can see are the next pointers and flow indices of the slot tables in
-distributed RAM (4 EBR), a fixed slot part of at most 180 bits (2 EBR) and a
-flow entry of at most 405 bits (4 EBR). Together they leave the upgrade at 217
-EBR, still 9 over, so the RAM plan needs a further change before the upgrade
-can be built. We keep the requirement's 75 % as the target and record that
-the design's count is above it, mainly because the flow entry (94 EBR against
-40) carries the progress, sent values and cursors that the gating rules need
-at full width.
+The upgrade therefore does not fit as the design stands. We worked through
+every RAM of the design for savings that keep each gating rule exact, and
+estimated their cost without building them. The largest are the receive
+statistics counters in distributed RAM (4 EBR for about 170 LUTs), the slot
+table's copies of the recorded sequence end, acknowledgment and gap, which
+the transmit report and the scheduler can carry instead (6 EBR for about 900
+LUTs), the pending store packed in 512 x 36 rows (4 EBR for about 800 LUTs),
+pairs of small line buffers sharing one EBR (7 EBR), and a flow entry of 414
+bits (2 EBR). All of them together bring the shipping image to about 170 EBR
+for about 2,600 LUTs, so the upgrade would fit at 198 of 208, but not at the
+requirement's 75 %. The requirement's 124 EBR is not reachable with these
+rules, because the flow entry alone needs 92 EBR for two engines and the
+pending store 28 to 32. Every narrower encoding of the entry that we tried
+has a failing case (saturating sent values, for example, let a flow with a
+lost segment hang). We keep the requirement's figures as the targets and
+record that the design's count is above them.
 
 Choices
 -------
@@ -1343,9 +1360,9 @@ shown.
    * - The planning figure for the SDRAM stays at 373 MB/s.
      - It is the requirement's, and the timing-based worst case of 421.6 MB/s
        is kept as margin.
-   * - sdram_clk lags clk_mem by 99 degrees (2.06 ns).
+   * - sdram_clk lags clk_mem by 117 degrees (2.44 ns).
      - It is the middle of the window that reads and writes both allow with
-       the assumed figures of the clock and reset plan.
+       the assumed figures of the SDRAM budget.
    * - The upgrade's flow marker is the IPv4 Identification.
      - Address and port translation leaves it alone, see below.
    * - The hashed index has 4,096 buckets and four probes.

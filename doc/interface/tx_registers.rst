@@ -79,15 +79,16 @@ Release latency
 
 The table counts the cycles from the hand-over of a release that is already
 due, taken by an idle scheduler with the wire free, to its first preamble byte
-at the pins. The unit testbench measures the same 22 cycles.
+at the pins. The unit testbench measures the same 18 cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Cycles
-   * - hand-over held, taken, slot RAM rows written, placement decided
-     - 5
+   * - hand-over taken and, being already due, put straight into the
+       release set (its slot RAM rows are written behind it)
+     - 1
    * - entry written into the release set, read back and compared with its
        earliest entry
      - 3
@@ -102,10 +103,10 @@ at the pins. The unit testbench measures the same 22 cycles.
    * - first preamble byte at the pins (``TX_PIN_DELAY``)
      - 2
    * - total
-     - 22 (176 ns)
+     - 18 (144 ns)
 
 A busy sequencer can hold the hand-over for up to about 20 more cycles, so the
-port adds at most about 42 cycles (0.34 us) to the 2 us release budget, beyond
+port adds at most about 38 cycles (0.30 us) to the 2 us release budget, beyond
 any frame already leaving.
 
 Register map

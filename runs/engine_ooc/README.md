@@ -191,3 +191,25 @@ choice into the candidate take and the eviction pop (5 LUT levels, 2.38 ns
 logic and 5.96 ns routing), which is arbitration, not the walk check. The
 engine's unit testbench (with the eviction-list and learning tests switched
 on) and its mutant build pass on this state.
+
+## Run 21: the read-ahead rule
+
+The read-ahead change (commit 8a13588) adds a read-ahead flag to each slot's
+stamp word, a bit per port to the flow entry and a check step that a
+transmit report can queue. Synthesized alone as before (`synth_ecp5
+-nowidelut`, flat) and placed and routed out of context at 120 MHz with the
+static placer:
+
+| Run | LUT4 | CCU2C | DPR16X4 | LUT-equivalents | FF | EBR | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|---|
+| 20 | 5,673 | 564 | 167 | 7,469 | 6,793 | 60 | 119.8 | 119.4 |
+| 21 | 5,742 | 589 | 168 | 7,592 | 6,838 | 60 | 121.3 | 121.1 |
+
+```
+Info: Max frequency for clock 'clk': 121.30 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'clk': 121.05 MHz (PASS at 120.00 MHz)
+```
+
+Both seeds meet 120 MHz, by 0.09 and 0.07 ns. The engine grew by 123
+LUT-equivalents and keeps its 60 EBR, because the new bits fit the spare
+widths of the stamp and flow-table RAMs.
