@@ -611,9 +611,14 @@ a report and a head step for each port), and each takes seven cycles of the
 flow's issue slots, so the report and the head step usually find another
 operation of the flow just ahead of them. Port 1 also had four trips of 1 to
 1.7 us in which the head step found its record not yet stamped, because the
-peer from port 0 had not come back through the DUT. The case still misses its claim on
-port 1 (1,413,690 frames a second against 1,450,000), with or without the
-direct insertion.
+peer from port 0 had not come back through the DUT. In that tree the case
+still missed its claim on port 1 (1,413,690 frames a second against
+1,450,000), with or without the direct insertion. At commit 24b0e15, which
+adds registered request decodes in two other units and so shifts the replay's
+start by a few cycles, both ports send 39 frames in the case's 26.9 us window
+(1,450,893 a second) and the case passes, one frame short of back to back.
+Earlier trees sent 33 to 38, so the margin is a single frame and depends on
+how the burst's round trips fall against the frame times.
 
 Shortening the trip further means fewer same-flow cycles per hand-over, for
 example a report that does its head step in the same operation (which needs

@@ -1049,17 +1049,19 @@ the shared decision candidate, the decisions of other flows wait behind it,
 each for at most one segment time.
 
 The case ``burst_one_flow`` runs such a burst on pair A with the DUT
-returning each segment within 1 us. Its burst left at 1.45 and 1.41 million
-frames a second on ports 0 and 1, against 1.49 million back to back, and
-16 of the burst flow's 134 transmit reports queued a check step
-(``flow/tb_cases.sh burst_one_flow``). The arithmetic above counts the
+returning each segment within 1 us, and claims at least 1.45 million frames
+a second on both ports, against 1.49 million back to back. At commit 24b0e15
+both ports send 1,450,893 a second (39 frames in the 26.9 us window), which
+meets the claim by one frame, and earlier trees of this change sent 1.23 to
+1.45 million (``flow/tb_cases.sh burst_one_flow``). The arithmetic above counts the
 flow's operations as throughput, but a flow's next parked record waits for
 the previous one's transmit report to pass through the engine, and the engine
 document (Transmit round trip) traces that round trip at a median of 664 to
 680 ns, with 20 to 35 clk_gate cycles in the engine, against a 64-byte frame
-time of 672 ns. A one-flow burst of 64-byte segments therefore does not stay
-back to back. Forwarding the flow entry instead of holding the operation
-would remove most of the engine's share.
+time of 672 ns. A one-flow burst of 64-byte segments therefore stays back
+to back only when its round trips happen to fall short of the frame time.
+Forwarding the flow entry instead of holding the operation would remove most
+of the engine's share.
 
 Parking limit
 ~~~~~~~~~~~~~
