@@ -1,5 +1,118 @@
 # Place and route of the whole design
 
+## Run 4: registered unit decodes, and the read-ahead engine (12b9c4a)
+
+Commit 12b9c4a adds the read-ahead change to the engine (8a13588) and
+registers the request inside the transmit common and receive port register
+blocks and the transmit port's frame counters. Synthesis, `flow/pnr.sh` and
+the seeds were as in run 3. The design grew to 49,561 TRELLIS_COMB and
+49,743 TRELLIS_FF, with 199 DP16KD. Seeds 1 to 3 took 45 to 60 minutes
+each. Seed 4 was still in router1 after about 85 minutes, with about 2,000
+arcs left and going back and forth, when this record was written, so it has
+no figures.
+
+| Clock | Target | Run 3 best | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| clk_tx | 125 | 110.3 | 99.7 | 101.0 | 88.6 | not finished |
+| clk_mem | 133.33 | 136.1 | **141.6** | 81.1 | 99.1 | not finished |
+| clk_host | 100 | 125.0 | **105.7** | 90.0 | **107.4** | not finished |
+| clk_gate | 90 | 96.3 | 82.2 | **97.3** | 67.3 | not finished |
+| rx_clk[0] | 125 | 140.8 | 88.8 | 114.9 | 104.1 | not finished |
+| rx_clk[1] | 125 | 128.5 | 121.2 | 120.4 | 117.9 | not finished |
+| rx_clk[2] | 125 | 146.3 | 97.8 | 105.7 | 103.2 | not finished |
+| rx_clk[3] | 125 | 123.2 | 111.0 | 92.8 | 124.6 | not finished |
+| hold violations | 0 | 0 | 0 | 0 | 0 | not finished |
+
+Run 4 is worse than run 3 on most clocks, and the spread between seeds is
+wide (clk_mem from 81.1 to 141.6 MHz). The receive ports' clear paths and
+the frame counters no longer appear among the worst paths. The transmit
+`run` path now starts at the unit's own request register but still passes
+five LUTs and a long route. The new worst paths show that the placement, not
+the logic depth, sets most of the figures:
+
+| Clock, seed | Path | Delay | Routing |
+|---|---|---|---|
+| clk_mem, 2 | SDRAM controller current_busy, its own LSR; the flop sits at (2,57) and its logic at (104,90) | 12.33 ns | 11.29 ns |
+| clk_gate, 1 and 3 | register crossing request, engine register decode, take, counter RAM write data or the read-ahead limit's enable | 12.2 to 14.9 ns | 10.3 to 13.0 ns |
+| clk_tx, 1 to 3 | transmit common request register, control decode, run (LSR), which fans out to all four ports | 9.6 to 11.3 ns | 7.9 to 9.2 ns |
+| rx_clk[0], 1 | receive port reset copy, the capture FIFO's merged reset OR beside the memory system, the write-side reset chain | 11.26 ns | 10.40 ns |
+| clk_host, 2 | flash unit pending address, sample (LSR) | 11.11 ns | 8.80 ns |
+
+The engine's register block decodes the crossing's request flops directly,
+as the transmit common unit did before, and the `run` level of the transmit
+domain is decoded through five LUTs before a flop that drives every port.
+Synthesis merges the identical reset ORs of the two sides of each capture
+FIFO into one LUT, which the placer puts by the memory system, so the receive
+side's reset chain crosses the die twice. These three have plain fixes (a
+request register in the engine's register block, registered control strobes
+for `run`, and a kept OR per side). The placement picture (placement.png,
+seed 1 of this run) shows the cause of the rest: each port's receive path
+(purple) is spread across the whole top of the die and its transmit path
+(orange) across the middle, so single flops end up far from their logic.
+
+We tried a loose floorplan once more, on this run's netlist, with
+`--pre-place`: the logic of ports 0 and 1 in the left 50 columns and of ports
+2 and 3 in the right 50 columns, with no other region. The static placer
+stalled in strict legalisation for 17 minutes and the heap placer made no
+progress in its analytical placer for 35 minutes, and we stopped both. That
+is the third floorplan that did not place (two in runs/pnr_standin).
+
+## Run 3: register slices on the unit handshakes (7ad3110)
+
+Commit 7ad3110 puts a request register and a response holding register on
+the unit side of every register crossing, registers the builder's launch
+handshake with the transmit MAC, the receive event enable and the capture
+writer's drop decision, and brings the memory system to 178 MHz out of
+context. We synthesized it with `flow/synth.sh` and ran `flow/pnr.sh` on
+seeds 1 to 4 side by side with `--timing-allow-fail` through PNR_EXTRA, as in
+run 2. Each seed took 38 to 48 minutes (simulated-annealing placement 7 to 9
+min, router1 20 to 33 min) on a machine shared with other work.
+
+| Resource | Used | Available | Share |
+|---|---|---|---|
+| TRELLIS_COMB | 49,275 | 83,640 | 58.9% |
+| TRELLIS_FF | 49,464 | 83,640 | 59% |
+| TRELLIS_RAMW | 917 | 10,455 | 8.8% |
+| DP16KD | 199 | 208 | 96% |
+| EHXPLLL | 4 | 4 | 100% |
+| DCCA | 10 | 56 | 18% |
+| TRELLIS_IO | 174 | 365 | 47% |
+
+`flow/timing_check.py` on each routed run (MHz):
+
+| Clock | Target | Run 2 best | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| clk_tx | 125 | 110.5 | 109.4 | 110.3 | 100.7 | 101.9 |
+| clk_mem | 133.33 | 123.6 | **136.1** | 128.3 | 132.4 | 132.3 |
+| clk_host | 100 | 114.2 | **104.7** | **125.0** | **114.3** | **108.6** |
+| clk_gate | 90 | 89.5 | **96.3** | **95.4** | **96.1** | **90.8** |
+| rx_clk[0] | 125 | 126.3 | 121.3 | **140.8** | **128.7** | **137.1** |
+| rx_clk[1] | 125 | 123.4 | **128.5** | 89.2 | 111.5 | 109.9 |
+| rx_clk[2] | 125 | 145.2 | 119.8 | 117.3 | **146.3** | 99.2 |
+| rx_clk[3] | 125 | 131.3 | 101.7 | 123.2 | 96.3 | 113.1 |
+| hold violations | 0 | 0 | 0 | 0 | 0 | 0 |
+
+Bold figures meet their target. clk_gate now passes on all four seeds and
+clk_mem on seed 1, but no seed meets every clock. `make crossings` passes on
+seed 1 (33 plan rows, 4,135 timed paths in 129 instances, the worst 8.13 ns
+against 10.0 ns for the bridge status levels).
+
+The worst paths moved inside the units:
+
+| Clock, seed | Path | Delay | Routing |
+|---|---|---|---|
+| clk_tx, 1 | register crossing request address, transmit common read decode, run (LSR) | 9.15 ns | 7.02 ns |
+| clk_tx, 2 and 3 | builder active, reads done, report push, frame counter enable | 9.1 to 9.9 ns | 8.0 to 8.8 ns |
+| rx_clk[3], 1 | statistics request, crossing request valid, table and statistics clear (LSR) | 9.83 ns | 8.79 ns |
+| rx_clk[2], 1 | receive port reset copy, crossing request valid, statistics clear (LSR) | 8.35 ns | 7.31 ns |
+| clk_mem, 2 | fill stager busy, memory quiescent flag | 7.79 ns | 6.68 ns |
+
+The first three are the register blocks of the transmit common unit and the
+receive ports, which decoded the crossing's request flops straight into
+distant flops, and the transmit port's frame counters, which counted the
+builder's combinational report push. Commit 12b9c4a registers each of them
+(run 4). The reset copies of the receive ports still fan out across the die.
+
 ## Run 2: after the area cuts (e128914)
 
 We synthesized commit e128914 with `flow/synth.sh` and placed and routed it
@@ -54,8 +167,8 @@ handshakes between two units that the placer put apart:
 | rx_clk[0], [3] | event FIFO hold, receive event sent, enable of the 100-bit event register | 8.5 to 8.8 ns | 7.8 to 8.1 ns |
 | rx_clk[1] | capture writer hold, room, drop count enable | 8.53 ns | 7.41 ns |
 
-The placement picture (placement.png, seed 1, drawn by
-`flow/placement_png.py` from the routed netlist) shows why. The static
+The placement picture of seed 1, drawn by `flow/placement_png.py` from the
+routed netlist, showed why (placement.png now holds run 4's). The static
 placer spreads every unit over the die at this density: the transmit ports
 (orange) run across the middle, the receive ports (purple) across the top,
 and the engines (red and pink) fill the lower half, so a handshake between

@@ -20,6 +20,22 @@ lint, pytest, the unit testbenches, synthesis, pack and the planted faults.
 The smoke case is one of them, so it no longer runs on its own in CI. The
 long cases (`--list-long`) stay in `make rate`.
 
+## CI at e350ac6
+
+`.ci/run` on a fresh clone of e350ac6 (`env -i`, empty HOME), with a
+whole-design place and route running beside it, finished in 1,124 s:
+
+    tb cases: 34 passed, 0 failed, 1 listed misses, 0 listed but passing
+    faults: 8 caught, 0 missed, 0 lines gone, 0 equivalent
+    ci: finished in 1124 s
+
+burst_one_flow passes at this commit: both ports send 39 frames in the
+claimed window (1,450,893 a second against 1,450,000), one frame short of
+back to back. A first CI run at 24b0e15, with the same RTL, found it passing
+while it was still listed, so the list was corrected. Runs on earlier trees
+sent 33 to 38 frames, so its margin is a single frame. eviction_rate is the
+one listed miss.
+
 ## CI with every short case
 
 We ran `.ci/run` in a fresh clone of bb75fda with the files of this change

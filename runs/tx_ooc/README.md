@@ -9,6 +9,24 @@ TRELLIS_DPR16X4). Per-module figures come from a synthesis that keeps the
 hierarchy (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`), and the
 placed figures from a flat synthesis of the same sources.
 
+## Direct insertion of an already-due release (5769152)
+
+The scheduler now puts a release whose due time lies before the wheel's
+current bucket into the release set in the cycle it takes the hand-over. We
+synthesized the transmit port alone before and after the change and placed it
+out of context at 165 MHz with the static placer, with the same script as
+the section below.
+
+| State | LUT-equivalents | Seed 1 | Seed 2 |
+|---|---|---|---|
+| before (8a13588) | 2,235 | 173.25 MHz | 178.83 MHz |
+| after (5769152) | 2,298 | 172.35 MHz | 181.36 MHz |
+
+A first version of the take condition reached only 160.3 MHz on seed 1, so
+`take_direct` is written as a flat product of flops. Seeds 3 and 4 were not
+run on this state; seed 3 of the registered-launch state below missed at
+162.71 MHz on a scheduler path that this change does not touch.
+
 ## Registered launch handshake and register crossing
 
 "Before" in this section is commit bb75fda, and "after" is the working tree
