@@ -78,8 +78,8 @@ back.
 | memory system out of context | 178 MHz | 185.8 and 187.3 MHz | runs/mem_ooc, 7405145 | yes |
 | transmit port out of context | 165 MHz | 172.4 and 181.4 MHz (seed 3 of 42f346e missed at 162.7) | runs/tx_ooc, 5769152 | yes |
 | receive port out of context | 165 MHz | 177.7 and 183.4 MHz | runs/rx_ooc, 42f346e | yes |
-| Full device, every clock | all met on the committed seed and one of three others | no seed meets every clock; best per clock over runs 3 and 4: clk_tx 110.3, clk_mem 141.6, clk_gate 97.3, clk_host 125.0, rx_clk 123.2 to 146.3 | runs/pnr runs 3 and 4, 7ad3110 and 12b9c4a | no |
-| Full device, hold | no violation | 0 violations within each clock on the seven seeds that finished; nothing checked between two PLL outputs | runs/pnr runs 3 and 4 | no |
+| Full device, every clock | all met on the committed seed and one of three others | no seed meets every clock; best per clock over runs 3 and 4: clk_tx 121.3, clk_mem 145.1, clk_gate 97.3, clk_host 125.0, rx_clk 124.6 to 153.8 | runs/pnr runs 3 and 4, 7ad3110 and 12b9c4a | no |
+| Full device, hold | no violation | 0 violations within each clock on all eight seeds; nothing checked between two PLL outputs | runs/pnr runs 3 and 4 | no |
 | Crossings in the routed delays | every crossing listed and bounded | pass: 33 rows, 4,135 timed paths, worst 8.13 ns against 10.0 | runs/pnr run 3 seed 1, 7ad3110 | yes |
 | Line coverage | 90% | 93.9% over 34 cases | runs/flow_checks, bb75fda | yes |
 | Smoke case on the synthesized netlist | pass | pass (no delays, RTL clock models) | runs/flow_checks, bb75fda | yes |
@@ -96,13 +96,12 @@ listed there, under Limits, and repeated here only where a test shows them.
 
 Targets not met:
 
-1. Timing is not met on the full device. Runs 3 and 4 (runs/pnr) routed on
-   seven of eight seeds (run 4's seed 4 had not finished routing after 85
-   minutes), and no seed meets every clock. clk_tx reaches at most
-   110.3 MHz against 125, and every seed misses at least one receive clock.
+1. Timing is not met on the full device. Runs 3 and 4 (runs/pnr) route on
+   all eight seeds, but no seed meets every clock. clk_tx reaches at most
+   121.3 MHz against 125, and every seed misses at least one receive clock.
    clk_gate, clk_mem and clk_host each pass on some seeds. The register
    slices on the unit handshakes removed most of the paths that they aimed
-   at, and the seeds now differ widely (clk_mem 81.1 to 141.6 MHz in run 4), because
+   at, and the seeds now differ widely (clk_mem 81.1 to 145.1 MHz in run 4), because
    the static placer spreads each port across the die and leaves single
    flops far from their logic. Three plain fixes are known from run 4 and
    not yet made: a request register in the engine's register block,

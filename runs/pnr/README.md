@@ -7,24 +7,23 @@ registers the request inside the transmit common and receive port register
 blocks and the transmit port's frame counters. Synthesis, `flow/pnr.sh` and
 the seeds were as in run 3. The design grew to 49,561 TRELLIS_COMB and
 49,743 TRELLIS_FF, with 199 DP16KD. Seeds 1 to 3 took 45 to 60 minutes
-each. Seed 4 was still in router1 after about 85 minutes, with about 2,000
-arcs left and going back and forth, when this record was written, so it has
-no figures.
+each, and seed 4 took 91 minutes, 73 of them in router1.
 
 | Clock | Target | Run 3 best | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|---|
-| clk_tx | 125 | 110.3 | 99.7 | 101.0 | 88.6 | not finished |
-| clk_mem | 133.33 | 136.1 | **141.6** | 81.1 | 99.1 | not finished |
-| clk_host | 100 | 125.0 | **105.7** | 90.0 | **107.4** | not finished |
-| clk_gate | 90 | 96.3 | 82.2 | **97.3** | 67.3 | not finished |
-| rx_clk[0] | 125 | 140.8 | 88.8 | 114.9 | 104.1 | not finished |
-| rx_clk[1] | 125 | 128.5 | 121.2 | 120.4 | 117.9 | not finished |
-| rx_clk[2] | 125 | 146.3 | 97.8 | 105.7 | 103.2 | not finished |
-| rx_clk[3] | 125 | 123.2 | 111.0 | 92.8 | 124.6 | not finished |
-| hold violations | 0 | 0 | 0 | 0 | 0 | not finished |
+| clk_tx | 125 | 110.3 | 99.7 | 101.0 | 88.6 | 121.3 |
+| clk_mem | 133.33 | 136.1 | **141.6** | 81.1 | 99.1 | **145.1** |
+| clk_host | 100 | 125.0 | **105.7** | 90.0 | **107.4** | **111.3** |
+| clk_gate | 90 | 96.3 | 82.2 | **97.3** | 67.3 | 80.1 |
+| rx_clk[0] | 125 | 140.8 | 88.8 | 114.9 | 104.1 | **153.8** |
+| rx_clk[1] | 125 | 128.5 | 121.2 | 120.4 | 117.9 | **147.9** |
+| rx_clk[2] | 125 | 146.3 | 97.8 | 105.7 | 103.2 | **126.3** |
+| rx_clk[3] | 125 | 123.2 | 111.0 | 92.8 | 124.6 | 113.8 |
+| hold violations | 0 | 0 | 0 | 0 | 0 | 0 |
 
 Run 4 is worse than run 3 on most clocks, and the spread between seeds is
-wide (clk_mem from 81.1 to 141.6 MHz). The receive ports' clear paths and
+wide (clk_mem from 81.1 to 145.1 MHz). Seed 4 comes closest, with only
+clk_tx, clk_gate and rx_clk[3] failing. The receive ports' clear paths and
 the frame counters no longer appear among the worst paths. The transmit
 `run` path now starts at the unit's own request register but still passes
 five LUTs and a long route. The new worst paths show that the placement, not
