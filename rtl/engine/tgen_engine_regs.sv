@@ -41,13 +41,31 @@ module tgen_engine_regs
   logic [13:0] word;
   logic        counter_word, counter_turn;
 
+  // Request register. The decode, the counter RAM and the settings start
+  // from these flops, which are placed with this unit, because the
+  // crossing's own flops can sit far away.
+  logic        request_valid, request_write;
+  logic [15:0] request_addr;
+  logic [31:0] request_wdata;
+
+  assign reg_req_ready = !rst && (!request_valid || take);
+
+  always_ff @(posedge clk) begin
+    if (rst)                request_valid <= 1'b0;
+    else if (reg_req_ready) request_valid <= reg_req_valid;
+    if (reg_req_valid && reg_req_ready) begin
+      request_write <= reg_req_write;
+      request_addr  <= reg_req_addr;
+      request_wdata <= reg_req_wdata;
+    end
+  end
+
   // A counter access waits for that counter's turn of the shared adder
-  assign counter_word  = word >= 14'd2 && word <= 14'd8;
-  assign reg_req_ready = !rst && (!reg_rsp_valid || reg_rsp_ready) && (!counter_word || counter_turn);
-  assign take  = reg_req_valid && reg_req_ready;
-  assign write = take && reg_req_write;
-  assign read  = take && !reg_req_write;
-  assign word  = reg_req_addr[15:2];
+  assign counter_word = word >= 14'd2 && word <= 14'd8;
+  assign take  = request_valid && (!reg_rsp_valid || reg_rsp_ready) && (!counter_word || counter_turn);
+  assign write = take && request_write;
+  assign read  = take && !request_write;
+  assign word  = request_addr[15:2];
 
   // Counters in distributed RAM. One adder visits each counter every seven
   // cycles and adds what arrived since its last visit. A host write replaces
@@ -63,7 +81,7 @@ module tgen_engine_regs
   assign counted      = visited + 32'(arrived[visit]);
 
   always_ff @(posedge clk) begin
-    counter[visit] <= (write && counter_word) ? reg_req_wdata : counted;
+    counter[visit] <= (write && counter_word) ? request_wdata : counted;
   end
 
   always_ff @(posedge clk) begin
@@ -89,11 +107,11 @@ module tgen_engine_regs
       peek_flow        <= '0;
       peek_data        <= '0;
     end else begin
-      if (write && word == 14'd0) timeout <= reg_req_wdata[11:0];
-      if (write && word == 14'd1) read_ahead_limit <= (reg_req_wdata > 32'd256) ? 9'd256 : reg_req_wdata[8:0];
+      if (write && word == 14'd0) timeout <= request_wdata[11:0];
+      if (write && word == 14'd1) read_ahead_limit <= (request_wdata > 32'd256) ? 9'd256 : request_wdata[8:0];
 
       if (write && word == 14'd12) begin
-        peek_flow    <= reg_req_wdata[10:0];
+        peek_flow    <= request_wdata[10:0];
         peek_pending <= 1'b1;
         peek_done    <= 1'b0;
       end else if (peek_taken) begin
@@ -168,7 +186,7 @@ module tgen_engine_regs
       if (take) begin
         reg_rsp_valid <= 1'b1;
         reg_rsp_rdata <= read ? rdata : 32'd0;
-        reg_rsp_error <= !known || reg_req_addr[1:0] != 2'b00 || (reg_req_write && read_only);
+        reg_rsp_error <= !known || request_addr[1:0] != 2'b00 || (request_write && read_only);
       end else if (reg_rsp_ready) begin
         reg_rsp_valid <= 1'b0;
       end

@@ -41,13 +41,15 @@ module tgen_host_flash (
 
   assign shifting = busy || sample || sample_late;
 
-  // Pending access, held until the shifter is idle
+  // Pending access, held until the shifter is idle. Its address is decoded
+  // as it is taken, which keeps the compare off the shifter's enables.
   logic        pending, pending_write;
   logic [15:0] pending_addr;
   logic [31:0] pending_wdata;
+  logic        pending_control, pending_byte, pending_word, pending_status;
   logic        serve;
 
-  assign serve = pending && (!shifting || pending_addr == 16'h000C);
+  assign serve = pending && (!shifting || pending_status);
 
   always_ff @(posedge clk) begin
     if (rst)        pending <= 1'b0;
@@ -55,16 +57,20 @@ module tgen_host_flash (
     else if (serve) pending <= 1'b0;
 
     if (valid) begin
-      pending_write <= write;
-      pending_addr  <= addr;
-      pending_wdata <= wdata;
+      pending_write   <= write;
+      pending_addr    <= addr;
+      pending_wdata   <= wdata;
+      pending_control <= addr == 16'h0000;
+      pending_byte    <= addr == 16'h0004;
+      pending_word    <= addr == 16'h0008;
+      pending_status  <= addr == 16'h000C;
     end
   end
 
   logic start_byte, start_word;
 
-  assign start_byte = serve && pending_write && pending_addr == 16'h0004;
-  assign start_word = serve && pending_write && pending_addr == 16'h0008;
+  assign start_byte = serve && pending_write && pending_byte;
+  assign start_word = serve && pending_write && pending_word;
 
   // Registers
   always_ff @(posedge clk) begin
@@ -75,7 +81,7 @@ module tgen_host_flash (
       done    <= 1'b0;
     end else begin
       done <= serve;
-      if (serve && pending_write && pending_addr == 16'h0000) begin
+      if (serve && pending_write && pending_control) begin
         select  <= pending_wdata[0];
         protect <= pending_wdata[1];
         divider <= pending_wdata[11:8];

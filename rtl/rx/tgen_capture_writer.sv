@@ -24,10 +24,14 @@ module tgen_capture_writer
 
   localparam int SLOT_BITS = 6;
 
-  // Either reset empties the FIFO on both sides
-  logic write_hold, read_hold;
+  // Either reset empties the FIFO on both sides. The write side ORs a local
+  // copy of its reset, so that synthesis cannot merge the two ORs into one
+  // LUT that is placed by the memory system.
+  logic write_hold, read_hold, write_rst;
 
-  tgen_reset_sync #(.STAGES(2)) write_reset (.clk(clk),     .arst(rst | rst_mem), .rst(write_hold));
+  tgen_reset_copy write_copy (.clk(clk), .arst(rst), .rst(write_rst));
+
+  tgen_reset_sync #(.STAGES(2)) write_reset (.clk(clk),     .arst(write_rst | rst_mem), .rst(write_hold));
   tgen_reset_sync #(.STAGES(2)) read_reset  (.clk(clk_mem), .arst(rst | rst_mem), .rst(read_hold));
 
   // Record RAM

@@ -117,17 +117,25 @@ module tgen_tx_common (
     end
   end
 
-  // Arm and run
+  // Arm and run. The control write is decoded into registered strobes first,
+  // because run drives all four ports and is placed far from the decode.
+  logic stop_strobe, arm_strobe;
+
+  always_ff @(posedge clk) begin
+    stop_strobe <= !rst && write_access && request_addr == 16'h0000 && request_wdata[1];
+    arm_strobe  <= !rst && write_access && request_addr == 16'h0000 && request_wdata[0];
+  end
+
   always_ff @(posedge clk) begin
     start_reached <= ts >= start_time;
 
     if (rst) begin
       armed <= 1'b0;
       run   <= 1'b0;
-    end else if (write_access && request_addr == 16'h0000 && request_wdata[1]) begin
+    end else if (stop_strobe) begin
       armed <= 1'b0;
       run   <= 1'b0;
-    end else if (write_access && request_addr == 16'h0000 && request_wdata[0]) begin
+    end else if (arm_strobe) begin
       armed <= 1'b1;
       run   <= 1'b0;
     end else if (armed && start_reached) begin
