@@ -1,5 +1,51 @@
 # Place and route of the whole design
 
+## Run 5: the three plain fixes of run 4 (d7d3c93)
+
+Commit d7d3c93 adds a request register to the engine's register block,
+decodes the transmit run and stop writes into registered strobes, gives each
+capture FIFO's write side a local copy of its reset so that synthesis keeps
+the two reset ORs apart, and decodes the flash unit's pending address as it
+is taken. Synthesis and `flow/pnr.sh` were as in run 4, with
+`PNR_EXTRA=--timing-allow-fail`. The design has 49,894 TRELLIS_COMB, 49,861
+TRELLIS_FF and 199 DP16KD. The four seeds ran side by side and took 33 to 39
+minutes each.
+
+| Clock | Target | Run 4 best | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| clk_tx | 125 | 121.3 | 121.2 | 103.0 | 112.8 | 98.6 |
+| clk_mem | 133.33 | 145.1 | **133.4** | 132.3 | 128.4 | **134.0** |
+| clk_host | 100 | 111.3 | **121.7** | **121.3** | **119.4** | **119.6** |
+| clk_gate | 90 | 97.3 | **99.9** | **92.0** | **104.2** | 60.7 |
+| rx_clk[0] | 125 | 153.8 | **129.1** | 121.3 | 98.8 | 108.9 |
+| rx_clk[1] | 125 | 147.9 | **139.1** | **145.5** | 105.0 | 82.0 |
+| rx_clk[2] | 125 | 126.3 | 114.5 | **132.0** | 87.0 | 123.5 |
+| rx_clk[3] | 125 | 124.6 | **143.7** | **133.7** | 115.3 | **157.9** |
+| hold violations | 0 | 0 | 0 | 0 | 0 | 0 |
+
+Seed 1 is the closest run so far: it misses only clk_tx (121.2 MHz) and
+rx_clk[2] (114.5 MHz). `make crossings` passes on it (33 rows, 4,135 timed
+paths). None of the paths that the three fixes aimed at is among the worst
+of any seed. The worst paths are now these:
+
+| Clock, seed | Path | Delay | Routing |
+|---|---|---|---|
+| clk_tx, 1 | scheduler set_room to set_count, 30 rows apart | 8.26 ns | 6.78 ns |
+| clk_tx, 4 | builder launch_wait, whose flop sits at (102,7) and its logic at (26,28) | 10.14 ns | 8.92 ns |
+| rx_clk[2], 1 | MAC mac_rx_valid at (101,86) into the enables of about 400 parser capture flops at the top | 8.74 ns | 7.80 ns |
+| rx_clk[1], 4 | receive port reset copy into the MAC's code_error LSR | 12.19 ns | 11.15 ns |
+| clk_gate, 4 | engine report_first, whose flop sits at (102,6) and its logic at (13,63) | 16.48 ns | 14.54 ns |
+
+We counted, in each routed netlist, the flip-flops that sit more than 25
+tiles from every cell that drives or loads them: 416 in seed 1 and 522 in
+seed 4, of 49,861. They cluster at the corners of the die, and most of
+the failing paths start or end at one of them. Neither their control sets
+(a third of them have a logic-driven LSR, the rest none) nor their units have
+a pattern, so we take them for cells that the static placer's legaliser
+moved to the last free sites and that its annealing did not bring back. The
+parser's capture enable is the one structural path, with one flop driving
+about 400 enables.
+
 ## Run 4: registered unit decodes, and the read-ahead engine (12b9c4a)
 
 Commit 12b9c4a adds the read-ahead change to the engine (8a13588) and
