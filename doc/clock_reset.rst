@@ -505,6 +505,12 @@ rows. An asynchronous input at a pin or a PLL lock output is written "pin".
      - level synchronizer
      - ``arm_to_mem``
      - 7.5 ns
+   * - replay run level
+     - clk_tx to clk_gate
+     - 1
+     - level synchronizer
+     - ``run_to_gate``
+     - 11.1 ns
    * - MDIO input
      - pin to clk_tx
      - 2
@@ -512,8 +518,8 @@ rows. An asynchronous input at a pin or a PLL lock output is written "pin".
      - ``tx_common.g_mdio[*].mdio.mdio_sync``
      - 8.0 ns
    * - bridge status levels
-     - rx_clk[p], tx and pin to clk_host
-     - 6
+     - rx_clk[p], tx, mem and pin to clk_host
+     - 7
      - level synchronizer
      - ``host.level_sync``
      - 10.0 ns
@@ -552,10 +558,9 @@ byte's pin time straight from the bus, without an adder per port.
 The bridge takes all of its status levels through one synchronizer in
 clk_host (``level_sync``): link_up of the four ports, the clock-present
 levels of the four rx clock monitors in clk_tx, the four PLL lock outputs and
-the usb_wakeup_n pin. Its two fill-error inputs are tied to zero in
-``tgen_top``, so no level crosses from clk_mem to clk_host and the
-fill-error bits of the status packet always read 0. A fill error shows only
-in the memory unit's registers.
+the usb_wakeup_n pin, and the two sticky fill-error bits of the memory
+unit's STATUS register, which leave a flop in clk_mem with no logic behind
+it.
 
 The session level (armed or running) is registered in clk_tx and crosses
 into clk_mem through ``arm_to_mem``. The memory system passes it through a
@@ -769,19 +774,24 @@ reset and the content cannot be trusted afterwards. The host must then
 reprogram and refill the rings.
 
 The capture rings and the drain engines are outside the session. After a
-clk_mem reset they start at the first arm that follows a write of a capture
-ring register, and they run until the next clk_mem reset, while an arm
-clears only the replay rings, the replay readers and the fill credits.
-Capture records and abort reports that are still in the rings at a re-arm
-are therefore drained afterwards. The capture ring base and size must be
-written before the arm that starts the rings. Until then the engine reports
-wait in the engine's report queue, and the capture records of arriving
-frames are dropped without a count. A clk_mem reset therefore loses the
-capture records that were not yet drained, but the abort reports of the
-session that it ended are made after it and reach the host once the rings
-run. The rings wait for a register write because the transmit side keeps its
-arm through a clk_mem reset, so a session can restart before the host has
-programmed the rings again.
+clk_mem reset they start at the first arm that follows a stop, and they run
+until the next clk_mem reset, while an arm clears only the replay rings, the
+replay readers and the fill credits. Capture records and abort reports that
+are still in the rings at a re-arm are therefore drained afterwards. The
+capture ring base and size must be written before the arm that starts the
+rings. Until then the engine reports wait in the engine's report queue, and
+the capture records of arriving frames are dropped and counted in
+CAPTURE_DROPPED. A clk_mem reset therefore loses the capture records that
+were not yet drained, but the abort reports of the session that it ended are
+made after it and reach the host once the rings run.
+
+The transmit side keeps its arm through a clk_mem reset, so the memory side
+can resume a session as soon as the abort ends, before the host has
+programmed the rings again. The memory system therefore takes the session
+level and the abort apart (``arm`` and ``session_abort``), and it starts the
+capture rings only at a session that begins after the session level itself,
+not gated by the abort, has been seen low. The abort holds the gated level
+low for a few cycles after every reset, which must not count as a stop.
 
 Crossings during reset
 ~~~~~~~~~~~~~~~~~~~~~~

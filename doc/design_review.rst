@@ -68,16 +68,18 @@ loop counterexamples run in the engine's unit testbench. A case listed in
        read and the write met on one EBR address in one edge. A healthy flow
        lost its release and timed out.
      - high
-     - an interlock in place of the bypasses. The arbiter holds an operation
-       while another operation of its flow is in stages 1 to 6 of the
-       seven-stage loop, so two operations of one flow enter it at least
-       seven cycles apart and the later one reads the entry after the earlier
-       one's write (row 39). The first fix, a bypass from every operation in
-       flight, was replaced with it
-     - ``formal/engine_loop.m`` and its variants short and gap3, the engine
-       unit testbench's tests "loop distance, variant 0" to "variant 2"
-       (distances 1 to 8) and "loop pointer hold", and
-       ``make -C tb/unit/engine mutant`` (hold one stage short)
+     - a short hold and three forwards. The arbiter holds an operation while
+       another operation of its flow is in stages 1 to 3 of the seven-stage
+       loop, and an operation issued 4, 5 or 6 cycles after one of its flow
+       takes that operation's entry from the output register or its copy,
+       with the slot stamp and next pointer forwarded at 4 (row 45). Before
+       that, a hold of stages 1 to 6 without forwarding stood in for the
+       bypasses (row 39)
+     - ``formal/engine_loop.m`` and its variants short, gap2, d4, d5, d6 and
+       slot, the engine unit testbench's tests "loop distance, variant 0" to
+       "variant 2" (distances 1 to 8), "loop pointer hold" and the forward
+       tests, and ``make -C tb/unit/engine mutants`` (hold one stage short,
+       each forward dropped)
    * - 4
      - With one FIFO release queue per port, ten back-to-back released
        segments of flow F held flow G's release about 109 us past its limit,
@@ -565,10 +567,23 @@ loop counterexamples run in the engine's unit testbench. A case listed in
        engine's share is 20 to 35 clk_gate cycles, most of them same-flow
        holds, since the flow has eight operations in every frame time.
      - medium
-     - partial: a hand-over that is already due enters the release set in
-       the cycle it is taken (4 clk_tx less). At 24b0e15 the case meets its
-       claim by one frame (39 frames in its window on both ports). The
-       same-flow holds remain, and forwarding the flow entry in the loop is
-       the fix still to be made
+     - a hand-over that is already due enters the release set in the cycle
+       it is taken (4 clk_tx less), and the loop forwards the flow entry, so
+       a same-flow operation costs four cycles instead of seven (row 45).
+       Both ports then send 40 frames in the window, back to back
      - ``burst_one_flow``, and the transmit unit testbench's limit of 16
        cycles for an already-due release
+   * - 45
+     - With the hold cut to stages 1 to 3 and the entry forwarded, a receive
+       event issued four cycles after a flow-start decision of its flow took
+       the learned entry through the forward and stamped the parked record
+       ahead of the walk that the decision queues from its output register.
+       The loop model stopped on it at 110,327 states (record stamped by a
+       segment other than its peer).
+     - high
+     - the walk check counts a decision of the flow in every stage from 1 to
+       6, not only one in stage 6 that queues a walk, so a receive event
+       stays at least eight cycles behind a decision of its flow
+     - ``formal/engine_loop.m`` variant latewalk, the unit testbench's late
+       walk and forward late walk tests, and
+       ``make -C tb/unit/engine mutant-late-walk``

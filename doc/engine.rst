@@ -16,9 +16,10 @@ metadata of one slot, computes, and writes both back. Receive events, record
 decisions and transmit reports come from outside. Walk steps and head steps
 are queued by the loop itself when an operation needs a second slot's
 metadata. Sweep, eviction, clear and peek steps come from local sequencers.
-Two operations of one flow are always at least seven cycles apart, so each
-one reads the entry that the one before it wrote and the loop needs no
-bypass.
+Two operations of one flow are at least four cycles apart. When the later
+one reads its entry or slot metadata before the earlier one's write has
+landed, the written word is forwarded to it from the output register or a
+copy of it.
 
 Ports
 -----
@@ -46,6 +47,11 @@ top level.
      - in
      - 48
      - timestamp in clk_gate, 8 ns ticks (the engine uses bits 31:0)
+   * - replay
+     - in
+     - 1
+     - the transmit side's run level, synchronized into clk_gate; sweep
+       passes count from its rise
    * - event_valid, event_ready, rx_event
      - in, out, in
      - 2, 2, rx_event_t x 2
@@ -144,7 +150,7 @@ Slot tables
 
 Slots are addressed as {port, slot}, 512 per engine. The static part of a
 record is written when its decision enters the loop and is never written
-again while the slot is in use, so it needs no bypass. The stamp and the next
+again while the slot is in use, so it needs no forward. The stamp and the next
 pointer change while the record is parked, and they sit in their own RAMs
 because a decision writes its own stamp and the tail's next pointer in the
 same cycle.
@@ -195,14 +201,16 @@ The loop
        writes its slot info and slot flow
    * - 2
      - entry register
-     - flow-table data out
+     - flow-table data out, or the entry forwarded for d = 5 or 6
    * - 3
      - metadata read
-     - pick the cursor, head or own slot and address the slot tables; order
-       the entry's port and direction halves by the operation's port
+     - take the entry forwarded for d = 4; pick the cursor, head or own slot
+       and address the slot tables; order the entry's port and direction
+       halves by the operation's port; sum the sender's progress and offset
    * - 4
      - metadata register
-     - slot tables out; all arithmetic on the entry alone (learning,
+     - slot tables out, or the stamp and next pointer forwarded for d = 4;
+       all arithmetic on the entry alone (learning,
        progress, acknowledgment count, read-late compares, the whole stream
        decision, timer increment, pointer compares)
    * - 5
@@ -227,58 +235,122 @@ Holds
 ~~~~~
 
 The arbiter never issues an operation while an operation of the same flow is
-in stages 1 to 6. An operation writes its entry at the end of stage 7 and the
-next one of its flow reads it at the end of its own stage 1, at least seven
-cycles later, so the read always returns the word that the operation ahead
-wrote. The pointer that stage 3 reads through is therefore final too. A
-same-flow operation waits at most six cycles, and the arbiter issues other
-flows' work meanwhile. For example, a decision of flow 5 issued in cycle 100
-writes the entry at the end of cycle 106, and a receive event of flow 5 that
-arrives in cycle 101 is issued in cycle 107 and reads the new entry at the
-end of that cycle.
+in stages 1 to 3, so two operations of one flow enter the loop at least four
+cycles apart. We call the number of cycles between their issues the
+*distance* d. A same-flow operation waits at most three cycles, and the
+arbiter issues other flows' work meanwhile.
 
-Whether a candidate's flow sits in stages 2 to 6 in the next cycle is
+Whether a candidate's flow sits in stage 2 or 3 in the next cycle is
 registered a cycle ahead (``candidate_near`` for stage 2, ``candidate_far``
-for stages 3 to 6). Stage 1 holds the candidate granted in the cycle before,
-so the check against it uses a registered table of which candidates share a
-flow (``same_flow``), and the grant needs no flow compare at all.
+for stage 3). Stage 1 holds the candidate granted in the cycle before, so the
+check against it uses a registered table of which candidates share a flow
+(``same_flow``), and the grant needs no flow compare at all.
 
-A receive event also waits while a receive event or walk step of its flow is
-in stages 1 to 7, or while a walk step of its flow waits in the follow-up
-queue (whose flows are kept beside it). One event's stamping walk therefore
-ends before the next event of the flow looks at the cursor. This check
-compares the event's flow with 24 others, so it is made from the candidate
-register, and an event always spends one cycle in its candidate before it
-can be issued. Finally, a
+A receive event also waits while a receive event, walk step or decision of
+its flow is in stages 1 to 6, while the output register holds an operation
+of its flow that queues a walk step, or while a walk step of its flow waits
+in the follow-up queue (whose flows are kept beside it). One event's stamping
+walk therefore ends before the next event of the flow looks at the cursor. A
+decision counts in every stage because the late walk of a decision that
+finishes learning is queued only from the output register, and the hold no
+longer covers stages 4 to 6. This check compares the event's flow with 24
+others, so it is made from the candidate register, and an event always
+spends one cycle in its candidate before it can be issued. Finally, a
 receive event does not pass a decision or a transmit report of its flow that
 was already waiting when the event arrived. Both wait out the same hold, and
 without this rule the event's priority (or the report's flow lookup, which
 takes two cycles) would turn their order round.
 
-Bypasses
-~~~~~~~~
+Forwarding
+~~~~~~~~~~
 
-There are none. With a hold of six cycles every write of the flow has landed
-before the entry is read, and the slot stamp and next pointer were written
-at least three cycles before their read as well. Writes from other
-flows never touch a slot, because a slot belongs to one flow's list at a
-time, and the static slot info is written at stage 1 of the decision, long
-before any pointer names the slot. No table is read on the edge that writes
-the same address for a value that is used, so the RAMs are built without
-Yosys's read-during-write logic (``no_rw_check``).
+An operation B reads its entry at the end of stage 1 and an older operation
+A of its flow writes at the end of its stage 7, so for d = 4 to 6 the read
+misses the write. Where A is when B needs the word decides the source:
+
+.. list-table::
+   :header-rows: 1
+
+   * - d
+     - A's write lands
+     - B takes the entry
+     - Match registered
+   * - 4
+     - at the end of B's stage 3
+     - in stage 3, from the output register
+     - in stage 2 (B against stage 6)
+   * - 5
+     - at the end of B's stage 2, one edge after B's read
+     - into the entry register, from the output register
+     - in stage 1 (candidate against stage 5)
+   * - 6
+     - on the edge of B's read
+     - in stage 3, from a copy of the output register's word, with the
+       entry register cleared
+     - in stage 1 (candidate against stage 6)
+   * - 7 or more
+     - before B's read
+     - from the flow table
+     - 
+
+For example, a transmit report of flow 5 issued in cycle 100 writes its
+entry at the end of cycle 106. A receive event of flow 5 issued in cycle 102
+(d = 2) would break the hold, so it waits. Issued in cycle 104 (d = 4), it is
+in stage 3 in cycle 106 and takes the report's entry from the output
+register. Issued in cycle 105, it reads the stale word at the end of its
+stage 1, and its entry register takes the report's entry from the output
+register at the end of cycle 106. Issued in cycle 106, its read meets the
+write on one edge, and in cycle 108 (its stage 3) it takes the report's
+entry from the copy loaded at the end of cycle 107. Issued in cycle 107, it
+reads the table.
+
+A match counts only if A writes its entry (``entry_write``), because an
+operation that leaves the entry alone (a receive event of another
+generation, for one) puts an unrelated word in the output register. Two
+operations of one flow are at least four cycles apart, so at most one of the
+three sources matches at a time. The matches for d = 5 and d = 6
+(``forward_write_back``, ``forward_output``) are registered in stage 1 from
+flags that compare each candidate's flow with stages 5 and 6 a cycle
+earlier, and the one for d = 4 (``forward_near``) in stage 2. For d = 5 the
+entry register loads the output register's word instead of the EBR's. For
+d = 6 the entry register is cleared, a copy of the output register's word
+from one cycle earlier is loaded into ``late_output_entry``, which is
+cleared otherwise, and stage 3 ORs the two. Both clears are the
+flip-flops' synchronous reset, so the three sources cost two LUTs a bit (the
+d = 5 choice, and one stage 3 LUT for the d = 4 choice and the OR), and
+every wide select and clear comes straight from a flip-flop. Stage
+3 puts the d = 4 choice in front of the pointer choice that addresses the
+slot tables, so those pointers are the forwarded ones too.
+
+The slot stamp and next pointer are read at the end of stage 3 and written at
+the end of stage 7, so only d = 4 meets them, on the same edge. The output
+register's stamp and next writes (enable, address and word) are kept one
+more cycle, the metadata address is registered, and stage 4 takes the kept
+word when the two addresses match. At d = 5 or more the write has landed
+before the read. Writes from other flows never touch a slot, because a slot
+belongs to one flow's list at a time, and the static slot info is written at
+stage 1 of the decision, long before any pointer names the slot. No table is
+read on the edge that writes the same address for a value that is used, so
+the RAMs are built without Yosys's read-during-write logic (``no_rw_check``).
+
+Every other value that one operation writes and a later one of its flow
+reads lives in the entry or the stamp word (``cursor_ahead``, the queued
+bits, the read-ahead flag) and is forwarded with it. The follow-up queue's
+flow list and the eviction lists are written from the output register and
+read by the arbiter, whose checks above already count the output register.
 
 The loop model of the formal models document follows this structure: seven
-stages, writes from the output register, the same-flow hold and the walk
-check. It leaves out the read-ahead count, the check step and the sweep's
-eviction of stalled flows. The check step is one more follow-up under the
-same hold, and its writes (the stamp word and ``cursor_ahead``) are read back
-only by later operations of its flow. It is checked with a hold one stage short, a hold with a gap and a
-missing walk check, and stops on each (runs/model). The unit testbench shows
-the same for the hold: built with it one cycle shorter (``make mutant``),
-the engine loses the parked record of a receive event that follows its
-decision closely. Built without the decision term of the walk check
-(``make mutant-late-walk``), it fails the late walk test, where a receive
-event stamps a record ahead of the walk that the learning decision queues.
+stages, writes from the output register, the hold of stages 1 to 3, the
+three entry forwards and the stamp and next forward, and the walk check. It
+leaves out the read-ahead count, the check step and the sweep's eviction of
+stalled flows. The check step is one more follow-up under the same hold, and
+its writes (the stamp word and ``cursor_ahead``) are forwarded like any
+other. The unit testbench shows each forward to be needed. Built without one
+of them, or with a hold of stages 1 and 2 only, the engine fails the tests
+listed under Verification, and built without the decision term of the walk
+check (``make mutant-late-walk``) it fails the late walk test, where a
+receive event stamps a record ahead of the walk that the learning decision
+queues.
 
 Operations
 ----------
@@ -409,7 +481,10 @@ Timers and closes
 
 The sweep visits every entry once per pass, first for the even port and then
 for the odd port, in cycles that the loop has no other work for, and a pass
-starts every ``MS_TICKS`` timestamp ticks. A pass takes at least 8,192
+starts every ``MS_TICKS`` timestamp ticks while ``replay`` is high, the first
+one ``MS_TICKS`` after it rises. While it is low the count stays at zero, so
+the passes keep the phase that the specification and the reference model
+give them rather than one set by the last clear. A pass takes at least 8,192
 cycles (91 us), because each sweep candidate refills a cycle after it is
 taken. A port's step marks the head as waiting when it
 is a current gated record not yet stamped whose awaited value the opposite
@@ -501,8 +576,8 @@ there the flag is cleared, and the count lowered, by the first of these:
   ``cursor_ahead`` bit says that the cursor record may still count,
 * a sweep step that finds the record at the head waiting for a sent peer.
 
-Each of these reads the stamp word in stage 3, so the same-flow hold makes the
-clear and the decrement happen once. ``cursor_ahead`` is refreshed by every
+Each of these reads the stamp word in stage 3, and the hold with the stamp
+forward makes the clear and the decrement happen once. ``cursor_ahead`` is refreshed by every
 operation that reads the cursor record. A walk that moves the cursor on
 clears it, because the walk step that follows reads the new cursor record and
 settles it if its peer has left, and a head step that moves the cursor with
@@ -536,7 +611,7 @@ hand-over eleven clk_gate cycles after it appears at the head of its
 receive-event FIFO: one cycle into its candidate register, one while its walk
 check is registered, one into stage 1, five more through write-back, one in
 the output register and two through the hand-over queue. That is 122 ns at
-90 MHz. The hold can add up to six
+90 MHz. The hold can add up to three
 cycles when another operation of the same flow is just ahead, and an event
 that meets the other port's event in the same cycle waits two more. A record
 stamped by a walk step rather than by the event itself waits about ten more
@@ -549,15 +624,22 @@ When one flow sends a burst of 64-byte segments, each parked record can start
 only after the transmit report of the one before it has gone through the
 engine and its head step has handed the next one over. The whole round trip
 must fit in one frame time (84 bytes, 672 ns) for the burst to stay back to
-back. We traced it in ``burst_one_flow`` with a scratch copy of the testbench
-that prints each step of the burst flow on pair A (seed 1, working tree of
-the read-ahead change, run before and after the scheduler's direct
-insertion). The table gives the median over the 64 hand-overs of each port in
-the run after it. Outside the two insertion rows, the run before was within
-11 ns of these figures. A hand-over whose
-due time already lies before the wheel's current bucket now goes into the
-release set in the cycle in which the scheduler takes it, while its slot rows
-are written behind it, instead of four cycles later after the classify step.
+back. In such a burst the flow has eight operations per frame time (a
+receive event, a walk step, a report and a head step for each port). At four
+cycles each they take 32 of the 60 clk_gate cycles of a frame time, where
+the hold of six cycles that the engine had before forwarding made it 56, so
+that the report and the head step usually found another operation of the
+flow just ahead of them.
+
+We first traced the trip in ``burst_one_flow`` with that hold, with a scratch
+copy of the testbench that prints each step of the burst flow on pair A
+(seed 1, working tree of the read-ahead change, run before and after the
+scheduler's direct insertion). The table gives the median over the 64
+hand-overs of each port in the run after it. Outside the two insertion rows,
+the run before was within 11 ns of these figures. A hand-over whose due time
+already lies before the wheel's current bucket goes into the release set in
+the cycle in which the scheduler takes it, while its slot rows are written
+behind it, instead of four cycles later after the classify step.
 
 .. list-table::
    :header-rows: 1
@@ -601,57 +683,98 @@ are written behind it, instead of four cycles later after the classify step.
 
 Counted from a commit to the point at which the next record of the flow
 could be committed, the trip took a median of 688 ns on both ports before
-and 664 and 680 ns after, and 27 of port 0's 64 and 33 of port 1's 63 trips
-still took longer than 672 ns (41 and 38 before). Of the trip, 176 ns is
-fixed in the transmit port and about 135 ns is spent in the two crossings. The engine's share is at
-least 20 clk_gate cycles (222 ns), but the median is about 25 and the slow
-trips reach 33 to 35. The extra cycles are same-flow holds. In such a burst
-the flow has eight operations per frame time (a receive event, a walk step,
-a report and a head step for each port), and each takes seven cycles of the
-flow's issue slots, so the report and the head step usually find another
-operation of the flow just ahead of them. Port 1 also had four trips of 1 to
-1.7 us in which the head step found its record not yet stamped, because the
-peer from port 0 had not come back through the DUT. In that tree the case
-still missed its claim on port 1 (1,413,690 frames a second against
-1,450,000), with or without the direct insertion. At commit 24b0e15, which
-adds registered request decodes in two other units and so shifts the replay's
-start by a few cycles, both ports send 39 frames in the case's 26.9 us window
-(1,450,893 a second) and the case passes, one frame short of back to back.
-Earlier trees sent 33 to 38, so the margin is a single frame and depends on
-how the burst's round trips fall against the frame times.
+the direct insertion and 664 and 680 ns after, and 27 of port 0's 64 and 33
+of port 1's 63 trips took longer than 672 ns. Of the trip, 176 ns is fixed
+in the transmit port and about 135 ns is spent in the two crossings. The
+engine's share was at least 20 clk_gate cycles (222 ns), with a median of
+about 25 and slow trips of 33 to 35, and the extra cycles were same-flow
+holds.
 
-Shortening the trip further means fewer same-flow cycles per hand-over, for
-example a report that does its head step in the same operation (which needs
-a second read of the slot info) or a write-back forward in place of the
-hold. Saving cycles on the head step alone does not help. A scratch build
-that loaded a head or check step into the follow-up candidate straight from
-stage 6, three cycles ahead of the queue, slowed the burst to 1,264,881
-frames a second on both ports. We did not trace why, but the earlier head
-steps take issue slots of the flow that its receive events and walk steps
-would otherwise use to stamp the next records. That build was not checked
-against the loop model and is not in the design.
+With forwarding we measured the engine's share again, with a probe bound
+into both engines of the top-level testbench that prints every transmit
+report taken, every operation entering stage 1 and every hand-over push.
+The runs are ``burst_one_flow`` at seed 1 on commit 4ab4b57 and on commit
+d7d3c93, both with the hold (the second adds the register unit's request
+register and registered run strobes, which start the replay a few cycles
+later), and on the working tree of the forwarding change on top of d7d3c93,
+which also holds other units' changes in progress.
+The transmit port's rows above were not measured again. The table gives
+medians in clk_gate cycles for the burst flow's trips on pair A, port 0 /
+port 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Hold, 4ab4b57
+     - Hold, d7d3c93
+     - Forwarding
+   * - report taken to stage 1
+     - 5.0 / 7.0
+     - 13.0 / 4.0
+     - 4.0 / 6.9
+   * - report in stage 1 to its head step in stage 1
+     - 14.0 / 14.0
+     - 14.0 / 14.0
+     - 10.0 / 10.0
+   * - head step in stage 1 to the hand-over push
+     - 6 / 6
+     - 6 / 20.1
+     - 6 / 6
+   * - report taken to the hand-over push
+     - 25.5 / 27.0
+     - 33.5 / 42.5
+     - 20.0 / 22.9
+
+With forwarding, port 0's trips took 20 to 24 cycles and port 1's 20 to 42.
+On port 0 nearly every trip takes the 20-cycle floor: the report's lookup
+and staging, its pass through the loop and the follow-up queue, and the head
+step's pass. Port 1's report waits up to four cycles more between the
+crossing and stage 1, in its candidate, which we did not trace further.
+Port 1's slowest trips are head steps that found their record not yet
+stamped, because its peer from port 0 had not come back through the DUT, so
+a later operation handed it over. At d7d3c93 that happened on most of port
+1's trips. Of the burst flow's operations that entered stage 1 less than
+ten cycles after the one before, 185 did so 4 cycles after it, 27 after 5,
+96 after 6, 34 after 7 and 2 after 8. At d7d3c93, 411 did so after 7, 9
+after 8 and 8 after 9.
+
+With forwarding both ports send 40 frames in the case's 26.9 us window
+(1,488,095 a second), which is back to back. With the hold they sent 39
+(1,450,893 a second) at commit 4ab4b57 and 35 (1,302,083 a second, below the
+case's claim of 1,450,000) at d7d3c93. Counted at the pins over every frame
+shorter than 100 bytes on pair A, 12 of port 0's 65 start-to-start
+intervals and 6 of port 1's 64 were longer than 672 ns, against 29 and 28 at
+4ab4b57 and 60 and 50 at d7d3c93. Those counts include the gaps at the
+burst's start and end and around the handshake.
 
 Resources and timing
 --------------------
 
-One engine synthesizes to 7,592 LUT-equivalents (LUT4 plus two per carry
-cell and four per distributed-RAM cell), 6,838 flip-flops and 60 EBR, in a
-flat ``synth_ecp5 -nowidelut`` run of the working tree of the read-ahead
-change. Run 20 of the engine's out-of-context run record had 7,469, so the
-read-ahead rule (the check step, the settle paths, the stall eviction and the
-two added bits of the entry and of the stamp word) costs about 120. The EBR
-are the flow table (47, 422 bits at 2,048 x 9), the slot info (6, 195 bits
-at 512 x 36), one each for the slot stamp, next pointer and slot flow, and
-two for each port's eviction list. The free lists and output queues are in
-distributed RAM.
+One engine synthesizes to 8,476 LUT-equivalents (LUT4 plus two per carry
+cell and four per distributed-RAM cell), 7,889 flip-flops and 60 EBR, in a
+flat ``synth_ecp5 -nowidelut`` run (run 23c of the engine's out-of-context
+run record). Commit d7d3c93, with the hold of six cycles, gives 7,652
+LUT-equivalents and 6,888 flip-flops in the same run. Forwarding costs about
+734 of the difference (run 22h), most of it one LUT a bit of the 422-bit
+entry for each of the two places where a forward enters (the entry
+register's input and stage 3), and the added flip-flops are mostly the
+output register's copy and the d = 6 copy. The EBR are the flow table (47,
+422 bits at 2,048 x 9), the slot info (6, 195 bits at 512 x 36), one each
+for the slot stamp, next pointer and slot flow, and two for each port's
+eviction list. The free lists and output queues are in distributed RAM.
 
-Placed and routed alone at a 120 MHz target, the same netlist reaches 121.3
-MHz and 121.1 MHz on placement seeds 1 and 2, against 119.8 and 119.4 MHz for
-run 20, which is within the spread between seeds. The worst paths are again
-the arbiter's room flags into the eviction pause (seed 1) and the stage 4
-arithmetic (seed 2), and routing is two thirds to three quarters of them. The
-earlier runs and what each change did are in the engine's out-of-context run
-record.
+Placed and routed alone at a 120 MHz target, the netlist of run 23c reaches
+121.1, 127.3, 123.0 and 121.3 MHz on placement seeds 1 to 4. Its worst
+paths are the write-back assembly into the output register and the stage 4
+and stage 5 arithmetic, with routing at about three quarters of each. Two
+changes got it there. The slot info address takes its own copy of the d = 4
+select, because the wide one drives 422 bits and its route to the pointer
+choice set seed 1 at 108.5 MHz. The register unit's counters read in one
+cycle and add and write back in the next, because the adder between the
+counter RAM's read and its write data set seeds 1 and 2 near 118 MHz. The
+earlier runs and what each change did are in the engine's out-of-context
+run record.
 
 Verification
 ------------
@@ -659,9 +782,37 @@ Verification
 The unit testbench in ``tb/unit/engine`` plays both readers, both schedulers
 and a DUT, and checks every hand-over (never twice, never before its peer,
 in flow order per port), every report and the free lists after each test.
-``make -C tb/unit/engine test`` runs it and ``make -C tb/unit/engine mutant``
-builds the engine with the same-flow hold one cycle short (stages 1 to 5
-only) and passes only if the testbench then fails.
+``make -C tb/unit/engine test`` runs it. ``make -C tb/unit/engine mutants``
+builds the engine once for each mutant below and passes only if the
+testbench fails each build at the named test (``make mutant`` is the first
+row alone, ``make mutant-<name>`` any one row).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant (define)
+     - Change
+     - First failure
+   * - hold-short (``TGEN_MUTANT_NO_BYPASS2``)
+     - hold of stages 1 and 2 only
+     - loop cursor pop, and loop distance variant 1 at k = 1 (issued 3
+       cycles apart, record not handed over)
+   * - drop-bypass-d4 (``ENGINE_DROP_BYPASS_D4``)
+     - no forward at distance 4
+     - loop cursor pop, and loop distance variant 1 at k = 1 to 5
+   * - drop-bypass-d5 (``ENGINE_DROP_BYPASS_D5``)
+     - no forward at distance 5
+     - loop distance variant 1 at k = 6, variant 2 at k = 6, flows F and G
+   * - drop-bypass-d6 (``ENGINE_DROP_BYPASS_D6``)
+     - no forward at distance 6
+     - loop cursor pop, loop distance variant 1 at k = 7 and variant 2 at
+       k = 1 to 5
+   * - drop-slot-bypass (``ENGINE_DROP_SLOT_BYPASS``)
+     - no stamp and next forward
+     - flows F and G (a hand-over of a free slot, ten records never leave)
+   * - late-walk (``TGEN_MUTANT_LATE_WALK``)
+     - decisions left out of the walk check
+     - late walk, every offset
 
 .. list-table::
    :header-rows: 1
@@ -671,7 +822,9 @@ only) and passes only if the testbench then fails.
    * - loop distance
      - a decision and its peer, a peer and a late decision, and a transmit
        report and the first receive event, offered one to eight cycles apart,
-       give the same offset, progress and hand-over at every distance
+       give the same offset, progress and hand-over at every distance. The
+       second and third enter the loop 4 to 7 cycles apart, the first 8
+       apart because of the walk check
    * - loop pointer hold, loop cursor pop
      - the loop model's counterexamples for the issue hold and for the
        cursor that moves with the head
@@ -742,12 +895,6 @@ reader would take a slot if it had one. At most one step per port runs every
 The timer is per flow. A hand-over on either port clears it, so a port that
 stalls while the other still moves is timed out only once the other port
 stops too.
-
-The loop holds same-flow operations for six cycles instead of bypassing the
-entry. A bypass over the 420-bit entry cost about 900 LUTs and sat on the
-stage 3 path into the slot-table address, while an operation that meets
-another of its flow in the loop waits at most three cycles longer. Follow-up
-steps of one flow are ten cycles apart anyway.
 
 Receive events and decisions of both ports share one candidate each, taken
 in turn. The candidates' flow compares are most of the arbiter, and one

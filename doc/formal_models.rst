@@ -6,13 +6,14 @@ records of one flow in stream order on each port, holds a gated record until
 its peer segment has come back through the DUT, learns the sequence offset of
 each direction, and closes flows that stall. We checked these rules with two
 small Murphi models before writing the engine RTL, and the loop model again
-after the loop was rebuilt without bypasses. The message model covers the
-replay messages across both ports of a pair, the DUT and the engine, and
-treats each engine operation as atomic. The loop model covers the engine's
-seven-stage loop cycle by cycle, with its candidate registers, the flow
-table, the slot stamps and next pointers, and the same-flow hold that
-replaced the bypasses. Both run with rumur under ``make -C formal model``
-(``make model`` at the top), outside CI.
+each time the loop changed: when it was rebuilt without bypasses, and now
+ahead of the forwarded loop. The message model covers the replay messages
+across both ports of a pair, the DUT and the engine, and treats each engine
+operation as atomic. The loop model covers the engine's seven-stage loop
+cycle by cycle, with its candidate registers, the flow table, the slot
+stamps and next pointers, the same-flow hold of stages 1 to 3 and the
+bypasses that cover the distances it allows. Both run with rumur under
+``make -C formal model`` (``make model`` at the top), outside CI.
 
 Both models are at the smallest size at which requests collide. Sequence
 numbers, offsets and generations are narrowed to a few bits but keep their
@@ -152,9 +153,9 @@ acknowledgment reaches the awaited value, without counting repeats.
 Loop model
 ----------
 
-``formal/engine_loop.m`` models one engine loop cycle by cycle as the engine
-RTL builds it. Every operation passes seven stages and writes nothing until
-the last:
+``formal/engine_loop.m`` models one engine loop cycle by cycle as the
+forwarded loop is planned. Every operation passes seven stages and writes
+nothing until the last:
 
 .. list-table:: Loop stages
    :header-rows: 1
@@ -166,29 +167,72 @@ the last:
    * - 2
      - flow-table output
    * - 3
-     - the slot address (the cursor for a receive event or walk step, the head for a head step) is on the stamp and next-pointer read ports
+     - the entry bypass picks the newest in-flight write of the flow, and the slot address (the cursor for a receive event or walk step, the head for a head step) formed from that entry is on the stamp and next-pointer read ports
    * - 4 to 6
      - the work of the engine's stages 4 to 6 on the entry and the slot read, carried as its result
    * - 7
      - output register, from which the entry, one stamp and one next pointer are written and the hand-over and follow-up leave
 
-There is no bypass. Ahead of stage 1 the model has the engine's candidate
-registers: one for receive events, one for stream decisions (the odd port's
-records and the even end's flow-start record, taken in turn when both wait),
-one for follow-ups, fed by the follow-up queue with its head register, and a
-transmit report that passes the two-cycle flow lookup before it becomes a
-candidate. The grant is the engine's fixed order (receive event, follow-up,
-transmit report, decision), and each candidate refills a cycle after it is
-taken. The model holds a candidate under the engine's rules:
+An operation is not issued while another operation of its flow is in stages
+1 to 3, so two operations of a flow enter the loop at least four cycles
+apart. The later one, B, reads the entry at the end of its stage 1, while an
+earlier one, A, may still be on its way to the table. At stage 3, B takes
+A's entry from one of three registers, newest first:
 
-* any candidate while an operation of its flow is in stages 1 to 6,
+.. list-table:: Entry and slot bypasses
+   :header-rows: 1
+
+   * - Distance (cycles between issues)
+     - Where A is when B is in stage 3
+     - B takes
+   * - 4
+     - output register, writing on this edge
+     - the entry from the output register, and the stamp or next pointer that it writes when the address equals B's slot address
+   * - 5
+     - written on the edge after B's entry read
+     - the entry from history 1 (the output register delayed one cycle)
+   * - 6
+     - written on the edge of B's entry read
+     - the entry from history 2 (history 1 delayed one cycle)
+   * - 7 or more
+     - written before B's read
+     - the table
+
+For example, a decision of flow 0 issued in cycle 100 is in its output
+register in cycle 106. A second decision of flow 0 issued in cycle 104
+reaches stage 3 in cycle 106 and takes the entry from the output register.
+Issued in cycle 106 instead, it reads the table on the edge that writes it,
+and takes history 2 in cycle 108.
+
+A flow-table read on the edge that writes the same entry gives an undefined
+word in the model, although the engine's RAM returns the old one, so the run
+stops if that word reaches stage 3 without a bypass. A slot read on the edge
+that writes the same slot stops the run unless the slot bypass supplies the
+value. The model compares flows at stage 3, where the engine registers the
+selects a cycle ahead from stage 2, which gives the same answer.
+
+Ahead of stage 1 the model has the engine's candidate registers: one for
+receive events, one for stream decisions (the odd port's records and the even
+end's flow-start record, taken in turn when both wait), one for follow-ups,
+fed by the follow-up queue with its head register, and a transmit report that
+passes the two-cycle flow lookup before it becomes a candidate. The grant is
+the engine's fixed order (receive event, follow-up, transmit report,
+decision), and each candidate refills a cycle after it is taken. The model
+holds a candidate under these rules:
+
+* any candidate while an operation of its flow is in stages 1 to 3,
 * a receive event in the cycle after it loads, and while the walk check
   registered in the cycle before found a receive event or walk step of its
-  flow in stages 1 to 6, a follow-up with a walk in stage 7, the follow-up
-  candidate or the follow-up queue,
+  flow in stages 1 to 6, a decision of its flow in stages 1 to 6, a
+  follow-up with a walk in stage 7, the follow-up candidate or the follow-up
+  queue,
 * a receive event behind a decision of its flow that was in its candidate
   when the event loaded, and behind a transmit report that was being staged
   then, until that report's flow is known.
+
+The decision term of the walk check covers stages 1 to 6 because the hold no
+longer keeps a receive event out while a decision of its flow is in stages 4
+to 6 (see the counterexamples).
 
 Inputs arrive at any cycle. In each cycle a segment, a record of the odd
 port, the even end's flow-start record and a transmit report may each arrive,
@@ -205,18 +249,17 @@ against the progress in the entry. A head step follows every transmit report
 and hands over a stamped or ungated head, moving the cursor with it when the
 cursor was on that record.
 
-The model stops on the following errors. At stage 3 the entry that stage 1
-read must equal a sequential reference that applies every operation in issue
-order, and so must the stamp and next pointer read there. The flow table
-must never be read on the edge that writes the same flow, nor a slot on the
-edge that writes it, because the RAMs have no read-during-write logic. A slot
-read through a pointer must have had its info written. A hand-over must be
-the flow's next record while nothing of the flow is unsent, and a gated
-record must carry the time of its own peer segment, of its decision, or of
-the learning decision when its peer had arrived before it. The run must end
-with every record handed over and reported (a state whose only successor is
-itself is a deadlock), and whenever the loop is empty the tables must equal
-the reference.
+The model stops on the following errors. At stage 3 the entry after the
+bypass must equal a sequential reference that applies every operation in
+issue order, and so must the stamp and next pointer read there. The message
+names where the newest write of the flow was (output register, history 1,
+stages 4 to 6). A slot read through a pointer must have had its info written.
+A hand-over must be the flow's next record while nothing of the flow is
+unsent, and a gated record must carry the time of its own peer segment, of
+its decision, or of the learning decision when its peer had arrived before
+it. The run must end with every record handed over and reported (a state
+whose only successor is itself is a deadlock), and whenever the loop is
+empty the tables must equal the reference.
 
 .. list-table:: Loop model size
    :header-rows: 1
@@ -235,16 +278,21 @@ the reference.
      - one per record, not reused
    * - follow-up queue
      - 3 entries behind its head register
+   * - history registers
+     - 2, undefined unless an operation of their flow will select them (in stage 2 or 3 for history 1, in stage 3 for history 2)
    * - sequence space
      - 3 bits, one flow's DUT offset wraps it
 
-A draft with flow 1 at two records and with its transmit report explored
-7,266,274 states in 276 s, too close to the 300 s limit on a shared machine,
-so flow 1 was cut to one record that is never reported. Flow 1 still meets
-flow 0 in every candidate, in the follow-up queue and in every stage.
+The forwarded loop explores 6,759,140 states, against 4,379,787 with the
+hold of six stages, and ran in 97 s to 108 s on four threads. An earlier
+draft with flow 1 at two records and with its transmit report explored
+7,266,274 states in 276 s with the hold of six stages, so flow 1 stays cut to
+one record that is never reported. Flow 1 still meets flow 0 in every
+candidate, in the follow-up queue, in every stage and in the history
+registers.
 
-Four variants are built by ``make -C formal mutants``, and each must stop on
-its own error:
+Eight variants are built by ``make -C formal mutants``, and each must stop
+on its own error:
 
 .. list-table:: Loop variants
    :header-rows: 1
@@ -253,43 +301,55 @@ its own error:
      - Change
      - Expected error
    * - short
-     - the hold leaves out stage 6, as the engine's ``TGEN_MUTANT_NO_BYPASS2`` build does
+     - the hold covers stages 1 and 2 only
+     - stale entry with its flow in stages 4 to 6
+   * - gap2
+     - the hold leaves out stage 2
+     - stale entry with its flow in stages 4 to 6
+   * - d4
+     - no entry bypass from the output register
+     - stale entry with its flow in the output register
+   * - d5
+     - no entry bypass from history 1
+     - stale entry with its flow in history 1
+   * - d6
+     - no entry bypass from history 2
      - flow entry read on the edge that writes it
-   * - gap3
-     - the hold leaves out stage 3
-     - entry read before an earlier write of its flow landed
+   * - slot
+     - no stamp or next-pointer bypass
+     - slot metadata read on the edge that writes it
    * - nowalk
      - no walk check on receive events
      - record stamped by a segment other than its peer
    * - latewalk
-     - the walk check as the engine RTL had it, without a decision in stage 6 that queues a late walk
+     - the walk check counts a decision only in stage 6, as the engine RTL did with the hold of six stages
      - record stamped by a segment other than its peer
 
-The committed model counts in the walk check a decision in stage 6 whose
-result queues a late walk, which the engine RTL does not yet do (see the
-counterexamples). Everything else in the model follows the RTL.
-
 A variant that leaves the cursor on a record that the head step hands over
-(the cursor-pop rule) explores the same 4,379,787 states as the model and
-finds no error, so it is not kept. The walk step that would step over that
-record is queued from stage 7 of the event and reaches its candidate two
-cycles later, while the record's transmit report can arrive only after the
-hand-over has left stage 7 and then spends three cycles in staging, and
-follow-ups are granted before reports. The rule stays in the engine, because
-the model's scheduler reports at once and a slower report is further behind.
+(the cursor-pop rule) explores the same 6,759,140 states as the model and
+finds no error, as it did with the hold of six stages, so it is not kept.
+The walk step that would step over that record is queued from stage 7 of the
+event and reaches its candidate two cycles later, while the record's
+transmit report can arrive only after the hand-over has left stage 7 and then
+spends three cycles in staging, and follow-ups are granted before reports.
+The rule stays in the engine, because the model's scheduler reports at once
+and a slower report is further behind.
 
 We had to decide the following to write the model.
 
 * The work of stages 4 to 6 is done in one step at the end of stage 3 and
-  carried to stage 7 as a result. With no bypass nothing read after stage 3
-  can change it, so the only timing that matters is the read at stages 1 and
-  3 and the write at stage 7.
+  carried to stage 7 as a result. Every bypass delivers at stage 3 and
+  nothing is read after it, so the only timing that matters is the read at
+  stages 1 and 3, the bypass at stage 3 and the write at stage 7.
 * The walk check, the arrival order and the candidates' refills are modelled
-  with the engine's own one-cycle registers, because the counterexample lies
+  with the engine's own one-cycle registers, because the counterexamples lie
   in exactly that cycle. The flow compares that the engine registers a cycle
-  ahead (``candidate_near``, ``candidate_far``, ``same_flow``) are modelled
-  as compares in the issue cycle, which give the same answer because a
-  candidate's flow is known a cycle before it can be granted.
+  ahead (the hold, ``same_flow`` and the bypass selects) are modelled as
+  compares in the cycle of use, which give the same answer because the flows
+  involved are known a cycle earlier.
+* The decision term of the walk check counts every decision of the flow, as
+  the engine's term in stage 6 does, not only one whose result queues a
+  late walk, which stages 1 to 3 do not know yet.
 * The second segment of flow 0 arrives only after the even end's flow-start
   record has reached its candidate. A segment that arrives while learning is
   pending moves no progress (the rule), so the records gated on it would wait
@@ -302,11 +362,16 @@ The loop model leaves out the acknowledgment direction, acknowledgment-kind
 records and ordinals, the odd direction's learning and the no-SYN fallback
 at the first transmit report, the even port's parking list (the even end's
 flow-start record is decided but its hand-over is not followed), sweep,
-eviction, clear and peek steps and the local candidate, generations, timers
-and closes, slot reuse and the free lists, the room checks of the output
-queues (the model's queues never fill), the receive events of the even port
-(so the event candidate's turn between ports is not exercised), the
-two-cycle hand-over queue, and drops in the DUT.
+eviction, clear, peek and check steps and the local candidate, generations,
+timers and closes, the read-ahead flag and count, ``cursor_ahead``, the
+eviction lists and their ``queued`` bits, slot reuse and the free lists, the
+room checks of the output queues (the model's queues never fill), the
+receive events of the even port (so the event candidate's turn between ports
+is not exercised), the two-cycle hand-over queue, and drops in the DUT. The
+state that it leaves out and that an operation of the same flow reads back
+(the stamp word's read-ahead flag, ``cursor_ahead``, ``queued``) travels in
+the same entry and stamp words that the model bypasses, so it is left to the
+engine's unit testbench.
 
 Decisions the rules left open
 -----------------------------
@@ -411,15 +476,28 @@ A receive event passes the late walk of the learning decision
   which the decision was in stage 7, seven cycles after it. S1 read the
   learned entry, found R0 under the cursor with progress 4 and stamped it
   with its own time, ahead of the late walk. R0 is then due later than the
-  rule gives, never earlier, and leaves after its peer. The model counts in
-  the walk check every stage-6 operation whose result queues a walk step. The
-  RTL counts every decision of the flow in stage 6, which covers that term.
-  The committed model has it and the RTL does not yet. Case
+  rule gives, never earlier, and leaves after its peer. The engine RTL then
+  added every decision of the flow in stage 6 to the walk check. Case
   ``tests/cases/formal_late_walk``.
 
+A receive event passes the late walk again with the shorter hold
+  The first run of the forwarded loop model stopped on the same error, with
+  the walk check as the engine RTL has it (decisions in stage 6 only, variant
+  latewalk, 18 cycles, 273,694 states). The setup is as above. With the hold
+  of stages 1 to 3, S1 was issued four cycles after the flow-start decision,
+  while the decision was in stage 5, and its walk check had been registered
+  while the decision was in stage 4. At stage 3 S1 took the learned entry from
+  the decision's output register through the bypass, found R0 under the
+  cursor and stamped it with its own time. The bypass was right, but the walk
+  check missed the decision. It must count a decision of the flow in stages
+  1 to 6 (in stages 1 and 2 this changes nothing, because the hold covers
+  them), and the committed model and the forwarded RTL do. Unit test
+  ``forward late walk``, variant 0.
+
 The next three cases were found by the six-stage loop model, whose loop had
-bypasses. The engine now has none, and the hold that replaced them covers the
-same operations (variants short and gap3).
+bypasses of another layout, from write-back into stage 5 and from two
+history registers. The cases that follow them are those of the forwarded
+loop's bypass variants.
 
 Lost update without an entry or slot bypass
   With any of the four bypasses in the loop variants removed, the model stops
@@ -448,6 +526,28 @@ The cursor left on a departed record
   when the report hands over the record that the cursor points at. Case
   ``tests/cases/formal_loop_cursor_pop``.
 
+Stale entry at distance 3 to 6
+  Every variant without one of the entry bypasses, or with a hold of stages
+  1 and 2, stops on the same pair of operations. Flow 0's records R0 (gated
+  on segment 0) and R1 (ungated) are decided one after the other. R0 parks
+  as the head and the cursor. R1 is issued d cycles later and reads the
+  entry before R0's write has landed (or, at d = 6, on the edge that writes
+  it), finds the list empty and would hand R1 over ahead of R0. The traces
+  are 9 cycles long at d = 3 (variant short), 8 at d = 2 (gap2), 10 at d = 4,
+  11 at d = 5 and 12 at d = 6. Unit test ``forward decisions``.
+
+Next pointer read on the edge that writes it
+  Without the slot bypass the model stops after 24 cycles (465,415 states).
+  Segment 0 arrived before the even end's flow-start record and was kept
+  pending, and R0 (gated on it) was parked. The flow-start decision finished
+  learning and queued a late walk. The decision of R1, which parks behind R0
+  and so writes R0's next pointer, was issued four cycles before the walk,
+  and the walk read R0's stamp word and next pointer on the edge that wrote
+  the pointer. With an old pointer the walk hands R0 over and moves the head
+  and cursor to the wrong slot. A receive event cannot take the walk's place
+  here, because the walk check holds it while a decision of its flow is in
+  stages 1 to 6. Unit test ``forward late walk``, variant 1.
+
 Results
 -------
 
@@ -465,30 +565,50 @@ Results
      - 5 s
      - no error, 17 of 17 covers hit
    * - engine_loop
-     - 4,379,787
-     - 8,634,709
-     - 151 s
-     - no error, 6 of 6 covers hit
+     - 6,759,140
+     - 13,029,598
+     - 97 s
+     - no error, 11 of 11 covers hit
    * - engine_loop short
-     - 12,276
-     - 26,227
+     - 10,519
+     - 19,040
+     - 0 s
+     - stale entry, flow in stages 4 to 6, after 9 cycles (expected)
+   * - engine_loop gap2
+     - 6,427
+     - 11,345
+     - 0 s
+     - stale entry, flow in stages 4 to 6, after 8 cycles (expected)
+   * - engine_loop d4
+     - 15,343
+     - 29,482
      - 1 s
-     - entry read on the edge of its write (expected)
-   * - engine_loop gap3
-     - 10,643
-     - 19,743
+     - stale entry, flow in the output register, after 10 cycles (expected)
+   * - engine_loop d5
+     - 26,635
+     - 50,679
      - 1 s
-     - stale entry read (expected)
+     - stale entry, flow in history 1, after 11 cycles (expected)
+   * - engine_loop d6
+     - 40,254
+     - 85,663
+     - 2 s
+     - entry read on the edge of its write, after 12 cycles (expected)
+   * - engine_loop slot
+     - 465,415
+     - 1,000,837
+     - 26 s
+     - slot metadata read on the edge of its write, after 24 cycles (expected)
    * - engine_loop nowalk
-     - 272,784
-     - 601,638
-     - 16 s
-     - record stamped by another segment (expected)
+     - 280,007
+     - 605,676
+     - 14 s
+     - record stamped by another segment, after 18 cycles (expected)
    * - engine_loop latewalk
-     - 269,521
-     - 596,487
-     - 16 s
-     - record stamped by another segment (expected)
+     - 273,694
+     - 593,505
+     - 13 s
+     - record stamped by another segment, after 18 cycles (expected)
    * - replay_messages nosyn
      - 2,153
      - 4,521
@@ -515,10 +635,12 @@ Results
      - 21 s
      - early release (expected)
 
-The models use two threads and the variants one, so that their
-counterexamples are the same on every run. The figures are from one run of
-``make model`` on the working tree of the loop rebuild. A run fails if rumur
-is missing, if the summary line is missing or unparsed, if any error,
-deadlock or unhit cover is reported, or if it runs past 300 s. A variant fails if its edit changes
-nothing, if it runs past 300 s, or if it stops on any error other than its
-own.
+The loop model runs on four threads and the message model on two. The
+variants run on one thread, so that their counterexamples are the same on
+every run. The figures are from one run of ``make model`` on the working
+tree of the forwarding change on top of commit 4ab4b57. The message model and
+its variants did not change and gave the figures of the earlier run to
+within a second. A run fails if rumur is missing, if the summary line is
+missing or unparsed, if any error, deadlock or unhit cover is reported, or if
+it runs past 300 s. A variant fails if its edit changes nothing, if it runs
+past 300 s, or if it stops on any error other than its own.

@@ -213,7 +213,11 @@ channel without a block-ends bit when the bridge resets.
 
 The bridge queues 32 register requests and drops, and counts, one that finds
 the queue full. Writes get no response, so the host must send a read after at
-most 31 writes and wait for its response before it sends more.
+most 31 writes and wait for its response before it sends more. A dropped
+request sets bit 2 of BRIDGE_ERRORS, which every status packet repeats in bit
+10 of its second word, and a change of that bit brings a status packet as a
+credit change does. A host that waits for the response of a dropped read
+therefore sees the bit, clears it and sends the read again.
 
 Register bus
 ------------
@@ -338,13 +342,15 @@ Arm and capture on one ring
 An arm never touches the capture rings. Capture records and reports that are
 waiting in a ring when the host arms are drained after the arm in ring order,
 and the capture block sequence numbers run on. After a clk_mem reset the
-capture rings start at the first arm that follows a write of a capture ring
-register, so their base and size must be written before that arm. Until the
-rings start, engine reports wait in the engine's report queue and are
-written once the rings run, while capture records of arriving frames are
-dropped without a count. The ring writer and the drain use the base and size
-as they stand, so a later write moves the ring under the records already in
-it, and what the host then receives is not defined.
+capture rings start at the first arm that follows a stop, and a session that
+the memory side resumes on an arm held through the reset leaves them
+stopped. Their base and size must be written before that arm, and without a
+write the rings take their reset values. Until the rings start, engine
+reports wait in the engine's report queue and are written once the rings
+run, while capture records of arriving frames are dropped and counted in
+CAPTURE_DROPPED. The ring writer and the drain use the base and size as they
+stand, so a later write moves the ring under the records already in it, and
+what the host then receives is not defined.
 
 Fill and replay read on one ring
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -127,10 +127,13 @@ to 1,023 records.
    * - 4 to 15
      - 0
 
-A fill block with a wrong magic, version, port for its channel, sequence
-number or CRC, or with a record whose gap is above 2^31 - 1, is dropped whole, the fill error counter counts it, and the
-sticky fill error bit of the channel is set. No record of a block reaches the
-replay ring before its CRC has been checked. The fill engine writes the
+A fill block with a wrong magic, version, kind, port for its channel,
+sequence number or CRC, or with a record whose gap is above 2^31 - 1, is
+dropped whole, the fill error counter counts it, and the sticky fill error
+bit of the channel is set. The bit stays set until the host writes 1 to it or
+clk_mem is reset, and every status packet carries it, so the host learns of a
+fill error without polling. No record of a block reaches the replay ring
+before its CRC and its gaps have been checked. The fill engine writes the
 records beyond the ring's committed write pointer and commits them when the
 block ends. The drain engine sends a partly filled capture block once its
 oldest record is 1 ms old.
@@ -273,17 +276,21 @@ a capture block, and the other bits of [25:16] are 0.
      - word 0: cumulative fill credits granted, channel 1 in [31:16] and
        channel 0 in [15:0], each modulo 2^16. Word 1: [0] fill error
        channel 0, [1] fill error channel 1, [5:2] rx link up per port, [9:6]
-       domain in reset (tx, mem, gate, reserved)
+       domain in reset (tx, mem, gate, reserved), [10] register request
+       dropped
 
 A register write gets no response. Every register read gets exactly one
 response, in order. The bridge queues 32 register requests and drops one that
 finds the queue full, so the host must put a read after at most 31 writes and
 wait for its response before it sends more. A flash page program of 64 word
-writes, for example, needs two such reads.
+writes, for example, needs two such reads. A dropped request sets bit 10 of
+the status word until the host clears the flag in the bridge's error
+register, so a host whose read was dropped learns it from the next status
+packet instead of waiting for a response that never comes.
 
-A status packet is sent when a credit count changes, at most once every
-1.1 us, and at least once every 100 us at the pins, also under full drain
-load. The bridge starts a periodic status packet 85 us after the previous
+A status packet is sent when a credit count, a fill error bit or the request
+dropped bit changes, at most once every 1.1 us, and at least once every
+100 us at the pins, also under full drain load. The bridge starts a periodic status packet 85 us after the previous
 one, because up to 13.1 us can pass before it reaches the pins (the bridge
 timing budget derives both figures). A packet in progress is never cut, so
 drain data is sent in packets of at most 256 words with status packets between
@@ -577,6 +584,29 @@ leaving the port. When more than 16 releases fall due within one window,
 the extra ones wait in arrival order in their buckets, so among them the
 due-time order holds to the bucket (64 ticks, 512 ns) and not to the tick.
 
+Both checks count whole ticks. The stream head can start in the tick that lies
+its gap plus one after the tick of the previous frame's last FCS byte on the
+port. A release can start in the tick that lies its gap plus one after its
+stamp, which is the receive timestamp of its peer's last FCS byte. The receive
+clocks are not in phase with clk_tx, and a stamp is never earlier than the
+byte at the pins, so a release leaves between 0 and 2 ticks after the time
+that its peer's last byte and its gap give. In the run of ``rate_line`` on the
+working tree of 4ab4b57 every release that found the wire free left 0.7 to 1.7
+ticks after that time, and every stream record exactly at its gap. A release
+and a stream head that fall due in the same tick of the recording therefore
+usually fall due a tick apart in the replay, and the one due first leaves
+first.
+
+A recording that packs gated records back to back at line rate has no room
+for that tick. In ``rate_line`` every record waits for the other end's
+previous segment and the DUT is exactly as fast as the recording, so a
+release that loses a frame time behind a stream head never makes it up, and
+the chain of responses behind it keeps the delay. Each port then sends
+222,750 frames a second (222,500 on the odd ports) instead of 234,962, in the
+design and in the reference model alike. With the DUT 32 ns faster than the
+recorded path (``rate_line_fast_dut``) every release falls due before the
+wire is free, and the ports keep line rate.
+
 Because the wheel covers every slot, slow responses cannot fill the release
 set. Sixteen flows whose records fall due late sit in the wheel, and any other
 flow's record that falls due earlier reaches the release set first.
@@ -624,25 +654,34 @@ is written once, when the decision enters the loop, long before any pointer
 names the slot.
 
 An operation reads its entry at the end of stage 1 and its slot metadata at
-the end of stage 3, and writes both at the end of stage 7. The loop has no
-bypass. The arbiter instead keeps the operations of one flow apart:
+the end of stage 3, and writes both at the end of stage 7. The arbiter keeps
+the operations of one flow a few cycles apart, and the entry is forwarded
+over the rest of that distance:
 
 * *Same-flow hold.* No operation of flow f is issued while another operation
-  of f is in stages 1 to 6. Two operations of one flow therefore enter the
-  loop at least seven cycles apart, and the later one reads its entry on the
-  edge after the earlier one's write. Every earlier write of the flow has
-  landed, and the pointer that stage 3 reads through is final. Other flows
-  never write the flow's slots, because a slot belongs to one flow's list at a
-  time. For example, a decision of flow 5 issued in cycle 100 writes the entry
-  at the end of cycle 106, and a receive event of flow 5 that arrives in cycle
-  101 enters stage 1 in cycle 107. A same-flow operation waits at most six
-  cycles, and other flows' work is issued meanwhile.
-* *Walk order.* A receive event of f is not issued while a receive event or
-  walk step of f is in the loop, or while a stream decision of f is in stage
-  6, or while an operation that has queued a walk step of f is in stage 7, or
-  while a walk step of f waits to enter the loop.
-  One event's walk, and the walk that a decision queues when it finishes a
-  learning, therefore end before the next event looks at the cursor.
+  of f is in stages 1 to 3, so two operations of one flow enter the loop at
+  least four cycles apart. A same-flow operation waits at most three cycles,
+  and other flows' work is issued meanwhile.
+* *Forwarding.* An operation issued d = 4, 5 or 6 cycles after an earlier one
+  of its flow reads the entry before that write lands, or on the edge that
+  writes it. It takes the earlier operation's entry instead, from the output
+  register at d = 4 and 5 and from a copy of the output register's word at
+  d = 6, and the pointers that address the slot tables in stage 3 are the
+  forwarded ones. At d = 4 the slot stamp and next pointer are read on the
+  edge that writes them, so the metadata register takes the written word
+  when the addresses match. At d = 7 or more every write of the flow has
+  landed before the read. For example, a transmit report of flow 5 issued in
+  cycle 100 writes its entry at the end of cycle 106, and a receive event of
+  flow 5 that arrives in cycle 101 is issued in cycle 104 and takes that
+  entry from the output register in its stage 3, in cycle 106. Other flows
+  never write the flow's slots, because a slot belongs to one flow's list at
+  a time.
+* *Walk order.* A receive event of f is not issued while a receive event,
+  walk step or stream decision of f is in stages 1 to 6, or while an
+  operation in stage 7 queues a walk step of f, or while a walk step of f
+  waits to enter the loop. One event's walk, and the walk that a decision
+  queues when it finishes a learning, therefore end before the next event
+  looks at the cursor.
 * *Arrival order.* A receive event does not pass a stream decision or a
   transmit report of its flow that was already waiting when the event
   arrived. All three wait out the same hold, and the event's priority would
@@ -727,6 +766,22 @@ reached, does not age. The sweep visits every flow once per millisecond and
 counts its timer. A flow whose timer reaches the pair's timeout register (in
 ms, 12 bits) is closed, its parked records are discarded, and a timed-out
 report is written.
+
+Sweep passes keep time with the replay. The first pass begins 125,000 ticks
+(1 ms) after the replay starts, that is, after the transmit side's run level
+rises, and every further pass 125,000 ticks after the one before, for as long
+as run stays high. The level reaches clk_gate through a two-stage
+synchronizer, so each pass begins up to 4 ticks late. No pass begins while
+run is low, a pass that is under way when run falls is finished, and the next
+start of replay counts afresh. After a clk_gate reset or a session abort the
+count starts again when the engine's clear ends, if run is high by then. With
+a free-running count the passes would fall at a phase set by the last reset,
+which neither the host nor the reference model knows, and an eviction for the
+read-ahead could come up to one pass period earlier or later than predicted.
+For example, in ``eviction_rate`` the blocked flows start waiting 2 to 62 us
+after the start, and the pass at 1 ms is the first that finds them past the
+parking limit, so each is evicted at that pass's step for its port, between
+1.009 and 1.055 ms.
 
 Each port keeps an *eviction list* of flows in the order in which their
 timers started on that port. A queued bit per flow and port keeps a flow to
@@ -820,26 +875,34 @@ be lost, so a flow is reported as it stood after its last completed
 operation. The reports wait in the report FIFO until the memory side takes
 them.
 
-The capture rings and the drain engines are not part of a session. They run
-from the first arm that follows a write of a capture ring register after a
-clk_mem reset, until the next clk_mem reset, and a later arm clears only the
-replay rings, the replay readers and the fill credits. Capture records and abort reports that have not been drained yet
-therefore survive a re-arm. For example, when the host re-arms at once after
-a clk_gate reset, the timed-out reports of the aborted session still reach it
-behind the capture records that were already in the rings, and the capture
-block sequence numbers run on. The capture rings are in use from that arm,
-so their base and size registers must be written before it.
+The capture rings and the drain engines are not part of a session. After a
+clk_mem reset they start empty, with the base and size registers as they
+stand, at the first arm that the host gives from a stopped replay, and they
+run until the next clk_mem reset. A later arm clears only the replay rings,
+the replay readers and the fill credits. Capture records and abort reports
+that have not been drained yet therefore survive a re-arm. For example, when
+the host re-arms at once after a clk_gate reset, the timed-out reports of the
+aborted session still reach it behind the capture records that were already
+in the rings, and the capture block sequence numbers run on. The rings are
+used as they stand from the arm that starts them, so their base and size
+registers must be written before it, and a host that writes none of them
+gets the rings at their reset values.
 
 A clk_mem reset loses the SDRAM content, because refresh stops while the
 controller is in reset, and with it the capture records not yet drained. The
 abort reports of the session that the reset ended are kept. They wait in the
 engine's report queue until the capture rings start again, and then reach the
 host ahead of the records of the new session, timestamped when they are
-written. Frames that arrive before the capture rings start are dropped without
-a count. The rings wait for a register write because the transmit side keeps
-its arm through a clk_mem reset, so a session can restart at once with the
-ring registers back at their reset values, and records written then would land
-outside the rings that the host programs next.
+written. A capture record that arrives before the rings start is dropped and
+counted in its port's capture drop counter. The transmit side keeps its arm
+through a clk_mem reset, so the memory side can resume a session at once
+after the reset, before the host has programmed the rings again. That session
+leaves the capture rings stopped, because records written then would land
+outside the rings that the host programs next. The rings start only at an arm
+that follows a stop, which is how the host arms after every reset. For
+example, after a soft reset of clk_mem in mid-replay the host writes STOP,
+programs the rings and writes ARM, and the capture rings start with that ARM,
+before the host fills the replay rings again.
 
 While clk_host is in reset the bridge makes no transfer. Its pin registers
 reset synchronously and clk_host stops with usb_clk when PLL_HOST loses lock,
@@ -1030,38 +1093,34 @@ Eviction runs only while a port is short of
 slots, at one step every 16 cycles per port, which is at most 11.3 million
 steps a second for the pair and fits in the 71 million that are left.
 
-The same-flow hold limits one flow to one operation every seven cycles, 12.9
+The same-flow hold limits one flow to one operation every four cycles, 22.5
 million a second. At 1.49 million a second, 64-byte segments arrive 60.5
 clk_gate cycles apart on a port. The worst case for one flow is a burst of its
 own segments on both ports at once. In every 60.5 cycles it then has two
 receive events, two walk steps, two transmit reports and two head steps, eight
-operations that take 56 cycles at the hold's spacing, so the flow keeps up
-with 4.5 cycles to spare. A check step is a ninth operation, and nine take 63
-cycles. It is queued only when the transmit report of a segment reaches the
-engine after a walk has looked at the record that awaits the segment, which
-in such a burst is rare. The decisions for the burst's records were made
-before it, because a burst leaves from records already in the pending queue
-(see Bursts). Decisions for the records read during the burst come last in
-the grant order, so they take the flow's spare cycles, lag by up to the
-length of the burst and catch up at one every seven cycles once it ends (128
-records in 10 us), well inside the read-ahead. While such a decision waits in
-the shared decision candidate, the decisions of other flows wait behind it,
-each for at most one segment time.
+operations that take 32 cycles at the hold's spacing. A check step is a ninth
+operation. It is queued only when the transmit report of a segment reaches
+the engine after a walk has looked at the record that awaits the segment,
+which in such a burst is rare. The walk order keeps a receive event eight
+cycles behind a decision of its flow, but the decisions for the burst's
+records were made before it, because a burst leaves from records already in
+the pending queue (see Bursts). Decisions for the records read during the
+burst come last in the grant order, so they take the flow's spare cycles and
+lag by up to the length of the burst, well inside the read-ahead. While such
+a decision waits in the shared decision candidate, the decisions of other
+flows wait behind it, each for at most one segment time.
 
-The case ``burst_one_flow`` runs such a burst on pair A with the DUT
-returning each segment within 1 us, and claims at least 1.45 million frames
-a second on both ports, against 1.49 million back to back. At commit 24b0e15
-both ports send 1,450,893 a second (39 frames in the 26.9 us window), which
-meets the claim by one frame, and earlier trees of this change sent 1.23 to
-1.45 million (``flow/tb_cases.sh burst_one_flow``). The arithmetic above counts the
-flow's operations as throughput, but a flow's next parked record waits for
-the previous one's transmit report to pass through the engine, and the engine
-document (Transmit round trip) traces that round trip at a median of 664 to
-680 ns, with 20 to 35 clk_gate cycles in the engine, against a 64-byte frame
-time of 672 ns. A one-flow burst of 64-byte segments therefore stays back
-to back only when its round trips happen to fall short of the frame time.
-Forwarding the flow entry instead of holding the operation would remove most
-of the engine's share.
+Throughput is not the only limit, because a flow's next parked record waits
+for the previous one's transmit report to pass through the engine and back to
+the scheduler (the engine document traces that round trip). The case
+``burst_one_flow`` runs such a burst on pair A with the DUT returning each
+segment within 1 us, and claims at least 1.45 million frames a second on both
+ports, against 1.49 million back to back. With the hold of six cycles that
+the loop had before forwarding, both ports sent 39 frames in the 26.9 us
+window at commit 24b0e15 and 35 at d7d3c93, where the replay starts a few
+cycles later. With forwarding both send 40 frames (1,488,095 a second, back
+to back), and the engine's share of the round trip falls from a median of
+25.5 and 27.0 clk_gate cycles on the two ports to 20.0 and 22.9.
 
 Parking limit
 ~~~~~~~~~~~~~
@@ -1085,6 +1144,21 @@ instead, and as many records are parked as there are flows waiting, whatever
 the latency. A recording of 160 such flows that share a port at line rate
 therefore keeps about 160 records parked for the DUT or their gap even with a
 DUT as fast as the recording.
+
+The case ``dut_latency_sweep`` measures the limit with a recording that has
+neither effect. On each pair the even port streams ungated data back to back
+from 400 flows in turn, and the odd port answers every segment 12 byte times
+after it arrives. A flow sends again only after 400 frames (1.7 ms), so it
+never has more than one answer in the DUT, and its next segment is read only
+after the previous one has left, so that segment goes to the stream queue and
+keeps its place. Every answer then holds a slot for the DUT's latency alone.
+Where one flow has several answers in the DUT at once, those behind the stamp
+cursor count as read-ahead instead (see Read-ahead). Pair A adds 0.5 ms and
+pair B 0.9 ms to the recording's 2 us. Pair A keeps 234,571 frames a second on
+both ports with no eviction (at least 40 slots free in the reference model),
+and pair B runs short of slots and evicts its flows in the order in which
+their timers started (296 flows in the model and 275 on the design, in the run
+on the working tree of 4ab4b57 with the sweep change).
 
 Beyond the limit the free slots fall below the watermark and the engine
 evicts flows in the order in which their timers started, so the appliance
@@ -1348,11 +1422,10 @@ shown.
    * - A clk_mem reset loses the SDRAM content and the host refills the
        rings.
      - Refresh stops while the controller is in reset.
-   * - Capture rings and drain engines run from the first arm that follows a
-       write of a capture ring register after a clk_mem reset, until the next
-       clk_mem reset.
+   * - Capture rings and drain engines start after a clk_mem reset at the
+       first arm from a stopped replay, and run until the next clk_mem reset.
      - Records and abort reports that are still in the rings at a re-arm
-       then reach the host. The register write keeps a session that restarts
+       then reach the host. Waiting for a stop keeps a session that resumes
        at once after a clk_mem reset, on the transmit side's arm, away from
        rings that the host has not programmed again.
    * - Two release-set entries with equal due times leave in either order,

@@ -4,16 +4,18 @@ BUILD ?= $(abspath $(CURDIR)/../build/formal)
 RUMUR ?= rumur
 CC ?= cc
 THREADS ?= 2
+LOOP_THREADS ?= 4
 TIME_LIMIT ?= 300
 
 # The loop model's clock is always enabled, so a deadlock there is a state
 # whose only successor is itself
 deadlock = $(if $(filter engine_loop%,$(1)),stuttering,stuck)
+threads = $(if $(filter engine_loop,$(1)),$(LOOP_THREADS),$(THREADS))
 CFLAGS_MODEL = -O2 -mcx16
 
 MODELS = replay_messages engine_loop
 
-LOOP_MUTANTS = short gap3 nowalk latewalk
+LOOP_MUTANTS = short gap2 d4 d5 d6 slot nowalk latewalk
 MESSAGE_MUTANTS = nosyn cursor ordinal supersede duplicate
 
 .PHONY: model mutants tool clean FORCE
@@ -42,7 +44,7 @@ endef
 
 # Every call runs the verifiers again, so a stale pass never stands in for a run.
 $(BUILD)/%.pass: %.m Makefile FORCE | tool
-	$(call verify,$<,$*,--threads $(THREADS) --deadlock-detection $(call deadlock,$*))
+	$(call verify,$<,$*,--threads $(call threads,$*) --deadlock-detection $(call deadlock,$*))
 	@log=$(BUILD)/$*.log; \
 	grep -q 'No error found' $$log || { echo "FAIL: $* reports errors"; grep -m3 -A2 'trace for the error' $$log; exit 1; }; \
 	! grep -q -i 'deadlock' $$log || { echo "FAIL: $* deadlocks"; exit 1; }; \
@@ -52,8 +54,12 @@ $(BUILD)/%.pass: %.m Makefile FORCE | tool
 	@touch $@
 
 # Mutants: the edit that makes each one and the error that must stop it
-EDIT_engine_loop_short = s/^  HOLD_LAST: 6;/  HOLD_LAST: 5;/
-EDIT_engine_loop_gap3 = s/^  HOLD_GAP: 0;/  HOLD_GAP: 3;/
+EDIT_engine_loop_short = s/^  HOLD_LAST: 3;/  HOLD_LAST: 2;/
+EDIT_engine_loop_gap2 = s/^  HOLD_GAP: 0;/  HOLD_GAP: 2;/
+EDIT_engine_loop_d4 = s/^  BYPASS_D4: true;/  BYPASS_D4: false;/
+EDIT_engine_loop_d5 = s/^  BYPASS_D5: true;/  BYPASS_D5: false;/
+EDIT_engine_loop_d6 = s/^  BYPASS_D6: true;/  BYPASS_D6: false;/
+EDIT_engine_loop_slot = s/^  SLOT_BYPASS: true;/  SLOT_BYPASS: false;/
 EDIT_engine_loop_nowalk = s/^  WALK_HOLD: true;/  WALK_HOLD: false;/
 EDIT_engine_loop_latewalk = s/^  LATE_WALK_HOLD: true;/  LATE_WALK_HOLD: false;/
 EDIT_replay_messages_nosyn = s/^  FIX_NOSYN_OFFSET: true;/  FIX_NOSYN_OFFSET: false;/
@@ -62,8 +68,12 @@ EDIT_replay_messages_ordinal = s/^  FIX_ORDINAL: true;/  FIX_ORDINAL: false;/
 EDIT_replay_messages_supersede = s/^  SUPERSEDE_AT_ONCE: false;/  SUPERSEDE_AT_ONCE: true;/
 EDIT_replay_messages_duplicate = s/^  DUT_DUPLICATES: false;/  DUT_DUPLICATES: true;/
 
-EXPECT_engine_loop_short = flow entry read on the edge that writes it
-EXPECT_engine_loop_gap3 = entry read before an earlier write of its flow landed
+EXPECT_engine_loop_short = stale entry with its flow in stages 4 to 6
+EXPECT_engine_loop_gap2 = stale entry with its flow in stages 4 to 6
+EXPECT_engine_loop_d4 = stale entry with its flow in the output register
+EXPECT_engine_loop_d5 = stale entry with its flow in history 1
+EXPECT_engine_loop_d6 = flow entry read on the edge that writes it
+EXPECT_engine_loop_slot = slot metadata read on the edge that writes it
 EXPECT_engine_loop_nowalk = record stamped by a segment other than its peer
 EXPECT_engine_loop_latewalk = record stamped by a segment other than its peer
 EXPECT_replay_messages_nosyn = offset learned from a segment other than the first

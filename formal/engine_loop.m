@@ -1,4 +1,4 @@
--- Gating engine loop, cycle by cycle, with its candidates, tables, follow-up queue and same-flow hold
+-- Gating engine loop, cycle by cycle, with its candidates, tables, follow-up queue, same-flow hold and bypasses
 
 const
   FLOWS: 2;
@@ -13,12 +13,19 @@ const
   HALF: 4;
   FOLLOW_DEPTH: 3;
 
-  -- last loop stage whose flow holds a candidate (6, or 5 for the engine's
-  -- short-hold build)
-  HOLD_LAST: 6;
+  -- last loop stage whose flow holds a candidate
+  HOLD_LAST: 3;
 
   -- a stage that the hold leaves out, or 0
   HOLD_GAP: 0;
+
+  -- entry bypasses into stage 3 from the output register (distance 4),
+  -- history 1 (distance 5) and history 2 (distance 6), and the slot stamp
+  -- and next-pointer bypass from the output register (distance 4)
+  BYPASS_D4: true;
+  BYPASS_D5: true;
+  BYPASS_D6: true;
+  SLOT_BYPASS: true;
 
   -- false leaves the cursor on a record parked for order when the head step
   -- hands that record over
@@ -28,8 +35,8 @@ const
   -- the loop or queued
   WALK_HOLD: true;
 
-  -- false leaves out of the walk check a decision in stage 6 that queues a
-  -- late walk, as the engine RTL stands
+  -- false counts decisions in the walk check only in stage 6, as the engine
+  -- RTL did with its hold of stages 1 to 6
   LATE_WALK_HOLD: true;
 
 type
@@ -108,6 +115,13 @@ type
     flow: flow_t;
   end;
 
+  -- output register delayed, for the entry bypasses
+  history_t: record
+    valid: boolean;
+    flow: flow_t;
+    entry: entry_t;
+  end;
+
 var
   -- flow table, slot stamp, slot next, slot info written, and the sequential reference
   table: array[flow_t] of entry_t;
@@ -126,6 +140,8 @@ var
   stage5: result_t;
   stage6: result_t;
   stage7: result_t;
+  history1: history_t;
+  history2: history_t;
 
   -- candidates: receive event, follow-up, transmit report, decision
   event_candidate: op_t;
@@ -259,13 +275,13 @@ begin
 end;
 
 -- slot whose stamp and next pointer an operation uses
-function pointer(op: op_t): slot_t;
+function pointer(op: op_t; e: entry_t): slot_t;
 begin
   switch op.kind
   case RECEIVE, WALK:
-    return op.entry.cursor;
+    return e.cursor;
   case HEAD:
-    return op.entry.head;
+    return e.head;
   else
     return empty();
   end;
@@ -312,6 +328,13 @@ begin
   undefine w.index;
   undefine w.handed_stamp;
   clear_follow(w.follow);
+end;
+
+procedure clear_history(var h: history_t);
+begin
+  h.valid := false;
+  undefine h.flow;
+  undefine h.entry;
 end;
 
 procedure hand_over(var w: result_t; j: record_index_t; t: stamp_t);
@@ -567,13 +590,27 @@ begin
             i < follow_stored & follow_memory[i].walk & follow_memory[i].flow = f endexists);
 end;
 
+-- A decision may queue a late walk from its output register, and the hold
+-- no longer keeps an event out while the decision is in stages 4 to 7
+function decision_in_stage(f: flow_t; n: 1..6): boolean;
+begin
+  switch n
+  case 1: return stage1.valid & stage1.flow = f & stage1.kind = DECISION;
+  case 2: return stage2.valid & stage2.flow = f & stage2.kind = DECISION;
+  case 3: return stage3.valid & stage3.flow = f & stage3.kind = DECISION;
+  case 4: return stage4.valid & stage4.flow = f & stage4.kind = DECISION;
+  case 5: return stage5.valid & stage5.flow = f & stage5.kind = DECISION;
+  else return stage6.valid & stage6.flow = f & stage6.kind = DECISION;
+  end;
+end;
+
 -- as the engine forms it from the event candidate, a cycle ahead of its use
 function walk_in_flight(f: flow_t): boolean;
 begin
   return WALK_HOLD &
     (walk_op(f, stage1) | walk_op(f, stage2) | walk_op(f, stage3) |
      walk_result(f, stage4) | walk_result(f, stage5) | walk_result(f, stage6) |
-     (LATE_WALK_HOLD & stage6.valid & stage6.flow = f & stage6.follow.valid & stage6.follow.walk) |
+     (exists n: 1..6 do (LATE_WALK_HOLD | n = 6) & decision_in_stage(f, n) endexists) |
      (stage7.valid & stage7.follow.valid & stage7.follow.walk & stage7.flow = f) |
      walk_op(f, follow_candidate) | walk_queued(f));
 end;
@@ -634,6 +671,8 @@ begin
   clear_result(stage5);
   clear_result(stage6);
   clear_result(stage7);
+  clear_history(history1);
+  clear_history(history2);
   clear_op(event_candidate);
   clear_op(follow_candidate);
   clear_op(decision_candidate);
@@ -723,8 +762,8 @@ ruleset e: 0..FLOWS; r: 0..FLOWS; d: boolean; x: 0..FLOWS do
     take_report := ok_report & !take_event & !take_follow;
     take_decision := ok_decision & !take_event & !take_follow & !take_report;
 
-    cover take_event & stage7.valid & stage7.flow = event_candidate.flow
-          "receive event issued seven cycles behind an operation of its flow";
+    cover take_event & stage4.valid & stage4.flow = event_candidate.flow
+          "receive event issued four cycles behind an operation of its flow";
     cover event_candidate.valid & !held(event_candidate.flow) & !event_fresh & !event_walk_hold &
           decision_first & decision_candidate.flow = event_candidate.flow
           "receive event waits for a decision of its flow that was there first";
@@ -748,20 +787,56 @@ ruleset e: 0..FLOWS; r: 0..FLOWS; d: boolean; x: 0..FLOWS do
     if stage3.valid then
       f := stage3.flow;
       ent := stage3.entry;
-      if !same_entry(ent, reference[f]) then
-        error "entry read before an earlier write of its flow landed";
+
+      -- entry bypass, newest first
+      if BYPASS_D4 & stage7.valid & stage7.flow = f then
+        ent := stage7.entry;
+        cover true "entry taken from the output register";
+      elsif BYPASS_D5 & history1.valid & history1.flow = f then
+        ent := history1.entry;
+        cover true "entry taken from history 1";
+      elsif BYPASS_D6 & history2.valid & history2.flow = f then
+        ent := history2.entry;
+        cover true "entry taken from history 2";
       end;
-      address := pointer(stage3);
+      if isundefined(ent.based) then
+        error "flow entry read on the edge that writes it";
+      end;
+      if !same_entry(ent, reference[f]) then
+        if stage7.valid & stage7.flow = f then
+          error "stale entry with its flow in the output register";
+        elsif history1.valid & history1.flow = f then
+          error "stale entry with its flow in history 1";
+        elsif (stage4.valid & stage4.flow = f) | (stage5.valid & stage5.flow = f) |
+              (stage6.valid & stage6.flow = f) then
+          error "stale entry with its flow in stages 4 to 6";
+        else
+          error "entry read before an earlier write of its flow landed";
+        end;
+      end;
+
+      -- slot tables, read on the edge that the output register writes them
+      address := pointer(stage3, ent);
       if address != empty() then
         if !info[address] then
           error "slot info read before its decision wrote it";
         end;
-        if stage7.valid & ((stage7.stamp_we & stage7.stamp_address = address) |
-                           (stage7.link_we & stage7.link_address = address)) then
-          error "slot metadata read on the edge that writes it";
-        end;
         word := stamp[address];
         next := link[address];
+        if stage7.valid & stage7.stamp_we & stage7.stamp_address = address then
+          if !SLOT_BYPASS then
+            error "slot metadata read on the edge that writes it";
+          end;
+          word := stage7.stamp;
+          cover true "stamp taken from the output register";
+        end;
+        if stage7.valid & stage7.link_we & stage7.link_address = address then
+          if !SLOT_BYPASS then
+            error "slot metadata read on the edge that writes it";
+          end;
+          next := stage7.link;
+          cover true "next pointer taken from the output register";
+        end;
         if word != reference_stamp[address] | next != reference_link[address] then
           error "slot metadata read before its write landed";
         end;
@@ -819,14 +894,16 @@ ruleset e: 0..FLOWS; r: 0..FLOWS; d: boolean; x: 0..FLOWS do
       end;
     end;
 
-    -- stage 1: flow-table read, which must not meet the write of this edge
+    -- stage 1: flow-table read. A read on the edge that writes the same
+    -- entry gives no defined word, because the RAM has no collision logic.
     clear_op(next_stage2);
     if stage1.valid then
-      if stage7.valid & stage7.flow = stage1.flow then
-        error "flow entry read on the edge that writes it";
-      end;
       next_stage2 := stage1;
-      next_stage2.entry := table[stage1.flow];
+      if stage7.valid & stage7.flow = stage1.flow then
+        undefine next_stage2.entry;
+      else
+        next_stage2.entry := table[stage1.flow];
+      end;
       if stage1.kind = DECISION & stage1.port = 1 then
         info[slot_of(stage1.flow, stage1.arg)] := true;
       end;
@@ -837,7 +914,12 @@ ruleset e: 0..FLOWS; r: 0..FLOWS; d: boolean; x: 0..FLOWS do
 
     -- output register: table writes, hand-over and follow-up push
     clear_follow(push);
+    history2 := history1;
+    clear_history(history1);
     if stage7.valid then
+      history1.valid := true;
+      history1.flow := stage7.flow;
+      history1.entry := stage7.entry;
       table[stage7.flow] := stage7.entry;
       if stage7.stamp_we then stamp[stage7.stamp_address] := stage7.stamp; end;
       if stage7.link_we then link[stage7.link_address] := stage7.link; end;
@@ -981,6 +1063,16 @@ ruleset e: 0..FLOWS; r: 0..FLOWS; d: boolean; x: 0..FLOWS do
     stage1 := issued;
     if stage1.valid then
       undefine stage1.entry;
+    end;
+
+    -- history that no stage 2 or 3 operation of its flow will select is idle
+    if history1.valid &
+       !(stage3.valid & stage3.flow = history1.flow) &
+       !(stage2.valid & stage2.flow = history1.flow) then
+      clear_history(history1);
+    end;
+    if history2.valid & !(stage3.valid & stage3.flow = history2.flow) then
+      clear_history(history2);
     end;
 
     -- arrivals

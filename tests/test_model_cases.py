@@ -30,7 +30,7 @@ def test_list_option(capsys):
     assert all(name in out for name in REQUIRED)
 
 
-LONG = ["rate_line", "dut_latency_sweep"]
+LONG = ["rate_line", "rate_line_fast_dut", "dut_latency_sweep"]
 
 
 def test_long_cases_are_listed_apart(capsys):
@@ -57,8 +57,10 @@ def test_case_passes_its_own_model_run(name, tmp_path):
     assert check.check(str(tmp_path / "case"), str(tmp_path / "run")) == []
     # At most 2 ms of replay, then the 1.1 ms capture flush of the last records. Eviction needs one sweep
     # to list the blocked flows, and a 2 ms timeout for the ones left to close at the second, and its healthy
-    # flows wait for the eviction at the first pass.
-    assert case.run_ns <= (3_400_000 if name == "eviction_rate" else 2_200_000)
+    # flows wait for the eviction at the first pass. A receive reset's timeout reports come at the first pass
+    # and may wait 1.1 ms to be drained.
+    limit = {"eviction_rate": 3_400_000}.get(name, 2_300_000 if name.startswith("reset_rx") else 2_200_000)
+    assert case.run_ns <= limit
 
     # Fill files decode, with every port stream closed by an end-of-stream record
     for number in range(len(case.phases)):

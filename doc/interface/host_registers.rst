@@ -26,7 +26,9 @@ Register requests are queued 32 deep, and a request that arrives while the
 queue is full is dropped and counted. Writes get no response, so a host that
 sends long runs of writes (a flash page, for example) must put a read after
 at most 31 of them and wait for its response. A read response retires every
-request sent before it, because requests complete in order.
+request sent before it, because requests complete in order. A dropped request
+also sets bit 2 of BRIDGE_ERRORS, and the status word carries that flag in
+bit 10 until the host clears it.
 
 A remote request completes as follows.
 
@@ -60,7 +62,7 @@ takes the first of these that is ready:
 
 1. a status packet that is overdue,
 2. the oldest read response,
-3. a status packet for a credit change,
+3. a status packet for a change,
 4. the next drain packet, once it has been gathered whole.
 
 Drain packets
@@ -106,13 +108,19 @@ Status packets
 ~~~~~~~~~~~~~~
 
 The first status packet goes out right after reset. After that, a status
-packet falls due for a credit change once 110 cycles (1.1 us) have passed
-since the previous one started, and in any case once 8,500 cycles (85 us)
+packet falls due for a change once 110 cycles (1.1 us) have passed since the
+previous one started, and in any case once 8,500 cycles (85 us)
 have passed, when it is overdue. An overdue status packet goes ahead of read
 responses, so a host that keeps reads queued cannot hold off the periodic
-status. A status packet for a credit change waits behind queued read
-responses, and under a continuous stream of reads it can wait until it
-becomes overdue.
+status. A change is a new credit count on either channel or a new value of
+the fill error bits or the request dropped bit of the status word. A status
+packet for a change waits behind queued read responses, and under a
+continuous stream of reads it can wait until it becomes overdue.
+
+In the unit testbench, over its nine seeds, a change of a fill error input
+reaches the pins in a status packet 0.09 to 1.46 us after it, and the
+request dropped bit 1.5 to 2.8 us after the start of a burst of 60 writes
+(working tree on d7d3c93).
 
 The bridge guarantees the following. The figures at the pins hold while the
 bridge chip keeps TXE_N low, and every cycle with TXE_N high adds to them.
@@ -128,7 +136,7 @@ bridge chip keeps TXE_N low, and every cycle with TXE_N high adds to them.
      - at least 110 cycles (1.1 us)
    * - Words sent ahead of an overdue status packet
      - at most 257 (a drain packet and its header)
-   * - Words sent ahead of a status packet for a credit change
+   * - Words sent ahead of a status packet for a change
      - at most 273 (a drain packet and its header and four read responses),
        2.7 us
    * - Read bursts that the pins put ahead of a status packet, only while

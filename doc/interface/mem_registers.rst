@@ -31,15 +31,16 @@ be written while the reader still works on the previous one.
 The base and size are used as they are written. A replay ring's registers
 must only be changed while the session is disarmed. A rising arm clears the
 replay ring pointers and the fill block sequence numbers to 0 and sets both
-credit counts to 32. The capture rings and drain engines start with the first
-session that follows a write of a capture ring register after a clk_mem reset,
-and keep running through later sessions. A capture ring's base and size must
-therefore be written before that arm, and its pointers and the drain block
-sequence numbers are cleared only by a clk_mem reset. Until the capture rings
-start, engine reports wait in the engine's report queue and capture records
-are dropped without a count. The write is asked for because the transmit side
-keeps its arm through a clk_mem reset, so a session can restart before the
-host has programmed the rings again.
+credit counts to 32. After a clk_mem reset the capture rings and drain
+engines start with the first session that the host arms from a stopped
+replay, and keep running through later sessions. A capture ring's base and
+size must therefore be written before that arm, or the ring takes its reset
+values, and its pointers and the drain block sequence numbers are cleared
+only by a clk_mem reset. Until the capture rings start, engine reports wait in
+the engine's report queue, and capture records are dropped and counted in
+CAPTURE_DROPPED. A session that resumes at once after a clk_mem reset, because
+the transmit side kept its arm, does not start them, since the host has not
+yet programmed the rings again.
 
 The replay ring registers of port p are at 0x10*p, and the capture ring
 registers of port p are at 0x40 + 0x10*p.
@@ -121,13 +122,13 @@ the ring bases and sizes.
      - FILL_ERRORS[c]
      - ro
      - 0
-     - Fill blocks of channel c dropped (magic, version, kind, port, sequence or CRC)
+     - Fill blocks of channel c dropped (magic, version, kind, port, sequence, CRC or gap)
    * - 0x90
      - STATUS
      - rw
      - 0
-     - [0] fill error on channel 0, [1] fill error on channel 1 (sticky, write 1 to clear),
-       [8] SDRAM power-up sequence done, [9] session running
+     - [0] fill error on channel 0, [1] fill error on channel 1 (sticky, write 1 to clear,
+       repeated in every status packet), [8] SDRAM power-up sequence done, [9] session running
    * - 0x94
      - CREDITS
      - ro
@@ -137,7 +138,8 @@ the ring bases and sizes.
      - CAPTURE_DROPPED[p]
      - ro
      - 0
-     - Capture and report records of port p dropped because the capture ring was full
+     - Capture and report records of port p dropped because the capture ring was full, and
+       capture records that arrived before the ring started
    * - 0xB0 + 4*p
      - REPLAY_RECORDS[p]
      - ro
@@ -165,7 +167,14 @@ whole and counted, and the next expected number becomes its number plus one,
 so a lost block is counted once rather than for every block after it. A block
 with a bad CRC has already been written beyond the committed write pointer.
 It is counted, the pointer stays where it was, and the next block overwrites
-the same ring positions.
+the same ring positions. A block with a record whose gap (word 1) is 2^31 or
+more is treated in the same way, because the engine and the scheduler would
+take such a gap for one that has already run out.
+
+Each of these errors sets the channel's bit in STATUS, which the bridge
+repeats in bits [1:0] of the second word of every status packet, and a
+change of either bit brings a status packet as a credit change does. The bit
+falls when the host writes 1 to it, or at a clk_mem reset.
 
 A credit stands for 256 bytes of the channel's 8 KB fill buffer, header words
 included. It returns once those bytes have left the buffer, whatever became of

@@ -109,12 +109,16 @@ Registers
      - EVENTS
      - RO
      - 0x00000000
-     - Receive events placed in the output register towards the engine.
+     - Receive events taken from the output register by the event FIFO
+       towards the engine.
    * - 0x006C
      - EVENT_DROPS
      - RO
      - 0x00000000
-     - Receive events dropped because the previous one had not been taken.
+     - Receive events dropped from the output register. Every new event
+       takes the register over, so an event is lost only when the event FIFO
+       refuses it in the cycle in which the next one arrives. While the FIFO
+       stays full the newest event waits and the older ones are counted here.
    * - 0x0070
      - CAPTURE_DROPS
      - RO

@@ -2,7 +2,7 @@
 
 from .case import Case, Phase, MS, US, run_model
 from .flows import Session, default_ports
-from .frames import ACK, PSH, SYN
+from .frames import ACK, PSH, SYN, frame_span_bytes
 from .predict import DutConfig
 
 BYTES_PER_US = 125
@@ -253,11 +253,17 @@ def reset_host(seed=1):
                 [Phase(session)], run_ns=450 * US, resets=[(80 * US, "host")])
 
 
+# The model does not know which segments a receive reset loses, so it cannot extend the run for their
+# flows' timeout reports. Those come at the first sweep pass, 1 ms after the start, and the drain engine may
+# hold a report up to 1.1 ms more.
+RX_RESET_RUN_NS = 2300 * US
+
+
 def reset_rx0(seed=1):
     session = Session(seed=seed)
     _mixed(session, 120, at=5, count=6)
-    case = Case("reset_rx0", "port 0 receive reset in mid-traffic", seed, [Phase(session)], run_ns=2 * MS,
-                resets=[(80 * US, "rx0")])
+    case = Case("reset_rx0", "port 0 receive reset in mid-traffic", seed, [Phase(session)],
+                run_ns=RX_RESET_RUN_NS, resets=[(80 * US, "rx0")])
     _abort_window(case, [0], 75 * US, 90 * US)
     return case
 
@@ -537,7 +543,7 @@ def _reset_rx(port, seed):
     session = Session(seed=seed)
     _mixed(session, 120, at=5, count=6)
     case = Case("reset_rx%d" % port, "port %d receive reset in mid-traffic" % port, seed, [Phase(session)],
-                run_ns=2 * MS, resets=[(80 * US, "rx%d" % port)])
+                run_ns=RX_RESET_RUN_NS, resets=[(80 * US, "rx%d" % port)])
     _abort_window(case, [port], 75 * US, 90 * US)
     return case
 
@@ -697,20 +703,59 @@ def rate_line(seed=1):
                 seed, [Phase(session)], run_ns=6 * MS, records_per_block=1023, claims=claims)
 
 
+def _answered_flows(session, pair, first_index, count, rounds):
+    """Flows whose even end sends data and whose odd end answers every segment 12 byte times after it
+    arrives. The flows take turns on the even port, which runs at line rate whatever the DUT does, and each
+    flow sends again only after count frame times, so each has at most one answer waiting for the DUT."""
+    overhead = 14 + 20 + 20 + 4
+    flows = []
+    for n in range(count):
+        flow = session.flow(pair, first_index + n, server_port=7000 + n, timestamps=False)
+        acknowledged = flow.snd_next[1]
+        data = None
+        for k in range(rounds):
+            size = LINE_SIZES[(n + k) % len(LINE_SIZES)]
+            if data is None:
+                data = flow.send(0, ACK | PSH, payload=size - overhead, at=_us(1) + 532 * n, ack=acknowledged)
+            else:
+                data = flow.send(0, ACK | PSH, payload=size - overhead, ack=acknowledged,
+                                 delay=532 * count - frame_span_bytes(data.length) - 1)
+            flow.send(1, ACK | PSH, payload=size - overhead, peer=data, delay=12)
+        flows.append(flow)
+    return flows
+
+
+def rate_line_fast_dut(seed=1):
+    # The recording of rate_line, with a DUT 32 ns faster than the recorded path. A release is due at the
+    # first tick at or after its peer's last byte plus its gap, and the receive clocks are not in phase with
+    # clk_tx, so with the DUT exactly as fast as the recording every release falls due a tick or two after
+    # its recorded place, and a recording packed at line rate cannot take that up. Four ticks of lead put
+    # every release due before the wire is free.
+    case = rate_line(seed)
+    case.name = "rate_line_fast_dut"
+    case.description = "rate_line with the DUT 32 ns faster than the recording, every record gated"
+    for pair in (0, 1):
+        for direction in (0, 1):
+            case.dut.latency[(pair, direction)] = 250 * 8 - 32
+    return case
+
+
 def dut_latency_sweep(seed=1):
     # Pair A adds 0.5 ms to the recording's latency and pair B 0.9 ms, below and above the parking limit
-    # of 0.68 ms, so only pair B may evict, and it must.
+    # of 0.68 ms. Pair A must keep line rate without an eviction, and pair B must evict.
     session = Session(seed=seed, timeout_ms=10)
-    below = _line_flows(session, 0, 500, 160, 5000, one_way=250)
-    above = _line_flows(session, 1, 500, 160, 5000, one_way=250)
+    _answered_flows(session, 0, 500, 400, 3)
+    above = _answered_flows(session, 1, 500, 400, 3)
     dut = DutConfig(latency={(0, 0): 502_000, (0, 1): 502_000, (1, 0): 902_000, (1, 1): 902_000})
-    claims = {"evicted": {"flows": [list(f.key) for f in above], "min": 1}}
-    return Case("dut_latency_sweep", "DUT latency below and above the parking limit with every record gated",
+    claims = {"evicted": {"flows": [list(f.key) for f in above], "min": 1},
+              "rate": {"ports": [0, 1], "from_ns": 1 * MS, "to_ns": 4500 * US, "min_frames_per_s": 230_000}}
+    return Case("dut_latency_sweep", "DUT latency below and above the parking limit with every answer gated",
                 seed, [Phase(session)], dut=dut, run_ns=8 * MS, records_per_block=1023, claims=claims)
 
 
 LONG_CASES = {
     "rate_line": rate_line,
+    "rate_line_fast_dut": rate_line_fast_dut,
     "dut_latency_sweep": dut_latency_sweep,
 }
 LONG_NAMES = list(LONG_CASES)

@@ -25,6 +25,11 @@ SLOTS = 256
 
 SWEEP_PS = 1_000_000_000
 
+# The receive clocks are not in phase with clk_tx. The model puts every receive byte boundary half a byte
+# time off the transmit ticks and takes a stamp as the first tick at or after the last FCS byte, because
+# received frames on the transmit ticks let a release tie with a stream head that the design sends first.
+RX_PHASE_PS = BYTE_PS // 2
+
 # Eviction runs while a port has fewer free slots than this and its reader
 # would take one, one step every 16 clk_gate cycles
 EVICT_WATERMARK = 16
@@ -69,6 +74,14 @@ def serial_le(a, b):
 
 def serial_max(a, b):
     return b if serial_lt(a, b) else a
+
+
+def tick_at_or_after(ps):
+    return -(-ps // BYTE_PS) * BYTE_PS
+
+
+def receive_boundary(ps):
+    return tick_at_or_after(ps - RX_PHASE_PS) + RX_PHASE_PS
 
 
 def generation_newer(a, b):
@@ -351,6 +364,7 @@ class Simulator:
         self.proxies = {}
         self.run_ps = 0
         self.abort_ps = None
+        self.sweep_epoch = 0
 
     # Event queue
 
@@ -365,7 +379,6 @@ class Simulator:
         self.last_activity = 0
         for number, (recording, run_ps, abort_ps) in enumerate(phases):
             self.at(run_ps - PREFETCH_PS, self.start_phase, number, recording, abort_ps, run_ps)
-        self.at(self.run_ps + SWEEP_PS, self.sweep)
         for port, down, up in self.dut.cables + self.dut.rxstops:
             for time, kind in ((down, formats.REPORT_LINK_DOWN), (up, formats.REPORT_LINK_UP)):
                 ps = self.run_ps + time * 1000
@@ -381,6 +394,11 @@ class Simulator:
 
     def start_phase(self, now, number, recording, abort_ps, run_ps):
         self.phase = number
+
+        # Sweep passes count from each start of replay, so a new session drops the old pass times.
+        self.sweep_epoch += 1
+        self.at(run_ps + SWEEP_PS, self.sweep, self.sweep_epoch)
+
         self.flows = [{}, {}]
         self.port_state = []
         for p in range(4):
@@ -763,7 +781,7 @@ class Simulator:
         if record.gated:
             if head.stamp is None:
                 return
-            due = head.stamp + (record.gap + 1) * BYTE_PS
+            due = tick_at_or_after(head.stamp) + (record.gap + 1) * BYTE_PS
         else:
             if head.fields[3] & ACK and not opposite.learned and not flow.no_syn:
                 return
@@ -887,7 +905,7 @@ class Simulator:
     def arrive(self, now, port, frame):
         if self.dut.link_down(port, now, self.run_ps):
             return
-        first = max(now, self.rx_free[port])
+        first = receive_boundary(max(now, self.rx_free[port]))
         last = first + frame_span_bytes(len(frame)) * BYTE_PS
         self.rx_free[port] = last + (MIN_IDLE + 1) * BYTE_PS
         self.pins.append(PinFrame(port, "rx", first, last, frame))
@@ -1010,10 +1028,13 @@ class Simulator:
 
     # Sweep and timeouts
 
-    def sweep(self, now):
-        """Timers count at the start of a pass. The steps that settle waiting heads and evict stalled flows
+    def sweep(self, now, epoch):
+        """Passes begin every millisecond from the start of replay, the first one a millisecond after it.
+        Timers count at the start of a pass. The steps that settle waiting heads and evict stalled flows
         follow at the times the engine's pass reaches them, the even port of every flow and then the odd one,
         a step every two clk_gate cycles, with the read-ahead as it stood when the pass began."""
+        if epoch != self.sweep_epoch:
+            return
         for pair in (0, 1):
             held = self.ahead_full(2 * pair)
             for index, flow in list(self.flows[pair].items()):
@@ -1038,7 +1059,7 @@ class Simulator:
         for port in range(len(self.port_state)):
             if self.short_of_slots(port):
                 self.want_eviction(now, port)
-        self.at(now + SWEEP_PS, self.sweep)
+        self.at(now + SWEEP_PS, self.sweep, epoch)
 
     def sweep_step(self, now, pair, index, flow, end, held):
         if self.flows[pair].get(index) is flow and flow.state == "open" and self.head_waits(flow, end):

@@ -172,6 +172,8 @@ package tgen_engine_pkg;
     logic        timer_expired;
     // Decision, settled here because it needs no metadata
     logic [1:0]  decide_class;
+    logic        decide_raw;
+    logic        decide_record;
     logic        decide_opened;
     logic        decide_park;
     logic        decide_candidate;

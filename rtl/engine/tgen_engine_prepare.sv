@@ -11,6 +11,7 @@ module tgen_engine_prepare
   input  direction_t  own,
   /* verilator lint_on UNUSEDSIGNAL */
   input  direction_t  sender,
+  input  logic [31:0] received_progress,
   input  logic [11:0] timeout,
   output prepared_t   prepared
 );
@@ -29,12 +30,13 @@ module tgen_engine_prepare
 
     // Recorded start at or before progress, recorded end beyond it. A
     // serial "greater" is taken from the signs of both differences, which
-    // keeps a 32-bit zero test off this stage's longest path.
+    // keeps a 32-bit zero test off this stage's longest path. The compares
+    // are made in received space, with progress plus offset summed in stage 3.
     recorded_end     = op.seq_end - sender.offset;
-    start_behind     = add_sub(sender.seq_progress, sender.offset, op.seq);
+    start_behind     = received_progress - op.seq;
     contiguous_start = !start_behind[31];
-    end_ahead        = sub_sub(op.seq_end, sender.offset, sender.seq_progress);
-    end_behind       = add_sub(sender.seq_progress, sender.offset, op.seq_end);
+    end_ahead        = op.seq_end - received_progress;
+    end_behind       = received_progress - op.seq_end;
     contiguous_end   = !end_ahead[31] && end_behind[31];
     contiguous       = sender.learned && contiguous_start && contiguous_end;
 
@@ -165,6 +167,8 @@ module tgen_engine_prepare
     prepared.proxy_progress = add_sub(op.info.seq, own.seq_progress, own.offset);
 
     prepared.decide_class         = decide_class;
+    prepared.decide_raw           = op.info.rtype == REC_RAW;
+    prepared.decide_record        = flow_record;
     prepared.decide_opened        = opened;
     prepared.decide_park          = flow_record && ((decide_class == CLASS_NEWER)
                                     || (decide_class == CLASS_CURRENT && (marker ? (list.parked || list.unsent) : park)));

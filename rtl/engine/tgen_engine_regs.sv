@@ -47,6 +47,7 @@ module tgen_engine_regs
   logic        request_valid, request_write;
   logic [15:0] request_addr;
   logic [31:0] request_wdata;
+  logic [2:0]  request_counter;
 
   assign reg_req_ready = !rst && (!request_valid || take);
 
@@ -54,15 +55,18 @@ module tgen_engine_regs
     if (rst)                request_valid <= 1'b0;
     else if (reg_req_ready) request_valid <= reg_req_valid;
     if (reg_req_valid && reg_req_ready) begin
-      request_write <= reg_req_write;
-      request_addr  <= reg_req_addr;
-      request_wdata <= reg_req_wdata;
+      request_write   <= reg_req_write;
+      request_addr    <= reg_req_addr;
+      request_wdata   <= reg_req_wdata;
+      counter_word    <= reg_req_addr[15:2] >= 14'd2 && reg_req_addr[15:2] <= 14'd8;
+      request_counter <= reg_req_addr[4:2] - 3'd2;
     end
   end
 
-  // A counter access waits for that counter's turn of the shared adder
-  assign counter_word = word >= 14'd2 && word <= 14'd8;
-  assign take  = request_valid && (!reg_rsp_valid || reg_rsp_ready) && (!counter_word || counter_turn);
+  // A counter access waits for that counter's turn of the shared adder. A
+  // request is taken only into an empty response register, which keeps the
+  // crossing's ready off the counter RAM's write path.
+  assign take  = request_valid && !reg_rsp_valid && (!counter_word || counter_turn);
   assign write = take && request_write;
   assign read  = take && !request_write;
   assign word  = request_addr[15:2];
@@ -70,28 +74,37 @@ module tgen_engine_regs
   // Counters in distributed RAM. One adder visits each counter every seven
   // cycles and adds what arrived since its last visit. A host write replaces
   // the sum, and a counter visited for the first time after reset starts at 0.
+  // A visit reads in one cycle and adds and writes back in the next, so the
+  // RAM's read and the carry chain sit in different cycles. The two
+  // addresses never meet, because the visits rotate over seven counters.
   logic [31:0]         counter [COUNTERS];
-  logic [2:0]          visit;
+  logic [2:0]          visit, write_visit;
   logic [COUNTERS-1:0] unset;
   logic [COUNTERS-1:0][3:0] arrived;
   logic [31:0]         visited, counted;
+  logic [3:0]          visit_arrived;
 
-  assign counter_turn = word[2:0] - 3'd2 == visit;
-  assign visited      = unset[visit] ? 32'd0 : counter[visit];
-  assign counted      = visited + 32'(arrived[visit]);
+  assign counter_turn = request_counter == write_visit;
+  assign counted      = visited + 32'(visit_arrived);
 
   always_ff @(posedge clk) begin
-    counter[visit] <= (write && counter_word) ? request_wdata : counted;
+    counter[write_visit] <= (write && counter_word) ? request_wdata : counted;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      visit   <= '0;
-      unset   <= '1;
-      arrived <= '0;
+      visit         <= '0;
+      write_visit   <= '0;
+      visited       <= '0;
+      visit_arrived <= '0;
+      unset         <= '1;
+      arrived       <= '0;
     end else begin
-      visit        <= (visit == 3'(COUNTERS - 1)) ? 3'd0 : visit + 3'd1;
-      unset[visit] <= 1'b0;
+      visit         <= (visit == 3'(COUNTERS - 1)) ? 3'd0 : visit + 3'd1;
+      write_visit   <= visit;
+      visited       <= unset[visit] ? 32'd0 : counter[visit];
+      visit_arrived <= arrived[visit];
+      unset[visit]  <= 1'b0;
       for (int i = 0; i < COUNTERS; i++)
         arrived[i] <= ((3'(i) == visit) ? 4'd0 : arrived[i]) + 4'(increment[i]);
     end

@@ -358,8 +358,8 @@ module tgen_engine_step
 
     // Stream decision of a record message on port p, settled in stage 4
     if (kind[KIND_DECIDE]) begin
-      raw   = op.info.rtype == REC_RAW;
-      plain = op.info.rtype == REC_EXT || (op.info.rtype == REC_END && !op.info.last);
+      raw   = prepared.decide_raw;
+      plain = !prepared.decide_raw && !prepared.decide_record;
       dead  = !raw && !plain && prepared.decide_class == CLASS_DEAD;
 
       if (prepared.decide_opened) begin
@@ -535,9 +535,6 @@ module tgen_engine_step
 
     // Peek: capture the entry as the loop sees it
     if (kind[KIND_PEEK]) result.peek_capture = 1'b1;
-
-    // A head step remembers whether its port still had a record unsent
-    result.follow.unsent_seen = !result.follow.walk && (result.follow.port == p ? list.unsent : other.unsent);
 
     // Place the parts back by port. Every kind carries the entry out, changed
     // or not, and a clear leaves it all zero.

@@ -4,9 +4,9 @@
 // one operation through a seven-stage loop: flow entry read, entry register,
 // slot metadata read, metadata register, compute, write-back, and an output
 // register from which the tables are written. The arbiter keeps two
-// operations of one flow at least seven cycles apart, so every entry read
-// sees the writes of its flow's earlier operations and the pointer that
-// stage 3 reads through never moves under it.
+// operations of one flow at least four cycles apart, and a write that has
+// not landed before the later one reads is forwarded to it from the output
+// register or a copy of it, for the entry and the slot stamp and next.
 // Parked records stay in their pending-queue slots, linked per flow and port,
 // and free slots, hand-overs and reports leave through small queues that the
 // arbiter never overfills.
@@ -27,6 +27,8 @@ module tgen_gate_engine
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [47:0]           ts,
   /* verilator lint_on UNUSEDSIGNAL */
+  // Transmit run level, synchronized into clk_gate
+  input  logic                  replay,
 
   input  logic [1:0]            event_valid,
   output logic [1:0]            event_ready,
@@ -144,14 +146,14 @@ module tgen_gate_engine
   // issued meanwhile, so a head step carries whether its port had a record
   // unsent when it was queued.
   logic        follow_valid, follow_pop;
-  follow_t     follow_head;
+  follow_t     follow_head, follow_pushed;
   logic [FOLLOW_DEPTH_LOG2:0] follow_count;
 
   tgen_engine_fifo #(.WIDTH($bits(follow_t)), .DEPTH_LOG2(FOLLOW_DEPTH_LOG2)) follow_queue (
     .clk       (clk),
     .rst       (rst || held),
     .push      (out_valid && out_result.follow_valid),
-    .push_data (out_result.follow),
+    .push_data (follow_pushed),
     .pop       (follow_pop),
     .valid     (follow_valid),
     .head      (follow_head),
@@ -347,7 +349,9 @@ module tgen_gate_engine
       pass_start   <= 1'b0;
     end else begin
       pass_start <= 1'b0;
-      if (now - last_tick >= 32'(MS_TICKS)) begin
+      if (!replay) begin
+        last_tick <= now;
+      end else if (now - last_tick >= 32'(MS_TICKS)) begin
         last_tick <= now;
         if (!sweep_active) begin
           sweep_active <= 1'b1;
@@ -471,7 +475,7 @@ module tgen_gate_engine
   // operation: one for receive events and one for decisions (the two ports
   // take turns), one for follow-ups, one for the staged transmit report and a
   // local one for eviction, sweep and peek steps. Whether a candidate's flow
-  // is in stages 2 to 6 next cycle, or, for a receive event, has a walk in
+  // is in stage 2 or 3 next cycle, or, for a receive event, has a walk in
   // flight, is worked out a cycle ahead and registered, so only the check
   // against stage 1 is left for the issue cycle. A taken candidate refills a
   // cycle later.
@@ -651,7 +655,28 @@ module tgen_gate_engine
 
   for (genvar p = 0; p < 2; p++) begin : local_steps
     assign evict_take[p] = candidate_take[C_LOCAL] && local_waiting.kind == OP_EVICT && local_waiting.port == p;
-    assign evict_pop[p]  = evict_take[p];
+
+    // The list sits far from the arbiter, so its pop is registered. The pause
+    // that the take starts keeps the old head from being taken again.
+    always_ff @(posedge clk) begin
+      if (rst || held) evict_pop[p] <= 1'b0;
+      else             evict_pop[p] <= evict_take[p];
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+      if (evict_take[p] && evict_pause[p] != '0) $error("eviction step of port %0d taken within its pause", p);
+    end
+`endif
+  end
+
+  // A head step carries whether its port still had a record unsent. The bit
+  // is taken here from the entry as written, which keeps it off write-back's
+  // longest path.
+  always_comb begin
+    follow_pushed             = out_result.follow;
+    follow_pushed.unsent_seen = !out_result.follow.walk
+                                && (out_result.follow.port ? out_result.entry.port[1].unsent : out_result.entry.port[0].unsent);
   end
 
   // Icarus takes no member of an indexed array element inside a function
@@ -664,20 +689,25 @@ module tgen_gate_engine
 
   // A receive event waits while its flow has a receive event or walk step in
   // the loop, or a walk step queued, so one event's walk ends before the next.
-  // A decision in stage 6 counts too, because the late walk of a decision
-  // that finishes learning is queued only from the output register.
+  // A decision counts in every stage too. The late walk of a decision that
+  // finishes learning is queued only from the output register, and the
+  // same-flow hold no longer covers stages 4 to 6.
+  function automatic logic walks(input op_kind_t kind);
+    return kind == OP_RECEIVE || kind == OP_WALK
+`ifndef TGEN_MUTANT_LATE_WALK
+           || kind == OP_DECIDE
+`endif
+           ;
+  endfunction
+
   function automatic logic walk_in_flight(input logic [10:0] flow);
     logic busy;
-    busy = (s1_valid && s1_op.flow == flow && (s1_op.kind == OP_RECEIVE || s1_op.kind == OP_WALK))
-        || (s2_valid && s2_op.flow == flow && (s2_op.kind == OP_RECEIVE || s2_op.kind == OP_WALK))
-        || (s3_valid && s3_op.flow == flow && (s3_op.kind == OP_RECEIVE || s3_op.kind == OP_WALK))
-        || (s4_valid && s4_op.flow == flow && (s4_op.kind == OP_RECEIVE || s4_op.kind == OP_WALK))
-        || (s5_valid && s5_op.flow == flow && (s5_op.kind == OP_RECEIVE || s5_op.kind == OP_WALK))
-        || (s6_valid && s6_op.flow == flow && (s6_op.kind == OP_RECEIVE || s6_op.kind == OP_WALK
-`ifndef TGEN_MUTANT_LATE_WALK
-                                               || s6_op.kind == OP_DECIDE
-`endif
-                                               ))
+    busy = (s1_valid && s1_op.flow == flow && walks(s1_op.kind))
+        || (s2_valid && s2_op.flow == flow && walks(s2_op.kind))
+        || (s3_valid && s3_op.flow == flow && walks(s3_op.kind))
+        || (s4_valid && s4_op.flow == flow && walks(s4_op.kind))
+        || (s5_valid && s5_op.flow == flow && walks(s5_op.kind))
+        || (s6_valid && s6_op.flow == flow && walks(s6_op.kind))
         || (out_valid && out_result.follow_valid && out_result.follow.walk && out_flow == flow)
         || (candidate_valid[C_FOLLOW] && follow_waiting.kind == OP_WALK && follow_waiting.flow == flow);
     for (int i = 0; i < 16; i++) busy = busy || (walk_queued[i] && walk_queued_flow[i] == flow);
@@ -694,18 +724,23 @@ module tgen_gate_engine
   end
 
   // Flow matches between candidates, for the check against stage 1, which
-  // holds the candidate granted in the cycle before
+  // holds the candidate granted in the cycle before. The candidate's flow is
+  // also matched against write-back and the output register, which is where
+  // the operation it meets will be when the candidate is in stage 1, so the
+  // entry forwards of distances 5 and 6 start from registered matches.
   logic [CANDIDATES-1:0][CANDIDATES-1:0] same_flow;
+  logic [CANDIDATES-1:0]                 candidate_write_back, candidate_output;
 
   for (genvar i = 0; i < CANDIDATES; i++) begin : flow_matches
     always_ff @(posedge clk) begin
-      candidate_near[i] <= s1_valid && s1_op.flow == next_flow[i];
-      candidate_far[i]  <= (s2_valid && s2_op.flow == next_flow[i]) || (s3_valid && s3_op.flow == next_flow[i])
-                           || (s4_valid && s4_op.flow == next_flow[i])
+      candidate_near[i]       <= s1_valid && s1_op.flow == next_flow[i];
 `ifndef TGEN_MUTANT_NO_BYPASS2
-                           || (s5_valid && s5_op.flow == next_flow[i])
+      candidate_far[i]        <= s2_valid && s2_op.flow == next_flow[i];
+`else
+      candidate_far[i]        <= 1'b0;
 `endif
-                           ;
+      candidate_write_back[i] <= s5_valid && s5_op.flow == next_flow[i];
+      candidate_output[i]     <= s6_valid && s6_flow == next_flow[i];
     end
 
     for (genvar j = 0; j < CANDIDATES; j++) begin : pairs
@@ -756,7 +791,7 @@ module tgen_gate_engine
     end
   end
 
-  // Issue: a candidate may go when no stage from 1 to 6 holds its flow. A
+  // Issue: a candidate may go when no stage from 1 to 3 holds its flow. A
   // clear step never meets another operation.
   always_comb begin
     for (int i = 0; i < CANDIDATES; i++)
@@ -886,9 +921,8 @@ module tgen_gate_engine
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
     end
-    s2_op     <= s1_op;
-    s3_op     <= s2_op;
-    entry_raw <= entry_read;
+    s2_op <= s1_op;
+    s3_op <= s2_op;
   end
 
   tgen_engine_ram #(.WIDTH($bits(flow_entry_t)), .DEPTH_LOG2(11)) flow_table (
@@ -901,8 +935,49 @@ module tgen_gate_engine
     .rdata (entry_read)
   );
 
-  // Loop: metadata read. The hold keeps every earlier write of the flow
-  // landed before this entry was read, so the entry needs no bypass.
+  // Entry forwards. A write of the flow from 5 cycles ahead lands one edge
+  // after this read and one from 6 cycles ahead on the same edge, so the
+  // entry register takes the output register's word instead, or is cleared
+  // while a copy of that word one cycle later is ORed in at stage 3. The
+  // three sources then cost two LUTs a bit, and every wide select and clear
+  // starts at a flip-flop.
+  logic        forward_write_back, forward_output, forward_near, forward_near_address;
+  flow_entry_t output_history, late_output_entry, entry;
+
+  always_ff @(posedge clk) begin
+    if (rst || held) begin
+      forward_write_back <= 1'b0;
+      forward_output     <= 1'b0;
+      forward_near       <= 1'b0;
+    end else begin
+`ifndef ENGINE_DROP_BYPASS_D5
+      forward_write_back <= (granted & candidate_write_back) != '0 && s6_valid && s6_result.entry_write;
+`endif
+`ifndef ENGINE_DROP_BYPASS_D6
+      forward_output     <= (granted & candidate_output) != '0 && out_valid && out_result.entry_write;
+`endif
+`ifndef ENGINE_DROP_BYPASS_D4
+      forward_near       <= s2_valid && s6_valid && s6_result.entry_write && s2_op.flow == s6_flow;
+`endif
+    end
+    output_history <= out_result.entry;
+
+    // Own copy for the slot-table address, without the reset so that
+    // synthesis keeps it apart from the 422-bit select
+`ifndef ENGINE_DROP_BYPASS_D4
+    forward_near_address <= s2_valid && s6_valid && s6_result.entry_write && s2_op.flow == s6_flow;
+`else
+    forward_near_address <= 1'b0;
+`endif
+
+    if (forward_output) entry_raw <= '0;
+    else                entry_raw <= forward_write_back ? out_result.entry : entry_read;
+    late_output_entry <= forward_output ? output_history : '0;
+  end
+
+  assign entry = forward_near ? out_result.entry : entry_raw | late_output_entry;
+
+  // Loop: metadata read, through the forwarded pointers
   logic        uses_cursor, uses_head;
   flow_entry_t s4_entry, s5_entry;
   logic [8:0]  meta_address;
@@ -913,9 +988,17 @@ module tgen_gate_engine
   end
 
   always_comb begin
-    logic [7:0] cursor, head;
-    cursor       = s3_op.port ? entry_raw.port[1].cursor : entry_raw.port[0].cursor;
-    head         = s3_op.port ? entry_raw.port[1].head : entry_raw.port[0].head;
+    logic [7:0] cursor, head, cursor_forward, head_forward;
+    cursor         = s3_op.port ? entry_raw.port[1].cursor | late_output_entry.port[1].cursor
+                                : entry_raw.port[0].cursor | late_output_entry.port[0].cursor;
+    head           = s3_op.port ? entry_raw.port[1].head | late_output_entry.port[1].head
+                                : entry_raw.port[0].head | late_output_entry.port[0].head;
+    cursor_forward = s3_op.port ? out_result.entry.port[1].cursor : out_result.entry.port[0].cursor;
+    head_forward   = s3_op.port ? out_result.entry.port[1].head : out_result.entry.port[0].head;
+    if (forward_near_address) begin
+      cursor = cursor_forward;
+      head   = head_forward;
+    end
     meta_address = {s3_op.port, uses_cursor ? cursor : uses_head ? head : s3_op.slot};
   end
 
@@ -958,18 +1041,59 @@ module tgen_gate_engine
   prepared_t   prepared, s5_prepared, s6_prepared;
   port_list_t  s4_own_list, s4_other_list, s5_own_list, s5_other_list, s6_own_list, s6_other_list;
   direction_t  s4_own_dir, s4_sender_dir, s5_own_dir, s5_sender_dir, s6_own_dir, s6_sender_dir;
+  direction_t  sender_dir;
+  logic [31:0] s4_received_progress;
   flow_entry_t s6_entry;
   decision_t   decision, s6_decision;
 
   tgen_engine_prepare prepare (
-    .op       (s4_op),
-    .entry    (s4_entry),
-    .list     (s4_own_list),
-    .own      (s4_own_dir),
-    .sender   (s4_sender_dir),
-    .timeout  (timeout),
-    .prepared (prepared)
+    .op                (s4_op),
+    .entry             (s4_entry),
+    .list              (s4_own_list),
+    .own               (s4_own_dir),
+    .sender            (s4_sender_dir),
+    .received_progress (s4_received_progress),
+    .timeout           (timeout),
+    .prepared          (prepared)
   );
+
+  // The slot stamp and next pointer written by the operation 4 cycles ahead
+  // land on the edge of this read. The write is kept a cycle, and stage 4
+  // takes it when the addresses match.
+  logic [8:0] s4_meta_address;
+  logic       stamp_written, next_written;
+  logic [8:0] stamp_written_address, next_written_address;
+  stamp_t     stamp_written_value;
+  logic [7:0] next_written_value;
+  logic       stamp_forward, next_forward;
+
+  always_ff @(posedge clk) begin
+    if (rst || held) begin
+      stamp_written <= 1'b0;
+      next_written  <= 1'b0;
+    end else begin
+      stamp_written <= out_valid && out_result.stamp_write;
+      next_written  <= out_valid && out_result.next_write;
+    end
+    s4_meta_address       <= meta_address;
+    stamp_written_address <= out_result.stamp_address;
+    stamp_written_value   <= out_result.stamp;
+    next_written_address  <= out_result.next_address;
+    next_written_value    <= out_result.next;
+  end
+
+  // The sender's progress in received space, for stage 4's compares
+  assign sender_dir = s3_op.port ? entry.dir[0] : entry.dir[1];
+
+  always_ff @(posedge clk) s4_received_progress <= sender_dir.seq_progress + sender_dir.offset;
+
+`ifndef ENGINE_DROP_SLOT_BYPASS
+  assign stamp_forward = stamp_written && stamp_written_address == s4_meta_address;
+  assign next_forward  = next_written && next_written_address == s4_meta_address;
+`else
+  assign stamp_forward = 1'b0;
+  assign next_forward  = 1'b0;
+`endif
 
   always_ff @(posedge clk) begin
     if (rst || held) begin
@@ -980,11 +1104,11 @@ module tgen_gate_engine
       s5_valid <= s4_valid;
     end
     s4_op         <= s3_op;
-    s4_entry      <= entry_raw;
-    s4_own_list   <= s3_op.port ? entry_raw.port[1] : entry_raw.port[0];
-    s4_other_list <= s3_op.port ? entry_raw.port[0] : entry_raw.port[1];
-    s4_own_dir    <= s3_op.port ? entry_raw.dir[1] : entry_raw.dir[0];
-    s4_sender_dir <= s3_op.port ? entry_raw.dir[0] : entry_raw.dir[1];
+    s4_entry      <= entry;
+    s4_own_list   <= s3_op.port ? entry.port[1] : entry.port[0];
+    s4_other_list <= s3_op.port ? entry.port[0] : entry.port[1];
+    s4_own_dir    <= s3_op.port ? entry.dir[1] : entry.dir[0];
+    s4_sender_dir <= sender_dir;
     s5_op         <= s4_op;
     s5_entry      <= s4_entry;
     s5_prepared   <= prepared;
@@ -993,8 +1117,8 @@ module tgen_gate_engine
     s5_own_dir    <= s4_own_dir;
     s5_sender_dir <= s4_sender_dir;
     s5_meta.info  <= info_raw;
-    s5_meta.stamp <= stamp_raw;
-    s5_meta.next  <= next_raw;
+    s5_meta.stamp <= stamp_forward ? stamp_written_value : stamp_raw;
+    s5_meta.next  <= next_forward ? next_written_value : next_raw;
   end
 
   // Loop: compute, the compares and the choices

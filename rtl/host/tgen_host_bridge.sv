@@ -203,7 +203,11 @@ module tgen_host_bridge (
   logic        count_packet_out;
   logic [1:0]  count_drain_block, count_drain_framing;
 
-  assign status_bits = {22'd0, 1'b0, domain_in_reset[2:0], rx_link_up_s, fill_error_s};
+  logic request_dropped_flag;
+
+  // A dropped register request is flagged in the status word, because a host
+  // waiting for the response of a dropped read would otherwise never learn of it
+  assign status_bits = {21'd0, request_dropped_flag, 1'b0, domain_in_reset[2:0], rx_link_up_s, fill_error_s};
 
   tgen_host_transmitter transmitter (
     .clk                 (clk),
@@ -249,6 +253,7 @@ module tgen_host_bridge (
     .pll_locked            (pll_locked_s),
     .wakeup_level          (wakeup_s),
     .error_events          (error_events),
+    .request_dropped_flag  (request_dropped_flag),
     .count_packet_in       (count_packet_in),
     .count_packet_out      (count_packet_out),
     .count_fill_dropped    (count_fill_dropped),

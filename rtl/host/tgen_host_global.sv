@@ -31,6 +31,7 @@ module tgen_host_global #(
   input  logic        wakeup_level,
 
   input  logic [6:0]  error_events,
+  output logic        request_dropped_flag,
 
   input  logic        count_packet_in,
   input  logic        count_packet_out,
@@ -85,6 +86,8 @@ module tgen_host_global #(
     if (rst) bridge_errors <= '0;
     else     bridge_errors <= (bridge_errors & ~(clear_errors ? wdata[6:0] : 7'd0)) | error_events_q;
   end
+
+  assign request_dropped_flag = bridge_errors[2];
 
   // Soft reset pulses
   logic [7:0] pulse_timer;

@@ -3,7 +3,7 @@
 // packet is gathered whole in one of two buffer slots before its header goes out,
 // so a slow drain stream never holds the bus in mid-packet. At each packet boundary
 // an overdue status packet goes first, then a read response, then a status packet
-// for a credit change, then a gathered drain packet.
+// for a credit or error change, then a gathered drain packet.
 module tgen_host_transmitter #(
   parameter int STATUS_MIN_CYCLES    = 110,
   parameter int STATUS_PERIOD_CYCLES = 8500,
@@ -65,14 +65,18 @@ module tgen_host_transmitter #(
     end
   end
 
-  // Status schedule
+  // Status schedule. The fill error and request dropped flags of the status
+  // word bring a packet when they change, as the credit counts do.
+  localparam logic [31:0] STATUS_EVENTS = 32'h0000_0403;
+
   logic [13:0]      status_age;
   logic [1:0][15:0] sent_credit;
-  logic             status_overdue, status_due, status_start;
+  logic [31:0]      sent_events;
+  logic             status_overdue, status_due, status_start, status_change;
 
+  assign status_change  = credit_count != sent_credit || (status_bits & STATUS_EVENTS) != sent_events;
   assign status_overdue = status_age >= 14'(STATUS_PERIOD_CYCLES);
-  assign status_due     = status_overdue
-                       || (status_age >= 14'(STATUS_MIN_CYCLES) && credit_count != sent_credit);
+  assign status_due     = status_overdue || (status_age >= 14'(STATUS_MIN_CYCLES) && status_change);
 
   always_ff @(posedge clk) begin
     if (rst)                 status_age <= 14'(STATUS_PERIOD_CYCLES);
@@ -258,6 +262,7 @@ module tgen_host_transmitter #(
       send_slot   <= 1'b0;
       read_index  <= '0;
       sent_credit <= '0;
+      sent_events <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -267,6 +272,7 @@ module tgen_host_transmitter #(
           end else if (status_due) begin
             state           <= STATUS_HEADER;
             sent_credit     <= credit_count;
+            sent_events     <= status_bits & STATUS_EVENTS;
             status_snapshot <= status_bits;
           end else if (slot_full[send_slot]) begin
             state <= DRAIN_HEADER;

@@ -3,8 +3,9 @@
 // Capture records from the receive side and report records built from engine
 // reports are staged and written into the port's capture ring, reports only
 // between records. A record or report that finds the ring full is dropped and
-// counted. A partly filled line is written after FLUSH_CYCLES, so a quiet port
-// still reaches the drain engine in time.
+// counted, and so is a record that arrives before the ring has started. A
+// partly filled line is written after FLUSH_CYCLES, so a quiet port still
+// reaches the drain engine in time.
 module tgen_capture_ring_writer
   import tgen_pkg::*;
   import tgen_mem_pkg::*;
@@ -144,7 +145,7 @@ module tgen_capture_ring_writer
               state <= RECORD;
             end else begin
               state          <= DROP;
-              record_dropped <= run;
+              record_dropped <= 1'b1;
             end
           end
         end

@@ -3,10 +3,11 @@
 // The engine parses replay blocks from the channel's word stream and writes their
 // records into the replay ring of the block's port, beyond the committed write
 // pointer. The CRC is taken from the SDRAM write stream, and only when the last
-// line is written and the CRC matches is the pointer moved on, so the reader never
-// sees a record of a bad block. A credit returns for every 256 bytes that leave
-// the fill buffer (header words when taken, records once written, dropped words
-// when dropped), but never while a block waits for room in its ring.
+// line is written, the CRC matches and no record has a gap above 2^31 - 1 is
+// the pointer moved on, so the reader never sees a record of a bad block. A
+// credit returns for every 256 bytes that leave the fill buffer (header words
+// when taken, records once written, dropped words when dropped), but never
+// while a block waits for room in its ring.
 module tgen_fill_engine
   import tgen_pkg::*;
   import tgen_mem_pkg::*;
@@ -70,6 +71,7 @@ module tgen_fill_engine
   logic [4:0]  check_wait;
   logic        check_zero;
   logic        crc_good, crc_zero, sequence_good;
+  logic        gap_bad;
 
   // The compares settle for several cycles before they are used
   always_ff @(posedge clk) begin
@@ -198,6 +200,7 @@ module tgen_fill_engine
       check_zero     <= 1'b0;
       committed[0]   <= '0;
       committed[1]   <= '0;
+      gap_bad        <= 1'b0;
       stage_restart  <= 1'b0;
       block_done     <= 1'b0;
       block_error    <= 1'b0;
@@ -234,6 +237,7 @@ module tgen_fill_engine
                 words_left <= {record_count, 4'd0};
                 last_word  <= 1'b0;
                 record_end <= 1'b0;
+                gap_bad    <= 1'b0;
                 if (!header_good) begin
                   block_error <= 1'b1;
                   hunting     <= 1'b1;
@@ -272,7 +276,7 @@ module tgen_fill_engine
             check_wait <= check_wait - 1'b1;
             check_zero <= check_wait == 5'd1;
           end else begin
-            if (crc_good) begin
+            if (crc_good && !gap_bad) begin
               committed[port] <= stage_written;
               block_done      <= 1'b1;
             end else begin
@@ -290,6 +294,9 @@ module tgen_fill_engine
 
           default: state <= HEADER;
         endcase
+
+        // Word 1 of a record is its gap, which the engine compares modulo 2^32
+        if (stage_valid && words_left[3:0] == 4'hF && fill_data[31]) gap_bad <= 1'b1;
 
         // The next word starts a record when this one ends the last. The last
         // and record end flags are compared a word ahead.

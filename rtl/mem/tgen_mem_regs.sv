@@ -58,7 +58,7 @@ module tgen_mem_regs
   input  logic [15:0]          credits [2],
   input  logic                 sdram_ready,
   input  logic                 running,
-  output logic                 capture_written
+  output logic [1:0]           fill_error
 );
 
   // Counters live in LUT RAM indexed by offset[6:2]. Events wait in small
@@ -81,6 +81,8 @@ module tgen_mem_regs
   logic             clearing, update_write, sweep_hold;
   logic [31:0]      counters [32];
   logic [1:0]       fill_sticky;
+
+  assign fill_error = fill_sticky;
 
   // A request is taken into registers and decoded in the next cycle. A ring
   // write lands in the cycle after that, and the response leaves a cycle later.
@@ -244,7 +246,6 @@ module tgen_mem_regs
         pointer_pick[p] <= '0;
       end
       fill_sticky     <= '0;
-      capture_written <= 1'b0;
       config_held     <= 1'b0;
       config_capture  <= 1'b0;
       config_size     <= 1'b0;
@@ -301,7 +302,6 @@ module tgen_mem_regs
       end
 
       // Ring write and read value
-      capture_written <= pending && config_held && config_capture;
       if (pending) begin
         config_held <= 1'b0;
         if (config_held && config_size) begin

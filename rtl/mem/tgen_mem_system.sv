@@ -4,10 +4,9 @@
 // ring writers, four replay readers, two fill engines and two drain engines.
 // A rising arm waits until no transfer is in flight, clears every replay ring
 // pointer and credit count, and then lets the clients run. The capture rings
-// and drain engines start with the first session after a reset that follows a
-// write of a capture ring register, and then keep running through later
-// sessions, so records and abort reports not yet drained when the host
-// re-arms are kept.
+// and drain engines start with the first session after a reset that the host
+// arms from a stopped replay, and then keep running through later sessions,
+// so records and abort reports not yet drained when the host re-arms are kept.
 module tgen_mem_system
   import tgen_pkg::*;
   import tgen_mem_pkg::*;
@@ -23,6 +22,7 @@ module tgen_mem_system
   input  logic              rst,
   input  logic [47:0]       ts,
   input  logic              arm,
+  input  logic              session_abort,
 
   // Free slots from the engines
   input  logic [3:0]        slot_valid,
@@ -56,6 +56,7 @@ module tgen_mem_system
   input  logic [1:0][31:0]  fill_data,
   output logic [1:0]        fill_ready,
   output logic [1:0][15:0]  fill_credits,
+  output logic [1:0]        fill_error,
 
   // Drain channels
   output logic [1:0]        drain_valid,
@@ -122,11 +123,11 @@ module tgen_mem_system
   logic [RING_BITS-1:0] capture_difference [4];
 
   // Session control
-  logic       armed, run, starting, clear, quiescent, capture_run, capture_written;
+  logic       armed, run, starting, clear, quiescent, capture_run;
   logic [3:0] capture_busy, reader_busy;
   logic [1:0] fill_busy, drain_busy;
 
-  tgen_sync #(.WIDTH(1), .STAGES(2)) arm_sync (.clk(clk), .d(arm), .q(armed));
+  tgen_sync #(.WIDTH(1), .STAGES(2)) arm_sync (.clk(clk), .d(arm && !session_abort), .q(armed));
 
   // Registered, because a session starts only from a stopped replay side and a
   // cycle later does no harm
@@ -135,12 +136,13 @@ module tgen_mem_system
                  && capture_busy == 0 && reader_busy == 0 && fill_busy == 0 && drain_busy == 0;
   end
 
-  // The capture rings start with the first session that follows a write of a
-  // capture ring register. The transmit side keeps its arm through a clk_mem
-  // reset, so a session can restart at once with the ring registers at their
-  // reset values, and records written then would land outside the rings that
-  // the host programs next.
-  logic capture_configured;
+  // The capture rings start with the first session that begins after the
+  // session level has been seen low, taken before the abort gate, because the
+  // abort lowers the gated level after every reset. The transmit side keeps
+  // its arm through a clk_mem reset, so a session can resume at once with the
+  // ring registers at their reset values, and records written then would land
+  // outside the rings that the host programs before it arms again.
+  logic capture_allowed;
 
   logic run_next, starting_next, clear_next, capture_run_next;
 
@@ -148,7 +150,7 @@ module tgen_mem_system
     run_next         = run;
     starting_next    = starting;
     clear_next       = 1'b0;
-    capture_run_next = capture_run || (clear && capture_configured);
+    capture_run_next = capture_run || (clear && capture_allowed);
     if (!armed) begin
       run_next      = 1'b0;
       starting_next = 1'b0;
@@ -163,13 +165,13 @@ module tgen_mem_system
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      capture_configured <= 1'b0;
+      capture_allowed    <= 1'b0;
       capture_run        <= 1'b0;
       run                <= 1'b0;
       starting           <= 1'b0;
       clear              <= 1'b0;
     end else begin
-      if (capture_written) capture_configured <= 1'b1;
+      if (!arm) capture_allowed <= 1'b1;
       capture_run <= capture_run_next;
       run         <= run_next;
       starting    <= starting_next;
@@ -486,7 +488,7 @@ module tgen_mem_system
   assign drain_crc[1] = block_crc[3];
 
   // Fill and drain engines per pair
-  logic [1:0]  fill_done, fill_error;
+  logic [1:0]  fill_done, block_error;
   logic [1:0]  drain_sent [2];
   logic [15:0] credits [2];
 
@@ -534,7 +536,7 @@ module tgen_mem_system
       .crc         (fill_crc[k]),
       .credits     (credits[k]),
       .block_done  (fill_done[k]),
-      .block_error (fill_error[k]),
+      .block_error (block_error[k]),
       .busy        (fill_busy[k]),
       .req_valid   (client_req[CLIENT_FILL + k]),
       .req_offset  (client_offset[CLIENT_FILL + k]),
@@ -612,7 +614,7 @@ module tgen_mem_system
     .capture_write    (capture_write),
     .capture_read     (capture_read),
     .fill_block_done  (fill_done),
-    .fill_block_error (fill_error),
+    .fill_block_error (block_error),
     .capture_dropped  (capture_dropped),
     .replay_record    (record_sent),
     .drain_block      ({drain_sent[1], drain_sent[0]}),
@@ -620,7 +622,7 @@ module tgen_mem_system
     .credits          (credits),
     .sdram_ready      (sdram_ready),
     .running          (run),
-    .capture_written  (capture_written)
+    .fill_error       (fill_error)
   );
 
 endmodule

@@ -1,7 +1,8 @@
 // Receive path of one port: RGMII input, MAC, parser and classifier, capture
 // FIFO, statistics and the register block of the rx unit. Receive events leave
-// through a one-entry output register. An event that finds it still occupied
-// is dropped and counted, so the engine can never stall the MAC.
+// through a one-entry output register, and every new event takes it over. When
+// the event FIFO refuses the event waiting there, that one is lost and counted,
+// so the engine can never stall the MAC.
 module tgen_rx_port
   import tgen_pkg::*;
 #(
@@ -152,17 +153,18 @@ module tgen_rx_port
     .count_mismatch       (count_mismatch)
   );
 
-  // Event output. The register is loaded only when it was empty at the start
-  // of the cycle, so its wide enable comes from local flops and not from the
-  // event FIFO, which can sit by the engine. An event that meets the FIFO
-  // taking the previous one in the same cycle is therefore dropped too.
+  // Event output. A new event always loads the register, so its wide enable
+  // is the parser's valid alone and never waits for the event FIFO, which can
+  // sit by the engine. The FIFO samples the register on the same edge, so an
+  // event that it takes in that cycle is kept, and only one that it refuses is
+  // overwritten and counted as dropped.
   logic event_sent, event_dropped;
 
-  assign event_sent    = parsed_event_valid && !event_valid;
-  assign event_dropped = parsed_event_valid && event_valid;
+  assign event_sent    = event_valid && event_ready;
+  assign event_dropped = parsed_event_valid && event_valid && !event_ready;
 
   always_ff @(posedge clk) begin
-    if (event_sent) begin
+    if (parsed_event_valid) begin
       event_valid <= 1'b1;
       rx_event    <= parsed_event;
     end else if (event_ready) begin

@@ -395,6 +395,11 @@ module tgen_top
     );
   end
 
+  // Sweep passes count from the start of replay
+  logic run_gate;
+
+  tgen_sync #(.WIDTH(1)) run_to_gate (.clk(clk_gate), .d(run), .q(run_gate));
+
   // Gating engines
   logic [1:0]      engine_report_valid, engine_report_ready, mem_report_valid, mem_report_ready;
   report_t [1:0]   engine_report, mem_report;
@@ -405,6 +410,7 @@ module tgen_top
       .rst            (rst_engine[pair]),
       .abort          (abort_engine[pair]),
       .ts             (ts_gate),
+      .replay         (run_gate),
       .event_valid    (gate_event_valid[2*pair +: 2]),
       .event_ready    (gate_event_ready[2*pair +: 2]),
       .rx_event       (gate_event[2*pair +: 2]),
@@ -558,6 +564,7 @@ module tgen_top
   logic [1:0]       host_fill_valid, host_fill_ready, mem_fill_valid, mem_fill_ready;
   logic [1:0][31:0] host_fill_data, mem_fill_data;
   logic [1:0][15:0] fill_credits_mem, fill_credits_host;
+  logic [1:0]       fill_error_mem;
   logic [1:0]       mem_drain_valid, mem_drain_ready, mem_drain_last;
   logic [1:0][31:0] mem_drain_data;
   logic [1:0]       host_drain_valid, host_drain_ready, host_drain_last;
@@ -578,7 +585,8 @@ module tgen_top
     .clk_out       (clk_mem_out),
     .rst           (rst_memory),
     .ts            (ts_mem),
-    .arm           (arm_mem && !abort_mem),
+    .arm           (arm_mem),
+    .session_abort (abort_mem),
     .slot_valid    (mem_slot_valid),
     .slot          (mem_slot),
     .slot_ready    (mem_slot_ready),
@@ -600,6 +608,7 @@ module tgen_top
     .fill_data     (mem_fill_data),
     .fill_ready    (mem_fill_ready),
     .fill_credits  (fill_credits_mem),
+    .fill_error    (fill_error_mem),
     .drain_valid   (mem_drain_valid),
     .drain_data    (mem_drain_data),
     .drain_last    (mem_drain_last),
@@ -741,7 +750,7 @@ module tgen_top
     .reg_rsp_error    (host_rsp_error),
     .unit_in_reset    (unit_in_reset),
     .credit_count     (fill_credits_host),
-    .fill_error       (2'b00),
+    .fill_error       (fill_error_mem),
     .rx_link_up       (link_up_rx),
     .rx_clock_present (rx_present),
     .pll_locked       ({lock_gate, lock_host, lock_mem, lock_tx}),

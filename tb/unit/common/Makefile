@@ -4,8 +4,8 @@ BUILD ?= $(ROOT)/build/unit/common
 COMMON := $(ROOT)/rtl/common
 VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style
 
-.PHONY: test
-test:
+.PHONY: test guard-mutant
+test: guard-mutant
 	mkdir -p $(BUILD)
 	$(VERILATOR) --top-module tb_async_fifo \
 	  --Mdir $(BUILD)/fifo $(COMMON)/tgen_sync.sv $(COMMON)/tgen_reset_sync.sv $(COMMON)/tgen_async_fifo.sv \
@@ -35,3 +35,17 @@ test:
 	  $(COMMON)/tgen_reg_crossing.sv --top tgen_reg_crossing; synth -top tgen_reg_crossing; \
 	  write_json $(BUILD)/crossing.json"
 	python3 crossing_paths.py $(BUILD)/crossing.json
+
+# A copy of the register crossing without the request_taken term of
+# req_fifo_ready must fail the tag queue check of the crossing testbench
+guard-mutant:
+	mkdir -p $(BUILD)/guard_mutant
+	sed 's/ && !request_taken//' $(COMMON)/tgen_reg_crossing.sv > $(BUILD)/guard_mutant/tgen_reg_crossing.sv
+	! cmp -s $(COMMON)/tgen_reg_crossing.sv $(BUILD)/guard_mutant/tgen_reg_crossing.sv
+	$(VERILATOR) --top-module tb_reg_crossing -GUNIT_HALF=5.555 \
+	  --Mdir $(BUILD)/guard_mutant/sim $(COMMON)/tgen_reset_sync.sv $(COMMON)/tgen_async_fifo.sv \
+	  $(BUILD)/guard_mutant/tgen_reg_crossing.sv tb_reg_crossing.sv > $(BUILD)/guard_mutant/build.log
+	$(BUILD)/guard_mutant/sim/Vtb_reg_crossing > $(BUILD)/guard_mutant/run.log || true
+	grep -q 'the unit holds 5 unanswered requests' $(BUILD)/guard_mutant/run.log
+	! grep -q '^PASS' $(BUILD)/guard_mutant/run.log
+	@echo "register crossing guard mutant caught"

@@ -69,6 +69,7 @@ module tb_reg_crossing #(
   bit          busy = 0;
   int          answer_delay_max = 4;
   bit          slow = 0;
+  int          slow_cycles = 400;
   int          unit_cycle = 0;
 
   typedef struct {
@@ -105,7 +106,7 @@ module tb_reg_crossing #(
         answer.error = reg_req_addr[15:6] != '0;
         answer.rdata = {16'(number), reg_req_write || answer.error ? 16'h0 : unit_regs[index]};
         if (reg_req_write && !answer.error) unit_regs[index] = reg_req_wdata[15:0];
-        answer.due = unit_cycle + (slow ? 400 : 1 + int'($urandom % answer_delay_max));
+        answer.due = unit_cycle + (slow ? slow_cycles : 1 + int'($urandom % answer_delay_max));
         answers.push_back(answer);
       end
 
@@ -286,6 +287,8 @@ module tb_reg_crossing #(
     #0.1 rst_host = 0;
   endtask
 
+  `include "tb_reg_crossing_tags.svh"
+
   int          got, number;
   logic [15:0] value;
   int          round_trip;
@@ -317,6 +320,8 @@ module tb_reg_crossing #(
     repeat (3000) @(posedge clk_unit);
     if (stale < 4) fail($sformatf("only %0d stale answers after the slow ones", stale));
     traffic(50);
+
+    fifth_behind_a_take();
 
     // Unit reset in mid-traffic. The access in flight gets status 1 or
     // completes before the reset, and nothing refused is performed later.

@@ -14,41 +14,54 @@ RTL := $(ROOT)/rtl/common/tgen_pkg.sv \
        $(ROOT)/rtl/engine/tgen_gate_engine.sv
 
 TB := tb_gate_engine.sv tb_gate_engine_tests.svh tb_gate_engine_features.svh tb_gate_engine_order.svh \
-      tb_gate_engine_latewalk.svh tb_gate_engine_ahead.svh
+      tb_gate_engine_latewalk.svh tb_gate_engine_ahead.svh tb_gate_engine_forward.svh
 
 VERILATE = verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
            -DTGEN_SIM --top-module tb_gate_engine
 
-.PHONY: test mutant mutant-late-walk lint clean
+.PHONY: test mutant mutants lint clean
 
 test: $(BUILD)/sim/Vtb_gate_engine
 	$(BUILD)/sim/Vtb_gate_engine | tee $(BUILD)/tb_gate_engine.log
 	grep -q "^PASS tb_gate_engine" $(BUILD)/tb_gate_engine.log
 
-# The build without the second-history entry bypass must fail the test
-mutant: $(BUILD)/mutant/Vtb_gate_engine
-	! $(BUILD)/mutant/Vtb_gate_engine > $(BUILD)/tb_gate_engine_mutant.log 2>&1
-	grep "^FAIL" $(BUILD)/tb_gate_engine_mutant.log | head -5
-	grep -q "^FAIL loop distance, variant 0, k 5" $(BUILD)/tb_gate_engine_mutant.log
-
-# The build whose walk check leaves out a decision in stage 6 must fail the
-# late-walk test
-mutant-late-walk: $(BUILD)/mutant-late-walk/Vtb_gate_engine
-	! $(BUILD)/mutant-late-walk/Vtb_gate_engine +only=late > $(BUILD)/tb_gate_engine_mutant_late_walk.log 2>&1
-	grep "^FAIL" $(BUILD)/tb_gate_engine_mutant_late_walk.log | head -5
-	grep -q "^FAIL late walk, offset" $(BUILD)/tb_gate_engine_mutant_late_walk.log
-
 $(BUILD)/sim/Vtb_gate_engine: $(RTL) $(TB)
 	mkdir -p $(BUILD)/sim
 	$(VERILATE) -Mdir $(BUILD)/sim -o Vtb_gate_engine $(RTL) tb_gate_engine.sv
 
-$(BUILD)/mutant/Vtb_gate_engine: $(RTL) $(TB)
-	mkdir -p $(BUILD)/mutant
-	$(VERILATE) -DTGEN_MUTANT_NO_BYPASS2 -Mdir $(BUILD)/mutant -o Vtb_gate_engine $(RTL) tb_gate_engine.sv
+# Each mutant build must fail the testbench, at the named test. The hold of
+# stages 1 and 2 only lets two operations of a flow enter three cycles
+# apart, and the others drop one forward each.
+MUTANTS := hold-short drop-bypass-d4 drop-bypass-d5 drop-bypass-d6 drop-slot-bypass late-walk
 
-$(BUILD)/mutant-late-walk/Vtb_gate_engine: $(RTL) $(TB)
-	mkdir -p $(BUILD)/mutant-late-walk
-	$(VERILATE) -DTGEN_MUTANT_LATE_WALK -Mdir $(BUILD)/mutant-late-walk -o Vtb_gate_engine $(RTL) tb_gate_engine.sv
+DEFINE_hold-short       := TGEN_MUTANT_NO_BYPASS2
+DEFINE_drop-bypass-d4   := ENGINE_DROP_BYPASS_D4
+DEFINE_drop-bypass-d5   := ENGINE_DROP_BYPASS_D5
+DEFINE_drop-bypass-d6   := ENGINE_DROP_BYPASS_D6
+DEFINE_drop-slot-bypass := ENGINE_DROP_SLOT_BYPASS
+DEFINE_late-walk        := TGEN_MUTANT_LATE_WALK
+
+EXPECT_hold-short       := ^FAIL loop distance, variant 1, k 1 at cycle [0-9]*: operations 3 cycles apart
+EXPECT_drop-bypass-d4   := ^FAIL loop distance, variant 1, k 1 .*record 1 not handed over
+EXPECT_drop-bypass-d5   := ^FAIL loop distance, variant 1, k 6 .*record 1 not handed over
+EXPECT_drop-bypass-d6   := ^FAIL loop distance, variant 1, k 7 .*record 1 not handed over
+EXPECT_drop-slot-bypass := ^FAIL flows F and G .*hand-over of free slot
+EXPECT_late-walk        := ^FAIL late walk, offset
+
+ONLY_late-walk := +only=late
+
+mutant: mutant-hold-short
+
+mutants: $(addprefix mutant-,$(MUTANTS))
+
+mutant-%: $(BUILD)/mutant-%/Vtb_gate_engine
+	! $< $(ONLY_$*) > $(BUILD)/tb_gate_engine_mutant_$*.log 2>&1
+	grep "^FAIL" $(BUILD)/tb_gate_engine_mutant_$*.log | head -5
+	grep -q "$(EXPECT_$*)" $(BUILD)/tb_gate_engine_mutant_$*.log
+
+$(BUILD)/mutant-%/Vtb_gate_engine: $(RTL) $(TB)
+	mkdir -p $(BUILD)/mutant-$*
+	$(VERILATE) -D$(DEFINE_$*) -Mdir $(BUILD)/mutant-$* -o Vtb_gate_engine $(RTL) tb_gate_engine.sv
 
 lint:
 	verilator --lint-only -Wall $(RTL) --top-module tgen_gate_engine

@@ -44,7 +44,7 @@ module tb_gate_engine;
   logic [31:0]      reg_rsp_rdata;
 
   tgen_gate_engine #(.PAIR(0), .MS_TICKS(MS)) engine (
-    .clk(clk), .rst(rst), .abort(abort), .ts(ts),
+    .clk(clk), .rst(rst), .abort(abort), .ts(ts), .replay(1'b1),
     .event_valid(event_valid), .event_ready(event_ready), .rx_event(rx_event),
     .rec_valid(rec_valid), .rec_ready(rec_ready), .rec_msg(rec_msg),
     .txr_valid(txr_valid), .txr_ready(txr_ready), .tx_report(tx_report),

@@ -748,6 +748,7 @@ endtask
 `include "tb_gate_engine_order.svh"
 `include "tb_gate_engine_latewalk.svh"
 `include "tb_gate_engine_ahead.svh"
+`include "tb_gate_engine_forward.svh"
 
 // +only=<word> runs only the tests whose names start with it
 function automatic bit selected(input string name);
@@ -782,4 +783,5 @@ task automatic run_tests();
   run_feature_tests();
   run_late_walk_tests();
   run_read_ahead_tests();
+  run_forward_tests();
 endtask

@@ -26,7 +26,7 @@ test: $(TB_DIR)/Vtb_host
 	  grep -qx PASS $$f && ! grep -q "ERROR\|FAIL" $$f || exit 1; \
 	done
 
-$(TB_DIR)/Vtb_host: tb_host.sv $(RTL)
+$(TB_DIR)/Vtb_host: tb_host.sv tb_host_status.svh $(RTL)
 	mkdir -p $(TB_DIR)
 	verilator --binary --timing -j 2 -DTGEN_SIM --top-module tb_host -Mdir $(TB_DIR) \
 	  -Wno-fatal -Wno-INITIALDLY -Wno-WIDTHEXPAND $(RTL) tb_host.sv -o Vtb_host

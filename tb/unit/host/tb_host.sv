@@ -432,6 +432,8 @@ module tb_host;
   always @(posedge soft_reset[1]) soft_rise = $realtime;
   always @(negedge soft_reset[1]) soft_width = $realtime - soft_rise;
 
+  `include "tb_host_status.svh"
+
   // Test sequence
   logic [31:0] value;
   response_t   rsp;
@@ -658,6 +660,9 @@ module tb_host;
       if (status_credit[$] != {16'd60, 16'd20}) fail($sformatf("last credit word %08x", status_credit[$]));
       if (status_word[$] != 32'h0000_0014) fail($sformatf("status word %08x", status_word[$]));
     end
+
+    status_on_fill_error();
+    status_on_request_drop();
 
     // Soft reset pulse of the mem domain
     send_write(32'h0000_000C, 32'h0000_0082);

@@ -10,6 +10,7 @@ RTL := $(COMMON)/tgen_pkg.sv $(MEM)/tgen_mem_pkg.sv $(COMMON)/tgen_sync.sv $(COM
        $(MEM)/tgen_replay_reader.sv $(MEM)/tgen_capture_ring_writer.sv \
        $(MEM)/tgen_drain_engine.sv $(MEM)/tgen_mem_regs.sv $(MEM)/tgen_mem_system.sv
 TB  := tb_sdram_model.sv tb_mem.sv
+TB_INCLUDES := tb_mem_fill_errors.svh tb_mem_capture_start.svh
 
 .PHONY: test icarus lint clean
 
@@ -22,7 +23,7 @@ icarus: $(BUILD)/icarus/tb_mem_x.vvp
 	vvp -n $< | tee $(BUILD)/tb_mem_x.log
 	grep -q "^PASS tb_mem_x" $(BUILD)/tb_mem_x.log
 
-$(BUILD)/sim/Vtb_mem: $(RTL) $(TB)
+$(BUILD)/sim/Vtb_mem: $(RTL) $(TB) $(TB_INCLUDES)
 	mkdir -p $(BUILD)/sim
 	verilator --binary --timing -j 2 -Wno-fatal -DTGEN_SIM --timescale 1ns/1ps \
 	  --top-module tb_mem -Mdir $(BUILD)/sim $(RTL) $(TB)

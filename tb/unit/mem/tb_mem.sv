@@ -24,6 +24,7 @@ module tb_mem #(
   always @(posedge clk) ts <= ts + 1'b1;
 
   logic arm = 1'b0;
+  logic session_abort = 1'b0;
 
   // Engine side
   logic [3:0]       slot_valid, slot_ready;
@@ -45,6 +46,7 @@ module tb_mem #(
   logic [1:0]       fill_valid, fill_ready;
   logic [1:0][31:0] fill_data;
   logic [1:0][15:0] fill_credits;
+  logic [1:0]       fill_error;
   logic [1:0]       drain_valid, drain_last, drain_ready;
   logic [1:0][31:0] drain_data;
 
@@ -556,6 +558,9 @@ module tb_mem #(
     check(messages[port].size() >= count, $sformatf("port %0d: %0d of %0d messages", port, messages[port].size(), count));
   endtask
 
+  `include "tb_mem_fill_errors.svh"
+  `include "tb_mem_capture_start.svh"
+
   // Stimulus
   initial begin
     logic [31:0] value;
@@ -652,6 +657,8 @@ module tb_mem #(
     fill_words = fill_queue[0].size();
     reg_read(16'h0094, value);
     check(value[15:0] == 16'(32 + fill_words / 64), $sformatf("credits of channel 0: %0d for %0d words", value[15:0], fill_words));
+
+    fill_error_kinds();
 
     // Channel 1 to port 2, nine records
     $display("%0t fill of port 2", $realtime);
@@ -846,8 +853,10 @@ module tb_mem #(
 
     $display("%0d record messages, %0d capture records, %0d refreshes, %0d reads and %0d writes of bursts checked",
              messages_checked, captures_checked, sdram.refreshes, sdram.reads, sdram.writes);
-    check(messages_checked == messages_expected && messages_checked == 25 + 40 + 2 * 3069 + 2046
+    check(messages_checked == messages_expected && messages_checked == 25 + FILL_ERROR_MESSAGES + 40 + 2 * 3069 + 2046
           && captures_checked == 36 + 80, "number of records checked");
+
+    capture_after_reset();
     if (errors == 0) $display("PASS tb_mem");
     else $display("FAIL tb_mem: %0d errors", errors);
     $finish;

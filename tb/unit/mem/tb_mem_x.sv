@@ -29,6 +29,7 @@ module tb_mem_x;
   logic [3:0][31:0] store_data;
   logic [1:0]       report_ready, fill_ready, drain_valid, drain_last;
   logic [1:0][15:0] fill_credits;
+  logic [1:0]       fill_error;
   logic [1:0][31:0] drain_data;
   logic             reg_req_ready, reg_rsp_valid, reg_rsp_error;
   logic [31:0]      reg_rsp_rdata;
@@ -48,6 +49,7 @@ module tb_mem_x;
     .rst           (rst),
     .ts            (ts),
     .arm           (arm),
+    .session_abort (1'b0),
     .slot_valid    (4'hF),
     .slot          ({8'd3, 8'd2, 8'd1, 8'd0}),
     .slot_ready    (slot_ready),
@@ -69,6 +71,7 @@ module tb_mem_x;
     .fill_data     ('0),
     .fill_ready    (fill_ready),
     .fill_credits  (fill_credits),
+    .fill_error    (fill_error),
     .drain_valid   (drain_valid),
     .drain_data    (drain_data),
     .drain_last    (drain_last),
@@ -110,7 +113,7 @@ module tb_mem_x;
       // An XOR over the bits is unknown if any bit is. Icarus gets $isunknown
       // wrong on a concatenation with a packed array in it.
       if ((^{slot_ready, rec_valid, store_we, capw_ready, report_ready, fill_ready, drain_valid,
-             fill_credits, reg_req_ready, reg_rsp_valid, sdram_cke, sdram_cs_n, sdram_ras_n,
+             fill_credits, fill_error, reg_req_ready, reg_rsp_valid, sdram_cke, sdram_cs_n, sdram_ras_n,
              sdram_cas_n, sdram_we_n, sdram_dqm, sdram_dq_oe}) === 1'bx) begin
         errors <= errors + 1;
         if (errors < 10) $display("unknown control output at %0t ns", $time);

@@ -23,9 +23,9 @@ VERILATOR_FLAGS := --binary --timing -j 2 -DTGEN_SIM --timescale 1ns/1ps -Wno-li
 test: $(BUILD)/Vtb_rx_port
 	$(BUILD)/Vtb_rx_port
 
-$(BUILD)/Vtb_rx_port: $(RTL) tb_rx_port.sv
+$(BUILD)/Vtb_rx_port: $(RTL) tb_rx_port.sv tb_rx_port_events.svh
 	mkdir -p $(BUILD)
-	verilator $(VERILATOR_FLAGS) --top-module tb_rx_port -Mdir $(BUILD) $^
+	verilator $(VERILATOR_FLAGS) --top-module tb_rx_port -Mdir $(BUILD) $(RTL) tb_rx_port.sv
 
 clean:
 	rm -rf $(BUILD)

@@ -401,6 +401,8 @@ module tb_rx_port;
     do reg_access(1'b0, 16'h0004, 32'd0, rdata, error); while (!rdata[5] || !rdata[6]);
   endtask
 
+  `include "tb_rx_port_events.svh"
+
   // Sequence
   initial begin
     logic [31:0] rdata;
@@ -467,17 +469,21 @@ module tb_rx_port;
     if (expected_records.size() != 0) fail($sformatf("%0d records missing", expected_records.size()));
     if (expected_events.size() != 0) fail($sformatf("%0d events missing", expected_events.size()));
 
-    // Engine FIFO full: the first event waits, the next two are dropped
+    // Engine FIFO full: each new event takes the output register over, so the
+    // first two are dropped and the last one waits
     event_ready = 1'b0;
+    send(tcp_frame(0, 0, 5, 32'h0A00_0001, 32'h0A00_0102, client, 16'd80, 32'h2000, 32'h5001, 8'h10, 0, 5),
+         1'b0, 1'b0, 1'b1, 1'b1);
+    send(tcp_frame(0, 0, 5, 32'h0A00_0001, 32'h0A00_0102, client, 16'd80, 32'h2000, 32'h5001, 8'h10, 0, 5),
+         1'b0, 1'b0, 1'b1, 1'b1);
     send(tcp_frame(0, 0, 5, 32'h0A00_0001, 32'h0A00_0102, client, 16'd80, 32'h2000, 32'h5001, 8'h10, 0, 5));
-    send(tcp_frame(0, 0, 5, 32'h0A00_0001, 32'h0A00_0102, client, 16'd80, 32'h2000, 32'h5001, 8'h10, 0, 5),
-         1'b0, 1'b0, 1'b1, 1'b1);
-    send(tcp_frame(0, 0, 5, 32'h0A00_0001, 32'h0A00_0102, client, 16'd80, 32'h2000, 32'h5001, 8'h10, 0, 5),
-         1'b0, 1'b0, 1'b1, 1'b1);
     idle(20);
     event_ready = 1'b1;
     idle(200);
     if (expected_records.size() != 0) fail("records missing before the overflow test");
+
+    event_meets_take(client);
+    idle(200);
 
     // Capture FIFO overflow: 64 records in the FIFO, one in the output buffer
     capw_ready = 1'b0;

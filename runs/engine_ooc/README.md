@@ -213,3 +213,146 @@ Info: Max frequency for clock 'clk': 121.05 MHz (PASS at 120.00 MHz)
 Both seeds meet 120 MHz, by 0.09 and 0.07 ns. The engine grew by 123
 LUT-equivalents and keeps its 60 EBR, because the new bits fit the spare
 widths of the stamp and flow-table RAMs.
+
+## Run 22: loop forwarding
+
+The same-flow hold now covers stages 1 to 3 only, and an operation that
+reads its entry before the write of an operation 4, 5 or 6 cycles ahead of it
+has landed takes the written word from the output register or a copy of it
+(the engine document, Forwarding). The slot stamp and next pointer are
+forwarded at distance 4. Synthesized alone as before (`synth_ecp5
+-nowidelut`, flat) and placed and routed out of context at 120 MHz with the
+static placer, on the working tree of this change, which sits on commit
+d7d3c93 (the register unit's request register) from step 22a on. The first
+rows are run 21's engine as it stands at commit 4ab4b57 and at d7d3c93,
+synthesized the same way.
+
+| Step | Change | LUT4 | CCU2C | DPR16X4 | LUT-eq | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 21 | hold of stages 1 to 6 (commit 4ab4b57) | 5,742 | 589 | 168 | 7,592 | 6,838 | 121.3 | 121.1 | | |
+| 21 | the same with the register unit's request register (commit d7d3c93) | 5,782 | 599 | 168 | 7,652 | 6,888 | 120.7 | 121.3 | | |
+| 22a | hold of 1 to 3, entry forwards (d = 5 and 6 from copies cleared by a combinational match), stamp and next forward | 6,746 | 599 | 168 | 8,616 | 7,815 | 117.0 | 112.0 | 119.8 | 112.9 |
+| 22b | a decision's record type decoded in stage 4 | 6,738 | 582 | 168 | 8,574 | 7,813 | 115.3 | 118.1 | | |
+| 22c | progress plus offset summed in stage 3, stage 4 compares in received space | 6,569 | 615 | 168 | 8,471 | 7,845 | 125.1 | 116.6 | | |
+| 22d | every wide forward select and clear from a flip-flop | 6,494 | 605 | 168 | 8,376 | 7,845 | 123.6 | 119.2 | | |
+| 22e | eviction-list pop registered | 6,519 | 615 | 168 | 8,421 | 7,847 | 114.7 | 126.5 | | |
+| 22f | a head step's `unsent_seen` taken from the written entry at the output register | 6,509 | 615 | 168 | 8,411 | 7,846 | 122.6 | 114.1 | 124.4 | 117.7 |
+| 22g | 22f with the stage 3 sum in its own block and the comments settled (no change in function) | 6,510 | 615 | 168 | 8,412 | 7,846 | 119.5 | 126.3 | 124.4 | 122.1 |
+| 22h | the port choice of `unsent_seen` with constant indices, which Icarus needs (no change in function) | 6,518 | 598 | 168 | 8,386 | 7,846 | 125.9 | 121.3 | 124.2 | 117.4 |
+
+Commit d7d3c93 meets 120 MHz on seeds 1 and 2 by 0.04 and 0.09 ns, with
+the arbiter's hold flag into the eviction list count (seed 1) and the stage
+4 arithmetic (seed 2) as its worst paths.
+
+Step 22h is the design as it stands. It meets 120 MHz on seeds 1 and 2,
+by 0.38 and 0.09 ns, with the register unit's counter adder into the counter
+RAM (seed 1) and the stage 4 arithmetic (seed 2) as its worst paths. It
+also meets 120 MHz on seed 3 (an arbiter candidate through the walk check
+into the hold flag) and misses on seed 4 by 0.19 ns, in the register unit
+(the request address decode through the take into the counter RAM). Steps
+22f to 22h differ only in how Yosys maps the same function,
+and their spread (114.1 to 126.3 MHz) is that of the seeds and the
+netlists, not of a change in the logic. On all four seeds of 22g the worst
+path lies in the register unit (the request address decode through the
+take into the peek flag or the counter RAM, or the counter adder), which
+this change does not touch.
+
+```
+22h seed 1: Info: Max frequency for clock 'clk': 125.85 MHz (PASS at 120.00 MHz)
+22h seed 1: Info: 2.73 ns logic, 5.22 ns routing
+22h seed 2: Info: Max frequency for clock 'clk': 121.32 MHz (PASS at 120.00 MHz)
+22h seed 2: Info: 2.02 ns logic, 6.23 ns routing
+22h seed 3: Info: Max frequency for clock 'clk': 124.21 MHz (PASS at 120.00 MHz)
+22h seed 4: ERROR: Max frequency for clock 'clk': 117.37 MHz (FAIL at 120.00 MHz)
+22h seed 4: Info: 1.84 ns logic, 6.68 ns routing
+22g seed 1: ERROR: Max frequency for clock 'clk': 119.45 MHz (FAIL at 120.00 MHz)
+22g seed 1: Info: 2.44 ns logic, 5.93 ns routing
+22g seed 2: Info: Max frequency for clock 'clk': 126.25 MHz (PASS at 120.00 MHz)
+22g seed 3: Info: Max frequency for clock 'clk': 124.41 MHz (PASS at 120.00 MHz)
+22g seed 4: Info: Max frequency for clock 'clk': 122.12 MHz (PASS at 120.00 MHz)
+22f seed 2: ERROR: Max frequency for clock 'clk': 114.10 MHz (FAIL at 120.00 MHz)
+22f seed 4: ERROR: Max frequency for clock 'clk': 117.73 MHz (FAIL at 120.00 MHz)
+22f seed 4: Info: 1.29 ns logic, 7.20 ns routing
+```
+
+Against commit d7d3c93 the forwarding costs 734 LUT-equivalents (10%) and
+958 flip-flops (22h). The entry is 422 bits, and its three sources take two LUTs
+a bit: the d = 5 choice at the entry register's input, and in stage 3 one
+LUT that makes the d = 4 choice and ORs in the d = 6 copy. That copy and
+the entry register are cleared by flip-flop resets rather than by gates,
+which is where most of the flip-flops go. The stage 3 sum of 22c saved about
+100 LUTs of carry-save layers in stage 4, and the hold's compares against
+stages 4 and 5 are gone.
+
+Step 22a first cleared the two copies from the match as it was formed in
+stage 1, a LUT or two behind the grant, and on seed 2 of 22c that 422-wide
+reset was the worst path (7.2 ns of routing). Step 22d registers every wide
+select and clear, so each starts at a flip-flop. The other steps shorten
+paths that were already near the limit in runs 19 to 21 and that the larger
+netlist pushed over on some seeds: the stage 4 progress compare into the
+walk operand (22a seeds 1 and 3, 22b seed 2), write-back into the follow-up
+data through a 70-way select (22a seeds 2 and 4, 22e seed 1), and the
+arbiter's eviction take into the eviction list's read position, 2.3 ns of
+route away (22d seed 2, as in run 20).
+
+In 22f too the worst path of seeds 1, 2 and 3 starts in the register unit.
+Seed 4 of 22f ends in the new logic: the d = 4 select through the cursor
+choice into the slot info EBR's address, with 3.6 ns of its 7.2 ns of
+routing on the last net to an EBR placed far away. nextpnr names only the
+worst path, so whether that path comes close on the other seeds is not
+known. Not tried: a copy of the slot address logic near each slot table, or
+taking the address in stage 3 from pointers chosen a stage earlier.
+
+The registered eviction pop lets an eviction step see the old list head for
+one more cycle. The pause of 16 cycles that the take starts already keeps
+that head from being taken twice, and a simulation assertion checks that no
+eviction step is taken within the pause. A scratch build without the pause
+stops on that assertion in the eviction tests.
+
+On the RTL of 22h the unit testbench passes, each of the six mutant builds
+of `make -C tb/unit/engine mutants` fails at its named test, and the
+gating cases smoke, loop_distance, release_fg, parked_stamps,
+ack_clocked_bulk, dropped_peer, index_reuse, midconnection_delayed_ack,
+syn_proxy, slow_responses_17, window_update, supersede_healthy,
+cursor_stamped_head, ack_ordinal, duplicate_ack and burst_one_flow of the
+top-level testbench pass (`flow/tb_cases.sh`, working tree on d7d3c93 with
+other units' changes in progress). burst_one_flow sends 40 frames in its
+window on both ports, back to back, and is still named in the known misses,
+so the script reports it as listed but passing. The Icarus build of the
+engine alone compiles. The full Icarus run, coverage and the netlist smoke
+case were not run.
+
+## Run 23: sweep phase, register unit and the forward's address select
+
+Three changes on top of 22h, synthesized and placed as in run 22. The engine
+takes the transmit run level (`replay`) and counts its sweep passes from its
+rise, and the register unit takes a request only into an empty response
+register, with its counter decode made as the request is loaded (23a).
+Seed 1 of 23a then failed in the d = 4 forward: the select flop drives all
+422 bits and also the pointer choice into the slot info address. The slot
+address now has its own copy of that select, kept apart from the wide one
+because it has no reset (23b). The register unit's shared counter adder
+then set seeds 1 and 2, from the visit counter through the counter RAM's
+read, the adder and the write data, and from the request address through
+the adder into the read data. A visit now reads in one cycle and adds and
+writes back in the next (23c). 23b was synthesized from a form of the
+pointer choice that lint later flagged, with the same function as 23c's.
+
+| Step | Change | LUT4 | CCU2C | DPR16X4 | LUT-eq | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 23a | replay input, register take from an empty response register | 6,560 | 615 | 168 | 8,462 | 7,849 | 108.5 | 122.1 | | 121.0 |
+| 23b | own select for the slot address | 6,629 | 615 | 168 | 8,531 | 7,850 | 118.6 | 118.1 | 133.0 | 120.8 |
+| 23c | counter visit split over two cycles | 6,574 | 615 | 168 | 8,476 | 7,889 | 121.1 | 127.3 | 123.0 | 121.3 |
+
+Step 23c is the design as it stands and meets 120 MHz on all four seeds.
+No worst path is in the register unit any more. They are the write-back
+assembly into the output register (seed 1) and the stage 4 and stage 5
+arithmetic on the entry (seeds 2 to 4), each with 6.0 to 6.6 ns of its
+7.8 to 8.3 ns in routing.
+
+```
+23c seed 1: Info: Max frequency for clock 'clk': 121.11 MHz (PASS at 120.00 MHz)
+23c seed 2: Info: Max frequency for clock 'clk': 127.29 MHz (PASS at 120.00 MHz)
+23c seed 3: Info: Max frequency for clock 'clk': 122.99 MHz (PASS at 120.00 MHz)
+23c seed 4: Info: Max frequency for clock 'clk': 121.34 MHz (PASS at 120.00 MHz)
+```

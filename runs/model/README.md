@@ -1,14 +1,131 @@
 # Model checking of the gating rules and the engine loop
 
-We ran `make model` with rumur 2025.02.02 (Debian package), compiling the
-generated C with `cc -O2 -mcx16` and running each verifier under
-`timeout 300`, on the working tree of this change on top of commit 0b720c1.
-The loop model now follows the engine RTL as rebuilt for area and timing:
-seven stages, tables written from the output register, no bypass, a
-same-flow hold over stages 1 to 6, shared event and decision candidates, and
-learning before sending. The models are described in doc/formal_models.rst.
+## Forwarded loop
 
-## Results
+We changed the loop model to the forwarded loop: a same-flow hold over
+stages 1 to 3, entry bypasses into stage 3 from the output register
+(distance 4), history 1 (distance 5) and history 2 (distance 6), and the
+slot stamp and next-pointer bypass at distance 4. A flow-table read on the
+edge that writes the same entry now gives an undefined word instead of
+stopping the run, and the run stops only if that word reaches stage 3
+without a bypass. We ran `make -C formal model` and `make -C formal mutants`
+with rumur 2025.02.02, `cc -O2 -mcx16` and `timeout 300`, on the working
+tree of the forwarding change on top of commit 4ab4b57. The loop model ran
+on four threads (`LOOP_THREADS`), the message model on two and every variant
+on one.
+
+| Run | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| replay_messages | 83,881 | 252,101 | 5 s | no error, 17 of 17 covers hit |
+| engine_loop | 6,759,140 | 13,029,598 | 97 s | no error, 11 of 11 covers hit |
+| engine_loop short (hold of stages 1 and 2) | 10,519 | 19,040 | 0 s | stops on "stale entry with its flow in stages 4 to 6" after 9 cycles |
+| engine_loop gap2 (hold of stages 1 and 3) | 6,427 | 11,345 | 0 s | stops on "stale entry with its flow in stages 4 to 6" after 8 cycles |
+| engine_loop d4 (no bypass from the output register) | 15,343 | 29,482 | 1 s | stops on "stale entry with its flow in the output register" after 10 cycles |
+| engine_loop d5 (no bypass from history 1) | 26,635 | 50,679 | 1 s | stops on "stale entry with its flow in history 1" after 11 cycles |
+| engine_loop d6 (no bypass from history 2) | 40,254 | 85,663 | 2 s | stops on "flow entry read on the edge that writes it" after 12 cycles |
+| engine_loop slot (no stamp or next-pointer bypass) | 465,415 | 1,000,837 | 26 s | stops on "slot metadata read on the edge that writes it" after 24 cycles |
+| engine_loop nowalk (no walk check) | 280,007 | 605,676 | 14 s | stops on "record stamped by a segment other than its peer" after 18 cycles |
+| engine_loop latewalk (decisions in the walk check only in stage 6) | 273,694 | 593,505 | 13 s | stops on "record stamped by a segment other than its peer" after 18 cycles |
+| replay_messages nosyn, cursor, ordinal, supersede, duplicate | 1,449 to 148,664 | | 0 to 19 s | each stops on its expected error, as before |
+
+The cycle counts are the lengths of the error traces, from reset to the
+failing edge. The whole of `make model` took 2 min 33 s and `make mutants`
+4 min 12 s with two jobs, most of it in compiling the generated C.
+
+```
+replay_messages: exit 0
+	83881 states, 252101 rules fired in 5s.
+engine_loop: exit 0
+	6759140 states, 13029598 rules fired in 97s.
+engine_loop_short: exit 1
+	10519 states, 19040 rules fired in 0s.
+caught: engine_loop_short
+engine_loop_gap2: exit 1
+	6427 states, 11345 rules fired in 0s.
+caught: engine_loop_gap2
+engine_loop_d4: exit 1
+	15343 states, 29482 rules fired in 1s.
+caught: engine_loop_d4
+engine_loop_d5: exit 1
+	26635 states, 50679 rules fired in 1s.
+caught: engine_loop_d5
+engine_loop_d6: exit 1
+	40254 states, 85663 rules fired in 2s.
+caught: engine_loop_d6
+engine_loop_slot: exit 1
+	465415 states, 1000837 rules fired in 26s.
+caught: engine_loop_slot
+engine_loop_nowalk: exit 1
+	280007 states, 605676 rules fired in 14s.
+caught: engine_loop_nowalk
+engine_loop_latewalk: exit 1
+	273694 states, 593505 rules fired in 13s.
+caught: engine_loop_latewalk
+replay_messages_nosyn: exit 1
+	2153 states, 4521 rules fired in 0s.
+caught: replay_messages_nosyn
+replay_messages_cursor: exit 1
+	68226 states, 205134 rules fired in 7s.
+caught: replay_messages_cursor
+replay_messages_ordinal: exit 1
+	33393 states, 94893 rules fired in 4s.
+caught: replay_messages_ordinal
+replay_messages_supersede: exit 1
+	1449 states, 2912 rules fired in 0s.
+caught: replay_messages_supersede
+replay_messages_duplicate: exit 1
+	148664 states, 601761 rules fired in 19s.
+caught: replay_messages_duplicate
+```
+
+The first run of the forwarded model, with the walk check as it was
+modelled for the hold of six stages (a decision counted only in stage 6,
+and only when it queues a walk), stopped after 110,327 states on four threads on "record stamped by a
+segment other than its peer". A segment of the even direction was pending,
+the even end's flow-start decision finished learning and queued its late
+walk from the output register, and the next segment was issued four cycles
+behind the decision, while it was in stage 5. Its walk check had been
+registered with the decision in stage 4, where nothing counted it, and the
+entry bypass from the output register correctly gave it the learned entry,
+so it stamped the parked record with its own time ahead of the late walk.
+We counted every decision of the flow in stages 1 to 6 in the walk check and
+the model passed. The forwarded RTL counts the same. The old form is kept as
+variant latewalk. Each counterexample is a case of the engine unit
+testbench's forward tests (forward decisions for short, gap2, d4, d5 and d6,
+forward late walk for latewalk and slot).
+
+A variant that leaves the cursor on a record that the head step hands over
+(`POP_CURSOR: false`) again explored exactly the model's 6,759,140 states
+with no error (202 s on two threads, run by hand), so it stays out of the
+variant list.
+
+| | Loop without bypasses (commit 1d3ba19) | Forwarded loop (this run) |
+|---|---|---|
+| hold | stages 1 to 6 | stages 1 to 3 |
+| bypasses | none | entry from output register, history 1, history 2; slot stamp and next pointer from the output register |
+| read on the write edge | stops the run | undefined word, stops the run only if used unbypassed |
+| walk check, decisions | in stage 6, when the result queues a walk | every decision in stages 1 to 6 |
+| states, time | 4,379,787, 151 s on two threads | 6,759,140, 97 s on four threads |
+| variants | 4 | 8 |
+
+Not checked by this model: the read-ahead flag and count, `cursor_ahead`,
+the eviction lists and `queued` bits, check, sweep, eviction, clear and peek
+steps, and everything listed under the earlier run below. Whether the RTL
+builds the bypasses as the model does is shown only by the unit testbench
+(tb/unit/engine, forward tests), not by the model.
+
+## Loop without bypasses
+
+This is the earlier run. We ran `make model` with rumur 2025.02.02 (Debian
+package), compiling the generated C with `cc -O2 -mcx16` and running each
+verifier under `timeout 300`, on the working tree of the loop rebuild on top
+of commit 0b720c1. The loop model then followed the engine RTL as rebuilt
+for area and timing: seven stages, tables written from the output register,
+no bypass, a same-flow hold over stages 1 to 6, shared event and decision
+candidates, and learning before sending. The models are described in
+doc/formal_models.rst.
+
+### Results
 
 | Run | States | Rules fired | Time | Result |
 |---|---|---|---|---|
@@ -60,7 +177,7 @@ replay_messages_duplicate: exit 1
 caught: replay_messages_duplicate
 ```
 
-## Loop model, before and after
+### Loop model, before and after
 
 | | Six-stage loop (commit 19b8f31) | Seven-stage loop (this run) |
 |---|---|---|
@@ -78,7 +195,7 @@ A draft with flow 1 at two records and its transmit report modelled finished
 with no error at 7,266,274 states in 276 s. That is too close to the limit on
 a shared machine, so flow 1 was cut to one record whose report never comes.
 
-## Faults found
+### Faults found
 
 The first run of the new loop model stopped after 1,861,992 states on
 "record stamped by a segment other than its peer". A segment of the even
@@ -102,7 +219,7 @@ sends a second segment of a direction while learning is pending. A cover
 for that event, added first, was not hit and failed the run, so it was
 removed.
 
-## Checks seen to fail
+### Checks seen to fail
 
 A cursor-pop variant (the head step leaves the cursor on the record it hands
 over) ran to "No error found" at the model's own 4,379,787 states, and the
@@ -112,7 +229,7 @@ report of the record it would step over, so the variant is equivalent here
 and was dropped. The message model with the unhit cover stopped with
 "FAIL: replay_messages reports errors".
 
-## Not checked
+### Not checked
 
 Timing (gaps, due times, the 2 us release budget), the read-ahead limit, the
 eviction watermark, header extensions, raw frames, end-of-stream records,

@@ -46,6 +46,14 @@ moved to the last free sites and that its annealing did not bring back. The
 parser's capture enable is the one structural path, with one flop driving
 about 400 enables.
 
+We placed seed 1 of the same netlist once with the heap placer as well
+(`--placer heap`, router1), to see whether its legaliser leaves fewer flops
+stranded. It left 365, took 70 minutes against 36, and came out worse on
+most clocks: clk_tx 105.4, clk_mem 114.8, clk_gate 94.2, clk_host 125.3 and
+rx_clk 103.4 to 150.0 MHz, with four clocks failing. A second heap seed was
+stopped after 30 minutes in its analytical placer. The flow stays with the
+static placer.
+
 ## Run 4: registered unit decodes, and the read-ahead engine (12b9c4a)
 
 Commit 12b9c4a adds the read-ahead change to the engine (8a13588) and
