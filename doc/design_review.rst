@@ -553,12 +553,12 @@ loop counterexamples run in the engine's unit testbench. A case listed in
      - medium
      - the host sets run only after the fill has had time to reach the rings
        at 200 MB/s, and the model evicts a stalled flow when the engine's pass
-       would reach it. The engine's passes keep their own phase, counted from
-       its clear, so the model's passes can be up to a millisecond off them,
-       and the replay after the blocked flows' eviction, which the
-       read-ahead's turnover paces, drifts from the model
-     - ``eviction_rate`` (agrees to within 1 us until the first pass, listed
-       miss for the catch-up after it)
+       would reach it. The engine's passes now count from the rise of the
+       transmit run level, as the model's do, so each blocked flow is
+       evicted at the model's pass to within 3.3 us. The replay after the
+       evictions, which latencies that the specification leaves open pace,
+       still drifts from the model
+     - ``eviction_rate`` (listed miss for the catch-up after the evictions)
    * - 44
      - One flow's 64-byte burst on both ports of pair A left port 1 at 1.41
        million frames a second against the 1.45 million claimed, because the

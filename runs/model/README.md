@@ -28,6 +28,9 @@ on one.
 | engine_loop latewalk (decisions in the walk check only in stage 6) | 273,694 | 593,505 | 13 s | stops on "record stamped by a segment other than its peer" after 18 cycles |
 | replay_messages nosyn, cursor, ordinal, supersede, duplicate | 1,449 to 148,664 | | 0 to 19 s | each stops on its expected error, as before |
 
+`make model` on commit 512f784, where the models are unchanged, gave the
+same state counts, with engine_loop in 104 s, and caught every variant.
+
 The cycle counts are the lengths of the error traces, from reset to the
 failing edge. The whole of `make model` took 2 min 33 s and `make mutants`
 4 min 12 s with two jobs, most of it in compiling the generated C.

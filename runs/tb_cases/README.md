@@ -20,6 +20,21 @@ lint, pytest, the unit testbenches, synthesis, pack and the planted faults.
 The smoke case is one of them, so it no longer runs on its own in CI. The
 long cases (`--list-long`) stay in `make rate`.
 
+## Short cases at 512f784
+
+All 35 short cases on one testbench build of commit 512f784, six at a time
+(`flow/tb_cases.sh all`):
+
+    case eviction_rate: fail (listed miss, 523 violation(s) from the checker, 248 s)
+    tb cases: 34 passed, 0 failed, 1 listed misses, 0 listed but passing
+
+burst_one_flow passes with both ports at 1,488,095 frames a second in its
+window (40 frames, back to back), against 1,302,083 at d7d3c93 and 1,450,893
+at e350ac6. We read the figure by running the checker once more on the same
+run with the case's claimed rate raised above any reachable value, so that it
+prints the rate it found. The loop forwarding is the change that moved it
+(the engine document, Transmit round trip).
+
 ## Sweep phase, receive phase and the long cases
 
 These runs used the working tree of 4ab4b57 as it stood during the change,
