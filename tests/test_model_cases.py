@@ -12,7 +12,8 @@ REQUIRED = ["loop_distance", "release_fg", "unequal_readahead", "index_reuse", "
             "capture_vlan_ts", "readahead_future_gated", "slow_responses_17", "dropped_peer",
             "generation_unread_end", "midconnection_delayed_ack", "parked_stamps", "link_pull", "ack_clocked_bulk",
             "window_update", "syn_proxy", "reset_rx1", "reset_rx2", "reset_rx3", "dut_reorder", "eviction_rate",
-            "cursor_stamped_head", "ack_ordinal", "duplicate_ack", "supersede_healthy", "smoke", "burst_one_flow"]
+            "cursor_stamped_head", "ack_ordinal", "duplicate_ack", "supersede_healthy", "smoke", "burst_one_flow",
+            "stream_queue_depth"]
 
 COMMITTED = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 

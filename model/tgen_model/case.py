@@ -45,6 +45,11 @@ FILL_SETTLE_NS = 20000
 FORMAT = 2
 
 
+def phase_suffix(number):
+    """Ending of the record names and fill files of a phase. The first phase keeps the plain names."""
+    return "" if number == 0 else "_phase%d" % number
+
+
 @dataclass
 class Phase:
     session: Session
@@ -52,10 +57,11 @@ class Phase:
     abort_ns: Optional[int] = None
     reset: Optional[str] = None
     recording: object = None
+    number: int = 0
 
     def record(self):
         if self.recording is None:
-            self.recording = self.session.record()
+            self.recording = self.session.record(phase_suffix(self.number))
         return self.recording
 
 
@@ -78,6 +84,13 @@ class Case:
     drift_ppm: int = 200
     timestamp_tolerance_ps: int = 24000
     claims: dict = field(default_factory=dict)
+
+    def __post_init__(self):
+        # Each phase numbers its records from p<port>r0 again, so a later phase's names take its number
+        for number, phase in enumerate(self.phases):
+            if phase.recording is not None and phase.number != number:
+                raise ValueError("phase %d of case %s was recorded before it was placed" % (number, self.name))
+            phase.number = number
 
     @property
     def first(self):
@@ -114,7 +127,7 @@ def _tx_control(cfg):
 
 
 def fill_name(channel, phase):
-    return "fill_ch%d.hex" % channel if phase == 0 else "fill_ch%d_phase%d.hex" % (channel, phase)
+    return "fill_ch%d%s.hex" % (channel, phase_suffix(phase))
 
 
 def fill_wait_ns(case, number):

@@ -24,7 +24,7 @@ def _web(flow, at, request=120, response=(400, 300), think=30):
 
 def _tx_index(result, entry_id):
     """Index of a record's frame among the frames its port sent, by the model's order."""
-    port = int(entry_id[1:entry_id.index("r")])
+    port = result.outcomes[entry_id].port
     sent = sorted((o.start_ps, o.entry_id) for o in result.outcomes.values()
                   if o.port == port and o.start_ps is not None and not o.discarded)
     return [e for _, e in sent].index(entry_id)
@@ -72,7 +72,7 @@ def smoke(seed=1):
 def _drop(case, entry_id):
     """Adds a DUT drop of the frame that carries a record, by the model's transmit order."""
     result = _model(case)
-    port = int(entry_id[1:entry_id.index("r")])
+    port = result.outcomes[entry_id].port
     case.dut.drops.add((port >> 1, port & 1, _tx_index(result, entry_id)))
 
 
@@ -666,6 +666,30 @@ def burst_one_flow(seed=1):
     return case
 
 
+# Stream queue depth
+
+def stream_queue_depth(seed=1):
+    session = Session(seed=seed)
+
+    # Each flow sends a 64-byte segment early and another one 240 records later, after the other flows'
+    # first segments, both ungated. A reader that runs about 240 records ahead finds each flow's first
+    # segment still in a deep stream queue when it reads the second, which is then parked for order and
+    # leaves right behind the first, far ahead of its place. A short queue holds the decision back instead.
+    count = 240
+    spacing = _us(0.7)
+    for n in range(count):
+        flow = session.flow(0, 700 + n, server_port=6100, timestamps=False)
+        first = flow.send(0, ACK | PSH, payload=6, at=_us(2) + n * spacing)
+        flow.send(0, ACK | PSH, payload=6, delay=count * spacing - frame_span_bytes(first.length) - 1)
+
+    # Light traffic on pair B
+    for n in range(3):
+        _web(session.flow(1, 960 + n, server_port=80, client_end=n % 2), at=20 + 120 * n)
+    return Case("stream_queue_depth", "240 flows on one port, each with a second segment 240 records after its "
+                "first, so that a deep stream queue lets the second overtake the stream", seed, [Phase(session)],
+                run_ns=500 * US)
+
+
 # Long cases, run by make rate outside CI
 
 # Frame sizes whose average is 512 bytes
@@ -797,6 +821,7 @@ CASES = {
     "supersede_healthy": supersede_healthy,
     "smoke": smoke,
     "burst_one_flow": burst_one_flow,
+    "stream_queue_depth": stream_queue_depth,
 }
 NAMES = list(CASES)
 DESCRIPTIONS = {}

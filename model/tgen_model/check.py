@@ -29,6 +29,16 @@ CLAIMS = ("complete", "evicted", "on_time", "rate")
 # The drain engine puts at most this many records in a capture block
 CAPTURE_BLOCK_RECORDS = 16
 
+# Records that a port's stream queue can hold. The engine stops granting slots while the queue holds 16,
+# and up to 32 records granted before that can still be decided into it.
+STREAM_QUEUE_BOUND = 48
+
+
+# A session abort reaches the transmit side within this time of the reset that the host script places at the
+# phase's abort time. It covers the bridge and the soft reset register, the synchronizers and a frame
+# already committed when the abort arrived.
+ABORT_MARGIN_PS = 2_000_000
+
 
 class Unparsable(Exception):
     pass
@@ -184,6 +194,9 @@ class Checker:
                 item["ext"] = Record(formats.TYPE_EXTENSION, length=record.length, flow=record.flow,
                                      generation=record.generation, header=bytes.fromhex(item["extension"]))
             item["frame"] = None
+            if item["id"] in self.records:
+                raise Unparsable("record %s is named twice, in phases %d and %d"
+                                 % (item["id"], self.records[item["id"]]["phase"], item["phase"]))
             self.records[item["id"]] = item
             if record.type == formats.TYPE_END:
                 continue
@@ -235,7 +248,9 @@ class Checker:
         self.align_run()
         self.learn_offsets()
         self.check_content()
+        self.check_abort()
         self.check_order()
+        self.check_stream_order()
         self.check_gating()
         self.check_timing()
         self.read_capture()
@@ -458,6 +473,21 @@ class Checker:
             self.fail("acknowledgment", "%s adds %08x to the recorded acknowledgment, learned offset is %08x"
                       % (where, ack_add, offset))
 
+    # Session abort
+
+    def check_abort(self):
+        """No record of an aborted phase starts after the abort. A frame that had started may finish."""
+        for number, phase in enumerate(self.expected["phases"]):
+            if phase.get("abort_ns") is None:
+                continue
+            abort_ps = self.run_ps + (phase["run_offset_ns"] + phase["abort_ns"]) * 1000
+            for item in self.records.values():
+                frame = item["frame"]
+                if item["phase"] == number and frame is not None and frame.first > abort_ps + ABORT_MARGIN_PS:
+                    self.fail("sent after the abort", "record %s (port %d) left at %d ps, %d ps after the "
+                              "session abort of phase %d" % (item["id"], item["port"], frame.first,
+                                                             frame.first - abort_ps, number))
+
     # Order and completeness
 
     def check_order(self):
@@ -485,6 +515,63 @@ class Checker:
                     last_start = frame.first
                 if missing is not None:
                     self.stuck[(fg, port)] = missing
+
+    def check_stream_order(self):
+        """No record starts before a stream-queue record that has at least STREAM_QUEUE_BOUND other
+        stream-queue records between itself and that record in the port's recording.
+
+        Decisions follow the recording on each port and the queue is a FIFO, so when a record is decided, at
+        most STREAM_QUEUE_BOUND of the queue records before it can still wait, and the rest have started. No
+        record starts before its own decision, whichever path it then takes. We count only records that the
+        decision rules put in the queue under every timing, and only those that left the port, so a record
+        that the design discarded, or lost at a link loss or reset, never makes the rule stricter."""
+        shared = defaultdict(set)
+        for info in self.expected["flows"]:
+            shared[(info["pair"], info["flow"])].add((info["phase"], info["generation"]))
+        for port, items in self.port_streams.items():
+            for phase in sorted({item["phase"] for item in items}):
+                queued = []
+                counted = 0
+                latest = None
+                seen = set()
+                for item in items:
+                    if item["phase"] != phase:
+                        continue
+                    frame = item["frame"]
+
+                    # Queue records with the bound or more between them and this one
+                    while counted < len(queued) - STREAM_QUEUE_BOUND:
+                        ahead = queued[counted]
+                        if latest is None or ahead["frame"].first > latest["frame"].first:
+                            latest = ahead
+                        counted += 1
+
+                    if frame is not None and latest is not None and frame.first < latest["frame"].first:
+                        self.fail("stream order", "%s (port %d) left at %d ps, before %s at %d ps, although %d "
+                                  "stream-queue records lie between them and the queue holds at most %d"
+                                  % (item["id"], port, frame.first, latest["id"], latest["frame"].first,
+                                     self.queued_between(queued, latest, item), STREAM_QUEUE_BOUND))
+                    if self.always_queued(item, seen, shared) and frame is not None:
+                        queued.append(item)
+
+    def queued_between(self, queued, first, last):
+        return sum(1 for item in queued if first["index"] < item["index"] < last["index"])
+
+    def always_queued(self, item, seen, shared):
+        """The record goes to the stream queue at its decision under every timing: a raw record, or a
+        flow's first record on the port that needs neither a peer nor the opposite offset. Indices with
+        more than one generation or phase are left out, because an opening can hold their first records."""
+        record = item["record"]
+        if record.type == formats.TYPE_RAW:
+            return True
+        if record.type != formats.TYPE_TCP:
+            return False
+        fg = item["fg"]
+        first = fg not in seen
+        seen.add(fg)
+        flags = item["fields"][3]
+        offset_free = not flags & ACK or (record.start and not flags & SYN)
+        return first and not record.gated and offset_free and len(shared[fg[:2]]) == 1
 
     # Gating
 

@@ -334,8 +334,8 @@ class Session:
         self.raws.append(raw)
         return raw
 
-    def record(self):
-        return Recording(self)
+    def record(self, suffix=""):
+        return Recording(self, suffix)
 
 
 @dataclass(eq=False)
@@ -388,8 +388,9 @@ def _tcp_record(seg, rng):
 class Recording:
     """Places every frame of a session on its port's wire and derives the records."""
 
-    def __init__(self, session):
+    def __init__(self, session, suffix=""):
         self.session = session
+        self.suffix = suffix
         self.ports = {p: [] for p in range(4)}
         self.fillers = []
         self._schedule()
@@ -492,7 +493,7 @@ class Recording:
                 gated = isinstance(item, Segment) and item.peer is not None
                 if not isinstance(item, Marker) and not gated:
                     previous_last = self._fill_idle(port, previous_last, time)
-                entry_id = "p%dr%d" % (port, len(self.ports[port]))
+                entry_id = self.next_id(port)
                 if isinstance(item, Marker):
                     flow = item.flow
                     record = formats.empty_end_marker(flow.index, flow.generation & 15)
@@ -530,10 +531,12 @@ class Recording:
             record = Record(TYPE_RAW, length=IDLE_FILLER_BYTES, gap=gap, header=header)
             raw = RawFrame(port=port, at=start, data=header, length=IDLE_FILLER_BYTES, time=start)
             self.fillers.append(raw)
-            self.ports[port].append(Entry("p%dr%d" % (port, len(self.ports[port])), port, record, time=start,
-                                          raw=raw))
+            self.ports[port].append(Entry(self.next_id(port), port, record, time=start, raw=raw))
             previous_last = start + span
         return previous_last
+
+    def next_id(self, port):
+        return "p%dr%d%s" % (port, len(self.ports[port]), self.suffix)
 
     @property
     def flows(self):

@@ -410,6 +410,9 @@ class Simulator:
                 "evicting": False, "ahead": 0,
             })
             for entry in recording.ports[p]:
+                if entry.id in self.outcomes:
+                    raise ValueError("record %s is in phase %d and phase %d"
+                                     % (entry.id, self.outcomes[entry.id].phase, number))
                 self.outcomes[entry.id] = Outcome(entry.id, p, number)
             self.at(now, self.read, p)
         if abort_ps is not None:
