@@ -511,6 +511,12 @@ rows. An asynchronous input at a pin or a PLL lock output is written "pin".
      - level synchronizer
      - ``run_to_gate``
      - 11.1 ns
+   * - stream queue full
+     - clk_tx to clk_gate
+     - 4
+     - level synchronizer
+     - ``stream_to_gate``
+     - 11.1 ns
    * - MDIO input
      - pin to clk_tx
      - 2
@@ -765,10 +771,12 @@ A reset of clk_tx, clk_mem or clk_gate aborts the replay session. Each of the
 three domains receives an abort signal that is asserted while any of the three
 is in reset and released in its own clock only once all three are out. While
 the abort is asserted, schedulers discard their queues, readers stop, and the
-engines stop granting slots. After the release, every pending queue is
-flushed and its free list rebuilt with all 256 slots, every open flow is
-closed and reported, every flow entry is left free for the next session, and
-the host must arm the replay again. A clk_mem reset also re-runs the
+engines stop granting slots. A scheduler lets a frame that it had already
+committed finish, and holds its lists in reset from the first cycle without
+a frame in hand until the abort ends in clk_tx. After the release, every
+pending queue is flushed and its free list rebuilt with all 256 slots, every
+open flow is closed and reported, every flow entry is left free for the next
+session, and the host must arm the replay again. A clk_mem reset also re-runs the
 SDRAM power-up sequence, because refresh stops while the controller is in
 reset and the content cannot be trusted afterwards. The host must then
 reprogram and refill the rings.

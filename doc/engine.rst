@@ -64,6 +64,12 @@ top level.
      - in, out, in
      - 2, 2, tx_report_t x 2
      - transmit reports from each port's scheduler
+   * - stream_full
+     - in
+     - 2
+     - 16 or more records wait behind the stream head of each port,
+       synchronized into clk_gate; no slot is granted to that port's reader
+       while it is high
    * - slot_valid, slot_ready, slot
      - out, in, out
      - 2, 2, 8 x 2

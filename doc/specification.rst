@@ -330,9 +330,10 @@ arms the replay. Each port's replay reader reads records ahead of their send
 time, takes a free slot of the port's pending queue for each record (two for a
 SYN with an extension), writes the record into the pending store, and passes
 a record message to the pair's gating engine. The engine grants a slot only
-from its free list and only while the port's read-ahead count is below the
-read-ahead limit register (default 96). Which records count is set out under
-Read-ahead below.
+from its free list, only while the port's read-ahead count is below the
+read-ahead limit register (default 96), and only while fewer than 16
+records wait in the port's stream queue behind its head. Which records count
+is set out under Read-ahead below.
 
 For every record message the engine makes one *stream decision*. The record
 is handed to the port's stream queue, parked in its slot on the flow's
@@ -567,6 +568,18 @@ Release path
 
 Each port's scheduler has a stream queue, a timing wheel and a release set.
 The stream queue is a short FIFO of ungated records in stream order. The
+scheduler tells the engine through a level synchronizer when 16 or more
+records wait behind the stream head, and the engine then grants no slot for
+the port. Records granted
+before the engine saw the queue full still join it, so the queue can hold
+more than 16 for a while. We take 48 as its bound, which the checker's
+stream order rule uses. Nothing derives the 32 records beyond 16 (the
+read-ahead limit and the hand-over queue would allow more), and a simulation
+assertion in the transmit port checks the bound in every testbench run. The
+bound keeps the reader close to the wire. Without it the reader
+ran up to the slot count ahead, a flow's next segment then found the
+previous one still in the stream queue, was parked for order, and left at
+its gap after that frame rather than at its place in the stream. The
 timing wheel holds every satisfied record handed over for release, keyed by
 its due time. It has 256 buckets of 64 ticks, which cover 16,384 ticks
 (131 us) and can hold all 256 slots of the port. A record due further ahead
@@ -874,6 +887,20 @@ the next session opens its index. An update in flight at the reset edge can
 be lost, so a flow is reported as it stood after its last completed
 operation. The reports wait in the report FIFO until the memory side takes
 them.
+
+No record of the aborted session starts once the abort has reached clk_tx.
+Each scheduler stops committing at once. A frame that it had already
+committed leaves whole, and its transmit report reaches the engine while
+the engine still drops reports. The scheduler then holds its lists in reset
+until the abort ends, which empties the stream queue, the timing wheel and
+the release set and drops every hand-over that arrives meanwhile. This
+matters because the engine hands all 256 slots out again after its clear,
+so an entry that outlived the abort would send a record of the next
+session in its place, or the old record twice. Each replay reader restarts
+with an empty buffer when the memory side starts again, whether at the
+release of the abort or at the next arm. Records that it had read but not
+yet copied are dropped with the ring, never copied into a slot of the new
+session.
 
 The capture rings and the drain engines are not part of a session. After a
 clk_mem reset they start empty, with the base and size registers as they

@@ -58,6 +58,7 @@ package tgen_pkg;
   localparam int SLOTS      = 256;
   localparam int SLOT_WORDS = 16;
   localparam int RELEASE_SET_ENTRIES = 16;
+  localparam int STREAM_QUEUE_RECORDS = 16;
   localparam int CAPTURE_FIFO_RECORDS = 64;
   localparam int MIN_GAP_BYTES = 12;
 

@@ -42,6 +42,9 @@ module tgen_gate_engine
   output logic [1:0]            txr_ready,
   input  tx_report_t [1:0]      tx_report,
 
+  // Stream queue full, per port, synchronized into clk_gate
+  input  logic [1:0]            stream_full,
+
   output logic [1:0]            slot_valid,
   input  logic [1:0]            slot_ready,
   output logic [1:0][7:0]       slot,
@@ -248,7 +251,7 @@ module tgen_gate_engine
       .count     (free_count[p])
     );
 
-    assign grant[p] = run && free_valid[p] && read_ahead[p] < read_ahead_limit
+    assign grant[p] = run && free_valid[p] && read_ahead[p] < read_ahead_limit && !stream_full[p]
                       && (!slot_valid[p] || slot_ready[p]);
 
     always_ff @(posedge clk) begin

@@ -56,7 +56,10 @@ module tgen_replay_reader
   logic        buffer_re;
   logic [31:0] buffer_rdata, word;
 
-  always_ff @(posedge clk) buffered <= buffer_write - buffer_read;  // a cycle late, which only delays a copy or fetch
+  // The count is a cycle late, which only delays a copy or fetch. It is
+  // cleared with the pointers, because a stale count after a restart would
+  // start a copy from the empty buffer and replay the old records in it.
+  always_ff @(posedge clk) buffered <= (rst || clear) ? 6'd0 : buffer_write - buffer_read;
 
   // Fetch of one line
   logic                 fetch_busy;
@@ -110,11 +113,12 @@ module tgen_replay_reader
       req_urgent    <= 1'b0;
       req_offset    <= '0;
       req_mask      <= '0;
-      settle        <= '0;
+      settle        <= 3'd4;
       fetch_room    <= 1'b0;
       advancing     <= 1'b0;
     end else begin
-      // A fetch waits until the record count has seen the last pointer move
+      // A fetch waits until the record count has seen the last pointer move,
+      // and after a restart until it has seen both pointers cleared
       if (settle != 0) settle <= settle - 1'b1;
 
       // Start a fetch

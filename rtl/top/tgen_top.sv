@@ -400,6 +400,11 @@ module tgen_top
 
   tgen_sync #(.WIDTH(1)) run_to_gate (.clk(clk_gate), .d(run), .q(run_gate));
 
+  // Stream queue levels of the four ports
+  logic [3:0] stream_full, stream_full_gate;
+
+  tgen_sync #(.WIDTH(4)) stream_to_gate (.clk(clk_gate), .d(stream_full), .q(stream_full_gate));
+
   // Gating engines
   logic [1:0]      engine_report_valid, engine_report_ready, mem_report_valid, mem_report_ready;
   report_t [1:0]   engine_report, mem_report;
@@ -417,6 +422,7 @@ module tgen_top
       .rec_valid      (gate_rec_valid[2*pair +: 2]),
       .rec_ready      (gate_rec_ready[2*pair +: 2]),
       .rec_msg        (gate_rec[2*pair +: 2]),
+      .stream_full    (stream_full_gate[2*pair +: 2]),
       .txr_valid      (gate_report_valid[2*pair +: 2]),
       .txr_ready      (gate_report_ready[2*pair +: 2]),
       .tx_report      (gate_tx_report[2*pair +: 2]),
@@ -510,6 +516,7 @@ module tgen_top
       .ts             (ts_tx),
       .run            (run),
       .armed          (armed && !abort_tx),
+      .session_abort  (abort_tx),
       .link_up        (link_up_tx[port]),
       .handover_valid (tx_handover_valid[port]),
       .handover_ready (tx_handover_ready[port]),
@@ -517,6 +524,7 @@ module tgen_top
       .report_valid   (tx_report_valid[port]),
       .report_ready   (tx_report_ready[port]),
       .report         (tx_report[port]),
+      .stream_full    (stream_full[port]),
       .store_re       (store_re[port]),
       .store_rslot    (store_rslot[port]),
       .store_rword    (store_rword[port]),

@@ -27,6 +27,7 @@ module tgen_tx_port
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        run,
   input  logic        armed,
+  input  logic        session_abort,
   input  logic        link_up,
 
   input  logic        handover_valid,
@@ -36,6 +37,7 @@ module tgen_tx_port
   output logic        report_valid,
   input  logic        report_ready,
   output tx_report_t  report,
+  output logic        stream_full,
 
   output logic        store_re,
   output logic [7:0]  store_rslot,
@@ -73,12 +75,36 @@ module tgen_tx_port
 
   // Run control
   logic run_q, restart, hold, transmit_ok;
+  logic abort_seen, flush_due, flushing, builder_idle, commit;
 
   always_ff @(posedge clk) run_q <= rst ? 1'b0 : run;
 
   assign restart     = run && !run_q;
-  assign hold        = armed && !run;
+  assign hold        = (armed && !run) || flush_due;
   assign transmit_ok = run && link_up && enable;
+
+  // Session abort. The scheduler stops committing, lets a frame already
+  // committed leave whole, and is then held in reset until the abort ends,
+  // which drops its lists and every hand-over that arrives meanwhile. The
+  // three cycles cover a commit decided before the hold reached it.
+  logic [1:0] flush_age;
+
+  always_ff @(posedge clk) begin
+    abort_seen <= !rst && session_abort;
+    if (rst) begin
+      flush_due <= 1'b0;
+      flush_age <= '0;
+      flushing  <= 1'b0;
+    end else begin
+      if (abort_seen) flush_due <= 1'b1;
+      flush_age <= flush_due ? flush_age + 2'(flush_age != 2'd3) : 2'd0;
+      if (flush_due && flush_age == 2'd3 && builder_idle && !commit) flushing <= 1'b1;
+      if (flushing && !abort_seen) begin
+        flushing  <= 1'b0;
+        flush_due <= 1'b0;
+      end
+    end
+  end
 
   // The pending store's block RAM output is registered here and nowhere
   // else, since its clock-to-output alone takes about half the cycle.
@@ -91,8 +117,8 @@ module tgen_tx_port
   logic [7:0]  drop_slot;
   logic        fetch_re, fetch_grant;
   logic [7:0]  fetch_slot;
-  logic        builder_idle, builder_reading;
-  logic        commit, info_valid, info_ext, launched;
+  logic        builder_reading;
+  logic        info_valid, info_ext, launched;
   logic [7:0]  commit_slot, info_ext_slot;
   logic [31:0] info_ack_add;
   logic [32:0] launch_end;
@@ -102,7 +128,7 @@ module tgen_tx_port
 
   tgen_tx_schedule schedule (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (rst || flushing),
     .now             (now),
     .hold            (hold),
     .restart         (restart),
@@ -130,6 +156,21 @@ module tgen_tx_port
     .wheel_entries   (wheel_entries),
     .overflow_insert (overflow_insert)
   );
+
+  // Stream queue depth seen by the engine, which takes no new slot for the
+  // port while the queue holds STREAM_QUEUE_RECORDS
+  always_ff @(posedge clk) begin
+    stream_full <= !rst && stream_entries >= 9'(tgen_pkg::STREAM_QUEUE_RECORDS);
+  end
+
+  // Records granted before the engine saw the queue full still join it. The
+  // bound of 32 of them is what the checker's stream order rule assumes.
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!rst && stream_entries > 9'(tgen_pkg::STREAM_QUEUE_RECORDS + 32))
+      $error("stream queue holds %0d records", stream_entries);
+  end
+`endif
 
   // Builder
   logic        builder_re;

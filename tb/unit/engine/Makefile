@@ -14,7 +14,8 @@ RTL := $(ROOT)/rtl/common/tgen_pkg.sv \
        $(ROOT)/rtl/engine/tgen_gate_engine.sv
 
 TB := tb_gate_engine.sv tb_gate_engine_tests.svh tb_gate_engine_features.svh tb_gate_engine_order.svh \
-      tb_gate_engine_latewalk.svh tb_gate_engine_ahead.svh tb_gate_engine_forward.svh
+      tb_gate_engine_latewalk.svh tb_gate_engine_ahead.svh tb_gate_engine_forward.svh \
+      tb_gate_engine_stream.svh
 
 VERILATE = verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
            -DTGEN_SIM --top-module tb_gate_engine
@@ -50,9 +51,25 @@ EXPECT_late-walk        := ^FAIL late walk, offset
 
 ONLY_late-walk := +only=late
 
+# These two edit a copy of the engine instead, since its stream queue term
+# has no define. The copy must differ from the source, so an edit that no
+# longer matches stops the run.
+EDITED := stream-full-ignored stream-full-crossed
+
+EDIT_stream-full-ignored := s/ \&\& !stream_full\[p\]//
+EDIT_stream-full-crossed := s/!stream_full\[p\]/!stream_full[1 - p]/
+
+EXPECT_stream-full-ignored := ^FAIL stream queue full .*granted to port 0 while its stream queue is full
+EXPECT_stream-full-crossed := ^FAIL stream queue full .*granted to port 0 while its stream queue is full
+
+ONLY_stream-full-ignored := +only=stream
+ONLY_stream-full-crossed := +only=stream
+
+ENGINE_SOURCE := $(ROOT)/rtl/engine/tgen_gate_engine.sv
+
 mutant: mutant-hold-short
 
-mutants: $(addprefix mutant-,$(MUTANTS))
+mutants: $(addprefix mutant-,$(MUTANTS) $(EDITED))
 
 mutant-%: $(BUILD)/mutant-%/Vtb_gate_engine
 	! $< $(ONLY_$*) > $(BUILD)/tb_gate_engine_mutant_$*.log 2>&1
@@ -62,6 +79,13 @@ mutant-%: $(BUILD)/mutant-%/Vtb_gate_engine
 $(BUILD)/mutant-%/Vtb_gate_engine: $(RTL) $(TB)
 	mkdir -p $(BUILD)/mutant-$*
 	$(VERILATE) -D$(DEFINE_$*) -Mdir $(BUILD)/mutant-$* -o Vtb_gate_engine $(RTL) tb_gate_engine.sv
+
+$(foreach name,$(EDITED),$(BUILD)/mutant-$(name)/Vtb_gate_engine): $(BUILD)/mutant-%/Vtb_gate_engine: $(RTL) $(TB)
+	mkdir -p $(BUILD)/mutant-$*
+	sed '$(EDIT_$*)' $(ENGINE_SOURCE) > $(BUILD)/mutant-$*/tgen_gate_engine.sv
+	! cmp -s $(ENGINE_SOURCE) $(BUILD)/mutant-$*/tgen_gate_engine.sv
+	$(VERILATE) -Mdir $(BUILD)/mutant-$* -o Vtb_gate_engine \
+	  $(patsubst $(ENGINE_SOURCE),$(BUILD)/mutant-$*/tgen_gate_engine.sv,$(RTL)) tb_gate_engine.sv
 
 lint:
 	verilator --lint-only -Wall $(RTL) --top-module tgen_gate_engine

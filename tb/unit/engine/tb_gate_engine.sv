@@ -31,6 +31,7 @@ module tb_gate_engine;
   rec_msg_t [1:0]   rec_msg = '0;
   logic [1:0]       txr_valid = '0, txr_ready;
   tx_report_t [1:0] tx_report = '0;
+  logic [1:0]       stream_full = '0;
   logic [1:0]       slot_valid, slot_ready = '0;
   logic [1:0][7:0]  slot;
   logic [1:0]       handover_valid, handover_ready = 2'b11;
@@ -47,7 +48,7 @@ module tb_gate_engine;
     .clk(clk), .rst(rst), .abort(abort), .ts(ts), .replay(1'b1),
     .event_valid(event_valid), .event_ready(event_ready), .rx_event(rx_event),
     .rec_valid(rec_valid), .rec_ready(rec_ready), .rec_msg(rec_msg),
-    .txr_valid(txr_valid), .txr_ready(txr_ready), .tx_report(tx_report),
+    .txr_valid(txr_valid), .txr_ready(txr_ready), .tx_report(tx_report), .stream_full(stream_full),
     .slot_valid(slot_valid), .slot_ready(slot_ready), .slot(slot),
     .handover_valid(handover_valid), .handover_ready(handover_ready), .handover(handover),
     .report_valid(report_valid), .report_ready(report_ready), .report(report),
@@ -450,6 +451,24 @@ module tb_gate_engine;
     end
   endtask
 
+  // Grants against the stream queue level. Values are sampled before each
+  // edge, so a slot that is valid and was not held over from the previous
+  // edge was granted there, and that edge must have seen the level low.
+  logic [1:0] full_at_grant = '0, slot_held = '0;
+  longint     last_grant[2] = '{-1, -1};
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (slot_valid[p] && !slot_held[p]) begin
+        last_grant[p] = cycle;
+        if (full_at_grant[p])
+          fail($sformatf("slot %0d granted to port %0d while its stream queue is full", slot[p], p));
+      end
+      full_at_grant[p] = stream_full[p];
+      slot_held[p]     = slot_valid[p] && !slot_ready[p];
+    end
+  end
+
   // Arrivals are marked when the event is offered
   always @(negedge clk) begin
     for (int p = 0; p < 2; p++) begin
@@ -530,6 +549,7 @@ module tb_gate_engine;
     end
     scheduler_on = 1'b0;
     dut_on       = 1'b0;
+    stream_full  = 2'b00;
     report_delay = 6;
     @(negedge clk);
     rst = 1'b1;

@@ -749,12 +749,17 @@ endtask
 `include "tb_gate_engine_latewalk.svh"
 `include "tb_gate_engine_ahead.svh"
 `include "tb_gate_engine_forward.svh"
+`include "tb_gate_engine_stream.svh"
 
 // +only=<word> runs only the tests whose names start with it
+int selected_tests = 0;
+
 function automatic bit selected(input string name);
   string only;
   if (!$value$plusargs("only=%s", only)) return 1'b1;
-  return name.substr(0, only.len() - 1) == only;
+  if (name.substr(0, only.len() - 1) != only) return 1'b0;
+  selected_tests++;
+  return 1'b1;
 endfunction
 
 task automatic run_tests();
@@ -784,4 +789,11 @@ task automatic run_tests();
   run_late_walk_tests();
   run_read_ahead_tests();
   run_forward_tests();
+  if (selected("stream queue full")) stream_queue_full();
+
+  // A name that matches no test must not pass
+  begin
+    string only;
+    if ($value$plusargs("only=%s", only) && selected_tests == 0) fail($sformatf("no test matches +only=%s", only));
+  end
 endtask

@@ -856,6 +856,36 @@ module tb_mem #(
     check(messages_checked == messages_expected && messages_checked == 25 + FILL_ERROR_MESSAGES + 40 + 2 * 3069 + 2046
           && captures_checked == 36 + 80, "number of records checked");
 
+    // Re-arm while port 1's reader holds records that wait for a slot. They
+    // go with the old ring, so no message may follow for them, and a block
+    // written after the re-arm is read normally.
+    $display("%0t re-arm with records waiting for a slot", $realtime);
+    arm = 1'b0;
+    do reg_read(16'h0090, value); while (value[9]);
+    arm = 1'b1;
+    do reg_read(16'h0090, value); while (!value[9]);
+    credit_restart();
+    slot_hold[1] = 1'b1;
+    block = {};
+    for (int i = 0; i < 12; i++) block.push_back(typed_record(REC_RAW, 500 + i));
+    send_block(0, 1, 0, block, 1'b0, 1'b1);
+    do reg_read(16'h0018, value); while (value != 32'(12 * 64));
+    wait_cycles(2000);
+    check(expected[1].size() == 12, $sformatf("port 1: %0d messages before the re-arm", 12 - expected[1].size()));
+    arm = 1'b0;
+    do reg_read(16'h0090, value); while (value[9]);
+    arm = 1'b1;
+    do reg_read(16'h0090, value); while (!value[9]);
+    credit_restart();
+    messages_expected -= expected[1].size();
+    expected[1].delete();
+    slot_hold[1] = 1'b0;
+    wait_cycles(4000);
+    block = {};
+    for (int i = 0; i < 3; i++) block.push_back(typed_record(REC_RAW, 520 + i));
+    send_block(0, 1, 0, block, 1'b0, 1'b1);
+    wait_drained(1, 20000);
+
     capture_after_reset();
     if (errors == 0) $display("PASS tb_mem");
     else $display("FAIL tb_mem: %0d errors", errors);

@@ -52,10 +52,12 @@ module tb_tx_port;
 
   // Port under test
   logic        link_up = 1'b1;
+  logic        session_abort = 1'b0;
   logic        ho_valid = 1'b0, ho_ready;
   handover_t   ho = '0;
   logic        rep_valid, rep_ready = 1'b1;
   tx_report_t  rep;
+  logic        stream_full;
 
   logic        mac_valid, mac_first, mac_last, mac_ready, mac_start, mac_busy;
   logic [7:0]  mac_data;
@@ -67,9 +69,10 @@ module tb_tx_port;
   logic [31:0] p_rsp_rdata;
 
   tgen_tx_port dut (
-    .clk(clk), .rst(rst), .ts(ts), .run(run), .armed(armed), .link_up(link_up),
+    .clk(clk), .rst(rst), .ts(ts), .run(run), .armed(armed && !session_abort),
+    .session_abort(session_abort), .link_up(link_up),
     .handover_valid(ho_valid), .handover_ready(ho_ready), .handover(ho),
-    .report_valid(rep_valid), .report_ready(rep_ready), .report(rep),
+    .report_valid(rep_valid), .report_ready(rep_ready), .report(rep), .stream_full(stream_full),
     .store_re(st_re), .store_rslot(st_rslot), .store_rword(st_rword), .store_rdata(st_rdata),
     .mac_tx_valid(mac_valid), .mac_tx_data(mac_data), .mac_tx_first(mac_first),
     .mac_tx_last(mac_last), .mac_tx_ready(mac_ready), .mac_tx_start(mac_start),
@@ -122,6 +125,23 @@ module tb_tx_port;
     end
     if (run && !run_q) run_time = longint'(ts);
     run_q <= run;
+  end
+
+  // Edges of the stream queue level
+  int          full_rises = 0, full_falls = 0;
+  longint      full_rise_time, full_fall_time;
+  logic        stream_full_q = 1'b0;
+
+  always @(posedge clk) begin
+    if (stream_full && !stream_full_q) begin
+      full_rises++;
+      full_rise_time = longint'(ts);
+    end
+    if (!stream_full && stream_full_q) begin
+      full_falls++;
+      full_fall_time = longint'(ts);
+    end
+    stream_full_q <= stream_full;
   end
 
   task automatic fail(input string what);
@@ -387,6 +407,8 @@ module tb_tx_port;
   int          first;
   longint      base, latency;
   int          order [20];
+  int          queued;
+  longint      sixteenth_time;
 
   initial begin
     repeat (10) @(posedge clk);
@@ -665,6 +687,93 @@ module tb_tx_port;
     wait_reports(first + 2, 2000);
     check_report(first + 1, 122, 1'b0);
     check_start(122, run_time + 50, "first gap after a restart");
+
+    // Stream queue bound. Record 200 leaves first and 201 then waits at the
+    // head for its gap, outside the queue, so each later hand-over adds one
+    // queued record. Nothing leaves during the fill because the gap is long.
+    $display("test stream queue bound");
+    for (int s = 200; s < 221; s++) begin
+      make_tcp(s, 64, 1000, 5, 8'h10, 32'h1000_0000 + 32'(s), 32'h1100_0000, 46);
+      store_record(s);
+    end
+    first = reports;
+    give(200, 1'b0, 32'd0, 32'h0);
+    wait_reports(first + 1, 3000);
+    full_rises = 0;
+    full_falls = 0;
+    give(201, 1'b0, 32'd0, 32'h0);
+    for (int s = 202; s < 221; s++) begin
+      give(s, 1'b0, 32'd0, 32'h0);
+      queued = s - 201;
+      if (queued == STREAM_QUEUE_RECORDS) sixteenth_time = handover_time[handovers - 1];
+      wait_cycles(8);
+      if (stream_full !== (queued >= STREAM_QUEUE_RECORDS))
+        fail($sformatf("stream_full %b with %0d records queued", stream_full, queued));
+      if (queued == STREAM_QUEUE_RECORDS - 1 || queued == STREAM_QUEUE_RECORDS) begin
+        port_read(16'h0018, value);
+        if (value[8:0] != 9'(queued))
+          fail($sformatf("status shows %0d queued, expected %0d", value[8:0], queued));
+      end
+    end
+    if (reports != first + 1 || mac_valid || mac_busy) fail("a frame left while the stream queue filled");
+    if (full_rises != 1)
+      fail($sformatf("stream_full rose %0d times while the queue filled", full_rises));
+    else if (full_rise_time <= sixteenth_time || full_rise_time > sixteenth_time + 8)
+      fail($sformatf("stream_full rose %0d cycles after the 16th record was queued",
+                     full_rise_time - sixteenth_time));
+
+    // Frames 201 to 203 leave with the flag still high. The commit of 204
+    // brings 205 to the head and leaves 15 queued.
+    wait_reports(first + 21, 40000);
+    for (int s = 200; s < 221; s++) check_report(first + s - 200, s, 1'b0);
+    for (int s = 201; s < 221; s++) check_start(s, end_of(s - 1) + 1000, "stream gap past the queue bound");
+    if (full_rises != 1 || full_falls != 1)
+      fail($sformatf("stream_full rose %0d and fell %0d times, expected once each", full_rises, full_falls));
+    else if (full_fall_time < sent_start[204] - 12 || full_fall_time > sent_start[204] + 12)
+      fail($sformatf("stream_full fell %0d cycles from the start of frame 204",
+                     full_fall_time - sent_start[204]));
+    $display("stream_full rose %0d cycles after the 16th queued record, fell %0d cycles from the start of frame 204",
+             full_rise_time - sixteenth_time, full_fall_time - sent_start[204]);
+
+    // Session abort during a long frame: that frame leaves whole, and the
+    // stream records, the release and a hand-over taken during the abort are
+    // dropped. The next hand-over after the abort leaves normally.
+    $display("test session abort");
+    make_tcp(140, 1518, 12, 8, 8'h18, 32'h0F00_0000, 32'h0, 1500);
+    make_tcp(141, 64, 100, 5, 8'h10, 32'h0F00_05DC, 32'h0, 46);
+    make_raw(142, 64, 12);
+    make_tcp(143, 64, 40, 5, 8'h10, 32'h0F00_0600, 32'h0, 46);
+    make_raw(144, 128, 12);
+    make_raw(145, 64, 30);
+    for (int s = 140; s < 146; s++) store_record(s);
+    begin
+      int frames_before;
+      logic [31:0] status;
+      frames_before = mac.frames;
+      first = reports;
+      give(140, 1'b0, 32'd0, 32'h0);
+      give(141, 1'b0, 32'd0, 32'h0);
+      give(142, 1'b0, 32'd0, 32'h0);
+      give(143, 1'b1, 32'(longint'(ts) + 2500), 32'h0);
+      wait_reports(first + 1, 2000);
+      @(posedge clk); #1;
+      session_abort = 1'b1;
+      give(144, 1'b0, 32'd0, 32'h0);
+      repeat (20) @(posedge clk);
+      #1;
+      session_abort = 1'b0;
+      wait_cycles(4000);
+      check_report(first, 140, 1'b0);
+      if (reports != first + 1) fail($sformatf("%0d reports after the abort, expected none", reports - first - 1));
+      if (mac.frames != frames_before + 1) fail($sformatf("%0d frames left after the abort", mac.frames - frames_before - 1));
+      port_read(16'h0018, status);
+      if (status[8:0] != 9'd0 || status[20:16] != 5'd0) fail($sformatf("queues not empty after the abort: %h", status));
+      port_read(16'h001C, status);
+      if (status[8:0] != 9'd0) fail($sformatf("wheel holds %0d after the abort", status[8:0]));
+      give(145, 1'b0, 32'd0, 32'h0);
+      wait_reports(first + 2, 2000);
+      check_report(first + 1, 145, 1'b0);
+    end
 
     // Registers and MDIO
     $display("test registers and MDIO");
