@@ -66,7 +66,7 @@ pack: synth
 	sh flow/pack.sh $(BUILD)/pack $(BUILD)/synth/tgen_top.json
 
 pnr: synth
-	$(PYTHON) flow/stage.py pnr-seed$(SEED) --inputs $(BUILD)/synth/tgen_top.json constraints/tgen.lpf flow/pnr.sh \
+	$(PYTHON) flow/stage.py pnr-seed$(SEED) --inputs $(BUILD)/synth/tgen_top.json constraints/tgen.lpf flow/pnr.sh flow/pnr_fixup.py \
 	  --outputs $(BUILD)/pnr/seed$(SEED)/report.json -- sh flow/pnr.sh $(SEED) $(BUILD)/pnr/seed$(SEED) $(BUILD)/synth/tgen_top.json
 
 pnr-seeds: synth

@@ -13,9 +13,14 @@ nextpnr-ecp5 --version > "$out/version.txt" 2>&1
 # PNR_EXTRA is for exploratory runs only (their records say what it held);
 # sign-off runs leave it empty.
 
+# The static placer leaves a few hundred flops far from all their logic, and
+# most failing paths start or end at one of them, so flow/pnr_fixup.py moves
+# them back between placement and routing (runs/pnr, run 6).
+
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$json" --lpf constraints/tgen.lpf \
   --placer static --router router1 --seed "$seed" \
+  --pre-route flow/pnr_fixup.py \
   --textcfg "$out/tgen_top.config" \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" \
