@@ -587,3 +587,33 @@ loop counterexamples run in the engine's unit testbench. A case listed in
      - ``formal/engine_loop.m`` variant latewalk, the unit testbench's late
        walk and forward late walk tests, and
        ``make -C tb/unit/engine mutant-late-walk``
+   * - 46
+     - A recording of 240 flows on one port, each with one segment early
+       and one about 1 ms later in the stream. The stream queue was a list
+       that took up to 255 records, and a record stopped counting against
+       the read-ahead once handed over, so the reader ran 240 records ahead.
+       Each flow's second segment found its first one still queued, was
+       parked for order and left right behind it, up to 238 records and
+       166 us ahead of its place.
+     - high
+     - the scheduler reports a full stream queue (16 records behind its
+       head) to the engine through a level synchronizer, and the engine
+       grants the port no slot while it is full. The checker's stream order
+       rule takes 48 as the queue's bound, which a simulation assertion in
+       the transmit port checks
+     - ``stream_queue_depth``, the transmit port and engine unit tests of
+       the stream queue bound and their mutants
+   * - 47
+     - A clk_gate reset 60 us into a session whose port 1 ring still held
+       raw records. Each replay reader restarted with its buffer count from
+       before the restart, copied 32 stale records twice round into fresh
+       slots, and every hog record left twice after the reset. The
+       schedulers kept their queues through a clk_gate or clk_mem abort, so
+       records of the aborted session also left up to 162 us after it.
+     - high
+     - a reader restart clears the buffer count and waits for the ring count
+       to settle, and the abort holds each scheduler's lists in reset once
+       its committed frame has left
+     - ``reset_gate``, ``reset_tx``, the checker's rule against records sent
+       after an abort, and the memory and transmit unit tests of a re-arm
+       and of an abort in mid-frame
