@@ -1,5 +1,66 @@
 # Place and route of the whole design
 
+## Run 6: the loop forwards, and the stranded-flop fixup (512f784)
+
+Commit 512f784 forwards the flow entry in the engine loop and counts the sweep
+passes from the start of replay. Synthesis gives 51,686 TRELLIS_COMB, 51,876
+TRELLIS_FF and 199 DP16KD, about 1,800 LUTs and 2,000 flops more than run 5,
+most of them in the two engines' forwarding paths. Four seeds ran with
+`PNR_EXTRA=--timing-allow-fail` as in run 5, and beside them seeds 1 and 2
+again with `flow/pnr_fixup.py` given as `--pre-route` (exploratory, through
+PNR_EXTRA). The machine also ran testbench cases, so the seeds took 45 to 77
+minutes. Seed 3 without the fixup was stopped after 80 minutes, still routing
+with 51,000 overused wires.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 4 | Seed 1, fixup | Seed 2, fixup |
+|---|---|---|---|---|---|---|
+| clk_tx | 125 | 76.5 | 84.1 | 84.8 | 118.2 | 107.8 |
+| clk_mem | 133.33 | 111.3 | 131.4 | 121.0 | 129.6 | **137.0** |
+| clk_host | 100 | **116.2** | **121.5** | **112.8** | **117.5** | **122.8** |
+| clk_gate | 90 | 75.9 | 89.9 | 72.5 | **93.7** | **98.2** |
+| rx_clk[0] | 125 | 117.1 | 113.9 | 84.5 | **132.2** | 113.4 |
+| rx_clk[1] | 125 | **130.3** | 116.1 | 111.8 | **131.5** | 124.7 |
+| rx_clk[2] | 125 | 111.3 | 110.3 | **133.2** | 110.8 | **135.9** |
+| rx_clk[3] | 125 | 122.4 | **125.4** | **127.9** | 122.3 | **128.0** |
+| hold violations | 0 | 0 | 0 | 0 | 0 | 0 |
+
+Without the fixup every seed is slower than run 5 on most clocks, and the
+worst paths are again single flops far from their logic, such as the
+builder's launch_wait at (107,2) with its logic at (18,41) (clk_tx, seed 2,
+11.89 ns of which 10.85 ns is routing) and the engine's decision_first at
+(2,8) (clk_gate, seed 2, 11.12 ns).
+
+The fixup runs between placement and routing. It takes a flop whose nearest
+data or control connection is more than 25 tiles away, leaves out clock nets
+and nets of more than 64 users, and moves it to the first free valid flop
+site in rings around the median of its connections that shortens them. A
+flop fed from the LUT in its own slice is left alone, because it cannot be
+moved without its LUT. The log of the two runs:
+
+    seed 1: 507 of 51876 flip-flops stranded, farthest 134 tiles, 26196 tiles in total
+            moved 296 flip-flops, 321 still stranded, farthest 112 tiles, 18369 tiles in total
+    seed 2: 207 of 51876 flip-flops stranded, farthest 106 tiles, 8111 tiles in total
+            moved 172 flip-flops, 85 still stranded, farthest 71 tiles, 4414 tiles in total
+
+On the same placements it raised clk_tx by 24 to 42 MHz and clk_gate by 8
+to 18 MHz, and only rx_clk[0] on seed 2 and rx_clk[2] and rx_clk[3] on
+seed 1 came out a few hundred kHz slower. More flops count as stranded
+after the moves on seed 1 than the moves account for, because a flop whose
+only near connection was a flop that moved is stranded in its turn. The
+fixup is now part of `flow/pnr.sh` (3dd9f40).
+
+The worst paths that remain on seed 1 with the fixup are of four kinds:
+
+| Clock | Path | Delay |
+|---|---|---|
+| rx_clk[2] | reset copy of the event FIFO's write side at (114,88) into the FIFO's write logic near (85,55) | 9.02 ns |
+| clk_tx | transmit common register request address into MDIO master 0's frame register at the corner (105,6) | 8.46 ns |
+| clk_gate | engine B register block request counter through logic at (54,84) and (56,30) into its counter RAM at (55,88) | 10.67 ns |
+| clk_mem | fill FIFO block RAM at (118,22) into its read data register at (95,64) | 7.71 ns |
+
+A flop that drives more than 64 users (the reset copies) and a flop stranded
+with its own LUT are not moved by this version.
+
 ## Run 5: the three plain fixes of run 4 (d7d3c93)
 
 Commit d7d3c93 adds a request register to the engine's register block,

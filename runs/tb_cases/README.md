@@ -20,6 +20,25 @@ lint, pytest, the unit testbenches, synthesis, pack and the planted faults.
 The smoke case is one of them, so it no longer runs on its own in CI. The
 long cases (`--list-long`) stay in `make rate`.
 
+## Short cases at ef4375a
+
+ef4375a bounds the stream queue, flushes the schedulers on a session abort
+and restarts the replay readers with an empty buffer. Its checker adds the
+stream order rule, the rule against records sent after an abort and record
+ids that are unique across phases, and the case stream_queue_depth. `.ci/run`
+on a clean clone of ef4375a with an empty HOME ran all 36 short cases five at
+a time and finished in 1,008 s:
+
+    case eviction_rate: fail (listed miss, 510 violation(s) from the checker, 238 s)
+    case stream_queue_depth: pass (136 s)
+    tb cases: 35 passed, 0 failed, 1 listed misses, 0 listed but passing
+
+burst_one_flow still sends 1,488,095 frames a second on both ports, read as
+below. Before the change, stream_queue_depth failed with 190 stream order
+violations (a second segment up to 238 records and 166 us ahead of its
+place), and reset_gate failed with 26 records sent twice and 34 sent after
+the abort once the phase-0 records were checked under their own ids.
+
 ## Short cases at 512f784
 
 All 35 short cases on one testbench build of commit 512f784, six at a time
