@@ -36,8 +36,9 @@ a time and finished in 1,008 s:
 burst_one_flow still sends 1,488,095 frames a second on both ports, read as
 below. Before the change, stream_queue_depth failed with 190 stream order
 violations (a second segment up to 238 records and 166 us ahead of its
-place), and reset_gate failed with 26 records sent twice and 34 sent after
-the abort once the phase-0 records were checked under their own ids.
+place). With the bound but without the abort fix, reset_gate failed with 26
+records sent twice and 34 sent after the abort, and on 4dc9572, before both,
+the new abort rule finds 32 records sent after the abort in it.
 
 ## Short cases at 512f784
 
