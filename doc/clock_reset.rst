@@ -688,7 +688,11 @@ reporter, the bridge, each drain realigner, the transmit common unit, and
 the memory side of each capture FIFO. Inside the memory system every
 sub-unit takes a second copy from the memory system's copy: the SDRAM
 controller, the arbiter, each capture ring writer, each replay reader, the
-block CRC, each fill engine, each drain engine and the register unit. A copy
+block CRC, each fill engine, each drain engine and the register unit. Each
+transmit port registers its scheduler's reset once more, ORed with the
+abort flush, so the scheduler enters and leaves reset one clk_tx cycle after
+the rest of the port and a synchronous assertion reaches it one cycle late.
+A copy
 asserts asynchronously with its domain reset and releases on the next edge
 of its clock, so the domain reset drives only the copies and each copy
 drives one unit. Without the copies a single flop drove every synchronous

@@ -112,6 +112,23 @@ module tgen_rx_port
     .code_error      (code_error)
   );
 
+  // MAC output register. The MAC sits by the pins and the parser's valid
+  // enables about 400 capture flops, so one stage between them lets the
+  // placer keep that fan-out next to the parser.
+  logic        parse_valid, parse_first, parse_last, parse_fcs_err;
+  logic [7:0]  parse_data;
+  logic [47:0] parse_ts_first, parse_ts_last;
+
+  always_ff @(posedge clk) begin
+    parse_valid    <= !rst && mac_rx_valid;
+    parse_data     <= mac_rx_data;
+    parse_first    <= mac_rx_first;
+    parse_last     <= mac_rx_last;
+    parse_fcs_err  <= mac_rx_fcs_err;
+    parse_ts_first <= mac_rx_ts_first;
+    parse_ts_last  <= mac_rx_ts_last;
+  end
+
   // Parser and classifier
   // The base is not cleared by the port reset, because the rx clock monitor
   // holds that reset whenever the PHY clock is lost and the host setting
@@ -132,13 +149,13 @@ module tgen_rx_port
     .base                 (base),
     .table_clear          (table_clear),
     .table_ready          (table_ready),
-    .mac_rx_valid         (mac_rx_valid),
-    .mac_rx_data          (mac_rx_data),
-    .mac_rx_first         (mac_rx_first),
-    .mac_rx_last          (mac_rx_last),
-    .mac_rx_fcs_err       (mac_rx_fcs_err),
-    .mac_rx_ts_first      (mac_rx_ts_first),
-    .mac_rx_ts_last       (mac_rx_ts_last),
+    .mac_rx_valid         (parse_valid),
+    .mac_rx_data          (parse_data),
+    .mac_rx_first         (parse_first),
+    .mac_rx_last          (parse_last),
+    .mac_rx_fcs_err       (parse_fcs_err),
+    .mac_rx_ts_first      (parse_ts_first),
+    .mac_rx_ts_last       (parse_ts_last),
     .record_valid         (record_valid),
     .record               (record),
     .event_valid          (parsed_event_valid),

@@ -126,9 +126,16 @@ module tgen_tx_port
   logic [4:0]  release_entries;
   logic        overflow_insert;
 
+  // The scheduler's reset is registered, so that the flush adds no logic
+  // ahead of its fan-out. The scheduler enters and leaves reset one cycle
+  // after the rest of the port, still before the hand-over FIFO's hold ends.
+  logic schedule_rst;
+
+  always_ff @(posedge clk) schedule_rst <= rst || flushing;
+
   tgen_tx_schedule schedule (
     .clk             (clk),
-    .rst             (rst || flushing),
+    .rst             (schedule_rst),
     .now             (now),
     .hold            (hold),
     .restart         (restart),
