@@ -2,17 +2,22 @@
 import sys
 
 # A flip-flop is stranded when every cell it connects to is more than
-# STRANDED tiles away (Manhattan distance). Clock nets and nets with more
-# than FANOUT_LIMIT users say nothing about where a flop belongs, so they
-# are left out of its connections.
+# STRANDED tiles away (Manhattan distance), or when it drives a net of more
+# than DRIVER_FANOUT users and sits more than STRANDED tiles from the median
+# of those users. Clock nets, and nets of more than FANOUT_LIMIT users that
+# the flop does not drive, say nothing about where it belongs, so they are
+# left out.
 STRANDED = 25
 FANOUT_LIMIT = 64
+DRIVER_FANOUT = 16
 SEARCH_RADIUS = 60
 PASSES = 3
 
 FLOP = "TRELLIS_FF"
+LUT = "TRELLIS_COMB"
 CLOCK_PORTS = {"CLK"}
 GLOBAL_BUFFERS = {"DCCA", "DCSC"}
+LUT_PORTS = {"A", "B", "C", "D", "F"}
 
 
 class FixupError(Exception):
@@ -40,6 +45,26 @@ def nearest(point, points):
 
 def total(point, points):
     return sum(distance(point, other) for other in points)
+
+
+class Spread:
+    """total() to a fixed set of points, summed one axis at a time and kept,
+    because a wide net can have thousands of users and the search visits
+    thousands of tiles."""
+
+    def __init__(self, points):
+        self.xs = [p[0] for p in points]
+        self.ys = [p[1] for p in points]
+        self.by_x = {}
+        self.by_y = {}
+
+    def __call__(self, tile):
+        x, y = tile
+        if x not in self.by_x:
+            self.by_x[x] = sum(abs(x - other) for other in self.xs)
+        if y not in self.by_y:
+            self.by_y[y] = sum(abs(y - other) for other in self.ys)
+        return self.by_x[x] + self.by_y[y]
 
 
 def ring(point, radius):
@@ -77,105 +102,203 @@ def location(ctx, bel):
     return (loc.x, loc.y)
 
 
+def level(ctx, bel):
+    return ctx.getBelLocation(bel).z
+
+
 def is_clock_net(net):
     driver = net.driver.cell
     return driver is not None and driver.type in GLOBAL_BUFFERS
 
 
-def neighbours(ctx, cell):
-    """Cells that share a data or control net with `cell`, as placed now."""
-    found = []
-    for port_name, port in cell.ports:
-        net = port.net
-        if net is None or port_name in CLOCK_PORTS or is_clock_net(net):
-            continue
-        if len(net.users) > FANOUT_LIMIT:
-            continue
-        users = items(net.users)
-        others = [net.driver.cell] + [user.cell for user in users]
-        for other in others:
-            if other is None or other.name == cell.name:
-                continue
-            if other.bel is None:
-                raise FixupError(f"{other.name} is not placed")
-            found.append(location(ctx, other.bel))
-    return found
-
-
-def flop_sites(ctx):
-    sites = {}
-    for bel in ctx.getBels():
-        if ctx.getBelType(bel) == FLOP:
-            sites.setdefault(location(ctx, bel), []).append(bel)
-    return sites
-
-
-def is_paired(ctx, cell):
-    """True when the flop may take its data from the LUT beside it."""
-    for port_name, port in cell.ports:
-        net = port.net
-        if port_name != "DI" or net is None or net.driver.cell is None:
-            continue
-        driver = net.driver.cell
-        return driver.bel is not None and location(ctx, driver.bel) == location(ctx, cell.bel)
-    return False
-
-
-def stranded(ctx, cells):
-    found = []
-    for cell in cells:
-        if cell.type != FLOP or cell.bel is None or is_fixed(cell) or is_paired(ctx, cell):
-            continue
-        points = neighbours(ctx, cell)
-        if points and nearest(location(ctx, cell.bel), points) > STRANDED:
-            found.append(cell)
-    return found
-
-
-# A flop that the packer paired with its LUT can only take its data from
-# that LUT's output in the same slice, and the router finds no path when it
-# is moved alone. Flops whose data comes from the same tile are never moved.
-
 def is_fixed(cell):
     return str(cell.belStrength).endswith("STRENGTH_USER")
 
 
-def try_site(ctx, cell, bel, strength):
-    if not ctx.checkBelAvail(bel):
+def drives(cell, net):
+    driver = net.driver.cell
+    return driver is not None and driver.name == cell.name
+
+
+# A flop that the packer paired with its LUT takes its data on DI straight
+# from that LUT's output in the same slice, and the router finds no path
+# when it is moved alone. Such a pair moves as one group, the flop last.
+
+def lut_of(ctx, flop):
+    """The LUT beside `flop` that feeds its DI, or None."""
+    for port_name, port in flop.ports:
+        net = port.net
+        if port_name != "DI" or net is None or net.driver.cell is None:
+            continue
+        driver = net.driver.cell
+        if driver.bel is not None and location(ctx, driver.bel) == location(ctx, flop.bel):
+            return driver
+    return None
+
+
+def is_paired(ctx, flop):
+    return lut_of(ctx, flop) is not None
+
+
+def group_of(ctx, flop):
+    lut = lut_of(ctx, flop)
+    return (flop,) if lut is None else (lut, flop)
+
+
+def is_plain_lut(cell):
+    """A LUT in logic mode with nothing but its four inputs and output
+    connected. Carry chains, distributed RAM and wide functions are tied
+    to their neighbours and stay put."""
+    if cell.type != LUT or is_fixed(cell):
         return False
-    ctx.bindBel(bel, cell, strength)
-    if ctx.isBelLocationValid(bel, False):
-        return True
-    ctx.unbindBel(bel)
+    for name, value in cell.params:
+        if name == "MODE" and str(value).strip() != "LOGIC":
+            return False
+    for port_name, port in cell.ports:
+        if port.net is not None and port_name not in LUT_PORTS:
+            return False
+    return True
+
+
+def is_movable(group):
+    return all(is_plain_lut(cell) for cell in group[:-1])
+
+
+def connections(ctx, group):
+    """Where the cells that share a data or control net with `group` are
+    placed now, and among them the users of the wide nets its flop drives
+    (more than DRIVER_FANOUT users)."""
+    members = {cell.name for cell in group}
+    flop = group[-1]
+    points = []
+    wide = []
+    for cell in group:
+        for port_name, port in cell.ports:
+            net = port.net
+            if net is None or port_name in CLOCK_PORTS or is_clock_net(net):
+                continue
+            fanout = len(net.users)
+            driven = drives(flop, net)
+            if fanout > FANOUT_LIMIT and not driven:
+                continue
+            is_wide = driven and fanout > DRIVER_FANOUT
+            users = items(net.users)
+            for other in [net.driver.cell] + [user.cell for user in users]:
+                if other is None or other.name in members:
+                    continue
+                if other.bel is None:
+                    raise FixupError(f"{other.name} is not placed")
+                point = location(ctx, other.bel)
+                points.append(point)
+                if is_wide:
+                    wide.append(point)
+    return points, wide
+
+
+# The last stage of a synchronizer sits beside the stage before it, and
+# pulling it towards its users would lengthen the hop that gives the chain
+# its settling time. Such a flop is judged by its nearest connection only.
+
+def is_chained(ctx, flop):
+    for port_name, port in flop.ports:
+        net = port.net
+        if port_name not in ("M", "DI") or net is None:
+            continue
+        driver = net.driver.cell
+        if driver is not None and driver.type == FLOP and driver.bel is not None:
+            return location(ctx, driver.bel) == location(ctx, flop.bel)
     return False
 
 
-def move(ctx, cell, sites):
-    """Moves `cell` to the first valid free site in rings around the median
-    of its connections that shortens its connections, or leaves it where it is."""
-    points = neighbours(ctx, cell)
-    old_bel = cell.bel
-    old_point = location(ctx, old_bel)
-    old_total = total(old_point, points)
-    strength = cell.belStrength
-    target = centre(points)
+def is_stranded(point, points, wide):
+    if points and nearest(point, points) > STRANDED:
+        return True
+    return bool(wide) and distance(point, centre(wide)) > STRANDED
 
-    ctx.unbindBel(old_bel)
-    for tile in tiles_by_distance(target, SEARCH_RADIUS):
-        if total(tile, points) >= old_total:
+
+def stranded(ctx, flops):
+    found = []
+    for flop in flops:
+        if flop.type != FLOP or flop.bel is None or is_fixed(flop):
             continue
-        for bel in sites.get(tile, ()):
-            if not try_site(ctx, cell, bel, strength):
+        group = group_of(ctx, flop)
+        points, wide = connections(ctx, group)
+        if is_chained(ctx, flop):
+            wide = []
+        if is_stranded(location(ctx, flop.bel), points, wide):
+            found.append(group)
+    return found
+
+
+# Free sites
+
+def logic_sites(ctx):
+    """Flop and LUT sites by tile and by level (the z of their location)."""
+    sites = {}
+    for bel in ctx.getBels():
+        kind = ctx.getBelType(bel)
+        if kind in (FLOP, LUT):
+            loc = ctx.getBelLocation(bel)
+            sites.setdefault((loc.x, loc.y), {}).setdefault(kind, {})[loc.z] = bel
+    return sites
+
+
+def candidates(sites, tile, offset):
+    """Sites in `tile` for a flop alone (offset None) or for a pair whose
+    flop sits `offset` levels from its LUT, as now, so that DI stays on
+    that LUT's output."""
+    here = sites.get(tile)
+    if here is None:
+        return []
+    flops = here.get(FLOP, {})
+    if offset is None:
+        return [(flops[z],) for z in sorted(flops)]
+    luts = here.get(LUT, {})
+    return [(luts[z], flops[z + offset]) for z in sorted(luts) if z + offset in flops]
+
+
+def try_sites(ctx, group, bels, strengths):
+    for bel in bels:
+        if not ctx.checkBelAvail(bel):
+            return False
+    for cell, bel, strength in zip(group, bels, strengths):
+        ctx.bindBel(bel, cell, strength)
+    valid = True
+    for bel in bels:
+        valid = valid and ctx.isBelLocationValid(bel, False)
+    if valid:
+        return True
+    for bel in bels:
+        ctx.unbindBel(bel)
+    return False
+
+
+def move(ctx, group, sites):
+    """Moves `group` to the first valid free sites in rings around the median
+    of its connections that shorten its connections, or leaves it where it is."""
+    points, _ = connections(ctx, group)
+    old_bels = [cell.bel for cell in group]
+    strengths = [cell.belStrength for cell in group]
+    spread = Spread(points)
+    old_total = spread(location(ctx, old_bels[-1]))
+    target = centre(points)
+    offset = None
+    if len(group) == 2:
+        offset = level(ctx, old_bels[1]) - level(ctx, old_bels[0])
+
+    # Leaving a site must not break the slice it leaves behind
+    for bel in old_bels:
+        ctx.unbindBel(bel)
+    if all(ctx.isBelLocationValid(bel, False) for bel in old_bels):
+        for tile in tiles_by_distance(target, SEARCH_RADIUS):
+            if tile not in sites or spread(tile) >= old_total:
                 continue
+            for bels in candidates(sites, tile, offset):
+                if try_sites(ctx, group, bels, strengths):
+                    return True
 
-            # Leaving a site must not break the slice it leaves behind
-            if ctx.isBelLocationValid(old_bel, False):
-                return True
-            ctx.unbindBel(bel)
-            break
-
-    if not try_site(ctx, cell, old_bel, strength):
-        raise FixupError(f"{cell.name} cannot go back to {old_bel}")
+    if not try_sites(ctx, group, old_bels, strengths):
+        raise FixupError(f"{group[-1].name} cannot go back to {old_bels[-1]}")
     return False
 
 
@@ -190,9 +313,41 @@ def check_placement(ctx, cells):
         raise FixupError("; ".join(problems[:10]) + f" ({len(problems)} problems)")
 
 
-def summary(ctx, cells):
-    distances = [nearest(location(ctx, cell.bel), neighbours(ctx, cell)) for cell in cells]
+def check_pairs(ctx, pairs):
+    """Every moved pair still has its flop beside the LUT that feeds it."""
+    problems = []
+    for lut, flop in pairs:
+        if lut_of(ctx, flop) is None or lut_of(ctx, flop).name != lut.name:
+            problems.append(f"{flop.name} is no longer beside {lut.name}")
+    if problems:
+        raise FixupError("; ".join(problems[:10]) + f" ({len(problems)} problems)")
+
+
+def summary(ctx, groups):
+    distances = []
+    for group in groups:
+        points, _ = connections(ctx, group)
+        distances.append(nearest(location(ctx, group[-1].bel), points) if points else 0)
     return (max(distances, default=0), sum(distances))
+
+
+def describe(ctx, groups):
+    paired = sum(1 for group in groups if len(group) == 2)
+    wide = sum(1 for group in groups if connections(ctx, group)[1])
+    fixed = sum(1 for group in groups if not is_movable(group))
+    return paired, wide, fixed
+
+
+def blocked(ctx, groups):
+    """How many of `groups` a site at their median would still shorten. The
+    rest sit where no site shortens them, such as a flop between two units."""
+    count = 0
+    for group in groups:
+        points, _ = connections(ctx, group)
+        spread = Spread(points)
+        if not is_movable(group) or spread(centre(points)) < spread(location(ctx, group[-1].bel)):
+            count += 1
+    return count
 
 
 def report(text):
@@ -204,21 +359,23 @@ def fixup(ctx, log=report):
     for _, cell in ctx.cells:
         cells.append(cell)
     flops = [cell for cell in cells if cell.type == FLOP]
-    sites = flop_sites(ctx)
-    if flops and not sites:
+    sites = logic_sites(ctx)
+    if flops and not any(FLOP in here for here in sites.values()):
         raise FixupError(f"the device offers no {FLOP} site")
 
     found = stranded(ctx, flops)
     before = summary(ctx, found)
-    log(f"pnr_fixup: {len(found)} of {len(flops)} flip-flops stranded, "
+    paired, wide, fixed = describe(ctx, found)
+    log(f"pnr_fixup: {len(found)} of {len(flops)} flip-flops stranded ({paired} with their LUT, "
+        f"{wide} driving a wide net, {fixed} tied to a LUT that cannot move), "
         f"farthest {before[0]} tiles, {before[1]} tiles in total")
 
-    moved = set()
+    moved = {}
     for number in range(PASSES):
         count = 0
-        for cell in stranded(ctx, flops):
-            if move(ctx, cell, sites):
-                moved.add(cell.name)
+        for group in stranded(ctx, flops):
+            if is_movable(group) and move(ctx, group, sites):
+                moved[group[-1].name] = group
                 count += 1
         log(f"pnr_fixup: pass {number + 1} moved {count}")
         if count == 0:
@@ -226,11 +383,17 @@ def fixup(ctx, log=report):
 
     after = summary(ctx, found)
     left = stranded(ctx, flops)
-    log(f"pnr_fixup: moved {len(moved)} flip-flops, {len(left)} still stranded, "
+    moved_pairs = [group for group in moved.values() if len(group) == 2]
+    moved_wide = sum(1 for group in moved.values() if connections(ctx, group)[1])
+    log(f"pnr_fixup: moved {len(moved)} flip-flops ({len(moved_pairs)} with their LUT, "
+        f"{moved_wide} driving a wide net), {len(left)} still stranded "
+        f"({blocked(ctx, left)} of them with a closer place not taken), "
         f"farthest {after[0]} tiles, {after[1]} tiles in total")
 
     check_placement(ctx, cells)
-    return {"stranded": len(found), "moved": len(moved), "left": len(left), "before": before, "after": after}
+    check_pairs(ctx, moved_pairs)
+    return {"stranded": len(found), "moved": len(moved), "left": len(left), "before": before, "after": after,
+            "pairs": len(moved_pairs), "wide": moved_wide}
 
 
 if __name__ == "__main__":

@@ -40,6 +40,7 @@ class Cell:
         self.bel = None
         self.belStrength = "PlaceStrength.STRENGTH_WEAK"
         self.ports = []
+        self.params = []
 
     def drive(self, port, net):
         self.ports.append((port, Port(port, net)))
@@ -51,15 +52,21 @@ class Cell:
 
 
 class Context:
-    """Two flop sites a tile on a 40 by 40 grid. A tile takes flops of one
-    clock enable only, which stands in for the control-set rule."""
+    """Two slices a tile on a 40 by 40 grid, each a LUT (level 2 or 3) and a
+    flop (level 0 or 1). A tile takes flops of one clock enable only, which
+    stands in for the control-set rule, and a flop on DI must sit in the
+    slice of the LUT that drives it."""
 
     def __init__(self, size=40):
         self.sites = {}
+        self.kinds = {}
         for x in range(size):
             for y in range(size):
                 for z in range(2):
                     self.sites[f"X{x}/Y{y}/FF{z}"] = (x, y, z)
+                    self.kinds[f"X{x}/Y{y}/FF{z}"] = pnr_fixup.FLOP
+                    self.sites[f"X{x}/Y{y}/LUT{z}"] = (x, y, z + 2)
+                    self.kinds[f"X{x}/Y{y}/LUT{z}"] = pnr_fixup.LUT
         self.bound = {}
         self.cells = []
 
@@ -73,7 +80,7 @@ class Context:
         return list(self.sites)
 
     def getBelType(self, bel):
-        return pnr_fixup.FLOP
+        return self.kinds[bel]
 
     def getBelLocation(self, bel):
         return Loc(*self.sites[bel])
@@ -95,8 +102,12 @@ class Context:
         x, y, _ = self.sites[bel]
         enables = set()
         for other, cell in self.bound.items():
-            if self.sites[other][:2] == (x, y) and cell.type == pnr_fixup.FLOP:
-                enables.add(enable_of(cell))
+            if self.sites[other][:2] != (x, y) or cell.type != pnr_fixup.FLOP:
+                continue
+            enables.add(enable_of(cell))
+            data = dict(cell.ports).get("DI")
+            if data is not None and data.net.driver.cell.bel != other.replace("FF", "LUT"):
+                return False
         return len(enables) <= 1
 
 
@@ -120,7 +131,7 @@ def stranded_design(enable="en"):
     flop = ctx.add(Cell("flop", pnr_fixup.FLOP))
     data, out, enable_net = Net("data"), Net("out"), Net(enable)
     driver.drive("F", data)
-    flop.load("DI", data)
+    flop.load("M", data)
     flop.drive("Q", out)
     load.load("A", out)
     enable_driver.drive("F", enable_net)
@@ -168,15 +179,141 @@ def test_a_flop_without_a_valid_site_stays_placed():
     assert flop.bel == "X39/Y39/FF0"
 
 
-def test_a_flop_fed_from_its_own_tile_is_left_alone():
-    ctx, flop = stranded_design()
-    data = dict(flop.ports)["DI"].net
-    data.users.extend(Ref(Cell(f"far{i}", pnr_fixup.FLOP), "DI") for i in range(pnr_fixup.FANOUT_LIMIT))
-    data.driver.cell.bel = None
-    ctx.bound.pop("X5/Y5/FF0")
-    ctx.bindBel("X39/Y39/FF1", data.driver.cell, "PlaceStrength.STRENGTH_WEAK")
+def paired_design():
+    """A LUT and its flop together at (39,39), the LUT fed from (5,5) and
+    the flop loading (7,5) with its enable from (6,6)."""
+    ctx = Context()
+    driver = logic(ctx, "driver", "X5/Y5/LUT0")
+    load = logic(ctx, "load", "X7/Y5/LUT0")
+    enable_driver = logic(ctx, "enable_driver", "X6/Y6/LUT0")
+    lut = logic(ctx, "lut", "X39/Y39/LUT1")
+    flop = ctx.add(Cell("flop", pnr_fixup.FLOP))
+    inputs, data, out, enable_net = Net("inputs"), Net("data"), Net("out"), Net("en")
+    driver.drive("F", inputs)
+    lut.load("A", inputs)
+    lut.drive("F", data)
+    flop.load("DI", data)
+    flop.drive("Q", out)
+    load.load("A", out)
+    enable_driver.drive("F", enable_net)
+    flop.load("CE", enable_net)
+    ctx.bindBel("X39/Y39/FF1", flop, flop.belStrength)
+    return ctx, lut, flop
+
+
+def test_a_stranded_pair_moves_together():
+    ctx, lut, flop = paired_design()
     assert pnr_fixup.is_paired(ctx, flop)
+    result = pnr_fixup.fixup(ctx, log=quiet)
+    assert result["stranded"] == 1 and result["moved"] == 1 and result["pairs"] == 1 and result["left"] == 0
+    assert pnr_fixup.location(ctx, lut.bel) == pnr_fixup.location(ctx, flop.bel) == (6, 5)
+    assert (lut.bel, flop.bel) == ("X6/Y5/LUT0", "X6/Y5/FF0")
+    assert pnr_fixup.is_paired(ctx, flop)
+    assert "X39/Y39/LUT1" not in ctx.bound and "X39/Y39/FF1" not in ctx.bound
+
+
+def test_a_pair_skips_a_slice_it_cannot_share():
+    ctx, lut, flop = paired_design()
+    other = ctx.add(Cell("other", pnr_fixup.FLOP))
+    other.load("CE", Net("other_enable"))
+    ctx.bindBel("X6/Y5/FF1", other, other.belStrength)
+    result = pnr_fixup.fixup(ctx, log=quiet)
+    assert result["pairs"] == 1
+    assert pnr_fixup.location(ctx, flop.bel) != (6, 5)
+    assert pnr_fixup.location(ctx, lut.bel) == pnr_fixup.location(ctx, flop.bel)
+    assert pnr_fixup.distance(pnr_fixup.location(ctx, flop.bel), (6, 5)) == 1
+
+
+def test_a_flop_fed_from_a_carry_lut_stays_with_it():
+    ctx, lut, flop = paired_design()
+    lut.params.append(("MODE", "CCU2"))
+    result = pnr_fixup.fixup(ctx, log=quiet)
+    assert result["stranded"] == 1 and result["moved"] == 0 and result["left"] == 1
+    assert (lut.bel, flop.bel) == ("X39/Y39/LUT1", "X39/Y39/FF1")
+
+
+def test_a_stranded_lut_is_not_a_near_connection_of_its_flop():
+    ctx, lut, flop = paired_design()
+    points, wide = pnr_fixup.connections(ctx, pnr_fixup.group_of(ctx, flop))
+    assert sorted(points) == [(5, 5), (6, 6), (7, 5)] and wide == []
+
+
+def wide_design():
+    """A flop at (39,39) fed from (38,38) that drives a net of 70 LUTs on
+    x 2 to 15 and y 2 to 6."""
+    ctx = Context()
+    driver = logic(ctx, "driver", "X38/Y38/LUT0")
+    flop = ctx.add(Cell("flop", pnr_fixup.FLOP))
+    data, out = Net("data"), Net("out")
+    driver.drive("F", data)
+    flop.load("M", data)
+    flop.drive("Q", out)
+    for number in range(70):
+        x, y = 2 + number % 14, 2 + number // 14
+        logic(ctx, f"user{number}", f"X{x}/Y{y}/LUT0").load("A", out)
+    ctx.bindBel("X39/Y39/FF0", flop, flop.belStrength)
+    return ctx, flop
+
+
+def test_a_flop_driving_a_wide_net_moves_to_its_users():
+    ctx, flop = wide_design()
+    points, wide = pnr_fixup.connections(ctx, (flop,))
+    assert len(points) == 71 and len(wide) == 70
+    result = pnr_fixup.fixup(ctx, log=quiet)
+    assert result["stranded"] == 1 and result["moved"] == 1 and result["wide"] == 1 and result["left"] == 0
+    assert pnr_fixup.location(ctx, flop.bel) == (9, 4)
+
+
+def test_a_flop_driving_a_wide_net_near_its_users_stays():
+    ctx, flop = wide_design()
+    ctx.unbindBel("X39/Y39/FF0")
+    ctx.bindBel("X12/Y12/FF0", flop, flop.belStrength)
     assert pnr_fixup.stranded(ctx, [flop]) == []
+
+
+def fanout_design(chained=False):
+    """A flop at (39,39) that drives 20 LUTs on x 5 to 9 and y 5 to 8 and
+    one at (37,39), with its data from a LUT at (38,38) or, as the last
+    stage of a synchronizer, from a flop beside it."""
+    ctx = Context()
+    flop = ctx.add(Cell("flop", pnr_fixup.FLOP))
+    data, out = Net("data"), Net("out")
+    if chained:
+        stage = ctx.add(Cell("stage", pnr_fixup.FLOP), "X39/Y39/FF1")
+        stage.drive("Q", data)
+    else:
+        logic(ctx, "driver", "X38/Y38/LUT0").drive("F", data)
+    flop.load("M", data)
+    flop.drive("Q", out)
+    for number in range(20):
+        x, y = 5 + number % 5, 5 + number // 5
+        logic(ctx, f"user{number}", f"X{x}/Y{y}/LUT0").load("A", out)
+    logic(ctx, "near_user", "X37/Y39/LUT0").load("A", out)
+    ctx.bindBel("X39/Y39/FF0", flop, flop.belStrength)
+    return ctx, flop
+
+
+def test_a_flop_far_from_most_of_its_users_moves_to_them():
+    ctx, flop = fanout_design()
+    assert pnr_fixup.DRIVER_FANOUT < 21 <= pnr_fixup.FANOUT_LIMIT
+    result = pnr_fixup.fixup(ctx, log=quiet)
+    assert result["stranded"] == 1 and result["moved"] == 1 and result["wide"] == 1
+    assert pnr_fixup.location(ctx, flop.bel) == (7, 7)
+
+
+def test_the_last_stage_of_a_synchronizer_stays_with_its_chain():
+    ctx, flop = fanout_design(chained=True)
+    assert pnr_fixup.is_chained(ctx, flop)
+    result = pnr_fixup.fixup(ctx, log=quiet)
+    assert result["stranded"] == 0 and result["moved"] == 0
+    assert flop.bel == "X39/Y39/FF0"
+
+
+def test_spread_is_the_total_distance():
+    points = [(1, 2), (5, 9), (5, 9), (30, 0)]
+    spread = pnr_fixup.Spread(points)
+    for tile in [(0, 0), (5, 9), (17, 3), (40, 40), (5, 3)]:
+        assert spread(tile) == pnr_fixup.total(tile, points)
 
 
 def test_clock_and_wide_nets_do_not_count_as_connections():
@@ -190,7 +327,8 @@ def test_clock_and_wide_nets_do_not_count_as_connections():
     logic(ctx, "reset_driver", "X30/Y30/FF0").drive("F", reset)
     flop.load("LSR", reset)
     reset.users.extend(Ref(Cell(f"far{i}", pnr_fixup.FLOP), "LSR") for i in range(pnr_fixup.FANOUT_LIMIT))
-    assert sorted(pnr_fixup.neighbours(ctx, flop)) == [(5, 5), (6, 6), (7, 5)]
+    points, wide = pnr_fixup.connections(ctx, (flop,))
+    assert sorted(points) == [(5, 5), (6, 6), (7, 5)] and wide == []
 
 
 def test_rings_are_ordered_by_distance():
