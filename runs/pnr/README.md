@@ -1,5 +1,37 @@
 # Place and route of the whole design
 
+## Run 7: stream queue bound, abort flush, fixup in the flow (3dd9f40)
+
+Commit 3dd9f40 adds the stream queue bound and the abort flush (b4bb401) and
+makes `flow/pnr_fixup.py` part of `flow/pnr.sh`. Synthesis gives 51,752
+TRELLIS_COMB, 51,908 TRELLIS_FF and 199 DP16KD, with 174 I/O, 4 EHXPLLL and
+10 DCCA. The seeds ran side by side beside the testbench cases and took 50
+to 69 minutes. Seed 3 was stopped after 75 minutes of routing, with 58,000
+wires still overused.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 4 |
+|---|---|---|---|---|
+| clk_tx | 125 | 110.9 | 101.7 | 112.7 |
+| clk_mem | 133.33 | 121.9 | 127.7 | **139.1** |
+| clk_host | 100 | **109.6** | **121.6** | **111.0** |
+| clk_gate | 90 | 89.4 | **97.4** | **102.9** |
+| rx_clk[0] | 125 | **128.2** | 84.3 | 122.5 |
+| rx_clk[1] | 125 | 118.6 | **143.5** | **129.5** |
+| rx_clk[2] | 125 | 116.4 | **138.1** | **126.3** |
+| rx_clk[3] | 125 | **127.8** | **137.6** | **128.7** |
+| hold violations | 0 | 0 | 0 | 0 |
+
+The fixup found 130 to 472 stranded flops and moved 117 to 246 of them. The
+seeds that began with the most (413 on seed 1, 472 on seed 3) routed
+slowest and came out worst. Seed 4 misses only clk_tx and rx_clk[0]. Its
+worst clk_tx path runs from the port's reset copy through the OR with the
+new abort flush into the scheduler's resets (8.88 ns). The worst receive
+paths are of two kinds. One starts at the MAC's output valid, placed by the
+pins, and ends at the parser's 400 capture enables (7.7 to 7.8 ns on seeds
+1 and 4). The other starts or ends at a reset synchronizer of the event
+FIFO or the capture FIFO whose logic was placed far away, up to 11.87 ns on
+seed 2 (the capture write reset, with a 5.62 ns hop from (8,3) to (97,47)).
+
 ## Run 6: the loop forwards, and the stranded-flop fixup (512f784)
 
 Commit 512f784 forwards the flow entry in the engine loop and counts the sweep
