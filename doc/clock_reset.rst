@@ -513,7 +513,7 @@ rows. An asynchronous input at a pin or a PLL lock output is written "pin".
      - 11.1 ns
    * - stream queue full
      - clk_tx to clk_gate
-     - 4
+     - 1
      - level synchronizer
      - ``stream_to_gate``
      - 11.1 ns
