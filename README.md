@@ -39,7 +39,7 @@ Full-size runs sit behind their own targets and are not part of CI:
 
 | Target | What it does |
 |---|---|
-| make pnr SEED=n | place and route one seed on the device |
+| make pnr SEED=n | place and route one seed on the device, with flow/pnr_fixup.py moving stranded flops between placement and routing |
 | make pnr-seeds | seeds 1 to 4 side by side |
 | make hold SEED=n | hold and setup of the routed run: no hold violation, every clock of tgen.lpf (or the PLL clocks made from it) reported and met |
 | make crossings SEED=n | every clock crossing of the routed run, traced through logic and RAM with routed delays, against the table and bounds of the clock and reset plan |
@@ -63,29 +63,29 @@ back.
 
 | Item | Target | Result | Run, commit | Met |
 |---|---|---|---|---|
-| Every unit at full size (4 ports, 2 pairs of 2,048 flows, 256 slots a port) | whole design | built | rtl/, 512f784 | yes |
-| Short top-level cases against the reference model (35, in CI) | pass | 34 pass; eviction_rate listed | .ci/run on a clean clone, 512f784 | no |
+| Every unit at full size (4 ports, 2 pairs of 2,048 flows, 256 slots a port) | whole design | built | rtl/, e83968e | yes |
+| Short top-level cases against the reference model (36, in CI) | pass | 35 pass; eviction_rate listed | .ci/run on a clean clone, e83968e | no |
 | Model-check counterexamples as tests | each runs | all 10 run, each seen to fail on a broken rule | tests/cases/formal_*, 9147cfc | yes |
-| Lint (Verilator -Wall with the waivers in the Makefile, Yosys read_slang) | clean | clean | .ci/run, 512f784 | yes |
-| Unit testbenches (common, host, mac, rx, tx, mem, engine) | pass | pass | .ci/run, 512f784 | yes |
-| Planted faults (flow/faults.csv) | each caught | 8 of 8 caught (one in the pin table, one in the PLL settings) | .ci/run, 512f784 | yes |
+| Lint (Verilator -Wall with the waivers in the Makefile, Yosys read_slang) | clean | clean | .ci/run, e83968e | yes |
+| Unit testbenches (common, host, mac, rx, tx, mem, engine) | pass | pass | .ci/run, e83968e | yes |
+| Planted faults (flow/faults.csv) | each caught | 8 of 8 caught (one in the pin table, one in the PLL settings) | .ci/run, e83968e | yes |
 | Murphi models (make model) | no error, mutants caught | pass; loop model of the forwarded loop 6.76 million states in 104 s on four threads, all eight variants caught | make model, 512f784 | yes |
-| CI run time | about 20 min | 1,076 s (17 min 56 s), with place and route and the rate runs beside it | .ci/run on a clean clone, 512f784 | yes |
-| TRELLIS_COMB (LUTs) | about 48,800 (58%) | 49,561 (59.3%) | runs/pnr run 4, 12b9c4a | yes |
-| DP16KD (EBR) | 124 (60%) | 199 of 208 (96%) | runs/pnr run 4, 12b9c4a | no |
-| PLLs, pins | 4, about 170 of 259 | 4 of 4, 174 | runs/pnr run 4, 12b9c4a | yes |
-| gating engine out of context | 120 MHz | 121.1, 127.3, 123.0 and 121.3 MHz on seeds 1 to 4 (8,476 LUT-equivalents) | runs/engine_ooc run 23c, 512f784 | yes |
+| CI run time | about 20 min | 1,150 s (19 min 10 s), with four place-and-route seeds beside it | .ci/run on a clean clone, e83968e | yes |
+| TRELLIS_COMB (LUTs) | about 48,800 (58%) | 51,752 (61.9%) | runs/pnr run 7, 3dd9f40 | no |
+| DP16KD (EBR) | 124 (60%) | 199 of 208 (96%) | runs/pnr run 7, 3dd9f40 | no |
+| PLLs, pins | 4, about 170 of 259 | 4 of 4, 174 | runs/pnr run 7, 3dd9f40 | yes |
+| gating engine out of context | 120 MHz | 121.1, 127.3, 123.0 and 121.3 MHz on seeds 1 to 4 (8,476 LUT-equivalents); the stream queue term in the slot grant (b4bb401) not timed alone | runs/engine_ooc run 23c, 512f784 | yes |
 | memory system out of context | 178 MHz | 185.8 and 187.3 MHz | runs/mem_ooc, 7405145 | yes |
 | transmit port out of context | 165 MHz | 172.4 and 181.4 MHz (seed 3 of 42f346e missed at 162.7) | runs/tx_ooc, 5769152 | yes |
 | receive port out of context | 165 MHz | 177.7 and 183.4 MHz | runs/rx_ooc, 42f346e | yes |
-| Full device, every clock | all met on the committed seed and one of three others | no seed meets every clock; best per clock over runs 3 and 4: clk_tx 121.3, clk_mem 145.1, clk_gate 97.3, clk_host 125.0, rx_clk 124.6 to 153.8 | runs/pnr runs 3 and 4, 7ad3110 and 12b9c4a | no |
-| Full device, hold | no violation | 0 violations within each clock on all eight seeds; nothing checked between two PLL outputs | runs/pnr runs 3 and 4 | no |
-| Crossings in the routed delays | every crossing listed and bounded | pass: 33 rows, 4,135 timed paths, worst 8.13 ns against 10.0 | runs/pnr run 3 seed 1, 7ad3110 | yes |
-| Line coverage | 90% | 93.8% (4,049 of 4,316 lines) over 35 cases, 34 passing and eviction_rate listed | make coverage, 512f784 | yes |
-| Smoke case on the synthesized netlist | pass | pass (no delays, RTL clock models) | make netlist-smoke, 512f784 | yes |
-| Four-state Icarus run | no unknown control output after reset | 0 unknown control outputs | make icarus, 512f784 | yes |
-| Rate runs (make rate) | stated rates | rate_line 222,750 and 222,500 frames a second against 230,000 (listed); rate_line_fast_dut and dut_latency_sweep pass | make rate, 512f784 | no |
-| Bitstream | packs | packs (a run that misses timing) | make bit, e128914 | yes |
+| Full device, every clock | all met on the committed seed and one of three others | no seed meets every clock; seed 4 misses only clk_tx (112.7) and rx_clk[0] (122.5) | runs/pnr run 7, 3dd9f40 | no |
+| Full device, hold | no violation | 0 violations within each clock on every routed seed of runs 6 and 7; nothing checked between two PLL outputs | runs/pnr runs 6 and 7 | no |
+| Crossings in the routed delays | every crossing listed and bounded | pass: 4,142 timed paths in 131 instances, worst 8.21 ns against 10.0 (bridge status levels) | make crossings on runs/pnr run 7 seed 4, 3dd9f40 with the plan of a later commit that counts the stream queue level as one crossing | yes |
+| Line coverage | 90% | 93.8% (4,066 of 4,333 lines) over 36 cases, 35 passing and eviction_rate listed | make coverage, 3dd9f40 | yes |
+| Smoke case on the synthesized netlist | pass | pass (no delays, RTL clock models) | make netlist-smoke, b79e1ce | yes |
+| Four-state Icarus run | no unknown control output after reset | 0 unknown control outputs | make icarus, b79e1ce | yes |
+| Rate runs (make rate) | stated rates | rate_line 222,750 and 222,500 frames a second against 230,000 (listed); rate_line_fast_dut and dut_latency_sweep pass | the long cases three at a time, 3dd9f40 | no |
+| Bitstream | packs | packs (a run that misses timing) | make bit on runs/pnr run 7 seed 4, 3dd9f40 | yes |
 
 ## Known issues
 
@@ -96,21 +96,29 @@ listed there, under Limits, and repeated here only where a test shows them.
 
 Targets not met:
 
-1. Timing is not met on the full device. RUN6TEXT The
-   worst paths come from the placement rather than the logic: a few hundred
-   flip-flops (416 to 522 of 49,861 in run 5) sit more than 25 tiles from
-   every cell they connect to, mostly at the corners of the die, and most
-   failing paths start or end at one of them. The heap placer left fewer of
-   them on one seed but was slower on most clocks. A floorplan has been tried
-   three times and did not place (static placer stalled in strict
-   legalisation, heap placer made no progress).
+1. Timing is not met on the full device. In run 7 (3dd9f40) the best seed
+   misses only clk_tx (112.7 MHz against 125) and rx_clk[0] (122.5 MHz), and
+   no seed meets every clock. The worst paths come from the placement more
+   than from the logic: the static placer leaves a few hundred flip-flops
+   more than 25 tiles from every cell they connect to, mostly at the corners
+   of the die. flow/pnr_fixup.py moves them back between placement and
+   routing, which raised clk_tx by 24 to 42 MHz on the placements of run 6,
+   but it cannot move a flop that needs a tile of its own control set when
+   none is free near its logic, and it leaves a synchronizer's last stage
+   with its chain. The seeds that start with the most stranded flops route
+   slowest and worst. The heap placer was slower on most clocks, and a
+   floorplan did not place in three tries.
 2. Block RAM is 199 of 208 EBR (96%) against the requirement's 124. The flow
    entry is 422 bits (47 EBR per engine) and each engine has 60 EBR. With the
    upgrade's 28 EBR the device would need 227, so the upgrade does not fit.
    A study of savings that keep every gating rule exact (specification,
    Resources) reaches about 170 EBR for about 2,600 LUTs, which would fit
    the upgrade but not the requirement's 124. None of it is built.
-3. The long case rate_line sends 222,750 frames a second per port against the
+3. The design has 51,686 TRELLIS_COMB against the requirement's about
+   48,800, 2,900 (6%) over, after the loop forwarding added about 1,800 in
+   the two engines (runs/pnr run 6). With the upgrade's 9,400 LUTs the device
+   would be at 73% against the 70% that the requirements expect.
+4. The long case rate_line sends 222,750 frames a second per port against the
    230,000 that it claims, in the design and in the reference model alike,
    and the two agree on every frame to within 384 ns. Its recording packs
    gated records at line rate with a DUT exactly as fast as the recording, so
@@ -118,45 +126,45 @@ Targets not met:
    place, because the receive clocks are not in phase with clk_tx, loses the
    tie to a stream head due at its place and never makes the frame up. With
    the DUT 32 ns faster (rate_line_fast_dut) every port keeps line rate.
-4. eviction_rate fails (listed). Every blocked flow is evicted at the
+5. eviction_rate fails (listed). Every blocked flow is evicted at the
    model's sweep pass, to within 3.3 us, and no healthy one, but in the
    saturated catch-up after the evictions the wire order follows latencies
-   that the specification leaves open, and 523 healthy records leave more
+   that the specification leaves open, and 514 healthy records (e83968e) leave more
    than 20 us from the model's times. A 200 ns change of one of the model's
    own latencies moves 675 of its 1,524 records as far, so the claim is
    tighter than the specification can predict.
-5. No ecpmulti flash layout is built, because the upgrade image does not
+6. No ecpmulti flash layout is built, because the upgrade image does not
    exist and no flash size or image addresses are given.
 
 Checks not yet complete:
 
-6. Hold is checked only within each clock: nextpnr-ecp5 0.11.1 gives no hold
+7. Hold is checked only within each clock: nextpnr-ecp5 0.11.1 gives no hold
    analysis between two outputs of one PLL or into a clock made through a
    LUT (runs/flow_checks).
-7. The netlist smoke case runs without delays, on the RTL's clock
+8. The netlist smoke case runs without delays, on the RTL's clock
    and PLL models, and only the smoke case. The crossing check covers seed 1
    of the latest run only. The order of writes and reads in the 50 block
    RAMs with two clocks rests on the clock and reset plan's arguments, not
    on a timed path, and a reset synchronizer's bound is an absolute delay
    standing in for the skew between its flops.
-8. The loop model takes the forwards for distances 5 and 6 as two sources
+9. The loop model takes the forwards for distances 5 and 6 as two sources
    in stage 3, while the RTL takes them at the entry register's input (one
    of them as a cleared copy that stage 3 ORs in). That the two are the
    same is argued, not checked. The loop model also leaves out the check
    step, the read-ahead flag, the eviction lists, the sweep and the
    acknowledgment direction (the formal models document).
-9. No top-level case checks the status packet's fill-error bits. The unit
-   testbenches of the memory system and the bridge do, and the wiring
-   between them was checked by hand in a smoke run with one bad CRC.
+10. No top-level case checks the status packet's fill-error bits. The unit
+    testbenches of the memory system and the bridge do, and the wiring
+    between them was checked by hand in a smoke run with one bad CRC.
 
 Interface budgets with assumed figures:
 
-10. The RGMII receive sampling point depends on the receive clock's insertion
+11. The RGMII receive sampling point depends on the receive clock's insertion
     delay, which the tools do not report; the delay (80 DELAYG steps) and
     the nibble pairing are set for no insertion delay. This must be measured
     or taken from the device's data before the receive timing is trusted.
-11. The bridge input path has an estimated 0.2 ns of margin at 100 MHz.
-12. The SDRAM window at 117 degrees leaves 0.16 to 0.24 ns of setup margin
+12. The bridge input path has an estimated 0.2 ns of margin at 100 MHz.
+13. The SDRAM window at 117 degrees leaves 0.16 to 0.24 ns of setup margin
     on assumed figures (doc/sdram_budget.rst). Out of context the block RAM
     outputs of the readers and drain engines reach their registers with
     0.3 to 0.5 ns to spare, so a placement that moves one of those
@@ -164,50 +172,68 @@ Interface budgets with assumed figures:
 
 Weaknesses found and left:
 
-13. The transmit scheduler's stream queue takes up to 255 records, where the
-    specification and the reference model have a short FIFO (16 in the
-    model). In a trial recording of 240 flows on one port the reader then ran
-    240 records ahead, each flow's next segment was parked only to keep its
-    flow's order, and it left at its gap after the flow's previous frame
-    instead of at its place in the stream (p0r240 at 1.68 us instead of
-    about 1.02 ms), which breaks the rule that ungated gaps hold. The
-    checker classes such records as loose and did not flag them, and no
-    committed case shows it. The fix is an engine-side bound on the records
-    in the stream queue.
-14. A flow joins its port's eviction list only when a sweep step sees its
+14. The checker's stream order rule takes 48 records as the stream queue's
+    bound, 16 behind its head and up to 32 granted before the engine sees it
+    full. Nothing derives the 32 (the read-ahead limit and the hand-over
+    queue would allow more), and a simulation assertion in the transmit port
+    checks it in every testbench run. stream_queue_depth fails a queue of
+    256 but the model passes it with a queue of 64, so the case shows only a
+    deep queue. The model's queue holds 16 records with its head, the
+    design's 16 behind it.
+15. A flow joins its port's eviction list only when a sweep step sees its
     timer running, so within one sweep the list is in flow order, a flow can
     be evicted up to 1 ms after its timer starts, and with a timeout of 1 ms
     nothing is ever evicted. A port short of slots cannot evict a flow whose
     timer runs on the other port. Stale entries are skipped one per 16
     cycles, up to 364 us behind 2,047 of them; no test covers that.
-15. A stalled flow can hold a full replay reader for about 1.8 ms, and up to
+16. A stalled flow can hold a full replay reader for about 1.8 ms, and up to
     its timeout if the read-ahead is not full when a sweep pass begins.
     Records behind the stamp cursor keep counting as read-ahead until the
     cursor reaches them.
-16. Learning before sending keeps only the first segment that arrives early;
+17. Learning before sending keeps only the first segment that arrives early;
     later early segments of that direction add no progress, so a DUT that
     sends two of them before the flow-start record is read times the flow
     out.
-17. The specification does not say when a record that waited for its
+18. The specification does not say when a record that waited for its
     generation to open is due; the design times it from the flow's previous
     frame, and the checker checks only the minimum gap for such records.
-18. A bridge reset loses every drain word not yet at the pins, which can be
+19. A bridge reset loses every drain word not yet at the pins, which can be
     more than one capture block (up to 514 words a channel against blocks of
     at most 272).
-19. The PHY interrupt inputs are not used by any logic.
-20. Capture blocks hold at most 16 records, so a block header is written for
+20. The PHY interrupt inputs are not used by any logic.
+21. Capture blocks hold at most 16 records, so a block header is written for
     every 16 records.
-21. Two releases due within 1.8 us beyond the 16 in the release set are
+22. Two releases due within 1.8 us beyond the 16 in the release set are
     ordered only to the 64-tick bucket, and a release overdue by more than
     2^31 ticks (17 s) is taken as due in the future.
-22. The bridge's register queue takes 32 requests and still drops one that
+23. The bridge's register queue takes 32 requests and still drops one that
     finds it full. A drop now sets bit 10 of the status word, but a dropped
     read gets no response, so the host must still put a read after at most
     31 writes.
-23. When the receive event FIFO refuses, the older waiting event is lost
+24. When the receive event FIFO refuses, the older waiting event is lost
     and counted, and a new one always loads. This needs the FIFO to have
     refused events for a whole frame first. The capture drop count lags by
     one cycle.
-24. An arm given without a stop after a clk_mem reset does not start the
+25. An arm given without a stop after a clk_mem reset does not start the
     capture rings (specified), so a host that re-arms at once gets no
     capture until it stops and arms again.
+26. The rule against records sent after an abort places the abort from the
+    model's time line, about 1 us after the reset in the testbench, and
+    allows 2 us, so a frame that starts up to about 3 us after the reset is
+    not flagged.
+27. After a clk_tx reset the replay readers restart only at the next arm. A
+    reader that was copying a record when the abort came can take one slot
+    after the engine's clear and pass one record of the aborted session to
+    the engine. This is reasoned from the RTL and was not seen in a run. No
+    frame leaves, but the record can open a flow entry that stays into the
+    next session.
+28. At an abort the scheduler lets a committed frame finish (up to about
+    12.3 us) and relies on the engine's clear of 2,048 steps (at least
+    22.7 us) to keep that frame's slot from being reused while it is read.
+    No check covers that margin.
+29. The checker keeps its flow state without the phase, so a case that used
+    one flow index and generation in two phases would mix them. No case
+    does.
+30. The mutant targets of the engine and transmit unit testbenches
+    (`make -C tb/unit/engine mutants`, `make -C tb/unit/tx mutants`) run by
+    hand, not in CI. The engine set takes about 8 minutes on four cores.
