@@ -71,21 +71,21 @@ back.
 | Planted faults (flow/faults.csv) | each caught | 8 of 8 caught (one in the pin table, one in the PLL settings) | .ci/run, e83968e | yes |
 | Murphi models (make model) | no error, mutants caught | pass; loop model of the forwarded loop 6.76 million states in 104 s on four threads, all eight variants caught | make model, 512f784 | yes |
 | CI run time | about 20 min | 1,150 s (19 min 10 s), with four place-and-route seeds beside it | .ci/run on a clean clone, e83968e | yes |
-| TRELLIS_COMB (LUTs) | about 48,800 (58%) | 51,752 (61.9%) | runs/pnr run 7, 3dd9f40 | no |
-| DP16KD (EBR) | 124 (60%) | 199 of 208 (96%) | runs/pnr run 7, 3dd9f40 | no |
-| PLLs, pins | 4, about 170 of 259 | 4 of 4, 174 | runs/pnr run 7, 3dd9f40 | yes |
+| TRELLIS_COMB (LUTs) | about 48,800 (58%) | 51,733 (61.9%) | runs/pnr run 8, 8977778 | no |
+| DP16KD (EBR) | 124 (60%) | 199 of 208 (96%) | runs/pnr run 8, 8977778 | no |
+| PLLs, pins | 4, about 170 of 259 | 4 of 4, 174 (10 of 56 DCCA) | runs/pnr run 8, 8977778 | yes |
 | gating engine out of context | 120 MHz | 121.1, 127.3, 123.0 and 121.3 MHz on seeds 1 to 4 (8,476 LUT-equivalents); the stream queue term in the slot grant (b4bb401) not timed alone | runs/engine_ooc run 23c, 512f784 | yes |
 | memory system out of context | 178 MHz | 185.8 and 187.3 MHz | runs/mem_ooc, 7405145 | yes |
 | transmit port out of context | 165 MHz | 172.4 and 181.4 MHz (seed 3 of 42f346e missed at 162.7) | runs/tx_ooc, 5769152 | yes |
 | receive port out of context | 165 MHz | 177.7 and 183.4 MHz | runs/rx_ooc, 42f346e | yes |
-| Full device, every clock | all met on the committed seed and one of three others | no seed meets every clock; seed 4 misses only clk_tx (112.7) and rx_clk[0] (122.5) | runs/pnr run 7, 3dd9f40 | no |
-| Full device, hold | no violation | 0 violations within each clock on every routed seed of runs 6 and 7; nothing checked between two PLL outputs | runs/pnr runs 6 and 7 | no |
-| Crossings in the routed delays | every crossing listed and bounded | pass: 4,142 timed paths in 131 instances, worst 8.21 ns against 10.0 (bridge status levels) | make crossings on runs/pnr run 7 seed 4, 3dd9f40 with the plan of a later commit that counts the stream queue level as one crossing | yes |
+| Full device, every clock | all met on the committed seed and one of three others | no seed meets every clock; run 8 seed 1 misses only clk_tx (124.7) and clk_mem (93.9), run 7 seed 4 only clk_tx (112.7) and rx_clk[0] (122.5) | runs/pnr runs 7 and 8, 3dd9f40 and 8977778 | no |
+| Full device, hold | no violation | 0 violations within each clock on every routed seed of runs 6 to 8; nothing checked between two PLL outputs | runs/pnr runs 6 to 8 | no |
+| Crossings in the routed delays | every crossing listed and bounded | run 8 seed 1 fails: the engine report FIFO's reset crossing takes 8.01 ns against 7.5. Run 7 seed 4 passes (4,142 timed paths, worst 8.21 ns against 10.0) | make crossings on run 8 seed 1 (8977778) and run 7 seed 4 (3dd9f40), with the plan of 00680ee | no |
 | Line coverage | 90% | 93.8% (4,066 of 4,333 lines) over 36 cases, 35 passing and eviction_rate listed | make coverage, 3dd9f40 | yes |
 | Smoke case on the synthesized netlist | pass | pass (no delays, RTL clock models) | make netlist-smoke, b79e1ce | yes |
 | Four-state Icarus run | no unknown control output after reset | 0 unknown control outputs | make icarus, b79e1ce | yes |
 | Rate runs (make rate) | stated rates | rate_line 222,750 and 222,500 frames a second against 230,000 (listed); rate_line_fast_dut and dut_latency_sweep pass | the long cases three at a time, 3dd9f40 | no |
-| Bitstream | packs | packs (a run that misses timing) | make bit on runs/pnr run 7 seed 4, 3dd9f40 | yes |
+| Bitstream | packs | packs (a run that misses timing) | make bit on runs/pnr run 8 seed 1, 8977778 | yes |
 
 ## Known issues
 
@@ -96,27 +96,31 @@ listed there, under Limits, and repeated here only where a test shows them.
 
 Targets not met:
 
-1. Timing is not met on the full device. In run 7 (3dd9f40) the best seed
-   misses only clk_tx (112.7 MHz against 125) and rx_clk[0] (122.5 MHz), and
-   no seed meets every clock. The worst paths come from the placement more
-   than from the logic: the static placer leaves a few hundred flip-flops
-   more than 25 tiles from every cell they connect to, mostly at the corners
-   of the die. flow/pnr_fixup.py moves them back between placement and
-   routing, which raised clk_tx by 24 to 42 MHz on the placements of run 6,
-   but it cannot move a flop that needs a tile of its own control set when
-   none is free near its logic, and it leaves a synchronizer's last stage
+1. Timing is not met on the full device. In run 8 (8977778) seed 1 misses
+   only clk_tx (124.7 MHz against 125) and clk_mem (93.9 MHz), and in run 7
+   (3dd9f40) seed 4 misses only clk_tx (112.7) and rx_clk[0] (122.5). No
+   seed meets every clock, and the seeds differ widely. The worst paths come
+   from the placement more than from the logic: the static placer leaves a
+   few hundred flip-flops more than 25 tiles from every cell they connect
+   to, mostly at the corners of the die. flow/pnr_fixup.py moves them back
+   between placement and routing, which raised clk_tx by 24 to 42 MHz on the
+   placements of run 6, but it cannot move a flop whose reset is made in
+   logic when no slice near its logic is free of other resets, and such
+   flops set clk_mem in run 8. It also leaves a synchronizer's last stage
    with its chain. The seeds that start with the most stranded flops route
-   slowest and worst. The heap placer was slower on most clocks, and a
-   floorplan did not place in three tries.
+   slowest and worst. In run 8 seed 1 the reset crossing of engine A's
+   report FIFO takes 8.01 ns against the plan's 7.5 ns, so `make crossings`
+   fails there. The heap placer was slower on most clocks, and a floorplan
+   did not place in three tries.
 2. Block RAM is 199 of 208 EBR (96%) against the requirement's 124. The flow
    entry is 422 bits (47 EBR per engine) and each engine has 60 EBR. With the
    upgrade's 28 EBR the device would need 227, so the upgrade does not fit.
    A study of savings that keep every gating rule exact (specification,
    Resources) reaches about 170 EBR for about 2,600 LUTs, which would fit
    the upgrade but not the requirement's 124. None of it is built.
-3. The design has 51,686 TRELLIS_COMB against the requirement's about
-   48,800, 2,900 (6%) over, after the loop forwarding added about 1,800 in
-   the two engines (runs/pnr run 6). With the upgrade's 9,400 LUTs the device
+3. The design has 51,733 TRELLIS_COMB (runs/pnr run 8) against the
+   requirement's about 48,800, 2,900 (6%) over. The loop forwarding added
+   about 1,800 in the two engines (run 6). With the upgrade's 9,400 LUTs the device
    would be at 73% against the 70% that the requirements expect.
 4. The long case rate_line sends 222,750 frames a second per port against the
    230,000 that it claims, in the design and in the reference model alike,
@@ -142,8 +146,8 @@ Checks not yet complete:
    analysis between two outputs of one PLL or into a clock made through a
    LUT (runs/flow_checks).
 8. The netlist smoke case runs without delays, on the RTL's clock
-   and PLL models, and only the smoke case. The crossing check covers seed 1
-   of the latest run only. The order of writes and reads in the 50 block
+   and PLL models, and only the smoke case. The crossing check ran on run 8
+   seed 1 and run 7 seed 4 only. The order of writes and reads in the 50 block
    RAMs with two clocks rests on the clock and reset plan's arguments, not
    on a timed path, and a reset synchronizer's bound is an absolute delay
    standing in for the skew between its flops.

@@ -1,5 +1,64 @@
 # Place and route of the whole design
 
+## Run 8: receive parser input register, registered scheduler reset, wider fixup (8977778)
+
+Commit b79e1ce registers the MAC's output ahead of each receive parser and
+each scheduler's reset, the two structural paths of run 7. Commit 8977778
+lets the fixup move a stranded flop together with the LUT that feeds it, and
+a flop that drives more than 16 users to their median. Synthesis gives
+51,733 TRELLIS_COMB, 52,280 TRELLIS_FF and 199 DP16KD. The four seeds ran
+side by side with CI beside them and took 71 to 84 minutes. The excerpt of
+seed 1's report:
+
+    TRELLIS_IO:     174/    365    47%
+          DCCA:      10/     56    17%
+        DP16KD:     199/    208    95%
+       EHXPLLL:       4/      4   100%
+    TRELLIS_FF:   52280/  83640    62%
+  TRELLIS_COMB:   51733/  83640    61%
+    Max frequency for clock '$glbnet$clk_mem': 93.88 MHz (FAIL at 133.33 MHz)
+    Max frequency for clock '$glbnet$clk_tx': 124.73 MHz (FAIL at 125.00 MHz)
+    Max frequency for clock '$glbnet$clk_gate': 100.98 MHz (PASS at 90.00 MHz)
+
+| Clock | Target | Run 7 best | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| clk_tx | 125 | 112.7 | 124.7 | 110.8 | 117.3 | 93.6 |
+| clk_mem | 133.33 | 139.1 | 93.9 | 57.8 | 99.0 | 120.3 |
+| clk_host | 100 | 121.6 | **130.8** | **119.3** | **114.8** | **112.4** |
+| clk_gate | 90 | 102.9 | **101.0** | **100.5** | **99.6** | 86.3 |
+| rx_clk[0] | 125 | 128.2 | **142.7** | 119.3 | **127.3** | 108.4 |
+| rx_clk[1] | 125 | 143.5 | **128.6** | 119.5 | **125.5** | 81.0 |
+| rx_clk[2] | 125 | 138.1 | **147.1** | **138.0** | **132.2** | **128.1** |
+| rx_clk[3] | 125 | 137.6 | **143.7** | **138.8** | **146.4** | **126.7** |
+| hold violations | 0 | 0 | 0 | 0 | 0 | 0 |
+
+Seed 1 is the nearest run so far on clk_tx and every receive clock: it
+misses clk_tx by 0.27 MHz, on a path from the builder's read position
+through the pending store's address into its block RAM (8.02 ns). clk_mem
+fell on three seeds. Its worst paths start at flops that have a reset made
+in logic, such as the SDRAM controller's current_busy at (9,7) with its
+reset logic at (114,93) (seed 2, 17.29 ns) and the fill stager's req_valid
+at (11,72) with its reset logic at (110,84) (seed 1, 10.65 ns). Every flop
+of a slice shares one LSR net, so such a flop can only move to a slice
+whose flops have no other reset, and the fixup found none free near its
+logic. We have not found out whether the placer or the fixup left them
+there, because the run keeps no placement from before the fixup. The seeds
+that began with the most stranded flops came out worst again (432 on seed
+4), and the fixup log gives 75 to 180 flops still stranded, nearly all
+with a nearer site that was not free.
+
+`make crossings` fails on seed 1 on two paths of engine A's report FIFO,
+from the engine's reset copy through the FIFO's reset LUT into two clk_mem
+flops (8.01 ns against 7.5 ns). It passes on run 7 seed 4 (4,142 timed
+paths, worst 8.21 ns against 10.0 for the bridge status levels), once the
+plan counts the stream queue level as one crossing (00680ee). `make bit`
+packs seed 1.
+
+The placement picture (placement.png) is seed 1's: the engines (red, pink)
+fill the lower half, the transmit ports (orange) the middle, the receive
+ports (purple) the top and the edges, the memory system (blue) the right
+side and the host (green) the top right.
+
 ## Run 7: stream queue bound, abort flush, fixup in the flow (3dd9f40)
 
 Commit 3dd9f40 adds the stream queue bound and the abort flush (b4bb401) and
@@ -191,8 +250,8 @@ Synthesis merges the identical reset ORs of the two sides of each capture
 FIFO into one LUT, which the placer puts by the memory system, so the receive
 side's reset chain crosses the die twice. These three have plain fixes (a
 request register in the engine's register block, registered control strobes
-for `run`, and a kept OR per side). The placement picture (placement.png,
-seed 1 of this run) shows the cause of the rest: each port's receive path
+for `run`, and a kept OR per side). The placement picture of seed 1 of
+this run (since replaced in placement.png by run 8's) showed the cause of the rest: each port's receive path
 (purple) is spread across the whole top of the die and its transmit path
 (orange) across the middle, so single flops end up far from their logic.
 
@@ -314,7 +373,7 @@ handshakes between two units that the placer put apart:
 | rx_clk[1] | capture writer hold, room, drop count enable | 8.53 ns | 7.41 ns |
 
 The placement picture of seed 1, drawn by `flow/placement_png.py` from the
-routed netlist, showed why (placement.png now holds run 4's). The static
+routed netlist, showed why (placement.png now holds run 8's). The static
 placer spreads every unit over the die at this density: the transmit ports
 (orange) run across the middle, the receive ports (purple) across the top,
 and the engines (red and pink) fill the lower half, so a handshake between
