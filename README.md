@@ -241,3 +241,8 @@ Weaknesses found and left:
 30. The mutant targets of the engine and transmit unit testbenches
     (`make -C tb/unit/engine mutants`, `make -C tb/unit/tx mutants`) run by
     hand, not in CI. The engine set takes about 8 minutes on four cores.
+31. In flow/pnr_fixup.py the rule that a flop moved with its LUT takes its
+    data from that LUT rests on the script's own final check, because
+    nextpnr's site check does not require it. Its threshold of 16 users for
+    a wide net was not tuned, and its unit tests still pass on a copy that
+    skips the check of the sites a move leaves behind.
