@@ -138,9 +138,9 @@ four PLLs have FEEDBK_PATH set to CLKOP.
 
 For PLL_TX the VCO period is 1.6 ns, so 90 degrees (2.0 ns) is 1.25 VCO
 periods, one CPHASE step above the zero value of 2 and two FPHASE steps. For
-PLL_MEM the VCO period is 1.5 ns and a fine step is 0.1875 ns, so the 2.0625 ns
-that the SDRAM budget below asks for is 1.375 VCO periods, CPHASE 3 and
-FPHASE 3. The memory clock is exact, 25 x 16 / 3 = 133.333 MHz.
+PLL_MEM the VCO period is 1.5 ns and a fine step is 0.1875 ns, so the 2.4375 ns
+(117 degrees) that the SDRAM budget asks for is 1.625 VCO periods, CPHASE 3
+and FPHASE 5. The memory clock is exact, 25 x 16 / 3 = 133.333 MHz.
 
 PLL_HOST takes its feedback from the clock tree, so clk_host at the I/O
 registers of the bridge is aligned with usb_clk at the PLL input and the tree
@@ -780,8 +780,10 @@ committed finish, and holds its lists in reset from the first cycle without
 a frame in hand until the abort ends in clk_tx. After the release, every
 pending queue is flushed and its free list rebuilt with all 256 slots, every
 open flow is closed and reported, every flow entry is left free for the next
-session, and the host must arm the replay again. A clk_mem reset also re-runs the
-SDRAM power-up sequence, because refresh stops while the controller is in
+session, and the host must arm the replay again. When the abort ends while
+the transmit side is still armed or running, the memory side starts the
+session again as at a rising arm (replay rings and readers cleared, credits
+32). A clk_mem reset also re-runs the SDRAM power-up sequence, because refresh stops while the controller is in
 reset and the content cannot be trusted afterwards. The host must then
 reprogram and refill the rings.
 

@@ -218,9 +218,13 @@ The power-up sequence holds CKE high with NOP for 100 us (13,334 cycles, the
 SDRAM_INIT_CYCLES parameter, which simulation shortens), then issues PRECHARGE
 ALL, two AUTO REFRESH commands and LOAD MODE REGISTER with 0x033 (burst length
 8, sequential, CL3, burst writes). DQM stays high until the mode register is
-set. A refresh falls due every 1000 cycles and is issued once the line in
-progress has finished and every bank has precharged, so it is late by at most
-about 80 cycles and the average interval stays 7.5 us, below 7.8125 us.
+set. A refresh falls due every 1000 cycles and is issued once every bank has
+precharged. The controller first finishes the line in progress and a next
+line whose ACTIVE has already gone out, and then waits out their write
+recovery and precharge, so a refresh comes up to about 135 cycles after it
+falls due (117 to 130 cycles were seen under fill and replay traffic). The
+lateness does not accumulate, so the average interval stays 7.5 us, below
+7.8125 us.
 
 Bandwidth
 ---------

@@ -47,7 +47,7 @@ A replay record is 16 words. Words 0 to 2 are the descriptor and words 3 to
    * - [1:0]
      - type: 0 TCP segment, 1 header extension, 2 raw frame, 3 end of stream
    * - [2]
-     - last: the last record of this end of the flow (TCP and raw). On an end
+     - last: the last record of this end of the flow (TCP). On an end
        of stream record, 1 marks an empty-end marker and 0 the end of the
        port's stream
    * - [13:3]
@@ -93,9 +93,12 @@ the SYN's length, flow and generation and has every other field 0. The builder
 sends the two as one frame.
 
 A *raw* record carries the first 52 bytes of the frame from the destination
-MAC. It is sent ungated and unchanged, except for filler and FCS.
+MAC. It is sent ungated and unchanged, except for filler and FCS. A raw record
+bypasses the flow table, so its flow, generation, flow-start and last fields
+are ignored.
 
-An *end of stream* record with last = 0 ends the port's stream. With last = 1
+An *end of stream* record with last = 0 marks the end of the port's stream.
+It is skipped, and records filled behind it are replayed as usual. With last = 1
 it is the *empty-end marker* of the named flow and generation, which tells the
 engine that this end has no record at all in that generation, so the end
 counts as done.
@@ -212,7 +215,8 @@ holds the kind in [7:0] and a count in [31:16], and words 4 to 15 are 0.
      - Count
    * - 1
      - timed out: the flow's parked head waited past the timeout, or the
-       flow was open when the replay session was aborted
+       flow was open and not finished (both ends done) when the replay
+       session was aborted
      - 0
    * - 2
      - evicted: closed early to free a slot
@@ -879,7 +883,8 @@ A segment that ends during the clear is not classified. It is captured with
 the classified bit clear and raises no receive event. A segment lost this way counts like one dropped in
 the DUT, and its flow times out if something waited for it.
 
-After a session abort every flow that was open is reported as timed out. The
+After a session abort every flow that was open and not finished (both ends
+done) is reported as timed out. The
 engine finds them by sweeping its flow table once the abort ends, because the
 EBR content survives a logic reset. The sweep leaves every entry free, with
 no closing hold and no generation, so the first record of any generation in
@@ -1443,7 +1448,8 @@ shown.
      - A register that outlived its domain's reset would need a second reset
        tree. The base is configuration only, and the rx clock monitor holds
        its port's reset whenever the PHY clock is lost.
-   * - Flows open at a session abort are reported as timed out.
+   * - Flows open and not finished at a session abort are reported as
+       timed out.
      - The host treats both alike, a flow closed before it completed, and
        the report kinds are fixed.
    * - A clk_mem reset loses the SDRAM content and the host refills the

@@ -50,8 +50,8 @@ Registers
      - TIMED_OUT
      - RW
      - 0x00000000
-     - Flows closed by the timeout, and flows still open when a session
-       abort ended.
+     - Flows closed by the timeout, and flows still open and not finished
+       (both ends done) when a session abort ended.
    * - 0x0010
      - EVICTED
      - RW
@@ -86,8 +86,11 @@ Registers
      - 0x00000000
      - Slots in the free list, even port in bits 8:0 and odd port in bits
        24:16. A slot that waits in the grant register toward the reader is
-       not counted. Both lists hold 256 once the engine runs after a reset
-       or abort.
+       not counted. The engine grants slots before the reader asks, up to
+       the read-ahead limit, so an idle port shows up to 19 slots granted
+       (the grant register and the 16-entry slot FIFO) in READ_AHEAD and
+       the rest of its 256 here (237 with the default limit), from
+       power-up and at the end of every session.
    * - 0x0028
      - READ_AHEAD
      - RO
@@ -106,18 +109,19 @@ Registers
      - RW
      - 0x00000000
      - A write of a flow index (bits 10:0) starts a peek, which captures the
-       flow's entry as the loop sees it a few cycles later.
+       flow's entry as the loop sees it a few cycles later. A peek written
+       during a sweep pass waits until the pass ends, about 55 us.
    * - 0x0034
      - PEEK_STATE
      - RO
      - 0x00000000
      - Bit 0 peek done. Bits 2:1 state (0 free, 1 open, 2 closing hold).
        Bits 6:3 generation. Bit 7 no-SYN flow. Bits 9:8 learned, bits 11:10
-       done, bits 13:12 timer running, bits 15:14 records parked, bits 17:16
-       record handed over and unsent, bits 19:18 learning pending, each with
-       the even end or port in the lower bit. Bits 21:20 flow on the port's
-       eviction list, bits 23:22 recorded first sequence number held in the
-       offset.
+       done, bits 13:12 timer running (as the last sweep step saw it), bits
+       15:14 records parked, bits 17:16 record handed over and unsent, bits
+       19:18 learning pending, each with the even end or port in the lower
+       bit. Bits 21:20 flow on the port's eviction list, bits 23:22 recorded
+       first sequence number held in the offset.
    * - 0x0038
      - PEEK_OFFSET_EVEN
      - RO

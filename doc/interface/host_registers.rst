@@ -132,8 +132,11 @@ bridge chip keeps TXE_N low, and every cycle with TXE_N high adds to them.
      - Bound
    * - Payload of a drain packet
      - at most 256 words
-   * - Spacing of status packets, start to start
-     - at least 110 cycles (1.1 us)
+   * - Spacing of status packets, start to start, where the bridge starts
+       them
+     - at least 110 cycles (1.1 us). A read burst of up to 512 words can
+       hold a packet at the pins, so two can reach the pins together (3
+       cycles apart after a 511-word fill packet)
    * - Words sent ahead of an overdue status packet
      - at most 257 (a drain packet and its header)
    * - Words sent ahead of a status packet for a change

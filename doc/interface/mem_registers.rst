@@ -31,7 +31,9 @@ be written while the reader still works on the previous one.
 The base and size are used as they are written. A replay ring's registers
 must only be changed while the session is disarmed. A rising arm clears the
 replay ring pointers and the fill block sequence numbers to 0 and sets both
-credit counts to 32. After a clk_mem reset the capture rings and drain
+credit counts to 32. It also restarts the block parser, so the rest of a
+block that was partly received is skipped to the next magic word and counted
+once in FILL_ERRORS. After a clk_mem reset the capture rings and drain
 engines start with the first session that the host arms from a stopped
 replay, and keep running through later sessions. A capture ring's base and
 size must therefore be written before that arm, or the ring takes its reset
@@ -62,7 +64,8 @@ registers of port p are at 0x40 + 0x10*p.
      - REPLAY_SIZE[p]
      - rw
      - 0x0100_0000
-     - Replay ring size, bits [27:8], a power of two from 0x200 to 0x0100_0000
+     - Replay ring size, bits [27:8], a power of two from 0x200 to 0x0100_0000.
+       Bits outside [27:8] are ignored.
    * - 0x08 + 0x10*p
      - REPLAY_WRITE[p]
      - ro
@@ -82,7 +85,8 @@ registers of port p are at 0x40 + 0x10*p.
      - CAPTURE_SIZE[p]
      - rw
      - 0x0100_0000
-     - Capture ring size, bits [27:8], a power of two from 0x200 to 0x0100_0000
+     - Capture ring size, bits [27:8], a power of two from 0x200 to 0x0100_0000.
+       Bits outside [27:8] are ignored.
    * - 0x48 + 0x10*p
      - CAPTURE_WRITE[p]
      - ro
@@ -144,7 +148,8 @@ the ring bases and sizes.
      - REPLAY_RECORDS[p]
      - ro
      - 0
-     - Record messages of port p sent to the gating engine
+     - Record messages of port p sent to the gating engine. A SYN and its extension
+       record are one message.
    * - 0xC0 + 4*p
      - DRAIN_BLOCKS[p]
      - ro
@@ -169,7 +174,9 @@ with a bad CRC has already been written beyond the committed write pointer.
 It is counted, the pointer stays where it was, and the next block overwrites
 the same ring positions. A block with a record whose gap (word 1) is 2^31 or
 more is treated in the same way, because the engine and the scheduler would
-take such a gap for one that has already run out.
+take such a gap for one that has already run out. A block dropped for its CRC
+or a gap uses up its sequence number, and one dropped for its magic, version,
+kind or port does not.
 
 Each of these errors sets the channel's bit in STATUS, which the bridge
 repeats in bits [1:0] of the second word of every status packet, and a

@@ -12,7 +12,10 @@ The classifier takes the flow from a TCP port P that lies in
 14:11 and the flow index in bits 10:0. The source port is tried first and the
 destination port second, and the range does not wrap past 65535. For example,
 with BASE 0x9000 the client port 0xA811 is generation 3, flow 17. Both ports of
-a pair must be given the same BASE.
+a pair must be given the same BASE. A segment is classified only when its
+frame holds the whole IPv4 datagram that its total length gives. Runts and
+oversize frames are classified like other frames when they hold a whole TCP
+segment without an FCS error.
 
 The tuple table keeps, per flow index, the generation and a 5-bit hash of the
 two IPv4 addresses and the other TCP port. The first good segment of a new

@@ -21,7 +21,9 @@ An ungated record starts exactly its recorded gap after the end of the previous
 frame on the port, whether that frame came from the stream or from a release.
 The first record after the replay starts counts its gap from the cycle in
 which ``run`` rises. A gap below 12 is raised to 12, so no frame ever starts
-less than 12 byte times after the previous one.
+less than 12 byte times after the previous one. The first record after the
+start has a floor of 14, so its first preamble byte leaves at the start time
++ max(gap, 14) + 4.
 
 A released record is due at ``due`` (timestamp ticks, low 32 bits). It starts
 at ``due + 1 - TX_PIN_DELAY``, which puts its first preamble byte at the pins
@@ -161,7 +163,7 @@ and error 1.
      - STATUS
      - RO
      - 0
-     - [8:0] records in the stream queue. [20:16] entries in the release set.
+     - [8:0] records in the stream queue behind its head. [20:16] entries in the release set.
        [24] link up. [25] run. [26] armed.
    * - 0x1C
      - WHEEL_ENTRIES

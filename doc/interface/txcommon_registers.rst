@@ -13,11 +13,16 @@ and is the time base of every port, of the transmit reports and, through its
 Gray-coded copies, of the receive side.
 
 The host writes a start time and then sets ``arm``. From then on ``armed`` is
-high and the ports hold their stream queues and releases. In the first cycle
-in which the timestamp has reached the start time, ``armed`` falls and ``run``
-rises, and each port counts its first gap from that cycle. A start time that
+high and the ports hold their stream queues and releases. Two cycles after
+the first cycle in which the timestamp has reached the start time, ``armed``
+falls and ``run`` rises, and each port counts its first gap from that cycle. A start time that
 has already passed starts the replay at once. Writing ``stop`` clears both, and
 the ports then discard each frame at its send time until the next start.
+
+A stop leaves the flow tables and the tuple tables as they are. Before a
+session that reuses a flow index and generation of an earlier session, the
+host resets clk_gate (SOFT_RESET bit 2), which frees every flow entry, and
+writes CLEAR bit 1 on each rx unit.
 
 Reading TIMESTAMP_LOW returns the low 32 bits and latches the high 16 bits
 into TIMESTAMP_HIGH, so the pair read in that order gives one consistent value.
