@@ -11,7 +11,7 @@ CELLS_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 mkdir_build := $(shell mkdir -p $(BUILD))
 
 .PHONY: all ci lint lint-verilator lint-slang test test-model test-unit tb-smoke tb-cases synth pack pnr pnr-seeds model mutants faults \
-        hold crossings bit netlist-smoke icarus coverage rate clean
+        hold crossings bridge-timing bit netlist-smoke icarus coverage rate clean
 
 all: ci
 
@@ -82,6 +82,10 @@ hold:
 # of the run, and has nextpnr write the routed delays into the run folder (routed.sdf)
 crossings:
 	$(PYTHON) flow/crossing_check.py $(PNR_RUN) --netlist $(BUILD)/synth/tgen_top.json
+
+# Bridge pins in the routed delays against the bridge timing budget (after make crossings, which writes routed.sdf)
+bridge-timing:
+	$(PYTHON) flow/bridge_timing.py $(PNR_RUN)
 
 bit:
 	sh flow/bit.sh $(PNR_RUN) $(BUILD)/bit

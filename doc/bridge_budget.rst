@@ -52,42 +52,68 @@ cycles in the timing constraints.
 Budget at 100 MHz
 -----------------
 
-The clock comes from the bridge, so the clock trace delay cancels on the
-input path and adds to the output path. Figures marked as assumed stand for
-the bridge chip and the board and must be checked against the parts fitted.
-The FPGA figures are estimates for flops placed next to their pins and must
-be replaced by the routed figures.
+The clock comes from the bridge. A trace delay common to usb_clk and a signal
+cancels on the input path and counts twice on the output path. Inside the
+FPGA, the usb_clk pad reaches PLL_HOST through general routing, and this
+delay d is not compensated: PLL_HOST aligns CLKOP at the end of its own
+feedback route with usb_clk at its input, so without a phase shift clk_host
+reaches the bridge flops d - feedback + buffer after the pin edge, about
+2.4 to 2.7 ns in the routed design. Against the bridge's minimum output delay
+of 1.0 ns that leaves no input hold. clk_host is therefore taken from CLKOS,
+2.292 ns (11 fine steps of 0.208 ns) ahead of CLKOP, which centres the input
+window.
 
-===================================================  ========  ==========
-Item                                                 ns        Source
-===================================================  ========  ==========
+The check ``make bridge-timing SEED=n`` takes every FPGA figure from the
+routed delays of the run (the SDF that ``make crossings`` writes) and the
+phase from the PLL_HOST parameters, and fails if any side below is negative.
+nextpnr gives the input and output buffers no delay and the global clock
+tree none either. The input buffers of usb_clk and of the data are alike and
+cancel. The output buffer and the clock tree are assumed figures, and a
+clock tree slower than assumed takes its delay off the input hold.
+
+===================================================  ==============  ==========
+Item                                                 ns              Source
+===================================================  ==============  ==========
 Clock period                                         10.0
-Bridge clock to output, maximum                      7.0       assumed
-Bridge clock to output, minimum                      1.0       assumed
-Bridge input setup                                   1.0       assumed
-Bridge input hold                                    1.0       assumed
-Board trace, each signal and usb_clk                 0.5       assumed
-PLL_HOST phase error                                 0.3       assumed
-FPGA input, pin to flop including setup              2.5       estimate
-FPGA output, flop to pin, maximum                    4.5       estimate
-FPGA output, flop to pin, minimum                    2.5       estimate
-===================================================  ========  ==========
+Bridge clock to output                               1.0 to 7.0      assumed
+Bridge input setup and hold                          1.0 each        assumed
+Board trace, each signal and usb_clk                 0.5             assumed
+PLL_HOST phase error                                 0.3             assumed
+Output buffer, LVCMOS33                              1.0 to 2.5      assumed
+Global clock tree from the clk_host buffer           0               assumed
+usb_clk pad to PLL_HOST CLKI, d                      2.935 to 3.127  routed
+PLL_HOST feedback route, CLKOP to CLKFB              0.586 to 0.696  routed
+PLL output to the clk_host buffer                    0.150           routed
+clk_host at the bridge flops after the pin edge      0.097 to 0.399  derived
+Input pin to flop, 34 flops                          0.623 to 1.863  routed
+Flop setup and hold (the larger of nextpnr's two)    0.231           routed
+Clock to pin, 35 data and control outputs            1.924 to 5.705  routed
+Clock to pin, 32 data enables                        up to 7.294     routed
+===================================================  ==============  ==========
 
-The input path has 10.0 - 7.0 - 0.3 = 2.7 ns for the FPGA input, which leaves
-0.2 ns over the estimate. The output path has 10.0 - 0.5 - 0.5 - 1.0 - 0.3 =
-7.7 ns for the FPGA output, which leaves 3.2 ns. Hold at the bridge is met by
-2.5 + 0.5 + 0.5 - 0.3 = 3.2 ns against 1.0 ns, and hold at the FPGA by the
-bridge minimum of 1.0 ns.
+The routed figures are from run 9 seed 1 in the place and route records,
+with the clk_host buffer on CLKOP and the shift applied by the check.
 
-The input margin is too thin to rely on. Two fixes are available without
-changing the protocol: the capture flops of usb_data, usb_rxf_n and usb_txe_n
-can be placed in the I/O cells, which removes the fabric routing from the
-input path, or PLL_HOST can shift clk_host 1.5 ns later than the pin edge,
-which moves 1.5 ns from the output margin to the input margin and leaves
-1.7 ns on both. The shift also moves the FPGA hold check to 1.5 ns after the
-pin edge, so hold must then be checked with the minimum input delay of the
-routed design. One of the two must be chosen when the top level is
-constrained.
+======================================  =====================================  ========
+Side                                    Arithmetic                             Slack ns
+======================================  =====================================  ========
+Input setup                             10.0 + 0.097 - 0.3 - 7.0 - 1.863       +0.703
+                                        - 0.231
+Input hold                              1.0 + 0.623 - 0.399 - 0.3 - 0.231      +0.693
+Output setup at the bridge              10.0 - 0.5 - 0.5 - 1.0 - 0.3 - 0.399   +1.596
+                                        - 5.705
+Data enable in two cycles               20.0 - 0.5 - 0.5 - 1.0 - 0.3 - 0.399   +10.007
+                                        - 7.294
+Output hold at the bridge               0.097 + 1.924 + 0.5 + 0.5 - 0.3       +1.721
+                                        - 1.0
+======================================  =====================================  ========
+
+The data enable of usb_data goes through an inverting LUT to the tristate
+control of each pin and takes up to 4.8 ns in the fabric, more than a cycle
+allows beside the output buffer. It has two cycles, because the bridge
+drives neither in the cycle before the enable changes nor in the two cycles
+from the change on, as the protocol table above shows. The unit testbench of
+the bridge checks that on every cycle (tb/unit/host).
 
 Status interval
 ---------------

@@ -53,7 +53,7 @@ Clocks
    * - clk_host
      - 100 MHz
      - 10.000 ns
-     - PLL_HOST CLKOP from usb_clk
+     - PLL_HOST CLKOS from usb_clk
      - bridge, register master, DMA, flash access
    * - clk_gate
      - 90 MHz
@@ -121,9 +121,10 @@ four PLLs have FEEDBK_PATH set to CLKOP.
      - 600 MHz
      - 6
      - 2 / 0
-     - not used
-     - not used
-     - 100 MHz, feedback taken from the global clk_host net
+     - 6
+     - 6 / 5
+     - 100 MHz on CLKOP for the feedback, and clk_host on CLKOS 2.292 ns
+       (37 fine steps late, 11 early) ahead of it
    * - PLL_GATE
      - clk25
      - 5
@@ -142,10 +143,12 @@ PLL_MEM the VCO period is 1.5 ns and a fine step is 0.1875 ns, so the 2.4375 ns
 (117 degrees) that the SDRAM budget asks for is 1.625 VCO periods, CPHASE 3
 and FPHASE 5. The memory clock is exact, 25 x 16 / 3 = 133.333 MHz.
 
-PLL_HOST takes its feedback from the clock tree, so clk_host at the I/O
-registers of the bridge is aligned with usb_clk at the PLL input and the tree
-insertion delay drops out of the bridge budget. The input path from the A12
-pad to the PLL is not compensated and is part of the budget.
+PLL_HOST aligns CLKOP at the end of its feedback route with usb_clk at the
+PLL input. The path from the A12 pad to the PLL is not compensated, and in the
+routed design it takes about 3 ns, so clk_host is taken from CLKOS, which runs
+2.292 ns ahead of CLKOP and brings the clock at the bridge flops back to
+within 0.1 to 0.4 ns after the usb_clk pin edge. The bridge timing budget
+derives the shift.
 
 We ran the four PLLs with these settings through nextpnr-ecp5 on a stand-in
 design. nextpnr derived 125.0, 125.0, 133.3, 133.3, 100.0 and 90.0 MHz for the
@@ -242,17 +245,12 @@ Bridge
 ~~~~~~
 
 The bridge changes data and control after each usb_clk rising edge and samples
-the FPGA's outputs on the same edge. PLL_HOST aligns clk_host at the
-registers with usb_clk at the PLL input, so the register edge lags the pin
-edge by the uncompensated pad-to-PLL delay d. The bridge's outputs (1.0 to
-7.0 ns after its clock, A) reach the input registers after t_b and t_in, at
-most 9.1 ns and at least 2.1 ns after the pin edge. Against the input
-register's 0.5 ns setup and hold this leaves 0.4 ns + d of setup and
-1.6 ns - d of hold. The FPGA's outputs reach the bridge at most d + 4.6 ns
-after the pin edge, against a bridge setup of 1.0 ns (A), which leaves
-4.4 ns - d. The bridge inputs of the FPGA are the tight side. PLL_HOST can
-move clk_host in steps of 0.21 ns (one FPHASE step at 600 MHz) to trade
-setup against hold once d and the bridge figures are known.
+the FPGA's outputs on the same edge. The pad-to-PLL delay d of usb_clk is not
+compensated and comes to about 3 ns in the routed design, so clk_host is
+taken from the PLL_HOST output that runs 2.292 ns ahead, which puts the
+clock at the bridge flops 0.1 to 0.4 ns after the pin edge. The bridge timing
+budget gives both sides of the inputs and outputs from the routed delays,
+and ``make bridge-timing`` checks them on a routed run.
 
 Clock crossings
 ---------------

@@ -35,7 +35,7 @@ def test_pll_frequencies_and_limits():
         assert abs(op - fout) < 0.01, f"{name}: CLKOP {op:.3f} MHz, expected {fout}"
         assert 400.0 <= vco <= 800.0, f"{name}: VCO {vco:.1f} MHz outside 400..800"
         assert pfd >= 3.125, f"{name}: PFD {pfd:.3f} MHz below 3.125"
-        if "CLKOS_DIV" in params and name in ("pll_tx", "pll_mem"):
+        if "CLKOS_DIV" in params and name in ("pll_tx", "pll_mem", "pll_host"):
             assert abs(vco / params["CLKOS_DIV"] - fout) < 0.01, f"{name}: CLKOS frequency"
 
 

@@ -40,15 +40,19 @@ module tgen_clocks (
     .locked (lock_mem)
   );
 
-  // Bridge clock through the clock tree, VCO 600 MHz
+  // Bridge clock, VCO 600 MHz
+  // CLKOS runs 2.29 ns (11 fine steps) ahead of CLKOP, which takes back most
+  // of the uncompensated delay from the usb_clk pad to the PLL and centres the
+  // bridge inputs between setup and hold (bridge timing budget).
   tgen_pll #(
     .CLKI_DIV(1), .CLKFB_DIV(1), .CLKOP_DIV(6), .CLKOP_CPHASE(2),
+    .CLKOS_DIV(6), .CLKOS_CPHASE(6), .CLKOS_FPHASE(5), .CLKOS_USED(1'b1),
     .SITE("X125/Y4/EHXPLL_UR"),
     .SIM_PASS_THROUGH(1'b1)
   ) pll_host (
     .clk_in (usb_clk),
-    .clk_op (clk_host),
-    .clk_os (),
+    .clk_op (),
+    .clk_os (clk_host),
     .locked (lock_host)
   );
 

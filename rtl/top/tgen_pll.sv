@@ -65,7 +65,9 @@ module tgen_pll #(
     forever #(SIM_PERIOD_NS * 0.5ns) os = ~os;
   end
 
-  assign clk_os = CLKOS_USED ? os : 1'b0;
+  // A pass-through PLL puts both outputs on the input edge, where its phase
+  // shift puts them in the device once the pad delay is added.
+  assign clk_os = !CLKOS_USED ? 1'b0 : SIM_PASS_THROUGH ? clk_in : os;
   assign locked = lock_state;
 `else
   logic feedback;

@@ -99,6 +99,25 @@ module tb_host;
     if (drive && usb_data_oe != '0) fail("bus contention");
   end
 
+  // Data enable on two cycles
+  // The bridge timing budget gives the enable path of usb_data two cycles,
+  // which holds only while the bridge drives neither in the cycle before the
+  // enable changes, nor in the cycle of the change, nor in the next one.
+  logic [31:0] data_oe_last = '0;
+  logic        data_oe_changed = 1'b0;
+  logic        drive_last = 1'b0;
+
+  always @(posedge clk) begin
+    data_oe_last    <= usb_data_oe;
+    data_oe_changed <= usb_data_oe != data_oe_last;
+    drive_last      <= drive;
+  end
+
+  always @(negedge clk) begin
+    if (!rst && ((usb_data_oe != data_oe_last && (drive || drive_last)) || (data_oe_changed && drive)))
+      fail("bridge drives within a cycle of a change of the data enable");
+  end
+
   // Host side packet parser
   typedef struct {
     logic [31:0] addr;
