@@ -388,6 +388,27 @@ module tb_rx_port;
 
   always @(posedge clk) reg_req_ready_seen <= reg_req_valid && reg_req_ready;
 
+  // Every accepted request gets exactly one response
+  int requests_open = 0, responses_seen = 0;
+
+  always @(posedge clk) begin
+    if (reg_req_valid && reg_req_ready) requests_open++;
+    if (reg_rsp_valid && reg_rsp_ready) begin
+      responses_seen++;
+      if (requests_open == 0) fail("register response without a request");
+      else requests_open--;
+    end
+  end
+
+  task automatic reg_read_once(input logic [15:0] address, input logic [31:0] expected, input string name);
+    int responses_before;
+    responses_before = responses_seen;
+    reg_read_check(address, expected, name);
+    idle(20);
+    if (responses_seen - responses_before != 1)
+      fail($sformatf("%s read got %0d responses, expected exactly one", name, responses_seen - responses_before));
+  endtask
+
   task automatic reg_read_check(input logic [15:0] address, input logic [31:0] expected, input string name);
     logic [31:0] rdata;
     logic        error;
@@ -417,6 +438,12 @@ module tb_rx_port;
     idle(20);
     wait_table_ready();
     if (!link_up) fail("link not up");
+
+    // A counter read first, then BASE, each with one response
+    reg_read_once(16'h0040, 32'd0, "FRAMES after power-up");
+    reg_read_once(16'h0000, 32'h0000_8000, "BASE after a counter read");
+    reg_read_once(16'h0064, 32'd0, "TUPLE_MISMATCH after power-up");
+    reg_read_once(16'h0008, 32'd0, "CLEAR after a counter read");
 
     // Registers
     reg_read_check(16'h0000, 32'h0000_8000, "base after reset");
@@ -522,6 +549,8 @@ module tb_rx_port;
     reg_access(1'b1, 16'h0008, 32'd1, rdata, error);
     idle(40);
     reg_read_check(16'h0040, 32'd0, "frames after clear");
+
+    if (requests_open != 0) fail($sformatf("%0d register requests without a response", requests_open));
 
     if (errors != 0) $fatal(1, "tb_rx_port: %0d errors", errors);
     $display("tb_rx_port: PASS, %0d records, %0d events", records_seen, events_sent);
