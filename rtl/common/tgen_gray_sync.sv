@@ -22,6 +22,23 @@ module tgen_gray_sync #(
 
   always_ff @(posedge src_clk) src_gray <= src_bin ^ (src_bin >> 1);
 
+`ifndef SYNTHESIS
+  // Source step check. A step of more than one count changes several Gray
+  // bits at once, and a destination can then decode any mix of old and new.
+  // The module has no reset, so only an unknown source is exempt.
+  logic [WIDTH-1:0] src_previous;
+  logic             src_known;
+
+  always @(posedge src_clk) begin : source_step
+    logic [WIDTH-1:0] step;
+    step = src_bin - src_previous;
+    if (src_known && !$isunknown(src_bin) && step > WIDTH'(1) && step != '1)
+      $error("%m: source moved from %0d to %0d in one source cycle", src_previous, src_bin);
+    src_previous <= src_bin;
+    src_known    <= !$isunknown(src_bin);
+  end
+`endif
+
   for (genvar d = 0; d < DESTINATIONS; d++) begin : destination
     logic [WIDTH-1:0] dst_gray;
 
