@@ -390,6 +390,43 @@ module tb_tx_port;
                      sent_start[slot], expected, sent_start[slot] - expected));
   endtask
 
+  // TCP header of a sent frame, taken from the wire alone: bytes 32 onward
+  // of a header without extension are zero, and the checksum holds
+  task automatic check_long_header(input int index, input int slot);
+    int frame, data_offset, ip_total, tcp_length;
+    logic [31:0] sum;
+    logic [7:0]  high, low, recorded;
+    frame = -1;
+    for (int f = 0; f < mac.frames; f++)
+      if (32'(mac.frame_start[f] + TX_PIN_DELAY) == report_ts[index]) frame = f;
+    if (frame < 0) begin
+      fail($sformatf("slot %0d: no frame to check its TCP header", slot));
+      return;
+    end
+    recorded    = rbyte(slot, 44);
+    data_offset = int'(mac.frame_data[frame][46][7:4]);
+    if (data_offset != int'(recorded[7:4]))
+      fail($sformatf("slot %0d: data offset %0d sent, %0d recorded", slot, data_offset, recorded[7:4]));
+    for (int i = 32; i < 4 * data_offset; i++)
+      if (mac.frame_data[frame][34 + i] !== 8'h00) begin
+        fail($sformatf("slot %0d: TCP header byte %0d of %0d is %h without an extension, expected 00",
+                       slot, i, 4 * data_offset, mac.frame_data[frame][34 + i]));
+        break;
+      end
+    ip_total   = int'({mac.frame_data[frame][16], mac.frame_data[frame][17]});
+    tcp_length = ip_total - 20;
+    sum = 32'(tcp_length) + 32'd6;
+    for (int i = 26; i < 34; i += 2) sum += {16'd0, mac.frame_data[frame][i], mac.frame_data[frame][i + 1]};
+    for (int i = 0; i < tcp_length; i += 2) begin
+      high = 34 + i < mac.frame_bytes[frame] ? mac.frame_data[frame][34 + i] : 8'h00;
+      low  = i + 1 < tcp_length && 35 + i < mac.frame_bytes[frame] ? mac.frame_data[frame][35 + i] : 8'h00;
+      sum += {16'd0, high, low};
+    end
+    if (fold(sum) !== 16'h0000)
+      fail($sformatf("slot %0d: TCP checksum %h of the frame as sent does not verify (sum %h)", slot,
+                     {mac.frame_data[frame][50], mac.frame_data[frame][51]}, ~fold(sum)));
+  endtask
+
   function automatic longint end_of(input int slot);
     return sent_start[slot] + 8 + expect_len[slot] + 4;
   endfunction
@@ -619,6 +656,25 @@ module tb_tx_port;
     check_start(106, end_of(105) + 12, "stream with VLAN");
     vlan_on = 1'b0;
     port_write(16'h0000, 32'h1);
+
+    // Headers longer than 32 bytes without an extension, behind a SYN whose
+    // extension leaves its bytes in the builder
+    $display("test long headers without extension");
+    make_tcp(230, 98, 12, 15, 8'h02, 32'h1200_0000, 32'h0, 80);
+    make_ext(231, 230);
+    for (int d = 9; d <= 15; d++)
+      make_tcp(232 + d - 9, d == 12 ? 600 : 18 + 4 * d + 4, 12, d, d % 2 ? 8'h10 : 8'h18,
+               32'h1200_0001 + 32'(d), 32'h1300_0000 + 32'(d), d == 12 ? 582 : 20 + 4 * d + (d % 2 ? 0 : 10));
+    for (int s = 230; s < 239; s++) store_record(s);
+    first = reports;
+    give(230, 1'b0, 32'd0, 32'h0, 1'b1, 231);
+    for (int s = 232; s < 239; s++) give(s, 1'b0, 32'd0, 32'h0101_0000 * (s - 231));
+    wait_reports(first + 8, 10000);
+    check_report(first, 230, 1'b0);
+    for (int s = 232; s < 239; s++) begin
+      check_report(first + s - 231, s, 1'b0);
+      check_long_header(first + s - 231, s);
+    end
 
     // Link down: discarded at the send times
     $display("test link down");
