@@ -60,6 +60,25 @@ def test_frame_rebuilt_with_offset_and_checksums():
     assert not any(frame[14 + 20 + parsed.tcp_offset:-4])
 
 
+def test_long_header_without_extension_is_sent_with_zeros():
+    ports = default_ports()
+    session = Session(seed=11, ports=ports)
+    flow = session.flow(0, 12)
+    flow.handshake(at=100)
+    request = flow.request(300, delay=20)
+    sack = b"\x01\x01\x05\x12" + bytes(range(1, 17)) + b"\x01\x01\x08\x0a" + bytes(range(40, 48))
+    segment = flow.send(1, ACK | PSH, payload=100, peer=request, delay=40, options=sack)
+    recording = session.record()
+    entry = [e for e in recording.ports[1] if e.segment is segment][0]
+    assert formats.tcp_data_offset(entry.record) == 52 and entry.extension is None
+    frame = build_frame(entry.record, None, ports[1], ack_add=0x100)
+    parsed = parse_frame(frame)
+    tcp = parsed.tcp_header()
+    assert parsed.tcp_offset == 52 and tcp[20:32] == sack[:12] and tcp[32:] == bytes(20)
+    assert struct.unpack_from("!H", tcp, 16)[0] == tcp_checksum(parsed.ip_header(), tcp, parsed.ip_total - 20)
+    assert fcs_ok(frame) and len(frame) == entry.record.length
+
+
 def test_recorded_checksums_are_replaced():
     _, flow, recording = one_flow()
     entry = [e for e in recording.ports[1] if e.record.type == formats.TYPE_TCP and e.record.length > 1000][0]

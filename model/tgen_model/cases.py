@@ -2,7 +2,7 @@
 
 from .case import Case, Phase, MS, US, run_model
 from .flows import Session, default_ports
-from .frames import ACK, PSH, SYN, frame_span_bytes
+from .frames import ACK, NOP, PSH, SYN, frame_span_bytes
 from .predict import DutConfig
 
 BYTES_PER_US = 125
@@ -305,6 +305,36 @@ def syn_options(seed=1):
     _web(session.flow(1, 153, server_port=80, client_end=1), at=9)
     return Case("syn_options", "byte-exact SYNs with MSS, window scale, SACK-permitted and timestamps",
                 seed, [Phase(session)], run_ns=200 * US)
+
+
+def _sack_options(length, edge):
+    """NOPs and a SACK option with as many blocks as fit in length bytes."""
+    blocks = min(4, (length - 2) // 8)
+    sack = bytes([5, 2 + 8 * blocks]) + b"".join(
+        ((edge + 3000 * b) & 0xFFFFFFFF).to_bytes(4, "big") + ((edge + 3000 * b + 1448) & 0xFFFFFFFF).to_bytes(4, "big")
+        for b in range(blocks))
+    return NOP * (length - len(sack)) + sack
+
+
+def long_header(seed=1):
+    session = Session(seed=seed)
+
+    # SYNs whose extensions leave option bytes behind in both builders
+    opening = session.flow(0, 160, server_port=443)
+    opening.handshake(at=_us(2), long_options=True)
+    request = opening.request(200, delay=40)
+    reply = opening.burst(1, [600], peer=request, delay=_us(2))
+    opening.teardown(opening.ack(0, reply[-1]), delay=_us(1))
+
+    # Segments with data offsets 9 to 15 and no extension, each port starting in turn
+    for step, offset in enumerate(range(9, 16)):
+        flow = session.flow(0, 161 + step, server_port=5001, timestamps=False)
+        end = step & 1
+        options = _sack_options(4 * offset - 20, 0x10000 * offset)
+        first = flow.send(end, ACK | PSH, payload=100 + 40 * step, at=_us(10 + 2 * step), options=options)
+        flow.send(end ^ 1, ACK, peer=first, delay=_us(1), options=_sack_options(4 * (24 - offset) - 20, offset))
+    return Case("long_header", "ACKs with SACK blocks, TCP headers of 36 to 60 bytes without an extension, "
+                "sent with zeros from TCP byte 32", seed, [Phase(session)], run_ns=100 * US)
 
 
 def capture_vlan_ts(seed=1):
@@ -822,6 +852,7 @@ CASES = {
     "smoke": smoke,
     "burst_one_flow": burst_one_flow,
     "stream_queue_depth": stream_queue_depth,
+    "long_header": long_header,
 }
 NAMES = list(CASES)
 DESCRIPTIONS = {}

@@ -378,8 +378,10 @@ def _tcp_record(seg, rng):
                     header=header)
     if formats.names_ordinal(record):
         record.header = formats.with_ordinal(record.header, seg.ordinal)
+    # Only a SYN gets an extension record. Any other longer header is sent
+    # with zeros from TCP byte 32.
     extension = None
-    if len(tcp) > 32:
+    if len(tcp) > 32 and seg.flags & SYN:
         extension = Record(TYPE_EXTENSION, length=seg.length, flow=flow.index, generation=flow.generation & 15,
                            header=(tcp[32:] + bytes(52))[:52])
     return record, extension

@@ -92,10 +92,9 @@ def generation_newer(a, b):
 # Frame content
 
 def tcp_header_bytes(record, extension):
+    """The TCP header as sent. Without an extension, bytes 32 onward are zeros."""
     offset = formats.tcp_data_offset(record)
-    tcp = bytes(record.header[20:52]) + (bytes(extension.header) if extension is not None else b"")
-    if len(tcp) < offset:
-        raise ValueError("TCP header of %d bytes without its extension" % offset)
+    tcp = bytes(record.header[20:52]) + (bytes(extension.header) if extension is not None else bytes(52))
     return tcp[:offset]
 
 
