@@ -10,7 +10,7 @@ RTL := $(COMMON)/tgen_pkg.sv $(MEM)/tgen_mem_pkg.sv $(COMMON)/tgen_sync.sv $(COM
        $(MEM)/tgen_replay_reader.sv $(MEM)/tgen_capture_ring_writer.sv \
        $(MEM)/tgen_drain_engine.sv $(MEM)/tgen_mem_regs.sv $(MEM)/tgen_mem_system.sv
 TB  := tb_sdram_model.sv tb_mem.sv
-TB_INCLUDES := tb_mem_fill_errors.svh tb_mem_capture_start.svh
+TB_INCLUDES := tb_mem_fill_errors.svh tb_mem_capture_start.svh tb_mem_syn_last.svh
 
 .PHONY: test icarus lint clean
 

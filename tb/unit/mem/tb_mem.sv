@@ -560,6 +560,7 @@ module tb_mem #(
 
   `include "tb_mem_fill_errors.svh"
   `include "tb_mem_capture_start.svh"
+  `include "tb_mem_syn_last.svh"
 
   // Stimulus
   initial begin
@@ -886,6 +887,7 @@ module tb_mem #(
     send_block(0, 1, 0, block, 1'b0, 1'b1);
     wait_drained(1, 20000);
 
+    syn_last_record();
     capture_after_reset();
     if (errors == 0) $display("PASS tb_mem");
     else $display("FAIL tb_mem: %0d errors", errors);
