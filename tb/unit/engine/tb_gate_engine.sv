@@ -83,6 +83,8 @@ module tb_gate_engine;
     bit [31:0]  ack_jump;
     int         send_delay;
     int         slot;
+    bit         ext;
+    int         ext_slot;
     bit         read;
     bit         handed;
     bit         release_set;
@@ -209,6 +211,8 @@ module tb_gate_engine;
     w.await_ack  = r.await_ack;
     m = '0;
     m.slot      = 8'(r.slot);
+    m.ext       = r.ext;
+    m.ext_slot  = 8'(r.ext_slot);
     m.word0     = w;
     m.gap       = 32'(r.gap);
     m.awaited   = r.awaited;
@@ -274,6 +278,22 @@ module tb_gate_engine;
       @(posedge clk);
       #1 slot_ready[p] = 1'b0;
       next_read[p]++;
+
+      // A SYN with a header extension takes a second slot before its message
+      if (records[id].ext) begin
+        @(negedge clk);
+        slot_ready[p] = 1'b1;
+        while (!slot_valid[p] && reader_on[p]) @(negedge clk);
+        if (!reader_on[p]) begin
+          slot_ready[p] = 1'b0;
+          continue;
+        end
+        records[id].ext_slot = int'(slot[p]);
+        if (slot_owner[p][slot[p]] != -1) fail($sformatf("slot %0d of port %0d granted twice", slot[p], p));
+        slot_owner[p][slot[p]] = id;
+        @(posedge clk);
+        #1 slot_ready[p] = 1'b0;
+      end
       @(negedge clk);
       rec_msg[p]   = message_of(id);
       rec_valid[p] = 1'b1;
@@ -487,10 +507,14 @@ module tb_gate_engine;
     end
   end
 
-  // Slots come back free when reported
+  // Slots come back free when reported, with a header extension's slot
   always @(negedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (txr_valid[p] && txr_ready[p]) slot_owner[p][tx_report[p].slot] = -1;
+      if (txr_valid[p] && txr_ready[p]) begin
+        if (slot_owner[p][tx_report[p].slot] >= 0 && records[slot_owner[p][tx_report[p].slot]].ext)
+          slot_owner[p][records[slot_owner[p][tx_report[p].slot]].ext_slot] = -1;
+        slot_owner[p][tx_report[p].slot] = -1;
+      end
     end
   end
 

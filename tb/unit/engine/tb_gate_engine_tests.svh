@@ -750,6 +750,7 @@ endtask
 `include "tb_gate_engine_ahead.svh"
 `include "tb_gate_engine_forward.svh"
 `include "tb_gate_engine_stream.svh"
+`include "tb_gate_engine_timers.svh"
 
 // +only=<word> runs only the tests whose names start with it
 int selected_tests = 0;
@@ -790,6 +791,7 @@ task automatic run_tests();
   run_read_ahead_tests();
   run_forward_tests();
   if (selected("stream queue full")) stream_queue_full();
+  run_timer_tests();
 
   // A name that matches no test must not pass
   begin
