@@ -165,7 +165,9 @@ class Flow:
         return None
 
     def send(self, end, flags, payload=0, peer=None, delay=MIN_IDLE, at=None, options=None, ack=None,
-             window=None, await_ack=False):
+             window=None, await_ack=False, recorded_length=None):
+        """One segment. recorded_length stands for a capture that gave a frame a length shorter than its
+        headers, which the record then carries and the recording's time line follows."""
         if peer is not None and peer.end == end:
             raise ValueError("a segment cannot wait for its own end")
         if peer is not None:
@@ -202,6 +204,10 @@ class Flow:
         limit = formats.MAX_FRAME_TAGGED if self.ports_of(end).vlan else formats.MAX_FRAME
         if length > limit:
             raise ValueError("segment of %d bytes on port %d" % (length, seg.port))
+        if recorded_length is not None:
+            if not formats.MIN_FRAME <= recorded_length <= length:
+                raise ValueError("recorded length %d for a frame of %d bytes" % (recorded_length, length))
+            length = recorded_length
         seg.length = length
         if peer is not None and seg.awaited()[0] == KIND_ACKNOWLEDGMENT:
             seg.ordinal = self.ordinal_of(peer)

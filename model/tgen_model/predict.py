@@ -23,6 +23,9 @@ READ_INTERVAL_PS = 500_000
 STREAM_QUEUE_DEPTH = 16
 SLOTS = 256
 
+# READ_AHEAD_LIMIT takes a write below the floor as the floor, and one above the slot count as the slot count
+READ_AHEAD_FLOOR = 2
+
 SWEEP_PS = 1_000_000_000
 
 # The receive clocks are not in phase with clk_tx. The model puts every receive byte boundary half a byte
@@ -98,6 +101,13 @@ def tcp_header_bytes(record, extension):
     return tcp[:offset]
 
 
+def sent_length(record, port):
+    """Bytes of the frame that a record makes, with FCS. A TCP frame is never shorter than its headers."""
+    if record.type != TYPE_TCP:
+        return record.length
+    return max(record.length, port.l2_bytes + 20 + formats.tcp_data_offset(record) + 4)
+
+
 def build_frame(record, extension, port, ack_add=0):
     """The frame (FCS included) that a record should produce on a port."""
     if record.type == TYPE_RAW:
@@ -118,10 +128,7 @@ def build_frame(record, extension, port, ack_add=0):
     if port.vlan:
         mac += struct.pack("!HH", ETHERTYPE_VLAN, port.tci)
     body = mac + b"\x08\x00" + bytes(ip) + bytes(tcp)
-    filler = record.length - 4 - len(body)
-    if filler < 0:
-        raise ValueError("record length %d shorter than its headers" % record.length)
-    return with_fcs(body + bytes(filler))
+    return with_fcs(body + bytes(max(0, record.length - 4 - len(body))))
 
 
 def record_fields(record):
@@ -347,7 +354,7 @@ class Simulator:
         self.ports = ports
         self.client_port_base = client_port_base
         self.timeout_ms = timeout_ms
-        self.read_ahead = read_ahead
+        self.read_ahead = min(max(read_ahead, READ_AHEAD_FLOOR), SLOTS)
         self.dut = dut
         self.events = []
         self.order = 0
@@ -511,11 +518,24 @@ class Simulator:
             self.settle_waiting(now, port, flow, pending)
 
     def settle_waiting(self, now, port, flow, pending):
-        """A parked gated record whose peer has been sent stops counting, and it has waited since."""
-        if pending.ahead and pending.record.gated and pending.stamp is None \
-                and self.peer_sent(flow.dirs[(port & 1) ^ 1], pending.record):
-            pending.wait_since = now
-            self.settle(now, port, pending)
+        """A parked gated record whose peer has been sent stops counting, and it has waited since. If it is the
+        head, the flow's timer starts on the port."""
+        if pending.record.gated and pending.stamp is None and self.peer_sent(flow.dirs[(port & 1) ^ 1], pending.record):
+            if pending.ahead:
+                pending.wait_since = now
+                self.settle(now, port, pending)
+            self.start_timer(now, port, flow, pending)
+
+    def start_timer(self, now, port, flow, pending):
+        """A flow joins the port's eviction list when its timer starts there."""
+        end = port & 1
+        if flow.state != "open" or not flow.parked[end] or flow.parked[end][0] is not pending \
+                or not self.head_waits(flow, end):
+            return
+        flow.running[end] = True
+        self.list_for_eviction(port >> 1, pending.record.flow, flow, port)
+        if self.short_of_slots(port):
+            self.want_eviction(now, port)
 
     def cursor(self, flow, end):
         for pending in flow.parked[end]:
@@ -831,7 +851,7 @@ class Simulator:
     def send(self, now, port, pending):
         state = self.port_state[port]
         record = pending.record
-        last = now + frame_span_bytes(record.length) * BYTE_PS
+        last = now + frame_span_bytes(sent_length(record, self.ports[port])) * BYTE_PS
         state["previous_last"] = last
         state["wire_free"] = last + (MIN_IDLE + 1) * BYTE_PS
         self.at(state["wire_free"], self.wire, port)
