@@ -1,5 +1,6 @@
 """Directed cases. Each function takes a seed and returns a Case."""
 
+from . import regs
 from .case import Case, Phase, MS, US, run_model
 from .flows import Session, default_ports
 from .frames import ACK, NOP, PSH, SYN, frame_span_bytes
@@ -537,6 +538,32 @@ def eviction_rate(seed=1):
                 "their times", seed, [Phase(session)], dut=dut, run_ns=1600 * US, claims=claims)
 
 
+def eviction_slots(seed=1):
+    session = Session(seed=seed, timeout_ms=2)
+
+    # 150 SYNs leave port 0 back to back and the DUT keeps each 0.3 ms. Every SYN-ACK on port 1 carries a
+    # header extension, so it takes two slots, and waits for its SYN. Port 1 parks them all and runs out of
+    # slots at about 0.1 ms, long before the first sweep pass. Each flow's timer starts when its SYN has left,
+    # so the port evicts the oldest flows from then on, one for each further SYN-ACK that it reads.
+    count = 150
+    flows = []
+    for n in range(count):
+        flow = session.flow(0, 1100 + n, server_port=80, timestamps=False)
+        syn = flow.send(0, SYN, at=_us(2) + 84 * n, options=b"")
+        flow.send(1, SYN | ACK, peer=syn, delay=40, options=flow.syn_options(1, long=True))
+        flows.append(flow)
+    dut = DutConfig(latency={(0, 0): 300_000})
+    case = Case("eviction_slots", "a port short of slots evicts the flows whose timers started first, "
+                "without waiting for a sweep pass", seed, [Phase(session)], dut=dut, run_ns=800 * US)
+
+    # The claim allows the 40 oldest flows and gives 0.3 ms, well before the first sweep pass at 1 ms.
+    result = _model(case)
+    evicted = sum(1 for closed in result.closed.values() if closed[0] == 2)
+    case.claims = {"evicted": {"flows": [list(f.key) for f in flows[:40]], "min": max(1, evicted - 6),
+                               "before_ns": 300 * US}}
+    return case
+
+
 def dut_reorder(seed=1):
     session = Session(seed=seed)
 
@@ -720,6 +747,45 @@ def stream_queue_depth(seed=1):
                 run_ns=500 * US)
 
 
+# Frames sent longer than recorded
+
+def order_gap_sent(seed=1):
+    ports = default_ports()
+    ports[3].vlan, ports[3].tci = True, 0x0123
+    session = Session(seed=seed, ports=ports)
+
+    # Each flow opens without SYN with a pure ACK of 28 or 32 TCP header bytes that the capture recorded with
+    # length 64, so it leaves as 66 or 70 bytes (74 on the tagged port). The data segment behind it is read
+    # while the ACK is unsent, so it waits for order, and its gap counts from the end of the ACK as sent.
+    for n, (pair, end, options, gap) in enumerate(((0, 0, 8, 16), (0, 1, 12, 20), (1, 0, 12, 18), (1, 1, 8, 20),
+                                                   (1, 1, 12, 24))):
+        flow = session.flow(pair, 390 + n, server_port=5100 + n, timestamps=False)
+        flow.send(end, ACK, at=_us(5 + 12 * n), options=NOP * options, recorded_length=64)
+        flow.send(end, ACK | PSH, payload=100 + 50 * n, delay=gap)
+    _web(session.flow(0, 396, server_port=80), at=30)
+    return Case("order_gap_sent", "records parked for order behind pure ACKs recorded shorter than their headers",
+                seed, [Phase(session)], run_ns=150 * US, claims={"complete": True})
+
+
+# Read-ahead limit written below its floor
+
+def read_ahead_one(seed=1):
+    # READ_AHEAD_LIMIT is written as 1, which the engine takes as 2, so a SYN and its header extension still
+    # get their two slots
+    session = Session(seed=seed, read_ahead=1)
+    for n, pair in enumerate((0, 0, 1, 1)):
+        flow = session.flow(pair, 398 + n, server_port=443, client_end=n % 2)
+        flow.handshake(at=_us(5 + 20 * n), long_options=True)
+        reply = flow.burst(flow.client_end ^ 1, [600], peer=flow.request(200, delay=40), delay=_us(2))
+        flow.teardown(flow.ack(flow.client_end, reply[-1]), delay=_us(1))
+    _web(session.flow(0, 402, server_port=80), at=50)
+    _web(session.flow(1, 403, server_port=80, client_end=1), at=60)
+    # Both engines read back the limit taken
+    during = ["R %06x %08x ffffffff" % (regs.address("gate.read_ahead", pair), 2) for pair in (0, 1)]
+    return Case("read_ahead_one", "SYNs with header extensions under a read-ahead limit written as 1",
+                seed, [Phase(session)], run_ns=200 * US, claims={"complete": True}, during_run=during)
+
+
 # Long cases, run by make rate outside CI
 
 # Frame sizes whose average is 512 bytes
@@ -853,6 +919,9 @@ CASES = {
     "burst_one_flow": burst_one_flow,
     "stream_queue_depth": stream_queue_depth,
     "long_header": long_header,
+    "order_gap_sent": order_gap_sent,
+    "read_ahead_one": read_ahead_one,
+    "eviction_slots": eviction_slots,
 }
 NAMES = list(CASES)
 DESCRIPTIONS = {}

@@ -945,10 +945,11 @@ class Checker:
                     self.fail("claim", "pair %d flow %d generation %d should complete, but was reported %s"
                               % (fg + (report.name,)))
 
-        # At least the claimed number of evictions, and only of the flows named
+        # At least the claimed number of evictions, only of the flows named, and each by the claimed time
         evicted = claims.get("evicted")
         if evicted is not None:
             allowed = {tuple(key) for key in evicted["flows"]}
+            before = evicted.get("before_ns")
             count = 0
             for fg, found in sorted(self.flow_reports.items()):
                 for report in found:
@@ -958,6 +959,16 @@ class Checker:
                         count += 1
                     else:
                         self.fail("claim", "pair %d flow %d generation %d was evicted but never stalled" % fg)
+                    if before is None:
+                        continue
+                    if self.centre is None:
+                        self.fail("claim", "no capture record places the eviction reports on the pins' time line")
+                        before = None
+                        continue
+                    at_ns = (report.timestamp * self.byte + self.centre - self.run_ps) // 1000
+                    if at_ns > before:
+                        self.fail("claim", "pair %d flow %d generation %d was evicted at %d ns, claimed by %d ns"
+                                  % (fg + (at_ns, before)))
             if count < evicted["min"]:
                 self.fail("claim", "%d stalled flows reported evicted, at least %d claimed" % (count, evicted["min"]))
 
