@@ -650,6 +650,32 @@ def test_superseded_only_with_a_newer_generation(tmp_path):
     assert check.check(str(tmp_path / "reuse"), str(tmp_path / "reuse_superseded")) == []
 
 
+def test_report_claims_are_checked(tmp_path):
+    case, result = model_run("generation_overlap", str(tmp_path / "case"), str(tmp_path / "good"))
+    assert check.check(str(tmp_path / "case"), str(tmp_path / "good")) == []
+
+    # A superseded generation reported timed out instead, and one not reported at all
+    for flow, change in ((91, formats.REPORT_TIMED_OUT), (90, None)):
+        bad = copy.deepcopy(result)
+        bad.reports = [(t, r) for t, r in bad.reports if change is not None or r.flow != flow]
+        for time, report in bad.reports:
+            if report.flow == flow and report.kind == formats.REPORT_SUPERSEDED:
+                report.kind = change
+        name = "bad_%d" % flow
+        write_run(str(tmp_path / name), bad)
+        found = check.check(str(tmp_path / "case"), str(tmp_path / name))
+        assert any(v.kind == "claim" and "flow %d generation 0" % flow in v.message for v in found)
+
+    # Two records of the next generation that never leave, as behind a walk that stops at an older record
+    stuck = copy.deepcopy(result)
+    newer = [e for e in case.phases[0].record().ports[0] if e.record.flow == 91 and e.record.generation == 1]
+    for entry in newer[-3:-1]:
+        stuck = replace(stuck, tx_frame(result, entry.id), None)
+    write_run(str(tmp_path / "stuck"), stuck)
+    found = check.check(str(tmp_path / "case"), str(tmp_path / "stuck"))
+    assert any(v.kind == "claim" and "flow 91 generation 1" in v.message for v in found)
+
+
 def test_old_expected_format_is_refused(smoke, tmp_path):
     root, result, expected = smoke
     old = dict(expected, format=1)

@@ -345,3 +345,33 @@ def test_unknown_fault_is_refused():
     with pytest.raises(ValueError):
         simulate([(recording, 0, None)], session.ports, session.client_port_base, 1, 96, DutConfig(),
                  faults=("no_such_fault",))
+
+
+def test_generation_behind_its_successor_is_superseded_at_the_decision():
+    case = cases.build("generation_overlap")
+    recording = case.phases[0].record()
+    result = run_model(case)
+    for index in (90, 91):
+        kind, port, closed_ps = result.closed[(0, index, 0)]
+        assert kind == formats.REPORT_SUPERSEDED
+
+        # The first generation 0 record decided behind a generation 1 record of its port closes generation 0,
+        # and it is discarded. Generation 0's records ahead of generation 1 have left by then.
+        behind = []
+        for p in (0, 1):
+            entries = [e for e in recording.ports[p] if e.record.flow == index]
+            first_new = min(n for n, e in enumerate(entries) if e.record.generation == 1)
+            behind += [e for e in entries[first_new:] if e.record.generation == 0]
+            assert all(result.outcomes[e.id].start_ps is not None for e in entries[:first_new])
+        closing = min(behind, key=lambda e: result.outcomes[e.id].decided_ps)
+        assert result.outcomes[closing.id].decided_ps == closed_ps
+        assert all(result.outcomes[e.id].discarded for e in behind)
+
+    # Index 92 starts free, and nothing of it is discarded
+    assert (1, 92, 0) not in result.closed
+    for index, pair, generations in ((90, 0, (1,)), (91, 0, (1,)), (92, 1, (0, 1))):
+        for p in (2 * pair, 2 * pair + 1):
+            for entry in recording.ports[p]:
+                if entry.record.flow == index and entry.record.generation in generations \
+                        and entry.record.type == formats.TYPE_TCP:
+                    assert result.outcomes[entry.id].start_ps is not None, entry.id

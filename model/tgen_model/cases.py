@@ -3,7 +3,7 @@
 from . import regs
 from .case import Case, Phase, MS, US, run_model
 from .flows import Session, default_ports
-from .frames import ACK, NOP, PSH, SYN, frame_span_bytes
+from .frames import ACK, FIN, NOP, PSH, SYN, frame_span_bytes
 from .predict import DutConfig
 
 BYTES_PER_US = 125
@@ -680,6 +680,98 @@ def supersede_healthy(seed=1):
                 claims={"complete": True})
 
 
+# Two generations of one index in one parking list
+
+def _stray_old_record(session, x_delay):
+    """Index 91: generation 0 has sent its client end when the client port reads generation 1's SYN and four
+    records gated on its SYN-ACK, with a stray generation 0 record X between the second and third. Generation
+    0's server end finishes after X is read and before generation 1's SYN-ACK. Returns generation 1's records
+    gated on the SYN-ACK, the client's last record before X, and X (None without x_delay)."""
+    old = session.flow(0, 91, generation=0, server_port=8080)
+    old.handshake(at=_us(2))
+    request = old.request(80, delay=40)
+    reply = old.send(1, ACK | PSH, payload=200, peer=request, delay=_us(2))
+    final = old.ack(0, reply, delay=40)
+    old.send(1, ACK | PSH, payload=100, peer=final, delay=_us(48))
+    new = session.flow(0, 91, generation=1, server_port=8080)
+    syn = new.send(0, SYN, at=_us(75), options=new.syn_options(0))
+    synack = new.send(1, SYN | ACK, peer=syn, delay=40, options=new.syn_options(1, echo=syn.ts_sent))
+    gated = [new.send(0, ACK, peer=synack, delay=40)]
+    for delay, size in ((_us(2), 100), (_us(6), 100), (_us(8), 60)):
+        gated.append(new.send(0, ACK | PSH, payload=size, peer=synack, delay=delay))
+    answer = new.send(1, ACK | PSH, payload=300, peer=gated[-1], delay=_us(3))
+    new.teardown(answer, delay=_us(1))
+    stray = None
+    if x_delay is not None:
+        stray = old.send(0, ACK, delay=x_delay)
+    return gated, final, stray
+
+
+def generation_overlap(seed=1):
+    # Index 90 has generation 1's flow start read in the middle of generation 0 on both ports, 91 a stray
+    # generation 0 record behind generation 1's records, and 92 starts free, with generation 0's empty-end
+    # marker and all of generation 1 on port 2 read before generation 0's SYN on port 3.
+
+    def build(x_delay):
+        session = Session(seed=seed)
+
+        # Raw frames pace the readers of ports 0, 1 and 3, which run 16 to 30 of them ahead, so the records
+        # of each index are read, and each generation meets the other, at known points of the conversation.
+        for port, count, spacing in ((0, 80, 1.5), (1, 80, 1.5), (3, 60, 1)):
+            _hog(session, port, count, 1, spacing)
+
+        old = session.flow(0, 90, generation=0, server_port=80)
+        old.handshake(at=_us(5))
+        request = old.request(100, delay=40)
+        reply = old.send(1, ACK | PSH, payload=300, peer=request, delay=_us(2))
+        new = session.flow(0, 90, generation=1, server_port=80)
+        _web(new, at=60, response=(300,))
+        late = old.send(0, ACK | PSH, payload=200, delay=_us(70))
+        answer = old.send(1, ACK | PSH, payload=400, peer=late, delay=_us(3))
+        old.ack(0, answer, delay=40)
+
+        gated, final, stray = _stray_old_record(session, x_delay)
+
+        marked = session.flow(1, 92, generation=0, server_port=443, empty_end=_us(30))
+        marked.send(1, SYN, at=_us(40), options=marked.syn_options(1))
+        fin = marked.send(1, FIN, delay=_us(2))
+        _web(session.flow(1, 92, generation=1, server_port=443), at=60, response=(300,))
+        return session, gated, final, stray, fin
+
+    # X aims at halfway between the second and third of generation 1's gated records. Raw frames that queue
+    # on the busy port can push it back, so the aim moves back by what it missed.
+    session, gated, final, stray, fin = build(None)
+    session.record()
+    middle = (gated[1].time + gated[2].time) // 2
+    delay = middle - final.time - frame_span_bytes(final.length) - 1
+    for attempt in range(8):
+        session, gated, final, stray, fin = build(delay)
+        recording = session.record()
+        if gated[1].time < stray.time < gated[2].time:
+            break
+        delay -= stray.time - middle
+    else:
+        raise ValueError("stray record of index 91 at %d is not between generation 1's records at %d and %d"
+                         % (stray.time, gated[1].time, gated[2].time))
+
+    # The client end of index 91's generation 0 ends with its last ACK, before X. Generation 0 of index 92
+    # has no client end, so its FIN carries no ACK that would wait for a learned offset.
+    stray.entry.record.last = False
+    final.entry.record.last = True
+    header = bytearray(fin.entry.record.header)
+    header[20 + 13] &= ~ACK & 0xFF
+    header[28:32] = bytes(4)
+    fin.entry.record.header = bytes(header)
+
+    phase = Phase(session)
+    phase.recording = recording
+    return Case("generation_overlap", "two generations of one index in one parking list: a flow start read in "
+                "the middle of the older generation, a stray older record behind the newer one, and newer "
+                "records behind a marker on a free index", seed, [phase], run_ns=300 * US,
+                claims={"complete": True,
+                        "reported": [[0, 90, 0, "superseded"], [0, 91, 0, "superseded"]]})
+
+
 # One flow's burst on both ports of a pair
 
 BURST_SEGMENTS = 64
@@ -922,6 +1014,7 @@ CASES = {
     "order_gap_sent": order_gap_sent,
     "read_ahead_one": read_ahead_one,
     "eviction_slots": eviction_slots,
+    "generation_overlap": generation_overlap,
 }
 NAMES = list(CASES)
 DESCRIPTIONS = {}

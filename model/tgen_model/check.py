@@ -24,7 +24,7 @@ FORMAT = 2
 STALL_MARGIN_PS = 100_000_000
 
 # Claims that a case may make beyond the general rules
-CLAIMS = ("complete", "evicted", "on_time", "rate")
+CLAIMS = ("complete", "evicted", "on_time", "rate", "reported")
 
 # The drain engine puts at most this many records in a capture block
 CAPTURE_BLOCK_RECORDS = 16
@@ -985,6 +985,13 @@ class Checker:
                 if frame is None or frame.first > due:
                     self.fail("claim", "%s (flow %d) left more than %d ps after the model's time"
                               % (item["id"], item["fg"][1], on_time["late_ps"]))
+
+        # Flows reported exactly once, with the named kind, on either port of the pair
+        for pair, index, generation, name in claims.get("reported", []):
+            found = [report.name for report in self.flow_reports.get((pair, index, generation), [])]
+            if found != [name]:
+                self.fail("claim", "pair %d flow %d generation %d should be reported %s once, but was reported %s"
+                          % (pair, index, generation, name, ", ".join(found) or "never"))
 
         # Frames started on each port within the window, against the claimed rate
         rate = claims.get("rate")

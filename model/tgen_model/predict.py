@@ -604,7 +604,10 @@ class Simulator:
                 self.wait_open(now, port, flow, pending)
                 return True
         elif flow.waiting_open[end]:
-            self.wait_open(now, port, flow, pending)
+            # Behind a record of the next generation this one could never finish on the port, and the next one
+            # waits for it to finish, so it is closed as superseded instead.
+            self.discard(now, port, pending, "superseded")
+            self.close(now, port >> 1, record.flow, flow, formats.REPORT_SUPERSEDED, self.report_port(flow, port))
             return True
         return self.decide_open(now, port, flow, pending)
 
@@ -1114,6 +1117,18 @@ class Simulator:
                 if pending.entry is not None and pending.record.start:
                     return formats.REPORT_SUPERSEDED
         return formats.REPORT_TIMED_OUT
+
+    def report_port(self, flow, port):
+        """Port of a flow report made at a decision: the port whose parked head waits, else one with a parked
+        record, else the even port."""
+        pair = port >> 1
+        waiting = self.timer_port(flow, pair)
+        if waiting is not None:
+            return waiting
+        for end in (0, 1):
+            if flow.parked[end]:
+                return 2 * pair + end
+        return 2 * pair
 
     def timer_port(self, flow, pair):
         """Port of the parked head whose awaited peer has left the other port, which runs the timer."""
