@@ -286,6 +286,8 @@ module phy_model
   // Cut a frame whose line went away, logging the bytes that did reach the pins
   task automatic cut_frame();
     if (sending) begin
+      // The frame's own last byte time is set only when it completes
+      send_last = $time;
       if (send_index > 8) log_rx_frame(send_index - 8);
       $display("phy%0d: frame cut after %0d bytes at %0d ps", PORT, send_index, $time);
       frames_lost++;

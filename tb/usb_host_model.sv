@@ -131,6 +131,7 @@ module usb_host_model
   longint      control_change;
   longint      data_change;
   longint      busy_cycles;
+  bit          txe_hold;
 
   assign usb_data = drive_enable ? drive_data : 32'bz;
   assign usb_be = drive_enable ? 4'hF : 4'bz;
@@ -144,6 +145,7 @@ module usb_host_model
     control_change = 0;
     data_change = 0;
     busy_cycles = 0;
+    txe_hold = 0;
   end
 
   longint clock_edge;
@@ -213,7 +215,7 @@ module usb_host_model
 
     head = (down_words.size() > 0) ? down_words[0] : 32'd0;
     rxf_n <= #(tco) (down_words.size() == 0 || chip_reset);
-    txe_n <= #(tco) (stall_left > 0 || chip_reset);
+    txe_n <= #(tco) (stall_left > 0 || txe_hold || chip_reset);
     drive_enable <= #(tco) (output_enable && !chip_reset);
     drive_data <= #(tco) head;
   end
@@ -278,12 +280,21 @@ module usb_host_model
   longint block_words [2];
   longint block_length [2];
   int     blocks_discarded [2];
+  int     open_packets [2];
+
+  // After a clk_mem reset the host drops a block that the reset cut, until a
+  // block that began after the reset has ended whole
+  bit     mem_cut [2];
+  bit     began_after [2];
 
   initial begin
     for (int c = 0; c < 2; c++) begin
       block_words[c] = 0;
       block_length[c] = 0;
       blocks_discarded[c] = 0;
+      open_packets[c] = 0;
+      mem_cut[c] = 0;
+      began_after[c] = 0;
     end
   end
 
@@ -302,8 +313,12 @@ module usb_host_model
     if (up_length == 0 || up_length > 256)
       report($sformatf("drain packet of %0d words", up_length));
     if (block_words[channel] != 0 && starts_block(channel)) begin
-      report($sformatf("drain block on channel %0d cut short after %0d words by a new block", channel,
-                       block_words[channel]));
+      if (mem_cut[channel])
+        $display("bridge: block on channel %0d cut by the clk_mem reset after %0d words, dropped", channel,
+                 block_words[channel]);
+      else
+        report($sformatf("drain block on channel %0d cut short after %0d words by a new block", channel,
+                         block_words[channel]));
       blocks_discarded[channel]++;
       block_words[channel] = 0;
     end
@@ -314,7 +329,9 @@ module usb_host_model
       end
       word1 = up_words[2];
       block_length[channel] = 16 * (longint'(word1[25:16]) + 1);
+      if (mem_cut[channel]) began_after[channel] = 1;
     end
+    if (!block_ends) open_packets[channel]++;
     block_words[channel] += longint'(up_length);
     if (!block_ends && up_length != 256)
       report($sformatf("drain packet of %0d words inside a block on channel %0d", up_length, channel));
@@ -323,7 +340,13 @@ module usb_host_model
                        channel, block_length[channel]));
     if (!block_ends && block_words[channel] >= block_length[channel])
       report($sformatf("drain block on channel %0d runs past its %0d words", channel, block_length[channel]));
-    if (block_ends) block_words[channel] = 0;
+    if (block_ends) begin
+      block_words[channel] = 0;
+      if (began_after[channel]) begin
+        mem_cut[channel] = 0;
+        began_after[channel] = 0;
+      end
+    end
   endtask
 
   task automatic finish_packet();
@@ -458,6 +481,31 @@ module usb_host_model
 
   initial fill_loop(0);
   initial fill_loop(1);
+
+  // Waits for the next drain packet of a block that does not end the block
+  localparam longint DRAIN_WAIT_LIMIT = 1000000000;
+
+  task automatic wait_open_packet(input int channel);
+    int seen;
+    longint start;
+    seen = open_packets[channel];
+    start = $time;
+    while (open_packets[channel] == seen && $time - start < DRAIN_WAIT_LIMIT) #(2 * HALF_PERIOD);
+    if (open_packets[channel] == seen)
+      report($sformatf("no drain packet inside a block on channel %0d within %0d ns", channel,
+                       DRAIN_WAIT_LIMIT / 1000));
+  endtask
+
+  task automatic mark_mem_reset();
+    for (int c = 0; c < 2; c++) begin
+      mem_cut[c] = 1;
+      began_after[c] = 0;
+    end
+    if (out_fd != 0) begin
+      $fwrite(out_fd, "mem_reset %0d\n", $time);
+      $fflush(out_fd);
+    end
+  endtask
 
   // Host script
   function automatic int domain_bit(input string name);
@@ -625,6 +673,15 @@ module usb_host_model
       end else if (keyword == "ARMED") begin
         if (is_hex(arg1) && is_hex(arg2) && is_hex(arg3)) wait_armed(arg1.atohex(), arg2.atohex(), arg3.atohex());
         else ok = 0;
+      end else if (keyword == "HOLDTXE") begin
+        if (is_dec(arg1) && arg2.len() == 0) begin
+          txe_hold = 1;
+          #(dec_value(arg1) * 1000);
+          txe_hold = 0;
+        end else ok = 0;
+      end else if (keyword == "WAITDRAIN") begin
+        if ((arg1 == "0" || arg1 == "1") && arg2.len() == 0) wait_open_packet(arg1.atoi());
+        else ok = 0;
       end else if (keyword == "WAITLINK") begin
         if (arg1.len() == 0) begin
           while (!links_seen()) #(2 * HALF_PERIOD);
@@ -636,6 +693,7 @@ module usb_host_model
         else begin
           send_packet(4'd1, 2'd0, 32'h0000000C, 32'd1 << domain, 2);
           if (domain == 0) tx_reset_word = words_queued;
+          if (domain == 1) mark_mem_reset();
         end
       end else if (keyword == "END") begin
         ended = 1;

@@ -80,6 +80,8 @@ class Case:
     during_run: list = field(default_factory=list)
     late_fill: tuple = ()
     resets: list = field(default_factory=list)
+    script: list = field(default_factory=list)
+    capture_sizes: dict = field(default_factory=dict)
     drift_allowance_ps: int = 1000
     drift_ppm: int = 200
     timestamp_tolerance_ps: int = 24000
@@ -99,7 +101,7 @@ class Case:
 
 # Host script
 
-def _configure(session, lines):
+def _configure(session, lines, capture_sizes=None):
     lines.append("# port and pair configuration")
     for cfg in session.ports:
         high, low = regs.mac_words(cfg.dst_mac)
@@ -119,7 +121,8 @@ def _configure(session, lines):
         lines.append("W %06x %08x" % (regs.address("mem.replay_base", port), REPLAY_RING_BASE + port * RING_SIZE))
         lines.append("W %06x %08x" % (regs.address("mem.replay_size", port), RING_SIZE))
         lines.append("W %06x %08x" % (regs.address("mem.capture_base", port), CAPTURE_RING_BASE + port * RING_SIZE))
-        lines.append("W %06x %08x" % (regs.address("mem.capture_size", port), RING_SIZE))
+        size = (capture_sizes or {}).get(port, RING_SIZE)
+        lines.append("W %06x %08x" % (regs.address("mem.capture_size", port), size))
 
 
 def _tx_control(cfg):
@@ -149,7 +152,7 @@ def host_script(case):
             lines.append("WAIT %d" % max(0, phase.run_offset_ns - now - REARM_NS
                                          - (fill_wait_ns(case, number) - FILL_SETTLE_NS)))
             now = phase.run_offset_ns
-        _configure(phase.session, lines)
+        _configure(phase.session, lines, case.capture_sizes)
         lines.append("# arm, fill and run")
         lines.append("W %06x %08x" % (control, regs.CONTROL_STOP))
         lines.append("W %06x %08x" % (regs.address("txc.start_low"), 0))
@@ -169,17 +172,25 @@ def host_script(case):
             lines.append("F %d %s" % (channel, fill_name(channel, number)))
         if number == 0:
             lines.extend(case.during_run)
-        resets = [(ns, domain) for ns, domain in case.resets
-                  if ns >= phase.run_offset_ns and (number + 1 == len(case.phases)
-                                                    or ns < case.phases[number + 1].run_offset_ns)]
+        # Resets and timed script items of the phase. A script item (time, lines, duration) goes ahead of a
+        # reset at the same time, and its lines are taken to last the duration given.
+        def in_phase(ns):
+            return ns >= phase.run_offset_ns and (number + 1 == len(case.phases)
+                                                  or ns < case.phases[number + 1].run_offset_ns)
+        timed = [(ns, 1, domain, 0) for ns, domain in case.resets if in_phase(ns)]
+        timed += [(ns, 0, items, duration) for ns, items, duration in case.script if in_phase(ns)]
         if phase.abort_ns is not None:
-            resets.append((phase.run_offset_ns + phase.abort_ns, phase.reset))
-        for ns, domain in sorted(resets):
+            timed.append((phase.run_offset_ns + phase.abort_ns, 1, phase.reset, 0))
+        for ns, is_reset, what, duration in sorted(timed, key=lambda item: item[:2]):
             lines.append("WAIT %d" % max(0, ns - now))
-            lines.append("RESET %s" % domain)
-            lines.append("# first access after the reset")
-            lines.append(_first_access(domain))
-            now = ns
+            now = max(now, ns)
+            if is_reset:
+                lines.append("RESET %s" % what)
+                lines.append("# first access after the reset")
+                lines.append(_first_access(what))
+            else:
+                lines.extend(what)
+                now += duration
     lines.append("WAIT %d" % max(0, case.run_ns - now))
     lines.append("# counters")
     for pair in (0, 1):

@@ -24,7 +24,12 @@ FORMAT = 2
 STALL_MARGIN_PS = 100_000_000
 
 # Claims that a case may make beyond the general rules
-CLAIMS = ("complete", "evicted", "on_time", "rate", "reported")
+CLAIMS = ("complete", "evicted", "on_time", "rate", "all_sent", "silent", "link_reports", "status_link", "overflow",
+          "reported", "reported_ahead")
+
+# Claims that rest on the bridge and the capture FIFO, which the behavioural model leaves out, so a run that
+# the model writes cannot show them
+BRIDGE_CLAIMS = ("status_link", "overflow")
 
 # The drain engine puts at most this many records in a capture block
 CAPTURE_BLOCK_RECORDS = 16
@@ -62,6 +67,12 @@ class BridgeReset:
     time: int
     dropped: tuple
     cut: list
+
+
+@dataclass
+class MemReset:
+    """Marker that the host model writes into host_out.txt when it sends a clk_mem soft reset."""
+    time: int
 
 
 @dataclass
@@ -110,6 +121,12 @@ def read_host_out(path):
         for number, line in enumerate(handle, 1):
             text = line.strip()
             if not text or text.startswith("#"):
+                continue
+            if text.startswith("mem_reset"):
+                fields = text.split()
+                if len(fields) != 2 or not fields[1].isdigit():
+                    raise Unparsable("host_out.txt line %d: %r" % (number, text[:80]))
+                packets.append((number, MemReset(int(fields[1]))))
                 continue
             if text.startswith("reset"):
                 fields = text.split()
@@ -712,12 +729,22 @@ class Checker:
 
     def read_capture(self):
         self.capture = defaultdict(list)
+        self.host_packets = []
         self.sequence = {}
         self.gap_allowed = set()
         self.lost = defaultdict(int)
         self.reset_time = None
         pending = {0: [], 1: []}
+
+        # After a clk_mem reset the host drops a block that the reset cut, until a block that began
+        # after the reset has ended whole
+        mem_cut = {0: False, 1: False}
+        began_after = {0: False, 1: False}
         for line, packet in self.packets:
+            if isinstance(packet, MemReset):
+                for channel in (0, 1):
+                    mem_cut[channel], began_after[channel] = True, False
+                continue
             if isinstance(packet, BridgeReset):
                 self.reset_time = packet.time
                 self.drop_partial(line, packet, pending)
@@ -726,10 +753,12 @@ class Checker:
             if packet.type == formats.PACKET_READ_RESPONSE:
                 if len(packet.payload) != 3 or packet.payload[2] > 3:
                     raise Unparsable("host_out.txt line %d: read response %s" % (line, packet.payload))
+                self.host_packets.append(packet)
                 continue
             if packet.type == formats.PACKET_STATUS:
                 if len(packet.payload) != 2:
                     raise Unparsable("host_out.txt line %d: status with %d words" % (line, len(packet.payload)))
+                self.host_packets.append(packet)
                 continue
             if packet.type != formats.PACKET_DRAIN:
                 raise Unparsable("host_out.txt line %d: packet type %d" % (line, packet.type))
@@ -743,15 +772,23 @@ class Checker:
                 self.fail("drain packet", "host_out.txt line %d: %d words%s" % (
                     line, len(packet.payload), "" if packet.block_ends else " inside a block"))
 
-            # Only a bridge reset may cut a block short. The host then takes the new block.
+            # Only a bridge reset or a clk_mem reset may cut a block short. The host then takes the new block.
             if pending[packet.channel] and starts_block(packet):
-                self.fail("capture block", "host_out.txt line %d: a block starts on drain channel %d after %d words "
-                          "of an unfinished block, with no bridge reset between them"
-                          % (line, packet.channel, len(pending[packet.channel])))
+                if mem_cut[packet.channel]:
+                    self.note("host_out.txt line %d: a block on drain channel %d cut after %d words by the clk_mem "
+                              "reset was dropped" % (line, packet.channel, len(pending[packet.channel])))
+                else:
+                    self.fail("capture block", "host_out.txt line %d: a block starts on drain channel %d after %d "
+                              "words of an unfinished block, with no bridge reset between them"
+                              % (line, packet.channel, len(pending[packet.channel])))
                 pending[packet.channel] = []
+            if not pending[packet.channel] and mem_cut[packet.channel]:
+                began_after[packet.channel] = True
             pending[packet.channel].extend(packet.payload)
             if not packet.block_ends:
                 continue
+            if began_after[packet.channel]:
+                mem_cut[packet.channel], began_after[packet.channel] = False, False
             data = formats.bytes_from_words(pending[packet.channel])
             pending[packet.channel] = []
             offset = 0
@@ -993,6 +1030,9 @@ class Checker:
                 self.fail("claim", "pair %d flow %d generation %d should be reported %s once, but was reported %s"
                           % (pair, index, generation, name, ", ".join(found) or "never"))
 
+        self.check_link_claims(claims)
+        self.check_capture_claims(claims)
+
         # Frames started on each port within the window, against the claimed rate
         rate = claims.get("rate")
         if rate is not None:
@@ -1004,6 +1044,111 @@ class Checker:
                 if per_second < rate["min_frames_per_s"]:
                     self.fail("claim", "port %d sent %.0f frames a second between %d and %d ns, claimed at least "
                               "%d" % (port, per_second, rate["from_ns"], rate["to_ns"], rate["min_frames_per_s"]))
+
+    def pin_time(self, report):
+        """Pin time of a report record, on the run's time line in ns, or None without timestamped records."""
+        if self.centre is None:
+            return None
+        return (report.timestamp * self.byte + self.centre - self.run_ps) / 1000
+
+    def check_link_claims(self, claims):
+        # Every record of the ports that the model sends leaves
+        all_sent = claims.get("all_sent")
+        if all_sent is not None:
+            predicted = {p["id"] for p in self.expected["predicted"]["tx"]}
+            for item in sorted(self.records.values(), key=lambda i: (i["port"], i["index"])):
+                if item["port"] in all_sent["ports"] and item["id"] in predicted and item["frame"] is None:
+                    self.fail("claim", "%s (port %d) never left, although every frame of the port is sent"
+                              % (item["id"], item["port"]))
+
+        # No frame starts on a port whose link is down
+        for silent in claims.get("silent", []):
+            start = self.run_ps + silent["from_ns"] * 1000
+            stop = self.run_ps + silent["to_ns"] * 1000
+            for frame in self.tx[silent["port"]]:
+                if start <= frame.first <= stop:
+                    self.fail("claim", "port %d tx at %d ps (%s) left while the link was down, between %d and %d ns"
+                              % (silent["port"], frame.first, frame.record["id"] if frame.record else "no record",
+                                 silent["from_ns"], silent["to_ns"]))
+
+        # Exactly the listed link reports on the ports named, each within its interval
+        link = claims.get("link_reports")
+        if link is not None:
+            wanted = list(link["expect"])
+            for port in link["ports"]:
+                for record in self.capture.get(port, []):
+                    if not isinstance(record, formats.ReportRecord) or \
+                            record.kind not in (formats.REPORT_LINK_DOWN, formats.REPORT_LINK_UP):
+                        continue
+                    time = self.pin_time(record)
+                    match = [w for w in wanted if w["port"] == port and w["kind"] == record.kind
+                             and time is not None and w["from_ns"] <= time <= w["to_ns"]]
+                    if match:
+                        wanted.remove(match[0])
+                    else:
+                        self.fail("claim", "port %d has a %s report at %s ns that the link does not explain"
+                                  % (port, record.name, "%.0f" % time if time is not None else "an unknown time"))
+            for want in wanted:
+                self.fail("claim", "port %d has no %s report between %d and %d ns"
+                          % (want["port"], formats.REPORT_NAMES[want["kind"]], want["from_ns"], want["to_ns"]))
+
+        # The status packet after a read response shows the port's link
+        for status in claims.get("status_link", []):
+            after = None
+            for index, packet in enumerate(self.host_packets):
+                if packet.type == formats.PACKET_READ_RESPONSE and packet.payload[0] == status["address"]:
+                    after = index
+                    break
+            if after is None:
+                self.fail("claim", "no read response for %06x, which the link claim needs" % status["address"])
+                continue
+            following = [p for p in self.host_packets[after + 1:] if p.type == formats.PACKET_STATUS]
+            if not following:
+                self.fail("claim", "no status packet after the read response for %06x" % status["address"])
+                continue
+            up = bool(following[0].payload[1] >> (2 + status["port"]) & 1)
+            if up != status["up"]:
+                self.fail("claim", "the status packet after the read of %06x shows port %d's link %s, expected %s"
+                          % (status["address"], status["port"], "up" if up else "down",
+                             "up" if status["up"] else "down"))
+
+    def check_capture_claims(self, claims):
+        # Overflow reports that count exactly the frames missing where they stand
+        overflow = claims.get("overflow")
+        if overflow is not None:
+            for port in overflow["ports"]:
+                total = 0
+                for report, count, missing in self.overflows.get(port, []):
+                    total += count
+                    if missing is None:
+                        self.fail("claim", "port %d capture overflow report of %d frames has no record after it"
+                                  % (port, count))
+                    elif missing != count:
+                        self.fail("claim", "port %d capture overflow report counts %d frames, but %d are missing "
+                                  "ahead of the next record" % (port, count, missing))
+                if total < overflow["min"]:
+                    self.fail("claim", "port %d has %d frames reported dropped for a full capture FIFO, at least "
+                              "%d claimed" % (port, total, overflow["min"]))
+
+        # Flow reports that must arrive, ahead of every capture record of a frame that arrived after a time
+        reported = claims.get("reported_ahead")
+        if reported is not None:
+            before_ps = self.run_ps + reported["before_ns"] * 1000
+            for key in reported["flows"]:
+                fg = tuple(key)
+                found = [r for r in self.flow_reports.get(fg, []) if r.kind == reported["kind"]]
+                if not found:
+                    self.fail("claim", "pair %d flow %d generation %d has no %s report"
+                              % (fg + (formats.REPORT_NAMES[reported["kind"]],)))
+                    continue
+                for record in self.capture[found[0].port]:
+                    if record is found[0]:
+                        break
+                    frame = self.matched.get(id(record))
+                    if frame is not None and frame.first > before_ps:
+                        self.fail("claim", "pair %d flow %d generation %d is reported behind the capture record of "
+                                  "the port %d rx frame at %d ps" % (fg + (frame.port, frame.first)))
+                        break
 
     def newer_generation(self, fg):
         """Another generation of the same index is in the case, so this one may be superseded."""
@@ -1031,11 +1176,14 @@ class Checker:
     def check_capture(self):
         complete = self.relax.get("capture_complete", True)
         offsets = []
+        self.matched = {}
+        self.overflows = defaultdict(list)
         for port in range(4):
             frames = sorted(self.rx[port], key=lambda f: f.first)
             position = 0
             skip = 0
             lost = None
+            overflow = None
             for record in self.capture[port]:
                 if isinstance(record, LostRecords):
                     lost = record
@@ -1043,6 +1191,9 @@ class Checker:
                 if isinstance(record, formats.ReportRecord):
                     if record.kind == formats.REPORT_CAPTURE_OVERFLOW:
                         skip += record.count
+                        if overflow is None:
+                            overflow = [record, position, 0]
+                        overflow[2] += record.count
                     if record.kind in formats.FLOW_REPORTS:
                         offsets.append((None, record))
                     continue
@@ -1058,12 +1209,19 @@ class Checker:
                     continue
                 for missed in frames[position:match]:
                     skip, lost = self.excuse_missing(port, missed, skip, lost, complete)
+                if overflow is not None:
+                    # Frames missing between the record before the report and the one after it
+                    self.overflows[port].append((overflow[0], overflow[2], match - overflow[1]))
+                    overflow = None
+                self.matched[id(record)] = frames[match]
                 self.check_capture_fields(record, frames[match])
                 offsets.append((frames[match].first - record.timestamp * self.byte, record))
                 position = match + 1
                 lost = None
             for missed in frames[position:]:
                 skip, lost = self.excuse_missing(port, missed, skip, lost, complete)
+            if overflow is not None:
+                self.overflows[port].append((overflow[0], overflow[2], None))
         self.check_timestamps(offsets)
 
     def excuse_missing(self, port, missed, skip, lost, complete):
@@ -1173,8 +1331,10 @@ def first_difference(expected, actual):
     return "length %d, expected %d" % (len(actual), len(expected))
 
 
-def check(case_dir, run_dir, notes=None):
+def check(case_dir, run_dir, notes=None, skip_claims=()):
     expected, dut = load_case(case_dir)
+    for name in skip_claims:
+        expected.get("claims", {}).pop(name, None)
     pins = read_pins(os.path.join(run_dir, "pins.log"))
     packets = read_host_out(os.path.join(run_dir, "host_out.txt"))
     checker = Checker(expected, dut, pins, packets)

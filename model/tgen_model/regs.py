@@ -51,6 +51,7 @@ REGISTERS = {
     "tx.dst_mac_high": (None, 0x000C, 0),
     "tx.src_mac_low": (None, 0x0010, 0),
     "tx.src_mac_high": (None, 0x0014, 0),
+    "tx.status": (None, 0x0018, 0),
     "tx.frames": (None, 0x0020, 0),
     "tx.discarded": (None, 0x0024, 0),
 
