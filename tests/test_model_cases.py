@@ -13,7 +13,7 @@ REQUIRED = ["loop_distance", "release_fg", "unequal_readahead", "index_reuse", "
             "generation_unread_end", "midconnection_delayed_ack", "parked_stamps", "link_pull", "ack_clocked_bulk",
             "window_update", "syn_proxy", "reset_rx1", "reset_rx2", "reset_rx3", "dut_reorder", "eviction_rate",
             "cursor_stamped_head", "ack_ordinal", "duplicate_ack", "supersede_healthy", "smoke", "burst_one_flow",
-            "stream_queue_depth", "long_header", "order_gap_sent", "read_ahead_one", "eviction_slots", "generation_overlap"]
+            "stream_queue_depth", "long_header", "order_gap_sent", "read_ahead_one", "eviction_slots", "generation_overlap", "link_rx_clock", "capture_ring_full", "reset_mem_drain"]
 
 COMMITTED = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 
@@ -55,7 +55,7 @@ def test_duplicate_line_of_the_dut_description():
 @pytest.mark.parametrize("name", REQUIRED)
 def test_case_passes_its_own_model_run(name, tmp_path):
     case, result = model_run(name, str(tmp_path / "case"), str(tmp_path / "run"))
-    assert check.check(str(tmp_path / "case"), str(tmp_path / "run")) == []
+    assert check.check(str(tmp_path / "case"), str(tmp_path / "run"), skip_claims=check.BRIDGE_CLAIMS) == []
     # At most 2 ms of replay, then the 1.1 ms capture flush of the last records. Eviction needs one sweep
     # to list the blocked flows, and a 2 ms timeout for the ones left to close at the second, and its healthy
     # flows wait for the eviction at the first pass. A receive reset's timeout reports come at the first pass

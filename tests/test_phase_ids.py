@@ -8,7 +8,7 @@ from tgen_model import cases, check
 from tgen_model.selftest import model_run
 
 BYTE = 8000
-MULTI_PHASE = ["reset_tx", "reset_mem", "reset_gate"]
+MULTI_PHASE = ["reset_tx", "reset_mem", "reset_gate", "reset_mem_drain"]
 
 
 def load(directory):

@@ -1,6 +1,8 @@
 """Directed cases. Each function takes a seed and returns a Case."""
 
-from . import regs
+import random
+
+from . import formats, regs
 from .case import Case, Phase, MS, US, run_model
 from .flows import Session, default_ports
 from .frames import ACK, FIN, NOP, PSH, SYN, frame_span_bytes
@@ -617,6 +619,135 @@ def reset_rx3(seed=1):
     return _reset_rx(3, seed)
 
 
+# Link state, a full capture ring and a clk_mem reset in mid-drain
+
+def _stream(session, port, start, stop, rng, sizes=(64, 128), gaps=(12, 40)):
+    """Ungated raw frames back to back on one port, each with its own length and recorded gap."""
+    at = start
+    while at < stop:
+        length = rng.randint(*sizes)
+        session.raw(port, at, "other" if length % 2 else "udp", length)
+        at += frame_span_bytes(length) + 1 + rng.randint(*gaps)
+
+
+def link_rx_clock(seed=1):
+    session = Session(seed=seed)
+    rng = random.Random(seed)
+
+    # Pair A: port 0 loses its receive clock for 220 us. Raw frames keep falling due on port 0 every 4 us,
+    # none in the few microseconds that the link takes to come back, and flows run only before and after
+    # the loss.
+    down, up = 300 * US, 520 * US
+    for n in range(148):
+        at = 13 + 4 * n
+        if not up - 4 * US <= at * US <= up + 6 * US:
+            session.raw(0, _us(at), "udp", 64 + 8 * (n % 4))
+    for n, at in enumerate((10, 60, 150, 540, 600)):
+        _web(session.flow(0, 350 + n, client_end=n % 2), at=at)
+
+    # Pair B: a receive reset of port 3 in the middle of port 3's stream. Port 3 receives nothing then,
+    # and a flow starts once the tuple table has been cleared.
+    _stream(session, 3, _us(5), _us(120), rng)
+    _web(session.flow(1, 360, client_end=1), at=150)
+
+    dut = DutConfig(rxstops=[(0, down, up)])
+    status = regs.address("tx.status", 0)
+    case = Case("link_rx_clock", "a stopped receive clock on port 0 takes its link down, a receive reset of "
+                "port 3 leaves its link up", seed, [Phase(session)], dut=dut, run_ns=800 * US,
+                resets=[(45 * US, "rx3")],
+                script=[(410 * US, ["# link of port 0 while its receive clock is stopped",
+                                    "R %06x 00000000 01000000" % status], 0),
+                        (700 * US, ["R %06x 00000000" % regs.address("tx.discarded", 3)], 0)])
+    case.windows.append({"port": 0, "from_ns": down, "to_ns": up, "link": True})
+    case.claims = {
+        "complete": True,
+        "all_sent": {"ports": [0, 1, 2, 3]},
+        "silent": [{"port": 0, "from_ns": down + 1 * US, "to_ns": up - 1 * US}],
+        "link_reports": {"ports": [0, 1, 2, 3],
+                         "expect": [{"port": 0, "kind": formats.REPORT_LINK_DOWN, "from_ns": down - 2 * US,
+                                     "to_ns": down + 20 * US},
+                                    {"port": 0, "kind": formats.REPORT_LINK_UP, "from_ns": up - 2 * US,
+                                     "to_ns": up + 20 * US}]},
+        "status_link": [{"port": 0, "address": status, "up": False}],
+    }
+    return case
+
+
+# Capture ring of 2 KB, 31 records
+SMALL_CAPTURE_RING = 0x800
+
+
+def capture_ring_full(seed=1):
+    session = Session(seed=seed)
+
+    # Port 0 sends 230 frames at line rate while the host holds TXE_N high, more than the ring, the drain
+    # path and the capture FIFO of port 1 can hold, and 20 more once the drain has caught up. Port 1's
+    # cable is pulled after the burst and plugged in again after TXE_N has fallen, so its link down report
+    # meets the full ring.
+    for n in range(230):
+        session.raw(0, _us(20) + 84 * n, "udp" if n % 2 else "other", 64)
+    for n in range(20):
+        session.raw(0, _us(300) + 84 * n, "udp", 64)
+    _web(session.flow(1, 370), at=40)
+    _web(session.flow(0, 371), at=320)
+    down, up = 180 * US, 260 * US
+    dut = DutConfig(cables=[(1, down, up)])
+    case = Case("capture_ring_full", "a capture ring of 31 records stays full while the host holds TXE_N high, "
+                "so the capture FIFO fills and overflows", seed, [Phase(session)], dut=dut, run_ns=600 * US,
+                capture_sizes={1: SMALL_CAPTURE_RING},
+                script=[(15 * US, ["# host stops taking device packets", "HOLDTXE %d" % (200 * US)], 200 * US)])
+    case.windows.append({"port": 1, "from_ns": down, "to_ns": up, "link": True})
+    case.claims = {
+        "complete": True,
+        "overflow": {"ports": [1], "min": 1},
+        "link_reports": {"ports": [0, 1, 2, 3],
+                         "expect": [{"port": 1, "kind": formats.REPORT_LINK_DOWN, "from_ns": down - 2 * US,
+                                     "to_ns": up},
+                                    {"port": 1, "kind": formats.REPORT_LINK_UP, "from_ns": up - 2 * US,
+                                     "to_ns": up + 40 * US}]},
+    }
+    return case
+
+
+def reset_mem_drain(seed=1):
+    first = Session(seed=seed)
+
+    # Raw frames on both ports of pair A make capture blocks of 16 records, and flows on both pairs wait
+    # for a response recorded 400 us after the request, so they are open at the reset.
+    for port in (0, 1):
+        for n in range(70):
+            first.raw(port, _us(5 + n) + 40 * port, "udp" if n % 2 else "other", 64)
+    waiting = []
+    for n, pair in enumerate((0, 0, 0, 1, 1)):
+        flow = first.flow(pair, 380 + n, client_end=n % 2)
+        flow.handshake(at=_us(6 + 4 * n))
+        request = flow.request(100, delay=40)
+        flow.send(flow.client_end ^ 1, ACK | PSH, payload=300, peer=request, delay=_us(400))
+        waiting.append(flow)
+    second = Session(seed=seed + 1000)
+    second.raw_count = 1000
+    _mixed(second, 390, at=5, count=4)
+    for port in (0, 1):
+        for n in range(20):
+            second.raw(port, _us(10 + 2 * n) + 40 * port, "udp", 64)
+
+    # The host holds TXE_N high so that blocks queue up, and resets clk_mem as soon as the first packet of a
+    # block has reached it once TXE_N is low again, with the rest of the drain still on its way.
+    abort = 60 * US
+    phases = [Phase(first, abort_ns=abort, reset="mem"), Phase(second, run_offset_ns=250 * US)]
+    case = Case("reset_mem_drain", "a clk_mem reset between the packets of a capture block, with flows open",
+                seed, phases, run_ns=500 * US,
+                relax={"reports_any": True, "capture_restart": True, "capture_complete": False},
+                script=[(abort - 22 * US, ["# reset clk_mem between two packets of one block",
+                                           "HOLDTXE %d" % (16 * US), "WAITDRAIN 0"], 22 * US)])
+    result = _model(case)
+    open_flows = sorted(key for key, (kind, port, time) in result.closed.items()
+                        if kind == formats.REPORT_TIMED_OUT and key in {f.key for f in waiting})
+    case.claims = {"reported_ahead": {"flows": [list(k) for k in open_flows], "kind": formats.REPORT_TIMED_OUT,
+                                "before_ns": 250 * US}}
+    return case
+
+
 # Model-check counterexamples run through the whole design
 
 def _two_segments_one_ack(session, pair, index, x_at, d1_delay=12):
@@ -1015,6 +1146,9 @@ CASES = {
     "read_ahead_one": read_ahead_one,
     "eviction_slots": eviction_slots,
     "generation_overlap": generation_overlap,
+    "link_rx_clock": link_rx_clock,
+    "capture_ring_full": capture_ring_full,
+    "reset_mem_drain": reset_mem_drain,
 }
 NAMES = list(CASES)
 DESCRIPTIONS = {}
