@@ -59,8 +59,9 @@ def test_case_passes_its_own_model_run(name, tmp_path):
     # At most 2 ms of replay, then the 1.1 ms capture flush of the last records. Eviction needs one sweep
     # to list the blocked flows, and a 2 ms timeout for the ones left to close at the second, and its healthy
     # flows wait for the eviction at the first pass. A receive reset's timeout reports come at the first pass
-    # and may wait 1.1 ms to be drained.
-    limit = {"eviction_rate": 3_400_000}.get(name, 2_300_000 if name.startswith("reset_rx") else 2_200_000)
+    # and may wait 1.1 ms to be drained, and so do those that wait behind a full capture ring.
+    limit = {"eviction_rate": 3_400_000, "capture_ring_full": 2_400_000}.get(
+        name, 2_300_000 if name.startswith("reset_rx") else 2_200_000)
     assert case.run_ns <= limit
 
     # Fill files decode, with every port stream closed by an end-of-stream record

@@ -680,25 +680,32 @@ SMALL_CAPTURE_RING = 0x800
 def capture_ring_full(seed=1):
     session = Session(seed=seed)
 
-    # Port 0 sends 230 frames at line rate while the host holds TXE_N high, more than the ring, the drain
-    # path and the capture FIFO of port 1 can hold, and 20 more once the drain has caught up. Port 1's
-    # cable is pulled after the burst and plugged in again after TXE_N has fallen, so its link down report
-    # meets the full ring.
-    for n in range(230):
-        session.raw(0, _us(20) + 84 * n, "udp" if n % 2 else "other", 64)
-    for n in range(20):
-        session.raw(0, _us(300) + 84 * n, "udp", 64)
+    # The DUT drops the SYN of flow 372, so its SYN-ACK waits on port 1 and the flow times out at the first
+    # sweep pass, 1 ms after the start.
+    stalled = session.flow(0, 372, server_port=80)
+    syn, synack, final = stalled.handshake(at=_us(20))
     _web(session.flow(1, 370), at=40)
-    _web(session.flow(0, 371), at=320)
-    down, up = 180 * US, 260 * US
+
+    # While the host holds TXE_N high, port 0 sends 230 frames at line rate, more than port 1's ring, the
+    # drain path and the capture FIFO can hold, and 20 more once the drain has caught up. The timeout report
+    # of flow 372 and the link down report of port 1, whose cable is pulled after the burst and plugged in
+    # again after TXE_N has fallen, both meet the full ring.
+    hold, burst = 850 * US, 860
+    for n in range(230):
+        session.raw(0, _us(burst) + 84 * n, "udp" if n % 2 else "other", 64)
+    for n in range(20):
+        session.raw(0, _us(1150) + 84 * n, "udp", 64)
+    _web(session.flow(0, 371), at=1170)
+    down, up = 1030 * US, 1120 * US
     dut = DutConfig(cables=[(1, down, up)])
     case = Case("capture_ring_full", "a capture ring of 31 records stays full while the host holds TXE_N high, "
-                "so the capture FIFO fills and overflows", seed, [Phase(session)], dut=dut, run_ns=600 * US,
-                capture_sizes={1: SMALL_CAPTURE_RING},
-                script=[(15 * US, ["# host stops taking device packets", "HOLDTXE %d" % (200 * US)], 200 * US)])
+                "so the capture FIFO overflows and the reports wait", seed, [Phase(session)], dut=dut,
+                run_ns=1300 * US, capture_sizes={1: SMALL_CAPTURE_RING},
+                script=[(hold, ["# host stops taking device packets", "HOLDTXE %d" % (240 * US)], 240 * US)])
+    case.phases[0].record()
+    _drop(case, syn.entry.id)
     case.windows.append({"port": 1, "from_ns": down, "to_ns": up, "link": True})
     case.claims = {
-        "complete": True,
         "overflow": {"ports": [1], "min": 1},
         "link_reports": {"ports": [0, 1, 2, 3],
                          "expect": [{"port": 1, "kind": formats.REPORT_LINK_DOWN, "from_ns": down - 2 * US,
@@ -743,7 +750,8 @@ def reset_mem_drain(seed=1):
     result = _model(case)
     open_flows = sorted(key for key, (kind, port, time) in result.closed.items()
                         if kind == formats.REPORT_TIMED_OUT and key in {f.key for f in waiting})
-    case.claims = {"reported_ahead": {"flows": [list(k) for k in open_flows], "kind": formats.REPORT_TIMED_OUT,
+    case.claims = {"complete": True,
+                   "reported_ahead": {"flows": [list(k) for k in open_flows], "kind": formats.REPORT_TIMED_OUT,
                                 "before_ns": 250 * US}}
     return case
 
