@@ -90,7 +90,10 @@ A SYN whose TCP header is longer than 32 bytes is followed by one *header
 extension* record. Its bytes 12 to 63 continue the TCP header from TCP byte
 32, of which only data offset x 4 - 32 bytes are used. Its descriptor repeats
 the SYN's length, flow and generation and has every other field 0. The builder
-sends the two as one frame.
+sends the two as one frame. The replay reader therefore holds back only a SYN
+with a data offset above 8 until the record behind it has been read. Every
+other record, a SYN with a data offset of 5 to 8 included, is passed on as
+soon as it has been read, also when it is the last record filled so far.
 
 A *raw* record carries the first 52 bytes of the frame from the destination
 MAC. It is sent ungated and unchanged, except for filler and FCS. A raw record

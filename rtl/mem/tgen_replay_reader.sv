@@ -3,7 +3,8 @@
 // The reader keeps up to 32 records of the port's replay ring on chip, fetched a
 // line at a time up to the committed write pointer. For each record it takes a free
 // slot, copies the 16 words into the pending store, and then sends the record
-// message. A SYN followed by a header extension record takes a second slot and
+// message. A SYN whose TCP header is longer than 32 bytes waits for the record
+// behind it, and when that is its header extension it takes a second slot and
 // both are copied before the message leaves.
 module tgen_replay_reader
   import tgen_pkg::*;
@@ -212,10 +213,13 @@ module tgen_replay_reader
   assign store_word = copy_word;
   assign store_data = word;
 
-  logic syn_record, tcp;
+  logic tcp, long_syn;
 
-  assign syn_record = tcp_word[8 + TCP_SYN];
-  assign tcp        = word0[1:0] == REC_TCP;
+  assign tcp = word0[1:0] == REC_TCP;
+
+  // Only a SYN with a data offset above 8 can have an extension behind it.
+  // The TCP word is captured at least four cycles before CHECK.
+  always_ff @(posedge clk) long_syn <= tcp_word[8 + TCP_SYN] && tcp_word[7:4] > 4'd8;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -268,7 +272,7 @@ module tgen_replay_reader
         end
 
         CHECK: begin
-          if (!syn_record) begin
+          if (!long_syn) begin
             buffer_read <= buffer_read + 1'b1;
             state       <= SEND;
           end else if (buffered >= 6'd2) begin
