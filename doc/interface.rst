@@ -373,6 +373,15 @@ before the committed write pointer. When the ring is full the writer stops,
 its capture FIFO fills, and further frames are dropped and reported as a
 capture overflow. The order of their lines in the arbiter is free.
 
+A report that names a port whose ring is full waits at the writer in the same
+way and is never dropped. The flow reports and link reports of a pair reach
+the writers through one queue, so the reports behind a waiting one wait too,
+also those for the other port of the pair. When the engine's report queue
+holds 22 reports or more, the engine issues no stream decision and no sweep,
+eviction or clear step until the queue has room again. Receive events,
+follow-ups and transmit reports go on. A host that stops draining one ring
+therefore holds back the replay of that ring's pair, and no report is lost.
+
 Two releases due at once
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

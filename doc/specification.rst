@@ -202,6 +202,9 @@ header with the timestamp option whole, also behind a VLAN tag.
 When the 64-record capture FIFO of a port is full, the arriving frame is
 dropped and counted. The next record written to that port's ring is then
 preceded by a capture overflow report with the number of frames dropped.
+The FIFO fills when the port's capture ring is full, because the ring writer
+then waits for the drain to free a record position rather than drop the
+record in hand, so frames lost to a full ring are reported in the same way.
 
 Report records
 ~~~~~~~~~~~~~~

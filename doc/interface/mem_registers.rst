@@ -142,8 +142,8 @@ the ring bases and sizes.
      - CAPTURE_DROPPED[p]
      - ro
      - 0
-     - Capture and report records of port p dropped because the capture ring was full, and
-       capture records that arrived before the ring started
+     - Capture records of port p that arrived before the capture ring started. A record or
+       report that finds the ring full waits and is not counted here
    * - 0xB0 + 4*p
      - REPLAY_RECORDS[p]
      - ro

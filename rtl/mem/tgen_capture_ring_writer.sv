@@ -2,10 +2,11 @@
 //
 // Capture records from the receive side and report records built from engine
 // reports are staged and written into the port's capture ring, reports only
-// between records. A record or report that finds the ring full is dropped and
-// counted, and so is a record that arrives before the ring has started. A
-// partly filled line is written after FLUSH_CYCLES, so a quiet port still
-// reaches the drain engine in time.
+// between records. A record or report that finds the ring full waits, so the
+// capture FIFO behind it fills and makes its overflow report. Only a record
+// that arrives before the ring has started is dropped and counted. A partly
+// filled line is written after FLUSH_CYCLES, so a quiet port still reaches
+// the drain engine in time.
 module tgen_capture_ring_writer
   import tgen_pkg::*;
   import tgen_mem_pkg::*;
@@ -115,7 +116,7 @@ module tgen_capture_ring_writer
   assign stage_valid  = (state == RECORD && capw_valid) || state == REPORT;
   assign stage_data   = state == REPORT ? report_data : capw_data;
   assign capw_ready   = (state == RECORD && stage_ready) || state == DROP;
-  assign report_ready = state == IDLE && report_valid && run;
+  assign report_ready = state == IDLE && report_valid && run && stage_room && !clear;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -129,24 +130,19 @@ module tgen_capture_ring_writer
 
       case (state)
         // Reports go first, but only between records. Before the first arm they
-        // wait in the engine's queue, so the reports of an aborted session are kept.
+        // wait in the engine's queue, so the reports of an aborted session are
+        // kept. With the ring full both wait here.
         IDLE: begin
           if (report_valid && run) begin
-            held        <= report;
+            held         <= report;
             held_ts_high <= ts[47:32];
-            report_word <= '0;
-            if (stage_room && !clear) begin
-              state <= REPORT;
-            end else begin
-              record_dropped <= 1'b1;
-            end
-          end else if (capw_valid) begin
-            if (run && stage_room && !clear) begin
-              state <= RECORD;
-            end else begin
-              state          <= DROP;
-              record_dropped <= 1'b1;
-            end
+            report_word  <= '0;
+            if (stage_room && !clear) state <= REPORT;
+          end else if (capw_valid && (!run || clear)) begin
+            state          <= DROP;
+            record_dropped <= 1'b1;
+          end else if (capw_valid && stage_room) begin
+            state <= RECORD;
           end
         end
 

@@ -581,7 +581,7 @@ module tb_mem #(
 
     do reg_read(16'h0090, value); while (!value[8]);
 
-    // A small capture ring on port 1 to see drops
+    // A small capture ring on port 1, which records must wait for
     reg_write(16'h0054, 32'h0000_0200);
     reg_read(16'h0054, value);
     check(value == 32'h0000_0200, "capture size of port 1");
@@ -693,19 +693,20 @@ module tb_mem #(
     end
     for (int i = 0; i < 12; i++) begin
       push_capture(1, i);
-      if (i < 7) capture_expected[1].push_back(capture_record(1, i));
+      capture_expected[1].push_back(capture_record(1, i));
     end
 
-    wait_cycles(10000);
+    // Port 1's ring holds 7 records, so the other 5 wait for the drain
+    wait_cycles(14000);
     check_drain(0, blocks);
-    check(blocks == 2, $sformatf("channel 0 sent %0d blocks", blocks));
+    check(blocks == 3, $sformatf("channel 0 sent %0d blocks", blocks));
     check_drain(1, blocks);
     check(blocks == 3, $sformatf("channel 1 sent %0d blocks", blocks));
     check(report_expected[3].size() == 0, "report record of port 3 missing");
     for (int p = 0; p < 4; p++) check(capture_expected[p].size() == 0,
                                       $sformatf("port %0d: %0d capture records missing", p, capture_expected[p].size()));
     reg_read(16'h00A4, value);
-    check(value == 5, $sformatf("capture records dropped on port 1: %0d", value));
+    check(value == 0, $sformatf("capture records dropped on port 1: %0d", value));
     reg_read(16'h00C8, value);
     check(value == 2, $sformatf("capture blocks of port 2: %0d", value));
     reg_read(16'h0068, value);
@@ -855,7 +856,7 @@ module tb_mem #(
     $display("%0d record messages, %0d capture records, %0d refreshes, %0d reads and %0d writes of bursts checked",
              messages_checked, captures_checked, sdram.refreshes, sdram.reads, sdram.writes);
     check(messages_checked == messages_expected && messages_checked == 25 + FILL_ERROR_MESSAGES + 40 + 2 * 3069 + 2046
-          && captures_checked == 36 + 80, "number of records checked");
+          && captures_checked == 41 + 80, "number of records checked");
 
     // Re-arm while port 1's reader holds records that wait for a slot. They
     // go with the old ring, so no message may follow for them, and a block
