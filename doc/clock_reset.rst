@@ -279,13 +279,22 @@ routed delay.
   own clock. The reset rule is that of the FIFO above. A transfer takes about
   three cycles of each clock before the next can be written, so we use it
   only where one transfer is open at a time or the sender is slower than
-  that.
+  that. The fill credit counts are the exception. Their crossings are written
+  with the current count whenever they are free, and the clk_host side keeps
+  the last count that arrived, so the host sees each new count whole within
+  about three cycles of each clock. The count can then jump, as it does when
+  an arm loads 32 and a clk_mem reset clears it, without ever showing a mix
+  of old and new bits.
 * **Level synchronizer** (``tgen_sync``, two flops). Every bit is independent
   and quasi-static. The path to the first flop must be shorter than one
   destination period, which keeps the resolution time of the synchronizer.
 * **Gray counter bus** (``tgen_gray_sync``). The source changes by at most one
   count per source cycle. Every bit must reach the first flop within one
   source period, so that at most one bit is in flight at any sampling edge.
+  The timestamp is its only source. The counter steps by one every clk_tx
+  cycle and jumps only to 0 when PLL_TX loses lock, which also holds every
+  receive path in reset and aborts the session. A report that the memory
+  side writes in that cycle can carry a wrong timestamp.
 * **Reset synchronizer** (``tgen_reset_sync``). The reset asserts every flop
   of the chain asynchronously and is released in the destination clock. The
   path from each reset source to the chain must be shorter than one
@@ -482,9 +491,9 @@ rows. An asynchronous input at a pin or a PLL lock output is written "pin".
    * - fill credits, cumulative count
      - clk_mem to clk_host
      - 2
-     - Gray counter bus, 16 bits
-     - ``dma_crossing[*].credit_sync.destination[*]``
-     - 7.5 ns per bit
+     - async FIFO, one entry
+     - ``dma_crossing[*].credit_sync``
+     - pointer 7.5 / 10.0 ns, data 10.0 ns
    * - link_up
      - rx_clk[p] to clk_tx and clk_mem
      - 8

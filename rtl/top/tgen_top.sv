@@ -682,12 +682,31 @@ module tgen_top
       .rd_count ()
     );
 
-    tgen_gray_sync #(.WIDTH(16)) credit_sync (
-      .src_clk (clk_mem),
-      .src_bin (fill_credits_mem[pair]),
-      .dst_clk (clk_host),
-      .dst_bin (fill_credits_host[pair])
+    // The credit count crosses whole through a one-entry FIFO that is written
+    // again whenever it is free. An arm or a clk_mem reset loads the count in
+    // one step, which a Gray bus could show with any mix of old and new bits.
+    logic        credit_taken;
+    logic [15:0] credit_value;
+
+    tgen_async_single #(.WIDTH(16)) credit_sync (
+      .wr_clk   (clk_mem),
+      .wr_rst   (rst_memory),
+      .wr_valid (1'b1),
+      .wr_data  (fill_credits_mem[pair]),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .wr_ready (),
+      /* verilator lint_on PINCONNECTEMPTY */
+      .rd_clk   (clk_host),
+      .rd_rst   (rst_bridge),
+      .rd_valid (credit_taken),
+      .rd_data  (credit_value),
+      .rd_ready (1'b1)
     );
+
+    always_ff @(posedge clk_host) begin
+      if (rst_bridge)        fill_credits_host[pair] <= '0;
+      else if (credit_taken) fill_credits_host[pair] <= credit_value;
+    end
   end
 
   // Host bridge
