@@ -3,9 +3,8 @@
 // The reader keeps up to 32 records of the port's replay ring on chip, fetched a
 // line at a time up to the committed write pointer. For each record it takes a free
 // slot, copies the 16 words into the pending store, and then sends the record
-// message. A SYN whose TCP header is longer than 32 bytes waits for the record
-// behind it, and when that is its header extension it takes a second slot and
-// both are copied before the message leaves.
+// message. A SYN with a data offset above 8 waits for the record behind it, and
+// a header extension found there takes a second slot before the message leaves.
 module tgen_replay_reader
   import tgen_pkg::*;
   import tgen_mem_pkg::*;
@@ -216,9 +215,6 @@ module tgen_replay_reader
   logic tcp, long_syn;
 
   assign tcp = word0[1:0] == REC_TCP;
-
-  // Only a SYN with a data offset above 8 can have an extension behind it.
-  // The TCP word is captured at least four cycles before CHECK.
   always_ff @(posedge clk) long_syn <= tcp_word[8 + TCP_SYN] && tcp_word[7:4] > 4'd8;
 
   always_ff @(posedge clk) begin
@@ -271,6 +267,9 @@ module tgen_replay_reader
           else if (!copy_issued && !copy_valid) state <= CHECK;
         end
 
+        // Only a SYN with a data offset above 8 can have an extension behind
+        // it. Its flag is registered from the TCP word, which settles at least
+        // four cycles before CHECK.
         CHECK: begin
           if (!long_syn) begin
             buffer_read <= buffer_read + 1'b1;
