@@ -380,7 +380,8 @@ also those for the other port of the pair. When the engine's report queue
 holds 22 reports or more, the engine issues no stream decision and no sweep,
 eviction or clear step until the queue has room again. Receive events,
 follow-ups and transmit reports go on. A host that stops draining one ring
-therefore holds back the replay of that ring's pair, and no report is lost.
+can therefore hold back the replay of that ring's pair once enough reports
+have backed up, and no report is lost.
 
 Two releases due at once
 ~~~~~~~~~~~~~~~~~~~~~~~~
