@@ -102,7 +102,7 @@ module tgen_capture_ring_writer
   // Report record words, each registered a word ahead, so only the record
   // select stands between the register and the staging RAM
   always_ff @(posedge clk) begin
-    if (state == IDLE && report_valid && run) report_data <= ts[31:0];
+    if (state == IDLE && report_valid) report_data <= ts[31:0];
     else if (state == REPORT && stage_ready) begin
       case (report_word)
         4'd0:    report_data <= {3'b000, held.port, 11'd0, held_ts_high};
@@ -115,8 +115,16 @@ module tgen_capture_ring_writer
 
   assign stage_valid  = (state == RECORD && capw_valid) || state == REPORT;
   assign stage_data   = state == REPORT ? report_data : capw_data;
+
+  // Room for a report, registered to keep the ring compare off the report
+  // handshake. It is a cycle older than stage_room, which is safe because a
+  // record or report spends 16 cycles out of IDLE after each take.
+  logic report_room;
+
+  always_ff @(posedge clk) report_room <= !rst && run && stage_room && !clear;
+
   assign capw_ready   = (state == RECORD && stage_ready) || state == DROP;
-  assign report_ready = state == IDLE && report_valid && run && stage_room && !clear;
+  assign report_ready = state == IDLE && report_valid && report_room;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -133,11 +141,16 @@ module tgen_capture_ring_writer
         // wait in the engine's queue, so the reports of an aborted session are
         // kept. With the ring full both wait here.
         IDLE: begin
-          if (report_valid && run) begin
+          if (report_valid) begin
             held         <= report;
             held_ts_high <= ts[47:32];
             report_word  <= '0;
-            if (stage_room && !clear) state <= REPORT;
+          end
+
+          if (report_valid && report_room) begin
+            state <= REPORT;
+          end else if (report_valid && run) begin
+            state <= IDLE;
           end else if (capw_valid && (!run || clear)) begin
             state          <= DROP;
             record_dropped <= 1'b1;
