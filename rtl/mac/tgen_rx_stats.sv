@@ -80,14 +80,17 @@ module tgen_rx_stats #(
   state_t                state;
   logic [INDEX_BITS-1:0] index;
   logic [17:0]           amount;
-  logic                  take;
+  logic                  take, read_start;
   logic                  carry;
   logic [32:0]           sum;
   logic [31:0]           value;
 
-  assign take  = state == IDLE && !read_request && found;
-  assign sum   = {1'b0, value} + 33'(amount);
-  assign ready = state != CLEARING;
+  // The requester drops its request only in the cycle after read_done, so a
+  // request seen together with read_done is the one just answered.
+  assign read_start = read_request && !read_done;
+  assign take       = state == IDLE && !read_start && found;
+  assign sum        = {1'b0, value} + 33'(amount);
+  assign ready      = state != CLEARING;
 
   // The carry into BYTES_HIGH is registered, which keeps the 33-bit add out
   // of the accumulator update. It lands a cycle after the low word is
@@ -111,7 +114,7 @@ module tgen_rx_stats #(
       end
       IDLE: begin
         ram_re    = 1'b1;
-        ram_raddr = read_request ? read_index : pick;
+        ram_raddr = read_start ? read_index : pick;
       end
       ADD:      ram_we = 1'b1;
       default:  ;
@@ -128,7 +131,7 @@ module tgen_rx_stats #(
       end
 
       IDLE: begin
-        if (read_request) begin
+        if (read_start) begin
           index <= read_index;
           state <= REGISTER;
         end else if (found) begin
