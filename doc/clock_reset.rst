@@ -494,12 +494,24 @@ rows. An asynchronous input at a pin or a PLL lock output is written "pin".
      - async FIFO, one entry
      - ``dma_crossing[*].credit_sync``
      - pointer 7.5 / 10.0 ns, data 10.0 ns
-   * - link_up
-     - rx_clk[p] to clk_tx and clk_mem
-     - 8
+   * - in-band link status
+     - rx_clk[p] to clk_tx
+     - 4
      - level synchronizer
-     - ``rx_path[*].link_to_tx``, ``link_to_mem``
-     - 8.0 ns, 7.5 ns
+     - ``rx_path[*].link_to_tx``
+     - 8.0 ns
+   * - port link
+     - clk_tx to clk_mem
+     - 1
+     - level synchronizer
+     - ``link_to_mem``
+     - 7.5 ns
+   * - in-band status resets
+     - tx to rx_clk[p]
+     - 4
+     - reset synchronizer
+     - ``monitor[*].status_reset``
+     - 8.0 ns
    * - rx clock monitor toggle
      - rx_clk[p] to clk_tx
      - 4
@@ -531,8 +543,8 @@ rows. An asynchronous input at a pin or a PLL lock output is written "pin".
      - ``tx_common.g_mdio[*].mdio.mdio_sync``
      - 8.0 ns
    * - bridge status levels
-     - rx_clk[p], tx, mem and pin to clk_host
-     - 7
+     - tx, mem and pin to clk_host
+     - 3
      - level synchronizer
      - ``host.level_sync``
      - 10.0 ns
@@ -569,11 +581,23 @@ the receive source register holds the count plus two. The MAC then takes a
 byte's pin time straight from the bus, without an adder per port.
 
 The bridge takes all of its status levels through one synchronizer in
-clk_host (``level_sync``): link_up of the four ports, the clock-present
-levels of the four rx clock monitors in clk_tx, the four PLL lock outputs and
-the usb_wakeup_n pin, and the two sticky fill-error bits of the memory
-unit's STATUS register, which leave a flop in clk_mem with no logic behind
-it.
+clk_host (``level_sync``): the link of the four ports and the clock-present
+levels of the four rx clock monitors, both in clk_tx, the four PLL lock
+outputs and the usb_wakeup_n pin, and the two sticky fill-error bits of the
+memory unit's STATUS register, which leave a flop in clk_mem with no logic
+behind it.
+
+A port's link, as the transmit port, the link reporters, the status word
+and the LEDs see it, is made in clk_tx from the synchronized in-band status
+and the clock-present level of the port's monitor, ANDed and registered. The
+in-band status has a reset of its own in rx_clk[p] (``monitor[*].status_reset``),
+asserted while PLL_TX is unlocked or the monitor sees no clock and never by
+SOFT_RESET, so a soft reset of the port leaves its link as it is. A stopped
+clock takes the link down through the monitor, about 0.5 us after the last
+edge. When the clock returns, the first edge clears the in-band status and
+toggles the monitor together, and the clock-present level passes one flop
+more than the status synchronizer, so the link cannot rise on the status
+from before the stop. It rises once the PHY's in-band status says up again.
 
 The session level (armed or running) is registered in clk_tx and crosses
 into clk_mem through ``arm_to_mem``. The memory system passes it through a
@@ -746,9 +770,12 @@ FIFOs' own hold synchronizers would collapse back into one flop per domain.
      - PLL_TX unlocked, soft reset bit 3 + p, rx clock monitor (clock
        absent)
      - port p's MAC receive, parser, classifier, rx registers except the
-       client-port base, the receive side of its capture FIFO
+       client-port base, the receive side of its capture FIFO. The in-band
+       link status is cleared only while the clock is absent or PLL_TX is
+       unlocked
      - port p's receive events and capture records stop, the other ports
-       carry on. After the release the tuple table is cleared for 2,048
+       carry on. A soft reset leaves the port's link up, and a lost clock
+       takes it down. After the release the tuple table is cleared for 2,048
        cycles, during which no segment is classified
    * - clk_mem
      - PLL_MEM unlocked, soft reset bit 1
@@ -839,9 +866,9 @@ A stopped rx_clk[p] is detected by its monitor after about 64 clk_tx cycles
 (0.5 us) without a toggle. The monitor holds rst_rx[p] asserted until the
 clock is seen again, which empties the port's receive-event and capture
 FIFOs. The engine of the pair sees no more events from that port, and the
-scheduler treats the port as down. A stopped usb_clk unlocks PLL_HOST, which
-resets clk_host. The replay continues, and the bridge starts afresh when the
-clock returns.
+port's link is down, so its scheduler discards frames at their send times. A
+stopped usb_clk unlocks PLL_HOST, which resets clk_host. The replay
+continues, and the bridge starts afresh when the clock returns.
 
 The bridge pins need more than the FIFO rule. Their output registers reset
 synchronously, and clk_host stops with usb_clk, so a register can hold its

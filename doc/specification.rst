@@ -285,7 +285,7 @@ a capture block, and the other bits of [25:16] are 0.
      - 3 status
      - word 0: cumulative fill credits granted, channel 1 in [31:16] and
        channel 0 in [15:0], each modulo 2^16. Word 1: [0] fill error
-       channel 0, [1] fill error channel 1, [5:2] rx link up per port, [9:6]
+       channel 0, [1] fill error channel 1, [5:2] link up per port, [9:6]
        domain in reset (tx, mem, gate, reserved), [10] register request
        dropped
 
@@ -852,15 +852,24 @@ healthy flows.
 Link loss
 ~~~~~~~~~
 
-A port whose link is down (link_up low from the RGMII in-band status, or its
-receive clock lost) keeps its schedule and discards each frame at its send
-time. A discarded frame is reported like a sent one, so the engine's progress
-moves on. The flows that waited on that port time out and are reported, the
-other pair is untouched, and replay of new flows resumes when the link
-returns, because the next generation of a closed index opens at once.
+A port's link is up while its RGMII in-band status says up (link, 1000 Mb/s,
+full duplex) and its receive clock is present. The transmit port with its
+STATUS bit 24, the link reports, the link bits of the status word and the LEDs
+all follow this one link, while the rx unit's own STATUS register shows the
+in-band status alone. The in-band status survives a soft reset of the port's
+receive domain, so such a reset leaves the link as it is. A stopped receive
+clock takes the link down about 0.5 us after its last edge, and when the clock
+returns the link comes up with the first in-band status that says up.
+
+A port whose link is down keeps its schedule and discards each frame at its
+send time. A discarded frame is reported like a sent one, so the engine's
+progress moves on. The flows that waited on that port time out and are
+reported, the other pair is untouched, and replay of new flows resumes when
+the link returns, because the next generation of a closed index opens at
+once.
 
 Link down and link up are reported with kinds 6 and 7. They are made in
-clk_mem by a link reporter per pair, which watches the synchronized link_up
+clk_mem by a link reporter per pair, which watches the synchronized link
 of its two ports during a session and remembers the state it last reported
 for each. When a port's state differs from that, the reporter merges a report
 into the engine's report stream, behind any engine report that is waiting.
@@ -873,15 +882,17 @@ Resets
 A reset of one domain alone has the effects listed in the clock and reset
 plan. A receive clock that stops acts as a reset of its port's receive path
 and as a link down of the port, and a bridge clock that stops acts as a
-clk_host reset. Seen from the host, a reset of rx_clk[p] loses port p's
-frames while it lasts and nothing else, a reset of clk_host loses the
-bridge's state while the replay keeps running and the capture rings keep
-filling, and a reset of clk_tx, clk_mem or clk_gate ends the replay session
-of both pairs. A clk_host reset also loses every capture block that had a
-word on its way to the host, as described below. The host then reprograms
-what the reset domain lost and arms again. A domain's registers return to their reset values with it, except the
-client-port base of an rx unit, which keeps its value through a reset of its
-port.
+clk_host reset. A soft reset of rx_clk[p] with the clock running leaves the
+port's link as it is, so the port discards nothing and no link report is made.
+Seen from the host, a reset of rx_clk[p] loses port p's frames while it lasts
+and nothing else, a reset of clk_host loses the bridge's state while the
+replay keeps running and the capture rings keep filling, and a reset of
+clk_tx, clk_mem or clk_gate ends the replay session of both pairs. A clk_host
+reset also loses every capture block that had a word on its way to the host,
+as described below. The host then reprograms what the reset domain lost and
+arms again. A domain's registers return to their reset values with it, except
+the client-port base of an rx unit, which keeps its value through a reset of
+its port.
 
 After a reset of rx_clk[p], and after every write of the base, the
 classifier clears its tuple table, which takes 2,048 rx_clk cycles (16.4 us).

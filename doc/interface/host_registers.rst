@@ -306,7 +306,7 @@ reg_rsp_*                 in/out  [12:1]      valid, ready, tag[3:0], rdata[31:0
 unit_in_reset             in      [12:1]      indexed by unit
 credit_count              in      2x16        cumulative credits per fill channel
 fill_error                in      2           sticky fill error per channel
-rx_link_up                in      4
+rx_link_up                in      4           link of each port in clk_tx, in-band status and clock present
 rx_clock_present          in      4
 pll_locked                in      4           PLL_TX, PLL_MEM, PLL_HOST, PLL_GATE
 soft_reset                out     7           tx, mem, gate, rx0 to rx3

@@ -50,7 +50,8 @@ Registers
      - 0x00000000
      - Bit 0 link_up (in-band link up at 1000 Mb/s, full duplex). Bit 1 link,
        bits 3:2 speed (2 is 1000 Mb/s) and bit 4 full duplex, as last sent by
-       the PHY between frames. Bit 5 tuple table ready. Bit 6 counters ready.
+       the PHY between frames. These bits keep their values through a soft
+       reset of the port and clear only while its receive clock is absent. Bit 5 tuple table ready. Bit 6 counters ready.
    * - 0x0008
      - CLEAR
      - WO

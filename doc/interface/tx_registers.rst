@@ -164,7 +164,8 @@ and error 1.
      - RO
      - 0
      - [8:0] records in the stream queue behind its head. [20:16] entries in the release set.
-       [24] link up. [25] run. [26] armed.
+       [24] link up: the port's in-band status says up and its receive
+       clock is present. [25] run. [26] armed.
    * - 0x1C
      - WHEEL_ENTRIES
      - RO

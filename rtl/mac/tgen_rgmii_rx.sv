@@ -55,7 +55,8 @@ module tgen_rgmii_rx #(
     rx_er   <= low[4] ^ high[4];
   end
 
-  // In-band status, taken only when both nibbles agree
+  // In-band status, taken only when both nibbles agree. The port gives this
+  // its own reset, which a soft reset of the port leaves alone.
   always_ff @(posedge clk) begin
     if (!rx_dv && !rx_er && rx_data[7:4] == rx_data[3:0]) begin
       link        <= rx_data[0];

@@ -13,6 +13,7 @@ module tgen_rx_port
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_status,
   input  logic        rgmii_rx_ctl,
   input  logic [3:0]  rgmii_rxd,
   input  logic [47:0] ts,
@@ -67,7 +68,8 @@ module tgen_rx_port
   localparam logic [15:0] R_CLEAR    = 16'h0008;
   localparam logic [15:0] R_COUNTERS = 16'h0040;
 
-  // RGMII input
+  // RGMII input. The in-band link status resets only with rst_status, which
+  // a lost receive clock asserts and a soft reset of the port does not.
   logic       rx_dv, rx_er;
   logic [7:0] rx_data;
   logic       link;
@@ -76,7 +78,7 @@ module tgen_rx_port
 
   tgen_rgmii_rx #(.DELAY_STEPS(DELAY_STEPS), .LOW_ON_FALL(LOW_ON_FALL)) rgmii (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (rst_status),
     .rgmii_rx_ctl (rgmii_rx_ctl),
     .rgmii_rxd    (rgmii_rxd),
     .rx_dv        (rx_dv),

@@ -82,12 +82,22 @@ module tgen_top
   logic [3:0] rst_rx, rx_present;
   logic [6:0] soft_reset;
 
+  logic [3:0] rst_rx_status;
+
+  // The in-band link status of a port is cleared only while its clock is
+  // absent, so that a soft reset of the port keeps the link
   for (genvar port = 0; port < 4; port++) begin : monitor
     tgen_rx_clock_monitor rx_monitor (
       .clk_tx     (clk_tx),
       .rst_tx_por (rst_tx_por),
       .rx_clk     (rx_clk[port]),
       .present    (rx_present[port])
+    );
+
+    tgen_reset_sync status_reset (
+      .clk  (rx_clk[port]),
+      .arst (!lock_tx || !rx_present[port]),
+      .rst  (rst_rx_status[port])
     );
   end
 
@@ -258,7 +268,7 @@ module tgen_top
   );
 
   // Receive ports
-  logic [3:0]        link_up_rx, link_up_tx;
+  logic [3:0]        link_up_rx, link_status_tx, link_up_tx;
   logic [3:0]        event_valid, event_ready;
   rx_event_t [3:0]   rx_event;
   logic [3:0]        capw_valid, capw_last, capw_ready;
@@ -269,6 +279,7 @@ module tgen_top
     tgen_rx_port #(.PORT(2'(port)), .TS_RX_LAG(5 - TS_RX_LEAD)) rx_port (
       .clk           (rx_clk[port]),
       .rst           (rst_rx_port[port]),
+      .rst_status    (rst_rx_status[port]),
       .rgmii_rx_ctl  (rgmii_rx_ctl[port]),
       .rgmii_rxd     (rgmii_rxd[4*port +: 4]),
       .ts            (ts_rx[port]),
@@ -293,8 +304,12 @@ module tgen_top
       .capw_ready    (capw_ready[port])
     );
 
-    tgen_sync #(.WIDTH(1)) link_to_tx (.clk(clk_tx), .d(link_up_rx[port]), .q(link_up_tx[port]));
+    tgen_sync #(.WIDTH(1)) link_to_tx (.clk(clk_tx), .d(link_up_rx[port]), .q(link_status_tx[port]));
   end
+
+  // A port's link is up while its in-band status says so and its receive
+  // clock is present. Every consumer outside the receive port takes this.
+  always_ff @(posedge clk_tx) link_up_tx <= link_status_tx & rx_present;
 
   logic arm_mem;
 
@@ -467,7 +482,7 @@ module tgen_top
   logic [1:0]    merged_report_valid, merged_report_ready;
   report_t [1:0] merged_report;
 
-  tgen_sync #(.WIDTH(4)) link_to_mem (.clk(clk_mem), .d(link_up_rx), .q(link_up_mem));
+  tgen_sync #(.WIDTH(4)) link_to_mem (.clk(clk_mem), .d(link_up_tx), .q(link_up_mem));
 
   for (genvar pair = 0; pair < 2; pair++) begin : link_report
     tgen_link_reporter #(.PAIR(pair)) reporter (
@@ -778,7 +793,7 @@ module tgen_top
     .unit_in_reset    (unit_in_reset),
     .credit_count     (fill_credits_host),
     .fill_error       (fill_error_mem),
-    .rx_link_up       (link_up_rx),
+    .rx_link_up       (link_up_tx),
     .rx_clock_present (rx_present),
     .pll_locked       ({lock_gate, lock_host, lock_mem, lock_tx}),
     .soft_reset       (soft_reset),

@@ -39,6 +39,7 @@ module tb_rx_port;
   tgen_rx_port #(.PORT(PORT), .TS_RX_LAG(TS_RX_LAG)) dut (
     .clk           (clk),
     .rst           (rst),
+    .rst_status    (rst),
     .rgmii_rx_ctl  (rgmii_rx_ctl),
     .rgmii_rxd     (rgmii_rxd),
     .ts            (ts),
