@@ -95,6 +95,12 @@ with a data offset above 8 until the record behind it has been read. Every
 other record, a SYN with a data offset of 5 to 8 included, is passed on as
 soon as it has been read, also when it is the last record filled so far.
 
+A TCP record without an extension whose data offset is above 8 is sent with
+TCP header bytes 32 onward, up to data offset x 4, as zeros, and the TCP
+checksum covers those zeros. An acknowledgment with SACK blocks, for example,
+keeps its length and gets a valid checksum, but its option bytes from TCP
+byte 32 on are zeros.
+
 A *raw* record carries the first 52 bytes of the frame from the destination
 MAC. It is sent ungated and unchanged, except for filler and FCS. A raw record
 bypasses the flow table, so its flow, generation, flow-start and last fields

@@ -53,12 +53,14 @@ For a TCP record the frame is the MAC header from the registers below (with the
 802.1Q tag when VLAN insertion is on), ethertype 0x0800, the 20-byte IPv4
 header with a fresh header checksum, and the TCP header of ``data offset * 4``
 bytes. A SYN whose header is longer than 32 bytes takes the rest from its
-extension slot. When ACK is set, the acknowledgment number becomes the
-recorded value plus the hand-over's ``ack_add``, modulo 2^32. The TCP checksum
-is recomputed over the pseudo header (with the TCP length taken as the IPv4
-total length less 20), the TCP header and a zero payload. Record bytes behind
-the TCP header are not sent. Zero filler follows up to the record's length
-less 4, since the MAC appends the FCS.
+extension slot. A record without an extension has only TCP bytes 0 to 31, so a
+longer header (data offset 9 to 15) is sent with bytes 32 onward as zeros. When
+ACK is set, the acknowledgment number becomes the recorded value plus the
+hand-over's ``ack_add``, modulo 2^32. The TCP checksum is recomputed over the
+pseudo header (with the TCP length taken as the IPv4 total length less 20), the
+TCP header as sent and a zero payload. Record bytes behind the TCP header are
+not sent. Zero filler follows up to the record's length less 4, since the MAC
+appends the FCS.
 
 The record's length is the length on the wire, including the VLAN tag when the
 port inserts one. A frame is never shorter than its header or than 60 bytes

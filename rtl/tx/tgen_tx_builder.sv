@@ -303,7 +303,7 @@ module tgen_tx_builder
   logic [31:0] a_word;
   logic [1:0]  a_lane;
   logic [11:0] emit_index, payload_index, payload_next, ip_tcp_last;
-  logic        mac_zone, header_zone, raw_zone, first_pending;
+  logic        mac_zone, header_zone, raw_zone, blank_zone, first_pending;
   logic        emit_go, b_load, a_load;
 
   logic        sel_zero, sel_const;
@@ -394,6 +394,7 @@ module tgen_tx_builder
       sel_const = 1'b1;
     end else if (header_zone) begin
       sel_const = patch_q != 4'd0;
+      sel_zero  = blank_zone;
     end else begin
       sel_zero = 1'b1;
     end
@@ -443,6 +444,7 @@ module tgen_tx_builder
       mac_zone      <= 1'b1;
       header_zone   <= 1'b0;
       raw_zone      <= 1'b1;
+      blank_zone    <= 1'b0;
       first_pending <= 1'b1;
     end else if (a_load) begin
       emit_index    <= emit_index + 12'd1;
@@ -453,6 +455,9 @@ module tgen_tx_builder
       if (payload_index == 12'hFFF) header_zone <= 1'b1;
       else if (payload_index == ip_tcp_last) header_zone <= 1'b0;
       if (emit_index == 12'd51) raw_zone <= 1'b0;
+      // Without an extension the record holds TCP bytes 0 to 31 only, and
+      // the bytes behind them up to the data offset go out as zeros
+      if (payload_index == 12'd51) blank_zone <= !ext;
     end
 
     if (a_load) begin
