@@ -783,7 +783,9 @@ FIFOs' own hold synchronizers would collapse back into one flop per domain.
        drain, mem registers
      - aborts the replay session of both pairs, the SDRAM content is lost
        with the capture records not yet drained, and capture stops until
-       the rings start again (see the session abort below)
+       the rings start again (see the session abort below). The drain
+       realigners and the bridge cut the capture block being gathered (see
+       crossings during reset below)
    * - clk_gate
      - PLL_GATE unlocked, soft reset bit 2
      - both engines, gate A and B registers
@@ -885,3 +887,17 @@ block after the release. ``tgen_drain_resync`` in clk_host therefore drops
 drain words after a reset until a block magic arrives in the word after a
 block's last word. Each lost block leaves a gap in its port's block sequence
 numbers, and every block whose last packet reaches the host is whole.
+
+A clk_mem reset empties the drain FIFOs from their write side, and the drain
+engines start again only with whole blocks, so the block that the bridge is
+gathering must be cut in clk_host as well. The memory unit's register
+crossing already synchronizes the memory reset into clk_host for its
+unit_in_reset level (``unit_reset_sync``), and that level serves as the
+memory reset in clk_host. Each realigner's reset copy takes it ORed with
+the clk_host reset, so the realigner and the read side of its drain FIFO
+reset with either domain, and the bridge's transmitter takes it to drop
+the block it is gathering and its packets not yet started. It asserts
+asynchronously with the memory reset and releases two clk_host edges after
+the memory system's copy, long before the drain engines can send again at
+the next arm. Both inputs of the OR are flops in clk_host, so it adds no
+crossing.

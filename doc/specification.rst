@@ -959,6 +959,19 @@ example, after a soft reset of clk_mem in mid-replay the host writes STOP,
 programs the rings and writes ARM, and the capture rings start with that ARM,
 before the host fills the replay rings again.
 
+A clk_mem reset also empties the drain FIFOs, so the rest of a capture block
+that the bridge is gathering never comes. The bridge cuts that block as soon
+as it sees the reset. It drops the words gathered so far and every packet that
+it has gathered but not started to send, which can include the last packet of
+an earlier block, and a packet already started goes out whole. The host may
+therefore hold the first packets of one block without the packet that has bit
+25 set, and it must discard them, as at a bridge reset. Every read response
+that the bridge sends once it has seen the reset comes after the last drain
+packet of the old session, so the host discards on the response to a read of
+DOMAIN_STATUS that shows the mem domain in reset or out of it again. Nothing
+of the new session is drained before the host arms again, and every block
+whose last packet reaches the host is whole.
+
 While clk_host is in reset the bridge makes no transfer. Its pin registers
 reset synchronously and clk_host stops with usb_clk when PLL_HOST loses lock,
 so the reset level itself holds RD_N, WR_N and OE_N high and turns off the
@@ -1478,6 +1491,11 @@ shown.
    * - A clk_mem reset loses the SDRAM content and the host refills the
        rings.
      - Refresh stops while the controller is in reset.
+   * - A clk_mem reset cuts the capture block that the bridge is gathering
+       and drops its packets not yet started.
+     - The rest of the block was in the drain FIFO or the SDRAM and is lost.
+       A packet of it sent later could be taken by the host as the start of
+       the next block.
    * - Capture rings and drain engines start after a clk_mem reset at the
        first arm from a stopped replay, and run until the next clk_mem reset.
      - Records and abort reports that are still in the rings at a re-arm

@@ -96,6 +96,20 @@ and a block of 40 records (656 words) as packets of 256, 256 and 144 words.
 The host rebuilds a block by appending the payloads of one channel up to and
 including a packet with bit 25 set.
 
+A clk_mem reset cuts the block being gathered, because the drain FIFOs are
+emptied with it and the rest of the block never comes. The bridge takes the
+memory unit's unit_in_reset level as the reset. While it is high the
+transmitter takes no drain word, starts no drain packet, drops the words of
+the packet it is gathering and every gathered packet that it has not started
+to send, and lets a packet already started go out whole. Every read response
+that the bridge sends from the first cycle of that level on therefore
+follows the last packet of the cut block. The host must drop the packets of
+a block that it holds without bit 25 on either channel once it has such a
+response, for example a DOMAIN_STATUS read with bit 1 set or any read after
+bit 1 has cleared again, as it drops them at a bridge reset. A dropped packet
+can be the last one of an earlier block, which is then lost as well. The next
+block of each channel starts afresh with its header.
+
 The block length is taken from the record count in the block header's
 second word and is 16 x (count + 1) words. If the drain stream marks
 ``last`` early, the rest of the block is filled with zero words, which can

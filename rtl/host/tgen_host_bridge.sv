@@ -223,6 +223,7 @@ module tgen_host_bridge (
     .drain_data          (drain_data),
     .drain_last          (drain_last),
     .drain_ready         (drain_ready),
+    .mem_in_reset        (unit_in_reset[UNIT_MEM]),
     .tx_valid            (tx_valid),
     .tx_data             (tx_data),
     .tx_ready            (tx_ready),

@@ -25,6 +25,7 @@ module tgen_host_transmitter #(
   input  logic [1:0][31:0]  drain_data,
   input  logic [1:0]        drain_last,
   output logic [1:0]        drain_ready,
+  input  logic              mem_in_reset,
 
   output logic              tx_valid,
   output logic [31:0]       tx_data,
@@ -105,6 +106,11 @@ module tgen_host_transmitter #(
   logic [1:0]                  slot_end;
   logic [1:0]                  slot_channel;
 
+  // A clk_mem reset cuts the block being gathered. Its partial packet and
+  // every gathered packet not yet started are dropped, so that no packet of
+  // the cut block leaves after a read response that follows the reset. The
+  // packet being sent, if any, goes out whole.
+  logic sending, send_slot;
   // Gather side
   typedef enum logic [1:0] {GATHER_IDLE, GATHER_TAKE, GATHER_PAD, GATHER_DISCARD} gather_t;
 
@@ -126,6 +132,7 @@ module tgen_host_transmitter #(
       GATHER_DISCARD: drain_take = drain_valid[gather_channel];
       default:        drain_take = 1'b0;
     endcase
+    if (mem_in_reset) drain_take = 1'b0;
   end
 
   always_comb begin
@@ -140,7 +147,7 @@ module tgen_host_transmitter #(
 
   assign lone_word  = gather == GATHER_TAKE && drain_take && word_last && block_stage == 2'd0;
   assign write_word = (gather == GATHER_TAKE && drain_take && !lone_word)
-                   || (gather == GATHER_PAD && !slot_full[gather_slot]);
+                   || (gather == GATHER_PAD && !slot_full[gather_slot] && !mem_in_reset);
   assign block_end  = block_stage == 2'd2 && block_left == 15'd1;
   assign packet_end = block_end || packet_count == SLOT_LOG2'(DRAIN_PACKET_WORDS - 1);
 
@@ -194,6 +201,14 @@ module tgen_host_transmitter #(
 
         default: gather <= GATHER_IDLE;
       endcase
+
+      // The next packet goes into the slot after the one being sent
+      if (mem_in_reset) begin
+        gather       <= GATHER_IDLE;
+        packet_count <= '0;
+        block_stage  <= '0;
+        gather_slot  <= sending ? !send_slot : send_slot;
+      end
     end
   end
 
@@ -211,13 +226,13 @@ module tgen_host_transmitter #(
   } state_t;
 
   state_t               state;
-  logic                 send_slot;
   logic [SLOT_LOG2-1:0] read_index;
   logic [31:0]          status_snapshot;
   logic                 can_emit, emit, body_last;
   logic [31:0]          emit_word;
 
   assign can_emit  = !tx_valid || tx_ready;
+  assign sending   = state == DRAIN_HEADER || state == DRAIN_BODY;
   assign body_last = LENGTH_BITS'(read_index) == slot_length[send_slot] - 1'b1;
 
   always_comb begin
@@ -274,7 +289,7 @@ module tgen_host_transmitter #(
             sent_credit     <= credit_count;
             sent_events     <= status_bits & STATUS_EVENTS;
             status_snapshot <= status_bits;
-          end else if (slot_full[send_slot]) begin
+          end else if (slot_full[send_slot] && !mem_in_reset) begin
             state <= DRAIN_HEADER;
           end
         end
@@ -308,6 +323,7 @@ module tgen_host_transmitter #(
     if (rst) begin
       slot_full <= '0;
     end else begin
+      if (mem_in_reset) slot_full <= sending ? slot_full & (2'b01 << send_slot) : 2'b00;
       if (write_word && packet_end) slot_full[gather_slot] <= 1'b1;
       if (state == DRAIN_BODY && emit && body_last) slot_full[send_slot] <= 1'b0;
     end

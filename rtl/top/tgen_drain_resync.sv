@@ -1,8 +1,9 @@
-// Drain stream realignment after a bridge reset. The memory side can be
-// stopped in the middle of a capture block while clk_host is in reset and
-// then goes on with the rest of it, so after a reset we drop words until a
-// block header starts, and the host loses the interrupted block instead of
-// receiving a malformed one.
+// Drain stream realignment after a bridge or memory reset. The memory side
+// can be stopped in the middle of a capture block while clk_host is in reset
+// and then goes on with the rest of it, so after a reset we drop words until
+// a block header starts, and the host loses the interrupted block instead of
+// receiving a malformed one. A memory reset also resets us, which drops the
+// word held here from the block that the reset cut.
 module tgen_drain_resync
   import tgen_pkg::*;
 (

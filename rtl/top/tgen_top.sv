@@ -143,7 +143,6 @@ module tgen_top
     tgen_reset_copy engine_copy   (.clk(clk_gate), .arst(rst_gate), .rst(rst_engine[pair]));
     tgen_reset_copy abort_copy    (.clk(clk_gate), .arst(abort_gate), .rst(abort_engine[pair]));
     tgen_reset_copy reporter_copy (.clk(clk_mem),  .arst(rst_mem),  .rst(rst_link_reporter[pair]));
-    tgen_reset_copy resync_copy   (.clk(clk_host), .arst(rst_host), .rst(rst_drain_resync[pair]));
   end
 
   tgen_reset_copy tx_common_copy (.clk(clk_tx),   .arst(rst_tx),   .rst(rst_tx_common));
@@ -736,7 +735,17 @@ module tgen_top
   logic [1:0]       bridge_drain_valid, bridge_drain_ready, bridge_drain_last;
   logic [1:0][31:0] bridge_drain_data;
 
+  // A clk_mem reset reaches each realigner and the read side of its drain
+  // FIFO through the memory unit's own unit-in-reset synchronizer, which the
+  // bridge's gather takes too, so the block being gathered is cut everywhere
+  // at once
   for (genvar pair = 0; pair < 2; pair++) begin : drain_align
+    tgen_reset_copy resync_copy (
+      .clk  (clk_host),
+      .arst (rst_host || unit_in_reset[UNIT_MEM_INDEX]),
+      .rst  (rst_drain_resync[pair])
+    );
+
     tgen_drain_resync resync (
       .clk       (clk_host),
       .rst       (rst_drain_resync[pair]),
