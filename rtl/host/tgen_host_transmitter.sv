@@ -111,6 +111,7 @@ module tgen_host_transmitter #(
   // the cut block leaves after a read response that follows the reset. The
   // packet being sent, if any, goes out whole.
   logic sending, send_slot;
+
   // Gather side
   typedef enum logic [1:0] {GATHER_IDLE, GATHER_TAKE, GATHER_PAD, GATHER_DISCARD} gather_t;
 

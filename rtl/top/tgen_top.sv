@@ -735,10 +735,9 @@ module tgen_top
   logic [1:0]       bridge_drain_valid, bridge_drain_ready, bridge_drain_last;
   logic [1:0][31:0] bridge_drain_data;
 
-  // A clk_mem reset reaches each realigner and the read side of its drain
-  // FIFO through the memory unit's own unit-in-reset synchronizer, which the
-  // bridge's gather takes too, so the block being gathered is cut everywhere
-  // at once
+  // A clk_mem reset also resets each realigner and the read side of its
+  // drain FIFO, through the memory unit's unit-in-reset level, which the
+  // bridge takes to cut the block that it is gathering
   for (genvar pair = 0; pair < 2; pair++) begin : drain_align
     tgen_reset_copy resync_copy (
       .clk  (clk_host),
