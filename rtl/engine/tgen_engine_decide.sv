@@ -28,7 +28,7 @@ module tgen_engine_decide
   assign stamp = meta.stamp;
 
   logic progress_reached, sent_seq_reached, sent_ack_reached, late_ack_met, event_ack_met;
-  logic generation_match, peer_sent, stalled;
+  logic generation_match, generation_older, peer_sent, stalled;
   logic [31:0] waited;
 
   always_comb begin
@@ -40,6 +40,7 @@ module tgen_engine_decide
                                                                      : serial_ge(sender_dir.ack_progress, info.awaited));
     event_ack_met    = op.ack_flag && op.ack == info.awaited && prepared.walk_count == info.ordinal;
     generation_match = info.generation == entry.generation;
+    generation_older = !generation_match && !generation_newer(info.generation, entry.generation);
     peer_sent        = info.await_ack ? sender_dir.sent_ack_valid && sent_ack_reached
                                       : sender_dir.first_sent && sent_seq_reached;
 
@@ -61,9 +62,13 @@ module tgen_engine_decide
     decision.now_due               = now + 32'(op.info.gap);
     decision.report_base           = op.time_value + 32'd8 + 32'(info.length);
 
-    // Walk: skip a record that needs no stamp, stamp one that the event satisfies
+    // Walk: skip a record that needs no stamp, stamp one that the event satisfies.
+    // A record of an older generation is skipped too and discarded as the
+    // head. The walk stops at a newer one, so the cursor waits there for that
+    // generation, and no current record can be parked behind it.
     examine   = prepared.walk_active && own_list.cursor_valid;
-    skip      = generation_match && (info.rtype != REC_TCP || !info.gated || stamp.stamped);
+    skip      = generation_older
+                || (generation_match && (info.rtype != REC_TCP || !info.gated || stamp.stamped));
     satisfied = generation_match && info.rtype == REC_TCP && info.gated && !stamp.stamped
                 && (info.await_ack ? (op.late ? late_ack_met : event_ack_met) : progress_reached);
     decision.walk_examine   = examine;
@@ -77,6 +82,10 @@ module tgen_engine_decide
     decision.peer_sent    = peer_sent;
     decision.cursor_waits = own_list.cursor_valid && entry.state == FLOW_OPEN && generation_match
                             && info.rtype == REC_TCP && info.gated && !stamp.stamped && peer_sent;
+
+    // Decision: the metadata is that of the port's tail. A current record
+    // that would park behind a newer generation closes the current one.
+    decision.decide_supersede = prepared.decide_behind && generation_newer(info.generation, entry.generation);
 
     // Head: the class of the head record, and whether it can leave
     class_of = classify(entry.state, entry.generation, info.generation, info.flow_start || info.rtype == REC_END);

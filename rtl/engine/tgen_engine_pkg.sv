@@ -186,6 +186,7 @@ package tgen_engine_pkg;
     logic        decide_pending_clear;
     logic        decide_nosyn;
     logic        decide_successor;
+    logic        decide_behind;
     logic [31:0] decide_ack_add;
   } prepared_t;
 
@@ -209,6 +210,7 @@ package tgen_engine_pkg;
     logic        walk_hand;
     logic        peer_sent;
     logic        cursor_waits;
+    logic        decide_supersede;
     logic        head_open;
     logic        head_dead;
     logic        head_current;

@@ -122,7 +122,10 @@ module tgen_engine_prepare
     marker      = op.info.rtype == REC_END;
     flow_record = op.info.rtype == REC_TCP || (marker && op.info.last);
     start       = op.info.rtype == REC_TCP && op.info.flow_start;
-    first_class = classify(entry.state, entry.generation, op.info.generation, op.info.flow_start || marker);
+    // A free entry parks any record behind one already parked on its port,
+    // which is decided again as the head
+    first_class = classify(entry.state, entry.generation, op.info.generation,
+                           op.info.flow_start || marker || list.parked);
     opened      = flow_record && first_class == CLASS_NEWER && start && !list.parked
                   && (entry.state != FLOW_OPEN || (own.done && sender.done));
     decide_class  = !flow_record ? CLASS_NEWER : opened ? CLASS_CURRENT : first_class;
@@ -183,6 +186,8 @@ module tgen_engine_prepare
     prepared.decide_pending_clear = current && op.info.flow_start && own.pending && !opened;
     prepared.decide_nosyn         = nosyn_after;
     prepared.decide_successor     = flow_record && first_class == CLASS_NEWER && !opened && start;
+    prepared.decide_behind        = flow_record && first_class == CLASS_CURRENT && list.parked
+                                    && !(own.done && sender.done);
     prepared.decide_ack_add       = learned_after ? sender.offset : 32'd0;
   end
 

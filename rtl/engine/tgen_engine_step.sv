@@ -123,6 +123,7 @@ module tgen_engine_step
     port_list_t  list, other;
     direction_t  own, sender;
     logic        open, hand, last, marker, dead, current, pop, waits, expire, evict, raw, plain, settle, counted;
+    logic        supersede, park;
 
     generation = entry.generation;
     state      = entry.state;
@@ -148,6 +149,8 @@ module tgen_engine_step
     plain      = 1'b0;
     settle     = 1'b0;
     counted    = 1'b0;
+    supersede  = 1'b0;
+    park       = 1'b0;
 
     // Receive event and walk step: the stamp cursor of port p
     if (kind[KIND_RECEIVE] || kind[KIND_WALK]) begin
@@ -356,11 +359,15 @@ module tgen_engine_step
       result.entry_write   = 1'b1;
     end
 
-    // Stream decision of a record message on port p, settled in stage 4
+    // Stream decision of a record message on port p, settled in stage 4. A
+    // current record that finds a newer generation at its port's tail can
+    // never be sent, so it is discarded and its generation is superseded.
     if (kind[KIND_DECIDE]) begin
-      raw   = prepared.decide_raw;
-      plain = !prepared.decide_raw && !prepared.decide_record;
-      dead  = !raw && !plain && prepared.decide_class == CLASS_DEAD;
+      raw       = prepared.decide_raw;
+      plain     = !prepared.decide_raw && !prepared.decide_record;
+      supersede = decision.decide_supersede;
+      dead      = !raw && !plain && (prepared.decide_class == CLASS_DEAD || supersede);
+      park      = prepared.decide_park && !supersede;
 
       if (prepared.decide_opened) begin
         generation    = op.info.generation;
@@ -405,20 +412,20 @@ module tgen_engine_step
 
       // A parked record keeps counting as read-ahead unless it is stamped or
       // gated on a peer that has already been sent. Everything else settles now.
-      counted = prepared.decide_park
+      counted = park
                 && !(op.info.gated && prepared.decide_class == CLASS_CURRENT
                      && (prepared.decide_stamped || (!prepared.decide_opened && decision.peer_sent)));
       result.settled      = counted ? 2'd0 : (op.info.ext ? 2'd2 : 2'd1);
       result.settled_port = p;
 
       // Park: link behind the tail, set its stamp, point the cursor at it if free
-      result.stamp_write   = prepared.decide_park;
+      result.stamp_write   = park;
       result.stamp_address = {p, op.slot};
       result.stamp         = stamp_of(prepared.decide_stamped, counted, now);
-      result.next_write    = prepared.decide_park && own_list.parked;
+      result.next_write    = park && own_list.parked;
       result.next_address  = {p, own_list.tail};
       result.next          = op.slot;
-      if (prepared.decide_park) begin
+      if (park) begin
         list.parked = 1'b1;
         list.tail   = op.slot;
         if (!own_list.parked) list.head = op.slot;
@@ -442,7 +449,21 @@ module tgen_engine_step
 
       result.entry_write = !raw && !plain;
 
-      if (!raw && !plain && (prepared.decide_opened || (prepared.decide_end_done && sender_dir.done))) begin
+      // Superseded: closed as at a timeout, and reported on this port
+      if (supersede) begin
+        state         = FLOW_HOLD;
+        timer         = '0;
+        list.running  = 1'b0;
+        other.running = 1'b0;
+      end
+      result.report_valid = supersede;
+      result.report       = report_of(REPORT_SUPERSEDED, p, op.flow, entry.generation);
+      result.increment[COUNT_SUPERSEDED] = supersede;
+
+      if (supersede) begin
+        result.follow_valid = 1'b1;
+        result.follow       = head_step(1'b0, op.flow, now, 1'b1);
+      end else if (!raw && !plain && (prepared.decide_opened || (prepared.decide_end_done && sender_dir.done))) begin
         result.follow_valid = 1'b1;
         result.follow       = head_step(p, op.flow, now, 1'b1);
       end else if (prepared.decide_proxy) begin

@@ -980,29 +980,36 @@ module tgen_gate_engine
 
   assign entry = forward_near ? out_result.entry : entry_raw | late_output_entry;
 
-  // Loop: metadata read, through the forwarded pointers
-  logic        uses_cursor, uses_head;
+  // Loop: metadata read, through the forwarded pointers. A decision reads
+  // its port's tail, for the generation parked there.
+  logic        uses_cursor, uses_head, uses_tail, s4_uses_tail;
   flow_entry_t s4_entry, s5_entry;
   logic [8:0]  meta_address;
 
   always_ff @(posedge clk) begin
-    uses_cursor <= s2_op.kind == OP_RECEIVE || s2_op.kind == OP_WALK || s2_op.kind == OP_CHECK;
-    uses_head   <= s2_op.kind == OP_HEAD || s2_op.kind == OP_SWEEP;
+    uses_cursor  <= s2_op.kind == OP_RECEIVE || s2_op.kind == OP_WALK || s2_op.kind == OP_CHECK;
+    uses_head    <= s2_op.kind == OP_HEAD || s2_op.kind == OP_SWEEP;
+    uses_tail    <= s2_op.kind == OP_DECIDE;
+    s4_uses_tail <= uses_tail;
   end
 
   always_comb begin
-    logic [7:0] cursor, head, cursor_forward, head_forward;
+    logic [7:0] cursor, head, tail, cursor_forward, head_forward, tail_forward;
     cursor         = s3_op.port ? entry_raw.port[1].cursor | late_output_entry.port[1].cursor
                                 : entry_raw.port[0].cursor | late_output_entry.port[0].cursor;
     head           = s3_op.port ? entry_raw.port[1].head | late_output_entry.port[1].head
                                 : entry_raw.port[0].head | late_output_entry.port[0].head;
+    tail           = s3_op.port ? entry_raw.port[1].tail | late_output_entry.port[1].tail
+                                : entry_raw.port[0].tail | late_output_entry.port[0].tail;
     cursor_forward = s3_op.port ? out_result.entry.port[1].cursor : out_result.entry.port[0].cursor;
     head_forward   = s3_op.port ? out_result.entry.port[1].head : out_result.entry.port[0].head;
+    tail_forward   = s3_op.port ? out_result.entry.port[1].tail : out_result.entry.port[0].tail;
     if (forward_near_address) begin
       cursor = cursor_forward;
       head   = head_forward;
+      tail   = tail_forward;
     end
-    meta_address = {s3_op.port, uses_cursor ? cursor : uses_head ? head : s3_op.slot};
+    meta_address = {s3_op.port, uses_cursor ? cursor : uses_head ? head : uses_tail ? tail : s3_op.slot};
   end
 
   slot_info_t info_raw;
@@ -1120,6 +1127,11 @@ module tgen_gate_engine
     s5_own_dir    <= s4_own_dir;
     s5_sender_dir <= s4_sender_dir;
     s5_meta.info  <= info_raw;
+    // A decision keeps its own awaited value for stage 5's peer compare
+    if (s4_uses_tail) begin
+      s5_meta.info.await_ack <= s4_op.info.await_ack;
+      s5_meta.info.awaited   <= s4_op.info.awaited;
+    end
     s5_meta.stamp <= stamp_forward ? stamp_written_value : stamp_raw;
     s5_meta.next  <= next_forward ? next_written_value : next_raw;
   end
