@@ -382,10 +382,11 @@ Operations
      - walk step, head step
    * - decision
      - record input, port q
-     - none
+     - tail of port q
      - classifies the record against the entry, opens a generation, parks
-       it, hands it over or discards it
-     - head step (both ports), walk step after late learning
+       it, hands it over or discards it, or supersedes the open generation
+     - head step (both ports) after an opening or a close, walk step after
+       late learning
    * - transmit report
      - report input, port q
      - the reported slot
@@ -438,10 +439,24 @@ Records and their lists
 A decision classifies the record against the entry. A record of the entry's
 generation in an open flow is current. One of a newer generation (one to
 seven ahead) is newer, and so is the first record of any generation when the
-entry is free. Anything else is dead. A newer flow start opens the generation
+entry is free, or any record that finds a parked record on its port then.
+Anything else is dead. A newer flow start opens the generation
 at once if its own port's list is empty and the entry is free, in its closing
 hold, or has both ends done. Otherwise it parks, and the head step opens the
 generation when it becomes the head and the old one has finished or closed.
+
+A decision reads the slot metadata at its port's tail, because a current
+record must not park behind a record of a newer generation. That record
+waits for the current generation to finish, which it could not do with its
+own record behind it. So when the tail belongs to a newer generation (and
+the current one has not finished both ends), the decision closes the
+current generation as at a timeout, reports it superseded on its own port
+and discards the record. The head step chain that follows discards the
+closed generation's heads and opens the newer one. The decision's own
+awaited value, which stage 5 compares for the read-ahead, is taken from the
+operation into the metadata register in place of the tail's. A parked
+record is classified again when it becomes the head, so a record parked
+while the entry was free is dead then if its generation has not opened.
 
 A current record is parked if its port's list is not empty or the flow has
 an unsent record on that port (order), if it is gated and its peer has not
@@ -456,7 +471,10 @@ port 1 are D5 (awaiting the client's ACK A2), D6 (ungated) and D7 (awaiting
 A4). When A2 arrives, the receive event stamps D5, hands it over because it is
 the head, and queues a walk step. The walk step finds D6 ungated and moves
 the cursor on, and the next one finds D7 unsatisfied and stops. When A4
-arrives while D5 is still unsent, it stamps D7 directly. D6 is handed over
+arrives while D5 is still unsent, it stamps D7 directly. The walk also steps
+over a record of an older generation, which the head step will discard, and
+stops at one of a newer generation, where the cursor waits for that
+generation to open. D6 is handed over
 when D5's transmit report arrives, with the end of D5's frame as its time base
 (transmit start plus 8 plus length), and D7 when D6's report arrives, with its
 own stamp.
@@ -499,7 +517,9 @@ waits only for the opposite offset after the opposite direction sent its
 first segment. The odd step then counts the flow's timer if either port
 waits, and clears it otherwise. Any hand-over also clears the timer. When the
 timer reaches the timeout register the flow is closed and reported timed out,
-or superseded if a flow start of the next generation is parked.
+or superseded if a flow start of the next generation is parked. A decision
+can also supersede the open generation, as described under Records and their
+lists.
 
 A close puts the entry into its closing hold with the same generation, and a
 head step chain discards the closed generation's parked records on both

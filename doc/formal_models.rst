@@ -62,13 +62,17 @@ transmit report, which also drops a pending segment.
 A generation G+1 opens on its first record from either port as soon as G has
 completed on both ends or is closed. The sweep may time out a flow whose timer
 runs, and a G+1 flow start parked behind G supersedes G when G's timer
-expires. Each port keeps its flows in the order their timers started, with at
+expires. A record of G whose port's parking list ends in a G+1 record
+supersedes G at its decision and is discarded, and G's parked records are
+discarded as each reaches the head. A parked record of an older or closed
+generation is discarded when it becomes the head, and the stamping walk
+steps over it but stops at a record of a newer generation. Each port keeps its flows in the order their timers started, with at
 most one entry per flow, and eviction takes the oldest flow whose timer still
 runs, dropping entries of flows released or closed since.
 
 Each scenario is run twice. With a lossless DUT every direction keeps its
 order, no timer may expire, and every flow must complete with every record
-sent. With a lossy DUT frames may be dropped and reordered, and the sweep may
+sent, apart from generation 0 of scenario 6, which must be superseded. With a lossy DUT frames may be dropped and reordered, and the sweep may
 time out, evict or supersede as above. Every flow must then either complete or
 be closed with a report.
 
@@ -107,6 +111,8 @@ be closed with a report.
      - a no-SYN flow whose even end sends two data segments with the same acknowledgment value, while the odd end has an ungated record, a record gated on the first segment and an acknowledgment-kind record (ordinal 2) gated on the second
    * - 5
      - a handshake through a DUT that answers the SYN itself for the odd end and absorbs the odd end's own SYN-ACK
+   * - 6
+     - index reuse as in scenario 2, but the even port reads generation 1's SYN between generation 0's SYN and its last record
 
 .. list-table:: Message model checks
    :header-rows: 1
@@ -120,21 +126,22 @@ be closed with a report.
    * - order
      - records of one flow leave each port in stream order, and a gated record leaves only after its peer has come back through the DUT
    * - deadlock
-     - every state has a successor until all readers are done, all slots are free, the DUT is empty and every flow generation has completed or been reported, and with a lossless DUT no flow may sit with a running timer once nothing else can move
+     - every state has a successor until all readers are done, all slots are free, the DUT is empty and every flow generation has completed or been reported (superseded for generation 0 of scenario 6), and with a lossless DUT no flow may sit with a running timer once nothing else can move
    * - unexpected message
-     - a receive event for a direction that has sent nothing (except through the answering DUT of scenario 5), and a discard under a lossless DUT, stop the run
+     - a receive event for a direction that has sent nothing (except through the answering DUT of scenario 5), and a discard under a lossless DUT of a record of any generation but scenario 6's generation 0, stop the run
    * - eviction order
      - every flow with a running timer is in its port's timer order
 
-Seventeen cover points must each be hit, or the run fails. Among them are
-eviction, timeout, superseding, a parked generation opening, a record read
+Eighteen cover points must each be hit, or the run fails. Among them are
+eviction, timeout, superseding at a timeout and at a decision, a parked
+generation opening, a record read
 after its peer returned, the cursor stamping behind a stamped head, an
 acknowledgment repeat meeting its ordinal, a segment that arrives before its
 end's flow start is read, and a full release set.
 
-``make -C formal mutants`` also builds five variants of the message model,
-and each must stop on its own error. Three put back a rule as it stood
-before a fix (nosyn, cursor and ordinal). Two show a limit of the rules as
+``make -C formal mutants`` also builds six variants of the message model,
+and each must stop on its own error. Four put back a rule as it stood
+before a fix (nosyn, cursor, ordinal and generation). Two show a limit of the rules as
 written (supersede, which closes G at once, and duplicate, in which the lossy
 DUT may deliver a frame twice). They are described under the counterexamples
 below.
@@ -147,7 +154,9 @@ extensions, raw frames, end-of-stream records and empty-end markers,
 link-down discards, resets and the abort sweep, more than one pair, the
 sweep's millisecond count and the closing hold. The hold keeps a closed
 generation's own records out, which the generation check already does in the
-model. The timer of an acknowledgment-kind head starts once the highest sent
+model. The entry of each index starts closed in the generation before the
+first one, never free, so the rule that a free entry parks a record behind
+its port's parked records is not modelled. The timer of an acknowledgment-kind head starts once the highest sent
 acknowledgment reaches the awaited value, without counting repeats.
 
 Loop model
@@ -361,7 +370,9 @@ We had to decide the following to write the model.
 The loop model leaves out the acknowledgment direction, acknowledgment-kind
 records and ordinals, the odd direction's learning and the no-SYN fallback
 at the first transmit report, the even port's parking list (the even end's
-flow-start record is decided but its hand-over is not followed), sweep,
+flow-start record is decided but its hand-over is not followed), the
+decision's read of its port's tail (whose generation the model has no use
+for, the tail pointer taking the same forwards as the head), sweep,
 eviction, clear, peek and check steps and the local candidate, generations,
 timers and closes, the read-ahead flag and count, ``cursor_ahead``, the
 eviction lists and their ``queued`` bits, slot reuse and the free lists, the
@@ -390,6 +401,10 @@ follow them, and the specification should state them.
   timer.
 * Closing a flow discards only parked records of the closed generation.
   Records of the next generation stay parked and open the index at once.
+* A record of the open generation is never parked behind a record of a
+  newer generation. Its decision supersedes the open generation instead and
+  discards the record, because the newer record waits for the open
+  generation to finish.
 * The handed-over-unsent bit belongs to the index and port, not to the
   generation, so the next generation's first record on a port still waits for
   the older generation's unsent record there.
@@ -434,19 +449,19 @@ A stamped head hides the record behind it
   stamped as the head, and the second segment came back. The head was already
   stamped, so the acknowledgment-kind record behind it was never checked and
   the healthy flow would have timed out (``flow timed out with a lossless
-  DUT`` after 68,226 states). Case ``tests/cases/formal_cursor_stamped_head``.
+  DUT`` after 74,818 states). Case ``tests/cases/formal_cursor_stamped_head``.
 
 A repeated acknowledgment satisfies the wrong record
   Without the ordinal, the first segment of scenario 4 carried the awaited
   acknowledgment value 2 and satisfied the record that waited for the second
   segment, which also carries 2. The record left before its peer came back
-  (33,393 states). Case ``tests/cases/formal_ack_ordinal``.
+  (38,685 states). Case ``tests/cases/formal_ack_ordinal``.
 
 A duplicated segment counts as the next repeat
   The ordinal is exact only while the DUT sends each segment once. With a
   lossy DUT that may deliver a frame twice, a copy of the first segment of
   scenario 4 raised the count to 2 and released the record that waited for
-  the second segment before it came back (148,664 states). The rules do not
+  the second segment before it came back (158,187 states). The rules do not
   fix this. A duplicate of a data segment can be told apart, because it does
   not advance the sequence progress, so counting a repeat only when the
   segment is a pure acknowledgment or advances the progress removes the
@@ -455,13 +470,24 @@ A duplicated segment counts as the next repeat
 
 Superseding at once closes a healthy generation
   With a G+1 flow start superseding G at once while G's timer runs, scenario
-  2 failed with a lossless DUT after 1,449 states. The odd port read
+  2 failed with a lossless DUT after 1,634 states. The odd port read
   generation 1's SYN-ACK ahead while generation 0's SYN-ACK waited for the SYN
   that was still in the DUT. A timer runs during every round trip, so the
   healthy generation 0 was closed and its SYN-ACK discarded. The model now
   lets G+1 wait until G completes or is closed, and supersedes G only when its
   timer expires with a G+1 flow start parked. Case
   ``tests/cases/formal_supersede_healthy``.
+
+A generation waits behind its successor
+  With a record of the open generation parked behind a newer generation's
+  record on its port (variant generation, which puts back rule 2 alone and
+  the walk that stops at any other generation), scenario 6 stops in a
+  deadlock with a lossless DUT. The even port read generation 1's SYN while
+  generation 0's last record was still unread, and parked that record behind
+  the SYN. The SYN waited for generation 0 to finish, generation 0 waited for
+  its last record, and no timer ran, because the sweep runs one only for a
+  head of the current generation. The decision now supersedes generation 0
+  and discards the record.
 
 A receive event passes the late walk of the learning decision
   The loop model of the rebuilt engine found this case in the walk check as
@@ -560,10 +586,10 @@ Results
      - Time
      - Result
    * - replay_messages
-     - 83,881
-     - 252,101
-     - 5 s
-     - no error, 17 of 17 covers hit
+     - 90,503
+     - 271,735
+     - 4 s
+     - no error, 18 of 18 covers hit
    * - engine_loop
      - 6,759,140
      - 13,029,598
@@ -610,37 +636,44 @@ Results
      - 13 s
      - record stamped by another segment, after 18 cycles (expected)
    * - replay_messages nosyn
-     - 2,153
-     - 4,521
-     - 1 s
+     - 2,423
+     - 5,087
+     - 0 s
      - wrong learned offset (expected)
    * - replay_messages cursor
-     - 68,226
-     - 205,134
-     - 8 s
+     - 74,818
+     - 224,656
+     - 7 s
      - timeout with a lossless DUT (expected)
    * - replay_messages ordinal
-     - 33,393
-     - 94,893
-     - 3 s
+     - 38,685
+     - 110,013
+     - 4 s
      - early release (expected)
    * - replay_messages supersede
-     - 1,449
-     - 2,912
+     - 1,634
+     - 3,282
      - 0 s
      - discard with a lossless DUT (expected)
    * - replay_messages duplicate
-     - 148,664
-     - 601,761
-     - 21 s
+     - 158,187
+     - 639,069
+     - 20 s
      - early release (expected)
+   * - replay_messages generation
+     - 38,818
+     - 111,149
+     - 4 s
+     - deadlock in scenario 6 with a lossless DUT (expected)
 
 The loop model runs on four threads and the message model on two. The
 variants run on one thread, so that their counterexamples are the same on
-every run. The figures are from one run of ``make model`` on the working
-tree of the forwarding change on top of commit 4ab4b57. The message model and
-its variants did not change and gave the figures of the earlier run to
-within a second. A run fails if rumur is missing, if the summary line is
+every run. The loop model's figures are from one run of ``make model`` on
+the working tree of the forwarding change on top of commit 4ab4b57. The
+message model and its variants were run again with scenario 6 and the rule
+for a record behind a newer generation, and the loop model then explored the
+same 6,759,140 states in 143 s on two threads. The message model's variants
+count more states than before because scenario 6 adds two start states. A run fails if rumur is missing, if the summary line is
 missing or unparsed, if any error, deadlock or unhit cover is reported, or if
 it runs past 300 s. A variant fails if its edit changes nothing, if it runs
 past 300 s, or if it stops on any error other than its own.

@@ -235,7 +235,8 @@ holds the kind in [7:0] and a count in [31:16], and words 4 to 15 are 0.
      - 0
    * - 3
      - superseded: the flow timed out while a flow-start record of the next
-       generation was parked
+       generation was parked, or a record of it was read behind a parked
+       record of a newer generation
      - 0
    * - 4
      - capture overflow
@@ -252,7 +253,8 @@ holds the kind in [7:0] and a count in [31:16], and words 4 to 15 are 0.
 
 A flow report (kinds 1 to 3) goes into the capture ring of the port whose
 parked head waited, or of the pair's even port when the flow had no parked
-record. A link report (kinds 6 and 7) goes into the ring of the port whose
+record. A generation superseded at a stream decision is reported on the port
+of that decision. A link report (kinds 6 and 7) goes into the ring of the port whose
 link changed. The report's timestamp is taken when the memory side writes it.
 
 Bridge packets
@@ -496,6 +498,12 @@ several records. If two back-to-back client segments were both answered by
 one server ACK in the capture, that ACK stamps both parked client records, and
 each keeps its own gap from it.
 
+The walk skips a record of an older generation as well, since that record
+is discarded when it becomes the head. It stops at a record of a newer
+generation, which cannot be stamped before its generation opens, and the
+cursor waits there for that generation. No record of the current generation
+is parked behind such a record (rule 2 of the stream decisions).
+
 The cursor looks at one record at a time, so a peer that arrives while the
 cursor waits on an earlier record is not kept. The host must therefore give
 the gated records of one flow and port their peers in the order in which the
@@ -519,14 +527,31 @@ A record message for flow f on port q is decided in this order.
 #. A record of an older generation than the entry's, or of a generation that
    has been closed, is discarded and counted. A record of a newer generation
    opens it under the generation rules below, or else is parked on its own
-   port, gated on the opening.
+   port, gated on the opening. While the entry is free, a record that is
+   neither a flow start nor an empty-end marker is discarded, unless rule 2
+   parks it.
 #. If the flow has a parked record on q, or a record handed over but not yet
-   reported, the record is parked behind it, whatever its own gate.
+   reported, the record is parked behind it, whatever its own gate. This
+   holds while the entry is free too. There is one exception. If the record
+   is of the open generation G and the last record parked on q is of a newer
+   generation, G could never finish on q, because that record waits for G to
+   be done. G is then closed at this decision and reported superseded, and
+   the record is discarded and counted (see Generations).
 #. A gated record is parked. So is a TCP record with ACK set while the
    opposite offset is unknown, unless the flow is a no-SYN flow.
 #. Otherwise the record goes to the stream queue, with the opposite offset
    added to its acknowledgment, or 0 when the offset is unknown in a no-SYN
    flow.
+
+A record parked behind others is decided again by rule 1 when it becomes the
+head of its list. It is discarded and counted then if its generation is older
+than the entry's or has been closed, it opens its generation if it is a flow
+start that may open it, and it stays parked while its generation waits for
+the opening. For example, take a free entry whose port 0 reads the empty-end
+marker of generation G, then the SYN and later records of G + 1, before
+port 1's SYN of G is decided. The marker waits at the head, and the G + 1
+records wait behind it. Port 1's SYN opens G, the marker marks port 0 done,
+and the records of G + 1 open their generation once G's FIN has been sent.
 
 The engine learns which records are still unsent only from transmit reports,
 and it never has more than one record of a flow handed to the release path of
@@ -564,6 +589,18 @@ Until then a G + 1 record is parked on its own port, gated on the opening,
 also while G has a running timer. If G's timer reaches the timeout while a
 flow-start record of G + 1 is parked, G is closed and reported superseded
 instead of timed out, and G + 1 opens.
+
+G is also superseded when a record of G is decided on a port whose last
+parked record belongs to a newer generation (rule 2 of the stream
+decisions). This happens when a recording reuses the index before G has
+finished, so that G + 1's flow start is read between G's records. Take G + 1's
+SYN read in the middle of G on each port. G's records ahead of it are
+decided as usual. The first G record read behind the parked SYN closes G,
+which is reported superseded on that record's port, and that record is
+discarded. G's records still parked, and those read later, are discarded too,
+and G + 1 opens and runs. Parking the G record instead would leave G waiting
+for it and G + 1 waiting for G, with no timer running, because a timer runs
+only for a head of the current generation.
 
 G + 1 does not supersede G when it arrives, because a timer runs during every
 round trip. A reader that runs ahead on one port would otherwise close a
@@ -671,7 +708,8 @@ are written and the hand-over, follow-up, report and free-slot pushes leave.
 The flow entry is addressed by flow index. The slot metadata has 512 entries
 per engine, addressed by {port, slot}, and an operation reads it at the slot
 that its entry names (the cursor for a receive event, walk step or check step,
-the head for a head or sweep step, its own slot for a transmit report). Checking a
+the head for a head or sweep step, the tail of its port for a stream decision,
+its own slot for a transmit report). Checking a
 receive event, handing over a head and deciding whether a timer runs all need
 the record's kind and awaited value, which only the metadata holds.
 

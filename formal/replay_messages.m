@@ -29,6 +29,10 @@ const
   -- true lets the lossy DUT deliver a frame twice
   DUT_DUPLICATES: false;
 
+  -- false parks a record of the open generation behind a newer generation's
+  -- record on its port, and stops the walk at a record of an older one
+  FIX_GENERATION_ORDER: true;
+
 type
   port_t: 0..1;
   slot_t: 0..SLOTS-1;
@@ -39,7 +43,7 @@ type
   value_t: 0..MODULUS-1;
   gen_t: 0..3;
   wire_t: 0..WIRE-1;
-  scenario_t: 0..5;
+  scenario_t: 0..6;
   ordinal_t: 0..ORDINALS;
   state_t: enum { CLOSED, OPEN };
   outcome_t: enum { RUNNING, COMPLETED, TIMED_OUT, EVICTED, SUPERSEDED };
@@ -221,6 +225,11 @@ begin
   return script[q][store[q][park[f][q].slot[0]]].gen;
 end;
 
+function tail_gen(f: flow_t; q: port_t): gen_t;
+begin
+  return script[q][store[q][park[f][q].slot[park[f][q].n - 1]]].gen;
+end;
+
 function head_start(f: flow_t; q: port_t): boolean;
 begin
   return script[q][store[q][park[f][q].slot[0]]].start;
@@ -235,9 +244,21 @@ begin
   free[q][s] := true;
 end;
 
-procedure discard(q: port_t; s: slot_t);
+-- In scenario 6 generation 1 starts in the middle of generation 0, so
+-- generation 0 is superseded even through a lossless DUT
+function expected_outcome(f: flow_t; g: gen_t): outcome_t;
 begin
-  if !lossy then
+  if scenario_now = 6 & f = 0 & g = 0 then
+    return SUPERSEDED;
+  end;
+  return COMPLETED;
+end;
+
+procedure discard(q: port_t; s: slot_t);
+var r: record_t;
+begin
+  r := script[q][store[q][s]];
+  if !lossy & expected_outcome(r.flow, r.gen) = COMPLETED then
     error "record discarded with a lossless DUT";
   end;
   cover true "record discarded";
@@ -288,8 +309,17 @@ begin
 end;
 
 procedure try_head(f: flow_t; q: port_t);
-var s: slot_t;
+var s: slot_t; g: gen_t;
 begin
+  for i: slot_t do
+    if FIX_GENERATION_ORDER & park[f][q].n > 0 then
+      g := head_gen(f, q);
+      if (g != entry[f].gen & !newer(g, entry[f].gen)) | (g = entry[f].gen & entry[f].state != OPEN) then
+        discard(q, park[f][q].slot[0]);
+        pop(park[f][q]);
+      end;
+    end;
+  end;
   if park[f][q].n > 0 & !unsent[f][q] then
     s := park[f][q].slot[0];
     if satisfied(f, q, s) then
@@ -332,7 +362,9 @@ begin
       s := park[f][q].slot[i];
       r := script[q][store[q][s]];
       if r.gen != entry[f].gen then
-        stop := true;
+        if !FIX_GENERATION_ORDER | newer(r.gen, entry[f].gen) then
+          stop := true;
+        end;
       elsif r.gated & !stamped[q][s] then
         if peer_met(f, 1 - q, r) then
           stamped[q][s] := true;
@@ -562,7 +594,9 @@ begin
           s := park[f][q].slot[i];
           r := script[q][store[q][s]];
           if r.gen != entry[f].gen then
-            stop := true;
+            if !FIX_GENERATION_ORDER | newer(r.gen, entry[f].gen) then
+              stop := true;
+            end;
           elsif r.gated & !stamped[q][s] then
             if (!r.await_ack & ge(o.seq_prog, r.awaited)) |
                (r.await_ack & x.ackf & x.ack = r.awaited &
@@ -713,6 +747,13 @@ begin
     write_record(1, 0, 0, 0, true,  false, false, true,  2, 2, 8,   false, false, 0, 0, 0);
     write_record(1, 1, 0, 0, false, false, false, true,  2, 2, 10,  true,  false, 10, 0, 0);
     write_record(1, 2, 0, 0, false, true,  false, true,  2, 2, 12,  true,  true,  2, 1, 2);
+  case 6:
+    -- index reuse, generation 1's SYN read before generation 0's last record
+    write_record(0, 0, 0, 0, true,  false, true,  false, 0, 1, 0,   false, false, 0, 0, 0);
+    write_record(0, 1, 0, 1, true,  true,  true,  false, 8, 9, 0,   false, false, 0, 0, 0);
+    write_record(0, 2, 0, 0, false, true,  false, true,  1, 1, 5,   true,  false, 5, 0, 0);
+    write_record(1, 0, 0, 0, true,  true,  true,  true,  4, 5, 1,   true,  false, 1, 0, 0);
+    write_record(1, 1, 0, 1, true,  true,  true,  true,  12, 13, 9, true,  false, 9, 1, 0);
   case 5:
     -- handshake through a DUT that answers the SYN for the odd end
     write_record(0, 0, 0, 0, true,  false, true,  false, 0, 1, 0,   false, false, 0, 0, 0);
@@ -823,6 +864,16 @@ ruleset q: port_t do
 
     if newer(r.gen, entry[f].gen) & r.start & park[f][q].n = 0 & can_open(f) then
       open_flow(f, r.gen);
+    end;
+
+    -- A record of the open generation behind a newer one could never leave,
+    -- so its generation is superseded and the record discarded
+    if FIX_GENERATION_ORDER & r.gen = entry[f].gen & entry[f].state = OPEN & park[f][q].n > 0 &
+       !(entry[f].dir[0].done & entry[f].dir[1].done) &
+       newer(tail_gen(f, q), entry[f].gen) then
+      cover true "generation superseded at a decision";
+      close_flow(f, SUPERSEDED);
+      try_open(f);
     end;
 
     if (r.gen != entry[f].gen & !newer(r.gen, entry[f].gen)) |
@@ -1107,7 +1158,8 @@ begin
     (forall p: port_t do forall i: index_t do
       i >= script_len[p] |
       (outcome[script[p][i].flow][script[p][i].gen] != RUNNING &
-       (lossy | outcome[script[p][i].flow][script[p][i].gen] = COMPLETED))
+       (lossy | outcome[script[p][i].flow][script[p][i].gen] =
+                expected_outcome(script[p][i].flow, script[p][i].gen)))
     endforall endforall);
 end;
 

@@ -61,13 +61,18 @@ Registers
      - SUPERSEDED
      - RW
      - 0x00000000
-     - Generations closed because the next generation's flow start arrived
-       while their timer ran.
+     - Generations closed as superseded, either at their timeout while a
+       flow start of a newer generation was parked, or at the decision of
+       one of their records that found a newer generation's record last in
+       its port's parking list.
    * - 0x0018
      - DISCARDED
      - RW
      - 0x00000000
-     - Records discarded, at their decision or when their flow was closed.
+     - Records discarded, at their decision (including a record that
+       supersedes its own generation), when their flow was closed, or when a
+       record parked behind others becomes the head and its generation is
+       older than the entry's or closed, or has not opened on a free entry.
    * - 0x001C
      - DROPPED
      - RW
@@ -191,7 +196,8 @@ Reports
 
 The engine writes report records into the capture stream of the pair's ports
 through the memory unit. Flow reports (timed out, evicted, superseded) name
-the port whose parked head waited, or the even port when no head waited. Once
+the port whose parked head waited, or the even port when no head waited. A
+generation superseded at a decision is reported on that decision's port. Once
 per millisecond sweep, each port with discarded records since the last
 summary gets one "discarded records" report with the count (saturating at
 65,535) and the flow and generation of the last record discarded.

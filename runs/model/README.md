@@ -1,5 +1,30 @@
 # Model checking of the gating rules and the engine loop
 
+## Records behind a newer generation
+
+The message model gained scenario 6, index reuse in which the even port reads
+generation 1's SYN between generation 0's SYN and its last record, and the
+rule that a record of the open generation whose port's parking list ends in
+a newer generation's record supersedes its generation at its decision and is
+discarded. The walk now steps over a record of an older generation, and a
+head of an older or closed generation is discarded. Variant generation puts
+back the old rule (park behind, and a walk that stops at any other
+generation) and stops in a deadlock of scenario 6 with a lossless DUT: the
+parked SYN waits for generation 0 to finish, generation 0 waits for the
+record behind it, and no timer runs. We ran `make -C formal model mutants
+LOOP_THREADS=2` on the working tree of this change on top of commit 86ad92f.
+
+| Run | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| replay_messages | 90,503 | 271,735 | 4 s | no error, 18 of 18 covers hit |
+| engine_loop (unchanged, two threads) | 6,759,140 | 13,029,598 | 143 s | no error, 11 of 11 covers hit |
+| replay_messages generation | 38,818 | 111,149 | 4 s | stops on "deadlock", scenario 6, lossless DUT |
+| replay_messages nosyn, cursor, ordinal, supersede, duplicate | 1,634 to 158,187 | | 0 to 20 s | each stops on its expected error |
+| engine_loop variants | as below | | 0 to 18 s | each stops on its expected error |
+
+The other message variants count more states because scenario 6 adds two
+start states. The whole run took 8 min 7 s.
+
 ## Forwarded loop
 
 We changed the loop model to the forwarded loop: a same-flow hold over
