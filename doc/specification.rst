@@ -533,9 +533,9 @@ A record message for flow f on port q is decided in this order.
 #. If the flow has a parked record on q, or a record handed over but not yet
    reported, the record is parked behind it, whatever its own gate. This
    holds while the entry is free too. There is one exception. If the record
-   is of the open generation G and the last record parked on q is of a newer
-   generation, G could never finish on q, because that record waits for G to
-   be done. G is then closed at this decision and reported superseded, and
+   is of the open generation G, G has not finished both ends, and the last
+   record parked on q is of a newer generation, G could never finish on q,
+   because that record waits for G to be done. G is then closed at this decision and reported superseded, and
    the record is discarded and counted (see Generations).
 #. A gated record is parked. So is a TCP record with ACK set while the
    opposite offset is unknown, unless the flow is a no-SYN flow.
