@@ -349,7 +349,7 @@ time, takes a free slot of the port's pending queue for each record (two for a
 SYN with an extension), writes the record into the pending store, and passes
 a record message to the pair's gating engine. The engine grants a slot only
 from its free list, only while the port's read-ahead count is below the
-read-ahead limit register (default 96), and only while fewer than 16
+read-ahead limit register (2 to 256, default 96), and only while fewer than 16
 records wait in the port's stream queue behind its head. Which records count
 is set out under Read-ahead below.
 
@@ -776,7 +776,8 @@ the grant of its slot until it is handed over, freed or stamped, or until the
 engine finds it parked for a gated peer that has already left the other port.
 From then on it waits for the DUT rather than for its turn, and it holds one
 of the slots that are left for parking. A record with a header extension
-counts two slots. The records that count are therefore the undecided ones,
+counts two slots. Its SYN counts from its own grant while the reader waits
+for the extension's slot, so the limit register takes no value below 2. The records that count are therefore the undecided ones,
 those parked only for order or for an unlearned offset, the records of a
 newer generation that wait for it to open, and gated records whose peer has
 not been sent.

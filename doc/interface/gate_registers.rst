@@ -40,7 +40,10 @@ Registers
      - RW
      - 0x00000060
      - Slots a port's reader may hold ahead of the engine's decisions, bits
-       8:0. A write above 256 is taken as 256.
+       8:0, from 2 to 256. A write above 256 is taken as 256 and a write of
+       0 or 1 as 2, and the register reads back the value taken. The floor
+       is 2 because a SYN with a header extension takes its second slot while
+       its first one already counts.
    * - 0x0008
      - OPENED
      - RW

@@ -121,7 +121,10 @@ module tgen_engine_regs
       peek_data        <= '0;
     end else begin
       if (write && word == 14'd0) timeout <= request_wdata[11:0];
-      if (write && word == 14'd1) read_ahead_limit <= (request_wdata > 32'd256) ? 9'd256 : request_wdata[8:0];
+      // A SYN with a header extension holds its slot while the reader waits for
+      // the second one, so a limit below 2 would stop the port for good
+      if (write && word == 14'd1)
+        read_ahead_limit <= (request_wdata > 32'd256) ? 9'd256 : (request_wdata < 32'd2) ? 9'd2 : request_wdata[8:0];
 
       if (write && word == 14'd12) begin
         peek_flow    <= request_wdata[10:0];
