@@ -169,10 +169,10 @@ same cycle.
      - Contents
      - Written by
    * - slot info
-     - 195
+     - 184
      - type, last, generation, flow start, gated, awaited kind, ACK and SYN
        flags, ordinal (saturated to 4 bits), awaited value, gap, extension
-       slot, recorded sequence, sequence end and acknowledgment, length
+       slot, recorded sequence, sequence end and acknowledgment
      - decision, at stage 1
    * - slot stamp
      - 34
@@ -476,8 +476,9 @@ over a record of an older generation, which the head step will discard, and
 stops at one of a newer generation, where the cursor waits for that
 generation to open. D6 is handed over
 when D5's transmit report arrives, with the end of D5's frame as its time base
-(transmit start plus 8 plus length), and D7 when D6's report arrives, with its
-own stamp.
+(the report's time plus ``TX_PIN_DELAY`` + 1, because the report carries the
+built frame's last byte as the MAC's start counts it), and D7 when D6's report
+arrives, with its own stamp.
 
 The head step is the only place a parked record leaves its list, apart from
 the walk handing over a head that it has just stamped. It frees dead heads

@@ -376,7 +376,12 @@ byte times after the end of the previous frame on its port, whatever its gap.
 
 A record parked only to keep its flow's order (ungated, waiting behind an
 earlier record of its flow) is due, once it becomes the head, at its own gap
-after the end of the flow's previous frame on that port.
+after the end of the flow's previous frame on that port, as that frame was
+sent. A frame is never shorter than its headers, so its length with FCS is
+the larger of the recorded length and the header length (MAC header with
+any VLAN tag, IPv4 and TCP headers, and FCS). For example, a pure ACK with 28
+bytes of TCP header recorded with length 64 is sent as 66 bytes, and a record
+parked behind it counts its gap from the end of those 66 bytes.
 
 Offsets and progress
 ~~~~~~~~~~~~~~~~~~~~
@@ -680,8 +685,9 @@ flow's record that falls due earlier reaches the release set first.
 Transmit reports
 ~~~~~~~~~~~~~~~~
 
-The scheduler sends one transmit report per slot, with the time of the first
-preamble byte at the pins (or, for a discarded frame, its send time). On a
+The scheduler sends one transmit report per slot, with the time of the
+frame's last FCS byte as built (for a discarded frame, the time it would have
+had). On a
 report of record R of flow f on port q, the engine advances the sent
 sequence end and sent acknowledgment of that direction (serial maximum). If R
 was the direction's first sent segment and has no SYN, the engine learns the
@@ -1462,8 +1468,8 @@ That is 2 x 171 + 2 x 30 + 20 = 422 bits, which fits in 47 EBR of 9 bits
 
 The slot tables are addressed by {port, slot}, 512 entries per engine. The
 fixed part of a record (type, flags, generation, ordinal, awaited value, gap,
-extension slot, recorded sequence, sequence end, acknowledgment and length)
-is 195 bits and takes 6 EBR in 512 x 36 mode. The stamp (34 bits with the
+extension slot, recorded sequence, sequence end and acknowledgment) is 184
+bits and takes 6 EBR in 512 x 36 mode. The stamp (34 bits with the
 read-ahead flag), the next
 pointer (8) and the flow index (11) have one EBR each, because each is written
 at its own address or time. In distributed RAM even the 155 bits of the first

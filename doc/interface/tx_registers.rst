@@ -13,9 +13,12 @@ How a frame is scheduled
 
 Times below are in clk_tx cycles (8 ns, one byte time) and refer to the cycle
 in which the MAC raises ``start``. The first preamble byte reaches the pins
-``TX_PIN_DELAY`` (2) cycles later, and that pin time is what the transmit
-report carries. A frame of ``n`` bytes without FCS occupies the wire for
-``8 + n + 4`` byte times, so we call ``start + 12 + n`` the end of the frame.
+``TX_PIN_DELAY`` (2) cycles later. A frame of ``n`` bytes without FCS occupies
+the wire for ``8 + n + 4`` byte times, so we call ``start + 12 + n`` the end of
+the frame. Here ``n`` is the length of the frame as built, which exceeds the
+recorded length less 4 when the headers are longer (see The frame). The
+transmit report carries ``start + 11 + n``, the time of the last FCS byte in
+this count, and the engine takes the end of the frame at the pins from it.
 
 An ungated record starts exactly its recorded gap after the end of the previous
 frame on the port, whether that frame came from the stream or from a release.
@@ -72,8 +75,9 @@ Discards
 
 While ``link_up`` is low, ``enable`` is clear, or the replay is stopped, the
 port keeps its schedule and discards each frame at the time it would have
-started. The report then carries that start's pin time with ``discarded`` set,
-and the discarded frame's length still counts for the next gap. While the
+started. The report then carries the time that frame's last byte would have
+had, with ``discarded`` set, and the discarded frame's length still counts for
+the next gap. While the
 replay is armed and waiting for its start time, nothing is sent or discarded.
 A hand-over with ``discard`` set is reported discarded within a few cycles,
 carrying the timestamp of the cycle in which the scheduler took it.

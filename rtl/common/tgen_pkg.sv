@@ -105,10 +105,11 @@ package tgen_pkg;
     logic [31:0] ack_add;
   } handover_t;
 
-  // Transmit report, scheduler to engine
+  // Transmit report, scheduler to engine. The time is that of the frame's
+  // last byte as the MAC's start counts it, TX_PIN_DELAY ticks before the pins.
   typedef struct packed {
     logic [7:0]  slot;
-    logic [31:0] ts_start;
+    logic [31:0] ts_end;
     logic        discarded;
   } tx_report_t;
 

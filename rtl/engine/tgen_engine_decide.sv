@@ -60,7 +60,9 @@ module tgen_engine_decide
     // the walk and the head step
     decision.due                   = (stamp.stamped ? stamp.time_value : op.time_value) + 32'(info.gap);
     decision.now_due               = now + 32'(op.info.gap);
-    decision.report_base           = op.time_value + 32'd8 + 32'(info.length);
+    // The report carries the built frame's last byte in the MAC's count, so
+    // a header longer than the recorded length is part of the base
+    decision.report_base           = op.time_value + 32'(TX_PIN_DELAY + 1);
 
     // Walk: skip a record that needs no stamp, stamp one that the event satisfies.
     // A record of an older generation is skipped too and discarded as the

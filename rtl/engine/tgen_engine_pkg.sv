@@ -66,7 +66,6 @@ package tgen_engine_pkg;
     logic [31:0] seq;
     logic [31:0] seq_end;
     logic [31:0] ack;
-    logic [10:0] length;
   } slot_info_t;
 
   // A parked record counts as read-ahead until it is stamped, handed over or
@@ -98,7 +97,7 @@ package tgen_engine_pkg;
     logic [10:0] flow;
     logic [3:0]  generation;  // receive, walk, evict
     logic [7:0]  slot;        // decide, report
-    logic [31:0] time_value;  // receive and walk: ts_last, report: ts_start, head: base
+    logic [31:0] time_value;  // receive and walk: ts_last, report: ts_end, head: base
     logic [31:0] seq;         // receive
     logic [31:0] seq_end;     // receive, walk: sequence progress after the event
     logic [31:0] ack;         // receive, walk

@@ -445,7 +445,7 @@ module tgen_gate_engine
       staged_ready <= 1'b0;
       staged_port  <= txr_pick;
       staged_slot  <= tx_report[txr_pick].slot;
-      staged_time  <= tx_report[txr_pick].ts_start;
+      staged_time  <= tx_report[txr_pick].ts_end;
     end else if (staged_take) begin
       staged_valid <= 1'b0;
       staged_ready <= 1'b0;
@@ -532,7 +532,10 @@ module tgen_gate_engine
 
   function automatic op_t decide_op(input logic port, input rec_msg_t message);
     op_t         op;
+    // The frame length is the transmit report's business
+    /* verilator lint_off UNUSEDSIGNAL */
     desc_word0_t word0;
+    /* verilator lint_on UNUSEDSIGNAL */
     word0 = message.word0;
     op                    = '0;
     op.kind               = OP_DECIDE;
@@ -557,7 +560,6 @@ module tgen_gate_engine
     op.info.seq           = message.seq;
     op.info.seq_end       = message.seq_end;
     op.info.ack           = message.ack;
-    op.info.length        = word0.length;
     return op;
   endfunction
 

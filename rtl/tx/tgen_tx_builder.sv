@@ -480,7 +480,8 @@ module tgen_tx_builder
   end
 
   // Start time, taken as the pin time TX_PIN_DELAY cycles after the MAC's
-  // start, then the launch to the scheduler once the frame span is known.
+  // start, then the launch to the scheduler and the transmit report's time
+  // once the frame span is known.
   // launch_end is the time of the frame's last byte, counted like the MAC's
   // start: eight ticks of preamble and SFD and the frame length, less one. A
   // discard starts virtually in the cycle in which the MAC would have started,
@@ -532,7 +533,7 @@ module tgen_tx_builder
   assign report_push = active && launch_done && reads_done && !reported && report_room;
 
   assign report.slot      = slot;
-  assign report.ts_start  = pin_time[31:0];
+  assign report.ts_end    = launch_end[31:0];
   assign report.discarded = discard;
 
 endmodule

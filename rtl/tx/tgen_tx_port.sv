@@ -262,7 +262,7 @@ module tgen_tx_port
     report_in = builder_report;
     if (drop_pending) begin
       report_in.slot      = drop_pending_slot;
-      report_in.ts_start  = drop_pending_ts;
+      report_in.ts_end    = drop_pending_ts;
       report_in.discarded = 1'b1;
     end
   end

@@ -330,12 +330,19 @@ module tb_gate_engine;
     event_queue[p].insert(i, item);
   endtask
 
-  task automatic queue_report(input int p, input longint at, input int slot_number, input longint start);
+  // A report carries the time of its frame's last byte in the MAC's count,
+  // from the first preamble byte's pin time and the length sent
+  function automatic logic [31:0] report_time(input longint start, input int length);
+    return 32'(start + 8 + length - 1 - TX_PIN_DELAY);
+  endfunction
+
+  task automatic queue_report(input int p, input longint at, input int slot_number, input longint start,
+                              input int length);
     report_item_t item;
     int i;
     item.at             = at;
     item.data.slot      = 8'(slot_number);
-    item.data.ts_start  = 32'(start);
+    item.data.ts_end    = report_time(start, length);
     item.data.discarded = 1'b0;
     i = 0;
     while (i < txr_queue[p].size() && txr_queue[p][i].at <= at) i++;
@@ -400,7 +407,7 @@ module tb_gate_engine;
     records[id].sent    = 1'b1;
     records[id].sent_at = cycle;
     wire_free[p] = cycle + 8 + records[id].length + 12;
-    queue_report(p, cycle + report_delay, records[id].slot, cycle);
+    queue_report(p, cycle + report_delay, records[id].slot, cycle, records[id].length);
     if (dut_on && records[id].rtype == 0 && !records[id].drop) begin
       arrival = cycle + 8 + records[id].length - 1 + latency[p] + records[id].hold;
       queue_event(1 - p, arrival, event_of(id, arrival));

@@ -34,7 +34,7 @@ endtask
 
 task automatic offer_report(input int p, input int id, input longint start, output longint taken);
   tx_report[p].slot      = 8'(records[id].slot);
-  tx_report[p].ts_start  = 32'(start);
+  tx_report[p].ts_end    = report_time(start, records[id].length);
   tx_report[p].discarded = 1'b0;
   txr_valid[p] = 1'b1;
   #1;

@@ -114,7 +114,7 @@ module tb_tx_port;
   always @(posedge clk) begin
     if (rep_valid && rep_ready) begin
       report_slot[reports]      = rep.slot;
-      report_ts[reports]        = rep.ts_start;
+      report_ts[reports]        = rep.ts_end;
       report_discarded[reports] = rep.discarded;
       report_arrival[reports]   = longint'(ts);
       reports++;
@@ -352,7 +352,9 @@ module tb_tx_port;
     repeat (count) @(posedge clk);
   endtask
 
-  // Checks a sent frame against its reference and notes its start time
+  // Checks a sent frame against its reference and notes its start time. A
+  // report's time is its frame's last FCS byte in the MAC's count, 7 + 4
+  // ticks past the start and the bytes before the FCS.
   task automatic check_report(input int index, input int slot, input bit discarded);
     int frame;
     if (report_slot[index] != 8'(slot))
@@ -360,14 +362,14 @@ module tb_tx_port;
     if (report_discarded[index] != discarded)
       fail($sformatf("report %0d discarded %0b", index, report_discarded[index]));
     if (discarded) begin
-      sent_start[slot] = longint'(report_ts[index]) - TX_PIN_DELAY;
+      sent_start[slot] = longint'(report_ts[index]) - 11 - expect_len[slot];
       return;
     end
     frame = -1;
     for (int f = 0; f < mac.frames; f++)
-      if (32'(mac.frame_start[f] + TX_PIN_DELAY) == report_ts[index]) frame = f;
+      if (32'(mac.frame_start[f] + 11 + mac.frame_bytes[f]) == report_ts[index]) frame = f;
     if (frame < 0) begin
-      fail($sformatf("no frame starts at the reported time of slot %0d", slot));
+      fail($sformatf("no frame ends at the reported time of slot %0d", slot));
       return;
     end
     sent_start[slot] = mac.frame_start[frame];
