@@ -129,8 +129,9 @@ d belongs to port d and its segments arrive at port d ^ 1.
    * - per port: unsent, running, queued
      - 3
      - a record of the flow is handed over and not yet reported, the parked
-       head waits for a peer that has left the other port, and the flow has
-       an entry in the port's eviction list
+       head waited for a peer that had left the other port at the last sweep
+       step (the bit that the timer counts), and the flow has an entry in the
+       port's eviction list
    * - per direction: first_sent, based, learned, pending, done
      - 5
      - a transmit report was seen, the offset holds the recorded first
@@ -414,8 +415,10 @@ Operations
      - head step (both ports) after a close
    * - eviction step
      - eviction list
-     - none
-     - closes the flow if its timer still runs on that port
+     - head of its port
+     - closes the flow if its head still waits for a sent peer, or lists it
+       again if an older generation's entry was taken while the current head
+       waits
      - head step (both ports)
    * - clear step
      - after reset or abort
@@ -529,20 +532,30 @@ After the timeout the hold ends and the entry is free, so the first record of
 any generation may open it again.
 
 Each port has an eviction list of 2,048 entries (flow index and generation,
-two EBR), kept in the order in which flows joined it. A sweep step that sees
-the head waiting appends the flow unless the flow's queued bit for that port
-is set, and sets the bit, so a flow has at most one entry per port and the
-list never overflows. While the port's free list holds fewer than 16 slots
-and the reader may still take slots (its read-ahead is below the limit), the
-engine takes the head of the list every 16 cycles. The eviction step clears
-the queued bit and closes the flow as evicted if it is open in the listed
-generation and its timer still runs on that port. Otherwise the entry was
-stale (the flow was released or closed since) and is simply dropped. A flow
-that is still stalled after a stale entry left is appended again by its next
-sweep step. A flow without a running timer is never evicted, so when the list
-holds no live flow the reader simply waits. The queued bits survive a close
-and an opening, because the list entry does, and only a clear resets them
-together with the lists.
+two EBR), kept in the order in which flows joined it. Every operation that
+finds the port's parked head waiting for a sent peer, with nothing of the
+flow unsent on the port, appends the flow unless the flow's queued bit for
+that port is set, and sets the bit, so a flow has at most one entry per port
+and the list never overflows. These are the decision that parks the head
+(gated and its peer sent, or waiting only for the opposite offset after the
+opposite end has sent), a head step that leaves a waiting head in place
+(typically the one that follows the previous record's transmit report), a
+receive event or walk step that stops at the head, a check step whose cursor
+record is the head, and the sweep step. The push leaves from the output
+register like every other write, and an operation pushes only onto its own
+port's list, so at most one push reaches the lists in a cycle. While the
+port's free list holds fewer than 16 slots and the reader may still take
+slots (its read-ahead is below the limit), the engine takes the head of the
+list every 16 cycles. The eviction step reads the port's parked head like a
+sweep step, clears the queued bit and closes the flow as evicted if it is open
+in the listed generation and the head still waits for a sent peer. Otherwise
+the entry was stale (the flow was released or closed since) and is simply
+dropped. If the entry was of an older generation and the current one's head
+waits, the step appends the flow again, because its timer has started and
+nothing else would list it before the next sweep step. A flow whose head does
+not wait is never evicted, so when the list holds no live flow the reader
+simply waits. The queued bits survive a close and an opening, because the
+list entry does, and only a clear resets them together with the lists.
 
 The local candidate holds an eviction step only while eviction is wanted. If
 the free list refills before the step is issued, the step leaves the

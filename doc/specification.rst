@@ -714,8 +714,8 @@ are written and the hand-over, follow-up, report and free-slot pushes leave.
 The flow entry is addressed by flow index. The slot metadata has 512 entries
 per engine, addressed by {port, slot}, and an operation reads it at the slot
 that its entry names (the cursor for a receive event, walk step or check step,
-the head for a head or sweep step, the tail of its port for a stream decision,
-its own slot for a transmit report). Checking a
+the head for a head, sweep or eviction step, the tail of its port for a
+stream decision, its own slot for a transmit report). Checking a
 receive event, handing over a head and deciding whether a timer runs all need
 the record's kind and awaited value, which only the metadata holds.
 
@@ -862,16 +862,24 @@ timers started on that port. A queued bit per flow and port keeps a flow to
 one entry per port, so the list needs 2,048 entries of flow index and
 generation (15 bits), 2 EBR per port. A flow enters the list when its timer
 starts and it is not already queued, and it leaves only when eviction reaches
-it. One entry per timer start would not do, because a timer starts on every
+it. The timer starts on a port at the first operation that finds the flow's
+parked head there waiting for a peer that has left, with no record of the
+flow unsent on that port: the head's own stream decision, the head step that
+follows the transmit report of the record before it, a receive event or walk
+step whose walk stops at the head, a check step on the head, or the sweep
+step. One entry per timer start would not do, because a timer starts on every
 round trip. A list of fixed size would fill with stale entries, and a flow that
 then stalled would find no room and could never be evicted.
 
 Eviction runs while a port has fewer than 16 free slots and its reader is
 below the read-ahead limit, that is, while the reader would take a slot. The
 engine then takes the flow at the head of the list, one eviction step every
-16 clk_gate cycles per port, and closes it as evicted if its timer still runs
-on that port. An entry whose flow has been released or closed since its timer
-started is dropped. The evicted flow's parked records are discarded, which
+16 clk_gate cycles per port, and closes it as evicted if its parked head on
+that port still waits for a peer that has left. An entry whose flow has been
+released or closed since its timer started is dropped. So is an entry of an
+older generation, and if the head of the flow's current generation waits on
+that port, the flow is listed again at the tail, because its timer has
+already started. The evicted flow's parked records are discarded, which
 frees their slots. If the list holds no live flow, nothing is evicted and the
 reader waits until a slot is freed. One step every 16 cycles is 5.6 million
 steps a second per port, against the 234,962 records a second that a reader

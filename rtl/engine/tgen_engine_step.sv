@@ -123,7 +123,7 @@ module tgen_engine_step
     port_list_t  list, other;
     direction_t  own, sender;
     logic        open, hand, last, marker, dead, current, pop, waits, expire, evict, raw, plain, settle, counted;
-    logic        supersede, park;
+    logic        supersede, park, starts, relist;
 
     generation = entry.generation;
     state      = entry.state;
@@ -151,6 +151,8 @@ module tgen_engine_step
     counted    = 1'b0;
     supersede  = 1'b0;
     park       = 1'b0;
+    starts     = 1'b0;
+    relist     = 1'b0;
 
     // Receive event and walk step: the stamp cursor of port p
     if (kind[KIND_RECEIVE] || kind[KIND_WALK]) begin
@@ -486,12 +488,7 @@ module tgen_engine_step
       result.settled       = settle ? slots : 2'd0;
       result.settled_port  = p;
 
-      // A flow joins the port's eviction list once, when its timer runs there
-      result.evict_push       = open && waits && !own_list.queued;
-      result.evict_port       = p;
-      result.evict_generation = entry.generation;
       list.running = open ? waits : own_list.running;
-      if (result.evict_push) list.queued = 1'b1;
 
       // A stalled generation with the next one's flow start parked is
       // superseded. A head that has waited past the parking limit while a
@@ -524,10 +521,11 @@ module tgen_engine_step
       result.entry_write = 1'b1;
     end
 
-    // Eviction step: close the flow if its timer still runs on port p. The
-    // flow leaves the list whether or not it is still stalled.
+    // Eviction step: close the flow if its head on port p still waits for a
+    // peer that has left. The flow leaves the list whether or not it is still
+    // stalled.
     if (kind[KIND_EVICT]) begin
-      evict = entry.state == FLOW_OPEN && entry.generation == op.generation && own_list.running;
+      evict = entry.state == FLOW_OPEN && entry.generation == op.generation && decision.sweep_waits;
       list.queued = 1'b0;
       if (evict) begin
         state         = FLOW_HOLD;
@@ -556,6 +554,24 @@ module tgen_engine_step
 
     // Peek: capture the entry as the loop sees it
     if (kind[KIND_PEEK]) result.peek_capture = 1'b1;
+
+    // Eviction list. The flow joins the list of port p when an operation finds
+    // its parked head waiting there for a peer that has left, which is when its
+    // timer starts, unless it is queued already. An eviction step that drops
+    // an entry of an older generation lists the flow again if its current
+    // head waits, because no later timer start would.
+    starts = (kind[KIND_DECIDE] && prepared.decide_park && !own_list.parked && !own_list.unsent
+              && prepared.decide_class == CLASS_CURRENT && op.info.rtype == REC_TCP && !prepared.decide_opened
+              && (op.info.gated ? !prepared.decide_stamped && decision.peer_sent : sender_dir.first_sent))
+          || ((kind[KIND_RECEIVE] || kind[KIND_WALK] || kind[KIND_CHECK]) && decision.cursor_waits
+              && prepared.cursor_is_head && !own_list.unsent
+              && (kind[KIND_CHECK] || (decision.walk_examine && !decision.walk_advance)))
+          || ((kind[KIND_HEAD] || kind[KIND_SWEEP]) && decision.sweep_waits);
+    relist = kind[KIND_EVICT] && !evict && decision.sweep_waits;
+    result.evict_push       = (starts && !own_list.queued) || relist;
+    result.evict_port       = p;
+    result.evict_generation = entry.generation;
+    if (result.evict_push) list.queued = 1'b1;
 
     // Place the parts back by port. Every kind carries the entry out, changed
     // or not, and a clear leaves it all zero.

@@ -990,7 +990,7 @@ module tgen_gate_engine
 
   always_ff @(posedge clk) begin
     uses_cursor  <= s2_op.kind == OP_RECEIVE || s2_op.kind == OP_WALK || s2_op.kind == OP_CHECK;
-    uses_head    <= s2_op.kind == OP_HEAD || s2_op.kind == OP_SWEEP;
+    uses_head    <= s2_op.kind == OP_HEAD || s2_op.kind == OP_SWEEP || s2_op.kind == OP_EVICT;
     uses_tail    <= s2_op.kind == OP_DECIDE;
     s4_uses_tail <= uses_tail;
   end
