@@ -560,7 +560,7 @@ module tgen_engine_step
     // timer starts, unless it is queued already. An eviction step that drops
     // an entry of an older generation lists the flow again if its current
     // head waits, because no later timer start would.
-    starts = (kind[KIND_DECIDE] && prepared.decide_park && !own_list.parked && !own_list.unsent
+    starts = (kind[KIND_DECIDE] && park && !own_list.parked && !own_list.unsent
               && prepared.decide_class == CLASS_CURRENT && op.info.rtype == REC_TCP && !prepared.decide_opened
               && (op.info.gated ? !prepared.decide_stamped && decision.peer_sent : sender_dir.first_sent))
           || ((kind[KIND_RECEIVE] || kind[KIND_WALK] || kind[KIND_CHECK]) && decision.cursor_waits
