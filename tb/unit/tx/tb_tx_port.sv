@@ -400,7 +400,7 @@ module tb_tx_port;
     logic [7:0]  high, low, recorded;
     frame = -1;
     for (int f = 0; f < mac.frames; f++)
-      if (32'(mac.frame_start[f] + TX_PIN_DELAY) == report_ts[index]) frame = f;
+      if (32'(mac.frame_start[f] + 11 + mac.frame_bytes[f]) == report_ts[index]) frame = f;
     if (frame < 0) begin
       fail($sformatf("slot %0d: no frame to check its TCP header", slot));
       return;
