@@ -13,7 +13,9 @@ review, rows 12 to 17 from the second, row 18 from the first model check,
 rows 19 to 28 from the review of the revised plan, rows 29 to 34 from the
 model check of the revised rules, rows 35 to 38 from the top-level
 testbench, row 39 from the review of the loop rebuilt without bypasses and
-row 40 from the model check of that loop. Where a later row changed an earlier fix,
+row 40 from the model check of that loop. Rows 48 to 59 come from top-level
+simulations and a reading of the budgets after the whole design had been
+placed and routed. Where a later row changed an earlier fix,
 the earlier row says so.
 
 Testbench cases are named as the reference model defines them in
@@ -617,3 +619,125 @@ loop counterexamples run in the engine's unit testbench. A case listed in
      - ``reset_gate``, ``reset_tx``, the checker's rule against records sent
        after an abort, and the memory and transmit unit tests of a re-arm
        and of an abort in mid-frame
+   * - 48
+     - After power-up, a read of an rx counter and then a read of BASE of
+       the same unit. The counter sequencer started a read whenever the
+       request was high, and the port dropped the request only in the cycle
+       after ``read_done``, so one counter read started twice and was
+       answered twice. Every later access of that unit timed out.
+     - high
+     - a counter read starts only while ``read_done`` is low
+     - the receive port unit test of one response per request
+   * - 49
+     - A soft reset of one receive domain in the middle of a stream of
+       short ungated frames, with its clock running, and a receive clock
+       stopped for 220 us. The link was a register in rx_clk that the
+       port's reset cleared, so the soft reset discarded frames and
+       reported a link down, and a stopped clock left the link up.
+     - high
+     - the port's link is the in-band status AND the clock monitor's
+       clock-present level, registered in clk_tx, and the in-band status
+       has its own reset, which a soft reset of the port does not assert
+     - ``link_rx_clock``
+   * - 50
+     - A 2 KB capture ring and the host holding TXE_N high for 240 us
+       while 230 frames arrive. The ring writer dropped a record or report
+       that found the ring full and counted it in CAPTURE_DROPPED, so the
+       capture FIFO never filled, no capture overflow report was made, and
+       engine reports were lost.
+     - high
+     - a record or report that finds the ring full waits at the writer,
+       so the capture FIFO fills and the capture writer makes the overflow
+       report. Engine reports back up into the engine's report queue, whose
+       room flag stops the operations that make reports
+     - ``capture_ring_full`` and the memory unit test of a small capture
+       ring
+   * - 51
+     - 270 flows whose SYNs the DUT holds, with the replies taking two
+       slots each. A flow joined its port's eviction list only at a sweep
+       step, so a port short of slots evicted nothing until the first sweep
+       pass, up to 1 ms later.
+     - medium
+     - every operation that starts a flow's timer also queues the flow on
+       that port's eviction list
+     - ``eviction_slots`` and the engine unit test of eviction order from
+       timer start
+   * - 52
+     - A raw record and then a SYN with data offset 5 as the last record
+       filled. The reader waited for a second record after every SYN, so
+       the SYN stayed in the reader until another record was filled behind
+       it.
+     - medium
+     - the reader waits only after a SYN whose data offset is above 8
+     - the memory unit test of a SYN as the last record filled
+   * - 53
+     - A pure ACK with a 28-byte TCP header recorded with length 64, sent
+       as 66 bytes, and a data segment of the same flow read while the ACK
+       was unsent. The due time of the record parked for order counted from
+       the recorded length, so the segment started up to 9 byte times early.
+     - medium
+     - the transmit report carries the end of the frame as built, and the
+       next record's gap counts from it
+     - ``order_gap_sent``
+   * - 54
+     - READ_AHEAD_LIMIT 1 and SYNs with extension records. The reader held
+       the SYN's slot and waited for a second, which the engine never
+       granted at the limit, so both ports of the pair stopped for good.
+     - high
+     - the limit takes 2 to 256, and a write below 2 is taken as 2
+     - ``read_ahead_one`` and the engine unit test of the read-ahead floor
+   * - 55
+     - One flow index with generation G+1's SYN read in the middle of G on
+       both ports. G's later records were parked behind G+1's SYN, which
+       waited for G to finish, and no timer ran, so the index stayed stuck.
+       With the index free, records of a generation waiting for its opening
+       were discarded, and a walk stopped at a record of an older
+       generation.
+     - high
+     - a record of the open generation that would park behind a newer one
+       closes its generation as superseded, a free entry parks a record
+       behind the records already parked on its port, and a walk steps over
+       a record of an older generation
+     - ``generation_overlap``, the engine unit tests of two generations in
+       one list, and ``formal/replay_messages.m`` variant generation
+   * - 56
+     - ACK segments with data offset 9 to 15 and no extension record. The
+       builder sent TCP header bytes 32 onward from a buffer that still held
+       an earlier frame's bytes, while the checksum counted them as zeros.
+     - high
+     - those bytes are sent as zeros, which the checksum already covered
+     - ``long_header`` and the transmit unit test of long TCP headers
+   * - 57
+     - The fill engine loads its cumulative credit count with 32 at an arm
+       and clears it at a clk_mem reset, and the count crossed to clk_host
+       as a Gray-coded bus. From 0 to 32 two bits change at once, so
+       clk_host could decode 63 and grant the host more credits than the
+       fill buffer holds.
+     - high
+     - the count crosses through a one-entry asynchronous FIFO, so clk_host
+       sees only values that the fill engine held. A simulation check in
+       ``tgen_gray_sync`` fails any Gray source that moves by more than one
+       count in a cycle
+     - the Gray synchronizer's unit tests of a skewed jump and of the check,
+       and the check itself in every testbench run
+   * - 58
+     - A clk_mem reset just after the first packet of a capture block had
+       reached the host. The drain realigners and the transmitter's gather
+       were reset only with clk_host, so the interrupted block went on with
+       words of the next block and reached the host with a bad CRC.
+     - high
+     - the memory reset, already synchronized into clk_host by the register
+       crossing, resets the realigners and cuts the gather, and the host
+       drops a block cut by a clk_mem reset
+     - ``reset_mem_drain``
+   * - 59
+     - The bridge inputs with the routed delays of the whole design. The
+       usb_clk pad reaches PLL_HOST through about 3 ns of routing that the
+       PLL does not compensate, so clk_host reached the bridge flops 2.4 to
+       2.7 ns after the pin edge and the input hold was -1.6 ns against the
+       bridge's minimum output delay of 1.0 ns.
+     - high
+     - clk_host is taken from PLL_HOST CLKOS, 2.292 ns ahead of CLKOP, which
+       leaves about 0.7 ns on both input sides
+     - ``make bridge-timing`` on the routed run, and the bridge unit test of
+       the data enable's two cycles

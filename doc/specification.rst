@@ -871,8 +871,9 @@ step. One entry per timer start would not do, because a timer starts on every
 round trip. A list of fixed size would fill with stale entries, and a flow that
 then stalled would find no room and could never be evicted.
 
-Eviction runs while a port has fewer than 16 free slots and its reader is
-below the read-ahead limit, that is, while the reader would take a slot. The
+Eviction runs while a port has fewer than 16 free slots, its reader is
+below the read-ahead limit and the FIFO of granted slots toward the reader
+has room, that is, while the reader would take a slot. The
 engine then takes the flow at the head of the list, one eviction step every
 16 clk_gate cycles per port, and closes it as evicted if its parked head on
 that port still waits for a peer that has left. An entry whose flow has been

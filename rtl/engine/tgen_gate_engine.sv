@@ -326,10 +326,13 @@ module tgen_gate_engine
       .rdata (head_word)
     );
 
-    // One eviction step per port every 16 cycles while the reader starves
+    // One eviction step per port every 16 cycles while the reader starves.
+    // A full slot FIFO toward the reader means that it takes no slot now, so
+    // a freed slot would only wait there.
     always_ff @(posedge clk) begin
       evict_wanted[p] <= run && !free_filling[p] && evict_pause[p] == '0
-                         && free_count[p] < EVICT_WATERMARK && read_ahead[p] < read_ahead_limit;
+                         && free_count[p] < EVICT_WATERMARK && read_ahead[p] < read_ahead_limit
+                         && (!slot_valid[p] || slot_ready[p]);
     end
 
     always_ff @(posedge clk) begin

@@ -82,8 +82,9 @@ task automatic eviction_list();
   run_cycles(3 * MS);
   if (count_reports(2, -1) != 0) fail("eviction with 16 free slots");
 
-  // One more leaves 15, and the eviction list must reach flow 900
-  park_fillers(1, 1000 + n);
+  // Seventeen more take every free slot while the reader still wants one,
+  // and the eviction list must reach flow 900
+  park_fillers(17, 1000 + n);
   run_cycles(20);
   short_at = cycle;
   n = 0;
@@ -93,7 +94,7 @@ task automatic eviction_list();
   end
   evicted_at = cycle;
   if (count_reports(2, 900) != 1) fail("flow 900 not evicted once");
-  else $display("eviction list: flow 900 evicted %0d cycles after port 1 fell to 15 free slots",
+  else $display("eviction list: flow 900 evicted %0d cycles after the last fillers were parked",
                 evicted_at - short_at);
   foreach (reports[i]) begin
     if (reports[i].kind == 2 && reports[i].flow != 900)
