@@ -53,7 +53,7 @@ tb-smoke:
 	BUILD=$(BUILD) PYTHON=$(PYTHON) bash flow/tb_cases.sh smoke
 
 # Every short directed case, side by side on one testbench build
-TB_JOBS ?= 5
+TB_JOBS ?= 7
 tb-cases:
 	BUILD=$(BUILD) PYTHON=$(PYTHON) JOBS=$(TB_JOBS) CASE_TIMEOUT=900 bash flow/tb_cases.sh all
 

@@ -85,31 +85,28 @@ usb_clk pad to PLL_HOST CLKI, d                      2.935 to 3.127  routed
 PLL_HOST feedback route, CLKOP to CLKFB              0.586 to 0.696  routed
 PLL output to the clk_host buffer                    0.150           routed
 clk_host at the bridge flops after the pin edge      0.097 to 0.399  derived
-Input pin to flop, 34 flops                          0.623 to 1.863  routed
+Input pin to flop, 34 flops                          0.628 to 1.741  routed
 Flop setup and hold (the larger of nextpnr's two)    0.231           routed
-Clock to pin, 35 data and control outputs            1.924 to 5.705  routed
-Clock to pin, 32 data enables                        up to 7.294     routed
+Clock to pin, 35 outputs, with the output buffer     1.923 to 6.181  routed and assumed
+Clock to pin, 32 data enables, with the buffer       up to 8.912     routed and assumed
 ===================================================  ==============  ==========
 
-The routed figures are from run 9 seed 1 in the place and route records,
-with the clk_host buffer on CLKOP and the shift applied by the check.
+The routed figures are from run 10 seed 1 in the place and route
+records. The other seeds of run 10 differ only in the fabric routes of the
+data pins, and every side stays positive on them.
 
-======================================  =====================================  ========
-Side                                    Arithmetic                             Slack ns
-======================================  =====================================  ========
-Input setup                             10.0 + 0.097 - 0.3 - 7.0 - 1.863       +0.703
-                                        - 0.231
-Input hold                              1.0 + 0.623 - 0.399 - 0.3 - 0.231      +0.693
-Output setup at the bridge              10.0 - 0.5 - 0.5 - 1.0 - 0.3 - 0.399   +1.596
-                                        - 5.705
-Data enable in two cycles               20.0 - 0.5 - 0.5 - 1.0 - 0.3 - 0.399   +10.007
-                                        - 7.294
-Output hold at the bridge               0.097 + 1.924 + 0.5 + 0.5 - 0.3       +1.721
-                                        - 1.0
-======================================  =====================================  ========
+==========================  ============================================  ========
+Side                        Arithmetic                                    Slack ns
+==========================  ============================================  ========
+Input setup                 10.0 + 0.097 - 0.3 - 7.0 - 1.741 - 0.231      +0.825
+Input hold                  1.0 + 0.628 - 0.399 - 0.3 - 0.231             +0.698
+Output setup at the bridge  10.0 - 0.5 - 0.5 - 1.0 - 0.3 - 0.399 - 6.181  +1.120
+Data enable in two cycles   20.0 - 0.5 - 0.5 - 1.0 - 0.3 - 0.399 - 8.912  +8.389
+Output hold at the bridge   0.097 + 1.923 + 0.5 + 0.5 - 0.3 - 1.0         +1.720
+==========================  ============================================  ========
 
 The data enable of usb_data goes through an inverting LUT to the tristate
-control of each pin and takes up to 4.8 ns in the fabric, more than a cycle
+control of each pin and takes up to 6.4 ns in the fabric, more than a cycle
 allows beside the output buffer. It has two cycles, because the bridge
 drives neither in the cycle before the enable changes nor in the two cycles
 from the change on, as the protocol table above shows. The unit testbench of

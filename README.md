@@ -32,7 +32,7 @@ which runs lint (Verilator and Yosys read_slang), the pytest suite (reference
 model, pin plan, flow settings, check scripts), every unit testbench,
 whole-design synthesis with synth_ecp5, a pack-only nextpnr run and the
 planted faults, and beside them every short top-level case against the
-reference model (`make tb-cases`, five at a time on one testbench build).
+reference model (`make tb-cases`, seven at a time on one testbench build).
 `.ci/run` installs what it needs and calls `make ci`.
 
 Full-size runs sit behind their own targets and are not part of CI:
@@ -43,6 +43,7 @@ Full-size runs sit behind their own targets and are not part of CI:
 | make pnr-seeds | seeds 1 to 4 side by side |
 | make hold SEED=n | hold and setup of the routed run: no hold violation, every clock of tgen.lpf (or the PLL clocks made from it) reported and met |
 | make crossings SEED=n | every clock crossing of the routed run, traced through logic and RAM with routed delays, against the table and bounds of the clock and reset plan |
+| make bridge-timing SEED=n | the bridge pins of the routed run against the bridge timing budget, from the SDF that `make crossings` writes |
 | make bit SEED=n | ecppack of the routed run into build/bit/tgen_top.bit |
 | make netlist-smoke | the smoke case on the synthesized netlist, with the RTL's PLL and I/O models |
 | make icarus | 150 us of the smoke case in Icarus Verilog; fails on an unknown control output after reset |
@@ -63,29 +64,30 @@ back.
 
 | Item | Target | Result | Run, commit | Met |
 |---|---|---|---|---|
-| Every unit at full size (4 ports, 2 pairs of 2,048 flows, 256 slots a port) | whole design | built | rtl/, e83968e | yes |
-| Short top-level cases against the reference model (36, in CI) | pass | 35 pass; eviction_rate listed | .ci/run on a clean clone, e83968e | no |
+| Every unit at full size (4 ports, 2 pairs of 2,048 flows, 256 slots a port) | whole design | built | rtl/, 62fb93b | yes |
+| Short top-level cases against the reference model (44, in CI) | pass | 43 pass; eviction_rate listed | flow/tb_cases.sh all, 62fb93b (runs/tb_cases) | no |
 | Model-check counterexamples as tests | each runs | all 10 run, each seen to fail on a broken rule | tests/cases/formal_*, 9147cfc | yes |
 | Lint (Verilator -Wall with the waivers in the Makefile, Yosys read_slang) | clean | clean | .ci/run, e83968e | yes |
 | Unit testbenches (common, host, mac, rx, tx, mem, engine) | pass | pass | .ci/run, e83968e | yes |
 | Planted faults (flow/faults.csv) | each caught | 8 of 8 caught (one in the pin table, one in the PLL settings) | .ci/run, e83968e | yes |
-| Murphi models (make model) | no error, mutants caught | pass; loop model of the forwarded loop 6.76 million states in 104 s on four threads, all eight variants caught | make model, 512f784 | yes |
+| Murphi models (make model) | no error, mutants caught | pass; message model 90,503 states in 4 s, loop model 6.76 million states in 70 s on four threads, all 14 variants caught | make model, 62fb93b | yes |
 | CI run time | about 20 min | 1,150 s (19 min 10 s), with four place-and-route seeds beside it | .ci/run on a clean clone, e83968e | yes |
-| TRELLIS_COMB (LUTs) | about 48,800 (58%) | 51,733 (61.9%) | runs/pnr run 8, 8977778 | no |
-| DP16KD (EBR) | 124 (60%) | 199 of 208 (96%) | runs/pnr run 8, 8977778 | no |
-| PLLs, pins | 4, about 170 of 259 | 4 of 4, 174 (10 of 56 DCCA) | runs/pnr run 8, 8977778 | yes |
-| gating engine out of context | 120 MHz | 121.1, 127.3, 123.0 and 121.3 MHz on seeds 1 to 4 (8,476 LUT-equivalents); the stream queue term in the slot grant (b4bb401) not timed alone | runs/engine_ooc run 23c, 512f784 | yes |
-| memory system out of context | 178 MHz | 185.8 and 187.3 MHz | runs/mem_ooc, 7405145 | yes |
-| transmit port out of context | 165 MHz | 172.4 and 181.4 MHz (seed 3 of 42f346e missed at 162.7) | runs/tx_ooc, 5769152 | yes |
-| receive port out of context | 165 MHz | 177.7 and 183.4 MHz | runs/rx_ooc, 42f346e | yes |
-| Full device, every clock | all met on the committed seed and one of three others | no seed meets every clock; run 8 seed 1 misses only clk_tx (124.7) and clk_mem (93.9), run 7 seed 4 only clk_tx (112.7) and rx_clk[0] (122.5) | runs/pnr runs 7 and 8, 3dd9f40 and 8977778 | no |
-| Full device, hold | no violation | 0 violations within each clock on every routed seed of runs 6 to 8; nothing checked between two PLL outputs | runs/pnr runs 6 to 8 | no |
-| Crossings in the routed delays | every crossing listed and bounded | run 8 seed 1 fails: the engine report FIFO's reset crossing takes 8.01 ns against 7.5. Run 7 seed 4 passes (4,142 timed paths, worst 8.21 ns against 10.0) | make crossings on run 8 seed 1 (8977778) and run 7 seed 4 (3dd9f40), with the plan of 00680ee | no |
-| Line coverage | 90% | 93.8% (4,066 of 4,333 lines) over 36 cases, 35 passing and eviction_rate listed | make coverage, 3dd9f40 | yes |
-| Smoke case on the synthesized netlist | pass | pass (no delays, RTL clock models) | make netlist-smoke, b79e1ce | yes |
-| Four-state Icarus run | no unknown control output after reset | 0 unknown control outputs | make icarus, b79e1ce | yes |
+| TRELLIS_COMB (LUTs) | about 48,800 (58%) | 51,925 (62.1%) | runs/pnr run 10, 62fb93b | no |
+| DP16KD (EBR) | 124 (60%) | 199 of 208 (96%) | runs/pnr run 10, 62fb93b | no |
+| PLLs, pins | 4, about 170 of 259 | 4 of 4, 174 (10 of 56 DCCA) | runs/pnr run 10, 62fb93b | yes |
+| gating engine out of context | 120 MHz | 126.8 and 124.5 MHz on seeds 1 and 2 (8,510 LUT-equivalents) | runs/engine_ooc run 24, 62fb93b | yes |
+| memory system out of context | 178 MHz | 185.8 and 187.3 MHz, not run again since (known issue 9) | runs/mem_ooc, 7405145 | no |
+| transmit port out of context | 165 MHz | 176.4 MHz on seed 1; earlier 172.4 and 181.4 MHz (5769152) | runs/tx_ooc, 62fb93b | yes |
+| receive port out of context | 165 MHz | 177.7 and 183.4 MHz, not run again since (known issue 9) | runs/rx_ooc, 42f346e | no |
+| Full device, every clock | all met on the committed seed and one of three others | no seed meets every clock (known issue 1); seed 1 misses clk_tx (118.9), clk_gate (81.3) and rx_clk[0] (121.7) | runs/pnr run 10, 62fb93b | no |
+| Full device, hold | no violation | 0 violations within each clock on seeds 1 to 3 of run 10; nothing checked between two PLL outputs | runs/pnr run 10, 62fb93b | no |
+| Crossings in the routed delays | every crossing listed and bounded | seeds 1 and 2 pass (4,122 timed paths); seed 3 fails on the engine report FIFO's reset crossing (9.90 ns against 7.5) | make crossings on run 10, 62fb93b | no |
+| Bridge pins in the routed delays | every side of the bridge budget positive | passes on seeds 1 to 3 of run 10; seed 1: input setup +0.83, input hold +0.70, output setup +1.12, output hold +1.72 ns, on assumed buffer and clock tree delays | make bridge-timing on run 10, 62fb93b | yes |
+| Line coverage | 90% | 94.4% (4,152 of 4,400 lines) over 44 cases, 43 passing and eviction_rate listed | make coverage, 62fb93b | yes |
+| Smoke case on the synthesized netlist | pass | pass (no delays, RTL clock models) | make netlist-smoke, 62fb93b | yes |
+| Four-state Icarus run | no unknown control output after reset | 0 unknown control outputs | make icarus, 62fb93b | yes |
 | Rate runs (make rate) | stated rates | rate_line 222,750 and 222,500 frames a second against 230,000 (listed); rate_line_fast_dut and dut_latency_sweep pass | the long cases three at a time, 3dd9f40 | no |
-| Bitstream | packs | packs (a run that misses timing) | make bit on runs/pnr run 8 seed 1, 8977778 | yes |
+| Bitstream | packs | packs (a run that misses timing) | make bit on runs/pnr run 10 seed 1, 62fb93b | yes |
 
 ## Known issues
 
@@ -96,30 +98,32 @@ listed there, under Limits, and repeated here only where a test shows them.
 
 Targets not met:
 
-1. Timing is not met on the full device. In run 8 (8977778) seed 1 misses
-   only clk_tx (124.7 MHz against 125) and clk_mem (93.9 MHz), and in run 7
-   (3dd9f40) seed 4 misses only clk_tx (112.7) and rx_clk[0] (122.5). No
-   seed meets every clock, and the seeds differ widely. The worst paths come
-   from the placement more than from the logic: the static placer leaves a
-   few hundred flip-flops more than 25 tiles from every cell they connect
-   to, mostly at the corners of the die. flow/pnr_fixup.py moves them back
-   between placement and routing, which raised clk_tx by 24 to 42 MHz on the
-   placements of run 6, but it cannot move a flop whose reset is made in
-   logic when no slice near its logic is free of other resets, and such
-   flops set clk_mem in run 8. It also leaves a synchronizer's last stage
-   with its chain. The seeds that start with the most stranded flops route
-   slowest and worst. In run 8 seed 1 the reset crossing of engine A's
-   report FIFO takes 8.01 ns against the plan's 7.5 ns, so `make crossings`
-   fails there. The heap placer was slower on most clocks, and a floorplan
-   did not place in three tries.
+1. Timing is not met on the full device. In run 10 (62fb93b) no seed meets
+   every clock: seed 1 misses clk_tx (118.9 MHz against 125), clk_gate
+   (81.3 against 90) and rx_clk[0] (121.7), seed 2 clk_tx (103.5), clk_mem
+   (119.3) and rx_clk[1] (104.7), and seed 3 clk_tx (118.1) and clk_mem
+   (82.4). Seed 4 placed poorly and was still routing when these figures were written. Run 8 (8977778) seed 1, before the mends,
+   missed only clk_tx (124.7) and clk_mem (93.9). The seeds differ widely,
+   and the worst paths come from the placement more than from the logic:
+   the static placer leaves a few hundred flip-flops more than 25 tiles
+   from every cell they connect to, mostly at the corners of the die.
+   flow/pnr_fixup.py moves them back between placement and routing, which
+   raised clk_tx by 24 to 42 MHz on the placements of run 6, but it cannot
+   move a flop whose reset is made in logic when no slice near its logic is
+   free of other resets, and such flops set clk_gate on run 10 seed 1 and
+   clk_mem on seed 3. It also leaves a synchronizer's last stage with its
+   chain. On run 10 seed 3, as on run 8 seed 1, the reset crossing of
+   engine A's report FIFO takes 9.90 ns against the plan's 7.5 ns, so `make
+   crossings` fails there. The heap placer was slower on most clocks, and a
+   floorplan did not place in three tries.
 2. Block RAM is 199 of 208 EBR (96%) against the requirement's 124. The flow
    entry is 422 bits (47 EBR per engine) and each engine has 60 EBR. With the
    upgrade's 28 EBR the device would need 227, so the upgrade does not fit.
    A study of savings that keep every gating rule exact (specification,
    Resources) reaches about 170 EBR for about 2,600 LUTs, which would fit
    the upgrade but not the requirement's 124. None of it is built.
-3. The design has 51,733 TRELLIS_COMB (runs/pnr run 8) against the
-   requirement's about 48,800, 2,900 (6%) over. The loop forwarding added
+3. The design has 51,925 TRELLIS_COMB (runs/pnr run 10) against the
+   requirement's about 48,800, 3,100 (6%) over. The loop forwarding added
    about 1,800 in the two engines (run 6). With the upgrade's 9,400 LUTs the device
    would be at 73% against the 70% that the requirements expect.
 4. The long case rate_line sends 222,750 frames a second per port against the
@@ -146,8 +150,8 @@ Checks not yet complete:
    analysis between two outputs of one PLL or into a clock made through a
    LUT (runs/flow_checks).
 8. The netlist smoke case runs without delays, on the RTL's clock
-   and PLL models, and only the smoke case. The crossing check ran on run 8
-   seed 1 and run 7 seed 4 only. The order of writes and reads in the 50 block
+   and PLL models, and only the smoke case. The crossing check ran on the
+   seeds of run 10, run 8 seed 1 and run 7 seed 4 only. The order of writes and reads in the 50 block
    RAMs with two clocks rests on the clock and reset plan's arguments, not
    on a timed path, and a reset synchronizer's bound is an absolute delay
    standing in for the skew between its flops.
@@ -156,7 +160,10 @@ Checks not yet complete:
    of them as a cleared copy that stage 3 ORs in). That the two are the
    same is argued, not checked. The loop model also leaves out the check
    step, the read-ahead flag, the eviction lists, the sweep and the
-   acknowledgment direction (the formal models document).
+   acknowledgment direction (the formal models document). The memory system
+   and the receive port changed after their last out-of-context runs and
+   were not timed alone again (their runs need stand-ins for the I/O cells,
+   which are not in the tree).
 10. No top-level case checks the status packet's fill-error bits. The unit
     testbenches of the memory system and the bridge do, and the wiring
     between them was checked by hand in a smoke run with one bad CRC.
@@ -167,7 +174,12 @@ Interface budgets with assumed figures:
     delay, which the tools do not report; the delay (80 DELAYG steps) and
     the nibble pairing are set for no insertion delay. This must be measured
     or taken from the device's data before the receive timing is trusted.
-12. The bridge input path has an estimated 0.2 ns of margin at 100 MHz.
+12. The bridge budget takes the FPGA's fabric delays from the routed run,
+    but nextpnr gives the I/O buffers and the global clock tree no delay.
+    The output buffer (1.0 to 2.5 ns) and a clock tree of 0 ns are assumed
+    figures, as are the bridge chip's. A clock tree slower than assumed
+    takes its delay off the input hold (+0.70 ns on run 10 seed 1), so the
+    tree delay must be measured before the bridge timing is trusted.
 13. The SDRAM window at 117 degrees leaves 0.16 to 0.24 ns of setup margin
     on assumed figures (doc/sdram_budget.rst). Out of context the block RAM
     outputs of the readers and drain engines reach their registers with
@@ -184,12 +196,14 @@ Weaknesses found and left:
     256 but the model passes it with a queue of 64, so the case shows only a
     deep queue. The model's queue holds 16 records with its head, the
     design's 16 behind it.
-15. A flow joins its port's eviction list only when a sweep step sees its
-    timer running, so within one sweep the list is in flow order, a flow can
-    be evicted up to 1 ms after its timer starts, and with a timeout of 1 ms
-    nothing is ever evicted. A port short of slots cannot evict a flow whose
-    timer runs on the other port. Stale entries are skipped one per 16
-    cycles, up to 364 us behind 2,047 of them; no test covers that.
+15. Every flow that waits is listed once on its port's eviction list until
+    eviction reaches it, so stale entries build up over a long run, and the
+    slow case of 2,047 stale entries (364 us of skipping) is more likely than
+    when flows were listed at the sweep. No test covers that. A flow's place
+    in the list is its first timer start since it last left the list, the
+    timer itself still counts from the sweep, and PEEK_STATE's timer bits
+    show the sweep's view. A port short of slots cannot evict a flow whose
+    timer runs on the other port.
 16. A stalled flow can hold a full replay reader for about 1.8 ms, and up to
     its timeout if the read-ahead is not full when a sweep pass begins.
     Records behind the stamp cursor keep counting as read-ahead until the
@@ -240,9 +254,57 @@ Weaknesses found and left:
     does.
 30. The mutant targets of the engine and transmit unit testbenches
     (`make -C tb/unit/engine mutants`, `make -C tb/unit/tx mutants`) run by
-    hand, not in CI. The engine set takes about 8 minutes on four cores.
+    hand, not in CI. On 62fb93b all 8 engine mutants and all 3 transmit
+    mutants were caught. The engine set takes about 8 minutes on four cores.
 31. In flow/pnr_fixup.py the rule that a flop moved with its LUT takes its
     data from that LUT rests on the script's own final check, because
     nextpnr's site check does not require it. Its threshold of 16 users for
     a wide net was not tuned, and its unit tests still pass on a copy that
     skips the check of the sites a move leaves behind.
+32. A host that stops draining one capture ring holds back its whole pair
+    once 22 reports wait in the engine's report queue: decisions, sweeps,
+    evictions and the clear step stop until the ring has room, and a report
+    for the other port of the pair waits behind those of the full ring. A
+    link that goes down and up again while the reports wait is not reported.
+33. When PLL_TX loses lock the timestamp counter restarts at 0, a jump that
+    its Gray-coded copies in clk_mem, clk_gate and rx_clk can show as a
+    mixed value for a cycle, so a report written then can carry a wrong
+    time. No case covers a lock loss of PLL_TX, and the simulation check in
+    tgen_gray_sync would stop such a run.
+34. A clk_mem reset drops every drain packet that the bridge had gathered
+    but not started, so it can lose the end of an earlier, whole block as
+    well as the block it cut. That the host's DOMAIN_STATUS read of the
+    reset orders the cut rests on the reset's asynchronous path settling
+    within a clk_host cycle, which is not timed. One fill word of the old
+    session may still sit in the bridge's output register at the reset and
+    make the next fill block fail its check. No test covers that.
+35. Capture block numbers restart at 0 after a clk_mem reset, so the host
+    cannot see the block that a reset cut as a gap in the numbers.
+36. A flow with an empty end whose other end sends a record with ACK set
+    never finishes. That record waits for the opposite offset, which is
+    never learned, with no timer and no report. generation_overlap leaves
+    ACK off such a FIN for that reason.
+37. The walk steps over a record of an older generation. With the
+    superseding rule no stream decision puts such a record behind a newer
+    one, so no test or model scenario reaches the step. The message model
+    has no free entries or markers, so the rule that a free entry parks a
+    record behind its port's parked records is checked only by the engine
+    unit test and generation_overlap. A free entry whose port holds a newer
+    generation's marker at its head with older records behind it waits with
+    no timer. It needs a host ordering error.
+38. The reference model opens a flow on any first record of a free index,
+    an empty-end marker included, where the engine opens only on a flow
+    start. No case depends on the difference.
+39. The engine grants up to 19 slots ahead of an idle reader and evicts
+    until that FIFO is full, where the reference model evicts only while the
+    reader still has records, so the design can evict a few flows more than
+    the model predicts. eviction_slots claims at least 16 of the 40 oldest
+    flows.
+40. read_ahead_one reads READ_AHEAD_LIMIT back as 2 but did not reproduce
+    the stall of a limit of 1 at the top level. The engine unit test does.
+41. A short link drop while the link reporter waits for a full capture ring
+    is not reported, as the specification's rule for drops that end before
+    the reporter is served allows.
+42. The fill credit count now reaches clk_host through a one-entry
+    asynchronous FIFO, about three cycles of each clock, and the credit-loop
+    table of the host bridge document does not count them.

@@ -356,3 +356,27 @@ arithmetic on the entry (seeds 2 to 4), each with 6.0 to 6.6 ns of its
 23c seed 3: Info: Max frequency for clock 'clk': 122.99 MHz (PASS at 120.00 MHz)
 23c seed 4: Info: Max frequency for clock 'clk': 121.34 MHz (PASS at 120.00 MHz)
 ```
+
+## Run 24: generation rules, eviction list at timer start, gap base from the frame sent
+
+Commit 62fb93b changes the engine in four places: a decision reads the
+slot metadata of its port's tail and supersedes its own generation when the
+tail is of a newer one, every operation that starts a flow's timer queues
+the flow for eviction from the output register, the eviction step checks
+the head's metadata, and the transmit report carries the frame's end so the
+record length left the slot metadata. Synthesized and placed as in run 22,
+two seeds side by side with four full-device seeds beside them.
+
+| Step | LUT4 | CCU2C | DPR16X4 | LUT-eq | FF | EBR | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|---|
+| 23c | 6,574 | 615 | 168 | 8,476 | 7,889 | 60 | 121.1 | 127.3 |
+| 24 | 6,578 | 630 | 168 | 8,510 | 7,875 | 60 | 126.8 | 124.5 |
+
+Both seeds meet 120 MHz. The worst paths are stage 4 into the stage 5
+register (seed 1, 7.89 ns) and the d = 4 forward's address select into the
+slot metadata RAM (seed 2, 8.03 ns). Seeds 3 and 4 were not run.
+
+```
+24 seed 1: Info: Max frequency for clock 'clk': 126.76 MHz (PASS at 120.00 MHz)
+24 seed 2: Info: Max frequency for clock 'clk': 124.49 MHz (PASS at 120.00 MHz)
+```

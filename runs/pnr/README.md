@@ -1,5 +1,75 @@
 # Place and route of the whole design
 
+## Run 10: the defect mends and the bridge clock phase (62fb93b)
+
+Commit 62fb93b carries the mends of design review rows 48 to 58 and takes
+clk_host from PLL_HOST CLKOS, 2.292 ns ahead of CLKOP (row 59). Synthesis
+gives 34,474 LUT4, 4,600 CCU2C and 199 DP16KD, and nextpnr packs them into
+51,925 TRELLIS_COMB (192 more than run 8) and 52,106 TRELLIS_FF. The four
+seeds ran side by side with the top-level cases and coverage beside them,
+with `PNR_EXTRA=--timing-allow-fail` so that every seed is reported. Seeds
+1 to 3 took 33 minutes. Seed 4's strict legalisation took 27 minutes and
+left a placement of 800,480 in half-perimeter wire length against about
+500,000 on the other seeds, and its router was still working through
+19,300 overused wires after 16 minutes when this record was written. Its
+figures are not in this record. The excerpt of seed 1's report:
+
+    TRELLIS_IO:     174/    365    47%
+          DCCA:      10/     56    17%
+        DP16KD:     199/    208    95%
+       EHXPLLL:       4/      4   100%
+    TRELLIS_FF:   52106/  83640    62%
+  TRELLIS_COMB:   51925/  83640    62%
+    Max frequency for clock '$glbnet$clk_tx': 118.86 MHz (FAIL at 125.00 MHz)
+    Max frequency for clock '$glbnet$clk_gate': 81.33 MHz (FAIL at 90.00 MHz)
+    Max frequency for clock '$glbnet$clk_mem': 135.26 MHz (PASS at 133.33 MHz)
+
+| Clock | Target | Run 8 seed 1 | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|
+| clk_tx | 125 | 124.7 | 118.9 | 103.5 | 118.1 |
+| clk_mem | 133.33 | 93.9 | **135.3** | 119.3 | 82.4 |
+| clk_host | 100 | **130.8** | **118.7** | **119.4** | **103.1** |
+| clk_gate | 90 | **101.0** | 81.3 | **99.0** | **95.8** |
+| rx_clk[0] | 125 | **142.7** | 121.7 | **139.6** | **132.2** |
+| rx_clk[1] | 125 | **128.6** | **129.7** | 104.7 | **151.0** |
+| rx_clk[2] | 125 | **147.1** | **144.3** | **129.6** | **149.9** |
+| rx_clk[3] | 125 | **143.7** | **152.9** | **135.4** | **153.8** |
+| hold violations | 0 | 0 | 0 | 0 | 0 |
+| `make crossings` | pass | fail | pass | pass | fail |
+| `make bridge-timing` | pass | | pass | pass | pass |
+
+No seed meets every clock. The worst paths are of the kinds that runs 7
+and 8 showed, set by where the placer leaves a few flops rather than by
+the new logic. Seed 1 misses clk_gate on a path from engine A's
+report_first at (12,5) through the reset logic of staged_ready at (124,14),
+12.29 ns across the die, and seed 3 misses clk_mem on the capture stager's
+req_valid, whose reset is made in logic, at the corner (124,93). clk_tx is
+set by the builder's read position into the pending store's address (seeds
+2 and 3, 8.5 to 9.7 ns) and by the scheduler's release-set count (seed 1,
+8.41 ns). The fixup moved 275 to 304 flops on each seed and left 36 to 113
+stranded, nearly all with a nearer site that was not free.
+
+`make crossings` passes on seeds 1 and 2 (4,122 timed paths in 135
+instances). On seed 3 it fails on the reset crossing of engine A's report
+FIFO, 9.90 ns against 7.5 ns, the path that failed on run 8 seed 1.
+`make bridge-timing` passes on every seed. On seed 1 the usb_clk pad reaches
+PLL_HOST CLKI in 2.935 to 3.127 ns, the clock reaches the bridge flops 0.097
+to 0.399 ns after the pin edge, and the sides come out at +0.825 ns input
+setup, +0.698 ns input hold, +1.120 ns output setup and +1.720 ns output hold
+at the bridge, on the budget's assumed figures for the bridge chip, the
+output buffers and the clock tree. `make bit` packs seed 1. The placement
+picture (placement.png) is seed 1's.
+
+## Run 9: run 8 seed 1 again, for the bridge figures (6d314a9)
+
+Seed 1 on the RTL of 6d314a9 on a new machine gave the same figures as run
+8 seed 1 to the last digit (clk_tx 124.73 MHz, clk_mem 93.88 MHz), so
+placement and routing repeat exactly for a given netlist and seed. Its SDF
+gave the first routed bridge figures: with clk_host on CLKOP the clock
+reached the bridge flops 2.389 to 2.691 ns after the pin edge, and the
+input hold came out at -1.599 ns (setup +2.995 ns). That led to the CLKOS
+phase of run 10. `make crossings` failed as on run 8.
+
 ## Run 8: receive parser input register, registered scheduler reset, wider fixup (8977778)
 
 Commit b79e1ce registers the MAC's output ahead of each receive parser and

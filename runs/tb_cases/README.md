@@ -20,6 +20,30 @@ lint, pytest, the unit testbenches, synthesis, pack and the planted faults.
 The smoke case is one of them, so it no longer runs on its own in CI. The
 long cases (`--list-long`) stay in `make rate`.
 
+## Short cases at 62fb93b
+
+62fb93b mends the defects of rows 48 to 58 of the design review and adds a
+case or a unit test for each, written from the specification against the
+RTL of 86ad92f, where each failed. `flow/tb_cases.sh all` on 62fb93b, six
+at a time beside four place-and-route seeds, ran the 44 short cases:
+
+    case eviction_rate: fail (listed miss, 514 violation(s) from the checker, 193 s)
+    tb cases: 43 passed, 0 failed, 1 listed misses, 0 listed but passing
+
+| Case or unit test | Defect | Before (86ad92f) | After (62fb93b) |
+|---|---|---|---|
+| tb/unit/rx, one response per request | rx counter read answered twice | 19 errors, e.g. "FRAMES after power-up read got 2 responses" | pass |
+| link_rx_clock | link follows the receive reset the wrong way | 55 claims, e.g. "p0r89 left while the link was down", no kind 6 report | pass (96 s) |
+| capture_ring_full | full capture ring drops at the writer | no overflow report, 161 records missing, timeout report lost | pass (116 s) |
+| eviction_slots, engine unit "eviction at timer start" | no eviction before a sweep pass | 0 flows evicted; first eviction 1,442 cycles after the port ran short | pass (94 s); 16 flows, the first 43 cycles after |
+| tb/unit/mem, SYN as the last record | SYN held for a record behind it | 3 SYNs not passed on within 3,000 cycles | pass |
+| order_gap_sent | gap counted from the recorded length | 5 records early, e.g. 128 ns after the ACK where 168 ns were due | pass |
+| read_ahead_one, engine unit "read-ahead floor" | limit of 1 stops the port | limit reads back 1; unit test reads 1 of 8 records | pass (65 s) |
+| generation_overlap, engine unit "generations" | two generations in one list | 14 violations, records never sent, no superseded report | pass (75 s) |
+| long_header, tb/unit/tx long headers | stale TCP header bytes | 26 violations (wrong bytes and checksums); 21 unit errors | pass |
+| tb/unit/common, Gray step check | credit count jumps on a Gray bus | the check fires at every arm and clk_mem reset in smoke and reset_mem | no Gray source jumps |
+| reset_mem_drain | clk_mem reset and the gathered block | a block with a bad CRC, three flows without their report | pass (95 s) |
+
 ## Short cases at ef4375a
 
 ef4375a bounds the stream queue, flushes the schedulers on a session abort
