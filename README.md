@@ -65,13 +65,13 @@ back.
 | Item | Target | Result | Run, commit | Met |
 |---|---|---|---|---|
 | Every unit at full size (4 ports, 2 pairs of 2,048 flows, 256 slots a port) | whole design | built | rtl/, 62fb93b | yes |
-| Short top-level cases against the reference model (44, in CI) | pass | 43 pass; eviction_rate listed | flow/tb_cases.sh all, 62fb93b (runs/tb_cases) | no |
+| Short top-level cases against the reference model (44, in CI) | pass | 43 pass; eviction_rate listed | .ci/run on a clean clone, 0fd54d9 (runs/tb_cases) | no |
 | Model-check counterexamples as tests | each runs | all 10 run, each seen to fail on a broken rule | tests/cases/formal_*, 9147cfc | yes |
-| Lint (Verilator -Wall with the waivers in the Makefile, Yosys read_slang) | clean | clean | .ci/run, e83968e | yes |
-| Unit testbenches (common, host, mac, rx, tx, mem, engine) | pass | pass | .ci/run, e83968e | yes |
-| Planted faults (flow/faults.csv) | each caught | 8 of 8 caught (one in the pin table, one in the PLL settings) | .ci/run, e83968e | yes |
+| Lint (Verilator -Wall with the waivers in the Makefile, Yosys read_slang) | clean | clean | .ci/run on a clean clone, 0fd54d9 | yes |
+| Unit testbenches (common, host, mac, rx, tx, mem, engine) | pass | pass | .ci/run on a clean clone, 0fd54d9 | yes |
+| Planted faults (flow/faults.csv) | each caught | 7 of 7 with their line caught (one in the pin table, one in the PLL settings); row 7's line had moved to 435, and the row was moved with it and caught alone (`flow/faults.py --run --only 7`) | .ci/run on a clean clone, 0fd54d9 | yes |
 | Murphi models (make model) | no error, mutants caught | pass; message model 90,503 states in 4 s, loop model 6.76 million states in 70 s on four threads, all 14 variants caught | make model, 62fb93b | yes |
-| CI run time | about 20 min | 1,150 s (19 min 10 s), with four place-and-route seeds beside it | .ci/run on a clean clone, e83968e | yes |
+| CI run time | about 20 min | 556 s (9 min 16 s), the 44 short cases seven at a time | .ci/run on a clean clone with an empty HOME, 0fd54d9 | yes |
 | TRELLIS_COMB (LUTs) | about 48,800 (58%) | 51,925 (62.1%) | runs/pnr run 10, 62fb93b | no |
 | DP16KD (EBR) | 124 (60%) | 199 of 208 (96%) | runs/pnr run 10, 62fb93b | no |
 | PLLs, pins | 4, about 170 of 259 | 4 of 4, 174 (10 of 56 DCCA) | runs/pnr run 10, 62fb93b | yes |
@@ -80,9 +80,9 @@ back.
 | transmit port out of context | 165 MHz | 176.4 MHz on seed 1; earlier 172.4 and 181.4 MHz (5769152) | runs/tx_ooc, 62fb93b | yes |
 | receive port out of context | 165 MHz | 177.7 and 183.4 MHz, not run again since (known issue 9) | runs/rx_ooc, 42f346e | no |
 | Full device, every clock | all met on the committed seed and one of three others | no seed meets every clock (known issue 1); seed 1 misses clk_tx (118.9), clk_gate (81.3) and rx_clk[0] (121.7) | runs/pnr run 10, 62fb93b | no |
-| Full device, hold | no violation | 0 violations within each clock on seeds 1 to 3 of run 10; nothing checked between two PLL outputs | runs/pnr run 10, 62fb93b | no |
-| Crossings in the routed delays | every crossing listed and bounded | seeds 1 and 2 pass (4,122 timed paths); seed 3 fails on the engine report FIFO's reset crossing (9.90 ns against 7.5) | make crossings on run 10, 62fb93b | no |
-| Bridge pins in the routed delays | every side of the bridge budget positive | passes on seeds 1 to 3 of run 10; seed 1: input setup +0.83, input hold +0.70, output setup +1.12, output hold +1.72 ns, on assumed buffer and clock tree delays | make bridge-timing on run 10, 62fb93b | yes |
+| Full device, hold | no violation | 0 violations within each clock on every seed of run 10; nothing checked between two PLL outputs | runs/pnr run 10, 62fb93b | no |
+| Crossings in the routed delays | every crossing listed and bounded | seeds 1 and 2 pass (4,122 timed paths); seed 3 fails on the engine report FIFO's reset crossing (9.90 ns against 7.5) and seed 4 on a register request FIFO's (8.46 ns against 8.0) | make crossings on run 10, 62fb93b | no |
+| Bridge pins in the routed delays | every side of the bridge budget positive | passes on every seed of run 10; seed 1: input setup +0.83, input hold +0.70, output setup +1.12, output hold +1.72 ns, on assumed buffer and clock tree delays | make bridge-timing on run 10, 62fb93b | yes |
 | Line coverage | 90% | 94.4% (4,152 of 4,400 lines) over 44 cases, 43 passing and eviction_rate listed | make coverage, 62fb93b | yes |
 | Smoke case on the synthesized netlist | pass | pass (no delays, RTL clock models) | make netlist-smoke, 62fb93b | yes |
 | Four-state Icarus run | no unknown control output after reset | 0 unknown control outputs | make icarus, 62fb93b | yes |
@@ -102,8 +102,9 @@ Targets not met:
    every clock: seed 1 misses clk_tx (118.9 MHz against 125), clk_gate
    (81.3 against 90) and rx_clk[0] (121.7), seed 2 clk_tx (103.5), clk_mem
    (119.3) and rx_clk[1] (104.7), and seed 3 clk_tx (118.1) and clk_mem
-   (82.4). Seed 4 placed poorly and was still routing when these figures were written. Run 8 (8977778) seed 1, before the mends,
-   missed only clk_tx (124.7) and clk_mem (93.9). The seeds differ widely,
+   (82.4). Seed 4 placed poorly and misses every clock. Run 8 (8977778)
+   seed 1, before the mends, missed only clk_tx (124.7) and clk_mem (93.9).
+   The seeds differ widely,
    and the worst paths come from the placement more than from the logic:
    the static placer leaves a few hundred flip-flops more than 25 tiles
    from every cell they connect to, mostly at the corners of the die.
@@ -113,8 +114,9 @@ Targets not met:
    free of other resets, and such flops set clk_gate on run 10 seed 1 and
    clk_mem on seed 3. It also leaves a synchronizer's last stage with its
    chain. On run 10 seed 3, as on run 8 seed 1, the reset crossing of
-   engine A's report FIFO takes 9.90 ns against the plan's 7.5 ns, so `make
-   crossings` fails there. The heap placer was slower on most clocks, and a
+   engine A's report FIFO takes 9.90 ns against the plan's 7.5 ns, and on
+   seed 4 that of receive port 3's register request FIFO 8.46 ns against
+   8.0 ns, so `make crossings` fails there. The heap placer was slower on most clocks, and a
    floorplan did not place in three tries.
 2. Block RAM is 199 of 208 EBR (96%) against the requirement's 124. The flow
    entry is 422 bits (47 EBR per engine) and each engine has 60 EBR. With the

@@ -10,9 +10,8 @@ seeds ran side by side with the top-level cases and coverage beside them,
 with `PNR_EXTRA=--timing-allow-fail` so that every seed is reported. Seeds
 1 to 3 took 33 minutes. Seed 4's strict legalisation took 27 minutes and
 left a placement of 800,480 in half-perimeter wire length against about
-500,000 on the other seeds, and its router was still working through
-19,300 overused wires after 16 minutes when this record was written. Its
-figures are not in this record. The excerpt of seed 1's report:
+500,000 on the other seeds, and it finished after 57 minutes, missing every
+clock. The excerpt of seed 1's report:
 
     TRELLIS_IO:     174/    365    47%
           DCCA:      10/     56    17%
@@ -24,19 +23,19 @@ figures are not in this record. The excerpt of seed 1's report:
     Max frequency for clock '$glbnet$clk_gate': 81.33 MHz (FAIL at 90.00 MHz)
     Max frequency for clock '$glbnet$clk_mem': 135.26 MHz (PASS at 133.33 MHz)
 
-| Clock | Target | Run 8 seed 1 | Seed 1 | Seed 2 | Seed 3 |
-|---|---|---|---|---|---|
-| clk_tx | 125 | 124.7 | 118.9 | 103.5 | 118.1 |
-| clk_mem | 133.33 | 93.9 | **135.3** | 119.3 | 82.4 |
-| clk_host | 100 | **130.8** | **118.7** | **119.4** | **103.1** |
-| clk_gate | 90 | **101.0** | 81.3 | **99.0** | **95.8** |
-| rx_clk[0] | 125 | **142.7** | 121.7 | **139.6** | **132.2** |
-| rx_clk[1] | 125 | **128.6** | **129.7** | 104.7 | **151.0** |
-| rx_clk[2] | 125 | **147.1** | **144.3** | **129.6** | **149.9** |
-| rx_clk[3] | 125 | **143.7** | **152.9** | **135.4** | **153.8** |
-| hold violations | 0 | 0 | 0 | 0 | 0 |
-| `make crossings` | pass | fail | pass | pass | fail |
-| `make bridge-timing` | pass | | pass | pass | pass |
+| Clock | Target | Run 8 seed 1 | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| clk_tx | 125 | 124.7 | 118.9 | 103.5 | 118.1 | 90.3 |
+| clk_mem | 133.33 | 93.9 | **135.3** | 119.3 | 82.4 | 126.3 |
+| clk_host | 100 | **130.8** | **118.7** | **119.4** | **103.1** | 74.8 |
+| clk_gate | 90 | **101.0** | 81.3 | **99.0** | **95.8** | 87.7 |
+| rx_clk[0] | 125 | **142.7** | 121.7 | **139.6** | **132.2** | 76.4 |
+| rx_clk[1] | 125 | **128.6** | **129.7** | 104.7 | **151.0** | 103.5 |
+| rx_clk[2] | 125 | **147.1** | **144.3** | **129.6** | **149.9** | 100.3 |
+| rx_clk[3] | 125 | **143.7** | **152.9** | **135.4** | **153.8** | 105.2 |
+| hold violations | 0 | 0 | 0 | 0 | 0 | 0 |
+| `make crossings` | pass | fail | pass | pass | fail | fail |
+| `make bridge-timing` | pass | | pass | pass | pass | pass |
 
 No seed meets every clock. The worst paths are of the kinds that runs 7
 and 8 showed, set by where the placer leaves a few flops rather than by
@@ -51,8 +50,9 @@ stranded, nearly all with a nearer site that was not free.
 
 `make crossings` passes on seeds 1 and 2 (4,122 timed paths in 135
 instances). On seed 3 it fails on the reset crossing of engine A's report
-FIFO, 9.90 ns against 7.5 ns, the path that failed on run 8 seed 1.
-`make bridge-timing` passes on every seed. On seed 1 the usb_clk pad reaches
+FIFO, 9.90 ns against 7.5 ns, the path that failed on run 8 seed 1, and on
+seed 4 on the reset crossing of receive port 3's register request FIFO,
+8.46 ns against 8.0 ns. `make bridge-timing` passes on every seed. On seed 1 the usb_clk pad reaches
 PLL_HOST CLKI in 2.935 to 3.127 ns, the clock reaches the bridge flops 0.097
 to 0.399 ns after the pin edge, and the sides come out at +0.825 ns input
 setup, +0.698 ns input hold, +1.120 ns output setup and +1.720 ns output hold
@@ -416,15 +416,15 @@ lists added 8 EBR.
 
 | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| clk_tx | 125 | 94.7 | 100.2 | 108.9 | 110.5 |
-| clk_mem | 133.33 | 123.6 | 118.8 | 113.0 | 117.7 |
-| clk_host | 100 | 102.7 | 114.2 | 112.4 | 113.9 |
-| clk_gate | 90 | 84.0 | 79.2 | 83.1 | 89.5 |
-| rx_clk[0] | 125 | 117.5 | 126.3 | 94.7 | 124.6 |
-| rx_clk[1] | 125 | 117.3 | 115.5 | 93.7 | 123.4 |
-| rx_clk[2] | 125 | 118.7 | 134.2 | 134.6 | 145.2 |
-| rx_clk[3] | 125 | 113.3 | 131.3 | 118.6 | 114.7 |
-| hold violations | 0 | 0 | 0 | 0 | 0 |
+| clk_tx | 125 | 94.7 | 100.2 | 108.9 | 110.5 | 90.3 |
+| clk_mem | 133.33 | 123.6 | 118.8 | 113.0 | 117.7 | 126.3 |
+| clk_host | 100 | 102.7 | 114.2 | 112.4 | 113.9 | 74.8 |
+| clk_gate | 90 | 84.0 | 79.2 | 83.1 | 89.5 | 87.7 |
+| rx_clk[0] | 125 | 117.5 | 126.3 | 94.7 | 124.6 | 76.4 |
+| rx_clk[1] | 125 | 117.3 | 115.5 | 93.7 | 123.4 | 103.5 |
+| rx_clk[2] | 125 | 118.7 | 134.2 | 134.6 | 145.2 | 100.3 |
+| rx_clk[3] | 125 | 113.3 | 131.3 | 118.6 | 114.7 | 105.2 |
+| hold violations | 0 | 0 | 0 | 0 | 0 | 0 |
 
 Every seed misses clk_tx, clk_mem and clk_gate. Hold shows no violation, but
 nextpnr checks hold only within one clock (runs/flow_checks). The bitstream
