@@ -76,9 +76,9 @@ back.
 | DP16KD (EBR) | 124 (60%) | 199 of 208 (96%) | runs/pnr run 10, 62fb93b | no |
 | PLLs, pins | 4, about 170 of 259 | 4 of 4, 174 (10 of 56 DCCA) | runs/pnr run 10, 62fb93b | yes |
 | gating engine out of context | 120 MHz | 126.8 and 124.5 MHz on seeds 1 and 2 (8,510 LUT-equivalents) | runs/engine_ooc run 24, 62fb93b | yes |
-| memory system out of context | 178 MHz | 185.8 and 187.3 MHz, not run again since (known issue 9) | runs/mem_ooc, 7405145 | no |
+| memory system out of context | 178 MHz | 185.8 and 187.3 MHz, not run again since (known issue 8) | runs/mem_ooc, 7405145 | no |
 | transmit port out of context | 165 MHz | 176.4 MHz on seed 1; earlier 172.4 and 181.4 MHz (5769152) | runs/tx_ooc, 62fb93b | yes |
-| receive port out of context | 165 MHz | 177.7 and 183.4 MHz, not run again since (known issue 9) | runs/rx_ooc, 42f346e | no |
+| receive port out of context | 165 MHz | 177.7 and 183.4 MHz, not run again since (known issue 8) | runs/rx_ooc, 42f346e | no |
 | Full device, every clock | all met on the committed seed and one of three others | no seed meets every clock (known issue 1); seed 1 misses clk_tx (118.9), clk_gate (81.3) and rx_clk[0] (121.7) | runs/pnr run 10, 62fb93b | no |
 | Full device, hold | no violation | 0 violations within each clock on every seed of run 10; nothing checked between two PLL outputs | runs/pnr run 10, 62fb93b | no |
 | Crossings in the routed delays | every crossing listed and bounded | seeds 1 and 2 pass (4,122 timed paths); seed 3 fails on the engine report FIFO's reset crossing (9.90 ns against 7.5) and seed 4 on a register request FIFO's (8.46 ns against 8.0) | make crossings on run 10, 62fb93b | no |
@@ -156,16 +156,16 @@ Checks not yet complete:
    seeds of run 10, run 8 seed 1 and run 7 seed 4 only. The order of writes and reads in the 50 block
    RAMs with two clocks rests on the clock and reset plan's arguments, not
    on a timed path, and a reset synchronizer's bound is an absolute delay
-   standing in for the skew between its flops.
+   standing in for the skew between its flops. The memory system
+   and the receive port changed after their last out-of-context runs and
+   were not timed alone again (their runs need stand-ins for the I/O cells,
+   which are not in the tree).
 9. The loop model takes the forwards for distances 5 and 6 as two sources
    in stage 3, while the RTL takes them at the entry register's input (one
    of them as a cleared copy that stage 3 ORs in). That the two are the
    same is argued, not checked. The loop model also leaves out the check
    step, the read-ahead flag, the eviction lists, the sweep and the
-   acknowledgment direction (the formal models document). The memory system
-   and the receive port changed after their last out-of-context runs and
-   were not timed alone again (their runs need stand-ins for the I/O cells,
-   which are not in the tree).
+   acknowledgment direction (the formal models document).
 10. No top-level case checks the status packet's fill-error bits. The unit
     testbenches of the memory system and the bridge do, and the wiring
     between them was checked by hand in a smoke run with one bad CRC.

@@ -417,3 +417,15 @@ for four ports against the requirement's 8,800.
 
 No run was made inside the full device, and the block RAM's clock-to-output
 is not part of this out-of-context timing.
+
+## Run at 62fb93b
+
+The builder sends zeros beyond a record's 32 TCP header bytes when it has
+no extension, and the transmit report carries the frame's end as built.
+Seed 1 alone, with the full-device seeds beside it, met the target:
+
+```
+Info: Max frequency for clock 'clk': 176.37 MHz (PASS at 165.00 MHz)
+```
+
+Seed 2 was not run.
