@@ -14,8 +14,8 @@ miss. A case that is not generated, leaves no verdict, crashes, runs past
 checker fails whether it is listed or not. The log tails of every such
 failure are printed.
 
-`make ci` now runs every short case (`python3 -m tgen_model.case --list`,
-35 cases) with `make tb-cases`, five at a time, in the background beside
+`make ci` runs every short case (`python3 -m tgen_model.case --list`, 44
+cases at 62fb93b) with `make tb-cases`, seven at a time, in the background beside
 lint, pytest, the unit testbenches, synthesis, pack and the planted faults.
 The smoke case is one of them, so it no longer runs on its own in CI. The
 long cases (`--list-long`) stay in `make rate`.
