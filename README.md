@@ -86,7 +86,7 @@ back.
 | Line coverage | 90% | 94.4% (4,152 of 4,400 lines) over 44 cases, 43 passing and eviction_rate listed | make coverage, 62fb93b | yes |
 | Smoke case on the synthesized netlist | pass | pass (no delays, RTL clock models) | make netlist-smoke, 62fb93b | yes |
 | Four-state Icarus run | no unknown control output after reset | 0 unknown control outputs | make icarus, 62fb93b | yes |
-| Rate runs (make rate) | stated rates | rate_line 222,750 and 222,500 frames a second against 230,000 (listed); rate_line_fast_dut and dut_latency_sweep pass | the long cases three at a time, 3dd9f40 | no |
+| Rate runs (make rate) | stated rates | rate_line 222,750 and 222,500 frames a second against 230,000 (listed); rate_line_fast_dut and dut_latency_sweep pass | make rate, the long cases three at a time, 62fb93b | no |
 | Bitstream | packs | packs (a run that misses timing) | make bit on runs/pnr run 10 seed 1, 62fb93b | yes |
 
 ## Known issues
@@ -128,7 +128,7 @@ Targets not met:
    requirement's about 48,800, 3,100 (6%) over. The loop forwarding added
    about 1,800 in the two engines (run 6). With the upgrade's 9,400 LUTs the device
    would be at 73% against the 70% that the requirements expect.
-4. The long case rate_line sends 222,750 frames a second per port against the
+4. The long case rate_line sends 222,750 frames a second per port (62fb93b) against the
    230,000 that it claims, in the design and in the reference model alike,
    and the two agree on every frame to within 384 ns. Its recording packs
    gated records at line rate with a DUT exactly as fast as the recording, so

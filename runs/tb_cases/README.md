@@ -44,6 +44,11 @@ at a time beside four place-and-route seeds, ran the 44 short cases:
 | tb/unit/common, Gray step check | credit count jumps on a Gray bus | the check fires at every arm and clk_mem reset in smoke and reset_mem | no Gray source jumps |
 | reset_mem_drain | clk_mem reset and the gathered block | a block with a bad CRC, three flows without their report | pass (95 s) |
 
+`make rate` on the same RTL, three at a time, gives the figures of the
+earlier runs: rate_line fails as listed at 222,750 and 222,500 frames a
+second (286 s), and rate_line_fast_dut (277 s) and dut_latency_sweep
+(338 s) pass.
+
 ## Short cases at ef4375a
 
 ef4375a bounds the stream queue, flushes the schedulers on a session abort
