@@ -130,7 +130,7 @@ Targets not met:
    would be at 73% against the 70% that the requirements expect.
 4. The long case rate_line sends 222,750 frames a second per port (62fb93b) against the
    230,000 that it claims, in the design and in the reference model alike,
-   and the two agree on every frame to within 384 ns. Its recording packs
+   and at 3dd9f40 the two agreed on every frame to within 384 ns. Its recording packs
    gated records at line rate with a DUT exactly as fast as the recording, so
    it has no slack. A release falls due a tick or two after its recorded
    place, because the receive clocks are not in phase with clk_tx, loses the
