@@ -65,13 +65,13 @@ back.
 | Item | Target | Result | Run, commit | Met |
 |---|---|---|---|---|
 | Every unit at full size (4 ports, 2 pairs of 2,048 flows, 256 slots a port) | whole design | built | rtl/, 62fb93b | yes |
-| Short top-level cases against the reference model (44, in CI) | pass | 43 pass; eviction_rate listed | .ci/run on a clean clone, 0fd54d9 (runs/tb_cases) | no |
+| Short top-level cases against the reference model (44, in CI) | pass | 43 pass; eviction_rate listed | .ci/run on a clean clone, 41d9c39 (runs/tb_cases) | no |
 | Model-check counterexamples as tests | each runs | all 10 run, each seen to fail on a broken rule | tests/cases/formal_*, 9147cfc | yes |
-| Lint (Verilator -Wall with the waivers in the Makefile, Yosys read_slang) | clean | clean | .ci/run on a clean clone, 0fd54d9 | yes |
-| Unit testbenches (common, host, mac, rx, tx, mem, engine) | pass | pass | .ci/run on a clean clone, 0fd54d9 | yes |
-| Planted faults (flow/faults.csv) | each caught | 7 of 7 with their line caught (one in the pin table, one in the PLL settings); row 7's line had moved to 435, and the row was moved with it and caught alone (`flow/faults.py --run --only 7`) | .ci/run on a clean clone, 0fd54d9 | yes |
+| Lint (Verilator -Wall with the waivers in the Makefile, Yosys read_slang) | clean | clean | .ci/run on a clean clone, 41d9c39 | yes |
+| Unit testbenches (common, host, mac, rx, tx, mem, engine) | pass | pass | .ci/run on a clean clone, 41d9c39 | yes |
+| Planted faults (flow/faults.csv) | each caught | 8 of 8 caught (one in the pin table, one in the PLL settings) | .ci/run on a clean clone, 41d9c39 | yes |
 | Murphi models (make model) | no error, mutants caught | pass; message model 90,503 states in 4 s, loop model 6.76 million states in 70 s on four threads, all 14 variants caught | make model, 62fb93b | yes |
-| CI run time | about 20 min | 556 s (9 min 16 s), the 44 short cases seven at a time | .ci/run on a clean clone with an empty HOME, 0fd54d9 | yes |
+| CI run time | about 20 min | 694 s (11 min 34 s), the 44 short cases seven at a time | .ci/run on a clean clone with an empty HOME, 41d9c39 | yes |
 | TRELLIS_COMB (LUTs) | about 48,800 (58%) | 51,925 (62.1%) | runs/pnr run 10, 62fb93b | no |
 | DP16KD (EBR) | 124 (60%) | 199 of 208 (96%) | runs/pnr run 10, 62fb93b | no |
 | PLLs, pins | 4, about 170 of 259 | 4 of 4, 174 (10 of 56 DCCA) | runs/pnr run 10, 62fb93b | yes |
