@@ -104,4 +104,30 @@ module tgen_engine_free_list (
     end
   end
 
+`ifndef SYNTHESIS
+  // A slot is in the list at most once
+  logic [255:0] listed;
+
+  always @(posedge clk) begin
+    logic [255:0] next_listed;
+
+    next_listed = listed;
+    if (rst || clear) begin
+      next_listed = '0;
+    end else begin
+      if (pop && valid) next_listed[head] = 1'b0;
+      if (first_write) begin
+        if (listed[first_slot]) $error("slot %0d enters the free list twice", first_slot);
+        next_listed[first_slot] = 1'b1;
+      end
+      if (second_write) begin
+        if (listed[second_slot] || (first_write && second_slot == first_slot))
+          $error("slot %0d enters the free list twice", second_slot);
+        next_listed[second_slot] = 1'b1;
+      end
+    end
+    listed <= next_listed;
+  end
+`endif
+
 endmodule

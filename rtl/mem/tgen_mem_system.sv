@@ -381,11 +381,16 @@ module tgen_mem_system
   logic [3:0] record_sent;
 
   for (genvar p = 0; p < 4; p++) begin : g_reader
+    logic reader_abort;
+
+    tgen_reset_copy abort_copy (.clk(clk), .arst(session_abort), .rst(reader_abort));
+
     tgen_replay_reader reader (
       .clk           (clk),
       .rst           (unit_restart[p]),
       .run           (unit_run[p]),
       .clear         (1'b0),
+      .abort         (reader_abort),
       .mask          (replay_mask[p]),
       .committed     (replay_write[p]),
       .read_position (replay_read[p]),

@@ -13,6 +13,7 @@ module tgen_replay_reader
   input  logic                 rst,
   input  logic                 run,
   input  logic                 clear,
+  input  logic                 abort,
 
   // Replay ring
   input  logic [RING_BITS-1:0] mask,
@@ -190,7 +191,7 @@ module tgen_replay_reader
 
   // Store writes, two cycles behind the buffer reads
   always_ff @(posedge clk) begin
-    if (rst || clear) begin
+    if (rst || clear || abort) begin
       copy_issued <= 1'b0;
       issued_word <= '0;
       issued_ext  <= 1'b0;
@@ -249,8 +250,16 @@ module tgen_replay_reader
         endcase
       end
 
-      // Copy sequence
-      case (state)
+      // Copy sequence. A session abort drops the record being copied and
+      // its slots, because the engine rebuilds its free list with them. The
+      // reader restarts before the next session, so the buffer is left as it is.
+      if (abort) begin
+        state      <= IDLE;
+        copy_count <= '0;
+        main_slot  <= '0;
+        ext_slot   <= '0;
+        has_ext    <= 1'b0;
+      end else case (state)
         IDLE: if (run && buffered != 0) state <= TAKE_SLOT;
 
         TAKE_SLOT: if (slot_valid) begin

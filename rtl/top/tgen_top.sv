@@ -339,6 +339,9 @@ module tgen_top
   logic [3:0]       gate_slot_valid, gate_slot_ready, mem_slot_valid, mem_slot_ready;
   logic [3:0][7:0]  gate_slot, mem_slot;
 
+  // Both carry slot numbers, so a session abort empties them along with the
+  // engine's free list. The abort asserts with every engine reset and
+  // releases after it.
   for (genvar port = 0; port < 4; port++) begin : record_crossing
     // The reader writes 16 words into the pending store for every message,
     // which is slower than the round trip of a one-entry crossing
@@ -349,7 +352,7 @@ module tgen_top
       .wr_data  (mem_rec[port]),
       .wr_ready (mem_rec_ready[port]),
       .rd_clk   (clk_gate),
-      .rd_rst   (rst_engine[port / 2]),
+      .rd_rst   (abort_engine[port / 2]),
       .rd_valid (gate_rec_valid[port]),
       .rd_data  (gate_rec[port]),
       .rd_ready (gate_rec_ready[port])
@@ -357,7 +360,7 @@ module tgen_top
 
     tgen_async_fifo #(.WIDTH(8), .DEPTH_LOG2(4)) slot_fifo (
       .wr_clk   (clk_gate),
-      .wr_rst   (rst_engine[port / 2]),
+      .wr_rst   (abort_engine[port / 2]),
       .wr_valid (gate_slot_valid[port]),
       .wr_data  (gate_slot[port]),
       .wr_ready (gate_slot_ready[port]),
@@ -377,10 +380,11 @@ module tgen_top
   logic [3:0]       tx_report_valid, tx_report_ready, gate_report_valid, gate_report_ready;
   tx_report_t [3:0] tx_report, gate_tx_report;
 
+  // These carry slot numbers too and are emptied by a session abort
   for (genvar port = 0; port < 4; port++) begin : transmit_crossing
     tgen_async_fifo #(.WIDTH($bits(handover_t)), .DEPTH_LOG2(4)) handover_fifo (
       .wr_clk   (clk_gate),
-      .wr_rst   (rst_engine[port / 2]),
+      .wr_rst   (abort_engine[port / 2]),
       .wr_valid (gate_handover_valid[port]),
       .wr_data  (gate_handover[port]),
       .wr_ready (gate_handover_ready[port]),
@@ -401,7 +405,7 @@ module tgen_top
       .wr_ready (tx_report_ready[port]),
       .wr_free  (),
       .rd_clk   (clk_gate),
-      .rd_rst   (rst_engine[port / 2]),
+      .rd_rst   (abort_engine[port / 2]),
       .rd_valid (gate_report_valid[port]),
       .rd_data  (gate_tx_report[port]),
       .rd_ready (gate_report_ready[port]),

@@ -551,8 +551,9 @@ task automatic release_loop_fault();
 endtask
 
 // Flow 5 with the even direction learned from its SYN, and the data segment
-// S0 reported sent. Returns the SYN and S0.
-task automatic learned_even_end(output int syn, output int s0, input bit [31:0] shift);
+// S0 handed over and, unless the caller reports it itself, reported sent.
+// Returns the SYN and S0.
+task automatic learned_even_end(output int syn, output int s0, input bit [31:0] shift, input bit report_s0 = 1'b1);
   longint ignored;
   syn = add_record(0, 5, 0, 1, 0, 1, 0, 32'd1000, 0, 32'd0, 0, 0, 32'd0, 0, -1);
   s0  = add_record(0, 5, 0, 0, 0, 0, 1, 32'd1001, 100, 32'd7001, 0, 0, 32'd0, 0, -1);
@@ -571,8 +572,10 @@ task automatic learned_even_end(output int syn, output int s0, input bit [31:0] 
   @(negedge clk);
   offer_message(0, s0, ignored);
   wait_handed(s0, 50);
-  @(negedge clk);
-  offer_report(0, s0, 600, ignored);
+  if (report_s0) begin
+    @(negedge clk);
+    offer_report(0, s0, 600, ignored);
+  end
   run_cycles(20);
 endtask
 
@@ -590,7 +593,7 @@ task automatic loop_pointer_hold(input int variant, input int k);
   loop_order.delete();
   shift   = 32'h0002_0000;
   arrival = 32'd1500;
-  learned_even_end(syn, s0, shift);
+  learned_even_end(syn, s0, shift, variant == 0);
   r0 = add_record(1, 5, 0, 1, 1, 1, 1, 32'd7000, 0, 32'd1101, 1, 0, 32'd1101, 60, s0);
   take_slot(1, r0);
   apply_loop_fault();
