@@ -49,6 +49,7 @@ module tgen_host_bridge (
 
   // Credits and status
   input  logic [1:0][15:0]  credit_count,
+  input  logic [1:0]        credit_known,
   input  logic [1:0]        fill_error,
   input  logic [3:0]        rx_link_up,
   input  logic [3:0]        rx_clock_present,
@@ -218,6 +219,7 @@ module tgen_host_bridge (
     .response_status     (response_status),
     .response_space      (response_space),
     .credit_count        (credit_count),
+    .credit_known        (credit_known),
     .status_bits         (status_bits),
     .drain_valid         (drain_valid),
     .drain_data          (drain_data),

@@ -19,6 +19,7 @@ module tgen_host_transmitter #(
   output logic              response_space,
 
   input  logic [1:0][15:0]  credit_count,
+  input  logic [1:0]        credit_known,
   input  logic [31:0]       status_bits,
 
   input  logic [1:0]        drain_valid,
@@ -73,16 +74,21 @@ module tgen_host_transmitter #(
   logic [13:0]      status_age;
   logic [1:0][15:0] sent_credit;
   logic [31:0]      sent_events;
-  logic             status_overdue, status_due, status_start, status_change;
+  logic             status_late, status_overdue, status_due, status_start, status_change;
 
+  // No status packet goes out until both credit counts have come across
+  // since reset, because a count that the host takes for cumulative must
+  // never step back
   assign status_change  = credit_count != sent_credit || (status_bits & STATUS_EVENTS) != sent_events;
-  assign status_overdue = status_age >= 14'(STATUS_PERIOD_CYCLES);
-  assign status_due     = status_overdue || (status_age >= 14'(STATUS_MIN_CYCLES) && status_change);
+  assign status_late    = status_age >= 14'(STATUS_PERIOD_CYCLES);
+  assign status_overdue = status_late && credit_known == 2'b11;
+  assign status_due     = status_overdue
+                          || (status_age >= 14'(STATUS_MIN_CYCLES) && status_change && credit_known == 2'b11);
 
   always_ff @(posedge clk) begin
-    if (rst)                 status_age <= 14'(STATUS_PERIOD_CYCLES);
-    else if (status_start)   status_age <= '0;
-    else if (!status_overdue) status_age <= status_age + 1'b1;
+    if (rst)               status_age <= 14'(STATUS_PERIOD_CYCLES);
+    else if (status_start) status_age <= '0;
+    else if (!status_late) status_age <= status_age + 1'b1;
   end
 
   // Packet buffer, two slots

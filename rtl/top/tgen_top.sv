@@ -590,6 +590,7 @@ module tgen_top
   logic [1:0]       host_fill_valid, host_fill_ready, mem_fill_valid, mem_fill_ready;
   logic [1:0][31:0] host_fill_data, mem_fill_data;
   logic [1:0][15:0] fill_credits_mem, fill_credits_host;
+  logic [1:0]       fill_credits_known;
   logic [1:0]       fill_error_mem;
   logic [1:0]       mem_drain_valid, mem_drain_ready, mem_drain_last;
   logic [1:0][31:0] mem_drain_data;
@@ -668,7 +669,13 @@ module tgen_top
 
   assign sdram_dq_i = sdram_dq;
 
-  // Fill, drain and credits between clk_host and clk_mem
+  // Fill, drain and credits between clk_host and clk_mem. The memory unit's
+  // reset level asserts asynchronously, so the credit registers take it
+  // through two more flops.
+  logic mem_reset_host;
+
+  tgen_sync #(.WIDTH(1)) mem_reset_to_host (.clk(clk_host), .d(unit_in_reset[UNIT_MEM_INDEX]), .q(mem_reset_host));
+
   for (genvar pair = 0; pair < 2; pair++) begin : dma_crossing
     tgen_async_fifo #(.WIDTH(32), .DEPTH_LOG2(11)) fill_fifo (
       .wr_clk   (clk_host),
@@ -721,9 +728,19 @@ module tgen_top
       .rd_ready (1'b1)
     );
 
+    // The bridge sends a count only once one has come across since its
+    // reset. While the memory domain is in reset the count is 0 by rule.
     always_ff @(posedge clk_host) begin
-      if (rst_bridge)        fill_credits_host[pair] <= '0;
-      else if (credit_taken) fill_credits_host[pair] <= credit_value;
+      if (rst_bridge) begin
+        fill_credits_host[pair] <= '0;
+        fill_credits_known[pair] <= 1'b0;
+      end else if (credit_taken) begin
+        fill_credits_host[pair] <= credit_value;
+        fill_credits_known[pair] <= 1'b1;
+      end else if (mem_reset_host) begin
+        fill_credits_host[pair] <= '0;
+        fill_credits_known[pair] <= 1'b1;
+      end
     end
   end
 
@@ -804,6 +821,7 @@ module tgen_top
     .reg_rsp_error    (host_rsp_error),
     .unit_in_reset    (unit_in_reset),
     .credit_count     (fill_credits_host),
+    .credit_known     (fill_credits_known),
     .fill_error       (fill_error_mem),
     .rx_link_up       (link_up_tx),
     .rx_clock_present (rx_present),

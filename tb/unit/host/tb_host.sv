@@ -27,6 +27,7 @@ module tb_host;
   logic [12:1][31:0] reg_rsp_rdata = '0;
   logic [12:1]       unit_in_reset;
   logic [1:0][15:0]  credit_count = '0;
+  logic [1:0]        credit_known = 2'b11;
   logic [1:0]        fill_error = 2'b00;
   logic [3:0]        rx_link_up = 4'b0101;
   logic [3:0]        rx_clock_present = 4'b1111;
