@@ -41,8 +41,11 @@ module tgen_engine_decide
     event_ack_met    = op.ack_flag && op.ack == info.awaited && prepared.walk_count == info.ordinal;
     generation_match = info.generation == entry.generation;
     generation_older = !generation_match && !generation_newer(info.generation, entry.generation);
-    peer_sent        = info.await_ack ? sender_dir.sent_ack_valid && sent_ack_reached
-                                      : sender_dir.first_sent && sent_seq_reached;
+    // An other end that is done sends nothing more in this generation, so a
+    // head waiting on it can only time out
+    peer_sent        = sender_dir.done
+                       || (info.await_ack ? sender_dir.sent_ack_valid && sent_ack_reached
+                                          : sender_dir.first_sent && sent_seq_reached);
 
     // A settled record's stamp time is when it was found waiting
     waited  = now - stamp.time_value;
@@ -134,7 +137,7 @@ module tgen_engine_decide
         decision.sweep_stalled = peer_sent && stalled;
       end
       else if (info.ack_flag && !prepared.sender_ready)
-        decision.sweep_waits = sender_dir.first_sent;
+        decision.sweep_waits = sender_dir.first_sent || sender_dir.done;
     end
   end
 

@@ -562,7 +562,8 @@ module tgen_engine_step
     // head waits, because no later timer start would.
     starts = (kind[KIND_DECIDE] && park && !own_list.parked && !own_list.unsent
               && prepared.decide_class == CLASS_CURRENT && op.info.rtype == REC_TCP && !prepared.decide_opened
-              && (op.info.gated ? !prepared.decide_stamped && decision.peer_sent : sender_dir.first_sent))
+              && (op.info.gated ? !prepared.decide_stamped && decision.peer_sent
+                              : sender_dir.first_sent || sender_dir.done))
           || ((kind[KIND_RECEIVE] || kind[KIND_WALK] || kind[KIND_CHECK]) && decision.cursor_waits
               && prepared.cursor_is_head && !own_list.unsent
               && (kind[KIND_CHECK] || (decision.walk_examine && !decision.walk_advance)))
