@@ -307,7 +307,7 @@ loop counterexamples run in the engine's unit testbench. A case listed in
      - a credit returns when its 256 bytes leave the fill buffer for any
        reason, ring room gates the buffer on its own, and drain data goes in
        packets of at most 256 words with status packets between them. The
-       host turnaround that is left, 265 us, is an assumed figure
+       host turnaround that is left, at most 254 us, is an assumed figure
      - ``fill_fullrate``
    * - 26
      - A DUT swapped two server segments. The second arrived first and was

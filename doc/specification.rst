@@ -1170,10 +1170,10 @@ and status packets add at most 10.9 MB/s (three words every 1.1 us), so the
 bridge runs below 33 % of its peak.
 
 Each pair's fill needs 2 x 15.04 = 30.1 MB/s at the 512-byte average, and the
-host can have at most 8 KB of a channel in flight. The host's turnaround,
-from the status packet that grants a credit to the fill data that uses it,
-must therefore stay below 8,192 B / 30.1 MB/s = 272 us to sustain the rate.
-The device's own part of that loop is small.
+host can have at most 8 KB of a channel in flight. A credit must therefore go
+round, from the fill data that uses it to the fill data that uses it again,
+within 8,192 B / 30.1 MB/s = 272 us to sustain the rate. The device's own
+part of that loop is small, and the rest is left to the host.
 
 .. list-table:: Credit loop per pair
    :header-rows: 1
@@ -1183,6 +1183,10 @@ The device's own part of that loop is small.
    * - 256 bytes leave the fill buffer (the SDRAM line write behind at most
        four lines of higher-priority clients, estimate)
      - 3.0 us
+   * - the new count crosses from clk_mem to clk_host through the one-entry
+       FIFO, behind at most one transfer in flight (each about three cycles
+       of both clocks, and the clk_host register)
+     - 0.1 us
    * - the next status packet falls due (spacing)
      - 1.1 us
    * - a drain packet and its header, and four read responses, ahead of it
@@ -1193,10 +1197,10 @@ The device's own part of that loop is small.
        (assumed)
      - at most 254 us
    * - Total
-     - at most 271.2 us
+     - at most 271.3 us
 
-The device's part is 17.2 us, so the host must turn a credit round within
-254 us. That figure is an assumption about the host's software and USB stack,
+The device's part is 17.3 us, so the host must turn a credit round within
+272 - 17.3 = 254 us. That figure is an assumption about the host's software and USB stack,
 and a host that turns a credit round more slowly gets a lower fill rate.
 
 Engine operations

@@ -169,8 +169,9 @@ to 16 cycles for part of the run, the longest interval seen over nine seeds
 was 89.3 us.
 
 A fill credit reaches the host in the next status packet. The device's part
-of the credit loop in the bridge is therefore small, and the host's part
-dominates.
+of the credit loop is therefore small, and the host's part dominates. The
+figures below are those of the credit loop that the specification derives
+against the 8 KB buffer of a fill channel (Budgets, Bridge).
 
 .. list-table::
    :header-rows: 1
@@ -178,6 +179,12 @@ dominates.
    * - Step
      - Time
      - Source
+   * - 256 bytes leave the fill buffer
+     - 3.0 us
+     - memory system, estimate
+   * - The new count crosses from clk_mem to clk_host (``credit_sync``)
+     - 0.1 us
+     - one-entry FIFO
    * - Spacing from the previous status packet
      - 1.1 us
      - bridge
@@ -188,12 +195,11 @@ dominates.
      - up to 10.4 us
      - bridge
    * - Host turnaround, status packet to the fill data that uses the credit
-     - 265 us
+     - at most 254 us
      - assumed
 
-The host turnaround is an assumption about the host's software and USB
-stack, not a property of the bridge. The specification sets the credit loop
-against the 8 KB buffer of a fill channel (Budgets, Bridge).
+The device's part is 17.3 us. The host turnaround is an assumption about the
+host's software and USB stack, not a property of the bridge.
 
 Global unit 0x00
 ----------------
