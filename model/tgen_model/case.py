@@ -41,8 +41,9 @@ REARM_NS = 25000
 FILL_NS_PER_BYTE = 5
 FILL_SETTLE_NS = 20000
 
-# Version of expected.json. Version 2 records carry acknowledgment ordinals.
-FORMAT = 2
+# Version of expected.json. Version 2 records carry acknowledgment ordinals, and version 3 phases carry
+# their fill words and the case its timed resets.
+FORMAT = 3
 
 
 def phase_suffix(number):
@@ -376,8 +377,10 @@ def expected(case, result):
         "ports": [{"port": c.port, "dst_mac": c.dst_mac.hex(), "src_mac": c.src_mac.hex(), "vlan": c.vlan,
                    "tci": c.tci} for c in first.ports],
         "client_port_base": list(first.client_port_base),
-        "phases": [{"run_offset_ns": p.run_offset_ns, "abort_ns": p.abort_ns, "reset": p.reset}
+        "phases": [{"run_offset_ns": p.run_offset_ns, "abort_ns": p.abort_ns, "reset": p.reset,
+                    "fill_words": [len(fill_words(p.record(), channel, case.records_per_block)) for channel in (0, 1)]}
                    for p in case.phases],
+        "resets": [{"ns": reset[0], "domain": reset[1]} for reset in case.resets],
         "relax": case.relax,
         "windows": case.windows,
         "run_ns": case.run_ns,

@@ -10,14 +10,14 @@ from collections import defaultdict
 from dataclasses import dataclass
 from typing import Optional
 
-from . import formats
+from . import formats, regs
 from .flows import PortConfig
 from .formats import Record, FormatError, KIND_SEQUENCE
 from .frames import ACK, SYN, MIN_IDLE, parse_frame, ipv4_checksum, tcp_checksum, frame_span_bytes
 from .predict import DutConfig, build_frame, record_fields, serial_le, serial_lt, MASK32
 
 MS_PS = 1_000_000_000
-FORMAT = 2
+FORMAT = 3
 
 # A gated record whose peer came back must leave long before its flow is
 # closed. This margin covers frames already leaving its port.
@@ -38,6 +38,11 @@ CAPTURE_BLOCK_RECORDS = 16
 # and up to 32 records granted before that can still be decided into it.
 STREAM_QUEUE_BOUND = 48
 
+
+# A rising arm, and the end of an abort while the transmit side is still armed, load each channel's cumulative
+# credit count with 32, and a clk_mem reset clears it. Each credit stands for 256 bytes of fill.
+ARM_CREDITS = 32
+CREDIT_BYTES = 256
 
 # A session abort reaches the transmit side within this time of the reset that the host script places at the
 # phase's abort time. It covers the bridge and the soft reset register, the synchronizers and a frame
@@ -271,6 +276,7 @@ class Checker:
         self.check_gating()
         self.check_timing()
         self.read_capture()
+        self.check_credits()
         self.check_reports()
         self.check_capture()
         self.check_stalls()
@@ -905,6 +911,95 @@ class Checker:
         self.note("bridge reset at %d ps: port %d capture block %d (%d records) discarded after %d of its %d "
                   "words, in its first packet" % (marker.time, header.port, header.sequence, header.count,
                                                    len(words), 16 * (header.count + 1)))
+
+    # Fill credits
+
+    def check_credits(self):
+        """Each channel's cumulative credit count, in status packets and reads of CREDITS, never steps back
+        and never exceeds 32 plus a credit for every 256 bytes of fill that the host can have sent.
+
+        The host restarts its count from CREDITS once the memory session runs after an arm (the read of
+        CREDITS that follows a read of the memory STATUS with the session bit set). Between two such
+        restarts the count may go back to 32 only at the next arm or at the end of an abort by clk_mem or
+        clk_gate, which restarts a session that is still armed, and to 0 only after a clk_mem reset."""
+        phases = self.expected["phases"]
+        status_address = regs.address("mem.status")
+        credits_address = regs.address("mem.credits")
+        aborts = [0] * len(phases)
+        for number, phase in enumerate(phases):
+            if phase["abort_ns"] is not None and phase["reset"] in ("mem", "gate"):
+                aborts[number] += 1
+        for reset in self.expected["resets"]:
+            if reset["domain"] in ("mem", "gate"):
+                number = max(n for n, p in enumerate(phases) if n == 0 or p["run_offset_ns"] <= reset["ns"])
+                aborts[number] += 1
+
+        # Loads of 32 that may show as a step back ahead of a restart: the arm of the session that the restart
+        # begins, and the aborts of the session before it
+        def loads_before_restart(restarts):
+            arm = 1 if restarts < len(phases) else 0
+            return arm + (aborts[restarts - 1] if 0 < restarts <= len(phases) else 0)
+
+        restarts = 0
+        fill_bytes = [0, 0]
+        current = [None, None]
+        loads = [loads_before_restart(0)] * 2
+        cleared = False
+        previous_read = None
+
+        def take(line, what, word):
+            for channel in (0, 1):
+                count = word >> 16 * channel & 0xFFFF
+                last = current[channel]
+                if last is not None and count != last and (last - count) & 0xFFFF < 0x8000:
+                    if count == ARM_CREDITS and loads[channel]:
+                        loads[channel] -= 1
+                    elif not (count == 0 and cleared):
+                        self.fail("credit count", "host_out.txt line %d: %s shows %d credits on channel %d, "
+                                  "back from %d" % (line, what, count, channel, last))
+                most = ARM_CREDITS + fill_bytes[channel] // CREDIT_BYTES
+                if count > most:
+                    self.fail("credit count", "host_out.txt line %d: %s shows %d credits on channel %d, more "
+                              "than 32 and the %d bytes of fill sent can give"
+                              % (line, what, count, channel, fill_bytes[channel]))
+                current[channel] = count
+
+        for line, packet in self.packets:
+            if isinstance(packet, MemReset):
+                cleared = True
+                continue
+            if isinstance(packet, BridgeReset):
+                continue
+            if packet.type == formats.PACKET_STATUS:
+                take(line, "status packet", packet.payload[0])
+                continue
+            if packet.type != formats.PACKET_READ_RESPONSE:
+                continue
+            address, value, status = packet.payload
+            after_running = previous_read is not None and previous_read[0] == status_address \
+                and previous_read[2] == formats.READ_OK and previous_read[1] & regs.MEM_SESSION_RUNNING
+            previous_read = (address, value, status)
+            if address != credits_address or status != formats.READ_OK:
+                continue
+            if not after_running:
+                take(line, "read of CREDITS", value)
+                continue
+
+            # The host restarts its count here
+            if restarts == len(phases):
+                self.fail("credit count", "host_out.txt line %d: the host restarts its credit count for a "
+                          "session beyond the case's %d" % (line, len(phases)))
+            else:
+                for channel in (0, 1):
+                    fill_bytes[channel] += 4 * phases[restarts]["fill_words"][channel]
+            restarts += 1
+            loads = [loads_before_restart(restarts)] * 2
+            cleared = False
+            current = [None, None]
+            take(line, "read of CREDITS after the arm", value)
+        if restarts < len(phases):
+            self.fail("credit count", "the host restarted its credit count at %d arms, but the case has %d "
+                      "sessions" % (restarts, len(phases)))
 
     def check_reports(self):
         reports = defaultdict(list)

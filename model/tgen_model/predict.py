@@ -6,7 +6,7 @@ from collections import deque
 from dataclasses import dataclass, field
 from typing import Optional
 
-from . import formats
+from . import formats, regs
 from .formats import TYPE_TCP, TYPE_RAW, TYPE_END, KIND_SEQUENCE
 from .frames import (ACK, SYN, FIN, ETHERTYPE_VLAN, MIN_IDLE, FORWARD_MIN_BYTES, ipv4_checksum, tcp_checksum,
                      with_fcs, parse_frame, frame_span_bytes)
@@ -341,6 +341,7 @@ class SimResult:
     outcomes: dict
     offsets: dict
     closed: dict
+    runs_ps: list = field(default_factory=lambda: [0])
 
 
 class Simulator:
@@ -396,7 +397,8 @@ class Simulator:
                 break
             action(time, *args)
         self.reports.sort(key=lambda item: item[0])
-        return SimResult(self.pins, self.captures, self.reports, self.outcomes, self.offsets, self.closed)
+        return SimResult(self.pins, self.captures, self.reports, self.outcomes, self.offsets, self.closed,
+                         [run_ps for _, run_ps, _ in phases])
 
     def start_phase(self, now, number, recording, abort_ps, run_ps):
         self.phase = number
@@ -1189,10 +1191,16 @@ def pins_lines(result):
 
 
 def host_out_lines(result, read_values=(), records_per_block=16, flush_ps=SWEEP_PS):
-    """Drain, status and read-response packets in the order the bridge would send them."""
+    """Drain, status and read-response packets in the order the bridge would send them. At each phase's run
+    the host reads the memory STATUS with the session running and then CREDITS, which hold 32 from the arm on,
+    since the model returns no credit."""
     packets = []
     for address, value in read_values:
         packets.append((0, formats.Packet(formats.PACKET_READ_RESPONSE, 0, [address, value, formats.READ_OK])))
+    for time in result.runs_ps:
+        for address, value in ((regs.address("mem.status"), regs.MEM_SESSION_RUNNING),
+                               (regs.address("mem.credits"), 32 << 16 | 32)):
+            packets.append((time, formats.Packet(formats.PACKET_READ_RESPONSE, 0, [address, value, formats.READ_OK])))
     streams = {p: [] for p in range(4)}
     for port, items in result.captures.items():
         streams[port].extend(items)
@@ -1219,7 +1227,6 @@ def host_out_lines(result, read_values=(), records_per_block=16, flush_ps=SWEEP_
             block.append(formats.encode_capture(record))
             end = max(end, time)
     for time in range(0, end + flush_ps, 100 * 1000 * 1000):
-        count = time // (100 * 1000 * 1000)
-        packets.append((time, formats.status_packet(count, count, 0x3C)))
+        packets.append((time, formats.status_packet(32, 32, 0x3C)))
     packets.sort(key=lambda item: item[0])
     return [" ".join("%08x" % w for w in formats.encode_packet(p)) for _, p in packets]
