@@ -597,12 +597,13 @@ module usb_host_model
   endtask
 
   // There is no soft-reset bit for the host domain, so the bridge clock is
-  // held low for +host_reset_ns instead and PLL_HOST loses lock. Words not yet
-  // taken by the device, partial packets and running fills are dropped.
-  task automatic host_reset();
+  // held low instead (for +host_reset_ns unless the script gives a time) and
+  // PLL_HOST loses lock. Words not yet taken by the device, partial packets
+  // and running fills are dropped.
+  task automatic host_reset(input longint stop);
     clock_stopped = 1;
     $display("bridge: usb_clk stopped at %0d ps", $time);
-    #(host_stop);
+    #(stop);
     words_taken += longint'(down_words.size());
     down_words.delete();
 
@@ -688,8 +689,8 @@ module usb_host_model
         end else ok = 0;
       end else if (keyword == "RESET") begin
         domain = domain_bit(arg1);
-        if (domain < 0 || arg2.len() != 0) ok = 0;
-        else if (domain == 31) host_reset();
+        if (domain < 0 || (arg2.len() != 0 && !(domain == 31 && is_dec(arg2)))) ok = 0;
+        else if (domain == 31) host_reset((arg2.len() != 0) ? dec_value(arg2) * 1000 : host_stop);
         else begin
           send_packet(4'd1, 2'd0, 32'h0000000C, 32'd1 << domain, 2);
           if (domain == 0) tx_reset_word = words_queued;

@@ -8,7 +8,9 @@ from tgen_model import cases, check
 from tgen_model.selftest import model_run
 
 BYTE = 8000
-MULTI_PHASE = ["reset_tx", "reset_mem", "reset_gate", "reset_mem_drain"]
+MULTI_PHASE = ["reset_tx", "reset_mem", "reset_gate", "reset_mem_drain", "reset_tx_slots"]
+# reset_tx_slots replays raw records only, so it has no gated record to release early
+GATED_MULTI_PHASE = [name for name in MULTI_PHASE if name != "reset_tx_slots"]
 
 
 def load(directory):
@@ -47,7 +49,7 @@ def test_model_keeps_each_phase_apart(name, tmp_path):
         assert (p["start_ps"] < second) == (phase[p["id"]] == 0), p["id"]
 
 
-@pytest.mark.parametrize("name", MULTI_PHASE)
+@pytest.mark.parametrize("name", GATED_MULTI_PHASE)
 def test_early_release_in_the_first_phase_is_caught(name, tmp_path):
     # Gated records of phase 0 whose port and place in the recording recur in phase 1 are the ones that
     # a name shared between the phases would hide from the gating checks

@@ -82,6 +82,7 @@ class Case:
     late_fill: tuple = ()
     resets: list = field(default_factory=list)
     script: list = field(default_factory=list)
+    setup: list = field(default_factory=list)
     capture_sizes: dict = field(default_factory=dict)
     drift_allowance_ps: int = 1000
     drift_ppm: int = 200
@@ -147,6 +148,7 @@ def host_script(case):
     control = regs.address("txc.control")
     lines = ["# case %s" % case.name, "WAITLINK",
              "R %06x %08x ffffffff" % (regs.address("global.id"), regs.GLOBAL_ID)]
+    lines.extend(case.setup)
     now = 0
     for number, phase in enumerate(case.phases):
         if number:
@@ -178,7 +180,8 @@ def host_script(case):
         def in_phase(ns):
             return ns >= phase.run_offset_ns and (number + 1 == len(case.phases)
                                                   or ns < case.phases[number + 1].run_offset_ns)
-        timed = [(ns, 1, domain, 0) for ns, domain in case.resets if in_phase(ns)]
+        timed = [(reset[0], 1, " ".join(str(word) for word in reset[1:]), 0) for reset in case.resets
+                 if in_phase(reset[0])]
         timed += [(ns, 0, items, duration) for ns, items, duration in case.script if in_phase(ns)]
         if phase.abort_ns is not None:
             timed.append((phase.run_offset_ns + phase.abort_ns, 1, phase.reset, 0))
@@ -188,7 +191,7 @@ def host_script(case):
             if is_reset:
                 lines.append("RESET %s" % what)
                 lines.append("# first access after the reset")
-                lines.append(_first_access(what))
+                lines.append(_first_access(what.split()[0]))
             else:
                 lines.extend(what)
                 now += duration
@@ -212,7 +215,7 @@ def _paced(lines):
     for line in lines:
         if line.startswith("R "):
             writes = 0
-        elif line.startswith("W ") or (line.startswith("RESET ") and line != "RESET host"):
+        elif line.startswith("W ") or (line.startswith("RESET ") and line.split()[1] != "host"):
             if writes == WRITES_PER_READ:
                 out.append("R %06x %08x ffffffff" % (regs.address("global.id"), regs.GLOBAL_ID))
                 writes = 0

@@ -756,6 +756,107 @@ def reset_mem_drain(seed=1):
     return case
 
 
+# Pending-queue slots across a clk_tx reset
+
+# An idle port holds 19 slots granted toward its reader and 237 in the free list with the default read-ahead
+# limit, from power-up and at the end of every session (gating engine registers, FREE_SLOTS and READ_AHEAD).
+# A session abort rebuilds every free list with all 256 slots (clock and reset plan, Session abort), so the
+# idle values return once the engine grants again.
+IDLE_FREE_SLOTS = 0x00ED00ED
+IDLE_READ_AHEAD = 0x00130013
+
+# The soft reset pulse lasts 1.28 us and the engine clears its flow table in 2,048 clk_gate cycles (22.8 us)
+# after the abort ends
+RESET_SETTLE_NS = 60 * US
+
+
+def _idle_slots(comment):
+    lines = ["# " + comment]
+    for pair in (0, 1):
+        lines.append("R %06x %08x" % (regs.address("gate.free_slots", pair), IDLE_FREE_SLOTS))
+        lines.append("R %06x %08x" % (regs.address("gate.read_ahead_count", pair), IDLE_READ_AHEAD))
+    return lines
+
+
+def _raw_stream(session, port, start, count, rng, gaps):
+    """Ungated raw frames of 64 to 200 bytes, each with its own recorded gap."""
+    at = start
+    for n in range(count):
+        length = rng.randint(64, 200)
+        session.raw(port, at, "other" if length % 2 else "udp", length)
+        at += frame_span_bytes(length) + 1 + rng.randint(*gaps)
+
+
+def _raw_session(seed, first_raw=0, count=60, gaps=(250, 400)):
+    session = Session(seed=seed)
+    session.raw_count = first_raw
+    rng = random.Random(seed)
+    for port in range(4):
+        _raw_stream(session, port, _us(5) + 40 * port, count, rng, gaps)
+    return session
+
+
+def _idle_at_end(case):
+    """Reads the idle slot counts 20 us after the model's last frame of the case."""
+    result = _model(case)
+    last_ns = max(frame.last_ps for frame in result.pins) // 1000
+    case.script.append((last_ns + 20 * US, _idle_slots("idle slots at the end of the session"), 0))
+
+
+def abort_tx_slots(seed=1):
+    # A clk_tx reset alone, with replay idle, aborts the session while the readers still hold the slots
+    # granted at power-up. Those must not stay in the readers next to a rebuilt free list, or two records
+    # of the next session share a slot.
+    setup = _idle_slots("idle slots from power-up")
+    setup += ["# clk_tx reset alone with replay idle", "RESET tx", "WAIT %d" % RESET_SETTLE_NS,
+              "R %06x 00000000 0000007f" % regs.address("global.domain_status")]
+    setup += ["R %06x 00000000 00000001" % regs.address("gate.status", pair) for pair in (0, 1)]
+    setup += _idle_slots("idle slots after the abort")
+    case = Case("abort_tx_slots", "idle slot counts (gating engine registers, FREE_SLOTS) after power-up and "
+                "after a clk_tx reset with replay idle (clock and reset plan, Session abort), then 60 raw records "
+                "per port, each sent from its own slot, and the idle counts again at the end",
+                seed, [Phase(_raw_session(seed))], run_ns=300 * US, setup=setup,
+                claims={"all_sent": {"ports": [0, 1, 2, 3]}})
+    _idle_at_end(case)
+    return case
+
+
+def reset_tx_slots(seed=1):
+    # The clk_tx reset hits in mid-replay, and the next session must still send every record from its own
+    # slot and end with the idle slot counts. The first session has 12 records a port, 20 to 32 us apart,
+    # fewer than the stream queue holds, so every record has been read long before the reset and the
+    # engine has granted the reader its idle 19 slots again.
+    phases = [Phase(_raw_session(seed, count=12, gaps=(2500, 4000)), abort_ns=60 * US, reset="tx"),
+              Phase(_raw_session(seed + 1000, first_raw=1000), run_offset_ns=200 * US)]
+    relax = {"ts_restarts": 1, "truncated_tx": 1, "capture_complete": False, "reports_any": True,
+             "capture_restart": True}
+    case = Case("reset_tx_slots", "clk_tx reset in mid-replay of raw records, then a new session that sends "
+                "every record from its own slot and ends with the idle slot counts (gating engine registers, "
+                "FREE_SLOTS)", seed, phases,
+                run_ns=500 * US, relax=relax, claims={"all_sent": {"ports": [0, 1, 2, 3], "phases": [1]}})
+    _idle_at_end(case)
+    return case
+
+
+# Credit counts across a clk_host reset
+
+def reset_host_credits(seed=1):
+    # Both channels have been granted credits for their fill when usb_clk stops for 25 us. The fill engines
+    # and their counts are in clk_mem, so every status packet after the reset carries the counts as they
+    # stood, and so does a read of CREDITS.
+    session = _raw_session(seed)
+    _web(session.flow(0, 180, server_port=80), at=20)
+    _web(session.flow(1, 181, server_port=80, client_end=1), at=30)
+    reset_ns = 80 * US
+    stop_ns = 25 * US
+    return Case("reset_host_credits", "usb_clk stopped for 25 us in mid-replay after the fill, and the cumulative "
+                "credit counts (specification, Bridge packets) carried on in every status packet, since a "
+                "clk_host reset leaves clk_mem running (clock and reset plan, Resets)", seed, [Phase(session)],
+                run_ns=400 * US, resets=[(reset_ns, "host", stop_ns)],
+                script=[(reset_ns + stop_ns + 10 * US, ["# credit counts through the register path",
+                                                        "R %06x -" % regs.address("mem.credits")], 0)])
+
+
 # Model-check counterexamples run through the whole design
 
 def _two_segments_one_ack(session, pair, index, x_at, d1_delay=12):
@@ -1157,6 +1258,9 @@ CASES = {
     "link_rx_clock": link_rx_clock,
     "capture_ring_full": capture_ring_full,
     "reset_mem_drain": reset_mem_drain,
+    "abort_tx_slots": abort_tx_slots,
+    "reset_tx_slots": reset_tx_slots,
+    "reset_host_credits": reset_host_credits,
 }
 NAMES = list(CASES)
 DESCRIPTIONS = {}

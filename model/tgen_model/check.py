@@ -1147,12 +1147,14 @@ class Checker:
         return (report.timestamp * self.byte + self.centre - self.run_ps) / 1000
 
     def check_link_claims(self, claims):
-        # Every record of the ports that the model sends leaves
+        # Every record of the ports (and phases, if named) that the model sends leaves
         all_sent = claims.get("all_sent")
         if all_sent is not None:
             predicted = {p["id"] for p in self.expected["predicted"]["tx"]}
+            phases = all_sent.get("phases", range(len(self.expected["phases"])))
             for item in sorted(self.records.values(), key=lambda i: (i["port"], i["index"])):
-                if item["port"] in all_sent["ports"] and item["id"] in predicted and item["frame"] is None:
+                if item["port"] in all_sent["ports"] and item["phase"] in phases and item["id"] in predicted \
+                        and item["frame"] is None:
                     self.fail("claim", "%s (port %d) never left, although every frame of the port is sent"
                               % (item["id"], item["port"]))
 

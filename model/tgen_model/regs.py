@@ -43,6 +43,8 @@ REGISTERS = {
     "gate.evicted": (None, 0x0010, 0),
     "gate.superseded": (None, 0x0014, 0),
     "gate.discarded": (None, 0x0018, 0),
+    "gate.free_slots": (None, 0x0024, 0),
+    "gate.read_ahead_count": (None, 0x0028, 0),
     "gate.status": (None, 0x002C, 0),
 
     "tx.control": (None, 0x0000, 0),
