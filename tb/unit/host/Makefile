@@ -37,8 +37,12 @@ fault_packet_limit_sed     := s/DRAIN_PACKET_WORDS *= 256/DRAIN_PACKET_WORDS = 2
 fault_packet_limit_expect  := drain packet of 257 words, limit 256
 fault_status_period_sed    := s/STATUS_PERIOD_CYCLES *= 8500/STATUS_PERIOD_CYCLES = 10000/
 fault_status_period_expect := status gap of [0-9]+ ns under drain load
+fault_credit_overdue_sed    := s/(status_overdue = status_late) && credit_known == 2.b11;/\1;/
+fault_credit_overdue_expect := status packet started with credit_known 0[01]
+fault_credit_change_sed     := s/(status_change) && credit_known == 2.b11\)/\1)/
+fault_credit_change_expect  := status packet started with credit_known 0[01]
 
-faults: fault-packet_limit fault-status_period
+faults: fault-packet_limit fault-status_period fault-credit_overdue fault-credit_change
 
 fault-%:
 	rm -rf $(BUILD)/fault_$* && mkdir -p $(BUILD)/fault_$*

@@ -426,6 +426,12 @@ module tb_host;
     if (!rst && dut.transmitter.status_start) status_starts.push_back($realtime);
   end
 
+  // No status packet may start before both credit counts are known
+  always @(posedge clk) begin
+    if (!rst && dut.transmitter.status_start && credit_known != 2'b11)
+      fail($sformatf("status packet started with credit_known %b", credit_known));
+  end
+
   // Words sent ahead of a due status packet: the packet in progress and up to
   // four queued read responses
   localparam int STATUS_WAIT_LIMIT = DRAIN_PACKET_LIMIT + 1 + 4 * 4;
@@ -727,6 +733,8 @@ module tb_host;
     if (responses.size() != 0) fail("unexpected read responses");
     if (h2d.size() != 0) fail("bridge not drained");
     $display("%0t %0d status packets", $time, status_times.size());
+
+    status_after_bridge_reset();
 
     if (errors == 0) $display("PASS");
     else             $display("FAIL %0d errors", errors);
