@@ -242,11 +242,6 @@ module usb_host_model
   bit          status_late;
 
   task automatic reset_host_state();
-    for (int c = 0; c < 2; c++) begin
-      credit_seen[c] = 0;
-      credit_words[c] = 0;
-      sent_words[c] = 0;
-    end
     up_words.delete();
     status_count = 0;
     status_last = $time;
@@ -257,6 +252,11 @@ module usb_host_model
   initial begin
     read_pending = 0;
     device_status = 0;
+    for (int c = 0; c < 2; c++) begin
+      credit_seen[c] = 0;
+      credit_words[c] = 0;
+      sent_words[c] = 0;
+    end
     reset_host_state();
   end
 
@@ -600,6 +600,11 @@ module usb_host_model
   // held low instead (for +host_reset_ns unless the script gives a time) and
   // PLL_HOST loses lock. Words not yet taken by the device, partial packets
   // and running fills are dropped.
+  //
+  // The credit counts live in clk_mem and run on through the reset, so the
+  // host keeps the last count it saw and its words sent, and the next status
+  // packet grants only the difference. Dropped fill words stay counted as
+  // sent, because those lost inside the device never return their credit.
   task automatic host_reset(input longint stop);
     clock_stopped = 1;
     $display("bridge: usb_clk stopped at %0d ps", $time);
