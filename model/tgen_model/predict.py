@@ -59,8 +59,9 @@ FAULT_ACK_ANY_OCCURRENCE = "ack_any_occurrence"
 FAULT_IGNORE_EARLY_ARRIVAL = "ignore_early_arrival"
 FAULT_COUNT_EVERY_REPEAT = "count_every_repeat"
 FAULT_SUPERSEDE_AT_ONCE = "supersede_at_once"
+FAULT_WAIT_SENT_ONLY = "wait_sent_only"
 FAULTS = (FAULT_NO_SYN_FIRST_ARRIVAL, FAULT_STAMP_HEAD_ONLY, FAULT_ACK_ANY_OCCURRENCE, FAULT_IGNORE_EARLY_ARRIVAL,
-          FAULT_COUNT_EVERY_REPEAT, FAULT_SUPERSEDE_AT_ONCE)
+          FAULT_COUNT_EVERY_REPEAT, FAULT_SUPERSEDE_AT_ONCE, FAULT_WAIT_SENT_ONLY)
 
 # The readers start this long before run. The host sets run only once the fill
 # has reached the rings, so every record can be read from then on.
@@ -509,8 +510,20 @@ class Simulator:
             self.kick(now, port)
 
     def peer_sent(self, opposite, record):
+        """Once the other end is done, nothing more leaves there in this generation, so the record waits as if its
+        peer had left."""
+        if opposite.done and FAULT_WAIT_SENT_ONLY not in self.faults:
+            return True
         sent = opposite.sent_seq if record.awaited_kind == KIND_SEQUENCE else opposite.sent_ack
         return sent is not None and serial_le(record.awaited, sent)
+
+    def awaits_offset(self, flow, end, pending):
+        return bool(pending.fields[3] & ACK) and not flow.dirs[end ^ 1].learned and not flow.no_syn
+
+    def offset_sender_left(self, opposite):
+        """An ungated head with ACK set waits for the opposite direction's first segment or for that end to be
+        done."""
+        return opposite.sent or (opposite.done and FAULT_WAIT_SENT_ONLY not in self.faults)
 
     def settle_parked(self, now, port, flow, pending):
         """A gated record parked by its decision counts only while it is unstamped and its peer unsent."""
@@ -644,10 +657,11 @@ class Simulator:
             self.settle_parked(now, port, flow, pending)
             self.try_head(now, port, flow)
             return True
-        if pending.fields[3] & ACK and not opposite.learned and not flow.no_syn:
+        if self.awaits_offset(flow, end, pending):
             pending.path = "learn"
             outcome.path = "learn"
             flow.parked[end].append(pending)
+            self.start_timer(now, port, flow, pending)
             return True
         pending.ack_add = opposite.offset if opposite.learned else 0
         return self.to_stream(now, port, pending, flow)
@@ -810,7 +824,7 @@ class Simulator:
                 return
             due = tick_at_or_after(head.stamp) + (record.gap + 1) * BYTE_PS
         else:
-            if head.fields[3] & ACK and not opposite.learned and not flow.no_syn:
+            if self.awaits_offset(flow, end, head):
                 return
             previous = flow.previous_last[end]
             due = now if previous is None else previous + (record.gap + 1) * BYTE_PS
@@ -1089,7 +1103,8 @@ class Simulator:
         self.at(now + SWEEP_PS, self.sweep, epoch)
 
     def sweep_step(self, now, pair, index, flow, end, held):
-        if self.flows[pair].get(index) is flow and flow.state == "open" and self.head_waits(flow, end):
+        if self.flows[pair].get(index) is flow and flow.state == "open" and self.head_waits(flow, end) \
+                and flow.parked[end][0].record.gated:
             self.stalled(now, pair, index, flow, end, held)
 
     def settle_head(self, now, flow, end, port):
@@ -1099,7 +1114,7 @@ class Simulator:
             self.settle(now, port, head)
 
     def stalled(self, now, pair, index, flow, end, held):
-        """The sweep step of one end whose head waits for a sent peer: the head stops counting as read-ahead,
+        """The sweep step of one end whose gated head waits for a sent peer: the head stops counting as read-ahead,
         or, if it has waited past the parking limit and a reader of the pair was held at its read-ahead limit
         as the pass began, the flow is evicted."""
         head = flow.parked[end][0]
@@ -1133,18 +1148,22 @@ class Simulator:
         return 2 * pair
 
     def timer_port(self, flow, pair):
-        """Port of the parked head whose awaited peer has left the other port, which runs the timer."""
+        """Port of the parked head that waits, which runs the timer."""
         for end in (0, 1):
             if self.head_waits(flow, end):
                 return 2 * pair + end
         return None
 
     def head_waits(self, flow, end):
-        if flow.parked[end] and not flow.unsent[end]:
-            head = flow.parked[end][0]
-            if head.record.gated and head.stamp is None:
-                return self.peer_sent(flow.dirs[end ^ 1], head.record)
-        return False
+        """The parked head waits for something that has left the other port, or that never will because the other
+        end is done."""
+        if not flow.parked[end] or flow.unsent[end]:
+            return False
+        head = flow.parked[end][0]
+        opposite = flow.dirs[end ^ 1]
+        if head.record.gated:
+            return head.stamp is None and self.peer_sent(opposite, head.record)
+        return self.awaits_offset(flow, end, head) and self.offset_sender_left(opposite)
 
     def close(self, now, pair, index, flow, kind, port, reopen=True):
         flow.state = "closed"
