@@ -60,9 +60,14 @@ with SYN stores its number. A no-SYN direction takes offset 0 at its first
 transmit report, which also drops a pending segment.
 
 A generation G+1 opens on its first record from either port as soon as G has
-completed on both ends or is closed. The sweep may time out a flow whose timer
-runs, and a G+1 flow start parked behind G supersedes G when G's timer
-expires. A record of G whose port's parking list ends in a G+1 record
+completed on both ends or is closed. A flow's timer runs while a parked head
+waits for something that has left the other port (its peer segment, or the
+opposite direction's first segment for a head that waits only for the
+opposite offset), and also while the other end is done. An end is done once
+its last record has been reported sent or its empty-end marker has been
+taken, and nothing more of the generation leaves there. The sweep may time
+out a flow whose timer runs, and a G+1 flow start parked behind G supersedes
+G when G's timer expires. A record of G whose port's parking list ends in a G+1 record
 supersedes G at its decision and is discarded, and G's parked records are
 discarded as each reaches the head. A parked record of an older or closed
 generation is discarded when it becomes the head, and the stamping walk
@@ -72,7 +77,9 @@ runs, dropping entries of flows released or closed since.
 
 Each scenario is run twice. With a lossless DUT every direction keeps its
 order, no timer may expire, and every flow must complete with every record
-sent, apart from generation 0 of scenario 6, which must be superseded. With a lossy DUT frames may be dropped and reordered, and the sweep may
+sent, apart from generation 0 of scenario 6, which must be superseded, and
+the flows of scenarios 7 and 8, which must time out because their even end
+waits for something that the odd end never sends. With a lossy DUT frames may be dropped and reordered, and the sweep may
 time out, evict or supersede as above. Every flow must then either complete or
 be closed with a report.
 
@@ -113,6 +120,10 @@ be closed with a report.
      - a handshake through a DUT that answers the SYN itself for the odd end and absorbs the odd end's own SYN-ACK
    * - 6
      - index reuse as in scenario 2, but the even port reads generation 1's SYN between generation 0's SYN and its last record
+   * - 7
+     - a flow recorded on the even end only (SYN and an ACK segment), with the empty-end marker on the odd port
+   * - 8
+     - a handshake whose SYN-ACK is the odd end's last record, and an even-end data segment gated on sequence progress beyond it
 
 .. list-table:: Message model checks
    :header-rows: 1
@@ -126,22 +137,23 @@ be closed with a report.
    * - order
      - records of one flow leave each port in stream order, and a gated record leaves only after its peer has come back through the DUT
    * - deadlock
-     - every state has a successor until all readers are done, all slots are free, the DUT is empty and every flow generation has completed or been reported (superseded for generation 0 of scenario 6), and with a lossless DUT no flow may sit with a running timer once nothing else can move
+     - every state has a successor until all readers are done, all slots are free, the DUT is empty and every flow generation has completed or been reported (superseded for generation 0 of scenario 6, timed out in scenarios 7 and 8), and with a lossless DUT no other flow may sit with a running timer once nothing else can move
    * - unexpected message
-     - a receive event for a direction that has sent nothing (except through the answering DUT of scenario 5), and a discard under a lossless DUT of a record of any generation but scenario 6's generation 0, stop the run
+     - a receive event for a direction that has sent nothing (except through the answering DUT of scenario 5), and a discard under a lossless DUT of a record of any generation but scenario 6's generation 0 and the flows of scenarios 7 and 8, stop the run
    * - eviction order
      - every flow with a running timer is in its port's timer order
 
-Eighteen cover points must each be hit, or the run fails. Among them are
-eviction, timeout, superseding at a timeout and at a decision, a parked
-generation opening, a record read
+Twenty cover points must each be hit, or the run fails. Among them are
+eviction, timeout, a timeout through a lossless DUT, superseding at a
+timeout and at a decision, a parked generation opening, an empty-end marker
+taken, a record read
 after its peer returned, the cursor stamping behind a stamped head, an
 acknowledgment repeat meeting its ordinal, a segment that arrives before its
 end's flow start is read, and a full release set.
 
-``make -C formal mutants`` also builds six variants of the message model,
-and each must stop on its own error. Four put back a rule as it stood
-before a fix (nosyn, cursor, ordinal and generation). Two show a limit of the rules as
+``make -C formal mutants`` also builds seven variants of the message model,
+and each must stop on its own error. Five put back a rule as it stood
+before a fix (nosyn, cursor, ordinal, generation and done). Two show a limit of the rules as
 written (supersede, which closes G at once, and duplicate, in which the lossy
 DUT may deliver a frame twice). They are described under the counterexamples
 below.
@@ -150,8 +162,9 @@ The message model leaves out gaps, due times, the 2 us release budget and the
 earliest-due order of the release set, because the scheduler may pick any
 entry at any time. It also leaves out the read-ahead limit, the eviction
 watermark (the model evicts only when a port has no free slot), header
-extensions, raw frames, end-of-stream records and empty-end markers,
-link-down discards, resets and the abort sweep, more than one pair, the
+extensions, raw frames, end-of-stream records, empty-end markers read
+behind a parked record or before their generation can open (the model takes
+every marker at once), link-down discards, resets and the abort sweep, more than one pair, the
 sweep's millisecond count and the closing hold. The hold keeps a closed
 generation's own records out, which the generation check already does in the
 model. The entry of each index starts closed in the generation before the
@@ -397,8 +410,11 @@ follow them, and the specification should state them.
 * The first sequence number of an end is taken from its flow-start record
   message, not from its transmit report. A head that waits only for the
   opposite offset has a running timer once the opposite end has sent its
-  first segment. A head that waits for its generation to open has no running
-  timer.
+  first segment or is done. A head that waits for its generation to open
+  has no running timer.
+* A gated head whose peer has not left the other port also has a running
+  timer once the other end is done, because that end sends nothing more in
+  the generation.
 * Closing a flow discards only parked records of the closed generation.
   Records of the next generation stay parked and open the index at once.
 * A record of the open generation is never parked behind a record of a
@@ -449,19 +465,19 @@ A stamped head hides the record behind it
   stamped as the head, and the second segment came back. The head was already
   stamped, so the acknowledgment-kind record behind it was never checked and
   the healthy flow would have timed out (``flow timed out with a lossless
-  DUT`` after 74,818 states). Case ``tests/cases/formal_cursor_stamped_head``.
+  DUT`` after 75,299 states). Case ``tests/cases/formal_cursor_stamped_head``.
 
 A repeated acknowledgment satisfies the wrong record
   Without the ordinal, the first segment of scenario 4 carried the awaited
   acknowledgment value 2 and satisfied the record that waited for the second
   segment, which also carries 2. The record left before its peer came back
-  (38,685 states). Case ``tests/cases/formal_ack_ordinal``.
+  (39,166 states). Case ``tests/cases/formal_ack_ordinal``.
 
 A duplicated segment counts as the next repeat
   The ordinal is exact only while the DUT sends each segment once. With a
   lossy DUT that may deliver a frame twice, a copy of the first segment of
   scenario 4 raised the count to 2 and released the record that waited for
-  the second segment before it came back (158,187 states). The rules do not
+  the second segment before it came back (158,967 states). The rules do not
   fix this. A duplicate of a data segment can be told apart, because it does
   not advance the sequence progress, so counting a repeat only when the
   segment is a pure acknowledgment or advances the progress removes the
@@ -470,7 +486,7 @@ A duplicated segment counts as the next repeat
 
 Superseding at once closes a healthy generation
   With a G+1 flow start superseding G at once while G's timer runs, scenario
-  2 failed with a lossless DUT after 1,634 states. The odd port read
+  2 failed with a lossless DUT after 1,852 states. The odd port read
   generation 1's SYN-ACK ahead while generation 0's SYN-ACK waited for the SYN
   that was still in the DUT. A timer runs during every round trip, so the
   healthy generation 0 was closed and its SYN-ACK discarded. The model now
@@ -488,6 +504,18 @@ A generation waits behind its successor
   its last record, and no timer ran, because the sweep runs one only for a
   head of the current generation. The decision now supersedes generation 0
   and discards the record.
+
+A flow recorded from one end never times out
+  With a head counted as waiting only once what it waits for has left the
+  other port (variant done), scenario 7 stops in a deadlock with a lossless
+  DUT after 5,021 states. The odd end has nothing but its empty-end marker,
+  so the even end's ACK segment waits for an offset that is never learned,
+  the odd end never sends, and no timer runs. In one run with scenario 7
+  taken out, scenario 8 deadlocked in the same way (17,792 states), because
+  its gated data segment waits for progress beyond the odd end's last
+  segment. A head now also
+  waits once the other end is done. Top-level case ``one_sided_flow`` and
+  the engine unit tests ``one-sided flow``.
 
 A receive event passes the late walk of the learning decision
   The loop model of the rebuilt engine found this case in the walk check as
@@ -586,10 +614,10 @@ Results
      - Time
      - Result
    * - replay_messages
-     - 90,503
-     - 271,735
-     - 4 s
-     - no error, 18 of 18 covers hit
+     - 90,984
+     - 272,653
+     - 5 s
+     - no error, 20 of 20 covers hit
    * - engine_loop
      - 6,759,140
      - 13,029,598
@@ -636,44 +664,49 @@ Results
      - 13 s
      - record stamped by another segment, after 18 cycles (expected)
    * - replay_messages nosyn
-     - 2,423
-     - 5,087
+     - 2,690
+     - 5,591
      - 0 s
      - wrong learned offset (expected)
    * - replay_messages cursor
-     - 74,818
-     - 224,656
+     - 75,299
+     - 225,574
      - 7 s
      - timeout with a lossless DUT (expected)
    * - replay_messages ordinal
-     - 38,685
-     - 110,013
+     - 39,166
+     - 110,931
      - 4 s
      - early release (expected)
    * - replay_messages supersede
-     - 1,634
-     - 3,282
+     - 1,852
+     - 3,682
      - 0 s
      - discard with a lossless DUT (expected)
    * - replay_messages duplicate
-     - 158,187
-     - 639,069
-     - 20 s
+     - 158,967
+     - 641,362
+     - 18 s
      - early release (expected)
    * - replay_messages generation
-     - 38,818
-     - 111,149
-     - 4 s
+     - 39,299
+     - 112,067
+     - 3 s
      - deadlock in scenario 6 with a lossless DUT (expected)
+   * - replay_messages done
+     - 5,021
+     - 11,369
+     - 1 s
+     - deadlock in scenario 7 with a lossless DUT (expected)
 
 The loop model runs on four threads and the message model on two. The
 variants run on one thread, so that their counterexamples are the same on
 every run. The loop model's figures are from one run of ``make model`` on
 the working tree of the forwarding change on top of commit 4ab4b57. The
-message model and its variants were run again with scenario 6 and the rule
-for a record behind a newer generation, and the loop model then explored the
-same 6,759,140 states in 143 s on two threads. The message model's variants
-count more states than before because scenario 6 adds two start states. A run fails if rumur is missing, if the summary line is
+message model and its variants were last run with scenarios 7 and 8 and the
+rule for a done end, and the loop model then explored the same 6,759,140
+states in 74 s on four threads. The message model's variants count more
+states than before because each scenario adds two start states. A run fails if rumur is missing, if the summary line is
 missing or unparsed, if any error, deadlock or unhit cover is reported, or if
 it runs past 300 s. A variant fails if its edit changes nothing, if it runs
 past 300 s, or if it stops on any error other than its own.

@@ -33,6 +33,10 @@ const
   -- record on its port, and stops the walk at a record of an older one
   FIX_GENERATION_ORDER: true;
 
+  -- false lets a parked head wait only for what has left the other port,
+  -- never for an other end that is done
+  FIX_DONE_WAITS: true;
+
 type
   port_t: 0..1;
   slot_t: 0..SLOTS-1;
@@ -43,7 +47,7 @@ type
   value_t: 0..MODULUS-1;
   gen_t: 0..3;
   wire_t: 0..WIRE-1;
-  scenario_t: 0..6;
+  scenario_t: 0..8;
   ordinal_t: 0..ORDINALS;
   state_t: enum { CLOSED, OPEN };
   outcome_t: enum { RUNNING, COMPLETED, TIMED_OUT, EVICTED, SUPERSEDED };
@@ -51,6 +55,7 @@ type
   record_t: record
     flow: flow_t;
     gen: gen_t;
+    marker: boolean;
     start: boolean;
     last: boolean;
     gated: boolean;
@@ -245,11 +250,16 @@ begin
 end;
 
 -- In scenario 6 generation 1 starts in the middle of generation 0, so
--- generation 0 is superseded even through a lossless DUT
+-- generation 0 is superseded even through a lossless DUT. In scenarios 7
+-- and 8 the even end's head waits for something that the odd end never
+-- sends, so the flow times out.
 function expected_outcome(f: flow_t; g: gen_t): outcome_t;
 begin
   if scenario_now = 6 & f = 0 & g = 0 then
     return SUPERSEDED;
+  end;
+  if (scenario_now = 7 | scenario_now = 8) & f = 0 & g = 0 then
+    return TIMED_OUT;
   end;
   return COMPLETED;
 end;
@@ -471,7 +481,8 @@ begin
   entry[f].state := CLOSED;
 end;
 
--- the timer runs only while the head's awaited peer has left the other port
+-- The timer runs only while what the head waits for has left the other port,
+-- or the other end is done and nothing more leaves there
 function waiting_on_peer(f: flow_t; q: port_t): boolean;
 var s: slot_t; r: record_t;
 begin
@@ -484,6 +495,9 @@ begin
     return false;
   end;
   alias o: entry[f].dir[1 - q] do
+    if FIX_DONE_WAITS & o.done then
+      return true;
+    end;
     if r.gated & !stamped[q][s] then
       if r.await_ack then
         return !isundefined(o.sent_ack) & ge(o.sent_ack, r.awaited);
@@ -690,6 +704,7 @@ procedure write_record(p: port_t; i: index_t; f: flow_t; g: gen_t; start: boolea
 begin
   script[p][i].flow := f;
   script[p][i].gen := g;
+  script[p][i].marker := false;
   script[p][i].start := start;
   script[p][i].last := last;
   script[p][i].syn := syn;
@@ -705,6 +720,13 @@ begin
   if i + 1 > script_len[p] then
     script_len[p] := i + 1;
   end;
+end;
+
+-- An empty-end marker: this end has no record of the flow in the generation
+procedure write_marker(p: port_t; i: index_t; f: flow_t; g: gen_t);
+begin
+  write_record(p, i, f, g, false, true, false, false, 0, 0, 0, false, false, 0, 0, 0);
+  script[p][i].marker := true;
 end;
 
 procedure load(scenario: scenario_t);
@@ -758,6 +780,18 @@ begin
     -- handshake through a DUT that answers the SYN for the odd end
     write_record(0, 0, 0, 0, true,  false, true,  false, 0, 1, 0,   false, false, 0, 0, 0);
     write_record(0, 1, 0, 0, false, true,  false, true,  1, 1, 5,   true,  false, 5, 0, 0);
+    write_record(1, 0, 0, 0, true,  true,  true,  true,  4, 5, 1,   true,  false, 1, 0, 0);
+  case 7:
+    -- flow recorded on the even end only, its ACK segment waiting for an
+    -- offset that the odd end can never teach
+    write_record(0, 0, 0, 0, true,  false, true,  false, 0, 1, 0,   false, false, 0, 0, 0);
+    write_record(0, 1, 0, 0, false, true,  false, true,  1, 3, 5,   false, false, 0, 0, 0);
+    write_marker(1, 0, 0, 0);
+  case 8:
+    -- the even end's data segment waits for sequence progress beyond the odd
+    -- end's last segment
+    write_record(0, 0, 0, 0, true,  false, true,  false, 0, 1, 0,   false, false, 0, 0, 0);
+    write_record(0, 1, 0, 0, false, true,  false, true,  1, 3, 5,   true,  false, 9, 0, 0);
     write_record(1, 0, 0, 0, true,  true,  true,  true,  4, 5, 1,   true,  false, 1, 0, 0);
   end;
 end;
@@ -862,7 +896,7 @@ ruleset q: port_t do
       close_flow(f, SUPERSEDED);
     end;
 
-    if newer(r.gen, entry[f].gen) & r.start & park[f][q].n = 0 & can_open(f) then
+    if newer(r.gen, entry[f].gen) & (r.start | r.marker) & park[f][q].n = 0 & can_open(f) then
       open_flow(f, r.gen);
     end;
 
@@ -876,9 +910,20 @@ ruleset q: port_t do
       try_open(f);
     end;
 
+    -- No scenario reads a marker behind a parked record or of a generation
+    -- that cannot open yet, so the model takes every marker at once.
     if (r.gen != entry[f].gen & !newer(r.gen, entry[f].gen)) |
        (r.gen = entry[f].gen & entry[f].state != OPEN) then
       discard(q, s);
+    elsif r.marker then
+      assert r.gen = entry[f].gen & park[f][q].n = 0 & !unsent[f][q] "empty-end marker parked";
+      cover true "empty-end marker taken";
+      entry[f].dir[q].done := true;
+      if entry[f].dir[0].done & entry[f].dir[1].done then
+        outcome[f][entry[f].gen] := COMPLETED;
+      end;
+      free_slot(q, s);
+      try_open(f);
     elsif newer(r.gen, entry[f].gen) then
       push(park[f][q], s);
     else
@@ -1084,9 +1129,10 @@ end;
 
 ruleset f: flow_t do
   rule "timeout"
-    lossy & (waiting_on_peer(f, 0) | waiting_on_peer(f, 1))
+    (lossy | expected_outcome(f, entry[f].gen) = TIMED_OUT) & (waiting_on_peer(f, 0) | waiting_on_peer(f, 1))
   ==>
   begin
+    cover !lossy "flow times out through a lossless DUT";
     close_flow(f, TIMED_OUT);
     try_open(f);
     track_timers();
@@ -1140,7 +1186,9 @@ end;
 
 rule "lossless flow stalls"
   !lossy & quiet() &
-  (exists f: flow_t do waiting_on_peer(f, 0) | waiting_on_peer(f, 1) endexists)
+  (exists f: flow_t do
+    (waiting_on_peer(f, 0) | waiting_on_peer(f, 1)) & expected_outcome(f, entry[f].gen) = COMPLETED
+  endexists)
 ==>
 begin
   error "flow timed out with a lossless DUT";
