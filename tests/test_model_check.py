@@ -621,6 +621,7 @@ def fault_run(case, faults, directory):
     ("ack_ordinal", "ack_any_occurrence", "gating"),
     ("duplicate_ack", "count_every_repeat", "gating"),
     ("supersede_healthy", "supersede_at_once", "claim"),
+    ("one_sided_flow", "wait_sent_only", "timeout report"),
 ])
 def test_revised_rule_fault_is_caught(tmp_path, name, fault, check_kind):
     from tgen_model import cases
@@ -674,6 +675,53 @@ def test_report_claims_are_checked(tmp_path):
     write_run(str(tmp_path / "stuck"), stuck)
     found = check.check(str(tmp_path / "case"), str(tmp_path / "stuck"))
     assert any(v.kind == "claim" and "flow 91 generation 1" in v.message for v in found)
+
+
+def test_report_time_claim_is_checked(tmp_path):
+    case, result = model_run("one_sided_flow", str(tmp_path / "case"), str(tmp_path / "good"))
+    assert check.check(str(tmp_path / "case"), str(tmp_path / "good")) == []
+
+    # Flow 410 reported by the second pass, and before the first one
+    for shift, name in ((1_000_000_000, "late"), (-100_000_000, "early")):
+        bad = copy.deepcopy(result)
+        moved = []
+        for time, report in bad.reports:
+            if report.kind == formats.REPORT_TIMED_OUT and report.flow == 410:
+                time += shift
+                report.timestamp = time // BYTE
+            moved.append((time, report))
+        bad.reports = sorted(moved, key=lambda item: item[0])
+        write_run(str(tmp_path / name), bad)
+        found = check.check(str(tmp_path / "case"), str(tmp_path / name))
+        assert [v.kind for v in found] == ["claim"]
+        assert "pair 0 flow 410 generation 2 was reported timed out at" in found[0].message
+
+
+def test_ack_head_whose_opposite_direction_sent_needs_a_report(tmp_path):
+    from tgen_model.case import Case, Phase, write_case
+    from tgen_model.flows import Session
+    from tgen_model.frames import ACK, PSH, SYN
+    from tgen_model.predict import DutConfig
+
+    # The DUT loses the SYN-ACK, so the data segment waits for an offset that the odd end's first segment
+    # would have taught, and the odd end is not done
+    session = Session(seed=11)
+    flow = session.flow(0, 40)
+    syn = flow.send(0, SYN, at=100, options=flow.syn_options(0))
+    flow.send(1, SYN | ACK, peer=syn, delay=40, options=flow.syn_options(1))
+    data = flow.send(0, ACK | PSH, payload=100, delay=2500)
+    flow.send(1, ACK, peer=data, delay=40)
+    case = Case("lost_synack", "SYN-ACK lost in the DUT", 11, [Phase(session)], dut=DutConfig(drops={(0, 1, 0)}))
+    good = write_case(case, str(tmp_path / "case"))
+    write_run(str(tmp_path / "good"), good)
+    assert check.check(str(tmp_path / "case"), str(tmp_path / "good")) == []
+
+    bad = copy.deepcopy(good)
+    bad.reports = [(t, r) for t, r in bad.reports if r.kind != formats.REPORT_TIMED_OUT]
+    write_run(str(tmp_path / "bad"), bad)
+    found = check.check(str(tmp_path / "case"), str(tmp_path / "bad"))
+    assert [v.kind for v in found] == ["timeout report"]
+    assert "pair 0 flow 40 generation 0" in found[0].message and "port(s) [0, 'any']" in found[0].message
 
 
 def test_old_expected_format_is_refused(smoke, tmp_path):

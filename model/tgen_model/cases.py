@@ -1118,6 +1118,29 @@ def read_ahead_one(seed=1):
                 seed, [Phase(session)], run_ns=200 * US, claims={"complete": True}, during_run=during)
 
 
+# A flow recorded from one end only
+
+def one_sided_flow(seed=1):
+    # Flows 410 and 411 were captured on their even end only, so the odd port has nothing of them but the
+    # empty-end marker. Their ACK records wait for an offset that can never be learned, and with the other end
+    # done the timer runs from the start. The first sweep pass, 1 ms after the start, counts it to the timeout
+    # of 1 ms and closes the flow, and the second pass begins at 2 ms, so the report must come in between.
+    session = Session(seed=seed, timeout_ms=1)
+    one_sided = []
+    for pair, index, generation, sizes in ((0, 410, 2, (300, 120)), (1, 411, 5, (200, 80, 400, 64))):
+        flow = session.flow(pair, index, generation=generation, server_port=80)
+        flow.send(0, SYN, at=_us(5 + 3 * pair), options=flow.syn_options(0))
+        for size in sizes:
+            flow.send(0, ACK | PSH, payload=size, delay=_us(2))
+        flow.send(0, FIN | ACK, delay=_us(2))
+        one_sided.append([pair, index, generation, "timed out", [1 * MS, 2 * MS]])
+    _web(session.flow(0, 412, server_port=80), at=10)
+    _web(session.flow(1, 413, server_port=443, client_end=1), at=12)
+    return Case("one_sided_flow", "a flow recorded from one end times out, with only the empty-end marker on "
+                "the other port", seed, [Phase(session)], run_ns=200 * US,
+                claims={"complete": True, "reported": one_sided})
+
+
 # Long cases, run by make rate outside CI
 
 # Frame sizes whose average is 512 bytes
@@ -1261,6 +1284,7 @@ CASES = {
     "abort_tx_slots": abort_tx_slots,
     "reset_tx_slots": reset_tx_slots,
     "reset_host_credits": reset_host_credits,
+    "one_sided_flow": one_sided_flow,
 }
 NAMES = list(CASES)
 DESCRIPTIONS = {}

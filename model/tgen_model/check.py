@@ -615,6 +615,10 @@ class Checker:
                     else:
                         ports.add("any")
                     continue
+            elif self.awaits_offset(fg, port, item) and self.offset_sender_left(fg, port, item) \
+                    and not self.may_abort(fg):
+                self.required_reports.setdefault(fg, set()).add(port)
+                continue
             self.required_reports.setdefault(fg, set())
             self.unsent.append((fg, port, item))
 
@@ -643,6 +647,24 @@ class Checker:
                 self.fail("gated gap", "%s left %d ps after its peer, recorded gap needs %d ps"
                           % (where, gap, need))
             item["ready"] = exact + need
+
+    def awaits_offset(self, fg, port, item):
+        """An ungated record with ACK set whose opposite offset was never learned, outside a no-SYN flow."""
+        return bool(item["fields"][3] & ACK) and not self.flow_info.get(fg, {}).get("no_syn") \
+            and fg + ((port & 1) ^ 1,) not in self.offsets
+
+    def offset_sender_left(self, fg, port, item):
+        """The opposite direction sent its first segment, or the other end is done, so the head's timer runs."""
+        other = port ^ 1
+        if fg + (other & 1,) in self.first_frame:
+            return True
+        ends = [i for i in self.records.values() if i["port"] == other and i["phase"] == item["phase"]
+                and i["record"].type in (formats.TYPE_TCP, formats.TYPE_END)
+                and (i["record"].flow, i["record"].generation) == fg[1:]]
+        segments = [i for i in ends if i["record"].type == formats.TYPE_TCP]
+        if segments:
+            return any(i["record"].last and i["frame"] is not None for i in segments)
+        return any(i["record"].last for i in ends)
 
     # Timing
 
@@ -1026,8 +1048,8 @@ class Checker:
                 self.note("pair %d flow %d generation %d has no timeout report, which may have been in a block "
                           "lost at the bridge reset" % fg)
             elif not good:
-                self.fail("timeout report", "pair %d flow %d generation %d waits for a peer that never came back "
-                          "on port(s) %s and was not reported timed out there"
+                self.fail("timeout report", "pair %d flow %d generation %d waits for a peer or offset that never "
+                          "came back on port(s) %s and was not reported timed out there"
                           % (fg[0], fg[1], fg[2], sorted(ports, key=str)))
 
         self.reported_unsent = []
@@ -1119,11 +1141,22 @@ class Checker:
                               % (item["id"], item["fg"][1], on_time["late_ps"]))
 
         # Flows reported exactly once, with the named kind, on either port of the pair
-        for pair, index, generation, name in claims.get("reported", []):
+        # A fifth item bounds the report's time after the start, in ns
+        for row in claims.get("reported", []):
+            pair, index, generation, name = row[:4]
             found = [report.name for report in self.flow_reports.get((pair, index, generation), [])]
             if found != [name]:
                 self.fail("claim", "pair %d flow %d generation %d should be reported %s once, but was reported %s"
                           % (pair, index, generation, name, ", ".join(found) or "never"))
+            elif len(row) > 4:
+                low, high = row[4]
+                at_ns = self.pin_time(self.flow_reports[(pair, index, generation)][0])
+                if at_ns is None:
+                    self.fail("claim", "no capture record places the report of pair %d flow %d generation %d on "
+                              "the pins' time line" % (pair, index, generation))
+                elif not low <= at_ns < high:
+                    self.fail("claim", "pair %d flow %d generation %d was reported %s at %d ns, claimed from %d "
+                              "to %d ns" % (pair, index, generation, name, at_ns, low, high))
 
         self.check_link_claims(claims)
         self.check_capture_claims(claims)
@@ -1404,13 +1437,18 @@ class Checker:
         return None
 
     def wait_start(self, fg):
-        """When the awaited peer of the flow's stuck head left the other port."""
+        """When the awaited peer of the flow's stuck head left the other port, or for a head that waits for the
+        opposite offset, the opposite direction's first segment."""
         times = []
         for (key, port), item in self.stuck.items():
+            left = None
             if key == fg and item["record"].gated:
                 left = self.peer_left(fg, port, item["record"])
-                if left is not None:
-                    times.append(left)
+            elif key == fg and self.awaits_offset(fg, port, item):
+                first = self.first_frame.get(fg + ((port & 1) ^ 1,))
+                left = first.first if first is not None else None
+            if left is not None:
+                times.append(left)
         return min(times) if times else None
 
 
