@@ -1,4 +1,4 @@
-// Eviction list order from timer starts, and the read-ahead floor
+// Eviction list order from timer starts, the read-ahead floor and one-sided flows
 
 // Reply R(i) on port 1 is gated on SYN S(i) of port 0 for flows 700 - i, and
 // the DUT keeps every SYN beyond the test, so each timer starts once and runs
@@ -142,8 +142,71 @@ task automatic read_ahead_floor_extensions();
   expect_free_slots();
 endtask
 
+// Flow 70 has no record on port 1 but its empty-end marker, so its ACK
+// records wait for an offset that is never learned. Flow 71's last data
+// segment waits for sequence progress that port 1 never sends, and port 1
+// has sent its last record. In both the other end is done, the timer must
+// run, and with a timeout of 1 the flow is closed by the second pass at the
+// latest.
+task automatic one_sided_marker();
+  int syn, data[3];
+  start_test("one-sided flow, empty-end marker");
+  reg_write(16'h0000, 32'd1);
+  scheduler_on = 1'b1;
+  dut_on       = 1'b1;
+  syn     = add_record(0, 70, 0, 1, 0, 1, 0, 32'd100, 0, 32'd0, 0, 0, 32'd0, 0, -1);
+  data[0] = add_record(0, 70, 0, 0, 0, 0, 1, 32'd101, 100, 32'd7000, 0, 0, 32'd0, 20, -1);
+  data[1] = add_record(0, 70, 0, 0, 0, 0, 1, 32'd201, 100, 32'd7000, 0, 0, 32'd0, 20, -1);
+  data[2] = add_record(0, 70, 0, 0, 1, 0, 1, 32'd301, 0, 32'd7000, 0, 0, 32'd0, 20, -1);
+  records[data[2]].fin     = 1'b1;
+  records[data[2]].seq_end = 32'd302;
+  void'(add_marker(1, 70, 0));
+  reader_on[0] = 1'b1;
+  reader_on[1] = 1'b1;
+  run_cycles(4 * MS);
+  expect_handed(syn, 1'b0);
+  foreach (data[i]) expect_not_handed(data[i]);
+  if (count_reports(1, 70) != 1)
+    fail($sformatf("%0d time-out reports for flow 70, expected 1", count_reports(1, 70)));
+  foreach (reports[i]) if (reports[i].kind == 1 && reports[i].port != 0) fail("time-out reported on the wrong port");
+  reader_on[0] = 1'b0;
+  reader_on[1] = 1'b0;
+  run_cycles(20);
+  expect_free_slots();
+endtask
+
+task automatic one_sided_peer_done();
+  int syn, synack, final_ack, data;
+  start_test("one-sided flow, other end done");
+  reg_write(16'h0000, 32'd1);
+  scheduler_on = 1'b1;
+  dut_on       = 1'b1;
+  syn       = add_record(0, 71, 0, 1, 0, 1, 0, 32'd100, 0, 32'd0, 0, 0, 32'd0, 0, -1);
+  synack    = add_record(1, 71, 0, 1, 1, 1, 1, 32'd7000, 0, 32'd101, 1, 0, 32'd101, 30, syn);
+  final_ack = add_record(0, 71, 0, 0, 0, 0, 1, 32'd101, 0, 32'd7001, 1, 0, 32'd7001, 20, synack);
+  data      = add_record(0, 71, 0, 0, 1, 0, 1, 32'd101, 100, 32'd7001, 1, 0, 32'd8000, 20, -1);
+  reader_on[0] = 1'b1;
+  reader_on[1] = 1'b1;
+  run_cycles(4 * MS);
+  expect_handed(syn, 1'b0);
+  expect_handed(synack, 1'b1);
+  expect_handed(final_ack, 1'b1);
+  expect_not_handed(data);
+  if (count_reports(1, 71) != 1)
+    fail($sformatf("%0d time-out reports for flow 71, expected 1", count_reports(1, 71)));
+  foreach (reports[i]) if (reports[i].kind == 1 && reports[i].port != 0) fail("time-out reported on the wrong port");
+  reader_on[0] = 1'b0;
+  reader_on[1] = 1'b0;
+  run_cycles(20);
+  expect_free_slots();
+endtask
+
 task automatic run_timer_tests();
   if (selected("eviction at timer start")) eviction_timer_start();
+  if (selected("one-sided flow")) begin
+    one_sided_marker();
+    one_sided_peer_done();
+  end
   if (selected("read-ahead floor")) begin
     read_ahead_floor_register();
     read_ahead_floor_extensions();
