@@ -1,5 +1,32 @@
 # Model checking of the gating rules and the engine loop
 
+## Done ends
+
+The message model's head now also waits, and its flow's timer runs, once the
+other end is done: its last record has been reported sent or its empty-end
+marker taken. Empty-end markers are modelled, taken at once by the stream
+decision. Scenario 7 is a flow recorded on the even end only (SYN and an ACK
+segment) with the marker on the odd port, and scenario 8 a handshake whose
+SYN-ACK is the odd end's last record, with an even-end data segment gated on
+progress beyond it. Both must time out through a lossless DUT. Variant done
+puts back the old rule and stops in a deadlock of scenario 7 with a lossless
+DUT: the ACK segment waits for an offset that the odd end never teaches, and
+no timer runs. In one run of that variant with scenario 7 taken out, scenario
+8 deadlocked in the same way after 17,792 states. We ran `make model` on the
+working tree of this change on top of commit a431467, in 8 min 13 s.
+
+| Run | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| replay_messages | 90,984 | 272,653 | 5 s | no error, 20 of 20 covers hit |
+| engine_loop (unchanged, four threads) | 6,759,140 | 13,029,598 | 74 s | no error, 11 of 11 covers hit |
+| replay_messages done | 5,021 | 11,369 | 1 s | stops on "deadlock", scenario 7, lossless DUT |
+| replay_messages nosyn, cursor, ordinal, supersede, duplicate, generation | 1,852 to 158,967 | | 0 to 18 s | each stops on its expected error |
+| engine_loop variants | as before | | 1 to 19 s | each stops on its expected error |
+
+The other message variants count more states because scenarios 7 and 8 add
+four start states. `make model` on a431467 itself, before the change, gave
+90,503 states for replay_messages and the figures of the section below.
+
 ## Records behind a newer generation
 
 The message model gained scenario 6, index reuse in which the even port reads

@@ -20,6 +20,38 @@ lint, pytest, the unit testbenches, synthesis, pack and the planted faults.
 The smoke case is one of them, so it no longer runs on its own in CI. The
 long cases (`--list-long`) stay in `make rate`.
 
+## One-sided flow at a431467
+
+A flow recorded on one end only has nothing but its empty-end marker on the
+other port. Its ACK records wait for an offset that is never learned, and
+the engine of a431467 never starts its timer, because a head counts as
+waiting only once the opposite direction has sent. The flow then stays
+parked for good and is never reported. The case one_sided_flow has such a
+flow on each pair and a timeout of 1 ms, and claims a timed-out report for
+each between the first sweep pass (1 ms) and the second (2 ms). The checker
+now also requires a timeout report for a stuck head with ACK set whose
+opposite offset was never learned, once the opposite direction has sent or
+the other end is done. `flow/tb_cases.sh all` on a431467 with the new model,
+checker and case, seven at a time, ran the 45 short cases:
+
+    case eviction_rate: fail (listed miss, 514 violation(s) from the checker, 243 s)
+    case one_sided_flow: FAIL, 4 violation(s) from the checker (122 s)
+    tb cases: 43 passed, 1 failed, 1 listed misses, 0 listed but passing
+
+The checker's findings for one_sided_flow:
+
+    timeout report: pair 0 flow 410 generation 2 waits for a peer or offset that never came back on port(s) [0] and was not reported timed out there
+    timeout report: pair 1 flow 411 generation 5 waits for a peer or offset that never came back on port(s) [2] and was not reported timed out there
+    claim: pair 0 flow 410 generation 2 should be reported timed out once, but was reported never
+    claim: pair 1 flow 411 generation 5 should be reported timed out once, but was reported never
+
+The SYN of each flow left and the ACK records stayed parked to the end of
+the run at 2.15 ms. The engine unit tests "one-sided flow, empty-end marker"
+and "one-sided flow, other end done" fail on the same RTL with no time-out
+report ("0 time-out reports for flow 70, expected 1", and the same for flow
+71), and their parked records keep their slots. The other 43 cases pass with
+the new checker, so its rule finds nothing in them.
+
 ## Short cases at 62fb93b
 
 62fb93b mends the defects of rows 48 to 58 of the design review and adds a
