@@ -52,6 +52,19 @@ report ("0 time-out reports for flow 70, expected 1", and the same for flow
 71), and their parked records keep their slots. The other 43 cases pass with
 the new checker, so its rule finds nothing in them.
 
+5f0d400 adds the engine change: the peer of a gated head, and the opposite
+offset of a head with ACK set, count as sent once the other end is done
+(with the session abort and status packet changes of the two commits before
+it). The same run on 5f0d400:
+
+    case eviction_rate: fail (listed miss, 514 violation(s) from the checker, 250 s)
+    case one_sided_flow: pass (129 s)
+    tb cases: 44 passed, 0 failed, 1 listed misses, 0 listed but passing
+
+Both flows are reported timed out on their even port at 1.054 ms, at the
+first pass's step for each, and `make test-unit` passes, the two one-sided
+unit tests included.
+
 ## Short cases at 62fb93b
 
 62fb93b mends the defects of rows 48 to 58 of the design review and adds a
