@@ -282,7 +282,9 @@ routed delay.
   that. The fill credit counts are the exception. Their crossings are written
   with the current count whenever they are free, and the clk_host side keeps
   the last count that arrived, so the host sees each new count whole within
-  about three cycles of each clock. The count can then jump, as it does when
+  about three cycles of each clock. A clk_host reset clears that copy, and
+  the bridge sends no status packet until a count has arrived again, or the
+  memory unit is seen in reset, when the count is 0 by rule. The count can then jump, as it does when
   an arm loads 32 and a clk_mem reset clears it, without ever showing a mix
   of old and new bits.
 * **Level synchronizer** (``tgen_sync``, two flops). Every bit is independent
@@ -810,8 +812,16 @@ Session abort
 A reset of clk_tx, clk_mem or clk_gate aborts the replay session. Each of the
 three domains receives an abort signal that is asserted while any of the three
 is in reset and released in its own clock only once all three are out. While
-the abort is asserted, schedulers discard their queues, readers stop, and the
-engines stop granting slots. A scheduler lets a frame that it had already
+the abort is asserted, schedulers discard their queues, readers stop and drop
+the record that they are copying along with its slots, and the engines stop
+granting slots. The four crossings that carry slot numbers between the
+engines and the other domains (granted slots, record messages, hand-overs and
+transmit reports) take the engine's copy of the abort as their reset, which
+asserts with every engine reset and releases after it, so they are empty when
+the engine rebuilds its free list. No slot granted before an abort is used
+after it. A clk_tx reset alone, for example, would otherwise leave up to 18
+granted slots in the FIFO toward the reader, which would take them in the
+next session while the engine granted the same numbers again. A scheduler lets a frame that it had already
 committed finish, and holds its lists in reset from the first cycle without
 a frame in hand until the abort ends in clk_tx. After the release, every
 pending queue is flushed and its free list rebuilt with all 256 slots, every

@@ -13,7 +13,7 @@ review, rows 12 to 17 from the second, row 18 from the first model check,
 rows 19 to 28 from the review of the revised plan, rows 29 to 34 from the
 model check of the revised rules, rows 35 to 38 from the top-level
 testbench, row 39 from the review of the loop rebuilt without bypasses and
-row 40 from the model check of that loop. Rows 48 to 59 come from top-level
+row 40 from the model check of that loop. Rows 48 to 62 come from top-level
 simulations and a reading of the budgets after the whole design had been
 placed and routed. Where a later row changed an earlier fix,
 the earlier row says so.
@@ -741,3 +741,42 @@ loop counterexamples run in the engine's unit testbench. A case listed in
        leaves about 0.7 ns on both input sides
      - ``make bridge-timing`` on the routed run, and the bridge unit test of
        the data enable's two cycles
+   * - 60
+     - A clk_tx reset alone with the replay idle. The engine rebuilt its free
+       list with all 256 slots at the abort, but the slot FIFO toward the
+       reader still held the 18 slots granted ahead of the idle reader, so
+       FREE_SLOTS read 255 and READ_AHEAD 1, the reader took the stale slots
+       in the next session while the engine granted the same numbers again,
+       and frames left with another record's content.
+     - high
+     - the four crossings that carry slot numbers (granted slots, record
+       messages, hand-overs, transmit reports) take the engine's abort as
+       their reset, and each reader drops the record that it is copying and
+       its slots while the abort lasts. A simulation check in the free list
+       fails a slot that enters it twice
+     - ``abort_tx_slots``, ``reset_tx_slots``, and the free list's check in
+       every run
+   * - 61
+     - A clk_host reset in mid-replay. The clk_host copy of each credit count
+       was reset to 0 and the first status packet went out at once, before
+       the count had crossed again, so a host following the count modulo
+       2^16 read 65,483 credits granted.
+     - high
+     - the bridge starts no status packet until both counts have arrived
+       since its reset, or the memory domain is in reset, when the count is
+       0 by rule
+     - ``reset_host_credits`` and ``reset_host`` with the checker's credit
+       rule, and the bridge unit test of a status packet held until both
+       counts are known
+   * - 62
+     - A flow recorded from one side, with the other end's empty-end marker
+       only. Its ACK records waited for an opposite offset that could never
+       be learned, and the head counted as waiting only once the opposite
+       direction had sent, so no timer started and the flow never timed out.
+       A gated head whose peer was never recorded had the same gap.
+     - high
+     - a head also counts as waiting once the other end is done in its
+       generation, so its timer runs and the flow is listed for eviction. A
+       gated head then also stops counting as read-ahead
+     - ``one_sided_flow``, the engine unit tests of one-sided flows, and
+       ``formal/replay_messages.m`` scenarios 7 and 8 with variant done

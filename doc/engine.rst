@@ -518,7 +518,8 @@ taken. A port's step marks the head as waiting when it
 is a current gated record not yet stamped whose awaited value the opposite
 direction has already sent (``sent_seq`` or ``sent_ack``), or a record that
 waits only for the opposite offset after the opposite direction sent its
-first segment. The odd step then counts the flow's timer if either port
+first segment. Either kind also waits once the opposite direction is done,
+because nothing more of it will be sent. The odd step then counts the flow's timer if either port
 waits, and clears it otherwise. Any hand-over also clears the timer. When the
 timer reaches the timeout register the flow is closed and reported timed out,
 or superseded if a flow start of the next generation is parked. A decision
@@ -538,7 +539,7 @@ flow unsent on the port, appends the flow unless the flow's queued bit for
 that port is set, and sets the bit, so a flow has at most one entry per port
 and the list never overflows. These are the decision that parks the head
 (gated and its peer sent, or waiting only for the opposite offset after the
-opposite end has sent), a head step that leaves a waiting head in place
+opposite end has sent, or either with the opposite end done), a head step that leaves a waiting head in place
 (typically the one that follows the previous record's transmit report), a
 receive event or walk step that stops at the head, a check step whose cursor
 record is the head, and the sweep step. The push leaves from the output

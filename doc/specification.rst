@@ -308,7 +308,10 @@ packet instead of waiting for a response that never comes.
 
 A status packet is sent when a credit count, a fill error bit or the request
 dropped bit changes, at most once every 1.1 us, and at least once every
-100 us at the pins, also under full drain load. The bridge starts a periodic status packet 85 us after the previous
+100 us at the pins, also under full drain load. Its credit counts are always
+ones that have come across from clk_mem since the bridge's last reset, or 0
+while the memory domain is in reset, so the first packet after a clk_host
+reset waits the few cycles until both counts have arrived. The bridge starts a periodic status packet 85 us after the previous
 one, because up to 13.1 us can pass before it reaches the pins (the bridge
 timing budget derives both figures). A packet in progress is never cut, so
 drain data is sent in packets of at most 256 words with status packets between
@@ -323,8 +326,10 @@ Credits
 
 Each fill channel has an 8 KB on-chip buffer, 32 credits of 256 bytes. The
 host may send fill data only within the credits granted, that is, the bytes
-sent on a channel never exceed 256 times the channel's cumulative count. A
-credit is granted again, and the count advances, when its 256 bytes leave the
+sent on a channel never exceed 256 times the channel's cumulative count. The
+count runs on through a clk_host reset, so the host keeps its own count of
+the bytes that it has sent and takes the granted count up again from the next
+status packet. A credit is granted again, and the count advances, when its 256 bytes leave the
 on-chip buffer, whatever the reason. Block header bytes leave when the header
 has been checked, record bytes when they have been written to the ring, and
 the bytes of a dropped block when it is dropped. Every byte of a block
@@ -589,7 +594,8 @@ is dropped and counted by the engine.
 
 A generation G + 1 of index f opens on its first record from either port, as
 soon as both ends of G are done or G is closed. An end is *done* when its
-record with the last flag has been sent or its empty-end marker has been read.
+record with the last flag has been sent or its empty-end marker has been taken
+by the engine, at its decision or when it reaches the head of its list.
 Until then a G + 1 record is parked on its own port, gated on the opening,
 also while G has a running timer. If G's timer reaches the timeout while a
 flow-start record of G + 1 is parked, G is closed and reported superseded
@@ -790,8 +796,10 @@ not been sent.
 
 A peer has left when the sent sequence end or sent acknowledgment of the
 opposite direction has reached the record's awaited value, the same compare
-that starts a flow's timer. The engine makes it wherever an operation already
-reads the record:
+that starts a flow's timer. It also counts as left once the other end is done
+in the record's generation, because nothing more leaves on the other port and
+the record can then only time out. The engine makes the compare wherever an
+operation already reads the record:
 
 * the stream decision, for a record whose peer left before it was read,
 * a *check step* on the stamp cursor record of the other port, which a
@@ -832,11 +840,17 @@ waited beyond the parking limit, as the next section describes.
 Timeout and eviction
 ~~~~~~~~~~~~~~~~~~~~
 
-The timer of a flow runs only while its parked head's awaited peer has left
-the other port, that is, while the sent sequence end or sent acknowledgment of
-the opposite direction has reached the awaited value. A head waiting on a
-record that has not been sent yet, for example one that the reader has not
-reached, does not age. The sweep visits every flow once per millisecond and
+The timer of a flow runs only while its parked head waits for something that
+has left the other port. For a gated head that is its awaited peer, as
+defined above. For a TCP head with ACK set that is parked for the opposite
+offset (rule 3 of the stream decisions), it is the opposite direction's first
+segment, from which the offset is learned. In both cases
+the other end being done counts as well, because then nothing more leaves on
+the other port. A flow recorded from one side, whose other end has only its
+empty-end marker, therefore times out like any other flow that cannot
+progress, and none of its ACK records leaves without the offset. A head
+waiting on a record that has not been sent yet, for example one that the
+reader has not reached, does not age. The sweep visits every flow once per millisecond and
 counts its timer. A flow whose timer reaches the pair's timeout register (in
 ms, 12 bits) is closed, its parked records are discarded, and a timed-out
 report is written.

@@ -32,8 +32,8 @@ Registers
      - RW
      - 0x00000064
      - Flow timeout in ms, bits 11:0. A flow whose parked head has waited
-       this long for a peer that has left the other port is closed and
-       reported timed out. A closed generation also keeps its closing hold
+       this long for a peer that has left the other port, or on an other end
+       that is done, is closed and reported timed out. A closed generation also keeps its closing hold
        for this time.
    * - 0x0004
      - READ_AHEAD_LIMIT
@@ -95,10 +95,13 @@ Registers
      - Slots in the free list, even port in bits 8:0 and odd port in bits
        24:16. A slot that waits in the grant register toward the reader is
        not counted. The engine grants slots before the reader asks, up to
-       the read-ahead limit, so an idle port shows up to 19 slots granted
-       (the grant register and the 16-entry slot FIFO) in READ_AHEAD and
-       the rest of its 256 here (237 with the default limit), from
-       power-up and at the end of every session.
+       the read-ahead limit, so an idle port shows 19 slots granted in
+       READ_AHEAD (the grant register and the slot FIFO, 16 entries and
+       two output words), or the limit if it is lower, and the rest of its
+       256 here (237 with the default limit). That holds from power-up,
+       after every session abort once the engine's clear has ended, and at
+       the end of every session, once every record has been sent and
+       reported.
    * - 0x0028
      - READ_AHEAD
      - RO

@@ -121,7 +121,13 @@ cases sets the channel's framing bit in BRIDGE_ERRORS.
 Status packets
 ~~~~~~~~~~~~~~
 
-The first status packet goes out right after reset. After that, a status
+The first status packet after a reset goes out as soon as both credit counts
+are known in clk_host, that is, once a count of each channel has come across
+from clk_mem since the reset, or while the memory domain is in reset, when
+the count is 0. The bridge never sends a count that it has not received since
+its own reset, because a host that follows the counts modulo 2^16 would take
+the reset value for a step back, or for 65,000 credits granted. The counts
+arrive within a few cycles of both domains leaving reset. After that, a status
 packet falls due for a change once 110 cycles (1.1 us) have passed since the
 previous one started, and in any case once 8,500 cycles (85 us)
 have passed, when it is overdue. An overdue status packet goes ahead of read
