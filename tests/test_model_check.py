@@ -699,18 +699,12 @@ def test_report_time_claim_is_checked(tmp_path):
 
 def test_ack_head_whose_opposite_direction_sent_needs_a_report(tmp_path):
     from tgen_model.case import Case, Phase, write_case
-    from tgen_model.flows import Session
-    from tgen_model.frames import ACK, PSH, SYN
     from tgen_model.predict import DutConfig
+    from conftest import lost_synack_session
 
     # The DUT loses the SYN-ACK, so the data segment waits for an offset that the odd end's first segment
     # would have taught, and the odd end is not done
-    session = Session(seed=11)
-    flow = session.flow(0, 40)
-    syn = flow.send(0, SYN, at=100, options=flow.syn_options(0))
-    flow.send(1, SYN | ACK, peer=syn, delay=40, options=flow.syn_options(1))
-    data = flow.send(0, ACK | PSH, payload=100, delay=2500)
-    flow.send(1, ACK, peer=data, delay=40)
+    session, data = lost_synack_session()
     case = Case("lost_synack", "SYN-ACK lost in the DUT", 11, [Phase(session)], dut=DutConfig(drops={(0, 1, 0)}))
     good = write_case(case, str(tmp_path / "case"))
     write_run(str(tmp_path / "good"), good)

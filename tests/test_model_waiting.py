@@ -2,6 +2,7 @@ from tgen_model import formats
 from tgen_model.flows import Session
 from tgen_model.frames import ACK, FIN, PSH, SYN
 from tgen_model.predict import FAULT_WAIT_SENT_ONLY, MASK32, DutConfig, Simulator
+from conftest import lost_synack_session
 
 MS_PS = 1_000_000_000
 BYTES_PER_US = 125
@@ -107,12 +108,7 @@ def test_gated_head_times_out_once_the_other_end_is_done():
 
 
 def test_ack_head_times_out_once_the_opposite_direction_has_sent():
-    session = Session(seed=11)
-    flow = session.flow(0, 40)
-    syn = flow.send(0, SYN, at=100, options=flow.syn_options(0))
-    flow.send(1, SYN | ACK, peer=syn, delay=40, options=flow.syn_options(1))
-    data = flow.send(0, ACK | PSH, payload=100, delay=2500)
-    flow.send(1, ACK, peer=data, delay=40)
+    session, data = lost_synack_session()
     recording = session.record()
 
     # The DUT loses the SYN-ACK, so the even end never learns the odd end's offset, and the odd end is not done
