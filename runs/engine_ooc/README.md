@@ -380,3 +380,24 @@ slot metadata RAM (seed 2, 8.03 ns). Seeds 3 and 4 were not run.
 24 seed 1: Info: Max frequency for clock 'clk': 126.76 MHz (PASS at 120.00 MHz)
 24 seed 2: Info: Max frequency for clock 'clk': 124.49 MHz (PASS at 120.00 MHz)
 ```
+
+## Run 25: done ends and the free list's check (27ab13d)
+
+Commit 27ab13d lets a head count as waiting once the other end is done,
+an OR into the peer compare and the sweep's offset wait, and adds a
+simulation-only check to the free list. Synthesized and placed as in run
+24, two seeds side by side with four full-device seeds beside them.
+
+| Step | LUT4 | CCU2C | DPR16X4 | LUT-eq | FF | EBR | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|---|
+| 24 | 6,578 | 630 | 168 | 8,510 | 7,875 | 60 | 126.8 | 124.5 |
+| 25 | 6,624 | 630 | 168 | 8,556 | 7,875 | 60 | 124.9 | 120.7 |
+
+Both seeds meet 120 MHz. The worst paths are READ_AHEAD_LIMIT into the
+read-ahead counter's adder (seed 1, 8.01 ns) and stage 4's opening check
+into the stage 5 register (seed 2, 8.28 ns). Seeds 3 and 4 were not run.
+
+```
+25 seed 1: Info: Max frequency for clock 'clk': 124.89 MHz (PASS at 120.00 MHz)
+25 seed 2: Info: Max frequency for clock 'clk': 120.74 MHz (PASS at 120.00 MHz)
+```

@@ -12,14 +12,14 @@ progress beyond it. Both must time out through a lossless DUT. Variant done
 puts back the old rule and stops in a deadlock of scenario 7 with a lossless
 DUT: the ACK segment waits for an offset that the odd end never teaches, and
 no timer runs. In one run of that variant with scenario 7 taken out, scenario
-8 deadlocked in the same way after 17,792 states. We ran `make model` on the
-working tree of this change on top of commit a431467, in 8 min 13 s.
+8 deadlocked in the same way after 17,792 states. `make model` on commit
+c43b852 took 8 min 5 s, and all 15 variants were caught.
 
 | Run | States | Rules fired | Time | Result |
 |---|---|---|---|---|
-| replay_messages | 90,984 | 272,653 | 5 s | no error, 20 of 20 covers hit |
-| engine_loop (unchanged, four threads) | 6,759,140 | 13,029,598 | 74 s | no error, 11 of 11 covers hit |
-| replay_messages done | 5,021 | 11,369 | 1 s | stops on "deadlock", scenario 7, lossless DUT |
+| replay_messages | 90,984 | 272,653 | 4 s | no error, 20 of 20 covers hit |
+| engine_loop (unchanged, four threads) | 6,759,140 | 13,029,598 | 88 s | no error, 11 of 11 covers hit |
+| replay_messages done | 5,021 | 11,369 | 0 s | stops on "deadlock", scenario 7, lossless DUT |
 | replay_messages nosyn, cursor, ordinal, supersede, duplicate, generation | 1,852 to 158,967 | | 0 to 18 s | each stops on its expected error |
 | engine_loop variants | as before | | 1 to 19 s | each stops on its expected error |
 

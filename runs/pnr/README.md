@@ -1,5 +1,63 @@
 # Place and route of the whole design
 
+## Run 11: slots across an abort, credits after a clk_host reset, done ends (27ab13d)
+
+Commit 27ab13d carries the mends of design review rows 60 to 62. The RTL is
+the same at c43b852, which adds cases, checks and documents. Synthesis gives
+34,368 LUT4, 4,598 CCU2C, 919 TRELLIS_DPR16X4 and 199 DP16KD, and nextpnr
+packs them into 51,811 TRELLIS_COMB (114 fewer than run 10) and 52,114
+TRELLIS_FF. The four seeds ran side by side with the top-level cases, unit
+mutants and CI beside them, with `PNR_EXTRA=--timing-allow-fail`. Seeds 2,
+3 and 4 took 42 to 51 minutes after synthesis, and seed 1 took 72 minutes,
+most of it in router1. The excerpt of seed 4's report:
+
+    TRELLIS_IO:     174/    365    47%
+          DCCA:      10/     56    17%
+        DP16KD:     199/    208    95%
+       EHXPLLL:       4/      4   100%
+    TRELLIS_FF:   52114/  83640    62%
+  TRELLIS_COMB:   51811/  83640    61%
+    Max frequency for clock '$glbnet$clk_tx': 122.68 MHz (FAIL at 125.00 MHz)
+    Max frequency for clock '$glbnet$clk_mem': 126.09 MHz (FAIL at 133.33 MHz)
+    Max frequency for clock '$glbnet$clk_gate': 94.96 MHz (PASS at 90.00 MHz)
+
+| Clock | Target | Run 10 seed 1 | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| clk_tx | 125 | 118.9 | 101.5 | 113.8 | 91.4 | 122.7 |
+| clk_mem | 133.33 | **135.3** | 121.7 | 125.3 | **138.9** | 126.1 |
+| clk_host | 100 | **118.7** | 98.3 | **104.8** | 99.9 | **110.2** |
+| clk_gate | 90 | 81.3 | **90.6** | **93.8** | **91.0** | **95.0** |
+| rx_clk[0] | 125 | 121.7 | 66.1 | **139.4** | **127.8** | **134.8** |
+| rx_clk[1] | 125 | **129.7** | 103.8 | **135.0** | 112.0 | **129.1** |
+| rx_clk[2] | 125 | **144.3** | **127.8** | **150.3** | **143.7** | 122.4 |
+| rx_clk[3] | 125 | **152.9** | 119.3 | 122.4 | **125.2** | 106.3 |
+| hold violations | 0 | 0 | 0 | 0 | 0 | 0 |
+| `make crossings` | pass | pass | pass | fail | pass | pass |
+| `make bridge-timing` | pass | pass | pass | pass | pass | pass |
+
+No seed meets every clock. The mends add a few gates and change no path
+that limits a clock, and the misses are again set by where the placer
+leaves flops. On seed 4, receive port 3's parser count at (104,27) feeds its
+capture register at (123,13) in 9.40 ns, receive port 2's event FIFO hold
+reaches its distributed RAM across 12 columns (8.17 ns), the transmit
+common unit's MDIO request address crosses the die to the MDIO frame
+register (8.15 ns), and the memory controller's init_done reaches a
+session copy register at (50,92) in 7.93 ns. Seed 1 misses rx_clk[0] at
+66.1 MHz on a reset made in logic, from receive port 0's reset copy to its
+MAC's code_error flop. The fixup moved 248 flops on the seed whose report
+it printed and left 84 stranded, 80 of them with a nearer site that was not
+free.
+
+`make crossings` passes on seeds 1, 3 and 4 (4,122 timed paths in 135
+instances, the same count as run 10, because the session abort that now
+resets the slot-carrying FIFOs is in clk_gate with the engine reset it
+replaces). On seed 2 it fails on the reset crossing of receive port 1's
+capture FIFO, 8.61 ns against 7.5 ns, the same kind of path as the misses
+of run 10. `make bridge-timing` passes on every seed, on seed 4 at +0.644
+ns input setup, +0.739 ns input hold, +2.371 ns output setup and +1.720 ns
+output hold at the bridge, on the budget's assumed figures. `make bit`
+packs seed 4, and the placement picture (placement.png) is seed 4's.
+
 ## Run 10: the defect mends and the bridge clock phase (62fb93b)
 
 Commit 62fb93b carries the mends of design review rows 48 to 58 and takes

@@ -14,56 +14,55 @@ miss. A case that is not generated, leaves no verdict, crashes, runs past
 checker fails whether it is listed or not. The log tails of every such
 failure are printed.
 
-`make ci` runs every short case (`python3 -m tgen_model.case --list`, 44
-cases at 62fb93b) with `make tb-cases`, seven at a time, in the background beside
+`make ci` runs every short case (`python3 -m tgen_model.case --list`, 48
+cases at c43b852) with `make tb-cases`, seven at a time, in the background beside
 lint, pytest, the unit testbenches, synthesis, pack and the planted faults.
 The smoke case is one of them, so it no longer runs on its own in CI. The
 long cases (`--list-long`) stay in `make rate`.
 
-## One-sided flow at a431467
+## Short cases at c43b852
 
-A flow recorded on one end only has nothing but its empty-end marker on the
-other port. Its ACK records wait for an offset that is never learned, and
-the engine of a431467 never starts its timer, because a head counts as
-waiting only once the opposite direction has sent. The flow then stays
-parked for good and is never reported. The case one_sided_flow has such a
-flow on each pair and a timeout of 1 ms, and claims a timed-out report for
-each between the first sweep pass (1 ms) and the second (2 ms). The checker
-now also requires a timeout report for a stuck head with ACK set whose
-opposite offset was never learned, once the opposite direction has sent or
-the other end is done. `flow/tb_cases.sh all` on a431467 with the new model,
-checker and case, seven at a time, ran the 45 short cases:
+c43b852 mends the defects of rows 60 to 62 of the design review. Each has a
+case, written from the specification against the RTL of a431467, where it
+failed, and the checker gained two rules. The credit rule follows each
+channel's cumulative count through the status packets and CREDITS reads and
+fails a step back (except a load of 32 at an arm or at the end of a clk_mem
+or clk_gate abort, and 0 after a clk_mem reset) or a count beyond what the
+fill sent can have returned. The timeout rule requires a report for a stuck
+head with ACK set whose opposite offset was never learned, once the opposite
+direction has sent or the other end is done.
 
-    case eviction_rate: fail (listed miss, 514 violation(s) from the checker, 243 s)
-    case one_sided_flow: FAIL, 4 violation(s) from the checker (122 s)
-    tb cases: 43 passed, 1 failed, 1 listed misses, 0 listed but passing
+| Case | a431467 | c43b852 |
+|---|---|---|
+| abort_tx_slots | FREE_SLOTS 0x00FF00FF and READ_AHEAD 0x00010001 after the clk_tx reset, then the engine's check "read-ahead of port 0 settles below zero" stops the run | pass |
+| reset_tx_slots | the same check stops the run after a clk_tx reset in mid-session | pass |
+| reset_host_credits | "status packet shows 0 credits on channel 0, back from 66" (and channel 1) | pass |
+| reset_host | passes the testbench, fails the new credit rule ("back from 42") | pass |
+| one_sided_flow | no timed-out report for either one-sided flow (4 violations) | pass, both reported at 1.054 ms |
 
-The checker's findings for one_sided_flow:
+With the engine check turned into a print, the two abort cases on a431467
+sent records twice (72 and 28) and lost others, and ended with FREE_SLOTS
+0x01120112 and READ_AHEAD 0x01EE01EE. reset_tx_slots first reset clk_tx
+while the readers were still reading and passed on a431467, because the
+slot FIFO toward the reader holds stale slots only once it is full. It now
+spaces 12 records a port 20 to 32 us apart, so every record has been read
+before the reset. The engine unit tests "one-sided flow, empty-end marker"
+and "one-sided flow, other end done" fail on a431467 with "0 time-out
+reports for flow 70, expected 1" (and flow 71), and the bridge unit test of
+a status packet held until both credit counts are known fails on a
+transmitter without that gate with "status packet started with
+credit_known 00". The other 43 cases passed the new checker on a431467.
 
-    timeout report: pair 0 flow 410 generation 2 waits for a peer or offset that never came back on port(s) [0] and was not reported timed out there
-    timeout report: pair 1 flow 411 generation 5 waits for a peer or offset that never came back on port(s) [2] and was not reported timed out there
-    claim: pair 0 flow 410 generation 2 should be reported timed out once, but was reported never
-    claim: pair 1 flow 411 generation 5 should be reported timed out once, but was reported never
+`.ci/run` on a clean clone of c43b852 with an empty HOME ran the 48 short
+cases seven at a time in 679 s of CI:
 
-The SYN of each flow left and the ACK records stayed parked to the end of
-the run at 2.15 ms. The engine unit tests "one-sided flow, empty-end marker"
-and "one-sided flow, other end done" fail on the same RTL with no time-out
-report ("0 time-out reports for flow 70, expected 1", and the same for flow
-71), and their parked records keep their slots. The other 43 cases pass with
-the new checker, so its rule finds nothing in them.
+    case eviction_rate: fail (listed miss, 514 violation(s) from the checker, 230 s)
+    tb cases: 47 passed, 0 failed, 1 listed misses, 0 listed but passing
 
-5f0d400 adds the engine change: the peer of a gated head, and the opposite
-offset of a head with ACK set, count as sent once the other end is done
-(with the session abort and status packet changes of the two commits before
-it). The same run on 5f0d400:
-
-    case eviction_rate: fail (listed miss, 514 violation(s) from the checker, 250 s)
-    case one_sided_flow: pass (129 s)
-    tb cases: 44 passed, 0 failed, 1 listed misses, 0 listed but passing
-
-Both flows are reported timed out on their even port at 1.054 ms, at the
-first pass's step for each, and `make test-unit` passes, the two one-sided
-unit tests included.
+`make coverage` on c43b852 (six at a time) gave the same verdicts and 94.5%
+(4,183 of 4,427 lines). `make rate` on c43b852, three at a time, took
+6 min 41 s: rate_line is the listed miss at 222,750 and 222,500 frames a
+second against 230,000, and rate_line_fast_dut and dut_latency_sweep pass.
 
 ## Short cases at 62fb93b
 
