@@ -102,6 +102,7 @@ package tgen_engine_pkg;
     logic [31:0] seq_end;     // receive, walk: sequence progress after the event
     logic [31:0] ack;         // receive, walk
     logic        ack_flag;    // receive, walk
+    logic        syn;         // receive
     logic [3:0]  ack_count;   // walk
     logic        late;        // walk: check against progress, not the event; sweep: a read-ahead was full
     logic        then_head;   // walk: head step on head_port when the walk stops

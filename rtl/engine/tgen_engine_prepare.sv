@@ -53,14 +53,16 @@ module tgen_engine_prepare
     received    = sender;
     learned_now = 1'b0;
 
-    // A learned direction's progress moves last, below, after its compares
-    if (!sender.learned && sender.based) begin
+    // A learned direction's progress moves last, below, after its compares.
+    // A direction that starts with SYN learns only from a received SYN: any
+    // other segment of it before that SYN is a segment after a hole.
+    if (!sender.learned && sender.based && op.syn) begin
       received.offset       = learned_offset;
       received.seq_progress = first_progress;
       received.learned      = 1'b1;
       learned_now           = 1'b1;
-    end else if (!sender.learned && !sender.pending) begin
-      // The first segment ahead of the flow-start record is kept as received
+    end else if (!sender.learned && !sender.pending && op.syn) begin
+      // A SYN ahead of the flow-start record is kept as received
       received.pending      = 1'b1;
       received.offset       = op.seq;
       received.seq_progress = op.seq_end;

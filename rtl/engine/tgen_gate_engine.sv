@@ -529,6 +529,7 @@ module tgen_gate_engine
     op.seq_end    = event_in.seq_end;
     op.ack        = event_in.ack;
     op.ack_flag   = event_in.ack_flag;
+    op.syn        = event_in.syn;
     return op;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
