@@ -798,7 +798,9 @@ FIFOs' own hold synchronizers would collapse back into one flop per domain.
        registers
      - replay and capture keep running, status and drain wait for the host.
        Every capture block with a word still on its way to the pins is lost
-       (see crossings during reset below)
+       (see crossings during reset below). Both fill buffers are emptied, so
+       the fill data in them is lost and its credits return only at the next
+       arm
 
 The timestamp counter and the four rx clock monitors live in clk_tx but are
 reset only when PLL_TX loses lock (``rst_tx_por``), so the timestamps stay

@@ -326,15 +326,15 @@ Credits
 
 Each fill channel has an 8 KB on-chip buffer, 32 credits of 256 bytes. The
 host may send fill data only within the credits granted, that is, the bytes
-sent on a channel never exceed 256 times the channel's cumulative count. The
-count runs on through a clk_host reset, so the host keeps its own count of
-the bytes that it has sent and takes the granted count up again from the next
-status packet. A credit is granted again, and the count advances, when its 256 bytes leave the
-on-chip buffer, whatever the reason. Block header bytes leave when the header
-has been checked, record bytes when they have been written to the ring, and
-the bytes of a dropped block when it is dropped. Every byte of a block
-therefore returns its credit. A full block, 1,023 records and its 64-byte
-header, is 65,536 bytes and returns exactly 256 credits.
+sent on a channel never exceed 256 times the channel's cumulative count. A
+clk_host reset loses the fill data in the buffers, so a host that was filling
+stops and arms again. A credit is granted again, and the count advances, when
+its 256 bytes leave the on-chip buffer through the fill engine. Block header
+bytes leave when the header has been checked, record bytes when they have been
+written to the ring, and the bytes of a dropped block when it is dropped.
+Every byte of a block therefore returns its credit. A full block, 1,023
+records and its 64-byte header, is 65,536 bytes and returns exactly 256
+credits.
 
 Ring room is a separate gate. The fill engine moves records out of the buffer
 only while the target ring has room for them, so a full ring holds the

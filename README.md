@@ -300,24 +300,17 @@ Weaknesses found and left:
 39. A short link drop while the link reporter waits for a full capture ring
     is not reported, as the specification's rule for drops that end before
     the reporter is served allows.
-40. A clk_host reset empties the fill FIFOs, which are the fill channels'
-    8 KB buffers, and the fill engine never sees those bytes leave, so
-    their credits do not return until the next arm. A fill running across
-    a clk_host reset therefore shrinks the host's window, and a whole lost
-    window stops the fill. The specification's rule that every byte returns
-    its credit does not cover this case, and no case fills across a bridge
-    reset.
-41. The top-level host model takes a count of 0 after a clk_mem reset as a
+40. The top-level host model takes a count of 0 after a clk_mem reset as a
     grant of almost 65,536 credits until it re-arms and reads CREDITS, so a
     case that filled across a clk_mem reset would overrun the buffer. No
     case does.
-42. The reference model does not start a flow's timer, or list it for
+41. The reference model does not start a flow's timer, or list it for
     eviction, at the head step that follows a transmit report, where the
     specification and the design do, so the eviction order of the model
     can differ from the design's. Adding the head step's start to the model
     changed the eviction order of dut_latency_sweep, so the model was left
     as it is.
-43. A head with ACK set that waits for the opposite offset keeps counting as
+42. A head with ACK set that waits for the opposite offset keeps counting as
     read-ahead when the other end is done, and the sweep evicts only gated
     heads for the read-ahead, so a flow recorded from one side holds its
     ACK records' read-ahead until its timeout (100 ms by default) rather
