@@ -578,20 +578,24 @@ same pass.
 Learning
 --------
 
-A direction learns its offset from its first received segment against the
-recorded first sequence number of its end. That number comes from the
-end's flow-start record when it is decided (``based`` set, the number in
-``offset``), so a segment that arrives before the end has sent anything is
-learned at once. A SYN proxy does exactly that: it answers the client's SYN
-with its own SYN-ACK before the server's SYN-ACK has left port 1. If the
-segment arrives before the flow-start record has been read, its sequence
-number and end are kept with ``pending`` set, and the decision of the
-flow-start record finishes the learning (offset = received sequence number
-minus recorded one, progress moved back by the offset). It then queues a late
-walk on the other port, so the records that await the direction are checked
-only now. Later segments that arrive while learning is pending move only
-the acknowledgment fields. A direction whose first record has no SYN is
-learned with offset 0 at its first transmit report, as before.
+A direction learns its offset from its first received SYN against the recorded
+first sequence number of its end. The receive operation carries the event's
+SYN flag for this. A segment without SYN that comes back first is a segment
+after a hole, so it moves only the acknowledgment fields. Learning from it
+would take a wrong offset whenever the DUT drops the SYN and forwards a later
+segment of the same end, and the records that await the lost SYN would then be
+released. The recorded number comes from the end's flow-start record when it
+is decided (``based`` set, the number in ``offset``), so a SYN that arrives
+before the end has sent anything is learned at once. A SYN proxy does exactly
+that: it answers the client's SYN with its own SYN-ACK before the server's
+SYN-ACK has left port 1. If the SYN arrives before the flow-start record has
+been read, its sequence number and end are kept with ``pending`` set, and the
+decision of the flow-start record finishes the learning (offset = received
+sequence number minus recorded one, progress moved back by the offset). It
+then queues a late walk on the other port, so the records that await the
+direction are checked only now. Later segments that arrive while learning is
+pending move only the acknowledgment fields. A direction whose first record
+has no SYN is learned with offset 0 at its first transmit report, as before.
 
 Free slots, read-ahead and queues
 ---------------------------------

@@ -401,11 +401,16 @@ flow-start record of that end.
 
 * If that segment carries SYN, the offset field of the direction holds its
   sequence number, stored when the end's flow-start record is decided (the
-  direction's based flag), until the offset is learned. The first receive event of the direction then sets
-  the offset to the received sequence number minus that number, and sequence
-  progress to the first sent sequence number plus the segment's length in
-  sequence space (sequence end minus sequence, where SYN and FIN count one
-  each).
+  direction's based flag), until the offset is learned. The first received
+  segment of the direction that carries SYN then sets the offset to its
+  sequence number minus that number, and sequence progress to the first sent
+  sequence number plus the segment's length in sequence space (sequence end
+  minus sequence, where SYN and FIN count one each). A segment of the
+  direction without SYN that arrives before it is a segment after a hole and
+  moves neither the offset nor sequence progress. For example, if the DUT
+  drops the server's SYN-ACK and forwards the server's later FIN, the FIN
+  teaches nothing, and the client's records that await the SYN-ACK wait
+  until the flow times out.
 * If it has no SYN, the direction takes an offset of 0 and is learned when
   that segment is reported sent. Its sequence progress starts at that
   segment's sequence number, so the segment itself must come back to move it.
@@ -416,28 +421,28 @@ would take a wrong offset whenever the DUT drops or delays that one, which is
 why such a direction is learned when it sends. The formal models document
 gives the case.
 
-A DUT that answers for the far end, such as a firewall SYN proxy, can send
-the first segment of a direction before the appliance has sent anything that
-way. The engine then keeps the received sequence number and sequence end with
-a pending flag, and finishes learning once the flow-start record of that end
-has been read, because the record message carries its recorded sequence
-number. The offset becomes the received sequence number minus the recorded
-one, and sequence progress is moved back by the offset. Records that await
-the direction are checked only after that. For example, a SYN proxy answers
-the client's SYN (ISN c0) on port 0 with its own SYN-ACK (ISN p0) before the
-server's SYN-ACK record (ISN s0) has left port 1. Once that record has been
-read, the offset of direction 1 is p0 - s0 and its progress is s0 + 1. The
-client's ACK, which awaits s0 + 1, is then satisfied and leaves acknowledging
-p0 + 1, which is what the proxy expects.
+A DUT that answers for the far end, such as a firewall SYN proxy, can send the
+first segment of a direction before the appliance has sent anything that way.
+If that segment carries SYN, the engine keeps its sequence number and sequence
+end with a pending flag, and finishes learning once the flow-start record of
+that end has been read and carries SYN too, because the record message carries
+its recorded sequence number. The offset becomes the received sequence number
+minus the recorded one, and sequence progress is moved back by the offset.
+Records that await the direction are checked only after that. For example, a
+SYN proxy answers the client's SYN (ISN c0) on port 0 with its own SYN-ACK
+(ISN p0) before the server's SYN-ACK record (ISN s0) has left port 1. Once
+that record has been read, the offset of direction 1 is p0 - s0 and its
+progress is s0 + 1. The client's ACK, which awaits s0 + 1, is then satisfied
+and leaves acknowledging p0 + 1, which is what the proxy expects.
 
 The decision that finishes the learning queues a walk step on the other port,
 so the records there that await the direction are checked against the new
 progress, with the decision time as their stamp. Later segments of a pending
-direction move only the acknowledgment fields. A DUT that sends a second
-segment of a direction before that end's flow-start record has been read
-therefore leaves the records that await it to the timeout. A segment that
-arrives after the flow-start record has been decided is learned at once,
-whether or not the end has sent anything.
+direction, and segments without SYN that arrive before any SYN, move only the
+acknowledgment fields. A DUT that sends a second segment of a direction before
+that end's flow-start record has been read therefore leaves the records that
+await it to the timeout. A SYN that arrives after the flow-start record has
+been decided is learned at once, whether or not the end has sent anything.
 
 A receive event of direction d is then processed as follows.
 
