@@ -16,7 +16,7 @@ CFLAGS_MODEL = -O2 -mcx16
 MODELS = replay_messages engine_loop
 
 LOOP_MUTANTS = short gap2 d4 d5 d6 slot nowalk latewalk
-MESSAGE_MUTANTS = nosyn cursor ordinal supersede duplicate generation done
+MESSAGE_MUTANTS = nosyn cursor ordinal supersede duplicate generation done synloss
 
 .PHONY: model mutants tool clean FORCE
 .SECONDARY:
@@ -69,6 +69,7 @@ EDIT_replay_messages_supersede = s/^  SUPERSEDE_AT_ONCE: false;/  SUPERSEDE_AT_O
 EDIT_replay_messages_duplicate = s/^  DUT_DUPLICATES: false;/  DUT_DUPLICATES: true;/
 EDIT_replay_messages_generation = s/^  FIX_GENERATION_ORDER: true;/  FIX_GENERATION_ORDER: false;/
 EDIT_replay_messages_done = s/^  FIX_DONE_WAITS: true;/  FIX_DONE_WAITS: false;/
+EDIT_replay_messages_synloss = s/^  FIX_LEARN_ON_SYN: true;/  FIX_LEARN_ON_SYN: false;/
 
 EXPECT_engine_loop_short = stale entry with its flow in stages 4 to 6
 EXPECT_engine_loop_gap2 = stale entry with its flow in stages 4 to 6
@@ -85,6 +86,7 @@ EXPECT_replay_messages_supersede = record discarded with a lossless DUT
 EXPECT_replay_messages_duplicate = gated record left before its peer came back
 EXPECT_replay_messages_generation = deadlock
 EXPECT_replay_messages_done = deadlock
+EXPECT_replay_messages_synloss = offset learned from a segment other than the first
 
 # One thread keeps a counterexample the same from run to run.
 

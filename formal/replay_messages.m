@@ -15,6 +15,10 @@ const
   -- false restores learning a no-SYN offset from the DUT
   FIX_NOSYN_OFFSET: true;
 
+  -- false lets a SYN direction learn from its first received segment,
+  -- whatever that segment carries
+  FIX_LEARN_ON_SYN: true;
+
   -- false checks a receive event against the parked head only
   FIX_CURSOR: true;
 
@@ -47,7 +51,7 @@ type
   value_t: 0..MODULUS-1;
   gen_t: 0..3;
   wire_t: 0..WIRE-1;
-  scenario_t: 0..8;
+  scenario_t: 0..9;
   ordinal_t: 0..ORDINALS;
   state_t: enum { CLOSED, OPEN };
   outcome_t: enum { RUNNING, COMPLETED, TIMED_OUT, EVICTED, SUPERSEDED };
@@ -74,6 +78,7 @@ type
     origin: index_t;
     flow: flow_t;
     gen: gen_t;
+    syn: boolean;
     ackf: boolean;
     seq: value_t;
     seq_end: value_t;
@@ -185,6 +190,14 @@ begin
     i < script_len[p] & script[p][i].flow = f & script[p][i].gen = g &
     script[p][i].start & !script[p][i].syn
   endexists endexists;
+end;
+
+function starts_with_syn(p: port_t; f: flow_t; g: gen_t): boolean;
+begin
+  return exists i: index_t do
+    i < script_len[p] & script[p][i].flow = f & script[p][i].gen = g &
+    script[p][i].start & script[p][i].syn
+  endexists;
 end;
 
 -- The fixed rule takes a no-SYN direction's offset as zero, so the DUT of the
@@ -561,9 +574,13 @@ begin
       error "segment received before its transmit report";
     end;
 
-    -- sequence progress and learning. While learning is pending only the
-    -- first segment's sequence numbers are kept.
-    if !o.pending & !o.learned & isundefined(o.offset) then
+    -- sequence progress and learning. Only a SYN is kept as pending, and a
+    -- direction whose flow start has SYN learns only from its SYN. Any other
+    -- segment ahead of that SYN came after a hole and moves nothing.
+    if FIX_LEARN_ON_SYN & !x.syn & !o.pending & !o.learned &
+       (isundefined(o.offset) | starts_with_syn(d, f, x.gen)) then
+      cover true "segment ahead of its direction's SYN ignored";
+    elsif !o.pending & !o.learned & isundefined(o.offset) then
       cover true "segment arrives before its end's flow start is read";
       o.pending := true;
       o.offset := x.seq;
@@ -597,7 +614,7 @@ begin
     end;
 
     -- stamping walk from the cursor, or from the head only without it
-    if !o.pending then
+    if o.learned then
       head_stamped := false;
       if park[f][q].n > 0 then
         head_stamped := stamped[q][park[f][q].slot[0]];
@@ -793,6 +810,13 @@ begin
     write_record(0, 0, 0, 0, true,  false, true,  false, 0, 1, 0,   false, false, 0, 0, 0);
     write_record(0, 1, 0, 0, false, true,  false, true,  1, 3, 5,   true,  false, 9, 0, 0);
     write_record(1, 0, 0, 0, true,  true,  true,  true,  4, 5, 1,   true,  false, 1, 0, 0);
+  case 9:
+    -- handshake with the odd end's FIN ungated behind its SYN-ACK, so that
+    -- the FIN can come back when the SYN-ACK is lost
+    write_record(0, 0, 0, 0, true,  false, true,  false, 0, 1, 0,   false, false, 0, 0, 0);
+    write_record(0, 1, 0, 0, false, true,  false, true,  1, 1, 5,   true,  false, 5, 0, 0);
+    write_record(1, 0, 0, 0, true,  false, true,  true,  4, 5, 1,   true,  false, 1, 0, 0);
+    write_record(1, 1, 0, 0, false, true,  false, true,  5, 6, 1,   false, false, 0, 0, 0);
   end;
 end;
 
@@ -1011,6 +1035,7 @@ ruleset q: port_t do
         wire[q][w].origin := store[q][s];
         wire[q][w].flow := f;
         wire[q][w].gen := r.gen;
+        wire[q][w].syn := r.syn;
         wire[q][w].ackf := r.ackf;
         wire[q][w].seq := add(r.seq, dut_delta(q, f, r.gen));
         wire[q][w].seq_end := add(r.seq_end, dut_delta(q, f, r.gen));
@@ -1086,6 +1111,7 @@ begin
   wire[1][w].origin := 0;
   wire[1][w].flow := x.flow;
   wire[1][w].gen := x.gen;
+  wire[1][w].syn := r.syn;
   wire[1][w].ackf := r.ackf;
   wire[1][w].seq := add(r.seq, dut_delta(1, x.flow, x.gen));
   wire[1][w].seq_end := add(r.seq_end, dut_delta(1, x.flow, x.gen));
