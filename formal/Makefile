@@ -15,7 +15,7 @@ CFLAGS_MODEL = -O2 -mcx16
 
 MODELS = replay_messages engine_loop
 
-LOOP_MUTANTS = short gap2 d4 d5 d6 slot nowalk latewalk
+LOOP_MUTANTS = short gap2 d4 d5 d6 slot nowalk latewalk synloss
 MESSAGE_MUTANTS = nosyn cursor ordinal supersede duplicate generation done synloss
 
 .PHONY: model mutants tool clean FORCE
@@ -62,6 +62,7 @@ EDIT_engine_loop_d6 = s/^  BYPASS_D6: true;/  BYPASS_D6: false;/
 EDIT_engine_loop_slot = s/^  SLOT_BYPASS: true;/  SLOT_BYPASS: false;/
 EDIT_engine_loop_nowalk = s/^  WALK_HOLD: true;/  WALK_HOLD: false;/
 EDIT_engine_loop_latewalk = s/^  LATE_WALK_HOLD: true;/  LATE_WALK_HOLD: false;/
+EDIT_engine_loop_synloss = s/^  LEARN_ON_SYN: true;/  LEARN_ON_SYN: false;/
 EDIT_replay_messages_nosyn = s/^  FIX_NOSYN_OFFSET: true;/  FIX_NOSYN_OFFSET: false;/
 EDIT_replay_messages_cursor = s/^  FIX_CURSOR: true;/  FIX_CURSOR: false;/
 EDIT_replay_messages_ordinal = s/^  FIX_ORDINAL: true;/  FIX_ORDINAL: false;/
@@ -79,6 +80,7 @@ EXPECT_engine_loop_d6 = flow entry read on the edge that writes it
 EXPECT_engine_loop_slot = slot metadata read on the edge that writes it
 EXPECT_engine_loop_nowalk = record stamped by a segment other than its peer
 EXPECT_engine_loop_latewalk = record stamped by a segment other than its peer
+EXPECT_engine_loop_synloss = offset learned from a segment other than the SYN
 EXPECT_replay_messages_nosyn = offset learned from a segment other than the first
 EXPECT_replay_messages_cursor = flow timed out with a lossless DUT
 EXPECT_replay_messages_ordinal = gated record left before its peer came back

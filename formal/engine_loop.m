@@ -39,6 +39,10 @@ const
   -- RTL did with its hold of stages 1 to 6
   LATE_WALK_HOLD: true;
 
+  -- false lets the even direction learn from, or keep as pending, its first
+  -- received segment whatever it carries
+  LEARN_ON_SYN: true;
+
 type
   flow_t: 0..FLOWS-1;
   port_t: 0..1;
@@ -171,6 +175,9 @@ var
   segments_offered: array[flow_t] of segment_count_t;
   records_offered: array[flow_t] of record_count_t;
   learned_after: segment_count_t;
+
+  -- the DUT drops flow 0's segment 0, its SYN, in this run
+  syn_lost: boolean;
 
   -- scheduler
   scheduler: array[flow_t] of scheduler_t;
@@ -380,7 +387,7 @@ end;
 -- One operation applied to the entry read at stage 1 and the slot read at
 -- stage 3, as stages 4 to 6 of the engine work it out
 procedure apply(op: op_t; var e: entry_t; word: stamp_t; next: slot_t; var w: result_t);
-var rx_seq: value_t; rx_end: value_t; first: value_t; progress: value_t; time: stamp_t;
+var rx_seq: value_t; rx_end: value_t; first: value_t; progress: value_t; time: stamp_t; syn: boolean;
     contiguous: boolean; learned_now: boolean; late: boolean; then_head: boolean;
     examine: boolean; skip: boolean; satisfied: boolean; last: boolean; advance: boolean;
     hand: boolean; park: boolean; parked: boolean; c: real_slot_t; s: real_slot_t; j: record_index_t;
@@ -397,18 +404,21 @@ begin
     if op.kind = RECEIVE then
       rx_seq := add(2 * op.arg, delta(op.flow));
       rx_end := add(2 * op.arg + 2, delta(op.flow));
+      syn := op.arg = 0;
       contiguous := e.learned & ge(e.progress, sub(rx_seq, e.offset)) & gt(sub(rx_end, e.offset), e.progress);
       if e.learned then
         progress := e.progress;
       end;
-      if !e.learned & e.based then
+      -- A segment ahead of the SYN came after a hole and moves nothing
+      cover !e.learned & !syn "segment ahead of its direction's SYN ignored";
+      if !e.learned & e.based & (syn | !LEARN_ON_SYN) then
         first := e.offset;
         e.offset := sub(rx_seq, first);
         e.progress := add(first, sub(rx_end, rx_seq));
         e.learned := true;
         learned_now := true;
         progress := e.progress;
-      elsif !e.learned & !e.pending then
+      elsif !e.learned & !e.pending & (syn | !LEARN_ON_SYN) then
         -- kept as received until the flow-start record is decided
         e.pending := true;
         e.offset := rx_seq;
@@ -629,12 +639,14 @@ begin
          start_source != OFFERED & !report_source.valid;
 end;
 
+-- Without its SYN, flow 0 hands over none of its records
 function finished(): boolean;
 begin
   return quiet() & start_source = TAKEN &
     (forall f: flow_t do
       (scheduler[f] = IDLE | f != 0) & segments_offered[f] = segment_limit(f) &
-      records_offered[f] = record_limit(f) & handed_count[f] = record_limit(f)
+      records_offered[f] = record_limit(f) &
+      handed_count[f] = (syn_lost & f = 0 ? 0 : record_limit(f))
     endforall);
 end;
 
@@ -656,6 +668,9 @@ begin
     scheduler[f] := IDLE;
     undefine handed_index[f];
     handed_count[f] := 0;
+  end;
+  if syn_lost then
+    segments_offered[0] := 1;
   end;
   for s: real_slot_t do
     stamp[s] := unstamped();
@@ -699,9 +714,12 @@ begin
   learned_after := 0;
 end;
 
-startstate "reset"
-begin
-  restart();
+ruleset lost: boolean do
+  startstate "reset"
+  begin
+    syn_lost := lost;
+    restart();
+  end;
 end;
 
 -- a hand-over still on its way to the output register
@@ -717,12 +735,13 @@ end;
 -- even end's flow-start record and a transmit report, FLOWS standing for
 -- none. The second segment of flow 0 comes only once the flow-start record
 -- has reached its candidate, because a segment that arrives while learning
--- is pending is not added to the progress.
+-- is pending is not added to the progress. After a lost SYN it may come at
+-- any time.
 function arrivals_legal(e: 0..FLOWS; r: 0..FLOWS; d: boolean; x: 0..FLOWS): boolean;
 begin
   if e < FLOWS then
     if event_source.valid | segments_offered[e] = segment_limit(e) then return false; end;
-    if e = 0 & segments_offered[0] > 0 & start_source != TAKEN then return false; end;
+    if e = 0 & segments_offered[0] > 0 & !syn_lost & start_source != TAKEN then return false; end;
   end;
   if r < FLOWS then
     if record_source.valid | records_offered[r] = record_limit(r) then return false; end;
@@ -854,6 +873,9 @@ ruleset e: 0..FLOWS; r: 0..FLOWS; d: boolean; x: 0..FLOWS do
 
       apply(stage3, ent, word, next, w);
       next_stage4 := w;
+      if w.entry.learned & w.entry.offset != delta(f) then
+        error "offset learned from a segment other than the SYN";
+      end;
 
       -- sequential reference
       reference[f] := w.entry;
@@ -881,7 +903,7 @@ ruleset e: 0..FLOWS; r: 0..FLOWS; d: boolean; x: 0..FLOWS do
               error "record stamped by a segment other than its peer";
             end;
           elsif w.handed_stamp = learn_time() then
-            if peer(w.index) >= learned_after then
+            if peer(w.index) >= learned_after | (syn_lost & peer(w.index) = 0) then
               error "record stamped at learning before its peer arrived";
             end;
           elsif w.handed_stamp != read_time() then
