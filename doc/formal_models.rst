@@ -47,17 +47,26 @@ satisfied by the event that brings ack A to count n, or, when it is read
 late, by an acknowledgment progress of A with a count of at least n or by a
 progress past A.
 
-The offset of a direction is learned from its first received segment against
-the sequence number of that end's flow-start record. The engine takes that
-number from the record message, so a segment that arrives after the record is
-read but before the end has sent anything is learned at once. A segment that
-arrives before the record is read is kept raw (its sequence number in the
-offset field, its end in the sequence progress) with a pending flag, and the
-learning is finished when the flow-start record is read. Gates on that
-direction are evaluated only afterwards. As in the engine, later segments of
-a pending direction move no sequence progress, and only a flow-start record
+Frames carry the SYN flag. A direction whose flow-start record has SYN learns
+its offset from its received SYN against the sequence number of that record.
+The engine takes that number from the record message, so a SYN that arrives
+after the record is read but before the end has sent anything is learned at
+once. A SYN that arrives before the record is read is kept raw (its sequence
+number in the offset field, its end in the sequence progress) with a pending
+flag, and the learning is finished when the flow-start record is read. Gates
+on that direction are evaluated only afterwards. Any other segment of the
+direction that arrives before its SYN came after a hole, so it moves neither
+the offset nor the sequence progress and is not kept as pending. It still
+moves the acknowledgment progress. As in the engine, later segments of a
+pending direction move no sequence progress, and only a flow-start record
 with SYN stores its number. A no-SYN direction takes offset 0 at its first
 transmit report, which also drops a pending segment.
+
+For example, in scenario 9 the lossy DUT may drop or hold back the SYN-ACK
+and deliver the odd end's FIN (recorded sequence 5, received 0) first. The
+FIN is ignored, the even end's ACK keeps waiting for the SYN-ACK, and the
+flow times out. Learning from the FIN would give offset 12 where the DUT
+uses 11, and would release the ACK although its peer was lost.
 
 A generation G+1 opens on its first record from either port as soon as G has
 completed on both ends or is closed. A flow's timer runs while a parked head
@@ -124,6 +133,8 @@ be closed with a report.
      - a flow recorded on the even end only (SYN and an ACK segment), with the empty-end marker on the odd port
    * - 8
      - a handshake whose SYN-ACK is the odd end's last record, and an even-end data segment gated on sequence progress beyond it
+   * - 9
+     - a handshake (SYN, SYN-ACK, ACK gated on the SYN-ACK) with the odd end's FIN ungated behind its SYN-ACK
 
 .. list-table:: Message model checks
    :header-rows: 1
@@ -143,17 +154,18 @@ be closed with a report.
    * - eviction order
      - every flow with a running timer is in its port's timer order
 
-Twenty cover points must each be hit, or the run fails. Among them are
+Twenty-one cover points must each be hit, or the run fails. Among them are
 eviction, timeout, a timeout through a lossless DUT, superseding at a
 timeout and at a decision, a parked generation opening, an empty-end marker
 taken, a record read
 after its peer returned, the cursor stamping behind a stamped head, an
 acknowledgment repeat meeting its ordinal, a segment that arrives before its
-end's flow start is read, and a full release set.
+end's flow start is read, a segment ignored ahead of its direction's SYN,
+and a full release set.
 
-``make -C formal mutants`` also builds seven variants of the message model,
-and each must stop on its own error. Five put back a rule as it stood
-before a fix (nosyn, cursor, ordinal, generation and done). Two show a limit of the rules as
+``make -C formal mutants`` also builds eight variants of the message model,
+and each must stop on its own error. Six put back a rule as it stood
+before a fix (nosyn, cursor, ordinal, generation, done and synloss). Two show a limit of the rules as
 written (supersede, which closes G at once, and duplicate, in which the lossy
 DUT may deliver a frame twice). They are described under the counterexamples
 below.
@@ -170,7 +182,10 @@ generation's own records out, which the generation check already does in the
 model. The entry of each index starts closed in the generation before the
 first one, never free, so the rule that a free entry parks a record behind
 its port's parked records is not modelled. The timer of an acknowledgment-kind head starts once the highest sent
-acknowledgment reaches the awaited value, without counting repeats.
+acknowledgment reaches the awaited value, without counting repeats. Only the
+answering DUT of scenario 5 delivers a segment before its end's flow-start
+record is read, and that segment is a SYN-ACK, so the rule that keeps only a
+SYN as pending is not exercised here. The loop model exercises it.
 
 Loop model
 ----------
@@ -262,12 +277,15 @@ in any combination, and wait at their inputs until their candidate is free.
 The scheduler keeps at most one handed-over record per flow and may report it
 at any time after it has left stage 7.
 
-A receive event updates the even direction. While that direction has no
-recorded first sequence number, the first segment is kept with the pending
-flag. The even end's flow-start record (SYN, recorded sequence 0) either
-stores the number (``based``) or, when a segment is pending, finishes the
-learning and queues a late walk on the odd port that checks the cursor
-against the progress in the entry. A head step follows every transmit report
+A receive event updates the even direction. Segment 0 is the SYN, and only
+it learns the offset or is kept as pending. While the direction has no
+recorded first sequence number, a SYN is kept with the pending flag. The
+even end's flow-start record (SYN, recorded sequence 0) either stores the
+number (``based``) or, when a segment is pending, finishes the learning and
+queues a late walk on the odd port that checks the cursor against the
+progress in the entry. The model has two start states, and in the second
+the DUT drops flow 0's SYN. Segment 1 may then arrive at any time, before
+or after the flow-start record is decided, and must move nothing. A head step follows every transmit report
 and hands over a stamped or ungated head, moving the cursor with it when the
 cursor was on that record.
 
@@ -275,13 +293,15 @@ The model stops on the following errors. At stage 3 the entry after the
 bypass must equal a sequential reference that applies every operation in
 issue order, and so must the stamp and next pointer read there. The message
 names where the newest write of the flow was (output register, history 1,
-stages 4 to 6). A slot read through a pointer must have had its info written.
-A hand-over must be the flow's next record while nothing of the flow is
-unsent, and a gated record must carry the time of its own peer segment, of
-its decision, or of the learning decision when its peer had arrived before
-it. The run must end with every record handed over and reported (a state
-whose only successor is itself is a deadlock), and whenever the loop is
-empty the tables must equal the reference.
+stages 4 to 6). A learned offset must equal the DUT's offset of its flow. A
+slot read through a pointer must have had its info written. A hand-over must
+be the flow's next record while nothing of the flow is unsent, and a gated
+record must carry the time of its own peer segment, of its decision, or of
+the learning decision when its peer had arrived before it (a lost SYN never
+arrives). The run must end with every record handed over and reported, or
+with none of flow 0's records handed over after a lost SYN (a state whose
+only successor is itself is a deadlock), and whenever the loop is empty the
+tables must equal the reference.
 
 .. list-table:: Loop model size
    :header-rows: 1
@@ -296,6 +316,8 @@ empty the tables must equal the reference.
      - 3 (gated on segment 0, ungated, gated on segment 1) and 1 (gated on segment 0)
    * - even end's flow-start record
      - flow 0 only, flow 1 starts with its number stored
+   * - start states
+     - 2, the second with flow 0's SYN (segment 0) lost in the DUT
    * - slots
      - one per record, not reused
    * - follow-up queue
@@ -305,15 +327,17 @@ empty the tables must equal the reference.
    * - sequence space
      - 3 bits, one flow's DUT offset wraps it
 
-The forwarded loop explores 6,759,140 states, against 4,379,787 with the
-hold of six stages, and ran in 97 s to 108 s on four threads. An earlier
+The forwarded loop explores 7,007,499 states, and ran in 72 s to 80 s on
+four threads. The run with the lost SYN adds 248,359 of them. Without it the
+model explored 6,759,140 states, against 4,379,787 with the hold of six
+stages. An earlier
 draft with flow 1 at two records and with its transmit report explored
 7,266,274 states in 276 s with the hold of six stages, so flow 1 stays cut to
 one record that is never reported. Flow 1 still meets flow 0 in every
 candidate, in the follow-up queue, in every stage and in the history
 registers.
 
-Eight variants are built by ``make -C formal mutants``, and each must stop
+Nine variants are built by ``make -C formal mutants``, and each must stop
 on its own error:
 
 .. list-table:: Loop variants
@@ -346,9 +370,12 @@ on its own error:
    * - latewalk
      - the walk check counts a decision only in stage 6, as the engine RTL did with the hold of six stages
      - record stamped by a segment other than its peer
+   * - synloss
+     - the even direction learns from, or keeps as pending, its first segment whatever it carries
+     - offset learned from a segment other than the SYN
 
 A variant that leaves the cursor on a record that the head step hands over
-(the cursor-pop rule) explores the same 6,759,140 states as the model and
+(the cursor-pop rule) explores the same 7,007,499 states as the model and
 finds no error, as it did with the hold of six stages, so it is not kept.
 The walk step that would step over that record is queued from stage 7 of the
 event and reaches its candidate two cycles later, while the record's
@@ -373,9 +400,10 @@ We had to decide the following to write the model.
   the engine's term in stage 6 does, not only one whose result queues a
   late walk, which stages 1 to 3 do not know yet.
 * The second segment of flow 0 arrives only after the even end's flow-start
-  record has reached its candidate. A segment that arrives while learning is
-  pending moves no progress (the rule), so the records gated on it would wait
-  for the timeout, which is outside this model.
+  record has reached its candidate, unless the SYN was lost. A segment that
+  arrives while learning is pending moves no progress (the rule), so the
+  records gated on it would wait for the timeout, which is outside this
+  model.
 * Stamps are labels (a segment, the decision, the learning decision, the
   report base), not times. A record stamped at the learning decision is
   correct only if its peer had arrived before that decision.
@@ -391,7 +419,10 @@ timers and closes, the read-ahead flag and count, ``cursor_ahead``, the
 eviction lists and their ``queued`` bits, slot reuse and the free lists, the
 room checks of the output queues (the model's queues never fill), the
 receive events of the even port (so the event candidate's turn between ports
-is not exercised), the two-cycle hand-over queue, and drops in the DUT. The
+is not exercised), the two-cycle hand-over queue, and drops in the DUT other
+than flow 0's SYN. After a lost SYN the model only checks that flow 0
+learns nothing and hands over nothing, because its timeout is outside the
+model. The
 state that it leaves out and that an operation of the same flow reads back
 (the stamp word's read-ahead flag, ``cursor_ahead``, ``queued``) travels in
 the same entry and stamp words that the model bypasses, so it is left to the
@@ -516,6 +547,23 @@ A flow recorded from one end never times out
   segment. A head now also
   waits once the other end is done. Top-level case ``one_sided_flow`` and
   the engine unit tests ``one-sided flow``.
+
+A segment after a lost SYN teaches the offset
+  With a direction learned from its first received segment, whatever it
+  carries (variant synloss), the message model stops in scenario 9 with a
+  lossy DUT after 24,210 states. The SYN came back and the SYN-ACK and then
+  the odd end's FIN, handed over behind it, were sent. The DUT held the
+  SYN-ACK back and delivered the FIN first, which taught offset 12 where the
+  DUT used 11. Its sequence progress of 5 would have satisfied the even
+  end's ACK that waits for the SYN-ACK, so the ACK would have left with a
+  wrong acknowledgment although its peer was lost. The loop model's variant
+  synloss stops after 10 cycles (65,231 states) in the run with flow 0's SYN
+  lost. Segment 1 arrived ahead of the flow-start decision and was kept as
+  pending, and the decision finished the learning with offset 0 where the
+  DUT used 6. With the old rule in the learning branch alone, segment 1
+  arrived after the decision and taught offset 0 (14 cycles, 168,037
+  states). A direction whose flow-start record has SYN now learns only from
+  a received SYN, and only a SYN is kept as pending.
 
 A receive event passes the late walk of the learning decision
   The loop model of the rebuilt engine found this case in the walk check as
