@@ -327,7 +327,7 @@ tables must equal the reference.
    * - sequence space
      - 3 bits, one flow's DUT offset wraps it
 
-The forwarded loop explores 7,007,499 states, and ran in 72 s to 80 s on
+The forwarded loop explores 7,007,499 states, and ran in 72 s to 84 s on
 four threads. The run with the lost SYN adds 248,359 of them. Without it the
 model explored 6,759,140 states, against 4,379,787 with the hold of six
 stages. An earlier
@@ -496,19 +496,19 @@ A stamped head hides the record behind it
   stamped as the head, and the second segment came back. The head was already
   stamped, so the acknowledgment-kind record behind it was never checked and
   the healthy flow would have timed out (``flow timed out with a lossless
-  DUT`` after 75,299 states). Case ``tests/cases/formal_cursor_stamped_head``.
+  DUT`` after 77,515 states). Case ``tests/cases/formal_cursor_stamped_head``.
 
 A repeated acknowledgment satisfies the wrong record
   Without the ordinal, the first segment of scenario 4 carried the awaited
   acknowledgment value 2 and satisfied the record that waited for the second
   segment, which also carries 2. The record left before its peer came back
-  (39,166 states). Case ``tests/cases/formal_ack_ordinal``.
+  (40,856 states). Case ``tests/cases/formal_ack_ordinal``.
 
 A duplicated segment counts as the next repeat
   The ordinal is exact only while the DUT sends each segment once. With a
   lossy DUT that may deliver a frame twice, a copy of the first segment of
   scenario 4 raised the count to 2 and released the record that waited for
-  the second segment before it came back (158,967 states). The rules do not
+  the second segment before it came back (165,282 states). The rules do not
   fix this. A duplicate of a data segment can be told apart, because it does
   not advance the sequence progress, so counting a repeat only when the
   segment is a pure acknowledgment or advances the progress removes the
@@ -517,7 +517,7 @@ A duplicated segment counts as the next repeat
 
 Superseding at once closes a healthy generation
   With a G+1 flow start superseding G at once while G's timer runs, scenario
-  2 failed with a lossless DUT after 1,852 states. The odd port read
+  2 failed with a lossless DUT after 2,019 states. The odd port read
   generation 1's SYN-ACK ahead while generation 0's SYN-ACK waited for the SYN
   that was still in the DUT. A timer runs during every round trip, so the
   healthy generation 0 was closed and its SYN-ACK discarded. The model now
@@ -539,7 +539,7 @@ A generation waits behind its successor
 A flow recorded from one end never times out
   With a head counted as waiting only once what it waits for has left the
   other port (variant done), scenario 7 stops in a deadlock with a lossless
-  DUT after 5,021 states. The odd end has nothing but its empty-end marker,
+  DUT after 5,319 states. The odd end has nothing but its empty-end marker,
   so the even end's ACK segment waits for an offset that is never learned,
   the odd end never sends, and no timer runs. In one run with scenario 7
   taken out, scenario 8 deadlocked in the same way (17,792 states), because
@@ -557,7 +557,7 @@ A segment after a lost SYN teaches the offset
   DUT used 11. Its sequence progress of 5 would have satisfied the even
   end's ACK that waits for the SYN-ACK, so the ACK would have left with a
   wrong acknowledgment although its peer was lost. The loop model's variant
-  synloss stops after 10 cycles (65,231 states) in the run with flow 0's SYN
+  synloss stops after 11 cycles (65,231 states) in the run with flow 0's SYN
   lost. Segment 1 arrived ahead of the flow-start decision and was kept as
   pending, and the decision finished the learning with offset 0 where the
   DUT used 6. With the old rule in the learning branch alone, segment 1
@@ -585,7 +585,7 @@ A receive event passes the late walk of the learning decision
 A receive event passes the late walk again with the shorter hold
   The first run of the forwarded loop model stopped on the same error, with
   the walk check as the engine RTL has it (decisions in stage 6 only, variant
-  latewalk, 18 cycles, 273,694 states). The setup is as above. With the hold
+  latewalk, 18 cycles, 459,373 states). The setup is as above. With the hold
   of stages 1 to 3, S1 was issued four cycles after the flow-start decision,
   while the decision was in stage 5, and its walk check had been registered
   while the decision was in stage 4. At stage 3 S1 took the learned entry from
@@ -639,7 +639,7 @@ Stale entry at distance 3 to 6
   11 at d = 5 and 12 at d = 6. Unit test ``forward decisions``.
 
 Next pointer read on the edge that writes it
-  Without the slot bypass the model stops after 24 cycles (465,415 states).
+  Without the slot bypass the model stops after 24 cycles (697,000 states).
   Segment 0 arrived before the even end's flow-start record and was kept
   pending, and R0 (gated on it) was parked. The flow-start decision finished
   learning and queued a late walk. The decision of R1, which parks behind R0
@@ -662,99 +662,107 @@ Results
      - Time
      - Result
    * - replay_messages
-     - 90,984
-     - 272,653
+     - 93,200
+     - 277,522
      - 5 s
-     - no error, 20 of 20 covers hit
+     - no error, 21 of 21 covers hit
    * - engine_loop
-     - 6,759,140
-     - 13,029,598
-     - 97 s
-     - no error, 11 of 11 covers hit
+     - 7,007,499
+     - 13,586,046
+     - 84 s
+     - no error, 12 of 12 covers hit
    * - engine_loop short
-     - 10,519
-     - 19,040
+     - 20,410
+     - 36,431
      - 0 s
      - stale entry, flow in stages 4 to 6, after 9 cycles (expected)
    * - engine_loop gap2
-     - 6,427
-     - 11,345
+     - 12,523
+     - 21,872
      - 0 s
      - stale entry, flow in stages 4 to 6, after 8 cycles (expected)
    * - engine_loop d4
-     - 15,343
-     - 29,482
+     - 29,659
+     - 56,095
      - 1 s
      - stale entry, flow in the output register, after 10 cycles (expected)
    * - engine_loop d5
-     - 26,635
-     - 50,679
+     - 51,129
+     - 95,617
      - 1 s
      - stale entry, flow in history 1, after 11 cycles (expected)
    * - engine_loop d6
-     - 40,254
-     - 85,663
-     - 2 s
+     - 76,617
+     - 160,211
+     - 3 s
      - entry read on the edge of its write, after 12 cycles (expected)
    * - engine_loop slot
-     - 465,415
-     - 1,000,837
-     - 26 s
+     - 697,000
+     - 1,514,270
+     - 28 s
      - slot metadata read on the edge of its write, after 24 cycles (expected)
    * - engine_loop nowalk
-     - 280,007
-     - 605,676
-     - 14 s
+     - 465,829
+     - 1,000,663
+     - 17 s
      - record stamped by another segment, after 18 cycles (expected)
    * - engine_loop latewalk
-     - 273,694
-     - 593,505
-     - 13 s
+     - 459,373
+     - 986,501
+     - 18 s
      - record stamped by another segment, after 18 cycles (expected)
+   * - engine_loop synloss
+     - 65,231
+     - 131,999
+     - 3 s
+     - offset learned from another segment, lost SYN, after 11 cycles (expected)
    * - replay_messages nosyn
-     - 2,690
-     - 5,591
+     - 2,914
+     - 6,057
      - 0 s
      - wrong learned offset (expected)
    * - replay_messages cursor
-     - 75,299
-     - 225,574
+     - 77,515
+     - 230,443
      - 7 s
      - timeout with a lossless DUT (expected)
    * - replay_messages ordinal
-     - 39,166
-     - 110,931
-     - 4 s
+     - 40,856
+     - 114,486
+     - 3 s
      - early release (expected)
    * - replay_messages supersede
-     - 1,852
-     - 3,682
+     - 2,019
+     - 4,020
      - 0 s
      - discard with a lossless DUT (expected)
    * - replay_messages duplicate
-     - 158,967
-     - 641,362
-     - 18 s
+     - 165,282
+     - 663,664
+     - 19 s
      - early release (expected)
    * - replay_messages generation
-     - 39,299
-     - 112,067
-     - 3 s
+     - 40,989
+     - 115,622
+     - 4 s
      - deadlock in scenario 6 with a lossless DUT (expected)
    * - replay_messages done
-     - 5,021
-     - 11,369
+     - 5,319
+     - 11,995
      - 1 s
      - deadlock in scenario 7 with a lossless DUT (expected)
+   * - replay_messages synloss
+     - 24,210
+     - 63,973
+     - 2 s
+     - wrong learned offset in scenario 9 with a lossy DUT (expected)
 
 The loop model runs on four threads and the message model on two. The
 variants run on one thread, so that their counterexamples are the same on
-every run. The loop model's figures are from one run of ``make model`` on
-the working tree of the forwarding change on top of commit 4ab4b57. The
-message model and its variants were last run with scenarios 7 and 8 and the
-rule for a done end, and the loop model then explored the same 6,759,140
-states in 74 s on four threads. The message model's variants count more
-states than before because each scenario adds two start states. A run fails if rumur is missing, if the summary line is
+every run. The figures are from one run of ``make model`` on commit 0addaeb.
+The loop variants count more states than the trace lengths suggest because
+the search explores the run with the lost SYN beside the normal one, and
+the message variants because scenario 9 adds two start states. A run fails if rumur is missing, if the summary line is
 missing or unparsed, if any error, deadlock or unhit cover is reported, or if
 it runs past 300 s. A variant fails if its edit changes nothing, if it runs
 past 300 s, or if it stops on any error other than its own.

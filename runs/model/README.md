@@ -1,5 +1,78 @@
 # Model checking of the gating rules and the engine loop
 
+## Learning only from a received SYN
+
+Both models learned a direction that starts with SYN from its first
+received segment, whatever it carried, as the engine did. No scenario of
+the message model let a later segment of such a direction come back ahead
+of its SYN, so the offset check there never saw the case, and the loop
+model had no drop at all. The models now follow the engine's rule: only a
+received SYN teaches the offset and sequence progress of such a direction,
+only a SYN is kept as pending before the flow start is read, and any other
+segment ahead of the SYN moves neither (acknowledgment progress still
+moves).
+
+The message model's frames carry the SYN flag, and scenario 9 is a
+handshake with the odd end's FIN ungated behind its SYN-ACK. Variant
+synloss puts the old rule back and stops in scenario 9 with a lossy DUT:
+the SYN-ACK is held back in the DUT, the FIN comes back first and teaches
+offset 12 where the DUT used 11. The loop model gained a second start state
+in which the DUT drops flow 0's segment 0 (its SYN), and a check that
+every learned offset is the DUT's. Its variant synloss stops after 11
+cycles on the pending path (segment 1 kept as pending ahead of the
+flow-start decision, learning finished with offset 0 where the DUT used
+6). A hand run with the old rule in the learning branch alone stopped on
+the same error after 14 cycles (168,037 states), segment 1 arriving after
+the decision.
+
+We ran `make model` (rumur 2025.02.02, `cc -O2 -mcx16`, `timeout 300`) on
+commit 0addaeb with a clean tree. It took 9 min 57 s of wall time, and all
+17 variants were caught.
+
+```
+replay_messages: exit 0
+	93200 states, 277522 rules fired in 5s.
+engine_loop: exit 0
+	7007499 states, 13586046 rules fired in 84s.
+engine_loop_synloss: exit 1
+	65231 states, 131999 rules fired in 3s.
+caught: engine_loop_synloss
+replay_messages_synloss: exit 1
+	24210 states, 63973 rules fired in 2s.
+caught: replay_messages_synloss
+```
+
+| Run | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| replay_messages | 93,200 | 277,522 | 5 s | no error, 21 of 21 covers hit |
+| engine_loop (four threads) | 7,007,499 | 13,586,046 | 84 s | no error, 12 of 12 covers hit |
+| engine_loop synloss | 65,231 | 131,999 | 3 s | stops on "offset learned from a segment other than the SYN" after 11 cycles, lost SYN |
+| replay_messages synloss | 24,210 | 63,973 | 2 s | stops on "offset learned from a segment other than the first", scenario 9, lossy DUT |
+| engine_loop short, gap2, d4, d5, d6, slot, nowalk, latewalk | 12,523 to 697,000 | | 0 to 28 s | each stops on its expected error after the same number of cycles as before |
+| replay_messages nosyn, cursor, ordinal, supersede, duplicate, generation, done | 2,019 to 165,282 | | 0 to 19 s | each stops on its expected error |
+
+| | Before (commit c43b852) | After (commit 0addaeb) |
+|---|---|---|
+| learning of a SYN direction | first received segment | received SYN only |
+| kept as pending | first segment | SYN only |
+| message model | 90,984 states, 20 covers, 9 scenarios | 93,200 states, 21 covers, 10 scenarios |
+| loop model | 6,759,140 states, 11 covers, one start state | 7,007,499 states, 12 covers, a second start state with the SYN lost |
+| variants caught | 15 of 15 | 17 of 17 |
+
+The loop variants count more states than before because the search
+explores the lost-SYN run beside the normal one until it stops. Their
+traces all start in the normal run and have the lengths given below. The
+cursor-pop variant, run by hand, again found no error at the model's
+7,007,499 states (80 s on four threads).
+
+Not checked: the message model never delivers a segment other than a SYN
+before its end's flow start is read, because only the answering DUT of
+scenario 5 does that and it sends a SYN-ACK. A hand run with the old rule
+in the pending branch alone explored the model's 93,200 states with no
+error, so that half of the rule is checked only by the loop model. After a
+lost SYN the loop model checks that flow 0 learns nothing and hands over
+nothing, not that the flow times out, because timers are outside it.
+
 ## Done ends
 
 The message model's head now also waits, and its flow's timer runs, once the
