@@ -277,17 +277,19 @@ in any combination, and wait at their inputs until their candidate is free.
 The scheduler keeps at most one handed-over record per flow and may report it
 at any time after it has left stage 7.
 
-A receive event updates the even direction. Segment 0 is the SYN, and only
-it learns the offset or is kept as pending. While the direction has no
-recorded first sequence number, a SYN is kept with the pending flag. The
-even end's flow-start record (SYN, recorded sequence 0) either stores the
-number (``based``) or, when a segment is pending, finishes the learning and
-queues a late walk on the odd port that checks the cursor against the
-progress in the entry. The model has two start states, and in the second
-the DUT drops flow 0's SYN. Segment 1 may then arrive at any time, before
-or after the flow-start record is decided, and must move nothing. A head step follows every transmit report
-and hands over a stamped or ungated head, moving the cursor with it when the
-cursor was on that record.
+A receive event updates the even direction. Segment 0 is the SYN, and no
+other segment learns the offset or is kept as pending. While the direction
+has no recorded first sequence number, the SYN is kept with the pending
+flag. The even end's flow-start record (SYN, recorded sequence 0) either
+stores the number (``based``) or, when a segment is pending, finishes the
+learning and queues a late walk on the odd port that checks the cursor
+against the progress in the entry. A head step follows every transmit
+report and hands over a stamped or ungated head, moving the cursor with it
+when the cursor was on that record.
+
+The model has two start states, and in the second the DUT drops flow 0's
+SYN. Segment 1 may then arrive at any time, before or after the flow-start
+record is decided, and must move nothing.
 
 The model stops on the following errors. At stage 3 the entry after the
 bypass must equal a sequential reference that applies every operation in
@@ -422,8 +424,7 @@ receive events of the even port (so the event candidate's turn between ports
 is not exercised), the two-cycle hand-over queue, and drops in the DUT other
 than flow 0's SYN. After a lost SYN the model only checks that flow 0
 learns nothing and hands over nothing, because its timeout is outside the
-model. The
-state that it leaves out and that an operation of the same flow reads back
+model. The state that it leaves out and that an operation of the same flow reads back
 (the stamp word's read-ahead flag, ``cursor_ahead``, ``queued``) travels in
 the same entry and stamp words that the model bypasses, so it is left to the
 engine's unit testbench.
