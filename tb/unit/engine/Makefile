@@ -15,7 +15,8 @@ RTL := $(ROOT)/rtl/common/tgen_pkg.sv \
 
 TB := tb_gate_engine.sv tb_gate_engine_tests.svh tb_gate_engine_features.svh tb_gate_engine_order.svh \
       tb_gate_engine_latewalk.svh tb_gate_engine_ahead.svh tb_gate_engine_forward.svh \
-      tb_gate_engine_stream.svh tb_gate_engine_timers.svh tb_gate_engine_generations.svh
+      tb_gate_engine_stream.svh tb_gate_engine_timers.svh tb_gate_engine_generations.svh \
+      tb_gate_engine_synlearn.svh
 
 VERILATE = verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
            -DTGEN_SIM --top-module tb_gate_engine

@@ -755,6 +755,7 @@ endtask
 `include "tb_gate_engine_stream.svh"
 `include "tb_gate_engine_timers.svh"
 `include "tb_gate_engine_generations.svh"
+`include "tb_gate_engine_synlearn.svh"
 
 // +only=<word> runs only the tests whose names start with it
 int selected_tests = 0;
@@ -797,6 +798,7 @@ task automatic run_tests();
   if (selected("stream queue full")) stream_queue_full();
   run_timer_tests();
   run_generation_tests();
+  run_syn_learning_tests();
 
   // A name that matches no test must not pass
   begin
