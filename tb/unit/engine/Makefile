@@ -52,19 +52,23 @@ EXPECT_late-walk        := ^FAIL late walk, offset
 
 ONLY_late-walk := +only=late
 
-# These two edit a copy of the engine instead, since its stream queue term
-# has no define. The copy must differ from the source, so an edit that no
-# longer matches stops the run.
-EDITED := stream-full-ignored stream-full-crossed
+# These edit a copy of the engine instead, since their terms have no
+# define. The copy must differ from the source, so an edit that no longer
+# matches stops the run. With every receive event taken as a SYN, a SYN
+# direction learns from whichever segment arrives first.
+EDITED := stream-full-ignored stream-full-crossed syn-ignored
 
 EDIT_stream-full-ignored := s/ \&\& !stream_full\[p\]//
 EDIT_stream-full-crossed := s/!stream_full\[p\]/!stream_full[1 - p]/
+EDIT_syn-ignored         := s/= event_in\.syn;/= 1;/
 
 EXPECT_stream-full-ignored := ^FAIL stream queue full .*granted to port 0 while its stream queue is full
 EXPECT_stream-full-crossed := ^FAIL stream queue full .*granted to port 0 while its stream queue is full
+EXPECT_syn-ignored         := ^FAIL SYN learning, SYN-ACK lost .*direction 1 learned from the FIN
 
 ONLY_stream-full-ignored := +only=stream
 ONLY_stream-full-crossed := +only=stream
+ONLY_syn-ignored         := +only=SYN
 
 ENGINE_SOURCE := $(ROOT)/rtl/engine/tgen_gate_engine.sv
 
