@@ -760,7 +760,7 @@ Results
 
 The loop model runs on four threads and the message model on two. The
 variants run on one thread, so that their counterexamples are the same on
-every run. The figures are from one run of ``make model`` on commit 0addaeb.
+every run. The figures are from one run of ``make model`` on commit 8675a61.
 The loop variants count more states than the trace lengths suggest because
 the search explores the run with the lost SYN beside the normal one, and
 the message variants because scenario 9 adds two start states. A run fails if rumur is missing, if the summary line is

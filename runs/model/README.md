@@ -26,7 +26,7 @@ the same error after 14 cycles (168,037 states), segment 1 arriving after
 the decision.
 
 We ran `make model` (rumur 2025.02.02, `cc -O2 -mcx16`, `timeout 300`) on
-commit 0addaeb with a clean tree. It took 9 min 57 s of wall time, and all
+a clean tree whose formal/ folder and Makefile are those of commit 8675a61. It took 9 min 57 s of wall time, and all
 17 variants were caught.
 
 ```
@@ -51,7 +51,7 @@ caught: replay_messages_synloss
 | engine_loop short, gap2, d4, d5, d6, slot, nowalk, latewalk | 12,523 to 697,000 | | 0 to 28 s | each stops on its expected error after the same number of cycles as before |
 | replay_messages nosyn, cursor, ordinal, supersede, duplicate, generation, done | 2,019 to 165,282 | | 0 to 19 s | each stops on its expected error |
 
-| | Before (commit c43b852) | After (commit 0addaeb) |
+| | Before (commit c43b852) | After (commit 8675a61) |
 |---|---|---|
 | learning of a SYN direction | first received segment | received SYN only |
 | kept as pending | first segment | SYN only |
