@@ -858,6 +858,15 @@ row alone, ``make mutant-<name>`` any one row).
    * - late-walk (``TGEN_MUTANT_LATE_WALK``)
      - decisions left out of the walk check
      - late walk, every offset
+   * - stream-full-ignored (edited copy)
+     - a port's full stream queue does not stop its grants
+     - stream queue full
+   * - stream-full-crossed (edited copy)
+     - the other port's stream queue stops the grants
+     - stream queue full
+   * - syn-ignored (edited copy)
+     - every receive event taken as a SYN
+     - SYN learning, SYN-ACK lost (direction 1 learned from the FIN)
 
 .. list-table::
    :header-rows: 1
@@ -919,6 +928,18 @@ row alone, ``make mutant-<name>`` any one row).
      - flows stalled behind a dropped SYN fill a read-ahead of 16 while slots
        stay plentiful, and each is evicted once by a pass after its head has
        waited 3,400 ticks, while flows that wait 3,000 ticks are not
+   * - SYN learning, SYN-ACK lost
+     - with the SYN-ACK dropped and the server's ungated FIN back first, the
+       direction stays unlearned with its recorded SYN as offset, the
+       client's records gated on the SYN-ACK never leave, and the flow is
+       reported timed out once
+   * - SYN learning, SYN-ACK after the FIN
+     - the FIN teaches nothing, the late SYN-ACK teaches the DUT's shift, and
+       both client records leave with that shift added
+   * - SYN learning, pending
+     - a proxy's segment without SYN ahead of the server's flow-start record
+       is neither kept nor learned, and a SYN-ACK before or after the record
+       teaches the proxy's offset
 
 The testbench does not model the receive and transmit units' own timing, the
 crossings, link loss or header-extension slots, so those are left to the
