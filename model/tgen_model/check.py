@@ -371,10 +371,17 @@ class Checker:
                 self.at_send.add(key)
                 self.offsets[key] = 0
                 self.learned_at[key] = self.first_frame[key].first
+        # A direction that starts with SYN learns from the first segment with SYN to arrive, whatever came
+        # before it, both when its flow-start record was decided first and when the DUT answered ahead of it.
+        self.teacher = {}
         for key, frames in self.arrivals.items():
-            if key in self.first_sent and key not in no_syn:
-                self.offsets[key] = (frames[0].parsed.seq - self.first_sent[key]) & MASK32
-                self.learned_at[key] = frames[0].last
+            if key not in self.first_sent or key in no_syn:
+                continue
+            syn = [frame for frame in frames if frame.parsed.flags & SYN]
+            if syn:
+                self.teacher[key] = syn[0]
+                self.offsets[key] = (syn[0].parsed.seq - self.first_sent[key]) & MASK32
+                self.learned_at[key] = syn[0].last
 
     def uncertain(self, key):
         """A received segment of this flow direction fell in a window where the engine may have missed it."""
@@ -391,15 +398,20 @@ class Checker:
         offset = self.offsets.get(key, 0)
         first = self.first_sent[key]
         seq_prog = first if key in self.at_send else None
+        teacher = self.teacher.get(key)
         ack_prog = None
         count = 0
         late = None
         for frame in frames:
             parsed = frame.parsed
             moved = False
+            ahead = False
             if seq_prog is None:
-                seq_prog = (first + ((parsed.seq_end - parsed.seq) & MASK32)) & MASK32
-                moved = True
+                # Ahead of the SYN only the acknowledgment moves, and nothing is satisfied
+                ahead = frame is not teacher
+                if not ahead:
+                    seq_prog = (first + ((parsed.seq_end - parsed.seq) & MASK32)) & MASK32
+                    moved = True
             else:
                 start = (parsed.seq - offset) & MASK32
                 end = (parsed.seq_end - offset) & MASK32
@@ -412,6 +424,8 @@ class Checker:
                     ack_prog, count = parsed.ack, 1
                 elif parsed.ack == ack_prog and (parsed.seq_end == parsed.seq or moved):
                     count = min(count + 1, formats.MAX_ORDINAL)
+            if ahead:
+                continue
             if record.awaited_kind == KIND_SEQUENCE:
                 if serial_le(record.awaited, seq_prog):
                     return frame.last, frame.last

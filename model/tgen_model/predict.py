@@ -60,8 +60,9 @@ FAULT_IGNORE_EARLY_ARRIVAL = "ignore_early_arrival"
 FAULT_COUNT_EVERY_REPEAT = "count_every_repeat"
 FAULT_SUPERSEDE_AT_ONCE = "supersede_at_once"
 FAULT_WAIT_SENT_ONLY = "wait_sent_only"
+FAULT_LEARN_WITHOUT_SYN = "learn_without_syn"
 FAULTS = (FAULT_NO_SYN_FIRST_ARRIVAL, FAULT_STAMP_HEAD_ONLY, FAULT_ACK_ANY_OCCURRENCE, FAULT_IGNORE_EARLY_ARRIVAL,
-          FAULT_COUNT_EVERY_REPEAT, FAULT_SUPERSEDE_AT_ONCE, FAULT_WAIT_SENT_ONLY)
+          FAULT_COUNT_EVERY_REPEAT, FAULT_SUPERSEDE_AT_ONCE, FAULT_WAIT_SENT_ONLY, FAULT_LEARN_WITHOUT_SYN)
 
 # The readers start this long before run. The host sets run only once the fill
 # has reached the rings, so every record can be read from then on.
@@ -1023,10 +1024,15 @@ class Simulator:
         direction = flow.dirs[sender]
         if not direction.sent and (direction.no_syn or FAULT_IGNORE_EARLY_ARRIVAL in self.faults):
             return
+        # A direction that starts with SYN learns only from a received SYN. Any other segment of it that
+        # comes first is a segment after a hole and moves neither the offset nor sequence progress.
+        teaches = bool(parsed.flags & SYN) or FAULT_LEARN_WITHOUT_SYN in self.faults
         moved = False
         if not direction.learned and direction.first_seq is not None:
-            self.learn((pair,) + key + (sender,), direction, parsed.seq, parsed.seq_end, last)
-            moved = True
+            # A direction without SYN gets here only with its first-arrival fault
+            if teaches or direction.no_syn:
+                self.learn((pair,) + key + (sender,), direction, parsed.seq, parsed.seq_end, last)
+                moved = True
         elif direction.learned:
             start = (parsed.seq - direction.offset) & MASK32
             end = (parsed.seq_end - direction.offset) & MASK32
@@ -1044,9 +1050,9 @@ class Simulator:
                                                        or FAULT_COUNT_EVERY_REPEAT in self.faults):
                 direction.ack_count = min(direction.ack_count + 1, formats.MAX_ORDINAL)
         if not direction.learned:
-            # A segment that the DUT sends before its end's flow-start record is read (a SYN proxy) waits
-            # for that record, and no gate of this direction is evaluated until then.
-            if direction.pending is None:
+            # A SYN that the DUT sends before its end's flow-start record is read (a SYN proxy) waits for
+            # that record, and no gate of this direction is evaluated until then.
+            if direction.pending is None and teaches and direction.first_seq is None:
                 direction.pending = (parsed.seq, parsed.seq_end)
             return
 
