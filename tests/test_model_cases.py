@@ -14,7 +14,8 @@ REQUIRED = ["loop_distance", "release_fg", "unequal_readahead", "index_reuse", "
             "window_update", "syn_proxy", "reset_rx1", "reset_rx2", "reset_rx3", "dut_reorder", "eviction_rate",
             "cursor_stamped_head", "ack_ordinal", "duplicate_ack", "supersede_healthy", "smoke", "burst_one_flow",
             "stream_queue_depth", "long_header", "order_gap_sent", "read_ahead_one", "eviction_slots", "generation_overlap", "link_rx_clock", "capture_ring_full", "reset_mem_drain",
-            "abort_tx_slots", "reset_tx_slots", "reset_host_credits", "one_sided_flow"]
+            "abort_tx_slots", "reset_tx_slots", "reset_host_credits", "one_sided_flow",
+            "lost_syn_ack"]
 
 COMMITTED = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 

@@ -5,7 +5,7 @@ import random
 from . import formats, regs
 from .case import Case, Phase, MS, US, run_model
 from .flows import Session, default_ports
-from .frames import ACK, FIN, NOP, PSH, SYN, frame_span_bytes
+from .frames import ACK, FIN, NOP, PSH, SYN, frame_span_bytes, option_mss
 from .predict import DutConfig
 
 BYTES_PER_US = 125
@@ -1141,6 +1141,33 @@ def one_sided_flow(seed=1):
                 claims={"complete": True, "reported": one_sided})
 
 
+# A SYN-ACK lost in the DUT
+
+def lost_syn_ack(seed=1):
+    # Client on port 0, server on port 1. The server's FIN is ungated and leaves 260 byte times after its
+    # SYN-ACK, which the DUT drops, so the FIN is the first segment of the server direction to come back.
+    # It carries no SYN and teaches nothing, so the client's ACK and its data and FIN, which await the end
+    # of the SYN-ACK (f694ffaa), never leave. Their head's peer has left port 1, so the timer runs from the
+    # start, and the first sweep pass, 1 ms after the start, closes the flow. No later generation of index
+    # 1234 is in the recording, so nothing is parked to supersede it, and the report is timed out.
+    session = Session(seed=seed, timeout_ms=1)
+    flow = session.flow(0, 1234, generation=8, server_port=80, timestamps=False, isn=(0x28FF5D7B, 0xF694FFA9))
+    syn = flow.send(0, SYN, at=_us(5), options=option_mss(1460))
+    synack = flow.send(1, SYN | ACK, peer=syn, delay=40, options=option_mss(1460))
+    flow.send(0, ACK, peer=synack, delay=40)
+    for size, flags, delay in ((400, ACK, _us(2)), (400, ACK, _us(7)), (109, FIN | ACK, _us(12))):
+        flow.send(0, flags, payload=size, peer=synack, delay=delay)
+    flow.send(1, FIN | ACK, delay=260, ack=0x28FF610A)
+    case = Case("lost_syn_ack", "the DUT drops the SYN-ACK and returns the server's later FIN, so the client's "
+                "records that await the SYN-ACK never leave, and the flow is reported timed out at the first "
+                "sweep pass (no later generation is parked to supersede it)", seed, [Phase(session)],
+                dut=DutConfig(latency={(0, 0): 1000, (0, 1): 5000}), run_ns=100 * US,
+                claims={"reported": [[0, 1234, 8, "timed out", [1 * MS, 2 * MS]]]})
+    case.phases[0].record()
+    _drop(case, synack.entry.id)
+    return case
+
+
 # Long cases, run by make rate outside CI
 
 # Frame sizes whose average is 512 bytes
@@ -1285,6 +1312,7 @@ CASES = {
     "reset_tx_slots": reset_tx_slots,
     "reset_host_credits": reset_host_credits,
     "one_sided_flow": one_sided_flow,
+    "lost_syn_ack": lost_syn_ack,
 }
 NAMES = list(CASES)
 DESCRIPTIONS = {}
