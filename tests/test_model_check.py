@@ -622,6 +622,7 @@ def fault_run(case, faults, directory):
     ("duplicate_ack", "count_every_repeat", "gating"),
     ("supersede_healthy", "supersede_at_once", "claim"),
     ("one_sided_flow", "wait_sent_only", "timeout report"),
+    ("lost_syn_ack", "learn_without_syn", "gating"),
 ])
 def test_revised_rule_fault_is_caught(tmp_path, name, fault, check_kind):
     from tgen_model import cases
