@@ -780,3 +780,27 @@ loop counterexamples run in the engine's unit testbench. A case listed in
        gated head then also stops counting as read-ahead
      - ``one_sided_flow``, the engine unit tests of one-sided flows, and
        ``formal/replay_messages.m`` scenarios 7 and 8 with variant done
+   * - 63
+     - A SYN-ACK lost in the DUT, with the server's ungated FIN forwarded
+       after it. A direction whose flow-start record carries SYN learned from
+       its first received segment whatever it carried, so the FIN taught
+       offset 1 and progress past the SYN-ACK, and the client's records gated
+       on the SYN-ACK left acknowledging f694ffab.
+     - high
+     - the receive operation carries the segment's SYN flag, and such a
+       direction learns only from a received SYN. Only a SYN is kept as
+       pending ahead of the flow-start record, and any other segment before
+       it moves neither offset nor sequence progress
+     - ``lost_syn_ack``, the engine unit tests of SYN learning with mutant
+       syn-ignored, and ``formal/replay_messages.m`` scenario 9 and the loop
+       model's lost-SYN run, each with variant synloss
+   * - 64
+     - A clk_host reset while the host fills. Both fill buffers are reset
+       with the bridge, so the fill data in them is lost and the fill engine
+       never returns its credits, and the host's window shrinks until the
+       next arm.
+     - medium
+     - none in the design, because a clk_host reset comes only from a
+       stopped bridge clock. The specification states the limit, and a host
+       that was filling stops and arms again
+     - none; no case fills across a clk_host reset
