@@ -564,7 +564,10 @@ A segment after a lost SYN teaches the offset
   DUT used 6. With the old rule in the learning branch alone, segment 1
   arrived after the decision and taught offset 0 (14 cycles, 168,037
   states). A direction whose flow-start record has SYN now learns only from
-  a received SYN, and only a SYN is kept as pending.
+  a received SYN, and only a SYN is kept as pending. Top-level case
+  ``lost_syn_ack`` and the engine unit tests "SYN learning" (the lost
+  SYN-ACK, the SYN-ACK after the FIN, and both pending orders) are the
+  tests.
 
 A receive event passes the late walk of the learning decision
   The loop model of the rebuilt engine found this case in the walk check as

@@ -401,3 +401,24 @@ into the stage 5 register (seed 2, 8.28 ns). Seeds 3 and 4 were not run.
 25 seed 1: Info: Max frequency for clock 'clk': 124.89 MHz (PASS at 120.00 MHz)
 25 seed 2: Info: Max frequency for clock 'clk': 120.74 MHz (PASS at 120.00 MHz)
 ```
+
+## Run 26: learning only from a received SYN (85d2fc2)
+
+Commit 85d2fc2 gives the receive operation the segment's SYN flag and adds
+it to the two learning conditions of stage 4. Synthesized and placed as in
+run 25, two seeds side by side with two full-device seeds and the rate
+cases beside them.
+
+| Step | LUT4 | CCU2C | DPR16X4 | LUT-eq | FF | EBR | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|---|
+| 25 | 6,624 | 630 | 168 | 8,556 | 7,875 | 60 | 124.9 | 120.7 |
+| 26 | 6,622 | 630 | 168 | 8,554 | 7,879 | 60 | 127.8 | 123.4 |
+
+Both seeds meet 120 MHz. The worst paths are stage 4's received progress
+into the stage 5 register (seed 1, 7.83 ns) and the hand-over room flag
+into the eviction pause (seed 2, 8.10 ns). Seeds 3 and 4 were not run.
+
+```
+26 seed 1: Info: Max frequency for clock 'clk': 127.75 MHz (PASS at 120.00 MHz)
+26 seed 2: Info: Max frequency for clock 'clk': 123.40 MHz (PASS at 120.00 MHz)
+```
