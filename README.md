@@ -64,30 +64,30 @@ back.
 
 | Item | Target | Result | Run, commit | Met |
 |---|---|---|---|---|
-| Every unit at full size (4 ports, 2 pairs of 2,048 flows, 256 slots a port) | whole design | built | rtl/, 27ab13d | yes |
-| Short top-level cases against the reference model (48, in CI) | pass | 47 pass; eviction_rate listed | .ci/run on a clean clone, c43b852 (runs/tb_cases) | no |
-| Model-check counterexamples as tests | each runs | all 10 run, each seen to fail on a broken rule | tests/cases/formal_*, 9147cfc | yes |
-| Lint (Verilator -Wall with the waivers in the Makefile, Yosys read_slang) | clean | clean | .ci/run on a clean clone, c43b852 | yes |
-| Unit testbenches (common, host, mac, rx, tx, mem, engine) | pass | pass | .ci/run on a clean clone, c43b852 | yes |
-| Planted faults (flow/faults.csv) | each caught | 8 of 8 caught (one in the pin table, one in the PLL settings) | .ci/run on a clean clone, c43b852 | yes |
-| Murphi models (make model) | no error, mutants caught | pass; message model 90,984 states in 4 s, loop model 6.76 million states in 88 s on four threads, all 15 variants caught | make model, c43b852 (runs/model) | yes |
-| CI run time | about 20 min | 679 s (11 min 19 s), the 48 short cases seven at a time | .ci/run on a clean clone with an empty HOME, c43b852 | yes |
-| TRELLIS_COMB (LUTs) | about 48,800 (58%) | 51,811 (61.9%) | runs/pnr run 11, 27ab13d | no |
-| DP16KD (EBR) | 124 (60%) | 199 of 208 (96%) | runs/pnr run 11, 27ab13d | no |
-| PLLs, pins | 4, about 170 of 259 | 4 of 4, 174 (10 of 56 DCCA) | runs/pnr run 11, 27ab13d | yes |
-| gating engine out of context | 120 MHz | 124.9 and 120.7 MHz on seeds 1 and 2 (8,556 LUT-equivalents) | runs/engine_ooc run 25, 27ab13d | yes |
+| Every unit at full size (4 ports, 2 pairs of 2,048 flows, 256 slots a port) | whole design | built | rtl/, 85d2fc2 | yes |
+| Short top-level cases against the reference model (49, in CI) | pass | 48 pass; eviction_rate listed | .ci/run on a clean clone, f4ed602 (runs/tb_cases) | no |
+| Model-check counterexamples as tests | each runs | all 10 in tests/cases/formal_* run, each seen to fail on a broken rule (9147cfc); the lost-SYN counterexample is lost_syn_ack and the engine unit tests of SYN learning, which fail on c2b17f3 | tests/cases/formal_*, 9147cfc; lost_syn_ack, f4ed602 | yes |
+| Lint (Verilator -Wall with the waivers in the Makefile, Yosys read_slang) | clean | clean | .ci/run on a clean clone, f4ed602 | yes |
+| Unit testbenches (common, host, mac, rx, tx, mem, engine) | pass | pass | .ci/run on a clean clone, f4ed602 | yes |
+| Planted faults (flow/faults.csv) | each caught | 8 of 8 caught (one in the pin table, one in the PLL settings) | .ci/run on a clean clone, f4ed602 | yes |
+| Murphi models (make model) | no error, mutants caught | pass; message model 93,200 states in 5 s, loop model 7.01 million states in 84 s on four threads, all 17 variants caught | make model on the models of 8675a61 (runs/model) | yes |
+| CI run time | about 20 min | 678 s (11 min 18 s), the 49 short cases seven at a time; 377 pytest tests | .ci/run on a clean clone with an empty HOME, f4ed602 | yes |
+| TRELLIS_COMB (LUTs) | about 48,800 (58%) | 51,789 (61.9%) | runs/pnr run 12, 85d2fc2 | no |
+| DP16KD (EBR) | 124 (60%) | 199 of 208 (96%) | runs/pnr run 12, 85d2fc2 | no |
+| PLLs, pins | 4, about 170 of 259 | 4 of 4, 174 (10 of 56 DCCA) | runs/pnr run 12, 85d2fc2 | yes |
+| gating engine out of context | 120 MHz | 127.8 and 123.4 MHz on seeds 1 and 2 (8,554 LUT-equivalents) | runs/engine_ooc run 26, 85d2fc2 | yes |
 | memory system out of context | 178 MHz | 185.8 and 187.3 MHz, not run again since (known issue 8) | runs/mem_ooc, 7405145 | no |
 | transmit port out of context | 165 MHz | 176.4 MHz on seed 1; earlier 172.4 and 181.4 MHz (5769152); the port is unchanged since | runs/tx_ooc, 62fb93b | yes |
 | receive port out of context | 165 MHz | 177.7 and 183.4 MHz, not run again since (known issue 8) | runs/rx_ooc, 42f346e | no |
-| Full device, every clock | all met on the committed seed and one of three others | no seed meets every clock (known issue 1); seed 4 misses clk_tx (122.7), clk_mem (126.1), rx_clk[2] (122.4) and rx_clk[3] (106.3) | runs/pnr run 11, 27ab13d | no |
-| Full device, hold | no violation | 0 violations within each clock on every seed of run 11; nothing checked between two PLL outputs | runs/pnr run 11, 27ab13d | no |
-| Crossings in the routed delays | every crossing listed and bounded | seeds 1, 3 and 4 pass (4,122 timed paths); seed 2 fails on receive port 1's capture FIFO reset crossing (8.61 ns against 7.5) | make crossings on run 11, 27ab13d | no |
-| Bridge pins in the routed delays | every side of the bridge budget positive | passes on every seed of run 11; seed 4: input setup +0.64, input hold +0.74, output setup +2.37, output hold +1.72 ns, on assumed buffer and clock tree delays | make bridge-timing on run 11, 27ab13d | yes |
-| Line coverage | 90% | 94.5% (4,183 of 4,427 lines) over 48 cases, 47 passing and eviction_rate listed | make coverage, c43b852 | yes |
-| Smoke case on the synthesized netlist | pass | pass (no delays, RTL clock models) | make netlist-smoke, f204ca8 (the RTL of 27ab13d) | yes |
-| Four-state Icarus run | no unknown control output after reset | 0 unknown control outputs | make icarus, f204ca8 (the RTL of 27ab13d) | yes |
-| Rate runs (make rate) | stated rates | rate_line 222,750 and 222,500 frames a second against 230,000 (listed); rate_line_fast_dut and dut_latency_sweep pass | make rate, the long cases three at a time, c43b852 | no |
-| Bitstream | packs | packs (a run that misses timing) | make bit on runs/pnr run 11 seed 4, 27ab13d | yes |
+| Full device, every clock | all met on the committed seed and one of three others | no seed of five meets every clock (known issue 1); seed 4 (committed) misses clk_tx (124.0), clk_mem (119.4) and rx_clk[0] (119.3), seed 2 only clk_tx (105.4) and clk_mem (108.9) | runs/pnr run 12, 85d2fc2 | no |
+| Full device, hold | no violation | 0 violations within each clock on every seed of run 12; nothing checked between two PLL outputs | runs/pnr run 12, 85d2fc2 | no |
+| Crossings in the routed delays | every crossing listed and bounded | seeds 2, 3 and 4 pass (4,126 timed paths); seed 1 fails on eight reset crossings out of clk_gate (up to 8.77 ns against 8.0) and seed 5 on fill FIFO 1's reset crossing (7.59 ns against 7.5) | make crossings on run 12, 85d2fc2 | no |
+| Bridge pins in the routed delays | every side of the bridge budget positive | passes on every seed of run 12; seed 4: input setup +0.50, input hold +0.69, output setup +2.28, output hold +1.72 ns, on assumed buffer and clock tree delays | make bridge-timing on run 12, 85d2fc2 | yes |
+| Line coverage | 90% | 94.5% (4,184 of 4,428 lines) over 49 cases, 48 passing and eviction_rate listed | make coverage, daea0a3 (the RTL of 85d2fc2) | yes |
+| Smoke case on the synthesized netlist | pass | pass (no delays, RTL clock models) | make netlist-smoke, 6b87630 (the RTL of 85d2fc2) | yes |
+| Four-state Icarus run | no unknown control output after reset | 0 unknown control outputs | make icarus, 6b87630 (the RTL of 85d2fc2) | yes |
+| Rate runs (make rate) | stated rates | rate_line 222,750 and 222,500 frames a second against 230,000 (listed); rate_line_fast_dut and dut_latency_sweep pass | make rate, the long cases three at a time, daea0a3 | no |
+| Bitstream | packs | packs (a run that misses timing) | make bit on runs/pnr run 12 seed 4, 85d2fc2 | yes |
 
 ## Known issues
 
@@ -98,38 +98,38 @@ listed there, under Limits, and repeated here only where a test shows them.
 
 Targets not met:
 
-1. Timing is not met on the full device. In run 11 (27ab13d) no seed meets
-   every clock: seed 4 misses clk_tx (122.7 MHz against 125), clk_mem
-   (126.1 against 133.33), rx_clk[2] (122.4) and rx_clk[3] (106.3), seed 2
-   clk_tx (113.8), clk_mem (125.3) and rx_clk[3] (122.4), seed 3 clk_tx
-   (91.4), rx_clk[1] (112.0) and clk_host (99.9), and seed 1 six clocks,
-   rx_clk[0] at 66.1 MHz. Run 10 (62fb93b) seed 1 missed clk_tx (118.9),
-   clk_gate (81.3) and rx_clk[0] (121.7), and run 8 (8977778) seed 1 only
-   clk_tx (124.7) and clk_mem (93.9). The seeds differ widely,
-   and the worst paths come from the placement more than from the logic:
-   the static placer leaves a few hundred flip-flops more than 25 tiles
-   from every cell they connect to, mostly at the corners of the die.
-   flow/pnr_fixup.py moves them back between placement and routing, which
-   raised clk_tx by 24 to 42 MHz on the placements of run 6, but it cannot
-   move a flop whose reset is made in logic when no slice near its logic is
-   free of other resets, and such flops set rx_clk[0] on run 11 seed 1,
-   clk_gate on run 10 seed 1 and clk_mem on run 10 seed 3. It also leaves a
-   synchronizer's last stage with its chain. On run 11 seed 2 the reset
-   crossing of receive port 1's capture FIFO takes 8.61 ns against the
-   plan's 7.5 ns, as similar reset crossings did on run 10 seeds 3 and 4
-   and run 8 seed 1, so `make crossings` fails there. The heap placer was
-   slower on most clocks, and a floorplan did not place in three tries.
+1. Timing is not met on the full device. In run 12 (85d2fc2) none of five
+   seeds meets every clock: seed 4 misses clk_tx (124.0 MHz against 125),
+   clk_mem (119.4 against 133.33) and rx_clk[0] (119.3), seed 2 only clk_tx
+   (105.4) and clk_mem (108.9), seed 1 clk_tx (114.8), clk_mem (128.0) and
+   rx_clk[3] (108.6), and seeds 3 and 5 six clocks each, clk_host at
+   68.5 MHz on seed 3. Run 11 (27ab13d) seed 4 missed clk_tx (122.7),
+   clk_mem (126.1), rx_clk[2] (122.4) and rx_clk[3] (106.3), and run 8
+   (8977778) seed 1 only clk_tx (124.7) and clk_mem (93.9). The seeds
+   differ widely, and the worst paths come from the placement more than
+   from the logic: the static placer leaves a few hundred flip-flops more
+   than 25 tiles from every cell they connect to, mostly at the corners of
+   the die. flow/pnr_fixup.py moves them back between placement and
+   routing, which raised clk_tx by 24 to 42 MHz on the placements of run 6,
+   but it cannot move a flop whose reset is made in logic when no slice
+   near its logic is free of other resets, and such flops set rx_clk[0] on
+   run 11 seed 1, clk_gate on run 10 seed 1 and clk_mem on run 10 seed 3.
+   It also leaves a synchronizer's last stage with its chain. Reset
+   crossings placed far apart fail `make crossings` on run 12 seeds 1 and 5
+   (up to 8.77 ns against 8.0), as on run 11 seed 2, run 10 seeds 3 and 4
+   and run 8 seed 1. The heap placer was slower on most clocks, and a
+   floorplan did not place in three tries.
 2. Block RAM is 199 of 208 EBR (96%) against the requirement's 124. The flow
    entry is 422 bits (47 EBR per engine) and each engine has 60 EBR. With the
    upgrade's 28 EBR the device would need 227, so the upgrade does not fit.
    A study of savings that keep every gating rule exact (specification,
    Resources) reaches about 170 EBR for about 2,600 LUTs, which would fit
    the upgrade but not the requirement's 124. None of it is built.
-3. The design has 51,811 TRELLIS_COMB (runs/pnr run 11) against the
+3. The design has 51,789 TRELLIS_COMB (runs/pnr run 12) against the
    requirement's about 48,800, 3,000 (6%) over. The loop forwarding added
    about 1,800 in the two engines (run 6). With the upgrade's 9,400 LUTs the device
    would be at 73% against the 70% that the requirements expect.
-4. The long case rate_line sends 222,750 frames a second per port (c43b852) against the
+4. The long case rate_line sends 222,750 frames a second per port (daea0a3) against the
    230,000 that it claims, in the design and in the reference model alike,
    and at 3dd9f40 the two agreed on every frame to within 384 ns. Its recording packs
    gated records at line rate with a DUT exactly as fast as the recording, so
@@ -154,7 +154,7 @@ Checks not yet complete:
    LUT (runs/flow_checks).
 8. The netlist smoke case runs without delays, on the RTL's clock
    and PLL models, and only the smoke case. The crossing check ran on the
-   seeds of runs 11 and 10, run 8 seed 1 and run 7 seed 4 only. The order of writes and reads in the 50 block
+   seeds of runs 12, 11 and 10, run 8 seed 1 and run 7 seed 4 only. The order of writes and reads in the 50 block
    RAMs with two clocks rests on the clock and reset plan's arguments, not
    on a timed path, and a reset synchronizer's bound is an absolute delay
    standing in for the skew between its flops. The memory system
@@ -166,7 +166,11 @@ Checks not yet complete:
    of them as a cleared copy that stage 3 ORs in). That the two are the
    same is argued, not checked. The loop model also leaves out the check
    step, the read-ahead flag, the eviction lists, the sweep and the
-   acknowledgment direction (the formal models document).
+   acknowledgment direction (the formal models document). Only the loop
+   model checks that a segment without SYN is not kept as pending, because
+   the message model's one answering DUT sends only a SYN-ACK, and the
+   message model's pending branch finishes learning without checking that
+   the flow-start record has SYN, which the rule now makes unreachable.
 10. No top-level case checks the status packet's fill-error bits. The unit
     testbenches of the memory system and the bridge do, and the wiring
     between them was checked by hand in a smoke run with one bad CRC.
@@ -181,7 +185,7 @@ Interface budgets with assumed figures:
     but nextpnr gives the I/O buffers and the global clock tree no delay.
     The output buffer (1.0 to 2.5 ns) and a clock tree of 0 ns are assumed
     figures, as are the bridge chip's. A clock tree slower than assumed
-    takes its delay off the input hold (+0.74 ns on run 11 seed 4), so the
+    takes its delay off the input hold (+0.69 ns on run 12 seed 4), so the
     tree delay must be measured before the bridge timing is trusted.
 13. The SDRAM window at 117 degrees leaves 0.16 to 0.24 ns of setup margin
     on assumed figures (doc/sdram_budget.rst). Out of context the block RAM
@@ -253,8 +257,8 @@ Weaknesses found and left:
     does.
 29. The mutant targets of the engine and transmit unit testbenches
     (`make -C tb/unit/engine mutants`, `make -C tb/unit/tx mutants`) run by
-    hand, not in CI. On 27ab13d all 8 engine mutants and all 3 transmit
-    mutants were caught. The engine set takes about 8 minutes on four cores.
+    hand, not in CI. On 85d2fc2 all 9 engine mutants were caught, and on
+    27ab13d all 3 transmit mutants. The engine set takes about 11 minutes.
 30. In flow/pnr_fixup.py the rule that a flop moved with its LUT takes its
     data from that LUT rests on the script's own final check, because
     nextpnr's site check does not require it. Its threshold of 16 users for
@@ -315,3 +319,10 @@ Weaknesses found and left:
     heads for the read-ahead, so a flow recorded from one side holds its
     ACK records' read-ahead until its timeout (100 ms by default) rather
     than the parking limit.
+43. The checker lets a segment that arrives after a pending SYN, before the
+    end's flow-start record is read, move sequence progress, where the
+    engine moves only the acknowledgment fields, so the checker could pass
+    a release made on such a segment. The top-level DUT model cannot send a
+    segment of its own without SYN, so the rule that such a segment is not
+    kept as pending is tested only by the engine unit tests, the loop model
+    and the reference model's tests.

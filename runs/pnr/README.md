@@ -1,5 +1,76 @@
 # Place and route of the whole design
 
+## Run 12: learning only from a received SYN (85d2fc2)
+
+Commit 85d2fc2 carries the mend of design review row 63: the receive
+operation gains the segment's SYN flag and a SYN direction learns only from
+a received SYN. The later commits up to the records change only cases,
+models, checks and documents. Synthesis gives 34,316 LUT4, 4,613 CCU2C, 919
+TRELLIS_DPR16X4 and 199 DP16KD, and nextpnr packs them into 51,789
+TRELLIS_COMB (22 fewer than run 11) and 52,130 TRELLIS_FF. Seeds 1 to 4
+ran side by side with `PNR_EXTRA=--timing-allow-fail`, beside the
+top-level cases, unit mutants and coverage. Seeds 3, 4 and 1 took 37, 39 and
+45 minutes after synthesis. Seed 2 spent 35 minutes in the placer's strict
+legalisation and then routed a congested placement, 106 minutes in all, so
+seed 5 was started 27 minutes in as a spare and took 52 minutes. All five
+are reported. The excerpt of seed 4's report:
+
+    TRELLIS_IO:     174/    365    47%
+          DCCA:      10/     56    17%
+        DP16KD:     199/    208    95%
+       EHXPLLL:       4/      4   100%
+    TRELLIS_FF:   52130/  83640    62%
+  TRELLIS_COMB:   51789/  83640    61%
+    Max frequency for clock '$glbnet$clk_tx': 123.99 MHz (FAIL at 125.00 MHz)
+    Max frequency for clock '$glbnet$clk_mem': 119.40 MHz (FAIL at 133.33 MHz)
+    Max frequency for clock '$glbnet$clk_gate': 100.74 MHz (PASS at 90.00 MHz)
+
+| Clock | Target | Run 11 seed 4 | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 |
+|---|---|---|---|---|---|---|---|
+| clk_tx | 125 | 122.7 | 114.8 | 105.4 | 105.4 | 124.0 | 96.5 |
+| clk_mem | 133.33 | 126.1 | 128.0 | 108.9 | 119.3 | 119.4 | 117.8 |
+| clk_host | 100 | **110.2** | **110.5** | **111.6** | 68.5 | **111.4** | **109.8** |
+| clk_gate | 90 | **95.0** | **90.5** | **99.8** | **93.3** | **100.7** | 85.6 |
+| rx_clk[0] | 125 | **134.8** | **131.9** | **132.6** | 97.1 | 119.3 | 96.4 |
+| rx_clk[1] | 125 | **129.1** | **129.3** | **133.1** | 98.1 | **153.9** | 93.2 |
+| rx_clk[2] | 125 | 122.4 | **125.8** | **128.4** | **151.9** | **137.6** | **127.7** |
+| rx_clk[3] | 125 | 106.3 | 108.6 | **127.2** | 114.4 | **148.6** | 122.7 |
+| hold violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| `make crossings` | pass | pass | fail | pass | pass | pass | fail |
+| `make bridge-timing` | pass | pass | pass | pass | pass | pass | pass |
+
+No seed meets every clock. The mend adds one bit to the loop's operation and
+two terms to the learning conditions, and changes no path that limits a
+clock. The misses are again set by where the placer leaves flops. On seed 4
+the memory controller's init_done at (117,87) reaches the session copy
+register at (44,91) in 8.37 ns, the transmit common unit's MDIO request
+address crosses to the MDIO frame register at (14,2) in 8.07 ns, and receive
+port 0's event FIFO reset hold reaches its distributed RAM in 8.38 ns. On
+seed 3 the flash unit's sample flop at (16,93) closes a loop of 14.6 ns
+through logic placed far from it (clk_host 68.5 MHz). Seed 2 misses only
+clk_tx and clk_mem, on flops whose loops run through logic placed away from
+them (transmit port 1's fetch clamp at (9,3), 9.49 ns, and capture writer
+3's request flag at (115,93), 9.18 ns). The fixup moved 188 flops on seed 4
+and left 98 stranded, 91 of them with a nearer site that was not free.
+
+`make crossings` passes on seeds 2, 3 and 4 (4,126 timed paths in 135
+instances). On seed 5 it fails on the reset crossing of fill FIFO 1 from
+clk_host (7.59 ns against 7.5). On seed 1 it fails on eight reset crossings
+out of clk_gate, from the pair resets' engine copies and the session abort
+into the reset synchronizers of the receive event FIFOs 0 and 2 (8.37 and
+8.77 ns against 8.0), transmit port 1's hand-over and report FIFOs (8.10 ns
+against 8.0) and engine 1's report FIFO (8.12 ns against 7.5), the same kind
+of path as the misses of runs 10 and 11. `make bridge-timing` passes on
+every seed, on seed 4 at +0.502 ns input setup, +0.693 ns input hold, +2.277
+ns output setup and +1.720 ns output hold at the bridge, on the budget's
+assumed figures. Seed 4 is the committed seed, as in run 11, because it
+comes closest on clk_tx. `make bit` packs it, and the placement picture
+(placement.png) is seed 4's.
+
+Beside the layout, on the same RTL: coverage 94.5% (4,184 of 4,428 lines)
+over the 49 short cases, 48 passing and eviction_rate listed (daea0a3); the
+netlist smoke case and the four-state Icarus run pass (6b87630).
+
 ## Run 11: slots across an abort, credits after a clk_host reset, done ends (27ab13d)
 
 Commit 27ab13d carries the mends of design review rows 60 to 62. The RTL is

@@ -14,11 +14,51 @@ miss. A case that is not generated, leaves no verdict, crashes, runs past
 checker fails whether it is listed or not. The log tails of every such
 failure are printed.
 
-`make ci` runs every short case (`python3 -m tgen_model.case --list`, 48
-cases at c43b852) with `make tb-cases`, seven at a time, in the background beside
+`make ci` runs every short case (`python3 -m tgen_model.case --list`, 49
+cases at f4ed602) with `make tb-cases`, seven at a time, in the background beside
 lint, pytest, the unit testbenches, synthesis, pack and the planted faults.
 The smoke case is one of them, so it no longer runs on its own in CI. The
 long cases (`--list-long`) stay in `make rate`.
+
+## Short cases at f4ed602
+
+85d2fc2 mends the fault of design review row 63, a SYN direction learned
+from a segment other than its SYN. lost_syn_ack was written from the
+specification against the RTL of c2b17f3, where it failed, and the checker
+now learns a SYN direction only from an arriving SYN, as the engine and the
+reference model do. The checker passes the model's own log of lost_syn_ack
+and fails the log of the model's planted fault learn_without_syn, which
+puts the old rule back. The reference model's expected files of the 48
+earlier cases are the same before and after the change, and in all 49
+cases lost_syn_ack's server direction is the only one whose first arriving
+segment has no SYN.
+
+| Case | c2b17f3 | 85d2fc2 |
+|---|---|---|
+| lost_syn_ack | records 2 to 5 leave port 0 acknowledging f694ffab although the SYN-ACK was dropped, and the flow is never reported (9 violations: four "has ACK set but left before the opposite offset was learned", four "left ... but its peer never came back", and the missing timed-out report) | pass, records 2 to 5 never leave and the flow is reported timed out at 1.073 ms |
+
+The case gives the DUT fixed latencies of 1 us toward port 1 and 5 us
+toward port 0, and the recording holds no later generation of the flow, so
+the flow is reported timed out rather than superseded. The engine unit
+tests "SYN learning" fail on c2b17f3 with 28 errors, among them "direction
+1 learned from the FIN, offset 00004001" and, on the pending path,
+"direction 1 learned 0, pending 1 from a segment without SYN". The
+top-level DUT model cannot send a segment of its own without SYN, so the
+pending path is tested only by the engine unit tests, the loop model and
+the reference model's tests.
+
+`.ci/run` on a clean clone of f4ed602 with an empty HOME ran the 49 short
+cases seven at a time in 678 s of CI:
+
+    case lost_syn_ack: pass (98 s)
+    case eviction_rate: fail (listed miss, 514 violation(s) from the checker, 204 s)
+    tb cases: 48 passed, 0 failed, 1 listed misses, 0 listed but passing
+
+`make coverage` on daea0a3 (six at a time), whose RTL, model and cases are
+those of f4ed602, gave the same verdicts and 94.5% (4,184 of 4,428 lines).
+`make rate` on daea0a3, three at a time, took about 7 minutes: rate_line is
+the listed miss at 222,750 and 222,500 frames a second against 230,000, and
+rate_line_fast_dut and dut_latency_sweep pass.
 
 ## Short cases at c43b852
 
