@@ -178,6 +178,9 @@ module standin_device (
   logic [15:0] reported [2];
   logic [3:0]  link_reported;
   longint      last_status;
+  longint      headers_queued;
+  int          packets_reads;
+  logic [31:0] deferred [$];
 
   assign usb_data = drive_enable ? drive_data : 32'bz;
   assign usb_be = drive_enable ? 4'hF : 4'bz;
@@ -203,7 +206,15 @@ module standin_device (
     end
     link_reported = 0;
     last_status = 0;
+    headers_queued = 0;
+    packets_reads = 0;
   end
+
+  // Every packet header goes through here, so that PACKETS_OUT can be answered
+  task automatic push_header(input logic [31:0] header);
+    out_words.push_back(header);
+    headers_queued++;
+  endtask
 
   task automatic host_word(input logic [31:0] word);
     logic [31:0] header, address, data;
@@ -219,16 +230,33 @@ module standin_device (
       end
       4'd2: begin
         address = in_words[1];
-        out_words.push_back({4'd1, 2'd0, 10'd0, 16'd3});
-        out_words.push_back(address);
+        // PACKETS_OUT counts the headers queued before its response. The
+        // second read of it is answered three too high on purpose, and the
+        // response to a read of 0x0C goes out after that of the next read, so
+        // that the bridge model must flag both.
         case (address)
           32'h0: data = 32'h5447454E;
           32'h4: data = 32'h4;
           32'h8: data = scratch;
+          32'h24: begin
+            packets_reads++;
+            data = 32'(headers_queued) + ((packets_reads == 2) ? 32'd3 : 32'd0);
+          end
           default: data = 0;
         endcase
-        out_words.push_back(data);
-        out_words.push_back((address <= 32'h8) ? 32'd0 : 32'd2);
+        if (address == 32'hC) begin
+          deferred = '{{4'd1, 2'd0, 10'd0, 16'd3}, address, data, 32'd0};
+        end else begin
+          push_header({4'd1, 2'd0, 10'd0, 16'd3});
+          out_words.push_back(address);
+          out_words.push_back(data);
+          out_words.push_back((address <= 32'h8 || address == 32'h24) ? 32'd0 : 32'd2);
+          if (deferred.size() > 0) begin
+            push_header(deferred[0]);
+            for (int i = 1; i < 4; i++) out_words.push_back(deferred[i]);
+            deferred.delete();
+          end
+        end
       end
       4'd3: begin
         fill_words[channel] += longint'(header[15:0]);
@@ -264,7 +292,7 @@ module standin_device (
       #1000000;
       if (granted[0] != reported[0] || granted[1] != reported[1] || link != link_reported ||
           $time - last_status >= 20000000) begin
-        out_words.push_back({4'd3, 2'd0, 10'd0, 16'd2});
+        push_header({4'd3, 2'd0, 10'd0, 16'd2});
         out_words.push_back({granted[1], granted[0]});
         out_words.push_back({26'd0, link, 2'd0});
         reported[0] = granted[0];
@@ -277,7 +305,7 @@ module standin_device (
 
   initial begin
     #30000000;
-    out_words.push_back({4'd2, 2'd1, 1'b1, 9'd0, 16'd16});
+    push_header({4'd2, 2'd1, 1'b1, 9'd0, 16'd16});
     out_words.push_back(32'h4B424754);
     for (int i = 1; i < 16; i++) out_words.push_back(32'd0);
   end
@@ -376,6 +404,19 @@ module selftest_top;
     $fdisplay(fd, "F 1 fill1.hex");
     $fdisplay(fd, "WAITLINK");
     $fdisplay(fd, "R 000008 -");
+    $fdisplay(fd, "RPACKETS");
+    $fdisplay(fd, "HOLDTXE 3000 nowait");
+    $fdisplay(fd, "RQ 000000 5447454e");
+    $fdisplay(fd, "RQ 000008 12345678");
+    $fdisplay(fd, "RQ 000004 -");
+    $fdisplay(fd, "RWAIT");
+    $fdisplay(fd, "# wrong on purpose, PACKETS_OUT three too high");
+    $fdisplay(fd, "RPACKETS");
+    $fdisplay(fd, "# wrong on purpose, the response to 0x0C comes after that of 0x10");
+    $fdisplay(fd, "RQ 00000c -");
+    $fdisplay(fd, "RQ 000010 -");
+    $fdisplay(fd, "RQ 000008 12345678");
+    $fdisplay(fd, "RWAIT");
     $fdisplay(fd, "WAIT 20000");
     $fdisplay(fd, "END");
     $fclose(fd);
@@ -964,8 +1005,12 @@ module selftest_top;
     if (!file_has({out_dir, "/sdram_bad_errors.txt"}, "WRITE to idle bank"))
       fail("sdram2 missed the write to an idle bank");
     if (!file_has({out_dir, "/sdram_bad_errors.txt"}, "refresh overdue")) fail("sdram2 missed the missing refresh");
-    if (bridge_errors != 1 || !file_has({out_dir, "/bridge_errors.txt"}, "expected 00000005"))
-      fail($sformatf("bridge reported %0d errors, expected exactly the wrong read", bridge_errors));
+    if (bridge_errors != 4 || !file_has({out_dir, "/bridge_errors.txt"}, "expected 00000005") ||
+        !file_has({out_dir, "/bridge_errors.txt"}, "PACKETS_OUT reads") ||
+        !file_has({out_dir, "/bridge_errors.txt"}, "read response for 00000010, expected 0000000c") ||
+        !file_has({out_dir, "/bridge_errors.txt"}, "read response for 0000000c, expected 00000010"))
+      fail($sformatf("bridge reported %0d errors, expected the wrong read, PACKETS_OUT and two out of order",
+                     bridge_errors));
     if (phase_mismatches == 0) fail("read data sampled between tOH and tAC came out right");
 `ifdef __ICARUS__
     if (unknown_errors != 1) fail($sformatf("unknown output flagged %0d times, once expected", unknown_errors));

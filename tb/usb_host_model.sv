@@ -224,13 +224,16 @@ module usb_host_model
   logic [31:0] up_words [$];
   int          up_length;
 
-  bit          read_pending;
-  logic [31:0] read_address;
-  logic [31:0] read_expect;
-  logic [31:0] read_mask;
-  bit          read_checked;
+  // Reads sent and not yet answered, oldest first. Responses come in the
+  // order of the reads, so each one is matched against the head.
+  logic [31:0] read_address [$];
+  logic [31:0] read_expect [$];
+  logic [31:0] read_mask [$];
+  logic        read_checked [$];
   logic [31:0] read_value;
   logic [31:0] read_status;
+  longint      read_packets;
+  longint      packets_taken;
   logic [15:0] credit_seen [2];
   longint      credit_words [2];
   longint      sent_words [2];
@@ -243,6 +246,7 @@ module usb_host_model
 
   task automatic reset_host_state();
     up_words.delete();
+    packets_taken = 0;
     status_count = 0;
     status_last = $time;
     status_busy = busy_cycles;
@@ -250,7 +254,6 @@ module usb_host_model
   endtask
 
   initial begin
-    read_pending = 0;
     device_status = 0;
     for (int c = 0; c < 2; c++) begin
       credit_seen[c] = 0;
@@ -365,18 +368,22 @@ module usb_host_model
     case (kind)
       4'd1: begin
         if (up_length != 3) report($sformatf("read response of %0d words", up_length));
-        else if (!read_pending) report($sformatf("read response for %08h without a read", up_words[1]));
+        else if (read_address.size() == 0) report($sformatf("read response for %08h without a read", up_words[1]));
         else begin
-          if (up_words[1] != read_address)
-            report($sformatf("read response for %08h, expected %08h", up_words[1], read_address));
-          else if (read_checked && up_words[3] != 0)
-            report($sformatf("read of %08h returned status %0d", read_address, up_words[3]));
-          else if (read_checked && ((up_words[2] ^ read_expect) & read_mask) != 0)
-            report($sformatf("read of %08h returned %08h, expected %08h mask %08h", read_address, up_words[2],
-                             read_expect, read_mask));
+          if (up_words[1] != read_address[0])
+            report($sformatf("read response for %08h, expected %08h", up_words[1], read_address[0]));
+          else if (read_checked[0] && up_words[3] != 0)
+            report($sformatf("read of %08h returned status %0d", read_address[0], up_words[3]));
+          else if (read_checked[0] && ((up_words[2] ^ read_expect[0]) & read_mask[0]) != 0)
+            report($sformatf("read of %08h returned %08h, expected %08h mask %08h", read_address[0], up_words[2],
+                             read_expect[0], read_mask[0]));
           read_value = up_words[2];
           read_status = up_words[3];
-          read_pending = 0;
+          read_packets = packets_taken;
+          void'(read_address.pop_front());
+          void'(read_expect.pop_front());
+          void'(read_mask.pop_front());
+          void'(read_checked.pop_front());
         end
       end
       4'd2: take_drain(int'(header[26]), header[25]);
@@ -408,6 +415,7 @@ module usb_host_model
       default: report($sformatf("packet of unknown type %0d", kind));
     endcase
     if (kind != 4'd3) busy_cycles += longint'(up_words.size());
+    packets_taken++;
   endtask
 
   initial begin
@@ -526,21 +534,59 @@ module usb_host_model
     return 1;
   endfunction
 
+  // A read goes out at once. The host may send more before the responses
+  // come, as the bridge queues 32 requests (interface, Bridge protocol).
+  task automatic queue_read(input logic [31:0] address, input bit checked, input logic [31:0] expected,
+                            input logic [31:0] mask);
+    read_address.push_back(address);
+    read_checked.push_back(checked);
+    read_expect.push_back(expected);
+    read_mask.push_back(mask);
+    send_packet(4'd2, 2'd0, address, 32'd0, 1);
+  endtask
+
+  // Waits for the response of every read sent, at most READ_TIMEOUT
+  task automatic wait_reads();
+    longint start;
+    start = $time;
+    while (read_address.size() > 0 && $time - start < READ_TIMEOUT) #(2 * HALF_PERIOD);
+    while (read_address.size() > 0) begin
+      report($sformatf("no response to the read of %08h", read_address[0]));
+      void'(read_address.pop_front());
+      void'(read_expect.pop_front());
+      void'(read_mask.pop_front());
+      void'(read_checked.pop_front());
+    end
+  endtask
+
   task automatic register_read(input logic [31:0] address, input bit checked, input logic [31:0] expected,
                                input logic [31:0] mask);
-    longint start;
-    read_pending = 1;
-    read_address = address;
-    read_checked = checked;
-    read_expect = expected;
-    read_mask = mask;
-    send_packet(4'd2, 2'd0, address, 32'd0, 1);
-    start = $time;
-    while (read_pending && $time - start < READ_TIMEOUT) #(2 * HALF_PERIOD);
-    if (read_pending) begin
-      report($sformatf("no response to the read of %08h", address));
-      read_pending = 0;
-    end
+    queue_read(address, checked, expected, mask);
+    wait_reads();
+  endtask
+
+  // PACKETS_OUT counts the headers of device-to-host packets and lags them
+  // by two cycles, and the global unit samples it in the cycle after the
+  // register master decodes the read, so headers sent from the decode cycle
+  // on are not in the value. The response is queued three cycles after the
+  // decode, and its header can leave two cycles later. Headers sent in
+  // between are at most two: a status packet (three words) and a drain packet
+  // started before the response was queued, or a drain packet and a status
+  // packet that fell overdue during it. Every header in the value went out
+  // before the response, so the value lies between the host's count of
+  // packets taken since the bridge reset and two less than it.
+  localparam logic [31:0] PACKETS_OUT = 32'h00000024;
+  localparam longint      PACKETS_UNCOUNTED = 2;
+
+  task automatic check_packets_out();
+    read_status = 32'hFFFFFFFF;
+    register_read(PACKETS_OUT, 1, 32'd0, 32'd0);
+    if (read_status != 0) return;
+    if (longint'(read_value) > read_packets || longint'(read_value) < read_packets - PACKETS_UNCOUNTED)
+      report($sformatf("PACKETS_OUT reads %0d, but the host took %0d packets since the bridge reset before its response",
+                       read_value, read_packets));
+    else
+      $display("bridge: PACKETS_OUT %0d, %0d packets taken before its response", read_value, read_packets);
   endtask
 
   // A rising arm restarts the device's cumulative credit counts at 32, and
@@ -622,6 +668,17 @@ module usb_host_model
     for (int c = 0; c < 2; c++) fill_abort[c] = 0;
   endtask
 
+  // TXE_N held high for a time while the script goes on
+  task automatic hold_txe(input longint span);
+    txe_hold = 1;
+    fork
+      begin
+        #(span);
+        txe_hold = 0;
+      end
+    join_none
+  endtask
+
   initial begin
     string line, keyword, arg1, arg2, arg3, extra, path;
     int fd, fill_fd, channel, line_number, domain;
@@ -660,6 +717,16 @@ module usb_host_model
         if (!is_hex(arg1) || !(arg2 == "-" || is_hex(arg2)) || !(arg3.len() == 0 || is_hex(arg3))) ok = 0;
         else register_read(arg1.atohex(), arg2 != "-", (arg2 == "-") ? 32'd0 : arg2.atohex(),
                            (arg3.len() == 0) ? 32'hFFFFFFFF : arg3.atohex());
+      end else if (keyword == "RQ") begin
+        if (!is_hex(arg1) || !(arg2 == "-" || is_hex(arg2)) || !(arg3.len() == 0 || is_hex(arg3))) ok = 0;
+        else queue_read(arg1.atohex(), arg2 != "-", (arg2 == "-") ? 32'd0 : arg2.atohex(),
+                        (arg3.len() == 0) ? 32'hFFFFFFFF : arg3.atohex());
+      end else if (keyword == "RWAIT") begin
+        if (arg1.len() == 0) wait_reads();
+        else ok = 0;
+      end else if (keyword == "RPACKETS") begin
+        if (arg1.len() == 0) check_packets_out();
+        else ok = 0;
       end else if (keyword == "F") begin
         if ((arg1 == "0" || arg1 == "1") && arg2.len() > 0 && arg3.len() == 0) begin
           channel = arg1.atoi();
@@ -684,6 +751,8 @@ module usb_host_model
           txe_hold = 1;
           #(dec_value(arg1) * 1000);
           txe_hold = 0;
+        end else if (is_dec(arg1) && arg2 == "nowait" && !txe_hold) begin
+          hold_txe(dec_value(arg1) * 1000);
         end else ok = 0;
       end else if (keyword == "WAITDRAIN") begin
         if ((arg1 == "0" || arg1 == "1") && arg2.len() == 0) wait_open_packet(arg1.atoi());
@@ -710,6 +779,8 @@ module usb_host_model
     end
     if (fd != 0) $fclose(fd);
     if (!ended) report("host_script.txt has no END");
+    // Reads queued with RQ and never waited for are answered by now
+    wait_reads();
 
     // The script ends once every fill has been sent and the bridge has taken it
     while (fill_head[0] != fill_tail[0] || fill_head[1] != fill_tail[1] || down_words.size() > 0)
