@@ -15,7 +15,7 @@ REQUIRED = ["loop_distance", "release_fg", "unequal_readahead", "index_reuse", "
             "cursor_stamped_head", "ack_ordinal", "duplicate_ack", "supersede_healthy", "smoke", "burst_one_flow",
             "stream_queue_depth", "long_header", "order_gap_sent", "read_ahead_one", "eviction_slots", "generation_overlap", "link_rx_clock", "capture_ring_full", "reset_mem_drain",
             "abort_tx_slots", "reset_tx_slots", "reset_host_credits", "one_sided_flow",
-            "lost_syn_ack"]
+            "lost_syn_ack", "register_read_queue"]
 
 COMMITTED = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 
@@ -101,7 +101,7 @@ def test_host_script_items_are_well_formed(tmp_path):
     assert lines[-1] == "END"
     for line in lines:
         words = line.split()
-        assert words[0] in ("W", "R", "F", "WAIT", "WAITLINK", "ARMED", "RESET", "END")
+        assert words[0] in ("W", "R", "F", "WAIT", "WAITLINK", "ARMED", "RESET", "RPACKETS", "END")
         if words[0] in ("W", "ARMED"):
             int(words[1], 16), int(words[2], 16)
         if words[0] == "ARMED":
@@ -113,3 +113,38 @@ def test_host_script_items_are_well_formed(tmp_path):
     assert "RESET gate" in lines
     assert sum(1 for line in lines if line.startswith("ARMED ")) == 2
     assert sum(1 for line in lines if line.startswith("W ") and line.endswith(" run")) == 2
+
+
+@pytest.mark.parametrize("name", cases.NAMES)
+def test_every_case_checks_packets_out_last(name, tmp_path):
+    # The host reads PACKETS_OUT once the run is over and checks it against the packets it took
+    case_main(["--name", name, "--out", str(tmp_path / "c")])
+    lines = [l for l in open(tmp_path / "c" / "host_script.txt").read().splitlines() if l and not l.startswith("#")]
+    assert lines[-2:] == ["RPACKETS", "END"]
+
+
+def test_read_queue_case_overfills_the_response_queue(tmp_path):
+    # Each burst sends more reads than the bridge's four queued responses while TXE_N is held high, with no
+    # blocking read and no write among them, and waits for them only after that
+    case_main(["--name", "register_read_queue", "--out", str(tmp_path / "c")])
+    lines = [l for l in open(tmp_path / "c" / "host_script.txt").read().splitlines() if l and not l.startswith("#")]
+    holds = [n for n, line in enumerate(lines) if line.startswith("HOLDTXE")]
+    assert len(holds) == 2
+    for start in holds:
+        words = lines[start].split()
+        assert words[2] == "nowait" and int(words[1]) >= 10000
+        assert lines[start - 1].startswith("R 000000 ")
+        end = lines.index("RWAIT", start)
+        reads = lines[start + 1:end]
+        assert len(reads) > 4 and all(line.startswith("RQ ") for line in reads)
+        addresses = [line.split()[1] for line in reads]
+        assert len(set(addresses[:5])) == 5
+        assert lines[end + 1] == "RPACKETS"
+
+
+def test_paced_counts_queued_reads_as_requests():
+    from tgen_model.case import _paced
+    lines = ["W 000008 %08x" % n for n in range(20)] + ["RQ 000000 -"] * 20
+    out = _paced(lines)
+    assert sum(1 for line in out if line.startswith("R 000000 ")) == 1
+    assert out.index("R 000000 5447454e ffffffff") == 31

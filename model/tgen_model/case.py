@@ -200,12 +200,15 @@ def host_script(case):
     for pair in (0, 1):
         lines.append("R %06x - 00000000" % regs.address("gate.timed_out", pair))
     lines.append("R %06x - 00000000" % regs.address("mem.fill_errors", 0))
+    lines.append("# device-to-host packets counted against those taken")
+    lines.append("RPACKETS")
     lines.append("END")
     return _paced(lines)
 
 
 # The bridge queues 32 register requests and drops the rest, and only a read
-# response tells the host that the queue has drained.
+# response tells the host that the queue has drained. A read queued with RQ
+# counts as a request, as a write does.
 WRITES_PER_READ = 31
 
 
@@ -213,9 +216,9 @@ def _paced(lines):
     out = []
     writes = 0
     for line in lines:
-        if line.startswith("R "):
+        if line.startswith(("R ", "RWAIT", "RPACKETS")):
             writes = 0
-        elif line.startswith("W ") or (line.startswith("RESET ") and line.split()[1] != "host"):
+        elif line.startswith(("W ", "RQ ")) or (line.startswith("RESET ") and line.split()[1] != "host"):
             if writes == WRITES_PER_READ:
                 out.append("R %06x %08x ffffffff" % (regs.address("global.id"), regs.GLOBAL_ID))
                 writes = 0

@@ -857,6 +857,43 @@ def reset_host_credits(seed=1):
                                                         "R %06x -" % regs.address("mem.credits")], 0)])
 
 
+def _queued_reads(comment, reads, hold_ns=20 * US):
+    """Reads sent one behind the other while the host holds TXE_N high, so that the device's four-entry
+    response queue fills and the rest wait in the request queue, then every response in read order."""
+    # The read ahead of them leaves the bridge's request queue empty, so that no paced read splits them
+    lines = ["# " + comment, "R %06x %08x ffffffff" % (regs.address("global.id"), regs.GLOBAL_ID),
+             "HOLDTXE %d nowait" % hold_ns]
+    lines += ["RQ %06x %s" % (address, expect) for address, expect in reads]
+    return lines + ["RWAIT", "RPACKETS"]
+
+
+def register_read_queue(seed=1):
+    session = Session(seed=seed)
+    for n in range(6):
+        _web(session.flow(n % 2, 190 + n, client_end=n // 2 % 2), at=10 + 15 * n, response=(600, 400))
+    scratch = 0xA5C3E10F
+    setup = ["W %06x %08x" % (regs.address("global.scratch"), scratch)]
+    setup += _queued_reads("global registers read while the device can send nothing", [
+        (regs.address("global.id"), "%08x" % regs.GLOBAL_ID),
+        (regs.address("global.version"), "00000001"),
+        (regs.address("global.scratch"), "%08x" % scratch),
+        (regs.address("global.soft_reset"), "00000000"),
+        (regs.address("global.domain_status"), "-"),
+        (regs.address("global.bridge_errors"), "-"),
+        (regs.address("global.packets_in"), "-"),
+        (regs.address("global.packets_out"), "-")])
+    remote = [(regs.address("tx.frames", port), "-") for port in range(4)]
+    remote += [(regs.address("rx.frames", port), "-") for port in range(4)]
+    remote += [(regs.address("gate.opened", pair), "-") for pair in (0, 1)]
+    remote += [(regs.address("mem.status"), "-"), (regs.address("global.scratch"), "%08x" % scratch)]
+    script = [(60 * US, _queued_reads("reads of the other clock domains while the flows run", remote), 25 * US)]
+    return Case("register_read_queue", "register reads sent one behind the other while the host holds TXE_N "
+                "high, more than the bridge's four queued responses, before the arm and in mid-replay: each "
+                "response comes in the order of the reads with its own address and data (interface, Bridge "
+                "protocol), and PACKETS_OUT counts the packets that the host took", seed, [Phase(session)],
+                run_ns=400 * US, setup=setup, script=script)
+
+
 # Model-check counterexamples run through the whole design
 
 def _two_segments_one_ack(session, pair, index, x_at, d1_delay=12):
@@ -1313,6 +1350,7 @@ CASES = {
     "reset_host_credits": reset_host_credits,
     "one_sided_flow": one_sided_flow,
     "lost_syn_ack": lost_syn_ack,
+    "register_read_queue": register_read_queue,
 }
 NAMES = list(CASES)
 DESCRIPTIONS = {}

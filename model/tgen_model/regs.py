@@ -21,6 +21,8 @@ REGISTERS = {
     "global.soft_reset": (UNIT_GLOBAL, 0x000C, 0),
     "global.domain_status": (UNIT_GLOBAL, 0x0010, 0),
     "global.bridge_errors": (UNIT_GLOBAL, 0x0014, 0),
+    "global.packets_in": (UNIT_GLOBAL, 0x0020, 0),
+    "global.packets_out": (UNIT_GLOBAL, 0x0024, 0),
 
     "mem.replay_base": (UNIT_MEM, 0x0000, 0x10),
     "mem.replay_size": (UNIT_MEM, 0x0004, 0x10),
