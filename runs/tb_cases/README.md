@@ -14,11 +14,54 @@ miss. A case that is not generated, leaves no verdict, crashes, runs past
 checker fails whether it is listed or not. The log tails of every such
 failure are printed.
 
-`make ci` runs every short case (`python3 -m tgen_model.case --list`, 49
-cases at f4ed602) with `make tb-cases`, seven at a time, in the background beside
+`make ci` runs every short case (`python3 -m tgen_model.case --list`, 50
+cases at 9b714ba) with `make tb-cases`, seven at a time, in the background beside
 lint, pytest, the unit testbenches, synthesis, pack and the planted faults.
 The smoke case is one of them, so it no longer runs on its own in CI. The
 long cases (`--list-long`) stay in `make rate`.
+
+## Short cases at 9b714ba
+
+Two faults of one line each in rtl/host/tgen_host_transmitter.sv passed
+every test of CI at fe990b7, because no case read PACKETS_OUT and the host
+model never had more than one read waiting, so the bridge's response queue
+never held more than one entry:
+
+- line 271, `count_packet` with `state != RSP_HEADER` in place of
+  `state == RSP_HEADER`, which counts every word sent except a read
+  response's header;
+- line 52, `response_space` comparing the queue's fill with 5 in place of
+  4, which lets a fifth response overwrite the oldest one still waiting.
+
+9b714ba adds two checks without changing the RTL. Every generated case
+now ends its host script with `RPACKETS`, which reads PACKETS_OUT and
+requires it to lie between the packets that the host took before the
+response, since the last bridge reset, and two less (tb/case_format.rst).
+The new case register_read_queue sends 8 reads of the global unit before
+the arm and 12 reads of every other clock domain in mid-replay, each burst
+while TXE_N is held high for 20 us, so that more than four responses wait,
+and checks the address of every response and the data where it is known.
+We planted each fault in a copy of the tree and ran
+`flow/tb_cases.sh register_read_queue smoke` there:
+
+| Case | RTL of 85d2fc2 | line 271 fault | line 52 fault |
+|---|---|---|---|
+| smoke | pass | FAIL: "PACKETS_OUT reads 767, but the host took 45 packets" | pass |
+| register_read_queue | pass | FAIL: PACKETS_OUT reads 36, 132 and 1,216 where the host took 12, 44 and 68 | FAIL: "read response for 00000014, expected 00000004" and "read response for 00090040, expected 00050020" |
+
+On the RTL of 85d2fc2, `flow/tb_cases.sh all` on 9b714ba, eight at a time,
+ran the 50 short cases:
+
+    case register_read_queue: pass (79 s)
+    case eviction_rate: fail (listed miss, 514 violation(s) from the checker, 220 s)
+    tb cases: 49 passed, 0 failed, 1 listed misses, 0 listed but passing
+
+Each of the 52 PACKETS_OUT reads in those runs equalled the packets that
+the host had taken before its response, so the allowance of two was not
+used. `make -C tb selftest` runs both checks against the models' stand-in
+device, which answers PACKETS_OUT three too high once and sends the
+response to one read after that of the next, and passes in Verilator and in
+Icarus only when the bridge model flags all three.
 
 ## Short cases at f4ed602
 
