@@ -65,13 +65,14 @@ back.
 | Item | Target | Result | Run, commit | Met |
 |---|---|---|---|---|
 | Every unit at full size (4 ports, 2 pairs of 2,048 flows, 256 slots a port) | whole design | built | rtl/, 85d2fc2 | yes |
-| Short top-level cases against the reference model (49, in CI) | pass | 48 pass; eviction_rate listed | .ci/run on a clean clone, f4ed602 (runs/tb_cases) | no |
+| Short top-level cases against the reference model (50, in CI) | pass | 49 pass; eviction_rate listed | .ci/run on a clean clone, 9b714ba (runs/tb_cases) | no |
+| Bridge transmitter at the top level: PACKETS_OUT against the packets taken (every case), more reads than the four queued responses (register_read_queue) | each fails on a one-line fault of the count or of the queue's space | register_read_queue fails on both faults and smoke on the count fault; both pass on the RTL of 85d2fc2 | flow/tb_cases.sh on copies of 9b714ba with the fault planted (runs/tb_cases) | yes |
 | Model-check counterexamples as tests | each runs | all 10 in tests/cases/formal_* run, each seen to fail on a broken rule (9147cfc); the lost-SYN counterexample is lost_syn_ack and the engine unit tests of SYN learning, which fail on c2b17f3 | tests/cases/formal_*, 9147cfc; lost_syn_ack, f4ed602 | yes |
-| Lint (Verilator -Wall with the waivers in the Makefile, Yosys read_slang) | clean | clean | .ci/run on a clean clone, f4ed602 | yes |
-| Unit testbenches (common, host, mac, rx, tx, mem, engine) | pass | pass | .ci/run on a clean clone, f4ed602 | yes |
-| Planted faults (flow/faults.csv) | each caught | 8 of 8 caught (one in the pin table, one in the PLL settings) | .ci/run on a clean clone, f4ed602 | yes |
+| Lint (Verilator -Wall with the waivers in the Makefile, Yosys read_slang) | clean | clean | .ci/run on a clean clone, 9b714ba | yes |
+| Unit testbenches (common, host, mac, rx, tx, mem, engine) | pass | pass | .ci/run on a clean clone, 9b714ba | yes |
+| Planted faults (flow/faults.csv) | each caught | 8 of 8 caught (one in the pin table, one in the PLL settings) | .ci/run on a clean clone, 9b714ba | yes |
 | Murphi models (make model) | no error, mutants caught | pass; message model 93,200 states in 5 s, loop model 7.01 million states in 84 s on four threads, all 17 variants caught | make model on the models of 8675a61 (runs/model) | yes |
-| CI run time | about 20 min | 678 s (11 min 18 s), the 49 short cases seven at a time; 377 pytest tests | .ci/run on a clean clone with an empty HOME, f4ed602 | yes |
+| CI run time | about 20 min | 855 s (14 min 15 s), the 50 short cases seven at a time; 431 pytest tests | .ci/run on a clean clone with an empty HOME, 9b714ba | yes |
 | TRELLIS_COMB (LUTs) | about 48,800 (58%) | 51,789 (61.9%) | runs/pnr run 12, 85d2fc2 | no |
 | DP16KD (EBR) | 124 (60%) | 199 of 208 (96%) | runs/pnr run 12, 85d2fc2 | no |
 | PLLs, pins | 4, about 170 of 259 | 4 of 4, 174 (10 of 56 DCCA) | runs/pnr run 12, 85d2fc2 | yes |
@@ -83,9 +84,9 @@ back.
 | Full device, hold | no violation | 0 violations within each clock on every seed of run 12; nothing checked between two PLL outputs | runs/pnr run 12, 85d2fc2 | no |
 | Crossings in the routed delays | every crossing listed and bounded | seeds 2, 3 and 4 pass (4,126 timed paths); seed 1 fails on eight reset crossings out of clk_gate (up to 8.77 ns against 8.0) and seed 5 on fill FIFO 1's reset crossing (7.59 ns against 7.5) | make crossings on run 12, 85d2fc2 | no |
 | Bridge pins in the routed delays | every side of the bridge budget positive | passes on every seed of run 12; seed 4: input setup +0.50, input hold +0.69, output setup +2.28, output hold +1.72 ns, on assumed buffer and clock tree delays | make bridge-timing on run 12, 85d2fc2 | yes |
-| Line coverage | 90% | 94.5% (4,184 of 4,428 lines) over 49 cases, 48 passing and eviction_rate listed | make coverage, daea0a3 (the RTL of 85d2fc2) | yes |
-| Smoke case on the synthesized netlist | pass | pass (no delays, RTL clock models) | make netlist-smoke, 6b87630 (the RTL of 85d2fc2) | yes |
-| Four-state Icarus run | no unknown control output after reset | 0 unknown control outputs | make icarus, 6b87630 (the RTL of 85d2fc2) | yes |
+| Line coverage | 90% | 94.9% (4,203 of 4,428 lines) over 50 cases, 49 passing and eviction_rate listed | make coverage, 9b714ba (the RTL of 85d2fc2) | yes |
+| Smoke case on the synthesized netlist | pass | pass (no delays, RTL clock models) | make netlist-smoke, 9b714ba (the RTL of 85d2fc2) | yes |
+| Four-state Icarus run | no unknown control output after reset | 0 unknown control outputs | make icarus, 9b714ba (the RTL of 85d2fc2) | yes |
 | Rate runs (make rate) | stated rates | rate_line 222,750 and 222,500 frames a second against 230,000 (listed); rate_line_fast_dut and dut_latency_sweep pass | make rate, the long cases three at a time, daea0a3 | no |
 | Bitstream | packs | packs (a run that misses timing) | make bit on runs/pnr run 12 seed 4, 85d2fc2 | yes |
 
@@ -326,3 +327,10 @@ Weaknesses found and left:
     segment of its own without SYN, so the rule that such a segment is not
     kept as pending is tested only by the engine unit tests, the loop model
     and the reference model's tests.
+44. No test reads PACKETS_IN, FILL_DROPPED_0, FILL_WORDS_0, FILL_WORDS_1 or
+    PARTIAL_WORDS of the global unit, so a fault in their counting would
+    pass every test. PACKETS_OUT is checked at the top level only to within
+    two packets (RPACKETS, tb/case_format.rst), because headers sent between
+    the register read and its response are not in the value, so a fault that
+    loses one or two counts in a case would pass there. Every one of the 52
+    reads in the 50 short cases at 9b714ba matched the packets taken exactly.

@@ -63,6 +63,15 @@ device, which answers PACKETS_OUT three too high once and sends the
 response to one read after that of the next, and passes in Verilator and in
 Icarus only when the bridge model flags all three.
 
+`.ci/run` on a clean clone of 9b714ba with an empty HOME ran the 50 short
+cases seven at a time in 855 s of CI, with the same verdicts as above
+(register_read_queue 80 s, eviction_rate the listed miss with 514
+violations) and 431 pytest tests. On 9b714ba `make coverage`, seven at a
+time, gave the same verdicts and 94.9% (4,203 of 4,428 lines), 130 of the
+transmitter's 135. `make netlist-smoke` passed, its PACKETS_OUT read
+matching the packets taken, and `make icarus` found no unknown control
+output.
+
 ## Short cases at f4ed602
 
 85d2fc2 mends the fault of design review row 63, a SYN direction learned
