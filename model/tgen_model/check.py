@@ -1439,14 +1439,26 @@ class Checker:
                           "timeout after its peer left at %d ps" % (flow_key + (time, waited)))
 
     def peer_left(self, fg, port, record):
-        """Start of the frame on the other port that carried the awaited peer, or None."""
+        """Start of the frame on the other port that carried the awaited peer, or None. An acknowledgment-kind
+        peer is the n-th frame with ACK set and the awaited acknowledgment, or one beyond it."""
+        ordinal = formats.record_ordinal(record) if formats.names_ordinal(record) else 1
+        count = 0
         for frame in self.tx[port ^ 1]:
             other = frame.record
             if other is None or other.get("fg") != fg:
                 continue
             seq, seq_end, ack, flags = other["fields"]
-            value = seq_end if record.awaited_kind == KIND_SEQUENCE else ack
-            if serial_le(record.awaited, value):
+            if record.awaited_kind == KIND_SEQUENCE:
+                if serial_le(record.awaited, seq_end):
+                    return frame.first
+                continue
+            if not flags & ACK:
+                continue
+            if ack == record.awaited:
+                count += 1
+                if count >= ordinal:
+                    return frame.first
+            elif serial_le(record.awaited, ack):
                 return frame.first
         return None
 

@@ -61,8 +61,10 @@ FAULT_COUNT_EVERY_REPEAT = "count_every_repeat"
 FAULT_SUPERSEDE_AT_ONCE = "supersede_at_once"
 FAULT_WAIT_SENT_ONLY = "wait_sent_only"
 FAULT_LEARN_WITHOUT_SYN = "learn_without_syn"
+FAULT_SENT_ACK_ANY = "sent_ack_any"
 FAULTS = (FAULT_NO_SYN_FIRST_ARRIVAL, FAULT_STAMP_HEAD_ONLY, FAULT_ACK_ANY_OCCURRENCE, FAULT_IGNORE_EARLY_ARRIVAL,
-          FAULT_COUNT_EVERY_REPEAT, FAULT_SUPERSEDE_AT_ONCE, FAULT_WAIT_SENT_ONLY, FAULT_LEARN_WITHOUT_SYN)
+          FAULT_COUNT_EVERY_REPEAT, FAULT_SUPERSEDE_AT_ONCE, FAULT_WAIT_SENT_ONLY, FAULT_LEARN_WITHOUT_SYN,
+          FAULT_SENT_ACK_ANY)
 
 # The readers start this long before run. The host sets run only once the fill
 # has reached the rings, so every record can be read from then on.
@@ -308,6 +310,7 @@ class Direction:
         self.ack_count = 0
         self.sent_seq = None
         self.sent_ack = None
+        self.sent_ack_count = 0
         self.done = False
         self.learned_ps = None
 
@@ -515,8 +518,14 @@ class Simulator:
         peer had left."""
         if opposite.done and FAULT_WAIT_SENT_ONLY not in self.faults:
             return True
-        sent = opposite.sent_seq if record.awaited_kind == KIND_SEQUENCE else opposite.sent_ack
-        return sent is not None and serial_le(record.awaited, sent)
+        if record.awaited_kind == KIND_SEQUENCE:
+            return opposite.sent_seq is not None and serial_le(record.awaited, opposite.sent_seq)
+        # An acknowledgment-kind peer is the n-th sent segment with that acknowledgment
+        if opposite.sent_ack is None:
+            return False
+        if opposite.sent_ack == record.awaited and FAULT_SENT_ACK_ANY not in self.faults:
+            return opposite.sent_ack_count >= formats.record_ordinal(record)
+        return serial_le(record.awaited, opposite.sent_ack)
 
     def awaits_offset(self, flow, end, pending):
         return bool(pending.fields[3] & ACK) and not flow.dirs[end ^ 1].learned and not flow.no_syn
@@ -977,7 +986,11 @@ class Simulator:
                 self.offsets[(port >> 1, record.flow, record.generation, end)] = 0
         direction.sent_seq = seq_end if direction.sent_seq is None else serial_max(direction.sent_seq, seq_end)
         if flags & ACK:
-            direction.sent_ack = ack if direction.sent_ack is None else serial_max(direction.sent_ack, ack)
+            if direction.sent_ack is None or serial_lt(direction.sent_ack, ack):
+                direction.sent_ack = ack
+                direction.sent_ack_count = 1
+            elif ack == direction.sent_ack:
+                direction.sent_ack_count = min(direction.sent_ack_count + 1, formats.MAX_ORDINAL)
         if record.last:
             direction.done = True
         flow.unsent[end] -= 1

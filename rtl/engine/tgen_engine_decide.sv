@@ -34,7 +34,9 @@ module tgen_engine_decide
   always_comb begin
     progress_reached = serial_ge(prepared.walk_progress, info.awaited);
     sent_seq_reached = serial_ge(sender_dir.sent_seq, info.awaited);
-    sent_ack_reached = serial_ge(sender_dir.sent_ack, info.awaited);
+    // The n-th sent occurrence of the awaited acknowledgment, as at the receive side
+    sent_ack_reached = (sender_dir.sent_ack == info.awaited) ? sender_dir.sent_ack_count >= info.ordinal
+                                                             : serial_ge(sender_dir.sent_ack, info.awaited);
     late_ack_met     = sender_dir.ack_valid
                        && ((sender_dir.ack_progress == info.awaited) ? sender_dir.ack_count >= info.ordinal
                                                                      : serial_ge(sender_dir.ack_progress, info.awaited));
@@ -124,6 +126,8 @@ module tgen_engine_decide
     decision.report_learn    = first && !own_dir.learned && !own_dir.based;
     decision.report_sent_seq = first || (counted && serial_gt(info.seq_end, own_dir.sent_seq));
     decision.report_sent_ack = counted && info.ack_flag && (!own_dir.sent_ack_valid || serial_gt(info.ack, own_dir.sent_ack));
+    decision.report_ack_repeat = counted && info.ack_flag && own_dir.sent_ack_valid && info.ack == own_dir.sent_ack
+                                 && own_dir.sent_ack_count != 4'd15;
     decision.report_done     = counted && info.last;
     decision.report_both     = (first && !own_dir.learned && !own_dir.based && !info.syn)
                                || (!(own_dir.done && sender_dir.done) && done_after && sender_dir.done);

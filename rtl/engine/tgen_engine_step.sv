@@ -336,14 +336,17 @@ module tgen_engine_step
       if (decision.report_sent_ack) begin
         own.sent_ack       = info.ack;
         own.sent_ack_valid = 1'b1;
+        own.sent_ack_count = 4'd1;
       end
+      if (decision.report_ack_repeat) own.sent_ack_count = own_dir.sent_ack_count + 4'd1;
       if (decision.report_done) own.done = 1'b1;
 
-      // The other port's cursor record may wait for what this report sent
+      // The other port's cursor record may wait for what this report sent,
+      // a repeated acknowledgment included, which moves no sent value
       result.entry_write           = decision.report_tcp;
       result.follow_valid          = decision.report_tcp;
       result.follow                = head_step(p, op.flow, decision.report_base, decision.report_both);
-      result.follow.then_check     = (decision.report_sent_seq || decision.report_sent_ack)
+      result.follow.then_check     = (decision.report_sent_seq || decision.report_sent_ack || decision.report_ack_repeat)
                                      && other_list.cursor_valid && other_list.cursor_ahead;
       result.follow.head_port      = !p;
     end

@@ -1137,6 +1137,7 @@ module tgen_gate_engine
     if (s4_uses_tail) begin
       s5_meta.info.await_ack <= s4_op.info.await_ack;
       s5_meta.info.awaited   <= s4_op.info.awaited;
+      s5_meta.info.ordinal   <= s4_op.info.ordinal;
     end
     s5_meta.stamp <= stamp_forward ? stamp_written_value : stamp_raw;
     s5_meta.next  <= next_forward ? next_written_value : next_raw;
