@@ -3,7 +3,7 @@ import os
 
 import pytest
 
-from tgen_model import cases, check, formats
+from tgen_model import cases, check, formats, regs
 from tgen_model.case import main as case_main
 from tgen_model.selftest import model_run
 
@@ -15,7 +15,7 @@ REQUIRED = ["loop_distance", "release_fg", "unequal_readahead", "index_reuse", "
             "cursor_stamped_head", "ack_ordinal", "duplicate_ack", "supersede_healthy", "smoke", "burst_one_flow",
             "stream_queue_depth", "long_header", "order_gap_sent", "read_ahead_one", "eviction_slots", "generation_overlap", "link_rx_clock", "capture_ring_full", "reset_mem_drain",
             "abort_tx_slots", "reset_tx_slots", "reset_host_credits", "one_sided_flow",
-            "lost_syn_ack", "register_read_queue"]
+            "lost_syn_ack", "register_read_queue", "ack_ordinal_timer", "ack_ordinal_eviction"]
 
 COMMITTED = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 
@@ -62,8 +62,10 @@ def test_case_passes_its_own_model_run(name, tmp_path):
     # to list the blocked flows, and a 2 ms timeout for the ones left to close at the second, and its healthy
     # flows wait for the eviction at the first pass. A receive reset's timeout reports come at the first pass
     # and may wait 1.1 ms to be drained, and so do those that wait behind a full capture ring.
-    limit = {"eviction_rate": 3_400_000, "capture_ring_full": 2_400_000}.get(
-        name, 2_300_000 if name.startswith("reset_rx") else 2_200_000)
+    # The window update of ack_ordinal_timer leaves 1.5 ms after the start, and the healthy flow of
+    # ack_ordinal_eviction finishes only after the evictions at the first pass.
+    limit = {"eviction_rate": 3_400_000, "capture_ring_full": 2_400_000, "ack_ordinal_timer": 2_750_000,
+             "ack_ordinal_eviction": 2_300_000}.get(name, 2_300_000 if name.startswith("reset_rx") else 2_200_000)
     assert case.run_ns <= limit
 
     # Fill files decode, with every port stream closed by an end-of-stream record
@@ -148,3 +150,50 @@ def test_paced_counts_queued_reads_as_requests():
     out = _paced(lines)
     assert sum(1 for line in out if line.startswith("R 000000 ")) == 1
     assert out.index("R 000000 5447454e ffffffff") == 31
+
+
+def _old_peer_rule_run(case, run_dir):
+    """A run of the model in which any sent segment with the awaited acknowledgment counts as the peer."""
+    from tgen_model.predict import FAULT_SENT_ACK_ANY, host_out_lines, pins_lines, simulate
+    first = case.first
+    phases = [(phase.record(), phase.run_offset_ns * 1000, None) for phase in case.phases]
+    result = simulate(phases, first.ports, first.client_port_base, first.timeout_ms, first.read_ahead, case.dut,
+                      (FAULT_SENT_ACK_ANY,))
+    os.makedirs(run_dir, exist_ok=True)
+    for name, lines in (("pins.log", pins_lines(result)), ("host_out.txt", host_out_lines(result)),
+                        ("tb_result.txt", ["PASS"])):
+        with open(os.path.join(run_dir, name), "w") as handle:
+            handle.write("".join(line + "\n" for line in lines))
+    return result
+
+
+@pytest.mark.parametrize("name,flow,kind,unsent", [
+    ("ack_ordinal_timer", (0, 430, 0), formats.REPORT_TIMED_OUT, ["p0r3", "p1r1", "p1r2"]),
+    ("ack_ordinal_eviction", (0, 440, 0), formats.REPORT_EVICTED, ["p0r16", "p1r8"]),
+])
+def test_ack_ordinal_cases_need_the_ordinal_in_the_sent_compare(name, flow, kind, unsent, tmp_path):
+    # With the ordinal left out of the compare the healthy flow closes at the first sweep pass, and its
+    # awaited record and the ones behind it never leave
+    case, good = model_run(name, str(tmp_path / "case"), str(tmp_path / "good"))
+    assert flow not in good.closed
+    old = _old_peer_rule_run(cases.build(name), str(tmp_path / "old"))
+    assert old.closed[flow][0] == kind and 1_000_000_000 <= old.closed[flow][2] < 1_100_000_000
+    assert all(old.outcomes[entry].start_ps is None for entry in unsent)
+    assert all(good.outcomes[entry].start_ps is not None for entry in unsent)
+    violations = check.check(str(tmp_path / "case"), str(tmp_path / "old"), skip_claims=check.BRIDGE_CLAIMS)
+    assert any("pair 0 flow %d generation 0 should complete" % flow[1] in str(v) for v in violations)
+
+
+def test_ack_ordinal_timer_reads_timed_out_at_the_end(tmp_path):
+    # The register read checks TIMED_OUT of pair A once every frame has come back, and the awaited ACK leaves
+    # after the first sweep pass has visited every flow
+    case, result = model_run("ack_ordinal_timer", str(tmp_path / "case"), str(tmp_path / "run"))
+    lines = open(tmp_path / "case" / "host_script.txt").read().splitlines()
+    read = "R %06x 00000000" % regs.address("gate.timed_out", 0)
+    assert read in lines
+    waited = sum(int(line.split()[1]) for line in lines[lines.index("W %06x 00000000 run"
+                                                                     % regs.address(regs.RUN_REGISTER)):
+                                                        lines.index(read)] if line.startswith("WAIT "))
+    assert waited * 1000 > max(frame.last_ps for frame in result.pins)
+    update = result.outcomes["p0r2"].start_ps
+    assert update > 1_100_000_000 and result.outcomes["p1r1"].stamp_ps > update

@@ -1205,6 +1205,75 @@ def lost_syn_ack(seed=1):
     return case
 
 
+# Acknowledgment ordinals at the timer and at eviction
+
+def ack_ordinal_timer(seed=1):
+    # The zero-window ACK Z and the window update W carry one acknowledgment, and S awaits its second
+    # occurrence. W leaves 1.5 ms after Z, past the first sweep pass at 1 ms, so S's head must not age
+    # on Z, or the pass counts it to the timeout of 1 ms and closes the flow before W has left.
+    session = Session(seed=seed, timeout_ms=1)
+    flow = session.flow(0, 430, server_port=5060, timestamps=False)
+    syn = flow.send(0, SYN, at=100, options=option_mss(1460))
+    synack = flow.send(1, SYN | ACK, peer=syn, delay=20, options=option_mss(1460))
+    zero = flow.send(0, ACK, peer=synack, delay=20, window=0)
+    update = flow.send(0, ACK, delay=_us(1500))
+    data = flow.send(1, ACK | PSH, payload=200, peer=update, delay=_us(30))
+    fin = flow.send(0, FIN | ACK, peer=data, delay=20)
+    flow.send(1, FIN | ACK, peer=fin, delay=20)
+    if zero.ack != update.ack or data.ordinal != 2:
+        raise ValueError("ack_ordinal_timer: S must await the second occurrence of Z's acknowledgment")
+    dut = DutConfig(latency={(0, 0): 1000, (0, 1): 2000})
+    case = Case("ack_ordinal_timer", "a record that awaits the second occurrence of an acknowledgment (ordinal 2) "
+                "whose first occurrence leaves 1.5 ms before the second, under a timeout of 1 ms: the parked "
+                "head does not age until the second one has left, every record leaves and TIMED_OUT stays 0",
+                seed, [Phase(session)], dut=dut, run_ns=100 * US, claims={"complete": True})
+
+    # TIMED_OUT of pair A once the model's last frame has come back
+    result = _model(case)
+    last_ns = max(frame.last_ps for frame in result.pins) // 1000
+    case.script.append((last_ns + 20 * US, ["# no flow timed out",
+                                            "R %06x 00000000" % regs.address("gate.timed_out", 0)], 0))
+    return case
+
+
+def ack_ordinal_eviction(seed=1):
+    session = Session(seed=seed, timeout_ms=2, read_ahead=8)
+
+    # The healthy flow's client sends the pure ACK of the reply twice, and the server's data awaits the second
+    # one. Its index is below the blocked ones, so a sweep step reaches its odd end first.
+    healthy = session.flow(0, 440, server_port=8080, timestamps=False)
+    healthy.handshake(at=_us(2))
+    request = healthy.request(100, delay=40)
+    reply = healthy.send(1, ACK | PSH, payload=300, peer=request, delay=_us(2))
+    first = healthy.ack(0, reply, delay=40)
+    second = healthy.send(0, ACK, delay=_us(200))
+    data = healthy.send(1, ACK | PSH, payload=200, peer=second, delay=_us(5))
+    healthy.teardown(data, delay=_us(1))
+    if first.ack != second.ack or data.ordinal != 2:
+        raise ValueError("ack_ordinal_eviction: the data must await the second occurrence of one acknowledgment")
+
+    # The DUT drops each blocked flow's SYN. Their client records behind it hold port 0's reader at its limit
+    # of 8 from about 30 us on, so the second ACK is read only once they have been evicted.
+    blocked = []
+    for n in range(2):
+        flow = session.flow(0, 450 + n, server_port=80)
+        _web(flow, at=20 + 5 * n, response=(200,))
+        blocked.append(flow)
+    claims = {"complete": True, "evicted": {"flows": [list(f.key) for f in blocked], "min": len(blocked)},
+              "reported": [list(f.key) + ["evicted", [1 * MS, 1100 * US]] for f in blocked]}
+    case = Case("ack_ordinal_eviction", "blocked flows hold port 0's reader at a read-ahead limit of 8 past the "
+                "parking limit, while a healthy flow's data awaits the second of two equal pure ACKs (ordinal 2) "
+                "that is read behind them: the sweep pass that begins with the read-ahead full evicts only the "
+                "blocked flows, and the data leaves after the second ACK has come back", seed, [Phase(session)],
+                run_ns=100 * US, claims=claims)
+    case.phases[0].record()
+    for flow in blocked:
+        _drop(case, flow.segments[0].entry.id)
+    case.script.append((1200 * US, ["# evicted flows",
+                                     "R %06x %08x" % (regs.address("gate.evicted", 0), len(blocked))], 0))
+    return case
+
+
 # Long cases, run by make rate outside CI
 
 # Frame sizes whose average is 512 bytes
@@ -1351,6 +1420,8 @@ CASES = {
     "one_sided_flow": one_sided_flow,
     "lost_syn_ack": lost_syn_ack,
     "register_read_queue": register_read_queue,
+    "ack_ordinal_timer": ack_ordinal_timer,
+    "ack_ordinal_eviction": ack_ordinal_eviction,
 }
 NAMES = list(CASES)
 DESCRIPTIONS = {}
