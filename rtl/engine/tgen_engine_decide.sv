@@ -34,7 +34,7 @@ module tgen_engine_decide
   always_comb begin
     progress_reached = serial_ge(prepared.walk_progress, info.awaited);
     sent_seq_reached = serial_ge(sender_dir.sent_seq, info.awaited);
-    // The n-th sent occurrence of the awaited acknowledgment, as at the receive side
+    // The n-th sent segment with the awaited acknowledgment, or one beyond it
     sent_ack_reached = (sender_dir.sent_ack == info.awaited) ? sender_dir.sent_ack_count >= info.ordinal
                                                              : serial_ge(sender_dir.sent_ack, info.awaited);
     late_ack_met     = sender_dir.ack_valid

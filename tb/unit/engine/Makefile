@@ -16,7 +16,7 @@ RTL := $(ROOT)/rtl/common/tgen_pkg.sv \
 TB := tb_gate_engine.sv tb_gate_engine_tests.svh tb_gate_engine_features.svh tb_gate_engine_order.svh \
       tb_gate_engine_latewalk.svh tb_gate_engine_ahead.svh tb_gate_engine_forward.svh \
       tb_gate_engine_stream.svh tb_gate_engine_timers.svh tb_gate_engine_generations.svh \
-      tb_gate_engine_synlearn.svh
+      tb_gate_engine_synlearn.svh tb_gate_engine_ordinal.svh
 
 VERILATE = verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
            -DTGEN_SIM --top-module tb_gate_engine
@@ -56,19 +56,29 @@ ONLY_late-walk := +only=late
 # define. The copy must differ from the source, so an edit that no longer
 # matches stops the run. With every receive event taken as a SYN, a SYN
 # direction learns from whichever segment arrives first.
-EDITED := stream-full-ignored stream-full-crossed syn-ignored
+EDITED := stream-full-ignored stream-full-crossed syn-ignored decide-ordinal-tail repeat-no-check
 
 EDIT_stream-full-ignored := s/ \&\& !stream_full\[p\]//
 EDIT_stream-full-crossed := s/!stream_full\[p\]/!stream_full[1 - p]/
 EDIT_syn-ignored         := s/= event_in\.syn;/= 1;/
+EDIT_decide-ordinal-tail := /s5_meta\.info\.ordinal *<= s4_op\.info\.ordinal;/d
+EDIT_repeat-no-check     := s/ || decision\.report_ack_repeat)/)/
 
 EXPECT_stream-full-ignored := ^FAIL stream queue full .*granted to port 0 while its stream queue is full
 EXPECT_stream-full-crossed := ^FAIL stream queue full .*granted to port 0 while its stream queue is full
 EXPECT_syn-ignored         := ^FAIL SYN learning, SYN-ACK lost .*direction 1 learned from the FIN
+EXPECT_decide-ordinal-tail := ^FAIL ordinal, stream decision
+EXPECT_repeat-no-check     := ^FAIL ordinal, .*not settled by a check step
 
 ONLY_stream-full-ignored := +only=stream
 ONLY_stream-full-crossed := +only=stream
 ONLY_syn-ignored         := +only=SYN
+ONLY_decide-ordinal-tail := +only=ordinal
+ONLY_repeat-no-check     := +only=ordinal
+
+# A decision that compares the tail's ordinal instead of its own, and a
+# report that repeats sent_ack without queueing the check step
+SOURCE_repeat-no-check := $(ROOT)/rtl/engine/tgen_engine_step.sv
 
 ENGINE_SOURCE := $(ROOT)/rtl/engine/tgen_gate_engine.sv
 
@@ -85,12 +95,14 @@ $(BUILD)/mutant-%/Vtb_gate_engine: $(RTL) $(TB)
 	mkdir -p $(BUILD)/mutant-$*
 	$(VERILATE) -D$(DEFINE_$*) -Mdir $(BUILD)/mutant-$* -o Vtb_gate_engine $(RTL) tb_gate_engine.sv
 
+edited_source = $(or $(SOURCE_$(1)),$(ENGINE_SOURCE))
+
 $(foreach name,$(EDITED),$(BUILD)/mutant-$(name)/Vtb_gate_engine): $(BUILD)/mutant-%/Vtb_gate_engine: $(RTL) $(TB)
 	mkdir -p $(BUILD)/mutant-$*
-	sed '$(EDIT_$*)' $(ENGINE_SOURCE) > $(BUILD)/mutant-$*/tgen_gate_engine.sv
-	! cmp -s $(ENGINE_SOURCE) $(BUILD)/mutant-$*/tgen_gate_engine.sv
+	sed '$(EDIT_$*)' $(call edited_source,$*) > $(BUILD)/mutant-$*/$(notdir $(call edited_source,$*))
+	! cmp -s $(call edited_source,$*) $(BUILD)/mutant-$*/$(notdir $(call edited_source,$*))
 	$(VERILATE) -Mdir $(BUILD)/mutant-$* -o Vtb_gate_engine \
-	  $(patsubst $(ENGINE_SOURCE),$(BUILD)/mutant-$*/tgen_gate_engine.sv,$(RTL)) tb_gate_engine.sv
+	  $(patsubst $(call edited_source,$*),$(BUILD)/mutant-$*/$(notdir $(call edited_source,$*)),$(RTL)) tb_gate_engine.sv
 
 lint:
 	verilator --lint-only -Wall $(RTL) --top-module tgen_gate_engine

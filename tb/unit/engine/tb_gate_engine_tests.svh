@@ -756,6 +756,7 @@ endtask
 `include "tb_gate_engine_timers.svh"
 `include "tb_gate_engine_generations.svh"
 `include "tb_gate_engine_synlearn.svh"
+`include "tb_gate_engine_ordinal.svh"
 
 // +only=<word> runs only the tests whose names start with it
 int selected_tests = 0;
@@ -799,6 +800,7 @@ task automatic run_tests();
   run_timer_tests();
   run_generation_tests();
   run_syn_learning_tests();
+  run_ordinal_tests();
 
   // A name that matches no test must not pass
   begin
