@@ -72,7 +72,14 @@ A generation G+1 opens on its first record from either port as soon as G has
 completed on both ends or is closed. A flow's timer runs while a parked head
 waits for something that has left the other port (its peer segment, or the
 opposite direction's first segment for a head that waits only for the
-opposite offset), and also while the other end is done. An end is done once
+opposite offset), and also while the other end is done. For the peer of an
+acknowledgment-kind record (A, n) the engine counts, per direction, the sent
+segments with ACK set whose acknowledgment equals the sent acknowledgment.
+The count restarts at 1 when the sent acknowledgment moves and saturates
+as the received count does. The peer has left once the sent acknowledgment
+is A with a count of at least n, or is past A. In scenario 4 the odd end's
+record that waits for the second even-end segment with acknowledgment 2
+therefore does not age while only the first one has been sent. An end is done once
 its last record has been reported sent or its empty-end marker has been
 taken, and nothing more of the generation leaves there. The sweep may time
 out a flow whose timer runs, and a G+1 flow start parked behind G supersedes
@@ -88,7 +95,10 @@ Each scenario is run twice. With a lossless DUT every direction keeps its
 order, no timer may expire, and every flow must complete with every record
 sent, apart from generation 0 of scenario 6, which must be superseded, and
 the flows of scenarios 7 and 8, which must time out because their even end
-waits for something that the odd end never sends. With a lossy DUT frames may be dropped and reordered, and the sweep may
+waits for something that the odd end never sends. The sweep may still time
+out a flow whose head waits for a segment that has not left the other port,
+because the recorded gap ahead of that segment can be longer than the
+timeout, and such a timeout stops a lossless run. With a lossy DUT frames may be dropped and reordered, and the sweep may
 time out, evict or supersede as above. Every flow must then either complete or
 be closed with a report.
 
@@ -107,7 +117,7 @@ be closed with a report.
      - 1 entry
    * - frames in the DUT per direction
      - 3
-   * - sequence space, generations, acknowledgment count
+   * - sequence space, generations, received and sent acknowledgment counts
      - 4 bits, 2 bits, saturating at 3
 
 .. list-table:: Scenarios
@@ -153,19 +163,23 @@ be closed with a report.
      - a receive event for a direction that has sent nothing (except through the answering DUT of scenario 5), and a discard under a lossless DUT of a record of any generation but scenario 6's generation 0 and the flows of scenarios 7 and 8, stop the run
    * - eviction order
      - every flow with a running timer is in its port's timer order
+   * - timer start
+     - with a lossless DUT the sweep may time out a flow whose head waits for a segment that has not left the other port (neither it nor a later record of its flow has been sent there), and that timeout stops the run
 
-Twenty-one cover points must each be hit, or the run fails. Among them are
+Twenty-two cover points must each be hit, or the run fails. Among them are
 eviction, timeout, a timeout through a lossless DUT, superseding at a
 timeout and at a decision, a parked generation opening, an empty-end marker
 taken, a record read
 after its peer returned, the cursor stamping behind a stamped head, an
-acknowledgment repeat meeting its ordinal, a segment that arrives before its
+acknowledgment repeat meeting its ordinal, a transmit report that repeats
+the sent acknowledgment and starts a timer, a segment that arrives before its
 end's flow start is read, a segment ignored ahead of its direction's SYN,
 and a full release set.
 
-``make -C formal mutants`` also builds eight variants of the message model,
-and each must stop on its own error. Six put back a rule as it stood
-before a fix (nosyn, cursor, ordinal, generation, done and synloss). Two show a limit of the rules as
+``make -C formal mutants`` also builds nine variants of the message model,
+and each must stop on its own error. Seven put back a rule as it stood
+before a fix (nosyn, cursor, ordinal, generation, done, synloss and
+sentordinal). Two show a limit of the rules as
 written (supersede, which closes G at once, and duplicate, in which the lossy
 DUT may deliver a frame twice). They are described under the counterexamples
 below.
@@ -181,8 +195,11 @@ sweep's millisecond count and the closing hold. The hold keeps a closed
 generation's own records out, which the generation check already does in the
 model. The entry of each index starts closed in the generation before the
 first one, never free, so the rule that a free entry parks a record behind
-its port's parked records is not modelled. The timer of an acknowledgment-kind head starts once the highest sent
-acknowledgment reaches the awaited value, without counting repeats. Only the
+its port's parked records is not modelled. The model has no check step and
+no stamp time for a waiting record. It takes every flow's timer afresh after
+each operation, so a transmit report that only repeats the sent
+acknowledgment starts a timer without a step of its own, and a report that
+fails to queue the check step is not caught here. Only the
 answering DUT of scenario 5 delivers a segment before its end's flow-start
 record is read, and that segment is a SYN-ACK, so the rule that keeps only a
 SYN as pending is not exercised here. The loop model exercises it.
@@ -439,6 +456,11 @@ follow them, and the specification should state them.
   frame, except through a DUT that answers for the far end.
 * ``sent_seq`` and ``sent_ack`` hold recorded values (before the added
   offset), so the timer compares them with awaited values directly.
+* The sent acknowledgment count takes every sent segment with ACK set and
+  the sent acknowledgment, data or not, because each one is a segment of the
+  recording, which is what the ordinal counts. A transmit report that only
+  repeats the sent acknowledgment moves no sent value but can make a peer
+  sent, so it needs the same check as a report that moves one.
 * The first sequence number of an end is taken from its flow-start record
   message, not from its transmit report. A head that waits only for the
   opposite offset has a running timer once the opposite end has sent its
@@ -497,7 +519,7 @@ A stamped head hides the record behind it
   stamped as the head, and the second segment came back. The head was already
   stamped, so the acknowledgment-kind record behind it was never checked and
   the healthy flow would have timed out (``flow timed out with a lossless
-  DUT`` after 77,515 states). Case ``tests/cases/formal_cursor_stamped_head``.
+  DUT`` after 77,023 states). Case ``tests/cases/formal_cursor_stamped_head``.
 
 A repeated acknowledgment satisfies the wrong record
   Without the ordinal, the first segment of scenario 4 carried the awaited
@@ -509,7 +531,7 @@ A duplicated segment counts as the next repeat
   The ordinal is exact only while the DUT sends each segment once. With a
   lossy DUT that may deliver a frame twice, a copy of the first segment of
   scenario 4 raised the count to 2 and released the record that waited for
-  the second segment before it came back (165,282 states). The rules do not
+  the second segment before it came back (165,527 states). The rules do not
   fix this. A duplicate of a data segment can be told apart, because it does
   not advance the sequence progress, so counting a repeat only when the
   segment is a pure acknowledgment or advances the progress removes the
@@ -568,6 +590,19 @@ A segment after a lost SYN teaches the offset
   ``lost_syn_ack`` and the engine unit tests "SYN learning" (the lost
   SYN-ACK, the SYN-ACK after the FIN, and both pending orders) are the
   tests.
+
+An acknowledgment-kind head ages on the first occurrence
+  With the peer of an acknowledgment-kind record taken as sent once the sent
+  acknowledgment reaches the awaited value, whatever the ordinal (variant
+  sentordinal), scenario 4 stops with a lossless DUT after 34,111 states,
+  with a trace of 18 rules. The even end's first segment (acknowledgment 2)
+  left and came back, and the odd end's record gated on it left. Its
+  transmit report made the record that waits for the second segment with
+  acknowledgment 2 (ordinal 2) the parked head before the even port had read
+  that segment. The sent acknowledgment was already 2, so the flow's timer
+  ran and the sweep timed out a healthy flow. The peer counts as left only
+  with a sent acknowledgment count of at least the ordinal, or a sent
+  acknowledgment past the awaited value.
 
 A receive event passes the late walk of the learning decision
   The loop model of the rebuilt engine found this case in the walk check as
@@ -666,14 +701,14 @@ Results
      - Time
      - Result
    * - replay_messages
-     - 93,200
-     - 277,522
-     - 5 s
-     - no error, 21 of 21 covers hit
+     - 92,624
+     - 275,542
+     - 4 s
+     - no error, 22 of 22 covers hit
    * - engine_loop
      - 7,007,499
      - 13,586,046
-     - 84 s
+     - 64 s
      - no error, 12 of 12 covers hit
    * - engine_loop short
      - 20,410
@@ -683,7 +718,7 @@ Results
    * - engine_loop gap2
      - 12,523
      - 21,872
-     - 0 s
+     - 1 s
      - stale entry, flow in stages 4 to 6, after 8 cycles (expected)
    * - engine_loop d4
      - 29,659
@@ -698,36 +733,36 @@ Results
    * - engine_loop d6
      - 76,617
      - 160,211
-     - 3 s
+     - 2 s
      - entry read on the edge of its write, after 12 cycles (expected)
    * - engine_loop slot
      - 697,000
      - 1,514,270
-     - 28 s
+     - 23 s
      - slot metadata read on the edge of its write, after 24 cycles (expected)
    * - engine_loop nowalk
      - 465,829
      - 1,000,663
-     - 17 s
+     - 19 s
      - record stamped by another segment, after 18 cycles (expected)
    * - engine_loop latewalk
      - 459,373
      - 986,501
-     - 18 s
+     - 15 s
      - record stamped by another segment, after 18 cycles (expected)
    * - engine_loop synloss
      - 65,231
      - 131,999
-     - 3 s
+     - 2 s
      - offset learned from another segment, lost SYN, after 11 cycles (expected)
    * - replay_messages nosyn
      - 2,914
      - 6,057
-     - 0 s
+     - 1 s
      - wrong learned offset (expected)
    * - replay_messages cursor
-     - 77,515
-     - 230,443
+     - 77,023
+     - 228,811
      - 7 s
      - timeout with a lossless DUT (expected)
    * - replay_messages ordinal
@@ -741,13 +776,13 @@ Results
      - 0 s
      - discard with a lossless DUT (expected)
    * - replay_messages duplicate
-     - 165,282
-     - 663,664
-     - 19 s
+     - 165,527
+     - 664,186
+     - 18 s
      - early release (expected)
    * - replay_messages generation
-     - 40,989
-     - 115,622
+     - 41,057
+     - 115,688
      - 4 s
      - deadlock in scenario 6 with a lossless DUT (expected)
    * - replay_messages done
@@ -760,10 +795,16 @@ Results
      - 63,973
      - 2 s
      - wrong learned offset in scenario 9 with a lossy DUT (expected)
+   * - replay_messages sentordinal
+     - 34,111
+     - 94,014
+     - 3 s
+     - timeout before the peer was sent in scenario 4 with a lossless DUT (expected)
 
 The loop model runs on four threads and the message model on two. The
 variants run on one thread, so that their counterexamples are the same on
-every run. The figures are from one run of ``make model`` on commit 8675a61.
+every run. The figures are from one run of ``make model`` on the tree of commit
+1db43ab with the sent acknowledgment count added to the message model.
 The loop variants count more states than the trace lengths suggest because
 the search explores the run with the lost SYN beside the normal one, and
 the message variants because scenario 9 adds two start states. A run fails if rumur is missing, if the summary line is

@@ -16,7 +16,7 @@ CFLAGS_MODEL = -O2 -mcx16
 MODELS = replay_messages engine_loop
 
 LOOP_MUTANTS = short gap2 d4 d5 d6 slot nowalk latewalk synloss
-MESSAGE_MUTANTS = nosyn cursor ordinal supersede duplicate generation done synloss
+MESSAGE_MUTANTS = nosyn cursor ordinal supersede duplicate generation done synloss sentordinal
 
 .PHONY: model mutants tool clean FORCE
 .SECONDARY:
@@ -71,6 +71,7 @@ EDIT_replay_messages_duplicate = s/^  DUT_DUPLICATES: false;/  DUT_DUPLICATES: t
 EDIT_replay_messages_generation = s/^  FIX_GENERATION_ORDER: true;/  FIX_GENERATION_ORDER: false;/
 EDIT_replay_messages_done = s/^  FIX_DONE_WAITS: true;/  FIX_DONE_WAITS: false;/
 EDIT_replay_messages_synloss = s/^  FIX_LEARN_ON_SYN: true;/  FIX_LEARN_ON_SYN: false;/
+EDIT_replay_messages_sentordinal = s/^  FIX_SENT_ORDINAL: true;/  FIX_SENT_ORDINAL: false;/
 
 EXPECT_engine_loop_short = stale entry with its flow in stages 4 to 6
 EXPECT_engine_loop_gap2 = stale entry with its flow in stages 4 to 6
@@ -89,6 +90,7 @@ EXPECT_replay_messages_duplicate = gated record left before its peer came back
 EXPECT_replay_messages_generation = deadlock
 EXPECT_replay_messages_done = deadlock
 EXPECT_replay_messages_synloss = offset learned from a segment other than the first
+EXPECT_replay_messages_sentordinal = lossless flow timed out before its peer was sent
 
 # One thread keeps a counterexample the same from run to run.
 

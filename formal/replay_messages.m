@@ -41,6 +41,10 @@ const
   -- never for an other end that is done
   FIX_DONE_WAITS: true;
 
+  -- false takes an acknowledgment-kind head's peer as sent once the sent
+  -- acknowledgment reaches the awaited value, whatever the ordinal
+  FIX_SENT_ORDINAL: true;
+
 type
   port_t: 0..1;
   slot_t: 0..SLOTS-1;
@@ -94,6 +98,7 @@ type
     pending: boolean;
     sent_seq: value_t;
     sent_ack: value_t;
+    sent_count: ordinal_t;
     done: boolean;
   end;
 
@@ -435,6 +440,7 @@ begin
     entry[f].dir[d].pending := false;
     undefine entry[f].dir[d].sent_seq;
     undefine entry[f].dir[d].sent_ack;
+    undefine entry[f].dir[d].sent_count;
     entry[f].dir[d].done := false;
   end;
 end;
@@ -492,6 +498,9 @@ begin
   cover why = SUPERSEDED "generation superseded";
   outcome[f][entry[f].gen] := why;
   entry[f].state := CLOSED;
+  for d: port_t do
+    undefine entry[f].dir[d].sent_count;
+  end;
 end;
 
 -- The timer runs only while what the head waits for has left the other port,
@@ -513,7 +522,13 @@ begin
     end;
     if r.gated & !stamped[q][s] then
       if r.await_ack then
-        return !isundefined(o.sent_ack) & ge(o.sent_ack, r.awaited);
+        if isundefined(o.sent_ack) then
+          return false;
+        end;
+        if FIX_SENT_ORDINAL then
+          return (o.sent_ack = r.awaited & o.sent_count >= r.ordinal) | gt(o.sent_ack, r.awaited);
+        end;
+        return ge(o.sent_ack, r.awaited);
       else
         return !isundefined(o.sent_seq) & ge(o.sent_seq, r.awaited);
       end;
@@ -1014,7 +1029,7 @@ ruleset q: port_t do
     report[q].n > 0 &
     (discard_flag[q][report[q].slot[0]] | wire_n[q] < WIRE)
   ==>
-  var s: slot_t; r: record_t; f: flow_t; w: wire_t;
+  var s: slot_t; r: record_t; f: flow_t; w: wire_t; waited: boolean; repeat: boolean;
   begin
     s := report[q].slot[0];
     pop(report[q]);
@@ -1046,6 +1061,8 @@ ruleset q: port_t do
 
       cover r.gen != entry[f].gen | entry[f].state != OPEN "frame of a closed generation sent";
       if r.gen = entry[f].gen & entry[f].state = OPEN then
+        waited := waiting_on_peer(f, 1 - q);
+        repeat := false;
         alias o: entry[f].dir[q] do
           if isundefined(o.sent_seq) then
             if FIX_NOSYN_OFFSET & !r.syn & !o.learned then
@@ -1062,13 +1079,23 @@ ruleset q: port_t do
           elsif gt(r.seq_end, o.sent_seq) then
             o.sent_seq := r.seq_end;
           end;
+          -- sent acknowledgment and its repeat count
           if r.ackf then
             if isundefined(o.sent_ack) then
               o.sent_ack := r.ack;
+              o.sent_count := 1;
             elsif gt(r.ack, o.sent_ack) then
               o.sent_ack := r.ack;
+              o.sent_count := 1;
+            elsif r.ack = o.sent_ack then
+              repeat := true;
+              if o.sent_count < ORDINALS then
+                o.sent_count := o.sent_count + 1;
+              end;
             end;
           end;
+          cover repeat & !waited & waiting_on_peer(f, 1 - q) "repeated sent acknowledgment starts a timer";
+
           if r.last then
             o.done := true;
           end;
@@ -1153,11 +1180,34 @@ end;
 
 -- sweep
 
+-- The recorded gap ahead of a segment that has not left yet can be longer
+-- than any timeout, so a lossless run may time out a running timer whose head
+-- waits for such a segment. The peer has left once its port has sent it or a
+-- later record of the flow, because a flow's records leave in stream order.
+function waits_on_unsent(f: flow_t; q: port_t): boolean;
+var r: record_t;
+begin
+  if !waiting_on_peer(f, q) | entry[f].dir[1 - q].done then
+    return false;
+  end;
+  r := head_record(f, q);
+  if r.gated & !stamped[q][park[f][q].slot[0]] then
+    return last_sent[1 - q][f] <= r.peer;
+  end;
+  return !exists i: index_t do
+    i < last_sent[1 - q][f] & script[1 - q][i].flow = f & script[1 - q][i].gen = r.gen
+  endexists;
+end;
+
 ruleset f: flow_t do
   rule "timeout"
-    (lossy | expected_outcome(f, entry[f].gen) = TIMED_OUT) & (waiting_on_peer(f, 0) | waiting_on_peer(f, 1))
+    (lossy | expected_outcome(f, entry[f].gen) = TIMED_OUT | waits_on_unsent(f, 0) | waits_on_unsent(f, 1)) &
+    (waiting_on_peer(f, 0) | waiting_on_peer(f, 1))
   ==>
   begin
+    if !lossy & expected_outcome(f, entry[f].gen) != TIMED_OUT then
+      error "lossless flow timed out before its peer was sent";
+    end;
     cover !lossy "flow times out through a lossless DUT";
     close_flow(f, TIMED_OUT);
     try_open(f);

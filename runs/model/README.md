@@ -1,5 +1,96 @@
 # Model checking of the gating rules and the engine loop
 
+## Sent acknowledgment count
+
+The message model took the peer of an acknowledgment-kind head as sent once
+the highest sent acknowledgment of the other direction reached the awaited
+value, whatever the record's ordinal, as the engine did. A head with ordinal
+2 then aged from the first segment with that acknowledgment on, although the
+second one had not been sent. The model now keeps a sent acknowledgment
+count per direction, updated at the transmit report (1 when the sent
+acknowledgment moves, one more for each further sent segment with ACK set
+and the same acknowledgment, saturating at 3). The peer has left when the
+sent acknowledgment equals the awaited value with a count of at least the
+ordinal, or is past it, or the other end is done. The count is undefined
+until the direction's first segment with ACK set is reported and again when
+the entry is closed. `FIX_SENT_ORDINAL: false` puts back the old rule as
+variant sentordinal.
+
+No check stopped the old rule. Run with the variant alone, the model
+explored its 93,200 states with no error and the Makefile stopped with
+"FAIL: mutant replay_messages_sentordinal was not caught", because a
+lossless run never lets the sweep time out a healthy flow, and the early
+timer had always ended by the time nothing could move. The sweep now may
+also time out a flow, with a lossless DUT, whose running timer waits for a
+segment that has not left the other port (neither it nor a later record of
+its flow has been sent there), since the recorded gap ahead of such a
+segment can be longer than the timeout, and that timeout stops the run on
+"lossless flow timed out before its peer was sent". Scenario 4 already has
+the case at its size, so no scenario was added: the even end's first
+segment with acknowledgment 2 comes back, the odd record gated on it
+leaves, and its report makes the ordinal-2 record the head before the even
+port has read the second segment. The trace is 18 rules long. A cover
+point for a report that repeats the sent acknowledgment and starts a timer
+is hit 304 times.
+
+We ran `make -C formal model` and then `make -C formal mutants` (rumur
+2025.02.02, `cc -O2 -mcx16`, `timeout 300`, loop model on four threads,
+message model on two) on the tree of commit 1db43ab with this change. Both
+took 8 min 59 s of wall time together, and all 18 variants were caught.
+
+```
+replay_messages: exit 0
+	92624 states, 275542 rules fired in 4s.
+engine_loop: exit 0
+	7007499 states, 13586046 rules fired in 64s.
+replay_messages_cursor: exit 1
+	77023 states, 228811 rules fired in 7s.
+caught: replay_messages_cursor
+replay_messages_duplicate: exit 1
+	165527 states, 664186 rules fired in 18s.
+caught: replay_messages_duplicate
+replay_messages_generation: exit 1
+	41057 states, 115688 rules fired in 4s.
+caught: replay_messages_generation
+replay_messages_sentordinal: exit 1
+	34111 states, 94014 rules fired in 3s.
+caught: replay_messages_sentordinal
+```
+
+| Run | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| replay_messages | 92,624 | 275,542 | 4 s | no error, 22 of 22 covers hit |
+| engine_loop (unchanged, four threads) | 7,007,499 | 13,586,046 | 64 s | no error, 12 of 12 covers hit |
+| replay_messages sentordinal | 34,111 | 94,014 | 3 s | stops on "lossless flow timed out before its peer was sent", scenario 4, lossless DUT |
+| replay_messages cursor, duplicate, generation | 77,023, 165,527, 41,057 | | 4 to 18 s | each stops on its expected error |
+| replay_messages nosyn, ordinal, supersede, done, synloss | as before | | 0 to 3 s | each stops on its expected error |
+| engine_loop variants | as before | | 0 to 23 s | each stops on its expected error after the same number of cycles |
+
+| | Before (commit 1db43ab) | After (this run) |
+|---|---|---|
+| acknowledgment-kind peer left | sent acknowledgment at or past the awaited value | sent acknowledgment equal with a count of at least the ordinal, or past it |
+| lossless sweep | times out only scenarios 7 and 8 | also any flow waiting on an unsent segment, which is an error |
+| message model | 93,200 states, 277,522 rules, 4 s, 21 covers | 92,624 states, 275,542 rules, 4 s, 22 covers |
+| variants caught | 17 of 17 | 18 of 18 |
+
+The message model has fewer states because scenario 4's ordinal-2 head
+starts its timer later, so the lossy run has fewer places to time out or
+evict. The lossless timeout rule adds none, since with the new rule it
+never fires. The before figures are from `make` of the unchanged
+replay_messages on the same machine.
+
+A hand run that also undefines every other direction field when the entry
+is closed (those fields are otherwise only undefined when a generation
+opens) explored 85,964 states with no error and every cover hit. The model
+keeps them as they were.
+
+Not checked: the model has no check step and no stamp time of a waiting
+record. It takes every timer afresh after each operation, so the rule that a
+report repeating the sent acknowledgment queues the check step, and the
+other places where the engine makes the compare (the stream decision, the
+record at which a walk stops, the sweep step), are not checked by either
+model. No test case was written for the counterexample here.
+
 ## Learning only from a received SYN
 
 Both models learned a direction that starts with SYN from its first
