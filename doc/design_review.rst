@@ -804,3 +804,20 @@ loop counterexamples run in the engine's unit testbench. A case listed in
        stopped bridge clock. The specification states the limit, and a host
        that was filling stops and arms again
      - none; no case fills across a clk_host reset
+   * - 65
+     - A zero-window ACK Z and a window update W 1.5 ms later with the same
+       acknowledgment, and the server's data S awaiting the second
+       occurrence (ordinal 2), under a timeout of 1 ms. An
+       acknowledgment-kind peer counted as sent once the sent
+       acknowledgment reached the awaited value, so S's flow aged from Z on
+       and was closed as timed out at the first pass, before W had been
+       sent. With a full read-ahead the sweep evicted such a flow instead.
+     - high
+     - each direction keeps a sent acknowledgment count, and the peer of an
+       acknowledgment-kind record with ordinal n has left only at the n-th
+       sent segment with its value, beyond it, or with the other end done.
+       A report that repeats the sent acknowledgment queues the check step
+     - ``ack_ordinal_timer``, ``ack_ordinal_eviction``, the engine unit
+       tests of ordinals with mutants decide-ordinal-tail and
+       repeat-no-check, the reference model's fault sent_ack_any, and
+       ``formal/replay_messages.m`` scenario 4 with variant sentordinal

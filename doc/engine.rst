@@ -96,7 +96,7 @@ Tables
 Flow entry
 ~~~~~~~~~~
 
-The flow table holds 2,048 entries of 422 bits in EBR, read and written once
+The flow table holds 2,048 entries of 430 bits in EBR, read and written once
 per operation. A direction is named after the end that sends it, so direction
 d belongs to port d and its segments arrive at port d ^ 1.
 
@@ -151,6 +151,12 @@ d belongs to port d and its segments arrive at port d ^ 1.
    * - per direction: sent_seq, sent_ack and their valid bits
      - 32, 32, 2
      - highest recorded sequence end and acknowledgment sent
+   * - per direction: sent_ack_count
+     - 4
+     - how many sent segments with ACK set carried ``sent_ack`` (restarts
+       at 1 when it moves, saturates at 15). Every such segment counts,
+       because the ordinal of an acknowledgment-kind record counts every
+       segment of the recording with that value.
 
 Slot tables
 ~~~~~~~~~~~
@@ -235,7 +241,7 @@ The loop
 
 An operation reads its entry at the end of stage 1 and its slot metadata at
 the end of stage 3, and writes both at the end of stage 7. The writes leave
-from a register because the flow table's 47 EBRs are spread over the device,
+from a register because the flow table's 48 EBRs are spread over the device,
 and the route to them took a third of the cycle.
 
 Holds
@@ -515,11 +521,19 @@ the passes keep the phase that the specification and the reference model
 give them rather than one set by the last clear. A pass takes at least 8,192
 cycles (91 us), because each sweep candidate refills a cycle after it is
 taken. A port's step marks the head as waiting when it
-is a current gated record not yet stamped whose awaited value the opposite
-direction has already sent (``sent_seq`` or ``sent_ack``), or a record that
+is a current gated record not yet stamped whose peer the opposite
+direction has already sent, or a record that
 waits only for the opposite offset after the opposite direction sent its
 first segment. Either kind also waits once the opposite direction is done,
-because nothing more of it will be sent. The odd step then counts the flow's timer if either port
+because nothing more of it will be sent. A sequence-kind peer has been sent
+when ``sent_seq`` is at or past the awaited value. An acknowledgment-kind
+peer with ordinal n has been sent when ``sent_ack`` equals the awaited value
+and ``sent_ack_count`` is at least n, or when ``sent_ack`` is beyond it, the
+same shape as the read-late compare on ``ack_progress`` and ``ack_count``.
+Stage 5 makes this compare (``peer_sent``) for the decision, the walk and
+check steps and the sweep step alike. For a decision it takes the awaited
+value, kind and ordinal from the operation, because the metadata read is that
+of the port's tail. The odd step then counts the flow's timer if either port
 waits, and clears it otherwise. Any hand-over also clears the timer. When the
 timer reaches the timeout register the flow is closed and reported timed out,
 or superseded if a flow start of the next generation is parked. A decision
@@ -617,8 +631,9 @@ there the flag is cleared, and the count lowered, by the first of these:
   because its peer has been sent but not yet come back,
 * a head step that hands the record over or frees it,
 * a check step, which a transmit report queues for the stamp cursor of the
-  other port when the report moved the sent values and the entry's
-  ``cursor_ahead`` bit says that the cursor record may still count,
+  other port when the report moved the sent values or repeated
+  ``sent_ack`` (``report_ack_repeat``), and the entry's ``cursor_ahead`` bit
+  says that the cursor record may still count,
 * a sweep step that finds the record at the head waiting for a sent peer.
 
 Each of these reads the stamp word in stage 3, and the hold with the stamp
@@ -796,30 +811,30 @@ burst's start and end and around the handshake.
 Resources and timing
 --------------------
 
-One engine synthesizes to 8,476 LUT-equivalents (LUT4 plus two per carry
-cell and four per distributed-RAM cell), 7,889 flip-flops and 60 EBR, in a
-flat ``synth_ecp5 -nowidelut`` run (run 23c of the engine's out-of-context
-run record). Commit d7d3c93, with the hold of six cycles, gives 7,652
-LUT-equivalents and 6,888 flip-flops in the same run. Forwarding costs about
-734 of the difference (run 22h), most of it one LUT a bit of the 422-bit
-entry for each of the two places where a forward enters (the entry
-register's input and stage 3), and the added flip-flops are mostly the
-output register's copy and the d = 6 copy. The EBR are the flow table (47,
-422 bits at 2,048 x 9), the slot info (6, 195 bits at 512 x 36), one each
-for the slot stamp, next pointer and slot flow, and two for each port's
-eviction list. The free lists and output queues are in distributed RAM.
+One engine synthesizes to 8,643 LUT-equivalents (LUT4 plus two per carry
+cell and four per distributed-RAM cell), 7,936 flip-flops and 61 EBR, in a
+flat ``synth_ecp5 -nowidelut`` run (run 27 of the engine's out-of-context
+run record, commit 186b09b). Forwarding costs about 730 LUT-equivalents
+(run 22h), most of it one LUT a bit of the 430-bit entry for each of the two
+places where a forward enters (the entry register's input and stage 3), and
+the flip-flops it adds are mostly the output register's copy and the d = 6
+copy. The EBR are the flow table (48, 430 bits at 2,048 x 9), the slot info
+(6, 195 bits at 512 x 36), one each for the slot stamp, next pointer and
+slot flow, and two for each port's eviction list. The free lists and output
+queues are in distributed RAM.
 
-Placed and routed alone at a 120 MHz target, the netlist of run 23c reaches
-121.1, 127.3, 123.0 and 121.3 MHz on placement seeds 1 to 4. Its worst
-paths are the write-back assembly into the output register and the stage 4
-and stage 5 arithmetic, with routing at about three quarters of each. Two
-changes got it there. The slot info address takes its own copy of the d = 4
-select, because the wide one drives 422 bits and its route to the pointer
-choice set seed 1 at 108.5 MHz. The register unit's counters read in one
-cycle and add and write back in the next, because the adder between the
-counter RAM's read and its write data set seeds 1 and 2 near 118 MHz. The
-earlier runs and what each change did are in the engine's out-of-context
-run record.
+Placed and routed alone at a 120 MHz target, the netlist of run 27 reaches
+119.9, 133.4, 122.3 and 123.7 MHz on placement seeds 1 to 4, so seed 1
+misses by 0.01 ns. Its worst paths are the write-back's entry assembly into
+the output register (seed 1) and the register unit's response data select
+(seeds 2 to 4), with routing at about three quarters of each. Two earlier
+changes keep the loop near its target. The slot info address takes its own
+copy of the d = 4 select, because the wide one drives every bit of the entry
+and its route to the pointer choice set one seed at 108.5 MHz. The register
+unit's counters read in one cycle and add and write back in the next,
+because the adder between the counter RAM's read and its write data set two
+seeds near 118 MHz. The earlier runs and what each change did are in the
+engine's out-of-context run record.
 
 Verification
 ------------
@@ -867,6 +882,13 @@ row alone, ``make mutant-<name>`` any one row).
    * - syn-ignored (edited copy)
      - every receive event taken as a SYN
      - SYN learning, SYN-ACK lost (direction 1 learned from the FIN)
+   * - decide-ordinal-tail (edited copy)
+     - a decision compares the ordinal of its port's tail, not its own
+     - ordinal, stream decision
+   * - repeat-no-check (edited copy of the write-back)
+     - a report that repeats ``sent_ack`` queues no check step
+     - ordinal, stream decision and ordinal, check step (S not settled
+       after W's report)
 
 .. list-table::
    :header-rows: 1
@@ -940,6 +962,24 @@ row alone, ``make mutant-<name>`` any one row).
      - a proxy's segment without SYN ahead of the server's flow-start record
        is neither kept nor learned, and a SYN-ACK before or after the record
        teaches the proxy's offset
+   * - ordinal, sweep, timeout and ordinal, sweep, read-ahead full
+     - a parked head S that awaits the second segment with acknowledgment A
+       (ordinal 2) does not age, and is not evicted by passes that begin with
+       the read-ahead full, while only the first one (Z) has been sent. Once
+       the second (W) is reported sent and never comes back, the flow is
+       timed out at the second sweep step, or evicted within two
+   * - ordinal, stream decision, ordinal, check step and ordinal, walk stop
+     - S still counts as read-ahead after Z's report at each of its compare
+       sites (its decision, the check step that Z's report queues, and the
+       walk that stops at it), settles on W's report without a sweep step in
+       between, and is released when W comes back
+   * - ordinal 15
+     - a record with ordinal 15 settles at the 15th sent segment with its
+       value, and one decided after the 21st settles at its decision, so the
+       count stops at 15
+   * - ordinal, acknowledgment moved past and ordinal, other end done
+     - a sent acknowledgment beyond A, or the other end done, makes S's peer
+       sent, and the flow times out
 
 The testbench does not model the receive and transmit units' own timing, the
 crossings, link loss or header-extension slots, so those are left to the

@@ -603,6 +603,8 @@ An acknowledgment-kind head ages on the first occurrence
   ran and the sweep timed out a healthy flow. The peer counts as left only
   with a sent acknowledgment count of at least the ordinal, or a sent
   acknowledgment past the awaited value.
+  The top-level cases ``ack_ordinal_timer`` and ``ack_ordinal_eviction``
+  and the engine unit tests of ordinals are the tests.
 
 A receive event passes the late walk of the learning decision
   The loop model of the rebuilt engine found this case in the walk check as

@@ -700,7 +700,9 @@ The scheduler sends one transmit report per slot, with the time of the
 frame's last FCS byte as built (for a discarded frame, the time it would have
 had). On a
 report of record R of flow f on port q, the engine advances the sent
-sequence end and sent acknowledgment of that direction (serial maximum). If R
+sequence end and sent acknowledgment of that direction (serial maximum) and
+counts R in the direction's sent acknowledgment count if it has ACK set (see
+Read-ahead). If R
 was the direction's first sent segment and has no SYN, the engine learns the
 direction with an offset of 0. A SYN direction has held its recorded first
 sequence number since its flow-start decision, and the report stores it only
@@ -799,18 +801,37 @@ those parked only for order or for an unlearned offset, the records of a
 newer generation that wait for it to open, and gated records whose peer has
 not been sent.
 
-A peer has left when the sent sequence end or sent acknowledgment of the
-opposite direction has reached the record's awaited value, the same compare
-that starts a flow's timer. It also counts as left once the other end is done
-in the record's generation, because nothing more leaves on the other port and
-the record can then only time out. The engine makes the compare wherever an
-operation already reads the record:
+A peer has left in the following cases, and the same compare starts a
+flow's timer.
+
+* For a record of the sequence kind, the sent sequence end of the opposite
+  direction has reached the awaited value.
+* For a record of the acknowledgment kind with ordinal n, the n-th sent
+  segment of the opposite direction with ACK set and acknowledgment A has
+  left, or the sent acknowledgment has moved beyond A. Ordinal 15 stands for
+  the 15th or any later such segment.
+* The other end is done in the record's generation, because nothing more
+  leaves on the other port and the record can then only time out.
+
+For the acknowledgment kind the engine keeps a *sent acknowledgment count*
+per direction, the number of sent segments with ACK set whose acknowledgment
+equals the sent acknowledgment. It restarts at 1 when the sent acknowledgment
+moves and saturates at 15. Unlike the acknowledgment count of the receive
+side, every sent segment with that value counts, because each one is a
+segment of the recording, which is what the ordinal counts. The sent
+acknowledgment alone would not do. In the example of Awaited kinds, Z leaves
+200 ms before W with the same acknowledgment, and S would count as waiting
+for a peer that has left from Z on, so its flow would age and be closed by
+any timeout below 200 ms, and a sweep for the read-ahead would evict it,
+while W had not even been sent.
+
+The engine makes the compare wherever an operation already reads the record:
 
 * the stream decision, for a record whose peer left before it was read,
 * a *check step* on the stamp cursor record of the other port, which a
   transmit report queues behind its head step when the report moved the sent
-  values and that cursor record may still count (a bit per port in the flow
-  entry says so),
+  values or repeated the sent acknowledgment, and that cursor record may
+  still count (a bit per port in the flow entry says so),
 * the record at which a walk of the stamp cursor stops,
 * the sweep step of a parked head.
 
@@ -847,7 +868,8 @@ Timeout and eviction
 
 The timer of a flow runs only while its parked head waits for something that
 has left the other port. For a gated head that is its awaited peer, as
-defined above. For a TCP head with ACK set that is parked for the opposite
+defined above, so a head of the acknowledgment kind with ordinal n starts
+its timer at the n-th sent segment with its value, not at the first. For a TCP head with ACK set that is parked for the opposite
 offset (rule 3 of the stream decisions), it is the opposite direction's first
 segment, from which the offset is learned. In both cases
 the other end being done counts as well, because then nothing more leaves on
@@ -1433,8 +1455,8 @@ replaced by synthesis results as units land. The EBR column is the design's.
      - 2
      - 10,000
      - 40
-     - 94
-     - entry of 420 bits at 2,048 x 9 bits per EBR, 47 per engine
+     - 96
+     - entry of 430 bits at 2,048 x 9 bits per EBR, 48 per engine
    * - engine slot tables
      - 2
      - in the engine
@@ -1483,20 +1505,21 @@ replaced by synthesis results as units land. The EBR column is the design's.
      -
      - 48,800
      - 124
-     - 199 (96 %)
+     - 201 (97 %)
      -
 
 The flow entry sets the engine's RAM. Per direction it holds the first-sent,
 based, learned, pending, done and two valid flags (7 bits), the
-acknowledgment count (4), the offset, sequence progress, acknowledgment
-progress, sent sequence end and sent acknowledgment (5 x 32), 171 bits. Per
+acknowledgment count and the sent acknowledgment count (2 x 4), the offset,
+sequence progress, acknowledgment progress, sent sequence end and sent
+acknowledgment (5 x 32), 175 bits. Per
 port it holds a parking head, tail and valid bit (17), a stamp cursor with its
 valid bit and a bit that says whether its record may still count as
 read-ahead (10), and the unsent, running and queued bits (3), 30 bits. Per
 flow it holds generation (4), state (2), no-SYN (1), a successor bit for a
 parked flow start of the next generation (1) and the timer (12), 20 bits.
-That is 2 x 171 + 2 x 30 + 20 = 422 bits, which fits in 47 EBR of 9 bits
-(423 bits).
+That is 2 x 175 + 2 x 30 + 20 = 430 bits, which fits in 48 EBR of 9 bits
+(432 bits).
 
 The slot tables are addressed by {port, slot}, 512 entries per engine. The
 fixed part of a record (type, flags, generation, ordinal, awaited value, gap,
@@ -1507,26 +1530,25 @@ pointer (8) and the flow index (11) have one EBR each, because each is written
 at its own address or time. In distributed RAM even the 155 bits of the first
 plan cost about 4,400 LUTs per port, which is why the slot metadata sits in
 EBR. A synthesis of the
-engine RTL with synth_ecp5 maps each engine to 60 EBR (47 + 6 + 1 + 1 + 1 for
+engine RTL with synth_ecp5 maps each engine to 61 EBR (48 + 6 + 1 + 1 + 1 for
 the tables and 2 + 2 for the eviction lists), which matches these figures
-(run 18 of the engine's out-of-context run record, working tree of this
-change).
+(run 27 of the engine's out-of-context run record, commit 186b09b).
 
-The same run gives 7,595 LUT-equivalents per engine, so the two engines need
-about 15,200 against the requirement's 10,000. The other units are below
-their estimates by about as much, and the whole design places at 49,275
-TRELLIS_COMB (58.9 %) and 199 DP16KD (runs/pnr, run 3), as the table counts.
-With the upgrade's 9,400 LUTs that is about 58,700 (70 %), as the requirement
-expects.
+The same run gives 8,643 LUT-equivalents per engine, so the two engines need
+about 17,300 against the requirement's 10,000. The whole design places at
+52,125 TRELLIS_COMB (62.3 %) and 201 DP16KD (runs/pnr, run 13), as the table
+counts, about 3,300 LUTs over the requirement's estimate. With the upgrade's
+9,400 LUTs that is about 61,500 (74 %), against the 70 % that the
+requirement expects.
 
 The requirement puts the upgrade at about 9,400 LUTs and 32 EBR, bringing the
 device to 70 % of its LUTs (58,200) and 75 % of its EBR (156 of 208). The
-design's shipping image holds 199 EBR and the upgrade adds 28 (below), so the
-upgraded device needs 227 EBR, 19 more than the device has. The earlier count
-was 176 + 28 = 204. Since then the flow entry has grown from 396 to 422 bits
-(6 EBR), the slot metadata has become four RAMs (8 EBR), the eviction lists
+design's shipping image holds 201 EBR and the upgrade adds 28 (below), so the
+upgraded device needs 229 EBR, 21 more than the device has. The earlier count
+was 176 + 28 = 204. Since then the flow entry has grown from 396 to 430 bits
+(8 EBR), the slot metadata has become four RAMs (8 EBR), the eviction lists
 have moved to EBR (8 EBR), and the memory system's line buffers and the
-transmitter's packet buffer were counted (1 EBR), so 176 + 6 + 8 + 8 + 1 = 199.
+transmitter's packet buffer were counted (1 EBR), so 176 + 8 + 8 + 8 + 1 = 201.
 
 The upgrade therefore does not fit as the design stands. We worked through
 every RAM of the design for savings that keep each gating rule exact, and
@@ -1535,11 +1557,11 @@ statistics counters in distributed RAM (4 EBR for about 170 LUTs), the slot
 table's copies of the recorded sequence end, acknowledgment and gap, which
 the transmit report and the scheduler can carry instead (6 EBR for about 900
 LUTs), the pending store packed in 512 x 36 rows (4 EBR for about 800 LUTs),
-pairs of small line buffers sharing one EBR (7 EBR), and a flow entry of 414
-bits (2 EBR). All of them together bring the shipping image to about 170 EBR
-for about 2,600 LUTs, so the upgrade would fit at 198 of 208, but not at the
+pairs of small line buffers sharing one EBR (7 EBR), and a flow entry of 422
+bits (2 EBR). All of them together bring the shipping image to about 172 EBR
+for about 2,600 LUTs, so the upgrade would fit at 200 of 208, but not at the
 requirement's 75 %. The requirement's 124 EBR is not reachable with these
-rules, because the flow entry alone needs 92 EBR for two engines and the
+rules, because the flow entry alone needs 94 EBR for two engines and the
 pending store 28 to 32. Every narrower encoding of the entry that we tried
 has a failing case (saturating sent values, for example, let a flow with a
 lost segment hang). We keep the requirement's figures as the targets and

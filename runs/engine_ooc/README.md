@@ -422,3 +422,36 @@ into the eviction pause (seed 2, 8.10 ns). Seeds 3 and 4 were not run.
 26 seed 1: Info: Max frequency for clock 'clk': 127.75 MHz (PASS at 120.00 MHz)
 26 seed 2: Info: Max frequency for clock 'clk': 123.40 MHz (PASS at 120.00 MHz)
 ```
+
+## Run 27: the sent acknowledgment count (186b09b)
+
+Commit 186b09b adds a 4-bit sent acknowledgment count to each direction of
+the flow entry (430 bits instead of 422), compares it with the record's
+ordinal in stage 5's peer compare when `sent_ack` equals the awaited value,
+and lets a report that repeats `sent_ack` queue the check step. Synthesized
+and placed as in run 26, four seeds side by side with five full-device seeds
+beside them (run 13 of runs/pnr).
+
+| Step | LUT4 | CCU2C | DPR16X4 | LUT-eq | FF | EBR | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 26 | 6,622 | 630 | 168 | 8,554 | 7,879 | 60 | 127.8 | 123.4 | | |
+| 27 | 6,711 | 630 | 168 | 8,643 | 7,936 | 61 | 119.9 | 133.4 | 122.3 | 123.7 |
+
+Seeds 2 to 4 meet 120 MHz, and seed 1 misses it by 0.01 ns. Seed 1's worst
+path runs from the sender direction at the write-back's input through the
+entry assembly into the output register (8 LUT levels, 1.65 ns logic and
+6.69 ns routing). Seeds 2 to 4 end in the register unit, from the request
+address through the response data select (7.5 to 8.2 ns). The flow table
+takes one EBR more (48 at 2,048 x 9), so the engine has 61. We take the 89
+LUT-equivalents added to be the count's compare and increment and the entry's
+8 new bits through the two forward selects (about two LUTs a bit). No
+synthesis that keeps the hierarchy was run to confirm that split.
+
+```
+27 seed 1: ERROR: Max frequency for clock 'clk': 119.86 MHz (FAIL at 120.00 MHz)
+27 seed 1: Info: 1.65 ns logic, 6.69 ns routing
+27 seed 2: Info: Max frequency for clock 'clk': 133.37 MHz (PASS at 120.00 MHz)
+27 seed 3: Info: Max frequency for clock 'clk': 122.25 MHz (PASS at 120.00 MHz)
+27 seed 4: Info: Max frequency for clock 'clk': 123.66 MHz (PASS at 120.00 MHz)
+27:        Info:         TRELLIS_COMB:    9265/  83640    11%
+```
