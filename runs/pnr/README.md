@@ -1,5 +1,80 @@
 # Place and route of the whole design
 
+## Run 13: the sent acknowledgment count (186b09b)
+
+Commit 186b09b carries the mend of design review row 65: each direction of
+the flow entry gains a 4-bit sent acknowledgment count, so the entry is 430
+bits and each engine's flow table takes 48 EBR instead of 47. The later
+commits up to the records change a comment in stage 5, tests, models and
+documents. Synthesis gives 34,658 LUT4, 4,610 CCU2C, 919 TRELLIS_DPR16X4 and
+201 DP16KD (342 LUT4 and 2 DP16KD more than run 12), and nextpnr packs them
+into 52,125 TRELLIS_COMB (336 more) and 52,244 TRELLIS_FF. Seeds 1 to 5 ran
+side by side with `PNR_EXTRA=--timing-allow-fail`, beside the engine's
+out-of-context seeds and the top-level cases. Seeds 4, 5, 3 and 2 took 32,
+37, 40 and 41 minutes after synthesis, and seed 1 took 67 minutes, most of
+it in routing. All five are reported. The excerpt of seed 1's report:
+
+    TRELLIS_IO:     174/    365    47%
+          DCCA:      10/     56    17%
+        DP16KD:     201/    208    96%
+       EHXPLLL:       4/      4   100%
+    TRELLIS_FF:   52244/  83640    62%
+  TRELLIS_COMB:   52125/  83640    62%
+    Max frequency for clock '$glbnet$clk_tx': 121.43 MHz (FAIL at 125.00 MHz)
+    Max frequency for clock '$glbnet$clk_mem': 122.38 MHz (FAIL at 133.33 MHz)
+    Max frequency for clock '$glbnet$clk_gate': 90.00 MHz (FAIL at 90.00 MHz)
+    make hold SEED=1:   hold                     0 violations
+    make crossings:     crossings: pass
+    make bridge-timing: bridge timing: PASS
+
+| Clock | Target | Run 12 seed 4 | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 |
+|---|---|---|---|---|---|---|---|
+| clk_tx | 125 | 124.0 | 121.4 | 105.3 | 96.5 | 115.6 | 81.0 |
+| clk_mem | 133.33 | 119.4 | 122.4 | 125.2 | 133.0 | **135.7** | 104.1 |
+| clk_host | 100 | **111.4** | **122.0** | **100.1** | **109.4** | **114.0** | **102.0** |
+| clk_gate | 90 | **100.7** | 90.0 | **94.6** | 83.3 | **95.5** | **96.7** |
+| rx_clk[0] | 125 | 119.3 | **137.6** | 117.1 | **130.8** | **134.0** | 106.7 |
+| rx_clk[1] | 125 | **153.9** | **138.9** | 101.6 | 123.5 | **127.3** | 120.4 |
+| rx_clk[2] | 125 | **137.6** | **136.8** | **143.9** | 118.0 | **152.0** | **147.1** |
+| rx_clk[3] | 125 | **148.6** | **150.6** | **130.7** | **133.9** | **134.0** | **127.3** |
+| hold violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| `make crossings` | pass | pass | pass | fail | fail | fail | pass |
+| `make bridge-timing` | pass | pass | pass | pass | pass | pass | pass |
+
+No seed meets every clock. On seed 1 nextpnr gives clk_gate as 90.00 MHz
+and fails it, so its worst path (11.11 ns) misses the 11.111 ns period by
+less than 0.01 ns. That path runs from engine 0's d = 6 forward copy
+through the slot address into the slot info EBR at (22,22), with 3.47 ns
+on the last net from (46,69). The other misses of seed 1 start at flops
+that the placer left away from their logic, as in earlier runs: transmit
+port 3's fetch clamp at (110,90) reaches pending store 3's clock enable
+through a 4.02 ns net (clk_tx), and register crossing 1's request valid
+reaches the memory unit's register take through nets of 2.92 and 2.28 ns
+(clk_mem). The fixup moved 408 flops on seed 1 and left 394 stranded, 387
+of them with a nearer site that was not free. Seed 4 misses only clk_tx,
+where transmit port 1's builder reads pending store 1 through an EBR placed
+at (55,22), 3.91 ns from the address logic at (7,52). With 201 of 208 EBR in
+use the placer has few sites left near each store. The mend adds a compare
+and an increment to stage 5 and the write-back, and none of the worst paths
+above runs through them.
+
+`make crossings` passes on seeds 1 and 5 (4,126 timed paths in 135
+instances). Seed 2 fails on one data path of register crossing 8 from
+clk_host to rx_clk[0] (8.03 ns against 8.0). Seed 3 fails on two reset
+paths from pair 0's engine copy into engine 0's report FIFO (8.31 and 7.60
+ns against 7.5), and seed 4 on two from the same register into receive
+event FIFO 1 (8.40 and 8.21 ns against 8.0), the same kind of path as the
+misses of runs 10 to 12. `make bridge-timing` passes on every seed, on
+seed 1 at +1.057 ns input setup, +0.699 ns input hold, +2.211 ns output
+setup and +1.721 ns output hold at the bridge, on the budget's assumed
+figures. Seed 1 is the committed seed, because it comes closest on clk_tx
+and passes `make crossings`. `make bit` packs it, and the placement
+picture (placement.png) is seed 1's.
+
+Beside the layout, on the same RTL: coverage 94.9% (4,209 of 4,434 lines)
+over the 52 short cases, 51 passing and eviction_rate listed (1a69726); the
+netlist smoke case and the four-state Icarus run pass.
+
 ## Run 12: learning only from a received SYN (85d2fc2)
 
 Commit 85d2fc2 carries the mend of design review row 63: the receive
