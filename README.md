@@ -65,15 +65,15 @@ back.
 | Item | Target | Result | Run, commit | Met |
 |---|---|---|---|---|
 | Every unit at full size (4 ports, 2 pairs of 2,048 flows, 256 slots a port) | whole design | built | rtl/, 186b09b | yes |
-| Short top-level cases against the reference model (50, in CI) | pass | 49 pass; eviction_rate listed | .ci/run on a clean clone, 9b714ba (runs/tb_cases) | no |
+| Short top-level cases against the reference model (52, in CI) | pass | 51 pass; eviction_rate listed | .ci/run on a clean clone, 6ce3c02 (runs/tb_cases) | no |
 | Bridge transmitter at the top level: PACKETS_OUT against the packets taken (every case), more reads than the four queued responses (register_read_queue) | each fails on a one-line fault of the count or of the queue's space | register_read_queue fails on both faults and smoke on the count fault; both pass on the RTL of 85d2fc2 | flow/tb_cases.sh on copies of 9b714ba with the fault planted (runs/tb_cases) | yes |
 | Records that await the second or later occurrence of an acknowledgment (ordinal 2 to 15) | the flow does not age, settle or get evicted before that occurrence has been sent | ack_ordinal_timer and ack_ordinal_eviction and seven of the eight engine unit tests of ordinals fail on the RTL of 1db43ab and pass on 186b09b; mutants decide-ordinal-tail and repeat-no-check and message model variant sentordinal caught | flow/tb_cases.sh and make -C tb/unit/engine on both RTLs (runs/tb_cases); make model on f743818 | yes |
 | Model-check counterexamples as tests | each runs | all 10 in tests/cases/formal_* run, each seen to fail on a broken rule (9147cfc); the lost-SYN counterexample is lost_syn_ack and the engine unit tests of SYN learning, which fail on c2b17f3 | tests/cases/formal_*, 9147cfc; lost_syn_ack, f4ed602 | yes |
-| Lint (Verilator -Wall with the waivers in the Makefile, Yosys read_slang) | clean | clean | .ci/run on a clean clone, 9b714ba | yes |
-| Unit testbenches (common, host, mac, rx, tx, mem, engine) | pass | pass | .ci/run on a clean clone, 9b714ba | yes |
-| Planted faults (flow/faults.csv) | each caught | 8 of 8 caught (one in the pin table, one in the PLL settings) | .ci/run on a clean clone, 9b714ba | yes |
+| Lint (Verilator -Wall with the waivers in the Makefile, Yosys read_slang) | clean | clean | .ci/run on a clean clone, 6ce3c02 | yes |
+| Unit testbenches (common, host, mac, rx, tx, mem, engine) | pass | pass | .ci/run on a clean clone, 6ce3c02 | yes |
+| Planted faults (flow/faults.csv) | each caught | 8 of 8 caught (one in the pin table, one in the PLL settings) | .ci/run on a clean clone, 6ce3c02 | yes |
 | Murphi models (make model) | no error, mutants caught | pass; message model 92,624 states in 4 s, loop model 7.01 million states in 64 s on four threads, all 18 variants caught | make model on the models of f743818 (runs/model) | yes |
-| CI run time | about 20 min | 855 s (14 min 15 s), the 50 short cases seven at a time; 431 pytest tests | .ci/run on a clean clone with an empty HOME, 9b714ba | yes |
+| CI run time | about 20 min | 534 s (8 min 54 s), the 52 short cases seven at a time; 442 pytest tests | .ci/run on a clean clone with an empty HOME, 6ce3c02 | yes |
 | TRELLIS_COMB (LUTs) | about 48,800 (58%) | 52,125 (62.3%) | runs/pnr run 13, 186b09b | no |
 | DP16KD (EBR) | 124 (60%) | 201 of 208 (96.6%) | runs/pnr run 13, 186b09b | no |
 | PLLs, pins | 4, about 170 of 259 | 4 of 4, 174 (10 of 56 DCCA) | runs/pnr run 13, 186b09b | yes |
@@ -88,7 +88,7 @@ back.
 | Line coverage | 90% | 94.9% (4,209 of 4,434 lines) over 52 cases, 51 passing and eviction_rate listed | make coverage, 1a69726 (the RTL of 186b09b) | yes |
 | Smoke case on the synthesized netlist | pass | pass (no delays, RTL clock models) | make netlist-smoke on the RTL of 186b09b | yes |
 | Four-state Icarus run | no unknown control output after reset | 0 unknown control outputs | make icarus on the RTL of 186b09b | yes |
-| Rate runs (make rate) | stated rates | rate_line 222,750 and 222,500 frames a second against 230,000 (listed); rate_line_fast_dut and dut_latency_sweep pass | make rate, the long cases three at a time, daea0a3 | no |
+| Rate runs (make rate) | stated rates | rate_line 222,750 and 222,500 frames a second against 230,000 (listed); rate_line_fast_dut and dut_latency_sweep pass | make rate, the long cases one at a time, 1978219 (the RTL of 186b09b) | no |
 | Bitstream | packs | packs (a run that misses timing) | make bit on runs/pnr run 13 seed 1, 186b09b | yes |
 
 ## Known issues
@@ -135,7 +135,7 @@ Targets not met:
    requirement's about 48,800, 3,300 (7%) over. The loop forwarding added
    about 1,800 in the two engines (run 6). With the upgrade's 9,400 LUTs the
    device would be at 74% against the 70% that the requirements expect.
-4. The long case rate_line sends 222,750 frames a second per port (daea0a3) against the
+4. The long case rate_line sends 222,750 frames a second per port (1978219) against the
    230,000 that it claims, in the design and in the reference model alike,
    and at 3dd9f40 the two agreed on every frame to within 384 ns. Its recording packs
    gated records at line rate with a DUT exactly as fast as the recording, so

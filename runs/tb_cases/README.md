@@ -14,11 +14,65 @@ miss. A case that is not generated, leaves no verdict, crashes, runs past
 checker fails whether it is listed or not. The log tails of every such
 failure are printed.
 
-`make ci` runs every short case (`python3 -m tgen_model.case --list`, 50
-cases at 9b714ba) with `make tb-cases`, seven at a time, in the background beside
+`make ci` runs every short case (`python3 -m tgen_model.case --list`, 52
+cases at 1a69726) with `make tb-cases`, seven at a time, in the background beside
 lint, pytest, the unit testbenches, synthesis, pack and the planted faults.
 The smoke case is one of them, so it no longer runs on its own in CI. The
 long cases (`--list-long`) stay in `make rate`.
+
+## Short cases at 1a69726
+
+186b09b mends the defect of design review row 65. An acknowledgment-kind
+record with ordinal 2 or more counted its peer as sent at the first sent
+segment with its value, so its flow aged, stopped counting as read-ahead and
+could be evicted by the read-ahead sweep while the awaited segment had not
+been sent. Two cases were written from the specification against the RTL of
+1db43ab, and the reference model's expectation comes from the mended model
+in both columns:
+
+| Case | RTL of 1db43ab | RTL of 186b09b |
+|---|---|---|
+| ack_ordinal_timer | FAIL: "read of 0002000c returned 00000001, expected 00000000" (TIMED_OUT of pair 0), the flow reported timed out at 1.055 ms, only SYN, SYN-ACK, Z and W leave (125 s) | pass, all 7 records leave, W at 1.507 ms and S at 1.539 ms (113 s) |
+| ack_ordinal_eviction | FAIL: "read of 00020010 returned 00000003, expected 00000002" (EVICTED of pair 0), the healthy flow 440 evicted at 1.055 ms with the two blocked flows, its second pure ACK and the four records after it never leave (111 s) | pass, only flows 450 and 451 evicted, the second ACK at 1.057 ms and the data at 1.065 ms (102 s) |
+
+A failing register read ends the testbench with FAIL before the checker
+runs, so the checker was run by hand on the runs of 1db43ab. It reported
+"pair 0 flow 430 generation 0 should complete, but p0r3, p1r1, p1r2 never
+left" and "reported timed out at 1182471585 ps, less than the timeout after
+its peer left at 1633721250 ps" for the first case, and "flow 440 ... was
+evicted but never stalled" for the second.
+
+The engine unit testbench gained eight tests of ordinals (the engine
+document, Verification). On the RTL of 1db43ab seven fail, each at the
+compare site it targets, for example
+
+    FAIL ordinal, sweep, timeout at cycle 1140964: flow closed (timed out 1, evicted 0) after 2 sweep steps with only the first acknowledgment sent
+    FAIL ordinal, check step at cycle 1157931: read-ahead of port 1 is 1, expected 2: S settled on Z's report, the first acknowledgment of two
+    FAIL tb_gate_engine: 7 errors
+
+and the eighth (the other end done) passes there, as the old rule already
+counted a done end. On 186b09b the testbench passes.
+
+On the RTL of 186b09b `make coverage` on 1a69726, seven at a time, ran the
+52 short cases:
+
+    case ack_ordinal_timer: pass (101 s)
+    case ack_ordinal_eviction: pass (78 s)
+    case eviction_rate: fail (listed miss, 514 violation(s) from the checker, 153 s)
+    tb cases: 51 passed, 0 failed, 1 listed misses, 0 listed but passing
+    Total: 4209 of 4434 lines, 94.9% against 90% (met)
+
+`make netlist-smoke` and `make icarus` pass on the same RTL (0 unknown
+control outputs).
+
+`.ci/run` on a clean clone of 6ce3c02 with an empty HOME ran the 52 short
+cases seven at a time in 534 s of CI, with the same verdicts
+(ack_ordinal_timer 91 s, ack_ordinal_eviction 80 s, eviction_rate the
+listed miss with 514 violations), 442 pytest tests and 8 of 8 planted faults
+caught. `make rate` on 1978219, one case at a time, gives the figures of the
+earlier runs: rate_line fails as listed at 222,750 and 222,500 frames a
+second (220 s), and rate_line_fast_dut (266 s) and dut_latency_sweep (309 s)
+pass.
 
 ## Short cases at 9b714ba
 
