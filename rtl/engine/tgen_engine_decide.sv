@@ -126,7 +126,11 @@ module tgen_engine_decide
     decision.report_learn    = first && !own_dir.learned && !own_dir.based;
     decision.report_sent_seq = first || (counted && serial_gt(info.seq_end, own_dir.sent_seq));
     decision.report_sent_ack = counted && info.ack_flag && (!own_dir.sent_ack_valid || serial_gt(info.ack, own_dir.sent_ack));
+    // A repeat counts only for a pure ACK or a segment that moves the sent
+    // sequence end, as on the receive side, so a recorded retransmission of a
+    // data segment is not an occurrence of its acknowledgment
     decision.report_ack_repeat = counted && info.ack_flag && own_dir.sent_ack_valid && info.ack == own_dir.sent_ack
+                                 && (info.seq_end == info.seq || serial_gt(info.seq_end, own_dir.sent_seq))
                                  && own_dir.sent_ack_count != 4'd15;
     decision.report_done     = counted && info.last;
     decision.report_both     = (first && !own_dir.learned && !own_dir.based && !info.syn)
