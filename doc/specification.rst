@@ -454,13 +454,11 @@ A receive event of direction d is then processed as follows.
   segment lost in the DUT leaves the flow waiting until it times out.
 * With ACK set, acknowledgment progress becomes the serial maximum of itself
   and the received acknowledgment. The engine also keeps an *acknowledgment
-  count* per direction, the number of received segments with ACK set whose
-  acknowledgment equals the current acknowledgment progress. The count
-  restarts at 1 when progress moves and saturates at 15. A segment that
-  repeats the current acknowledgment counts only if it is a pure ACK (its
-  sequence end equals its sequence number) or if it has just moved sequence
-  progress. A copy of a data segment that the DUT sends twice does neither,
-  so it cannot stand in for the next repeat.
+  count* per direction, the number of received occurrences (see Awaited
+  kinds) of the current acknowledgment progress. The count restarts at 1
+  when progress moves and saturates at 15. On the receive side a segment
+  carries new sequence space when it has just moved sequence progress or
+  taught the offset.
 
 Awaited kinds
 ~~~~~~~~~~~~~
@@ -469,9 +467,9 @@ A gated record names the kind of progress that it waits for and the awaited
 value. A record of kind *sequence* waits until the sequence progress of the
 opposite direction reaches its awaited value. A record of kind
 *acknowledgment* waits for one particular segment of the opposite direction,
-the n-th segment with ACK set whose acknowledgment equals the awaited value
-A, where n is the record's ordinal. It is satisfied by the receive event with
-acknowledgment A that makes the acknowledgment count equal n. The value alone
+the n-th occurrence of the awaited value A, where n is the record's ordinal.
+It is satisfied by the receive event with acknowledgment A that makes the
+acknowledgment count equal n. The value alone
 would not do, because acknowledgments repeat in ordinary traffic (window
 updates, duplicate ACKs, keep-alive replies). For example, a client sends a
 zero-window ACK Z and, 200 ms later, a window update W with the same
@@ -479,7 +477,20 @@ acknowledgment A, and the server's next data segment S follows W by 30 us.
 S is recorded with awaited value A and ordinal 2, so it leaves 30 us after W
 has come back through the DUT, and not 200 ms early on Z. The host writes 15
 for any later occurrence, so a record with ordinal 15 is satisfied by the
-15th segment with that value or any later one.
+15th occurrence of that value or any later one.
+
+An *occurrence* of A is a segment with ACK set and acknowledgment A that is
+the first of its direction with A, is a pure ACK (its sequence end equals its
+sequence number), or carries sequence space beyond every earlier segment of
+its direction. The host counts occurrences in the recording up to and
+including the peer, and the engine counts them on the sent side and on the
+receive side by the same rule, so the three counts agree while the DUT
+forwards each segment once and in order. A retransmitted data segment is no
+occurrence, nor is a copy of a data segment that the DUT sends twice, so
+neither can stand in for the next repeat. For example, a client sends data D
+with acknowledgment A, retransmits it as D' and then sends a pure ACK W with
+A. W is the second occurrence of A, so the server's segment that waits for W
+is recorded with ordinal 2, and its flow ages from W, not from D'.
 
 An acknowledgment that jumps past A before the n-th occurrence has arrived
 does not satisfy the record, because the segment it stood for was lost. The
@@ -701,8 +712,8 @@ frame's last FCS byte as built (for a discarded frame, the time it would have
 had). On a
 report of record R of flow f on port q, the engine advances the sent
 sequence end and sent acknowledgment of that direction (serial maximum) and
-counts R in the direction's sent acknowledgment count if it has ACK set (see
-Read-ahead). If R
+counts R in the direction's sent acknowledgment count if it is an occurrence
+of its acknowledgment (see Awaited kinds and Read-ahead). If R
 was the direction's first sent segment and has no SYN, the engine learns the
 direction with an offset of 0. A SYN direction has held its recorded first
 sequence number since its flow-start decision, and the report stores it only
@@ -807,18 +818,17 @@ flow's timer.
 * For a record of the sequence kind, the sent sequence end of the opposite
   direction has reached the awaited value.
 * For a record of the acknowledgment kind with ordinal n, the n-th sent
-  segment of the opposite direction with ACK set and acknowledgment A has
-  left, or the sent acknowledgment has moved beyond A. Ordinal 15 stands for
-  the 15th or any later such segment.
+  occurrence of A in the opposite direction has left, or the sent
+  acknowledgment has moved beyond A. Ordinal 15 stands for the 15th or any
+  later occurrence.
 * The other end is done in the record's generation, because nothing more
   leaves on the other port and the record can then only time out.
 
 For the acknowledgment kind the engine keeps a *sent acknowledgment count*
-per direction, the number of sent segments with ACK set whose acknowledgment
-equals the sent acknowledgment. It restarts at 1 when the sent acknowledgment
-moves and saturates at 15. Unlike the acknowledgment count of the receive
-side, every sent segment with that value counts, because each one is a
-segment of the recording, which is what the ordinal counts. The sent
+per direction, the number of sent occurrences (see Awaited kinds) of the sent
+acknowledgment. It restarts at 1 when the sent acknowledgment moves and
+saturates at 15. On the sent side a segment carries new sequence space when
+its recorded sequence end is beyond the sent sequence end. The sent
 acknowledgment alone would not do. In the example of Awaited kinds, Z leaves
 200 ms before W with the same acknowledgment, and S would count as waiting
 for a peer that has left from Z on, so its flow would age and be closed by
@@ -869,7 +879,7 @@ Timeout and eviction
 The timer of a flow runs only while its parked head waits for something that
 has left the other port. For a gated head that is its awaited peer, as
 defined above, so a head of the acknowledgment kind with ordinal n starts
-its timer at the n-th sent segment with its value, not at the first. For a TCP head with ACK set that is parked for the opposite
+its timer at the n-th sent occurrence of its value, not at the first. For a TCP head with ACK set that is parked for the opposite
 offset (rule 3 of the stream decisions), it is the opposite direction's first
 segment, from which the offset is learned. In both cases
 the other end being done counts as well, because then nothing more leaves on
@@ -1634,10 +1644,12 @@ shown.
    * - Eviction starts when a port has fewer than 16 free slots and its
        reader would take one.
      - The reader can then go on reading while the freed slots come back.
-   * - A repeated acknowledgment counts only for a pure ACK or a segment that
-       moves sequence progress.
+   * - An occurrence of an acknowledgment is a pure ACK or a segment that
+       carries new sequence space, in the host's ordinal, the sent count and
+       the received count alike.
      - A DUT that duplicates a data segment would otherwise release a record
-       one acknowledgment early.
+       one acknowledgment early, and a recorded retransmission would put the
+       sent count ahead of the received count.
 
 NAT-aware upgrade
 -----------------

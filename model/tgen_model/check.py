@@ -1440,9 +1440,11 @@ class Checker:
 
     def peer_left(self, fg, port, record):
         """Start of the frame on the other port that carried the awaited peer, or None. An acknowledgment-kind
-        peer is the n-th frame with ACK set and the awaited acknowledgment, or one beyond it."""
+        peer is the n-th occurrence of the awaited acknowledgment (a pure ACK, or a frame with sequence space
+        beyond every earlier one of its end), or a frame with an acknowledgment beyond it."""
         ordinal = formats.record_ordinal(record) if formats.names_ordinal(record) else 1
         count = 0
+        sent_end = None
         for frame in self.tx[port ^ 1]:
             other = frame.record
             if other is None or other.get("fg") != fg:
@@ -1452,10 +1454,13 @@ class Checker:
                 if serial_le(record.awaited, seq_end):
                     return frame.first
                 continue
+            new_space = sent_end is None or serial_lt(sent_end, seq_end)
+            sent_end = seq_end if new_space else sent_end
             if not flags & ACK:
                 continue
             if ack == record.awaited:
-                count += 1
+                if count == 0 or seq_end == seq or new_space:
+                    count += 1
                 if count >= ordinal:
                     return frame.first
             elif serial_le(record.awaited, ack):

@@ -165,9 +165,10 @@ class Flow:
         return None
 
     def send(self, end, flags, payload=0, peer=None, delay=MIN_IDLE, at=None, options=None, ack=None,
-             window=None, await_ack=False, recorded_length=None):
+             window=None, await_ack=False, recorded_length=None, seq=None):
         """One segment. recorded_length stands for a capture that gave a frame a length shorter than its
-        headers, which the record then carries and the recording's time line follows."""
+        headers, which the record then carries and the recording's time line follows. seq below the end's
+        next sequence number makes a retransmission."""
         if peer is not None and peer.end == end:
             raise ValueError("a segment cannot wait for its own end")
         if peer is not None:
@@ -189,13 +190,14 @@ class Flow:
             ack_value = ack
             if ack_value is None:
                 ack_value = self.rcv_next[end] if self.rcv_next[end] is not None else self.snd_next[end ^ 1]
-        seg = Segment(flow=self, end=end, flags=flags, seq=self.snd_next[end], ack=ack_value, payload=payload,
+        seg = Segment(flow=self, end=end, flags=flags, seq=self.snd_next[end] if seq is None else seq & MASK32,
+                      ack=ack_value, payload=payload,
                       options=bytes(options), window=self.window if window is None else window,
                       ip_id=self.ip_id[end], peer=peer, delay=delay, at=at,
                       previous=self.own_previous(end), await_ack=await_ack)
         seg.ts_sent = self.ts_value[end] - 1
         self.ip_id[end] = (self.ip_id[end] + 1) & 0xFFFF
-        self.snd_next[end] = seg.seq_end
+        self.snd_next[end] = serial_max(self.snd_next[end], seg.seq_end)
         if seg.previous is None:
             seg.start = True
             if peer is None and at is None:
@@ -215,15 +217,21 @@ class Flow:
         return seg
 
     def ordinal_of(self, peer):
-        """Occurrence of the peer's acknowledgment among the acknowledgments its end sent up to it."""
+        """Occurrence of the peer's acknowledgment among the acknowledgments its end sent up to it. A repeat
+        is an occurrence only as a pure ACK or with sequence space beyond every earlier segment of the end."""
         highest = None
         count = 0
+        sent_end = None
         for other in self.segments:
-            if other.end != peer.end or not other.flags & ACK:
+            if other.end != peer.end:
+                continue
+            new_space = sent_end is None or serial_lt(sent_end, other.seq_end)
+            sent_end = other.seq_end if new_space else sent_end
+            if not other.flags & ACK:
                 continue
             if highest is None or serial_lt(highest, other.ack):
                 highest, count = other.ack, 1
-            elif other.ack == highest:
+            elif other.ack == highest and (other.seq_end == other.seq or new_space):
                 count += 1
             if other is peer:
                 break

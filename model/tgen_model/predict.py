@@ -62,9 +62,10 @@ FAULT_SUPERSEDE_AT_ONCE = "supersede_at_once"
 FAULT_WAIT_SENT_ONLY = "wait_sent_only"
 FAULT_LEARN_WITHOUT_SYN = "learn_without_syn"
 FAULT_SENT_ACK_ANY = "sent_ack_any"
+FAULT_SENT_EVERY_REPEAT = "sent_every_repeat"
 FAULTS = (FAULT_NO_SYN_FIRST_ARRIVAL, FAULT_STAMP_HEAD_ONLY, FAULT_ACK_ANY_OCCURRENCE, FAULT_IGNORE_EARLY_ARRIVAL,
           FAULT_COUNT_EVERY_REPEAT, FAULT_SUPERSEDE_AT_ONCE, FAULT_WAIT_SENT_ONLY, FAULT_LEARN_WITHOUT_SYN,
-          FAULT_SENT_ACK_ANY)
+          FAULT_SENT_ACK_ANY, FAULT_SENT_EVERY_REPEAT)
 
 # The readers start this long before run. The host sets run only once the fill
 # has reached the rings, so every record can be read from then on.
@@ -984,12 +985,16 @@ class Simulator:
                 direction.seq_prog = seq
                 direction.learned_ps = now
                 self.offsets[(port >> 1, record.flow, record.generation, end)] = 0
-        direction.sent_seq = seq_end if direction.sent_seq is None else serial_max(direction.sent_seq, seq_end)
+        new_space = direction.sent_seq is None or serial_lt(direction.sent_seq, seq_end)
+        direction.sent_seq = seq_end if new_space else direction.sent_seq
+        # A repeat counts only for a pure ACK or a segment that moves the sent sequence end, as on the
+        # receive side, so a recorded retransmission is not an occurrence
         if flags & ACK:
             if direction.sent_ack is None or serial_lt(direction.sent_ack, ack):
                 direction.sent_ack = ack
                 direction.sent_ack_count = 1
-            elif ack == direction.sent_ack:
+            elif ack == direction.sent_ack and (seq_end == seq or new_space
+                                                or FAULT_SENT_EVERY_REPEAT in self.faults):
                 direction.sent_ack_count = min(direction.sent_ack_count + 1, formats.MAX_ORDINAL)
         if record.last:
             direction.done = True
