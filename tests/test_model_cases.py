@@ -15,7 +15,8 @@ REQUIRED = ["loop_distance", "release_fg", "unequal_readahead", "index_reuse", "
             "cursor_stamped_head", "ack_ordinal", "duplicate_ack", "supersede_healthy", "smoke", "burst_one_flow",
             "stream_queue_depth", "long_header", "order_gap_sent", "read_ahead_one", "eviction_slots", "generation_overlap", "link_rx_clock", "capture_ring_full", "reset_mem_drain",
             "abort_tx_slots", "reset_tx_slots", "reset_host_credits", "one_sided_flow",
-            "lost_syn_ack", "register_read_queue", "ack_ordinal_timer", "ack_ordinal_eviction"]
+            "lost_syn_ack", "register_read_queue", "ack_ordinal_timer", "ack_ordinal_eviction",
+            "ack_ordinal_retransmit"]
 
 COMMITTED = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 
@@ -63,9 +64,11 @@ def test_case_passes_its_own_model_run(name, tmp_path):
     # flows wait for the eviction at the first pass. A receive reset's timeout reports come at the first pass
     # and may wait 1.1 ms to be drained, and so do those that wait behind a full capture ring.
     # The window update of ack_ordinal_timer leaves 1.5 ms after the start, and the healthy flow of
-    # ack_ordinal_eviction finishes only after the evictions at the first pass.
+    # ack_ordinal_eviction finishes only after the evictions at the first pass. Pair B's pure ACK in
+    # ack_ordinal_retransmit leaves 1.5 ms after the retransmission, about 1.7 ms after the start.
     limit = {"eviction_rate": 3_400_000, "capture_ring_full": 2_400_000, "ack_ordinal_timer": 2_750_000,
-             "ack_ordinal_eviction": 2_300_000}.get(name, 2_300_000 if name.startswith("reset_rx") else 2_200_000)
+             "ack_ordinal_eviction": 2_300_000, "ack_ordinal_retransmit": 2_950_000}.get(
+                 name, 2_300_000 if name.startswith("reset_rx") else 2_200_000)
     assert case.run_ns <= limit
 
     # Fill files decode, with every port stream closed by an end-of-stream record
@@ -152,13 +155,14 @@ def test_paced_counts_queued_reads_as_requests():
     assert out.index("R 000000 5447454e ffffffff") == 31
 
 
-def _old_peer_rule_run(case, run_dir):
-    """A run of the model in which any sent segment with the awaited acknowledgment counts as the peer."""
+def _old_peer_rule_run(case, run_dir, fault=None):
+    """A run of the model with an old sent-side peer rule put back, by default the one in which any sent segment
+    with the awaited acknowledgment counts as the peer."""
     from tgen_model.predict import FAULT_SENT_ACK_ANY, host_out_lines, pins_lines, simulate
     first = case.first
     phases = [(phase.record(), phase.run_offset_ns * 1000, None) for phase in case.phases]
     result = simulate(phases, first.ports, first.client_port_base, first.timeout_ms, first.read_ahead, case.dut,
-                      (FAULT_SENT_ACK_ANY,))
+                      (fault or FAULT_SENT_ACK_ANY,))
     os.makedirs(run_dir, exist_ok=True)
     for name, lines in (("pins.log", pins_lines(result)), ("host_out.txt", host_out_lines(result)),
                         ("tb_result.txt", ["PASS"])):
@@ -197,3 +201,43 @@ def test_ack_ordinal_timer_reads_timed_out_at_the_end(tmp_path):
     assert waited * 1000 > max(frame.last_ps for frame in result.pins)
     update = result.outcomes["p0r2"].start_ps
     assert update > 1_100_000_000 and result.outcomes["p1r1"].stamp_ps > update
+
+
+def test_ack_ordinal_retransmit_needs_the_occurrence_rule_in_the_sent_count(tmp_path):
+    # S awaits W as the second occurrence of D's acknowledgment. An engine that counts the retransmission D'
+    # as an occurrence on the sent side takes D' for S's peer, so on pair B the first sweep pass counts the
+    # flow to its timeout while W is still 0.7 ms away. Pair A's W has come back by then.
+    from tgen_model.predict import FAULT_SENT_EVERY_REPEAT
+    case, good = model_run("ack_ordinal_retransmit", str(tmp_path / "case"), str(tmp_path / "good"))
+    assert check.check(str(tmp_path / "case"), str(tmp_path / "good"), skip_claims=check.BRIDGE_CLAIMS) == []
+    assert good.closed == {}
+    assert all(outcome.start_ps is not None for outcome in good.outcomes.values())
+    for retransmission, update, reply in (("p0r2", "p0r3", "p1r1"), ("p2r2", "p2r3", "p3r1")):
+        # S is stamped by W's return and leaves its recorded 30 us after it
+        assert good.outcomes[update].start_ps < good.outcomes[reply].stamp_ps
+        assert 30_000_000 <= good.outcomes[reply].start_ps - good.outcomes[reply].stamp_ps < 32_000_000
+        assert good.outcomes[update].start_ps - good.outcomes[retransmission].start_ps >= 200_000_000
+    assert good.outcomes["p2r3"].start_ps > 1_100_000_000
+
+    old = _old_peer_rule_run(cases.build("ack_ordinal_retransmit"), str(tmp_path / "old"), FAULT_SENT_EVERY_REPEAT)
+    assert list(old.closed) == [(1, 461, 0)]
+    kind, port, time = old.closed[(1, 461, 0)]
+    assert kind == formats.REPORT_TIMED_OUT and 1_000_000_000 <= time < 1_100_000_000
+    unsent = sorted(entry for entry, outcome in old.outcomes.items() if outcome.start_ps is None)
+    assert unsent == ["p2r4", "p3r1", "p3r2"]
+    violations = [str(v) for v in check.check(str(tmp_path / "case"), str(tmp_path / "old"),
+                                              skip_claims=check.BRIDGE_CLAIMS)]
+    assert "claim: pair 1 flow 461 generation 0 should complete, but p2r4, p3r1, p3r2 never left" in violations
+    assert "claim: pair 1 flow 461 generation 0 should complete, but was reported timed out" in violations
+    assert not any("flow 460 " in v for v in violations)
+
+
+def test_ack_ordinal_retransmit_reads_timed_out_of_both_pairs_at_the_end(tmp_path):
+    case, result = model_run("ack_ordinal_retransmit", str(tmp_path / "case"), str(tmp_path / "run"))
+    lines = open(tmp_path / "case" / "host_script.txt").read().splitlines()
+    start = lines.index("W %06x 00000000 run" % regs.address(regs.RUN_REGISTER))
+    for pair in (0, 1):
+        read = "R %06x 00000000" % regs.address("gate.timed_out", pair)
+        assert read in lines
+        waited = sum(int(line.split()[1]) for line in lines[start:lines.index(read)] if line.startswith("WAIT "))
+        assert waited * 1000 > max(frame.last_ps for frame in result.pins)

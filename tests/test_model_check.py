@@ -623,6 +623,7 @@ def fault_run(case, faults, directory):
     ("supersede_healthy", "supersede_at_once", "claim"),
     ("one_sided_flow", "wait_sent_only", "timeout report"),
     ("lost_syn_ack", "learn_without_syn", "gating"),
+    ("ack_ordinal_retransmit", "sent_every_repeat", "timeout report"),
 ])
 def test_revised_rule_fault_is_caught(tmp_path, name, fault, check_kind):
     from tgen_model import cases
@@ -633,6 +634,37 @@ def test_revised_rule_fault_is_caught(tmp_path, name, fault, check_kind):
     assert check.check(str(tmp_path / "case"), str(tmp_path / "good")) == []
     fault_run(case, (fault,), str(tmp_path / "bad"))
     assert check_kind in kinds(check.check(str(tmp_path / "case"), str(tmp_path / "bad")))
+
+
+def test_retransmission_is_no_occurrence_when_the_peer_left(tmp_path):
+    # S awaits the pure ACK W as the second occurrence of D's acknowledgment, and the retransmission D' between
+    # them carries no new sequence space, so S's peer leaves with W
+    from tgen_model import cases
+    case, good = model_run("ack_ordinal_retransmit", str(tmp_path / "case"), str(tmp_path / "good"))
+    expected, dut = check.load_case(str(tmp_path / "case"))
+    checker = check.Checker(expected, dut, check.read_pins(str(tmp_path / "good" / "pins.log")),
+                            check.read_host_out(str(tmp_path / "good" / "host_out.txt")))
+    assert checker.run() == []
+    for fg, port, update, reply in (((0, 460, 0), 1, "p0r3", "p1r1"), ((1, 461, 0), 3, "p2r3", "p3r1")):
+        record = checker.records[reply]["record"]
+        assert checker.peer_left(fg, port, record) == good.outcomes[update].start_ps
+
+    # Without W, and the FIN that acknowledges beyond it, nothing on the wire stands in for W
+    bad = good
+    for entry in ("p2r3", "p2r4"):
+        bad = replace(bad, tx_frame(good, entry), None)
+    write_run(str(tmp_path / "bad"), bad)
+    checker = check.Checker(expected, dut, check.read_pins(str(tmp_path / "bad" / "pins.log")),
+                            check.read_host_out(str(tmp_path / "bad" / "host_out.txt")))
+    checker.run()
+    assert checker.records["p2r2"]["frame"] is not None
+    assert checker.peer_left((1, 461, 0), 3, checker.records["p3r1"]["record"]) is None
+
+    # A timeout counted from the retransmission is too early for a peer that left with W
+    fault_run(cases.build("ack_ordinal_retransmit"), ("sent_every_repeat",), str(tmp_path / "early"))
+    found = check.check(str(tmp_path / "case"), str(tmp_path / "early"))
+    assert any(v.kind == "timeout report" and "pair 1 flow 461 generation 0" in v.message
+               and "its peer left at %d ps" % good.outcomes["p2r3"].start_ps in v.message for v in found)
 
 
 def test_superseded_only_with_a_newer_generation(tmp_path):

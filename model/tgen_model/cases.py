@@ -1274,6 +1274,43 @@ def ack_ordinal_eviction(seed=1):
     return case
 
 
+def ack_ordinal_retransmit(seed=1):
+    # The client sends data D, retransmits it as D' and then sends a pure ACK W, all three acknowledging the
+    # server's SYN. D' carries no new sequence space, so it is no occurrence, and S awaits W as the second
+    # one. On pair B, W leaves 1.5 ms after D', past the first sweep pass at 1 ms, so S's head must
+    # not age on D', or the pass counts it to the timeout of 1 ms and closes the flow before W has left.
+    # Pair A's W follows D' by 200 us, well inside the timeout, so pair A completes under either count.
+    session = Session(seed=seed, timeout_ms=1)
+    for pair, index, idle in ((0, 460, _us(200)), (1, 461, _us(1500))):
+        flow = session.flow(pair, index, server_port=5060, timestamps=False)
+        syn = flow.send(0, SYN, at=100, options=option_mss(1460))
+        synack = flow.send(1, SYN | ACK, peer=syn, delay=20, options=option_mss(1460))
+        data = flow.send(0, ACK | PSH, payload=100, peer=synack, delay=20)
+        again = flow.send(0, ACK | PSH, payload=100, delay=_us(200), seq=data.seq)
+        update = flow.send(0, ACK, delay=idle)
+        reply = flow.send(1, ACK | PSH, payload=200, peer=update, delay=_us(30))
+        fin = flow.send(0, FIN | ACK, peer=reply, delay=20)
+        flow.send(1, FIN | ACK, peer=fin, delay=20)
+        if (again.seq, again.ack) != (data.seq, data.ack):
+            raise ValueError("ack_ordinal_retransmit: D' must repeat D's sequence number and acknowledgment")
+        if update.ack != data.ack or update.seq != update.seq_end or reply.ordinal != 2:
+            raise ValueError("ack_ordinal_retransmit: S must await the pure ACK W as the second occurrence of "
+                             "D's acknowledgment")
+    dut = DutConfig(latency={(0, 0): 1000, (0, 1): 2000, (1, 0): 1000, (1, 1): 2000})
+    case = Case("ack_ordinal_retransmit", "a record that awaits a pure ACK sent after a retransmitted data "
+                "segment with the same acknowledgment (ordinal 2), 200 us after the retransmission on pair A and "
+                "1.5 ms after it on pair B, under a timeout of 1 ms: the retransmission is no occurrence, every "
+                "record leaves and TIMED_OUT of both pairs stays 0", seed, [Phase(session)], dut=dut,
+                run_ns=100 * US, claims={"complete": True})
+
+    # TIMED_OUT of both pairs once the model's last frame has come back
+    result = _model(case)
+    last_ns = max(frame.last_ps for frame in result.pins) // 1000
+    case.script.append((last_ns + 20 * US, ["# no flow timed out"]
+                        + ["R %06x 00000000" % regs.address("gate.timed_out", pair) for pair in (0, 1)], 0))
+    return case
+
+
 # Long cases, run by make rate outside CI
 
 # Frame sizes whose average is 512 bytes
@@ -1422,6 +1459,7 @@ CASES = {
     "register_read_queue": register_read_queue,
     "ack_ordinal_timer": ack_ordinal_timer,
     "ack_ordinal_eviction": ack_ordinal_eviction,
+    "ack_ordinal_retransmit": ack_ordinal_retransmit,
 }
 NAMES = list(CASES)
 DESCRIPTIONS = {}
