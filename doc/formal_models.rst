@@ -42,10 +42,13 @@ event stamps it if it satisfies it and walks on, stepping over records that
 are already stamped or parked only for order, until it reaches a record that
 it does not satisfy. An acknowledgment-kind record names the acknowledgment
 value and its ordinal, and the engine counts, per direction, the received
-segments that repeat the acknowledgment progress. A record (A, n) is
-satisfied by the event that brings ack A to count n, or, when it is read
-late, by an acknowledgment progress of A with a count of at least n or by a
-progress past A.
+occurrences of the acknowledgment progress. A received segment that repeats
+the progress is an occurrence only if it is a pure ACK or has just moved
+sequence progress or taught the offset, so a recorded retransmission of a
+data segment does not count, nor does a copy of one from the DUT. A record
+(A, n) is satisfied by the event that brings ack A to count n, or, when it
+is read late, by an acknowledgment progress of A with a count of at least n
+or by a progress past A.
 
 Frames carry the SYN flag. A direction whose flow-start record has SYN learns
 its offset from its received SYN against the sequence number of that record.
@@ -74,12 +77,18 @@ waits for something that has left the other port (its peer segment, or the
 opposite direction's first segment for a head that waits only for the
 opposite offset), and also while the other end is done. For the peer of an
 acknowledgment-kind record (A, n) the engine counts, per direction, the sent
-segments with ACK set whose acknowledgment equals the sent acknowledgment.
-The count restarts at 1 when the sent acknowledgment moves and saturates
-as the received count does. The peer has left once the sent acknowledgment
-is A with a count of at least n, or is past A. In scenario 4 the odd end's
-record that waits for the second even-end segment with acknowledgment 2
-therefore does not age while only the first one has been sent. An end is done once
+occurrences of the sent acknowledgment. A sent segment that repeats it is an
+occurrence only if it is a pure ACK or its recorded sequence end is beyond
+the sent sequence end. The count restarts at 1 when the sent acknowledgment
+moves and saturates as the received count does. The peer has left once the
+sent acknowledgment is A with a count of at least n, or is past A. In
+scenario 4 the odd end's record that waits for the second even-end segment
+with acknowledgment 2 therefore does not age while only the first one has
+been sent. In scenario 10 the even end sends data D with acknowledgment 2,
+its retransmission D' (same sequence number and acknowledgment) and a pure
+ACK W with acknowledgment 2, and the odd end's record waits for W with
+ordinal 2. D' moves neither the sent sequence end nor, when it comes back,
+the sequence progress, so both counts reach 2 only at W. An end is done once
 its last record has been reported sent or its empty-end marker has been
 taken, and nothing more of the generation leaves there. The sweep may time
 out a flow whose timer runs, and a G+1 flow start parked behind G supersedes
@@ -145,6 +154,10 @@ be closed with a report.
      - a handshake whose SYN-ACK is the odd end's last record, and an even-end data segment gated on sequence progress beyond it
    * - 9
      - a handshake (SYN, SYN-ACK, ACK gated on the SYN-ACK) with the odd end's FIN ungated behind its SYN-ACK
+   * - 10
+     - a no-SYN flow whose even end sends a data segment, its retransmission and a pure ACK, all with acknowledgment 2, while the odd end's only record waits for the pure ACK (ordinal 2)
+   * - 11
+     - a no-SYN flow whose even end sends two pure ACKs with acknowledgment 2, while the odd end's only record waits for the second (ordinal 2)
 
 .. list-table:: Message model checks
    :header-rows: 1
@@ -166,23 +179,61 @@ be closed with a report.
    * - timer start
      - with a lossless DUT the sweep may time out a flow whose head waits for a segment that has not left the other port (neither it nor a later record of its flow has been sent there), and that timeout stops the run
 
-Twenty-two cover points must each be hit, or the run fails. Among them are
+Twenty-four cover points must each be hit, or the run fails. Among them are
 eviction, timeout, a timeout through a lossless DUT, superseding at a
 timeout and at a decision, a parked generation opening, an empty-end marker
 taken, a record read
 after its peer returned, the cursor stamping behind a stamped head, an
 acknowledgment repeat meeting its ordinal, a transmit report that repeats
-the sent acknowledgment and starts a timer, a segment that arrives before its
+the sent acknowledgment and starts a timer, a sent and a received repeat
+that is no occurrence, a segment that arrives before its
 end's flow start is read, a segment ignored ahead of its direction's SYN,
 and a full release set.
 
-``make -C formal mutants`` also builds nine variants of the message model,
-and each must stop on its own error. Seven put back a rule as it stood
-before a fix (nosyn, cursor, ordinal, generation, done, synloss and
-sentordinal). Two show a limit of the rules as
-written (supersede, which closes G at once, and duplicate, in which the lossy
-DUT may deliver a frame twice). They are described under the counterexamples
-below.
+``make -C formal mutants`` also builds eleven variants of the message model,
+and each must stop on its own error. Nine put back a rule as it stood
+before a fix, and two (supersede and duplicate) show a limit of the rules
+as written. They are described under the counterexamples below.
+
+.. list-table:: Message variants
+   :header-rows: 1
+
+   * - Variant
+     - Change
+     - Expected error
+   * - nosyn
+     - a no-SYN direction learns its offset from its first received segment
+     - offset learned from a segment other than the first
+   * - cursor
+     - a receive event is checked against the parked head only
+     - flow timed out with a lossless DUT
+   * - ordinal
+     - any acknowledgment of the awaited value satisfies an acknowledgment-kind record
+     - gated record left before its peer came back
+   * - supersede
+     - a G+1 flow start closes G at once while G's timer runs
+     - record discarded with a lossless DUT
+   * - duplicate
+     - the lossy DUT may deliver a frame twice
+     - gated record left before its peer came back
+   * - generation
+     - a record of the open generation parks behind a newer generation's record, and the walk stops at any other generation
+     - deadlock
+   * - done
+     - a head waits only for what has left the other port, never for an other end that is done
+     - deadlock
+   * - synloss
+     - a SYN direction learns from its first received segment, whatever it carries
+     - offset learned from a segment other than the first
+   * - sentordinal
+     - an acknowledgment-kind peer has left once the sent acknowledgment reaches the awaited value, whatever the ordinal
+     - lossless flow timed out before its peer was sent
+   * - retransmit
+     - every sent segment that repeats the sent acknowledgment counts, a recorded retransmission included
+     - lossless flow timed out before its peer was sent
+   * - received
+     - every received segment that repeats the acknowledgment progress counts, one that moves no sequence progress included
+     - gated record left before its peer came back
 
 The message model leaves out gaps, due times, the 2 us release budget and the
 earliest-due order of the release set, because the scheduler may pick any
@@ -202,7 +253,12 @@ acknowledgment starts a timer without a step of its own, and a report that
 fails to queue the check step is not caught here. Only the
 answering DUT of scenario 5 delivers a segment before its end's flow-start
 record is read, and that segment is a SYN-ACK, so the rule that keeps only a
-SYN as pending is not exercised here. The loop model exercises it.
+SYN as pending is not exercised here. The loop model exercises it. The
+ordinals of the scenarios are written by hand, so the host's count of
+occurrences is not modelled. No scenario has a retransmission that carries
+part of its sequence space beyond the sent sequence end, a repeated
+acknowledgment on the segment that teaches the offset, or a count that
+saturates.
 
 Loop model
 ----------
@@ -456,11 +512,14 @@ follow them, and the specification should state them.
   frame, except through a DUT that answers for the far end.
 * ``sent_seq`` and ``sent_ack`` hold recorded values (before the added
   offset), so the timer compares them with awaited values directly.
-* The sent acknowledgment count takes every sent segment with ACK set and
-  the sent acknowledgment, data or not, because each one is a segment of the
-  recording, which is what the ordinal counts. A transmit report that only
-  repeats the sent acknowledgment moves no sent value but can make a peer
-  sent, so it needs the same check as a report that moves one.
+* The sent acknowledgment count takes a repeat of the sent acknowledgment
+  only if it is a pure ACK or its recorded sequence end is beyond the sent
+  sequence end, and the received count takes a repeat of the acknowledgment
+  progress only if it is a pure ACK or moves sequence progress or teaches the
+  offset. Both then count what the host's ordinal counts, and a recorded
+  retransmission of a data segment counts in neither. A transmit report that
+  only repeats the sent acknowledgment moves no sent value but can make a
+  peer sent, so it needs the same check as a report that moves one.
 * The first sequence number of an end is taken from its flow-start record
   message, not from its transmit report. A head that waits only for the
   opposite offset has a running timer once the opposite end has sent its
@@ -519,28 +578,34 @@ A stamped head hides the record behind it
   stamped as the head, and the second segment came back. The head was already
   stamped, so the acknowledgment-kind record behind it was never checked and
   the healthy flow would have timed out (``flow timed out with a lossless
-  DUT`` after 77,023 states). Case ``tests/cases/formal_cursor_stamped_head``.
+  DUT`` after 78,350 states). Case ``tests/cases/formal_cursor_stamped_head``.
 
 A repeated acknowledgment satisfies the wrong record
-  Without the ordinal, the first segment of scenario 4 carried the awaited
-  acknowledgment value 2 and satisfied the record that waited for the second
-  segment, which also carries 2. The record left before its peer came back
-  (40,856 states). Case ``tests/cases/formal_ack_ordinal``.
+  Without the ordinal, the model stops first in scenario 10 with a lossless
+  DUT (4,238 states). D came back with acknowledgment 2 and released the
+  odd end's record, which waits for W. With scenarios 10 and 11 left out,
+  the first segment of scenario 4 carried the awaited acknowledgment value 2
+  and satisfied the record that waited for the second segment, which also
+  carries 2. The record left before its peer came back (40,856 states).
+  Case ``tests/cases/formal_ack_ordinal``.
 
-A duplicated segment counts as the next repeat
-  The ordinal is exact only while the DUT sends each segment once. With a
-  lossy DUT that may deliver a frame twice, a copy of the first segment of
-  scenario 4 raised the count to 2 and released the record that waited for
-  the second segment before it came back (165,527 states). The rules do not
-  fix this. A duplicate of a data segment can be told apart, because it does
-  not advance the sequence progress, so counting a repeat only when the
-  segment is a pure acknowledgment or advances the progress removes the
-  case shown here. A duplicated pure acknowledgment stays indistinguishable
-  from a recorded one. Case ``tests/cases/formal_duplicate_ack``.
+A duplicated pure ACK counts as the next occurrence
+  The ordinal is exact only while the DUT sends each segment once. A copy of
+  a data segment does not count, because it moves no sequence progress, but
+  a copy of a pure ACK cannot be told from a recorded repeat. With a lossy
+  DUT that may deliver a frame twice (variant duplicate), scenario 11 stops
+  after 7,509 states. The DUT delivered a copy of the first pure ACK and then
+  the ACK itself, which brought the count to 2 and released the odd end's
+  record before the second pure ACK had come back. The rules do not fix this
+  (see the specification, section Limits). With scenario 11 left out, the
+  variant explored 550,101 states in 107 s with no error, because in the
+  other scenarios every repeat ahead of an awaited one is a data segment.
+  The case ``tests/cases/formal_duplicate_ack`` covers the copy of a data
+  segment.
 
 Superseding at once closes a healthy generation
   With a G+1 flow start superseding G at once while G's timer runs, scenario
-  2 failed with a lossless DUT after 2,019 states. The odd port read
+  2 failed with a lossless DUT after 2,279 states. The odd port read
   generation 1's SYN-ACK ahead while generation 0's SYN-ACK waited for the SYN
   that was still in the DUT. A timer runs during every round trip, so the
   healthy generation 0 was closed and its SYN-ACK discarded. The model now
@@ -562,7 +627,7 @@ A generation waits behind its successor
 A flow recorded from one end never times out
   With a head counted as waiting only once what it waits for has left the
   other port (variant done), scenario 7 stops in a deadlock with a lossless
-  DUT after 5,319 states. The odd end has nothing but its empty-end marker,
+  DUT after 5,815 states. The odd end has nothing but its empty-end marker,
   so the even end's ACK segment waits for an offset that is never learned,
   the odd end never sends, and no timer runs. In one run with scenario 7
   taken out, scenario 8 deadlocked in the same way (17,792 states), because
@@ -574,7 +639,7 @@ A flow recorded from one end never times out
 A segment after a lost SYN teaches the offset
   With a direction learned from its first received segment, whatever it
   carries (variant synloss), the message model stops in scenario 9 with a
-  lossy DUT after 24,210 states. The SYN came back and the SYN-ACK and then
+  lossy DUT after 25,281 states. The SYN came back and the SYN-ACK and then
   the odd end's FIN, handed over behind it, were sent. The DUT held the
   SYN-ACK back and delivered the FIN first, which taught offset 12 where the
   DUT used 11. Its sequence progress of 5 would have satisfied the even
@@ -594,8 +659,12 @@ A segment after a lost SYN teaches the offset
 An acknowledgment-kind head ages on the first occurrence
   With the peer of an acknowledgment-kind record taken as sent once the sent
   acknowledgment reaches the awaited value, whatever the ordinal (variant
-  sentordinal), scenario 4 stops with a lossless DUT after 34,111 states,
-  with a trace of 18 rules. The even end's first segment (acknowledgment 2)
+  sentordinal), the model stops first in scenario 10 with a lossless DUT
+  after 2,001 states. D was reported sent, the odd end's record that waits
+  for W aged at once, and the sweep timed out the flow (7 rules after the
+  start state). With scenarios 10 and 11 left out, scenario 4
+  stops after 34,111 states, with a trace of 17 rules after the start
+  state. The even end's first segment (acknowledgment 2)
   left and came back, and the odd end's record gated on it left. Its
   transmit report made the record that waits for the second segment with
   acknowledgment 2 (ordinal 2) the parked head before the even port had read
@@ -605,6 +674,27 @@ An acknowledgment-kind head ages on the first occurrence
   acknowledgment past the awaited value.
   The top-level cases ``ack_ordinal_timer`` and ``ack_ordinal_eviction``
   and the engine unit tests of ordinals are the tests.
+
+A recorded retransmission counts as a sent occurrence
+  With every sent repeat of the sent acknowledgment counted (variant
+  retransmit), scenario 10 stops with a lossless DUT after 8,291 states,
+  with a trace of 11 rules after the start state. D and then D' were handed
+  over, sent and reported, which brought the sent count to 2 while W was
+  still unread. The odd end's record, which waits for W with ordinal 2, took
+  its peer as sent, and the sweep timed out the healthy flow. A recording
+  whose ordinal counted D' as well (ordinal 3) can never be satisfied,
+  because the receive side does not count D'. In two hand runs with ordinal 3,
+  the fixed model and the variant both stopped on "flow timed out with a
+  lossless DUT" (44,024 states each). Top-level case
+  ``ack_ordinal_retransmit``.
+
+A returned retransmission counts as a received occurrence
+  With every received repeat of the acknowledgment progress counted
+  (variant received), scenario 10 stops with a lossless DUT after 19,910
+  states. D and D' came back, D' raised the count to 2 and stamped the odd
+  end's record, and the record left before W had been read. The engine
+  counts a received repeat only as a pure ACK or when it moves sequence
+  progress or teaches the offset.
 
 A receive event passes the late walk of the learning decision
   The loop model of the rebuilt engine found this case in the walk check as
@@ -703,14 +793,14 @@ Results
      - Time
      - Result
    * - replay_messages
-     - 92,624
-     - 275,542
+     - 94,047
+     - 279,101
      - 4 s
-     - no error, 22 of 22 covers hit
+     - no error, 24 of 24 covers hit
    * - engine_loop
      - 7,007,499
      - 13,586,046
-     - 64 s
+     - 93 s
      - no error, 12 of 12 covers hit
    * - engine_loop short
      - 20,410
@@ -720,7 +810,7 @@ Results
    * - engine_loop gap2
      - 12,523
      - 21,872
-     - 1 s
+     - 0 s
      - stale entry, flow in stages 4 to 6, after 8 cycles (expected)
    * - engine_loop d4
      - 29,659
@@ -735,22 +825,22 @@ Results
    * - engine_loop d6
      - 76,617
      - 160,211
-     - 2 s
+     - 3 s
      - entry read on the edge of its write, after 12 cycles (expected)
    * - engine_loop slot
      - 697,000
      - 1,514,270
-     - 23 s
+     - 27 s
      - slot metadata read on the edge of its write, after 24 cycles (expected)
    * - engine_loop nowalk
      - 465,829
      - 1,000,663
-     - 19 s
+     - 16 s
      - record stamped by another segment, after 18 cycles (expected)
    * - engine_loop latewalk
      - 459,373
      - 986,501
-     - 15 s
+     - 17 s
      - record stamped by another segment, after 18 cycles (expected)
    * - engine_loop synloss
      - 65,231
@@ -758,58 +848,70 @@ Results
      - 2 s
      - offset learned from another segment, lost SYN, after 11 cycles (expected)
    * - replay_messages nosyn
-     - 2,914
-     - 6,057
-     - 1 s
-     - wrong learned offset (expected)
-   * - replay_messages cursor
-     - 77,023
-     - 228,811
-     - 7 s
-     - timeout with a lossless DUT (expected)
-   * - replay_messages ordinal
-     - 40,856
-     - 114,486
-     - 3 s
-     - early release (expected)
-   * - replay_messages supersede
-     - 2,019
-     - 4,020
+     - 3,303
+     - 6,777
      - 0 s
-     - discard with a lossless DUT (expected)
+     - wrong learned offset in scenario 1 with a lossy DUT (expected)
+   * - replay_messages cursor
+     - 78,350
+     - 232,238
+     - 7 s
+     - timeout with a lossless DUT in scenario 4 (expected)
+   * - replay_messages ordinal
+     - 4,238
+     - 9,066
+     - 0 s
+     - early release in scenario 10 with a lossless DUT (expected)
+   * - replay_messages supersede
+     - 2,279
+     - 4,474
+     - 1 s
+     - discard with a lossless DUT in scenario 2 (expected)
    * - replay_messages duplicate
-     - 165,527
-     - 664,186
-     - 18 s
-     - early release (expected)
+     - 7,509
+     - 18,738
+     - 1 s
+     - early release in scenario 11 with a lossy DUT (expected)
    * - replay_messages generation
-     - 41,057
-     - 115,688
-     - 4 s
+     - 42,271
+     - 118,815
+     - 3 s
      - deadlock in scenario 6 with a lossless DUT (expected)
    * - replay_messages done
-     - 5,319
-     - 11,995
-     - 1 s
+     - 5,815
+     - 13,039
+     - 0 s
      - deadlock in scenario 7 with a lossless DUT (expected)
    * - replay_messages synloss
-     - 24,210
-     - 63,973
+     - 25,281
+     - 66,675
      - 2 s
      - wrong learned offset in scenario 9 with a lossy DUT (expected)
    * - replay_messages sentordinal
-     - 34,111
-     - 94,014
-     - 3 s
-     - timeout before the peer was sent in scenario 4 with a lossless DUT (expected)
+     - 2,001
+     - 3,879
+     - 0 s
+     - timeout before the peer was sent in scenario 10 with a lossless DUT (expected)
+   * - replay_messages retransmit
+     - 8,291
+     - 19,343
+     - 1 s
+     - timeout before the peer was sent in scenario 10 with a lossless DUT (expected)
+   * - replay_messages received
+     - 19,910
+     - 50,885
+     - 1 s
+     - early release in scenario 10 with a lossless DUT (expected)
 
-The loop model runs on four threads and the message model on two. The
-variants run on one thread, so that their counterexamples are the same on
-every run. The figures are from one run of ``make model`` on the tree of commit
-1db43ab with the sent acknowledgment count added to the message model.
-The loop variants count more states than the trace lengths suggest because
-the search explores the run with the lost SYN beside the normal one, and
-the message variants because scenario 9 adds two start states. A run fails if rumur is missing, if the summary line is
+The loop model runs on four threads unless ``LOOP_THREADS`` says otherwise,
+and the message model on two. The variants run on one thread, so that their
+counterexamples are the same on every run. The figures are from one run of
+``make -C formal model LOOP_THREADS=3`` and one of ``make -C formal
+mutants`` on the tree of commit 0dbb893 with the occurrence rule added to the
+message model. The loop variants count more states than the trace lengths
+suggest because the search explores the run with the lost SYN beside the
+normal one, and the message variants because the search explores every
+scenario's start states in step until one of them fails. A run fails if rumur is missing, if the summary line is
 missing or unparsed, if any error, deadlock or unhit cover is reported, or if
 it runs past 300 s. A variant fails if its edit changes nothing, if it runs
 past 300 s, or if it stops on any error other than its own.

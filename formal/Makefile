@@ -16,7 +16,8 @@ CFLAGS_MODEL = -O2 -mcx16
 MODELS = replay_messages engine_loop
 
 LOOP_MUTANTS = short gap2 d4 d5 d6 slot nowalk latewalk synloss
-MESSAGE_MUTANTS = nosyn cursor ordinal supersede duplicate generation done synloss sentordinal
+MESSAGE_MUTANTS = nosyn cursor ordinal supersede duplicate generation done synloss sentordinal \
+                  retransmit received
 
 .PHONY: model mutants tool clean FORCE
 .SECONDARY:
@@ -72,6 +73,8 @@ EDIT_replay_messages_generation = s/^  FIX_GENERATION_ORDER: true;/  FIX_GENERAT
 EDIT_replay_messages_done = s/^  FIX_DONE_WAITS: true;/  FIX_DONE_WAITS: false;/
 EDIT_replay_messages_synloss = s/^  FIX_LEARN_ON_SYN: true;/  FIX_LEARN_ON_SYN: false;/
 EDIT_replay_messages_sentordinal = s/^  FIX_SENT_ORDINAL: true;/  FIX_SENT_ORDINAL: false;/
+EDIT_replay_messages_retransmit = s/^  FIX_SENT_OCCURRENCE: true;/  FIX_SENT_OCCURRENCE: false;/
+EDIT_replay_messages_received = s/^  FIX_RECEIVED_OCCURRENCE: true;/  FIX_RECEIVED_OCCURRENCE: false;/
 
 EXPECT_engine_loop_short = stale entry with its flow in stages 4 to 6
 EXPECT_engine_loop_gap2 = stale entry with its flow in stages 4 to 6
@@ -91,6 +94,8 @@ EXPECT_replay_messages_generation = deadlock
 EXPECT_replay_messages_done = deadlock
 EXPECT_replay_messages_synloss = offset learned from a segment other than the first
 EXPECT_replay_messages_sentordinal = lossless flow timed out before its peer was sent
+EXPECT_replay_messages_retransmit = lossless flow timed out before its peer was sent
+EXPECT_replay_messages_received = gated record left before its peer came back
 
 # One thread keeps a counterexample the same from run to run.
 

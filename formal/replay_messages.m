@@ -45,6 +45,14 @@ const
   -- acknowledgment reaches the awaited value, whatever the ordinal
   FIX_SENT_ORDINAL: true;
 
+  -- false counts every sent segment with the sent acknowledgment, a recorded
+  -- retransmission of a data segment included
+  FIX_SENT_OCCURRENCE: true;
+
+  -- false counts every received segment that repeats the acknowledgment
+  -- progress, a data segment that moves no sequence progress included
+  FIX_RECEIVED_OCCURRENCE: true;
+
 type
   port_t: 0..1;
   slot_t: 0..SLOTS-1;
@@ -55,7 +63,7 @@ type
   value_t: 0..MODULUS-1;
   gen_t: 0..3;
   wire_t: 0..WIRE-1;
-  scenario_t: 0..9;
+  scenario_t: 0..11;
   ordinal_t: 0..ORDINALS;
   state_t: enum { CLOSED, OPEN };
   outcome_t: enum { RUNNING, COMPLETED, TIMED_OUT, EVICTED, SUPERSEDED };
@@ -574,7 +582,7 @@ end;
 -- receive event, segment sent by end d
 procedure receive(d: port_t; x: frame_t);
 var f: flow_t; q: port_t; first: value_t; rec_start: value_t; rec_end: value_t;
-    stop: boolean; s: slot_t; r: record_t; head_stamped: boolean;
+    stop: boolean; s: slot_t; r: record_t; head_stamped: boolean; moved: boolean;
 begin
   f := x.flow;
   q := 1 - d;
@@ -592,6 +600,7 @@ begin
     -- sequence progress and learning. Only a SYN is kept as pending, and a
     -- direction whose flow start has SYN learns only from its SYN. Any other
     -- segment ahead of that SYN came after a hole and moves nothing.
+    moved := false;
     if FIX_LEARN_ON_SYN & !x.syn & !o.pending & !o.learned &
        (isundefined(o.offset) | starts_with_syn(d, f, x.gen)) then
       cover true "segment ahead of its direction's SYN ignored";
@@ -606,16 +615,18 @@ begin
       o.offset := sub(x.seq, first);
       o.learned := true;
       o.seq_prog := add(first, sub(x.seq_end, x.seq));
+      moved := true;
       assert o.offset = dut_delta(d, f, x.gen) "offset learned from a segment other than the first";
     elsif !o.pending then
       rec_start := sub(x.seq, o.offset);
       rec_end := sub(x.seq_end, o.offset);
       if ge(o.seq_prog, rec_start) & gt(rec_end, o.seq_prog) then
         o.seq_prog := rec_end;
+        moved := true;
       end;
     end;
 
-    -- acknowledgment progress and its repeat count
+    -- acknowledgment progress and its occurrence count
     if x.ackf then
       if isundefined(o.ack_prog) then
         o.ack_prog := x.ack;
@@ -623,8 +634,12 @@ begin
       elsif gt(x.ack, o.ack_prog) then
         o.ack_prog := x.ack;
         o.ack_count := 1;
-      elsif x.ack = o.ack_prog & o.ack_count < ORDINALS then
-        o.ack_count := o.ack_count + 1;
+      elsif x.ack = o.ack_prog then
+        if FIX_RECEIVED_OCCURRENCE & x.seq_end != x.seq & !moved then
+          cover true "received repeat that is no occurrence";
+        elsif o.ack_count < ORDINALS then
+          o.ack_count := o.ack_count + 1;
+        end;
       end;
     end;
 
@@ -832,6 +847,19 @@ begin
     write_record(0, 1, 0, 0, false, true,  false, true,  1, 1, 5,   true,  false, 5, 0, 0);
     write_record(1, 0, 0, 0, true,  false, true,  true,  4, 5, 1,   true,  false, 1, 0, 0);
     write_record(1, 1, 0, 0, false, true,  false, true,  5, 6, 1,   false, false, 0, 0, 0);
+  case 10:
+    -- the even end retransmits its data segment before a pure ACK with the
+    -- same acknowledgment, the second occurrence, which the odd end awaits
+    write_record(0, 0, 0, 0, true,  false, false, true,  8, 10, 2,  false, false, 0, 0, 0);
+    write_record(0, 1, 0, 0, false, false, false, true,  8, 10, 2,  false, false, 0, 0, 0);
+    write_record(0, 2, 0, 0, false, true,  false, true,  10, 10, 2, false, false, 0, 0, 0);
+    write_record(1, 0, 0, 0, true,  true,  false, true,  2, 2, 10,  true,  true,  2, 2, 2);
+  case 11:
+    -- two pure ACKs with one acknowledgment, the odd end awaiting the second,
+    -- so that a copy of the first from the DUT can stand in for it
+    write_record(0, 0, 0, 0, true,  false, false, true,  8, 8, 2,   false, false, 0, 0, 0);
+    write_record(0, 1, 0, 0, false, true,  false, true,  8, 8, 2,   false, false, 0, 0, 0);
+    write_record(1, 0, 0, 0, true,  true,  false, true,  2, 4, 8,   true,  true,  2, 1, 2);
   end;
 end;
 
@@ -1029,7 +1057,7 @@ ruleset q: port_t do
     report[q].n > 0 &
     (discard_flag[q][report[q].slot[0]] | wire_n[q] < WIRE)
   ==>
-  var s: slot_t; r: record_t; f: flow_t; w: wire_t; waited: boolean; repeat: boolean;
+  var s: slot_t; r: record_t; f: flow_t; w: wire_t; waited: boolean; repeat: boolean; beyond: boolean;
   begin
     s := report[q].slot[0];
     pop(report[q]);
@@ -1074,12 +1102,15 @@ ruleset q: port_t do
               o.offset := r.seq;
             end;
           end;
-          if isundefined(o.sent_seq) then
-            o.sent_seq := r.seq_end;
-          elsif gt(r.seq_end, o.sent_seq) then
+          beyond := true;
+          if !isundefined(o.sent_seq) then
+            beyond := gt(r.seq_end, o.sent_seq);
+          end;
+          if beyond then
             o.sent_seq := r.seq_end;
           end;
-          -- sent acknowledgment and its repeat count
+
+          -- sent acknowledgment and its occurrence count
           if r.ackf then
             if isundefined(o.sent_ack) then
               o.sent_ack := r.ack;
@@ -1088,9 +1119,13 @@ ruleset q: port_t do
               o.sent_ack := r.ack;
               o.sent_count := 1;
             elsif r.ack = o.sent_ack then
-              repeat := true;
-              if o.sent_count < ORDINALS then
-                o.sent_count := o.sent_count + 1;
+              if FIX_SENT_OCCURRENCE & r.seq_end != r.seq & !beyond then
+                cover true "sent repeat that is no occurrence";
+              else
+                repeat := true;
+                if o.sent_count < ORDINALS then
+                  o.sent_count := o.sent_count + 1;
+                end;
               end;
             end;
           end;

@@ -1,5 +1,104 @@
 # Model checking of the gating rules and the engine loop
 
+## Acknowledgment occurrences
+
+The message model counted every sent segment that repeated the sent
+acknowledgment, and every received segment that repeated the
+acknowledgment progress. It now counts occurrences on both sides, as the
+engine does: a repeat counts only as a pure ACK, or on the sent side when
+its recorded sequence end is beyond the sent sequence end, or on the
+receive side when it has just moved sequence progress or taught the
+offset. Scenario 10 is the smallest recording that needs the rule: the
+even end sends data D (8 to 10, acknowledgment 2), its retransmission D'
+and a pure ACK W (10 to 10, acknowledgment 2), and the odd end's only
+record waits for W with ordinal 2. `FIX_SENT_OCCURRENCE: false` puts back
+the old sent rule as variant retransmit, and `FIX_RECEIVED_OCCURRENCE:
+false` the old receive rule as variant received. Both stop in scenario 10
+with a lossless DUT, retransmit on "lossless flow timed out before its peer
+was sent" (D and D' reported, sent count 2, W still unread) and received on
+"gated record left before its peer came back" (D' raised the count to 2).
+The model needed the receive rule for scenario 10 to pass at all, because
+with the old one D' stamps the record early, which is what variant received
+shows.
+
+With the receive rule in place, variant duplicate was no longer caught. A
+first run, with scenario 10 added but not yet 11, explored 550,101 states in
+114 s with no error, and the Makefile stopped with "FAIL: mutant replay_messages_duplicate
+was not caught", because every repeat ahead of an awaited record in
+scenarios 0 to 10 is a data segment, whose copy now moves nothing. Scenario
+11 (two pure ACKs with acknowledgment 2, the odd end's record awaiting the
+second) shows the limit that remains, a copied pure ACK, and the variant
+stops there after 7,509 states with a lossy DUT. Two cover points were
+added, a sent and a received repeat that is no occurrence (hit 90 and 190
+times).
+
+We ran `make -C formal model LOOP_THREADS=3` and then `make -C formal
+mutants -j3` (rumur 2025.02.02, `cc -O2 -mcx16`, `timeout 300`) with
+`BUILD` set to a folder of our own, on the tree of commit 0dbb893 with this
+change. They took 135 s and 154 s of wall time, and all 20 variants were
+caught. The loop model is unchanged, because it has no acknowledgment
+direction, and gave its usual counts.
+
+```
+replay_messages: exit 0
+	94047 states, 279101 rules fired in 4s.
+engine_loop: exit 0
+	7007499 states, 13586046 rules fired in 93s.
+replay_messages_ordinal: exit 1
+	4238 states, 9066 rules fired in 0s.
+caught: replay_messages_ordinal
+replay_messages_duplicate: exit 1
+	7509 states, 18738 rules fired in 1s.
+caught: replay_messages_duplicate
+replay_messages_sentordinal: exit 1
+	2001 states, 3879 rules fired in 0s.
+caught: replay_messages_sentordinal
+replay_messages_retransmit: exit 1
+	8291 states, 19343 rules fired in 1s.
+caught: replay_messages_retransmit
+replay_messages_received: exit 1
+	19910 states, 50885 rules fired in 1s.
+caught: replay_messages_received
+```
+
+| Run | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| replay_messages | 94,047 | 279,101 | 4 s | no error, 24 of 24 covers hit |
+| engine_loop (unchanged, three threads) | 7,007,499 | 13,586,046 | 93 s | no error, 12 of 12 covers hit |
+| replay_messages retransmit | 8,291 | 19,343 | 1 s | stops on "lossless flow timed out before its peer was sent", scenario 10, lossless DUT, 11 rules after the start state |
+| replay_messages received | 19,910 | 50,885 | 1 s | stops on "gated record left before its peer came back", scenario 10, lossless DUT, 14 rules |
+| replay_messages duplicate | 7,509 | 18,738 | 1 s | stops on "gated record left before its peer came back", scenario 11, lossy DUT |
+| replay_messages ordinal, sentordinal | 4,238, 2,001 | | 0 s | each stops on its expected error, now first in scenario 10 |
+| replay_messages nosyn, cursor, supersede, generation, done, synloss | 2,279 to 78,350 | | 0 to 7 s | each stops on its expected error in the same scenario as before |
+| engine_loop variants | as before | | 0 to 27 s | each stops on its expected error after the same number of cycles |
+
+| | Before (commit 0dbb893) | After (this run) |
+|---|---|---|
+| sent repeat counted | every one | pure ACK, or recorded end beyond the sent sequence end |
+| received repeat counted | every one | pure ACK, or one that moved sequence progress or taught the offset |
+| message model | 92,624 states, 275,542 rules, 5 s, 22 covers, 10 scenarios | 94,047 states, 279,101 rules, 4 s, 24 covers, 12 scenarios |
+| variants caught | 18 of 18 | 20 of 20 |
+
+The before figures are from `make` of the unchanged replay_messages on the
+same machine. Variants ordinal and sentordinal now stop in scenario 10,
+whose traces are shorter than those of scenario 4. Hand runs with scenarios
+10 and 11 left out stopped in scenario 4 with the earlier counts (40,856
+states for ordinal, 34,111 for sentordinal). With scenario 11 left out,
+variant duplicate again found no error (550,101 states, 107 s). Two hand
+runs gave scenario 10's record ordinal 3, as a host that counted D' would,
+and the fixed model and variant retransmit both stopped on "flow timed out
+with a lossless DUT" (44,024 states each), so such a record can never be
+satisfied whichever sent rule the engine has.
+
+Not checked: the scenarios' ordinals are written by hand, so the host's
+count of occurrences is not modelled. No scenario has a retransmission
+that carries part of its sequence space beyond the sent sequence end, a
+repeated acknowledgment on the segment that teaches the offset, or a
+saturated count. The walk compares the count after the event with the
+ordinal, as the engine does, and does not ask whether the event itself
+counted. The check step that a counted sent repeat queues is still outside
+the model, as noted below.
+
 ## Sent acknowledgment count
 
 The message model took the peer of an acknowledgment-kind head as sent once
