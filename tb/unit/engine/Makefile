@@ -56,29 +56,35 @@ ONLY_late-walk := +only=late
 # define. The copy must differ from the source, so an edit that no longer
 # matches stops the run. With every receive event taken as a SYN, a SYN
 # direction learns from whichever segment arrives first.
-EDITED := stream-full-ignored stream-full-crossed syn-ignored decide-ordinal-tail repeat-no-check
+EDITED := stream-full-ignored stream-full-crossed syn-ignored decide-ordinal-tail repeat-no-check \
+          sent-repeat-any
 
 EDIT_stream-full-ignored := s/ \&\& !stream_full\[p\]//
 EDIT_stream-full-crossed := s/!stream_full\[p\]/!stream_full[1 - p]/
 EDIT_syn-ignored         := s/= event_in\.syn;/= 1;/
 EDIT_decide-ordinal-tail := /s5_meta\.info\.ordinal *<= s4_op\.info\.ordinal;/d
 EDIT_repeat-no-check     := s/ || decision\.report_ack_repeat)/)/
+EDIT_sent-repeat-any     := s/ *&& (info\.seq_end == info\.seq || serial_gt(info\.seq_end, own_dir\.sent_seq))//
 
 EXPECT_stream-full-ignored := ^FAIL stream queue full .*granted to port 0 while its stream queue is full
 EXPECT_stream-full-crossed := ^FAIL stream queue full .*granted to port 0 while its stream queue is full
 EXPECT_syn-ignored         := ^FAIL SYN learning, SYN-ACK lost .*direction 1 learned from the FIN
 EXPECT_decide-ordinal-tail := ^FAIL ordinal, stream decision
 EXPECT_repeat-no-check     := ^FAIL ordinal, .*not settled by a check step
+EXPECT_sent-repeat-any     := ^FAIL ordinal, retransmission, sweep, timeout .*with Z and its retransmission sent
 
 ONLY_stream-full-ignored := +only=stream
 ONLY_stream-full-crossed := +only=stream
 ONLY_syn-ignored         := +only=SYN
 ONLY_decide-ordinal-tail := +only=ordinal
 ONLY_repeat-no-check     := +only=ordinal
+ONLY_sent-repeat-any     := +only=ordinal
 
-# A decision that compares the tail's ordinal instead of its own, and a
-# report that repeats sent_ack without queueing the check step
+# A decision that compares the tail's ordinal instead of its own, a report
+# that repeats sent_ack without queueing the check step, and a report that
+# counts every repeat of sent_ack, a recorded retransmission too
 SOURCE_repeat-no-check := $(ROOT)/rtl/engine/tgen_engine_step.sv
+SOURCE_sent-repeat-any := $(ROOT)/rtl/engine/tgen_engine_decide.sv
 
 ENGINE_SOURCE := $(ROOT)/rtl/engine/tgen_gate_engine.sv
 

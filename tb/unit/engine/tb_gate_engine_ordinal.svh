@@ -438,6 +438,296 @@ task automatic ordinal_other_end_done();
   expect_free_slots();
 endtask
 
+// Retransmission: D' repeats Z's sequence and acknowledgment, so it is no
+// occurrence of s0 + 1 and W stays the second. Port 0 sends Z, D' and W, and
+// S on port 1 awaits W with ordinal 2.
+function automatic int ordinal_retransmission(input int z);
+  return add_record(0, ORDINAL_FLOW, 0, 0, 0, 0, 1, records[z].seq, 100, records[z].ack, 0, 0, 32'd0, 20, -1);
+endfunction
+
+// Sweep step: D' has left and come back, so S must not age over three
+// passes. W's report starts the timer, and the flow times out at the second
+// step.
+task automatic ordinal_retransmission_timeout();
+  int syn, synack, z, d, w, s, sweeps_at;
+  bit [31:0] at;
+  logic [31:0] flags, timer;
+
+  ordinal_start("ordinal, retransmission, sweep, timeout");
+  reg_write(16'h0000, 32'd2);
+  ordinal_open(syn, synack, z);
+  d = ordinal_retransmission(z);
+  w = ordinal_w();
+  s = ordinal_s(2, w);
+
+  // Z and D' leave and come back, S parks, W waits in the stream queue
+  ordinal_send(z);
+  ordinal_return(z, at);
+  ordinal_send(d);
+  ordinal_return(d, at);
+  ordinal_decide(s);
+  ordinal_decide(w);
+  wait_handed(w, 50);
+  expect_handed(w, 1'b0);
+  expect_not_handed(s);
+
+  ordinal_wait_sweeps(3);
+  if (ordinal_closes() != 0)
+    fail($sformatf("flow closed (timed out %0d, evicted %0d) after %0d sweep steps with Z and its retransmission sent",
+                   count_reports(1, ORDINAL_FLOW), count_reports(2, ORDINAL_FLOW), ordinal_sweeps));
+  else begin
+    ordinal_peek(flags, timer);
+    if (flags[13] || timer[11:0] != 12'd0)
+      fail($sformatf("timer running %0d at %0d ms with Z and its retransmission sent", flags[13], timer[11:0]));
+
+    // W leaves
+    sweeps_at = ordinal_sweeps;
+    ordinal_report(w);
+    ordinal_expect_close(1, sweeps_at, 2, 2);
+    expect_free_slots();
+  end
+  expect_not_handed(s);
+  $display("ordinal, retransmission, sweep, timeout: %0d sweep steps of port 1", ordinal_sweeps);
+endtask
+
+// Sweep step with a read-ahead full, as above with flow 421 holding port 0's
+// reader. S must not be evicted after D', and must be once W has left.
+task automatic ordinal_retransmission_read_ahead();
+  int syn, synack, z, d, w, s, blocked, sweeps_at;
+  bit [31:0] at;
+
+  ordinal_start("ordinal, retransmission, sweep, read-ahead full");
+  reg_write(16'h0000, 32'd4095);
+  reg_write(16'h0004, 32'd2);
+  blocked = add_record(0, ORDINAL_FLOW + 1, 0, 1, 1, 1, 0, 32'd500, 0, 32'd0, 1, 0, 32'd9000, 20, -1);
+  ordinal_decide(blocked);
+  ordinal_open(syn, synack, z);
+  d = ordinal_retransmission(z);
+  w = ordinal_w();
+  s = ordinal_s(2, w);
+
+  ordinal_send(z);
+  ordinal_return(z, at);
+  ordinal_send(d);
+  ordinal_return(d, at);
+  ordinal_decide(s);
+  ordinal_decide(w);
+  wait_handed(w, 50);
+  expect_handed(w, 1'b0);
+
+  ordinal_wait_sweeps(3);
+  if (ordinal_full_sweeps != ordinal_sweeps)
+    fail($sformatf("only %0d of %0d passes began with a read-ahead full", ordinal_full_sweeps, ordinal_sweeps));
+  if (ordinal_closes() != 0)
+    fail($sformatf("flow closed (evicted %0d, timed out %0d) after %0d sweep steps with Z and its retransmission sent",
+                   count_reports(2, ORDINAL_FLOW), count_reports(1, ORDINAL_FLOW), ordinal_sweeps));
+  else begin
+    sweeps_at = ordinal_sweeps;
+    ordinal_report(w);
+    ordinal_expect_close(2, sweeps_at, 1, 2);
+    if (ordinal_full_sweeps != ordinal_sweeps)
+      fail($sformatf("only %0d of %0d passes began with a read-ahead full", ordinal_full_sweeps, ordinal_sweeps));
+  end
+  if (reports.size() != ordinal_closes()) fail("another flow was closed");
+  expect_not_handed(s);
+  expect_not_handed(blocked);
+  $display("ordinal, retransmission, sweep, read-ahead full: %0d sweep steps of port 1", ordinal_sweeps);
+endtask
+
+// Stream decision: S is read after D' has been reported sent and must keep
+// counting until W's report
+task automatic ordinal_retransmission_decision();
+  int syn, synack, z, d, w, s, base, sweeps_at;
+  bit [31:0] at;
+
+  ordinal_start("ordinal, retransmission, stream decision");
+  ordinal_open(syn, synack, z);
+  d = ordinal_retransmission(z);
+  w = ordinal_w();
+  s = ordinal_s(2, w);
+  ordinal_send(z);
+  ordinal_return(z, at);
+  ordinal_send(d);
+  ordinal_return(d, at);
+  read_ahead_of(1, base);
+
+  sweeps_at = ordinal_sweeps;
+  ordinal_decide(s);
+  ordinal_expect_ahead(base + 1, "S settled at its decision with Z and its retransmission sent");
+
+  ordinal_send(w);
+  ordinal_expect_ahead(base, "S not settled after W's report");
+  if (ordinal_sweeps != sweeps_at) fail("a sweep step of port 1 came between S's decision and the reads");
+
+  ordinal_return(w, at);
+  wait_handed(s, 50);
+  expect_handed(s, 1'b1);
+  expect_due(s, longint'(at) + 30);
+  if (records[s].handed) ordinal_report(s);
+  if (reports.size() != 0) fail("unexpected report");
+  expect_free_slots();
+endtask
+
+// Check step: S is parked before anything has left. D' moves no sent value
+// and repeats no occurrence, so S keeps counting, and W's check step settles
+// it. D' coming back must not stamp S either.
+task automatic ordinal_retransmission_check();
+  int syn, synack, z, d, w, s, base, sweeps_at, checks_at;
+  bit [31:0] at;
+
+  ordinal_start("ordinal, retransmission, check step");
+  ordinal_open(syn, synack, z);
+  d = ordinal_retransmission(z);
+  w = ordinal_w();
+  s = ordinal_s(2, w);
+  read_ahead_of(1, base);
+
+  sweeps_at = ordinal_sweeps;
+  ordinal_decide(s);
+  ordinal_expect_ahead(base + 1, "S not counting before anything was sent");
+  ordinal_send(z);
+  ordinal_expect_ahead(base + 1, "S settled on Z's report, the first acknowledgment of two");
+  checks_at = ordinal_checks;
+  ordinal_send(d);
+  ordinal_expect_ahead(base + 1, "S settled on the report of D', a retransmission of Z");
+  $display("ordinal, retransmission, check step: %0d check steps of port 1 after the report of D'",
+           ordinal_checks - checks_at);
+
+  ordinal_decide(w);
+  wait_handed(w, 50);
+  expect_handed(w, 1'b0);
+  checks_at = ordinal_checks;
+  ordinal_report(w);
+  ordinal_expect_ahead(base, "S not settled by a check step after W's report");
+  if (ordinal_checks == checks_at) fail("no check step of port 1 after W's report");
+  if (ordinal_sweeps != sweeps_at) fail("a sweep step of port 1 came before the reads, so it may have settled S");
+
+  ordinal_return(z, at);
+  ordinal_return(d, at);
+  expect_not_handed(s);
+  ordinal_return(w, at);
+  wait_handed(s, 50);
+  expect_handed(s, 1'b1);
+  expect_due(s, longint'(at) + 30);
+  if (records[s].handed) ordinal_report(s);
+  if (reports.size() != 0) fail("unexpected report");
+  expect_free_slots();
+endtask
+
+// Walk stop: G awaits Z's data on port 1 with S behind it. D' is reported
+// while G is the cursor record, and Z's return stamps G and stops at S, which
+// must still count.
+task automatic ordinal_retransmission_walk();
+  int syn, synack, z, d, w, g, s, base, sweeps_at;
+  bit [31:0] at, z_at;
+
+  ordinal_start("ordinal, retransmission, walk stop");
+  ordinal_open(syn, synack, z);
+  d = ordinal_retransmission(z);
+  w = ordinal_w();
+  g = add_record(1, ORDINAL_FLOW, 0, 0, 0, 0, 1, ORDINAL_S0 + 1, 0, ORDINAL_C0 + 101, 1, 0, ORDINAL_C0 + 101, 20, z);
+  s = ordinal_s(2, w);
+  read_ahead_of(1, base);
+
+  sweeps_at = ordinal_sweeps;
+  ordinal_decide(g);
+  ordinal_decide(s);
+  ordinal_expect_ahead(base + 2, "G and S not both counting before anything was sent");
+  ordinal_send(z);
+  ordinal_expect_ahead(base + 1, "G not settled, or S settled, on Z's report");
+  ordinal_send(d);
+  ordinal_expect_ahead(base + 1, "S settled on the report of D', a retransmission of Z");
+
+  // Z comes back, G leaves and the walk stops at S
+  ordinal_return(z, z_at);
+  wait_handed(g, 50);
+  expect_handed(g, 1'b1);
+  expect_due(g, longint'(z_at) + 20);
+  expect_not_handed(s);
+  ordinal_expect_ahead(base + 1, "S settled where the walk stopped, with Z and its retransmission sent");
+  if (records[g].handed) ordinal_report(g);
+
+  ordinal_return(d, at);
+  expect_not_handed(s);
+  ordinal_send(w);
+  ordinal_expect_ahead(base, "S not settled after W's report");
+  if (ordinal_sweeps != sweeps_at) fail("a sweep step of port 1 came between the decisions and the reads");
+
+  ordinal_return(w, at);
+  wait_handed(s, 50);
+  expect_handed(s, 1'b1);
+  expect_due(s, longint'(at) + 30);
+  if (records[s].handed) ordinal_report(s);
+  if (reports.size() != 0) fail("unexpected report");
+  expect_free_slots();
+endtask
+
+// New sequence space: D2 follows Z with more data and the same
+// acknowledgment, so it is the second occurrence. S awaits it with ordinal 2
+// and settles on its report.
+task automatic ordinal_new_space();
+  int syn, synack, z, d2, s, base, sweeps_at;
+  bit [31:0] at;
+
+  ordinal_start("ordinal, new sequence space");
+  ordinal_open(syn, synack, z);
+  d2 = add_record(0, ORDINAL_FLOW, 0, 0, 0, 0, 1, ORDINAL_C0 + 101, 100, ORDINAL_S0 + 1, 0, 0, 32'd0, 20, -1);
+  s  = ordinal_s(2, d2);
+  read_ahead_of(1, base);
+
+  sweeps_at = ordinal_sweeps;
+  ordinal_decide(s);
+  ordinal_send(z);
+  ordinal_expect_ahead(base + 1, "S settled on Z's report, the first acknowledgment of two");
+  ordinal_send(d2);
+  ordinal_expect_ahead(base, "S not settled after the report of D2, which carries new sequence space");
+  if (ordinal_sweeps != sweeps_at) fail("a sweep step of port 1 came between S's decision and the reads");
+
+  ordinal_return(z, at);
+  expect_not_handed(s);
+  ordinal_return(d2, at);
+  wait_handed(s, 50);
+  expect_handed(s, 1'b1);
+  expect_due(s, longint'(at) + 30);
+  if (records[s].handed) ordinal_report(s);
+  if (reports.size() != 0) fail("unexpected report");
+  expect_free_slots();
+endtask
+
+// Repeated pure ACK: W2 is an exact copy of W, but a pure ACK is an
+// occurrence whatever came before it. S awaits W2 with ordinal 3.
+task automatic ordinal_repeated_pure_ack();
+  int syn, synack, z, w, w2, s, base, sweeps_at;
+  bit [31:0] at;
+
+  ordinal_start("ordinal, repeated pure ACK");
+  ordinal_open(syn, synack, z);
+  w  = ordinal_w();
+  w2 = ordinal_w();
+  s  = ordinal_s(3, w2);
+  read_ahead_of(1, base);
+
+  sweeps_at = ordinal_sweeps;
+  ordinal_decide(s);
+  ordinal_send(z);
+  ordinal_send(w);
+  ordinal_expect_ahead(base + 1, "S settled on W's report, the second acknowledgment of three");
+  ordinal_send(w2);
+  ordinal_expect_ahead(base, "S not settled after the report of W2, a repeated pure ACK");
+  if (ordinal_sweeps != sweeps_at) fail("a sweep step of port 1 came between S's decision and the reads");
+
+  ordinal_return(z, at);
+  ordinal_return(w, at);
+  expect_not_handed(s);
+  ordinal_return(w2, at);
+  wait_handed(s, 50);
+  expect_handed(s, 1'b1);
+  expect_due(s, longint'(at) + 30);
+  if (records[s].handed) ordinal_report(s);
+  if (reports.size() != 0) fail("unexpected report");
+  expect_free_slots();
+endtask
+
 task automatic run_ordinal_tests();
   if (selected("ordinal, sweep")) begin
     ordinal_sweep_timeout();
@@ -449,4 +739,13 @@ task automatic run_ordinal_tests();
   if (selected("ordinal 15")) ordinal_saturation();
   if (selected("ordinal, acknowledgment moved past")) ordinal_moved_past();
   if (selected("ordinal, other end done")) ordinal_other_end_done();
+  if (selected("ordinal, retransmission, sweep")) begin
+    ordinal_retransmission_timeout();
+    ordinal_retransmission_read_ahead();
+  end
+  if (selected("ordinal, retransmission, stream decision")) ordinal_retransmission_decision();
+  if (selected("ordinal, retransmission, check step")) ordinal_retransmission_check();
+  if (selected("ordinal, retransmission, walk stop")) ordinal_retransmission_walk();
+  if (selected("ordinal, new sequence space")) ordinal_new_space();
+  if (selected("ordinal, repeated pure ACK")) ordinal_repeated_pure_ack();
 endtask
