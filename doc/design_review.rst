@@ -13,7 +13,7 @@ review, rows 12 to 17 from the second, row 18 from the first model check,
 rows 19 to 28 from the review of the revised plan, rows 29 to 34 from the
 model check of the revised rules, rows 35 to 38 from the top-level
 testbench, row 39 from the review of the loop rebuilt without bypasses and
-row 40 from the model check of that loop. Rows 48 to 62 come from top-level
+row 40 from the model check of that loop. Rows 48 to 66 come from top-level
 simulations and a reading of the budgets after the whole design had been
 placed and routed. Where a later row changed an earlier fix,
 the earlier row says so.
@@ -815,9 +815,28 @@ loop counterexamples run in the engine's unit testbench. A case listed in
      - high
      - each direction keeps a sent acknowledgment count, and the peer of an
        acknowledgment-kind record with ordinal n has left only at the n-th
-       sent segment with its value, beyond it, or with the other end done.
+       sent occurrence of its value (row 66), beyond it, or with the other
+       end done.
        A report that repeats the sent acknowledgment queues the check step
      - ``ack_ordinal_timer``, ``ack_ordinal_eviction``, the engine unit
        tests of ordinals with mutants decide-ordinal-tail and
        repeat-no-check, the reference model's fault sent_ack_any, and
        ``formal/replay_messages.m`` scenario 4 with variant sentordinal
+   * - 66
+     - A client sends data D, its retransmission D' and a pure ACK W, all
+       with acknowledgment A, and the server's data S awaits W, under a
+       timeout of 1 ms with W 1.5 ms after D'. The sent count took every
+       sent segment with A, the received count only a pure ACK or a segment
+       that moved sequence progress. With ordinal 2 S's flow aged from D'
+       and was closed before W was sent. With ordinal 3 the received count
+       never reached 3, and the flow timed out although W came back.
+     - high
+     - an occurrence of A is the first segment with A, a pure ACK, or a
+       segment with sequence space beyond every earlier one of its
+       direction. The host's ordinal, the sent count (against the sent
+       sequence end) and the received count (against sequence progress)
+       all count occurrences, so S carries ordinal 2
+     - ``ack_ordinal_retransmit``, the engine unit tests of retransmissions
+       with mutant sent-repeat-any, the reference model's fault
+       sent_every_repeat, and ``formal/replay_messages.m`` scenario 10 with
+       variants retransmit and received

@@ -154,9 +154,10 @@ d belongs to port d and its segments arrive at port d ^ 1.
    * - per direction: sent_ack_count
      - 4
      - how many sent segments with ACK set carried ``sent_ack`` (restarts
-       at 1 when it moves, saturates at 15). Every such segment counts,
-       because the ordinal of an acknowledgment-kind record counts every
-       segment of the recording with that value.
+       at 1 when it moves, saturates at 15). As on the receive side, a
+       repeat is counted only for a pure ACK or a segment whose recorded
+       sequence end is beyond ``sent_seq``, so a recorded retransmission
+       counts as often as the host's ordinal counts it, which is not at all.
 
 Slot tables
 ~~~~~~~~~~~
@@ -631,7 +632,7 @@ there the flag is cleared, and the count lowered, by the first of these:
   because its peer has been sent but not yet come back,
 * a head step that hands the record over or frees it,
 * a check step, which a transmit report queues for the stamp cursor of the
-  other port when the report moved the sent values or repeated
+  other port when the report moved the sent values or counted a repeat of
   ``sent_ack`` (``report_ack_repeat``), and the entry's ``cursor_ahead`` bit
   says that the cursor record may still count,
 * a sweep step that finds the record at the head waiting for a sent peer.
@@ -886,9 +887,13 @@ row alone, ``make mutant-<name>`` any one row).
      - a decision compares the ordinal of its port's tail, not its own
      - ordinal, stream decision
    * - repeat-no-check (edited copy of the write-back)
-     - a report that repeats ``sent_ack`` queues no check step
+     - a report that counts a repeat of ``sent_ack`` queues no check step
      - ordinal, stream decision and ordinal, check step (S not settled
        after W's report)
+   * - sent-repeat-any (edited copy)
+     - a report counts every repeat of ``sent_ack``, a recorded
+       retransmission included
+     - ordinal, retransmission, sweep, timeout
 
 .. list-table::
    :header-rows: 1
@@ -974,12 +979,22 @@ row alone, ``make mutant-<name>`` any one row).
        walk that stops at it), settles on W's report without a sweep step in
        between, and is released when W comes back
    * - ordinal 15
-     - a record with ordinal 15 settles at the 15th sent segment with its
+     - a record with ordinal 15 settles at the 15th sent occurrence of its
        value, and one decided after the 21st settles at its decision, so the
        count stops at 15
    * - ordinal, acknowledgment moved past and ordinal, other end done
      - a sent acknowledgment beyond A, or the other end done, makes S's peer
        sent, and the flow times out
+   * - ordinal, retransmission (sweep, timeout; sweep, read-ahead full;
+       stream decision; check step; walk stop)
+     - a retransmission D' of Z, sent and come back before the pure ACK W,
+       is no occurrence. S, which awaits W with ordinal 2, keeps counting at
+       each compare site and is not stamped by D', and it settles, ages or is
+       evicted only after W's report
+   * - ordinal, new sequence space and ordinal, repeated pure ACK
+     - a data segment with new sequence space and the same acknowledgment,
+       and an exact copy of a pure ACK in the recording, each count as the
+       next occurrence
 
 The testbench does not model the receive and transmit units' own timing, the
 crossings, link loss or header-extension slots, so those are left to the

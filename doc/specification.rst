@@ -1102,9 +1102,10 @@ of the opposite direction with the awaited acknowledgment has arrived.
 
 * A DUT that reorders segments within one direction of a flow makes that
   flow time out, and the flow is reported like one with a lost segment.
-  Contiguous progress ignores a segment that arrives after a hole, and an
-  acknowledgment that arrives before an earlier one finds the cursor on the
-  earlier record and is not kept. Load balancers and multi-queue firewalls
+  Contiguous progress ignores a segment that arrives after a hole, which is
+  then no occurrence of its acknowledgment either, and an acknowledgment
+  that arrives before an earlier one finds the cursor on the earlier record
+  and is not kept. Load balancers and multi-queue firewalls
   can reorder in this way. Remembering out-of-order ranges would remove the
   limit, and this design does not do it.
 * A DUT that translates the sequence numbers of a connection whose handshake
