@@ -455,3 +455,31 @@ synthesis that keeps the hierarchy was run to confirm that split.
 27 seed 4: Info: Max frequency for clock 'clk': 123.66 MHz (PASS at 120.00 MHz)
 27:        Info:         TRELLIS_COMB:    9265/  83640    11%
 ```
+
+## Run 28: occurrences on the sent side (d866c85)
+
+Commit d866c85 counts a report that repeats `sent_ack` only when the record is
+a pure ACK or its recorded sequence end is beyond `sent_seq`, which adds a
+32-bit equality and reuses the serial compare of the sent sequence end in
+stage 5. Synthesized and placed as in run 27, four seeds side by side with
+five full-device seeds beside them (run 14 of runs/pnr).
+
+| Step | LUT4 | CCU2C | DPR16X4 | LUT-eq | FF | EBR | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 27 | 6,711 | 630 | 168 | 8,643 | 7,936 | 61 | 119.9 | 133.4 | 122.3 | 123.7 |
+| 28 | 6,724 | 630 | 168 | 8,656 | 7,936 | 61 | 128.2 | 124.9 | 124.3 | 122.3 |
+
+All four seeds meet 120 MHz. Seeds 1 and 2 end in stage 4, from the
+operation or the entry register into the prepared walk operand (1.65 ns
+logic, 6.1 to 6.4 ns routing). Seed 3 runs from the eviction wish into the
+candidate's flow match, and seed 4 from the record candidate's last flag
+into a candidate register's reset. None runs through the report decision
+that changed. The 13 LUTs added are the equality.
+
+```
+28 seed 1: Info: Max frequency for clock 'clk': 128.21 MHz (PASS at 120.00 MHz)
+28 seed 2: Info: Max frequency for clock 'clk': 124.92 MHz (PASS at 120.00 MHz)
+28 seed 3: Info: Max frequency for clock 'clk': 124.32 MHz (PASS at 120.00 MHz)
+28 seed 4: Info: Max frequency for clock 'clk': 122.26 MHz (PASS at 120.00 MHz)
+28:        Info:         TRELLIS_COMB:    9278/  83640    11%
+```
