@@ -474,7 +474,8 @@ operation or the entry register into the prepared walk operand (1.65 ns
 logic, 6.1 to 6.4 ns routing). Seed 3 runs from the eviction wish into the
 candidate's flow match, and seed 4 from the record candidate's last flag
 into a candidate register's reset. None runs through the report decision
-that changed. The 13 LUTs added are the equality.
+that changed. We take the 13 LUTs added to be the equality, without a
+synthesis that keeps the hierarchy to confirm it.
 
 ```
 28 seed 1: Info: Max frequency for clock 'clk': 128.21 MHz (PASS at 120.00 MHz)
