@@ -1,5 +1,81 @@
 # Place and route of the whole design
 
+## Run 14: occurrences on the sent side (d866c85)
+
+Commit d866c85 carries the mend of design review row 66: a transmit report
+counts a repeat of the sent acknowledgment only for a pure ACK or a segment
+whose recorded sequence end is beyond the sent sequence end. That adds a
+32-bit equality to stage 5 of each engine and nothing to the flow entry.
+The later commits change tests, models and documents. Synthesis gives
+34,581 LUT4, 4,615 CCU2C, 919 TRELLIS_DPR16X4 and 201 DP16KD (77 LUT4 fewer
+and 5 CCU2C more than run 13, from a different mapping rather than from
+the mend), and nextpnr packs them into 52,062 TRELLIS_COMB and 52,244
+TRELLIS_FF. Seeds 1 to 5 ran side by side with
+`PNR_EXTRA=--timing-allow-fail`, beside the engine's out-of-context seeds
+(run 28 of runs/engine_ooc). Seeds 5, 4, 1 and 2 took 32, 37, 39 and 41
+minutes after synthesis, and seed 3 took 55 minutes. All five are reported.
+The excerpt of seed 4's report:
+
+    TRELLIS_IO:     174/    365    47%
+          DCCA:      10/     56    17%
+        DP16KD:     201/    208    96%
+       EHXPLLL:       4/      4   100%
+    TRELLIS_FF:   52244/  83640    62%
+  TRELLIS_COMB:   52062/  83640    62%
+    Max frequency for clock '$glbnet$clk_tx': 105.45 MHz (FAIL at 125.00 MHz)
+    Max frequency for clock '$glbnet$clk_mem': 120.54 MHz (FAIL at 133.33 MHz)
+    Max frequency for clock '$glbnet$clk_gate': 94.98 MHz (PASS at 90.00 MHz)
+    make hold SEED=4:   hold                     0 violations
+    make crossings:     crossings: FAIL (5 reset paths, up to 9.11 ns against 8.0)
+    make bridge-timing: bridge timing: PASS
+
+| Clock | Target | Run 13 seed 1 | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 |
+|---|---|---|---|---|---|---|---|
+| clk_tx | 125 | 121.4 | 99.7 | 110.1 | 104.7 | 105.5 | 85.2 |
+| clk_mem | 133.33 | 122.4 | 103.8 | 127.5 | 129.0 | 120.5 | 125.8 |
+| clk_host | 100 | **122.0** | **109.2** | **110.9** | **105.0** | **101.6** | **111.6** |
+| clk_gate | 90 | 90.0 | **93.0** | 81.4 | 87.3 | **95.0** | **93.5** |
+| rx_clk[0] | 125 | **137.6** | 93.7 | 120.9 | **125.8** | 124.0 | 107.1 |
+| rx_clk[1] | 125 | **138.9** | 122.9 | 110.7 | 111.7 | **129.9** | 117.5 |
+| rx_clk[2] | 125 | **136.8** | **135.4** | 115.6 | 108.2 | **140.7** | **143.9** |
+| rx_clk[3] | 125 | **150.6** | 118.1 | 124.5 | **132.5** | 114.4 | **140.7** |
+| hold violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| `make crossings` | pass | pass | fail | fail | pass | fail | pass |
+| `make bridge-timing` | pass | pass | pass | pass | pass | pass | pass |
+
+No seed meets every clock, and every seed is further from it than run 13's
+seed 1. The worst paths are of the kinds that earlier runs showed, and none
+runs through stage 5's report decision. On seed 4, clk_tx runs from
+transmit port 0's builder through pending store 0's read address into an
+EBR of that store at (44,22), 3.33 ns from the address logic at (6,45).
+clk_mem runs from the memory controller's init flag through the clear
+logic into session copy 0's restart flop at (41,93), a 5.17 ns net from
+(113,51). rx_clk[0] and rx_clk[3] both run from an event FIFO's reset hold
+into the receive port's event flag, with 7.05 and 7.72 ns of routing
+between LUTs placed far apart (4.32 ns on the last net for port 3). The fixup
+moved 266 flops on seed 4 and left 104 stranded, 100 of them with a nearer
+site that was not free. With 201 of 208 EBR in use the placer has few
+sites left near each store, and the spread between seeds (clk_tx 85.2 to
+110.1 MHz on one netlist) is larger than anything the mend could add.
+
+`make crossings` passes on seeds 3 and 5 (4,126 timed paths in 135
+instances). Seeds 1, 2 and 4 fail on reset paths only, from an engine copy
+or the bridge's reset copy into a FIFO's reset synchronizer: seed 1 into
+receive event FIFO 2 (8.57 ns against 8.0), seed 2 into engine 0's report
+FIFO (8.03 ns against 7.5), and seed 4 into receive event FIFO 1 (9.11 and
+9.00 ns) and register crossing 10 (8.15 to 8.17 ns), the same kind of path
+as in runs 10 to 13. `make bridge-timing` passes on every seed, on seed 4 at
++1.295 ns input setup, +0.429 ns input hold, +1.444 ns output setup and
++1.879 ns output hold at the bridge, on the budget's assumed figures. Seed
+4 is the committed seed, because it misses the fewest clocks by the least
+(clk_tx by 1.48 ns, clk_mem by 0.80 ns, rx_clk[3] by 0.74 ns and rx_clk[0]
+by 0.07 ns), although it fails `make crossings`. `make bit` packs it, and
+the placement picture (placement.png) is seed 4's.
+
+Beside the layout, on the same RTL: coverage 94.9% (4,209 of 4,434 lines)
+over the 53 short cases, 52 passing and eviction_rate listed (a97f101); the
+netlist smoke case and the four-state Icarus run pass (c249e7c).
+
 ## Run 13: the sent acknowledgment count (186b09b)
 
 Commit 186b09b carries the mend of design review row 65: each direction of
