@@ -63,12 +63,17 @@ def test_first_occurrence_standing_for_the_second_closes_the_flow():
 
 # Occurrences of an acknowledgment
 
-def test_pure_ack_after_a_retransmission_is_the_second_occurrence():
-    session = Session(seed=5)
-    flow = session.flow(0, 78, server_port=80, timestamps=False)
+def opened_flow(seed, index):
+    """A flow after its handshake, and the client's first data segment."""
+    session = Session(seed=seed)
+    flow = session.flow(0, index, server_port=80, timestamps=False)
     syn = flow.send(0, SYN, at=100)
     synack = flow.send(1, SYN | ACK, peer=syn, delay=20)
-    data = flow.send(0, ACK | PSH, payload=100, peer=synack, delay=20)
+    return flow, flow.send(0, ACK | PSH, payload=100, peer=synack, delay=20)
+
+
+def test_pure_ack_after_a_retransmission_is_the_second_occurrence():
+    flow, data = opened_flow(5, 78)
     again = flow.send(0, ACK | PSH, payload=100, delay=25 * US, seq=data.seq)
     update = flow.send(0, ACK, delay=25 * US)
     assert (again.seq, again.ack, again.seq_end) == (data.seq, data.ack, data.seq_end)
@@ -79,11 +84,7 @@ def test_pure_ack_after_a_retransmission_is_the_second_occurrence():
 
 
 def test_pure_ack_repeat_and_new_data_count_but_a_retransmitted_fin_does_not():
-    session = Session(seed=6)
-    flow = session.flow(0, 79, server_port=80, timestamps=False)
-    syn = flow.send(0, SYN, at=100)
-    synack = flow.send(1, SYN | ACK, peer=syn, delay=20)
-    data = flow.send(0, ACK | PSH, payload=100, peer=synack, delay=20)
+    flow, data = opened_flow(6, 79)
     repeat = flow.send(0, ACK, delay=20)
     more = flow.send(0, ACK | PSH, payload=300, delay=20)
     fin = flow.send(0, FIN | ACK, delay=20)
