@@ -64,32 +64,33 @@ back.
 
 | Item | Target | Result | Run, commit | Met |
 |---|---|---|---|---|
-| Every unit at full size (4 ports, 2 pairs of 2,048 flows, 256 slots a port) | whole design | built | rtl/, 186b09b | yes |
-| Short top-level cases against the reference model (52, in CI) | pass | 51 pass; eviction_rate listed | .ci/run on a clean clone, 6ce3c02 (runs/tb_cases) | no |
+| Every unit at full size (4 ports, 2 pairs of 2,048 flows, 256 slots a port) | whole design | built | rtl/, d866c85 | yes |
+| Short top-level cases against the reference model (53, in CI) | pass | 52 pass; eviction_rate listed | .ci/run on a clean clone, 9758d64 (runs/tb_cases) | no |
 | Bridge transmitter at the top level: PACKETS_OUT against the packets taken (every case), more reads than the four queued responses (register_read_queue) | each fails on a one-line fault of the count or of the queue's space | register_read_queue fails on both faults and smoke on the count fault; both pass on the RTL of 85d2fc2 | flow/tb_cases.sh on copies of 9b714ba with the fault planted (runs/tb_cases) | yes |
 | Records that await the second or later occurrence of an acknowledgment (ordinal 2 to 15) | the flow does not age, settle or get evicted before that occurrence has been sent | ack_ordinal_timer and ack_ordinal_eviction and seven of the eight engine unit tests of ordinals fail on the RTL of 1db43ab and pass on 186b09b; mutants decide-ordinal-tail and repeat-no-check and message model variant sentordinal caught | flow/tb_cases.sh and make -C tb/unit/engine on both RTLs (runs/tb_cases); make model on f743818 | yes |
+| A recorded retransmission ahead of the awaited occurrence | the ordinal, the sent count and the received count count the same occurrences, so the flow's records leave | ack_ordinal_retransmit (pair B times out) and the five engine unit tests of retransmissions fail on the RTL of 25846f9 and pass on d866c85; mutant sent-repeat-any, model fault sent_every_repeat and message model variants retransmit and received caught | flow/tb_cases.sh and make -C tb/unit/engine on both RTLs (runs/tb_cases); make model on a97f101 | yes |
 | Model-check counterexamples as tests | each runs | all 10 in tests/cases/formal_* run, each seen to fail on a broken rule (9147cfc); the lost-SYN counterexample is lost_syn_ack and the engine unit tests of SYN learning, which fail on c2b17f3 | tests/cases/formal_*, 9147cfc; lost_syn_ack, f4ed602 | yes |
-| Lint (Verilator -Wall with the waivers in the Makefile, Yosys read_slang) | clean | clean | .ci/run on a clean clone, 6ce3c02 | yes |
-| Unit testbenches (common, host, mac, rx, tx, mem, engine) | pass | pass | .ci/run on a clean clone, 6ce3c02 | yes |
-| Planted faults (flow/faults.csv) | each caught | 8 of 8 caught (one in the pin table, one in the PLL settings) | .ci/run on a clean clone, 6ce3c02 | yes |
-| Murphi models (make model) | no error, mutants caught | pass; message model 92,624 states in 4 s, loop model 7.01 million states in 64 s on four threads, all 18 variants caught | make model on the models of f743818 (runs/model) | yes |
-| CI run time | about 20 min | 534 s (8 min 54 s), the 52 short cases seven at a time; 442 pytest tests | .ci/run on a clean clone with an empty HOME, 6ce3c02 | yes |
-| TRELLIS_COMB (LUTs) | about 48,800 (58%) | 52,125 (62.3%) | runs/pnr run 13, 186b09b | no |
-| DP16KD (EBR) | 124 (60%) | 201 of 208 (96.6%) | runs/pnr run 13, 186b09b | no |
-| PLLs, pins | 4, about 170 of 259 | 4 of 4, 174 (10 of 56 DCCA) | runs/pnr run 13, 186b09b | yes |
-| gating engine out of context | 120 MHz | 119.9, 133.4, 122.3 and 123.7 MHz on seeds 1 to 4 (8,643 LUT-equivalents); seed 1 misses by 0.01 ns (known issue 1) | runs/engine_ooc run 27, 186b09b | no |
+| Lint (Verilator -Wall with the waivers in the Makefile, Yosys read_slang) | clean | clean | .ci/run on a clean clone, 9758d64 | yes |
+| Unit testbenches (common, host, mac, rx, tx, mem, engine) | pass | pass | .ci/run on a clean clone, 9758d64 | yes |
+| Planted faults (flow/faults.csv) | each caught | 8 of 8 caught (one in the pin table, one in the PLL settings) | .ci/run on a clean clone, 9758d64 | yes |
+| Murphi models (make model) | no error, mutants caught | pass; message model 94,047 states in 4 s, loop model 7.01 million states in 93 s on three threads, all 20 variants caught | make model on the models of a97f101 (runs/model) | yes |
+| CI run time | about 20 min | 618 s (10 min 18 s), the 53 short cases seven at a time; 453 pytest tests | .ci/run on a clean clone with an empty HOME, 9758d64 | yes |
+| TRELLIS_COMB (LUTs) | about 48,800 (58%) | 52,062 (62.2%) | runs/pnr run 14, d866c85 | no |
+| DP16KD (EBR) | 124 (60%) | 201 of 208 (96.6%) | runs/pnr run 14, d866c85 | no |
+| PLLs, pins | 4, about 170 of 259 | 4 of 4, 174 (10 of 56 DCCA) | runs/pnr run 14, d866c85 | yes |
+| gating engine out of context | 120 MHz | 128.2, 124.9, 124.3 and 122.3 MHz on seeds 1 to 4 (8,656 LUT-equivalents) | runs/engine_ooc run 28, d866c85 | yes |
 | memory system out of context | 178 MHz | 185.8 and 187.3 MHz, not run again since (known issue 8) | runs/mem_ooc, 7405145 | no |
 | transmit port out of context | 165 MHz | 176.4 MHz on seed 1; earlier 172.4 and 181.4 MHz (5769152); the port is unchanged since | runs/tx_ooc, 62fb93b | yes |
 | receive port out of context | 165 MHz | 177.7 and 183.4 MHz, not run again since (known issue 8) | runs/rx_ooc, 42f346e | no |
-| Full device, every clock | all met on the committed seed and one of three others | no seed of five meets every clock (known issue 1); seed 1 (committed) misses clk_tx (121.4), clk_mem (122.4) and clk_gate (90.00, by under 0.01 ns), seed 4 only clk_tx (115.6) | runs/pnr run 13, 186b09b | no |
-| Full device, hold | no violation | 0 violations within each clock on every seed of run 13; nothing checked between two PLL outputs | runs/pnr run 13, 186b09b | no |
-| Crossings in the routed delays | every crossing listed and bounded | seeds 1 and 5 pass (4,126 timed paths); seed 2 fails on a data path of register crossing 8 (8.03 ns against 8.0), seeds 3 and 4 on two reset paths each out of pair 0's engine copy (up to 8.40 ns against 8.0) | make crossings on run 13, 186b09b | no |
-| Bridge pins in the routed delays | every side of the bridge budget positive | passes on every seed of run 13; seed 1: input setup +1.06, input hold +0.70, output setup +2.21, output hold +1.72 ns, on assumed buffer and clock tree delays | make bridge-timing on run 13, 186b09b | yes |
-| Line coverage | 90% | 94.9% (4,209 of 4,434 lines) over 52 cases, 51 passing and eviction_rate listed | make coverage, 1a69726 (the RTL of 186b09b) | yes |
-| Smoke case on the synthesized netlist | pass | pass (no delays, RTL clock models) | make netlist-smoke on the RTL of 186b09b | yes |
-| Four-state Icarus run | no unknown control output after reset | 0 unknown control outputs | make icarus on the RTL of 186b09b | yes |
-| Rate runs (make rate) | stated rates | rate_line 222,750 and 222,500 frames a second against 230,000 (listed); rate_line_fast_dut and dut_latency_sweep pass | make rate, the long cases one at a time, 1978219 (the RTL of 186b09b) | no |
-| Bitstream | packs | packs (a run that misses timing) | make bit on runs/pnr run 13 seed 1, 186b09b | yes |
+| Full device, every clock | all met on the committed seed and one of three others | no seed of five meets every clock (known issue 1); seed 4 (committed) misses clk_tx (105.5), clk_mem (120.5), rx_clk[0] (124.0) and rx_clk[3] (114.4), the other seeds four to seven clocks | runs/pnr run 14, d866c85 | no |
+| Full device, hold | no violation | 0 violations within each clock on every seed of run 14; nothing checked between two PLL outputs | runs/pnr run 14, d866c85 | no |
+| Crossings in the routed delays | every crossing listed and bounded | seeds 3 and 5 pass (4,126 timed paths); seeds 1, 2 and 4 fail on reset paths into FIFO reset synchronizers (seed 4 five paths, up to 9.11 ns against 8.0) | make crossings on run 14, d866c85 | no |
+| Bridge pins in the routed delays | every side of the bridge budget positive | passes on every seed of run 14; seed 4: input setup +1.30, input hold +0.43, output setup +1.44, output hold +1.88 ns, on assumed buffer and clock tree delays | make bridge-timing on run 14, d866c85 | yes |
+| Line coverage | 90% | 94.9% (4,209 of 4,434 lines) over 53 cases, 52 passing and eviction_rate listed | make coverage, a97f101 (the RTL of d866c85) | yes |
+| Smoke case on the synthesized netlist | pass | pass (no delays, RTL clock models) | make netlist-smoke on c249e7c (the RTL of d866c85) | yes |
+| Four-state Icarus run | no unknown control output after reset | 0 unknown control outputs | make icarus on c249e7c (the RTL of d866c85) | yes |
+| Rate runs (make rate) | stated rates | rate_line 222,750 and 222,500 frames a second against 230,000 (listed); rate_line_fast_dut and dut_latency_sweep pass | make rate, the long cases one at a time, a97f101 (the RTL of d866c85) | no |
+| Bitstream | packs | packs (a run that misses timing) | make bit on runs/pnr run 14 seed 4, d866c85 | yes |
 
 ## Known issues
 
@@ -100,15 +101,16 @@ listed there, under Limits, and repeated here only where a test shows them.
 
 Targets not met:
 
-1. Timing is not met on the full device. In run 13 (186b09b) none of five
-   seeds meets every clock: seed 1 misses clk_tx (121.4 MHz against 125),
-   clk_mem (122.4 against 133.33) and clk_gate (90.00 against 90, by under
-   0.01 ns), seed 4 only clk_tx (115.6), and seeds 2, 3 and 5 four or five
-   clocks each. Run 12 (85d2fc2) seed 4 missed clk_tx (124.0), clk_mem
-   (119.4) and rx_clk[0] (119.3), and run 8 (8977778) seed 1 only clk_tx
-   (124.7) and clk_mem (93.9). The gating engine alone (run 27) meets its
-   120 MHz on seeds 2 to 4 and misses it by 0.01 ns on seed 1, in the
-   write-back's entry assembly. The seeds
+1. Timing is not met on the full device. In run 14 (d866c85) none of five
+   seeds meets every clock: seed 4 (committed) misses clk_tx (105.5 MHz
+   against 125), clk_mem (120.5 against 133.33), rx_clk[0] (124.0) and
+   rx_clk[3] (114.4), and seeds 1, 2, 3 and 5 four to seven clocks each. Run
+   13 (186b09b) came closer on an RTL that differs from run 14's only
+   in a stage 5 compare: its seed 1 missed clk_tx (121.4), clk_mem (122.4)
+   and clk_gate (by under 0.01 ns), and its seed 4 only clk_tx (115.6). Run
+   12 (85d2fc2) seed 4 missed clk_tx (124.0), clk_mem (119.4) and rx_clk[0]
+   (119.3). The gating engine alone (run 28) meets its 120 MHz on all four
+   seeds (122.3 to 128.2 MHz). The seeds
    differ widely, and the worst paths come from the placement more than
    from the logic: the static placer leaves a few hundred flip-flops more
    than 25 tiles from every cell they connect to, mostly at the corners of
@@ -118,12 +120,12 @@ Targets not met:
    near its logic is free of other resets, and such flops set rx_clk[0] on
    run 11 seed 1, clk_gate on run 10 seed 1 and clk_mem on run 10 seed 3.
    It also leaves a synchronizer's last stage with its chain. With 201 of
-   208 EBR in use, seed 4 of run 13 places one EBR of pending store 1 48
-   tiles from its address logic, which sets clk_tx. Reset crossings placed
-   far apart fail `make crossings` on run 13 seeds 3 and 4 (up to 8.40 ns
-   against 8.0), as on run 12 seeds 1 and 5 and earlier runs, and seed 2
-   fails on one data path (8.03 ns against 8.0). The heap placer was slower
-   on most clocks, and a floorplan did not place in three tries.
+   208 EBR in use, seed 4 of run 14 places an EBR of pending store 0 38 columns
+   and 23 rows from its address logic, which sets clk_tx. Reset crossings
+   placed far apart fail `make crossings` on run 14 seeds 1, 2 and 4 (up to
+   9.11 ns against 8.0 on seed 4), as on run 13 seeds 3 and 4 and earlier
+   runs. The heap placer was slower on most clocks, and a floorplan did not
+   place in three tries.
 2. Block RAM is 201 of 208 EBR (96.6%) against the requirement's 124. The
    flow entry is 430 bits (48 EBR per engine) and each engine has 61 EBR.
    With the upgrade's 28 EBR the device would need 229, so the upgrade does
@@ -131,11 +133,11 @@ Targets not met:
    (specification, Resources) reaches about 172 EBR for about 2,600 LUTs,
    which would fit the upgrade but not the requirement's 124. None of it is
    built.
-3. The design has 52,125 TRELLIS_COMB (runs/pnr run 13) against the
-   requirement's about 48,800, 3,300 (7%) over. The loop forwarding added
+3. The design has 52,062 TRELLIS_COMB (runs/pnr run 14) against the
+   requirement's about 48,800, 3,260 (7%) over. The loop forwarding added
    about 1,800 in the two engines (run 6). With the upgrade's 9,400 LUTs the
    device would be at 74% against the 70% that the requirements expect.
-4. The long case rate_line sends 222,750 frames a second per port (1978219) against the
+4. The long case rate_line sends 222,750 frames a second per port (a97f101) against the
    230,000 that it claims, in the design and in the reference model alike,
    and at 3dd9f40 the two agreed on every frame to within 384 ns. Its recording packs
    gated records at line rate with a DUT exactly as fast as the recording, so
@@ -160,7 +162,7 @@ Checks not yet complete:
    LUT (runs/flow_checks).
 8. The netlist smoke case runs without delays, on the RTL's clock
    and PLL models, and only the smoke case. The crossing check ran on the
-   seeds of runs 13, 12, 11 and 10, run 8 seed 1 and run 7 seed 4 only. The order of writes and reads in the 50 block
+   seeds of runs 14, 13, 12, 11 and 10, run 8 seed 1 and run 7 seed 4 only. The order of writes and reads in the 50 block
    RAMs with two clocks rests on the clock and reset plan's arguments, not
    on a timed path, and a reset synchronizer's bound is an absolute delay
    standing in for the skew between its flops. The memory system
@@ -178,7 +180,7 @@ Checks not yet complete:
    message model's pending branch finishes learning without checking that
    the flow-start record has SYN, which the rule now makes unreachable.
    The message model has no check step either, so a transmit report that
-   repeats the sent acknowledgment without queueing one is caught only by
+   counts a repeat of the sent acknowledgment without queueing one is caught only by
    the engine unit tests (mutant repeat-no-check). No top-level case shows
    it, because the repeated segment comes back about 2 us later and the
    receive event or the next sweep step settles the record instead.
@@ -268,10 +270,10 @@ Weaknesses found and left:
     does.
 29. The mutant targets of the engine and transmit unit testbenches
     (`make -C tb/unit/engine mutants`, `make -C tb/unit/tx mutants`) run by
-    hand, not in CI. On 186b09b all 9 engine mutants of that tree were
-    caught, and decide-ordinal-tail and repeat-no-check, added in c0b8ec2,
-    were caught on c0b8ec2. On 27ab13d all 3 transmit mutants were caught.
-    The engine set takes about 11 minutes.
+    hand, not in CI. On 0cb5d04 (the RTL of d866c85) all 12 engine mutants
+    were caught, sent-repeat-any among them. On 27ab13d all 3 transmit
+    mutants were caught. The engine set takes about 19 minutes on two
+    threads a build.
 30. In flow/pnr_fixup.py the rule that a flop moved with its LUT takes its
     data from that LUT rests on the script's own final check, because
     nextpnr's site check does not require it. Its threshold of 16 users for
@@ -346,14 +348,7 @@ Weaknesses found and left:
     the register read and its response are not in the value, so a fault that
     loses one or two counts in a case would pass there. Every one of the 52
     reads in the 50 short cases at 9b714ba matched the packets taken exactly.
-45. The host's ordinal and the sent acknowledgment count take every segment
-    with ACK set and the awaited acknowledgment, but the received count
-    takes a repeat only from a pure ACK or a segment that moves the sequence
-    progress. In a recording where a retransmitted data segment carries A
-    before the awaited occurrence, the received count stays one below the
-    ordinal, so the record is never satisfied and its flow times out
-    although its peer came back. No test has such a recording.
-46. ack_ordinal_eviction relies on the sweep reaching the healthy flow's
+45. ack_ordinal_eviction relies on the sweep reaching the healthy flow's
     odd port about 0.2 us before the first blocked flow's eviction frees
     the read-ahead. The second pure ACK cannot be read before that
     eviction, so the case holds, but a change of the sweep order would

@@ -14,11 +14,65 @@ miss. A case that is not generated, leaves no verdict, crashes, runs past
 checker fails whether it is listed or not. The log tails of every such
 failure are printed.
 
-`make ci` runs every short case (`python3 -m tgen_model.case --list`, 52
-cases at 1a69726) with `make tb-cases`, seven at a time, in the background beside
+`make ci` runs every short case (`python3 -m tgen_model.case --list`, 53
+cases at a97f101) with `make tb-cases`, seven at a time, in the background beside
 lint, pytest, the unit testbenches, synthesis, pack and the planted faults.
 The smoke case is one of them, so it no longer runs on its own in CI. The
 long cases (`--list-long`) stay in `make rate`.
+
+## Short cases at a97f101
+
+d866c85 mends the defect of design review row 66. The sent acknowledgment
+count took every sent segment with the sent acknowledgment, while the
+received count took a repeat only from a pure ACK or a segment that moved
+sequence progress, so a recorded retransmission of a data segment ahead of
+the awaited pure ACK put the two counts one apart. The case
+`ack_ordinal_retransmit` was written from the specification: on both
+pairs the client sends D, its retransmission D' and a pure ACK W with one
+acknowledgment, and the server's S awaits W with ordinal 2, under a timeout
+of 1 ms. W follows D' by 200 us on pair A and by 1.5 ms on pair B. The
+reference model's expectation comes from the mended model in both columns:
+
+| Case | RTL of 25846f9 | RTL of d866c85 |
+|---|---|---|
+| ack_ordinal_retransmit | FAIL: "read of 0003000c returned 00000001, expected 00000000" (TIMED_OUT of pair B), flow 461 reported timed out at 1.056 ms, S and both FINs of pair B never leave; pair A completes (135 s) | pass, all 16 records leave, pair B's W at 1708.2 us and S 30.02 us after W's return (125 s) |
+
+Pair A completes on both RTLs, because its W follows D' by less than the
+timeout. The checker, run by hand on the run of 25846f9, reported "pair 1
+flow 461 generation 0 reported at 1183487357 ps, less than the timeout
+after its peer left at 1836121250 ps" and that p2r4, p3r1 and p3r2 never
+left. The reference model with the fault sent_every_repeat predicts the same
+three records unsent.
+
+The engine unit testbench gained seven tests (the engine document,
+Verification). With the decide stage of 25846f9 the five retransmission
+tests fail, for example
+
+    FAIL ordinal, retransmission, sweep, timeout at cycle 1290547: flow closed (timed out 1, evicted 0) after 2 sweep steps with Z and its retransmission sent
+    FAIL ordinal, retransmission, check step at cycle 1307674: read-ahead of port 1 is 1, expected 2: S settled on the report of D', a retransmission of Z
+
+and the two that show new sequence space and a repeated pure ACK counting
+pass there, as the old rule counted every repeat. Two decide stages that
+count only one of the two kinds of occurrence each fail one of them. On
+d866c85 the testbench passes, and `make -C tb/unit/engine mutants` catches
+all 12 mutants on 0cb5d04, the new sent-repeat-any among them.
+
+On the RTL of d866c85 `make coverage` on a97f101, six at a time, ran the 53
+short cases:
+
+    case ack_ordinal_retransmit: pass (151 s)
+    case eviction_rate: fail (listed miss, 514 violation(s) from the checker, 203 s)
+    tb cases: 52 passed, 0 failed, 1 listed misses, 0 listed but passing
+    Total: 4209 of 4434 lines, 94.9% against 90% (met)
+
+`make netlist-smoke` and `make icarus` pass on c249e7c (0 unknown control
+outputs). `.ci/run` on a clean clone of 9758d64 with an empty HOME ran the
+53 short cases seven at a time in 618 s of CI, with the same verdicts
+(ack_ordinal_retransmit 111 s, eviction_rate the listed miss with 514
+violations), 453 pytest tests and 8 of 8 planted faults caught. `make rate` on a97f101, one case at a
+time, gives the figures of the earlier runs: rate_line fails as listed at
+222,750 and 222,500 frames a second (293 s), and rate_line_fast_dut (289 s)
+and dut_latency_sweep (353 s) pass.
 
 ## Short cases at 1a69726
 
